@@ -1,0 +1,174 @@
+========================
+estuary-ec design review
+========================
+
+1. Review of the plan
+=====================
+
+The plan of the block was reviewed before any design work, independently of
+its writing, against the statement of work. Concrete cases were worked through
+it step by step: steady-state operation, limits, errors and mode changes, and
+the budgets of area, timing, clocking and pins. Only faults that could be shown
+with a failing case were kept. The plan was then corrected, and the block
+specification holds the corrected plan.
+
+Table 1 lists the findings. The last column names what covers each one:
+testbench runs of tb/ec_tb.sv by name (block specification, section 10), the
+access assertions of the single-port SRAM wrappers (``rtl/ec_sram_1p_*.sv``),
+project scripts, and flow runs recorded in runs/.
+
+Table 1. Findings of the review
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - The initialization pass cleared weights, history and powers but not
+       u_echo, u_err or the upper halves of u_state. From an all-ones start,
+       block 0 is cancelled with an estimate of all ones, and the first updates
+       take unknown spectra, so outputs become unknown about three blocks later.
+     - The pass writes zero to every bit of all ten macros, in parallel with
+       the 256-word clear.
+     - runs reset and workload, and the four-state simulation after reset
+   * - DR-2
+     - serious
+     - Writes applied at the block boundary landed in the middle of the update
+       pass, so a freeze or a new step bound split one update, and a reset by
+       port B writes collided with the pass's own writes. A freeze that stopped
+       the pass also stopped the moves of retiring spectra, so the oldest
+       partitions used stale spectra after unfreeze.
+     - Settings are copied at cycle 388, the start of the pass. A reset makes
+       that pass write zero. Freeze gates only the weight writes.
+     - runs config and freeze
+   * - DR-3
+     - serious
+     - At B = 256, or after B steps from 0 to 256 with a full ring, the word
+       read for sample 32p − 256 already held sample 32p, and eight blocks of
+       spectra were built from the wrong samples. A modulator with a fixed lead
+       could not serve every value of B.
+     - The ring tracks the numbers it holds, and a sample outside them reads
+       as zero and sets the underrun flag. The interface states the lead window
+       and the hold-back under ref_ready.
+     - runs delay and late_ref
+   * - DR-4
+     - serious
+     - Lane 0's update pass read its history until cycle 75 of the next period
+       while the engine wrote lane 0's bins from cycle 73, two accesses in one
+       cycle on a single-port macro. Receive intervals of 17 cycles shortened
+       the period and widened the overlap.
+     - Lane 0 runs one bin slot ahead and ends at cycle 67. A period begins no
+       sooner than 576 cycles after the previous one. Intervals other than 18
+       are counted.
+     - run intervals, and the wrapper assertions on every single-port access
+   * - DR-5
+     - serious
+     - The engine moves only when pushed, but the plan drained X and E at full
+       rate while only the inverse's slow inputs pushed it. E was complete near
+       cycle 405 instead of 200, and the last X bins reached lane 1's history
+       during its filter pass.
+     - Zero flushes of 73 pushes follow E and the inverse. Y bins finished
+       before cycle 201 wait in a 16-word buffer. The loop stays at 1,074
+       cycles.
+     - run workload (exact compare and the loop_cycles figure), and the
+       wrapper assertions
+   * - DR-6
+     - serious
+     - The kit has no adder cells, so the cell estimate was low. Recomputed
+       per product, the arithmetic gave 42,000 to 54,000 cells at LANES = 2,
+       and the sizing rule would have chosen one lane for a floorplan drawn for
+       two.
+     - One complex product per lane serves both passes, the step is a power
+       of two, and the estimate was recomputed for this library. Size is
+       counted as logic cells, buffers and ties aside.
+     - the cell count per unit of the first synthesis, with the placement and
+       clock-tree runs in runs/
+   * - DR-7
+     - serious
+     - Monitor words dropped in the middle of a frame, or a reset in the middle
+       of a frame, left the consumer counting ratios across the next header and
+       the read responses.
+     - Every monitor word carries its type, ratio words their bin, read
+       responses their address, and the next header counts the drops. One
+       read response is held until it is accepted.
+     - runs stalls and mon_reset
+   * - DR-8
+     - minor
+     - The SRAM read path leaves about 1.15 ns after derate, uncertainty and
+       the capture flip-flop's setup, and gated clock branches can take 0.3 ns
+       of it.
+     - Capture in a scan flip-flop at the macro pins, and advance the macro
+       clocks (DR-9).
+     - slow-corner timing of every macro read path in the placement and
+       clock-tree runs in runs/
+   * - DR-9
+     - minor
+     - At the slow corner the macro data and mask inputs need 1.0 ns of hold
+       and the address about 0.8 ns, against about 0.3 ns of flip-flop
+       clock-to-output, on several hundred inputs.
+     - The macro clock pins are about 0.8 ns ahead of the register tree at the
+       slow corner, and a project script reports the advance at every corner.
+     - hold at both corners and the advance report, in the placement and
+       clock-tree runs in runs/
+   * - DR-10
+     - minor
+     - The multiplier pipeline registers were not counted, so a chain holds
+       about 700 flip-flops, and a chain that ends far from scan_out uses much
+       of its 5.0 ns budget.
+     - The registers are counted in the estimate, and every chain ends in the
+       south band beside scan_out.
+     - the scan shift simulation through every chain, and shift-mode timing
+       in the placement and clock-tree runs in runs/
+
+2. Second reading
+=================
+
+A second reading of the corrected plan found four more cases. Table 2 lists
+them in the same form.
+
+Table 2. Findings of the second reading
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - serious
+     - Nothing set or restored the pairing of reference and receive sample
+       numbers. A modulator that starts 1,000 samples late, or a reset of the
+       block alone with the ring prefetched, leaves the streams misaligned for
+       good.
+     - A write to the ALIGN register renumbers the reference stream, empties
+       the ring and requests an adaptation reset.
+     - runs align and reset
+   * - SR-2
+     - serious
+     - Freeze blocked the weight clearing that an adaptation reset or a new
+       bulk delay needs, so weights built for the old delay stayed in use.
+     - An adaptation reset or a change of B overrides freeze for one pass,
+       and freeze then holds the zeros.
+     - run freeze
+   * - SR-3
+     - serious
+     - A second register read behind a held response either stalled the
+       reference stream or was lost without trace.
+     - One read is outstanding at a time. Further reads are dropped and
+       counted, and ref_ready never waits for the monitor.
+     - run packets
+   * - SR-4
+     - minor
+     - After dropped monitor words, the ratios of two blocks could merge into
+       one apparent frame.
+     - Every ratio word carries the low 6 bits of its block index.
+     - run stalls

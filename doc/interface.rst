@@ -1,0 +1,407 @@
+==================================
+estuary-ec interface specification
+==================================
+
+1. Ports
+========
+
+The block has one clock, an active-low reset, a receive input and a reference
+stream on the west edge, the cancelled output on the east edge, the monitor
+stream on the north edge, and scan on the south edge. Every output is driven
+from a flip-flop. Samples and register data are two's complement where signed.
+
+A signal is said to be high in cycle t when it is high at the rising edge of
+clk that ends cycle t, and a transfer in cycle t happens at that edge. Data
+outputs are not specified, and can be unknown in simulation, while their valid
+is low. Port timing budgets are given in the estuary-ec integration notes,
+section 4. Tables 1 to 4 list the ports by edge.
+
+Table 1. West edge
+
+============  =====  =====  ====================================================
+Port          Dir    Width  Function
+============  =====  =====  ====================================================
+rx_valid      in     1      receive sample present, one every 18 cycles, no ready
+rx_i          in     16     receive sample, I
+rx_q          in     16     receive sample, Q
+ref_valid     in     1      reference word offered
+ref_ready     out    1      block accepts a reference word (section 3.3)
+ref_type      in     2      word type (Table 5)
+ref_i         in     16     sample I, or register address in bits 7:0
+ref_q         in     16     sample Q, or register write data
+============  =====  =====  ====================================================
+
+Table 2. East edge
+
+============  =====  =====  ====================================================
+Port          Dir    Width  Function
+============  =====  =====  ====================================================
+out_valid     out    1      cancelled sample present
+out_i         out    16     cancelled sample, I
+out_q         out    16     cancelled sample, Q
+============  =====  =====  ====================================================
+
+Table 3. North edge
+
+============  =====  =====  ====================================================
+Port          Dir    Width  Function
+============  =====  =====  ====================================================
+mon_valid     out    1      monitor word offered
+mon_ready     in     1      consumer accepts the monitor word
+mon_data      out    32     monitor word (section 5)
+============  =====  =====  ====================================================
+
+Table 4. South edge
+
+============  =====  =====  ====================================================
+Port          Dir    Width  Function
+============  =====  =====  ====================================================
+clk           in     1      clock, 7.233 ns in func, 20 ns in shift
+rst_n         in     1      reset, active low, asynchronous assertion (section 6)
+scan_en       in     1      scan shift enable, 0 in func
+scan_mode     in     1      scan mode, 0 in func
+scan_in       in     8      scan chain inputs, not used in func
+scan_out      out    8      scan chain outputs, no function in func
+============  =====  =====  ====================================================
+
+2. Receive and cancelled samples
+================================
+
+A receive sample is taken in every cycle in which rx_valid is high. There is
+no ready, and the block takes every sample once it is out of reset. A sample
+taken in cycle t leaves with out_valid high in cycle t + 4, exactly, for every
+sample. out_valid is high only in such cycles.
+
+For receive sample n in block b = n div 32, position m = n mod 32, the output
+is out = sat16(rx − y_b[m]) on I and Q separately. The estimate y_b and the
+arithmetic are defined in the block specification, section 3.
+
+Samples are expected one every 18 cycles. Each interval between two receive
+samples other than 18 cycles sets STATUS.rx_interval and increments
+RX_INTERVAL_COUNT. The latency stays 4 cycles for any interval. The values of
+the cancelled samples are specified for intervals of 17 to 19 cycles. A block
+period begins with receive sample 32p but never sooner than 576 cycles after
+the previous one, so the processing of a block is not shortened by short
+intervals. If the receive stream stops, the period in progress completes and
+the next one waits for its first sample.
+
+3. Reference stream
+===================
+
+3.1 Words
+---------
+
+The reference stream is one valid/ready stream. A word transfers in each cycle
+in which ref_valid and ref_ready are both high. The modulator holds a word
+and its type unchanged from the cycle in which it raises ref_valid until the
+word transfers. Words are processed in stream order. Table 5 gives the word
+types.
+
+Table 5. Reference word types
+
+========  =================  ================================================
+ref_type  Word               Fields
+========  =================  ================================================
+0         reference sample   ref_i, ref_q
+1         register write     ref_i[7:0] address, ref_q[15:0] data
+2         register read      ref_i[7:0] address, ref_q ignored
+3         reserved           dropped, sets STATUS.reserved, increments
+                             RESERVED_COUNT
+========  =================  ================================================
+
+ref_ready is one registered signal for all word types and never depends on
+ref_valid, ref_type or mon_ready. It is high when the block is out of reset,
+the initialization pass has ended, and the ring has a free word (section 3.3).
+A register access therefore waits behind a full ring like a sample.
+
+3.2 Sample numbering
+--------------------
+
+Reference sample n pairs with receive sample n. The echo window of receive
+sample n covers reference samples n − B − 255 to n − B, where B is the bulk
+delay. After reset the first reference sample accepted is number 0, and later
+samples count up by one. A write to ALIGN renumbers the stream (section 3.4).
+
+3.3 Ring, ready and underrun
+----------------------------
+
+The ring holds reference samples by number, in word n mod 256. Two numbers
+describe it. head is the number that the next accepted sample will get, and
+base is the number of the first sample accepted since the last reset or ALIGN.
+Reset and ALIGN empty the ring (base = head). The ring holds numbers
+max(base, head − 256) to head − 1.
+
+Free-word rule. Out of reset and after the initialization pass, ref_ready is
+high in cycle t + 1 if and only if head < 32p − B + 256, with head, the current
+period p (0 before period 0 begins) and the bulk delay B in use as they stand
+after cycle t. The comparison is on signed numbers.
+
+Reads. The forward transform of period p reads sample 32p − B + i in its cycle
+i, for i = 0 to 63. A sample accepted in cycle t can be read in cycle t + 3 or
+later. A sample reads as zero and sets STATUS.underrun when its number is
+negative, below max(base, head − 256), or not accepted by three cycles before
+the read. Note that a transform that reaches back before the first sample
+after reset or ALIGN sets STATUS.underrun. This is expected at start-up, and
+software clears STATUS once both streams run.
+
+Lead window. The modulator must offer sample n before receive sample n − 60 + B
+is taken, and must hold samples back while ref_ready is low. The tightest case
+is the last sample of a transform (i = 63), read in cycle 63 of period p,
+which must be accepted by cycle 60. Receive sample 32p + 3 is taken in cycle 54.
+A modulator that keeps its lead inside this window never causes an underrun.
+The free-word rule caps the lead from above by holding ref_ready low.
+
+3.4 ALIGN
+---------
+
+A write of value L to ALIGN restores the pairing of the two streams. The next
+reference sample accepted after the write gets number N = R + L, where R is the
+number of the next receive sample to be taken, counted in the cycle in which
+the write is accepted. Later samples count up from N. The write also empties
+the ring (base = head = N) and requests an adaptation reset (section 4.2).
+Software writes ALIGN after any reset and after any break of either stream.
+The transform in progress reads every sample below N as zero and sets
+STATUS.underrun.
+
+4. Registers
+============
+
+4.1 Register map
+----------------
+
+Registers are 16 bits wide. Unused bits read 0 and writes to them are ignored.
+Reads of addresses not in Table 6 return 0, and writes to read-only or unlisted
+addresses are ignored. A read returns the value stored in the register, which
+may differ from the copy in use by the canceller (section 4.2).
+
+Table 6. Registers
+
+=====  =================  ======  ======  ==============================================
+Addr   Name               Access  Reset   Bits
+=====  =================  ======  ======  ==============================================
+0x00   CTRL               rw      0       [0] freeze, a level.
+                                          [1] adapt_reset, a write of 1 requests an
+                                          adaptation reset, reads 0
+0x01   STEP_MIN           rw      2       [4:0] smallest step shift
+0x02   STEP_MAX           rw      20      [4:0] largest step shift, wins over STEP_MIN
+0x03   REG_FLOOR          rw      0x0010  [15:0] regularization floor in power units
+0x04   BULK_DELAY         rw      0       [8:0] B, 0 to 256, larger values stored
+                                          as 256
+0x05   ALIGN              w       none    [8:0] lead L (section 3.4), reads 0
+0x08   STATUS             r, w1c  0       sticky flags, cleared by writing 1.
+                                          [0] rx_interval, [1] underrun,
+                                          [2] reserved, [3] read_dropped,
+                                          [4] mon_dropped
+0x09   RX_INTERVAL_COUNT  r       0       [15:0] saturating count
+0x0A   RESERVED_COUNT     r       0       [15:0] saturating count
+0x0B   READ_DROP_COUNT    r       0       [15:0] saturating count
+0x0C   BLOCK_INDEX        r       0       [15:0] b of the last update pass for
+                                          E_b that started
+0x0D   LOOP_CYCLES        r       0       [10:0] last measured loop time
+0x0F   ID                 r       0xEC02  [15:8] 0xEC, [7:0] LANES
+=====  =================  ======  ======  ==============================================
+
+The step shift, floor and the powers they act on are defined in the block
+specification, section 3.5. LOOP_CYCLES counts the cycles from the cycle in
+which the last sample of block b is taken to the cycle in which the last word
+of y_{b+3} is written. Its planned value is 1,074 and its limit 1,152.
+
+4.2 Write timing
+----------------
+
+A write takes effect in the register at the edge at which it transfers, so a
+read that follows it in the stream returns the new value. The canceller takes
+the values at the points given in Table 7. Cycle numbers are cycles of the
+period in which the write is accepted.
+
+Table 7. When written values take effect
+
+=========================  ==========================================================
+Register                   Takes effect
+=========================  ==========================================================
+STEP_MIN, STEP_MAX,        copied into the pass settings at cycle 388 of every
+REG_FLOOR, CTRL.freeze     period, the start of the update pass, and used by both
+                           lanes for the whole pass. A write accepted in cycle 387
+                           or earlier applies to the pass beginning at 388 of that
+                           period, a later one to the next pass.
+CTRL.adapt_reset           held as a request and copied at cycle 388 in the same way.
+                           The pass writes zero to every weight.
+BULK_DELAY                 applied at cycle 0 of the next period. A change of B
+                           requests an adaptation reset, carried out by the pass
+                           that begins at cycle 388 of that period.
+ALIGN                      at once, and requests an adaptation reset.
+STATUS                     at once.
+=========================  ==========================================================
+
+An adaptation reset overrides freeze for one pass. Every weight of that pass
+is written as zero, and if freeze is still set, the following passes keep the
+zeros. Several requests before one cycle 388 are carried out by one pass. The
+powers, ratios and monitor frames go on under freeze and under reset.
+
+4.3 Reads
+---------
+
+A read is answered on the monitor stream with a read response (section 5.2),
+which carries the register's value at the start of the cycle in which the read
+transfers. At most one read is outstanding. A read is outstanding from the
+cycle in which it transfers to the cycle in which its response transfers on the
+monitor stream, both included. A read that transfers while another is
+outstanding is dropped, sets STATUS.read_dropped and increments
+READ_DROP_COUNT. ref_ready never waits for the monitor.
+
+5. Monitor stream
+=================
+
+5.1 Handshake
+-------------
+
+The monitor stream is a valid/ready stream. A word transfers in each cycle in
+which mon_valid and mon_ready are both high. Once mon_valid is high, mon_data
+holds until the word transfers, except that a reset withdraws it
+(section 6.2). The canceller never waits for mon_ready.
+
+5.2 Word formats
+----------------
+
+Bits 31:30 of every word give its type, so a consumer can resynchronize after
+any lost word. Type 00 is never sent. Table 8 gives the formats.
+
+Table 8. Monitor words
+
+=============  ====================================================================
+Word           Bits
+=============  ====================================================================
+header 0       [31:30] 01, [29] 0, [28:16] block index b[12:0],
+               [15:0] STATUS when the header is queued
+header 1       [31:30] 01, [29] 1, [28:16] frame words dropped since the previous
+               header 1 entered the FIFO, saturating at 8191, [15:11] 0,
+               [10:0] LOOP_CYCLES when the header is queued
+ratio          [31:30] 10, [29:24] b[5:0], [23:18] bin k, [17:13] 0,
+               [12:8] step shift s_k, [7:0] ratio_k, signed
+read response  [31:30] 11, [29:24] 0, [23:16] address, [15:0] data
+=============  ====================================================================
+
+5.3 Frames
+----------
+
+One frame is sent for every block b. It is queued during the update pass for
+E_b, which begins at cycle 388 of period b + 1. It holds header 0, header 1 and
+then 64 ratio words in the order of the update pass, which alternates lane 0's
+and lane 1's bins, bitrev6(i) and bitrev6(32 + i) for i = 0 to 31.
+
+Frame words enter a 4-word FIFO and are never held back. A frame word that
+meets a full FIFO is dropped, sets STATUS.mon_dropped and is counted in the
+next header 1 that enters the FIFO. A dropped header 1 is itself counted in
+the next one. The low 6 block bits in every ratio word let a consumer assign
+ratio words to their frame across a loss of fewer than 64 blocks.
+
+5.4 Read responses
+------------------
+
+A read response waits in its own one-word slot until it transfers, and is
+never dropped. When the response slot and the FIFO both hold a word, the output
+register takes the response first. A response therefore leaves directly after
+the word already on the port, if any, ahead of the frame words in the FIFO.
+
+6. Reset and initialization
+===========================
+
+6.1 Sequence
+------------
+
+rst_n must stay low for at least 4 cycles of a running clk. The minimum covers
+the two synchronizer stages and the registered outputs. Assertion takes effect
+asynchronously. Release reaches the logic through the two-stage synchronizer.
+Cycle 0 is the first cycle in which rst_n is high.
+
+The synchronized reset is released in cycle 2. The initialization pass then
+runs for 256 cycles, in cycles 2 to 257, and writes zero to every word of every
+memory. All registers take their reset values. ref_ready can first be high in
+cycle 258. Receive samples taken in cycles 2 to 257 pass through with an
+estimate of zero (out = rx) and belong to no block. The first receive sample
+taken in cycle 258 or later is number 0, and the first reference sample
+accepted is number 0. In scan_mode the synchronizer is bypassed and rst_n acts
+directly.
+
+6.2 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset. Table 9 gives
+what each port does.
+
+Table 9. Ports during reset and initialization
+
+==============  ===================================  =================================
+Port            Reset (rst_n low, and cycles 0, 1)   Initialization pass
+==============  ===================================  =================================
+rx_valid        ignored                              taken, leaves 4 cycles later with
+                                                     estimate 0
+out_valid       low                                  high 4 cycles after each sample
+ref_ready       low                                  low
+ref_valid       ignored                              ignored
+mon_valid       low, a word on the port is           low
+                withdrawn
+mon_ready       ignored                              ignored
+scan_out        low in the RTL, the last flip-flop   as in reset
+                of its chain in the netlist
+==============  ===================================  =================================
+
+6.3 Reset of the block alone
+----------------------------
+
+The block has one clock domain, so rst_n is a reset of the block alone while
+the modulator, the equalizer and the monitor consumer keep running. Everything
+in flight is lost. Receive samples taken within four cycles before
+assertion never leave, the monitor word on the port is withdrawn, the rest of
+the frame and any pending read response are discarded, and a reference word
+being offered stays with the modulator. All registers return to their reset
+values, so software must write the configuration again. After the
+initialization pass both streams restart their numbering at 0, which pairs
+them correctly only by chance, so software must write ALIGN before relying on
+the output.
+
+7. Requests that meet
+=====================
+
+Table 10 gives the outcome wherever two requests can meet on one register,
+memory or port.
+
+Table 10. Outcomes of requests that meet
+
+========================================  ==============================================
+Requests                                  Outcome
+========================================  ==============================================
+configuration write and update pass       the pass uses values written by cycle 387,
+                                          later writes apply to the next pass
+BULK_DELAY write and forward transform    the transform in progress keeps the old B,
+                                          the new B applies from the next period
+adaptation reset or change of B           the next pass writes zero to every weight,
+during freeze                             then freeze holds the zeros
+adaptation reset and change of B          one pass writes zero
+before the same cycle 388
+ALIGN and a transform in progress         samples below the new base read as zero and
+                                          set underrun
+write then read of one register           the read returns the written value
+STATUS flag set and its clear by write    the flag stays set
+in the same cycle
+counter increment and a read of the       the response shows the value before the
+counter in the same cycle                 increment
+read response and monitor frame words     the response slot goes first
+second read behind a held response        dropped and counted, ref_ready not lowered
+frame word and a full FIFO                the word is dropped and counted
+sample path and another client of u_echo  the sample path goes first, the other client
+                                          waits one cycle
+ring write and ring read at B = 256       never the same needed word, by the free-word
+                                          rule, a sample accepted less than three
+                                          cycles before its read reads as zero
+reset and any transfer                    reset wins, transfers in flight are lost
+========================================  ==============================================
+
+8. Scan
+=======
+
+In func, scan_en and scan_mode must be held low, scan_in is not used, and
+scan_out carries no function. The shift mode has scan_en and scan_mode high,
+and shifts the 8 chains from scan_in[c] to scan_out[c] on clk at up to 50 MHz.
+In scan_mode every clock gate is open and rst_n acts on the flip-flops
+directly, so rst_n must be held high during shift.

@@ -1,0 +1,726 @@
+==============================
+estuary-ec block specification
+==============================
+
+1. Design
+=========
+
+The estuary-ec block removes the modem's own transmit echo from the receive
+samples before they reach the equalizer. The modem transmits and receives on
+one frequency, so the echo from its feeder and antenna arrives with the far-end
+signal and must be estimated from the transmit reference and subtracted.
+
+The canceller is an overlap-save partitioned-block adaptive filter in the
+frequency domain. It works on blocks of 32 samples with 64-point transforms.
+Eight partitions of 32 taps cover 256 taps (33.3 us at 7.68 Msps) behind a
+coarse bulk delay B of 0 to 256 samples. The block runs at 138.24 MHz
+(7.233 ns), which is 18 cycles per sample, and processes one block every 576
+cycles. It is built flat in IHP SG13G2 from about 34,000 logic cells and ten
+SRAM macros, and it is delivered in two outlines from one synthesized netlist.
+
+1.1 Operation
+-------------
+
+Receive samples enter at the west edge, one every 18 cycles, and leave at the
+east edge exactly 4 cycles later with the echo estimate subtracted. The
+estimate of every sample has been computed in an earlier period and waits in
+memory, so the sample path never waits for the filter.
+
+Reference samples from the modulator enter on a valid/ready stream at the west
+edge and are written to a 256-word ring, which provides the bulk delay. In each
+period the one transform engine reads 64 reference samples from the ring and
+transforms them (X). It then transforms the error of the previous block, which
+is 32 zeros followed by that block's 32 cancelled samples (E). Two lanes
+multiply each bin's eight newest reference spectra by the bin's weights and sum
+them (filter pass), and the engine transforms the sum back to the time domain
+to give the echo estimate of the next block (y). The lanes then correct every
+weight by the product of the error spectrum and the conjugate reference
+spectrum, scaled by a per-bin step (update pass). The step control smooths the
+reference and residual power of each bin and sets the bin's step from their
+ratio. The ratios leave once a block on the monitor stream at the north edge.
+
+The reference stream also carries register writes and reads. Read responses
+leave on the monitor stream. Ports, registers and stream formats are given in
+the estuary-ec interface specification.
+
+1.2 Units
+---------
+
+Data flows from west to east. Table 1 lists the modules, one per file.
+
+Table 1. Modules
+
+================================  ==========================================================
+Module                            Function
+================================  ==========================================================
+estuary_ec                        top, memory wrappers, clock gates, reset synchronizer
+ec_frame                          ring write and read, framing, error subtraction,
+                                  sample path to the east edge
+ec_fft                            radix-2^2 single-path delay-feedback engine, 64 points,
+                                  three transforms a block, 16-word Y buffer
+ec_lane                           complex multiply-accumulate lane, bins k with
+                                  k mod LANES equal to its index, filter and update passes
+ec_step                           per-bin power smoothing, ratio, step and regularization
+ec_seq                            packet decoder, registers, block sequencer,
+                                  initialization pass, monitor stream
+ec_cmul                           pipelined complex multiplier, kept as a level of hierarchy
+                                  for equivalence checking
+ec_sram_1p_256x32,                SRAM wrappers with the read capture flip-flops
+ec_sram_2p_256x32,
+ec_sram_1p_64x64
+ec_clock_gate                     wrapper of sg13g2_slgcp_1
+ec_reset_sync                     two-stage reset synchronizer with scan bypass
+================================  ==========================================================
+
+LANES is the sizing parameter. It is 2 in this specification, and 1 is
+accepted (four partitions, 128 taps). The number of partitions is 4 × LANES.
+Every cycle number below is for LANES = 2.
+
+2. Block schedule
+=================
+
+2.1 Periods
+-----------
+
+Receive samples are numbered from 0, starting with the first sample taken after
+the initialization pass. Block b holds receive samples 32b to 32b + 31. Period
+p begins (its cycle 0) in the cycle in which receive sample 32p is taken, but
+never sooner than 576 cycles after period p − 1 began. Every period runs the
+same schedule from its own cycle 0.
+
+In period p the engine transforms X_{p+1} and E_{p−1}, the lanes filter for
+y_{p+1}, and the lanes update the weights from E_{p−1}. X_b denotes the
+reference spectrum whose newest 32 samples align with receive block b, E_b the
+error spectrum of block b, and y_b the echo estimate of block b. The filter
+pass of period p uses the weights left by the update for E_{p−2}, which ends at
+cycle 75 of period p.
+
+Table 2 gives the schedule of period p for a period in which the engine meets
+no wait at u_echo (section 4.4).
+
+Table 2. Schedule of period p
+
+==============  ====================================  =========================  =========================
+Cycles          Engine                                Lane 0                     Lane 1
+==============  ====================================  =========================  =========================
+0 to 63         X_{p+1} in, from the ring             update for E_{p−2}         update for E_{p−2}
+                                                      ends at 67                 ends at 75
+64 to 127       E_{p−1} in, 32 zeros then e_{p−1}
+                from u_echo
+73 to 136       X_{p+1} out to the histories,
+                lane 0's bins 73 to 104,
+                lane 1's bins 105 to 136
+128 to 200      zero flush, E_{p−1} out               filter for y_{p+1}         filter for y_{p+1}
+                137 to 200 to u_err                   from 132                   from 140
+201 to 400      Y_{p+1} in, natural bin order,        filter ends at 387,        filter ends at 395,
+                paced by the lanes                    update for E_{p−1}         update for E_{p−1}
+                                                      from 388                   from 396
+400 to 473      zero flush, y_{p+1} out to u_echo
+==============  ====================================  =========================  =========================
+
+The engine's registers move only when a word is pushed. The output at storage
+position i of a transform whose first input was push t0 appears at push
+t0 + 73 + i, so each transform needs 73 further pushes after its last input.
+The two zero flushes provide them.
+
+2.2 Lane passes
+---------------
+
+Each lane has one complex product, which serves both passes because the passes
+never overlap. A pass gives each bin 8 cycles, one per partition, and covers
+the lane's 32 bins in 256 cycles.
+
+The filter pass visits the lane's bins in natural order (lane 0: k = 0, 2, 4
+and so on). Lane 0 finishes a bin every 8 cycles from cycle 140 and lane 1 from
+cycle 148, and the engine takes Y_k in natural order from cycle 201. Bins
+finished before they can be pushed wait in the 16-word Y buffer, which holds at
+most 15 of them. The last push falls at cycle 396 plus the depth of the lane
+pipeline.
+
+The update pass visits the lane's bins in the order in which the engine writes
+them. The engine writes bin k at storage position i = bitrev6(k), and bins with
+i below 32 belong to lane 0. Slot s of lane l is therefore position 32l + s and
+bin bitrev6(32l + s), for s = 0 to 31. In this order each bin's retiring
+spectrum leaves the history before the next forward transform overwrites it
+(section 4.2). Lane 0 runs one slot ahead of lane 1, so it ends at cycle 67 of
+the next period, before the engine writes lane 0's bins from cycle 73.
+
+2.3 Sample path
+---------------
+
+The sample path has four registers: the input register at the west edge,
+subtraction of the estimate with saturation, a pipeline register that crosses
+toward the east, and the output register at the east edge. A receive sample
+taken in cycle t leaves in cycle t + 4. The estimate of a sample is read from
+u_echo before the sample arrives, and the sample path has priority at every
+memory it uses, so its latency never varies. Pipeline stages needed elsewhere
+are taken from the loop (section 2.5), never from this path.
+
+2.4 Throughput
+--------------
+
+A block of 32 samples at 18 cycles a sample takes 32 × 18 = 576 cycles, which
+is the period. The engine is pushed 64 + 64 + 73 + 64 + 73 = 338 times in a
+period and busy from cycle 0 to 473. Each lane forms 32 × 8 × 2 = 512 products
+a period, one a cycle, and its history takes 32 further writes, so the lane is
+busy 544 of 576 cycles. The sustained rate is one cancelled sample every 18
+cycles, which the workload run measures (section 10).
+
+2.5 Loop
+--------
+
+Weights updated from the error of block b must be in use for the estimate of
+block b + 3, and this loop must close within 1,152 cycles after the last sample
+of block b. Table 3 follows it for b = p − 1, in cycles of period p.
+
+Table 3. Loop from block p − 1 to the estimate y_{p+2}
+
+=======================================================  ====================
+Event                                                    Cycle of period p
+=======================================================  ====================
+last sample of block p − 1 taken                         −18
+E_{p−1} complete in u_err                                200
+update pass for E_{p−1}, lane 1 ends                     651 (75 of p + 1)
+last weight write of that pass                           about 661
+filter passes for y_{p+2}                                708 to 971
+last word of y_{p+2} written to u_echo                   about 1,056
+=======================================================  ====================
+
+The loop takes 1,056 + 18 = 1,074 cycles against the 1,152 allowed, which
+leaves 78 cycles. The pipeline stages that timing needs are paid from these 78
+cycles: two stages in each lane's complex product, two in each of the engine's
+twiddle multipliers, and the one-cycle waits of the engine at u_echo
+(section 4.4). The loop time is measured in every period and reported in the
+register LOOP_CYCLES and in each monitor header, and the testbench holds it
+to 1,152.
+
+3. Arithmetic
+=============
+
+The canceller is bit exact. The reference model and the RTL follow this section
+and must agree on every output word.
+
+3.1 Notation
+------------
+
+sat16(v) clamps v to −32768 to 32767 and sat24(v) to −2^23 to 2^23 − 1. The
+operator >>> is an arithmetic shift to the right (floor division by a power of
+two). rnd(v, s) = (v + 2^(s−1)) >>> s for s above 0, and rnd(v, 0) = v, which
+rounds half up. bitrev6(i) reverses the six bits of i. msb(v) is the index of
+the leading one of v, and msb(0) = 0. clamp(v, lo, hi) = min(max(v, lo), hi).
+Complex values are written a + jb. Sample and spectrum words hold I in bits
+31:16 and Q in bits 15:0.
+
+3.2 Transforms
+--------------
+
+The forward transform F is a 64-point radix-2^2 decimation in frequency. Its
+input x[0..63] is in natural order and is held in an array v in storage order,
+v[n] = x[n]. Three stages follow, s = 0, 1 and 2, with group lengths L of 64,
+16 and 4. At each stage the array is split into groups of L consecutive
+elements in storage order, and each group is processed as follows, with n
+counted within the group:
+
+#. BF2I. For n = 0 to L/2 − 1, with a = v[n] and b = v[n + L/2], set
+   v[n] = a + b and v[n + L/2] = a − b.
+#. BF2II, upper half. For n = 0 to L/4 − 1, with a = v[n] and
+   b = v[n + L/4], set v[n] = a + b and v[n + L/4] = a − b.
+#. BF2II, lower half. For n = 0 to L/4 − 1, with a = v[L/2 + n],
+   b = v[L/2 + n + L/4] and t = −jb = b_im − j b_re, set v[L/2 + n] = a + t
+   and v[L/2 + n + L/4] = a − t.
+#. Rounding. Every component c becomes (c + 1) >>> 1.
+#. Twiddle, after stages 0 and 1 only. The element at group offset
+   q × L/4 + n, for q = 0 to 3 and n = 0 to L/4 − 1, is multiplied by
+   W_L^(n × e(q)), with e(0) = 0, e(1) = 2, e(2) = 1 and e(3) = 3.
+
+W_L^r equals W_64^m with m = r × 64 / L. The coefficients are
+C[m] = floor(16384 cos(2πm/64) + 0.5) and S[m] = floor(16384 sin(2πm/64) + 0.5),
+both 16-bit signed, and W_64^m = C[m] − jS[m]. The product of a + jb with it is
+rnd(aC + bS, 14) + j rnd(bC − aS, 14). An exponent of 0 passes the element
+unchanged, which is also what the formula gives.
+
+After stage 2, storage position i holds bin k = bitrev6(i). The output is
+produced in storage order i = 0 to 63, so the bins leave in bit-reversed order,
+and every component is passed through sat16. F(x)[k] is close to DFT(x)[k] / 8.
+Intermediate values stay within 20 bits signed, and a model with unbounded
+integers gives identical results.
+
+The inverse G uses the same engine with swapped components,
+G(Y) = swap(F(swap(Y))) with swap(a + jb) = b + ja, applied to every input
+word and every output word. Its input is in natural bin order and its output
+position i holds time index n = bitrev6(i). G(Y)[n] is close to 8 × IDFT(Y)[n].
+
+3.3 Spectra and output
+----------------------
+
+The reference spectrum is X_b = F(r[32b − 32 − B .. 32b + 31 − B]), where r[m]
+is reference sample number m, read as zero where the ring cannot supply it
+(interface specification, section 3.3), and B is the bulk delay in use in the
+period that reads them. The error spectrum is E_b = F(32 zeros, e[32b ..
+32b + 31]). Every spectrum is zero before period 0.
+
+For receive sample n = 32b + m with m = 0 to 31, the cancelled sample is
+e[n] = sat16(d[n] − y_b[m]), on I and Q separately, where d is the receive
+sample. The same value leaves on the east edge and is stored as the error.
+y_0 is zero, because the initialization pass clears u_echo.
+
+3.4 Filter pass
+---------------
+
+Period p computes y_{p+1}. For every bin k the lane forms the exact complex sum
+acc = W_0,k X_{p+1},k + W_1,k X_p,k + ... + W_7,k X_{p−6},k and rounds it to
+Y_k = sat16(rnd(acc_re, 21)) + j sat16(rnd(acc_im, 21)). W is the weight
+state after the update pass for E_{p−2}. The engine forms v = G(Y), and
+y_{p+1}[m] = v[32 + m] for m = 0 to 31, because overlap-save keeps the second
+half of the inverse.
+
+3.5 Step control and update pass
+--------------------------------
+
+The update pass that starts at cycle 388 of period p uses E_{p−1}. Every bin k
+is processed in the order of section 2.2, in these steps:
+
+#. Powers. sx = Xr^2 + Xi^2 of X_{p−1},k and se = Er^2 + Ei^2 of E_{p−1},k,
+   both 32-bit unsigned. ux = min(sx >> 12, 65535) and
+   ue = min(se >> 12, 65535). The 16-bit unsigned states are updated exactly,
+   PX_k = PX_k + ((ux − PX_k) >>> 3) and PE_k = PE_k + ((ue − PE_k) >>> 3).
+#. Ratio. ratio_k = msb(PE_k) − msb(PX_k) with the updated states, a signed
+   value from −15 to 15.
+#. Step. D_k = max(PX_k, REG_FLOOR) and
+   s_k = clamp(msb(D_k) − 5 + max(ratio_k, 0), STEP_MIN, STEP_MAX),
+   which lies in 0 to 31. When STEP_MIN is above STEP_MAX, STEP_MAX wins.
+#. Weights. For every partition j = 0 to 7, with X = X_{p−1−j},k and
+   E = E_{p−1},k, the exact product of conj(X) and E is
+   Pr = Xr Er + Xi Ei and Pi = Xr Ei − Xi Er. The weight becomes
+   W_j,k = sat24(W_j,k,re + rnd(Pr, s_k)) + j sat24(W_j,k,im + rnd(Pi, s_k)).
+
+When the pass settings hold an adaptation reset, every weight of the pass is
+written as zero instead. When they hold freeze and no reset, the weights are
+not written. The powers, ratios and the moves of retiring spectra go on in both
+cases. The step is a power of two, so the update needs no second product. The
+monitor frame of block p − 1 carries ratio_k and s_k of this pass.
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+Table 4 lists the ten macros. Each wrapper captures the read data in a scan
+flip-flop at the macro's pins with no logic in between, so a read presented in
+cycle c gives its data in cycle c + 2. A_DLY and B_DLY are tied to 1 and the
+BIST inputs to 0.
+
+Table 4. Macros
+
+========================  ================================  =====================================
+Instance                  Macro                             Contents
+========================  ================================  =====================================
+u_ring                    RM_IHPSG13_2P_256x32_c2_bm_bist   reference samples, 256 deep
+u_lane0.u_hist,           RM_IHPSG13_1P_256x32_c2_bm_bist   the eight newest reference spectra
+u_lane1.u_hist                                              of the lane's 32 bins
+u_lane0.u_wgt_i,          RM_IHPSG13_2P_256x32_c2_bm_bist   weights, 24-bit I and Q in separate
+u_lane0.u_wgt_q,                                            words, read on port A and written
+u_lane1.u_wgt_i,                                            on port B
+u_lane1.u_wgt_q
+u_echo                    RM_IHPSG13_1P_64x64_c2_bm_bist    echo estimate y and error e in the
+                                                            time domain
+u_err                     RM_IHPSG13_1P_64x64_c2_bm_bist    error spectrum E and one retiring
+                                                            reference spectrum
+u_state                   RM_IHPSG13_1P_64x64_c2_bm_bist    smoothed powers and the other
+                                                            retiring reference spectrum
+========================  ================================  =====================================
+
+The macro instance inside every wrapper is u_macro, so flat names take the form
+u_lane1.u_wgt_q.u_macro.
+
+4.2 Memory map
+--------------
+
+X_b is used by the filter passes for y_b to y_{b+7} and by the updates for E_b
+to E_{b+7}, so ten spectra are live in period p (X_{p−8} to X_{p+1}) while a
+history holds eight. The history keeps the eight newest, which the filter pass
+reads. The update pass of period p reads X_{p−7} and X_{p−8} from the upper
+halves of u_err and u_state, and after it has read X_{p−8} it writes X_{p−6}
+from the history into that same half. Spectra of even blocks retire into u_err
+and those of odd blocks into u_state. Table 5 gives the layout of every word.
+
+Table 5. Memory map
+
+=====================  ========================  =========  ==============================================
+Instance               Address                   Bits       Content
+=====================  ========================  =========  ==============================================
+u_ring                 n mod 256                 31:0       reference sample n
+u_lane*.u_hist         32 × (b mod 8) + s        31:0       X_b of the bin in slot s
+u_lane*.u_wgt_i        8s + j                    23:0       real part of W_j of the bin in slot s,
+                                                            bits 31:24 zero
+u_lane*.u_wgt_q        8s + j                    23:0       imaginary part, bits 31:24 zero
+u_echo                 m = 0 to 31               31:0       y_b[m] for even b
+                                                 63:32      y_b[m] for odd b
+u_echo                 32 + m                    31:0       e[32b + m] for even b
+                                                 63:32      e[32b + m] for odd b
+u_err                  i = 0 to 63               31:0       E_b of bin bitrev6(i)
+                                                 63:32      retiring X_c of bin bitrev6(i), c even
+u_state                i = 0 to 63               31:16      PX of bin bitrev6(i)
+                                                 15:0       PE of bin bitrev6(i)
+                                                 63:32      retiring X_c of bin bitrev6(i), c odd
+=====================  ========================  =========  ==============================================
+
+Slot s of lane l is the bin at engine position 32l + s (section 2.2). Each
+32-bit half of u_echo holds I in its upper and Q in its lower 16 bits. The two
+halves of u_echo double-buffer the blocks by parity. Block p reads estimate
+half p mod 2 while period p writes y_{p+1} into the other half, and block p
+writes its errors into half p mod 2 while the engine reads e_{p−1} from the
+other.
+
+4.3 Access plan
+---------------
+
+Table 6 gives, for each macro, which unit uses which port in which cycles of
+period p. The initialization pass, which clears all ten macros (section 5),
+is not repeated in the table.
+
+Table 6. Access plan
+
+==============  =====  ======================  ===================================================
+Instance        Port   Unit                    Cycles and accesses
+==============  =====  ======================  ===================================================
+u_ring          B      ec_frame                one write for each accepted reference sample,
+                                               at any cycle
+u_ring          A      ec_frame for ec_fft     0 to 63, sample 32p − B + i read in cycle i
+u_lane0.u_hist  A      ec_lane                 0 to 67, update for E_{p−2}, 6 reads per bin
+                       ec_fft via ec_lane      73 to 104, 32 writes of X_{p+1}
+                       ec_lane                 132 to 387, filter, 8 reads per bin
+                       ec_lane                 388 to 575, update for E_{p−1}, 6 reads per bin
+u_lane1.u_hist  A      ec_lane                 as lane 0, with update reads to 75, writes
+                                               105 to 136, filter 140 to 395, update from 396
+u_lane*.u_wgt   A      ec_lane                 filter reads 132 to 387 (lane 1: 140 to 395),
+                                               update reads 388 to 67 of p + 1 (396 to 75)
+u_lane*.u_wgt   B      ec_lane                 update writes, each a fixed pipeline depth after
+                                               the read of the same word
+u_echo          A      ec_frame, sample path   for each receive sample one estimate read
+                                               ahead of it and one error write, first priority
+                       ec_fft                  reads of e_{p−1} for pushes 96 to 127
+                       ec_fft                  32 writes of y_{p+1}, one every other push,
+                                               during the flush 400 to 473
+u_err           A      ec_fft                  64 writes of E_{p−1} into bits 31:0, 137 to 200
+                       ec_lane, ec_step        update, one read and at most one write per bin
+                                               and lane, 388 to 75 of p + 1
+u_state         A      ec_step                 update, one read and one write per bin and lane,
+                                               388 to 75 of p + 1
+==============  =====  ======================  ===================================================
+
+The update pass reads 6 history words per bin (X_{p−1} to X_{p−6}) and takes
+X_{p−7} and X_{p−8} from the upper halves of u_err and u_state. The read of
+X_{p−6} also serves the move into the retiring half. The filter pass reads all
+eight spectra it needs (X_{p+1} to X_{p−6}) from the history.
+
+4.4 Shared macros
+-----------------
+
+The single-port macros (u_lane*.u_hist, u_echo, u_err, u_state) see at most
+one access a cycle. The schedule gives each client its own cycles, and the
+wrapper of every single-port macro asserts that a read and a write request are
+never active in the same cycle.
+
+At u_echo the sample path comes first. An engine access that meets it waits
+one cycle, and the engine, which moves only when pushed, absorbs the wait.
+Each wait moves the engine's later events in that period one cycle later, and
+the loop pays for it (section 2.5). Table 2 is for a period without waits.
+
+The two lanes' update slots start in the same cycles, because lane 1 runs one
+slot behind lane 0. Their accesses to u_err and u_state are kept apart within
+each 8-cycle slot, lane 0 using the first four cycles and lane 1 the last four.
+
+The two-port macros have no conflict handling between their ports. In u_ring
+the free-word rule keeps the write away from any word whose data a read needs
+(interface specification, section 3.3). In a weight macro the update pass
+writes each word a fixed pipeline depth after reading it, no other access
+touches the word in between, and the filter and update passes of one lane
+never overlap.
+
+5. Clocks, modes and reset
+==========================
+
+The block has one clock domain. The scan shift clock arrives on clk, so the
+reset is the only asynchronous input. Table 7 lists the clock, the modes and
+the reset. The names are those of the sign-off limits.
+
+Table 7. Clocks, modes and reset
+
+=====================  ===============  ========================================================
+Item                   Name             Value
+=====================  ===============  ========================================================
+clock                  clk              7.233 ns (138.24 MHz) in func, 20.0 ns (50 MHz) in
+                                        shift
+uncertainty                             setup 0.22 ns, hold 0.05 ns, in both modes
+functional mode        func             scan_en = 0, scan_mode = 0
+scan shift mode        shift            scan_en = 1, scan_mode = 1
+reset                  rst_n            active low, asserted asynchronously, released through
+                                        a two-stage synchronizer, at least 4 cycles
+corners                                 slow 1.08 V, 125 C with 5% OCV for setup and hold,
+                                        fast corner for hold
+sign-off levels        ec_full, ec_cut  estuary_ec in the full and in the cut outline
+=====================  ===============  ========================================================
+
+All registers use the rising edge. Clock gates are ec_clock_gate cells
+(sg13g2_slgcp_1) and are used throughout. In
+scan_mode every clock gate is held open through its test enable and the reset
+synchronizer is bypassed, so rst_n acts on the flip-flops directly.
+
+The memories have no reset. After the synchronizer releases, the
+initialization pass writes zero to every word of all ten macros in parallel,
+all 64 bits of u_echo, u_err and u_state included, in 256 cycles. What every
+port does during reset and during this pass is given in the interface
+specification, section 6.
+
+6. Timing budgets
+=================
+
+The port budgets, measured against the mean clock arrival at the port
+registers, are given by port group in the estuary-ec integration notes,
+section 4. This section derives the internal margins.
+
+6.1 Period
+----------
+
+A register-to-register path has 7.233 − 0.22 = 7.013 ns at the slow corner.
+With the 5% late derate, its delay without derate, clock-to-output and setup
+included, must stay below 7.013 / 1.05 = 6.68 ns. The 24-by-16 complex product
+of a lane and the twiddle multiply of the engine exceed this, so each takes two
+stages, paid from the loop (section 2.5).
+
+6.2 SRAM read
+-------------
+
+The read path from a macro to its capture flip-flop is the tightest path of
+the block. Table 8 gives its budget at the slow corner.
+
+Table 8. SRAM read budget, slow corner
+
+=============================================================  ===========
+Item                                                           ns
+=============================================================  ===========
+period                                                         7.233
+setup uncertainty                                              −0.22
+macro clock-to-output, 5.25 ns at the lightest load,           −5.56
+about 5.30 ns at one flip-flop's load, × 1.05 derate
+setup of the capture scan flip-flop                            −0.30
+left for wire and clock skew                                   1.15
+macro clock advance                                            +0.80
+left with the advance                                          1.95
+=============================================================  ===========
+
+Without the advance, 1.15 ns must cover the wire and the skew between the
+macro clock and the capture flip-flop, and the gated branches of the register
+tree can take 0.3 ns of that. The macro clock pins are therefore taken from
+near the root of the tree, about 0.8 ns ahead of the register tree at the slow
+corner, which lends the read path that time. The paths into the macros give
+the same 0.8 ns back. They start at registers and need at most about 0.5 ns
+of macro setup (the enables), so more than 5 ns remain.
+
+6.3 SRAM input hold
+-------------------
+
+At the slow corner the data and mask inputs of the macros need 1.0 ns of hold
+and the address inputs about 0.8 ns. A flip-flop's clock-to-output is about
+0.3 ns, and the hold uncertainty is 0.05 ns. With the clocks aligned, the data
+and mask inputs miss hold by 0.3 − 1.0 − 0.05 = −0.75 ns and the address by
+−0.55 ns, on every input of the ten macros, so delay cells would crowd the
+macro pins in the narrowest channels. With the macro clock 0.8 ns ahead, the
+data and mask inputs have 0.3 + 0.8 − 1.0 − 0.05 = +0.05 ns and the address
++0.25 ns before any wire delay, and no delay cells are needed.
+
+At the fast corner the macros need 0.40 ns (data and mask) and 0.34 ns
+(address). The cells are about twice as fast there, so the advance falls to
+about 0.36 ns and clock-to-output to about 0.15 ns, which leaves about
++0.05 ns before wire delay. The margin is small at both corners, so a project
+script reports the advance at every corner, and hold is checked at both
+corners after the clock tree is built.
+
+7. Size
+=======
+
+The kit has no adder cells, so each adder bit of a product tree costs about
+four cells, and the arithmetic is chosen for area. One 24-by-16 complex product
+serves both passes of a lane, the step is a power of two, power smoothing uses
+squarers, and the twiddle multipliers take 16-bit coefficients. Table 9 is the
+estimate made before synthesis, which the first synthesis replaces. Cells are
+counted as synthesized logic cells, buffers and tie cells aside.
+
+Table 9. Size estimate before synthesis, LANES = 2
+
+=================================================  ===========  ===========
+Unit                                               Logic cells  Flip-flops
+=================================================  ===========  ===========
+ec_fft (63 complex delay words, two twiddle        12,500       3,000
+multipliers, 16-word Y buffer)
+ec_lane, each                                      7,500        700
+ec_step                                            4,500        400
+ec_frame                                           1,500        300
+ec_seq and wrappers                                3,000        600
+total                                              36,500       5,700
+=================================================  ===========  ===========
+
+The flip-flop counts include the pipeline registers of the multipliers. Tie
+cells for flip-flops without reset, clock buffers and repair buffers come on
+top and are reported apart. LANES is set after the first synthesis to the value
+within 1 to 2 that comes nearest 34,000 logic cells. The ceiling of the
+sign-off limits is 68,000 cells.
+
+8. Floorplan
+============
+
+8.1 Outline and utilization
+---------------------------
+
+Utilization is the standard-cell area (placed cells, buffers and tie cells,
+without fill) over the core area less the macro area. Table 10 gives the macro
+area from the LEF sizes.
+
+Table 10. Macro area
+
+================================  =================  ============  =====  ============
+Macro                             Size (um)          Area (um2)    Count  Total (um2)
+================================  =================  ============  =====  ============
+RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 × 136.97    96,267        5      481,333
+RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 × 118.78    49,488        2      98,977
+RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 × 64.36     50,489        3      151,467
+total                                                                     731,777
+================================  =================  ============  =====  ============
+
+The cell area is about 0.75 mm2. This is the estimate made before synthesis,
+and the first synthesis replaces it. At 45% utilization the cells need
+0.75 / 0.45 = 1.67 mm2, so the core is 1.67 + 0.73 = 2.40 mm2. The cut outline
+removes the top 12% of the height, which leaves 0.88 × 2.40 = 2.11 mm2 of core
+and 2.11 − 0.73 = 1.38 mm2 for cells, a utilization of 0.75 / 1.38 = 54%,
+about 55%. The outline is fixed from the cell area of the first synthesis and
+joins the sign-off limits at RTL freeze.
+
+8.2 Bands and macro rows
+------------------------
+
+The block is flat, and both outlines place all macros at the same absolute
+position. All macros therefore lie below the cut line. Each lane is a band
+along a long edge, with its two weight memories at the edge and its history
+memory on the inner side, all with their pins toward the band, so every lane
+memory faces its own logic. The center band holds the engine, the step
+control, framing and the sequencer. The macros that serve the center band sit
+in the two rows that bound it, with their pins toward it. Table 11 lists the
+rows from south to north.
+
+Table 11. Bands and rows, south to north
+
+=======================  ===============================================  ================
+Row or band              Contents                                         Macro pins face
+=======================  ===============================================  ================
+south macro row          u_lane0.u_wgt_i, u_lane0.u_wgt_q at the          north
+                         south edge
+lane 0 band              u_lane0 logic, ends of the scan chains
+lower inner row          u_ring at the west end, u_echo                   north
+                         u_lane0.u_hist                                   south
+center band              ec_frame at the west end, ec_fft, ec_step,
+                         ec_seq, output registers at the east end
+upper inner row          u_err, u_state                                   south
+                         u_lane1.u_hist                                   north
+lane 1 band              u_lane1 logic
+north macro row          u_lane1.u_wgt_i, u_lane1.u_wgt_q just below      south
+                         the cut line
+strip above the cut      no macros, full outline only
+=======================  ===============================================  ================
+
+The die width is set by the widest macro row. The upper inner row holds
+416.64 + 2 × 784.48 = 1,985.6 um of macros, the lower inner row
+702.83 + 784.48 + 416.64 = 1,904.0 um, and each weight row 2 × 702.83 =
+1,405.7 um. The die is therefore at least 1.99 mm wide plus the channels, and
+at 2.40 mm2 of core it is at most about 1.2 mm high. The gaps between the
+macros in each row are the vertical routing channels, because the macros block
+Metal1 to Metal4. They carry the lanes' connections to the center band and the
+routes to the north and south pins, and they are narrowest in the cut outline.
+Exact coordinates of the outlines, rows, channels and pins are defined in the
+flow scripts (floorplan stage), which find macros and pins by query.
+
+8.3 Pins
+--------
+
+Table 12 gives the signal pins per edge, from the port list of the interface
+specification, section 1.
+
+Table 12. Pins per edge
+
+=====  =============================================  =====
+Edge   Ports                                          Pins
+=====  =============================================  =====
+west   rx_valid, rx_i, rx_q                           33
+west   ref_valid, ref_ready, ref_type, ref_i, ref_q   36
+east   out_valid, out_i, out_q                        33
+north  mon_valid, mon_ready, mon_data                 34
+south  scan_en, scan_mode, scan_in, scan_out          18
+south  clk, rst_n                                     2
+total                                                 156
+=====  =============================================  =====
+
+The west pins sit at the west end of the center band next to u_ring and
+ec_frame, and the east pins at its east end next to the output registers. West,
+east and south pins keep their absolute positions in both outlines, so the
+west and east pins lie below the cut line. The north pins keep their order on
+the lower edge of the cut outline. They face the gap between lane 1's weight
+memories, through which the monitor wires pass, and the south pins face the
+gap between lane 0's weight memories.
+
+8.4 Power grid
+--------------
+
+The grid uses Metal5 and TopMetal1, and the block's VDD and VSS pins are on
+TopMetal1. Metal5 straps cross the macros' Metal4 supply pins, and the macros'
+VDD and VDDARRAY both connect to VDD. TopMetal2 belongs to the chip, whose
+grid feeds the block where its TopMetal2 straps meet the block's TopMetal1
+straps. Static IR drop is at most 3% per rail. Signals route on Metal1 to
+Metal5.
+
+8.5 Clock tree and scan
+-----------------------
+
+The clock tree is built at the slow corner with a fanout of at most 8, and
+its macro branches are taken from near the root (sections 6.2 and 6.3).
+
+Full scan is built in 8 balanced chains of about 5,700 / 8 = 713 flip-flops,
+stitched by placement. Every chain ends in the lane 0 band beside scan_out, so
+the last stage of each chain is close to its pin.
+
+9. Special cases
+================
+
+Receive intervals other than 18 cycles are counted, and every sample is still
+cancelled with a latency of 4. Because a period never begins sooner than 576
+cycles after the previous one, short intervals cannot make two periods overlap.
+Configuration writes reach the pass settings at cycle 388, so one update never
+mixes two settings. A new bulk delay takes effect at the next period and
+requests an adaptation reset, because the stored spectra no longer align. An
+adaptation reset, or a change of B, overrides freeze for one pass, and freeze
+then holds the zeros. A reference sample that the ring does not hold when it
+is read reads as zero and sets the underrun flag. After a reset or a break of
+either stream, a write to ALIGN restores the pairing of reference and receive
+samples. The exact rules, and the outcome wherever two requests meet, are in
+the interface specification, sections 2 to 7.
+
+10. Verification
+================
+
+A bit-exact reference model comes before the RTL and writes the stimulus and
+the expected outputs of every testbench run. The self-checking testbench
+(tb/ec_tb.sv) compares every output word with the model and checks that every
+cancelled sample leaves exactly 4 cycles after its receive sample. It prints
+FIGURE latency_cycles (largest), FIGURE latency_spread_cycles (largest less
+smallest), FIGURE loop_cycles (largest, from the monitor header, checked
+against the outputs) and FIGURE sample_cycles (sustained cycles per cancelled
+sample). The runs are workload, reset, config, freeze, delay, late_ref,
+intervals, stalls, mon_reset, packets, align and extremes, selected by
++test=NAME. The workload run is sustained traffic at 18-cycle intervals with
+the echo through a 256-tap path behind B = 40, gives the figures and the
+activity for power, and compares exactly. The stalls run compares loosely,
+because the testbench chooses its stalls as the run goes. There every ratio
+word received must equal the model's word for the same block (low 6 bits) and
+bin, each drop count must equal the frame words not received since the
+previous header 1, and read responses must equal the model's. The design
+review names the run that covers each finding.
