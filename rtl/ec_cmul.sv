@@ -1,0 +1,208 @@
+// ----------------------------------------------------------------------------
+// ec_cmul.sv  Two-stage pipelined exact complex multiplier
+// ----------------------------------------------------------------------------
+
+module ec_cmul #(
+  parameter int AW = 24,
+  parameter int BW = 17
+) (
+  input  logic                  clk,
+  input  logic                  enable,
+  input  logic signed [AW-1:0]  a_re,
+  input  logic signed [AW-1:0]  a_im,
+  input  logic signed [BW-1:0]  b_re,
+  input  logic signed [BW-1:0]  b_im,
+  output logic signed [AW+BW:0] p_re,
+  output logic signed [AW+BW:0] p_im
+);
+
+  // Each part of the result is the sum of two products. Stage 1 reduces
+  // the Booth rows of both products to one carry-save pair, stage 2 adds
+  // the pair. A full product and its carry chain in one stage does not
+  // fit the cycle at the slow corner.
+  localparam int WIDTH  = AW + BW + 1;
+  localparam int DIGITS = (BW + 1) / 2;
+  localparam int ROWS   = 2 * DIGITS + 3;
+
+  // Rows left after one level of 3:2 compression
+  function automatic int rows_after(input int rows);
+    return 2 * (rows / 3) + rows % 3;
+  endfunction
+
+  function automatic int rows_at(input int level);
+    int rows;
+    rows = ROWS;
+    for (int l = 0; l < level; l++) begin
+      rows = rows_after(rows);
+    end
+    return rows;
+  endfunction
+
+  function automatic int level_count();
+    int levels;
+    levels = 0;
+    for (int l = 0; l < 32; l++) begin
+      if (rows_at(l) > 2) begin
+        levels = l + 1;
+      end
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = level_count();
+
+  // Rows are summed as unsigned with the sign bit of each multiple
+  // inverted, and the constant below restores the signs of all
+  // 2 x DIGITS multiples (x = ~s 2^AW + low - 2^AW).
+  function automatic logic [WIDTH-1:0] sign_constant();
+    logic [WIDTH-1:0] unit;
+    logic [WIDTH-1:0] total;
+    unit = 1;
+    total = '0;
+    for (int j = 0; j < DIGITS; j++) begin
+      total = total - (unit << (AW + 2 * j + 1));
+    end
+    return total;
+  endfunction
+
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
+
+  // One Booth row: 0, a or 2a, inverted when negative, at digit weight
+  function automatic logic [WIDTH-1:0] booth_row(
+    input logic signed [AW-1:0] a,
+    input logic                 one,
+    input logic                 two,
+    input logic                 negative,
+    input int                   digit
+  );
+    logic signed [AW:0] multiple;
+    logic [AW:0]        flipped;
+    logic [WIDTH-1:0]   row;
+    if (one) begin
+      multiple = {a[AW-1], a};
+    end else if (two) begin
+      multiple = {a, 1'b0};
+    end else begin
+      multiple = '0;
+    end
+    flipped = multiple ^ {(AW + 1){negative}};
+    row = '0;
+    row[AW:0] = {~flipped[AW], flipped[AW-1:0]};
+    return row << (2 * digit);
+  endfunction
+
+  // Completes the two's complement of the negative rows
+  function automatic logic [WIDTH-1:0] negation_row(input logic [DIGITS-1:0] negative);
+    logic [WIDTH-1:0] row;
+    row = '0;
+    for (int j = 0; j < DIGITS; j++) begin
+      row[2 * j] = negative[j];
+    end
+    return row;
+  endfunction
+
+  // ==========================================================================
+  // Booth radix-4 digits of b
+  // ==========================================================================
+  logic [2*DIGITS:0] b_re_bits;
+  logic [2*DIGITS:0] b_im_bits;
+  logic [DIGITS-1:0] re_one;
+  logic [DIGITS-1:0] re_two;
+  logic [DIGITS-1:0] re_negative;
+  logic [DIGITS-1:0] im_one;
+  logic [DIGITS-1:0] im_two;
+  logic [DIGITS-1:0] im_negative;
+
+  // b sign-extended to whole digits, a zero below bit 0
+  assign b_re_bits[0] = 1'b0;
+  assign b_im_bits[0] = 1'b0;
+
+  for (genvar k = 0; k < 2 * DIGITS; k++) begin : g_extend
+    localparam int SOURCE = (k < BW) ? k : BW - 1;
+    assign b_re_bits[k+1] = b_re[SOURCE];
+    assign b_im_bits[k+1] = b_im[SOURCE];
+  end
+
+  for (genvar j = 0; j < DIGITS; j++) begin : g_digit
+    assign re_one[j] = b_re_bits[2*j+1] ^ b_re_bits[2*j];
+    assign re_two[j] = (b_re_bits[2*j+2] & ~b_re_bits[2*j+1] & ~b_re_bits[2*j]) | (~b_re_bits[2*j+2] & b_re_bits[2*j+1] & b_re_bits[2*j]);
+    assign re_negative[j] = b_re_bits[2*j+2];
+    assign im_one[j] = b_im_bits[2*j+1] ^ b_im_bits[2*j];
+    assign im_two[j] = (b_im_bits[2*j+2] & ~b_im_bits[2*j+1] & ~b_im_bits[2*j]) | (~b_im_bits[2*j+2] & b_im_bits[2*j+1] & b_im_bits[2*j]);
+    assign im_negative[j] = b_im_bits[2*j+2];
+  end
+
+  // ==========================================================================
+  // Rows: re = a_re b_re - a_im b_im, im = a_re b_im + a_im b_re
+  // ==========================================================================
+  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] level_re;
+  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] level_im;
+
+  for (genvar j = 0; j < DIGITS; j++) begin : g_row
+    assign level_re[0][2*j] = booth_row(a_re, re_one[j], re_two[j], re_negative[j], j);
+    assign level_re[0][2*j+1] = booth_row(a_im, im_one[j], im_two[j], ~im_negative[j], j);
+    assign level_im[0][2*j] = booth_row(a_re, im_one[j], im_two[j], im_negative[j], j);
+    assign level_im[0][2*j+1] = booth_row(a_im, re_one[j], re_two[j], re_negative[j], j);
+  end
+
+  assign level_re[0][2*DIGITS] = SIGN_CONSTANT;
+  assign level_re[0][2*DIGITS+1] = negation_row(re_negative);
+  assign level_re[0][2*DIGITS+2] = negation_row(~im_negative);
+  assign level_im[0][2*DIGITS] = SIGN_CONSTANT;
+  assign level_im[0][2*DIGITS+1] = negation_row(im_negative);
+  assign level_im[0][2*DIGITS+2] = negation_row(re_negative);
+
+  // ==========================================================================
+  // Carry-save tree, three rows into two per adder
+  // ==========================================================================
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    localparam int COUNT = rows_at(l);
+    localparam int GROUPS = COUNT / 3;
+    localparam int NEXT = rows_after(COUNT);
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+      assign level_re[l+1][2*g] = level_re[l][3*g] ^ level_re[l][3*g+1] ^ level_re[l][3*g+2];
+      assign level_re[l+1][2*g+1] = ((level_re[l][3*g] & level_re[l][3*g+1]) | (level_re[l][3*g] & level_re[l][3*g+2]) | (level_re[l][3*g+1] & level_re[l][3*g+2])) << 1;
+      assign level_im[l+1][2*g] = level_im[l][3*g] ^ level_im[l][3*g+1] ^ level_im[l][3*g+2];
+      assign level_im[l+1][2*g+1] = ((level_im[l][3*g] & level_im[l][3*g+1]) | (level_im[l][3*g] & level_im[l][3*g+2]) | (level_im[l][3*g+1] & level_im[l][3*g+2])) << 1;
+    end
+
+    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
+      assign level_re[l+1][r-GROUPS] = level_re[l][r];
+      assign level_im[l+1][r-GROUPS] = level_im[l][r];
+    end
+
+    for (genvar r = NEXT; r < ROWS; r++) begin : g_unused
+      assign level_re[l+1][r] = '0;
+      assign level_im[l+1][r] = '0;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 1: carry-save pairs
+  // ==========================================================================
+  logic [WIDTH-1:0] sum_re;
+  logic [WIDTH-1:0] carry_re;
+  logic [WIDTH-1:0] sum_im;
+  logic [WIDTH-1:0] carry_im;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      sum_re <= level_re[LEVELS][0];
+      carry_re <= level_re[LEVELS][1];
+      sum_im <= level_im[LEVELS][0];
+      carry_im <= level_im[LEVELS][1];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: carry-propagate adds, exact modulo 2^WIDTH
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      p_re <= sum_re + carry_re;
+      p_im <= sum_im + carry_im;
+    end
+  end
+
+endmodule

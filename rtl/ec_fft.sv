@@ -1,0 +1,601 @@
+// ----------------------------------------------------------------------------
+// ec_fft.sv  64-point radix-2^2 delay-feedback FFT engine
+// ----------------------------------------------------------------------------
+
+module ec_fft (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_enable,
+  input  logic               push,
+  input  logic               in_inverse,
+  input  logic signed [15:0] in_re,
+  input  logic signed [15:0] in_im,
+  output logic               out_valid,
+  output logic [5:0]         out_bin,
+  output logic signed [15:0] out_re,
+  output logic signed [15:0] out_im
+);
+
+  // Push on which each point of the pipeline sees word 0 of a transform.
+  // Every register adds one push and every butterfly its delay.
+  localparam int AT_BF2I0  = 1;
+  localparam int AT_BF2II0 = AT_BF2I0 + 32 + 1;
+  localparam int AT_CMUL0  = AT_BF2II0 + 16 + 1;
+  localparam int AT_BF2I1  = AT_CMUL0 + 2;
+  localparam int AT_BF2II1 = AT_BF2I1 + 8 + 1;
+  localparam int AT_CMUL1  = AT_BF2II1 + 4 + 1;
+  localparam int AT_BF2I2  = AT_CMUL1 + 2;
+  localparam int AT_BF2II2 = AT_BF2I2 + 2 + 1;
+  localparam int LATENCY   = AT_BF2II2 + 1;
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+  logic clock_control;
+  logic clock_stage0;
+  logic clock_stage1;
+  logic clock_stage2;
+
+  ec_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_enable),
+    .gclk        (clock_control)
+  );
+
+  ec_clock_gate u_gate_stage0 (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_enable),
+    .gclk        (clock_stage0)
+  );
+
+  ec_clock_gate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_enable),
+    .gclk        (clock_stage1)
+  );
+
+  ec_clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_enable),
+    .gclk        (clock_stage2)
+  );
+
+  // ==========================================================================
+  // Push count and transform direction
+  // ==========================================================================
+  logic [5:0] push_count;
+  logic [6:0] fill_count;
+  logic       filled;
+  logic       first_word;
+  logic       inverse_input;
+  logic       inverse_held;
+  logic       inverse_previous;
+  logic       inverse_output;
+
+  assign first_word = (push_count == 6'd0);
+  assign filled = (fill_count == 7'(LATENCY));
+  assign inverse_input = first_word ? in_inverse : inverse_held;
+
+  // The direction of a transform follows its words to the output, where its
+  // first result arrives on push LATENCY, within the next transform's input.
+  always_ff @(posedge clock_control or negedge rst_n) begin
+    if (!rst_n) begin
+      push_count <= '0;
+      fill_count <= '0;
+      inverse_held <= 1'b0;
+      inverse_previous <= 1'b0;
+      inverse_output <= 1'b0;
+    end else begin
+      push_count <= push_count + 6'd1;
+      if (!filled) begin
+        fill_count <= fill_count + 7'd1;
+      end
+      if (first_word) begin
+        inverse_held <= in_inverse;
+        inverse_previous <= inverse_held;
+      end
+      if (push_count == 6'(LATENCY - 1)) begin
+        inverse_output <= inverse_previous;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Input register, I and Q swapped for the inverse
+  // ==========================================================================
+  logic signed [15:0] input_re;
+  logic signed [15:0] input_im;
+
+  always_ff @(posedge clock_stage0) begin
+    input_re <= inverse_input ? in_im : in_re;
+    input_im <= inverse_input ? in_re : in_im;
+  end
+
+  // ==========================================================================
+  // Stage 0 BF2I, delay 32
+  // ==========================================================================
+  logic [5:0]         bf2i0_position;
+  logic               bf2i0_active;
+  logic [31:0][16:0]  bf2i0_line_re;
+  logic [31:0][16:0]  bf2i0_line_im;
+  logic signed [16:0] bf2i0_head_re;
+  logic signed [16:0] bf2i0_head_im;
+  logic signed [16:0] bf2i0_sum_re;
+  logic signed [16:0] bf2i0_sum_im;
+  logic signed [16:0] bf2i0_difference_re;
+  logic signed [16:0] bf2i0_difference_im;
+  logic signed [16:0] bf2i0_feed_re;
+  logic signed [16:0] bf2i0_feed_im;
+  logic signed [16:0] bf2i0_out_re;
+  logic signed [16:0] bf2i0_out_im;
+
+  assign bf2i0_position = push_count - 6'(AT_BF2I0);
+  assign bf2i0_active = bf2i0_position[5];
+  assign bf2i0_head_re = bf2i0_line_re[31];
+  assign bf2i0_head_im = bf2i0_line_im[31];
+
+  assign bf2i0_sum_re = bf2i0_head_re + input_re;
+  assign bf2i0_sum_im = bf2i0_head_im + input_im;
+  assign bf2i0_difference_re = bf2i0_head_re - input_re;
+  assign bf2i0_difference_im = bf2i0_head_im - input_im;
+  assign bf2i0_feed_re = bf2i0_active ? bf2i0_difference_re : {input_re[15], input_re};
+  assign bf2i0_feed_im = bf2i0_active ? bf2i0_difference_im : {input_im[15], input_im};
+
+  always_ff @(posedge clock_stage0) begin
+    bf2i0_line_re <= {bf2i0_line_re[30:0], bf2i0_feed_re};
+    bf2i0_line_im <= {bf2i0_line_im[30:0], bf2i0_feed_im};
+    bf2i0_out_re <= bf2i0_active ? bf2i0_sum_re : bf2i0_head_re;
+    bf2i0_out_im <= bf2i0_active ? bf2i0_sum_im : bf2i0_head_im;
+  end
+
+  // ==========================================================================
+  // Stage 0 BF2II, delay 16, rounded
+  // ==========================================================================
+  logic [5:0]         bf2ii0_position;
+  logic               bf2ii0_active;
+  logic               bf2ii0_rotate;
+  logic [15:0][16:0]  bf2ii0_line_re;
+  logic [15:0][16:0]  bf2ii0_line_im;
+  logic signed [16:0] bf2ii0_head_re;
+  logic signed [16:0] bf2ii0_head_im;
+  logic signed [16:0] bf2ii0_operand_re;
+  logic signed [16:0] bf2ii0_operand_im;
+  logic signed [17:0] bf2ii0_plus_re;
+  logic signed [17:0] bf2ii0_plus_im;
+  logic signed [17:0] bf2ii0_minus_re;
+  logic signed [17:0] bf2ii0_minus_im;
+  logic signed [16:0] bf2ii0_sum_re;
+  logic signed [16:0] bf2ii0_sum_im;
+  logic signed [16:0] bf2ii0_difference_re;
+  logic signed [16:0] bf2ii0_difference_im;
+  logic signed [16:0] bf2ii0_feed_re;
+  logic signed [16:0] bf2ii0_feed_im;
+  logic signed [16:0] bf2ii0_out_re;
+  logic signed [16:0] bf2ii0_out_im;
+
+  assign bf2ii0_position = push_count - 6'(AT_BF2II0);
+  assign bf2ii0_active = bf2ii0_position[4];
+  assign bf2ii0_rotate = bf2ii0_position[5] & bf2ii0_position[4];
+  assign bf2ii0_head_re = bf2ii0_line_re[15];
+  assign bf2ii0_head_im = bf2ii0_line_im[15];
+
+  // Multiply by -j: b becomes (b_im, -b_re), so the imaginary sums swap
+  assign bf2ii0_operand_re = bf2ii0_rotate ? bf2i0_out_im : bf2i0_out_re;
+  assign bf2ii0_operand_im = bf2ii0_rotate ? bf2i0_out_re : bf2i0_out_im;
+
+  // Sums carry the rounding constant, the shift drops bit 0
+  assign bf2ii0_plus_re = bf2ii0_head_re + bf2ii0_operand_re + 18'sd1;
+  assign bf2ii0_plus_im = bf2ii0_head_im + bf2ii0_operand_im + 18'sd1;
+  assign bf2ii0_minus_re = bf2ii0_head_re - bf2ii0_operand_re + 18'sd1;
+  assign bf2ii0_minus_im = bf2ii0_head_im - bf2ii0_operand_im + 18'sd1;
+
+  assign bf2ii0_sum_re = bf2ii0_plus_re[17:1];
+  assign bf2ii0_sum_im = bf2ii0_rotate ? bf2ii0_minus_im[17:1] : bf2ii0_plus_im[17:1];
+  assign bf2ii0_difference_re = bf2ii0_minus_re[17:1];
+  assign bf2ii0_difference_im = bf2ii0_rotate ? bf2ii0_plus_im[17:1] : bf2ii0_minus_im[17:1];
+  assign bf2ii0_feed_re = bf2ii0_active ? bf2ii0_difference_re : bf2i0_out_re;
+  assign bf2ii0_feed_im = bf2ii0_active ? bf2ii0_difference_im : bf2i0_out_im;
+
+  always_ff @(posedge clock_stage0) begin
+    bf2ii0_line_re <= {bf2ii0_line_re[14:0], bf2ii0_feed_re};
+    bf2ii0_line_im <= {bf2ii0_line_im[14:0], bf2ii0_feed_im};
+    bf2ii0_out_re <= bf2ii0_active ? bf2ii0_sum_re : bf2ii0_head_re;
+    bf2ii0_out_im <= bf2ii0_active ? bf2ii0_sum_im : bf2ii0_head_im;
+  end
+
+  // ==========================================================================
+  // Stage 0 twiddle, W64 exponents
+  // ==========================================================================
+  logic [5:0]         coefficient0_position;
+  logic [31:0]        coefficient0_next;
+  logic signed [15:0] coefficient0_re;
+  logic signed [15:0] coefficient0_im;
+  logic signed [33:0] product0_re;
+  logic signed [33:0] product0_im;
+  logic signed [33:0] product0_rounded_re;
+  logic signed [33:0] product0_rounded_im;
+  logic signed [17:0] twiddle0_re;
+  logic signed [17:0] twiddle0_im;
+
+  // Coefficient is looked up one push ahead of its word
+  assign coefficient0_position = push_count - 6'(AT_CMUL0 - 1);
+
+  // Generated by tools/twiddle_table.py, stage 0
+  always_comb begin
+    case (coefficient0_position)
+      6'd0   : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd1   : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd2   : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd3   : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd4   : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd5   : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd6   : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd7   : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd8   : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd9   : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd10  : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd11  : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd12  : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd13  : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd14  : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd15  : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd16  : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd17  : coefficient0_next = {16'sd16069, -16'sd3196};
+      6'd18  : coefficient0_next = {16'sd15137, -16'sd6270};
+      6'd19  : coefficient0_next = {16'sd13623, -16'sd9102};
+      6'd20  : coefficient0_next = {16'sd11585, -16'sd11585};
+      6'd21  : coefficient0_next = {16'sd9102, -16'sd13623};
+      6'd22  : coefficient0_next = {16'sd6270, -16'sd15137};
+      6'd23  : coefficient0_next = {16'sd3196, -16'sd16069};
+      6'd24  : coefficient0_next = {16'sd0, -16'sd16384};
+      6'd25  : coefficient0_next = {-16'sd3196, -16'sd16069};
+      6'd26  : coefficient0_next = {-16'sd6270, -16'sd15137};
+      6'd27  : coefficient0_next = {-16'sd9102, -16'sd13623};
+      6'd28  : coefficient0_next = {-16'sd11585, -16'sd11585};
+      6'd29  : coefficient0_next = {-16'sd13623, -16'sd9102};
+      6'd30  : coefficient0_next = {-16'sd15137, -16'sd6270};
+      6'd31  : coefficient0_next = {-16'sd16069, -16'sd3196};
+      6'd32  : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd33  : coefficient0_next = {16'sd16305, -16'sd1606};
+      6'd34  : coefficient0_next = {16'sd16069, -16'sd3196};
+      6'd35  : coefficient0_next = {16'sd15679, -16'sd4756};
+      6'd36  : coefficient0_next = {16'sd15137, -16'sd6270};
+      6'd37  : coefficient0_next = {16'sd14449, -16'sd7723};
+      6'd38  : coefficient0_next = {16'sd13623, -16'sd9102};
+      6'd39  : coefficient0_next = {16'sd12665, -16'sd10394};
+      6'd40  : coefficient0_next = {16'sd11585, -16'sd11585};
+      6'd41  : coefficient0_next = {16'sd10394, -16'sd12665};
+      6'd42  : coefficient0_next = {16'sd9102, -16'sd13623};
+      6'd43  : coefficient0_next = {16'sd7723, -16'sd14449};
+      6'd44  : coefficient0_next = {16'sd6270, -16'sd15137};
+      6'd45  : coefficient0_next = {16'sd4756, -16'sd15679};
+      6'd46  : coefficient0_next = {16'sd3196, -16'sd16069};
+      6'd47  : coefficient0_next = {16'sd1606, -16'sd16305};
+      6'd48  : coefficient0_next = {16'sd16384, 16'sd0};
+      6'd49  : coefficient0_next = {16'sd15679, -16'sd4756};
+      6'd50  : coefficient0_next = {16'sd13623, -16'sd9102};
+      6'd51  : coefficient0_next = {16'sd10394, -16'sd12665};
+      6'd52  : coefficient0_next = {16'sd6270, -16'sd15137};
+      6'd53  : coefficient0_next = {16'sd1606, -16'sd16305};
+      6'd54  : coefficient0_next = {-16'sd3196, -16'sd16069};
+      6'd55  : coefficient0_next = {-16'sd7723, -16'sd14449};
+      6'd56  : coefficient0_next = {-16'sd11585, -16'sd11585};
+      6'd57  : coefficient0_next = {-16'sd14449, -16'sd7723};
+      6'd58  : coefficient0_next = {-16'sd16069, -16'sd3196};
+      6'd59  : coefficient0_next = {-16'sd16305, 16'sd1606};
+      6'd60  : coefficient0_next = {-16'sd15137, 16'sd6270};
+      6'd61  : coefficient0_next = {-16'sd12665, 16'sd10394};
+      6'd62  : coefficient0_next = {-16'sd9102, 16'sd13623};
+      6'd63  : coefficient0_next = {-16'sd4756, 16'sd15679};
+    endcase
+  end
+  // End of generated table, stage 0
+
+  always_ff @(posedge clock_stage0) begin
+    coefficient0_re <= coefficient0_next[31:16];
+    coefficient0_im <= coefficient0_next[15:0];
+  end
+
+  ec_cmul #(
+    .AW (17),
+    .BW (16)
+  ) u_cmul0 (
+    .clk    (clock_stage0),
+    .enable (1'b1),
+    .a_re   (bf2ii0_out_re),
+    .a_im   (bf2ii0_out_im),
+    .b_re   (coefficient0_re),
+    .b_im   (coefficient0_im),
+    .p_re   (product0_re),
+    .p_im   (product0_im)
+  );
+
+  assign product0_rounded_re = product0_re + 34'sd8192;
+  assign product0_rounded_im = product0_im + 34'sd8192;
+  assign twiddle0_re = product0_rounded_re[31:14];
+  assign twiddle0_im = product0_rounded_im[31:14];
+
+  // ==========================================================================
+  // Stage 1 BF2I, delay 8
+  // ==========================================================================
+  logic [5:0]         bf2i1_position;
+  logic               bf2i1_active;
+  logic [7:0][18:0]   bf2i1_line_re;
+  logic [7:0][18:0]   bf2i1_line_im;
+  logic signed [18:0] bf2i1_head_re;
+  logic signed [18:0] bf2i1_head_im;
+  logic signed [18:0] bf2i1_sum_re;
+  logic signed [18:0] bf2i1_sum_im;
+  logic signed [18:0] bf2i1_difference_re;
+  logic signed [18:0] bf2i1_difference_im;
+  logic signed [18:0] bf2i1_feed_re;
+  logic signed [18:0] bf2i1_feed_im;
+  logic signed [18:0] bf2i1_out_re;
+  logic signed [18:0] bf2i1_out_im;
+
+  assign bf2i1_position = push_count - 6'(AT_BF2I1);
+  assign bf2i1_active = bf2i1_position[3];
+  assign bf2i1_head_re = bf2i1_line_re[7];
+  assign bf2i1_head_im = bf2i1_line_im[7];
+
+  assign bf2i1_sum_re = bf2i1_head_re + twiddle0_re;
+  assign bf2i1_sum_im = bf2i1_head_im + twiddle0_im;
+  assign bf2i1_difference_re = bf2i1_head_re - twiddle0_re;
+  assign bf2i1_difference_im = bf2i1_head_im - twiddle0_im;
+  assign bf2i1_feed_re = bf2i1_active ? bf2i1_difference_re : {twiddle0_re[17], twiddle0_re};
+  assign bf2i1_feed_im = bf2i1_active ? bf2i1_difference_im : {twiddle0_im[17], twiddle0_im};
+
+  always_ff @(posedge clock_stage1) begin
+    bf2i1_line_re <= {bf2i1_line_re[6:0], bf2i1_feed_re};
+    bf2i1_line_im <= {bf2i1_line_im[6:0], bf2i1_feed_im};
+    bf2i1_out_re <= bf2i1_active ? bf2i1_sum_re : bf2i1_head_re;
+    bf2i1_out_im <= bf2i1_active ? bf2i1_sum_im : bf2i1_head_im;
+  end
+
+  // ==========================================================================
+  // Stage 1 BF2II, delay 4, rounded
+  // ==========================================================================
+  logic [5:0]         bf2ii1_position;
+  logic               bf2ii1_active;
+  logic               bf2ii1_rotate;
+  logic [3:0][18:0]   bf2ii1_line_re;
+  logic [3:0][18:0]   bf2ii1_line_im;
+  logic signed [18:0] bf2ii1_head_re;
+  logic signed [18:0] bf2ii1_head_im;
+  logic signed [18:0] bf2ii1_operand_re;
+  logic signed [18:0] bf2ii1_operand_im;
+  logic signed [19:0] bf2ii1_plus_re;
+  logic signed [19:0] bf2ii1_plus_im;
+  logic signed [19:0] bf2ii1_minus_re;
+  logic signed [19:0] bf2ii1_minus_im;
+  logic signed [18:0] bf2ii1_sum_re;
+  logic signed [18:0] bf2ii1_sum_im;
+  logic signed [18:0] bf2ii1_difference_re;
+  logic signed [18:0] bf2ii1_difference_im;
+  logic signed [18:0] bf2ii1_feed_re;
+  logic signed [18:0] bf2ii1_feed_im;
+  logic signed [18:0] bf2ii1_out_re;
+  logic signed [18:0] bf2ii1_out_im;
+
+  assign bf2ii1_position = push_count - 6'(AT_BF2II1);
+  assign bf2ii1_active = bf2ii1_position[2];
+  assign bf2ii1_rotate = bf2ii1_position[3] & bf2ii1_position[2];
+  assign bf2ii1_head_re = bf2ii1_line_re[3];
+  assign bf2ii1_head_im = bf2ii1_line_im[3];
+
+  assign bf2ii1_operand_re = bf2ii1_rotate ? bf2i1_out_im : bf2i1_out_re;
+  assign bf2ii1_operand_im = bf2ii1_rotate ? bf2i1_out_re : bf2i1_out_im;
+
+  assign bf2ii1_plus_re = bf2ii1_head_re + bf2ii1_operand_re + 20'sd1;
+  assign bf2ii1_plus_im = bf2ii1_head_im + bf2ii1_operand_im + 20'sd1;
+  assign bf2ii1_minus_re = bf2ii1_head_re - bf2ii1_operand_re + 20'sd1;
+  assign bf2ii1_minus_im = bf2ii1_head_im - bf2ii1_operand_im + 20'sd1;
+
+  assign bf2ii1_sum_re = bf2ii1_plus_re[19:1];
+  assign bf2ii1_sum_im = bf2ii1_rotate ? bf2ii1_minus_im[19:1] : bf2ii1_plus_im[19:1];
+  assign bf2ii1_difference_re = bf2ii1_minus_re[19:1];
+  assign bf2ii1_difference_im = bf2ii1_rotate ? bf2ii1_plus_im[19:1] : bf2ii1_minus_im[19:1];
+  assign bf2ii1_feed_re = bf2ii1_active ? bf2ii1_difference_re : bf2i1_out_re;
+  assign bf2ii1_feed_im = bf2ii1_active ? bf2ii1_difference_im : bf2i1_out_im;
+
+  always_ff @(posedge clock_stage1) begin
+    bf2ii1_line_re <= {bf2ii1_line_re[2:0], bf2ii1_feed_re};
+    bf2ii1_line_im <= {bf2ii1_line_im[2:0], bf2ii1_feed_im};
+    bf2ii1_out_re <= bf2ii1_active ? bf2ii1_sum_re : bf2ii1_head_re;
+    bf2ii1_out_im <= bf2ii1_active ? bf2ii1_sum_im : bf2ii1_head_im;
+  end
+
+  // ==========================================================================
+  // Stage 1 twiddle, W16 exponents
+  // ==========================================================================
+  logic [5:0]         coefficient1_count;
+  logic [3:0]         coefficient1_position;
+  logic [31:0]        coefficient1_next;
+  logic signed [15:0] coefficient1_re;
+  logic signed [15:0] coefficient1_im;
+  logic signed [35:0] product1_re;
+  logic signed [35:0] product1_im;
+  logic signed [35:0] product1_rounded_re;
+  logic signed [35:0] product1_rounded_im;
+  logic signed [18:0] twiddle1_re;
+  logic signed [18:0] twiddle1_im;
+
+  assign coefficient1_count = push_count - 6'(AT_CMUL1 - 1);
+  assign coefficient1_position = coefficient1_count[3:0];
+
+  // Generated by tools/twiddle_table.py, stage 1
+  always_comb begin
+    case (coefficient1_position)
+      4'd0   : coefficient1_next = {16'sd16384, 16'sd0};
+      4'd1   : coefficient1_next = {16'sd16384, 16'sd0};
+      4'd2   : coefficient1_next = {16'sd16384, 16'sd0};
+      4'd3   : coefficient1_next = {16'sd16384, 16'sd0};
+      4'd4   : coefficient1_next = {16'sd16384, 16'sd0};
+      4'd5   : coefficient1_next = {16'sd11585, -16'sd11585};
+      4'd6   : coefficient1_next = {16'sd0, -16'sd16384};
+      4'd7   : coefficient1_next = {-16'sd11585, -16'sd11585};
+      4'd8   : coefficient1_next = {16'sd16384, 16'sd0};
+      4'd9   : coefficient1_next = {16'sd15137, -16'sd6270};
+      4'd10  : coefficient1_next = {16'sd11585, -16'sd11585};
+      4'd11  : coefficient1_next = {16'sd6270, -16'sd15137};
+      4'd12  : coefficient1_next = {16'sd16384, 16'sd0};
+      4'd13  : coefficient1_next = {16'sd6270, -16'sd15137};
+      4'd14  : coefficient1_next = {-16'sd11585, -16'sd11585};
+      4'd15  : coefficient1_next = {-16'sd15137, 16'sd6270};
+    endcase
+  end
+  // End of generated table, stage 1
+
+  always_ff @(posedge clock_stage1) begin
+    coefficient1_re <= coefficient1_next[31:16];
+    coefficient1_im <= coefficient1_next[15:0];
+  end
+
+  ec_cmul #(
+    .AW (19),
+    .BW (16)
+  ) u_cmul1 (
+    .clk    (clock_stage1),
+    .enable (1'b1),
+    .a_re   (bf2ii1_out_re),
+    .a_im   (bf2ii1_out_im),
+    .b_re   (coefficient1_re),
+    .b_im   (coefficient1_im),
+    .p_re   (product1_re),
+    .p_im   (product1_im)
+  );
+
+  assign product1_rounded_re = product1_re + 36'sd8192;
+  assign product1_rounded_im = product1_im + 36'sd8192;
+  assign twiddle1_re = product1_rounded_re[32:14];
+  assign twiddle1_im = product1_rounded_im[32:14];
+
+  // ==========================================================================
+  // Stage 2 BF2I, delay 2
+  // ==========================================================================
+  logic [5:0]         bf2i2_position;
+  logic               bf2i2_active;
+  logic [1:0][19:0]   bf2i2_line_re;
+  logic [1:0][19:0]   bf2i2_line_im;
+  logic signed [19:0] bf2i2_head_re;
+  logic signed [19:0] bf2i2_head_im;
+  logic signed [19:0] bf2i2_sum_re;
+  logic signed [19:0] bf2i2_sum_im;
+  logic signed [19:0] bf2i2_difference_re;
+  logic signed [19:0] bf2i2_difference_im;
+  logic signed [19:0] bf2i2_feed_re;
+  logic signed [19:0] bf2i2_feed_im;
+  logic signed [19:0] bf2i2_out_re;
+  logic signed [19:0] bf2i2_out_im;
+
+  assign bf2i2_position = push_count - 6'(AT_BF2I2);
+  assign bf2i2_active = bf2i2_position[1];
+  assign bf2i2_head_re = bf2i2_line_re[1];
+  assign bf2i2_head_im = bf2i2_line_im[1];
+
+  assign bf2i2_sum_re = bf2i2_head_re + twiddle1_re;
+  assign bf2i2_sum_im = bf2i2_head_im + twiddle1_im;
+  assign bf2i2_difference_re = bf2i2_head_re - twiddle1_re;
+  assign bf2i2_difference_im = bf2i2_head_im - twiddle1_im;
+  assign bf2i2_feed_re = bf2i2_active ? bf2i2_difference_re : {twiddle1_re[18], twiddle1_re};
+  assign bf2i2_feed_im = bf2i2_active ? bf2i2_difference_im : {twiddle1_im[18], twiddle1_im};
+
+  always_ff @(posedge clock_stage2) begin
+    bf2i2_line_re <= {bf2i2_line_re[0], bf2i2_feed_re};
+    bf2i2_line_im <= {bf2i2_line_im[0], bf2i2_feed_im};
+    bf2i2_out_re <= bf2i2_active ? bf2i2_sum_re : bf2i2_head_re;
+    bf2i2_out_im <= bf2i2_active ? bf2i2_sum_im : bf2i2_head_im;
+  end
+
+  // ==========================================================================
+  // Stage 2 BF2II, delay 1, rounded
+  // ==========================================================================
+  logic [5:0]         bf2ii2_position;
+  logic               bf2ii2_active;
+  logic               bf2ii2_rotate;
+  logic signed [19:0] bf2ii2_head_re;
+  logic signed [19:0] bf2ii2_head_im;
+  logic signed [19:0] bf2ii2_operand_re;
+  logic signed [19:0] bf2ii2_operand_im;
+  logic signed [20:0] bf2ii2_plus_re;
+  logic signed [20:0] bf2ii2_plus_im;
+  logic signed [20:0] bf2ii2_minus_re;
+  logic signed [20:0] bf2ii2_minus_im;
+  logic signed [19:0] bf2ii2_sum_re;
+  logic signed [19:0] bf2ii2_sum_im;
+  logic signed [19:0] bf2ii2_difference_re;
+  logic signed [19:0] bf2ii2_difference_im;
+  logic signed [19:0] bf2ii2_feed_re;
+  logic signed [19:0] bf2ii2_feed_im;
+  logic signed [19:0] bf2ii2_result_re;
+  logic signed [19:0] bf2ii2_result_im;
+
+  assign bf2ii2_position = push_count - 6'(AT_BF2II2);
+  assign bf2ii2_active = bf2ii2_position[0];
+  assign bf2ii2_rotate = bf2ii2_position[1] & bf2ii2_position[0];
+
+  assign bf2ii2_operand_re = bf2ii2_rotate ? bf2i2_out_im : bf2i2_out_re;
+  assign bf2ii2_operand_im = bf2ii2_rotate ? bf2i2_out_re : bf2i2_out_im;
+
+  assign bf2ii2_plus_re = bf2ii2_head_re + bf2ii2_operand_re + 21'sd1;
+  assign bf2ii2_plus_im = bf2ii2_head_im + bf2ii2_operand_im + 21'sd1;
+  assign bf2ii2_minus_re = bf2ii2_head_re - bf2ii2_operand_re + 21'sd1;
+  assign bf2ii2_minus_im = bf2ii2_head_im - bf2ii2_operand_im + 21'sd1;
+
+  assign bf2ii2_sum_re = bf2ii2_plus_re[20:1];
+  assign bf2ii2_sum_im = bf2ii2_rotate ? bf2ii2_minus_im[20:1] : bf2ii2_plus_im[20:1];
+  assign bf2ii2_difference_re = bf2ii2_minus_re[20:1];
+  assign bf2ii2_difference_im = bf2ii2_rotate ? bf2ii2_plus_im[20:1] : bf2ii2_minus_im[20:1];
+  assign bf2ii2_feed_re = bf2ii2_active ? bf2ii2_difference_re : bf2i2_out_re;
+  assign bf2ii2_feed_im = bf2ii2_active ? bf2ii2_difference_im : bf2i2_out_im;
+  assign bf2ii2_result_re = bf2ii2_active ? bf2ii2_sum_re : bf2ii2_head_re;
+  assign bf2ii2_result_im = bf2ii2_active ? bf2ii2_sum_im : bf2ii2_head_im;
+
+  always_ff @(posedge clock_stage2) begin
+    bf2ii2_head_re <= bf2ii2_feed_re;
+    bf2ii2_head_im <= bf2ii2_feed_im;
+  end
+
+  // ==========================================================================
+  // Output register, saturated, bins in bit-reversed order
+  // ==========================================================================
+  logic [5:0]         output_position;
+  logic signed [15:0] saturated_re;
+  logic signed [15:0] saturated_im;
+
+  function automatic logic signed [15:0] saturate16(input logic signed [19:0] value);
+    logic signed [15:0] result;
+    if (value > 20'sd32767) begin
+      result = 16'sd32767;
+    end else if (value < -20'sd32768) begin
+      result = -16'sd32768;
+    end else begin
+      result = value[15:0];
+    end
+    return result;
+  endfunction
+
+  assign output_position = push_count - 6'(LATENCY);
+  assign saturated_re = saturate16(bf2ii2_result_re);
+  assign saturated_im = saturate16(bf2ii2_result_im);
+
+  always_ff @(posedge clock_stage2) begin
+    out_re <= inverse_output ? saturated_im : saturated_re;
+    out_im <= inverse_output ? saturated_re : saturated_im;
+    out_bin <= {output_position[0], output_position[1], output_position[2], output_position[3], output_position[4], output_position[5]};
+  end
+
+  // One-cycle pulse after each push that loads a result
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= push & filled;
+    end
+  end
+
+endmodule

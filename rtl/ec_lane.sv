@@ -1,0 +1,723 @@
+// ----------------------------------------------------------------------------
+// ec_lane.sv  Complex multiply-accumulate lane, filter and update passes
+// ----------------------------------------------------------------------------
+
+module ec_lane #(
+  parameter int INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+
+  // Initialization pass
+  input  logic        init_active,
+  input  logic [7:0]  init_address,
+
+  // Pass control
+  input  logic        filter_start,
+  input  logic        update_start,
+  input  logic [2:0]  period_index,
+  input  logic        pass_reset,
+  input  logic        pass_freeze,
+  output logic        update_busy,
+
+  // Reference spectrum from the engine
+  input  logic        spectrum_write,
+  input  logic [4:0]  spectrum_bin,
+  input  logic [31:0] spectrum_word,
+
+  // Echo spectrum to the engine
+  output logic        estimate_valid,
+  output logic [31:0] estimate_word,
+  input  logic        estimate_pop,
+
+  // Shared error and state memories
+  output logic        error_read,
+  output logic        error_write,
+  output logic        state_read,
+  output logic        state_write,
+  output logic        state_upper,
+  output logic [5:0]  bin_address,
+  input  logic [63:0] error_read_data,
+  input  logic [63:0] state_read_data,
+
+  // Step unit
+  output logic        step_request,
+  output logic [31:0] step_spectrum,
+  input  logic [4:0]  step_shift
+);
+
+  localparam int FilterTicks = 256;
+  localparam int UpdateTicks = 266;
+  localparam int QueueDepth = 8;
+
+  function automatic logic signed [15:0] saturate16(input logic signed [24:0] value);
+    if (value > 25'sd32767) begin
+      saturate16 = 16'sd32767;
+    end else if (value < -25'sd32768) begin
+      saturate16 = -16'sd32768;
+    end else begin
+      saturate16 = value[15:0];
+    end
+  endfunction
+
+  function automatic logic signed [23:0] saturate24(input logic signed [26:0] value);
+    if (value > 27'sd8388607) begin
+      saturate24 = 24'sd8388607;
+    end else if (value < -27'sd8388608) begin
+      saturate24 = -24'sd8388608;
+    end else begin
+      saturate24 = value[23:0];
+    end
+  endfunction
+
+  function automatic logic signed [26:0] clamp_scaled(input logic signed [33:0] value);
+    if (value > 34'sd67108863) begin
+      clamp_scaled = 27'sd67108863;
+    end else if (value < -34'sd67108864) begin
+      clamp_scaled = -27'sd67108864;
+    end else begin
+      clamp_scaled = value[26:0];
+    end
+  endfunction
+
+  // Split accumulator to echo spectrum word, rounded at bit 21
+  function automatic logic signed [15:0] round_estimate(input logic signed [22:0] high, input logic carry, input logic [1:0] low);
+    logic signed [25:0] upper;
+    upper = $signed({high[22], high, low}) + $signed({23'd0, carry, 2'd1});
+    round_estimate = saturate16(upper[25:1]);
+  endfunction
+
+  // Reset opens the gates of reset flops, so the reset values also load when
+  // the reset is already low as the clock starts
+  logic reset_open;
+
+  assign reset_open = ~rst_n;
+
+  // ==========================================================================
+  // Pass control
+  // ==========================================================================
+  // The tick runs one cycle ahead of the accesses. Every strobe and address
+  // is decoded from the tick and registered, so the memories, the shared
+  // ports and the wide selects all start from flip-flops.
+  logic       control_clock;
+  logic       active;
+  logic       updating;
+  logic [8:0] tick;
+  logic [8:0] tick_last;
+  logic [2:0] period_held;
+  logic       pass_begin;
+  logic       draining;
+
+  assign pass_begin = filter_start | update_start;
+  assign tick_last = updating ? 9'(UpdateTicks - 1) : 9'(FilterTicks - 1);
+
+  ec_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (active | pass_begin | draining | reset_open),
+    .test_enable (scan_mode),
+    .gclk        (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      updating <= 1'b0;
+      tick <= '0;
+      period_held <= '0;
+    end else if (pass_begin) begin
+      active <= 1'b1;
+      updating <= update_start;
+      tick <= '0;
+      period_held <= period_index;
+    end else if (active) begin
+      if (tick == tick_last) begin
+        active <= 1'b0;
+      end else begin
+        tick <= tick + 9'd1;
+      end
+    end
+  end
+
+  // The update pass may start on the last tick of the filter pass, whose
+  // accumulate tail then overlaps the first update reads.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (pass_begin) begin
+        assert (!active || (!updating && tick == tick_last));
+      end
+    end
+  end
+
+  assign update_busy = active & updating;
+
+  // ==========================================================================
+  // Slot decode
+  // ==========================================================================
+  // A bin slot is 8 ticks. Update accesses at offsets 8 to 15 of a slot fall
+  // in the next slot and use the previous bin.
+  logic [2:0] phase;
+  logic [4:0] slot;
+  logic [4:0] slot_previous;
+  logic       slot_live;
+  logic       tail_live;
+  logic       filtering;
+  logic [4:0] bin_current;
+  logic [4:0] bin_previous;
+
+  assign phase = tick[2:0];
+  assign slot = tick[7:3];
+  assign slot_previous = slot - 5'd1;
+  assign slot_live = active & (tick < 9'd256);
+  assign tail_live = active & (tick >= 9'd8) & (tick < 9'd264);
+  assign filtering = active & ~updating;
+
+  // Filter in natural order, update in the order the engine writes
+  assign bin_current = updating ? {slot[0], slot[1], slot[2], slot[3], slot[4]} : slot;
+  assign bin_previous = {slot_previous[0], slot_previous[1], slot_previous[2], slot_previous[3], slot_previous[4]};
+
+  // Update pass partition order. X of p-8 sits in the error memory in even
+  // periods and in the state memory in odd ones.
+  logic [2:0] partition_error;
+  logic [2:0] partition_state;
+
+  assign partition_error = period_held[0] ? 3'd6 : 3'd7;
+  assign partition_state = period_held[0] ? 3'd7 : 3'd6;
+
+  // ==========================================================================
+  // Access decode
+  // ==========================================================================
+  logic       filter_next;
+  logic       history_next;
+  logic [2:0] history_age;
+  logic [4:0] history_bin;
+  logic [7:0] history_address_next;
+  logic       weight_update_next;
+  logic [2:0] weight_partition;
+  logic [4:0] weight_bin;
+  logic [7:0] weight_address_next;
+  logic       update_slot;
+  logic       update_tail;
+
+  assign filter_next = filtering & slot_live;
+  assign update_slot = update_busy & slot_live;
+  assign update_tail = update_busy & tail_live;
+
+  // Update history reads by phase: ages 0, 5, 1, 2, 3 then 4 in the next slot
+  always_comb begin
+    history_next = 1'b0;
+    history_age = 3'd0;
+    history_bin = bin_current;
+    if (filter_next) begin
+      history_next = 1'b1;
+      history_age = phase;
+    end else if (update_slot && phase == 3'd1) begin
+      history_next = 1'b1;
+      history_age = 3'd0;
+    end else if (update_slot && phase >= 3'd4) begin
+      history_next = 1'b1;
+      history_age = (phase == 3'd4) ? 3'd5 : phase - 3'd4;
+    end else if (update_tail && phase == 3'd0) begin
+      history_next = 1'b1;
+      history_age = 3'd4;
+      history_bin = bin_previous;
+    end
+  end
+
+  // Filter reads X of p+1-age, update reads X of p-1-age
+  assign history_address_next = filtering ? {period_held + 3'd1 - history_age, history_bin} : {period_held - 3'd1 - history_age, history_bin};
+
+  // Update weight reads: error, 0 and state partitions, then 5, 1, 2, 3, 4
+  always_comb begin
+    weight_update_next = 1'b0;
+    weight_partition = 3'd0;
+    weight_bin = bin_current;
+    if (update_slot && phase >= 3'd5) begin
+      weight_update_next = 1'b1;
+      if (phase == 3'd5) begin
+        weight_partition = partition_error;
+      end else if (phase == 3'd6) begin
+        weight_partition = 3'd0;
+      end else begin
+        weight_partition = partition_state;
+      end
+    end else if (update_tail && phase <= 3'd4) begin
+      weight_update_next = 1'b1;
+      weight_bin = bin_previous;
+      if (phase == 3'd0) begin
+        weight_partition = 3'd5;
+      end else begin
+        weight_partition = phase;
+      end
+    end
+  end
+
+  assign weight_address_next = filter_next ? {phase, slot} : {weight_partition, weight_bin};
+
+  // Registered strobes
+  logic       filter_read;
+  logic       history_read;
+  logic [7:0] history_read_address;
+  logic       weight_update_read;
+  logic       weight_read;
+  logic [7:0] weight_read_address;
+  logic       operand_a_update;
+  logic       operand_b_update;
+  logic [1:0] operand_b_source;
+  logic       shift_load;
+  logic       power_write;
+  logic       move_write;
+  logic       move_to_state;
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_read <= 1'b0;
+      history_read <= 1'b0;
+      weight_update_read <= 1'b0;
+      state_read <= 1'b0;
+      error_read <= 1'b0;
+      step_request <= 1'b0;
+      operand_a_update <= 1'b0;
+      operand_b_update <= 1'b0;
+      shift_load <= 1'b0;
+      power_write <= 1'b0;
+      move_write <= 1'b0;
+    end else begin
+      filter_read <= filter_next;
+      history_read <= history_next;
+      weight_update_read <= weight_update_next;
+      state_read <= update_slot & (phase == 3'd0);
+      error_read <= update_slot & (phase == 3'd1);
+      step_request <= update_slot & (phase == 3'd3);
+      operand_a_update <= update_slot & (phase == 3'd3);
+      operand_b_update <= (update_slot & (phase >= 3'd3)) | (update_tail & (phase <= 3'd2));
+      shift_load <= update_slot & (phase == 3'd5);
+      power_write <= update_slot & (phase == 3'd5);
+      move_write <= update_slot & (phase == 3'd6);
+    end
+  end
+
+  always_ff @(posedge control_clock) begin
+    history_read_address <= history_address_next;
+    weight_read_address <= weight_address_next;
+    bin_address <= {bin_current, 1'(INDEX)};
+    operand_b_source <= (phase == 3'd3) ? 2'd1 : ((phase == 3'd5) ? 2'd2 : 2'd0);
+    move_to_state <= period_held[0];
+  end
+
+  assign weight_read = filter_read | weight_update_read;
+
+  // ==========================================================================
+  // Lane memories
+  // ==========================================================================
+  logic        history_write;
+  logic [7:0]  history_write_address;
+  logic [31:0] history_write_data;
+  logic [31:0] history_data;
+  logic        weight_write;
+  logic [7:0]  weight_write_address;
+  logic [23:0] weight_new_re;
+  logic [23:0] weight_new_im;
+  logic [31:0] weight_write_re;
+  logic [31:0] weight_write_im;
+  logic [31:0] weight_data_re;
+  logic [31:0] weight_data_im;
+  logic        weight_store;
+  logic [7:0]  weight_store_address;
+  logic        weight_store_enable;
+
+  assign history_write = spectrum_write | init_active;
+  assign history_write_address = init_active ? init_address : {period_index + 3'd1, spectrum_bin};
+  assign history_write_data = init_active ? 32'd0 : spectrum_word;
+
+  ec_sram_1p_256x32 u_hist (
+    .clk     (clk),
+    .rd_en   (history_read),
+    .rd_addr (history_read_address),
+    .rd_data (history_data),
+    .wr_en   (history_write),
+    .wr_addr (history_write_address),
+    .wr_data (history_write_data)
+  );
+
+  // Freeze holds the weights, and a reset pass writes zero even when frozen
+  assign weight_store_enable = weight_store & (pass_reset | ~pass_freeze);
+  assign weight_write = weight_store_enable | init_active;
+  assign weight_write_address = init_active ? init_address : weight_store_address;
+  assign weight_write_re = (init_active | pass_reset) ? 32'd0 : {8'd0, weight_new_re};
+  assign weight_write_im = (init_active | pass_reset) ? 32'd0 : {8'd0, weight_new_im};
+
+  ec_sram_2p_256x32 u_wgt_i (
+    .clk     (clk),
+    .rd_en   (weight_read),
+    .rd_addr (weight_read_address),
+    .rd_data (weight_data_re),
+    .wr_en   (weight_write),
+    .wr_addr (weight_write_address),
+    .wr_data (weight_write_re)
+  );
+
+  ec_sram_2p_256x32 u_wgt_q (
+    .clk     (clk),
+    .rd_en   (weight_read),
+    .rd_addr (weight_read_address),
+    .rd_data (weight_data_im),
+    .wr_en   (weight_write),
+    .wr_addr (weight_write_address),
+    .wr_data (weight_write_im)
+  );
+
+  // ==========================================================================
+  // Error and state memory writes, update pass only
+  // ==========================================================================
+  // X of p-6 retires into an upper half, the powers go to the lower half
+  assign error_write = move_write & ~move_to_state;
+  assign state_write = power_write | (move_write & move_to_state);
+  assign state_upper = move_write;
+  assign step_spectrum = history_data;
+
+  // ==========================================================================
+  // Filter control pipeline
+  // ==========================================================================
+  logic [6:1] filter_valid;
+  logic [5:1] filter_first;
+  logic [6:1] filter_last;
+  logic       filter_read_first;
+  logic       filter_read_last;
+
+  always_ff @(posedge control_clock) begin
+    filter_read_first <= filter_next & (phase == 3'd0);
+    filter_read_last <= filter_next & (phase == 3'd7);
+  end
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_valid <= '0;
+      filter_first <= '0;
+      filter_last <= '0;
+    end else begin
+      filter_valid <= {filter_valid[5:1], filter_read};
+      filter_first <= {filter_first[4:1], filter_read & filter_read_first};
+      filter_last <= {filter_last[5:1], filter_read & filter_read_last};
+    end
+  end
+
+  // ==========================================================================
+  // Operands
+  // ==========================================================================
+  logic               operand_a_load;
+  logic               operand_b_load;
+  logic               operand_a_clock;
+  logic               operand_b_clock;
+  logic signed [23:0] operand_a_re;
+  logic signed [23:0] operand_a_im;
+  logic signed [16:0] operand_b_re;
+  logic signed [16:0] operand_b_im;
+  logic [31:0]        conjugate_source;
+  logic signed [16:0] source_re;
+  logic signed [16:0] source_im;
+
+  assign operand_a_load = filter_valid[2] | operand_a_update;
+  assign operand_b_load = filter_valid[2] | operand_b_update;
+
+  // Update operand order: error upper, history, state upper, then history
+  always_comb begin
+    case (operand_b_source)
+      2'd1: begin
+        conjugate_source = error_read_data[63:32];
+      end
+      2'd2: begin
+        conjugate_source = state_read_data[63:32];
+      end
+      default: begin
+        conjugate_source = history_data;
+      end
+    endcase
+  end
+
+  assign source_re = $signed({conjugate_source[31], conjugate_source[31:16]});
+  assign source_im = $signed({conjugate_source[15], conjugate_source[15:0]});
+
+  ec_clock_gate u_gate_operand_a (
+    .clk         (clk),
+    .enable      (operand_a_load),
+    .test_enable (scan_mode),
+    .gclk        (operand_a_clock)
+  );
+
+  ec_clock_gate u_gate_operand_b (
+    .clk         (clk),
+    .enable      (operand_b_load),
+    .test_enable (scan_mode),
+    .gclk        (operand_b_clock)
+  );
+
+  // Weight in the filter pass, error held for a whole bin in the update pass
+  always_ff @(posedge operand_a_clock) begin
+    if (filter_valid[2]) begin
+      operand_a_re <= weight_data_re[23:0];
+      operand_a_im <= weight_data_im[23:0];
+    end else begin
+      operand_a_re <= 24'($signed(error_read_data[31:16]));
+      operand_a_im <= 24'($signed(error_read_data[15:0]));
+    end
+  end
+
+  // Reference spectrum, conjugated in the update pass
+  always_ff @(posedge operand_b_clock) begin
+    if (filter_valid[2]) begin
+      operand_b_re <= $signed({history_data[31], history_data[31:16]});
+      operand_b_im <= $signed({history_data[15], history_data[15:0]});
+    end else begin
+      operand_b_re <= source_re;
+      operand_b_im <= -source_im;
+    end
+  end
+
+  // ==========================================================================
+  // Complex product, shared by both passes
+  // ==========================================================================
+  logic               product_clock;
+  logic signed [41:0] product_re;
+  logic signed [41:0] product_im;
+
+  ec_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (active | draining),
+    .test_enable (scan_mode),
+    .gclk        (product_clock)
+  );
+
+  ec_cmul #(
+    .AW (24),
+    .BW (17)
+  ) u_cmul (
+    .clk    (product_clock),
+    .enable (1'b1),
+    .a_re   (operand_a_re),
+    .a_im   (operand_a_im),
+    .b_re   (operand_b_re),
+    .b_im   (operand_b_im),
+    .p_re   (product_re),
+    .p_im   (product_im)
+  );
+
+  // ==========================================================================
+  // Filter accumulate and echo spectrum queue
+  // ==========================================================================
+  // The 45-bit sum is kept as a 22-bit low part and a 23-bit high part. The
+  // carry out of the low part enters the high part one cycle later, so each
+  // add is half as long. The rounding stage adds the last carry.
+  logic               accumulate_clock;
+  logic [21:0]        low_re;
+  logic [21:0]        low_im;
+  logic signed [22:0] high_re;
+  logic signed [22:0] high_im;
+  logic               carry_re;
+  logic               carry_im;
+  logic [22:0]        low_sum_re;
+  logic [22:0]        low_sum_im;
+  logic signed [22:0] high_sum_re;
+  logic signed [22:0] high_sum_im;
+
+  ec_clock_gate u_gate_accumulate (
+    .clk         (clk),
+    .enable      (filter_valid[5]),
+    .test_enable (scan_mode),
+    .gclk        (accumulate_clock)
+  );
+
+  assign low_sum_re = {1'b0, low_re} + {1'b0, product_re[21:0]};
+  assign low_sum_im = {1'b0, low_im} + {1'b0, product_im[21:0]};
+  assign high_sum_re = high_re + 23'($signed(product_re[41:22])) + {22'd0, carry_re};
+  assign high_sum_im = high_im + 23'($signed(product_im[41:22])) + {22'd0, carry_im};
+
+  // The first product of a bin replaces the sum, selected after the adders
+  always_ff @(posedge accumulate_clock) begin
+    if (filter_first[5]) begin
+      low_re <= product_re[21:0];
+      low_im <= product_im[21:0];
+      carry_re <= 1'b0;
+      carry_im <= 1'b0;
+      high_re <= 23'($signed(product_re[41:22]));
+      high_im <= 23'($signed(product_im[41:22]));
+    end else begin
+      low_re <= low_sum_re[21:0];
+      low_im <= low_sum_im[21:0];
+      carry_re <= low_sum_re[22];
+      carry_im <= low_sum_im[22];
+      high_re <= high_sum_re;
+      high_im <= high_sum_im;
+    end
+  end
+
+  logic        queue_push;
+  logic [31:0] queue_word;
+  logic [2:0]  queue_write_pointer;
+  logic [2:0]  queue_read_pointer;
+  logic [3:0]  queue_count;
+  logic [31:0] queue_entry [QueueDepth];
+  logic        queue_clock;
+
+  assign queue_push = filter_valid[6] & filter_last[6];
+  assign queue_word = {round_estimate(high_re, carry_re, low_re[21:20]), round_estimate(high_im, carry_im, low_im[21:20])};
+
+  for (genvar entry = 0; entry < QueueDepth; entry++) begin : g_queue
+    logic entry_clock;
+
+    ec_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (queue_push & (queue_write_pointer == 3'(entry))),
+      .test_enable (scan_mode),
+      .gclk        (entry_clock)
+    );
+
+    logic [31:0] entry_word;
+
+    always_ff @(posedge entry_clock) begin
+      entry_word <= queue_word;
+    end
+
+    assign queue_entry[entry] = entry_word;
+  end
+
+  ec_clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      (queue_push | estimate_pop | reset_open),
+    .test_enable (scan_mode),
+    .gclk        (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write_pointer <= '0;
+      queue_read_pointer <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write_pointer <= queue_write_pointer + 3'd1;
+      end
+      if (estimate_pop) begin
+        queue_read_pointer <= queue_read_pointer + 3'd1;
+      end
+      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, estimate_pop};
+    end
+  end
+
+  assign estimate_valid = (queue_count != 4'd0);
+  assign estimate_word = queue_entry[queue_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (queue_push) begin
+        assert (queue_count < 4'(QueueDepth));
+      end
+      if (estimate_pop) begin
+        assert (queue_count != 4'd0);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Weight update pipeline
+  // ==========================================================================
+  // Read W in c. Product and shift in c+1, add in c+2, saturate in c+3,
+  // write in c+4. The step shift of a bin arrives with its first product.
+  localparam int ScaledBits = 27;
+
+  logic                         shift_clock;
+  logic [4:0]                   shift_held;
+  logic                         stage_a_valid;
+  logic                         stage_b_valid;
+  logic                         stage_c_valid;
+  logic [7:0]                   stage_a_address;
+  logic [7:0]                   stage_b_address;
+  logic [7:0]                   stage_c_address;
+  logic                         stage_a_clock;
+  logic                         stage_b_clock;
+  logic                         stage_c_clock;
+  logic signed [33:0]           shifted_re;
+  logic signed [33:0]           shifted_im;
+  logic signed [ScaledBits-1:0] scaled_re;
+  logic signed [ScaledBits-1:0] scaled_im;
+  logic signed [ScaledBits:0]   sum_re;
+  logic signed [ScaledBits:0]   sum_im;
+
+  ec_clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (shift_load),
+    .test_enable (scan_mode),
+    .gclk        (shift_clock)
+  );
+
+  always_ff @(posedge shift_clock) begin
+    shift_held <= step_shift;
+  end
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_a_valid <= 1'b0;
+      stage_b_valid <= 1'b0;
+      stage_c_valid <= 1'b0;
+      weight_store <= 1'b0;
+    end else begin
+      stage_a_valid <= weight_update_read;
+      stage_b_valid <= stage_a_valid;
+      stage_c_valid <= stage_b_valid;
+      weight_store <= stage_c_valid;
+    end
+  end
+
+  always_ff @(posedge control_clock) begin
+    stage_a_address <= weight_read_address;
+    stage_b_address <= stage_a_address;
+    stage_c_address <= stage_b_address;
+    weight_store_address <= stage_c_address;
+  end
+
+  ec_clock_gate u_gate_stage_a (
+    .clk         (clk),
+    .enable      (stage_a_valid),
+    .test_enable (scan_mode),
+    .gclk        (stage_a_clock)
+  );
+
+  ec_clock_gate u_gate_stage_b (
+    .clk         (clk),
+    .enable      (stage_b_valid),
+    .test_enable (scan_mode),
+    .gclk        (stage_b_clock)
+  );
+
+  ec_clock_gate u_gate_stage_c (
+    .clk         (clk),
+    .enable      (stage_c_valid),
+    .test_enable (scan_mode),
+    .gclk        (stage_c_clock)
+  );
+
+  // (2P >>> s) is P >>> (s-1), and P >>> -1 for a shift of zero. Beyond 27
+  // bits the sum saturates whatever W is, so the shifted value is clamped.
+  assign shifted_re = $signed({product_re[32:0], 1'b0}) >>> shift_held;
+  assign shifted_im = $signed({product_im[32:0], 1'b0}) >>> shift_held;
+
+  always_ff @(posedge stage_a_clock) begin
+    scaled_re <= clamp_scaled(shifted_re);
+    scaled_im <= clamp_scaled(shifted_im);
+  end
+
+  // W + rnd(P, s) is (2W + 1 + scaled) >>> 1
+  always_ff @(posedge stage_b_clock) begin
+    sum_re <= (ScaledBits + 1)'($signed({weight_data_re[23:0], 1'b1})) + (ScaledBits + 1)'(scaled_re);
+    sum_im <= (ScaledBits + 1)'($signed({weight_data_im[23:0], 1'b1})) + (ScaledBits + 1)'(scaled_im);
+  end
+
+  always_ff @(posedge stage_c_clock) begin
+    weight_new_re <= saturate24(sum_re[ScaledBits:1]);
+    weight_new_im <= saturate24(sum_im[ScaledBits:1]);
+  end
+
+  // Pipelines still running after the last tick keep the control clock
+  assign draining = filter_read | history_read | weight_update_read | (filter_valid != 6'd0) | stage_a_valid | stage_b_valid | stage_c_valid | weight_store;
+
+endmodule

@@ -1,0 +1,238 @@
+// ----------------------------------------------------------------------------
+// ec_step.sv  Per-bin power smoothing, ratio and step shift
+// ----------------------------------------------------------------------------
+
+module ec_step (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               in_valid,
+  input  logic signed [15:0] x_re,
+  input  logic signed [15:0] x_im,
+  input  logic signed [15:0] e_re,
+  input  logic signed [15:0] e_im,
+  input  logic [15:0]        px_old,
+  input  logic [15:0]        pe_old,
+  input  logic [15:0]        reg_floor,
+  input  logic [4:0]         step_min,
+  input  logic [4:0]         step_max,
+  output logic               out_valid,
+  output logic [15:0]        px_new,
+  output logic [15:0]        pe_new,
+  output logic signed [7:0]  ratio,
+  output logic [4:0]         shift
+);
+
+  // Sum of two squares as 18 rows, reduced by a carry-save tree
+  localparam int SQUARE_ROWS = 9;
+  localparam int ROWS = 2 * SQUARE_ROWS;
+
+  // Index of the leading one, 0 for 0
+  function automatic logic [3:0] leading_one(input logic [15:0] value);
+    logic [3:0] index;
+    index = 4'd0;
+    for (int b = 1; b < 16; b++) begin
+      if (value[b]) begin
+        index = b[3:0];
+      end
+    end
+    return index;
+  endfunction
+
+  // Row i of the square of a signed word. With c the magnitude bits folded
+  // by the sign (ones' complement), x^2 = c^2 + s(2c + 1). Row i < 15 holds
+  // c_i (4^i + sum over j > i of c_j 2^(i+j+1)) in bits 2i to i + 15, row 15
+  // the s(2c + 1) term.
+  function automatic logic [31:0] square_row(input logic signed [15:0] value, input int i);
+    logic [14:0] folded;
+    logic [31:0] row;
+    folded = value[14:0] ^ {15{value[15]}};
+    if (i == 15) begin
+      row = value[15] ? {16'd0, folded, 1'b1} : 32'd0;
+    end else if (folded[i]) begin
+      row = (({17'd0, folded} >> (i + 1)) << (2 * i + 2)) | (32'd1 << (2 * i));
+    end else begin
+      row = 32'd0;
+    end
+    return row;
+  endfunction
+
+  // Rows i and i + 8 never overlap, so the 16 rows of a square pack into 9
+  function automatic logic [31:0] packed_row(input logic signed [15:0] value, input int r);
+    logic [31:0] row;
+    if (r < 7) begin
+      row = square_row(value, r) | square_row(value, r + 8);
+    end else if (r == 7) begin
+      row = square_row(value, 7);
+    end else begin
+      row = square_row(value, 15);
+    end
+    return row;
+  endfunction
+
+  // Rows left after one level of 3:2 compression
+  function automatic int rows_after(input int rows);
+    return 2 * (rows / 3) + rows % 3;
+  endfunction
+
+  function automatic int rows_at(input int level);
+    int rows;
+    rows = ROWS;
+    for (int l = 0; l < level; l++) begin
+      rows = rows_after(rows);
+    end
+    return rows;
+  endfunction
+
+  function automatic int level_count();
+    int levels;
+    levels = 0;
+    for (int l = 0; l < 32; l++) begin
+      if (rows_at(l) > 2) begin
+        levels = l + 1;
+      end
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = level_count();
+
+  // ==========================================================================
+  // Stage 1: powers in units of 2^12, and seven times the old state
+  // ==========================================================================
+  logic [LEVELS:0][ROWS-1:0][31:0] level_x;
+  logic [LEVELS:0][ROWS-1:0][31:0] level_e;
+  logic [31:0]                     power_x;
+  logic [31:0]                     power_e;
+  logic [4:0]                      step_lowest;
+  logic                            valid_1;
+  logic [15:0]                     unit_x;
+  logic [15:0]                     unit_e;
+  logic [18:0]                     seven_px;
+  logic [18:0]                     seven_pe;
+  logic [3:0]                      floor_msb_1;
+  logic [4:0]                      step_low_1;
+  logic [4:0]                      step_high_1;
+  logic [5:0]                      low_bound_1;
+  logic [5:0]                      high_bound_1;
+
+  // I and Q rows interleaved, so that rows of equal span share adders
+  for (genvar r = 0; r < SQUARE_ROWS; r++) begin : g_row
+    assign level_x[0][2*r] = packed_row(x_re, r);
+    assign level_x[0][2*r+1] = packed_row(x_im, r);
+    assign level_e[0][2*r] = packed_row(e_re, r);
+    assign level_e[0][2*r+1] = packed_row(e_im, r);
+  end
+
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    localparam int COUNT = rows_at(l);
+    localparam int GROUPS = COUNT / 3;
+    localparam int NEXT = rows_after(COUNT);
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_adder
+      assign level_x[l+1][2*g] = level_x[l][3*g] ^ level_x[l][3*g+1] ^ level_x[l][3*g+2];
+      assign level_x[l+1][2*g+1] = ((level_x[l][3*g] & level_x[l][3*g+1]) | (level_x[l][3*g] & level_x[l][3*g+2]) | (level_x[l][3*g+1] & level_x[l][3*g+2])) << 1;
+      assign level_e[l+1][2*g] = level_e[l][3*g] ^ level_e[l][3*g+1] ^ level_e[l][3*g+2];
+      assign level_e[l+1][2*g+1] = ((level_e[l][3*g] & level_e[l][3*g+1]) | (level_e[l][3*g] & level_e[l][3*g+2]) | (level_e[l][3*g+1] & level_e[l][3*g+2])) << 1;
+    end
+
+    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
+      assign level_x[l+1][r-GROUPS] = level_x[l][r];
+      assign level_e[l+1][r-GROUPS] = level_e[l][r];
+    end
+
+    for (genvar r = NEXT; r < ROWS; r++) begin : g_unused
+      assign level_x[l+1][r] = '0;
+      assign level_e[l+1][r] = '0;
+    end
+  end
+
+  // Largest sum is 2^31, so 32 bits hold it
+  assign power_x = level_x[LEVELS][0] + level_x[LEVELS][1];
+  assign power_e = level_e[LEVELS][0] + level_e[LEVELS][1];
+
+  // With STEP_MIN above STEP_MAX the clamp gives STEP_MAX, as it does with
+  // the lower bound lowered to STEP_MAX
+  assign step_lowest = (step_min > step_max) ? step_max : step_min;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+    end else begin
+      valid_1 <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    unit_x <= (power_x[31:28] != 4'd0) ? 16'hFFFF : power_x[27:12];
+    unit_e <= (power_e[31:28] != 4'd0) ? 16'hFFFF : power_e[27:12];
+    seven_px <= {px_old, 3'b000} - {3'b000, px_old};
+    seven_pe <= {pe_old, 3'b000} - {3'b000, pe_old};
+    floor_msb_1 <= leading_one(reg_floor);
+    step_low_1 <= step_lowest;
+    step_high_1 <= step_max;
+    low_bound_1 <= {1'b0, step_lowest} + 6'd5;
+    high_bound_1 <= {1'b0, step_max} + 6'd5;
+  end
+
+  // ==========================================================================
+  // Stage 2: smoothing, ratio and clamped shift
+  // ==========================================================================
+  logic [19:0]       smoothed_x;
+  logic [19:0]       smoothed_e;
+  logic [15:0]       px_next;
+  logic [15:0]       pe_next;
+  logic [3:0]        px_msb;
+  logic [3:0]        pe_msb;
+  logic [3:0]        larger_msb;
+  logic [4:0]        floor_excess;
+  logic signed [5:0] ratio_next;
+  logic [5:0]        shift_sum;
+  logic [5:0]        shift_offset;
+  logic [4:0]        shift_next;
+
+  // P + ((u - P) >>> 3) written as (u + 7P) >> 3, one add
+  assign smoothed_x = {4'd0, unit_x} + {1'b0, seven_px};
+  assign smoothed_e = {4'd0, unit_e} + {1'b0, seven_pe};
+  assign px_next = smoothed_x[18:3];
+  assign pe_next = smoothed_e[18:3];
+
+  assign px_msb = leading_one(px_next);
+  assign pe_msb = leading_one(pe_next);
+  assign ratio_next = $signed({2'b00, pe_msb}) - $signed({2'b00, px_msb});
+
+  // msb(max(PX, floor)) + max(ratio, 0) equals
+  // max(msb PX, msb PE) + max(msb floor - msb PX, 0), two terms side by side
+  assign larger_msb = (pe_msb > px_msb) ? pe_msb : px_msb;
+  assign floor_excess = (floor_msb_1 > px_msb) ? {1'b0, floor_msb_1 - px_msb} : 5'd0;
+  assign shift_sum = {2'b00, larger_msb} + {1'b0, floor_excess};
+
+  // Clamp of shift_sum - 5, with the bounds raised by 5 ahead of time so
+  // that the subtraction runs beside the compares
+  assign shift_offset = shift_sum - 6'd5;
+
+  always_comb begin
+    if (shift_sum < low_bound_1) begin
+      shift_next = step_low_1;
+    end else if (shift_sum > high_bound_1) begin
+      shift_next = step_high_1;
+    end else begin
+      shift_next = shift_offset[4:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    px_new <= px_next;
+    pe_new <= pe_next;
+    ratio <= {{2{ratio_next[5]}}, ratio_next};
+    shift <= shift_next;
+  end
+
+endmodule

@@ -1,0 +1,168 @@
+// ----------------------------------------------------------------------------
+// ec_cmul_tb.sv  Unit testbench of the complex multiplier
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module ec_cmul_tb;
+
+  localparam int CONFIGS = 6;
+
+  // +quick shortens the run for slow simulators: 4 by 3 alone exhaustive,
+  // 5000 random products at each other width
+  logic clk;
+  int   quick;
+  int   random_cycles;
+  int   errors [CONFIGS];
+  int   checked [CONFIGS];
+  logic done [CONFIGS];
+
+  initial begin
+    quick = 0;
+    void'($value$plusargs("quick=%d", quick));
+    random_cycles = (quick != 0) ? 5000 : 200000;
+  end
+
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  // Widths of the FFT twiddles (17, 19 by 16), the lanes (24 by 17) and
+  // small sizes that are run exhaustively
+  for (genvar c = 0; c < CONFIGS; c++) begin : g_config
+    localparam int AW = (c == 0) ? 4 : (c == 1) ? 5 : (c == 2) ? 6 : (c == 3) ? 17 : (c == 4) ? 19 : 24;
+    localparam int BW = (c == 0) ? 3 : (c == 1) ? 4 : (c == 2) ? 5 : (c == 3) ? 16 : (c == 4) ? 16 : 17;
+    localparam bit EXHAUSTIVE_SIZE = (c < 2);
+    localparam int SPACE = 2 * AW + 2 * BW;
+
+    logic                  enable;
+    logic signed [AW-1:0]  a_re;
+    logic signed [AW-1:0]  a_im;
+    logic signed [BW-1:0]  b_re;
+    logic signed [BW-1:0]  b_im;
+    logic signed [AW+BW:0] p_re;
+    logic signed [AW+BW:0] p_im;
+    longint                model1_re;
+    longint                model1_im;
+    longint                model2_re;
+    longint                model2_im;
+    int                    filled;
+    longint                index;
+    logic [31:0]           seed;
+    logic                  exhaustive;
+
+    ec_cmul #(
+      .AW (AW),
+      .BW (BW)
+    ) dut (
+      .clk    (clk),
+      .enable (enable),
+      .a_re   (a_re),
+      .a_im   (a_im),
+      .b_re   (b_re),
+      .b_im   (b_im),
+      .p_re   (p_re),
+      .p_im   (p_im)
+    );
+
+    function automatic logic [31:0] next_random();
+      seed = seed * 1103515245 + 12345;
+      return {seed[30:15], seed[30:15] ^ seed[15:0]};
+    endfunction
+
+    // Extreme values one time in four
+    function automatic longint operand(input int bits);
+      logic [31:0] pick;
+      pick = next_random();
+      case (pick[2:0])
+        3'd0: return -(longint'(1) << (bits - 1));
+        3'd1: return (longint'(1) << (bits - 1)) - 1;
+        default: return longint'($signed({next_random(), next_random()}));
+      endcase
+    endfunction
+
+    // Reference pipeline, advanced by enable like the design
+    always @(posedge clk) begin
+      if (enable) begin
+        model1_re <= longint'(a_re) * longint'(b_re) - longint'(a_im) * longint'(b_im);
+        model1_im <= longint'(a_re) * longint'(b_im) + longint'(a_im) * longint'(b_re);
+        model2_re <= model1_re;
+        model2_im <= model1_im;
+        if (filled < 2) begin
+          filled <= filled + 1;
+        end
+      end
+    end
+
+    initial begin
+      #1;
+      exhaustive = EXHAUSTIVE_SIZE && (quick == 0 || c == 0);
+      seed = 32'(c + 7);
+      filled = 0;
+      index = 0;
+      done[c] = 1'b0;
+      errors[c] = 0;
+      checked[c] = 0;
+      enable = 1'b0;
+      a_re = '0;
+      a_im = '0;
+      b_re = '0;
+      b_im = '0;
+      while (exhaustive ? (index < (longint'(1) << SPACE) + 4) : (index < longint'(random_cycles))) begin
+        @(negedge clk);
+        if (filled == 2) begin
+          checked[c]++;
+          if (longint'(p_re) != model2_re || longint'(p_im) != model2_im) begin
+            errors[c]++;
+            if (errors[c] < 5) begin
+              $display("ERROR %0dx%0d: p = %0d %0d, expected %0d %0d", AW, BW, p_re, p_im, model2_re, model2_im);
+            end
+          end
+        end
+
+        // Inputs change every cycle, and only enabled cycles count
+        enable = (next_random() % 4) != 0;
+        if (exhaustive) begin
+          {a_re, a_im, b_re, b_im} = SPACE'(index);
+          if (enable) begin
+            index++;
+          end
+        end else begin
+          a_re = AW'(operand(AW));
+          a_im = AW'(operand(AW));
+          b_re = BW'(operand(BW));
+          b_im = BW'(operand(BW));
+          index++;
+        end
+      end
+      done[c] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Summary
+  // ==========================================================================
+  initial begin
+    int total_errors;
+    int total_checked;
+    #20;
+    for (int c = 0; c < CONFIGS; c++) begin
+      wait (done[c]);
+    end
+    total_errors = 0;
+    total_checked = 0;
+    for (int c = 0; c < CONFIGS; c++) begin
+      total_errors += errors[c];
+      total_checked += checked[c];
+    end
+    if (total_errors == 0 && total_checked > 0) begin
+      $display("PASS ec_cmul_tb: %0d products checked at six widths", total_checked);
+      $finish;
+    end else begin
+      $display("FAIL ec_cmul_tb: %0d errors in %0d products", total_errors, total_checked);
+      $fatal(1);
+    end
+  end
+
+endmodule
