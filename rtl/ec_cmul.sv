@@ -26,7 +26,7 @@ module ec_cmul #(
 
   // Rows left after one level of 3:2 compression
   function automatic int rows_after(input int rows);
-    return 2 * (rows / 3) + rows % 3;
+    rows_after = 2 * (rows / 3) + rows % 3;
   endfunction
 
   function automatic int rows_at(input int level);
@@ -35,7 +35,7 @@ module ec_cmul #(
     for (int l = 0; l < level; l++) begin
       rows = rows_after(rows);
     end
-    return rows;
+    rows_at = rows;
   endfunction
 
   function automatic int level_count();
@@ -46,7 +46,7 @@ module ec_cmul #(
         levels = l + 1;
       end
     end
-    return levels;
+    level_count = levels;
   endfunction
 
   localparam int LEVELS = level_count();
@@ -62,7 +62,7 @@ module ec_cmul #(
     for (int j = 0; j < DIGITS; j++) begin
       total = total - (unit << (AW + 2 * j + 1));
     end
-    return total;
+    sign_constant = total;
   endfunction
 
   localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
@@ -88,7 +88,7 @@ module ec_cmul #(
     flipped = multiple ^ {(AW + 1){negative}};
     row = '0;
     row[AW:0] = {~flipped[AW], flipped[AW-1:0]};
-    return row << (2 * digit);
+    booth_row = row << (2 * digit);
   endfunction
 
   // Completes the two's complement of the negative rows
@@ -98,7 +98,33 @@ module ec_cmul #(
     for (int j = 0; j < DIGITS; j++) begin
       row[2 * j] = negative[j];
     end
-    return row;
+    negation_row = row;
+  endfunction
+
+  // Three rows into two per full adder, level by level, until two remain.
+  // Row r of a set occupies bits r x WIDTH upwards.
+  function automatic logic [2*WIDTH-1:0] compress(input logic [ROWS*WIDTH-1:0] rows);
+    logic [ROWS*WIDTH-1:0] current;
+    logic [ROWS*WIDTH-1:0] next;
+    logic [WIDTH-1:0]      x;
+    logic [WIDTH-1:0]      y;
+    logic [WIDTH-1:0]      z;
+    current = rows;
+    for (int l = 0; l < LEVELS; l++) begin
+      next = '0;
+      for (int g = 0; g < rows_at(l) / 3; g++) begin
+        x = current[3*g*WIDTH +: WIDTH];
+        y = current[(3*g+1)*WIDTH +: WIDTH];
+        z = current[(3*g+2)*WIDTH +: WIDTH];
+        next[2*g*WIDTH +: WIDTH] = x ^ y ^ z;
+        next[(2*g+1)*WIDTH +: WIDTH] = ((x & y) | (x & z) | (y & z)) << 1;
+      end
+      for (int r = 3 * (rows_at(l) / 3); r < rows_at(l); r++) begin
+        next[(r-rows_at(l)/3)*WIDTH +: WIDTH] = current[r*WIDTH +: WIDTH];
+      end
+      current = next;
+    end
+    compress = current[2*WIDTH-1:0];
   endfunction
 
   // ==========================================================================
@@ -135,48 +161,28 @@ module ec_cmul #(
   // ==========================================================================
   // Rows: re = a_re b_re - a_im b_im, im = a_re b_im + a_im b_re
   // ==========================================================================
-  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] level_re;
-  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] level_im;
+  logic [ROWS*WIDTH-1:0] rows_re;
+  logic [ROWS*WIDTH-1:0] rows_im;
+  logic [2*WIDTH-1:0]    pair_re;
+  logic [2*WIDTH-1:0]    pair_im;
 
-  for (genvar j = 0; j < DIGITS; j++) begin : g_row
-    assign level_re[0][2*j] = booth_row(a_re, re_one[j], re_two[j], re_negative[j], j);
-    assign level_re[0][2*j+1] = booth_row(a_im, im_one[j], im_two[j], ~im_negative[j], j);
-    assign level_im[0][2*j] = booth_row(a_re, im_one[j], im_two[j], im_negative[j], j);
-    assign level_im[0][2*j+1] = booth_row(a_im, re_one[j], re_two[j], re_negative[j], j);
+  always_comb begin
+    for (int j = 0; j < DIGITS; j++) begin
+      rows_re[2*j*WIDTH +: WIDTH] = booth_row(a_re, re_one[j], re_two[j], re_negative[j], j);
+      rows_re[(2*j+1)*WIDTH +: WIDTH] = booth_row(a_im, im_one[j], im_two[j], ~im_negative[j], j);
+      rows_im[2*j*WIDTH +: WIDTH] = booth_row(a_re, im_one[j], im_two[j], im_negative[j], j);
+      rows_im[(2*j+1)*WIDTH +: WIDTH] = booth_row(a_im, re_one[j], re_two[j], re_negative[j], j);
+    end
+    rows_re[2*DIGITS*WIDTH +: WIDTH] = SIGN_CONSTANT;
+    rows_re[(2*DIGITS+1)*WIDTH +: WIDTH] = negation_row(re_negative);
+    rows_re[(2*DIGITS+2)*WIDTH +: WIDTH] = negation_row(~im_negative);
+    rows_im[2*DIGITS*WIDTH +: WIDTH] = SIGN_CONSTANT;
+    rows_im[(2*DIGITS+1)*WIDTH +: WIDTH] = negation_row(im_negative);
+    rows_im[(2*DIGITS+2)*WIDTH +: WIDTH] = negation_row(re_negative);
   end
 
-  assign level_re[0][2*DIGITS] = SIGN_CONSTANT;
-  assign level_re[0][2*DIGITS+1] = negation_row(re_negative);
-  assign level_re[0][2*DIGITS+2] = negation_row(~im_negative);
-  assign level_im[0][2*DIGITS] = SIGN_CONSTANT;
-  assign level_im[0][2*DIGITS+1] = negation_row(im_negative);
-  assign level_im[0][2*DIGITS+2] = negation_row(re_negative);
-
-  // ==========================================================================
-  // Carry-save tree, three rows into two per adder
-  // ==========================================================================
-  for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int COUNT = rows_at(l);
-    localparam int GROUPS = COUNT / 3;
-    localparam int NEXT = rows_after(COUNT);
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_adder
-      assign level_re[l+1][2*g] = level_re[l][3*g] ^ level_re[l][3*g+1] ^ level_re[l][3*g+2];
-      assign level_re[l+1][2*g+1] = ((level_re[l][3*g] & level_re[l][3*g+1]) | (level_re[l][3*g] & level_re[l][3*g+2]) | (level_re[l][3*g+1] & level_re[l][3*g+2])) << 1;
-      assign level_im[l+1][2*g] = level_im[l][3*g] ^ level_im[l][3*g+1] ^ level_im[l][3*g+2];
-      assign level_im[l+1][2*g+1] = ((level_im[l][3*g] & level_im[l][3*g+1]) | (level_im[l][3*g] & level_im[l][3*g+2]) | (level_im[l][3*g+1] & level_im[l][3*g+2])) << 1;
-    end
-
-    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-      assign level_re[l+1][r-GROUPS] = level_re[l][r];
-      assign level_im[l+1][r-GROUPS] = level_im[l][r];
-    end
-
-    for (genvar r = NEXT; r < ROWS; r++) begin : g_unused
-      assign level_re[l+1][r] = '0;
-      assign level_im[l+1][r] = '0;
-    end
-  end
+  assign pair_re = compress(rows_re);
+  assign pair_im = compress(rows_im);
 
   // ==========================================================================
   // Stage 1: carry-save pairs
@@ -188,10 +194,10 @@ module ec_cmul #(
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      sum_re <= level_re[LEVELS][0];
-      carry_re <= level_re[LEVELS][1];
-      sum_im <= level_im[LEVELS][0];
-      carry_im <= level_im[LEVELS][1];
+      sum_re <= pair_re[WIDTH-1:0];
+      carry_re <= pair_re[2*WIDTH-1:WIDTH];
+      sum_im <= pair_im[WIDTH-1:0];
+      carry_im <= pair_im[2*WIDTH-1:WIDTH];
     end
   end
 

@@ -28,6 +28,10 @@ module ec_fft (
   localparam int AT_BF2II2 = AT_BF2I2 + 2 + 1;
   localparam int LATENCY   = AT_BF2II2 + 1;
 
+  // Word widths follow the largest value that each point can reach with
+  // full-scale input: 17 bits through stage 0, 18 after its twiddle, 19
+  // through stage 1 and 20 through stage 2.
+
   // ==========================================================================
   // Clock gates
   // ==========================================================================
@@ -76,6 +80,7 @@ module ec_fft (
   logic       inverse_previous;
   logic       inverse_output;
 
+  // Results before push LATENCY after reset belong to no transform
   assign first_word = (push_count == 6'd0);
   assign filled = (fill_count == 7'(LATENCY));
   assign inverse_input = first_word ? in_inverse : inverse_held;
@@ -576,7 +581,7 @@ module ec_fft (
     end else begin
       result = value[15:0];
     end
-    return result;
+    saturate16 = result;
   endfunction
 
   assign output_position = push_count - 6'(LATENCY);

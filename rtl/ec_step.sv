@@ -35,7 +35,7 @@ module ec_step (
         index = b[3:0];
       end
     end
-    return index;
+    leading_one = index;
   endfunction
 
   // Row i of the square of a signed word. With c the magnitude bits folded
@@ -53,7 +53,7 @@ module ec_step (
     end else begin
       row = 32'd0;
     end
-    return row;
+    square_row = row;
   endfunction
 
   // Rows i and i + 8 never overlap, so the 16 rows of a square pack into 9
@@ -66,12 +66,12 @@ module ec_step (
     end else begin
       row = square_row(value, 15);
     end
-    return row;
+    packed_row = row;
   endfunction
 
   // Rows left after one level of 3:2 compression
   function automatic int rows_after(input int rows);
-    return 2 * (rows / 3) + rows % 3;
+    rows_after = 2 * (rows / 3) + rows % 3;
   endfunction
 
   function automatic int rows_at(input int level);
@@ -80,7 +80,7 @@ module ec_step (
     for (int l = 0; l < level; l++) begin
       rows = rows_after(rows);
     end
-    return rows;
+    rows_at = rows;
   endfunction
 
   function automatic int level_count();
@@ -91,64 +91,74 @@ module ec_step (
         levels = l + 1;
       end
     end
-    return levels;
+    level_count = levels;
   endfunction
 
   localparam int LEVELS = level_count();
 
+  // Three rows into two per full adder, level by level, until two remain.
+  // Row r of a set occupies bits 32 r upwards.
+  function automatic logic [63:0] compress(input logic [ROWS*32-1:0] rows);
+    logic [ROWS*32-1:0] current;
+    logic [ROWS*32-1:0] next;
+    logic [31:0]        x;
+    logic [31:0]        y;
+    logic [31:0]        z;
+    current = rows;
+    for (int l = 0; l < LEVELS; l++) begin
+      next = '0;
+      for (int g = 0; g < rows_at(l) / 3; g++) begin
+        x = current[3*g*32 +: 32];
+        y = current[(3*g+1)*32 +: 32];
+        z = current[(3*g+2)*32 +: 32];
+        next[2*g*32 +: 32] = x ^ y ^ z;
+        next[(2*g+1)*32 +: 32] = ((x & y) | (x & z) | (y & z)) << 1;
+      end
+      for (int r = 3 * (rows_at(l) / 3); r < rows_at(l); r++) begin
+        next[(r-rows_at(l)/3)*32 +: 32] = current[r*32 +: 32];
+      end
+      current = next;
+    end
+    compress = current[63:0];
+  endfunction
+
   // ==========================================================================
   // Stage 1: powers in units of 2^12, and seven times the old state
   // ==========================================================================
-  logic [LEVELS:0][ROWS-1:0][31:0] level_x;
-  logic [LEVELS:0][ROWS-1:0][31:0] level_e;
-  logic [31:0]                     power_x;
-  logic [31:0]                     power_e;
-  logic [4:0]                      step_lowest;
-  logic                            valid_1;
-  logic [15:0]                     unit_x;
-  logic [15:0]                     unit_e;
-  logic [18:0]                     seven_px;
-  logic [18:0]                     seven_pe;
-  logic [3:0]                      floor_msb_1;
-  logic [4:0]                      step_low_1;
-  logic [4:0]                      step_high_1;
-  logic [5:0]                      low_bound_1;
-  logic [5:0]                      high_bound_1;
+  logic [ROWS*32-1:0] rows_x;
+  logic [ROWS*32-1:0] rows_e;
+  logic [63:0]        pair_x;
+  logic [63:0]        pair_e;
+  logic [31:0]        power_x;
+  logic [31:0]        power_e;
+  logic [4:0]         step_lowest;
+  logic               valid_1;
+  logic [15:0]        unit_x;
+  logic [15:0]        unit_e;
+  logic [18:0]        seven_px;
+  logic [18:0]        seven_pe;
+  logic [3:0]         floor_msb_1;
+  logic [4:0]         step_low_1;
+  logic [4:0]         step_high_1;
+  logic [5:0]         low_bound_1;
+  logic [5:0]         high_bound_1;
 
   // I and Q rows interleaved, so that rows of equal span share adders
-  for (genvar r = 0; r < SQUARE_ROWS; r++) begin : g_row
-    assign level_x[0][2*r] = packed_row(x_re, r);
-    assign level_x[0][2*r+1] = packed_row(x_im, r);
-    assign level_e[0][2*r] = packed_row(e_re, r);
-    assign level_e[0][2*r+1] = packed_row(e_im, r);
-  end
-
-  for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int COUNT = rows_at(l);
-    localparam int GROUPS = COUNT / 3;
-    localparam int NEXT = rows_after(COUNT);
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_adder
-      assign level_x[l+1][2*g] = level_x[l][3*g] ^ level_x[l][3*g+1] ^ level_x[l][3*g+2];
-      assign level_x[l+1][2*g+1] = ((level_x[l][3*g] & level_x[l][3*g+1]) | (level_x[l][3*g] & level_x[l][3*g+2]) | (level_x[l][3*g+1] & level_x[l][3*g+2])) << 1;
-      assign level_e[l+1][2*g] = level_e[l][3*g] ^ level_e[l][3*g+1] ^ level_e[l][3*g+2];
-      assign level_e[l+1][2*g+1] = ((level_e[l][3*g] & level_e[l][3*g+1]) | (level_e[l][3*g] & level_e[l][3*g+2]) | (level_e[l][3*g+1] & level_e[l][3*g+2])) << 1;
-    end
-
-    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-      assign level_x[l+1][r-GROUPS] = level_x[l][r];
-      assign level_e[l+1][r-GROUPS] = level_e[l][r];
-    end
-
-    for (genvar r = NEXT; r < ROWS; r++) begin : g_unused
-      assign level_x[l+1][r] = '0;
-      assign level_e[l+1][r] = '0;
+  always_comb begin
+    for (int r = 0; r < SQUARE_ROWS; r++) begin
+      rows_x[2*r*32 +: 32] = packed_row(x_re, r);
+      rows_x[(2*r+1)*32 +: 32] = packed_row(x_im, r);
+      rows_e[2*r*32 +: 32] = packed_row(e_re, r);
+      rows_e[(2*r+1)*32 +: 32] = packed_row(e_im, r);
     end
   end
+
+  assign pair_x = compress(rows_x);
+  assign pair_e = compress(rows_e);
 
   // Largest sum is 2^31, so 32 bits hold it
-  assign power_x = level_x[LEVELS][0] + level_x[LEVELS][1];
-  assign power_e = level_e[LEVELS][0] + level_e[LEVELS][1];
+  assign power_x = pair_x[31:0] + pair_x[63:32];
+  assign power_e = pair_e[31:0] + pair_e[63:32];
 
   // With STEP_MIN above STEP_MAX the clamp gives STEP_MAX, as it does with
   // the lower bound lowered to STEP_MAX

@@ -6,7 +6,8 @@
 
 module ec_step_tb;
 
-  localparam int CYCLES = 400000;
+  // +cycles=N sets the length, for slow simulators
+  int cycles;
 
   logic               clk;
   logic               rst_n;
@@ -140,6 +141,8 @@ module ec_step_tb;
   end
 
   initial begin
+    cycles = 400000;
+    void'($value$plusargs("cycles=%d", cycles));
     seed = 32'd11;
     errors = 0;
     checked = 0;
@@ -154,7 +157,7 @@ module ec_step_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+    for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
 
       // Result of the inputs given two cycles ago
@@ -173,7 +176,7 @@ module ec_step_tb;
       end
 
       // A reset in the middle clears the valid pipe
-      if (cycle == CYCLES / 2) begin
+      if (cycle == cycles / 2) begin
         rst_n = 1'b0;
         expected_next = '0;
         expected_now = '0;

@@ -131,7 +131,7 @@ def make_groups(generator, count):
         words = [(generator.randrange(-scale, scale), generator.randrange(-scale, scale))
                  for _ in range(64)]
         groups.append((generator.random() < 0.5, words))
-    return groups[:count] if count >= len(corner) else groups
+    return groups
 
 
 def load_model():
