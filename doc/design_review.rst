@@ -44,8 +44,9 @@ Table 1. Findings of the review
        port B writes collided with the pass's own writes. A freeze that stopped
        the pass also stopped the moves of retiring spectra, so the oldest
        partitions used stale spectra after unfreeze.
-     - Settings are copied at cycle 388, the start of the pass. A reset makes
-       that pass write zero. Freeze gates only the weight writes.
+     - Settings are copied when the pass starts, and writes accepted by
+       cycle 387 apply to the pass that starts at 388. A reset makes that pass
+       write zero. Freeze gates only the weight writes.
      - runs config and freeze
    * - DR-3
      - serious
@@ -63,9 +64,10 @@ Table 1. Findings of the review
        while the engine wrote lane 0's bins from cycle 73, two accesses in one
        cycle on a single-port macro. Receive intervals of 17 cycles shortened
        the period and widened the overlap.
-     - Lane 0 runs one bin slot ahead and ends at cycle 67. A period begins no
-       sooner than 576 cycles after the previous one. Intervals other than 18
-       are counted.
+     - Lane 0 runs ahead of lane 1 and reads its history for the last time at
+       cycle 68 of the next period, before the engine writes lane 0's bins from
+       cycle 78. A period begins no sooner than 576 cycles after the previous
+       one. Intervals other than 18 are counted.
      - run intervals, and the wrapper assertions on every single-port access
    * - DR-5
      - serious
@@ -73,9 +75,10 @@ Table 1. Findings of the review
        rate while only the inverse's slow inputs pushed it. E was complete near
        cycle 405 instead of 200, and the last X bins reached lane 1's history
        during its filter pass.
-     - Zero flushes of 73 pushes follow E and the inverse. Y bins finished
-       before cycle 201 wait in a 16-word buffer. The loop stays at 1,074
-       cycles.
+     - Zero flushes follow E and the inverse, so every transform gets its
+       73 further pushes. Y bins finished before the engine takes them wait
+       in a queue of 8 words in each lane. The loop is 1,072 cycles, measured
+       in the workload run.
      - run workload (exact compare and the loop_cycles figure), and the
        wrapper assertions
    * - DR-6
@@ -86,9 +89,11 @@ Table 1. Findings of the review
        two.
      - One complex product per lane serves both passes, the step is a power
        of two, and the estimate was recomputed for this library. Size is
-       counted as logic cells, buffers and ties aside.
-     - the cell count per unit of the first synthesis, with the placement and
-       clock-tree runs in runs/
+       counted as logic cells, buffers and ties aside. The first synthesis
+       gives 55,201 logic cells, and LANES stays 2, because the macros, the
+       floorplan and the schedule are built for two lanes.
+     - the cell count of the first synthesis, flat and per unit (block
+       specification, section 7)
    * - DR-7
      - serious
      - Monitor words dropped in the middle of a frame, or a reset in the middle
@@ -172,3 +177,47 @@ Table 2. Findings of the second reading
        one apparent frame.
      - Every ratio word carries the low 6 bits of its block index.
      - run stalls
+
+3. Changes made in the RTL
+==========================
+
+The RTL changed the corrected plan in three places, and the block
+specification describes the RTL. Table 3 lists the changes with their reasons.
+They have not been through a separate review.
+
+Table 3. Changes made in the RTL
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Id
+     - Change
+     - Reason
+     - Covered by
+   * - RC-1
+     - Lane 1 starts its filter pass at cycle 142 and its update pass at
+       cycle 400, not 140 and 396.
+     - One slot of 8 cycles behind lane 0, both lanes would reach u_err,
+       u_state and the step control in the same cycles. Twelve cycles put
+       them 4 cycles apart, and 142 follows the engine's last write to lane
+       1's history at 141.
+     - the access assertions of the SRAM wrappers and of the top level, in
+       every run
+   * - RC-2
+     - The engine counts pushes in groups of 64 from reset, and every period
+       pushes six whole groups (384 pushes). The Y group starts at push 192,
+       in cycle 196, not 201.
+     - The engine tracks every word by its push count modulo 64, so every
+       transform must start on a multiple of 64 pushes. The last nine outputs
+       of E come out with the first Y pushes, at cycles 197 to 205.
+     - run workload (exact compare and loop_cycles), and the push count
+       assertion of ec_seq
+   * - RC-3
+     - u_echo keeps the errors two samples to a word, and the engine uses it
+       only in fixed cycles, at most every other cycle. The sample path takes
+       the free cycles, and the engine never waits.
+     - One engine access a push would leave the sample path without a free
+       cycle. Receive intervals of 4 cycles or more are handled exactly, and
+       shorter ones fail an assertion in ec_frame.
+     - runs workload and intervals, and the assertions of ec_frame

@@ -6,7 +6,8 @@ estuary-ec integration notes
 ============
 
 estuary-ec is the echo canceller of the modem, a flat hard block in IHP SG13G2
-with one clock at 138.24 MHz, about 34,000 logic cells and ten SRAM macros. It
+with one clock at 138.24 MHz, 55,201 logic cells at the first synthesis and
+ten SRAM macros. It
 sits between the receive front end and the modulator on its west side and the
 equalizer on its east side. Its monitor consumer is across the die. The block
 is delivered in two outlines from one synthesized netlist. The full outline
@@ -79,8 +80,9 @@ consumer is across the die. The route from the north pins to the consumer needs
 repeaters, and mon_ready must travel the same distance back within its 3.9 ns.
 
 The canceller never waits for mon_ready. The consumer receives 66 words a block
-(576 cycles) and any read responses. The frame words arrive during the update
-pass at about one every 4 cycles, and the block buffers at most 5 of them (4 in
+(576 cycles) and any read responses. The two headers are queued at cycles 388
+and 389 of a period and the 64 ratio words one every 4 cycles from cycle 401
+to cycle 77 of the next period. The block buffers at most 5 frame words (4 in
 its FIFO, 1 on the port). A consumer that holds mon_ready low for more than
 about 16 cycles during a frame therefore loses words. Lost words are counted in
 the next frame header, every word carries its type, and every ratio word
@@ -116,11 +118,12 @@ neighboring blocks.
 rst_n is active low, asserted asynchronously and released through a
 synchronizer inside the block. It must stay low for at least 4 cycles of a
 running clk. After release the block clears its memories for 256 cycles, and
-ref_ready stays low until then. The block can be reset alone while the rest of
+ref_ready is first high in cycle 259, where cycle 0 is the first cycle with
+rst_n high. The block can be reset alone while the rest of
 the chip runs. What every port does during reset is given in the interface
 specification, section 6.
 
-Scan has 8 chains of about 713 flip-flops each, from scan_in[c] to scan_out[c]
+Scan has 8 chains of about 785 flip-flops each at the first synthesis, from scan_in[c] to scan_out[c]
 at the south edge. The modes are func (scan_en = 0, scan_mode = 0) and shift
 (scan_en = 1, scan_mode = 1), shifting at up to 50 MHz. In scan_mode the clock
 gates are held open and the reset synchronizer is bypassed, so rst_n must be
@@ -142,13 +145,13 @@ scan stitching and repair buffers.
 The layout has not yet been routed or signed off, in either outline. These
 figures are therefore still estimates or plans:
 
-* the cell area of about 0.75 mm2, which is the estimate made before
-  synthesis, and the outline derived from it, which is fixed after the first
-  synthesis
-* LANES, planned at 2 and set after the first synthesis
+* the outline, which the plan derived from a cell area estimate of about
+  0.75 mm2 made before synthesis, and which is sized again from the first
+  synthesis (55,201 logic cells, above the 34,000 of the plan) before RTL
+  freeze
 * the macro clock advance and the SRAM read and hold margins, which the clock
   tree runs will measure
-* static IR drop, the final pin positions and all measured results, which
-  the routed layout will give
+* static IR drop, the final pin positions and every other layout figure,
+  which the routed layout will give
 
 Views built before sign-off are for floorplanning and timing budgets only.

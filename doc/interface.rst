@@ -67,10 +67,10 @@ scan_out      out    8      scan chain outputs, no function in func
 2. Receive and cancelled samples
 ================================
 
-A receive sample is taken in every cycle in which rx_valid is high. There is
-no ready, and the block takes every sample once it is out of reset. A sample
-taken in cycle t leaves with out_valid high in cycle t + 4, exactly, for every
-sample. out_valid is high only in such cycles.
+A receive sample is taken in every cycle in which rx_valid is high, from cycle
+2 after the release of rst_n (section 6). There is no ready. A sample taken in
+cycle t leaves with out_valid high in cycle t + 4, exactly, for every sample.
+out_valid is high only in such cycles.
 
 For receive sample n in block b = n div 32, position m = n mod 32, the output
 is out = sat16(rx − y_b[m]) on I and Q separately. The estimate y_b and the
@@ -78,12 +78,21 @@ arithmetic are defined in the block specification, section 3.
 
 Samples are expected one every 18 cycles. Each interval between two receive
 samples other than 18 cycles sets STATUS.rx_interval and increments
-RX_INTERVAL_COUNT. The latency stays 4 cycles for any interval. The values of
-the cancelled samples are specified for intervals of 17 to 19 cycles. A block
-period begins with receive sample 32p but never sooner than 576 cycles after
-the previous one, so the processing of a block is not shortened by short
-intervals. If the receive stream stops, the period in progress completes and
-the next one waits for its first sample.
+RX_INTERVAL_COUNT. Samples taken during the initialization pass are measured,
+and the first sample after a reset is not. Intervals of 4 cycles or more are
+handled exactly, in latency and in the count. Intervals below 4 cycles are not
+allowed.
+
+A block period begins with receive sample 32p but never sooner than 576 cycles
+after the previous one, so the processing of a block is never shortened. The
+estimate y_b is complete at cycle 478 of period b − 1. The cancelled samples
+follow the block specification while the first sample of every block b is
+taken in cycle 496 of period b − 1 or later, 18 cycles after its estimate is
+complete. At 18-cycle intervals it is taken in cycle 576, 80 cycles later than
+needed, and each block of 17-cycle intervals uses 32 cycles of that margin.
+Outside this rule the latency and the counts stay exact, but the cancelled
+values are not specified. If the receive stream stops, the period in progress
+completes and the next one waits for its first sample.
 
 3. Reference stream
 ===================
@@ -92,10 +101,10 @@ the next one waits for its first sample.
 ---------
 
 The reference stream is one valid/ready stream. A word transfers in each cycle
-in which ref_valid and ref_ready are both high. The modulator holds a word
-and its type unchanged from the cycle in which it raises ref_valid until the
-word transfers. Words are processed in stream order. Table 5 gives the word
-types.
+in which ref_valid and ref_ready are both high, and the cycle of the transfer
+is the cycle in which the word is accepted. The modulator holds a word and its
+type unchanged from the cycle in which it raises ref_valid until the word
+transfers. Words are processed in stream order. Table 5 gives the word types.
 
 Table 5. Reference word types
 
@@ -111,8 +120,9 @@ ref_type  Word               Fields
 
 ref_ready is one registered signal for all word types and never depends on
 ref_valid, ref_type or mon_ready. It is high when the block is out of reset,
-the initialization pass has ended, and the ring has a free word (section 3.3).
-A register access therefore waits behind a full ring like a sample.
+the initialization pass has ended, no ALIGN write was accepted in the two
+cycles before, and the ring has a free word (section 3.3). A register access
+therefore waits behind a full ring like a sample.
 
 3.2 Sample numbering
 --------------------
@@ -129,39 +139,49 @@ The ring holds reference samples by number, in word n mod 256. Two numbers
 describe it. head is the number that the next accepted sample will get, and
 base is the number of the first sample accepted since the last reset or ALIGN.
 Reset and ALIGN empty the ring (base = head). The ring holds numbers
-max(base, head − 256) to head − 1.
+max(base, head − 256) to head − 1. A sample accepted in cycle t is written to
+the ring in cycle t + 1.
 
 Free-word rule. Out of reset and after the initialization pass, ref_ready is
-high in cycle t + 1 if and only if head < 32p − B + 256, with head, the current
-period p (0 before period 0 begins) and the bulk delay B in use as they stand
-after cycle t. The comparison is on signed numbers.
+high in cycle t + 1 if and only if head < 32p − B + 256. Here head counts a
+sample accepted in cycle t, and p and B are the current period and its bulk
+delay after cycle t. A period that starts in cycle t counts, with the B that it
+applies (section 4.2), and p is 0 before period 0 begins. The comparison is on
+signed numbers. Apart from this rule, ref_ready is low in the two cycles after
+an accepted ALIGN write (section 3.4).
 
-Reads. The forward transform of period p reads sample 32p − B + i in its cycle
-i, for i = 0 to 63. A sample accepted in cycle t can be read in cycle t + 3 or
-later. A sample reads as zero and sets STATUS.underrun when its number is
-negative, below max(base, head − 256), or not accepted by three cycles before
-the read. Note that a transform that reaches back before the first sample
+Reads. The forward transform of period p reads sample 32p − B + i in cycle
+i + 2 of the period, for i = 0 to 63, with the B that the period applied at its
+start. A read in cycle x returns the sample only if its number is not negative,
+not below base, not below head − 256, and the sample was accepted in cycle
+x − 5 or earlier. head and base are taken as they stand in cycle x, which
+counts every sample accepted up to cycle x − 1 and an ALIGN accepted up to
+cycle x − 2. Any other read returns zero and sets STATUS.underrun
+(section 4.3). Note that a transform that reaches back before the first sample
 after reset or ALIGN sets STATUS.underrun. This is expected at start-up, and
 software clears STATUS once both streams run.
 
-Lead window. The modulator must offer sample n before receive sample n − 60 + B
-is taken, and must hold samples back while ref_ready is low. The tightest case
-is the last sample of a transform (i = 63), read in cycle 63 of period p,
-which must be accepted by cycle 60. Receive sample 32p + 3 is taken in cycle 54.
-A modulator that keeps its lead inside this window never causes an underrun.
-The free-word rule caps the lead from above by holding ref_ready low.
+Lead window. Sample 32p − B + i must be accepted by cycle i − 3 of period p,
+five cycles before its read. The tightest case is the last sample of a
+transform (i = 63), which must be accepted by cycle 60, and receive sample
+32p + 3 is taken in cycle 54. At 18-cycle intervals a modulator that offers
+sample n before receive sample n − 60 + B is taken, and holds samples back
+while ref_ready is low, therefore never causes an underrun. The free-word rule
+caps the lead from above by holding ref_ready low.
 
 3.4 ALIGN
 ---------
 
-A write of value L to ALIGN restores the pairing of the two streams. The next
-reference sample accepted after the write gets number N = R + L, where R is the
-number of the next receive sample to be taken, counted in the cycle in which
-the write is accepted. Later samples count up from N. The write also empties
-the ring (base = head = N) and requests an adaptation reset (section 4.2).
-Software writes ALIGN after any reset and after any break of either stream.
-The transform in progress reads every sample below N as zero and sets
-STATUS.underrun.
+A write of value L to ALIGN, accepted in cycle t, restores the pairing of the
+two streams. R is the number of receive samples numbered before cycle t, so a
+receive sample taken in cycle t itself gets number R. The next reference
+sample accepted gets number N = R + L, and later samples count up from N.
+ref_ready is low in cycles t + 1 and t + 2, so that sample is accepted in cycle
+t + 3 at the earliest. From cycle t + 2, head = base = N, so the ring is empty
+for every read from cycle t + 2 on. Those reads return zero and set
+STATUS.underrun until the samples from N on become readable (section 3.3). The
+write also requests an adaptation reset (section 4.2). Software writes ALIGN
+after any reset and after any break of either stream.
 
 4. Registers
 ============
@@ -202,52 +222,92 @@ Addr   Name               Access  Reset   Bits
 =====  =================  ======  ======  ==============================================
 
 The step shift, floor and the powers they act on are defined in the block
-specification, section 3.5. LOOP_CYCLES counts the cycles from the cycle in
-which the last sample of block b is taken to the cycle in which the last word
-of y_{b+3} is written. Its planned value is 1,074 and its limit 1,152.
+specification, section 3.5. BLOCK_INDEX becomes b at cycle 389 of period b + 1.
+The update pass of period 0 has no block and leaves BLOCK_INDEX at 0.
+LOOP_CYCLES counts the cycles from the cycle in which the last sample of block
+b is taken to the cycle in which the last word of y_{b+3} is written, which is
+cycle 478 of period b + 2. It is measured from period 2 on and saturates at
+2047. The workload run at 18-cycle intervals measures 1,072 cycles, and the
+limit is 1,152.
 
 4.2 Write timing
 ----------------
 
-A write takes effect in the register at the edge at which it transfers, so a
-read that follows it in the stream returns the new value. The canceller takes
-the values at the points given in Table 7. Cycle numbers are cycles of the
-period in which the write is accepted.
+A write accepted in cycle t is stored in the register from cycle t + 2. A read
+accepted in cycle t returns the value that the register holds in cycle t + 1,
+so a read returns every write accepted before it in the stream. The canceller
+takes the values at the points given in Table 7, with cycles counted in the
+period.
 
 Table 7. When written values take effect
 
 =========================  ==========================================================
 Register                   Takes effect
 =========================  ==========================================================
-STEP_MIN, STEP_MAX,        copied into the pass settings at cycle 388 of every
-REG_FLOOR, CTRL.freeze     period, the start of the update pass, and used by both
-                           lanes for the whole pass. A write accepted in cycle 387
-                           or earlier applies to the pass beginning at 388 of that
-                           period, a later one to the next pass.
-CTRL.adapt_reset           held as a request and copied at cycle 388 in the same way.
-                           The pass writes zero to every weight.
-BULK_DELAY                 applied at cycle 0 of the next period. A change of B
-                           requests an adaptation reset, carried out by the pass
-                           that begins at cycle 388 of that period.
-ALIGN                      at once, and requests an adaptation reset.
-STATUS                     at once.
+STEP_MIN, STEP_MAX,        copied into the pass settings in cycle 389 of every
+REG_FLOOR, CTRL.freeze     period, for the update pass that starts at cycle 388,
+                           and used by both lanes for the whole pass. A write
+                           accepted in cycle 387 or earlier applies to that pass,
+                           a later one to the next pass.
+CTRL.adapt_reset           held as a request and copied in cycle 389 in the same
+                           way. The pass writes zero to every weight.
+BULK_DELAY                 applied at cycle 0 of the first period that starts in
+                           cycle t + 1 or later, for a write accepted in cycle t.
+                           A change of B requests an adaptation reset, carried out
+                           by the pass that starts at cycle 388 of that period.
+ALIGN                      ring emptied and renumbered from cycle t + 2, ref_ready
+                           low in cycles t + 1 and t + 2 (section 3.4), and an
+                           adaptation reset requested as by CTRL.adapt_reset.
+STATUS                     flags cleared from cycle t + 2.
 =========================  ==========================================================
 
 An adaptation reset overrides freeze for one pass. Every weight of that pass
 is written as zero, and if freeze is still set, the following passes keep the
-zeros. Several requests before one cycle 388 are carried out by one pass. The
+zeros. Several requests before one copy are carried out by one pass. The
 powers, ratios and monitor frames go on under freeze and under reset.
 
-4.3 Reads
+4.3 Status and counters
+-----------------------
+
+The STATUS flags are sticky, and each is set by the events of Table 8, which
+also gives when the read-only registers change. An event is visible from the
+cycle given in the table, and a read accepted one cycle earlier returns it. A
+flag whose event becomes visible in the cycle in which a clear of it takes
+effect stays set. The counters saturate at 65535, and a write to STATUS does
+not clear them.
+
+Table 8. Status events and read-only registers
+
+===============================  ==============================  ====================
+Event                            Registers                       Visible from
+===============================  ==============================  ====================
+receive interval other than 18,  STATUS.rx_interval,             t + 2
+sample taken in cycle t          RX_INTERVAL_COUNT
+reserved word accepted in        STATUS.reserved,                t + 2
+cycle t                          RESERVED_COUNT
+dropped read accepted in         STATUS.read_dropped,            t + 2
+cycle t                          READ_DROP_COUNT
+frame word dropped in            STATUS.mon_dropped              q + 2
+cycle q
+ring read without its sample     STATUS.underrun                 x + 1
+in cycle x (cycle i + 2 of a
+period)
+update pass of period p ≥ 1      BLOCK_INDEX = p − 1             cycle 389 of
+                                                                 period p
+last estimate word of period     LOOP_CYCLES                     cycle 479 of
+p ≥ 2                                                            period p
+===============================  ==============================  ====================
+
+4.4 Reads
 ---------
 
-A read is answered on the monitor stream with a read response (section 5.2),
-which carries the register's value at the start of the cycle in which the read
-transfers. At most one read is outstanding. A read is outstanding from the
-cycle in which it transfers to the cycle in which its response transfers on the
-monitor stream, both included. A read that transfers while another is
-outstanding is dropped, sets STATUS.read_dropped and increments
-READ_DROP_COUNT. ref_ready never waits for the monitor.
+A read is answered on the monitor stream with a read response (section 5.4),
+which carries the register's value in the cycle after the read is accepted.
+At most one read is answered at a time. A read accepted in cycle t is answered
+if the response to the previous answered read has transferred on the monitor
+stream in cycle t or earlier. Otherwise it is dropped, sets
+STATUS.read_dropped and increments READ_DROP_COUNT. ref_ready never waits for
+the monitor.
 
 5. Monitor stream
 =================
@@ -264,18 +324,19 @@ holds until the word transfers, except that a reset withdraws it
 ----------------
 
 Bits 31:30 of every word give its type, so a consumer can resynchronize after
-any lost word. Type 00 is never sent. Table 8 gives the formats.
+any lost word. Type 00 is never sent. Table 9 gives the formats.
 
-Table 8. Monitor words
+Table 9. Monitor words
 
 =============  ====================================================================
 Word           Bits
 =============  ====================================================================
 header 0       [31:30] 01, [29] 0, [28:16] block index b[12:0],
-               [15:0] STATUS when the header is queued
+               [15:0] STATUS in cycle 388, with a clear accepted in cycle 387
+               already applied
 header 1       [31:30] 01, [29] 1, [28:16] frame words dropped since the previous
                header 1 entered the FIFO, saturating at 8191, [15:11] 0,
-               [10:0] LOOP_CYCLES when the header is queued
+               [10:0] LOOP_CYCLES in cycle 389
 ratio          [31:30] 10, [29:24] b[5:0], [23:18] bin k, [17:13] 0,
                [12:8] step shift s_k, [7:0] ratio_k, signed
 read response  [31:30] 11, [29:24] 0, [23:16] address, [15:0] data
@@ -285,23 +346,45 @@ read response  [31:30] 11, [29:24] 0, [23:16] address, [15:0] data
 ----------
 
 One frame is sent for every block b. It is queued during the update pass for
-E_b, which begins at cycle 388 of period b + 1. It holds header 0, header 1 and
-then 64 ratio words in the order of the update pass, which alternates lane 0's
-and lane 1's bins, bitrev6(i) and bitrev6(32 + i) for i = 0 to 31.
+E_b in period b + 1. It holds header 0, header 1 and then 64 ratio words in
+the order of the update pass, which alternates lane 0's and lane 1's bins,
+bitrev6(i) and bitrev6(32 + i) for i = 0 to 31. Header 1 of frame b carries
+the loop time of block b − 2, which is 0 in frames 0 and 1 after a reset.
+Table 10 gives the cycles in which the words are queued.
 
-Frame words enter a 4-word FIFO and are never held back. A frame word that
-meets a full FIFO is dropped, sets STATUS.mon_dropped and is counted in the
-next header 1 that enters the FIFO. A dropped header 1 is itself counted in
-the next one. The low 6 block bits in every ratio word let a consumer assign
-ratio words to their frame across a loss of fewer than 64 blocks.
+Table 10. Frame words of block b, in cycles of period b + 1
+
+=========================  ============================================
+Word                       Queued in cycle
+=========================  ============================================
+header 0                   388
+header 1                   389
+ratio word j, j = 0 to 63  401 + 4j, the last in cycle 653 (cycle 77 of
+                           period b + 2)
+=========================  ============================================
+
+A frame word queued in cycle q enters a 4-word FIFO unless the FIFO holds 4
+words during cycle q. A word that leaves the FIFO in cycle q does not make room
+for it. Frame words are never held back. A frame word that meets a full FIFO
+is dropped, sets STATUS.mon_dropped and is counted in the next header 1 that
+enters the FIFO. A dropped header 1 is itself counted in the next one. The low
+6 block bits in every ratio word let a consumer assign ratio words to their
+frame across a loss of fewer than 64 blocks.
+
+At the end of every cycle in which the port is empty or its word transfers,
+the output register takes the word in the response slot if there is one, and
+otherwise the oldest word of the FIFO. A frame word queued in cycle q can
+therefore be on the port from cycle q + 2.
 
 5.4 Read responses
 ------------------
 
-A read response waits in its own one-word slot until it transfers, and is
-never dropped. When the response slot and the FIFO both hold a word, the output
-register takes the response first. A response therefore leaves directly after
-the word already on the port, if any, ahead of the frame words in the FIFO.
+The response to a read accepted in cycle t waits in its own one-word slot from
+cycle t + 2 until the output register takes it, so it can be on the port from
+cycle t + 3. It is never dropped. When the response slot and the FIFO both hold
+a word, the output register takes the response first. A response therefore
+leaves directly after the word already on the port, if any, ahead of the frame
+words in the FIFO.
 
 6. Reset and initialization
 ===========================
@@ -315,29 +398,30 @@ asynchronously. Release reaches the logic through the two-stage synchronizer.
 Cycle 0 is the first cycle in which rst_n is high.
 
 The synchronized reset is released in cycle 2. The initialization pass then
-runs for 256 cycles, in cycles 2 to 257, and writes zero to every word of every
-memory. All registers take their reset values. ref_ready can first be high in
-cycle 258. Receive samples taken in cycles 2 to 257 pass through with an
-estimate of zero (out = rx) and belong to no block. The first receive sample
-taken in cycle 258 or later is number 0, and the first reference sample
-accepted is number 0. In scan_mode the synchronizer is bypassed and rst_n acts
-directly.
+runs in cycles 2 to 257 and writes zero to every word of every memory. All
+registers take their reset values. Receive samples are taken from cycle 2.
+Those taken in cycles 2 to 257 pass through with an estimate of zero
+(out = rx) and belong to no block. The first receive sample taken in cycle 258
+or later is number 0. ref_ready is first high in cycle 259, and the first
+reference sample accepted is number 0. In scan_mode the synchronizer is
+bypassed and rst_n acts directly.
 
 6.2 Ports during reset
 ----------------------
 
-No port accepts a transfer while the logic behind it is in reset. Table 9 gives
-what each port does.
+No port accepts a transfer while the logic behind it is in reset. Table 11
+gives what each port does.
 
-Table 9. Ports during reset and initialization
+Table 11. Ports during reset and initialization
 
 ==============  ===================================  =================================
-Port            Reset (rst_n low, and cycles 0, 1)   Initialization pass
+Port            Reset (rst_n low, and cycles 0, 1)   Cycles 2 to 258
 ==============  ===================================  =================================
 rx_valid        ignored                              taken, leaves 4 cycles later with
-                                                     estimate 0
+                                                     estimate 0 (from cycle 258 as
+                                                     sample 0)
 out_valid       low                                  high 4 cycles after each sample
-ref_ready       low                                  low
+ref_ready       low                                  low, first high in cycle 259
 ref_valid       ignored                              ignored
 mon_valid       low, a word on the port is           low
                 withdrawn
@@ -351,11 +435,11 @@ scan_out        low in the RTL, the last flip-flop   as in reset
 
 The block has one clock domain, so rst_n is a reset of the block alone while
 the modulator, the equalizer and the monitor consumer keep running. Everything
-in flight is lost. Receive samples taken within four cycles before
-assertion never leave, the monitor word on the port is withdrawn, the rest of
-the frame and any pending read response are discarded, and a reference word
-being offered stays with the modulator. All registers return to their reset
-values, so software must write the configuration again. After the
+in flight is lost. When rst_n goes low in cycle R, the receive samples taken in
+cycles R − 4 to R − 1 never leave, the monitor word on the port is withdrawn,
+the rest of the frame and any pending read response are discarded, and a
+reference word being offered stays with the modulator. All registers return to
+their reset values, so software must write the configuration again. After the
 initialization pass both streams restart their numbering at 0, which pairs
 them correctly only by chance, so software must write ALIGN before relying on
 the output.
@@ -363,37 +447,45 @@ the output.
 7. Requests that meet
 =====================
 
-Table 10 gives the outcome wherever two requests can meet on one register,
+Table 12 gives the outcome wherever two requests can meet on one register,
 memory or port.
 
-Table 10. Outcomes of requests that meet
+Table 12. Outcomes of requests that meet
 
 ========================================  ==============================================
 Requests                                  Outcome
 ========================================  ==============================================
-configuration write and update pass       the pass uses values written by cycle 387,
-                                          later writes apply to the next pass
-BULK_DELAY write and forward transform    the transform in progress keeps the old B,
-                                          the new B applies from the next period
+configuration write and update pass       writes accepted by cycle 387 apply to the pass
+                                          that starts at 388, later writes to the next
+                                          pass
+BULK_DELAY write and period start         a write accepted in the cycle before a period
+                                          starts applies to that period, the transform
+                                          in progress keeps its B
 adaptation reset or change of B           the next pass writes zero to every weight,
 during freeze                             then freeze holds the zeros
 adaptation reset and change of B          one pass writes zero
-before the same cycle 388
-ALIGN and a transform in progress         samples below the new base read as zero and
-                                          set underrun
+before the same copy in cycle 389
+ALIGN accepted in cycle t and a           reads from cycle t + 2 on find the ring empty,
+transform in progress                     return zero and set underrun
+ALIGN accepted in cycle t and the next    ref_ready low in cycles t + 1 and t + 2
+reference word
 write then read of one register           the read returns the written value
-STATUS flag set and its clear by write    the flag stays set
-in the same cycle
-counter increment and a read of the       the response shows the value before the
-counter in the same cycle                 increment
+STATUS flag set and its clear             the flag stays set
+visible in the same cycle
+counter increment and a read of the       a read accepted in cycle t shows the count of
+counter                                   cycle t + 1, with every event visible by then
 read response and monitor frame words     the response slot goes first
 second read behind a held response        dropped and counted, ref_ready not lowered
-frame word and a full FIFO                the word is dropped and counted
-sample path and another client of u_echo  the sample path goes first, the other client
-                                          waits one cycle
-ring write and ring read at B = 256       never the same needed word, by the free-word
-                                          rule, a sample accepted less than three
-                                          cycles before its read reads as zero
+frame word and a full FIFO                the word is dropped and counted, a word
+                                          leaving the FIFO in the same cycle makes no
+                                          room
+sample path and engine at u_echo          the engine keeps its fixed cycles, the sample
+                                          path takes the free ones, and neither waits
+                                          for receive intervals of 4 cycles or more
+ring write and ring read of one word      the read is dropped and returns zero with
+in one cycle                              underrun, since its sample is never in range,
+                                          and at B = 256 the free-word rule keeps the
+                                          write off every word that a read needs
 reset and any transfer                    reset wins, transfers in flight are lost
 ========================================  ==============================================
 

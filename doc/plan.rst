@@ -15,8 +15,9 @@ frequency domain. It works on blocks of 32 samples with 64-point transforms.
 Eight partitions of 32 taps cover 256 taps (33.3 us at 7.68 Msps) behind a
 coarse bulk delay B of 0 to 256 samples. The block runs at 138.24 MHz
 (7.233 ns), which is 18 cycles per sample, and processes one block every 576
-cycles. It is built flat in IHP SG13G2 from about 34,000 logic cells and ten
-SRAM macros, and it is delivered in two outlines from one synthesized netlist.
+cycles. It is built flat in IHP SG13G2 from 55,201 logic cells at the first
+synthesis and ten SRAM macros, and it is delivered in two outlines from one
+synthesized netlist.
 
 1.1 Operation
 -------------
@@ -57,9 +58,10 @@ estuary_ec                        top, memory wrappers, clock gates, reset synch
 ec_frame                          ring write and read, framing, error subtraction,
                                   sample path to the east edge
 ec_fft                            radix-2^2 single-path delay-feedback engine, 64 points,
-                                  three transforms a block, 16-word Y buffer
+                                  three transforms a block
 ec_lane                           complex multiply-accumulate lane, bins k with
-                                  k mod LANES equal to its index, filter and update passes
+                                  k mod LANES equal to its index, filter and update passes,
+                                  8-word queue of finished Y bins
 ec_step                           per-bin power smoothing, ratio, step and regularization
 ec_seq                            packet decoder, registers, block sequencer,
                                   initialization pass, monitor stream
@@ -72,9 +74,9 @@ ec_clock_gate                     wrapper of sg13g2_slgcp_1
 ec_reset_sync                     two-stage reset synchronizer with scan bypass
 ================================  ==========================================================
 
-LANES is the sizing parameter. It is 2 in this specification, and 1 is
-accepted (four partitions, 128 taps). The number of partitions is 4 × LANES.
-Every cycle number below is for LANES = 2.
+LANES is 2. The RTL elaborates with LANES = 1, but the schedule, the ten
+macros and the floorplan are built for two lanes, so only LANES = 2 works
+(section 7). Every cycle number below is for LANES = 2.
 
 2. Block schedule
 =================
@@ -92,58 +94,81 @@ In period p the engine transforms X_{p+1} and E_{p−1}, the lanes filter for
 y_{p+1}, and the lanes update the weights from E_{p−1}. X_b denotes the
 reference spectrum whose newest 32 samples align with receive block b, E_b the
 error spectrum of block b, and y_b the echo estimate of block b. The filter
-pass of period p uses the weights left by the update for E_{p−2}, which ends at
-cycle 75 of period p.
+pass of period p uses the weights left by the update for E_{p−2}, whose last
+weight writes fall at cycle 76 (lane 0) and 88 (lane 1) of period p.
 
-Table 2 gives the schedule of period p for a period in which the engine meets
-no wait at u_echo (section 4.4).
+Table 2 gives the schedule of period p. It holds for every period, because no
+unit ever waits for another (section 4.4).
 
 Table 2. Schedule of period p
 
 ==============  ====================================  =========================  =========================
 Cycles          Engine                                Lane 0                     Lane 1
 ==============  ====================================  =========================  =========================
-0 to 63         X_{p+1} in, from the ring             update for E_{p−2}         update for E_{p−2}
-                                                      ends at 67                 ends at 75
-64 to 127       E_{p−1} in, 32 zeros then e_{p−1}
-                from u_echo
-73 to 136       X_{p+1} out to the histories,
-                lane 0's bins 73 to 104,
-                lane 1's bins 105 to 136
-128 to 200      zero flush, E_{p−1} out               filter for y_{p+1}         filter for y_{p+1}
-                137 to 200 to u_err                   from 132                   from 140
-201 to 400      Y_{p+1} in, natural bin order,        filter ends at 387,        filter ends at 395,
-                paced by the lanes                    update for E_{p−1}         update for E_{p−1}
-                                                      from 388                   from 396
-400 to 473      zero flush, y_{p+1} out to u_echo
+0 to 88                                               update for E_{p−2}         update for E_{p−2}
+                                                      ends, last history read    ends, last history read
+                                                      68, last weight write 76   80, last weight write 88
+2 to 65         ring reads for X_{p+1}, read i in
+                cycle i + 2
+4 to 67         X_{p+1} in, pushes 0 to 63
+68 to 131       E_{p−1} in, pushes 64 to 127,
+                32 zeros then e_{p−1} from u_echo
+78 to 141       X_{p+1} out to the histories,
+                lane 0's bins 78 to 109,
+                lane 1's bins 110 to 141
+132 to 195      zero flush, pushes 128 to 191         filter for y_{p+1}         filter for y_{p+1}
+                                                      from 132                   from 142
+142 to 205      E_{p−1} out to u_err
+196 to 404      Y_{p+1} in, pushes 192 to 255,        filter ends at 387,        filter ends at 397,
+                natural bin order, paced by the       update for E_{p−1}         update for E_{p−1}
+                lanes                                 from 388                   from 400
+405 to 532      zero flush, pushes 256 to 383,
+                y_{p+1} out to u_echo 416 to 478
 ==============  ====================================  =========================  =========================
 
 The engine's registers move only when a word is pushed. The output at storage
-position i of a transform whose first input was push t0 appears at push
-t0 + 73 + i, so each transform needs 73 further pushes after its last input.
-The two zero flushes provide them.
+position i of a transform whose first input was push t0 comes out with push
+t0 + 73 + i and is written in the cycle after that push. The engine counts its
+pushes in groups of 64 from reset, so every transform starts on a multiple of
+64 pushes, and every period pushes six whole groups (384 pushes): X, E, a zero
+flush, Y, and two zero flushes. Pushes 0 to 191 fall one a cycle from cycle 4
+(push n in cycle n + 4). The last nine outputs of E come out with the first
+pushes of Y. The Y pushes follow the lanes, and the final flushes run one a
+cycle from the push after the last Y bin.
 
 2.2 Lane passes
 ---------------
 
-Each lane has one complex product, which serves both passes because the passes
-never overlap. A pass gives each bin 8 cycles, one per partition, and covers
-the lane's 32 bins in 256 cycles.
+Each lane has one complex product, which serves both passes because their
+accesses never overlap. A pass gives each bin a slot of 8 cycles, one per
+partition, and covers the lane's 32 bins in 256 cycles. Every lane access is
+decoded one cycle ahead and issued from a register.
 
-The filter pass visits the lane's bins in natural order (lane 0: k = 0, 2, 4
-and so on). Lane 0 finishes a bin every 8 cycles from cycle 140 and lane 1 from
-cycle 148, and the engine takes Y_k in natural order from cycle 201. Bins
-finished before they can be pushed wait in the 16-word Y buffer, which holds at
-most 15 of them. The last push falls at cycle 396 plus the depth of the lane
-pipeline.
+The filter pass visits the lane's bins in natural order (lane 0 k = 0, 2, 4
+and so on, lane 1 k = 1, 3, 5 and so on), with 8 history and 8 weight reads a
+bin. Lane 0 reads in cycles 132 to 387 and lane 1 in cycles 142 to 397, after
+the engine has written lane 1's last history word in cycle 141. The product
+takes two pipeline stages and the accumulation one more, so lane 0's bin
+k = 2s is ready for the engine from cycle 146 + 8s and lane 1's bin k = 2s + 1
+from cycle 156 + 8s. Each lane keeps its finished bins in its own queue of 8
+words. The engine takes Y_k in natural order from push 192, one push a cycle
+from cycle 196 while bins are ready. From bin 15 on, lane 1 paces the pushes,
+and bin 63 is pushed in cycle 404. The two queues hold at most 13 words
+together, 7 of them in lane 0's queue.
 
 The update pass visits the lane's bins in the order in which the engine writes
-them. The engine writes bin k at storage position i = bitrev6(k), and bins with
-i below 32 belong to lane 0. Slot s of lane l is therefore position 32l + s and
-bin bitrev6(32l + s), for s = 0 to 31. In this order each bin's retiring
-spectrum leaves the history before the next forward transform overwrites it
-(section 4.2). Lane 0 runs one slot ahead of lane 1, so it ends at cycle 67 of
-the next period, before the engine writes lane 0's bins from cycle 73.
+them. The engine puts out bin k at storage position i = bitrev6(k), and bins
+with i below 32 belong to lane 0. Slot s of lane l is therefore bin
+bitrev6(32l + s), for s = 0 to 31. Lane 0 starts at cycle 388 and lane 1 at
+cycle 400. The last history read and the weight reads of partitions 1 to 5 of
+a bin fall in the next slot, and every weight is written 4 cycles after its
+read. Lane 0 therefore reads its history until cycle 68 of the next period and
+writes its last weight at cycle 76, and lane 1 at cycles 80 and 88. The engine
+writes lane 0's history from cycle 78 and lane 1's from cycle 110, so each
+bin's retiring spectrum has left the history before the next forward transform
+overwrites it (section 4.2). Lane 1 starts 12 cycles after lane 0, not one
+slot of 8, so that the two lanes' accesses to u_err, u_state and ec_step fall
+4 cycles apart (section 4.4).
 
 2.3 Sample path
 ---------------
@@ -151,20 +176,28 @@ the next period, before the engine writes lane 0's bins from cycle 73.
 The sample path has four registers: the input register at the west edge,
 subtraction of the estimate with saturation, a pipeline register that crosses
 toward the east, and the output register at the east edge. A receive sample
-taken in cycle t leaves in cycle t + 4. The estimate of a sample is read from
-u_echo before the sample arrives, and the sample path has priority at every
-memory it uses, so its latency never varies. Pipeline stages needed elsewhere
-are taken from the loop (section 2.5), never from this path.
+taken in cycle t leaves in cycle t + 4.
+
+The estimate of the next sample is read from u_echo as soon as a sample is
+taken, and the error of that sample is written to u_echo after the read. The
+engine uses u_echo only in fixed cycles, at most every other cycle (section
+4.3), and the sample path takes the free cycles, so both of its accesses are
+done by cycle t + 4. The sample path therefore never waits, and neither does
+the engine. Receive intervals of 4 cycles or more are handled exactly. A
+shorter interval would need the next estimate before its read returns, and an
+assertion in ec_frame fails on it. Pipeline stages needed elsewhere are taken
+from the loop (section 2.5), never from this path.
 
 2.4 Throughput
 --------------
 
 A block of 32 samples at 18 cycles a sample takes 32 × 18 = 576 cycles, which
-is the period. The engine is pushed 64 + 64 + 73 + 64 + 73 = 338 times in a
-period and busy from cycle 0 to 473. Each lane forms 32 × 8 × 2 = 512 products
-a period, one a cycle, and its history takes 32 further writes, so the lane is
-busy 544 of 576 cycles. The sustained rate is one cancelled sample every 18
-cycles, which the workload run measures (section 10).
+is the period. The engine is pushed 384 times a period, from cycle 4 to 532.
+Each lane forms 32 × 8 × 2 = 512 products a period, one a cycle, and its
+history takes 32 further writes. The estimate y_{p+1} is complete at cycle 478,
+98 cycles before its block begins at 18-cycle intervals. The sustained rate is
+one cancelled sample every 18 cycles, which the workload run measures
+(section 10).
 
 2.5 Loop
 --------
@@ -179,20 +212,20 @@ Table 3. Loop from block p − 1 to the estimate y_{p+2}
 Event                                                    Cycle of period p
 =======================================================  ====================
 last sample of block p − 1 taken                         −18
-E_{p−1} complete in u_err                                200
-update pass for E_{p−1}, lane 1 ends                     651 (75 of p + 1)
-last weight write of that pass                           about 661
-filter passes for y_{p+2}                                708 to 971
-last word of y_{p+2} written to u_echo                   about 1,056
+E_{p−1} complete in u_err                                205
+update pass for E_{p−1}, last weight write (lane 1)      664 (88 of p + 1)
+filter passes for y_{p+2}                                708 to 973
+last Y bin of y_{p+2} pushed                             980 (404 of p + 1)
+last word of y_{p+2} written to u_echo                   1,054 (478 of p + 1)
 =======================================================  ====================
 
-The loop takes 1,056 + 18 = 1,074 cycles against the 1,152 allowed, which
-leaves 78 cycles. The pipeline stages that timing needs are paid from these 78
-cycles: two stages in each lane's complex product, two in each of the engine's
-twiddle multipliers, and the one-cycle waits of the engine at u_echo
-(section 4.4). The loop time is measured in every period and reported in the
-register LOOP_CYCLES and in each monitor header, and the testbench holds it
-to 1,152.
+The loop takes 1,054 + 18 = 1,072 cycles against the 1,152 allowed, which
+leaves 80 cycles. These cycles already include the pipeline stages that timing
+needs: two in each lane's complex product, two in each of the engine's twiddle
+multipliers, two in the step control, and the registered decode of every lane
+access. The loop time is measured in every period and reported in the register
+LOOP_CYCLES and in each monitor header, and the testbench holds it to 1,152.
+The workload run measures 1,072 cycles (section 10).
 
 3. Arithmetic
 =============
@@ -344,41 +377,42 @@ reads. The update pass of period p reads X_{p−7} and X_{p−8} from the upper
 halves of u_err and u_state, and after it has read X_{p−8} it writes X_{p−6}
 from the history into that same half. Spectra of even blocks retire into u_err
 and those of odd blocks into u_state. Table 5 gives the layout of every word.
+Lane l holds the bins k with k mod 2 = l, so k div 2 numbers a bin within its
+lane.
 
 Table 5. Memory map
 
-=====================  ========================  =========  ==============================================
-Instance               Address                   Bits       Content
-=====================  ========================  =========  ==============================================
-u_ring                 n mod 256                 31:0       reference sample n
-u_lane*.u_hist         32 × (b mod 8) + s        31:0       X_b of the bin in slot s
-u_lane*.u_wgt_i        8s + j                    23:0       real part of W_j of the bin in slot s,
-                                                            bits 31:24 zero
-u_lane*.u_wgt_q        8s + j                    23:0       imaginary part, bits 31:24 zero
-u_echo                 m = 0 to 31               31:0       y_b[m] for even b
-                                                 63:32      y_b[m] for odd b
-u_echo                 32 + m                    31:0       e[32b + m] for even b
-                                                 63:32      e[32b + m] for odd b
-u_err                  i = 0 to 63               31:0       E_b of bin bitrev6(i)
-                                                 63:32      retiring X_c of bin bitrev6(i), c even
-u_state                i = 0 to 63               31:16      PX of bin bitrev6(i)
-                                                 15:0       PE of bin bitrev6(i)
-                                                 63:32      retiring X_c of bin bitrev6(i), c odd
-=====================  ========================  =========  ==============================================
+=====================  ==========================  =========  ==============================================
+Instance               Address                     Bits       Content
+=====================  ==========================  =========  ==============================================
+u_ring                 n mod 256                   31:0       reference sample n
+u_lane*.u_hist         32 × (b mod 8) + k div 2    31:0       X_b of bin k
+u_lane*.u_wgt_i        32j + k div 2               23:0       real part of W_j of bin k, bits 31:24 zero
+u_lane*.u_wgt_q        32j + k div 2               23:0       imaginary part, bits 31:24 zero
+u_echo                 m = 0 to 31                 31:0       y_b[m] for even b
+                                                   63:32      y_b[m] for odd b
+u_echo                 32 + 16 × (b mod 2)         31:0       e[32b + m] for even m
+                       + m div 2                   63:32      e[32b + m] for odd m
+u_err                  k = 0 to 63                 31:0       E_b of bin k
+                                                   63:32      retiring X_c of bin k, c even
+u_state                k = 0 to 63                 31:16      PX of bin k
+                                                   15:0       PE of bin k
+                                                   63:32      retiring X_c of bin k, c odd
+=====================  ==========================  =========  ==============================================
 
-Slot s of lane l is the bin at engine position 32l + s (section 2.2). Each
-32-bit half of u_echo holds I in its upper and Q in its lower 16 bits. The two
-halves of u_echo double-buffer the blocks by parity. Block p reads estimate
-half p mod 2 while period p writes y_{p+1} into the other half, and block p
-writes its errors into half p mod 2 while the engine reads e_{p−1} from the
-other.
+Each 32-bit sample or spectrum word holds I in its upper and Q in its lower 16
+bits. The estimate words of u_echo double-buffer the blocks by parity. Block p
+reads estimate half p mod 2 while period p writes y_{p+1} into the other half.
+The errors of a block fill 16 words, two samples a word, and blocks of the
+other parity use the other 16, so block p writes its errors while the engine
+reads e_{p−1}.
 
 4.3 Access plan
 ---------------
 
 Table 6 gives, for each macro, which unit uses which port in which cycles of
-period p. The initialization pass, which clears all ten macros (section 5),
-is not repeated in the table.
+period p, with s = 0 to 31 the slot of an update pass. The initialization pass,
+which clears all ten macros (section 5), is not repeated in the table.
 
 Table 6. Access plan
 
@@ -386,58 +420,75 @@ Table 6. Access plan
 Instance        Port   Unit                    Cycles and accesses
 ==============  =====  ======================  ===================================================
 u_ring          B      ec_frame                one write for each accepted reference sample,
-                                               at any cycle
-u_ring          A      ec_frame for ec_fft     0 to 63, sample 32p − B + i read in cycle i
-u_lane0.u_hist  A      ec_lane                 0 to 67, update for E_{p−2}, 6 reads per bin
-                       ec_fft via ec_lane      73 to 104, 32 writes of X_{p+1}
-                       ec_lane                 132 to 387, filter, 8 reads per bin
-                       ec_lane                 388 to 575, update for E_{p−1}, 6 reads per bin
-u_lane1.u_hist  A      ec_lane                 as lane 0, with update reads to 75, writes
-                                               105 to 136, filter 140 to 395, update from 396
-u_lane*.u_wgt   A      ec_lane                 filter reads 132 to 387 (lane 1: 140 to 395),
-                                               update reads 388 to 67 of p + 1 (396 to 75)
-u_lane*.u_wgt   B      ec_lane                 update writes, each a fixed pipeline depth after
-                                               the read of the same word
-u_echo          A      ec_frame, sample path   for each receive sample one estimate read
-                                               ahead of it and one error write, first priority
-                       ec_fft                  reads of e_{p−1} for pushes 96 to 127
-                       ec_fft                  32 writes of y_{p+1}, one every other push,
-                                               during the flush 400 to 473
-u_err           A      ec_fft                  64 writes of E_{p−1} into bits 31:0, 137 to 200
-                       ec_lane, ec_step        update, one read and at most one write per bin
-                                               and lane, 388 to 75 of p + 1
-u_state         A      ec_step                 update, one read and one write per bin and lane,
-                                               388 to 75 of p + 1
+                                               in the cycle after it is accepted
+u_ring          A      ec_frame for ec_fft     2 to 65, sample 32p − B + i read in cycle i + 2
+u_lane0.u_hist  A      ec_lane                 to 68, update for E_{p−2}
+                       ec_fft via ec_lane      78 to 109, 32 writes of X_{p+1}
+                       ec_lane                 132 to 387, filter, 8 reads a bin
+                       ec_lane                 from 389, update for E_{p−1}, 6 reads a bin, in
+                                               cycles 389 + 8s and 392 + 8s to 396 + 8s
+u_lane1.u_hist  A      ec_lane                 as lane 0, with update reads to 80, writes
+                                               110 to 141, filter 142 to 397, update from 401
+u_lane*.u_wgt   A      ec_lane                 filter reads 132 to 387 (lane 1: 142 to 397),
+                                               update reads 393 to 72 of p + 1
+                                               (405 to 84), 8 a bin
+u_lane*.u_wgt   B      ec_lane                 update writes 4 cycles after the read of the
+                                               same word, 397 to 76 of p + 1 (409 to 88),
+                                               none under freeze
+u_echo          A      ec_frame, sample path   for a sample taken in cycle t, the estimate read
+                                               for the next sample and then the error write, in
+                                               the first free cycles from t + 1, both by t + 4
+                       ec_fft via ec_frame     16 reads of e_{p−1}, two samples each, in the
+                                               even cycles 98 to 128
+                       ec_fft via ec_frame     32 writes of y_{p+1} in the even cycles
+                                               416 to 478
+u_err           A      ec_fft                  64 writes of E_{p−1} into bits 31:0, 142 to 205
+                       ec_lane                 reads, lane 0 389 + 8s, lane 1 401 + 8s
+                       ec_lane                 moves into bits 63:32 in even periods,
+                                               lane 0 394 + 8s, lane 1 406 + 8s
+u_state         A      ec_lane                 reads, lane 0 388 + 8s, lane 1 400 + 8s
+                       ec_step via ec_lane     power writes into bits 31:0,
+                                               lane 0 393 + 8s, lane 1 405 + 8s
+                       ec_lane                 moves into bits 63:32 in odd periods,
+                                               lane 0 394 + 8s, lane 1 406 + 8s
 ==============  =====  ======================  ===================================================
 
-The update pass reads 6 history words per bin (X_{p−1} to X_{p−6}) and takes
+The update pass reads 6 history words a bin (X_{p−1} to X_{p−6}) and takes
 X_{p−7} and X_{p−8} from the upper halves of u_err and u_state. The read of
 X_{p−6} also serves the move into the retiring half. The filter pass reads all
-eight spectra it needs (X_{p+1} to X_{p−6}) from the history.
+eight spectra it needs (X_{p+1} to X_{p−6}) from the history. The lanes'
+accesses to u_err and u_state end at cycle 78 of the next period, long before
+the engine writes E from cycle 142.
 
 4.4 Shared macros
 -----------------
 
 The single-port macros (u_lane*.u_hist, u_echo, u_err, u_state) see at most
-one access a cycle. The schedule gives each client its own cycles, and the
-wrapper of every single-port macro asserts that a read and a write request are
-never active in the same cycle.
+one access a cycle. The schedule gives each client its own cycles. The wrapper
+of every single-port macro asserts that a read and a write request are never
+active in the same cycle, and the top level asserts that u_err, u_state and
+ec_step serve at most one client a cycle.
 
-At u_echo the sample path comes first. An engine access that meets it waits
-one cycle, and the engine, which moves only when pushed, absorbs the wait.
-Each wait moves the engine's later events in that period one cycle later, and
-the loop pays for it (section 2.5). Table 2 is for a period without waits.
+At u_echo the engine's accesses keep their fixed cycles, at most every other
+cycle, and the sample path takes the free cycles (section 2.3). Neither of
+them waits, so Table 2 holds for every period.
 
-The two lanes' update slots start in the same cycles, because lane 1 runs one
-slot behind lane 0. Their accesses to u_err and u_state are kept apart within
-each 8-cycle slot, lane 0 using the first four cycles and lane 1 the last four.
+Lane 1's update slots start 12 cycles after lane 0's. In every 8-cycle window
+that starts at cycle 388 + 8s, lane 0 uses u_state at offsets 0, 5 and 6,
+u_err at 1 and 6, and ec_step at 3, while lane 1 uses u_state at 4, 1 and 2,
+u_err at 5 and 2, and ec_step at 7. The move at offset 6 (lane 0) or 2
+(lane 1) goes to u_err in even periods and to u_state in odd ones. With lane 1
+one slot of 8 cycles behind lane 0, the two lanes would meet at all three in
+the same cycles.
 
 The two-port macros have no conflict handling between their ports. In u_ring
 the free-word rule keeps the write away from any word whose data a read needs
-(interface specification, section 3.3). In a weight macro the update pass
-writes each word a fixed pipeline depth after reading it, no other access
-touches the word in between, and the filter and update passes of one lane
-never overlap.
+(interface specification, section 3.3). A ring read that meets a write to the
+same word in one cycle is dropped, because the sample it asks for is then
+never in range and reads as zero. In a weight macro the update pass writes
+each word 4 cycles after reading it, no other access touches the word in
+between, and the accesses of the filter and update passes of one lane never
+overlap.
 
 5. Clocks, modes and reset
 ==========================
@@ -468,11 +519,13 @@ All registers use the rising edge. Clock gates are ec_clock_gate cells
 scan_mode every clock gate is held open through its test enable and the reset
 synchronizer is bypassed, so rst_n acts on the flip-flops directly.
 
-The memories have no reset. After the synchronizer releases, the
-initialization pass writes zero to every word of all ten macros in parallel,
-all 64 bits of u_echo, u_err and u_state included, in 256 cycles. What every
-port does during reset and during this pass is given in the interface
-specification, section 6.
+The memories have no reset. The synchronizer releases in cycle 2 after rst_n
+rises, and the initialization pass then writes zero to every word of all ten
+macros in parallel, all 64 bits of u_echo, u_err and u_state included, in the
+256 cycles 2 to 257. What every port does during reset and during this pass is
+given in the interface specification, section 6. The clock gates in front of
+flip-flops with reset are held open while the reset is asserted, so the reset
+values load even when rst_n is already low as clk starts.
 
 6. Timing budgets
 =================
@@ -486,7 +539,7 @@ section 4. This section derives the internal margins.
 
 A register-to-register path has 7.233 − 0.22 = 7.013 ns at the slow corner.
 With the 5% late derate, its delay without derate, clock-to-output and setup
-included, must stay below 7.013 / 1.05 = 6.68 ns. The 24-by-16 complex product
+included, must stay below 7.013 / 1.05 = 6.68 ns. The 24-by-17 complex product
 of a lane and the twiddle multiply of the engine exceed this, so each takes two
 stages, paid from the loop (section 2.5).
 
@@ -542,31 +595,45 @@ corners after the clock tree is built.
 =======
 
 The kit has no adder cells, so each adder bit of a product tree costs about
-four cells, and the arithmetic is chosen for area. One 24-by-16 complex product
+four cells, and the arithmetic is chosen for area. One 24-by-17 complex product
 serves both passes of a lane, the step is a power of two, power smoothing uses
-squarers, and the twiddle multipliers take 16-bit coefficients. Table 9 is the
-estimate made before synthesis, which the first synthesis replaces. Cells are
+squarers, and the twiddle multipliers take 16-bit coefficients. Cells are
 counted as synthesized logic cells, buffers and tie cells aside.
 
-Table 9. Size estimate before synthesis, LANES = 2
+The first synthesis is the flow's flat synthesis (make synth) with the area
+script of ABC. It gives 55,201 logic cells and 6,282 flip-flops at LANES = 2.
+The split by unit comes from a run of the same flow that keeps every unit whole
+(make synth-units). Its units add up to 63,343 cells, more than the flat count,
+so the split ranks the units but does not add up to the block. Table 9 sets
+both against the estimate made before synthesis.
 
-=================================================  ===========  ===========
-Unit                                               Logic cells  Flip-flops
-=================================================  ===========  ===========
-ec_fft (63 complex delay words, two twiddle        12,500       3,000
-multipliers, 16-word Y buffer)
-ec_lane, each                                      7,500        700
-ec_step                                            4,500        400
-ec_frame                                           1,500        300
-ec_seq and wrappers                                3,000        600
-total                                              36,500       5,700
-=================================================  ===========  ===========
+Table 9. Size at LANES = 2
 
-The flip-flop counts include the pipeline registers of the multipliers. Tie
-cells for flip-flops without reset, clock buffers and repair buffers come on
-top and are reported apart. LANES is set after the first synthesis to the value
-within 1 to 2 that comes nearest 34,000 logic cells. The ceiling of the
-sign-off limits is 68,000 cells.
+=================================  ===========  ===========  ===============
+Unit                               Estimate,    Estimate,    First
+                                   logic cells  flip-flops   synthesis,
+                                                             logic cells
+=================================  ===========  ===========  ===============
+ec_fft                             12,500       3,000        24,065
+ec_lane, lane 0                    7,500        700          13,570
+ec_lane, lane 1                    7,500        700          13,702
+ec_step                            4,500        400          5,313
+ec_frame                           1,500        300          3,836
+ec_seq                             3,000        600          2,249
+estuary_ec, top level                                        608
+sum of the units                   36,500       5,700        63,343
+whole block, flat                                            55,201
+=================================  ===========  ===========  ===============
+
+The estimate counted the wrappers with ec_seq, and its flip-flop counts include
+the pipeline registers of the multipliers. The block is 1.62 times the
+34,000 cells of this plan and within the ceiling of 68,000 cells of the
+sign-off limits. The engine and the two lanes make up 51,337 of the 63,343
+cells of the unit split, about 81%. A single lane would come nearer 34,000, but
+LANES stays 2, because the ten macros, the floorplan and the schedule are built
+for two lanes, and the RTL and the reference model do not support LANES = 1
+functionally. Tie cells for flip-flops without reset, clock buffers and repair
+buffers come on top and are reported apart.
 
 8. Floorplan
 ============
@@ -594,8 +661,9 @@ and the first synthesis replaces it. At 45% utilization the cells need
 0.75 / 0.45 = 1.67 mm2, so the core is 1.67 + 0.73 = 2.40 mm2. The cut outline
 removes the top 12% of the height, which leaves 0.88 × 2.40 = 2.11 mm2 of core
 and 2.11 − 0.73 = 1.38 mm2 for cells, a utilization of 0.75 / 1.38 = 54%,
-about 55%. The outline is fixed from the cell area of the first synthesis and
-joins the sign-off limits at RTL freeze.
+about 55%. The first synthesis has 1.62 times the estimated logic cells
+(section 7), so the outline is sized again from the placed cell area of the
+synthesized netlist, and it joins the sign-off limits at RTL freeze.
 
 8.2 Bands and macro rows
 ------------------------
@@ -684,18 +752,22 @@ Metal5.
 The clock tree is built at the slow corner with a fanout of at most 8, and
 its macro branches are taken from near the root (sections 6.2 and 6.3).
 
-Full scan is built in 8 balanced chains of about 5,700 / 8 = 713 flip-flops,
-stitched by placement. Every chain ends in the lane 0 band beside scan_out, so
+Full scan is built in 8 balanced chains of about 6,282 / 8 = 785 flip-flops
+at the first synthesis, stitched by placement. Every chain ends in the lane 0 band beside scan_out, so
 the last stage of each chain is close to its pin.
 
 9. Special cases
 ================
 
 Receive intervals other than 18 cycles are counted, and every sample is still
-cancelled with a latency of 4. Because a period never begins sooner than 576
-cycles after the previous one, short intervals cannot make two periods overlap.
-Configuration writes reach the pass settings at cycle 388, so one update never
-mixes two settings. A new bulk delay takes effect at the next period and
+cancelled with a latency of 4, down to intervals of 4 cycles. Because a period
+never begins sooner than 576 cycles after the previous one, short intervals
+cannot make two periods overlap. They can make a block begin before its
+estimate is ready, and the cancelled values are specified only while the first
+sample of block b comes at cycle 496 of period b − 1 or later.
+Configuration writes reach the pass settings when the update pass starts at
+cycle 388, so one update never mixes two settings. A new bulk delay takes
+effect at the next period and
 requests an adaptation reset, because the stored spectra no longer align. An
 adaptation reset, or a change of B, overrides freeze for one pass, and freeze
 then holds the zeros. A reference sample that the ring does not hold when it
@@ -718,7 +790,21 @@ sample). The runs are workload, reset, config, freeze, delay, late_ref,
 intervals, stalls, mon_reset, packets, align and extremes, selected by
 +test=NAME. The workload run is sustained traffic at 18-cycle intervals with
 the echo through a 256-tap path behind B = 40, gives the figures and the
-activity for power, and compares exactly. The stalls run compares loosely,
+activity for power, and compares exactly. Table 13 gives its figures from the
+RTL simulation in Verilator against the specification's limits.
+
+Table 13. Workload run figures
+
+========================  ===========  ===========
+Figure                    Limit        Measured
+========================  ===========  ===========
+latency_cycles            4            4
+latency_spread_cycles     0            0
+loop_cycles               1,152        1,072
+sample_cycles             18           18
+========================  ===========  ===========
+
+The stalls run compares loosely,
 because the testbench chooses its stalls as the run goes. There every ratio
 word received must equal the model's word for the same block (low 6 bits) and
 bin, each drop count must equal the frame words not received since the
