@@ -123,18 +123,16 @@ module ec_step (
   endfunction
 
   // ==========================================================================
-  // Stage 1: powers in units of 2^12, and seven times the old state
+  // Stage 1: squares as carry-save pairs, and seven times the old state
   // ==========================================================================
   logic [ROWS*32-1:0] rows_x;
   logic [ROWS*32-1:0] rows_e;
   logic [63:0]        pair_x;
   logic [63:0]        pair_e;
-  logic [31:0]        power_x;
-  logic [31:0]        power_e;
   logic [4:0]         step_lowest;
   logic               valid_1;
-  logic [15:0]        unit_x;
-  logic [15:0]        unit_e;
+  logic [63:0]        pair_x_1;
+  logic [63:0]        pair_e_1;
   logic [18:0]        seven_px;
   logic [18:0]        seven_pe;
   logic [3:0]         floor_msb_1;
@@ -156,9 +154,6 @@ module ec_step (
   assign pair_x = compress(rows_x);
   assign pair_e = compress(rows_e);
 
-  // Largest sum is 2^31, so 32 bits hold it
-  assign power_x = pair_x[31:0] + pair_x[63:32];
-  assign power_e = pair_e[31:0] + pair_e[63:32];
 
   // With STEP_MIN above STEP_MAX the clamp gives STEP_MAX, as it does with
   // the lower bound lowered to STEP_MAX
@@ -173,8 +168,8 @@ module ec_step (
   end
 
   always_ff @(posedge clk) begin
-    unit_x <= (power_x[31:28] != 4'd0) ? 16'hFFFF : power_x[27:12];
-    unit_e <= (power_e[31:28] != 4'd0) ? 16'hFFFF : power_e[27:12];
+    pair_x_1 <= pair_x;
+    pair_e_1 <= pair_e;
     seven_px <= {px_old, 3'b000} - {3'b000, px_old};
     seven_pe <= {pe_old, 3'b000} - {3'b000, pe_old};
     floor_msb_1 <= leading_one(reg_floor);
@@ -199,6 +194,18 @@ module ec_step (
   logic [5:0]        shift_sum;
   logic [5:0]        shift_offset;
   logic [4:0]        shift_next;
+
+  logic [31:0]       power_x;
+  logic [31:0]       power_e;
+  logic [15:0]       unit_x;
+  logic [15:0]       unit_e;
+
+  // Carry-save pairs are added here, since the tree and its adder do not
+  // fit one cycle behind the lanes' spectrum select. Largest sum is 2^31.
+  assign power_x = pair_x_1[31:0] + pair_x_1[63:32];
+  assign power_e = pair_e_1[31:0] + pair_e_1[63:32];
+  assign unit_x = (power_x[31:28] != 4'd0) ? 16'hFFFF : power_x[27:12];
+  assign unit_e = (power_e[31:28] != 4'd0) ? 16'hFFFF : power_e[27:12];
 
   // P + ((u - P) >>> 3) written as (u + 7P) >> 3, one add
   assign smoothed_x = {4'd0, unit_x} + {1'b0, seven_px};
