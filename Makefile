@@ -1,0 +1,63 @@
+# ==============================================================================
+# Makefile : estuary_ec build targets
+# ==============================================================================
+
+include flow/flow.mk
+
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+LEVELS  := ec_full ec_cut
+
+.PHONY: cases check-model check-cases bench early ci signoff-function
+
+# ------------------------------------------------------------------------------
+# Model and cases
+# ------------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+check-model:
+	$(PYTHON) model/check_model.py
+
+# The committed cases must equal what the model writes now
+check-cases:
+	rm -rf $(BUILD)/cases
+	CASES_DIR=$(BUILD)/cases $(PYTHON) model/make_cases.py > /dev/null
+	diff -r $(BUILD)/cases tests/cases
+
+# ------------------------------------------------------------------------------
+# Sign-off command, by group
+# ------------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run signoff/ec_full.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+signoff-function:
+	$(SIGNOFF) run signoff/ec_full.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function-ec_full
+	$(SIGNOFF) run signoff/ec_cut.toml --only lock,design --out $(BUILD)/signoff/function-ec_cut
+
+# Constraints and taps of each level before routing
+early: $(BUILD)/ec_full/6_place.odb $(BUILD)/ec_cut/5_pdn.odb
+	$(SIGNOFF) run signoff/ec_full.toml --early $(BUILD)/ec_full/6_place.odb --out $(BUILD)/signoff/early-ec_full
+	$(SIGNOFF) run signoff/ec_cut.toml --early $(BUILD)/ec_cut/5_pdn.odb --out $(BUILD)/signoff/early-ec_cut
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+CI_STEPS := check-model check-cases signoff-function place check-pins early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "=== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

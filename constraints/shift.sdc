@@ -1,0 +1,65 @@
+# ==============================================================================
+# shift.sdc : estuary_ec scan shift mode at 50 MHz
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+create_clock -name clk -period 20.0 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Shift mode: scan multiplexers select scan data, clock gates held open and the
+# reset synchronizer bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# ------------------------------------------------------------------------------
+# Environment
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# ------------------------------------------------------------------------------
+# Ports, against the mean clock arrival at the port registers
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Every data port, 5.0 ns each way
+set inputs [get_ports {rx_valid rx_i[*] rx_q[*] ref_valid ref_type[*] ref_i[*] ref_q[*] mon_ready scan_en scan_mode scan_in[*]}]
+set outputs [all_outputs]
+set_input_delay  {*}$outside -max 5.0 $inputs
+set_input_delay  {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max 5.0 $outputs
+set_output_delay {*}$outside -min 0.0 $outputs
+
+# ------------------------------------------------------------------------------
+# Reset
+# ------------------------------------------------------------------------------
+
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
+
+# The tester drives rst_n straight to every register here, with the same
+# bound as in functional mode and no hold check against its assertion.
+set_max_delay -ignore_clock_latency 5.0 -from [get_ports rst_n]
+# Removal against an asynchronous assertion has no meaning
+set_false_path -hold -from [get_ports rst_n]

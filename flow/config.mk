@@ -1,0 +1,137 @@
+# ==============================================================================
+# config.mk : flow settings for estuary_ec, by stage
+# ==============================================================================
+
+DESIGN_JSON ?= design.json
+BUILD       ?= build
+
+# ------------------------------------------------------------------------------
+# Kit views, as sign-off reads them
+# ------------------------------------------------------------------------------
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+TECH_LEF      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF        := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+LIB_SLOW      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LIB_FAST      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+MACROS        := RM_IHPSG13_2P_256x32_c2_bm_bist \
+                 RM_IHPSG13_1P_256x32_c2_bm_bist \
+                 RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# The SRAM library's views first: the platform's copy of the 64x64 Liberty
+# gives its output load limit in farads against a unit of picofarads
+macro_view     = $(firstword $(wildcard $(SRAM_DIR)/$(1) $(PLATFORM_DIR)/$(1)))
+MACRO_LEFS      := $(foreach m,$(MACROS),$(call macro_view,lef/$(m).lef))
+MACRO_LIBS_SLOW := $(foreach m,$(MACROS),$(call macro_view,lib/$(m)_slow_1p08V_125C.lib))
+MACRO_LIBS_FAST := $(foreach m,$(MACROS),$(call macro_view,lib/$(m)_fast_1p32V_m55C.lib))
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+NUM_CORES     := 4
+OPENROAD      := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+YOSYS         := yosys -q
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+CLOCK_PERIOD         := 7.233
+ABC_AREA             := 1
+SYNTH_BOOTH          := 1
+ABC_SCRIPT           := $(FLOW_HOME)/scripts/abc_$(if $(filter 1,$(ABC_AREA)),area,speed).script
+ABC_DRIVER_CELL      := sg13g2_buf_4
+ABC_LOAD_IN_FF       := 6.0
+LATCH_MAP_FILE       := $(PLATFORM_DIR)/cells_latch.v
+DONT_USE_CELLS       := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+TIEHI_CELL_AND_PORT  := sg13g2_tiehi L_HI
+TIELO_CELL_AND_PORT  := sg13g2_tielo L_LO
+UNIT_MODULES         := ec_fft ec_lane ec_step ec_frame ec_seq
+SYNCHRONIZER_MODULES := ec_reset_sync
+
+# Implementation constraints: functional, scan controls free
+FLOW_SDC             := constraints/flow.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Standard-cell area that sizes the outline: placed cells with scan, ties and
+# repair buffers. Fixed with the outline at RTL freeze.
+OUTLINE_CELL_AREA_UM2 := 980000
+UTILIZATION_FULL      := 0.45
+UTILIZATION_CUT       := 0.55
+UTILIZATION_TOLERANCE := 0.05
+CUT_FRACTION          := 0.12
+
+CORE_MARGIN_UM        := 7.56
+EDGE_ROWS_UM          := 22.68
+CHANNEL_UM            := 80
+HALO_UM               := 10
+PIN_KEEPOUT_UM        := 40
+LANE_BAND_UM          := 90
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+PIN_LAYER_HORIZONTAL  := Metal3
+PIN_LAYER_VERTICAL    := Metal2
+SOUTH_PIN_PITCH_UM    := 24
+NORTH_PIN_PITCH_UM    := 12
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+RAIL_WIDTH_UM         := 0.44
+TOP_STRAP_WIDTH_UM    := 2.2
+TOP_STRAP_PITCH_UM    := 75.6
+MACRO_STRAP_WIDTH_UM  := 3.0
+MACRO_STRAP_SPACING_UM := 2.0
+MACRO_STRAP_PITCH_UM  := 20.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+SCAN_CHAINS           := 8
+SCAN_END_RADIUS_UM    := 250
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+PLACE_DENSITY         := 0.62
+GPL_TIMING_DRIVEN     := 0
+GPL_ROUTABILITY_DRIVEN := 1
+TIE_SEPARATION_UM     := 5
+MAX_WIRE_LENGTH_UM    := 500
+REPAIR_MARGIN_PCT     := 10
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+CTS_CLUSTER_SIZE      := 8
+CTS_CLUSTER_DIAMETER  := 60
+CTS_BUF_DISTANCE      := 100
+CTS_BUF_LIST          := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+MACRO_CLOCK_ADVANCE_NS := 0.8
+HOLD_SLACK_MARGIN_NS  := 0.03
+SETUP_SLACK_MARGIN_NS := 0.0
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+MIN_ROUTING_LAYER     := Metal2
+MAX_ROUTING_LAYER     := Metal5
+GRT_ADJUST_METAL2     := 0.65
+GRT_ADJUST_METAL3     := 0.5
+GRT_ADJUST_UPPER      := 0.15

@@ -1,0 +1,181 @@
+# ==============================================================================
+# flow.mk : make rules for synthesis, floorplan and placement
+# ==============================================================================
+
+include flow/config.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_VARIABLES := $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *[:?]*=.*/\1/p' flow/config.mk)
+export $(FLOW_VARIABLES) FLOW_HOME PDK_ROOT
+
+# Settings that only checks and later stages read leave placement alone
+LATE_VARIABLES  := $(filter UTILIZATION_% SCAN_END_% CTS_% GRT_% HOLD_% SETUP_% MACRO_CLOCK_%,$(FLOW_VARIABLES))
+PLACE_VARIABLES := $(filter-out $(LATE_VARIABLES),$(FLOW_VARIABLES))
+
+TOP       := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])")
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+OUTLINES  := ec_full ec_cut
+TCL       := flow/tcl
+LIBRARY   := $(TCL)/setup.tcl
+SYNTH     := $(BUILD)/synth
+NETLIST   := $(SYNTH)/$(TOP).v
+export NETLIST TOP
+
+.PHONY: synth synth-units floorplan place place-cut check-pins grt grt-cut image ir cts clean-flow tcl FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+# ------------------------------------------------------------------------------
+# Content keys
+# ------------------------------------------------------------------------------
+
+# A key holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on a change of content, never of date.
+# $(call key,KEY,UPSTREAM KEY,FILES[,VARIABLES])
+define key
+	@mkdir -p $(dir $(1))
+	@{ cat $(2) /dev/null; sha256sum $(3); echo '$(foreach v,$(or $(4),$(FLOW_VARIABLES)),$(v)=$($(v)))'; } \
+	    | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call openroad,OUTLINE,SCRIPT,LOG)
+define openroad
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	OUTLINE=$(1) STAGE_DIR=$(BUILD)/$(1) $(OPENROAD) $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+SYNTH_VARIABLES := DESIGN_JSON SYNTH_BOOTH LIB_SLOW MACROS MACRO_LIBS_SLOW CLOCK_PERIOD ABC_SCRIPT ABC_DRIVER_CELL \
+                   ABC_LOAD_IN_FF LATCH_MAP_FILE SYNTH_DONT_USE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT \
+                   UNIT_MODULES SYNCHRONIZER_MODULES
+
+$(SYNTH)/synth.key: FORCE
+	$(call key,$@,,$(DESIGN_JSON) $(RTL_FILES) $(TCL)/synth.tcl,$(SYNTH_VARIABLES))
+
+$(NETLIST): $(SYNTH)/synth.key
+	@mkdir -p $(SYNTH)
+	SYNTH_DIR=$(SYNTH) SYNTH_UNITS=0 $(YOSYS) -l $(SYNTH)/synth.log -c $(TCL)/synth.tcl
+	@cat $(SYNTH)/logic_cells.txt
+
+synth-units: $(SYNTH)/units/units.txt
+
+$(SYNTH)/units/units.txt: $(SYNTH)/synth.key
+	@mkdir -p $(SYNTH)/units
+	SYNTH_DIR=$(SYNTH)/units SYNTH_UNITS=1 $(YOSYS) -l $(SYNTH)/units/synth.log -c $(TCL)/synth.tcl
+	@cat $@
+
+# ------------------------------------------------------------------------------
+# Floorplan, pins, scan and power grid, for each outline
+# ------------------------------------------------------------------------------
+
+$(BUILD)/%/1_floorplan.key: $(SYNTH)/synth.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/floorplan.tcl $(TCL)/outline.tcl,$(PLACE_VARIABLES))
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.key $(NETLIST)
+	$(call openroad,$*,$(TCL)/floorplan.tcl,1_floorplan)
+
+$(BUILD)/%/2_macros.key: $(BUILD)/%/1_floorplan.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/macros.tcl $(TCL)/outline.tcl,$(PLACE_VARIABLES))
+
+$(BUILD)/%/2_macros.odb: $(BUILD)/%/2_macros.key $(BUILD)/%/1_floorplan.odb
+	$(call openroad,$*,$(TCL)/macros.tcl,2_macros)
+
+$(BUILD)/%/3_pins.key: $(BUILD)/%/2_macros.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/pins.tcl $(TCL)/outline.tcl,$(PLACE_VARIABLES))
+
+$(BUILD)/%/3_pins.odb: $(BUILD)/%/3_pins.key $(BUILD)/%/2_macros.odb
+	$(call openroad,$*,$(TCL)/pins.tcl,3_pins)
+
+$(BUILD)/%/4_scan.key: $(BUILD)/%/3_pins.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/scan_replace.tcl,$(PLACE_VARIABLES))
+
+$(BUILD)/%/4_scan.odb: $(BUILD)/%/4_scan.key $(BUILD)/%/3_pins.odb
+	$(call openroad,$*,$(TCL)/scan_replace.tcl,4_scan)
+
+$(BUILD)/%/5_pdn.key: $(BUILD)/%/4_scan.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/pdn.tcl,$(PLACE_VARIABLES))
+
+$(BUILD)/%/5_pdn.odb: $(BUILD)/%/5_pdn.key $(BUILD)/%/4_scan.odb
+	$(call openroad,$*,$(TCL)/pdn.tcl,5_pdn)
+
+floorplan: $(foreach o,$(OUTLINES),$(BUILD)/$(o)/5_pdn.odb)
+
+# ------------------------------------------------------------------------------
+# Placement and its checks
+# ------------------------------------------------------------------------------
+
+$(BUILD)/%/6_place.key: $(BUILD)/%/5_pdn.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/place.tcl $(TCL)/scan_stitch.tcl $(FLOW_SDC) constraints/func.sdc,$(PLACE_VARIABLES))
+
+$(BUILD)/%/6_place.odb: $(BUILD)/%/6_place.key $(BUILD)/%/5_pdn.odb
+	$(call openroad,$*,$(TCL)/place.tcl,6_place)
+
+$(BUILD)/%/6_place.flow.key: $(BUILD)/%/6_place.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/check_flow.tcl)
+
+$(BUILD)/%/6_place.flow.ok: $(BUILD)/%/6_place.flow.key $(BUILD)/%/6_place.odb
+	$(call openroad,$*,$(TCL)/check_flow.tcl,check_flow)
+	@touch $@
+
+$(BUILD)/%/6_place.plan.key: $(BUILD)/%/6_place.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/check_plan.tcl $(TCL)/outline.tcl)
+
+$(BUILD)/%/6_place.plan.ok: $(BUILD)/%/6_place.plan.key $(BUILD)/%/6_place.odb
+	$(call openroad,$*,$(TCL)/check_plan.tcl,check_plan)
+	@touch $@
+
+place: $(BUILD)/ec_full/6_place.flow.ok $(BUILD)/ec_full/6_place.plan.ok
+place-cut: $(BUILD)/ec_cut/6_place.flow.ok $(BUILD)/ec_cut/6_place.plan.ok
+
+check-pins: $(foreach o,$(OUTLINES),$(BUILD)/$(o)/3_pins.odb)
+	@mkdir -p $(BUILD)/pins
+	FULL_DB=$(BUILD)/ec_full/3_pins.odb CUT_DB=$(BUILD)/ec_cut/3_pins.odb \
+	    $(OPENROAD) $(TCL)/check_pins.tcl 2>&1 | tee $(BUILD)/pins/check_pins.log
+
+# ------------------------------------------------------------------------------
+# Global route, picture and clock tree
+# ------------------------------------------------------------------------------
+
+$(BUILD)/%/7_grt.key: $(BUILD)/%/6_place.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/global_route.tcl)
+
+$(BUILD)/%/7_grt.odb: $(BUILD)/%/7_grt.key $(BUILD)/%/6_place.odb
+	$(call openroad,$*,$(TCL)/global_route.tcl,7_grt)
+
+grt: $(BUILD)/ec_full/7_grt.odb
+grt-cut: $(BUILD)/ec_cut/7_grt.odb
+
+$(BUILD)/%/layout.png: $(BUILD)/%/6_place.odb $(TCL)/image.tcl flow/image.py
+	$(call openroad,$*,$(TCL)/image.tcl,image)
+	$(PYTHON_EXE) flow/image.py $(BUILD)/$*/layout_boxes.txt $@
+
+image: $(BUILD)/ec_full/layout.png
+
+$(BUILD)/%/reports/ir_drop.rpt: $(BUILD)/%/6_place.odb $(TCL)/ir_drop.tcl
+	$(call openroad,$*,$(TCL)/ir_drop.tcl,ir_drop)
+
+ir: $(BUILD)/ec_full/reports/ir_drop.rpt
+
+$(BUILD)/%/8_cts.key: $(BUILD)/%/6_place.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/cts.tcl $(TCL)/post_cts.tcl $(FLOW_SDC) constraints/func.sdc)
+
+$(BUILD)/%/8_cts.odb: $(BUILD)/%/8_cts.key $(BUILD)/%/6_place.odb
+	$(call openroad,$*,$(TCL)/cts.tcl,8_cts)
+
+cts: $(BUILD)/ec_full/8_cts.odb
+
+clean-flow:
+	rm -rf $(SYNTH) $(foreach o,$(OUTLINES),$(BUILD)/$(o))
+
+# A script of one's own in an outline's environment: make tcl SCRIPT=FILE
+OUTLINE ?= ec_full
+tcl:
+	OUTLINE=$(OUTLINE) STAGE_DIR=$(BUILD)/$(OUTLINE) $(OPENROAD) $(SCRIPT)

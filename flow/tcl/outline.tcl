@@ -1,0 +1,143 @@
+# ==============================================================================
+# outline.tcl : die, core and macro rows of both outlines
+# ==============================================================================
+
+# Both outlines come from the same figures, so every macro and every west,
+# east and south pin has one absolute position in both.
+
+set ::site_width 0.48
+set ::row_height 3.78
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        flow_fail "macro master $name is not loaded"
+    }
+    return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+# The ten macros by role: master pattern, instance pattern
+set ::macro_roles {
+    wgt0_i  {RM_IHPSG13_2P_256x32* *u_lane0*u_wgt_i*}
+    wgt0_q  {RM_IHPSG13_2P_256x32* *u_lane0*u_wgt_q*}
+    hist0   {RM_IHPSG13_1P_256x32* *u_lane0*u_hist*}
+    ring    {RM_IHPSG13_2P_256x32* *u_ring*}
+    echo    {RM_IHPSG13_1P_64x64*  *u_echo*}
+    err     {RM_IHPSG13_1P_64x64*  *u_err*}
+    state   {RM_IHPSG13_1P_64x64*  *u_state*}
+    hist1   {RM_IHPSG13_1P_256x32* *u_lane1*u_hist*}
+    wgt1_i  {RM_IHPSG13_2P_256x32* *u_lane1*u_wgt_i*}
+    wgt1_q  {RM_IHPSG13_2P_256x32* *u_lane1*u_wgt_q*}
+}
+
+proc role_macro {role} {
+    return [find_macro {*}[dict get $::macro_roles $role]]
+}
+
+proc role_size {role} {
+    return [master_size [[[role_macro $role] getMaster] getName]]
+}
+
+# Returns a dict of the outline in microns: die and core boxes of this
+# outline, the cut line, and each macro's lower-left corner and orientation.
+proc outline_geometry {} {
+    set edge    $::env(EDGE_ROWS_UM)
+    set channel $::env(CHANNEL_UM)
+    set margin_x [expr {ceil($::env(CORE_MARGIN_UM) / $::site_width) * $::site_width}]
+    set margin   [expr {ceil($::env(CORE_MARGIN_UM) / $::row_height) * $::row_height}]
+
+    # Sizes
+    foreach role [dict keys $::macro_roles] {
+        lassign [role_size $role] width($role) height($role)
+    }
+    set macro_area 0.0
+    foreach role [dict keys $::macro_roles] {
+        set macro_area [expr {$macro_area + $width($role) * $height($role)}]
+    }
+
+    # Width: the widest row, with its channels and the edge rows
+    set row_south [expr {$width(wgt0_i) + $channel + $width(wgt0_q)}]
+    set row_lower [expr {$width(ring) + $channel + $width(echo) + $channel + $width(hist0)}]
+    set row_upper [expr {$width(err) + $channel + $width(state) + $channel + $width(hist1)}]
+    set widest [tcl::mathfunc::max $row_south $row_lower $row_upper]
+    set core_width [expr {ceil(($widest + 2 * $edge) / $::site_width) * $::site_width}]
+
+    # Height: the full outline at its utilization
+    set free_area [expr {$::env(OUTLINE_CELL_AREA_UM2) / $::env(UTILIZATION_FULL)}]
+    set core_height [expr {($macro_area + $free_area) / $core_width}]
+    set core_height [expr {ceil($core_height / $::row_height) * $::row_height}]
+    set die_width [expr {$core_width + 2 * $margin_x}]
+    set die_height [expr {$core_height + 2 * $margin}]
+
+    # Cut line: the top share of the full die height, in whole rows
+    set cut [expr {round($::env(CUT_FRACTION) * $die_height / $::row_height) * $::row_height}]
+    set cut_die_height [expr {$die_height - $cut}]
+    set cut_core_top [expr {$margin + $core_height - $cut}]
+
+    # Rows of macros, south to north
+    set x0 [expr {$margin_x + $edge}]
+    set x1 [expr {$margin_x + $core_width - $edge}]
+    set y_south [expr {$margin + $edge}]
+    set y_lower [expr {$y_south + $height(wgt0_i) + $::env(LANE_BAND_UM)}]
+    set y_lower_top [expr {$y_lower + max($height(ring), $height(echo), $height(hist0))}]
+    set y_north_top [expr {$cut_core_top - $edge}]
+    set y_north [expr {$y_north_top - $height(wgt1_i)}]
+    set y_upper_top [expr {$y_north - $::env(LANE_BAND_UM)}]
+    set y_upper [expr {$y_upper_top - max($height(err), $height(state), $height(hist1))}]
+    if {$y_upper - $y_lower_top < 2 * $::env(PIN_KEEPOUT_UM)} {
+        flow_fail "no room for the centre band: [format %.1f [expr {$y_upper - $y_lower_top}]] um"
+    }
+
+    # Lane 0 at the south edge, pins up. Its history sits above the gap
+    # between them with its pins down, so the lane's logic lies between the
+    # three memories beside the south pins.
+    set middle_x0 [expr {$x0 + $width(ring) + $channel}]
+    set place(wgt0_i) [list $x0 $y_south MX]
+    set place(wgt0_q) [list [expr {$x1 - $width(wgt0_q)}] $y_south MX]
+    set place(hist0)  [list $middle_x0 $y_lower R0]
+
+    # Rows bounding the centre band, pins toward it, u_ring at the west end
+    set east_x0 [expr {$middle_x0 + max($width(hist0), $width(hist1)) + $channel}]
+    set place(ring)  [list $x0 [expr {$y_lower_top - $height(ring)}] MX]
+    set place(echo)  [list $east_x0 [expr {$y_lower_top - $height(echo)}] MX]
+    set place(err)   [list $x0 $y_upper R0]
+    set place(state) [list [expr {$x0 + $width(err) + $channel + $width(hist1) + $channel}] $y_upper R0]
+
+    # Lane 1 mirrored below the cut line
+    set place(hist1)  [list [expr {$x0 + $width(err) + $channel}] [expr {$y_upper_top - $height(hist1)}] MX]
+    set place(wgt1_i) [list $x0 $y_north R0]
+    set place(wgt1_q) [list [expr {$x1 - $width(wgt1_q)}] $y_north R0]
+
+    set macros {}
+    foreach role [dict keys $::macro_roles] {
+        lassign $place($role) x y orient
+        set x [expr {$margin_x + round(($x - $margin_x) / $::site_width) * $::site_width}]
+        set y [expr {$margin + round(($y - $margin) / $::row_height) * $::row_height}]
+        dict set macros $role [list $x $y $orient $width($role) $height($role)]
+    }
+
+    if {$::outline eq "ec_cut"} {
+        set height_of_die $cut_die_height
+    } else {
+        set height_of_die $die_height
+    }
+    set top_of_core [expr {$height_of_die - $margin}]
+
+    return [dict create \
+        die [list 0 0 $die_width $height_of_die] \
+        core [list $margin_x $margin [expr {$margin_x + $core_width}] $top_of_core] \
+        full_die [list 0 0 $die_width $die_height] \
+        cut_die [list 0 0 $die_width $cut_die_height] \
+        cut_line $cut_core_top \
+        macro_area $macro_area \
+        centre [list $y_lower_top $y_upper] \
+        macros $macros]
+}
+
+# Pin side of a placed macro: the LEF has every signal pin on its bottom edge
+proc pin_side {orient} {
+    if {$orient in {MX R180}} {
+        return north
+    }
+    return south
+}

@@ -1,0 +1,166 @@
+# ==============================================================================
+# place.tcl : global placement, scan stitching, repair and legalization
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] outline.tcl]
+
+load_stage 5_pdn
+set_dont_use [env_list DONT_USE_CELLS]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ------------------------------------------------------------------------------
+# Read registers at the macro pins
+# ------------------------------------------------------------------------------
+
+# A read leaves about 1.15 ns after the macro's clock-to-output, so each
+# read-data register stands in front of its pin, beyond the keep-out, on
+# one of two rows, and is held there through global placement.
+proc place_read_registers {} {
+    set keepout [dbu $::env(PIN_KEEPOUT_UM)]
+    set row [dbu $::row_height]
+    set core_x0 [[[ord::get_db_block] getCoreArea] xMin]
+    set site [dbu $::site_width]
+    set held {}
+    foreach inst [all_macros] {
+        set box [$inst getBBox]
+        set north [expr {[pin_side [$inst getOrient]] eq "north"}]
+        set index 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            foreach load [$net getITerms] {
+                set flop [$load getInst]
+                if {![$load isInputSignal] || ![is_scan_master [$flop getMaster]]} continue
+                set offset [expr {$keepout + ($index % 2 + 1) * $row}]
+                if {$north} {
+                    set y [expr {[$box yMax] + $offset - $row}]
+                } else {
+                    set y [expr {[$box yMin] - $offset}]
+                }
+                set x [expr {$core_x0 + (($x - $core_x0) / $site) * $site}]
+                $flop setLocation $x $y
+                $flop setPlacementStatus FIRM
+                lappend held $flop
+                incr index
+            }
+        }
+    }
+    puts "Read registers placed at the macro pins: [llength $held]"
+    return $held
+}
+
+set read_registers [place_read_registers]
+
+# ------------------------------------------------------------------------------
+# Tie cells of the macros' constant pins
+# ------------------------------------------------------------------------------
+
+# Each constant macro pin got its own tie cell, so some 150 short nets a
+# macro would cross the keep-out. Neighbouring pins share a tie cell
+# instead, up to the kit's fanout of 8.
+proc share_macro_ties {} {
+    set removed 0
+    foreach inst [all_macros] {
+        set pins {lo {} hi {}}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+            foreach other [$net getITerms] {
+                set master [[$other getInst] getMaster]
+                if {[$master getName] eq [lindex $::env(TIELO_CELL_AND_PORT) 0]} {
+                    dict lappend pins lo [list [lindex [$iterm getAvgXY] 1] $iterm]
+                } elseif {[$master getName] eq [lindex $::env(TIEHI_CELL_AND_PORT) 0]} {
+                    dict lappend pins hi [list [lindex [$iterm getAvgXY] 1] $iterm]
+                }
+            }
+        }
+        foreach level {lo hi} {
+            set sorted [lsort -integer -index 0 [dict get $pins $level]]
+            for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+                set group [lrange $sorted $first [expr {$first + 7}]]
+                set shared [[lindex $group 0 1] getNet]
+                foreach item [lrange $group 1 end] {
+                    set iterm [lindex $item 1]
+                    set net [$iterm getNet]
+                    $iterm disconnect
+                    $iterm connect $shared
+                    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+                        odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+                        odb::dbNet_destroy $net
+                        incr removed
+                    }
+                }
+            }
+        }
+    }
+    puts "Tie cells removed at the macros: $removed"
+}
+
+share_macro_ties
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+# Timing-driven placement stays off on this kit while scan flip-flops are
+# in the netlist; setup is repaired once the clock tree is built.
+set arguments [list -density $::env(PLACE_DENSITY)]
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+    lappend arguments -routability_driven
+}
+if {$::env(GPL_TIMING_DRIVEN)} {
+    lappend arguments -timing_driven
+}
+global_placement {*}$arguments
+foreach flop $read_registers {
+    $flop setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains and port buffers
+# ------------------------------------------------------------------------------
+
+stitch_scan_chains
+
+# A buffer at each port that switches
+buffer_ports
+
+# ------------------------------------------------------------------------------
+# Electrical repair and legalization
+# ------------------------------------------------------------------------------
+
+# Second pass on legal positions: legalization moves buffers out of the
+# keep-outs and halos where the first pass may put them
+foreach pass {first second} {
+    estimate_parasitics -placement
+    repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
+        -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
+    detailed_placement
+}
+optimize_mirroring
+
+# Supplies of the new buffers
+global_connect
+if {[catch {check_placement -verbose} message]} {
+    flow_fail "placement is not legal: $message"
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+sta::redirect_string_begin
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3
+write_report place_timing.rpt [sta::redirect_string_end]
+
+save_stage 6_place

@@ -1,0 +1,27 @@
+# ==============================================================================
+# post_cts.tcl : constraints read again on the built tree, then repair
+# ==============================================================================
+
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only once the tree is built.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_NS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_NS)
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+    flow_fail "placement after the clock tree is not legal: $message"
+}
+estimate_parasitics -placement
+
+sta::redirect_string_begin
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_clock_skew
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 3
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3
+write_report cts_timing.rpt [sta::redirect_string_end]

@@ -1,0 +1,125 @@
+# ==============================================================================
+# setup.tcl : kit views, corners and shared procedures
+# ==============================================================================
+
+set ::outline   $::env(OUTLINE)
+set ::stage_dir $::env(STAGE_DIR)
+set ::reports   $::stage_dir/reports
+file mkdir $::reports
+
+set_thread_count $::env(NUM_CORES)
+
+# ------------------------------------------------------------------------------
+# Procedures
+# ------------------------------------------------------------------------------
+
+proc flow_fail {message} {
+    puts "FLOW FAIL: $message"
+    exit 1
+}
+
+proc env_list {name} {
+    return [string trim $::env($name)]
+}
+
+proc read_kit {} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef [env_list MACRO_LEFS] {
+        read_lef $lef
+    }
+
+    define_corners slow fast
+    read_liberty -corner slow $::env(LIB_SLOW)
+    read_liberty -corner fast $::env(LIB_FAST)
+    foreach lib [env_list MACRO_LIBS_SLOW] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [env_list MACRO_LIBS_FAST] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# Wire parasitics for estimates before extraction
+proc set_wire_parasitics {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# The flow's constraints; any warning while reading them is a failure, so a
+# pattern that matches nothing stops the flow.
+proc read_constraints {} {
+    set file $::env(FLOW_SDC)
+    utl::teeStringBegin
+    set failed [catch {read_sdc [file normalize $file]} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+        flow_fail "$file: $message"
+    }
+    if {[regexp -line {^\[(WARNING|ERROR) (STA|ORD)-\d+\].*$} $text line]} {
+        flow_fail "$file: $line"
+    }
+}
+
+proc load_stage {name {constraints 1}} {
+    read_kit
+    read_db $::stage_dir/$name.odb
+    if {$constraints} {
+        read_constraints
+    }
+    set_wire_parasitics
+}
+
+proc save_stage {name} {
+    write_db $::stage_dir/$name.odb.part
+    file rename -force $::stage_dir/$name.odb.part $::stage_dir/$name.odb
+}
+
+# Macros by master and instance-name pattern
+proc find_macros {master_pattern name_pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        if {![string match $master_pattern [$master getName]]} continue
+        if {![string match $name_pattern [$inst getName]]} continue
+        lappend found $inst
+    }
+    return $found
+}
+
+proc find_macro {master_pattern name_pattern} {
+    set found [find_macros $master_pattern $name_pattern]
+    if {[llength $found] != 1} {
+        flow_fail "expected one macro $master_pattern named $name_pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc all_macros {} {
+    return [find_macros * *]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Rounds down to a multiple of a grid in microns
+proc snap {value grid} {
+    return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# Scan flip-flops by their Liberty test cell
+proc is_scan_master {master} {
+    return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
+}
+
+proc write_report {name text} {
+    set handle [open $::reports/$name w]
+    puts $handle $text
+    close $handle
+    puts $text
+}
