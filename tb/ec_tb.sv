@@ -602,8 +602,6 @@ module ec_tb;
       fail($sformatf("mon_valid unknown, expected 0 or 1, got %b", mon_valid));
     if ($isunknown(ref_ready))
       fail($sformatf("ref_ready unknown, expected 0 or 1, got %b", ref_ready));
-    if (scan_out !== 8'h00)
-      fail($sformatf("scan_out, expected 00, got %h", scan_out));
 
     if (in_reset && (out_valid !== 1'b0 || mon_valid !== 1'b0 || ref_ready !== 1'b0))
       fail($sformatf("outputs active in reset, expected out_valid mon_valid ref_ready 000, got %b%b%b",

@@ -1,0 +1,36 @@
+===============
+estuary-ec runs
+===============
+
+1. Run table
+============
+
+Each row is one run of the flow on the full outline (ec_full) at the slow
+corner, with ideal clocks before the clock tree. Slack is from the flow's own
+SDC (constraints/flow.sdc) after placement or global route, not from sign-off.
+Overflow is the global router's total. Area is the standard-cell area that the
+placement check reports, macros aside. Each run that decided something has a
+record below the table.
+
+===  ==============  ============  ========  =========  =======  ========  ===  ==========
+Run  Commit          Stage         WNS (ns)  TNS (ns)   Hold     Overflow  DRC  Area (um2)
+===  ==============  ============  ========  =========  =======  ========  ===  ==========
+R1   before 407d3a6  synthesis     n/a       n/a        n/a      n/a       n/a  n/a
+R2   before 407d3a6  placement     failed    failed     n/a      n/a       n/a  n/a
+R3   407d3a6         placement     -8.158    -14,894.6  not run  n/a       n/a  966,377
+R3   407d3a6         global route  -11.306   -20,221.7  not run  2,349     n/a  966,377
+R4   65aa56f         placement     -6.049    -13,222.6  not run  n/a       n/a  957,595
+R4   65aa56f         global route  -16.656   -19,194.0  not run  3,019     n/a  957,595
+===  ==============  ============  ========  =========  =======  ========  ===  ==========
+
+2. Records
+==========
+
+The records are in the files beside this one:
+
+* r1_first_synthesis.rst, the cell count against the plan (review finding DR-6)
+* r2_outline_from_estimate.rst, detailed placement failing in an outline sized
+  from the pre-synthesis estimate
+* r3_step_unit_path.rst, the step unit's input path at placement
+* r4_fanout_chains.rst, functional-mode timing after the step fix, and the
+  buffer chains that dominate it
