@@ -142,6 +142,11 @@ foreach pass {first second} {
 }
 optimize_mirroring
 
+# Setup repair on legal positions, ahead of the clock tree
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+
 # Supplies of the new buffers
 global_connect
 if {[catch {check_placement -verbose} message]} {
