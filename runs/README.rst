@@ -21,6 +21,7 @@ R3   407d3a6         placement     -8.158    -14,894.6  not run  n/a       n/a  
 R3   407d3a6         global route  -11.306   -20,221.7  not run  2,349     n/a  966,377
 R4   65aa56f         placement     -6.049    -13,222.6  not run  n/a       n/a  957,595
 R4   65aa56f         global route  -16.656   -19,194.0  not run  3,019     n/a  957,595
+R5   31d474b         placement     -1.895    -5,841.9   not run  n/a       n/a  964,087
 ===  ==============  ============  ========  =========  =======  ========  ===  ==========
 
 2. Records
@@ -34,3 +35,4 @@ The records are in the files beside this one:
 * r3_step_unit_path.rst, the step unit's input path at placement
 * r4_fanout_chains.rst, functional-mode timing after the step fix, and the
   buffer chains that dominate it
+* r5_setup_repair.rst, setup repair after legalization

@@ -33,7 +33,7 @@ sign-off command has only run its function groups on this design.
 | Utilization, ec_full | about 45% | 43.9% | placement check, commit 65aa56f, run R4 |
 | Die, ec_full | from synthesis | 2,206.56 x 1,345.68 um (2.969 mm2) | flow/tcl/outline.tcl, run R4 |
 | Die, ec_cut | top 12% removed, about 55% | 2,206.56 x 1,183.14 um (2.611 mm2), 52.4% computed from run R4's cell area, not placed | flow/tcl/outline.tcl, run R4 |
-| Setup, slow corner, 7.233 ns, func | no negative slack | -5.12 ns at placement, -4.94 ns at global route, ideal clocks | run R4, commit 65aa56f |
+| Setup, slow corner, 7.233 ns, func | no negative slack | -1.90 ns (TNS -1,150 ns) at placement, ideal clocks | run R5, commit 31d474b |
 | Hold, fast corner | no negative slack | not run | |
 | Static IR drop | 3% per rail | not run on this netlist | |
 | Scan | 8 chains, full scan | 8 chains of 785 to 787 flip-flops, ends in the south band | placement check, run R3 (stitched, not yet simulated) |
@@ -41,11 +41,11 @@ sign-off command has only run its function groups on this design.
 
 ## Open items
 
-- Timing is not closed. After the step unit fix (run R4) the functional
-  misses, about -5 ns, come from fanout repair that builds series chains of
-  `sg13g2_buf_1` and from about 49,000 synthesis buffers kept through
-  placement (runs/r4_fanout_chains.rst). Global route left 3,019 overflows at
-  the pin rows of `u_err` and `u_state`.
+- Timing is not closed. With setup repair after legalization (run R5) the
+  functional slack at placement is -1.90 ns; the worst paths are the step
+  unit's second stage and lane 0's Y queue (runs/r5_setup_repair.rst). Global
+  route of run R4 left 3,019 overflows at the pin rows of `u_err` and
+  `u_state`.
 - No clock tree, routing, GDS or sign-off run of the layout exists yet, for
   either outline. The cut outline has been floorplanned (pins and grid) but not
   placed.
