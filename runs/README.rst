@@ -22,6 +22,7 @@ R3   407d3a6         global route  -11.306   -20,221.7  not run  2,349     n/a  
 R4   65aa56f         placement     -6.049    -13,222.6  not run  n/a       n/a  957,595
 R4   65aa56f         global route  -16.656   -19,194.0  not run  3,019     n/a  957,595
 R5   31d474b         placement     -1.895    -5,841.9   not run  n/a       n/a  964,087
+R5   31d474b         global route  -13.585   -9,459.5   not run  3,005     n/a  964,087
 ===  ==============  ============  ========  =========  =======  ========  ===  ==========
 
 2. Records

@@ -40,10 +40,18 @@ The worst functional endpoints are now the step unit's shift output
 The step unit's second stage now holds the 32-bit add of the squares (run R3's
 fix) ahead of the smoothing, leading-one and clamp logic, which is too long.
 
+Global route of the same database (``make grt``) gave 3,005 overflows, 2,027
+of them on Metal4 at the pin rows of u_err and u_state as in run R4, and a
+flow-SDC slack of -13.585 ns on lane 0's multiplier, from
+u_lane0.operand_b_re[13] to u_lane0.u_cmul.sum_im[34]. That path met timing
+with placement parasitics, so the global routes detour around the congested
+rows. The route is not usable until the overflow is gone.
+
 3. Next fix
 ===========
 
 The step unit needs its three parts in three stages, which moves its result
 one cycle later in the lanes' update slot, or the add must be split across
-the two stages. The lane's Y queue path is the next to read. Hold, the clock
+the two stages. The lane's Y queue path is the next to read, and the channels at the pin rows
+of the 64x64 memories must be widened before global route is judged again. Hold, the clock
 tree and routing were not run on this database.

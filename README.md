@@ -44,8 +44,8 @@ sign-off command has only run its function groups on this design.
 - Timing is not closed. With setup repair after legalization (run R5) the
   functional slack at placement is -1.90 ns; the worst paths are the step
   unit's second stage and lane 0's Y queue (runs/r5_setup_repair.rst). Global
-  route of run R4 left 3,019 overflows at the pin rows of `u_err` and
-  `u_state`.
+  route of run R5 left 3,005 overflows at the pin rows of `u_err` and
+  `u_state`, and detours there give -13.6 ns on lane 0's multiplier.
 - No clock tree, routing, GDS or sign-off run of the layout exists yet, for
   either outline. The cut outline has been floorplanned (pins and grid) but not
   placed.
