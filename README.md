@@ -27,8 +27,8 @@ sign-off command has only run its function groups on this design.
 | Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,072 | testbench workload run, commit a236fd5 |
 | Throughput | 18 cycles a sample | 18 | testbench workload run, commit a236fd5 |
 | Testbench, twelve runs on RTL | all pass | all pass | `signoff --only bench`, commit a236fd5 |
-| Coverage of lines and branches | 90% | pass | `signoff --only coverage`, commit e59a5c8 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass, 3 survivors listed below | `signoff --only mutants`, commit e59a5c8 |
+| Coverage of lines and branches | 90% | pass | `signoff --only coverage` in CI, commit 6941c5a |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass, 3 survivors listed below | `signoff --only mutants` in CI, commit 6941c5a |
 | Logic cells | about 34,000 (ceiling 68,000) | 54,458 | `make synth`, commit 65aa56f, run R4 |
 | Utilization, ec_full | about 45% | 43.9% | placement check, commit 65aa56f, run R4 |
 | Die, ec_full | from synthesis | 2,206.56 x 1,345.68 um (2.969 mm2) | flow/tcl/outline.tcl, run R4 |
