@@ -51,9 +51,9 @@ sign-off command has only run its function groups on this design.
   placed.
 - The size is 1.62 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
 - Three mutants survive and need better tests: a Booth digit of the lane
-  multiplier (`rtl/ec_cmul.sv:128`), an operand select of the update pass
+  multiplier (`rtl/ec_cmul.sv:154`), an operand select of the update pass
   (`rtl/ec_lane.sv:293`) and a bit of the engine's fill counter
-  (`rtl/ec_fft.sv:95`).
+  (`rtl/ec_fft.sv:100`).
 - Two timing details differ between the RTL and the model and are not reached
   by any run: when STATUS.underrun becomes readable after a ring read, and
   which ring reads an ALIGN accepted in the same cycles affects. The
