@@ -9,7 +9,6 @@ source constraints/func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # scan_mode is static in operation and in test, and sign-off holds it by
-# case analysis in every mode. It keeps its paths here, with no outside
-# delay, so that the reset bypass and the logic it selects are not sized
-# for a port budget that never applies to them.
-set_input_delay {*}$outside -max 0.0 [get_ports scan_mode]
+# case analysis in every mode. Its path through the reset bypass to every
+# register's reset sets no timing here.
+set_false_path -from [get_ports scan_mode] -to [get_pins */RESET_B]
