@@ -265,9 +265,7 @@ module ec_lane #(
   logic       operand_b_update;
   logic [1:0] operand_b_source;
   logic       shift_load;
-  logic       power_write;
   logic       move_write;
-  logic       move_to_state;
 
   always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,8 +278,9 @@ module ec_lane #(
       operand_a_update <= 1'b0;
       operand_b_update <= 1'b0;
       shift_load <= 1'b0;
-      power_write <= 1'b0;
       move_write <= 1'b0;
+      error_write <= 1'b0;
+      state_write <= 1'b0;
     end else begin
       filter_read <= filter_next;
       history_read <= history_next;
@@ -292,8 +291,9 @@ module ec_lane #(
       operand_a_update <= update_slot & (phase == 3'd3);
       operand_b_update <= (update_slot & (phase >= 3'd3)) | (update_tail & (phase <= 3'd2));
       shift_load <= update_slot & (phase == 3'd5);
-      power_write <= update_slot & (phase == 3'd5);
       move_write <= update_slot & (phase == 3'd6);
+      error_write <= update_slot & (phase == 3'd6) & ~period_held[0];
+      state_write <= update_slot & ((phase == 3'd5) | ((phase == 3'd6) & period_held[0]));
     end
   end
 
@@ -302,7 +302,6 @@ module ec_lane #(
     weight_read_address <= weight_address_next;
     bin_address <= {bin_current, 1'(INDEX)};
     operand_b_source <= (phase == 3'd3) ? 2'd1 : ((phase == 3'd5) ? 2'd2 : 2'd0);
-    move_to_state <= period_held[0];
   end
 
   assign weight_read = filter_read | weight_update_read;
@@ -370,9 +369,9 @@ module ec_lane #(
   // ==========================================================================
   // Error and state memory writes, update pass only
   // ==========================================================================
-  // X of p-6 retires into an upper half, the powers go to the lower half
-  assign error_write = move_write & ~move_to_state;
-  assign state_write = power_write | (move_write & move_to_state);
+  // X of p-6 retires into an upper half, the powers go to the lower half.
+  // Both write strobes come straight from flip-flops, because they also
+  // steer the shared spectrum select in front of the step unit.
   assign state_upper = move_write;
   assign step_spectrum = history_data;
 
@@ -551,6 +550,9 @@ module ec_lane #(
     end
   end
 
+  // A pushed word is rounded into one register and reaches its entry a
+  // cycle later. The entry is counted from the push, and a pop in between
+  // takes the word from the register, so the queue behaves as before.
   logic        queue_push;
   logic [31:0] queue_word;
   logic [2:0]  queue_write_pointer;
@@ -558,16 +560,40 @@ module ec_lane #(
   logic [3:0]  queue_count;
   logic [31:0] queue_entry [QueueDepth];
   logic        queue_clock;
+  logic        round_clock;
+  logic [31:0] round_word;
+  logic [2:0]  round_pointer;
+  logic        round_valid;
 
   assign queue_push = filter_valid[6] & filter_last[6];
   assign queue_word = {round_estimate(high_re, carry_re, low_re[21:20]), round_estimate(high_im, carry_im, low_im[21:20])};
+
+  ec_clock_gate u_gate_round (
+    .clk         (clk),
+    .enable      (queue_push),
+    .test_enable (scan_mode),
+    .gclk        (round_clock)
+  );
+
+  always_ff @(posedge round_clock) begin
+    round_word <= queue_word;
+    round_pointer <= queue_write_pointer;
+  end
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      round_valid <= 1'b0;
+    end else begin
+      round_valid <= queue_push;
+    end
+  end
 
   for (genvar entry = 0; entry < QueueDepth; entry++) begin : g_queue
     logic entry_clock;
 
     ec_clock_gate u_gate_entry (
       .clk         (clk),
-      .enable      (queue_push & (queue_write_pointer == 3'(entry))),
+      .enable      (round_valid & (round_pointer == 3'(entry))),
       .test_enable (scan_mode),
       .gclk        (entry_clock)
     );
@@ -575,7 +601,7 @@ module ec_lane #(
     logic [31:0] entry_word;
 
     always_ff @(posedge entry_clock) begin
-      entry_word <= queue_word;
+      entry_word <= round_word;
     end
 
     assign queue_entry[entry] = entry_word;
@@ -605,7 +631,7 @@ module ec_lane #(
   end
 
   assign estimate_valid = (queue_count != 4'd0);
-  assign estimate_word = queue_entry[queue_read_pointer];
+  assign estimate_word = (round_valid && round_pointer == queue_read_pointer) ? round_word : queue_entry[queue_read_pointer];
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -718,6 +744,6 @@ module ec_lane #(
   end
 
   // Pipelines still running after the last tick keep the control clock
-  assign draining = filter_read | history_read | weight_update_read | (filter_valid != 6'd0) | stage_a_valid | stage_b_valid | stage_c_valid | weight_store;
+  assign draining = filter_read | history_read | weight_update_read | (filter_valid != 6'd0) | round_valid | stage_a_valid | stage_b_valid | stage_c_valid | weight_store;
 
 endmodule

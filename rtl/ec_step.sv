@@ -22,9 +22,10 @@ module ec_step (
   output logic [4:0]         shift
 );
 
-  // Sum of two squares as 18 rows, reduced by a carry-save tree
+  // Sum of two squares as 18 rows and the scaled old state as one more,
+  // reduced by a carry-save tree
   localparam int SQUARE_ROWS = 9;
-  localparam int ROWS = 2 * SQUARE_ROWS;
+  localparam int ROWS = 2 * SQUARE_ROWS + 1;
 
   // Index of the leading one, 0 for 0
   function automatic logic [3:0] leading_one(input logic [15:0] value);
@@ -123,8 +124,14 @@ module ec_step (
   endfunction
 
   // ==========================================================================
-  // Stage 1: squares as carry-save pairs, and seven times the old state
+  // Stage 1: carry-save totals and the saturated alternatives
   // ==========================================================================
+  // The total T = power + 7P 2^12 holds the smoothed state in bits 30:15
+  // unless the power saturates, so the smoothing needs no adder of its own.
+  logic [18:0]        seven_px;
+  logic [18:0]        seven_pe;
+  logic [19:0]        saturated_sum_x;
+  logic [19:0]        saturated_sum_e;
   logic [ROWS*32-1:0] rows_x;
   logic [ROWS*32-1:0] rows_e;
   logic [63:0]        pair_x;
@@ -133,15 +140,27 @@ module ec_step (
   logic               valid_1;
   logic [63:0]        pair_x_1;
   logic [63:0]        pair_e_1;
-  logic [18:0]        seven_px;
-  logic [18:0]        seven_pe;
+  logic [19:0]        limit_x_1;
+  logic [19:0]        limit_e_1;
+  logic [15:0]        saturated_px_1;
+  logic [15:0]        saturated_pe_1;
+  logic [3:0]         saturated_px_msb_1;
+  logic [3:0]         saturated_pe_msb_1;
   logic [3:0]         floor_msb_1;
   logic [4:0]         step_low_1;
   logic [4:0]         step_high_1;
   logic [5:0]         low_bound_1;
   logic [5:0]         high_bound_1;
 
-  // I and Q rows interleaved, so that rows of equal span share adders
+  assign seven_px = {px_old, 3'b000} - {3'b000, px_old};
+  assign seven_pe = {pe_old, 3'b000} - {3'b000, pe_old};
+
+  // A saturated power of 65535 gives (65535 + 7P) >> 3
+  assign saturated_sum_x = {1'b0, seven_px} + 20'd65535;
+  assign saturated_sum_e = {1'b0, seven_pe} + 20'd65535;
+
+  // I and Q rows interleaved, so that rows of equal span share adders. The
+  // early 7P row goes last and so joins the tree at its third level.
   always_comb begin
     for (int r = 0; r < SQUARE_ROWS; r++) begin
       rows_x[2*r*32 +: 32] = packed_row(x_re, r);
@@ -149,11 +168,12 @@ module ec_step (
       rows_e[2*r*32 +: 32] = packed_row(e_re, r);
       rows_e[(2*r+1)*32 +: 32] = packed_row(e_im, r);
     end
+    rows_x[(ROWS-1)*32 +: 32] = {1'b0, seven_px, 12'd0};
+    rows_e[(ROWS-1)*32 +: 32] = {1'b0, seven_pe, 12'd0};
   end
 
   assign pair_x = compress(rows_x);
   assign pair_e = compress(rows_e);
-
 
   // With STEP_MIN above STEP_MAX the clamp gives STEP_MAX, as it does with
   // the lower bound lowered to STEP_MAX
@@ -167,11 +187,16 @@ module ec_step (
     end
   end
 
+  // The limit is -(2^28 + 7P 2^12) modulo 2^32 without its zero low bits
   always_ff @(posedge clk) begin
     pair_x_1 <= pair_x;
     pair_e_1 <= pair_e;
-    seven_px <= {px_old, 3'b000} - {3'b000, px_old};
-    seven_pe <= {pe_old, 3'b000} - {3'b000, pe_old};
+    limit_x_1 <= 20'hF0000 - {1'b0, seven_px};
+    limit_e_1 <= 20'hF0000 - {1'b0, seven_pe};
+    saturated_px_1 <= saturated_sum_x[18:3];
+    saturated_pe_1 <= saturated_sum_e[18:3];
+    saturated_px_msb_1 <= leading_one(saturated_sum_x[18:3]);
+    saturated_pe_msb_1 <= leading_one(saturated_sum_e[18:3]);
     floor_msb_1 <= leading_one(reg_floor);
     step_low_1 <= step_lowest;
     step_high_1 <= step_max;
@@ -180,10 +205,18 @@ module ec_step (
   end
 
   // ==========================================================================
-  // Stage 2: smoothing, ratio and clamped shift
+  // Stage 2: totals, saturation, ratio and clamped shift
   // ==========================================================================
-  logic [19:0]       smoothed_x;
-  logic [19:0]       smoothed_e;
+  logic [31:0]       total_x;
+  logic [31:0]       total_e;
+  logic [31:0]       excess_sum_x;
+  logic [31:0]       excess_sum_e;
+  logic [31:0]       excess_carry_x;
+  logic [31:0]       excess_carry_e;
+  logic [31:0]       excess_x;
+  logic [31:0]       excess_e;
+  logic              saturated_x;
+  logic              saturated_e;
   logic [15:0]       px_next;
   logic [15:0]       pe_next;
   logic [3:0]        px_msb;
@@ -195,26 +228,26 @@ module ec_step (
   logic [5:0]        shift_offset;
   logic [4:0]        shift_next;
 
-  logic [31:0]       power_x;
-  logic [31:0]       power_e;
-  logic [15:0]       unit_x;
-  logic [15:0]       unit_e;
+  // Largest total is below 2^32, so the sum modulo 2^32 is exact
+  assign total_x = pair_x_1[31:0] + pair_x_1[63:32];
+  assign total_e = pair_e_1[31:0] + pair_e_1[63:32];
 
-  // Carry-save pairs are added here, since the tree and its adder do not
-  // fit one cycle behind the lanes' spectrum select. Largest sum is 2^31.
-  assign power_x = pair_x_1[31:0] + pair_x_1[63:32];
-  assign power_e = pair_e_1[31:0] + pair_e_1[63:32];
-  assign unit_x = (power_x[31:28] != 4'd0) ? 16'hFFFF : power_x[27:12];
-  assign unit_e = (power_e[31:28] != 4'd0) ? 16'hFFFF : power_e[27:12];
+  // The power saturates when T less the limit, which is the power less
+  // 2^28, is not negative. The difference lies within 32 signed bits.
+  assign excess_sum_x = pair_x_1[31:0] ^ pair_x_1[63:32] ^ {limit_x_1, 12'd0};
+  assign excess_sum_e = pair_e_1[31:0] ^ pair_e_1[63:32] ^ {limit_e_1, 12'd0};
+  assign excess_carry_x = ((pair_x_1[31:0] & pair_x_1[63:32]) | ((pair_x_1[31:0] | pair_x_1[63:32]) & {limit_x_1, 12'd0})) << 1;
+  assign excess_carry_e = ((pair_e_1[31:0] & pair_e_1[63:32]) | ((pair_e_1[31:0] | pair_e_1[63:32]) & {limit_e_1, 12'd0})) << 1;
+  assign excess_x = excess_sum_x + excess_carry_x;
+  assign excess_e = excess_sum_e + excess_carry_e;
+  assign saturated_x = ~excess_x[31];
+  assign saturated_e = ~excess_e[31];
 
-  // P + ((u - P) >>> 3) written as (u + 7P) >> 3, one add
-  assign smoothed_x = {4'd0, unit_x} + {1'b0, seven_px};
-  assign smoothed_e = {4'd0, unit_e} + {1'b0, seven_pe};
-  assign px_next = smoothed_x[18:3];
-  assign pe_next = smoothed_e[18:3];
-
-  assign px_msb = leading_one(px_next);
-  assign pe_msb = leading_one(pe_next);
+  // The saturated leading ones were found a stage earlier
+  assign px_next = saturated_x ? saturated_px_1 : total_x[30:15];
+  assign pe_next = saturated_e ? saturated_pe_1 : total_e[30:15];
+  assign px_msb = saturated_x ? saturated_px_msb_1 : leading_one(total_x[30:15]);
+  assign pe_msb = saturated_e ? saturated_pe_msb_1 : leading_one(total_e[30:15]);
   assign ratio_next = $signed({2'b00, pe_msb}) - $signed({2'b00, px_msb});
 
   // msb(max(PX, floor)) + max(ratio, 0) equals

@@ -109,7 +109,8 @@ module ec_step_tb;
     return {seed[30:15], seed[30:15] ^ seed[15:0]};
   endfunction
 
-  // Extremes, small values and full-scale random values
+  // Extremes, small values, full-scale random values, and 2^14, whose
+  // square is the smallest saturating power
   function automatic logic [15:0] sample();
     logic [31:0] pick;
     pick = next_random();
@@ -120,6 +121,8 @@ module ec_step_tb;
       4'd3: return 16'(next_random() % 64);
       4'd4: return 16'(-(next_random() % 64));
       4'd5: return 16'(next_random() % 4096);
+      4'd6: return 16'h4000;
+      4'd7: return 16'hC000;
       default: return 16'(next_random());
     endcase
   endfunction
