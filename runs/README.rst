@@ -8,6 +8,7 @@ estuary-ec runs
 Each row is one run of the flow on the full outline (ec_full) at the slow
 corner, with ideal clocks before the clock tree. Slack is from the flow's own
 SDC (constraints/flow.sdc) after placement or global route, not from sign-off.
+Run R6 gives functional-mode slack (constraints/func.sdc) instead.
 Overflow is the global router's total. Area is the standard-cell area that the
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
@@ -23,6 +24,7 @@ R4   65aa56f         placement     -6.049    -13,222.6  not run  n/a       n/a  
 R4   65aa56f         global route  -16.656   -19,194.0  not run  3,019     n/a  957,595
 R5   31d474b         placement     -1.895    -5,841.9   not run  n/a       n/a  964,087
 R5   31d474b         global route  -13.585   -9,459.5   not run  3,005     n/a  964,087
+R6   4821106         placement     -1.681    -422.1     not run  n/a       n/a  n/a
 ===  ==============  ============  ========  =========  =======  ========  ===  ==========
 
 2. Records
@@ -37,3 +39,5 @@ The records are in the files beside this one:
 * r4_fanout_chains.rst, functional-mode timing after the step fix, and the
   buffer chains that dominate it
 * r5_setup_repair.rst, setup repair after legalization
+* r6_step_and_queue.rst, the step unit and lane queue changes, and the
+  synthesis delay target that limits the rest (func-mode slack)

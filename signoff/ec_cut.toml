@@ -5,6 +5,9 @@
 include = "signoff/ec_cut.limits.toml"
 design = "design.json"
 
+# About 61,000 placed instances flat: every tool gets four times its time-out
+patience = 4
+
 [files]
 synth = "build/synth/estuary_ec.v"
 odb   = "build/ec_cut/final.odb"

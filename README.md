@@ -29,11 +29,11 @@ sign-off command has only run its function groups on this design.
 | Testbench, twelve runs on RTL | all pass | all pass | `signoff --only bench`, commit a236fd5 |
 | Coverage of lines and branches | 90% | pass | `signoff --only coverage` in CI, commit 6941c5a |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass, 3 survivors listed below | `signoff --only mutants` in CI, commit 6941c5a |
-| Logic cells | about 34,000 (ceiling 68,000) | 54,458 | `make synth`, commit 65aa56f, run R4 |
+| Logic cells | about 34,000 (ceiling 68,000) | 55,440 | `make synth`, commit 4821106, run R6 |
 | Utilization, ec_full | about 45% | 43.9% | placement check, commit 65aa56f, run R4 |
 | Die, ec_full | from synthesis | 2,206.56 x 1,345.68 um (2.969 mm2) | flow/tcl/outline.tcl, run R4 |
 | Die, ec_cut | top 12% removed, about 55% | 2,206.56 x 1,183.14 um (2.611 mm2), 52.4% computed from run R4's cell area, not placed | flow/tcl/outline.tcl, run R4 |
-| Setup, slow corner, 7.233 ns, func | no negative slack | -1.90 ns (TNS -1,150 ns) at placement, ideal clocks | run R5, commit 31d474b |
+| Setup, slow corner, 7.233 ns, func | no negative slack | -1.68 ns (TNS -422 ns) at placement, ideal clocks, trial tree | run R6, commit 4821106 |
 | Hold, fast corner | no negative slack | not run | |
 | Static IR drop | 3% per rail | not run on this netlist | |
 | Scan | 8 chains, full scan | 8 chains of 785 to 787 flip-flops, ends in the south band | placement check, run R3 (stitched, not yet simulated) |
@@ -41,19 +41,36 @@ sign-off command has only run its function groups on this design.
 
 ## Open items
 
-- Timing is not closed. With setup repair after legalization (run R5) the
-  functional slack at placement is -1.90 ns; the worst paths are the step
-  unit's second stage and lane 0's Y queue (runs/r5_setup_repair.rst). Global
+- Timing is not closed. After the step unit and lane queue changes (run R6)
+  the functional slack at placement is -1.68 ns, with about 1,200 endpoints
+  between -1.1 and -1.9 ns in every unit. Synthesis maps against a critical
+  delay of about 229 ns that ABC reports, so no path is mapped for the
+  period; that is the next fix, before further RTL changes
+  (runs/r6_step_and_queue.rst). Global
   route of run R5 left 3,005 overflows at the pin rows of `u_err` and
   `u_state`, and detours there give -13.6 ns on lane 0's multiplier.
 - No clock tree, routing, GDS or sign-off run of the layout exists yet, for
   either outline. The cut outline has been floorplanned (pins and grid) but not
   placed.
 - The size is 1.62 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
-- Three mutants survive and need better tests: a Booth digit of the lane
-  multiplier (`rtl/ec_cmul.sv:154`), an operand select of the update pass
-  (`rtl/ec_lane.sv:293`) and a bit of the engine's fill counter
-  (`rtl/ec_fft.sv:100`).
+- Three mutants survive: a Booth digit of the lane multiplier
+  (`rtl/ec_cmul.sv:154`), the operand load enable of the update pass
+  (`rtl/ec_lane.sv:292`) and a bit of the engine's fill counter
+  (`rtl/ec_fft.sv:100`). With each one switched on, every top output was
+  logged in every cycle of all twelve runs and equalled the unmutated
+  design's. The reasons found: the Booth row builder tests the digit's
+  "one" flag before its "two" flag; the load enable only saves power, since
+  every operand used is loaded in the cycle before its use either way; the
+  counter bit raises the engine's valid 16 times in the first period after
+  reset, which the sequencer ignores. No added case can change an output, so
+  the tests are unchanged; no formal proof of this was completed (the
+  sign-off's own proof ran out of frames or cut the multiplier out).
+- RTL freeze is not declared: the synthesis delay target above may still
+  call for RTL changes.
+- Not yet landed: the stages after placement (clock tree with repair,
+  global route with repair, detailed route, fill, GDS), the project's own
+  checks (scan shift simulation, four-state reset simulation, utilization
+  by outline, clock report) and `make signoff`.
 - Two timing details differ between the RTL and the model and are not reached
   by any run: when STATUS.underrun becomes readable after a ring read, and
   which ring reads an ALIGN accepted in the same cycles affects. The
