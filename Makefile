@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include flow/flow.mk
+include checks.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff

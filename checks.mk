@@ -1,0 +1,156 @@
+# ==============================================================================
+# checks.mk : the project's own checks and their bad inputs
+# ==============================================================================
+
+# Settings come from flow/config.mk through the Makefile that includes this
+# file, and reach the scripts as exported variables.
+
+CHECKS         := $(BUILD)/checks
+CHECK_TOOLS    := tools/checks
+CHECK_CASES    := tests/cases/checks
+CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
+EXPECT_FAIL    := $(CHECK_TOOLS)/expect_fail.sh
+export CHECK_OPENROAD
+
+# Newest database of an outline, placed or later
+CHECK_STAGES    := final 8_cts 7_grt 6_place
+newest_database = $(or $(firstword $(shell ls -t $(foreach s,$(CHECK_STAGES),$(BUILD)/$(1)/$(s).odb) 2>/dev/null)),$(BUILD)/$(1)/6_place.odb)
+
+FULL_DB  ?= $(call newest_database,ec_full)
+CUT_DB   ?= $(call newest_database,ec_cut)
+
+# A database with a clock tree
+CLOCK_DB ?= $(or $(firstword $(shell ls -t $(BUILD)/ec_full/final.odb $(BUILD)/ec_full/8_cts.odb 2>/dev/null)),$(BUILD)/ec_full/8_cts.odb)
+
+.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad utilization utilization-bad \
+        pins pins-bad clock-report clock-report-bad targets targets-bad
+
+checks: scan-sim xcheck utilization pins clock-report targets
+checks-bad: scan-sim-bad xcheck-bad utilization-bad pins-bad clock-report-bad targets-bad
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+# The chain report lies beside the database that the placement stage wrote
+scan_database = $(if $(filter ec_full,$(1)),$(FULL_DB),$(CUT_DB))
+scan_report   = $(BUILD)/$(1)/reports/scan_chains.txt
+
+scan-sim: scan-sim-ec_full scan-sim-ec_cut
+
+scan-sim-%:
+	@mkdir -p $(CHECKS)/scan/$*
+	DATABASE=$(call scan_database,$*) NETLIST=$(CHECKS)/scan/$*/estuary_ec.v \
+	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/write_netlist.tcl > $(CHECKS)/scan/$*/netlist.log 2>&1 \
+	    || { tail -3 $(CHECKS)/scan/$*/netlist.log; echo "FAIL scan-sim: no netlist of $(call scan_database,$*)"; exit 1; }
+	$(CHECK_TOOLS)/scan_sim.sh $(CHECKS)/scan/$*/estuary_ec.v $(call scan_report,$*) $(CHECKS)/scan/$*
+
+# Chain 3 skips its 100th flip-flop, so it is one shorter than the report says
+scan-sim-bad:
+	@mkdir -p $(CHECKS)/scan/broken
+	DATABASE=$(FULL_DB) CHAINS=$(call scan_report,ec_full) CHAIN=3 POSITION=100 \
+	    NETLIST=$(CHECKS)/scan/broken/estuary_ec.v \
+	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/break_chain.tcl > $(CHECKS)/scan/broken/netlist.log 2>&1 \
+	    || { tail -3 $(CHECKS)/scan/broken/netlist.log; echo "FAIL scan-sim-bad: no broken netlist"; exit 1; }
+	$(EXPECT_FAIL) scan-sim-bad "^chain 3 .* wrong *[1-9]" \
+	    $(CHECKS)/scan/broken/check.log \
+	    $(CHECK_TOOLS)/scan_sim.sh $(CHECKS)/scan/broken/estuary_ec.v $(call scan_report,ec_full) $(CHECKS)/scan/broken
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+
+xcheck:
+	$(CHECK_TOOLS)/xcheck.sh . $(CHECKS)/xcheck
+
+# A copy of the RTL whose initialization counter has no reset
+xcheck-bad:
+	rm -rf $(CHECKS)/xcheck_bad
+	mkdir -p $(CHECKS)/xcheck_bad/source
+	cp design.json $(CHECKS)/xcheck_bad/source/
+	cp -r rtl $(CHECKS)/xcheck_bad/source/
+	patch -d $(CHECKS)/xcheck_bad/source -p1 --forward --quiet < $(CHECK_CASES)/xcheck_init_count_unreset.patch
+	$(EXPECT_FAIL) xcheck-bad "ref_ready = x" $(CHECKS)/xcheck_bad/check.log \
+	    $(CHECK_TOOLS)/xcheck.sh $(CHECKS)/xcheck_bad/source $(CHECKS)/xcheck_bad/work
+
+# ------------------------------------------------------------------------------
+# Utilization of both outlines
+# ------------------------------------------------------------------------------
+
+utilization:
+	FULL_DB=$(FULL_DB) CUT_DB=$(CUT_DB) REPORT=$(CHECKS)/utilization.rpt \
+	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/utilization.tcl
+
+# A target of 30% for the full outline, and a database that does not exist
+utilization-bad:
+	$(EXPECT_FAIL) utilization-bad "ec_full utilization .* is not within" $(CHECKS)/utilization_bad/target.log \
+	    env UTILIZATION_FULL=0.30 FULL_DB=$(FULL_DB) CUT_DB=$(CUT_DB) REPORT=$(CHECKS)/utilization_bad/target.rpt \
+	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/utilization.tcl
+	$(EXPECT_FAIL) utilization-bad "missing $(CHECKS)/none.odb" $(CHECKS)/utilization_bad/missing.log \
+	    env FULL_DB=$(FULL_DB) CUT_DB=$(CHECKS)/none.odb REPORT=$(CHECKS)/utilization_bad/missing.rpt \
+	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/utilization.tcl
+
+# ------------------------------------------------------------------------------
+# Pin proof between the outlines
+# ------------------------------------------------------------------------------
+
+# The flow's check-pins compares the two 3_pins databases and rebuilds them
+# when their inputs change. This target runs the same script on the newest
+# databases as they are.
+pins:
+	FULL_DB=$(FULL_DB) CUT_DB=$(CUT_DB) $(CHECK_OPENROAD) $(TCL)/check_pins.tcl
+
+# Bad inputs: copies of ec_cut's pin database with a west pin moved by two
+# tracks, and with two north pins exchanged
+PINS_CUT  := $(BUILD)/ec_cut/3_pins.odb
+PINS_FULL := $(BUILD)/ec_full/3_pins.odb
+
+pins-bad:
+	@mkdir -p $(CHECKS)/pins
+	CHANGE=move_pin PINS="rx_i[3]" OFFSET_UM=0.84 DATABASE=$(PINS_CUT) OUTPUT=$(CHECKS)/pins/moved.odb \
+	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/bad_database.tcl
+	$(EXPECT_FAIL) pins-bad "rx_i\[3\] moves" $(CHECKS)/pins/moved.log \
+	    env FULL_DB=$(PINS_FULL) CUT_DB=$(CHECKS)/pins/moved.odb $(CHECK_OPENROAD) $(TCL)/check_pins.tcl
+	CHANGE=swap_pins PINS="mon_data[4] mon_data[5]" DATABASE=$(PINS_CUT) OUTPUT=$(CHECKS)/pins/swapped.odb \
+	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/bad_database.tcl
+	$(EXPECT_FAIL) pins-bad "north pins change order" $(CHECKS)/pins/swapped.log \
+	    env FULL_DB=$(PINS_FULL) CUT_DB=$(CHECKS)/pins/swapped.odb $(CHECK_OPENROAD) $(TCL)/check_pins.tcl
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+
+clock-report:
+	$(CHECK_TOOLS)/clock_report.sh $(CLOCK_DB) $(CHECKS)/clocks
+
+# A clock slew limit of 100 ps, tighter than the tree meets
+clock-report-bad:
+	$(EXPECT_FAIL) clock-report-bad "slew over the limit at" $(CHECKS)/clocks_bad/check.log \
+	    env CLOCK_SLEW_LIMIT_NS=0.1 $(CHECK_TOOLS)/clock_report.sh $(CLOCK_DB) $(CHECKS)/clocks_bad
+
+# ------------------------------------------------------------------------------
+# Targets that the sign-off command does not measure
+# ------------------------------------------------------------------------------
+
+targets:
+	FULL_DB=$(FULL_DB) CUT_DB=$(CUT_DB) REPORT=$(CHECKS)/targets.rpt \
+	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/targets.tcl
+
+# Copies of ec_cut with one fault each, and ec_full standing in for ec_cut
+define bad_target
+	CHANGE=$(1) $(2) DATABASE=$(CUT_DB) OUTPUT=$(CHECKS)/targets_bad/$(1).odb \
+	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/bad_database.tcl
+	$(EXPECT_FAIL) targets-bad "$(3)" $(CHECKS)/targets_bad/$(1).log \
+	    env FULL_DB=$(FULL_DB) CUT_DB=$(CHECKS)/targets_bad/$(1).odb REPORT=$(CHECKS)/targets_bad/$(1).rpt \
+	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/targets.tcl
+endef
+
+targets-bad:
+	@mkdir -p $(CHECKS)/targets_bad
+	$(EXPECT_FAIL) targets-bad "the cut outline loses 0.00 um" $(CHECKS)/targets_bad/uncut.log \
+	    env FULL_DB=$(FULL_DB) CUT_DB=$(FULL_DB) REPORT=$(CHECKS)/targets_bad/uncut.rpt \
+	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/targets.tcl
+	$(call bad_target,move_macro,MACRO=u_echo.u_macro OFFSET_UM=4.8,macro u_echo.u_macro differs)
+	$(call bad_target,remove_macro,MACRO=u_err.u_macro,ec_cut has 2 RM_IHPSG13_1P_64x64_c2_bm_bist)
+	$(call bad_target,gate_enable,,does not come from scan_mode)
+	$(call bad_target,drop_layer,NET=VDD LAYER=TopMetal1,ec_cut VDD has no straps on both Metal5 and TopMetal1)

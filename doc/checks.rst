@@ -1,0 +1,250 @@
+=========================
+estuary-ec project checks
+=========================
+
+1. Checks
+=========
+
+The sign-off command judges the testbench, equivalence, crossings, timing,
+the layout, DRC and LVS. A few targets of the statement of work lie outside
+it, and the project checks them with scripts of its own in tools/checks and
+flow/tcl/check_clocks.tcl. Each check is a make target that ends with one line
+starting PASS or FAIL and exits non-zero when it fails. A missing tool, file or
+report section, an unparsed line, a crash or a time-out is a failure. Each
+check also has a target that runs it on a bad input and passes only when the
+check fails there with the expected message.
+
+Table 1 lists the checks and their inputs. The placed or routed database of an
+outline is the newest of final.odb, 8_cts.odb, 7_grt.odb and 6_place.odb in
+build/ec_full and build/ec_cut. FULL_DB, CUT_DB and CLOCK_DB name other
+databases on the make command line.
+
+Table 1. Checks
+
+==============  ================================  ==========================================
+Target          Input                             Fails when
+==============  ================================  ==========================================
+scan-sim        netlist of each outline's         a chain does not give its pattern after
+                database, chain report            exactly its length
+xcheck          RTL of design.json                a control output is unknown, or data are
+                                                  unknown while their valid is high
+utilization     databases of both outlines        utilization lies outside its target
+pins            databases of both outlines        a west, east or south pin moves, or the
+                                                  north pins change order
+clock-report    database with a clock tree        a clock tree pin is over its slew limit
+targets         databases of both outlines        the outline, macros, grid layers or clock
+                                                  gates differ from the specification
+==============  ================================  ==========================================
+
+The target checks runs all six, and checks-bad runs every bad input. Both use
+at most two threads.
+
+2. Scan shift simulation
+========================
+
+The netlist is written from the database by OpenROAD and simulated in Icarus
+with the kit's standard-cell models and the SRAM models in their functional
+form. scan_mode and scan_en are held at 1, rst_n at 1 and the clock at 50 MHz.
+Each chain k shifts its own pseudo-random sequence (a 16-bit LFSR) from
+scan_in[k] for its length plus 256 cycles. scan_out[k] must show the bit taken
+L cycles earlier in every cycle from L on, where L is the chain's length in
+the flow's chain report (reports/scan_chains.txt beside the database). The
+testbench also reports the delay at which the output agrees, so a chain that
+is one flip-flop short shows as such.
+
+The kit's models have no delay. Behind a clock gate or a clock buffer a
+flip-flop then takes its neighbour's new value on the same edge, and every
+chain skips bits (delays of 769 to 783 cycles measured for chains of 785 and
+786 on the clock-tree database). The check therefore simulates a copy of the cell models in its
+build folder with 100 ps from clock to Q on every sequential cell.
+
+The bad input is a netlist written from the same database with the scan input
+of the 101st flip-flop of chain 3 taken from the scan input of the 100th, so
+that chain is one shorter than its report says.
+
+3. Four-state reset simulation
+==============================
+
+The RTL runs in Icarus from an unknown state, with the kit's clock gate model
+and the SRAM models. rst_n is asserted before the first edge, held for the
+specification's minimum of 4 cycles and released. After 1,800 cycles, which
+cover the initialization pass and three periods, the block is reset again for
+4 cycles in mid-traffic and runs 600 more. Receive samples arrive every 18
+cycles, reference samples are offered whenever ref_ready allows, every 40th
+reference word reads the ID register, and mon_ready is low for 40 cycles.
+
+At every falling edge from the first edge on, ref_ready, out_valid, mon_valid
+and scan_out must not be unknown, out_i and out_q must be known while
+out_valid is high, and mon_data while mon_valid is high. The run fails too if
+no sample, no monitor word or no ready cycle is seen, or if an assertion of
+the RTL fires.
+
+The bad input is tests/cases/checks/xcheck_init_count_unreset.patch, applied
+to a copy of the RTL in the build folder. It removes the reset of the
+initialization counter, so the pass never ends and ref_ready stays unknown.
+
+4. Utilization
+==============
+
+Utilization is the standard-cell area (placed cells, buffers and tie cells,
+without fill) over the core area less the macro area, as the block
+specification, section 8.1, defines it. The script reads both outlines and
+reports die width, height and area, core area, macro area with and without a
+halo of HALO_UM, cell area and utilization. The targets are 45% for ec_full
+and 55% for ec_cut, each within UTILIZATION_TOLERANCE (5 points). Unplaced
+cells fail the check.
+
+The bad inputs are a target of 30% for ec_full and a database that does not
+exist.
+
+5. Pin proof
+============
+
+flow/tcl/check_pins.tcl compares the pins of the two outlines. Every west, east
+and south pin must keep its layer and box, and the north pins must keep their
+layer and their order along the edge. The flow's check-pins target runs it on
+the 3_pins databases and rebuilds them when their inputs change. The pins
+target runs the same script, unchanged, on the newest databases as they are.
+
+The bad inputs are copies of ec_cut's 3_pins database, one with rx_i[3] moved
+0.84 um along the west edge, and one with mon_data[4] and mon_data[5]
+exchanged.
+
+6. Clock report
+===============
+
+flow/tcl/check_clocks.tcl reads one corner in each OpenROAD session, because
+several corners in one session mix their latencies. make clock-report runs it
+at the slow and fast corners in each mode (constraints/func.sdc and
+constraints/shift.sdc), with clocks propagated and parasitics estimated from
+placement unless a SPEF is given. The latency of a pin is the mean of its
+early and late arrival of the rising edge. The report gives:
+
+- latency and skew of every register
+- latency, skew and largest distance from their mean of the port registers,
+  which an input port reaches through logic or which reach an output port
+  through logic (clk, rst_n, scan_en and scan_mode left out)
+- the advance of every SRAM clock pin over the median register latency
+- the slew at every pin of the clock tree, from the clk port through buffers
+  and gates to the register and macro clock pins
+
+No SDC of the project sets set_max_transition -clock_path, so every pin is held
+to its Liberty max_transition (the pin's own value, else the library's
+default), and the report says so. An SDC that sets a clock-path limit takes
+over where it is tighter. Latency, skew and advance are reported only. Hold at
+the macro inputs and port skew are judged by the sign-off command.
+
+The bad input is a limit of 100 ps on every clock tree pin (CLOCK_SLEW_LIMIT_NS).
+
+7. Targets outside the sign-off command
+=======================================
+
+Table 2 gives each target of the statement of work and the check that
+measures it. The locked limits hold the clocks, port budgets, drivers, loads,
+routing layers, IR drop and the four testbench figures.
+
+Table 2. Targets and their checks
+
+======================================  ==============================================
+Target                                  Measured by
+======================================  ==============================================
+period, uncertainty, OCV, both modes    sign-off timing (sdc, slack)
+hold at the fast corner                 sign-off timing (slack)
+port budgets, drivers and loads         sign-off timing (sdc, clocks)
+signals on Metal1 to Metal5             sign-off routing (top_layer)
+TopMetal2 free for the chip             sign-off routing (top_supply_layer), targets
+grid on Metal5 and TopMetal1            targets
+static IR drop of 3% per rail           sign-off ir
+latency, spread, loop and throughput    sign-off goals (testbench figures)
+one netlist for both outlines           sign-off equiv, both against one netlist
+rectangle at about 45% utilization      utilization
+cut outline, top 12% of the height      targets
+cut outline at about 55%                utilization
+W, E and S pins fixed, N pins in order  pins
+ten memories of the specified kinds     targets
+macros at one place in both outlines    targets
+full scan in 8 chains                   scan-sim, placement check in CI
+clock gating throughout                 targets (test enables, share reported)
+reset at its minimum length             xcheck, testbench reset run
+macro clock advance of about 0.8 ns     clock-report (reported)
+======================================  ==============================================
+
+The targets check reads both outlines. The cut die must share the full die's
+width and lower edge and lose CUT_FRACTION (12%) of its height to the nearest
+row. Each outline must hold five RM_IHPSG13_2P_256x32_c2_bm_bist, two
+RM_IHPSG13_1P_256x32_c2_bm_bist and three RM_IHPSG13_1P_64x64_c2_bm_bist, with
+each macro at the same place and orientation in both and below the cut
+outline's top edge. VDD and VSS must have straps on Metal5 and TopMetal1 and
+no wire on TopMetal2. Every clock gate's test enable must come from scan_mode
+through buffers only, and the share of registers behind a gate is reported.
+
+Three targets are not judged by any check. The size of about 34,000 cells is
+an estimate, and only its ceiling of 1.5 times the locked 68,000 is judged.
+"Clock gating throughout" and "about 0.8 ns" of macro clock advance give no
+bound, so their figures are reported without a verdict.
+
+The bad inputs of the targets check are ec_full standing in for ec_cut, and
+copies of ec_cut with u_echo moved 4.8 um, with u_err removed, with one clock
+gate's test enable taken from scan_en, and with VDD's TopMetal1 straps removed.
+
+8. Results
+==========
+
+Table 3 gives the results on the databases of the time of writing: the placed
+databases of both outlines (6_place.odb) and, for the clock report, a clock
+tree built by flow/tcl/cts.tcl on a copy of the placed ec_full database in
+build/checks/cts. No routed database exists yet, so the clock figures rest on
+placement estimates of the wires.
+
+Table 3. Results on the current databases
+
+==============  ======  ============================================================  =========
+Target          Result  Figures                                                       Time
+==============  ======  ============================================================  =========
+scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exact    2 × 110 s
+xcheck          PASS    132 samples, 113 monitor words, ref_ready high in 590 cycles  6 s
+utilization     PASS    ec_full 44.2%, ec_cut 52.8%                                   3 s
+pins            PASS    69 west, 33 east, 20 south pins fixed, 34 north in order      2 s
+clock-report    PASS    worst clock slew margin at an SRAM clock pin (0.306 ns        63 s
+                        against 0.595 ns slow, 0.244 against 0.380 fast)
+targets         PASS    12.08% of the height removed, 10 macros in place, 72 gates    2 s
+                        with 5,759 of 6,282 registers behind them
+==============  ======  ============================================================  =========
+
+The scan shift also passes on the clock-tree database in 73 s. Table 4 gives
+the clock figures of that database. The port registers lie up to 0.32 ns from
+their mean latency at the slow corner.
+
+Table 4. Clock figures of the clock-tree database (ns)
+
+======  ===============  ==============  ==============  ===================
+Corner  Register median  Register skew   Port skew       Macro advance
+======  ===============  ==============  ==============  ===================
+slow    3.317            0.519           0.499           0.792 to 1.155
+fast    1.594            0.382           0.365           0.359 to 0.694
+======  ===============  ==============  ==============  ===================
+
+Each bad input gave its expected failure. Table 5 gives the message that each
+one produced.
+
+Table 5. Bad inputs
+
+=================  =====================================  ==================================================
+Target             Bad input                              Failure
+=================  =====================================  ==================================================
+scan-sim-bad       chain 3 skips its 100th flip-flop      chain 3 measured 785 for 786, 146 bits wrong
+xcheck-bad         initialization counter without reset   2,527 unknown values, ref_ready unknown from cycle 3
+utilization-bad    ec_full target of 30%                  ec_full utilization 44.2% not within 5 points
+utilization-bad    missing database                       missing file
+pins-bad           rx_i[3] moved 0.84 um                  rx_i[3] moves
+pins-bad           mon_data[4] and [5] exchanged          north pins change order
+clock-report-bad   clock slew limit of 100 ps             over the limit at 528 pins slow, 269 fast
+targets-bad        ec_full as ec_cut                      the cut outline loses 0.00 um
+targets-bad        u_echo moved 4.8 um                    u_echo.u_macro differs
+targets-bad        u_err removed                          ec_cut has 2 RM_IHPSG13_1P_64x64_c2_bm_bist
+targets-bad        a gate enabled from scan_en            test enable does not come from scan_mode
+targets-bad        VDD without TopMetal1 straps           no straps on both Metal5 and TopMetal1
+=================  =====================================  ==================================================
+
+The checks have not run on a routed database, on extracted parasitics or on
+the flow's own clock-tree stage, none of which exists yet.

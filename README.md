@@ -68,9 +68,10 @@ sign-off command has only run its function groups on this design.
 - RTL freeze is not declared: the synthesis delay target above may still
   call for RTL changes.
 - Not yet landed: the stages after placement (clock tree with repair,
-  global route with repair, detailed route, fill, GDS), the project's own
-  checks (scan shift simulation, four-state reset simulation, utilization
-  by outline, clock report) and `make signoff`.
+  global route with repair, detailed route, fill, GDS) and `make signoff`.
+  The project's own checks (`make checks`) have run on placed databases
+  only; the clock report needs a clock-tree database, which the flow does
+  not yet make (it ran on one made outside the flow, see doc/checks.rst).
 - Two timing details differ between the RTL and the model and are not reached
   by any run: when STATUS.underrun becomes readable after a ring read, and
   which ring reads an ALIGN accepted in the same cycles affects. The
@@ -91,6 +92,8 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make place`, `make grt`, `make image` | ec_full through placement, global route and the layout picture |
 | `make place-cut` | the same for ec_cut |
 | `make check-pins` | proves that W, E and S pins keep their positions and N pins their order |
+| `make checks` | the project's own checks: scan shift simulation of both outlines, four-state reset simulation, utilization by outline, pin proof, clock report, targets the sign-off command does not measure (doc/checks.rst) |
+| `make checks-bad` | each of those checks on its bad input, where it must fail |
 | `tb/unit/run.sh` | unit benches of the engine, multiplier, step unit and wrappers |
 
 The test command of CI is `make ci`, called by `.ci/run`.
