@@ -21,11 +21,12 @@ cases:
 check-model:
 	$(PYTHON) model/check_model.py
 
-# The committed cases must equal what the model writes now
+# The committed cases must equal what the model writes now; tests/cases/checks
+# holds the bad inputs of the own checks, which the model does not write
 check-cases:
 	rm -rf $(BUILD)/cases
 	CASES_DIR=$(BUILD)/cases $(PYTHON) model/make_cases.py > /dev/null
-	diff -r $(BUILD)/cases tests/cases
+	diff -r --exclude=checks $(BUILD)/cases tests/cases
 
 # ------------------------------------------------------------------------------
 # Sign-off command, by group
