@@ -601,10 +601,12 @@ module ec_frame (
   logic [23:0] limit_current;
   logic [23:0] margin_now;
   logic [23:0] margin_next;
-  logic        free_now;
-  logic        free_next;
-  logic        free_now_taken;
-  logic        free_next_taken;
+  // The four candidates are kept as nets, so that mapping leaves ref_valid,
+  // which arrives late in the cycle, two gates before the register
+  (* keep *) logic free_now;
+  (* keep *) logic free_next;
+  (* keep *) logic free_now_taken;
+  (* keep *) logic free_next_taken;
   logic        ready_next;
 
   assign margin_late = limit_plain - {15'd0, bulk_written} - head;

@@ -70,6 +70,19 @@ module ec_step (
     packed_row = row;
   endfunction
 
+  // The step clamp: the lower bound below it, the upper bound above it, and
+  // otherwise the sum less 5 (value)
+  function automatic logic [4:0] clamp(input logic below, input logic above, input logic [4:0] value,
+                                       input logic [4:0] low, input logic [4:0] high);
+    if (below) begin
+      clamp = low;
+    end else if (above) begin
+      clamp = high;
+    end else begin
+      clamp = value;
+    end
+  endfunction
+
   // Rows left after one level of 3:2 compression
   function automatic int rows_after(input int rows);
     rows_after = 2 * (rows / 3) + rows % 3;
@@ -151,6 +164,13 @@ module ec_step (
   logic [4:0]         step_high_1;
   logic [5:0]         low_bound_1;
   logic [5:0]         high_bound_1;
+  logic [3:0]         floor_msb;
+  logic [5:0]         low_bound;
+  logic [5:0]         high_bound;
+  logic [4:0]         floor_shift_1;
+  logic signed [6:0]  low_less_floor_1;
+  logic signed [6:0]  high_less_floor_1;
+  logic [4:0]         floor_less_five_1;
 
   assign seven_px = {px_old, 3'b000} - {3'b000, px_old};
   assign seven_pe = {pe_old, 3'b000} - {3'b000, pe_old};
@@ -179,6 +199,13 @@ module ec_step (
   // the lower bound lowered to STEP_MAX
   assign step_lowest = (step_min > step_max) ? step_max : step_min;
 
+  // The floor's share of the shift clamp depends on settings alone, so it is
+  // found a stage ahead: the clamp of msb floor itself, and the bounds less
+  // msb floor, against which the ratio is compared in stage 2
+  assign floor_msb = leading_one(reg_floor);
+  assign low_bound = {1'b0, step_lowest} + 6'd5;
+  assign high_bound = {1'b0, step_max} + 6'd5;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
@@ -197,11 +224,16 @@ module ec_step (
     saturated_pe_1 <= saturated_sum_e[18:3];
     saturated_px_msb_1 <= leading_one(saturated_sum_x[18:3]);
     saturated_pe_msb_1 <= leading_one(saturated_sum_e[18:3]);
-    floor_msb_1 <= leading_one(reg_floor);
+    floor_msb_1 <= floor_msb;
     step_low_1 <= step_lowest;
     step_high_1 <= step_max;
-    low_bound_1 <= {1'b0, step_lowest} + 6'd5;
-    high_bound_1 <= {1'b0, step_max} + 6'd5;
+    low_bound_1 <= low_bound;
+    high_bound_1 <= high_bound;
+    floor_shift_1 <= clamp({2'b00, floor_msb} < low_bound, {2'b00, floor_msb} > high_bound, {1'b0, floor_msb} - 5'd5,
+                           step_lowest, step_max);
+    low_less_floor_1 <= $signed({1'b0, low_bound}) - $signed({3'b000, floor_msb});
+    high_less_floor_1 <= $signed({1'b0, high_bound}) - $signed({3'b000, floor_msb});
+    floor_less_five_1 <= {1'b0, floor_msb} - 5'd5;
   end
 
   // ==========================================================================
@@ -221,11 +253,12 @@ module ec_step (
   logic [15:0]       pe_next;
   logic [3:0]        px_msb;
   logic [3:0]        pe_msb;
-  logic [3:0]        larger_msb;
-  logic [4:0]        floor_excess;
   logic signed [5:0] ratio_next;
-  logic [5:0]        shift_sum;
-  logic [5:0]        shift_offset;
+  logic              pe_first;
+  logic              floor_above;
+  logic [4:0]        pe_shift;
+  logic [4:0]        px_shift;
+  logic [4:0]        ratio_shift;
   logic [4:0]        shift_next;
 
   // Largest total is below 2^32, so the sum modulo 2^32 is exact
@@ -250,24 +283,30 @@ module ec_step (
   assign pe_msb = saturated_e ? saturated_pe_msb_1 : leading_one(total_e[30:15]);
   assign ratio_next = $signed({2'b00, pe_msb}) - $signed({2'b00, px_msb});
 
-  // msb(max(PX, floor)) + max(ratio, 0) equals
-  // max(msb PX, msb PE) + max(msb floor - msb PX, 0), two terms side by side
-  assign larger_msb = (pe_msb > px_msb) ? pe_msb : px_msb;
-  assign floor_excess = (floor_msb_1 > px_msb) ? {1'b0, floor_msb_1 - px_msb} : 5'd0;
-  assign shift_sum = {2'b00, larger_msb} + {1'b0, floor_excess};
-
-  // Clamp of shift_sum - 5, with the bounds raised by 5 ahead of time so
-  // that the subtraction runs beside the compares
-  assign shift_offset = shift_sum - 6'd5;
+  // msb(max(PX, floor)) + max(ratio, 0), with ratio = msb PE - msb PX, is
+  //   msb PE           where PE >= PX and floor <= PX,
+  //   msb floor + ratio where PE >= PX and floor >  PX,
+  //   msb PX           where PE <  PX and floor <= PX,
+  //   msb floor        where PE <  PX and floor >  PX.
+  // Each case is clamped beside the others, the second by comparing the ratio
+  // with the bounds less msb floor, and the comparisons select one of them.
+  assign pe_first = ~ratio_next[5];
+  assign floor_above = floor_msb_1 > px_msb;
+  assign pe_shift = clamp({2'b00, pe_msb} < low_bound_1, {2'b00, pe_msb} > high_bound_1, {1'b0, pe_msb} - 5'd5,
+                          step_low_1, step_high_1);
+  assign px_shift = clamp({2'b00, px_msb} < low_bound_1, {2'b00, px_msb} > high_bound_1, {1'b0, px_msb} - 5'd5,
+                          step_low_1, step_high_1);
+  assign ratio_shift = clamp($signed({ratio_next[5], ratio_next}) < low_less_floor_1,
+                             $signed({ratio_next[5], ratio_next}) > high_less_floor_1,
+                             ratio_next[4:0] + floor_less_five_1, step_low_1, step_high_1);
 
   always_comb begin
-    if (shift_sum < low_bound_1) begin
-      shift_next = step_low_1;
-    end else if (shift_sum > high_bound_1) begin
-      shift_next = step_high_1;
-    end else begin
-      shift_next = shift_offset[4:0];
-    end
+    case ({pe_first, floor_above})
+      2'b10:   shift_next = pe_shift;
+      2'b11:   shift_next = ratio_shift;
+      2'b00:   shift_next = px_shift;
+      default: shift_next = floor_shift_1;
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
