@@ -83,16 +83,22 @@ dfflibmap -liberty $::env(LIB_SLOW) {*}$dont_use
 opt
 setundef -zero
 
-# The area script maps for delay with area recovery, which gives faster logic
-# on this kit than the speed script.
+# The mapping script maps for delay with area recovery, against the period
+# less the flop overheads, the uncertainty and the derate (ABC_MARGIN).
 set constraints $out/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $handle "set_load $::env(ABC_LOAD_IN_FF)"
 close $handle
-set period_ps [expr {round($::env(CLOCK_PERIOD) * 1000)}]
-abc -script $::env(ABC_SCRIPT) -liberty $::env(LIB_SLOW) {*}$dont_use \
-    -constr $constraints -D $period_ps
+# Yosys puts -D into its own scripts only, so the target goes into a copy
+set target_ps [expr {round(($::env(CLOCK_PERIOD) - $::env(ABC_MARGIN)) * 1000)}]
+set handle [open $::env(ABC_SCRIPT)]
+set script [string map [list "{D}" $target_ps] [read $handle]]
+close $handle
+set handle [open $out/abc.script w]
+puts -nonewline $handle $script
+close $handle
+abc -script $out/abc.script -liberty $::env(LIB_SLOW) {*}$dont_use -constr $constraints
 
 splitnets
 opt_clean -purge
