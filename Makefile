@@ -9,7 +9,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 LEVELS  := ec_full ec_cut
 
-.PHONY: cases check-model check-cases bench early ci signoff-function
+.PHONY: cases check-model check-cases bench early ci signoff-function signoff signoff-levels
 
 # ------------------------------------------------------------------------------
 # Model and cases
@@ -43,6 +43,17 @@ signoff-function:
 early: $(BUILD)/ec_full/6_place.odb $(BUILD)/ec_cut/5_pdn.odb
 	$(SIGNOFF) run signoff/ec_full.toml --early $(BUILD)/ec_full/6_place.odb --out $(BUILD)/signoff/early-ec_full
 	$(SIGNOFF) run signoff/ec_cut.toml --early $(BUILD)/ec_cut/5_pdn.odb --out $(BUILD)/signoff/early-ec_cut
+
+# Full sign-off: both outlines to GDS, the own checks, then the command on
+# each level; each level has its own folder, which a run empties
+signoff: final
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory signoff-levels
+
+signoff-levels:
+	@status=0; for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -9,6 +9,13 @@ source constraints/func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # scan_mode is static in operation and in test, and sign-off holds it by
-# case analysis in every mode. Its path through the reset bypass to every
-# register's reset sets no timing here.
-set_false_path -from [get_ports scan_mode] -to [get_pins */RESET_B]
+# case analysis in every mode. Its paths, through the reset bypass to every
+# register's reset and on to the clock gates' enables, set no timing here.
+set_false_path -from [get_ports scan_mode]
+
+# rst_n reaches the registers beyond the synchronizer only through its bypass,
+# with scan_mode at 1, where sign-off times it in shift mode against the 20 ns
+# period. With scan_mode free here, the 5.0 ns bound of func mode would apply
+# to the whole reset tree, so setup and recovery from rst_n are left to
+# sign-off; the synchronizer's own two registers sit beside the rst_n pin.
+set_false_path -setup -from [get_ports rst_n]

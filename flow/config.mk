@@ -41,14 +41,17 @@ YOSYS         := yosys -q
 # ------------------------------------------------------------------------------
 
 CLOCK_PERIOD         := 7.233
-ABC_AREA             := 1
 SYNTH_BOOTH          := 1
-ABC_SCRIPT           := $(FLOW_HOME)/scripts/abc_$(if $(filter 1,$(ABC_AREA)),area,speed).script
+ABC_SCRIPT           := flow/abc/delay.script
+ABC_MARGIN           := 1.5
 ABC_DRIVER_CELL      := sg13g2_buf_4
 ABC_LOAD_IN_FF       := 6.0
 LATCH_MAP_FILE       := $(PLATFORM_DIR)/cells_latch.v
 DONT_USE_CELLS       := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+# Repair buffers drive up to the fanout limit of 8: the smallest buffer,
+# strung into trees, cost about 0.35 to 0.6 ns a level in run R7
+REPAIR_DONT_USE_CELLS := sg13g2_buf_1
 TIEHI_CELL_AND_PORT  := sg13g2_tiehi L_HI
 TIELO_CELL_AND_PORT  := sg13g2_tielo L_LO
 UNIT_MODULES         := ec_fft ec_lane ec_step ec_frame ec_seq
@@ -71,9 +74,9 @@ CUT_FRACTION          := 0.12
 
 CORE_MARGIN_UM        := 7.56
 EDGE_ROWS_UM          := 22.68
-CHANNEL_UM            := 80
+CHANNEL_UM            := 140
 HALO_UM               := 10
-PIN_KEEPOUT_UM        := 40
+PIN_KEEPOUT_UM        := 20
 LANE_BAND_UM          := 90
 
 # ------------------------------------------------------------------------------
@@ -132,6 +135,42 @@ SETUP_SLACK_MARGIN_NS := 0.0
 
 MIN_ROUTING_LAYER     := Metal2
 MAX_ROUTING_LAYER     := Metal5
-GRT_ADJUST_METAL2     := 0.65
+
+# Vertical crossings of the macro rows share the channels' Metal2 and Metal4.
+# At 0.65 and 0.15 the row of u_err and u_state overflowed once the tree
+# and the diodes were in.
+GRT_ADJUST_METAL2     := 0.5
 GRT_ADJUST_METAL3     := 0.5
-GRT_ADJUST_UPPER      := 0.15
+GRT_ADJUST_UPPER      := 0.05
+GRT_OVERFLOW_LIMIT    := 20
+
+# Antenna diodes beside the macros' inputs and the gates they drive, then
+# the router's own repair on what is left
+ANTENNA_CELL          := sg13g2_antennanp
+ANTENNA_ITERATIONS    := 5
+ANTENNA_MARGIN_PCT    := 10
+
+# ------------------------------------------------------------------------------
+# Detailed routing and fill
+# ------------------------------------------------------------------------------
+
+DRT_THREADS           := 8
+FILL_CELLS            := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ------------------------------------------------------------------------------
+# Layout stream-out
+# ------------------------------------------------------------------------------
+
+GDS_LAYER_MAP         := $(PLATFORM_DIR)/sg13g2.map
+GDS_STDCELL           := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+GDS_MACROS            := $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+GDS_TECHNOLOGY        := $(PLATFORM_DIR)/sg13g2.lyt
+
+# The SRAMs' bit-cell kit holds cells that are empty by design
+GDS_ALLOW_EMPTY       := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# ------------------------------------------------------------------------------
+# Final reports
+# ------------------------------------------------------------------------------
+
+RCX_RULES             := $(PLATFORM_DIR)/rcx_patterns.rules

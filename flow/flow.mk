@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk : make rules for synthesis, floorplan and placement
+# flow.mk : make rules from synthesis to the routed layout
 # ==============================================================================
 
 include flow/config.mk
@@ -11,8 +11,14 @@ FLOW_VARIABLES := $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *[:?]*=.*/\1/p' flow/co
 export $(FLOW_VARIABLES) FLOW_HOME PDK_ROOT
 
 # Settings that only checks and later stages read leave placement alone
-LATE_VARIABLES  := $(filter UTILIZATION_% SCAN_END_% CTS_% GRT_% HOLD_% SETUP_% MACRO_CLOCK_%,$(FLOW_VARIABLES))
+LATE_VARIABLES  := $(filter UTILIZATION_% SCAN_END_% CTS_% GRT_% HOLD_% SETUP_% MACRO_CLOCK_% ANTENNA_% DRT_% \
+                             FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
 PLACE_VARIABLES := $(filter-out $(LATE_VARIABLES),$(FLOW_VARIABLES))
+
+# Each later stage leaves out the settings of the stages after it
+CTS_VARIABLES    := $(filter-out GRT_% ANTENNA_% DRT_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
+ROUTE_VARIABLES  := $(filter-out DRT_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
+DETAIL_VARIABLES := $(filter-out GDS_% RCX_%,$(FLOW_VARIABLES))
 
 TOP       := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])")
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
@@ -23,9 +29,14 @@ SYNTH     := $(BUILD)/synth
 NETLIST   := $(SYNTH)/$(TOP).v
 export NETLIST TOP
 
-.PHONY: synth synth-units floorplan place place-cut check-pins grt grt-cut image ir cts clean-flow tcl FORCE
+.PHONY: synth synth-units floorplan place place-cut check-pins grt grt-cut image ir cts route route-cut gds gds-cut \
+        final clean-flow tcl FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
+
+# Keys survive an interrupted run: a key made afresh would look newer than
+# its stage and rebuild it with no change of content
+.PRECIOUS: %.key
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -33,16 +44,29 @@ export NETLIST TOP
 
 # A key holds the hash of a stage's inputs and is rewritten only when that
 # hash changes, so a stage reruns on a change of content, never of date.
+# Each make writes its own temporary, since two may share the synthesis key.
 # $(call key,KEY,UPSTREAM KEY,FILES[,VARIABLES])
 define key
 	@mkdir -p $(dir $(1))
 	@{ cat $(2) /dev/null; sha256sum $(3); echo '$(foreach v,$(or $(4),$(FLOW_VARIABLES)),$(v)=$($(v)))'; } \
-	    | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	    | sha256sum > $(1).new.$$$$; \
+	    if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
+# A stage runs unless its output exists and was made from the key that is
+# its first prerequisite: make alone would also rerun it when only a date moved.
 # $(call openroad,OUTLINE,SCRIPT,LOG)
 define openroad
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@if [ -e $@ ] && cmp -s $< $@.done; then echo "$@: inputs unchanged"; else \
+	    rm -f $@.done; \
+	    echo "OUTLINE=$(1) $(OPENROAD) $(2)"; \
+	    OUTLINE=$(1) STAGE_DIR=$(BUILD)/$(1) $(OPENROAD) $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log \
+	    && cp $< $@.done; fi
+endef
+
+# $(call report,OUTLINE,SCRIPT,LOG), for reports made by date
+define report
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	OUTLINE=$(1) STAGE_DIR=$(BUILD)/$(1) $(OPENROAD) $(2) 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log
 endef
@@ -53,16 +77,19 @@ endef
 
 synth: $(NETLIST)
 
-SYNTH_VARIABLES := DESIGN_JSON SYNTH_BOOTH LIB_SLOW MACROS MACRO_LIBS_SLOW CLOCK_PERIOD ABC_SCRIPT ABC_DRIVER_CELL \
+SYNTH_VARIABLES := DESIGN_JSON SYNTH_BOOTH LIB_SLOW MACROS MACRO_LIBS_SLOW CLOCK_PERIOD ABC_SCRIPT ABC_MARGIN ABC_DRIVER_CELL \
                    ABC_LOAD_IN_FF LATCH_MAP_FILE SYNTH_DONT_USE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT \
                    UNIT_MODULES SYNCHRONIZER_MODULES
 
 $(SYNTH)/synth.key: FORCE
-	$(call key,$@,,$(DESIGN_JSON) $(RTL_FILES) $(TCL)/synth.tcl,$(SYNTH_VARIABLES))
+	$(call key,$@,,$(DESIGN_JSON) $(RTL_FILES) $(TCL)/synth.tcl $(ABC_SCRIPT),$(SYNTH_VARIABLES))
 
 $(NETLIST): $(SYNTH)/synth.key
 	@mkdir -p $(SYNTH)
-	SYNTH_DIR=$(SYNTH) SYNTH_UNITS=0 $(YOSYS) -l $(SYNTH)/synth.log -c $(TCL)/synth.tcl
+	@if [ -e $@ ] && cmp -s $< $@.done; then echo "$@: inputs unchanged"; else \
+	    rm -f $@.done; \
+	    SYNTH_DIR=$(SYNTH) SYNTH_UNITS=0 $(YOSYS) -l $(SYNTH)/synth.log -c $(TCL)/synth.tcl \
+	    && cp $< $@.done; fi
 	@cat $(SYNTH)/logic_cells.txt
 
 synth-units: $(SYNTH)/units/units.txt
@@ -145,7 +172,7 @@ check-pins: $(foreach o,$(OUTLINES),$(BUILD)/$(o)/3_pins.odb)
 # ------------------------------------------------------------------------------
 
 $(BUILD)/%/7_grt.key: $(BUILD)/%/6_place.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/global_route.tcl)
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/global_route.tcl $(TCL)/route_common.tcl)
 
 $(BUILD)/%/7_grt.odb: $(BUILD)/%/7_grt.key $(BUILD)/%/6_place.odb
 	$(call openroad,$*,$(TCL)/global_route.tcl,7_grt)
@@ -153,24 +180,79 @@ $(BUILD)/%/7_grt.odb: $(BUILD)/%/7_grt.key $(BUILD)/%/6_place.odb
 grt: $(BUILD)/ec_full/7_grt.odb
 grt-cut: $(BUILD)/ec_cut/7_grt.odb
 
-$(BUILD)/%/layout.png: $(BUILD)/%/6_place.odb $(TCL)/image.tcl flow/image.py
-	$(call openroad,$*,$(TCL)/image.tcl,image)
+$(BUILD)/%/layout.png: $(BUILD)/%/6_place.odb $(TCL)/image.tcl flow/image.py flow/picture.py
+	$(call report,$*,$(TCL)/image.tcl,image)
 	$(PYTHON_EXE) flow/image.py $(BUILD)/$*/layout_boxes.txt $@
 
 image: $(BUILD)/ec_full/layout.png
 
 $(BUILD)/%/reports/ir_drop.rpt: $(BUILD)/%/6_place.odb $(TCL)/ir_drop.tcl
-	$(call openroad,$*,$(TCL)/ir_drop.tcl,ir_drop)
+	$(call report,$*,$(TCL)/ir_drop.tcl,ir_drop)
 
 ir: $(BUILD)/ec_full/reports/ir_drop.rpt
 
 $(BUILD)/%/8_cts.key: $(BUILD)/%/6_place.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/cts.tcl $(TCL)/post_cts.tcl $(FLOW_SDC) constraints/func.sdc)
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/outline.tcl $(TCL)/cts.tcl $(TCL)/post_cts.tcl $(FLOW_SDC) constraints/func.sdc,$(CTS_VARIABLES))
 
 $(BUILD)/%/8_cts.odb: $(BUILD)/%/8_cts.key $(BUILD)/%/6_place.odb
 	$(call openroad,$*,$(TCL)/cts.tcl,8_cts)
 
 cts: $(BUILD)/ec_full/8_cts.odb
+
+# ------------------------------------------------------------------------------
+# Routing, fill and the final views
+# ------------------------------------------------------------------------------
+
+$(BUILD)/%/9_grt.key: $(BUILD)/%/8_cts.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/outline.tcl $(TCL)/route_common.tcl $(TCL)/route_repair.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_VARIABLES))
+
+$(BUILD)/%/9_grt.odb: $(BUILD)/%/9_grt.key $(BUILD)/%/8_cts.odb
+	$(call openroad,$*,$(TCL)/route_repair.tcl,9_grt)
+
+$(BUILD)/%/10_drt.key: $(BUILD)/%/9_grt.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/detail_route.tcl,$(DETAIL_VARIABLES))
+
+$(BUILD)/%/10_drt.odb: $(BUILD)/%/10_drt.key $(BUILD)/%/9_grt.odb
+	$(call openroad,$*,$(TCL)/detail_route.tcl,10_drt)
+
+$(BUILD)/%/final.key: $(BUILD)/%/10_drt.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/final.tcl)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.key $(BUILD)/%/10_drt.odb
+	$(call openroad,$*,$(TCL)/final.tcl,final)
+
+$(BUILD)/%/final.gds.key: $(BUILD)/%/final.key FORCE
+	$(call key,$@,$<,flow/gds.py)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.gds.key $(BUILD)/%/final.odb
+	@if [ -e $@ ] && cmp -s $< $@.done; then echo "$@: inputs unchanged"; else \
+	    rm -f $@.done; \
+	    $(PYTHON_EXE) flow/gds.py $(BUILD)/$*/final.def $@.part $(TOP) 2>&1 | tee $(BUILD)/$*/logs/gds.log \
+	    && mv $@.part $@ && cp $< $@.done; fi
+
+# Routed timing, one mode and one corner a session
+TIMING_REPORTS = $(foreach m,func shift,$(foreach c,slow fast,$(BUILD)/$(1)/reports/timing_$(m)_$(c).rpt))
+
+$(BUILD)/%/timing.key: $(BUILD)/%/final.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/final_timing.tcl constraints/func.sdc constraints/shift.sdc)
+
+$(BUILD)/%/timing.done: $(BUILD)/%/timing.key $(BUILD)/%/final.odb
+	@if [ -e $@ ] && cmp -s $< $@; then echo "$@: inputs unchanged"; else \
+	    rm -f $@; \
+	    for mode in func shift; do for corner in slow fast; do \
+	        OUTLINE=$* STAGE_DIR=$(BUILD)/$* MODE=$$mode CORNER=$$corner $(OPENROAD) $(TCL)/final_timing.tcl \
+	            2>&1 | tee $(BUILD)/$*/logs/timing_$${mode}_$${corner}.log; \
+	    done; done; \
+	    cp $< $@; fi
+
+$(BUILD)/%/routed.png: $(BUILD)/%/final.gds flow/routed_image.py flow/picture.py
+	$(PYTHON_EXE) flow/routed_image.py $< $@ $(TOP)
+
+route: $(BUILD)/ec_full/10_drt.odb
+route-cut: $(BUILD)/ec_cut/10_drt.odb
+gds: $(BUILD)/ec_full/final.gds
+gds-cut: $(BUILD)/ec_cut/final.gds
+final: $(foreach o,$(OUTLINES),$(BUILD)/$(o)/final.gds $(BUILD)/$(o)/timing.done $(BUILD)/$(o)/routed.png)
 
 clean-flow:
 	rm -rf $(SYNTH) $(foreach o,$(OUTLINES),$(BUILD)/$(o))

@@ -5,7 +5,8 @@
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from picture import save_picture
 
 boxes, picture = sys.argv[1], sys.argv[2]
 
@@ -33,19 +34,5 @@ with open(boxes) as handle:
             x0, y0, x1, y1 = x0 - 4, y0 - 4, x1 + 4, y1 + 4
         top.shapes(layers[kind]).insert(db.DBox(x0, y0, x1, y1))
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-index = view.show_layout(layout, False)
-view.clear_layers()
-for kind, (fill, frame, dither, order) in styles.items():
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{order}/0@{index + 1}"
-    properties.fill_color = fill
-    properties.frame_color = frame
-    properties.dither_pattern = dither
-    view.insert_layer(view.end_layers(), properties)
-view.max_hier()
-view.zoom_fit()
-view.save_image(picture, 1000, 520)
+layers = [(order, fill, frame, dither) for (fill, frame, dither, order) in styles.values()]
+save_picture(layout, layers, picture, 1000, 520)

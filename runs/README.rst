@@ -25,6 +25,11 @@ R4   65aa56f         global route  -16.656   -19,194.0  not run  3,019     n/a  
 R5   31d474b         placement     -1.895    -5,841.9   not run  n/a       n/a  964,087
 R5   31d474b         global route  -13.585   -9,459.5   not run  3,005     n/a  964,087
 R6   4821106         placement     -1.681    -422.1     not run  n/a       n/a  n/a
+R7a  trial           placement     -1.402    -3,611.7   not run  n/a       n/a  n/a
+R7b  trial           placement     -0.898    -216.6     not run  n/a       n/a  n/a
+R7c  trial           placement     -0.212    -65.4      not run  n/a       n/a  n/a
+R7c  trial           clock tree    -1.652    -1,987.2   not run  n/a       n/a  n/a
+R7d  trial           placement     -0.183    -53.4      not run  n/a       n/a  n/a
 ===  ==============  ============  ========  =========  =======  ========  ===  ==========
 
 2. Records
@@ -41,3 +46,6 @@ The records are in the files beside this one:
 * r5_setup_repair.rst, setup repair after legalization
 * r6_step_and_queue.rst, the step unit and lane queue changes, and the
   synthesis delay target that limits the rest (func-mode slack)
+* r7_mapping_and_repair.rst, mapping without the wire-load model, setup
+  repair in two rounds, the flow SDC's reset and scan_mode paths, and the
+  smallest buffer left out of repair (trial trees, flow SDC)

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] outline.tcl]
 
 load_stage 6_place
-set_dont_use [env_list DONT_USE_CELLS]
+set_dont_use [concat [env_list DONT_USE_CELLS] [env_list REPAIR_DONT_USE_CELLS]]
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] outline.tcl]
 
 load_stage 5_pdn
-set_dont_use [env_list DONT_USE_CELLS]
+set_dont_use [concat [env_list DONT_USE_CELLS] [env_list REPAIR_DONT_USE_CELLS]]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ------------------------------------------------------------------------------
@@ -60,8 +60,10 @@ set read_registers [place_read_registers]
 
 # Each constant macro pin got its own tie cell, so some 150 short nets a
 # macro would cross the keep-out. Neighbouring pins share a tie cell
-# instead, up to the kit's fanout of 8.
+# instead, four to a cell: with eight, the slew at the pins passed the
+# macros' limit of 0.38 ns.
 proc share_macro_ties {} {
+    set share 4
     set removed 0
     foreach inst [all_macros] {
         set pins {lo {} hi {}}
@@ -79,8 +81,8 @@ proc share_macro_ties {} {
         }
         foreach level {lo hi} {
             set sorted [lsort -integer -index 0 [dict get $pins $level]]
-            for {set first 0} {$first < [llength $sorted]} {incr first 8} {
-                set group [lrange $sorted $first [expr {$first + 7}]]
+            for {set first 0} {$first < [llength $sorted]} {incr first $share} {
+                set group [lrange $sorted $first [expr {$first + $share - 1}]]
                 set shared [[lindex $group 0 1] getNet]
                 foreach item [lrange $group 1 end] {
                     set iterm [lindex $item 1]
@@ -144,7 +146,7 @@ optimize_mirroring
 
 # Setup repair on legal positions, ahead of the clock tree
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_setup placement
 detailed_placement
 
 # Supplies of the new buffers

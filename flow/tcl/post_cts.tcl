@@ -9,7 +9,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_NS)
+repair_setup placement -setup_margin $::env(SETUP_SLACK_MARGIN_NS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_NS)
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

@@ -123,3 +123,38 @@ proc write_report {name text} {
     close $handle
     puts $text
 }
+
+# Setup repair in two rounds. The buffering move of repair_timing strings
+# single-load buffers into chains on some nets (27 of them, 3.07 ns, on
+# one step-unit path in run R7), so after the first round every chain is cut
+# back to its first buffer, and the second round repairs without buffering.
+# $parasitics is placement or global_routing, as estimate_parasitics takes it;
+# not for use inside an incremental global route, which remove_buffers breaks.
+proc repair_setup {parasitics args} {
+    repair_timing -setup -skip_pin_swap {*}$args
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$driver ne "" && $loads == 1 && [string match rebuffer* [$driver getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    puts "Buffers removed from chains: [llength $names]"
+    # remove_buffers with no names removes every buffer
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
+    estimate_parasitics -$parasitics
+    repair_timing -setup -skip_pin_swap -sequence unbuffer,sizeup,swap,clone {*}$args
+}

@@ -1,0 +1,127 @@
+# ==============================================================================
+# route_repair.tcl : antenna diodes, global route, repair on its parasitics
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] route_common.tcl]
+
+load_stage 8_cts 0
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use [concat [env_list DONT_USE_CELLS] [env_list REPAIR_DONT_USE_CELLS]]
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Antenna diodes at the macros
+# ------------------------------------------------------------------------------
+
+# The kit's deck counts a macro pin's gate without the driver that only a
+# higher metal joins, so each macro input and each gate that a macro drives
+# gets a diode beside it. Tie nets stay short and clock pins keep their
+# tree, so both are left alone.
+proc driven_by_tie {net} {
+    set ties [list [lindex $::env(TIELO_CELL_AND_PORT) 0] [lindex $::env(TIEHI_CELL_AND_PORT) 0]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $ties} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc add_diode {net x y} {
+    set block [ord::get_db_block]
+    set name antenna_macro_[incr ::diode_count]
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ANTENNA_CELL)] $name]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+}
+
+set ::diode_count 0
+set keepout [dbu $::env(PIN_KEEPOUT_UM)]
+set row [dbu $::row_height]
+foreach macro [all_macros] {
+    set box [$macro getBBox]
+    set north [expr {[pin_side [$macro getOrient]] eq "north"}]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+            if {[driven_by_tie $net]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {$north} {
+                add_diode $net $x [expr {[$box yMax] + $keepout}]
+            } else {
+                add_diode $net $x [expr {[$box yMin] - $keepout - $row}]
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+                lassign [[$load getInst] getLocation] x y
+                add_diode $net $x $y
+            }
+        }
+    }
+}
+puts "Antenna diodes at the macros: $::diode_count"
+global_connect
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+    flow_fail "placement with the antenna diodes is not legal: $message"
+}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set text [route_globally route_congestion.rpt route_global.rpt]
+
+# Detours around a congested route would mislead the repair
+set overflow [total_overflow $text]
+if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
+    flow_fail "global route has $overflow overflows, more than $::env(GRT_OVERFLOW_LIMIT)"
+}
+
+estimate_parasitics -global_routing
+write_report route_before_repair.rpt [timing_summary]
+
+# ------------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+# Without the buffering move, which strings buffers into chains, and without
+# removing them afterwards, which the router's incremental mode does not survive
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_NS) -skip_pin_swap -sequence unbuffer,sizeup,swap,clone
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_NS)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::reports/route_congestion_repaired.rpt
+
+# ------------------------------------------------------------------------------
+# Antennas on the global routes
+# ------------------------------------------------------------------------------
+
+repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+global_connect
+if {[catch {check_placement -verbose} message]} {
+    flow_fail "placement after global-route repair is not legal: $message"
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+write_report route_timing.rpt [timing_summary]
+
+save_stage 9_grt
