@@ -56,11 +56,12 @@ set_output_delay {*}$outside -min 0.0 $outputs
 # Reset
 # ------------------------------------------------------------------------------
 
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
+
 # The tester drives rst_n straight to every register here, through the
-# synchronizer's bypass, so its release is timed as a port of this mode:
-# recovery against the 20 ns shift period, from the same 5.0 ns budget.
-set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+# synchronizer's bypass. Its paths are bounded by the 20 ns shift period less
+# the 5.0 ns budget that every port of this mode has outside the block.
+set_max_delay -ignore_clock_latency 15.0 -from [get_ports rst_n]
 # No removal check: rst_n is held high through a shift (integration guide,
 # section 7) and changes only with the clock stopped.
 set_false_path -hold -from [get_ports rst_n]

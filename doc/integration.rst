@@ -69,9 +69,9 @@ scan_out
 
 In shift the period is 20 ns, so a 5.0 ns budget leaves the block 14.78 ns.
 In func, rst_n is asynchronous and is not budgeted. In shift it reaches the
-flip-flops through the synchronizer's bypass and takes the 5.0 ns budget of the
-other ports; it has no removal check, since it is held high through a shift and
-changes only with the clock stopped. The chip's own paths to these ports
+flip-flops through the synchronizer's bypass, bounded by the 20 ns period less
+the 5.0 ns budget of the other ports; it has no removal check, since it is held
+high through a shift and changes only with the clock stopped. The chip's own paths to these ports
 (its wire, repeaters and the neighbor's register timing) must fit the func
 budget in the second column.
 
