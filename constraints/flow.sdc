@@ -9,11 +9,11 @@ source constraints/func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # scan_mode is static in operation and in test, and sign-off holds it by
-# case analysis in every mode. Its paths through the reset bypass, to every
-# register's reset and on to the clock gates' enables, set no timing here;
-# its direct paths to the clock gates' test enables stay timed.
-set_false_path -from [get_ports scan_mode] -to [get_pins */RESET_B]
-set_false_path -from [get_ports scan_mode] -to [get_pins */GATE]
+# case analysis in every mode. Its paths (to the clock gates' test enables,
+# and through the reset bypass to every register's reset and the gates'
+# enables) are bounded here by the 20 ns shift period less its 5.0 ns budget,
+# not by the functional period.
+set_max_delay -ignore_clock_latency 15.0 -from [get_ports scan_mode]
 
 # rst_n reaches the registers beyond the synchronizer only through its bypass,
 # with scan_mode at 1, where sign-off times it in shift mode against the 20 ns

@@ -99,9 +99,11 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-# Without the buffering move, which strings buffers into chains, and without
-# removing them afterwards, which the router's incremental mode does not survive
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_NS) -skip_pin_swap -sequence unbuffer,sizeup,swap,clone
+# Sizing, swaps and cloning only. The buffering move strings buffers into
+# chains; removing buffers inside the router's incremental mode stopped it
+# (GRT-0228 and GRT-0229, usage 65535, and a crash in removeNet; run R8).
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_NS) -skip_pin_swap -skip_buffer_removal \
+    -sequence sizeup,swap,clone
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_NS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::reports/route_congestion_repaired.rpt
