@@ -708,6 +708,22 @@ routes to the north and south pins, and they are narrowest in the cut outline.
 Exact coordinates of the outlines, rows, channels and pins are defined in the
 flow scripts (floorplan stage), which find macros and pins by query.
 
+Table 11a gives the outlines that the flow draws (flow/tcl/outline.tcl, with
+140 um vertical channels between the macros of a row and a 20 um keep-out
+along the pin edges) and their utilization on the routed layout of run R8,
+by the definition of section 8.1 (``make utilization``). The outline was
+sized from 0.98 mm2 of standard cells; the routed layout holds 1.151 mm2,
+so both outlines stand above their targets and the outline is open.
+
+Table 11a. Outlines, run R8
+
+=========  ====================  =========  ==========  ===========  ======
+Outline    Die (um)              Die (mm2)  Core (mm2)  Utilization  Target
+=========  ====================  =========  ==========  ===========  ======
+ec_full    2,326.56 x 1,277.64   2.9725     2.9179      52.6%        45%
+ec_cut     2,326.56 x 1,122.66   2.6119     2.5597      62.7%        55%
+=========  ====================  =========  ==========  ===========  ======
+
 8.3 Pins
 --------
 

@@ -30,6 +30,9 @@ R7b  trial           placement     -0.898    -216.6     not run  n/a       n/a  
 R7c  trial           placement     -0.212    -65.4      not run  n/a       n/a  n/a
 R7c  trial           clock tree    -1.652    -1,987.2   not run  n/a       n/a  n/a
 R7d  trial           placement     -0.183    -53.4      not run  n/a       n/a  n/a
+R8   e1b4512         placement     -0.183    -53.4      not run  n/a       n/a  n/a
+R8   e1b4512         global route  -1.803    -1,080.6   +0.020   0         n/a  n/a
+R8   e1b4512         sign-off      -3.994    -457.4     -0.173   0         0    1,150,676
 ===  ==============  ============  ========  =========  =======  ========  ===  ==========
 
 2. Records
@@ -49,3 +52,5 @@ The records are in the files beside this one:
 * r7_mapping_and_repair.rst, mapping without the wire-load model, setup
   repair in two rounds, the flow SDC's reset and scan_mode paths, and the
   smallest buffer left out of repair (trial trees, flow SDC)
+* r8_first_full_pass.rst, both outlines to GDS and the first full sign-off
+  run of each level (the sign-off row gives func-mode slack, all corners)

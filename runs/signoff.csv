@@ -1,0 +1,29 @@
+name,figure,value
+ec_cut,bench_latency_cycles,4
+ec_cut,bench_latency_spread_cycles,0
+ec_cut,bench_loop_cycles,1072
+ec_cut,bench_sample_cycles,18
+ec_cut,cell_area_um2,1.14685e+06
+ec_cut,core_area_um2,2.55975e+06
+ec_cut,die_area_um2,2.61194e+06
+ec_cut,hold_slack_ns,-0.343686
+ec_cut,period_ns,7.233
+ec_cut,power_mw,115.329
+ec_cut,setup_slack_ns,-4.55033
+ec_cut,synth_cells,58110
+ec_cut,timed_endpoints,29053
+ec_cut,wire_length_um,4.23917e+06
+ec_full,bench_latency_cycles,4
+ec_full,bench_latency_spread_cycles,0
+ec_full,bench_loop_cycles,1072
+ec_full,bench_sample_cycles,18
+ec_full,cell_area_um2,1.15068e+06
+ec_full,core_area_um2,2.91794e+06
+ec_full,die_area_um2,2.97251e+06
+ec_full,hold_slack_ns,-0.173422
+ec_full,period_ns,7.233
+ec_full,power_mw,111.935
+ec_full,setup_slack_ns,-3.99422
+ec_full,synth_cells,58110
+ec_full,timed_endpoints,29051
+ec_full,wire_length_um,4.01066e+06

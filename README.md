@@ -8,70 +8,83 @@ samples. It is one flat block in IHP SG13G2 at 138.24 MHz with ten SRAM macros,
 delivered in two outlines from one netlist: `ec_full` for the current stepping
 and `ec_cut`, the full outline less the top 12% of its height.
 
-![ec_full after global placement](doc/images/ec_full_placed.png)
+![ec_full routed, run R8](doc/images/ec_full_routed.png)
 
-The picture shows `ec_full` after global placement (run R4 in runs/): lane 0's
-weight memories at the south edge, lane 1's below the cut line at the north,
-the ring, echo, error and state memories bounding the centre band, and the
-pins on their edges.
+The picture shows `ec_full` routed (run R8 in runs/, drawn from its GDS by
+flow/routed_image.py): Metal2 blue, Metal3 green, Metal4 orange, Metal5 red,
+macros solid. Lane 0's weight memories lie at the south edge, lane 1's below
+the cut line at the north, and the ring, echo, error and state memories
+bound the centre band. `ec_cut` is in doc/images/ec_cut_routed.png.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the commit and run that made it. Nothing is signed off yet: the
-sign-off command has only run its function groups on this design.
+figure, with the commit and run that made it. Nothing is signed off: the
+sign-off command's verdict on both levels in run R8 is FAIL, on the items now
+listed in signoff/pending. Run R8 used the flow of commit e1b4512 with the
+global-route change of e190d94, and the sign-off configuration of 8279920.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, commit a236fd5 |
-| Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,072 | testbench workload run, commit a236fd5 |
-| Throughput | 18 cycles a sample | 18 | testbench workload run, commit a236fd5 |
-| Testbench, twelve runs on RTL | all pass | all pass | `signoff --only bench`, commit a236fd5 |
-| Coverage of lines and branches | 90% | pass | `signoff --only coverage` in CI, commit 6941c5a |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass, 3 survivors listed below | `signoff --only mutants` in CI, commit 6941c5a |
-| Logic cells | about 34,000 (ceiling 68,000) | 55,440 | `make synth`, commit 4821106, run R6 |
-| Utilization, ec_full | about 45% | 43.9% | placement check, commit 65aa56f, run R4 |
-| Die, ec_full | from synthesis | 2,206.56 x 1,345.68 um (2.969 mm2) | flow/tcl/outline.tcl, run R4 |
-| Die, ec_cut | top 12% removed, about 55% | 2,206.56 x 1,183.14 um (2.611 mm2), 52.4% computed from run R4's cell area, not placed | flow/tcl/outline.tcl, run R4 |
-| Setup, slow corner, 7.233 ns, func | no negative slack | -1.68 ns (TNS -422 ns) at placement, ideal clocks, trial tree | run R6, commit 4821106 |
-| Hold, fast corner | no negative slack | not run | |
-| Static IR drop | 3% per rail | not run on this netlist | |
-| Scan | 8 chains, full scan | 8 chains of 785 to 787 flip-flops, ends in the south band | placement check, run R3 (stitched, not yet simulated) |
-| Routing, DRC, LVS, antennas | clean | not run | |
+| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, run R8 |
+| Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,072 | same |
+| Throughput | 18 cycles a sample | 18 | same |
+| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, commit 8279920, run R8 |
+| Coverage of lines and branches | 90% | pass | `signoff` coverage group, run R8; CI of 8279920 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass, 4 survivors listed below | `signoff` mutants group, run R8 |
+| Logic cells | about 34,000 (ceiling 68,000) | 56,003, 6,510 flip-flops | `make synth`, commit 8279920, run R8 |
+| Die, ec_full | from synthesis at 45% | 2,326.56 x 1,277.64 um (2.973 mm2) | flow/tcl/outline.tcl, run R8 |
+| Die, ec_cut | top 12% removed, about 55% | 2,326.56 x 1,122.66 um (2.612 mm2) | flow/tcl/outline.tcl, run R8 |
+| Utilization, final layout | 45% (full), 55% (cut), within 5 points | 52.6% and 62.7%: missed | `make utilization`, run R8 |
+| Setup, slow corner, 7.233 ns, func | no negative slack | placed -0.179 ns (ec_full), -0.412 ns (ec_cut), ideal clocks; routed -3.994 ns (515 endpoints) and -4.550 ns (536) | run R8 (placed: func.sdc; routed: `signoff` slack group) |
+| Hold, all corners | no negative slack | -0.082 ns fast, -0.173 ns slow (ec_full); -0.344 ns slow (ec_cut) | `signoff` slack group, run R8 |
+| Slew and capacitance | Liberty limits | over on 85 and 6 pins (ec_full), 287 and 40 (ec_cut) | `signoff` electrical group, run R8 |
+| Clock-pin slew, typical | 150 ps | 443.9 ps on 11 pins (ec_full), 291.3 ps on 16 (ec_cut) | `signoff` clocks group, run R8 |
+| Macro clock advance | about 0.8 ns | 0.683 to 0.997 ns, mean 0.811 (ec_full, slow) | `make clock-report`, run R8 |
+| Static IR drop, power | 3% per rail | pass | `signoff` ir and power groups, run R8 |
+| Scan | 8 chains, full scan | 8 chains of 785 to 787 flip-flops (placed, simulated) | `make checks`, commit f42f17c |
+| Routing, antennas, LVS | clean | pass on both levels | `signoff` routing, antenna and lvs groups, run R8 |
+| DRC | clean | pass on both levels | `signoff` drc group, run R8 |
+| Power, workload activity | none set | 111.9 mW (ec_full), 115.3 mW (ec_cut) | `signoff` power group, run R8 |
 
 ## Open items
 
-- Timing is not closed. After the step unit and lane queue changes (run R6)
-  the functional slack at placement is -1.68 ns, with about 1,200 endpoints
-  between -1.1 and -1.9 ns in every unit. Synthesis maps against a critical
-  delay of about 229 ns that ABC reports, so no path is mapped for the
-  period; that is the next fix, before further RTL changes
-  (runs/r6_step_and_queue.rst). Global
-  route of run R5 left 3,005 overflows at the pin rows of `u_err` and
-  `u_state`, and detours there give -13.6 ns on lane 0's multiplier.
-- No clock tree, routing, GDS or sign-off run of the layout exists yet, for
-  either outline. The cut outline has been floorplanned (pins and grid) but not
-  placed.
-- The size is 1.62 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
-- Three mutants survive: a Booth digit of the lane multiplier
-  (`rtl/ec_cmul.sv:154`), the operand load enable of the update pass
-  (`rtl/ec_lane.sv:292`) and a bit of the engine's fill counter
-  (`rtl/ec_fft.sv:100`). With each one switched on, every top output was
-  logged in every cycle of all twelve runs and equalled the unmutated
-  design's. The reasons found: the Booth row builder tests the digit's
-  "one" flag before its "two" flag; the load enable only saves power, since
-  every operand used is loaded in the cycle before its use either way; the
-  counter bit raises the engine's valid 16 times in the first period after
-  reset, which the sequencer ignores. No added case can change an output, so
-  the tests are unchanged; no formal proof of this was completed (the
-  sign-off's own proof ran out of frames or cut the multiplier out).
-- RTL freeze is not declared: the synthesis delay target above may still
-  call for RTL changes.
-- Not yet landed: the stages after placement (clock tree with repair,
-  global route with repair, detailed route, fill, GDS) and `make signoff`.
-  The project's own checks (`make checks`) have run on placed databases
-  only; the clock report needs a clock-tree database, which the flow does
-  not yet make (it ran on one made outside the flow, see doc/checks.rst).
+- Timing is not closed on either outline. Placement meets the issue's
+  placed target (func -0.179 ns on ec_full), but the routed layout misses
+  setup by about 4 ns: the placer spreads units across the macro rows, and
+  their vertical wires then pass only through the channels, so every
+  estimate before extraction reads them short (runs/r8_first_full_pass.rst).
+  Hold misses at the SRAM data inputs, slew, capacitance and clock-pin slew
+  come from the same lack of a repair on extracted parasitics. The next
+  steps are fences that keep each unit in its band, and a repair stage on
+  the routed layout; a trial of that stage stopped in detailed routing and
+  is not in the flow.
+- Utilization at the final layout is 52.6% (ec_full) and 62.7% (ec_cut),
+  above the 45% and 55% that size the outline; the outline was sized from
+  0.98 mm2 of cells, and the final layout holds 1.151 mm2. `make utilization`
+  fails on it.
+- The size is 1.65 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
+- Four mutants survive in the sign-off run of R8: a Booth digit of the lane
+  multiplier (`rtl/ec_cmul.sv:154`), the operand load enable of the update
+  pass (`rtl/ec_lane.sv:292`), a bit of the engine's fill counter
+  (`rtl/ec_fft.sv:100`), and `u_lane0.active` stuck at 1 in the update-busy
+  term (`rtl/ec_lane.sv:152`), which is new in this run and has no better
+  test yet. For the first three, every top output was logged in every cycle
+  of all twelve runs with each one switched on and equalled the unmutated
+  design's. The reasons found: the Booth row builder tests the digit's "one"
+  flag before its "two" flag; the load enable only saves power, since every
+  operand used is loaded in the cycle before its use either way; the counter
+  bit raises the engine's valid 16 times in the first period after reset,
+  which the sequencer ignores. No formal proof of this was completed.
+- RTL freeze is not declared: the routed timing may still call for RTL
+  changes.
+- The sign-off verdict of run R8 is FAIL on both levels, on slack, clocks and
+  electrical, and on record, for which runs/signoff.csv had no row yet; every
+  other group passed or had nothing to judge (rebuilt, frozen, levels,
+  faults). The three misses now stand in signoff/pending with their figures
+  (a run of those three groups on ec_full reads them OPEN), and a
+  `--record` run wrote runs/signoff.csv.
+  Excerpts: runs/r8_signoff_ec_full.txt and runs/r8_signoff_ec_cut.txt.
 - Two timing details differ between the RTL and the model and are not reached
   by any run: when STATUS.underrun becomes readable after a ring read, and
   which ring reads an ALIGN accepted in the same cycles affects. The
@@ -91,6 +104,9 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make synth`, `make synth-units` | flat synthesis, and the per-unit count |
 | `make place`, `make grt`, `make image` | ec_full through placement, global route and the layout picture |
 | `make place-cut` | the same for ec_cut |
+| `make cts`, `make route`, `make gds` | ec_full through the clock tree, detailed route (with fill) and GDS; `route-cut` and `gds-cut` for ec_cut |
+| `make final` | both outlines to GDS, routed timing one mode and corner a session, and the routed pictures |
+| `make signoff` | `make final`, the own checks, then the sign-off command on both levels, each in build/signoff/LEVEL |
 | `make check-pins` | proves that W, E and S pins keep their positions and N pins their order |
 | `make checks` | the project's own checks: scan shift simulation of both outlines, four-state reset simulation, utilization by outline, pin proof, clock report, targets the sign-off command does not measure (doc/checks.rst) |
 | `make checks-bad` | each of those checks on its bad input, where it must fail |
