@@ -111,6 +111,8 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make checks` | the project's own checks: scan shift simulation of both outlines, four-state reset simulation, utilization by outline, pin proof, clock report, targets the sign-off command does not measure (doc/checks.rst) |
 | `make checks-bad` | each of those checks on its bad input, where it must fail |
 | `tb/unit/run.sh` | unit benches of the engine, multiplier, step unit and wrappers |
+| `tests/formal/ec_step_equiv.sh` | proves the step unit equal to its version before the shift clamp was split into cases |
+| `tools/signoff_excerpt.sh LOG RUN` | the short excerpt of a sign-off run's report that runs/ keeps |
 
 The test command of CI is `make ci`, called by `.ci/run`.
 
