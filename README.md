@@ -68,8 +68,12 @@ global-route change of e190d94, and the sign-off configuration of 8279920.
   multiplier (`rtl/ec_cmul.sv:154`), the operand load enable of the update
   pass (`rtl/ec_lane.sv:292`), a bit of the engine's fill counter
   (`rtl/ec_fft.sv:100`), and `u_lane0.active` stuck at 1 in the update-busy
-  term (`rtl/ec_lane.sv:152`), which is new in this run and has no better
-  test yet. For the first three, every top output was logged in every cycle
+  term (`rtl/ec_lane.sv:152`), new in this run. Read from the RTL, the
+  fourth reaches only the step unit's clock-gate enable, since the lane's
+  update slots also test `active`; it keeps the step unit clocked between
+  update passes, where nothing reads its outputs without their valid. That
+  makes it a power-only change, so no test was added; it was not simulated
+  with every output logged as the others were. For the first three, every top output was logged in every cycle
   of all twelve runs with each one switched on and equalled the unmutated
   design's. The reasons found: the Booth row builder tests the digit's "one"
   flag before its "two" flag; the load enable only saves power, since every
