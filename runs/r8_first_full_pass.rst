@@ -93,6 +93,10 @@ rows, and vertical routes over a macro row exist only in its channels.
 Repair on the global route's parasitics recovered 1.55 ns of ec_full's
 slack with sizing alone, and extraction of the routed layout read -3.616 ns
 again. The next fixes are in the floorplan (keeping each unit's logic within
-its band) and in a repair stage on extracted parasitics; a trial of that
-stage stopped in detailed routing (DRT-1010, non-orthogonal wires after an
-in-session extraction) and is not in the flow.
+its band) and in a repair stage on extracted parasitics. Two trials of such
+a stage ran on ec_full's routed database: with the extraction in the same
+session, detailed routing stopped (DRT-1010, non-orthogonal wires); with the
+extraction in a session of its own, 6,716 nets were routed again with 0
+violations but 37 antenna nets, hold repair reached +0.030 ns and sizing
+moved setup only from -3.165 to -3.122 ns (on the flow SDC). The stage is
+not in the flow.

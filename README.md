@@ -49,16 +49,19 @@ global-route change of e190d94, and the sign-off configuration of 8279920.
 
 ## Open items
 
-- Timing is not closed on either outline. Placement meets the issue's
-  placed target (func -0.179 ns on ec_full), but the routed layout misses
+- Timing is not closed on either outline. Placement meets the placed
+  target of -0.36 ns (func -0.179 ns on ec_full), but the routed layout misses
   setup by about 4 ns: the placer spreads units across the macro rows, and
   their vertical wires then pass only through the channels, so every
   estimate before extraction reads them short (runs/r8_first_full_pass.rst).
   Hold misses at the SRAM data inputs, slew, capacitance and clock-pin slew
   come from the same lack of a repair on extracted parasitics. The next
   steps are fences that keep each unit in its band, and a repair stage on
-  the routed layout; a trial of that stage stopped in detailed routing and
-  is not in the flow.
+  the routed layout. Two trials of that stage on R8's ec_full: with the
+  extraction in the same session the router stopped (DRT-1010); with it in a
+  session of its own the layout routed with 0 violations but 37 antenna
+  nets, hold reached +0.030 ns on the estimate, and sizing gained only
+  0.04 ns of setup. It is not in the flow.
 - Utilization at the final layout is 52.6% (ec_full) and 62.7% (ec_cut),
   above the 45% and 55% that size the outline; the outline was sized from
   0.98 mm2 of cells, and the final layout holds 1.151 mm2. `make utilization`
