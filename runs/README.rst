@@ -33,6 +33,7 @@ R7d  trial           placement     -0.183    -53.4      not run  n/a       n/a  
 R8   e1b4512         placement     -0.183    -53.4      not run  n/a       n/a  n/a
 R8   e1b4512         global route  -1.803    -1,080.6   +0.020   0         n/a  n/a
 R8   e1b4512         sign-off      -3.994    -457.4     -0.173   0         0    1,150,676
+R9   674f619         global route  -1.803    -1,080.6   +0.020   0         n/a  n/a
 ===  ==============  ============  ========  =========  =======  ========  ===  ==========
 
 2. Records

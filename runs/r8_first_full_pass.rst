@@ -100,3 +100,17 @@ extraction in a session of its own, 6,716 nets were routed again with 0
 violations but 37 antenna nets, hold repair reached +0.030 ns and sizing
 moved setup only from -3.165 to -3.122 ns (on the flow SDC). The stage is
 not in the flow.
+
+5. Rebuild from a clean checkout (R9)
+=====================================
+
+``make -j2 final`` in a fresh clone of commit 674f619 (flow of e190d94)
+reproduced R8's figures exactly through the global-route stage of ec_full
+(placement -0.183 ns, clock tree -0.500 ns, global route after repair
+-1.803 ns, TNS -1,080.6 ns) and ec_cut's through the clock tree. ec_cut's
+global-route stage, which in R8 still ran the sequence with buffer removal,
+now repairs by sizing only and ends at -4.555 ns (TNS -1,149.4 ns, hold
+-0.309 ns) against R8's -2.238 ns, so a rebuild of ec_cut from the committed
+flow is worse than the layout that R8 signed off. The run was still in
+detailed routing when this record was written.
+

@@ -62,6 +62,11 @@ global-route change of e190d94, and the sign-off configuration of 8279920.
   session of its own the layout routed with 0 violations but 37 antenna
   nets, hold reached +0.030 ns on the estimate, and sizing gained only
   0.04 ns of setup. It is not in the flow.
+- R8's ec_cut was routed before the global-route repair lost its buffer
+  removal (e190d94). Rebuilt from a clean checkout (run R9), ec_cut ends
+  that stage at -4.555 ns against R8's -2.238 ns, so the committed flow
+  does not yet reproduce R8's ec_cut; ec_full's figures were reproduced
+  exactly through that stage.
 - Utilization at the final layout is 52.6% (ec_full) and 62.7% (ec_cut),
   above the 45% and 55% that size the outline; the outline was sized from
   0.98 mm2 of cells, and the final layout holds 1.151 mm2. `make utilization`
