@@ -111,6 +111,8 @@ reproduced R8's figures exactly through the global-route stage of ec_full
 global-route stage, which in R8 still ran the sequence with buffer removal,
 now repairs by sizing only and ends at -4.555 ns (TNS -1,149.4 ns, hold
 -0.309 ns) against R8's -2.238 ns, so a rebuild of ec_cut from the committed
-flow is worse than the layout that R8 signed off. The run was still in
-detailed routing when this record was written.
+flow is worse than the layout that R8 signed off. ec_full's detailed route
+then ended, as in R8, with 0 violations and 0 antenna nets after two rounds;
+ec_cut was still in detailed routing, and neither outline had reached its
+final stage, when this record was written.
 
