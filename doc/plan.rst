@@ -662,8 +662,12 @@ and the first synthesis replaces it. At 45% utilization the cells need
 removes the top 12% of the height, which leaves 0.88 × 2.40 = 2.11 mm2 of core
 and 2.11 − 0.73 = 1.38 mm2 for cells, a utilization of 0.75 / 1.38 = 54%,
 about 55%. The first synthesis has 1.62 times the estimated logic cells
-(section 7), so the outline is sized again from the placed cell area of the
-synthesized netlist, and it joins the sign-off limits at RTL freeze.
+(section 7), so the outline is sized again from the cell area of the
+routed layout. Run R8 held 1.151 mm2 of standard cells in an outline sized
+from 0.98 mm2, and missed both targets. The outline is now sized from
+1.10 mm2 (``OUTLINE_CELL_AREA_UM2`` in flow/config.mk), which gives a core of
+1.10 / 0.45 + 0.73 = 3.18 mm2 at the die width of section 8.2. It joins the
+sign-off limits at RTL freeze.
 
 8.2 Bands and macro rows
 ------------------------
@@ -694,19 +698,35 @@ upper inner row          u_err, u_state                                   south
 lane 1 band              u_lane1 logic
 north macro row          u_lane1.u_wgt_i, u_lane1.u_wgt_q just below      south
                          the cut line
-strip above the cut      no macros, full outline only
+strip above the cut      no macros and no units, full outline only
 =======================  ===============================================  ================
 
 The die width is set by the widest macro row. The upper inner row holds
 416.64 + 2 × 784.48 = 1,985.6 um of macros, the lower inner row
 702.83 + 784.48 + 416.64 = 1,904.0 um, and each weight row 2 × 702.83 =
 1,405.7 um. The die is therefore at least 1.99 mm wide plus the channels, and
-at 2.40 mm2 of core it is at most about 1.2 mm high. The gaps between the
-macros in each row are the vertical routing channels, because the macros block
-Metal1 to Metal4. They carry the lanes' connections to the center band and the
+at 3.18 mm2 of core it is about 1.38 mm high. The gaps between the macros in
+each row are the vertical routing channels, because the macros block Metal1 to
+Metal3 and most of Metal4. They carry the lanes' connections to the center band and the
 routes to the north and south pins, and they are narrowest in the cut outline.
 Exact coordinates of the outlines, rows, channels and pins are defined in the
 flow scripts (floorplan stage), which find macros and pins by query.
+
+The memories block Metal1 to Metal3 whole and Metal4 in stripes about 3.9 um
+wide at a pitch of about 8.8 um, so some vertical routes also cross them on
+Metal4 between the stripes. u_ring stands level with u_echo rather than with
+the top of its row, so that lane 0's band is about 160 um tall under both.
+The edge rows between the weight memories and the core's edge hold no cells,
+because a cell there would be wired round its memory.
+
+Each band is a fence during global placement. The netlist is flat, and only
+registers and macros keep their unit's name, so a gate joins the band whose
+registers its logic reads, or, where it reads several bands, the band of the
+nearest register or macro input that it feeds. Without the fences the placer
+spread the engine, the step unit and the sequencer over all three bands, and
+their routes detoured round the macro rows (run R8, runs/r10_band_fences.rst).
+The fences are removed after global placement, so that repair and clock tree
+buffers can be placed anywhere.
 
 Table 11a gives the outlines that the flow draws (flow/tcl/outline.tcl, with
 140 um vertical channels between the macros of a row and a 20 um keep-out

@@ -64,9 +64,11 @@ FLOW_SDC             := constraints/flow.sdc
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Standard-cell area that sizes the outline: placed cells with scan, ties and
-# repair buffers. Fixed with the outline at RTL freeze.
-OUTLINE_CELL_AREA_UM2 := 980000
+# Standard-cell area that sizes the outline: the cells of the routed layout,
+# with scan, ties, the clock tree and repair buffers (1.151 mm2 in run R8,
+# whose outline came from 0.98 mm2 and missed both utilization targets).
+# Fixed with the outline at RTL freeze.
+OUTLINE_CELL_AREA_UM2 := 1100000
 UTILIZATION_FULL      := 0.45
 UTILIZATION_CUT       := 0.55
 UTILIZATION_TOLERANCE := 0.05
@@ -110,7 +112,9 @@ SCAN_END_RADIUS_UM    := 250
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACE_DENSITY         := 0.62
+# Each band is placed in a fence of its own; the centre band's fence is
+# filled to about 0.62 by gpl's own count, which takes every blockage as fixed
+PLACE_DENSITY         := 0.70
 GPL_TIMING_DRIVEN     := 0
 GPL_ROUTABILITY_DRIVEN := 1
 TIE_SEPARATION_UM     := 5
@@ -154,8 +158,16 @@ ANTENNA_MARGIN_PCT    := 10
 # Detailed routing and fill
 # ------------------------------------------------------------------------------
 
-DRT_THREADS           := 8
+DRT_THREADS           := 7
 FILL_CELLS            := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ------------------------------------------------------------------------------
+# Repair on the routed layout
+# ------------------------------------------------------------------------------
+
+# The extraction is nominal; sign-off's slow corner takes about 11% more RC
+ECO_SETUP_MARGIN_NS   := 0.2
+ECO_HOLD_MARGIN_NS    := 0.05
 
 # ------------------------------------------------------------------------------
 # Layout stream-out

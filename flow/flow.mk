@@ -11,14 +11,15 @@ FLOW_VARIABLES := $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *[:?]*=.*/\1/p' flow/co
 export $(FLOW_VARIABLES) FLOW_HOME PDK_ROOT
 
 # Settings that only checks and later stages read leave placement alone
-LATE_VARIABLES  := $(filter UTILIZATION_% SCAN_END_% CTS_% GRT_% HOLD_% SETUP_% MACRO_CLOCK_% ANTENNA_% DRT_% \
+LATE_VARIABLES  := $(filter UTILIZATION_% SCAN_END_% CTS_% GRT_% HOLD_% SETUP_% MACRO_CLOCK_% ANTENNA_% DRT_% ECO_% \
                              FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
 PLACE_VARIABLES := $(filter-out $(LATE_VARIABLES),$(FLOW_VARIABLES))
 
 # Each later stage leaves out the settings of the stages after it
-CTS_VARIABLES    := $(filter-out GRT_% ANTENNA_% DRT_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
-ROUTE_VARIABLES  := $(filter-out DRT_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
-DETAIL_VARIABLES := $(filter-out GDS_% RCX_%,$(FLOW_VARIABLES))
+CTS_VARIABLES    := $(filter-out GRT_% ANTENNA_% DRT_% ECO_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
+ROUTE_VARIABLES  := $(filter-out DRT_% ECO_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
+DETAIL_VARIABLES := $(filter-out ECO_% GDS_% RCX_%,$(FLOW_VARIABLES))
+ECO_VARIABLES    := $(filter-out GDS_% RCX_%,$(FLOW_VARIABLES))
 
 TOP       := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])")
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
@@ -29,7 +30,7 @@ SYNTH     := $(BUILD)/synth
 NETLIST   := $(SYNTH)/$(TOP).v
 export NETLIST TOP
 
-.PHONY: synth synth-units floorplan place place-cut check-pins grt grt-cut image ir cts route route-cut gds gds-cut \
+.PHONY: synth synth-units floorplan place place-cut check-pins grt grt-cut image ir cts route route-cut eco eco-cut gds gds-cut \
         final clean-flow tcl FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -140,7 +141,7 @@ floorplan: $(foreach o,$(OUTLINES),$(BUILD)/$(o)/5_pdn.odb)
 # ------------------------------------------------------------------------------
 
 $(BUILD)/%/6_place.key: $(BUILD)/%/5_pdn.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/place.tcl $(TCL)/scan_stitch.tcl $(FLOW_SDC) constraints/func.sdc,$(PLACE_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/place.tcl $(TCL)/fences.tcl $(TCL)/scan_stitch.tcl $(FLOW_SDC) constraints/func.sdc,$(PLACE_VARIABLES))
 
 $(BUILD)/%/6_place.odb: $(BUILD)/%/6_place.key $(BUILD)/%/5_pdn.odb
 	$(call openroad,$*,$(TCL)/place.tcl,6_place)
@@ -210,15 +211,27 @@ $(BUILD)/%/9_grt.odb: $(BUILD)/%/9_grt.key $(BUILD)/%/8_cts.odb
 	$(call openroad,$*,$(TCL)/route_repair.tcl,9_grt)
 
 $(BUILD)/%/10_drt.key: $(BUILD)/%/9_grt.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/detail_route.tcl,$(DETAIL_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/detail_route.tcl $(TCL)/route_common.tcl,$(DETAIL_VARIABLES))
 
 $(BUILD)/%/10_drt.odb: $(BUILD)/%/10_drt.key $(BUILD)/%/9_grt.odb
 	$(call openroad,$*,$(TCL)/detail_route.tcl,10_drt)
 
-$(BUILD)/%/final.key: $(BUILD)/%/10_drt.key FORCE
+$(BUILD)/%/10_drt.spef.key: $(BUILD)/%/10_drt.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/extract.tcl,RCX_RULES)
+
+$(BUILD)/%/10_drt.spef: $(BUILD)/%/10_drt.spef.key $(BUILD)/%/10_drt.odb
+	$(call openroad,$*,$(TCL)/extract.tcl,10_extract)
+
+$(BUILD)/%/11_eco.key: $(BUILD)/%/10_drt.spef.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/eco.tcl $(TCL)/route_common.tcl $(FLOW_SDC) constraints/func.sdc,$(ECO_VARIABLES))
+
+$(BUILD)/%/11_eco.odb: $(BUILD)/%/11_eco.key $(BUILD)/%/10_drt.spef
+	$(call openroad,$*,$(TCL)/eco.tcl,11_eco)
+
+$(BUILD)/%/final.key: $(BUILD)/%/11_eco.key FORCE
 	$(call key,$@,$<,$(LIBRARY) $(TCL)/final.tcl)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/final.key $(BUILD)/%/10_drt.odb
+$(BUILD)/%/final.odb: $(BUILD)/%/final.key $(BUILD)/%/11_eco.odb
 	$(call openroad,$*,$(TCL)/final.tcl,final)
 
 $(BUILD)/%/final.gds.key: $(BUILD)/%/final.key FORCE
@@ -250,6 +263,8 @@ $(BUILD)/%/routed.png: $(BUILD)/%/final.gds flow/routed_image.py flow/picture.py
 
 route: $(BUILD)/ec_full/10_drt.odb
 route-cut: $(BUILD)/ec_cut/10_drt.odb
+eco: $(BUILD)/ec_full/11_eco.odb
+eco-cut: $(BUILD)/ec_cut/11_eco.odb
 gds: $(BUILD)/ec_full/final.gds
 gds-cut: $(BUILD)/ec_cut/final.gds
 final: $(foreach o,$(OUTLINES),$(BUILD)/$(o)/final.gds $(BUILD)/$(o)/timing.done $(BUILD)/$(o)/routed.png)

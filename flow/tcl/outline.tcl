@@ -84,8 +84,9 @@ proc outline_geometry {} {
     set y_north [expr {$y_north_top - $height(wgt1_i)}]
     set y_upper_top [expr {$y_north - $::env(LANE_BAND_UM)}]
     set y_upper [expr {$y_upper_top - max($height(err), $height(state), $height(hist1))}]
-    if {$y_upper - $y_lower_top < 2 * $::env(PIN_KEEPOUT_UM)} {
-        flow_fail "no room for the centre band: [format %.1f [expr {$y_upper - $y_lower_top}]] um"
+    set y_centre [expr {$y_lower_top - $height(echo) + $height(ring)}]
+    if {$y_upper - $y_centre < 2 * $::env(PIN_KEEPOUT_UM)} {
+        flow_fail "no room for the centre band: [format %.1f [expr {$y_upper - $y_centre}]] um"
     }
 
     # Lane 0 at the south edge, pins up. Its history sits above the gap
@@ -98,7 +99,11 @@ proc outline_geometry {} {
 
     # Rows bounding the centre band, pins toward it, u_ring at the west end
     set east_x0 [expr {$middle_x0 + max($width(hist0), $width(hist1)) + $channel}]
-    set place(ring)  [list $x0 [expr {$y_lower_top - $height(ring)}] MX]
+    # u_ring stands level with u_echo, so that lane 0's band is as tall
+    # under it as under u_echo. Level with the row's top, it left a band
+    # 90 um tall between it and u_lane0.u_wgt_i, whose routes overflowed
+    # (run E6).
+    set place(ring)  [list $x0 [expr {$y_lower_top - $height(echo)}] MX]
     set place(echo)  [list $east_x0 [expr {$y_lower_top - $height(echo)}] MX]
     set place(err)   [list $x0 $y_upper R0]
     set place(state) [list [expr {$x0 + $width(err) + $channel + $width(hist1) + $channel}] $y_upper R0]
@@ -130,7 +135,7 @@ proc outline_geometry {} {
         cut_die [list 0 0 $die_width $cut_die_height] \
         cut_line $cut_core_top \
         macro_area $macro_area \
-        centre [list $y_lower_top $y_upper] \
+        centre [list $y_centre $y_upper] \
         macros $macros]
 }
 

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] fences.tcl]
 
 load_stage 5_pdn
 set_dont_use [concat [env_list DONT_USE_CELLS] [env_list REPAIR_DONT_USE_CELLS]]
@@ -61,11 +62,24 @@ set read_registers [place_read_registers]
 # Each constant macro pin got its own tie cell, so some 150 short nets a
 # macro would cross the keep-out. Neighbouring pins share a tie cell
 # instead, four to a cell: with eight, the slew at the pins passed the
-# macros' limit of 0.38 ns.
+# macros' limit of 0.38 ns. Each tie cell stands in front of its pins, on
+# the row beyond the read registers, and is held there through global
+# placement: drawn into its unit's fence, it left its pins far behind.
 proc share_macro_ties {} {
     set share 4
     set removed 0
+    set held {}
+    set keepout [dbu $::env(PIN_KEEPOUT_UM)]
+    set row [dbu $::row_height]
+    set core_x0 [[[ord::get_db_block] getCoreArea] xMin]
+    set site [dbu $::site_width]
     foreach inst [all_macros] {
+        set box [$inst getBBox]
+        if {[pin_side [$inst getOrient]] eq "north"} {
+            set tie_y [expr {[$box yMax] + $keepout + 2 * $row}]
+        } else {
+            set tie_y [expr {[$box yMin] - $keepout - 3 * $row}]
+        }
         set pins {lo {} hi {}}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -84,6 +98,20 @@ proc share_macro_ties {} {
             for {set first 0} {$first < [llength $sorted]} {incr first $share} {
                 set group [lrange $sorted $first [expr {$first + $share - 1}]]
                 set shared [[lindex $group 0 1] getNet]
+                set sum_x 0
+                foreach item $group {
+                    incr sum_x [lindex [[lindex $item 1] getAvgXY] 1]
+                }
+                set x [expr {$sum_x / [llength $group]}]
+                set x [expr {$core_x0 + (($x - $core_x0) / $site) * $site}]
+                foreach iterm [$shared getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set tie [$iterm getInst]
+                        $tie setLocation $x $tie_y
+                        $tie setPlacementStatus FIRM
+                        lappend held $tie
+                    }
+                }
                 foreach item [lrange $group 1 end] {
                     set iterm [lindex $item 1]
                     set net [$iterm getNet]
@@ -99,9 +127,10 @@ proc share_macro_ties {} {
         }
     }
     puts "Tie cells removed at the macros: $removed"
+    return $held
 }
 
-share_macro_ties
+set macro_ties [share_macro_ties]
 
 # ------------------------------------------------------------------------------
 # Global placement
@@ -116,9 +145,31 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 if {$::env(GPL_TIMING_DRIVEN)} {
     lappend arguments -timing_driven
 }
+# Each unit stays in its band, so that only the nets between units cross
+# the macro rows. Without the fences the placer spread the transform and
+# the sequencer over all three bands (run R8), and their routes detoured
+# through the channels.
+create_fences
 global_placement {*}$arguments
-foreach flop $read_registers {
-    $flop setPlacementStatus PLACED
+remove_fences
+
+# No repair buffer behind the weight memories, between them and the core's
+# edge: its nets would go round the memory, which blocks Metal1 to Metal4.
+# The fences keep the units out of these strips; as blockages they would
+# count against every region's capacity.
+lassign [dict get [outline_geometry] core] core_x0 core_y0 core_x1 core_y1
+foreach role {wgt0_i wgt0_q wgt1_i wgt1_q} {
+    set box [[role_macro $role] getBBox]
+    set x0 [expr {[microns [$box xMin]] - $::env(HALO_UM)}]
+    set x1 [expr {[microns [$box xMax]] + $::env(HALO_UM)}]
+    if {[pin_side [[role_macro $role] getOrient]] eq "north"} {
+        create_blockage -region [list $x0 $core_y0 $x1 [microns [$box yMin]]]
+    } else {
+        create_blockage -region [list $x0 [microns [$box yMax]] $x1 $core_y1]
+    }
+}
+foreach inst [concat $read_registers $macro_ties] {
+    $inst setPlacementStatus PLACED
 }
 
 # ------------------------------------------------------------------------------

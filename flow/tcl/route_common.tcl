@@ -79,3 +79,46 @@ proc timing_summary {} {
     report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
     return [sta::redirect_string_end]
 }
+
+# Detailed route; returns the violations left after the router's last
+# iteration, with their list in reports/NAME.rpt
+proc route_in_detail {name} {
+    utl::teeStringBegin
+    detailed_route -output_drc $::reports/$name.rpt -verbose 1
+    set text [utl::teeStringEnd]
+    set counts [regexp -all -inline -line {Number of violations = (\d+)} $text]
+    if {![llength $counts]} {
+        flow_fail "detailed route gave no count of violations"
+    }
+    return [lindex $counts end]
+}
+
+proc antenna_violations {report} {
+    utl::teeStringBegin
+    check_antennas -report_file $::reports/$report
+    set text [utl::teeStringEnd]
+    if {![regexp {Found (\d+) net violations} $text -> nets]} {
+        flow_fail "check_antennas gave no count"
+    }
+    return $nets
+}
+
+# Detailed route, then up to two rounds of diodes where check_antennas
+# finds a violation; the fill makes way for the diodes. Returns the rounds,
+# the router's violations and the antenna nets; reports start with PREFIX.
+proc route_with_antennas {prefix} {
+    set round 1
+    set violations [route_in_detail ${prefix}_drc_$round]
+    set antennas [antenna_violations ${prefix}_antenna.rpt]
+    while {$antennas > 0 && $round <= 2} {
+        puts "Antenna violations on $antennas nets after round $round"
+        remove_fillers
+        repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+        filler_placement [env_list FILL_CELLS]
+        global_connect
+        incr round
+        set violations [route_in_detail ${prefix}_drc_$round]
+        set antennas [antenna_violations ${prefix}_antenna.rpt]
+    }
+    return [list $round $violations $antennas]
+}

@@ -1,0 +1,188 @@
+# ==============================================================================
+# fences.tcl : placement regions for the lane and centre bands
+# ==============================================================================
+
+# Band of a unit's register or macro, by its instance name
+proc unit_band {name} {
+    if {[string match u_lane0.* $name]} {
+        return south
+    } elseif {[string match u_lane1.* $name]} {
+        return north
+    }
+    return centre
+}
+
+# Bands of the registers, macros and ports that a cell's logic reads, as a
+# sorted list. Registers and macros are their own source.
+proc source_bands {inst} {
+    if {[dict exists $::sources $inst]} {
+        return [dict get $::sources $inst]
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"} {
+        set bands [list [unit_band [$inst getName]]]
+    } else {
+        dict set ::sources $inst {}
+        set bands {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[llength [$net getBTerms]]} {
+                lappend bands centre
+            }
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    lappend bands {*}[source_bands [$driver getInst]]
+                }
+            }
+        }
+        set bands [lsort -unique $bands]
+    }
+    dict set ::sources $inst $bands
+    return $bands
+}
+
+# Band of each cell. A flat netlist keeps unit names on registers only. A
+# gate whose logic reads the registers of one band only joins that band, so
+# a lane's read multiplexers stay with the lane. A gate that reads several
+# bands joins the band of the nearest register or macro input that it
+# feeds, found breadth-first back from them. Gates that feed only ports go
+# to the centre band. Cells held in place (macros, and the registers and
+# tie cells at their pins) join no region.
+proc cell_bands {} {
+    set ::sources [dict create]
+    set band {}
+    set front {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$inst getName]
+        if {[string match u_*.* $name]} {
+            dict set band $inst [unit_band $name]
+            lappend front $inst
+        } elseif {[llength [source_bands $inst]] == 1} {
+            dict set band $inst [lindex [source_bands $inst] 0]
+        }
+    }
+
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            set side [dict get $band $inst]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set source [$driver getInst]
+                    if {[dict exists $band $source]} continue
+                    dict set band $source $side
+                    lappend next $source
+                }
+            }
+        }
+        set front $next
+    }
+
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            dict unset band $inst
+        } elseif {![dict exists $band $inst]} {
+            dict set band $inst centre
+        }
+    }
+    return $band
+}
+
+# Boxes of a band between two macro rows, in microns: the span between the
+# lower row's highest top and the upper row's lowest bottom, with the space
+# above each shorter macro below and under each shorter macro above
+proc band_boxes {x0 x1 below above} {
+    set bottom [tcl::mathfunc::max {*}[lmap m $below {lindex $m 3}]]
+    set top [tcl::mathfunc::min {*}[lmap m $above {lindex $m 1}]]
+    set boxes [list [list $x0 $bottom $x1 $top]]
+    foreach m $below {
+        lassign $m mx0 my0 mx1 my1
+        if {$my1 < $bottom} {
+            lappend boxes [list [expr {max($mx0, $x0)}] $my1 [expr {min($mx1, $x1)}] $bottom]
+        }
+    }
+    foreach m $above {
+        lassign $m mx0 my0 mx1 my1
+        if {$my0 > $top} {
+            lappend boxes [list [expr {max($mx0, $x0)}] $top [expr {min($mx1, $x1)}] $my0]
+        }
+    }
+    return $boxes
+}
+
+# The gap between the two weight memories of an edge row faces the lane
+# band beside it, from the core's edge (Y0 to Y1)
+proc gap_box {row y0 y1} {
+    lassign [lsort -real -index 0 $row] west east
+    return [list [list [lindex $west 2] $y0 [lindex $east 0] $y1]]
+}
+
+# Regions for the three bands, below the cut line in both outlines
+proc create_fences {} {
+    set geometry [outline_geometry]
+    lassign [dict get $geometry core] x0 y0 x1 y1
+    set cut [dict get $geometry cut_line]
+    foreach role [dict keys $::macro_roles] {
+        lassign [dict get $geometry macros $role] mx my orient width height
+        set box($role) [list $mx $my [expr {$mx + $width}] [expr {$my + $height}]]
+    }
+    set south_row [list $box(wgt0_i) $box(wgt0_q)]
+    set lower_row [list $box(ring) $box(hist0) $box(echo)]
+    set upper_row [list $box(err) $box(hist1) $box(state)]
+    set north_row [list $box(wgt1_i) $box(wgt1_q)]
+
+    set boxes(south)  [concat [band_boxes $x0 $x1 $south_row $lower_row] \
+                              [gap_box $south_row $y0 [lindex $box(wgt0_i) 3]]]
+    set boxes(centre) [band_boxes $x0 $x1 $lower_row $upper_row]
+    set boxes(north)  [concat [band_boxes $x0 $x1 $upper_row $north_row] \
+                              [gap_box $north_row [lindex $box(wgt1_i) 1] $cut]]
+
+    set block [ord::get_db_block]
+    set bands [cell_bands]
+    set report {}
+    foreach side {south centre north} {
+        set region [odb::dbRegion_create $block band_$side]
+        $region setRegionType EXCLUSIVE
+        foreach b $boxes($side) {
+            lassign $b bx0 by0 bx1 by1
+            if {$bx1 - $bx0 < 1 || $by1 - $by0 < 1} continue
+            odb::dbBox_create $region [dbu $bx0] [dbu $by0] [dbu $bx1] [dbu $by1]
+            lappend report [format "%-7s %10.2f %10.2f %10.2f %10.2f" $side $bx0 $by0 $bx1 $by1]
+        }
+        set group($side) [odb::dbGroup_create $region band_$side]
+        set area($side) 0.0
+        set count($side) 0
+    }
+    dict for {inst side} $bands {
+        $group($side) addInst $inst
+        set master [$inst getMaster]
+        set area($side) [expr {$area($side) + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        incr count($side)
+    }
+    foreach side {south centre north} {
+        lappend report [format "%-7s %8d cells %12.0f um2" $side $count($side) $area($side)]
+    }
+    write_report fences.rpt [join $report \n]
+}
+
+# The regions guide global placement only. Repair and tree buffers join no
+# group, and the legalizer would move them out of every region.
+proc remove_fences {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+}
