@@ -730,18 +730,19 @@ buffers can be placed anywhere.
 
 Table 11a gives the outlines that the flow draws (flow/tcl/outline.tcl, with
 140 um vertical channels between the macros of a row and a 20 um keep-out
-along the pin edges) and their utilization on the routed layout of run R8,
-by the definition of section 8.1 (``make utilization``). The outline was
-sized from 0.98 mm2 of standard cells; the routed layout holds 1.151 mm2,
-so both outlines stand above their targets and the outline is open.
+along the pin edges), and their utilization by the definition of section 8.1
+(``make utilization``) on the clock tree databases of run R10, the latest
+stage that run reached. Route-stage diodes and hold buffers come on top. In
+run R8, whose outline was sized from 0.98 mm2, the routed layout held
+1.151 mm2, which gave 52.6% and 62.7%.
 
-Table 11a. Outlines, run R8
+Table 11a. Outlines, run R10
 
 =========  ====================  =========  ==========  ===========  ======
 Outline    Die (um)              Die (mm2)  Core (mm2)  Utilization  Target
 =========  ====================  =========  ==========  ===========  ======
-ec_full    2,326.56 x 1,277.64   2.9725     2.9179      52.6%        45%
-ec_cut     2,326.56 x 1,122.66   2.6119     2.5597      62.7%        55%
+ec_full    2,326.56 x 1,391.04   3.2363     3.1800      46.8%        45%
+ec_cut     2,326.56 x 1,224.72   2.8494     2.7956      55.7%        55%
 =========  ====================  =========  ==========  ===========  ======
 
 8.3 Pins

@@ -142,9 +142,11 @@ MAX_ROUTING_LAYER     := Metal5
 
 # Vertical crossings of the macro rows share the channels' Metal2 and Metal4.
 # At 0.65 and 0.15 the row of u_err and u_state overflowed once the tree
-# and the diodes were in.
-GRT_ADJUST_METAL2     := 0.5
-GRT_ADJUST_METAL3     := 0.5
+# and the diodes were in. With the bands fenced, 0.5 on both overflowed
+# lane 1's band above u_state at the route stage (6,798 after three
+# iterations on ec_cut, run R10).
+GRT_ADJUST_METAL2     := 0.3
+GRT_ADJUST_METAL3     := 0.3
 GRT_ADJUST_UPPER      := 0.05
 GRT_OVERFLOW_LIMIT    := 20
 

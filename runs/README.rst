@@ -34,6 +34,17 @@ R8   e1b4512         placement     -0.183    -53.4      not run  n/a       n/a  
 R8   e1b4512         global route  -1.803    -1,080.6   +0.020   0         n/a  n/a
 R8   e1b4512         sign-off      -3.994    -457.4     -0.173   0         0    1,150,676
 R9   674f619         global route  -1.803    -1,080.6   +0.020   0         n/a  n/a
+E1   trial           placement     -1.291    -272.0     not run  n/a       n/a  n/a
+E1   trial           global route  -10.350   -1,167.0   not run  6,427     n/a  n/a
+E2   trial           placement     -0.571    -496.6     not run  n/a       n/a  n/a
+E2   trial           global route  -6.272    -1,153.0   not run  2,150     n/a  n/a
+E4   trial           global route  -8.673    -2,165.4   not run  12,234    n/a  n/a
+E6   trial           placement     -1.426    -64.2      not run  n/a       n/a  n/a
+E7   trial           placement     -1.251    -166.7     not run  n/a       n/a  n/a
+E7   trial           global route  -3.862    -337.8     not run  0         n/a  n/a
+R10  bf7f2e9         placement     -1.251    -166.7     not run  n/a       n/a  n/a
+R10  bf7f2e9         clock tree    -1.379    -1,011.3   +0.004   n/a       n/a  1,146,900
+R10  bf7f2e9         route stage   stopped   stopped    n/a      not done  n/a  n/a
 ===  ==============  ============  ========  =========  =======  ========  ===  ==========
 
 2. Records
@@ -55,3 +66,8 @@ The records are in the files beside this one:
   smallest buffer left out of repair (trial trees, flow SDC)
 * r8_first_full_pass.rst, both outlines to GDS and the first full sign-off
   run of each level (the sign-off row gives func-mode slack, all corners)
+* r10_band_fences.rst, placement fences for the bands, u_ring level with
+  u_echo, the resized outline, the repair stage on the routed layout, and the
+  route stage of R10 that did not converge. The E rows are its trials, whose
+  global-route slack is taken before the clock tree and any repair; E7's
+  placement is R10's.

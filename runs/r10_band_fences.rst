@@ -1,6 +1,6 @@
-==================================================
+==============================================================
 R10. Band fences, outline resized, repair on the routed layout
-==================================================
+==============================================================
 
 1. Cause
 ========
@@ -46,9 +46,10 @@ clkbuf_4_1_0_clk_regs, in the center band, drove u_seq.reset_pending in lane
 * u_ring stands level with u_echo (flow/tcl/outline.tcl). Level with the
   top of its row, it left lane 0's band 90 um tall under it, and that part of
   the band overflowed at global route (trial E6).
-* The outline is sized from 1.10 mm2 of cells, the routed figure of R8 less
-  the repair that its detours called for, in place of 0.98 mm2. The die of
-  ec_full grows from 1,277.64 to 1,391.04 um in height.
+* The outline is sized from 1.10 mm2 of cells in place of 0.98 mm2, a
+  little below R8's routed 1.151 mm2, on the expectation of fewer repair
+  buffers once the detours are gone. The die of ec_full grows from
+  1,277.64 to 1,391.04 um in height.
 * A repair stage on the routed layout (flow/tcl/extract.tcl, eco.tcl): the
   layout is extracted in a session of its own, then repaired for slew,
   capacitance, setup and hold on those parasitics, and only the nets whose
@@ -61,24 +62,24 @@ The trials ran from synthesis to global route on the netlist of R8 and R9.
 Their global-route slack is taken before the clock tree and before any
 repair at global route, so it reads worse than R8's route-stage figures.
 
-====  ===========================================  =======  ===================  ===================  ========
-Run   Change                                       Outline  Placed WNS, TNS (ns) Global route (ns)    Overflow
-====  ===========================================  =======  ===================  ===================  ========
-E1    fences, outline 1.10 mm2, density 0.70       ec_full  -1.291, -272.0       -10.350, -1,167.0    6,427
-E2    no cells behind the weight memories          ec_full  -0.571, -496.6       -6.272, -1,153.0     2,150
-E2                                                 ec_cut   -1.819, -535.1       not run
-E3    timing-driven placement                      both     DPL-0036             not run
-E4    lane fence 300 um beyond the gap             ec_full  -1.478, -210.1       -8.673, -2,165.4     12,234
-E4                                                 ec_cut   -1.211, -348.1       not read             11,850
-E5    ties at the macro pins, E4's lane fence      ec_full  -1.146, -109.3       stopped
-E5    ties at the macro pins, whole band           ec_full  -1.451, -332.1       stopped
-E6    labels by the bands a gate reads, E4's fence ec_full  -1.426, -64.2        not read             11,511
-E6                                                 ec_cut   -1.126, -63.0        -7.963, -677.3       11,031
-E7    u_ring level with u_echo, E4's lane fence    ec_full  -0.546, -127.1       stopped
-E7                                                 ec_cut   -0.715, -421.2       -1.572, -579.5       0
-E7    u_ring level with u_echo, whole band         ec_full  -1.251, -166.7       -3.862, -337.8       0
-E7                                                 ec_cut   -1.003, -93.9        -1.764, -246.8       0
-====  ===========================================  =======  ===================  ===================  ========
+======  =============================================  =========  ====================  =================  ========
+Run     Change                                         Outline    Placed WNS, TNS (ns)  Global route (ns)  Overflow
+======  =============================================  =========  ====================  =================  ========
+E1      fences, outline 1.10 mm2, density 0.70         ec_full    -1.291, -272.0        -10.350, -1,167.0  6,427
+E2      no cells behind the weight memories            ec_full    -0.571, -496.6        -6.272, -1,153.0   2,150
+E2                                                     ec_cut     -1.819, -535.1        not run
+E3      timing-driven placement                        both       DPL-0036              not run
+E4      lane fence 300 um beyond the gap               ec_full    -1.478, -210.1        -8.673, -2,165.4   12,234
+E4                                                     ec_cut     -1.211, -348.1        not read           11,850
+E5      ties at the macro pins, E4's lane fence        ec_full    -1.146, -109.3        stopped
+E5      ties at the macro pins, whole band             ec_full    -1.451, -332.1        stopped
+E6      labels by the bands a gate reads, E4's fence   ec_full    -1.426, -64.2         not read           11,511
+E6                                                     ec_cut     -1.126, -63.0         -7.963, -677.3     11,031
+E7      u_ring level with u_echo, E4's lane fence      ec_full    -0.546, -127.1        stopped
+E7                                                     ec_cut     -0.715, -421.2        -1.572, -579.5     0
+E7      u_ring level with u_echo, whole band           ec_full    -1.251, -166.7        -3.862, -337.8     0
+E7                                                     ec_cut     -1.003, -93.9         -1.764, -246.8     0
+======  =============================================  =========  ====================  =================  ========
 
 In E1 the overflow lay over u_lane0.u_wgt_i and u_lane0.u_wgt_q: cells in the
 edge rows under them (_058543_ at y = 15 um) drove cells above them. In E2 to
@@ -109,4 +110,66 @@ nets. Sign-off was not run on that layout.
 5. Run R10
 ==========
 
-To follow.
+Both outlines from a clean build folder with the flow of commit bf7f2e9
+(``make -j2 final``, four threads a stage). The placement of each outline
+equalled E7's whole-band trial exactly. The layout picture of the placed
+ec_full is doc/images/ec_full_placed.png (``make image``).
+
+Slack from the flow's SDC, slow corner; placement with ideal clocks, the
+clock tree stage after its repair.
+
+==========================  ==================  ==================
+Figure                      ec_full             ec_cut
+==========================  ==================  ==================
+Die                         2,326.56 x          2,326.56 x
+                            1,391.04 um         1,224.72 um
+Placement WNS, TNS          -1.251, -166.7 ns   -1.003, -93.9 ns
+Clock tree WNS, TNS         -1.379, -1,011.3    -2.370, -890.5
+Clock tree hold             +0.004 ns           -0.032 ns
+Macro clock advance, slow   0.679 to 1.037 ns,  0.777 to 1.133 ns,
+                            mean 0.806          mean 0.901
+Standard cells at the tree  1.147 mm2, 46.8%    1.151 mm2, 55.7%
+==========================  ==================  ==================
+
+Utilization is by the definition of the plan (``make utilization`` on the
+clock tree databases), against 45% and 55% with a tolerance of 5 points; it
+passes on both outlines at that stage, before the route stage's diodes and
+hold buffers.
+
+The run stopped in the route stage. Global routing after the clock tree,
+with the 1,109 diodes at the macros, did not converge: on ec_cut it ran three
+rounds of up to 50 extra iterations, dropping the clock nets' non-default
+rule between them (GRT-0273), and was stopped after about 35 minutes, with
+ec_full in its second round. The same routing on E7's placement before the
+tree had no overflow. Three short runs of the stage's first global route on
+ec_cut's clock tree database, three extra iterations each, show where and
+how much. They used a copy of flow/tcl/route_repair.tcl that stops after
+that route with ``-congestion_iterations 3``, which is not committed; the
+first row ran before the run was stopped, the other two after.
+
+=====================================  ========
+Setting                                Overflow
+=====================================  ========
+Metal2 and Metal3 adjustment 0.5       6,798
+Adjustment 0.3                         3,591
+Adjustment 0.3, no diodes              2,817
+=====================================  ========
+
+With 0.3 the overflow lies in lane 1's band east of u_lane1.u_hist, above
+u_state and over u_lane1.u_wgt_q (x = 1,400 to 2,300 um, y = 800 to
+1,200 um), with a smaller share between u_err and u_lane1.u_wgt_i. The
+committed flow takes 0.3, which halves the overflow but does not remove it.
+No layout of this run was routed in detail, so it has no sign-off run; the
+sign-off figures of record stay those of run R8. Excerpts of the stage
+reports are in runs/r10_reports.txt.
+
+6. Next steps
+=============
+
+The overflow sits in lane 1's band above u_state, about 143 um tall less
+the keep-out under u_lane1.u_wgt_q, while the band above u_err, of the same
+height, carries much less. Which nets crowd the east part, and why the clock
+tree and the diodes tip it over where the placement routed clean, was not
+traced. A taller lane band is the first change to try, judged at the route
+stage's first global route as above. The repair
+stage on the routed layout has run only on R9's layout.

@@ -8,21 +8,26 @@ samples. It is one flat block in IHP SG13G2 at 138.24 MHz with ten SRAM macros,
 delivered in two outlines from one netlist: `ec_full` for the current stepping
 and `ec_cut`, the full outline less the top 12% of its height.
 
-![ec_full routed, run R8](doc/images/ec_full_routed.png)
+![ec_full placed, run R10](doc/images/ec_full_placed.png)
 
-The picture shows `ec_full` routed (run R8 in runs/, drawn from its GDS by
-flow/routed_image.py): Metal2 blue, Metal3 green, Metal4 orange, Metal5 red,
-macros solid. Lane 0's weight memories lie at the south edge, lane 1's below
-the cut line at the north, and the ring, echo, error and state memories
-bound the centre band. `ec_cut` is in doc/images/ec_cut_routed.png.
+The picture shows `ec_full` placed in run R10 (`make image`): standard cells
+grey, flip-flops blue, macros green, hard placement blockages hatched red,
+the channels' soft blockages hatched orange, pins red.
+Lane 0's weight memories lie at the south edge and lane 1's below the cut
+line at the north, the ring, echo, error and state memories bound the center
+band, and each band holds its own units. The strip above the cut line is
+empty in the full outline. The routed layouts of run R8, in the earlier
+floorplan, are doc/images/ec_full_routed.png and ec_cut_routed.png.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the commit and run that made it. Nothing is signed off: the
-sign-off command's verdict on both levels in run R8 is FAIL, on the items now
-listed in signoff/pending. Run R8 used the flow of commit e1b4512 with the
-global-route change of e190d94, and the sign-off configuration of 8279920.
+figure, with the commit and run that made it. Nothing is signed off. The last
+sign-off run is R8's (flow of commit e1b4512 with the global-route change of
+e190d94, sign-off configuration of 8279920), whose verdict on both levels is
+FAIL, on the items listed in signoff/pending. Run R10 (commit bf7f2e9)
+changed the floorplan and the outline and reached the clock tree on both
+outlines; its route stage did not converge, so its figures stop there.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -33,14 +38,14 @@ global-route change of e190d94, and the sign-off configuration of 8279920.
 | Coverage of lines and branches | 90% | pass | `signoff` coverage group, run R8; CI of 8279920 |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass, 4 survivors listed below | `signoff` mutants group, run R8 |
 | Logic cells | about 34,000 (ceiling 68,000) | 56,003, 6,510 flip-flops | `make synth`, commit 8279920, run R8 |
-| Die, ec_full | from synthesis at 45% | 2,326.56 x 1,277.64 um (2.973 mm2) | flow/tcl/outline.tcl, run R8 |
-| Die, ec_cut | top 12% removed, about 55% | 2,326.56 x 1,122.66 um (2.612 mm2) | flow/tcl/outline.tcl, run R8 |
-| Utilization, final layout | 45% (full), 55% (cut), within 5 points | 52.6% and 62.7%: missed | `make utilization`, run R8 |
-| Setup, slow corner, 7.233 ns, func | no negative slack | placed -0.179 ns (ec_full), -0.412 ns (ec_cut), ideal clocks; routed -3.994 ns (515 endpoints) and -4.550 ns (536) | run R8 (placed: func.sdc; routed: `signoff` slack group) |
+| Die, ec_full | from synthesis at 45% | 2,326.56 x 1,391.04 um (3.236 mm2) | flow/tcl/outline.tcl, run R10 |
+| Die, ec_cut | top 12% removed, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | flow/tcl/outline.tcl, run R10 |
+| Utilization | 45% (full), 55% (cut), within 5 points | 46.8% and 55.7% at the clock tree (R10); 52.6% and 62.7% on R8's routed layout in its smaller outline | `make utilization`, runs R10 and R8 |
+| Setup, slow corner, 7.233 ns, func | no negative slack | R10 placed -1.251 ns (ec_full), -1.003 ns (ec_cut), clock tree -1.379 and -2.370 ns (flow SDC); R8 routed -3.994 ns (515 endpoints) and -4.550 ns (536) | runs R10 and R8 (routed: `signoff` slack group) |
 | Hold, all corners | no negative slack | -0.082 ns fast, -0.173 ns slow (ec_full); -0.344 ns slow (ec_cut) | `signoff` slack group, run R8 |
 | Slew and capacitance | Liberty limits | over on 85 and 6 pins (ec_full), 287 and 40 (ec_cut) | `signoff` electrical group, run R8 |
 | Clock-pin slew, typical | 150 ps | 443.9 ps on 11 pins (ec_full), 291.3 ps on 16 (ec_cut) | `signoff` clocks group, run R8 |
-| Macro clock advance | about 0.8 ns | 0.683 to 0.997 ns, mean 0.811 (ec_full, slow) | `make clock-report`, run R8 |
+| Macro clock advance | about 0.8 ns | 0.679 to 1.037 ns, mean 0.806 (ec_full, slow); mean 0.901 (ec_cut) | clock tree stage report, run R10 |
 | Static IR drop, power | 3% per rail | pass | `signoff` ir and power groups, run R8 |
 | Scan | 8 chains, full scan | 8 chains of 785 to 787 flip-flops (placed, simulated) | `make checks`, commit f42f17c |
 | Routing, antennas, LVS | clean | pass on both levels | `signoff` routing, antenna and lvs groups, run R8 |
@@ -49,28 +54,30 @@ global-route change of e190d94, and the sign-off configuration of 8279920.
 
 ## Open items
 
-- Timing is not closed on either outline. Placement meets the placed
-  target of -0.36 ns (func -0.179 ns on ec_full), but the routed layout misses
-  setup by about 4 ns: the placer spreads units across the macro rows, and
-  their vertical wires then pass only through the channels, so every
-  estimate before extraction reads them short (runs/r8_first_full_pass.rst).
-  Hold misses at the SRAM data inputs, slew, capacitance and clock-pin slew
-  come from the same lack of a repair on extracted parasitics. The next
-  steps are fences that keep each unit in its band, and a repair stage on
-  the routed layout. Two trials of that stage on R8's ec_full: with the
-  extraction in the same session the router stopped (DRT-1010); with it in a
-  session of its own the layout routed with 0 violations but 37 antenna
-  nets, hold reached +0.030 ns on the estimate, and sizing gained only
-  0.04 ns of setup. It is not in the flow.
-- R8's ec_cut was routed before the global-route repair lost its buffer
-  removal (e190d94). Rebuilt from a clean checkout (run R9), ec_cut ends
-  that stage at -4.555 ns against R8's -2.238 ns, so the committed flow
-  does not yet reproduce R8's ec_cut; ec_full's figures were reproduced
-  exactly through that stage.
-- Utilization at the final layout is 52.6% (ec_full) and 62.7% (ec_cut),
-  above the 45% and 55% that size the outline; the outline was sized from
-  0.98 mm2 of cells, and the final layout holds 1.151 mm2. `make utilization`
-  fails on it.
+- Timing is not closed on either outline, and no layout of the current
+  floorplan is routed. Run R8 missed setup by about 4 ns on the routed
+  layout because the placer spread units across the macro rows. The flow
+  now places each band in a fence of its own, keeps cells out of the edge
+  rows behind the weight memories, and stands u_ring level with u_echo;
+  placed slack is -1.251 ns (ec_full) and -1.003 ns (ec_cut) on the flow
+  SDC, worse than R8's placed -0.183 ns, since the lanes now span their
+  bands, but their placement routes globally with no overflow. After the
+  clock tree, global routing with the diodes at the macros does not
+  converge: the overflow lies in lane 1's band above u_state (3,591 after
+  three iterations on ec_cut). That is the next change
+  (runs/r10_band_fences.rst).
+- The repair stage on the routed layout (flow/tcl/extract.tcl, eco.tcl) is
+  in the flow but has run only on R9's routed ec_full, where it routed with
+  0 violations and 0 antenna nets and took hold to +0.050 ns on the nominal
+  extraction; its setup repair can only resize, since buffering fails on
+  extracted parasitics (RSZ-0075). It is meant for misses of the kind R8
+  showed in hold, slew and capacitance.
+- signoff/pending still holds R8's figures, the last sign-off run. R8's
+  clock-pin slew miss came from a tree node in the center band driving a
+  register that the placer had put in lane 1's band; the fences keep such
+  registers in their band, but no routed layout has checked it.
+- The committed flow does not reproduce R8's or R9's layouts any more: the
+  floorplan, the outline and the route stage's layer adjustments changed.
 - The size is 1.65 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
 - Four mutants survive in the sign-off run of R8: a Booth digit of the lane
   multiplier (`rtl/ec_cmul.sv:154`), the operand load enable of the update
@@ -116,7 +123,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make synth`, `make synth-units` | flat synthesis, and the per-unit count |
 | `make place`, `make grt`, `make image` | ec_full through placement, global route and the layout picture |
 | `make place-cut` | the same for ec_cut |
-| `make cts`, `make route`, `make gds` | ec_full through the clock tree, detailed route (with fill) and GDS; `route-cut` and `gds-cut` for ec_cut |
+| `make cts`, `make route`, `make eco`, `make gds` | ec_full through the clock tree, detailed route (with fill), repair on the extracted routed layout, and GDS; `route-cut`, `eco-cut` and `gds-cut` for ec_cut |
 | `make final` | both outlines to GDS, routed timing one mode and corner a session, and the routed pictures |
 | `make signoff` | `make final`, the own checks, then the sign-off command on both levels, each in build/signoff/LEVEL |
 | `make check-pins` | proves that W, E and S pins keep their positions and N pins their order |
