@@ -170,6 +170,15 @@ The overflow sits in lane 1's band above u_state, about 143 um tall less
 the keep-out under u_lane1.u_wgt_q, while the band above u_err, of the same
 height, carries much less. Which nets crowd the east part, and why the clock
 tree and the diodes tip it over where the placement routed clean, was not
-traced. A taller lane band is the first change to try, judged at the route
-stage's first global route as above. The repair
+traced.
+
+One trial after R10 (E8) made both lane bands 130 um tall in place of
+90 um (``LANE_BAND_UM``), on ec_cut with the committed flow otherwise:
+placed -0.794 ns, TNS -133.1 ns; after the clock tree -2.706 ns, TNS
+-1,640.3 ns; the route stage's first global route, three iterations at 0.3,
+left 7,552 overflows, now in the west half of the center band, which lost
+80 um of height, and beside u_err. A taller lane band alone is therefore not
+the fix. The next trials are a band of lane 1 shaped as lane 0's now is, and
+the diodes at the macros placed after the route stage's first global route
+rather than before it, each judged at that route as above. The repair
 stage on the routed layout has run only on R9's layout.
