@@ -15,6 +15,16 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # not by the functional period.
 set_max_delay -ignore_clock_latency 15.0 -from [get_ports scan_mode]
 
+# scan_en is held by case analysis in both sign-off modes (0 in func, 1 in
+# shift), so no sign-off check times it. It changes only between shift and
+# capture at the tester's 20 ns period, so its paths to the scan multiplexers
+# are bounded here by that period less its 5.0 ns budget, as scan_mode's are.
+# Timed at the functional period, they were 2,816 of the 3,003 setup misses
+# after the clock tree of run E9 (worst -0.671 ns, -801 ns of TNS), and
+# repair spent buffers and sizing on a tree that no mode times. Hold on
+# these paths stays as it was.
+set_max_delay -ignore_clock_latency 15.0 -from [get_ports scan_en]
+
 # rst_n reaches the registers beyond the synchronizer only through its bypass,
 # with scan_mode at 1, where sign-off times it in shift mode against the 20 ns
 # period. With scan_mode free here, the 5.0 ns bound of func mode would apply

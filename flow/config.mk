@@ -77,6 +77,9 @@ CUT_FRACTION          := 0.12
 CORE_MARGIN_UM        := 7.56
 EDGE_ROWS_UM          := 22.68
 CHANNEL_UM            := 140
+# Channels of the upper row (u_err, lane 1's history, u_state), whose east
+# end then stands 82.9 um from the core's edge
+UPPER_CHANNEL_UM      := 110
 HALO_UM               := 10
 PIN_KEEPOUT_UM        := 20
 LANE_BAND_UM          := 90
@@ -129,6 +132,9 @@ CTS_CLUSTER_SIZE      := 8
 CTS_CLUSTER_DIAMETER  := 60
 CTS_BUF_DISTANCE      := 100
 CTS_BUF_LIST          := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUF          := sg13g2_buf_16
+CTS_TREE_BUF          := sg13g2_buf_8
+CTS_SINK_BUF          := sg13g2_buf_4
 MACRO_CLOCK_ADVANCE_NS := 0.8
 HOLD_SLACK_MARGIN_NS  := 0.03
 SETUP_SLACK_MARGIN_NS := 0.0

@@ -56,12 +56,19 @@ puts "Macro clock pins taken off the root: [llength $macro_pins]"
 # Register tree
 # ------------------------------------------------------------------------------
 
-# Fanout 8 at most, leaves included, as the kit's Liberty binds
+# Fanout 8 at most, leaves included, as the kit's Liberty binds. Left to
+# choose, the builder took sg13g2_buf_16 for the root, the tree and every
+# leaf: 1,866 of them on ec_cut in run R10, 85,000 um2, and 60% of the
+# area in lane 1's band above u_state, where the route stage overflowed.
+# A leaf drives at most 8 clock pins within the cluster's diameter.
 clock_tree_synthesis -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -buf_list [env_list CTS_BUF_LIST] \
+    -root_buf $::env(CTS_ROOT_BUF) \
+    -tree_buf $::env(CTS_TREE_BUF) \
+    -sink_clustering_buffer $::env(CTS_SINK_BUF) \
     -repair_clock_nets
 
 # ------------------------------------------------------------------------------

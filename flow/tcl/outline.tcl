@@ -105,11 +105,17 @@ proc outline_geometry {} {
     # (run E6).
     set place(ring)  [list $x0 [expr {$y_lower_top - $height(echo)}] MX]
     set place(echo)  [list $east_x0 [expr {$y_lower_top - $height(echo)}] MX]
+    # The upper row is the widest. With its channels at the full width,
+    # u_state ended at the east edge row, and the routes between lane 1's
+    # band and the center band east of the channel crossed it, where the
+    # router has no vertical capacity (run E9). Narrower channels leave an
+    # east channel like the lower row's beside u_echo.
+    set upper [expr {$::env(UPPER_CHANNEL_UM)}]
     set place(err)   [list $x0 $y_upper R0]
-    set place(state) [list [expr {$x0 + $width(err) + $channel + $width(hist1) + $channel}] $y_upper R0]
+    set place(state) [list [expr {$x0 + $width(err) + $upper + $width(hist1) + $upper}] $y_upper R0]
 
     # Lane 1 mirrored below the cut line
-    set place(hist1)  [list [expr {$x0 + $width(err) + $channel}] [expr {$y_upper_top - $height(hist1)}] MX]
+    set place(hist1)  [list [expr {$x0 + $width(err) + $upper}] [expr {$y_upper_top - $height(hist1)}] MX]
     set place(wgt1_i) [list $x0 $y_north R0]
     set place(wgt1_q) [list [expr {$x1 - $width(wgt1_q)}] $y_north R0]
 
