@@ -713,8 +713,13 @@ Exact coordinates of the outlines, rows, channels and pins are defined in the
 flow scripts (floorplan stage), which find macros and pins by query.
 
 The memories block Metal1 to Metal3 whole and Metal4 in stripes about 3.9 um
-wide at a pitch of about 8.8 um, so some vertical routes also cross them on
-Metal4 between the stripes. u_ring stands level with u_echo rather than with
+wide at a pitch of about 8.8 um. The global router gives the gcells over a
+memory no vertical capacity, so every vertical route between two bands
+takes a channel or an edge strip. The upper row's channels are 110 um, so
+that u_state ends 82.9 um from the core's east edge (u_echo, below it,
+104.5 um): with 140 um channels u_state reached the east edge row, and the
+routes between lane 1's band and the center band east of the channel
+overflowed over it (trial E9, runs/r11_tree_and_channel.rst). u_ring stands level with u_echo rather than with
 the top of its row, so that lane 0's band is about 160 um tall under both.
 The edge rows between the weight memories and the core's edge hold no cells,
 because a cell there would be wired round its memory.
@@ -729,8 +734,8 @@ The fences are removed after global placement, so that repair and clock tree
 buffers can be placed anywhere.
 
 Table 11a gives the outlines that the flow draws (flow/tcl/outline.tcl, with
-140 um vertical channels between the macros of a row and a 20 um keep-out
-along the pin edges), and their utilization by the definition of section 8.1
+140 um vertical channels between the macros of the lower row, 110 um in the
+upper row, and a 20 um keep-out along the pin edges), and their utilization by the definition of section 8.1
 (``make utilization``) on the clock tree databases of run R10, the latest
 stage that run reached. Route-stage diodes and hold buffers come on top. In
 run R8, whose outline was sized from 0.98 mm2, the routed layout held

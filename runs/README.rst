@@ -45,6 +45,14 @@ E7   trial           global route  -3.862    -337.8     not run  0         n/a  
 R10  bf7f2e9         placement     -1.251    -166.7     not run  n/a       n/a  n/a
 R10  bf7f2e9         clock tree    -1.379    -1,011.3   +0.004   n/a       n/a  1,146,900
 R10  bf7f2e9         route stage   stopped   stopped    n/a      not done  n/a  n/a
+E9   trial           clock tree    -1.882    -1,285.8   -0.044   n/a       n/a  n/a
+E9   trial           route stage   n/a       n/a        n/a      1,890     n/a  n/a
+R11  3e8675c         placement     -0.788    -7.9       not run  n/a       n/a  n/a
+R11  3e8675c         clock tree    -0.852    -14.0      +0.030   n/a       n/a  n/a
+R11  3e8675c         route stage   -5.701    -172.8     +0.030   0         n/a  n/a
+E10  trial           placement     -0.776    -6.1       not run  n/a       n/a  n/a
+E10  trial           clock tree    -0.823    -8.9       +0.028   n/a       n/a  n/a
+E10  trial           route stage   -1.205    -31.0      +0.022   0         n/a  n/a
 ===  ==============  ============  ========  =========  =======  ========  ===  ==========
 
 2. Records
@@ -71,3 +79,9 @@ The records are in the files beside this one:
   route stage of R10 that did not converge. The E rows are its trials, whose
   global-route slack is taken before the clock tree and any repair; E7's
   placement is R10's.
+* r11_tree_and_channel.rst, clock buffers chosen by tree level, the flow
+  SDC's bound on scan_en, the east channel beside u_state, and trials E9
+  (the tree change on R10's placement; its route-stage row is the first
+  global route with three extra iterations) and E10 (u_err and u_state
+  lowered). Route-stage rows give slack after that stage's repair, on
+  global-route parasitics.

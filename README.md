@@ -26,8 +26,11 @@ figure, with the commit and run that made it. Nothing is signed off. The last
 sign-off run is R8's (flow of commit e1b4512 with the global-route change of
 e190d94, sign-off configuration of 8279920), whose verdict on both levels is
 FAIL, on the items listed in signoff/pending. Run R10 (commit bf7f2e9)
-changed the floorplan and the outline and reached the clock tree on both
-outlines; its route stage did not converge, so its figures stop there.
+changed the floorplan and the outline; its route stage did not converge.
+Run R11 (commit 3e8675c) sized the clock buffers by tree level, bounded
+scan_en in the flow SDC and opened a channel beside u_state; its route
+stage's global route converges on both outlines, and the figures below
+stop at the end of that stage.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -40,12 +43,12 @@ outlines; its route stage did not converge, so its figures stop there.
 | Logic cells | about 34,000 (ceiling 68,000) | 56,003, 6,510 flip-flops | `make synth`, commit 8279920, run R8 |
 | Die, ec_full | from synthesis at 45% | 2,326.56 x 1,391.04 um (3.236 mm2) | flow/tcl/outline.tcl, run R10 |
 | Die, ec_cut | top 12% removed, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | flow/tcl/outline.tcl, run R10 |
-| Utilization | 45% (full), 55% (cut), within 5 points | 46.8% and 55.7% at the clock tree (R10); 52.6% and 62.7% on R8's routed layout in its smaller outline | `make utilization`, runs R10 and R8 |
-| Setup, slow corner, 7.233 ns, func | no negative slack | R10 placed -1.251 ns (ec_full), -1.003 ns (ec_cut), clock tree -1.379 and -2.370 ns (flow SDC); R8 routed -3.994 ns (515 endpoints) and -4.550 ns (536) | runs R10 and R8 (routed: `signoff` slack group) |
+| Utilization | 45% (full), 55% (cut), within 5 points | 44.0% and 52.1% at the clock tree (R11); 52.6% and 62.7% on R8's routed layout in its smaller outline | `make utilization`, runs R11 and R8 |
+| Setup, slow corner, 7.233 ns, func | no negative slack | R11 placed -0.788 ns (ec_full), -0.703 ns (ec_cut), clock tree -0.852 and -0.781 ns, after the route stage -5.701 and -1.297 ns (flow SDC, global-route parasitics); R8 routed -3.994 ns (515 endpoints) and -4.550 ns (536) | runs R11 and R8 (routed: `signoff` slack group) |
 | Hold, all corners | no negative slack | -0.082 ns fast, -0.173 ns slow (ec_full); -0.344 ns slow (ec_cut) | `signoff` slack group, run R8 |
 | Slew and capacitance | Liberty limits | over on 85 and 6 pins (ec_full), 287 and 40 (ec_cut) | `signoff` electrical group, run R8 |
 | Clock-pin slew, typical | 150 ps | 443.9 ps on 11 pins (ec_full), 291.3 ps on 16 (ec_cut) | `signoff` clocks group, run R8 |
-| Macro clock advance | about 0.8 ns | 0.679 to 1.037 ns, mean 0.806 (ec_full, slow); mean 0.901 (ec_cut) | clock tree stage report, run R10 |
+| Macro clock advance | about 0.8 ns | mean 0.972 ns (ec_full, slow), 0.974 ns (ec_cut): the twelve delay steps at the macro root end short of 0.8 with the slower leaves | clock tree stage report, run R11 |
 | Static IR drop, power | 3% per rail | pass | `signoff` ir and power groups, run R8 |
 | Scan | 8 chains, full scan | 8 chains of 785 to 787 flip-flops (placed, simulated) | `make checks`, commit f42f17c |
 | Routing, antennas, LVS | clean | pass on both levels | `signoff` routing, antenna and lvs groups, run R8 |
@@ -54,18 +57,24 @@ outlines; its route stage did not converge, so its figures stop there.
 
 ## Open items
 
-- Timing is not closed on either outline, and no layout of the current
-  floorplan is routed. Run R8 missed setup by about 4 ns on the routed
-  layout because the placer spread units across the macro rows. The flow
-  now places each band in a fence of its own, keeps cells out of the edge
-  rows behind the weight memories, and stands u_ring level with u_echo;
-  placed slack is -1.251 ns (ec_full) and -1.003 ns (ec_cut) on the flow
-  SDC, worse than R8's placed -0.183 ns, since the lanes now span their
-  bands, but their placement routes globally with no overflow. After the
-  clock tree, global routing with the diodes at the macros does not
-  converge: the overflow lies in lane 1's band above u_state (3,591 after
-  three iterations on ec_cut). That is the next change
-  (runs/r10_band_fences.rst).
+- Timing is not closed on either outline. Run R8 missed setup by about 4 ns
+  on the routed layout because the placer spread units across the macro
+  rows; the flow now places each band in a fence of its own (run R10).
+  R10's route stage did not converge; in run R11 it does, after three
+  changes: the clock tree's buffers sized by level (R10's tree was
+  sg13g2_buf_16 throughout, 85,200 um2 on ec_cut), scan_en's paths bounded
+  by the shift period in the flow SDC (no sign-off mode times them, and
+  they were 2,816 of 3,003 setup misses after the tree), and an east
+  channel beside u_state (runs/r11_tree_and_channel.rst). After the route
+  stage's repair, slack on global-route parasitics is -5.701 ns on ec_full
+  and -1.297 ns on ec_cut: nets of lane 1's band above u_state detour at
+  global route (244 nets on ec_full). Trial E10, u_err and u_state five
+  rows lower so that lane 1's band there is as tall as lane 0's under
+  u_echo, gave -1.205 and -0.984 ns at the same point; it is the next
+  change and is not in the committed flow. The worst functional paths left
+  run from a lane's estimate queue to the engine's input and through the
+  lanes' accumulators, whose rounding add is mapped as a 25-level ripple
+  chain.
 - The repair stage on the routed layout (flow/tcl/extract.tcl, eco.tcl) is
   in the flow but has run only on R9's routed ec_full, where it routed with
   0 violations and 0 antenna nets and took hold to +0.050 ns on the nominal
@@ -132,6 +141,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `tb/unit/run.sh` | unit benches of the engine, multiplier, step unit and wrappers |
 | `tests/formal/ec_step_equiv.sh` | proves the step unit equal to its version before the shift clamp was split into cases |
 | `tools/signoff_excerpt.sh LOG RUN` | the short excerpt of a sign-off run's report that runs/ keeps |
+| `ODB=DB openroad -exit tools/detours.tcl` | counts nets whose global-route guides run far beyond their pins (a report for comparing runs) |
 
 The test command of CI is `make ci`, called by `.ci/run`.
 
