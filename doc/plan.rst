@@ -719,7 +719,11 @@ takes a channel or an edge strip. The upper row's channels are 110 um, so
 that u_state ends 82.9 um from the core's east edge (u_echo, below it,
 104.5 um): with 140 um channels u_state reached the east edge row, and the
 routes between lane 1's band and the center band east of the channel
-overflowed over it (trial E9, runs/r11_tree_and_channel.rst). u_ring stands level with u_echo rather than with
+overflowed over it (trial E9, runs/r11_tree_and_channel.rst). u_err and
+u_state also stand 18.9 um below the bottom of lane 1's history, so that
+lane 1's band above them is 162 um tall, as lane 0's is under u_echo; level
+with the history's bottom, that band was 143 um tall, and its nets detoured
+at global route (trial E10). u_ring stands level with u_echo rather than with
 the top of its row, so that lane 0's band is about 160 um tall under both.
 The edge rows between the weight memories and the core's edge hold no cells,
 because a cell there would be wired round its memory.

@@ -80,6 +80,12 @@ CHANNEL_UM            := 140
 # Channels of the upper row (u_err, lane 1's history, u_state), whose east
 # end then stands 82.9 um from the core's edge
 UPPER_CHANNEL_UM      := 110
+# u_err and u_state stand this far below the bottom of lane 1's history,
+# in whole rows, so that lane 1's band above them is as tall as lane 0's
+# under u_echo (162 um). At 0 it was 143 um, 52.7% filled after the clock
+# tree against 38.8% in lane 0's, and the route stage's global route took
+# 244 nets of lane 1 round their pins (run R11, trial E10)
+UPPER_ROW_DROP_UM     := 18.9
 HALO_UM               := 10
 PIN_KEEPOUT_UM        := 20
 LANE_BAND_UM          := 90

@@ -161,5 +161,5 @@ beyond the HPWL. The count is tools/detours.tcl on the route stage's
 databases (9_grt.odb); it reads the guides coarsely, and serves only to
 compare runs.
 
-E10's change is not in R11's flow; it is the first change for the next
-run.
+The committed flow takes E10's change after R11; R11's figures are from
+commit 3e8675c, before it. E10's layouts were not routed in detail.

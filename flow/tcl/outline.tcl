@@ -111,8 +111,9 @@ proc outline_geometry {} {
     # router has no vertical capacity (run E9). Narrower channels leave an
     # east channel like the lower row's beside u_echo.
     set upper [expr {$::env(UPPER_CHANNEL_UM)}]
-    set place(err)   [list $x0 $y_upper R0]
-    set place(state) [list [expr {$x0 + $width(err) + $upper + $width(hist1) + $upper}] $y_upper R0]
+    set drop [expr {round($::env(UPPER_ROW_DROP_UM) / $::row_height) * $::row_height}]
+    set place(err)   [list $x0 [expr {$y_upper - $drop}] R0]
+    set place(state) [list [expr {$x0 + $width(err) + $upper + $width(hist1) + $upper}] [expr {$y_upper - $drop}] R0]
 
     # Lane 1 mirrored below the cut line
     set place(hist1)  [list [expr {$x0 + $width(err) + $upper}] [expr {$y_upper_top - $height(hist1)}] MX]
@@ -141,7 +142,7 @@ proc outline_geometry {} {
         cut_die [list 0 0 $die_width $cut_die_height] \
         cut_line $cut_core_top \
         macro_area $macro_area \
-        centre [list $y_centre $y_upper] \
+        centre [list $y_centre [expr {$y_upper - $drop}]] \
         macros $macros]
 }
 

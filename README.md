@@ -70,8 +70,8 @@ stop at the end of that stage.
   and -1.297 ns on ec_cut: nets of lane 1's band above u_state detour at
   global route (244 nets on ec_full). Trial E10, u_err and u_state five
   rows lower so that lane 1's band there is as tall as lane 0's under
-  u_echo, gave -1.205 and -0.984 ns at the same point; it is the next
-  change and is not in the committed flow. The worst functional paths left
+  u_echo, gave -1.205 and -0.984 ns at the same point; the committed flow
+  takes it after R11, and no layout with it is routed in detail. The worst functional paths left
   run from a lane's estimate queue to the engine's input and through the
   lanes' accumulators, whose rounding add is mapped as a 25-level ripple
   chain.
