@@ -50,6 +50,7 @@ E9   trial           route stage   n/a       n/a        n/a      1,890     n/a  
 R11  3e8675c         placement     -0.788    -7.9       not run  n/a       n/a  n/a
 R11  3e8675c         clock tree    -0.852    -14.0      +0.030   n/a       n/a  n/a
 R11  3e8675c         route stage   -5.701    -172.8     +0.030   0         n/a  n/a
+R11  3e8675c         detail route  stopped   stopped    n/a      0         109  n/a
 E10  trial           placement     -0.776    -6.1       not run  n/a       n/a  n/a
 E10  trial           clock tree    -0.823    -8.9       +0.028   n/a       n/a  n/a
 E10  trial           route stage   -1.205    -31.0      +0.022   0         n/a  n/a
@@ -84,4 +85,5 @@ The records are in the files beside this one:
   (the tree change on R10's placement; its route-stage row is the first
   global route with three extra iterations) and E10 (u_err and u_state
   lowered). Route-stage rows give slack after that stage's repair, on
-  global-route parasitics.
+  global-route parasitics. R11's detailed route was stopped after 20
+  iterations with 109 violations left; it has no sign-off row.

@@ -163,3 +163,49 @@ compare runs.
 
 The committed flow takes E10's change after R11; R11's figures are from
 commit 3e8675c, before it. E10's layouts were not routed in detail.
+
+6. Detailed route
+=================
+
+R11's detailed route (flow/tcl/detail_route.tcl, 7 threads an outline,
+both outlines side by side) converged slowly. Violations after each
+iteration:
+
+=======  ==============================================================
+Outline  Violations, iterations 0 on
+=======  ==============================================================
+ec_full  43,071; 22,830; 21,079; 4,395; 2,703; 2,113; 1,599; 1,447;
+         1,240; 922; 567; 353; 302; 172; 145; 127; 127; 242; 117; 109
+ec_cut   43,697; 22,473; 21,003; 5,039; 3,529; 2,737; 2,226; 2,107;
+         2,010; 1,794
+=======  ==============================================================
+
+R9's ec_full, in the earlier floorplan with Metal2 and Metal3 adjusted by
+0.5, began at 17,751 and had none after seven iterations. ec_cut's route
+was stopped in its eleventh iteration, about 2.5 hours in, so that
+ec_full had the machine; ec_full's was stopped after its twentieth, about
+3 hours in, with 109 left (Metal2: 71 shorts and 22 spacing; Metal3 to
+Metal5: 16), so that the session's results could land. Neither outline
+was extracted, repaired on the routed layout or streamed to GDS, and
+neither has a sign-off run; the sign-off figures of record stay R8's.
+E10's detailed route of ec_full began at 44,383 violations and was
+stopped with the run. Excerpts of the stage reports and logs are in
+runs/r11_reports.txt.
+
+7. Next steps
+=============
+
+* Run the committed flow (E10's floorplan) clean on both outlines to GDS
+  and sign-off.
+* Detailed routing: R11's violations are Metal2 shorts and spacing, and
+  its global route took Metal2 and Metal3 at an adjustment of 0.3, which
+  commit 3ce916e chose to lower R10's overflow. With that overflow gone,
+  the stock figures for this kit at size (0.65 on Metal2, 0.5 on Metal3,
+  0.15 above) leave Metal2 less crowded; judge them at the route stage's
+  global route (overflow and tools/detours.tcl) before a detailed route.
+* The macro clock advance ends at 0.97 ns after the twelve buffer steps at
+  the macro root: allow more steps, or a larger delay a step.
+* Timing: the worst paths left run from a lane's estimate queue through its
+  read multiplexer to the engine's input register across a macro row, and
+  through the lanes' accumulators, whose rounding add is a 25-level ripple
+  chain after mapping.

@@ -8,9 +8,10 @@ samples. It is one flat block in IHP SG13G2 at 138.24 MHz with ten SRAM macros,
 delivered in two outlines from one netlist: `ec_full` for the current stepping
 and `ec_cut`, the full outline less the top 12% of its height.
 
-![ec_full placed, run R10](doc/images/ec_full_placed.png)
+![ec_full placed, trial E10](doc/images/ec_full_placed.png)
 
-The picture shows `ec_full` placed in run R10 (`make image`): standard cells
+The picture shows `ec_full` placed by the committed flow (trial E10, commit
+aa57599, `make image`): standard cells
 grey, flip-flops blue, macros green, hard placement blockages hatched red,
 the channels' soft blockages hatched orange, pins red.
 Lane 0's weight memories lie at the south edge and lane 1's below the cut
@@ -30,7 +31,10 @@ changed the floorplan and the outline; its route stage did not converge.
 Run R11 (commit 3e8675c) sized the clock buffers by tree level, bounded
 scan_en in the flow SDC and opened a channel beside u_state; its route
 stage's global route converges on both outlines, and the figures below
-stop at the end of that stage.
+stop at the end of that stage. Its detailed route was stopped unfinished
+(ec_full: 109 violations after 20 iterations), so it has no GDS and no
+sign-off run. The committed flow (commit aa57599) also lowers u_err and
+u_state by five rows (trial E10); no layout of it is routed in detail.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -71,10 +75,18 @@ stop at the end of that stage.
   global route (244 nets on ec_full). Trial E10, u_err and u_state five
   rows lower so that lane 1's band there is as tall as lane 0's under
   u_echo, gave -1.205 and -0.984 ns at the same point; the committed flow
-  takes it after R11, and no layout with it is routed in detail. The worst functional paths left
-  run from a lane's estimate queue to the engine's input and through the
-  lanes' accumulators, whose rounding add is mapped as a 25-level ripple
-  chain.
+  takes it after R11, and no layout with it is routed in detail. The
+  worst functional paths left run from a lane's estimate queue to the
+  engine's input and through the lanes' accumulators, whose rounding add
+  is mapped as a 25-level ripple chain.
+- No layout of the current floorplan is routed in detail. R11's detailed
+  route converged slowly: ec_full had 109 violations (Metal2 shorts and
+  spacing, mostly) after 20 iterations and about 3 hours, ec_cut 1,794
+  after 10, where R9's earlier layout had none after 7. Both were stopped.
+  The route stage's global route takes Metal2 and Metal3 at an adjustment
+  of 0.3, lowered from 0.5 against R10's overflow; with that overflow gone,
+  higher adjustments on Metal2 are the next trial, judged at global route
+  (runs/r11_tree_and_channel.rst, section 7).
 - The repair stage on the routed layout (flow/tcl/extract.tcl, eco.tcl) is
   in the flow but has run only on R9's routed ec_full, where it routed with
   0 violations and 0 antenna nets and took hold to +0.050 ns on the nominal
@@ -105,7 +117,8 @@ stop at the end of that stage.
   bit raises the engine's valid 16 times in the first period after reset,
   which the sequencer ignores. No formal proof of this was completed.
 - RTL freeze is not declared: the routed timing may still call for RTL
-  changes.
+  changes, in the lane's estimate path to the engine or its accumulators
+  (run R11's worst paths).
 - The sign-off verdict of run R8 is FAIL on both levels, on slack, clocks and
   electrical, and on record, for which runs/signoff.csv had no row yet; every
   other group passed or had nothing to judge (rebuilt, frozen, levels,
