@@ -84,6 +84,7 @@ The records are in the files beside this one:
   SDC's bound on scan_en, the east channel beside u_state, and trials E9
   (the tree change on R10's placement; its route-stage row is the first
   global route with three extra iterations) and E10 (u_err and u_state
-  lowered). Route-stage rows give slack after that stage's repair, on
+  lowered), and E11 (the route stage's first global route at three sets
+  of layer adjustments, in the record only). Route-stage rows give slack after that stage's repair, on
   global-route parasitics. R11's detailed route was stopped after 20
   iterations with 109 violations left; it has no sign-off row.

@@ -192,6 +192,26 @@ E10's detailed route of ec_full began at 44,383 violations and was
 stopped with the run. Excerpts of the stage reports and logs are in
 runs/r11_reports.txt.
 
+Trial E11 repeated only the route stage's first global route on E10's
+ec_full clock tree database (the committed flow's), at three sets of layer
+adjustments, each routed until it converged (a copy of
+flow/tcl/route_repair.tcl that stops there, not committed):
+
+===============================  ==========  =========  ========  ===========
+Metal2, Metal3, Metal4 and 5     Iterations  Overflow   Detoured  Wirelength
+===============================  ==========  =========  ========  ===========
+0.3, 0.3, 0.05 (committed)       7           0          187,      5.633 m
+                                                        123 mm
+0.5, 0.3, 0.05                   7           0          219,      5.650 m
+                                                        140 mm
+0.65, 0.5, 0.15                  25          0          522,      5.936 m
+                                                        366 mm
+===============================  ==========  =========  ========  ===========
+
+At 0.5 on Metal2 the router's Metal2 demand falls from 151,449 to 124,187
+for 14% more detoured guide length; at the stock figures the detours
+triple. None of them was routed in detail.
+
 7. Next steps
 =============
 
@@ -199,10 +219,9 @@ runs/r11_reports.txt.
   and sign-off.
 * Detailed routing: R11's violations are Metal2 shorts and spacing, and
   its global route took Metal2 and Metal3 at an adjustment of 0.3, which
-  commit 3ce916e chose to lower R10's overflow. With that overflow gone,
-  the stock figures for this kit at size (0.65 on Metal2, 0.5 on Metal3,
-  0.15 above) leave Metal2 less crowded; judge them at the route stage's
-  global route (overflow and tools/detours.tcl) before a detailed route.
+  commit 3ce916e chose to lower R10's overflow. Trial E11 suggests 0.5 on
+  Metal2 alone as the first detailed-route trial; the kit's figures at
+  size (0.65, 0.5, 0.15) tripled the detours here.
 * The macro clock advance ends at 0.97 ns after the twelve buffer steps at
   the macro root: allow more steps, or a larger delay a step.
 * Timing: the worst paths left run from a lane's estimate queue through its

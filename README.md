@@ -84,9 +84,10 @@ u_state by five rows (trial E10); no layout of it is routed in detail.
   spacing, mostly) after 20 iterations and about 3 hours, ec_cut 1,794
   after 10, where R9's earlier layout had none after 7. Both were stopped.
   The route stage's global route takes Metal2 and Metal3 at an adjustment
-  of 0.3, lowered from 0.5 against R10's overflow; with that overflow gone,
-  higher adjustments on Metal2 are the next trial, judged at global route
-  (runs/r11_tree_and_channel.rst, section 7).
+  of 0.3, lowered from 0.5 against R10's overflow. With that overflow
+  gone, 0.5 on Metal2 still converges at global route with 14% more
+  detoured guide length (trial E11); it is the next detailed-route trial
+  (runs/r11_tree_and_channel.rst, sections 6 and 7).
 - The repair stage on the routed layout (flow/tcl/extract.tcl, eco.tcl) is
   in the flow but has run only on R9's routed ec_full, where it routed with
   0 violations and 0 antenna nets and took hold to +0.050 ns on the nominal
