@@ -212,6 +212,12 @@ At 0.5 on Metal2 the router's Metal2 demand falls from 151,449 to 124,187
 for 14% more detoured guide length; at the stock figures the detours
 triple. None of them was routed in detail.
 
+Trial E12 ran the committed flow with 0.5 on Metal2 from E10's ec_full
+clock tree database through the route stage (-1.351 ns, TNS -31.5 ns
+after its repair, against E10's -1.205 and -31.0) and the detailed route's
+first iteration: 33,954 violations, against 44,383 for E10 and 43,071 for
+R11. It was stopped there, at the end of the session.
+
 7. Next steps
 =============
 
