@@ -156,8 +156,11 @@ MAX_ROUTING_LAYER     := Metal5
 # At 0.65 and 0.15 the row of u_err and u_state overflowed once the tree
 # and the diodes were in. With the bands fenced, 0.5 on both overflowed
 # lane 1's band above u_state at the route stage (6,798 after three
-# iterations on ec_cut, run R10).
-GRT_ADJUST_METAL2     := 0.3
+# iterations on ec_cut, run R10). On the committed floorplan 0.5 on Metal2
+# alone converged in 7 iterations with 14% more detoured guide length, and
+# left 33,954 violations after the detailed route's first iteration against
+# 44,383 at 0.3 (trials E11, E12).
+GRT_ADJUST_METAL2     := 0.5
 GRT_ADJUST_METAL3     := 0.3
 GRT_ADJUST_UPPER      := 0.05
 GRT_OVERFLOW_LIMIT    := 20
@@ -179,6 +182,9 @@ FILL_CELLS            := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Repair on the routed layout
 # ------------------------------------------------------------------------------
 
+# 1 repairs timing on the extracted routed layout and routes it again;
+# 0 passes the routed layout on unchanged
+ECO_REPAIR            := 1
 # The extraction is nominal; sign-off's slow corner takes about 11% more RC
 ECO_SETUP_MARGIN_NS   := 0.2
 ECO_HOLD_MARGIN_NS    := 0.05

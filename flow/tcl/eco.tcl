@@ -6,6 +6,15 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_common.tcl]
 
 load_stage 10_drt 0
+
+# At 0 the routed layout goes on unchanged, so that a layout whose repair
+# has not converged can still be signed off as routed
+if {!$::env(ECO_REPAIR)} {
+    puts "Repair on the routed layout is off (ECO_REPAIR = 0)"
+    write_report eco.rpt "repair off"
+    save_stage 11_eco
+    exit
+}
 set_dont_use [concat [env_list DONT_USE_CELLS] [env_list REPAIR_DONT_USE_CELLS]]
 set ::clock_tree_built 1
 read_constraints
@@ -50,6 +59,21 @@ set before [net_pins]
 # ------------------------------------------------------------------------------
 
 remove_fillers
+
+# The tree's nets carry the builder's non-default rule. The incremental
+# route turned it off for some of them and then stopped in its maze router
+# with GRT-0183 (heap underflow) on the nets of the new buffers (run R12):
+# the rule is taken off every net first. Their wires are kept, and the
+# sign-off decks check the spacing they were drawn with.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "Non-default rules taken off: $ndr_nets nets"
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_layer_adjustments
 global_route -start_incremental
