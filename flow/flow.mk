@@ -210,10 +210,16 @@ $(BUILD)/%/9_grt.key: $(BUILD)/%/8_cts.key FORCE
 $(BUILD)/%/9_grt.odb: $(BUILD)/%/9_grt.key $(BUILD)/%/8_cts.odb
 	$(call openroad,$*,$(TCL)/route_repair.tcl,9_grt)
 
-$(BUILD)/%/10_drt.key: $(BUILD)/%/9_grt.key FORCE
+$(BUILD)/%/9_repair.key: $(BUILD)/%/9_grt.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/global_repair.tcl $(TCL)/route_common.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_VARIABLES))
+
+$(BUILD)/%/9_repair.odb: $(BUILD)/%/9_repair.key $(BUILD)/%/9_grt.odb
+	$(call openroad,$*,$(TCL)/global_repair.tcl,9_repair)
+
+$(BUILD)/%/10_drt.key: $(BUILD)/%/9_repair.key FORCE
 	$(call key,$@,$<,$(LIBRARY) $(TCL)/detail_route.tcl $(TCL)/route_common.tcl,$(DETAIL_VARIABLES))
 
-$(BUILD)/%/10_drt.odb: $(BUILD)/%/10_drt.key $(BUILD)/%/9_grt.odb
+$(BUILD)/%/10_drt.odb: $(BUILD)/%/10_drt.key $(BUILD)/%/9_repair.odb
 	$(call openroad,$*,$(TCL)/detail_route.tcl,10_drt)
 
 $(BUILD)/%/10_drt.spef.key: $(BUILD)/%/10_drt.key FORCE

@@ -112,6 +112,9 @@ global_route -end_incremental -congestion_report_file $::reports/route_congestio
 # Antennas on the global routes
 # ------------------------------------------------------------------------------
 
+# The diodes and jumpers move the routes of the nets they mend; the timing
+# repair on the routes that result follows in global_repair.tcl
+
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_MARGIN_PCT)
 global_connect
