@@ -54,6 +54,12 @@ R11  3e8675c         detail route  stopped   stopped    n/a      0         109  
 E10  trial           placement     -0.776    -6.1       not run  n/a       n/a  n/a
 E10  trial           clock tree    -0.823    -8.9       +0.028   n/a       n/a  n/a
 E10  trial           route stage   -1.205    -31.0      +0.022   0         n/a  n/a
+R12  f724060         route stage   -1.351    -31.5      -0.003   0         n/a  n/a
+R12  f724060         detail route  n/a       n/a        n/a      0         0    n/a
+R12  f724060         sign-off      -2.876    -338.8     -0.069   0         0    1,094,277
+E13  trial           route stage   -0.566    -23.4      +0.030   0         n/a  n/a
+E14  trial           clock tree    -1.915    -46.3      +0.028   n/a       n/a  n/a
+E14  trial           route stage   failed    failed     n/a      0         n/a  n/a
 ===  ==============  ============  ========  =========  =======  ========  ===  ==========
 
 2. Records
@@ -88,3 +94,11 @@ The records are in the files beside this one:
   of layer adjustments, in the record only). Route-stage rows give slack after that stage's repair, on
   global-route parasitics. R11's detailed route was stopped after 20
   iterations with 109 violations left; it has no sign-off row.
+* r12_route_to_signoff.rst, Metal2 at 0.5 at the route stage, ec_full
+  routed to 0 violations and signed off as routed (the sign-off row gives
+  func-mode slack and the worst hold of all corners; no repair after
+  routing), the repair stage on the routed layout and why it was left out,
+  and trials E13 (timing repair on the final global routes, a stage of its
+  own; its route-stage row is that stage's result on R12's database) and
+  E14 (the lane queue's head register; its route stage stopped with
+  GRT-0232 after a first global route with 0 overflow).

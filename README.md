@@ -8,125 +8,126 @@ samples. It is one flat block in IHP SG13G2 at 138.24 MHz with ten SRAM macros,
 delivered in two outlines from one netlist: `ec_full` for the current stepping
 and `ec_cut`, the full outline less the top 12% of its height.
 
-![ec_full placed, trial E10](doc/images/ec_full_placed.png)
+![ec_full routed, run R12](doc/images/ec_full_routed.png)
 
-The picture shows `ec_full` placed by the committed flow (trial E10, commit
-aa57599, `make image`): standard cells
-grey, flip-flops blue, macros green, hard placement blockages hatched red,
-the channels' soft blockages hatched orange, pins red.
-Lane 0's weight memories lie at the south edge and lane 1's below the cut
-line at the north, the ring, echo, error and state memories bound the center
-band, and each band holds its own units. The strip above the cut line is
-empty in the full outline. The routed layouts of run R8, in the earlier
-floorplan, are doc/images/ec_full_routed.png and ec_cut_routed.png.
+The picture shows `ec_full` as routed in run R12 (flow of commit f724060,
+`make final`): Metal2 blue, Metal3 green, Metal4 orange, Metal5 red,
+TopMetal1 supply straps grey, macros dark green. Lane 0's weight memories lie at the south edge and lane 1's
+below the cut line at the north, the ring, echo, error and state memories
+bound the center band, and each band holds its own units. The strip above
+the cut line is empty in the full outline. The placed picture of the same
+floorplan is doc/images/ec_full_placed.png (trial E10, `make image`), and
+the routed ec_cut of run R8, in the earlier floorplan,
+doc/images/ec_cut_routed.png.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the commit and run that made it. Nothing is signed off. The last
-sign-off run is R8's (flow of commit e1b4512 with the global-route change of
-e190d94, sign-off configuration of 8279920), whose verdict on both levels is
-FAIL, on the items listed in signoff/pending. Run R10 (commit bf7f2e9)
-changed the floorplan and the outline; its route stage did not converge.
-Run R11 (commit 3e8675c) sized the clock buffers by tree level, bounded
-scan_en in the flow SDC and opened a channel beside u_state; its route
-stage's global route converges on both outlines, and the figures below
-stop at the end of that stage. Its detailed route was stopped unfinished
-(ec_full: 109 violations after 20 iterations), so it has no GDS and no
-sign-off run. The committed flow (commit aa57599) also lowers u_err and
-u_state by five rows (trial E10); no layout of it is routed in detail.
+sign-off run of `ec_full` is R12's: the flow of commit f724060 from R10's
+synthesis netlist, routed to the end with 0 violations, and signed off as
+routed, without the repair stage on the routed layout (`ECO_REPAIR=0`),
+whose own detailed route had not converged (runs/r12_route_to_signoff.rst).
+Its verdict is FAIL: slack, clocks and electrical are open on the items of
+signoff/pending, and record failed because runs/signoff.csv still held R8's
+figures, which a `--record` run of the figure-giving groups then replaced.
+R12's ec_cut was routed globally and then in detail down to 2
+violations, where its detailed route stayed from the 30th to the 42nd
+iteration and was still running when these figures were taken: ec_cut has no signed-off layout of
+the current floorplan, and its rows below and in signoff/pending keep
+run R8's figures, in the earlier floorplan.
+The committed RTL and flow differ from R12's in two changes that no routed
+layout has yet: the lane queue's head register (commit c2dab7f) and the
+repair stage on the final global routes (commit e38e7bb).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, run R8 |
+| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, run R12 |
 | Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,072 | same |
 | Throughput | 18 cycles a sample | 18 | same |
-| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, commit 8279920, run R8 |
-| Coverage of lines and branches | 90% | pass | `signoff` coverage group, run R8; CI of 8279920 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass, 4 survivors listed below | `signoff` mutants group, run R8 |
-| Logic cells | about 34,000 (ceiling 68,000) | 56,003, 6,510 flip-flops | `make synth`, commit 8279920, run R8 |
-| Die, ec_full | from synthesis at 45% | 2,326.56 x 1,391.04 um (3.236 mm2) | flow/tcl/outline.tcl, run R10 |
+| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, run R12 (commit f724060); committed RTL: `make signoff-function`, commit c2dab7f |
+| Coverage of lines and branches | 90% | 100% of lines, 99.3% of branches | `signoff` coverage group, run R12 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one proved equivalent), 18 of 20; 3 survivors listed below | `signoff` mutants group, run R12 |
+| Logic cells | about 34,000 (ceiling 68,000) | 56,003, 6,510 flip-flops (R12's netlist); 56,268 and 6,574 with the head register | `make synth`, runs R10 and E14 |
+| Die, ec_full | from synthesis at 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12 |
 | Die, ec_cut | top 12% removed, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | flow/tcl/outline.tcl, run R10 |
-| Utilization | 45% (full), 55% (cut), within 5 points | 44.0% and 52.1% at the clock tree (R11); 52.6% and 62.7% on R8's routed layout in its smaller outline | `make utilization`, runs R11 and R8 |
-| Setup, slow corner, 7.233 ns, func | no negative slack | R11 placed -0.788 ns (ec_full), -0.703 ns (ec_cut), clock tree -0.852 and -0.781 ns, after the route stage -5.701 and -1.297 ns (flow SDC, global-route parasitics); R8 routed -3.994 ns (515 endpoints) and -4.550 ns (536) | runs R11 and R8 (routed: `signoff` slack group) |
-| Hold, all corners | no negative slack | -0.082 ns fast, -0.173 ns slow (ec_full); -0.344 ns slow (ec_cut) | `signoff` slack group, run R8 |
-| Slew and capacitance | Liberty limits | over on 85 and 6 pins (ec_full), 287 and 40 (ec_cut) | `signoff` electrical group, run R8 |
-| Clock-pin slew, typical | 150 ps | 443.9 ps on 11 pins (ec_full), 291.3 ps on 16 (ec_cut) | `signoff` clocks group, run R8 |
-| Macro clock advance | about 0.8 ns | mean 0.972 ns (ec_full, slow), 0.974 ns (ec_cut): the twelve delay steps at the macro root end short of 0.8 with the slower leaves | clock tree stage report, run R11 |
-| Static IR drop, power | 3% per rail | pass | `signoff` ir and power groups, run R8 |
-| Scan | 8 chains, full scan | 8 chains of 785 to 787 flip-flops (placed, simulated) | `make checks`, commit f42f17c |
-| Routing, antennas, LVS | clean | pass on both levels | `signoff` routing, antenna and lvs groups, run R8 |
-| DRC | clean | pass on both levels | `signoff` drc group, run R8 |
-| Power, workload activity | none set | 111.9 mW (ec_full), 115.3 mW (ec_cut) | `signoff` power group, run R8 |
+| Utilization | 45% (full), 55% (cut), within 5 points | 44.7% (ec_full, routed) and 53.0% (ec_cut, after the route stage): standard cells over the core less the macros | `make utilization`, run R12 |
+| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full routed (R12, no routed repair): -2.876 ns, 584 endpoints, TNS -338.8 ns; after the route stage -1.351 ns (ec_full) and -0.911 ns (ec_cut) on the flow SDC and global-route parasitics; ec_cut routed in R8's floorplan -4.550 ns | `signoff` slack group, run R12; route_timing.rpt |
+| Hold, all corners | no negative slack | ec_full (R12): -0.069 ns fast on 45 endpoints, -0.036 ns typical, -0.027 ns slow; ec_cut (R8) -0.344 ns slow | `signoff` slack group |
+| Slew and capacitance | Liberty limits | ec_full (R12): slew over on 66 pins at the slow corner (worst 4.093 ns against 2.507) and 6 at the typical, capacitance within; ec_cut (R8) 287 slew and 40 capacitance | `signoff` electrical group |
+| Clock-pin slew, typical | 150 ps | ec_full (R12): 192.6 ps on 3 of 6,510 pins; ec_cut (R8) 291.3 ps on 16 | `signoff` clocks group |
+| Macro clock advance | about 0.8 ns | ec_full (R12, routed, placement estimates): mean 1.021 ns, 0.853 to 1.267 ns; the twelve delay steps at the macro root end short of 0.8 | `make checks` clock report, run R12 |
+| Static IR drop, power | 3% per rail | ec_full (R12): 0.154% VDD, 0.181% VSS, pass | `signoff` ir and power groups |
+| Scan | 8 chains, full scan | 8 chains of 813 to 815 flip-flops on R12's routed ec_full, shifted in simulation | `make checks` scan-sim, run R12 |
+| Routing, antennas, LVS | clean | pass on ec_full (R12) and on ec_cut (R8) | `signoff` routing, antenna and lvs groups |
+| DRC | clean | pass on ec_full (R12) and on ec_cut (R8) | `signoff` drc group |
+| Power, workload activity | none set | 103.3 mW (ec_full, R12); 115.3 mW (ec_cut, R8) | `signoff` power group |
 
 ## Open items
 
-- Timing is not closed on either outline. Run R8 missed setup by about 4 ns
-  on the routed layout because the placer spread units across the macro
-  rows; the flow now places each band in a fence of its own (run R10).
-  R10's route stage did not converge; in run R11 it does, after three
-  changes: the clock tree's buffers sized by level (R10's tree was
-  sg13g2_buf_16 throughout, 85,200 um2 on ec_cut), scan_en's paths bounded
-  by the shift period in the flow SDC (no sign-off mode times them, and
-  they were 2,816 of 3,003 setup misses after the tree), and an east
-  channel beside u_state (runs/r11_tree_and_channel.rst). After the route
-  stage's repair, slack on global-route parasitics is -5.701 ns on ec_full
-  and -1.297 ns on ec_cut: nets of lane 1's band above u_state detour at
-  global route (244 nets on ec_full). Trial E10, u_err and u_state five
-  rows lower so that lane 1's band there is as tall as lane 0's under
-  u_echo, gave -1.205 and -0.984 ns at the same point; the committed flow
-  takes it after R11, and no layout with it is routed in detail. The
-  worst functional paths left run from a lane's estimate queue to the
-  engine's input and through the lanes' accumulators, whose rounding add
-  is mapped as a 25-level ripple chain.
-- No layout of the current floorplan is routed in detail. R11's detailed
-  route converged slowly: ec_full had 109 violations (Metal2 shorts and
-  spacing, mostly) after 20 iterations and about 3 hours, ec_cut 1,794
-  after 10, where R9's earlier layout had none after 7. Both were stopped.
-  The route stage's global route takes Metal2 and Metal3 at an adjustment
-  of 0.3, lowered from 0.5 against R10's overflow. With that overflow
-  gone, 0.5 on Metal2 still converges at global route with 14% more
-  detoured guide length (trial E11); it is the next detailed-route trial
-  (runs/r11_tree_and_channel.rst, sections 6 and 7).
-- The repair stage on the routed layout (flow/tcl/extract.tcl, eco.tcl) is
-  in the flow but has run only on R9's routed ec_full, where it routed with
-  0 violations and 0 antenna nets and took hold to +0.050 ns on the nominal
-  extraction; its setup repair can only resize, since buffering fails on
-  extracted parasitics (RSZ-0075). It is meant for misses of the kind R8
-  showed in hold, slew and capacitance.
-- signoff/pending still holds R8's figures, the last sign-off run. R8's
-  clock-pin slew miss came from a tree node in the center band driving a
-  register that the placer had put in lane 1's band; the fences keep such
-  registers in their band, but no routed layout has checked it.
-- The committed flow does not reproduce R8's or R9's layouts any more: the
-  floorplan, the outline and the route stage's layer adjustments changed.
+- Timing is not closed. R12's routed ec_full misses setup by 2.876 ns at
+  sign-off (584 endpoints). The worst paths run from lane 1's estimate
+  queue through its read multiplexer to the engine's input register,
+  about 1.6 mm across the upper macro row, where weak gates drive the
+  crossing. Next come the lane multipliers' first stage (sum and carry of
+  u_cmul, about 31 gate levels) and the step unit's pair registers; on
+  these the capture clock often arrives earlier than the launch clock,
+  since register latencies spread over 0.604 ns (3.001 to 3.604 ns at the
+  slow corner). Records: runs/r11_tree_and_channel.rst and
+  runs/r12_route_to_signoff.rst.
+- The repair stage on the routed layout (flow/tcl/eco.tcl) ran on R12's
+  ec_full and took setup from -2.154 to -2.015 ns on the nominal extraction
+  (it could not buffer the queue path, RSZ-0075) and hold to +0.050 ns.
+  Routing the 2,556 nets that it changed began with 55,465 violations, and
+  that detailed route had not converged when R12's layouts went to
+  sign-off, so R12 was signed off as routed (`ECO_REPAIR=0`). The
+  repair stage needs fewer changed nets, or the repair done before the
+  detailed route.
+- Two changes after R12 have no routed layout yet. The lane queue's head
+  word now stands in a register of its own (commit c2dab7f), so that
+  the crossing to the engine runs between registers; it keeps every port's
+  word in every cycle (twelve runs, with a simulation assertion against
+  the old read multiplexer, coverage and mutants as before). The route
+  stage is followed by a repair on the final global routes in a session of
+  its own (commit e38e7bb): the router's antenna repair had taken
+  R12's ec_full from -0.786 to -1.351 ns after the stage's timing repair,
+  and the new stage brought it to -0.566 ns (trial E13).
+- The route stage's global route at 0.5 on Metal2 has little margin: on
+  the netlist with the head register (trial E14) its first route needed 42
+  extra iterations and the incremental route after repair_design stopped
+  with GRT-0232. R12 passed it with 6.
+- ec_cut of the current floorplan has no signed-off layout: R12's detailed
+  route held 2 violations from its 30th to its 42nd iteration and was
+  still running when these figures were taken.
+- The macro clock advance is about 1.0 ns against the plan's 0.8 ns:
+  twelve delay steps at the macro root are not enough, and the rows
+  differ by up to 0.4 ns (lane 0's weights 1.14 ns, lane 1's 0.85 ns).
 - The size is 1.65 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
-- Four mutants survive in the sign-off run of R8: a Booth digit of the lane
-  multiplier (`rtl/ec_cmul.sv:154`), the operand load enable of the update
-  pass (`rtl/ec_lane.sv:292`), a bit of the engine's fill counter
-  (`rtl/ec_fft.sv:100`), and `u_lane0.active` stuck at 1 in the update-busy
-  term (`rtl/ec_lane.sv:152`), new in this run. Read from the RTL, the
-  fourth reaches only the step unit's clock-gate enable, since the lane's
-  update slots also test `active`; it keeps the step unit clocked between
-  update passes, where nothing reads its outputs without their valid. That
-  makes it a power-only change, so no test was added; it was not simulated
-  with every output logged as the others were. For the first three, every top output was logged in every cycle
-  of all twelve runs with each one switched on and equalled the unmutated
-  design's. The reasons found: the Booth row builder tests the digit's "one"
-  flag before its "two" flag; the load enable only saves power, since every
-  operand used is loaded in the cycle before its use either way; the counter
-  bit raises the engine's valid 16 times in the first period after reset,
-  which the sequencer ignores. No formal proof of this was completed.
-- RTL freeze is not declared: the routed timing may still call for RTL
-  changes, in the lane's estimate path to the engine or its accumulators
-  (run R11's worst paths).
-- The sign-off verdict of run R8 is FAIL on both levels, on slack, clocks and
-  electrical, and on record, for which runs/signoff.csv had no row yet; every
-  other group passed or had nothing to judge (rebuilt, frozen, levels,
-  faults). The three misses now stand in signoff/pending with their figures
-  (a run of those three groups on ec_full reads them OPEN), and a
-  `--record` run wrote runs/signoff.csv.
-  Excerpts: runs/r8_signoff_ec_full.txt and runs/r8_signoff_ec_cut.txt.
+- Three mutants survive in R12's sign-off run: the operand load enable of
+  the update pass (`rtl/ec_lane.sv:292`), a bit of the engine's fill
+  counter (`rtl/ec_fft.sv:100`), and `u_lane0.active` stuck at 1 in the
+  update-busy term (`rtl/ec_lane.sv:152`). The sign-off command proved
+  a fourth, a Booth digit of the lane multiplier (`rtl/ec_cmul.sv:154`),
+  equivalent in this run; in the function groups of the committed RTL it
+  is counted as a survivor. Read from the RTL, the third reaches only the
+  step unit's clock-gate enable, since the lane's update slots also test
+  `active`; it keeps the step unit clocked between update passes, where
+  nothing reads its outputs without their valid. That makes it a
+  power-only change, so no test was added; it was not simulated with
+  every output logged as the others were. For the first two and the
+  Booth digit, every top output was logged in every cycle of all twelve
+  runs with each one switched on and equalled the unmutated design's. The
+  reasons found: the Booth row builder tests the digit's "one" flag before
+  its "two" flag; the load enable only saves power, since every operand
+  used is loaded in the cycle before its use either way; the counter bit
+  raises the engine's valid 16 times in the first period after reset,
+  which the sequencer ignores. No formal proof of the load enable or the
+  counter bit was completed.
+- RTL freeze is not declared. The routed timing calls for RTL work beyond
+  the head register: the lane multiplier's first stage is deeper than the
+  period allows at the slow corner once the clock tree's skew is counted
+  (R12 -0.823 ns after the tree, E14 -1.915 ns), and the head register has
+  not yet been through a routed layout.
 - Two timing details differ between the RTL and the model and are not reached
   by any run: when STATUS.underrun becomes readable after a ring read, and
   which ring reads an ALIGN accepted in the same cycles affects. The
@@ -146,8 +147,9 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make synth`, `make synth-units` | flat synthesis, and the per-unit count |
 | `make place`, `make grt`, `make image` | ec_full through placement, global route and the layout picture |
 | `make place-cut` | the same for ec_cut |
-| `make cts`, `make route`, `make eco`, `make gds` | ec_full through the clock tree, detailed route (with fill), repair on the extracted routed layout, and GDS; `route-cut`, `eco-cut` and `gds-cut` for ec_cut |
+| `make cts`, `make route`, `make eco`, `make gds` | ec_full through the clock tree, the route stage and its repair on the final global routes, detailed route (with fill), repair on the extracted routed layout, and GDS; `route-cut`, `eco-cut` and `gds-cut` for ec_cut |
 | `make final` | both outlines to GDS, routed timing one mode and corner a session, and the routed pictures |
+| `make final ECO_REPAIR=0` | the same without the repair stage on the routed layout, as run R12 was signed off |
 | `make signoff` | `make final`, the own checks, then the sign-off command on both levels, each in build/signoff/LEVEL |
 | `make check-pins` | proves that W, E and S pins keep their positions and N pins their order |
 | `make checks` | the project's own checks: scan shift simulation of both outlines, four-state reset simulation, utilization by outline, pin proof, clock report, targets the sign-off command does not measure (doc/checks.rst) |
