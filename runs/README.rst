@@ -60,6 +60,7 @@ R12  f724060         sign-off      -2.876    -338.8     -0.069   0         0    
 E13  trial           route stage   -0.566    -23.4      +0.030   0         n/a  n/a
 E14  trial           clock tree    -1.915    -46.3      +0.028   n/a       n/a  n/a
 E14  trial           route stage   failed    failed     n/a      0         n/a  n/a
+E15  trial           route stage   failed    failed     n/a      0         n/a  n/a
 ===  ==============  ============  ========  =========  =======  ========  ===  ==========
 
 2. Records
@@ -101,4 +102,5 @@ The records are in the files beside this one:
   and trials E13 (timing repair on the final global routes, a stage of its
   own; its route-stage row is that stage's result on R12's database) and
   E14 (the lane queue's head register; its route stage stopped with
-  GRT-0232 after a first global route with 0 overflow).
+  GRT-0232 after a first global route with 0 overflow) and E15 (the same
+  at 0.4 on Metal2, which stopped there too).

@@ -175,21 +175,8 @@ is the stage flow/tcl/global_repair.tcl (9_repair) of commit e38e7bb,
 run once on R12's ec_full route stage database; its layout was not routed
 in detail.
 
-7. Next steps
-=============
-
-* Route the committed RTL and flow (head register, the repair stage on
-  the final global routes) on both outlines, with a margin at the route
-  stage's global route: E14 shows that 0.5 on Metal2 is near its limit.
-* The lane multipliers' first stage and the clock skew between gated
-  branches of a unit: the paths of u_lane0.u_cmul miss by up to 1.9 ns
-  after the tree, with the capture clock about 0.5 ns early.
-* A repair on the routed layout that changes fewer nets, or none, so that
-  its detailed route converges; R12's changed 2,556.
-* ec_cut's detailed route, stalled on its last violations.
-
-8. Trial E14, the lane queue's head register
-============================================
+7. Trials E14 and E15, the lane queue's head register
+=====================================================
 
 E14 takes the RTL change of commit c2dab7f (the queue's head word in a
 register of its own, doc/plan.rst sections 2.2 and 6.1) with the flow of
@@ -214,3 +201,29 @@ incremental route after repair_design failed with GRT-0232 (routing
 congestion too high). E14 was not routed further. The route stage at 0.5
 on Metal2 therefore has little margin: the placement of a netlist with
 64 more flip-flops did not pass it.
+
+Trial E15 ran the route stage of commit e38e7bb on E14's clock tree
+database with 0.4 on Metal2 (``GRT_ADJUST_METAL2=0.4`` on make's command
+line). The first global route reached no overflow after 22 extra
+iterations, but slack before the repair was -15.310 ns (TNS -654.5 ns):
+gates of lane 0's multiplier (u_lane0.u_cmul, toward its sum and carry
+registers) drove 0.32 to 0.34 pF each, nets of one band that the router
+took far round their pins. The setup repair reached -9.738 ns, and the
+incremental route after the hold repair stopped with GRT-0232. R12's
+route stage read -1.863 ns before its repair, the worst of all paths.
+That points at the placement of the head-register netlist in lane 0's
+band rather than at the layer adjustment; the cause in that placement was
+not found here.
+
+8. Next steps
+=============
+
+* Find why lane 0's band of the head-register netlist routes with such
+  detours (E14, E15) before routing the committed RTL and flow in detail;
+  read its congestion map and placement density against R12's.
+* The lane multipliers' first stage and the clock skew between gated
+  branches of a unit: the paths of u_lane0.u_cmul miss by up to 1.9 ns
+  after the tree, with the capture clock about 0.5 ns early.
+* A repair on the routed layout that changes fewer nets, or none, so that
+  its detailed route converges; R12's changed 2,556.
+* ec_cut's detailed route, stalled on its last violations.

@@ -92,10 +92,13 @@ repair stage on the final global routes (commit e38e7bb).
   its own (commit e38e7bb): the router's antenna repair had taken
   R12's ec_full from -0.786 to -1.351 ns after the stage's timing repair,
   and the new stage brought it to -0.566 ns (trial E13).
-- The route stage's global route at 0.5 on Metal2 has little margin: on
-  the netlist with the head register (trial E14) its first route needed 42
-  extra iterations and the incremental route after repair_design stopped
-  with GRT-0232. R12 passed it with 6.
+- The committed RTL does not pass the route stage yet. On the netlist with
+  the head register (trial E14) the first global route needed 42 extra
+  iterations at 0.5 on Metal2 (R12: 6) and the incremental route after
+  repair_design stopped with GRT-0232; at 0.4 (trial E15) the first route
+  converged, but nets of lane 0's multiplier were taken far round their
+  pins (-15.3 ns before repair) and a later incremental route stopped the
+  same way. Lane 0's band in that placement is the next thing to read.
 - ec_cut of the current floorplan has no signed-off layout: R12's detailed
   route held 2 violations from its 30th to its 42nd iteration and was
   still running when these figures were taken.
