@@ -151,10 +151,7 @@ the engine has written lane 1's last history word in cycle 141. The product
 takes two pipeline stages and the accumulation one more, so lane 0's bin
 k = 2s is ready for the engine from cycle 146 + 8s and lane 1's bin k = 2s + 1
 from cycle 156 + 8s. Each lane keeps its finished bins in its own queue of 8
-words. The word at the queue's head stands in a register of its own, loaded
-in the cycle before with the word that the next cycle's read pointer
-selects, so that the route from the lane to the engine's input, across a
-macro row, starts at a flip-flop (section 6.1). The engine takes Y_k in natural order from push 192, one push a cycle
+words. The engine takes Y_k in natural order from push 192, one push a cycle
 from cycle 196 while bins are ready. From bin 15 on, lane 1 paces the pushes,
 and bin 63 is pushed in cycle 404. The two queues hold at most 13 words
 together, 7 of them in lane 0's queue.
@@ -547,12 +544,14 @@ of a lane and the twiddle multiply of the engine exceed this, so each takes two
 stages, paid from the loop (section 2.5).
 
 A word that crosses a macro row between a lane's band and the center band
-starts at a register and ends at one, or at a short multiplexer before it.
-In run R12's ec_full layout the estimate word from lane 1's queue crossed
-about 1.6 mm (Manhattan) to the engine's input register, through the
-queue's read multiplexer, and missed setup by 2.876 ns at sign-off. The
-queue's head register (section 2.2) puts that crossing between two
-registers.
+should start at a register and end at one, or at a short multiplexer
+before it. The estimate word from a lane's queue does not: it leaves
+through the queue's read multiplexer. In run R12's ec_full layout it
+crossed about 1.6 mm (Manhattan) from lane 1's band to the engine's input
+register and missed setup by 2.876 ns at sign-off. A head register for
+the queue, loaded a cycle ahead so that every port keeps its word in every
+cycle, was tried (commit c2dab7f) and taken out again: the placement of
+its netlist did not pass the route stage (trials E14 and E15, runs/r12_route_to_signoff.rst).
 
 6.2 SRAM read
 -------------

@@ -631,55 +631,7 @@ module ec_lane #(
   end
 
   assign estimate_valid = (queue_count != 4'd0);
-
-  // The head word is held in a register of its own, loaded with the word
-  // at the read pointer of the next cycle, so that the route to the engine's
-  // input, across the macro row, starts at a flip-flop. Read from the
-  // entries and the rounding register, that route ran through the read
-  // multiplexer's gates and missed setup by 2.015 ns after repair on the
-  // routed layout (run R12). The port gives the same word in every cycle.
-  logic [2:0]  next_read_pointer;
-  logic [31:0] head_next;
-  logic [31:0] head_word;
-  logic        head_clock;
-
-  assign next_read_pointer = queue_read_pointer + {2'd0, estimate_pop};
-
-  always_comb begin
-    if (queue_push && queue_write_pointer == next_read_pointer) begin
-      head_next = queue_word;
-    end else if (round_valid && round_pointer == next_read_pointer) begin
-      head_next = round_word;
-    end else begin
-      head_next = queue_entry[next_read_pointer];
-    end
-  end
-
-  ec_clock_gate u_gate_head (
-    .clk         (clk),
-    .enable      (queue_push | estimate_pop | round_valid | reset_open),
-    .test_enable (scan_mode),
-    .gclk        (head_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    head_word <= head_next;
-  end
-
-  assign estimate_word = head_word;
-
-`ifndef SYNTHESIS
-  // The word that the read multiplexer gave before the head register
-  logic [31:0] read_word;
-
-  assign read_word = (round_valid && round_pointer == queue_read_pointer) ? round_word : queue_entry[queue_read_pointer];
-
-  always_ff @(posedge clk) begin
-    if (rst_n && estimate_valid) begin
-      assert (head_word == read_word);
-    end
-  end
-`endif
+  assign estimate_word = (round_valid && round_pointer == queue_read_pointer) ? round_word : queue_entry[queue_read_pointer];
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
