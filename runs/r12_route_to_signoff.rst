@@ -213,7 +213,9 @@ incremental route after the hold repair stopped with GRT-0232. R12's
 route stage read -1.863 ns before its repair, the worst of all paths.
 That points at the placement of the head-register netlist in lane 0's
 band rather than at the layer adjustment; the cause in that placement was
-not found here.
+not found here. The head register was taken out of the RTL again (commit
+93a9ec2), so that the committed RTL is R12's, whose route stage
+passes.
 
 8. Next steps
 =============

@@ -36,19 +36,21 @@ violations, where its detailed route stayed from the 30th to the 42nd
 iteration and was still running when these figures were taken: ec_cut has no signed-off layout of
 the current floorplan, and its rows below and in signoff/pending keep
 run R8's figures, in the earlier floorplan.
-The committed RTL and flow differ from R12's in two changes that no routed
-layout has yet: the lane queue's head register (commit c2dab7f) and the
-repair stage on the final global routes (commit e38e7bb).
+The committed RTL is R12's. The committed flow adds a repair stage on the
+final global routes (commit e38e7bb), which has run on R12's route-stage
+database only (trial E13). A head register for the lane queue (commit
+c2dab7f) was taken out again (commit 93a9ec2), since its netlist did
+not pass the route stage (trials E14 and E15).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, run R12 |
 | Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,072 | same |
 | Throughput | 18 cycles a sample | 18 | same |
-| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, run R12 (commit f724060); committed RTL: `make signoff-function`, commit c2dab7f |
+| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, run R12 (commit f724060)|
 | Coverage of lines and branches | 90% | 100% of lines, 99.3% of branches | `signoff` coverage group, run R12 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one proved equivalent), 18 of 20; 3 survivors listed below | `signoff` mutants group, run R12 |
-| Logic cells | about 34,000 (ceiling 68,000) | 56,003, 6,510 flip-flops (R12's netlist); 56,268 and 6,574 with the head register | `make synth`, runs R10 and E14 |
+| Logic cells | about 34,000 (ceiling 68,000) | 56,003, 6,510 flip-flops (R12's netlist); 56,268 and 6,574 in trial E14's netlist with the head register | `make synth`, runs R10 and E14 |
 | Die, ec_full | from synthesis at 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12 |
 | Die, ec_cut | top 12% removed, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | flow/tcl/outline.tcl, run R10 |
 | Utilization | 45% (full), 55% (cut), within 5 points | 44.7% (ec_full, routed) and 53.0% (ec_cut, after the route stage): standard cells over the core less the macros | `make utilization`, run R12 |
@@ -83,22 +85,23 @@ repair stage on the final global routes (commit e38e7bb).
   sign-off, so R12 was signed off as routed (`ECO_REPAIR=0`). The
   repair stage needs fewer changed nets, or the repair done before the
   detailed route.
-- Two changes after R12 have no routed layout yet. The lane queue's head
-  word now stands in a register of its own (commit c2dab7f), so that
-  the crossing to the engine runs between registers; it keeps every port's
-  word in every cycle (twelve runs, with a simulation assertion against
-  the old read multiplexer, coverage and mutants as before). The route
-  stage is followed by a repair on the final global routes in a session of
-  its own (commit e38e7bb): the router's antenna repair had taken
-  R12's ec_full from -0.786 to -1.351 ns after the stage's timing repair,
-  and the new stage brought it to -0.566 ns (trial E13).
-- The committed RTL does not pass the route stage yet. On the netlist with
-  the head register (trial E14) the first global route needed 42 extra
-  iterations at 0.5 on Metal2 (R12: 6) and the incremental route after
-  repair_design stopped with GRT-0232; at 0.4 (trial E15) the first route
-  converged, but nets of lane 0's multiplier were taken far round their
-  pins (-15.3 ns before repair) and a later incremental route stopped the
-  same way. Lane 0's band in that placement is the next thing to read.
+- The route stage is now followed by a repair on the final global routes
+  in a session of its own (commit e38e7bb): the router's antenna repair
+  had taken R12's ec_full from -0.786 to -1.351 ns after the stage's
+  timing repair, and the new stage brought it to -0.566 ns (trial E13).
+  No layout with it is routed in detail.
+- The lane queue's head word in a register of its own, loaded a cycle
+  ahead so that the crossing to the engine runs between registers and
+  every port keeps its word in every cycle (commit c2dab7f: twelve runs
+  with a simulation assertion against the old read multiplexer, coverage
+  and mutants as before), was taken out again (commit 93a9ec2). Its
+  netlist did not pass the route stage: at 0.5 on Metal2 (trial E14) the
+  first global route needed 42 extra iterations (R12: 6) and the
+  incremental route after repair_design stopped with GRT-0232; at 0.4
+  (trial E15) the first route converged, but nets of lane 0's multiplier
+  were taken far round their pins (-15.3 ns before repair) and a later
+  incremental route stopped the same way. Lane 0's band in that placement
+  is the next thing to read.
 - ec_cut of the current floorplan has no signed-off layout: R12's detailed
   route held 2 violations from its 30th to its 42nd iteration and was
   still running when these figures were taken.
@@ -126,11 +129,11 @@ repair stage on the final global routes (commit e38e7bb).
   raises the engine's valid 16 times in the first period after reset,
   which the sequencer ignores. No formal proof of the load enable or the
   counter bit was completed.
-- RTL freeze is not declared. The routed timing calls for RTL work beyond
-  the head register: the lane multiplier's first stage is deeper than the
-  period allows at the slow corner once the clock tree's skew is counted
-  (R12 -0.823 ns after the tree, E14 -1.915 ns), and the head register has
-  not yet been through a routed layout.
+- RTL freeze is not declared. The routed timing calls for RTL work: the
+  lane queue's crossing to the engine (the head register above), and the
+  lane multiplier's first stage, which is deeper than the period allows at
+  the slow corner once the clock tree's skew is counted (R12 -0.823 ns
+  after the tree, E14 -1.915 ns).
 - Two timing details differ between the RTL and the model and are not reached
   by any run: when STATUS.underrun becomes readable after a ring read, and
   which ring reads an ALIGN accepted in the same cycles affects. The
