@@ -173,7 +173,11 @@ and buffering gave -0.481 ns (TNS -5.8 ns) before the route and
 antenna violations left for the detailed route stage's own rounds. That
 is the stage flow/tcl/global_repair.tcl (9_repair) of commit e38e7bb,
 run once on R12's ec_full route stage database; its layout was not routed
-in detail.
+in detail. On R12's ec_cut route stage database the same stage gave
+-0.876 ns (TNS -24.0 ns) against -0.911 ns (TNS -22.0 ns), and hold
+-0.029 ns after its incremental route, against a margin of 0.03 ns in
+its repair: on ec_cut the stage gains little, and its hold needs a
+wider margin.
 
 7. Trials E14 and E15, the lane queue's head register
 =====================================================
