@@ -165,6 +165,17 @@ GRT_ADJUST_METAL3     := 0.3
 GRT_ADJUST_UPPER      := 0.05
 GRT_OVERFLOW_LIMIT    := 20
 
+# Capacitance of the signal layers in estimates on global routes, against
+# the platform's (route_common.tcl gives the calibration, run R12)
+GRT_CAP_SCALE_SLOW    := 1.34
+GRT_CAP_SCALE_FAST    := 0.80
+
+# Hold margin of the repair on the final global routes (stage 9_repair).
+# At the route stage's 0.03 ns the routed ec_full of run R12 missed hold at
+# sign-off's fast corner by 0.069 ns (scan data inputs beside u_ring), and
+# ec_cut after this repair read -0.029 ns on its own global routes (trial E13)
+GRT_REPAIR_HOLD_MARGIN_NS := 0.1
+
 # Antenna diodes beside the macros' inputs and the gates they drive, then
 # the router's own repair on what is left
 ANTENNA_CELL          := sg13g2_antennanp
@@ -176,6 +187,13 @@ ANTENNA_MARGIN_PCT    := 10
 # ------------------------------------------------------------------------------
 
 DRT_THREADS           := 7
+# The router's iterations are capped, and the nets named in violations that
+# are left are routed again from their guides up to DRT_REROUTE_ROUNDS times:
+# ec_cut of run R12 held two shorts on Metal3 from the 30th iteration to the
+# 46th, at 20 to 46 minutes an iteration, where ec_full had reached none
+# after 22
+DRT_END_ITER          := 30
+DRT_REROUTE_ROUNDS    := 2
 FILL_CELLS            := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ------------------------------------------------------------------------------
@@ -183,8 +201,11 @@ FILL_CELLS            := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # ------------------------------------------------------------------------------
 
 # 1 repairs timing on the extracted routed layout and routes it again;
-# 0 passes the routed layout on unchanged
-ECO_REPAIR            := 1
+# 0 passes the routed layout on unchanged. It is 0: on ec_full of run R12
+# this repair changed 2,556 nets, whose detailed route started at 55,465
+# violations and had 21,610 left after three iterations, so that the stage
+# did not end; the repair runs on the final global routes (9_repair) instead
+ECO_REPAIR            := 0
 # The extraction is nominal; sign-off's slow corner takes about 11% more RC
 ECO_SETUP_MARGIN_NS   := 0.2
 ECO_HOLD_MARGIN_NS    := 0.05

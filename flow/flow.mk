@@ -17,7 +17,8 @@ PLACE_VARIABLES := $(filter-out $(LATE_VARIABLES),$(FLOW_VARIABLES))
 
 # Each later stage leaves out the settings of the stages after it
 CTS_VARIABLES    := $(filter-out GRT_% ANTENNA_% DRT_% ECO_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
-ROUTE_VARIABLES  := $(filter-out DRT_% ECO_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
+ROUTE_VARIABLES  := $(filter-out GRT_REPAIR_% DRT_% ECO_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
+REPAIR_VARIABLES := $(filter-out DRT_% ECO_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
 DETAIL_VARIABLES := $(filter-out ECO_% GDS_% RCX_%,$(FLOW_VARIABLES))
 ECO_VARIABLES    := $(filter-out GDS_% RCX_%,$(FLOW_VARIABLES))
 
@@ -211,13 +212,13 @@ $(BUILD)/%/9_grt.odb: $(BUILD)/%/9_grt.key $(BUILD)/%/8_cts.odb
 	$(call openroad,$*,$(TCL)/route_repair.tcl,9_grt)
 
 $(BUILD)/%/9_repair.key: $(BUILD)/%/9_grt.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/global_repair.tcl $(TCL)/route_common.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/global_repair.tcl $(TCL)/route_common.tcl $(FLOW_SDC) constraints/func.sdc,$(REPAIR_VARIABLES))
 
 $(BUILD)/%/9_repair.odb: $(BUILD)/%/9_repair.key $(BUILD)/%/9_grt.odb
 	$(call openroad,$*,$(TCL)/global_repair.tcl,9_repair)
 
 $(BUILD)/%/10_drt.key: $(BUILD)/%/9_repair.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/detail_route.tcl $(TCL)/route_common.tcl,$(DETAIL_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/detail_route.tcl $(TCL)/route_common.tcl $(TCL)/detail_common.tcl,$(DETAIL_VARIABLES))
 
 $(BUILD)/%/10_drt.odb: $(BUILD)/%/10_drt.key $(BUILD)/%/9_repair.odb
 	$(call openroad,$*,$(TCL)/detail_route.tcl,10_drt)
@@ -229,7 +230,7 @@ $(BUILD)/%/10_drt.spef: $(BUILD)/%/10_drt.spef.key $(BUILD)/%/10_drt.odb
 	$(call openroad,$*,$(TCL)/extract.tcl,10_extract)
 
 $(BUILD)/%/11_eco.key: $(BUILD)/%/10_drt.spef.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/eco.tcl $(TCL)/route_common.tcl $(FLOW_SDC) constraints/func.sdc,$(ECO_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/eco.tcl $(TCL)/route_common.tcl $(TCL)/detail_common.tcl $(FLOW_SDC) constraints/func.sdc,$(ECO_VARIABLES))
 
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/11_eco.key $(BUILD)/%/10_drt.spef
 	$(call openroad,$*,$(TCL)/eco.tcl,11_eco)

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_common.tcl]
+source [file join [file dirname [info script]] detail_common.tcl]
 
 load_stage 10_drt 0
 

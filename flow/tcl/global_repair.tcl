@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] route_common.tcl]
 # with EST-0104 (inconsistent parasitics state), so it runs here, in a
 # session of its own on the saved database.
 load_stage 9_grt 0
+set_routed_parasitics
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -28,7 +29,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_NS) -skip_pin_swap -skip_buffer_removal \
     -sequence sizeup,swap,buffer
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_NS)
+repair_timing -hold -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN_NS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::reports/repair_congestion.rpt
 if {[catch {check_placement -verbose} message]} {

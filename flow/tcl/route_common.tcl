@@ -10,6 +10,32 @@ proc set_layer_adjustments {} {
     set_global_routing_layer_adjustment Metal5 $::env(GRT_ADJUST_UPPER)
 }
 
+# Capacitance of the signal layers for estimates on global routes. The
+# platform's values (setRC.tcl) underestimate the long nets of this block:
+# on ec_full of run R12, nets of more than 20 fF at global route carried
+# 17 to 23% more once routed and extracted, and nets of 5 to 20 fF 9% less
+# (tools/spef_compare.py). Sign-off's slow corner adds 12% to the
+# extraction and its fast corner takes 12% off, so the slow corner gets
+# 1.2 x 1.12 and the fast corner, where hold paths run on short nets,
+# 0.91 x 0.88. Resistance stays the platform's, which is above the
+# extraction's on nets of more than 100 fF.
+proc set_routed_parasitics {} {
+    set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set text [read $file]
+    close $file
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        set pattern "^set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)\\s*$"
+        if {![regexp -line $pattern $text -> resistance capacitance]} {
+            flow_fail "setRC.tcl gives no resistance and capacitance for $layer"
+        }
+        foreach corner {slow fast} {
+            set scale $::env(GRT_CAP_SCALE_[string toupper $corner])
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+    }
+}
+
 # Global route on the signal layers; writes the usage table to REPORT and
 # returns the router's text
 proc route_globally {congestion report} {
@@ -78,47 +104,4 @@ proc timing_summary {} {
     report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3
     report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
     return [sta::redirect_string_end]
-}
-
-# Detailed route; returns the violations left after the router's last
-# iteration, with their list in reports/NAME.rpt
-proc route_in_detail {name} {
-    utl::teeStringBegin
-    detailed_route -output_drc $::reports/$name.rpt -verbose 1
-    set text [utl::teeStringEnd]
-    set counts [regexp -all -inline -line {Number of violations = (\d+)} $text]
-    if {![llength $counts]} {
-        flow_fail "detailed route gave no count of violations"
-    }
-    return [lindex $counts end]
-}
-
-proc antenna_violations {report} {
-    utl::teeStringBegin
-    check_antennas -report_file $::reports/$report
-    set text [utl::teeStringEnd]
-    if {![regexp {Found (\d+) net violations} $text -> nets]} {
-        flow_fail "check_antennas gave no count"
-    }
-    return $nets
-}
-
-# Detailed route, then up to two rounds of diodes where check_antennas
-# finds a violation; the fill makes way for the diodes. Returns the rounds,
-# the router's violations and the antenna nets; reports start with PREFIX.
-proc route_with_antennas {prefix} {
-    set round 1
-    set violations [route_in_detail ${prefix}_drc_$round]
-    set antennas [antenna_violations ${prefix}_antenna.rpt]
-    while {$antennas > 0 && $round <= 2} {
-        puts "Antenna violations on $antennas nets after round $round"
-        remove_fillers
-        repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
-        filler_placement [env_list FILL_CELLS]
-        global_connect
-        incr round
-        set violations [route_in_detail ${prefix}_drc_$round]
-        set antennas [antenna_violations ${prefix}_antenna.rpt]
-    }
-    return [list $round $violations $antennas]
 }

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] route_common.tcl]
 
 load_stage 8_cts 0
+set_routed_parasitics
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
