@@ -194,6 +194,8 @@ DRT_THREADS           := 7
 # after 22
 DRT_END_ITER          := 30
 DRT_REROUTE_ROUNDS    := 2
+# Rounds of diodes and detailed route where check_antennas finds a violation
+DRT_ANTENNA_ROUNDS    := 2
 FILL_CELLS            := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ------------------------------------------------------------------------------

@@ -73,14 +73,15 @@ proc antenna_violations {report} {
     return $nets
 }
 
-# Detailed route, then up to two rounds of diodes where check_antennas
-# finds a violation; the fill makes way for the diodes. Returns the rounds,
-# the router's violations and the antenna nets; reports start with PREFIX.
+# Detailed route, then up to DRT_ANTENNA_ROUNDS rounds of diodes where
+# check_antennas finds a violation; the fill makes way for the diodes.
+# Returns the rounds, the router's violations and the antenna nets;
+# reports start with PREFIX.
 proc route_with_antennas {prefix} {
     set round 1
     set violations [route_in_detail ${prefix}_drc_$round]
     set antennas [antenna_violations ${prefix}_antenna.rpt]
-    while {$antennas > 0 && $round <= 2} {
+    while {$antennas > 0 && $round <= $::env(DRT_ANTENNA_ROUNDS)} {
         puts "Antenna violations on $antennas nets after round $round"
         remove_fillers
         repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
