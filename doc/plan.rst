@@ -866,3 +866,24 @@ word received must equal the model's word for the same block (low 6 bits) and
 bin, each drop count must equal the frame words not received since the
 previous header 1, and read responses must equal the model's. The design
 review names the run that covers each finding.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at the files of rtl/ that made the synthesis netlist of
+runs R10 to R14 (commit 06020da; commit 93a9ec2 restored them). Its
+testbench passes all twelve runs, coverage is 100% of lines and 99.3% of
+branches with no exclusion, and the mutant counts are in the README. From
+the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message and in the record of the run
+that takes it.
+
+Two reports already give such reasons, and neither change is made yet:
+
+* The estimate word crosses from a lane's queue read multiplexer to the
+  engine's input register across the upper macro row (section 6.1): the
+  worst path of runs R12 and R14 at every stage after global route.
+* The first stage of the lane multiplier (ec_cmul, Booth rows and their
+  carry-save tree) is 32 cells deep, and its register's last gate drives a
+  long wire: -1.837 ns on lane 0 in run R14 after the repair on the final
+  global routes, on the calibrated estimate (runs/r14_calibrated_route.rst).

@@ -9,59 +9,67 @@ Each row is one run of the flow on the full outline (ec_full) at the slow
 corner, with ideal clocks before the clock tree. Slack is from the flow's own
 SDC (constraints/flow.sdc) after placement or global route, not from sign-off.
 Run R6 gives functional-mode slack (constraints/func.sdc) instead.
-Overflow is the global router's total. Area is the standard-cell area that the
+From run R14 on, route-stage rows give slack after the repair on the final
+global routes, on capacitances calibrated to the extraction, and the
+sign-off cut row is ec_cut's. Overflow is the global router's total. Area is the standard-cell area that the
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
 
-===  ==============  ============  ========  =========  =======  ========  ===  ==========
-Run  Commit          Stage         WNS (ns)  TNS (ns)   Hold     Overflow  DRC  Area (um2)
-===  ==============  ============  ========  =========  =======  ========  ===  ==========
-R1   before 407d3a6  synthesis     n/a       n/a        n/a      n/a       n/a  n/a
-R2   before 407d3a6  placement     failed    failed     n/a      n/a       n/a  n/a
-R3   407d3a6         placement     -8.158    -14,894.6  not run  n/a       n/a  966,377
-R3   407d3a6         global route  -11.306   -20,221.7  not run  2,349     n/a  966,377
-R4   65aa56f         placement     -6.049    -13,222.6  not run  n/a       n/a  957,595
-R4   65aa56f         global route  -16.656   -19,194.0  not run  3,019     n/a  957,595
-R5   31d474b         placement     -1.895    -5,841.9   not run  n/a       n/a  964,087
-R5   31d474b         global route  -13.585   -9,459.5   not run  3,005     n/a  964,087
-R6   4821106         placement     -1.681    -422.1     not run  n/a       n/a  n/a
-R7a  trial           placement     -1.402    -3,611.7   not run  n/a       n/a  n/a
-R7b  trial           placement     -0.898    -216.6     not run  n/a       n/a  n/a
-R7c  trial           placement     -0.212    -65.4      not run  n/a       n/a  n/a
-R7c  trial           clock tree    -1.652    -1,987.2   not run  n/a       n/a  n/a
-R7d  trial           placement     -0.183    -53.4      not run  n/a       n/a  n/a
-R8   e1b4512         placement     -0.183    -53.4      not run  n/a       n/a  n/a
-R8   e1b4512         global route  -1.803    -1,080.6   +0.020   0         n/a  n/a
-R8   e1b4512         sign-off      -3.994    -457.4     -0.173   0         0    1,150,676
-R9   674f619         global route  -1.803    -1,080.6   +0.020   0         n/a  n/a
-E1   trial           placement     -1.291    -272.0     not run  n/a       n/a  n/a
-E1   trial           global route  -10.350   -1,167.0   not run  6,427     n/a  n/a
-E2   trial           placement     -0.571    -496.6     not run  n/a       n/a  n/a
-E2   trial           global route  -6.272    -1,153.0   not run  2,150     n/a  n/a
-E4   trial           global route  -8.673    -2,165.4   not run  12,234    n/a  n/a
-E6   trial           placement     -1.426    -64.2      not run  n/a       n/a  n/a
-E7   trial           placement     -1.251    -166.7     not run  n/a       n/a  n/a
-E7   trial           global route  -3.862    -337.8     not run  0         n/a  n/a
-R10  bf7f2e9         placement     -1.251    -166.7     not run  n/a       n/a  n/a
-R10  bf7f2e9         clock tree    -1.379    -1,011.3   +0.004   n/a       n/a  1,146,900
-R10  bf7f2e9         route stage   stopped   stopped    n/a      not done  n/a  n/a
-E9   trial           clock tree    -1.882    -1,285.8   -0.044   n/a       n/a  n/a
-E9   trial           route stage   n/a       n/a        n/a      1,890     n/a  n/a
-R11  3e8675c         placement     -0.788    -7.9       not run  n/a       n/a  n/a
-R11  3e8675c         clock tree    -0.852    -14.0      +0.030   n/a       n/a  n/a
-R11  3e8675c         route stage   -5.701    -172.8     +0.030   0         n/a  n/a
-R11  3e8675c         detail route  stopped   stopped    n/a      0         109  n/a
-E10  trial           placement     -0.776    -6.1       not run  n/a       n/a  n/a
-E10  trial           clock tree    -0.823    -8.9       +0.028   n/a       n/a  n/a
-E10  trial           route stage   -1.205    -31.0      +0.022   0         n/a  n/a
-R12  f724060         route stage   -1.351    -31.5      -0.003   0         n/a  n/a
-R12  f724060         detail route  n/a       n/a        n/a      0         0    n/a
-R12  f724060         sign-off      -2.876    -338.8     -0.069   0         0    1,094,277
-E13  trial           route stage   -0.566    -23.4      +0.030   0         n/a  n/a
-E14  trial           clock tree    -1.915    -46.3      +0.028   n/a       n/a  n/a
-E14  trial           route stage   failed    failed     n/a      0         n/a  n/a
-E15  trial           route stage   failed    failed     n/a      0         n/a  n/a
-===  ==============  ============  ========  =========  =======  ========  ===  ==========
+===  ==============  ============  ========  =========  =======  ========  =====  ==========
+Run  Commit          Stage         WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2)
+===  ==============  ============  ========  =========  =======  ========  =====  ==========
+R1   before 407d3a6  synthesis     n/a       n/a        n/a      n/a       n/a    n/a
+R2   before 407d3a6  placement     failed    failed     n/a      n/a       n/a    n/a
+R3   407d3a6         placement     -8.158    -14,894.6  not run  n/a       n/a    966,377
+R3   407d3a6         global route  -11.306   -20,221.7  not run  2,349     n/a    966,377
+R4   65aa56f         placement     -6.049    -13,222.6  not run  n/a       n/a    957,595
+R4   65aa56f         global route  -16.656   -19,194.0  not run  3,019     n/a    957,595
+R5   31d474b         placement     -1.895    -5,841.9   not run  n/a       n/a    964,087
+R5   31d474b         global route  -13.585   -9,459.5   not run  3,005     n/a    964,087
+R6   4821106         placement     -1.681    -422.1     not run  n/a       n/a    n/a
+R7a  trial           placement     -1.402    -3,611.7   not run  n/a       n/a    n/a
+R7b  trial           placement     -0.898    -216.6     not run  n/a       n/a    n/a
+R7c  trial           placement     -0.212    -65.4      not run  n/a       n/a    n/a
+R7c  trial           clock tree    -1.652    -1,987.2   not run  n/a       n/a    n/a
+R7d  trial           placement     -0.183    -53.4      not run  n/a       n/a    n/a
+R8   e1b4512         placement     -0.183    -53.4      not run  n/a       n/a    n/a
+R8   e1b4512         global route  -1.803    -1,080.6   +0.020   0         n/a    n/a
+R8   e1b4512         sign-off      -3.994    -457.4     -0.173   0         0      1,150,676
+R9   674f619         global route  -1.803    -1,080.6   +0.020   0         n/a    n/a
+E1   trial           placement     -1.291    -272.0     not run  n/a       n/a    n/a
+E1   trial           global route  -10.350   -1,167.0   not run  6,427     n/a    n/a
+E2   trial           placement     -0.571    -496.6     not run  n/a       n/a    n/a
+E2   trial           global route  -6.272    -1,153.0   not run  2,150     n/a    n/a
+E4   trial           global route  -8.673    -2,165.4   not run  12,234    n/a    n/a
+E6   trial           placement     -1.426    -64.2      not run  n/a       n/a    n/a
+E7   trial           placement     -1.251    -166.7     not run  n/a       n/a    n/a
+E7   trial           global route  -3.862    -337.8     not run  0         n/a    n/a
+R10  bf7f2e9         placement     -1.251    -166.7     not run  n/a       n/a    n/a
+R10  bf7f2e9         clock tree    -1.379    -1,011.3   +0.004   n/a       n/a    1,146,900
+R10  bf7f2e9         route stage   stopped   stopped    n/a      not done  n/a    n/a
+E9   trial           clock tree    -1.882    -1,285.8   -0.044   n/a       n/a    n/a
+E9   trial           route stage   n/a       n/a        n/a      1,890     n/a    n/a
+R11  3e8675c         placement     -0.788    -7.9       not run  n/a       n/a    n/a
+R11  3e8675c         clock tree    -0.852    -14.0      +0.030   n/a       n/a    n/a
+R11  3e8675c         route stage   -5.701    -172.8     +0.030   0         n/a    n/a
+R11  3e8675c         detail route  stopped   stopped    n/a      0         109    n/a
+E10  trial           placement     -0.776    -6.1       not run  n/a       n/a    n/a
+E10  trial           clock tree    -0.823    -8.9       +0.028   n/a       n/a    n/a
+E10  trial           route stage   -1.205    -31.0      +0.022   0         n/a    n/a
+R12  f724060         route stage   -1.351    -31.5      -0.003   0         n/a    n/a
+R12  f724060         detail route  n/a       n/a        n/a      0         0      n/a
+R12  f724060         sign-off      -2.876    -338.8     -0.069   0         0      1,094,277
+E13  trial           route stage   -0.566    -23.4      +0.030   0         n/a    n/a
+E14  trial           clock tree    -1.915    -46.3      +0.028   n/a       n/a    n/a
+E14  trial           route stage   failed    failed     n/a      0         n/a    n/a
+E15  trial           route stage   failed    failed     n/a      0         n/a    n/a
+R14  01eab1f         route stage   -2.001    -287.8     +0.041   0         n/a    n/a
+R14  01eab1f         detail route  running   running    n/a      0         725    n/a
+R14  39097a4         sign-off cut  -2.223    -174.5     -0.039   0         2,276  1,127,360
+E16  trial           placement     -0.855    -7.4       not run  n/a       n/a    n/a
+E16  trial           clock tree    -0.832    -12.7      +0.030   n/a       n/a    n/a
+E16  trial           route stage   -2.106    -239.8     +0.037   0         n/a    n/a
+===  ==============  ============  ========  =========  =======  ========  =====  ==========
 
 2. Records
 ==========
@@ -104,3 +112,9 @@ The records are in the files beside this one:
   E14 (the lane queue's head register; its route stage stopped with
   GRT-0232 after a first global route with 0 overflow) and E15 (the same
   at 0.4 on Metal2, which stopped there too).
+* r14_calibrated_route.rst, the global-route estimates calibrated to the
+  extraction (tools/spef_compare.py), the detailed route capped, the hold
+  margin of the repair on the final global routes, both outlines through
+  the calibrated route stage, ec_cut routed in four iterations and signed
+  off, and trial E16 (timing-driven placement). Run R13 (the flow before
+  the calibration, on ec_cut) is in the record only.

@@ -3,16 +3,19 @@ ec_cut,bench_latency_cycles,4
 ec_cut,bench_latency_spread_cycles,0
 ec_cut,bench_loop_cycles,1072
 ec_cut,bench_sample_cycles,18
-ec_cut,cell_area_um2,1.14685e+06
-ec_cut,core_area_um2,2.55975e+06
-ec_cut,die_area_um2,2.61194e+06
-ec_cut,hold_slack_ns,-0.343686
+ec_cut,cell_area_um2,1.12736e+06
+ec_cut,core_area_um2,2.79563e+06
+ec_cut,die_area_um2,2.84938e+06
+ec_cut,excepted_endpoints,1326
+ec_cut,exceptions,8
+ec_cut,hold_slack_ns,-0.039136
+ec_cut,max_delays_ns,20
 ec_cut,period_ns,7.233
-ec_cut,power_mw,115.329
-ec_cut,setup_slack_ns,-4.55033
+ec_cut,power_mw,105.364
+ec_cut,setup_slack_ns,-2.22334
 ec_cut,synth_cells,58110
-ec_cut,timed_endpoints,29053
-ec_cut,wire_length_um,4.23917e+06
+ec_cut,timed_endpoints,29051
+ec_cut,wire_length_um,4.60506e+06
 ec_full,bench_latency_cycles,4
 ec_full,bench_latency_spread_cycles,0
 ec_full,bench_loop_cycles,1072
