@@ -548,7 +548,8 @@ should start at a register and end at one, or at a short multiplexer
 before it. The estimate word from a lane's queue does not: it leaves
 through the queue's read multiplexer. In run R12's ec_full layout it
 crossed about 1.6 mm (Manhattan) from lane 1's band to the engine's input
-register and missed setup by 2.876 ns at sign-off. A head register for
+register and missed setup by 2.876 ns at sign-off; in run R14's ec_cut the
+same crossing missed by 2.223 ns. A head register for
 the queue, loaded a cycle ahead so that every port keeps its word in every
 cycle, was tried (commit c2dab7f) and taken out again: the placement of
 its netlist did not pass the route stage (trials E14 and E15, runs/r12_route_to_signoff.rst).

@@ -212,6 +212,10 @@ bench, coverage,         pass (29 of 30 mutants with one proved equivalent,
 mutants, equiv, gatesim  18 of 20)
 =======================  ====================================================
 
+With these misses on signoff/pending, a second run of the groups antenna,
+routing, lvs, electrical, slack and clocks (``--only``, its own --out) gave
+each of them OPEN; drc was not run again.
+
 The project's own checks on this layout (``make scan-sim-ec_cut
 utilization pins targets clock-report`` with R12's routed ec_full as the
 full outline): 8 chains of 813 to 815 flip-flops shift their pattern;
