@@ -80,3 +80,9 @@ max = 1152
 [[goal]]
 figure = "bench_sample_cycles"              # sustained throughput, 7.68 Msps
 max = 18
+
+# Outline ---------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"                     # full outline less the top 12% of its height, about 55%
+min = 2728000
+max = 2852000

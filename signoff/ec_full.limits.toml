@@ -80,3 +80,9 @@ max = 1152
 [[goal]]
 figure = "bench_sample_cycles"              # sustained throughput, 7.68 Msps
 max = 18
+
+# Outline ---------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"                     # full outline at about 45% utilization
+min = 3100000
+max = 3240000
