@@ -465,8 +465,11 @@ adaptation reset or change of B           the next pass writes zero to every wei
 during freeze                             then freeze holds the zeros
 adaptation reset and change of B          one pass writes zero
 before the same copy in cycle 389
-ALIGN accepted in cycle t and a           reads from cycle t + 2 on find the ring empty,
-transform in progress                     return zero and set underrun
+ALIGN accepted in cycle t and a           a read in cycle t + 1 or earlier is not
+transform in progress                     affected, reads from cycle t + 2 on find the
+                                          ring empty, return zero and set underrun
+ring read without its sample in cycle x   a read accepted in cycle x returns the flag
+and a read of STATUS                      set, one accepted in cycle x − 1 does not
 ALIGN accepted in cycle t and the next    ref_ready low in cycles t + 1 and t + 2
 reference word
 write then read of one register           the read returns the written value

@@ -15,6 +15,9 @@ REF_READY_DELAY   = 1     # age of period, B and init state seen by ref_ready
 ALIGN_READY_GAP   = 2     # ref_ready low cycles after an accepted ALIGN
 RING_READ_LEAD    = 3     # accepted in cycle t, readable by a push in t+3
 PASS_LATCH_CYCLE  = 388   # pass settings copied in this period cycle
+RING_READ_CYCLE   = 2     # ring read i falls in period cycle i+2, stepped at offset i
+UNDERRUN_DELAY    = 1     # ring read in cycle x, STATUS.underrun visible from x+1
+ALIGN_READ_DELAY  = 2     # ALIGN accepted in cycle t, reads from t+2 find the ring empty
 STATUS_DELAY      = 2     # event in cycle t, visible in registers from t+2
 READ_SAMPLE_DELAY = 1     # read accepted in cycle t returns the value of t+1
 RESPONSE_DELAY    = 2     # read accepted in cycle t, response slot full from t+2
@@ -385,6 +388,7 @@ class Period:
         self.index = index
         self.start = start
         self.ring_input = [None] * POINTS
+        self.ring_valid = [False] * POINTS
 
 
 class EchoCanceller:
@@ -599,8 +603,8 @@ class EchoCanceller:
         snapshot = cycle - RING_READ_LEAD + 1
         head, base = self.pointer_history.get(snapshot, (0, 0))
         valid = number >= 0 and number >= base and number >= head - 256 and number < head
-        if not valid:
-            self._event(cycle, STATUS_UNDERRUN)
+        if not valid or self._align_in_flight(cycle):
+            self._underrun(cycle)
             period.ring_input[push] = (0, 0)
             return
 
@@ -609,6 +613,28 @@ class EchoCanceller:
         if not written or written[-1][1] != number:
             raise ModelHazard("cycle %d: ring word of sample %d holds another sample" % (cycle, number))
         period.ring_input[push] = written[-1][2]
+        period.ring_valid[push] = True
+
+    def _align_in_flight(self, cycle):
+        """An ALIGN newer than the read's snapshot but accepted by the read's cycle less two."""
+        last = cycle + RING_READ_CYCLE - ALIGN_READ_DELAY
+        return any(cycle - RING_READ_LEAD < taken <= last
+                   for _, taken, _ in self.result.align_taken if taken >= self.release)
+
+    def _align_reads(self, cycle):
+        """Reads are stepped before the reference stream, so an ALIGN of this cycle reaches its read here."""
+        if not any(taken == cycle for _, taken, _ in self.result.align_taken):
+            return
+        for period in self.periods:
+            push = cycle - period.start
+            if 0 <= push < X_DONE_CYCLE and period.ring_valid[push]:
+                self._underrun(cycle)
+                period.ring_input[push] = (0, 0)
+                period.ring_valid[push] = False
+
+    def _underrun(self, cycle):
+        visible = cycle + RING_READ_CYCLE + UNDERRUN_DELAY
+        self.effects[visible].append((STATUS_UNDERRUN, None))
 
     def _period_step(self, period, cycle):
         offset = cycle - period.start
@@ -809,6 +835,7 @@ class EchoCanceller:
             # north and west
             self._monitor(cycle)
             self._reference(cycle)
+            self._align_reads(cycle)
 
             self.pointer_history[cycle + 1] = (self.head, self.base)
             self.pointer_history.pop(cycle - 8, None)

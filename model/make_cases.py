@@ -307,6 +307,39 @@ def erle_table(result, scene, first_line, blocks, step=10):
 
 
 # =============================================================================
+# Ring timing at its edges
+# =============================================================================
+
+RING_READ_CYCLE = 2      # ring read i of a period falls in its cycle i + 2
+ALIGN_READ = 32          # ring read that an ALIGN in mid-transform lands on
+
+
+def underrun_reads(words, result, make_stimulus, rx_cycles):
+    """STATUS read just before and in the cycle of the first ring read after each reset."""
+    plan = []
+    for epoch, offset in ((1, -1), (2, 0)):
+        start = period_starts(result, epoch)[0]
+        plan.append(read(model.STATUS, start + RING_READ_CYCLE + offset))
+    for word in reversed(plan):
+        words.place(word, result)
+    result = resolve_aligns(words, rx_cycles, make_stimulus)
+    for word in plan:
+        require(word[0] in result.ref_taken, "underrun read planned in cycle %d not taken then" % word[0])
+    return result
+
+
+def align_in_transform(words, result, make_stimulus, rx_cycles, period):
+    """ALIGN accepted while the forward transform of the given period reads the ring."""
+    start = period_starts(result)[period]
+    cycle = start + RING_READ_CYCLE + ALIGN_READ - 2
+    position = next(i for i, taken in enumerate(result.ref_taken) if taken >= cycle)
+    words.insert(position, write(model.ALIGN, 0, cycle), "align")
+    result = resolve_aligns(words, rx_cycles, make_stimulus)
+    require(cycle in [taken for _, taken, _ in result.align_taken], "ALIGN planned in cycle %d not taken then" % cycle)
+    return result
+
+
+# =============================================================================
 # Cases
 # =============================================================================
 
@@ -396,6 +429,7 @@ def case_reset():
     result = resolve_aligns(words, cycles, lambda w: make(w, [reset_a]))
     insert_after_reset(words, result, reset_b[0], bulk)
     result = resolve_aligns(words, cycles, lambda w: make(w, [reset_a, reset_b]))
+    result = underrun_reads(words, result, lambda w: make(w, [reset_a, reset_b]), cycles)
 
     # first cycles after each reset
     for start, length in (reset_a, reset_b):
@@ -813,7 +847,12 @@ def case_packets():
     words.samples(scene, first, lines + 200, lead_policy(cycles, lead))
     words.merge(controls)
     total = cycles[-1] + MARGIN_CYCLES
-    case = Case("packets", model.Stimulus(scene.rx(cycles), words.words(), total), FLAG_MON_EXACT | FLAG_OUT_EXACT)
+
+    def make(word_list):
+        return model.Stimulus(scene.rx(cycles), word_list, total)
+
+    align_in_transform(words, model.run(make(words.words())), make, cycles, 7)
+    case = Case("packets", make(words.words()), FLAG_MON_EXACT | FLAG_OUT_EXACT)
     check_pairing(words, case.always, "packets")
     check_controls_on_time(words, case.result, "packets")
     check_responses_clear(case.result, "packets")
@@ -945,8 +984,11 @@ def write_case(case):
 def main(argv):
     names = [arg for arg in argv if not arg.startswith("-")]
     builders = [b for b in BUILDERS if not names or b.__name__[5:] in names]
+    # tests/cases/checks holds the own checks' bad inputs, which the model does not write
     if not names and os.path.isdir(CASES):
-        shutil.rmtree(CASES)
+        for entry in os.listdir(CASES):
+            if entry != "checks":
+                shutil.rmtree(os.path.join(CASES, entry))
     os.makedirs(CASES, exist_ok=True)
 
     for builder in builders:
