@@ -59,7 +59,7 @@ signoff-levels:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := check-model check-cases signoff-function place check-pins early
+CI_STEPS := check-model check-cases signoff-function gating place check-pins early
 
 ci:
 	@passed=0; failed=0; \

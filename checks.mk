@@ -22,11 +22,11 @@ CUT_DB   ?= $(call newest_database,ec_cut)
 # A database with a clock tree
 CLOCK_DB ?= $(or $(firstword $(shell ls -t $(BUILD)/ec_full/final.odb $(BUILD)/ec_full/8_cts.odb 2>/dev/null)),$(BUILD)/ec_full/8_cts.odb)
 
-.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad utilization utilization-bad \
-        pins pins-bad clock-report clock-report-bad targets targets-bad
+.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad utilization \
+        utilization-bad pins pins-bad clock-report clock-report-bad targets targets-bad
 
-checks: scan-sim xcheck utilization pins clock-report targets
-checks-bad: scan-sim-bad xcheck-bad utilization-bad pins-bad clock-report-bad targets-bad
+checks: scan-sim xcheck gating utilization pins clock-report targets
+checks-bad: scan-sim-bad xcheck-bad gating-bad utilization-bad pins-bad clock-report-bad targets-bad
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
@@ -72,6 +72,28 @@ xcheck-bad:
 	patch -d $(CHECKS)/xcheck_bad/source -p1 --forward --quiet < $(CHECK_CASES)/xcheck_init_count_unreset.patch
 	$(EXPECT_FAIL) xcheck-bad "ref_ready = x" $(CHECKS)/xcheck_bad/check.log \
 	    $(CHECK_TOOLS)/xcheck.sh $(CHECKS)/xcheck_bad/source $(CHECKS)/xcheck_bad/work
+
+# ------------------------------------------------------------------------------
+# Operand loads and step clock, bound into every testbench run
+# ------------------------------------------------------------------------------
+
+gating:
+	$(CHECK_TOOLS)/gating.sh . $(CHECKS)/gating
+
+# Copies of the RTL with each surviving power-only mutant written in
+define bad_gating
+	rm -rf $(CHECKS)/gating_bad/$(1)
+	mkdir -p $(CHECKS)/gating_bad/$(1)/source
+	cp design.json $(CHECKS)/gating_bad/$(1)/source/
+	cp -r rtl $(CHECKS)/gating_bad/$(1)/source/
+	patch -d $(CHECKS)/gating_bad/$(1)/source -p1 --forward --quiet < $(CHECK_CASES)/$(1).patch
+	$(EXPECT_FAIL) gating-bad "$(2)" $(CHECKS)/gating_bad/$(1)/check.log \
+	    $(CHECK_TOOLS)/gating.sh $(CHECKS)/gating_bad/$(1)/source $(CHECKS)/gating_bad/$(1)/work
+endef
+
+gating-bad:
+	$(call bad_gating,gating_operand_b_always,operand loaded in idle cycle)
+	$(call bad_gating,gating_step_lane0_active,ec_step clocked in idle cycle)
 
 # ------------------------------------------------------------------------------
 # Utilization of both outlines

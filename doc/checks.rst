@@ -28,6 +28,9 @@ scan-sim        netlist of each outline's         a chain does not give its patt
                 database, chain report            exactly its length
 xcheck          RTL of design.json                a control output is unknown, or data are
                                                   unknown while their valid is high
+gating          RTL of design.json, the           an operand register of a lane or ec_step is
+                testbench runs of design.json     clocked outside its cycles, or the bench
+                                                  run fails
 utilization     databases of both outlines        utilization lies outside its target
 pins            databases of both outlines        a west, east or south pin moves, or the
                                                   north pins change order
@@ -36,7 +39,7 @@ targets         databases of both outlines        the outline, macros, grid laye
                                                   gates differ from the specification
 ==============  ================================  ==========================================
 
-The target checks runs all six, and checks-bad runs every bad input. Both use
+The target checks runs all seven, and checks-bad runs every bad input. Both use
 at most two threads.
 
 2. Scan shift simulation
@@ -83,7 +86,33 @@ The bad input is tests/cases/checks/xcheck_init_count_unreset.patch, applied
 to a copy of the RTL in the build folder. It removes the reset of the
 initialization counter, so the pass never ends and ref_ready stays unknown.
 
-4. Utilization
+4. Clock gating in the testbench runs
+=====================================
+
+The operand loads of the lanes and the clock of ec_step change no output, so
+the top-level testbench cannot see them, and the sign-off command's mutants
+of their enables survive. The block specification, section 2.6, gives the
+cycles in which they may be clocked. tb/ec_gating.sv checks them. It is bound
+into estuary_ec and watches the enables of the clock gates u_gate_operand_a
+and u_gate_operand_b of both lanes and u_gate_step. It finds the periods from
+rst_n and rx_valid alone, by the rules of the specification, and counts the
+loads and clocked cycles from cycle 89 of each period to cycle 88 of the next
+(none before period 0), and flags every load or clocked cycle in the idle
+cycles of Table 3a of the specification.
+
+The script builds tb/ec_tb.sv with the checker and the RTL in Verilator and
+runs every run of design.json. A run passes when its last verdict is BENCH
+PASS and the checker prints GATING PASS with no GATING FAIL. The binding is
+not part of the sign-off testbench, which may not reach inside the design.
+
+The bad inputs are the two surviving mutants written into copies of the RTL:
+lane 0 loads operand B in every cycle
+(tests/cases/checks/gating_operand_b_always.patch), and lane 0's update-busy
+term ignores its active flag, so ec_step stays clocked until lane 0's next
+filter pass (tests/cases/checks/gating_step_lane0_active.patch). The
+testbench alone passes both.
+
+5. Utilization
 ==============
 
 Utilization is the standard-cell area (placed cells, buffers and tie cells,
@@ -97,7 +126,7 @@ cells fail the check.
 The bad inputs are a target of 30% for ec_full and a database that does not
 exist.
 
-5. Pin proof
+6. Pin proof
 ============
 
 flow/tcl/check_pins.tcl compares the pins of the two outlines. Every west, east
@@ -110,7 +139,7 @@ The bad inputs are copies of ec_cut's 3_pins database, one with rx_i[3] moved
 0.84 um along the west edge, and one with mon_data[4] and mon_data[5]
 exchanged.
 
-6. Clock report
+7. Clock report
 ===============
 
 flow/tcl/check_clocks.tcl reads one corner in each OpenROAD session, because
@@ -136,7 +165,7 @@ the macro inputs and port skew are judged by the sign-off command.
 
 The bad input is a limit of 100 ps on every clock tree pin (CLOCK_SLEW_LIMIT_NS).
 
-7. Targets outside the sign-off command
+8. Targets outside the sign-off command
 =======================================
 
 Table 2 gives each target of the statement of work and the check that
@@ -187,7 +216,7 @@ The bad inputs of the targets check are ec_full standing in for ec_cut, and
 copies of ec_cut with u_echo moved 4.8 um, with u_err removed, with one clock
 gate's test enable taken from scan_en, and with VDD's TopMetal1 straps removed.
 
-8. Results
+9. Results
 ==========
 
 Table 3 gives the results on the databases of the time of writing: the placed
@@ -203,6 +232,7 @@ Target          Result  Figures                                                 
 ==============  ======  ============================================================  =========
 scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exact    2 × 110 s
 xcheck          PASS    132 samples, 113 monitor words, ref_ready high in 590 cycles  6 s
+gating          PASS    12 runs, 354 periods counted                                 12 s
 utilization     PASS    ec_full 44.2%, ec_cut 52.8%                                   3 s
 pins            PASS    69 west, 33 east, 20 south pins fixed, 34 north in order      2 s
 clock-report    PASS    worst clock slew margin at an SRAM clock pin (0.306 ns        63 s
@@ -234,6 +264,11 @@ Target             Bad input                              Failure
 =================  =====================================  ==================================================
 scan-sim-bad       chain 3 skips its 100th flip-flop      chain 3 measured 785 for 786, 146 bits wrong
 xcheck-bad         initialization counter without reset   2,527 unknown values, ref_ready unknown from cycle 3
+gating-bad         lane 0 loads operand B every cycle     operand loaded in idle cycle 131 of period 0, lane
+                                                          0 operand B loaded 534 times, expected 512, in
+                                                          every run, each with BENCH PASS
+gating-bad         lane 0's update-busy ignores active    ec_step clocked in idle cycle 89 of period 1, in
+                                                          every run, each with BENCH PASS
 utilization-bad    ec_full target of 30%                  ec_full utilization 44.2% not within 5 points
 utilization-bad    missing database                       missing file
 pins-bad           rx_i[3] moved 0.84 um                  rx_i[3] moves

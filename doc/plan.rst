@@ -131,10 +131,15 @@ position i of a transform whose first input was push t0 comes out with push
 t0 + 73 + i and is written in the cycle after that push. The engine counts its
 pushes in groups of 64 from reset, so every transform starts on a multiple of
 64 pushes, and every period pushes six whole groups (384 pushes): X, E, a zero
-flush, Y, and two zero flushes. Pushes 0 to 191 fall one a cycle from cycle 4
-(push n in cycle n + 4). The last nine outputs of E come out with the first
-pushes of Y. The Y pushes follow the lanes, and the final flushes run one a
-cycle from the push after the last Y bin.
+flush, Y, and two zero flushes. The engine marks a result valid in the cycle
+after every push from push 73 after reset on (push 0 being the first), when the
+first transform's first output comes out. The sequencer takes results only with
+pushes t0 + 73 to t0 + 136 of its own X, E and Y, and never with the first 73
+pushes after reset, so the valid of those pushes reaches no port. Pushes 0 to
+191 fall one a cycle from cycle 4 (push n in cycle n + 4). The last nine
+outputs of E come out with the first pushes of Y. The Y pushes follow the
+lanes, and the final flushes run one a cycle from the push after the last Y
+bin.
 
 2.2 Lane passes
 ---------------
@@ -226,6 +231,45 @@ multipliers, two in the step control, and the registered decode of every lane
 access. The loop time is measured in every period and reported in the register
 LOOP_CYCLES and in each monitor header, and the testbench holds it to 1,152.
 The workload run measures 1,072 cycles (section 10).
+
+2.6 Operand loads and the step clock
+------------------------------------
+
+The operand registers of each lane's complex product and the registers of
+ec_step sit behind clock gates that open only for work. These cycles change
+power and no output, so they are specified here and checked by an assertion
+bound into the design (section 10).
+
+Operand B of a lane holds the reference spectrum, conjugated in the update
+pass. It is loaded once for every product, 256 times in each pass. Operand A
+holds the weight in the filter pass and the error bin in the update pass,
+where one error serves the eight products of its bin. It is loaded once for
+every filter product and once for every update bin, 256 + 32 = 288 times a
+period. Both hold their value in every other cycle.
+
+ec_step is clocked while an update pass is in progress in either lane, from
+cycle 387, the cycle before lane 0's first state read, to cycle 88 of the next
+period, in which lane 1 writes its last weight. That is 278 cycles a period.
+
+Table 3a gives the counts, taken from cycle 89 of period p to cycle 88 of
+period p + 1, and the cycles of every period in which nothing is loaded or
+clocked. In a period longer than 576 cycles, every cycle from 665 until the
+next period begins is idle as well. The rule holds outside reset and from
+cycle 2 after its release, because the gates in front of flip-flops with reset
+stay open while the reset is asserted (section 5).
+
+Table 3a. Loads and clocked cycles of one period
+
+=======================  ===========  ==============================
+Register                 Count        Idle cycles of every period
+=======================  ===========  ==============================
+operand A, each lane     288 loads    89 to 133
+operand B, each lane     512 loads    89 to 133
+ec_step                  278 cycles   89 to 386
+=======================  ===========  ==============================
+
+Cycles 89 to 133 lie between lane 1's last weight write (88) and the first
+filter operand load (lane 0, cycle 134, two cycles after its first read).
 
 3. Arithmetic
 =============
@@ -867,6 +911,21 @@ word received must equal the model's word for the same block (low 6 bits) and
 bin, each drop count must equal the frame words not received since the
 previous header 1, and read responses must equal the model's. The design
 review names the run that covers each finding.
+
+The reset run reads STATUS in the cycle before and in the cycle of the first
+ring read after each reset, and the packets run takes an ALIGN in cycle 32 of
+period 7, while the transform reads the ring. Both compare exactly, so the
+timing of the underrun flag and of an ALIGN during a transform (interface
+specification, Table 12) is checked against the model.
+
+Two properties lie where the testbench cannot see them. The operand loads and
+the step clock of section 2.6 are checked by an assertion bound into
+estuary_ec (tb/ec_gating.sv, ``make gating``), which counts them in every
+period of all twelve runs and flags any load in an idle cycle. That the
+engine's valid before push 73 reaches no port (section 2.1) is proved for
+every input sequence of ec_seq with the engine's valid held high
+(tests/formal/ec_fill_hidden.sh), and the engine's unit bench checks that
+valid itself from reset.
 
 11. RTL freeze
 ==============

@@ -325,6 +325,11 @@ def underrun_reads(words, result, make_stimulus, rx_cycles):
     result = resolve_aligns(words, rx_cycles, make_stimulus)
     for word in plan:
         require(word[0] in result.ref_taken, "underrun read planned in cycle %d not taken then" % word[0])
+
+    # the flag is set for the read in the ring read's cycle only
+    flags = [word & model.STATUS_UNDERRUN for (_, word), tag in zip(result.monitor, result.monitor_tags)
+             if tag[1] == "response" and tag[2] == model.STATUS and tag[0] > 0]
+    require(flags[:2] == [0, model.STATUS_UNDERRUN], "underrun reads give flags %s" % flags[:2])
     return result
 
 

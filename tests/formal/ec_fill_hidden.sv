@@ -1,0 +1,55 @@
+// ============================================================================
+// ec_fill_hidden.sv
+// Sequencer takes no engine result before push 73
+// ============================================================================
+
+module ec_fill_hidden (
+  input logic clk,
+  input logic rst_n
+);
+
+  localparam int EngineLatency = 73;
+
+  logic fft_push;
+  logic spectrum_out;
+  logic error_out;
+  logic estimate_out;
+
+  // Inputs left open are free in every cycle. The engine's valid is held
+  // high, so only the sequencer's own windows decide.
+  ec_seq u_seq (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .fft_push     (fft_push),
+    .fft_valid    (1'b1),
+    .spectrum_out (spectrum_out),
+    .error_out    (error_out),
+    .estimate_out (estimate_out)
+  );
+
+  // Pushes since reset, held once past the engine latency
+  logic [6:0] pushes;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pushes <= '0;
+    end else if (fft_push && pushes <= 7'(EngineLatency)) begin
+      pushes <= pushes + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // In the cycle after push n, pushes is n + 1
+  always_comb begin
+    if (reset_seen && rst_n && pushes <= 7'(EngineLatency)) begin
+      assert (!(spectrum_out | error_out | estimate_out));
+    end
+  end
+
+endmodule
