@@ -22,11 +22,11 @@ CUT_DB   ?= $(call newest_database,ec_cut)
 # A database with a clock tree
 CLOCK_DB ?= $(or $(firstword $(shell ls -t $(BUILD)/ec_full/final.odb $(BUILD)/ec_full/8_cts.odb 2>/dev/null)),$(BUILD)/ec_full/8_cts.odb)
 
-.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad utilization \
-        utilization-bad pins pins-bad clock-report clock-report-bad targets targets-bad
+.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad fill-proof \
+        fill-proof-bad utilization utilization-bad pins pins-bad clock-report clock-report-bad targets targets-bad
 
-checks: scan-sim xcheck gating utilization pins clock-report targets
-checks-bad: scan-sim-bad xcheck-bad gating-bad utilization-bad pins-bad clock-report-bad targets-bad
+checks: scan-sim xcheck gating fill-proof utilization pins clock-report targets
+checks-bad: scan-sim-bad xcheck-bad gating-bad fill-proof-bad utilization-bad pins-bad clock-report-bad targets-bad
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
@@ -94,6 +94,22 @@ endef
 gating-bad:
 	$(call bad_gating,gating_operand_b_always,operand loaded in idle cycle)
 	$(call bad_gating,gating_step_lane0_active,ec_step clocked in idle cycle)
+
+# ------------------------------------------------------------------------------
+# No engine result taken before push 73 after reset
+# ------------------------------------------------------------------------------
+
+fill-proof:
+	tests/formal/ec_fill_hidden.sh
+
+# A copy of the sequencer that counts the engine latency as 57 pushes
+fill-proof-bad:
+	rm -rf $(CHECKS)/fill_bad
+	mkdir -p $(CHECKS)/fill_bad
+	cp -r rtl $(CHECKS)/fill_bad/
+	patch -d $(CHECKS)/fill_bad -p1 --forward --quiet < $(CHECK_CASES)/fill_engine_latency_57.patch
+	$(EXPECT_FAIL) fill-proof-bad "Assert failed in ec_fill_hidden" $(CHECKS)/fill_bad/check.log \
+	    tests/formal/ec_fill_hidden.sh $(CHECKS)/fill_bad
 
 # ------------------------------------------------------------------------------
 # Utilization of both outlines

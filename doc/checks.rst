@@ -31,6 +31,9 @@ xcheck          RTL of design.json                a control output is unknown, o
 gating          RTL of design.json, the           an operand register of a lane or ec_step is
                 testbench runs of design.json     clocked outside its cycles, or the bench
                                                   run fails
+fill-proof      ec_seq of rtl/                    the sequencer can take an engine result in
+                                                  the cycle after one of the first 73 pushes
+                                                  after reset
 utilization     databases of both outlines        utilization lies outside its target
 pins            databases of both outlines        a west, east or south pin moves, or the
                                                   north pins change order
@@ -39,7 +42,7 @@ targets         databases of both outlines        the outline, macros, grid laye
                                                   gates differ from the specification
 ==============  ================================  ==========================================
 
-The target checks runs all seven, and checks-bad runs every bad input. Both use
+The target checks runs all eight, and checks-bad runs every bad input. Both use
 at most two threads.
 
 2. Scan shift simulation
@@ -111,6 +114,16 @@ lane 0 loads operand B in every cycle
 term ignores its active flag, so ec_step stays clocked until lane 0's next
 filter pass (tests/cases/checks/gating_step_lane0_active.patch). The
 testbench alone passes both.
+
+The target fill-proof covers the third survivor, a bit of the engine's fill
+counter, which raises the engine's valid from push 57 after reset instead of
+73 (block specification, section 2.1). tests/formal/ec_fill_hidden.sh proves
+with abc pdr, for every input sequence of ec_seq and with the engine's valid
+held high, that the sequencer takes no result in the cycle after one of the
+first 73 pushes after reset. The clock gate cell is modelled as open, because
+every register that feeds the sequencer's result windows is clocked by clk
+itself. Its bad input (tests/cases/checks/fill_engine_latency_57.patch) is a
+sequencer that counts the engine latency as 57 pushes.
 
 5. Utilization
 ==============
@@ -232,7 +245,8 @@ Target          Result  Figures                                                 
 ==============  ======  ============================================================  =========
 scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exact    2 × 110 s
 xcheck          PASS    132 samples, 113 monitor words, ref_ready high in 590 cycles  6 s
-gating          PASS    12 runs, 354 periods counted                                 12 s
+gating          PASS    12 runs, 354 periods counted                                  12 s
+fill-proof      PASS    proved by abc pdr                                             6 s
 utilization     PASS    ec_full 44.2%, ec_cut 52.8%                                   3 s
 pins            PASS    69 west, 33 east, 20 south pins fixed, 34 north in order      2 s
 clock-report    PASS    worst clock slew margin at an SRAM clock pin (0.306 ns        63 s
@@ -269,6 +283,7 @@ gating-bad         lane 0 loads operand B every cycle     operand loaded in idle
                                                           every run, each with BENCH PASS
 gating-bad         lane 0's update-busy ignores active    ec_step clocked in idle cycle 89 of period 1, in
                                                           every run, each with BENCH PASS
+fill-proof-bad     engine latency counted as 57           assertion fails after 76 s of abc pdr
 utilization-bad    ec_full target of 30%                  ec_full utilization 44.2% not within 5 points
 utilization-bad    missing database                       missing file
 pins-bad           rx_i[3] moved 0.84 um                  rx_i[3] moves

@@ -57,7 +57,8 @@ Table 1. Findings of the review
      - The ring tracks the numbers it holds, and a sample outside them reads
        as zero and sets the underrun flag. The interface states the lead window
        and the hold-back under ref_ready.
-     - runs delay and late_ref
+     - runs delay and late_ref, and run reset for the cycle from which
+       underrun reads as set
    * - DR-4
      - serious
      - Lane 0's update pass read its history until cycle 75 of the next period
@@ -156,7 +157,8 @@ Table 2. Findings of the second reading
        good.
      - A write to the ALIGN register renumbers the reference stream, empties
        the ring and requests an adaptation reset.
-     - runs align and reset
+     - runs align and reset, and run packets for an ALIGN during a
+       transform
    * - SR-2
      - serious
      - Freeze blocked the weight clearing that an adaptation reset or a new

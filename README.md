@@ -55,9 +55,9 @@ the two RTL changes that the timing reports call for are listed there.
 | Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, runs R12 and R14 |
 | Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,072 | same |
 | Throughput | 18 cycles a sample | 18 | same |
-| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, run R14 (commit 39097a4) |
-| Coverage of lines and branches | 90% | 100% of lines, 99.3% of branches | `signoff` coverage group, runs R12 and R14 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one proved equivalent), 18 of 20; 3 survivors listed below | `signoff` mutants group, run R14 |
+| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, run R14 (commit 39097a4) and on commit 2aba009, whose reset and packets runs reach the ring's timing edges |
+| Coverage of lines and branches | 90% | 100% of lines, 99.3% of branches | `signoff` coverage group, runs R12 and R14 and on commit 2aba009 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one proved equivalent), 18 of 20; 3 survivors, each with a check of its own outside the command (below) | `signoff` mutants group, run R14 and on commit 2aba009 |
 | Logic cells | about 34,000 (ceiling 68,000) | 56,003, 6,510 flip-flops | `make synth`, run R10 (the netlist of R12 and R14) |
 | Die, ec_full | from synthesis at 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12 |
 | Die, ec_cut | top 12% removed, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `make utilization`, run R14 |
@@ -110,30 +110,24 @@ the two RTL changes that the timing reports call for are listed there.
   differ by up to 0.4 ns (R12's ec_full: mean 1.021 ns, lane 0's weights
   1.14 ns, lane 1's 0.85 ns; R14's ec_cut: mean 0.934 ns).
 - The size is 1.65 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
-- Three mutants survive in the sign-off runs of R12 and R14: the operand load enable of
-  the update pass (`rtl/ec_lane.sv:292`), a bit of the engine's fill
+- Three mutants survive the sign-off command's mutants group (runs R12,
+  R14 and the function groups on commit 2aba009): the operand load enable
+  of the update pass (`rtl/ec_lane.sv:292`), a bit of the engine's fill
   counter (`rtl/ec_fft.sv:100`), and `u_lane0.active` stuck at 1 in the
-  update-busy term (`rtl/ec_lane.sv:152`). The sign-off command proved
-  a fourth, a Booth digit of the lane multiplier (`rtl/ec_cmul.sv:154`),
-  equivalent in both runs; in the function groups of the committed RTL it
-  is counted as a survivor. Read from the RTL, the third reaches only the
-  step unit's clock-gate enable, since the lane's update slots also test
-  `active`; it keeps the step unit clocked between update passes, where
-  nothing reads its outputs without their valid. That makes it a
-  power-only change, so no test was added; it was not simulated with
-  every output logged as the others were. For the first two and the
-  Booth digit, every top output was logged in every cycle of all twelve
-  runs with each one switched on and equalled the unmutated design's. The
-  reasons found: the Booth row builder tests the digit's "one" flag before
-  its "two" flag; the load enable only saves power, since every operand
-  used is loaded in the cycle before its use either way; the counter bit
-  raises the engine's valid 16 times in the first period after reset,
-  which the sequencer ignores. No formal proof of the load enable or the
-  counter bit was completed.
-- Two timing details differ between the RTL and the model and are not reached
-  by any run: when STATUS.underrun becomes readable after a ring read, and
-  which ring reads an ALIGN accepted in the same cycles affects. The
-  specification follows the RTL.
+  update-busy term (`rtl/ec_lane.sv:152`). None of them reaches a port,
+  and the command's testbench sees only the ports, so each has a test of
+  its own outside the command. The first and the third change only power:
+  the block specification (section 2.6) states when the lane operands load
+  and when ec_step is clocked, and the assertion that `make gating` binds
+  into every testbench run fails on each of them written into a copy of
+  the RTL, while the testbench alone passes (doc/checks.rst, section 4).
+  The second raises the engine's valid from push 57 after reset instead of
+  73: the engine's unit bench fails on it ("out_valid 1 after push 57"),
+  and tests/formal/ec_fill_hidden.sh proves that the sequencer takes no
+  engine result before push 73, so no port can show it (block
+  specification, section 2.1). The command proves a fourth, a Booth digit
+  of the lane multiplier (`rtl/ec_cmul.sv:154`), equivalent: the Booth row
+  builder tests the digit's "one" flag before its "two" flag.
 
 ## Using the repository
 
@@ -143,7 +137,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-check, case freshness, sign-off function groups, flow through global placement with its checks, pin proof, early sign-off of both levels |
+| `make ci` | the landing checks: model self-check, case freshness, sign-off function groups, clock gating in the testbench runs, flow through global placement with its checks, pin proof, early sign-off of both levels |
 | `make cases` | regenerates tests/cases from model/make_cases.py |
 | `make bench` | the twelve testbench runs through `signoff --only lock,design,bench` |
 | `make synth`, `make synth-units` | flat synthesis, and the per-unit count |
@@ -154,9 +148,11 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make final ECO_REPAIR=1` | the same with the repair stage on the extracted routed layout, which is off by default (its reroute did not end on R12's ec_full) |
 | `make signoff` | `make final`, the own checks, then the sign-off command on both levels, each in build/signoff/LEVEL |
 | `make check-pins` | proves that W, E and S pins keep their positions and N pins their order |
-| `make checks` | the project's own checks: scan shift simulation of both outlines, four-state reset simulation, utilization by outline, pin proof, clock report, targets the sign-off command does not measure (doc/checks.rst) |
+| `make checks` | the project's own checks: scan shift simulation of both outlines, four-state reset simulation, clock gating in the testbench runs, the proof that the engine's first pushes reach no port, utilization by outline, pin proof, clock report, targets the sign-off command does not measure (doc/checks.rst) |
 | `make checks-bad` | each of those checks on its bad input, where it must fail |
 | `tb/unit/run.sh` | unit benches of the engine, multiplier, step unit and wrappers |
+| `make gating` | the twelve testbench runs with the bound assertion on the lane operand loads and the step clock (in `make ci`) |
+| `make fill-proof` | runs tests/formal/ec_fill_hidden.sh, which proves that the sequencer takes no engine result before push 73 after reset |
 | `tests/formal/ec_step_equiv.sh` | proves the step unit equal to its version before the shift clamp was split into cases |
 | `tools/signoff_excerpt.sh LOG RUN` | the short excerpt of a sign-off run's report that runs/ keeps |
 | `tools/spef_compare.py ESTIMATE EXTRACTED` | ratios of extracted to estimated capacitance and resistance by net size, from which the flow's global-route estimates are calibrated (runs/r14_calibrated_route.rst) |
