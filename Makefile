@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include flow/flow.mk
+include flow/handoff.mk
 include checks.mk
 
 PYTHON  ?= python3
@@ -44,10 +45,12 @@ early: $(BUILD)/ec_full/6_place.odb $(BUILD)/ec_cut/5_pdn.odb
 	$(SIGNOFF) run signoff/ec_full.toml --early $(BUILD)/ec_full/6_place.odb --out $(BUILD)/signoff/early-ec_full
 	$(SIGNOFF) run signoff/ec_cut.toml --early $(BUILD)/ec_cut/5_pdn.odb --out $(BUILD)/signoff/early-ec_cut
 
-# Full sign-off: both outlines to GDS, the own checks, then the command on
-# each level; each level has its own folder, which a run empties
+# Full sign-off: both outlines to GDS, the own checks, the hand-off views,
+# which the command compares with handoff/, then the command on each level;
+# each level has its own folder, which a run empties
 signoff: final
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory signoff-levels
 
 signoff-levels:

@@ -4,7 +4,8 @@
 
 # One corner and one mode a session, because several corners in one session
 # mix their latencies. SPEF is optional, and placement estimates stand in
-# without it. CLOCK_SLEW_LIMIT_NS tightens every limit for a trial.
+# without it. CLOCK_SLEW_LIMIT_NS tightens every limit for a trial, and SDC
+# replaces the mode's sign-off constraints.
 
 proc fail {message} {
     puts "FAIL clock-report: $message"
@@ -19,9 +20,15 @@ foreach name {DATABASE CORNER MODE REPORT PLATFORM_DIR} {
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set sdc constraints/$mode.sdc
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+    set sdc $::env(SDC)
+}
 switch $corner {
     slow {
         set libraries [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
+    }
+    typical {
+        set libraries [concat $::env(LIB_TYP) $::env(MACRO_LIBS_TYP)]
     }
     fast {
         set libraries [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)]
@@ -403,6 +410,7 @@ set register_values [dict values $register_latency]
 set lines {}
 lappend lines "database         $::env(DATABASE)"
 lappend lines "corner, mode     $corner, $mode"
+lappend lines "constraints      $sdc"
 lappend lines "parasitics       $parasitics"
 lappend lines "slew limit       $limit_source"
 lappend lines [format "tree             %d pins, %d register clock pins, %d macro clock pins" \
