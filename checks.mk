@@ -23,10 +23,10 @@ CUT_DB   ?= $(call newest_database,ec_cut)
 CLOCK_DB ?= $(or $(firstword $(shell ls -t $(BUILD)/ec_full/final.odb $(BUILD)/ec_full/8_cts.odb 2>/dev/null)),$(BUILD)/ec_full/8_cts.odb)
 
 .PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad utilization utilization-bad \
-        pins pins-bad clock-report clock-report-bad targets targets-bad
+        pins pins-bad lef-pins-bad abstract-bad clock-report clock-report-bad targets targets-bad
 
 checks: scan-sim xcheck utilization pins clock-report targets
-checks-bad: scan-sim-bad xcheck-bad utilization-bad pins-bad clock-report-bad targets-bad
+checks-bad: scan-sim-bad xcheck-bad utilization-bad pins-bad lef-pins-bad abstract-bad clock-report-bad targets-bad
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
@@ -115,6 +115,37 @@ pins-bad:
 	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/bad_database.tcl
 	$(EXPECT_FAIL) pins-bad "north pins change order" $(CHECKS)/pins/swapped.log \
 	    env FULL_DB=$(PINS_FULL) CUT_DB=$(CHECKS)/pins/swapped.odb $(CHECK_OPENROAD) $(TCL)/check_pins.tcl
+
+# Bad inputs of the pin proof on the abstracts (make handoff-pins): rx_i[3]
+# moved by two tracks in ec_cut's LEF, which the outlines' comparison must
+# find, and moved alike in both, which only the LEF against its database finds
+LEF_PINS      := FULL_DB=$(BUILD)/ec_full/final.odb CUT_DB=$(BUILD)/ec_cut/final.odb
+LEF_FULL      := $(HANDOFF)/ec_full/estuary_ec.lef
+LEF_CUT       := $(HANDOFF)/ec_cut/estuary_ec.lef
+
+lef-pins-bad: $(LEF_FULL) $(LEF_CUT)
+	@mkdir -p $(CHECKS)/lef_pins
+	awk -f $(CHECK_CASES)/lef_move_rx_i3.awk $(LEF_FULL) > $(CHECKS)/lef_pins/ec_full_moved.lef
+	awk -f $(CHECK_CASES)/lef_move_rx_i3.awk $(LEF_CUT) > $(CHECKS)/lef_pins/ec_cut_moved.lef
+	$(EXPECT_FAIL) lef-pins-bad "abstracts: rx_i\[3\] moves" $(CHECKS)/lef_pins/cut_moved.log \
+	    env $(LEF_PINS) FULL_LEF=$(LEF_FULL) CUT_LEF=$(CHECKS)/lef_pins/ec_cut_moved.lef \
+	    $(CHECK_OPENROAD) $(TCL)/check_pins.tcl
+	$(EXPECT_FAIL) lef-pins-bad "ec_full: rx_i\[3\] in the LEF is not where the layout puts it" \
+	    $(CHECKS)/lef_pins/both_moved.log \
+	    env $(LEF_PINS) FULL_LEF=$(CHECKS)/lef_pins/ec_full_moved.lef CUT_LEF=$(CHECKS)/lef_pins/ec_cut_moved.lef \
+	    $(CHECK_OPENROAD) $(TCL)/check_pins.tcl
+
+# ------------------------------------------------------------------------------
+# Abstract against its layout
+# ------------------------------------------------------------------------------
+
+# Bad input of the abstract check (abstract.checked of make handoff): ec_cut's
+# abstract without its Metal4 obstructions
+abstract-bad: $(LEF_CUT)
+	@mkdir -p $(CHECKS)/abstract
+	awk -f $(CHECK_CASES)/lef_drop_metal4_obs.awk $(LEF_CUT) > $(CHECKS)/abstract/ec_cut_no_metal4.lef
+	$(EXPECT_FAIL) abstract-bad "Metal4: .* routed shapes outside the abstract" $(CHECKS)/abstract/check.log \
+	    $(PYTHON_EXE) flow/check_abstract.py $(CHECKS)/abstract/ec_cut_no_metal4.lef $(BUILD)/ec_cut/final.gds $(TOP)
 
 # ------------------------------------------------------------------------------
 # Clock report

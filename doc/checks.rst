@@ -34,10 +34,17 @@ pins            databases of both outlines        a west, east or south pin move
 clock-report    database with a clock tree        a clock tree pin is over its slew limit
 targets         databases of both outlines        the outline, macros, grid layers or clock
                                                   gates differ from the specification
+handoff-pins    final databases and LEF           the pins check fails on the abstracts, or
+                abstracts of both outlines        an abstract's pin is not where its
+                                                  database puts it
+abstract        LEF abstract and GDS of an        a routed shape lies outside the abstract's
+                outline                           pins and obstructions, or a pin is badly
+                                                  placed or on a wrong layer
 ==============  ================================  ==========================================
 
-The target checks runs all six, and checks-bad runs every bad input. Both use
-at most two threads.
+The target checks runs the first six, and make handoff the last two.
+checks-bad runs every bad input. The checks use at most two threads, and
+those of make handoff three.
 
 2. Scan shift simulation
 ========================
@@ -110,6 +117,25 @@ The bad inputs are copies of ec_cut's 3_pins database, one with rx_i[3] moved
 0.84 um along the west edge, and one with mon_data[4] and mon_data[5]
 exchanged.
 
+With FULL_LEF and CUT_LEF set, the script also reads the LEF abstracts of both
+outlines. Each abstract's signal pins must equal the pins of its own database
+(layer and box, counted from the die's lower left corner), its size must be
+the die's, and the two abstracts are held to the same rule as the databases.
+make handoff-pins runs it on the final databases and the abstracts that make
+handoff wrote from them. Its bad inputs (make lef-pins-bad) are copies of the
+abstracts in which tests/cases/checks/lef_move_rx_i3.awk moves rx_i[3] up by
+0.84 um. Moved in ec_cut's abstract alone, the pin must fail the comparison
+of the outlines. Moved alike in both, it passes that comparison and must fail
+the comparison with the database.
+
+flow/check_abstract.py holds each abstract against its outline's GDS when make
+handoff writes it. Every shape of Metal1 to Metal5 and TopMetal1 in the GDS
+must lie under a pin or an obstruction of its layer, every pin must lie on
+metal, no signal pin may lie wholly under an obstruction, VDD and VSS must be
+TopMetal1 pins alone, and neither the GDS nor the abstract may hold a shape
+on TopMetal2. Its bad input (make abstract-bad) is ec_cut's abstract without
+its Metal4 obstructions (tests/cases/checks/lef_drop_metal4_obs.awk).
+
 6. Clock report
 ===============
 
@@ -135,6 +161,12 @@ over where it is tighter. Latency, skew and advance are reported only. Hold at
 the macro inputs and port skew are judged by the sign-off command.
 
 The bad input is a limit of 100 ps on every clock tree pin (CLOCK_SLEW_LIMIT_NS).
+
+make handoff-clocks runs the same script on the final databases in func mode
+at the slow, typical and fast corners, with the extraction that make handoff
+writes for each corner and with the constraints of the timing models (SDC,
+the sign-off SDC without set_driving_cell), so that every latency counts from
+the clk pin.
 
 7. Targets outside the sign-off command
 =======================================
@@ -244,7 +276,17 @@ targets-bad        u_echo moved 4.8 um                    u_echo.u_macro differs
 targets-bad        u_err removed                          ec_cut has 2 RM_IHPSG13_1P_64x64_c2_bm_bist
 targets-bad        a gate enabled from scan_en            test enable does not come from scan_mode
 targets-bad        VDD without TopMetal1 straps           no straps on both Metal5 and TopMetal1
+lef-pins-bad       rx_i[3] moved 0.84 um in ec_cut's      abstracts: rx_i[3] moves
+                   abstract
+lef-pins-bad       rx_i[3] moved alike in both            ec_full: rx_i[3] in the LEF is not where the
+                   abstracts                              layout puts it
+abstract-bad       ec_cut's abstract without Metal4       Metal4: 46918 routed shapes outside the
+                   obstructions                           abstract's pins and obstructions
 =================  =====================================  ==================================================
+
+The last three rows ran on the final databases of runs R12 (ec_full) and R14
+(ec_cut) and the abstracts that make handoff wrote from them, where
+handoff-pins and the abstract check pass.
 
 The checks have not run on a routed database, on extracted parasitics or on
 the flow's own clock-tree stage, none of which exists yet.
