@@ -6,53 +6,124 @@ estuary-ec integration notes
 ============
 
 estuary-ec is the echo canceller of the modem, a flat hard block in IHP SG13G2
-with one clock at 138.24 MHz, 55,201 logic cells at the first synthesis and
-ten SRAM macros. It
-sits between the receive front end and the modulator on its west side and the
-equalizer on its east side. Its monitor consumer is across the die. The block
-is delivered in two outlines from one synthesized netlist. The full outline
-(sign-off level ec_full) is for the current stepping. The cut outline (ec_cut)
-is for the next stepping, whose larger LDPC decoder north of the block takes
-the top 12% of the block's height.
+with one clock at 138.24 MHz, 56,003 logic cells and 6,510 flip-flops in its
+synthesized netlist (run R10) and ten SRAM macros. It sits between the receive
+front end and the modulator on its west side and the equalizer on its east
+side. Its monitor consumer is across the die. The block is delivered in two
+outlines from one synthesized netlist. The full outline (sign-off level
+ec_full) is for the current stepping. The cut outline (ec_cut) is for the next
+stepping, whose larger LDPC decoder north of the block takes the top 12% of
+the block's height.
+
+The block is not signed off, and its timing is not closed (section 9). Every
+layout figure below comes from one of two routed databases and names it: run
+R12 for ec_full (flow of commit f724060) and run R14 for ec_cut (flow of
+commit 39097a4, detailed route stopped after four iterations). Both come from
+the netlist of run R10. The views of section 8 built from them serve
+floorplanning, budgeting and the chip's first timing runs, and must be built
+again from the signed-off databases.
 
 2. Supplies and power grid
 ==========================
 
-The block has two supply pins, VDD and VSS, both on TopMetal1. Inside, the
-grid uses Metal5 and TopMetal1, and signals use Metal1 to Metal5. TopMetal2
-belongs to the chip. The chip's TopMetal2 straps must cross the block's
-TopMetal1 straps, and the block is fed at those crossings. The static IR drop
-within the block is at most 3% per rail (36 mV at 1.2 V). This is the block's
-share only, because the drop in the chip's grid adds to it. The SRAM supplies
-VDD and VDDARRAY are both tied to VDD inside the block.
+The block has two supply pins, VDD and VSS, each a set of TopMetal1 straps
+(2.2 um wide at a pitch of 75.6 um for each net) running north to south over
+the whole core. Inside, the grid uses Metal5 and TopMetal1, and signals use
+Metal1 to Metal5. TopMetal2 belongs to the chip, whose straps must run east to
+west across the block's TopMetal1 straps and connect to them with TopVia2 at
+the crossings. The block has no other feed. The SRAM supplies VDD and
+VDDARRAY are both tied to VDD inside the block.
+
+The specification allows 3% static drop per rail from the chip's supply to the
+cells. Because the drops of the chip's grid and of the block's grid add, the
+block takes 1% of it (12 mV at 1.2 V) and the chip's grid, package and pads
+the other 2%. Sign-off holds the block to the specification's 3% and feeds
+it over the whole length of every TopMetal1 strap, so the figures of Table 1
+show how much of the share the block uses when it is fed well. A chip grid with few
+TopMetal2 straps over the block feeds each strap at fewer points and raises
+the block's drop. Table 1 gives the measured drop at the workload's power.
+
+Table 1. Static drop within the block
+
+=======  ============  ===============  ===============  ============
+Rail     Share         ec_full (R12)    ec_cut (R14)     Power
+=======  ============  ===============  ===============  ============
+VDD      1% (12 mV)    0.154%           0.163%           103.3 mW in
+VSS      1% (12 mV)    0.181%           0.153%           R12, 105.4 mW
+                                                         in R14
+=======  ============  ===============  ===============  ============
+
+The figures come from the sign-off command's ir and power groups, with the
+testbench's workload activity at the typical corner.
 
 3. Outlines and pins
 ====================
 
+3.1 Outlines
+------------
+
 Both outlines share the south edge and keep all macros at the same absolute
 position. The cut outline is the full outline with the top 12% of its height
 removed, and the cut line lies above all macros. The block specification,
-section 8, derives the outline (about 2.4 mm2 of core at 45% utilization,
-about 55% in the cut outline) and describes the floorplan.
+section 8, derives the outline and describes the floorplan. Table 2 gives
+both outlines.
+
+Table 2. Outlines
+
+==========================  ========================  ========================
+Item                        ec_full                   ec_cut
+==========================  ========================  ========================
+die (um)                    2,326.56 x 1,391.04       2,326.56 x 1,224.72
+die area                    3.236 mm2                 2.849 mm2
+core (um)                   7.68 to 2,318.88 in x,    7.68 to 2,318.88 in x,
+                            7.56 to 1,383.48 in y     7.56 to 1,217.16 in y
+utilization, routed         44.7% (R12)               54.6% (R14)
+stepping                    current                   next, with the larger
+                                                      LDPC decoder
+==========================  ========================  ========================
+
+In the full outline the strip above y = 1,224.72 um, the north edge of the cut
+outline, holds no macro, and the placement fences keep the units below the
+cut line. In R12's layout 148 standard cells reach into the strip, all placed
+after the fences were removed: the 33 output buffers of the north ports,
+three flip-flops of lane 1's multiplier with their tie cells, clock and
+repair buffers and about 80 gates. The strip also holds filler, the monitor
+wires from the north pins and the TopMetal1 straps. In the next stepping the
+decoder takes this strip, and the cut outline's north pins face it. The
+decoder must leave the 34 north pins (x from 965 to 1,362 um) free for the
+monitor wires, which the chip routes through or around it to the consumer.
+
+3.2 Pins
+--------
 
 Signal pins are on four edges. The west edge carries the receive input and the
 reference stream (69 pins), the east edge the cancelled output (33), the north
 edge the monitor stream (34), and the south edge clk, rst_n and scan (20).
 West, east and south pins keep their absolute positions in both outlines, so
 the west and east pins all lie below the cut line. The north pins keep their
-order on the north edge of the cut outline. The layer and position of every
-pin are given in the LEF view of each outline.
+order on the north edge of the cut outline and their x positions.
+make handoff-pins proves this on the LEF abstracts of both outlines and proves
+that each LEF's pins lie where its routed database puts them.
 
-4. Port timing budgets
-======================
+Tables 3 to 6 are generated by tools/pin_table.py (make pin-tables) from the
+LEF abstracts that make handoff wrote from the routed databases of R12
+(ec_full) and R14 (ec_cut).
 
-Table 1 gives the specification's budgets per port group. Budgets are measured
+.. include:: integration_pins.inc
+
+4. Port timing
+==============
+
+4.1 Budgets
+-----------
+
+Table 7 gives the specification's budgets per port group. Budgets are measured
 against the mean clock arrival at the block's port registers. Every input is
 characterized as driven by sg13g2_buf_2 and every output as driving 15 fF. The
 block share is what remains of the 7.233 ns period after the external budget
 and the 0.22 ns setup uncertainty.
 
-Table 1. Port budgets
+Table 7. Port budgets
 
 ===================================  =======  ============  ============  ==========
 Ports                                Dir      func budget   Block share   shift
@@ -71,9 +142,68 @@ In shift the period is 20 ns, so a 5.0 ns budget leaves the block 14.78 ns.
 In func, rst_n is asynchronous and is not budgeted. In shift it reaches the
 flip-flops through the synchronizer's bypass, bounded by the 20 ns period less
 the 5.0 ns budget of the other ports; it has no removal check, since it is held
-high through a shift and changes only with the clock stopped. The chip's own paths to these ports
-(its wire, repeaters and the neighbor's register timing) must fit the func
-budget in the second column.
+high through a shift and changes only with the clock stopped. The chip's own
+paths to these ports (its wire, repeaters and the neighbor's register timing)
+must fit the func budget in the second column.
+
+4.2 Timing models and integration constraints
+---------------------------------------------
+
+The Liberty models (section 8) describe the routed block as one cell,
+estuary_ec, with a setup and a hold arc from clk to every input and a clock
+to output arc, tabled against load, to every output. There is one model for
+each mode and corner, and the chip loads exactly one corner in a session,
+because a session with several corners mixes their clock latencies. Setup is
+timed with the slow model and hold with the fast and slow models. Each model
+is written from the block's own extraction at its corner and from the mode's
+sign-off constraints without set_driving_cell, so that its arcs count from
+the clk pin and hold no delay of a cell in front of it. The insertion delay
+of section 7.1 is therefore inside the arcs, and the model's
+min_clock_tree_path and max_clock_tree_path give the earliest and latest
+clock arrival at a sink. The arcs also hold the block's 5% derates, so the
+chip must set no derate on the block's instance.
+
+The integration constraints give the same budgets as seen from outside the
+block. They are the mode's constraints as the timer reads them on the routed
+block, with each port delay counted from the clock edge at the clk pin rather
+than from a register clock pin. An input's delay grows by that pin's clock
+arrival and an output's shrinks by it, taken late for an input's maximum and
+an output's minimum and early for the others, as the timer takes them. At the
+slow corner in func mode (ec_full, R12) the receive inputs read 5.94 ns at
+most and 2.75 ns at least, and the cancelled outputs 0.15 ns at most. Because
+the arrival differs by corner, so do these files. A neighbor's path that
+meets them at the block's pin meets the budget of Table 7, provided that the
+chip's clock tree brings clk to the block that much ahead of the neighbors'
+registers (Table 9).
+
+make model-compare times each routed block with the models' constraints and
+each model, inside a wrapper with the same ports, with the integration
+constraints and no derate on the model, and reports the worst port path of
+each kind. Table 8 gives the result for func mode.
+
+Table 8. Worst port slack (ns), routed block against its model, func mode
+
+==============  ========  ========  ========  ========  ========  ========  ========  ========  ========
+Outline         Corner    Input               Input               Output              Output
+                          setup               hold                setup               hold
+--------------  --------  ------------------  ------------------  ------------------  ------------------
+                          block     model     block     model     block     model     block     model
+==============  ========  ========  ========  ========  ========  ========  ========  ========  ========
+ec_full (R12)   slow      -0.465    -0.242    0.168     0.308     1.085     0.946     0.392     0.304
+ec_full (R12)   typical   0.996     1.132     0.082     0.171     1.452     1.363     0.229     0.175
+ec_full (R12)   fast      1.399     1.475     0.044     0.104     1.663     1.602     0.143     0.106
+ec_cut (R14)    slow      0.217     0.416     0.336     0.514     1.051     0.970     0.354     0.266
+ec_cut (R14)    typical   0.898     1.026     0.191     0.303     1.531     1.439     0.206     0.149
+ec_cut (R14)    fast      1.280     1.365     0.107     0.181     1.706     1.644     0.119     0.080
+==============  ========  ========  ========  ========  ========  ========  ========  ========  ========
+
+The model reads the inputs better than the routed block by up to 0.22 ns in
+setup and 0.18 ns in hold, and the outputs worse by up to 0.14 ns. The
+largest difference is at mon_ready in ec_full at the slow corner, whose worst
+path ends at the sequencer's data clock gate (-0.465 ns in the routed block,
+-0.242 ns in the model). The chip must therefore keep 0.25 ns of margin on
+the paths into the block at every corner, or time them with the block's
+netlist and parasitics (section 8).
 
 5. Monitor consumer
 ===================
@@ -111,50 +241,204 @@ is not cancelled correctly until then.
 7. Clock, reset and scan
 ========================
 
+7.1 Clock
+---------
+
 The block has one clock port, clk, at 7.233 ns in func and 20 ns in shift. The
-scan shift clock arrives on the same port. Inside, the macro clock pins are
-taken from near the root of the clock tree, about 0.8 ns ahead of the register
-tree at the slow corner. The insertion delay to the port registers is carried
-in the Liberty view, and the chip must balance it against the registers of the
-neighboring blocks.
+scan shift clock arrives on the same port. The macro clock pins are taken from
+near the root of the clock tree, ahead of the register tree, so that the SRAM
+reads have time (block specification, section 6.2). Table 9 gives the clock
+arrival at the registers whose data come from an input port or go to an
+output port, their spread, and how far the macro clock pins lead the median
+register, all counted from the clk pin without a driver in front of it. They
+come from make handoff-clocks (flow/tcl/check_clocks.tcl) in func mode, on
+the routed databases and the extraction of each corner.
 
-rst_n is active low, asserted asynchronously and released through a
-synchronizer inside the block. It must stay low for at least 4 cycles of a
-running clk. After release the block clears its memories for 256 cycles, and
-ref_ready is first high in cycle 259, where cycle 0 is the first cycle with
-rst_n high. The block can be reset alone while the rest of
-the chip runs. What every port does during reset is given in the interface
-specification, section 6.
+Table 9. Clock at the port registers and the macros, func mode
 
-Scan has 8 chains of about 785 flip-flops each at the first synthesis, from scan_in[c] to scan_out[c]
-at the south edge. The modes are func (scan_en = 0, scan_mode = 0) and shift
+==============  =======  ==========  ==========================  ==========  ==============
+Outline         Corner   Mean        Skew at the port            Macro       Macro advance,
+                         arrival at  registers (earliest to      advance,    range
+                         the port    latest)                     mean
+                         registers
+==============  =======  ==========  ==========================  ==========  ==============
+ec_full (R12)   slow     2.847 ns    0.539 ns (2.622 to 3.161)   1.014 ns    0.894 to 1.172
+ec_full (R12)   typical  1.804 ns    0.340 ns (1.659 to 2.000)   0.645 ns    0.548 to 0.762
+ec_full (R12)   fast     1.220 ns    0.239 ns (1.119 to 1.358)   0.426 ns    0.348 to 0.513
+ec_cut (R14)    slow     2.895 ns    0.753 ns (2.534 to 3.287)   0.977 ns    0.856 to 1.142
+ec_cut (R14)    typical  1.839 ns    0.467 ns (1.602 to 2.069)   0.632 ns    0.531 to 0.754
+ec_cut (R14)    fast     1.246 ns    0.280 ns (1.100 to 1.380)   0.420 ns    0.339 to 0.511
+==============  =======  ==========  ==========================  ==========  ==============
+
+The port registers are the 216 registers whose data come from an input port
+or go to an output port, through logic only. The sign-off constraints count
+the port budgets from the mean arrival over all registers, which is 2.898 ns
+in ec_full and 2.856 ns in ec_cut at the slow corner (from make handoff).
+The chip must balance the mean arrival of its corner against the neighbors'
+registers, because the budgets of Table 7 count from it.
+
+7.2 Reset
+---------
+
+rst_n is active low, asserted asynchronously and released through a two-stage
+synchronizer inside the block. The block has one clock domain, so rst_n is a
+reset of the block alone, and the rest of the chip can run through it. Table 10
+gives each way in which the block is reset and how long it must last. What
+every port does during reset is given in the interface specification,
+section 6.
+
+Table 10. Resets
+
+==========================  ======================================  ==========================================
+Reset                       Minimum length                          After it
+==========================  ======================================  ==========================================
+rst_n low, func             4 cycles of a running clk               memories cleared in cycles 2 to 257, where
+                                                                    cycle 0 is the first with rst_n high;
+                                                                    ref_ready first high in cycle 259
+rst_n low, scan_mode = 1    the flip-flops' reset pulse width,      rst_n acts on the flip-flops directly,
+                            with clk stopped                        through the synchronizer's bypass; it
+                                                                    must stay high during a shift
+CTRL.adapt_reset, ALIGN,    one register write in the reference     every weight written as zero by the next
+change of BULK_DELAY        stream                                  update pass (cycle 388 of a period)
+==========================  ======================================  ==========================================
+
+After a reset by rst_n, software must write the configuration again and then
+ALIGN (section 6).
+
+7.3 Scan
+--------
+
+Scan has 8 chains, from scan_in[c] to scan_out[c] at the south edge, stitched
+by placement. The modes are func (scan_en = 0, scan_mode = 0) and shift
 (scan_en = 1, scan_mode = 1), shifting at up to 50 MHz. In scan_mode the clock
 gates are held open and the reset synchronizer is bypassed, so rst_n must be
 held high during shift. In func, scan_en and scan_mode must be held low, and
-scan_out must be ignored. Clock gating is used throughout the block.
+scan_out must be ignored. Clock gating is used throughout the block. Table 11
+gives the chains as the flow stitched them in R12 and R14, which make checks
+shifted in simulation through both routed netlists.
+
+Table 11. Scan chains
+
+=======  ===========  ============  ================================
+Chain    Input        Output        Flip-flops (ec_full and ec_cut)
+=======  ===========  ============  ================================
+0        scan_in[0]   scan_out[0]   814
+1        scan_in[1]   scan_out[1]   813
+2        scan_in[2]   scan_out[2]   814
+3        scan_in[3]   scan_out[3]   815
+4        scan_in[4]   scan_out[4]   813
+5        scan_in[5]   scan_out[5]   814
+6        scan_in[6]   scan_out[6]   813
+7        scan_in[7]   scan_out[7]   814
+total                               6,510
+=======  ===========  ============  ================================
+
+The chains are stitched again in each layout, so the order of their
+flip-flops is that layout's (reports/scan_chains.txt beside the database).
 
 8. Hand-off views
 =================
 
-make handoff builds the views of each outline from the block's own checkout
-and the installed tools. They are the GDS, the LEF abstract, the Liberty timing
-model, the gate-level netlist, the SPEF and the SDC of both modes. The netlist
-of each outline is the one synthesized netlist with that outline's clock tree,
-scan stitching and repair buffers.
+make handoff builds the views of each outline into build/handoff/OUTLINE
+from that outline's final database, GDS and extraction, with the scripts
+flow/tcl/handoff_*.tcl, and checks them. Each view is a make target with a
+content key, as the flow's stages are, so it is built again only when its
+inputs change. The netlist of each outline is the one synthesized netlist
+with that outline's clock tree, scan stitching and repair buffers. Table 12
+lists the views.
+
+Table 12. Views of each outline
+
+==================================  ================================  ==============================================
+View                                File in build/handoff/OUTLINE     Made from
+==================================  ================================  ==============================================
+layout                              estuary_ec.gds                    the flow's final GDS, with the filler cells
+                                                                      placed before the detailed route
+LEF abstract                        estuary_ec.lef                    write_abstract_lef on the final database
+netlist                             estuary_ec.v                      write_verilog
+netlist with supply pins            estuary_ec_power.v                write_verilog -include_pwr_gnd
+parasitics                          estuary_ec_CORNER.spef            typical: the flow's extraction; slow and fast:
+                                                                      the same extraction with RC scaled by 1.11 and
+                                                                      0.89
+timing models                       estuary_ec_MODE_CORNER.lib        write_timing_model, one mode and corner a
+                                                                      session (section 4.2)
+sign-off constraints                func.sdc, shift.sdc               constraints/
+integration constraints             MODE_CORNER_integration.sdc       the mode's constraints with port delays counted
+                                                                      from the clk pin (section 4.2)
+==================================  ================================  ==============================================
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+(1.32 V, -40 C; the macros' fast view is at -55 C), and the modes func and
+shift. make handoff-OUTLINE builds one outline's views. Every target writes
+its own view. make handoff also writes the clock reports of section 7.1 (make
+handoff-clocks) and runs two checks. The first (make handoff-pins) is the pin
+proof of section 3.2. The second, built with the LEF (abstract.checked),
+holds the LEF against the GDS: every shape of Metal1 to Metal5 and TopMetal1
+lies under a pin or an obstruction of its layer, no signal pin lies wholly
+under an obstruction, VDD and VSS are TopMetal1 pins alone, and no shape is
+on TopMetal2. In R12's ec_full abstract the
+obstructions cover 92.9% of the die on Metal1, 75.4% on Metal2, 76.9% on
+Metal3, 63.8% on Metal4 and 48.3% on Metal5, and TopMetal1 is obstructed over
+the whole core, supply pins included, as OpenROAD writes it.
+
+The GDS holds filler cells (82,724 in R12's ec_full) and no metal fill:
+the flow has no metal fill step, so the chip's fill covers the block too.
+
+The LEF abstracts and the Liberty models of both outlines are kept under
+handoff/ in the repository, and the sign-off command compares them with the
+views that make handoff builds.
 
 9. Open items
 =============
 
-The layout has not yet been routed or signed off, in either outline. These
-figures are therefore still estimates or plans:
+Nothing is signed off. Table 13 lists what is open, with its figure and the
+run that measured it. The views built now carry these misses.
 
-* the outline, which the plan derived from a cell area estimate of about
-  0.75 mm2 made before synthesis, and which is sized again from the first
-  synthesis (55,201 logic cells, above the 34,000 of the plan) before RTL
-  freeze
-* the macro clock advance and the SRAM read and hold margins, which the clock
-  tree runs will measure
-* static IR drop, the final pin positions and every other layout figure,
-  which the routed layout will give
+Table 13. Open items
 
-Views built before sign-off are for floorplanning and timing budgets only.
+=========================  ===================================================  =============
+Item                       Figure                                               Run
+=========================  ===================================================  =============
+setup, ec_full             -2.876 ns at the slow corner in func, 584 of 13,813  R12
+                           endpoints, TNS -338.8 ns; worst path from lane 1's
+                           queue read multiplexer to the engine's input
+                           across the upper macro row
+setup, ec_cut              -2.223 ns, 328 endpoints, TNS -174.5 ns, on the      R14
+                           same crossing
+hold, ec_full              -0.069 ns at the fast corner on 45 endpoints,        R12
+                           -0.036 ns typical, -0.027 ns slow (scan paths)
+hold, ec_cut               -0.039 ns at the fast corner on 3 endpoints          R14
+slew and capacitance       ec_full: slew over on 66 pins at the slow corner     R12, R14
+                           (worst 4.093 ns against 2.507) and 6 at the
+                           typical; ec_cut: slew over on 46 pins (worst
+                           3.243 ns), capacitance on 2 (347.9 fF against 300)
+clock-pin slew, typical    192.6 ps against 150 on 3 of 6,510 pins (ec_full),   R12, R14
+                           163.7 ps on 1 (ec_cut)
+macro clock advance        about 1.0 ns against the plan's 0.8 ns (mean         R12, R14
+                           1.021 ns, 0.853 to 1.267 ns, in ec_full; mean
+                           0.934 ns in ec_cut), by the clock report of make
+                           checks with the sign-off constraints
+ec_cut routing             routed in four router iterations: 13,275             R14
+                           router-check violations, 4,456 shorts, 62 antenna
+                           nets, 318 shorted groups in LVS, 2,276 DRC
+                           markers
+repair at global route     loses 0.1 to 0.5 ns in its own incremental route     R14
+                           (ec_full -1.459 ns repaired, -2.001 ns after it)
+detailed route time        725 violations left in ec_full after 16              R14
+                           iterations in 4 h 18 min
+routed repair              off: on ec_full it changed 2,556 nets, whose         R12
+                           detailed route started at 55,465 violations and
+                           did not end
+lane queue head register   taken out again: its netlist did not pass the        E14, E15
+                           route stage (GRT-0232)
+size                       56,003 logic cells, 1.65 times the plan's 34,000     R10
+surviving mutants          3 (rtl/ec_lane.sv:292, rtl/ec_fft.sv:100,            R12, R14
+                           rtl/ec_lane.sv:152)
+RTL against the model      2 timing details reached by no run: when             none
+                           STATUS.underrun becomes readable after a ring
+                           read, and which ring reads an ALIGN affects
+metal fill                 none in the GDS; the chip's fill covers the block    this hand-off
+views at chip level        the models, the abstract and the integration         this hand-off
+                           constraints have not been read in a chip-level
+                           run
+=========================  ===================================================  =============

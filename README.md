@@ -154,8 +154,12 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make final ECO_REPAIR=1` | the same with the repair stage on the extracted routed layout, which is off by default (its reroute did not end on R12's ec_full) |
 | `make signoff` | `make final`, the own checks, then the sign-off command on both levels, each in build/signoff/LEVEL |
 | `make check-pins` | proves that W, E and S pins keep their positions and N pins their order |
+| `make handoff` | the hand-off views of both outlines in build/handoff (GDS, LEF abstract, netlists, SPEF and Liberty models at three corners, SDC), the pin proof on the abstracts and the clock report by corner (doc/integration.rst, section 8); `handoff-ec_full` and `handoff-ec_cut` for one outline |
+| `make handoff-update` | copies the abstracts and models into handoff/, which sign-off compares with the built views |
+| `make pin-tables` | the pin tables of the integration notes, from the abstracts |
+| `make model-compare` | worst port slack of each routed block against its Liberty model with the integration constraints (a report) |
 | `make checks` | the project's own checks: scan shift simulation of both outlines, four-state reset simulation, utilization by outline, pin proof, clock report, targets the sign-off command does not measure (doc/checks.rst) |
-| `make checks-bad` | each of those checks on its bad input, where it must fail |
+| `make checks-bad` | each of those checks on its bad input, where it must fail, the pin proof on the abstracts included |
 | `tb/unit/run.sh` | unit benches of the engine, multiplier, step unit and wrappers |
 | `tests/formal/ec_step_equiv.sh` | proves the step unit equal to its version before the shift clamp was split into cases |
 | `tools/signoff_excerpt.sh LOG RUN` | the short excerpt of a sign-off run's report that runs/ keeps |
@@ -175,5 +179,6 @@ The test command of CI is `make ci`, called by `.ci/run`.
 | constraints/ | sign-off SDC for modes func and shift, and the flow SDC |
 | flow/ | make rules and Tcl stages of the flow |
 | signoff/ | sign-off configuration of both levels and the locked limits |
+| handoff/ | LEF abstracts and Liberty models of both outlines, written by `make handoff` |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | run table and run records |
