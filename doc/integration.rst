@@ -386,7 +386,11 @@ the flow has no metal fill step, so the chip's fill covers the block too.
 
 The LEF abstracts and the Liberty models of both outlines are kept under
 handoff/ in the repository, and the sign-off command compares them with the
-views that make handoff builds.
+views that make handoff builds. The copies there are those of R12 (ec_full)
+and R14 (ec_cut), and the sign-off command's rebuilt check passed on both
+outlines, 7 of 7 views each, against views built again from those databases.
+Once the signed-off databases exist, make handoff-update copies their views
+there.
 
 9. Open items
 =============

@@ -59,3 +59,16 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; scan_in is unread and scan_out tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Written by make handoff (flow/handoff.mk) and kept in handoff/
+[[rebuilt]]
+committed = "handoff/ec_full/estuary_ec.lef"
+built     = "build/handoff/ec_full/estuary_ec.lef"
+
+[[rebuilt]]
+committed = "handoff/ec_full/estuary_ec_*.lib"
+built     = "build/handoff/ec_full/estuary_ec_*.lib"
