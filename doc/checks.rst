@@ -42,7 +42,9 @@ abstract        LEF abstract and GDS of an        a routed shape lies outside th
                                                   placed or on a wrong layer
 ==============  ================================  ==========================================
 
-The target checks runs the first six, and make handoff the last two.
+The target checks runs the first six, and make handoff the last two (the
+abstract check with each outline's LEF, as
+build/handoff/OUTLINE/abstract.checked).
 checks-bad runs every bad input. The checks use at most two threads, and
 those of make handoff three.
 
