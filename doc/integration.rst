@@ -84,8 +84,8 @@ repeaters, and mon_ready must travel the same distance back within its 3.9 ns.
 
 The canceller never waits for mon_ready. The consumer receives 66 words a block
 (576 cycles) and any read responses. The two headers are queued at cycles 388
-and 389 of a period and the 64 ratio words one every 4 cycles from cycle 401
-to cycle 77 of the next period. The block buffers at most 5 frame words (4 in
+and 389 of a period and the 64 ratio words one every 4 cycles from cycle 404
+to cycle 80 of the next period. The block buffers at most 5 frame words (4 in
 its FIFO, 1 on the port). A consumer that holds mon_ready low for more than
 about 16 cycles during a frame therefore loses words. Lost words are counted in
 the next frame header, every word carries its type, and every ratio word

@@ -85,10 +85,10 @@ allowed.
 
 A block period begins with receive sample 32p but never sooner than 576 cycles
 after the previous one, so the processing of a block is never shortened. The
-estimate y_b is complete at cycle 478 of period b − 1. The cancelled samples
+estimate y_b is complete at cycle 481 of period b − 1. The cancelled samples
 follow the block specification while the first sample of every block b is
-taken in cycle 496 of period b − 1 or later, 18 cycles after its estimate is
-complete. At 18-cycle intervals it is taken in cycle 576, 80 cycles later than
+taken in cycle 499 of period b − 1 or later, 18 cycles after its estimate is
+complete. At 18-cycle intervals it is taken in cycle 576, 77 cycles later than
 needed, and each block of 17-cycle intervals uses 32 cycles of that margin.
 Outside this rule the latency and the counts stay exact, but the cancelled
 values are not specified. If the receive stream stops, the period in progress
@@ -226,8 +226,8 @@ specification, section 3.5. BLOCK_INDEX becomes b at cycle 389 of period b + 1.
 The update pass of period 0 has no block and leaves BLOCK_INDEX at 0.
 LOOP_CYCLES counts the cycles from the cycle in which the last sample of block
 b is taken to the cycle in which the last word of y_{b+3} is written, which is
-cycle 478 of period b + 2. It is measured from period 2 on and saturates at
-2047. The workload run at 18-cycle intervals measures 1,072 cycles, and the
+cycle 481 of period b + 2. It is measured from period 2 on and saturates at
+2047. The workload run at 18-cycle intervals measures 1,075 cycles, and the
 limit is 1,152.
 
 4.2 Write timing
@@ -359,7 +359,7 @@ Word                       Queued in cycle
 =========================  ============================================
 header 0                   388
 header 1                   389
-ratio word j, j = 0 to 63  401 + 4j, the last in cycle 653 (cycle 77 of
+ratio word j, j = 0 to 63  404 + 4j, the last in cycle 656 (cycle 80 of
                            period b + 2)
 =========================  ============================================
 

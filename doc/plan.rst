@@ -60,8 +60,9 @@ ec_frame                          ring write and read, framing, error subtractio
 ec_fft                            radix-2^2 single-path delay-feedback engine, 64 points,
                                   three transforms a block
 ec_lane                           complex multiply-accumulate lane, bins k with
-                                  k mod LANES equal to its index, filter and update passes,
-                                  8-word queue of finished Y bins
+                                  k mod LANES equal to its index, filter and update passes
+ec_queue                          8-word queue of one lane's finished Y bins, in the
+                                  center band beside the engine
 ec_step                           per-bin power smoothing, ratio, step and regularization
 ec_seq                            packet decoder, registers, block sequencer,
                                   initialization pass, monitor stream
@@ -95,7 +96,7 @@ y_{p+1}, and the lanes update the weights from E_{p−1}. X_b denotes the
 reference spectrum whose newest 32 samples align with receive block b, E_b the
 error spectrum of block b, and y_b the echo estimate of block b. The filter
 pass of period p uses the weights left by the update for E_{p−2}, whose last
-weight writes fall at cycle 76 (lane 0) and 88 (lane 1) of period p.
+weight writes fall at cycle 79 (lane 0) and 91 (lane 1) of period p.
 
 Table 2 gives the schedule of period p. It holds for every period, because no
 unit ever waits for another (section 4.4).
@@ -105,25 +106,25 @@ Table 2. Schedule of period p
 ==============  ====================================  =========================  =========================
 Cycles          Engine                                Lane 0                     Lane 1
 ==============  ====================================  =========================  =========================
-0 to 88                                               update for E_{p−2}         update for E_{p−2}
+0 to 91                                               update for E_{p−2}         update for E_{p−2}
                                                       ends, last history read    ends, last history read
-                                                      68, last weight write 76   80, last weight write 88
+                                                      68, last weight write 79   80, last weight write 91
 2 to 65         ring reads for X_{p+1}, read i in
                 cycle i + 2
 4 to 67         X_{p+1} in, pushes 0 to 63
 68 to 131       E_{p−1} in, pushes 64 to 127,
                 32 zeros then e_{p−1} from u_echo
-78 to 141       X_{p+1} out to the histories,
+78 to 141       X_{p+1} out to the histories,         history writes 79 to 110   history writes 111 to 142
                 lane 0's bins 78 to 109,
                 lane 1's bins 110 to 141
 132 to 195      zero flush, pushes 128 to 191         filter for y_{p+1}         filter for y_{p+1}
-                                                      from 132                   from 142
+                                                      from 132                   from 143
 142 to 205      E_{p−1} out to u_err
-196 to 404      Y_{p+1} in, pushes 192 to 255,        filter ends at 387,        filter ends at 397,
+196 to 407      Y_{p+1} in, pushes 192 to 255,        filter ends at 387,        filter ends at 398,
                 natural bin order, paced by the       update for E_{p−1}         update for E_{p−1}
                 lanes                                 from 388                   from 400
-405 to 532      zero flush, pushes 256 to 383,
-                y_{p+1} out to u_echo 416 to 478
+408 to 535      zero flush, pushes 256 to 383,
+                y_{p+1} out to u_echo 419 to 481
 ==============  ====================================  =========================  =========================
 
 The engine's registers move only when a word is pushed. The output at storage
@@ -136,39 +137,78 @@ flush, Y, and two zero flushes. Pushes 0 to 191 fall one a cycle from cycle 4
 pushes of Y. The Y pushes follow the lanes, and the final flushes run one a
 cycle from the push after the last Y bin.
 
+Every word between a lane's band and the center band passes one register at
+each end (section 6.4). A spectrum word therefore reaches its history one
+cycle after it leaves the engine, and a lane's request reaches u_err, u_state
+or ec_step one cycle after it leaves the lane.
+
 2.2 Lane passes
 ---------------
 
 Each lane has one complex product, which serves both passes because their
 accesses never overlap. A pass gives each bin a slot of 8 cycles, one per
 partition, and covers the lane's 32 bins in 256 cycles. Every lane access is
-decoded one cycle ahead and issued from a register.
+decoded one cycle ahead and issued from a register. The pass starts come from
+registers in ec_seq and are registered again on arrival in the lane, so
+ec_seq issues them 3 cycles before the first access (cycles 129 and 140 for
+the filter passes, 385 and 397 for the update passes).
 
 The filter pass visits the lane's bins in natural order (lane 0 k = 0, 2, 4
 and so on, lane 1 k = 1, 3, 5 and so on), with 8 history and 8 weight reads a
-bin. Lane 0 reads in cycles 132 to 387 and lane 1 in cycles 142 to 397, after
-the engine has written lane 1's last history word in cycle 141. The product
-takes two pipeline stages and the accumulation one more, so lane 0's bin
-k = 2s is ready for the engine from cycle 146 + 8s and lane 1's bin k = 2s + 1
-from cycle 156 + 8s. Each lane keeps its finished bins in its own queue of 8
-words. The engine takes Y_k in natural order from push 192, one push a cycle
-from cycle 196 while bins are ready. From bin 15 on, lane 1 paces the pushes,
-and bin 63 is pushed in cycle 404. The two queues hold at most 13 words
-together, 7 of them in lane 0's queue.
+bin. Lane 0 reads in cycles 132 to 387 and lane 1 in cycles 143 to 398, after
+the last history write of lane 1 in cycle 142. The product takes three
+pipeline stages and the accumulation one more, and the rounded word leaves the
+lane from a register, so lane 0's bin k = 2s reaches its queue in the center
+band in cycle 148 + 8s and lane 1's bin k = 2s + 1 in cycle 159 + 8s. Each
+lane has its own queue of 8 words (ec_queue), which can give up a word in the
+cycle in which it arrives. The engine takes Y_k in natural order from push
+192, one push a cycle from cycle 196 while bins are ready. From bin 15 on,
+lane 1 paces the pushes, and bin 63 is pushed in cycle 407. The queues never
+hold more than 12 words together, 7 of them in lane 0's queue and 5 in lane
+1's. A queue gives a word only while it holds one, so it cannot underflow,
+and the fixed cycles of the passes bound its fill, so it cannot overflow. An
+assertion checks both in every run.
 
 The update pass visits the lane's bins in the order in which the engine writes
 them. The engine puts out bin k at storage position i = bitrev6(k), and bins
 with i below 32 belong to lane 0. Slot s of lane l is therefore bin
-bitrev6(32l + s), for s = 0 to 31. Lane 0 starts at cycle 388 and lane 1 at
-cycle 400. The last history read and the weight reads of partitions 1 to 5 of
-a bin fall in the next slot, and every weight is written 4 cycles after its
-read. Lane 0 therefore reads its history until cycle 68 of the next period and
-writes its last weight at cycle 76, and lane 1 at cycles 80 and 88. The engine
-writes lane 0's history from cycle 78 and lane 1's from cycle 110, so each
-bin's retiring spectrum has left the history before the next forward transform
-overwrites it (section 4.2). Lane 1 starts 12 cycles after lane 0, not one
-slot of 8, so that the two lanes' accesses to u_err, u_state and ec_step fall
-4 cycles apart (section 4.4).
+bitrev6(32l + s), for s = 0 to 31. Lane 0's slot s begins at cycle
+388 + 8s and lane 1's at 400 + 8s. Table 2a gives the accesses of one slot in
+cycles after its beginning. A request that the lane issues at offset n reaches
+its shared memory or ec_step at n + 1, and read data captured at the memory
+at m reaches the lane at m + 1.
+
+Table 2a. Update slot, offsets from the beginning of the slot
+
+=======================================  =================  =================
+Access                                   Issued by lane     At memory or unit
+=======================================  =================  =================
+u_state read, PX, PE and upper half      0                  1
+u_err read, E and upper half             1                  2
+history reads, X_{p−1} to X_{p−6}        2, 4, 5, 6, 7, 8   same
+ec_step request, X_{p−1} and E           4                  5
+move of X_{p−6} to an upper half         6                  7
+power write to u_state                   7                  8
+step shift loaded in the lane            8, from ec_step    ec_step result 8
+operands into the product                5 to 12            same
+weight reads, partitions 0, 5, 1 to 4,   8 to 15            same
+the u_state and the u_err spectrum
+weight writes                            12 to 19           same
+=======================================  =================  =================
+
+The history is read for X_{p−1} at offset 2, X_{p−6} at 4 and X_{p−2} to
+X_{p−5} at 5 to 8, so X_{p−1} is in the history's read register for the step
+request at 4 and X_{p−6} for the move at 6. The upper halves of u_state and
+u_err enter the product last, at offsets 11 and 12, from the lane's read
+registers, which hold them for 8 cycles. Every weight is written 4 cycles
+after its read. Accesses at offsets 8 to 19 of a bin fall in the next slots.
+Lane 0 therefore reads its history until cycle 68 of the next period and
+writes its last weight at cycle 79, and lane 1 at cycles 80 and 91. The engine
+writes lane 0's history from cycle 79 and lane 1's from cycle 111, so each
+bin's retiring spectrum has left the history before the next forward
+transform overwrites it (section 4.2). Lane 1 starts 12 cycles after lane 0,
+not one slot of 8, so that the two lanes' accesses to u_err, u_state and
+ec_step fall 4 cycles apart (section 4.4).
 
 2.3 Sample path
 ---------------
@@ -192,10 +232,10 @@ from the loop (section 2.5), never from this path.
 --------------
 
 A block of 32 samples at 18 cycles a sample takes 32 × 18 = 576 cycles, which
-is the period. The engine is pushed 384 times a period, from cycle 4 to 532.
+is the period. The engine is pushed 384 times a period, from cycle 4 to 535.
 Each lane forms 32 × 8 × 2 = 512 products a period, one a cycle, and its
-history takes 32 further writes. The estimate y_{p+1} is complete at cycle 478,
-98 cycles before its block begins at 18-cycle intervals. The sustained rate is
+history takes 32 further writes. The estimate y_{p+1} is complete at cycle 481,
+95 cycles before its block begins at 18-cycle intervals. The sustained rate is
 one cancelled sample every 18 cycles, which the workload run measures
 (section 10).
 
@@ -213,19 +253,26 @@ Event                                                    Cycle of period p
 =======================================================  ====================
 last sample of block p − 1 taken                         −18
 E_{p−1} complete in u_err                                205
-update pass for E_{p−1}, last weight write (lane 1)      664 (88 of p + 1)
-filter passes for y_{p+2}                                708 to 973
-last Y bin of y_{p+2} pushed                             980 (404 of p + 1)
-last word of y_{p+2} written to u_echo                   1,054 (478 of p + 1)
+update pass for E_{p−1}, last weight write (lane 1)      667 (91 of p + 1)
+filter passes for y_{p+2}                                708 to 974
+last Y bin of y_{p+2} pushed                             983 (407 of p + 1)
+last word of y_{p+2} written to u_echo                   1,057 (481 of p + 1)
 =======================================================  ====================
 
-The loop takes 1,054 + 18 = 1,072 cycles against the 1,152 allowed, which
-leaves 80 cycles. These cycles already include the pipeline stages that timing
-needs: two in each lane's complex product, two in each of the engine's twiddle
-multipliers, two in the step control, and the registered decode of every lane
-access. The loop time is measured in every period and reported in the register
-LOOP_CYCLES and in each monitor header, and the testbench holds it to 1,152.
-The workload run measures 1,072 cycles (section 10).
+The loop takes 1,057 + 18 = 1,075 cycles against the 1,152 allowed, which
+leaves 77 cycles. These cycles already include the pipeline stages that timing
+needs: three in each lane's complex product, two in each of the engine's
+twiddle multipliers, three in the step control, the registered decode of every
+lane access, and the registers at both ends of every crossing between a lane's
+band and the center band (section 6.4). Against the schedule of runs R10 to
+R14 (1,072 cycles), the crossings and the third product stage add 3 cycles to
+the last Y push: 1 for the history writes, which move lane 1's filter pass from
+142 to 143, 1 for the product and 1 for the estimate word's crossing. The
+crossings of the update pass and the third stage of the step control lie
+inside its slots and move no filter pass. The loop time is measured in every
+period and reported in the register LOOP_CYCLES and in each monitor header,
+and the testbench holds it to 1,152. The workload run measures it
+(section 10).
 
 3. Arithmetic
 =============
@@ -423,42 +470,43 @@ u_ring          B      ec_frame                one write for each accepted refer
                                                in the cycle after it is accepted
 u_ring          A      ec_frame for ec_fft     2 to 65, sample 32p − B + i read in cycle i + 2
 u_lane0.u_hist  A      ec_lane                 to 68, update for E_{p−2}
-                       ec_fft via ec_lane      78 to 109, 32 writes of X_{p+1}
+                       ec_fft via ec_lane      79 to 110, 32 writes of X_{p+1}
                        ec_lane                 132 to 387, filter, 8 reads a bin
-                       ec_lane                 from 389, update for E_{p−1}, 6 reads a bin, in
-                                               cycles 389 + 8s and 392 + 8s to 396 + 8s
+                       ec_lane                 from 390, update for E_{p−1}, 6 reads a bin, in
+                                               cycles 390 + 8s and 392 + 8s to 396 + 8s
 u_lane1.u_hist  A      ec_lane                 as lane 0, with update reads to 80, writes
-                                               110 to 141, filter 142 to 397, update from 401
-u_lane*.u_wgt   A      ec_lane                 filter reads 132 to 387 (lane 1: 142 to 397),
-                                               update reads 393 to 72 of p + 1
-                                               (405 to 84), 8 a bin
+                                               111 to 142, filter 143 to 398, update from 402
+u_lane*.u_wgt   A      ec_lane                 filter reads 132 to 387 (lane 1: 143 to 398),
+                                               update reads 396 to 75 of p + 1
+                                               (408 to 87), 8 a bin
 u_lane*.u_wgt   B      ec_lane                 update writes 4 cycles after the read of the
-                                               same word, 397 to 76 of p + 1 (409 to 88),
+                                               same word, 400 to 79 of p + 1 (412 to 91),
                                                none under freeze
 u_echo          A      ec_frame, sample path   for a sample taken in cycle t, the estimate read
                                                for the next sample and then the error write, in
                                                the first free cycles from t + 1, both by t + 4
                        ec_fft via ec_frame     16 reads of e_{p−1}, two samples each, in the
                                                even cycles 98 to 128
-                       ec_fft via ec_frame     32 writes of y_{p+1} in the even cycles
-                                               416 to 478
+                       ec_fft via ec_frame     32 writes of y_{p+1} in the odd cycles
+                                               419 to 481
 u_err           A      ec_fft                  64 writes of E_{p−1} into bits 31:0, 142 to 205
-                       ec_lane                 reads, lane 0 389 + 8s, lane 1 401 + 8s
+                       ec_lane                 reads, lane 0 390 + 8s, lane 1 402 + 8s
                        ec_lane                 moves into bits 63:32 in even periods,
-                                               lane 0 394 + 8s, lane 1 406 + 8s
-u_state         A      ec_lane                 reads, lane 0 388 + 8s, lane 1 400 + 8s
+                                               lane 0 395 + 8s, lane 1 407 + 8s
+u_state         A      ec_lane                 reads, lane 0 389 + 8s, lane 1 401 + 8s
                        ec_step via ec_lane     power writes into bits 31:0,
-                                               lane 0 393 + 8s, lane 1 405 + 8s
+                                               lane 0 396 + 8s, lane 1 408 + 8s
                        ec_lane                 moves into bits 63:32 in odd periods,
-                                               lane 0 394 + 8s, lane 1 406 + 8s
+                                               lane 0 395 + 8s, lane 1 407 + 8s
 ==============  =====  ======================  ===================================================
 
-The update pass reads 6 history words a bin (X_{p−1} to X_{p−6}) and takes
-X_{p−7} and X_{p−8} from the upper halves of u_err and u_state. The read of
-X_{p−6} also serves the move into the retiring half. The filter pass reads all
-eight spectra it needs (X_{p+1} to X_{p−6}) from the history. The lanes'
-accesses to u_err and u_state end at cycle 78 of the next period, long before
-the engine writes E from cycle 142.
+The cycles of u_err and u_state are those in which the request reaches the
+macro, one cycle after the lane issues it. The update pass reads 6 history
+words a bin (X_{p−1} to X_{p−6}) and takes X_{p−7} and X_{p−8} from the upper
+halves of u_err and u_state. The read of X_{p−6} also serves the move into the
+retiring half. The filter pass reads all eight spectra it needs (X_{p+1} to
+X_{p−6}) from the history. The lanes' accesses to u_err and u_state end at
+cycle 80 of the next period, long before the engine writes E from cycle 142.
 
 4.4 Shared macros
 -----------------
@@ -474,12 +522,17 @@ cycle, and the sample path takes the free cycles (section 2.3). Neither of
 them waits, so Table 2 holds for every period.
 
 Lane 1's update slots start 12 cycles after lane 0's. In every 8-cycle window
-that starts at cycle 388 + 8s, lane 0 uses u_state at offsets 0, 5 and 6,
-u_err at 1 and 6, and ec_step at 3, while lane 1 uses u_state at 4, 1 and 2,
-u_err at 5 and 2, and ec_step at 7. The move at offset 6 (lane 0) or 2
-(lane 1) goes to u_err in even periods and to u_state in odd ones. With lane 1
-one slot of 8 cycles behind lane 0, the two lanes would meet at all three in
-the same cycles.
+that starts at cycle 388 + 8s, lane 0's requests reach u_state at offsets 1,
+7 and 0 (the read, the move and the power write of the previous bin), u_err at
+2 and 7, and ec_step at 5, while lane 1's reach u_state at 5, 3 and 4, u_err
+at 6 and 3, and ec_step at 1. The move at offset 7 (lane 0) or 3 (lane 1)
+goes to u_err in even periods and to u_state in odd ones. A lane's read
+registers hold its own data, so the other lane's reads in between do not
+disturb it. The macros keep their output between reads, and a write without a
+read leaves it unchanged, so ec_step finds E and the powers of its bin in the
+capture registers of u_err and u_state from the read until the other lane's
+next read. With lane 1 one slot of 8 cycles behind lane 0, the two lanes would
+meet at all three in the same cycles.
 
 The two-port macros have no conflict handling between their ports. In u_ring
 the free-word rule keeps the write away from any word whose data a read needs
@@ -540,19 +593,42 @@ section 4. This section derives the internal margins.
 A register-to-register path has 7.233 − 0.22 = 7.013 ns at the slow corner.
 With the 5% late derate, its delay without derate, clock-to-output and setup
 included, must stay below 7.013 / 1.05 = 6.68 ns. The 24-by-17 complex product
-of a lane and the twiddle multiply of the engine exceed this, so each takes two
-stages, paid from the loop (section 2.5).
+of a lane, the twiddle multiply of the engine and the power sums of the step
+control exceed this, so each is cut into stages paid from the loop
+(section 2.5).
 
-A word that crosses a macro row between a lane's band and the center band
-should start at a register and end at one, or at a short multiplexer
-before it. The estimate word from a lane's queue does not: it leaves
-through the queue's read multiplexer. In run R12's ec_full layout it
-crossed about 1.6 mm (Manhattan) from lane 1's band to the engine's input
-register and missed setup by 2.876 ns at sign-off; in run R14's ec_cut the
-same crossing missed by 2.223 ns. A head register for
-the queue, loaded a cycle ahead so that every port keeps its word in every
-cycle, was tried (commit c2dab7f) and taken out again: the placement of
-its netlist did not pass the route stage (trials E14 and E15, runs/r12_route_to_signoff.rst).
+The lane product (ec_cmul) has three stages: the Booth rows and the first
+three levels of 3:2 compression (21 rows to 7), the other four levels (7 rows
+to a carry-save pair), and the carry-propagate add. In two stages its first
+stage was 32 cells deep and missed by 1.837 ns on lane 0 in run R14. The
+engine's twiddle multipliers (17 and 19 by 16 bits, 9 Booth rows) keep two
+stages, because their 19 rows take one level fewer and none of their paths
+was among R14's misses. ec_cmul takes the number of stages as a parameter.
+
+The step control has three stages: the square rows of both powers and the
+first three levels of their carry-save trees (19 rows to 6), the other three
+levels with the saturation limits, and the sums, ratio and clamped shift. Its
+first stage was the square rows and six levels behind the lanes' spectrum
+multiplexer, whose select came from lane 1's registers, and missed by
+0.975 ns in R14.
+
+The monitor output register was loaded through a clock gate whose enable
+contained mon_ready, which arrives 3.9 ns into the cycle. The gate's clock
+leads the register tree, and the gate needs its enable before the clock
+edge, so the path missed by 0.949 ns in R14 although it has only three gates.
+mon_ready now selects a hold multiplexer in front of the output registers,
+whose gates open while a word waits, so it ends at a flip-flop's data pin.
+The port's behavior is unchanged.
+
+The engine's butterfly delay lines missed by 0.2 to 0.8 ns in R14. Their
+worst endpoints are the scan enable pins, reached from the scan_en port under
+the shift-period bound of the flow constraints, and their functional paths
+hold one adder and one multiplexer between registers. Their push gates were
+enabled through the lanes' queue counts, which are now in the center band. No
+stage is added for them.
+
+The crossings between the bands, which carried the other misses of R12 and
+R14, are treated in section 6.4.
 
 6.2 SRAM read
 -------------
@@ -601,6 +677,73 @@ about 0.36 ns and clock-to-output to about 0.15 ns, which leaves about
 +0.05 ns before wire delay. The margin is small at both corners, so a project
 script reports the advance at every corner, and hold is checked at both
 corners after the clock tree is built.
+
+6.4 Band crossings
+------------------
+
+The macro rows put about 1.6 mm (Manhattan) between a lane's registers and
+the far side of the center band, and a route between bands must take a
+channel between macros (section 8.2). In run R12 the estimate word crossed
+from lane 1's queue read multiplexer to the engine's input register and
+missed by 2.876 ns at sign-off, and in R14's ec_cut by 2.223 ns. The address
+multiplexers of u_err, between the lanes' requests, missed by 0.945 ns in
+R14. Every word that crosses between a lane's band and the center band
+therefore leaves a flip-flop and arrives at a flip-flop, with nothing but
+wire buffers between them. Table 8a lists the crossings.
+
+Table 8a. Crossings between a lane's band and the center band
+
+=================================  ============================  ============================  =========
+Signals                            Leave from                    Arrive at                     Cycles
+=================================  ============================  ============================  =========
+spectrum_write, spectrum_bin,      ec_seq spectrum strobe,       lane spectrum registers       1
+spectrum_word                      ec_fft output registers
+init_done, init_address            ec_seq initialization count   lane initialization           1
+                                                                 registers
+filter_start, update_start         ec_seq start registers        lane start registers          2
+period_index, pass_reset,          ec_seq period and pass        lane period and pass          1
+pass_freeze                        registers                     registers
+update_busy                        lane busy register            center busy register          1
+estimate_valid, estimate_word      lane rounding register        ec_queue arrival registers    1
+error_read, error_write,           lane request registers,       center request registers      1
+state_read, state_write,           lane history read register
+state_upper, bin_address,
+step_request, step_spectrum
+u_err bits 63:0, u_state bits      u_err and u_state read        lane read registers           1
+63:32                              capture registers
+step_shift                         ec_step output register       lane shift register           1
+=================================  ============================  ============================  =========
+
+The pass starts cost two cycles, because ec_seq now decodes them into a
+register of its own before they cross, and ec_seq issues them two cycles
+earlier to keep the passes in place. The period index and the pass settings
+are registered again in the lane and are used there only two cycles or more
+after they change. The busy flag of the update passes reaches the clock gate
+of ec_step two cycles after the pass begins and leaves it two cycles after
+the pass ends. The gate therefore opens 4 cycles before the first step
+request, at cycle 5 of the pass, and closes 8 cycles after the last result,
+at cycle 256.
+
+The estimate handshake crosses no band. Each lane pushes its finished bins,
+one a bin slot, into its own ec_queue in the center band, and the engine's
+pop and the queue's count stay in the center band next to the engine's input
+register. The lanes need no flow control, because the queues never fill
+(section 2.2).
+
+Behind the center request registers, the selects of u_err and u_state
+between the initialization pass, the engine and the two lanes, and the
+wrapper's choice of read or write address, are four levels of 2-input
+multiplexers in the center band, next to the pins of u_err and u_state. They
+end at the macro's input pins, which are sequential endpoints: the macro
+latches address, enables, data and mask at its own clock pin, and its Liberty
+model checks their setup and hold against that pin. The inputs need at most
+about 0.5 ns of setup and give back the 0.8 ns of the macro clock advance
+(section 6.2), which leaves over 5 ns for the multiplexers and the wire.
+
+The lane's spectrum registers are loaded in every cycle, because the lane
+cannot know in advance when the engine writes. Every other arrival register
+is loaded through a clock gate whose enable is decoded from the unit's own
+state, never from a crossing signal.
 
 7. Size
 =======
@@ -821,7 +964,7 @@ cancelled with a latency of 4, down to intervals of 4 cycles. Because a period
 never begins sooner than 576 cycles after the previous one, short intervals
 cannot make two periods overlap. They can make a block begin before its
 estimate is ready, and the cancelled values are specified only while the first
-sample of block b comes at cycle 496 of period b − 1 or later.
+sample of block b comes at cycle 499 of period b − 1 or later.
 Configuration writes reach the pass settings when the update pass starts at
 cycle 388, so one update never mixes two settings. A new bulk delay takes
 effect at the next period and
@@ -857,7 +1000,7 @@ Figure                    Limit        Measured
 ========================  ===========  ===========
 latency_cycles            4            4
 latency_spread_cycles     0            0
-loop_cycles               1,152        1,072
+loop_cycles               1,152        1,075
 sample_cycles             18           18
 ========================  ===========  ===========
 
@@ -879,12 +1022,33 @@ the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit message and in the record of the run
 that takes it.
 
-Two reports already give such reasons, and neither change is made yet:
+Runs R12 and R14 give the reasons for the changes of Table 14, which move
+the schedule of section 2 and add the registers of section 6.4. Figures are
+slack at the slow corner, from R14's ec_full after the repair on the final
+global routes on the calibrated estimate (runs/r14_calibrated_route.rst)
+unless another run is named.
 
-* The estimate word crosses from a lane's queue read multiplexer to the
-  engine's input register across the upper macro row (section 6.1): the
-  worst path of runs R12 and R14 at every stage after global route.
-* The first stage of the lane multiplier (ec_cmul, Booth rows and their
-  carry-save tree) is 32 cells deep, and its register's last gate drives a
-  long wire: -1.837 ns on lane 0 in run R14 after the repair on the final
-  global routes, on the calibrated estimate (runs/r14_calibrated_route.rst).
+Table 14. RTL changes after the freeze
+
+=====================================  ================================================
+Change                                 Reason
+=====================================  ================================================
+Registers at both ends of every        The estimate word from lane 1's queue read
+crossing between a lane's band and     multiplexer to u_fft.input_re: -2.876 ns at
+the center band (Table 8a), the        sign-off in R12's ec_full, -2.223 ns in R14's
+queues of finished Y bins moved into   ec_cut, -2.001 ns in R14's ec_full. The address
+the center band (ec_queue)             of u_err behind the lanes' request multiplexers:
+                                       -0.945 ns
+Three stages in the lane product       Lane 0's first stage, 32 cells from
+(ec_cmul, STAGES = 3)                  operand_b_re[9] to carry_re[14]: -1.837 ns.
+                                       Lane 1's: -1.503 ns
+Three stages in the step control       The pair registers behind the lanes' spectrum
+                                       multiplexer: -0.975 ns
+mon_ready out of the clock gate        The enable of the output data gate: -0.949 ns
+enables of the monitor output
+=====================================  ================================================
+
+The changes move no port's behavior except in time: the estimate of a block
+is complete at cycle 481 instead of 478, the ratio words of a frame are
+queued from cycle 404 instead of 401, and the loop takes 1,075 cycles instead
+of 1,072.

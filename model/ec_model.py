@@ -18,9 +18,9 @@ PASS_LATCH_CYCLE  = 388   # pass settings copied in this period cycle
 STATUS_DELAY      = 2     # event in cycle t, visible in registers from t+2
 READ_SAMPLE_DELAY = 1     # read accepted in cycle t returns the value of t+1
 RESPONSE_DELAY    = 2     # read accepted in cycle t, response slot full from t+2
-Y_DONE_CYCLE      = 478   # period cycle of the last estimate word write
+Y_DONE_CYCLE      = 481   # period cycle of the last estimate word write
 HEADER_CYCLE      = 388   # period cycle header 0 is queued, header 1 one later
-RATIO_FIRST_CYCLE = 401   # period cycle the first ratio word is queued
+RATIO_FIRST_CYCLE = 404   # period cycle the first ratio word is queued
 RATIO_SPACING     = 4     # cycles between ratio words
 ESTIMATE_MARGIN   = 18    # estimate complete this long before its first sample
 
