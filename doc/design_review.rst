@@ -221,3 +221,109 @@ Table 3. Changes made in the RTL
        cycle. Receive intervals of 4 cycles or more are handled exactly, and
        shorter ones fail an assertion in ec_frame.
      - runs workload and intervals, and the assertions of ec_frame
+
+4. Review of the band crossing change
+=====================================
+
+The change of the block specification's section 11 (registers at both ends
+of every crossing between a lane's band and the center band, three stages in
+the lane product and the step control) was reviewed independently in the
+same way before its RTL was written. Table 4 lists the findings.
+
+Table 4. Findings of the review of the band crossing change
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - BC-1
+     - serious
+     - Block b − 1 at 13-cycle intervals ends at 403, and sample 32b comes at
+       576. The estimate of sample 32b is read at 404, before y_b[0] is
+       written at 419, and the stale word of y_{b−2} is subtracted. The
+       same held before the change, with the write at 416.
+     - The specification requires the last sample of block b − 1 at cycle
+       418 or later of period b − 1, and the reference model rejects
+       stimulus that breaks the rule.
+     - the model's check in every case that make cases writes, run intervals
+   * - BC-2
+     - serious
+     - With a third stage in the step control, its last stage runs after the
+       other lane's read has replaced PX and PE in the capture register of
+       u_state.
+     - ec_step takes X, E, PX, PE and the settings in its first stage only
+       and carries them in its own registers. The shift row of the slot
+       table gives the cycles in which the lane holds s_k.
+     - every run (ratio words and step shifts compared exactly), ec_step's
+       unit testbench, which changes the settings every cycle
+   * - BC-3
+     - moderate
+     - The plan's open and close cycles of ec_step's clock gate contradicted
+       the slot table, and an enable that followed lane 0 alone would stop
+       ec_step during lane 1's last two bins.
+     - The enable is the OR of both lanes' registered busy flags, high in
+       cycles 389 to 664, and an assertion checks it at every step request.
+     - the assertion in estuary_ec, in every run
+   * - BC-4
+     - moderate
+     - Size, chain length and outline figures still describe the netlist
+       from before the change, which adds over 1,000 flip-flops.
+     - Table 9 of the specification gets the synthesis of the changed RTL,
+       and the outline is sized again from it before the next floorplan run.
+     - make synth
+   * - BC-5
+     - moderate
+     - The butterfly delay lines' misses on their scan enable pins stay open,
+       because no stage is added for them.
+     - None in the RTL: the paths run from the scan_en port under the flow's
+       shift-mode bound, a matter of the flow's buffering of scan_en.
+     - the next placement run (open)
+   * - BC-6
+     - minor
+     - The interface specification still gave LOOP_CYCLES as visible from
+       cycle 479.
+     - Cycle 482, and the specification's list of port timing changes
+       names it.
+     - runs workload and reset (register reads of LOOP_CYCLES)
+   * - BC-7
+     - minor
+     - An output register gated only while a word waits could not clear
+       mon_valid after the last word leaves, and the word would be sent
+       twice.
+     - mon_valid and the word type are clocked every cycle, and the FIFO and
+       the response slot take mon_ready at data pins. The specification
+       states each enable.
+     - runs stalls and mon_reset
+   * - BC-8
+     - minor
+     - The update pass runs into the next period, where the engine's
+       history writes use the new period index.
+     - Each pass latches its own period index when it starts.
+     - every run (weights compared through the outputs)
+   * - BC-9
+     - minor
+     - The lanes' memories are cleared in cycles 3 to 258, not 2 to 257, and
+       the reset of the new registers was not stated.
+     - Both specifications give the lanes' cycles. Every valid, strobe and
+       control bit of a crossing has an asynchronous reset at both ends.
+     - run reset, the four-state simulation after reset
+   * - BC-10
+     - minor
+     - The loop of 1,075 cycles was given as measured on RTL that the
+       documents still described as the frozen one.
+     - The specification marks it as derived until the changed RTL runs and
+       scopes the coverage and mutant figures to the RTL that made them.
+     - run workload (FIGURE loop_cycles)
+   * - BC-11
+     - minor
+     - A block at 4-cycle intervals followed by a pause gives a measured loop
+       of 1,509 cycles, against the limit of 1,152 that the testbench holds
+       in every run.
+     - The specification states that the limit holds at 18-cycle intervals,
+       where the loop's events keep their cycles.
+     - run workload

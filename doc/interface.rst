@@ -88,7 +88,9 @@ after the previous one, so the processing of a block is never shortened. The
 estimate y_b is complete at cycle 481 of period b − 1. The cancelled samples
 follow the block specification while the first sample of every block b is
 taken in cycle 499 of period b − 1 or later, 18 cycles after its estimate is
-complete. At 18-cycle intervals it is taken in cycle 576, 77 cycles later than
+complete, and the last sample of block b − 1 in cycle 418 or later. The
+estimate of a sample is read from memory just after the previous sample is
+taken, and y_b[0] is written in cycle 419. At 18-cycle intervals it is taken in cycle 576, 77 cycles later than
 needed, and each block of 17-cycle intervals uses 32 cycles of that margin.
 Outside this rule the latency and the counts stay exact, but the cancelled
 values are not specified. If the receive stream stops, the period in progress
@@ -228,7 +230,9 @@ LOOP_CYCLES counts the cycles from the cycle in which the last sample of block
 b is taken to the cycle in which the last word of y_{b+3} is written, which is
 cycle 481 of period b + 2. It is measured from period 2 on and saturates at
 2047. The workload run at 18-cycle intervals measures 1,075 cycles, and the
-limit is 1,152.
+limit is 1,152. The limit holds at 18-cycle intervals. A block whose samples
+come faster ends earlier in its period, and its loop time is longer by as
+much, because the rest of the loop keeps the period's fixed cycles.
 
 4.2 Write timing
 ----------------
@@ -294,7 +298,7 @@ in cycle x (cycle i + 2 of a
 period)
 update pass of period p ≥ 1      BLOCK_INDEX = p − 1             cycle 389 of
                                                                  period p
-last estimate word of period     LOOP_CYCLES                     cycle 479 of
+last estimate word of period     LOOP_CYCLES                     cycle 482 of
 p ≥ 2                                                            period p
 ===============================  ==============================  ====================
 
@@ -398,7 +402,8 @@ asynchronously. Release reaches the logic through the two-stage synchronizer.
 Cycle 0 is the first cycle in which rst_n is high.
 
 The synchronized reset is released in cycle 2. The initialization pass then
-runs in cycles 2 to 257 and writes zero to every word of every memory. All
+runs in cycles 2 to 257 and writes zero to every word of every memory (the
+lanes' memories one cycle later, in cycles 3 to 258). All
 registers take their reset values. Receive samples are taken from cycle 2.
 Those taken in cycles 2 to 257 pass through with an estimate of zero
 (out = rx) and belong to no block. The first receive sample taken in cycle 258

@@ -189,15 +189,18 @@ history reads, X_{p−1} to X_{p−6}        2, 4, 5, 6, 7, 8   same
 ec_step request, X_{p−1} and E           4                  5
 move of X_{p−6} to an upper half         6                  7
 power write to u_state                   7                  8
-step shift loaded in the lane            8, from ec_step    ec_step result 8
+step shift s_k, ec_step output register                     8
+step shift s_k in the lane's register    9 to 16
 operands into the product                5 to 12            same
 weight reads, partitions 0, 5, 1 to 4,   8 to 15            same
 the u_state and the u_err spectrum
 weight writes                            12 to 19           same
 =======================================  =================  =================
 
-The history is read for X_{p−1} at offset 2, X_{p−6} at 4 and X_{p−2} to
-X_{p−5} at 5 to 8, so X_{p−1} is in the history's read register for the step
+The lane's shift register loads s_k at the end of offset 8 and holds it while
+the bin's eight products are scaled, at offsets 9 to 16, one cycle after each
+product leaves the third stage of the multiplier. The history is read for
+X_{p−1} at offset 2, X_{p−6} at 4 and X_{p−2} to X_{p−5} at 5 to 8, so X_{p−1} is in the history's read register for the step
 request at 4 and X_{p−6} for the move at 6. The upper halves of u_state and
 u_err enter the product last, at offsets 11 and 12, from the lane's read
 registers, which hold them for 8 cycles. Every weight is written 4 cycles
@@ -271,8 +274,10 @@ the last Y push: 1 for the history writes, which move lane 1's filter pass from
 crossings of the update pass and the third stage of the step control lie
 inside its slots and move no filter pass. The loop time is measured in every
 period and reported in the register LOOP_CYCLES and in each monitor header,
-and the testbench holds it to 1,152. The workload run measures it
-(section 10).
+and the testbench holds it to 1,152 in every run. The limit holds at
+18-cycle intervals: a block whose samples come faster ends earlier in its
+period, and its measured loop is longer by as much, while every event after
+its last sample keeps its cycle. The workload run measures it (section 10).
 
 3. Arithmetic
 =============
@@ -531,7 +536,10 @@ registers hold its own data, so the other lane's reads in between do not
 disturb it. The macros keep their output between reads, and a write without a
 read leaves it unchanged, so ec_step finds E and the powers of its bin in the
 capture registers of u_err and u_state from the read until the other lane's
-next read. With lane 1 one slot of 8 cycles behind lane 0, the two lanes would
+next read. ec_step takes X, E, PX, PE and the pass settings in its first
+stage only, at offset 5 (lane 1: 1), and carries PX, PE and the settings to
+its later stages in registers of its own, so the other lane's read that
+replaces the capture registers two cycles later does not reach it. With lane 1 one slot of 8 cycles behind lane 0, the two lanes would
 meet at all three in the same cycles.
 
 The two-port macros have no conflict handling between their ports. In u_ring
@@ -575,7 +583,9 @@ synchronizer is bypassed, so rst_n acts on the flip-flops directly.
 The memories have no reset. The synchronizer releases in cycle 2 after rst_n
 rises, and the initialization pass then writes zero to every word of all ten
 macros in parallel, all 64 bits of u_echo, u_err and u_state included, in the
-256 cycles 2 to 257. What every port does during reset and during this pass is
+256 cycles 2 to 257. The lanes' memories are cleared one cycle later, in
+cycles 3 to 258, because the pass reaches them through their arrival
+registers. What every port does during reset and during this pass is
 given in the interface specification, section 6. The clock gates in front of
 flip-flops with reset are held open while the reset is asserted, so the reset
 values load even when rst_n is already low as clk starts.
@@ -616,16 +626,22 @@ The monitor output register was loaded through a clock gate whose enable
 contained mon_ready, which arrives 3.9 ns into the cycle. The gate's clock
 leads the register tree, and the gate needs its enable before the clock
 edge, so the path missed by 0.949 ns in R14 although it has only three gates.
-mon_ready now selects a hold multiplexer in front of the output registers,
-whose gates open while a word waits, so it ends at a flip-flop's data pin.
-The port's behavior is unchanged.
+mon_ready now ends at data pins only. mon_valid and the word type are clocked
+in every cycle and hold through a multiplexer while the port's word is not
+taken. The data register's gate is enabled while the response slot or the
+FIFO holds a word, and a hold multiplexer loads it only when the port is
+free. The FIFO's pointers and count are clocked while it accepts a word or
+holds one, and take the pop, which contains mon_ready, at their data pins,
+as the response slot's flags already did. The port's behavior is unchanged.
 
 The engine's butterfly delay lines missed by 0.2 to 0.8 ns in R14. Their
 worst endpoints are the scan enable pins, reached from the scan_en port under
 the shift-period bound of the flow constraints, and their functional paths
 hold one adder and one multiplexer between registers. Their push gates were
 enabled through the lanes' queue counts, which are now in the center band. No
-stage is added for them.
+stage is added for them. The scan enable paths are a matter of the flow's
+buffering of scan_en and of its shift-mode bound, and stay open until the
+next placement run.
 
 The crossings between the bands, which carried the other misses of R12 and
 R14, are treated in section 6.4.
@@ -718,11 +734,19 @@ The pass starts cost two cycles, because ec_seq now decodes them into a
 register of its own before they cross, and ec_seq issues them two cycles
 earlier to keep the passes in place. The period index and the pass settings
 are registered again in the lane and are used there only two cycles or more
-after they change. The busy flag of the update passes reaches the clock gate
-of ec_step two cycles after the pass begins and leaves it two cycles after
-the pass ends. The gate therefore opens 4 cycles before the first step
-request, at cycle 5 of the pass, and closes 8 cycles after the last result,
-at cycle 256.
+after they change. The clock gate of ec_step is enabled by the OR of
+both lanes' busy flags, each registered in its lane and again in the center
+band. A lane's flag is high from one cycle before its first access to
+cycle 262 of its pass, so the enable is high in cycles 389 to 652 for lane 0
+and 401 to 664 for lane 1, 389 to 664 together. The first step request
+reaches ec_step in cycle 393, and lane 1's last in cycle 653, whose result
+leaves in 656 and whose valid bit clears in 657. An assertion checks that
+the enable is high in every cycle with a step request. Each pass latches its
+own period index when it starts, so the accesses of a pass that runs into
+the next period keep the index of the period in which they began, while the
+history writes of the engine use the current one. Every valid, strobe and
+control bit of the crossings has an asynchronous reset at both ends. Data
+bits have none, because a strobe qualifies each of them.
 
 The estimate handshake crosses no band. Each lane pushes its finished bins,
 one a bin slot, into its own ec_queue in the center band, and the engine's
@@ -740,10 +764,12 @@ model checks their setup and hold against that pin. The inputs need at most
 about 0.5 ns of setup and give back the 0.8 ns of the macro clock advance
 (section 6.2), which leaves over 5 ns for the multiplexers and the wire.
 
-The lane's spectrum registers are loaded in every cycle, because the lane
-cannot know in advance when the engine writes. Every other arrival register
-is loaded through a clock gate whose enable is decoded from the unit's own
-state, never from a crossing signal.
+The lane's read registers and its shift register are loaded through clock
+gates whose enables the lane decodes from its own pass state. The other
+arrival registers, in the lanes, in ec_queue and in front of the shared
+memories, are loaded in every cycle, because the receiving side cannot know
+in advance when the sending side writes, and a gate enabled by the crossing
+signal itself would put logic behind the crossing.
 
 7. Size
 =======
@@ -787,7 +813,10 @@ cells of the unit split, about 81%. A single lane would come nearer 34,000, but
 LANES stays 2, because the ten macros, the floorplan and the schedule are built
 for two lanes, and the RTL and the reference model do not support LANES = 1
 functionally. Tie cells for flip-flops without reset, clock buffers and repair
-buffers come on top and are reported apart.
+buffers come on top and are reported apart. The changes of section 11 add
+registers at the band crossings and in the lane product and the step
+control, so the outline must be sized again from the synthesis of the
+changed RTL before the next floorplan run.
 
 8. Floorplan
 ============
@@ -964,7 +993,9 @@ cancelled with a latency of 4, down to intervals of 4 cycles. Because a period
 never begins sooner than 576 cycles after the previous one, short intervals
 cannot make two periods overlap. They can make a block begin before its
 estimate is ready, and the cancelled values are specified only while the first
-sample of block b comes at cycle 499 of period b − 1 or later.
+sample of block b comes at cycle 499 of period b − 1 or later and the last
+sample of block b − 1 at cycle 418 or later, because the estimate of a sample
+is read just after the previous sample is taken and y_b[0] is written at 419.
 Configuration writes reach the pass settings when the update pass starts at
 cycle 388, so one update never mixes two settings. A new bulk delay takes
 effect at the next period and
@@ -990,8 +1021,11 @@ sample). The runs are workload, reset, config, freeze, delay, late_ref,
 intervals, stalls, mon_reset, packets, align and extremes, selected by
 +test=NAME. The workload run is sustained traffic at 18-cycle intervals with
 the echo through a 256-tap path behind B = 40, gives the figures and the
-activity for power, and compares exactly. Table 13 gives its figures from the
-RTL simulation in Verilator against the specification's limits.
+activity for power, and compares exactly. Table 13 gives its figures against
+the specification's limits. The loop of 1,075 cycles follows from the
+schedule of section 2 and is to be confirmed by the workload run of the
+changed RTL (section 11). The other figures are from the RTL simulation in
+Verilator of the RTL frozen at runs R10 to R14.
 
 Table 13. Workload run figures
 
@@ -1014,13 +1048,13 @@ review names the run that covers each finding.
 11. RTL freeze
 ==============
 
-The RTL is frozen at the files of rtl/ that made the synthesis netlist of
-runs R10 to R14 (commit 06020da; commit 93a9ec2 restored them). Its
-testbench passes all twelve runs, coverage is 100% of lines and 99.3% of
-branches with no exclusion, and the mutant counts are in the README. From
-the freeze on, an RTL change needs a reason from a report, a review or a
-failing test, named in its commit message and in the record of the run
-that takes it.
+The RTL was frozen at the files of rtl/ that made the synthesis netlist of
+runs R10 to R14 (commit 06020da; commit 93a9ec2 restored them). With that
+RTL the testbench passed all twelve runs, coverage was 100% of lines and
+99.3% of branches with no exclusion, and the mutant counts are in the
+README. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message and in the record of
+the run that takes it.
 
 Runs R12 and R14 give the reasons for the changes of Table 14, which move
 the schedule of section 2 and add the registers of section 6.4. Figures are
@@ -1051,4 +1085,10 @@ enables of the monitor output
 The changes move no port's behavior except in time: the estimate of a block
 is complete at cycle 481 instead of 478, the ratio words of a frame are
 queued from cycle 404 instead of 401, and the loop takes 1,075 cycles instead
-of 1,072.
+of 1,072, visible in LOOP_CYCLES from cycle 482 instead of 479. The review
+of this change (design review, section 2) found that the estimate of the
+first sample of a block is read just after the last sample of the previous
+block. That held before the change as well, with the write of y_b[0] at 416.
+The specification now requires the last sample of block b − 1 at cycle 418
+or later of period b − 1 (section 9), and the reference model rejects
+stimulus that breaks the rule.

@@ -19,6 +19,7 @@ STATUS_DELAY      = 2     # event in cycle t, visible in registers from t+2
 READ_SAMPLE_DELAY = 1     # read accepted in cycle t returns the value of t+1
 RESPONSE_DELAY    = 2     # read accepted in cycle t, response slot full from t+2
 Y_DONE_CYCLE      = 481   # period cycle of the last estimate word write
+Y_FIRST_CYCLE     = 419   # period cycle of the write of y[0]
 HEADER_CYCLE      = 388   # period cycle header 0 is queued, header 1 one later
 RATIO_FIRST_CYCLE = 404   # period cycle the first ratio word is queued
 RATIO_SPACING     = 4     # cycles between ratio words
@@ -543,6 +544,12 @@ class EchoCanceller:
         first = self.rx_cycle_of[BLOCK_SAMPLES * block]
         if block not in self.estimates or self.estimate_ready[block] + ESTIMATE_MARGIN > first:
             raise ModelHazard("cycle %d: estimate of block %d not ready" % (cycle, block))
+
+        # y[0] is fetched just after the previous sample is taken
+        if position == 0 and block >= 1:
+            writer = self.period_start.get(block - 1)
+            if writer is None or self.rx_cycle_of[number - 1] < writer + Y_FIRST_CYCLE - 1:
+                raise ModelHazard("cycle %d: estimate of sample %d fetched before it is written" % (cycle, number))
         estimate = self.estimates[block][position]
         out = (sat16(rx_i - estimate[0]), sat16(rx_q - estimate[1]))
         self.result.outputs.append((cycle + SAMPLE_LATENCY, out[0], out[1], line))
