@@ -1,10 +1,11 @@
 // ----------------------------------------------------------------------------
-// ec_cmul.sv  Two-stage pipelined exact complex multiplier
+// ec_cmul.sv  Pipelined exact complex multiplier, two or three stages
 // ----------------------------------------------------------------------------
 
 module ec_cmul #(
-  parameter int AW = 24,
-  parameter int BW = 17
+  parameter int AW     = 24,
+  parameter int BW     = 17,
+  parameter int STAGES = 2
 ) (
   input  logic                  clk,
   input  logic                  enable,
@@ -16,10 +17,11 @@ module ec_cmul #(
   output logic signed [AW+BW:0] p_im
 );
 
-  // Each part of the result is the sum of two products. Stage 1 reduces
-  // the Booth rows of both products to one carry-save pair, stage 2 adds
-  // the pair. A full product and its carry chain in one stage does not
-  // fit the cycle at the slow corner.
+  // Each part of the result is the sum of two products. The Booth rows of
+  // both products are reduced to one carry-save pair, and the last stage
+  // adds the pair. With three stages the reduction is cut after half of its
+  // levels, because the whole tree at 24 by 17 bits does not fit the cycle
+  // at the slow corner.
   localparam int WIDTH  = AW + BW + 1;
   localparam int DIGITS = (BW + 1) / 2;
   localparam int ROWS   = 2 * DIGITS + 3;
@@ -50,6 +52,8 @@ module ec_cmul #(
   endfunction
 
   localparam int LEVELS = level_count();
+  localparam int SPLIT  = (STAGES == 3) ? LEVELS / 2 : LEVELS;
+  localparam int SPLIT_ROWS = rows_at(SPLIT);
 
   // Rows are summed as unsigned with the sign bit of each multiple
   // inverted, and the constant below restores the signs of all
@@ -101,16 +105,16 @@ module ec_cmul #(
     negation_row = row;
   endfunction
 
-  // Three rows into two per full adder, level by level, until two remain.
-  // Row r of a set occupies bits r x WIDTH upwards.
-  function automatic logic [2*WIDTH-1:0] compress(input logic [ROWS*WIDTH-1:0] rows);
+  // Three rows into two per full adder, levels first to last - 1. Row r of
+  // a set occupies bits r x WIDTH upwards.
+  function automatic logic [ROWS*WIDTH-1:0] compress(input logic [ROWS*WIDTH-1:0] rows, input int first, input int last);
     logic [ROWS*WIDTH-1:0] current;
     logic [ROWS*WIDTH-1:0] next;
     logic [WIDTH-1:0]      x;
     logic [WIDTH-1:0]      y;
     logic [WIDTH-1:0]      z;
     current = rows;
-    for (int l = 0; l < LEVELS; l++) begin
+    for (int l = first; l < last; l++) begin
       next = '0;
       for (int g = 0; g < rows_at(l) / 3; g++) begin
         x = current[3*g*WIDTH +: WIDTH];
@@ -124,7 +128,7 @@ module ec_cmul #(
       end
       current = next;
     end
-    compress = current[2*WIDTH-1:0];
+    compress = current;
   endfunction
 
   // ==========================================================================
@@ -181,16 +185,45 @@ module ec_cmul #(
     rows_im[(2*DIGITS+2)*WIDTH +: WIDTH] = negation_row(re_negative);
   end
 
-  assign pair_re = compress(rows_re);
-  assign pair_im = compress(rows_im);
-
   // ==========================================================================
-  // Stage 1: carry-save pairs
+  // Carry-save pairs, in one stage or two
   // ==========================================================================
   logic [WIDTH-1:0] sum_re;
   logic [WIDTH-1:0] carry_re;
   logic [WIDTH-1:0] sum_im;
   logic [WIDTH-1:0] carry_im;
+
+  if (STAGES == 3) begin : g_split
+    logic [ROWS*WIDTH-1:0]       early_re;
+    logic [ROWS*WIDTH-1:0]       early_im;
+    logic [SPLIT_ROWS*WIDTH-1:0] partial_re;
+    logic [SPLIT_ROWS*WIDTH-1:0] partial_im;
+    logic [ROWS*WIDTH-1:0]       late_re;
+    logic [ROWS*WIDTH-1:0]       late_im;
+
+    assign early_re = compress(rows_re, 0, SPLIT);
+    assign early_im = compress(rows_im, 0, SPLIT);
+
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        partial_re <= early_re[SPLIT_ROWS*WIDTH-1:0];
+        partial_im <= early_im[SPLIT_ROWS*WIDTH-1:0];
+      end
+    end
+
+    assign late_re = compress((ROWS*WIDTH)'(partial_re), SPLIT, LEVELS);
+    assign late_im = compress((ROWS*WIDTH)'(partial_im), SPLIT, LEVELS);
+    assign pair_re = late_re[2*WIDTH-1:0];
+    assign pair_im = late_im[2*WIDTH-1:0];
+  end else begin : g_whole
+    logic [ROWS*WIDTH-1:0] whole_re;
+    logic [ROWS*WIDTH-1:0] whole_im;
+
+    assign whole_re = compress(rows_re, 0, LEVELS);
+    assign whole_im = compress(rows_im, 0, LEVELS);
+    assign pair_re = whole_re[2*WIDTH-1:0];
+    assign pair_im = whole_im[2*WIDTH-1:0];
+  end
 
   always_ff @(posedge clk) begin
     if (enable) begin
@@ -202,7 +235,7 @@ module ec_cmul #(
   end
 
   // ==========================================================================
-  // Stage 2: carry-propagate adds, exact modulo 2^WIDTH
+  // Carry-propagate adds, exact modulo 2^WIDTH
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (enable) begin

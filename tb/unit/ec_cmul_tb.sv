@@ -28,11 +28,12 @@ module ec_cmul_tb;
     forever #5 clk = ~clk;
   end
 
-  // Widths of the FFT twiddles (17, 19 by 16), the lanes (24 by 17) and
-  // small sizes that are run exhaustively
+  // Widths of the FFT twiddles (17, 19 by 16, two stages), the lanes (24 by
+  // 17, three stages) and small sizes that are run exhaustively
   for (genvar c = 0; c < CONFIGS; c++) begin : g_config
     localparam int AW = (c == 0) ? 4 : (c == 1) ? 5 : (c == 2) ? 6 : (c == 3) ? 17 : (c == 4) ? 19 : 24;
     localparam int BW = (c == 0) ? 3 : (c == 1) ? 4 : (c == 2) ? 5 : (c == 3) ? 16 : (c == 4) ? 16 : 17;
+    localparam int STAGES = (c == 0 || c == 2 || c == 5) ? 3 : 2;
     localparam bit EXHAUSTIVE_SIZE = (c < 2);
     localparam int SPACE = 2 * AW + 2 * BW;
 
@@ -47,14 +48,17 @@ module ec_cmul_tb;
     longint                model1_im;
     longint                model2_re;
     longint                model2_im;
+    longint                model3_re;
+    longint                model3_im;
     int                    filled;
     longint                index;
     logic [31:0]           seed;
     logic                  exhaustive;
 
     ec_cmul #(
-      .AW (AW),
-      .BW (BW)
+      .AW     (AW),
+      .BW     (BW),
+      .STAGES (STAGES)
     ) dut (
       .clk    (clk),
       .enable (enable),
@@ -65,6 +69,12 @@ module ec_cmul_tb;
       .p_re   (p_re),
       .p_im   (p_im)
     );
+
+    longint expected_re;
+    longint expected_im;
+
+    assign expected_re = (STAGES == 3) ? model3_re : model2_re;
+    assign expected_im = (STAGES == 3) ? model3_im : model2_im;
 
     function automatic logic [31:0] next_random();
       seed = seed * 1103515245 + 12345;
@@ -89,7 +99,9 @@ module ec_cmul_tb;
         model1_im <= longint'(a_re) * longint'(b_im) + longint'(a_im) * longint'(b_re);
         model2_re <= model1_re;
         model2_im <= model1_im;
-        if (filled < 2) begin
+        model3_re <= model2_re;
+        model3_im <= model2_im;
+        if (filled < STAGES) begin
           filled <= filled + 1;
         end
       end
@@ -111,12 +123,12 @@ module ec_cmul_tb;
       b_im = '0;
       while (exhaustive ? (index < (longint'(1) << SPACE) + 4) : (index < longint'(random_cycles))) begin
         @(negedge clk);
-        if (filled == 2) begin
+        if (filled == STAGES) begin
           checked[c]++;
-          if (longint'(p_re) != model2_re || longint'(p_im) != model2_im) begin
+          if (longint'(p_re) != expected_re || longint'(p_im) != expected_im) begin
             errors[c]++;
             if (errors[c] < 5) begin
-              $display("ERROR %0dx%0d: p = %0d %0d, expected %0d %0d", AW, BW, p_re, p_im, model2_re, model2_im);
+              $display("ERROR %0dx%0d: p = %0d %0d, expected %0d %0d", AW, BW, p_re, p_im, expected_re, expected_im);
             end
           end
         end
