@@ -742,7 +742,7 @@ module ec_seq #(
 
   ec_clock_gate u_gate_queue (
     .clk         (clk),
-    .enable      (queue_accept | queue_pop | reset_open),
+    .enable      (queue_accept | (queue_count != 3'd0) | reset_open),
     .test_enable (scan_mode),
     .gclk        (queue_clock)
   );
@@ -797,7 +797,6 @@ module ec_seq #(
   logic        response_form;
   logic        response_in_slot;
   logic [31:0] response_word;
-  logic        output_clock;
   logic        data_clock;
   logic        output_free;
   logic        take_response;
@@ -842,27 +841,22 @@ module ec_seq #(
     end
   end
 
-  ec_clock_gate u_gate_output (
-    .clk         (clk),
-    .enable      (output_free | reset_open),
-    .test_enable (scan_mode),
-    .gclk        (output_clock)
-  );
-
-  always_ff @(posedge output_clock or negedge rst_n) begin
+  // mon_ready arrives late in the cycle, so it selects a hold multiplexer
+  // in front of the output registers and never reaches a clock gate's
+  // enable
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mon_valid <= 1'b0;
       mon_is_response <= 1'b0;
-    end else begin
+    end else if (output_free) begin
       mon_valid <= take_response | take_frame;
       mon_is_response <= take_response;
     end
   end
 
-  // The word select does not wait for mon_ready, which arrives late
   ec_clock_gate u_gate_data (
     .clk         (clk),
-    .enable      (take_response | take_frame | reset_open),
+    .enable      (response_in_slot | (queue_count != 3'd0) | reset_open),
     .test_enable (scan_mode),
     .gclk        (data_clock)
   );
@@ -870,10 +864,12 @@ module ec_seq #(
   always_ff @(posedge data_clock or negedge rst_n) begin
     if (!rst_n) begin
       mon_data <= '0;
-    end else if (response_in_slot) begin
-      mon_data <= response_word;
-    end else begin
-      mon_data <= queue_entry[queue_read_pointer];
+    end else if (output_free) begin
+      if (response_in_slot) begin
+        mon_data <= response_word;
+      end else begin
+        mon_data <= queue_entry[queue_read_pointer];
+      end
     end
   end
 
