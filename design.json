@@ -10,6 +10,7 @@
     "rtl/ec_fft.sv",
     "rtl/ec_step.sv",
     "rtl/ec_lane.sv",
+    "rtl/ec_queue.sv",
     "rtl/ec_frame.sv",
     "rtl/ec_seq.sv",
     "rtl/estuary_ec.sv"

@@ -10,7 +10,7 @@ module ec_lane #(
   input  logic        scan_mode,
 
   // Initialization pass
-  input  logic        init_active,
+  input  logic        init_done,
   input  logic [7:0]  init_address,
 
   // Pass control
@@ -26,10 +26,9 @@ module ec_lane #(
   input  logic [4:0]  spectrum_bin,
   input  logic [31:0] spectrum_word,
 
-  // Echo spectrum to the engine
+  // Echo spectrum to its queue
   output logic        estimate_valid,
   output logic [31:0] estimate_word,
-  input  logic        estimate_pop,
 
   // Shared error and state memories
   output logic        error_read,
@@ -48,8 +47,7 @@ module ec_lane #(
 );
 
   localparam int FilterTicks = 256;
-  localparam int UpdateTicks = 266;
-  localparam int QueueDepth = 8;
+  localparam int UpdateTicks = 264;
 
   function automatic logic signed [15:0] saturate16(input logic signed [24:0] value);
     if (value > 25'sd32767) begin
@@ -95,6 +93,53 @@ module ec_lane #(
   assign reset_open = ~rst_n;
 
   // ==========================================================================
+  // Arrival registers
+  // ==========================================================================
+  // Every signal from the center band lands on a register of the lane before
+  // any logic, because the macro rows lie between the bands.
+  logic        init_done_held;
+  logic        init_active;
+  logic [7:0]  init_address_held;
+  logic        filter_start_held;
+  logic        update_start_held;
+  logic [2:0]  period_current;
+  logic        pass_reset_held;
+  logic        pass_freeze_held;
+  logic        spectrum_write_held;
+  logic [4:0]  spectrum_bin_held;
+  logic [31:0] spectrum_word_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_done_held <= 1'b0;
+      init_address_held <= '0;
+      filter_start_held <= 1'b0;
+      update_start_held <= 1'b0;
+      period_current <= '0;
+      pass_reset_held <= 1'b0;
+      pass_freeze_held <= 1'b0;
+      spectrum_write_held <= 1'b0;
+    end else begin
+      init_done_held <= init_done;
+      init_address_held <= init_address;
+      filter_start_held <= filter_start;
+      update_start_held <= update_start;
+      period_current <= period_index;
+      pass_reset_held <= pass_reset;
+      pass_freeze_held <= pass_freeze;
+      spectrum_write_held <= spectrum_write;
+    end
+  end
+
+  // The engine's write cycles are not known here, so the word loads always
+  always_ff @(posedge clk) begin
+    spectrum_bin_held <= spectrum_bin;
+    spectrum_word_held <= spectrum_word;
+  end
+
+  assign init_active = ~init_done_held;
+
+  // ==========================================================================
   // Pass control
   // ==========================================================================
   // The tick runs one cycle ahead of the accesses. Every strobe and address
@@ -108,8 +153,9 @@ module ec_lane #(
   logic [2:0] period_held;
   logic       pass_begin;
   logic       draining;
+  logic       updating_now;
 
-  assign pass_begin = filter_start | update_start;
+  assign pass_begin = filter_start_held | update_start_held;
   assign tick_last = updating ? 9'(UpdateTicks - 1) : 9'(FilterTicks - 1);
 
   ec_clock_gate u_gate_control (
@@ -127,9 +173,9 @@ module ec_lane #(
       period_held <= '0;
     end else if (pass_begin) begin
       active <= 1'b1;
-      updating <= update_start;
+      updating <= update_start_held;
       tick <= '0;
-      period_held <= period_index;
+      period_held <= period_current;
     end else if (active) begin
       if (tick == tick_last) begin
         active <= 1'b0;
@@ -149,7 +195,16 @@ module ec_lane #(
     end
   end
 
-  assign update_busy = active & updating;
+  assign updating_now = active & updating;
+
+  // Registered for the step unit's clock gate in the center band
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_busy <= 1'b0;
+    end else begin
+      update_busy <= updating_now;
+    end
+  end
 
   // ==========================================================================
   // Slot decode
@@ -194,16 +249,16 @@ module ec_lane #(
   logic [7:0] history_address_next;
   logic       weight_update_next;
   logic [2:0] weight_partition;
-  logic [4:0] weight_bin;
   logic [7:0] weight_address_next;
   logic       update_slot;
   logic       update_tail;
 
   assign filter_next = filtering & slot_live;
-  assign update_slot = update_busy & slot_live;
-  assign update_tail = update_busy & tail_live;
+  assign update_slot = updating_now & slot_live;
+  assign update_tail = updating_now & tail_live;
 
-  // Update history reads by phase: ages 0, 5, 1, 2, 3 then 4 in the next slot
+  // Update history reads by phase: ages 0 at 2, 5, 1, 2, 3 at 4 to 7, then
+  // 4 in the next slot
   always_comb begin
     history_next = 1'b0;
     history_age = 3'd0;
@@ -211,7 +266,7 @@ module ec_lane #(
     if (filter_next) begin
       history_next = 1'b1;
       history_age = phase;
-    end else if (update_slot && phase == 3'd1) begin
+    end else if (update_slot && phase == 3'd2) begin
       history_next = 1'b1;
       history_age = 3'd0;
     end else if (update_slot && phase >= 3'd4) begin
@@ -227,32 +282,24 @@ module ec_lane #(
   // Filter reads X of p+1-age, update reads X of p-1-age
   assign history_address_next = filtering ? {period_held + 3'd1 - history_age, history_bin} : {period_held - 3'd1 - history_age, history_bin};
 
-  // Update weight reads: error, 0 and state partitions, then 5, 1, 2, 3, 4
+  // Update weight reads, all in the next slot: partitions 0, 5, 1, 2, 3, 4,
+  // then the state and the error partition
   always_comb begin
     weight_update_next = 1'b0;
     weight_partition = 3'd0;
-    weight_bin = bin_current;
-    if (update_slot && phase >= 3'd5) begin
+    if (update_tail) begin
       weight_update_next = 1'b1;
-      if (phase == 3'd5) begin
-        weight_partition = partition_error;
-      end else if (phase == 3'd6) begin
-        weight_partition = 3'd0;
-      end else begin
-        weight_partition = partition_state;
-      end
-    end else if (update_tail && phase <= 3'd4) begin
-      weight_update_next = 1'b1;
-      weight_bin = bin_previous;
-      if (phase == 3'd0) begin
-        weight_partition = 3'd5;
-      end else begin
-        weight_partition = phase;
-      end
+      case (phase)
+        3'd0: weight_partition = 3'd0;
+        3'd1: weight_partition = 3'd5;
+        3'd6: weight_partition = partition_state;
+        3'd7: weight_partition = partition_error;
+        default: weight_partition = phase - 3'd1;
+      endcase
     end
   end
 
-  assign weight_address_next = filter_next ? {phase, slot} : {weight_partition, weight_bin};
+  assign weight_address_next = filter_next ? {phase, slot} : {weight_partition, bin_previous};
 
   // Registered strobes
   logic       filter_read;
@@ -266,6 +313,8 @@ module ec_lane #(
   logic [1:0] operand_b_source;
   logic       shift_load;
   logic       move_write;
+  logic       state_capture;
+  logic       error_capture;
 
   always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -281,19 +330,23 @@ module ec_lane #(
       move_write <= 1'b0;
       error_write <= 1'b0;
       state_write <= 1'b0;
+      state_capture <= 1'b0;
+      error_capture <= 1'b0;
     end else begin
       filter_read <= filter_next;
       history_read <= history_next;
       weight_update_read <= weight_update_next;
       state_read <= update_slot & (phase == 3'd0);
       error_read <= update_slot & (phase == 3'd1);
-      step_request <= update_slot & (phase == 3'd3);
-      operand_a_update <= update_slot & (phase == 3'd3);
-      operand_b_update <= (update_slot & (phase >= 3'd3)) | (update_tail & (phase <= 3'd2));
-      shift_load <= update_slot & (phase == 3'd5);
+      state_capture <= update_slot & (phase == 3'd3);
+      error_capture <= update_slot & (phase == 3'd4);
+      step_request <= update_slot & (phase == 3'd4);
+      operand_a_update <= update_slot & (phase == 3'd5);
+      operand_b_update <= (update_slot & (phase >= 3'd5)) | (update_tail & (phase <= 3'd4));
+      shift_load <= update_tail & (phase == 3'd0);
       move_write <= update_slot & (phase == 3'd6);
       error_write <= update_slot & (phase == 3'd6) & ~period_held[0];
-      state_write <= update_slot & ((phase == 3'd5) | ((phase == 3'd6) & period_held[0]));
+      state_write <= update_slot & ((phase == 3'd7) | ((phase == 3'd6) & period_held[0]));
     end
   end
 
@@ -301,7 +354,7 @@ module ec_lane #(
     history_read_address <= history_address_next;
     weight_read_address <= weight_address_next;
     bin_address <= {bin_current, 1'(INDEX)};
-    operand_b_source <= (phase == 3'd3) ? 2'd1 : ((phase == 3'd5) ? 2'd2 : 2'd0);
+    operand_b_source <= (phase == 3'd4) ? 2'd1 : ((phase == 3'd3) ? 2'd2 : 2'd0);
   end
 
   assign weight_read = filter_read | weight_update_read;
@@ -325,9 +378,9 @@ module ec_lane #(
   logic [7:0]  weight_store_address;
   logic        weight_store_enable;
 
-  assign history_write = spectrum_write | init_active;
-  assign history_write_address = init_active ? init_address : {period_index + 3'd1, spectrum_bin};
-  assign history_write_data = init_active ? 32'd0 : spectrum_word;
+  assign history_write = spectrum_write_held | init_active;
+  assign history_write_address = init_active ? init_address_held : {period_current + 3'd1, spectrum_bin_held};
+  assign history_write_data = init_active ? 32'd0 : spectrum_word_held;
 
   ec_sram_1p_256x32 u_hist (
     .clk     (clk),
@@ -340,11 +393,11 @@ module ec_lane #(
   );
 
   // Freeze holds the weights, and a reset pass writes zero even when frozen
-  assign weight_store_enable = weight_store & (pass_reset | ~pass_freeze);
+  assign weight_store_enable = weight_store & (pass_reset_held | ~pass_freeze_held);
   assign weight_write = weight_store_enable | init_active;
-  assign weight_write_address = init_active ? init_address : weight_store_address;
-  assign weight_write_re = (init_active | pass_reset) ? 32'd0 : {8'd0, weight_new_re};
-  assign weight_write_im = (init_active | pass_reset) ? 32'd0 : {8'd0, weight_new_im};
+  assign weight_write_address = init_active ? init_address_held : weight_store_address;
+  assign weight_write_re = (init_active | pass_reset_held) ? 32'd0 : {8'd0, weight_new_re};
+  assign weight_write_im = (init_active | pass_reset_held) ? 32'd0 : {8'd0, weight_new_im};
 
   ec_sram_2p_256x32 u_wgt_i (
     .clk     (clk),
@@ -370,17 +423,17 @@ module ec_lane #(
   // Error and state memory writes, update pass only
   // ==========================================================================
   // X of p-6 retires into an upper half, the powers go to the lower half.
-  // Both write strobes come straight from flip-flops, because they also
-  // steer the shared spectrum select in front of the step unit.
+  // Every request and the history word leave from flip-flops, because they
+  // cross to the center band.
   assign state_upper = move_write;
   assign step_spectrum = history_data;
 
   // ==========================================================================
   // Filter control pipeline
   // ==========================================================================
-  logic [6:1] filter_valid;
-  logic [5:1] filter_first;
-  logic [6:1] filter_last;
+  logic [7:1] filter_valid;
+  logic [6:1] filter_first;
+  logic [7:1] filter_last;
   logic       filter_read_first;
   logic       filter_read_last;
 
@@ -395,10 +448,42 @@ module ec_lane #(
       filter_first <= '0;
       filter_last <= '0;
     end else begin
-      filter_valid <= {filter_valid[5:1], filter_read};
-      filter_first <= {filter_first[4:1], filter_read & filter_read_first};
-      filter_last <= {filter_last[5:1], filter_read & filter_read_last};
+      filter_valid <= {filter_valid[6:1], filter_read};
+      filter_first <= {filter_first[5:1], filter_read & filter_read_first};
+      filter_last <= {filter_last[6:1], filter_read & filter_read_last};
     end
+  end
+
+  // ==========================================================================
+  // Shared memory read registers
+  // ==========================================================================
+  // Each lane keeps its own copy of the words it read, so the other lane's
+  // reads in between do not disturb it
+  logic        state_held_clock;
+  logic        error_held_clock;
+  logic [31:0] state_upper_held;
+  logic [63:0] error_held;
+
+  ec_clock_gate u_gate_state_held (
+    .clk         (clk),
+    .enable      (state_capture),
+    .test_enable (scan_mode),
+    .gclk        (state_held_clock)
+  );
+
+  ec_clock_gate u_gate_error_held (
+    .clk         (clk),
+    .enable      (error_capture),
+    .test_enable (scan_mode),
+    .gclk        (error_held_clock)
+  );
+
+  always_ff @(posedge state_held_clock) begin
+    state_upper_held <= state_read_data[63:32];
+  end
+
+  always_ff @(posedge error_held_clock) begin
+    error_held <= error_read_data;
   end
 
   // ==========================================================================
@@ -419,14 +504,15 @@ module ec_lane #(
   assign operand_a_load = filter_valid[2] | operand_a_update;
   assign operand_b_load = filter_valid[2] | operand_b_update;
 
-  // Update operand order: error upper, history, state upper, then history
+  // Update operand order: six history words, then the state and the error
+  // upper halves
   always_comb begin
     case (operand_b_source)
       2'd1: begin
-        conjugate_source = error_read_data[63:32];
+        conjugate_source = error_held[63:32];
       end
       2'd2: begin
-        conjugate_source = state_read_data[63:32];
+        conjugate_source = state_upper_held;
       end
       default: begin
         conjugate_source = history_data;
@@ -457,8 +543,8 @@ module ec_lane #(
       operand_a_re <= weight_data_re[23:0];
       operand_a_im <= weight_data_im[23:0];
     end else begin
-      operand_a_re <= 24'($signed(error_read_data[31:16]));
-      operand_a_im <= 24'($signed(error_read_data[15:0]));
+      operand_a_re <= 24'($signed(error_held[31:16]));
+      operand_a_im <= 24'($signed(error_held[15:0]));
     end
   end
 
@@ -488,8 +574,9 @@ module ec_lane #(
   );
 
   ec_cmul #(
-    .AW (24),
-    .BW (17)
+    .AW     (24),
+    .BW     (17),
+    .STAGES (3)
   ) u_cmul (
     .clk    (product_clock),
     .enable (1'b1),
@@ -521,7 +608,7 @@ module ec_lane #(
 
   ec_clock_gate u_gate_accumulate (
     .clk         (clk),
-    .enable      (filter_valid[5]),
+    .enable      (filter_valid[6]),
     .test_enable (scan_mode),
     .gclk        (accumulate_clock)
   );
@@ -533,7 +620,7 @@ module ec_lane #(
 
   // The first product of a bin replaces the sum, selected after the adders
   always_ff @(posedge accumulate_clock) begin
-    if (filter_first[5]) begin
+    if (filter_first[6]) begin
       low_re <= product_re[21:0];
       low_im <= product_im[21:0];
       carry_re <= 1'b0;
@@ -550,22 +637,12 @@ module ec_lane #(
     end
   end
 
-  // A pushed word is rounded into one register and reaches its entry a
-  // cycle later. The entry is counted from the push, and a pop in between
-  // takes the word from the register, so the queue behaves as before.
+  // The rounded word leaves the lane from a register of its own
   logic        queue_push;
   logic [31:0] queue_word;
-  logic [2:0]  queue_write_pointer;
-  logic [2:0]  queue_read_pointer;
-  logic [3:0]  queue_count;
-  logic [31:0] queue_entry [QueueDepth];
-  logic        queue_clock;
   logic        round_clock;
-  logic [31:0] round_word;
-  logic [2:0]  round_pointer;
-  logic        round_valid;
 
-  assign queue_push = filter_valid[6] & filter_last[6];
+  assign queue_push = filter_valid[7] & filter_last[7];
   assign queue_word = {round_estimate(high_re, carry_re, low_re[21:20]), round_estimate(high_im, carry_im, low_im[21:20])};
 
   ec_clock_gate u_gate_round (
@@ -576,71 +653,14 @@ module ec_lane #(
   );
 
   always_ff @(posedge round_clock) begin
-    round_word <= queue_word;
-    round_pointer <= queue_write_pointer;
+    estimate_word <= queue_word;
   end
 
   always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
-      round_valid <= 1'b0;
+      estimate_valid <= 1'b0;
     end else begin
-      round_valid <= queue_push;
-    end
-  end
-
-  for (genvar entry = 0; entry < QueueDepth; entry++) begin : g_queue
-    logic entry_clock;
-
-    ec_clock_gate u_gate_entry (
-      .clk         (clk),
-      .enable      (round_valid & (round_pointer == 3'(entry))),
-      .test_enable (scan_mode),
-      .gclk        (entry_clock)
-    );
-
-    logic [31:0] entry_word;
-
-    always_ff @(posedge entry_clock) begin
-      entry_word <= round_word;
-    end
-
-    assign queue_entry[entry] = entry_word;
-  end
-
-  ec_clock_gate u_gate_queue (
-    .clk         (clk),
-    .enable      (queue_push | estimate_pop | reset_open),
-    .test_enable (scan_mode),
-    .gclk        (queue_clock)
-  );
-
-  always_ff @(posedge queue_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_write_pointer <= '0;
-      queue_read_pointer <= '0;
-      queue_count <= '0;
-    end else begin
-      if (queue_push) begin
-        queue_write_pointer <= queue_write_pointer + 3'd1;
-      end
-      if (estimate_pop) begin
-        queue_read_pointer <= queue_read_pointer + 3'd1;
-      end
-      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, estimate_pop};
-    end
-  end
-
-  assign estimate_valid = (queue_count != 4'd0);
-  assign estimate_word = (round_valid && round_pointer == queue_read_pointer) ? round_word : queue_entry[queue_read_pointer];
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      if (queue_push) begin
-        assert (queue_count < 4'(QueueDepth));
-      end
-      if (estimate_pop) begin
-        assert (queue_count != 4'd0);
-      end
+      estimate_valid <= queue_push;
     end
   end
 
@@ -648,7 +668,8 @@ module ec_lane #(
   // Weight update pipeline
   // ==========================================================================
   // Read W in c. Product and shift in c+1, add in c+2, saturate in c+3,
-  // write in c+4. The step shift of a bin arrives with its first product.
+  // write in c+4. The step shift of a bin is loaded straight from the step
+  // unit's output register, the cycle before its first product.
   localparam int ScaledBits = 27;
 
   logic                         shift_clock;
@@ -744,6 +765,6 @@ module ec_lane #(
   end
 
   // Pipelines still running after the last tick keep the control clock
-  assign draining = filter_read | history_read | weight_update_read | (filter_valid != 6'd0) | round_valid | stage_a_valid | stage_b_valid | stage_c_valid | weight_store;
+  assign draining = filter_read | history_read | weight_update_read | (filter_valid != 7'd0) | estimate_valid | stage_a_valid | stage_b_valid | stage_c_valid | weight_store;
 
 endmodule

@@ -47,7 +47,7 @@ module ec_seq #(
   output logic [15:0] fft_in_im,
   input  logic        fft_valid,
   input  logic [5:0]  fft_bin,
-  output logic        spectrum_out,
+  output logic [1:0]  spectrum_write,
   output logic        error_out,
   output logic        estimate_out,
 
@@ -101,10 +101,10 @@ module ec_seq #(
   localparam int PushFixedLast     = 195;
   localparam int ErrorFirst        = 98;
   localparam int ErrorLast         = 128;
-  localparam int FilterEven        = 130;
+  localparam int FilterEven        = 129;
   localparam int FilterOdd         = 140;
-  localparam int UpdateEven        = 386;
-  localparam int UpdateOdd         = 398;
+  localparam int UpdateEven        = 385;
+  localparam int UpdateOdd         = 397;
   localparam int HeaderCycle       = 388;
   localparam int LatchCycle        = 389;
   localparam int LoopLimit         = 2047;
@@ -212,12 +212,22 @@ module ec_seq #(
 
   assign ring_fetch = running & (elapsed >= 10'(RingFirst)) & (elapsed <= 10'(RingLast));
   assign error_fetch = running & (elapsed >= 10'(ErrorFirst)) & (elapsed <= 10'(ErrorLast)) & ~elapsed[0];
-  assign filter_start[0] = running & (elapsed == 10'(FilterEven));
-  assign filter_start[1] = running & (elapsed == 10'(FilterOdd)) & (LANES > 1);
-  assign update_start[0] = running & (elapsed == 10'(UpdateEven));
-  assign update_start[1] = running & (elapsed == 10'(UpdateOdd)) & (LANES > 1);
   assign at_header = running & (elapsed == 10'(HeaderCycle));
   assign at_latch = running & (elapsed == 10'(LatchCycle));
+
+  // Pass starts leave from registers, decoded a cycle ahead, because they
+  // cross to the lanes' bands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_start <= '0;
+      update_start <= '0;
+    end else begin
+      filter_start[0] <= running & (elapsed == 10'(FilterEven - 1));
+      filter_start[1] <= running & (elapsed == 10'(FilterOdd - 1)) & (LANES > 1);
+      update_start[0] <= running & (elapsed == 10'(UpdateEven - 1));
+      update_start[1] <= running & (elapsed == 10'(UpdateOdd - 1)) & (LANES > 1);
+    end
+  end
 
   // ==========================================================================
   // Engine pushes
@@ -284,10 +294,21 @@ module ec_seq #(
     end
   end
 
-  // Engine results, named by the transform they belong to
+  // Engine results, named by the transform they belong to. The reference
+  // spectrum crosses to the lanes, so its write strobes are registered in
+  // step with the engine's output register. Storage positions 0 to 31 of X
+  // hold lane 0's bins.
   logic estimate_done;
 
-  assign spectrum_out = fft_valid & (last_push >= 9'(EngineLatency)) & (last_push < 9'(EngineLatency + 64));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spectrum_write <= '0;
+    end else begin
+      spectrum_write[0] <= fft_push & (push_index >= 9'(EngineLatency)) & (push_index < 9'(EngineLatency + 32));
+      spectrum_write[1] <= fft_push & (push_index >= 9'(EngineLatency + 32)) & (push_index < 9'(EngineLatency + 64));
+    end
+  end
+
   assign error_out = fft_valid & (last_push >= 9'(EngineLatency + 64)) & (last_push < 9'(EngineLatency + 128));
   assign estimate_out = fft_valid & (last_push >= 9'(EngineLatency + PushEstimateFirst)) & (last_push < 9'(EngineLatency + PushFlushFirst)) & fft_bin[5];
   assign estimate_done = estimate_out & (fft_bin == 6'd63);
@@ -606,9 +627,9 @@ module ec_seq #(
   logic        result_valid;
   logic        result_lane;
   logic [5:0]  result_bin;
-  logic [1:0]  request_valid;
-  logic [1:0]  request_lane;
-  logic [5:0]  request_bin [2];
+  logic [2:0]  request_valid;
+  logic [2:0]  request_lane;
+  logic [5:0]  request_bin [3];
   logic        result_clock;
   logic        hold_clock;
   logic        hold_full;
@@ -624,7 +645,7 @@ module ec_seq #(
 
   ec_clock_gate u_gate_result (
     .clk         (clk),
-    .enable      (step_request | (request_valid != 2'd0) | hold_full | reset_open),
+    .enable      (step_request | (request_valid != 3'd0) | hold_full | reset_open),
     .test_enable (scan_mode),
     .gclk        (result_clock)
   );
@@ -636,8 +657,8 @@ module ec_seq #(
       hold_full <= 1'b0;
       hold_age <= '0;
     end else begin
-      request_valid <= {request_valid[0], step_request};
-      request_lane <= {request_lane[0], step_lane};
+      request_valid <= {request_valid[1:0], step_request};
+      request_lane <= {request_lane[1:0], step_lane};
       if (result_valid && !result_lane) begin
         hold_full <= 1'b1;
         hold_age <= '0;
@@ -652,11 +673,12 @@ module ec_seq #(
   always_ff @(posedge result_clock) begin
     request_bin[0] <= step_bin;
     request_bin[1] <= request_bin[0];
+    request_bin[2] <= request_bin[1];
   end
 
   assign result_valid = step_done;
-  assign result_lane = request_lane[1];
-  assign result_bin = request_bin[1];
+  assign result_lane = request_lane[2];
+  assign result_bin = request_bin[2];
   assign result_fields = {result_bin, step_shift, step_ratio};
   assign hold_due = hold_full & (hold_age == 3'd7);
 
@@ -673,7 +695,7 @@ module ec_seq #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (step_done == request_valid[1]);
+      assert (step_done == request_valid[2]);
       if (result_valid && !result_lane) begin
         assert (!hold_full || hold_due);
       end

@@ -108,18 +108,20 @@ module ec_step (
     level_count = levels;
   endfunction
 
-  localparam int LEVELS = level_count();
+  localparam int LEVELS     = level_count();
+  localparam int SPLIT      = LEVELS / 2;
+  localparam int SPLIT_ROWS = rows_at(SPLIT);
 
-  // Three rows into two per full adder, level by level, until two remain.
-  // Row r of a set occupies bits 32 r upwards.
-  function automatic logic [63:0] compress(input logic [ROWS*32-1:0] rows);
+  // Three rows into two per full adder, levels first to last - 1. Row r of
+  // a set occupies bits 32 r upwards.
+  function automatic logic [ROWS*32-1:0] compress(input logic [ROWS*32-1:0] rows, input int first, input int last);
     logic [ROWS*32-1:0] current;
     logic [ROWS*32-1:0] next;
     logic [31:0]        x;
     logic [31:0]        y;
     logic [31:0]        z;
     current = rows;
-    for (int l = 0; l < LEVELS; l++) begin
+    for (int l = first; l < last; l++) begin
       next = '0;
       for (int g = 0; g < rows_at(l) / 3; g++) begin
         x = current[3*g*32 +: 32];
@@ -133,20 +135,75 @@ module ec_step (
       end
       current = next;
     end
-    compress = current[63:0];
+    compress = current;
   endfunction
 
   // ==========================================================================
-  // Stage 1: carry-save totals and the saturated alternatives
+  // Stage 1: square rows and the first half of their trees
   // ==========================================================================
   // The total T = power + 7P 2^12 holds the smoothed state in bits 30:15
   // unless the power saturates, so the smoothing needs no adder of its own.
+  logic [18:0]              seven_px_0;
+  logic [18:0]              seven_pe_0;
+  logic [ROWS*32-1:0]       rows_x;
+  logic [ROWS*32-1:0]       rows_e;
+  logic [ROWS*32-1:0]       early_x;
+  logic [ROWS*32-1:0]       early_e;
+  logic                     valid_0;
+  logic [SPLIT_ROWS*32-1:0] partial_x_0;
+  logic [SPLIT_ROWS*32-1:0] partial_e_0;
+  logic [15:0]              px_old_0;
+  logic [15:0]              pe_old_0;
+  logic [15:0]              reg_floor_0;
+  logic [4:0]               step_min_0;
+  logic [4:0]               step_max_0;
+
+  assign seven_px_0 = {px_old, 3'b000} - {3'b000, px_old};
+  assign seven_pe_0 = {pe_old, 3'b000} - {3'b000, pe_old};
+
+  // I and Q rows interleaved, so that rows of equal span share adders. The
+  // early 7P row goes last and so joins the tree at its third level.
+  always_comb begin
+    for (int r = 0; r < SQUARE_ROWS; r++) begin
+      rows_x[2*r*32 +: 32] = packed_row(x_re, r);
+      rows_x[(2*r+1)*32 +: 32] = packed_row(x_im, r);
+      rows_e[2*r*32 +: 32] = packed_row(e_re, r);
+      rows_e[(2*r+1)*32 +: 32] = packed_row(e_im, r);
+    end
+    rows_x[(ROWS-1)*32 +: 32] = {1'b0, seven_px_0, 12'd0};
+    rows_e[(ROWS-1)*32 +: 32] = {1'b0, seven_pe_0, 12'd0};
+  end
+
+  assign early_x = compress(rows_x, 0, SPLIT);
+  assign early_e = compress(rows_e, 0, SPLIT);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_0 <= 1'b0;
+    end else begin
+      valid_0 <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_x_0 <= early_x[SPLIT_ROWS*32-1:0];
+    partial_e_0 <= early_e[SPLIT_ROWS*32-1:0];
+    px_old_0 <= px_old;
+    pe_old_0 <= pe_old;
+    reg_floor_0 <= reg_floor;
+    step_min_0 <= step_min;
+    step_max_0 <= step_max;
+  end
+
+  // ==========================================================================
+  // Stage 2: carry-save totals and the saturated alternatives
+  // ==========================================================================
   logic [18:0]        seven_px;
   logic [18:0]        seven_pe;
   logic [19:0]        saturated_sum_x;
   logic [19:0]        saturated_sum_e;
-  logic [ROWS*32-1:0] rows_x;
-  logic [ROWS*32-1:0] rows_e;
+  logic [ROWS*32-1:0] late_x;
+  logic [ROWS*32-1:0] late_e;
   logic [63:0]        pair_x;
   logic [63:0]        pair_e;
   logic [4:0]         step_lowest;
@@ -172,45 +229,34 @@ module ec_step (
   logic signed [6:0]  high_less_floor_1;
   logic [4:0]         floor_less_five_1;
 
-  assign seven_px = {px_old, 3'b000} - {3'b000, px_old};
-  assign seven_pe = {pe_old, 3'b000} - {3'b000, pe_old};
+  assign seven_px = {px_old_0, 3'b000} - {3'b000, px_old_0};
+  assign seven_pe = {pe_old_0, 3'b000} - {3'b000, pe_old_0};
 
   // A saturated power of 65535 gives (65535 + 7P) >> 3
   assign saturated_sum_x = {1'b0, seven_px} + 20'd65535;
   assign saturated_sum_e = {1'b0, seven_pe} + 20'd65535;
 
-  // I and Q rows interleaved, so that rows of equal span share adders. The
-  // early 7P row goes last and so joins the tree at its third level.
-  always_comb begin
-    for (int r = 0; r < SQUARE_ROWS; r++) begin
-      rows_x[2*r*32 +: 32] = packed_row(x_re, r);
-      rows_x[(2*r+1)*32 +: 32] = packed_row(x_im, r);
-      rows_e[2*r*32 +: 32] = packed_row(e_re, r);
-      rows_e[(2*r+1)*32 +: 32] = packed_row(e_im, r);
-    end
-    rows_x[(ROWS-1)*32 +: 32] = {1'b0, seven_px, 12'd0};
-    rows_e[(ROWS-1)*32 +: 32] = {1'b0, seven_pe, 12'd0};
-  end
-
-  assign pair_x = compress(rows_x);
-  assign pair_e = compress(rows_e);
+  assign late_x = compress((ROWS*32)'(partial_x_0), SPLIT, LEVELS);
+  assign late_e = compress((ROWS*32)'(partial_e_0), SPLIT, LEVELS);
+  assign pair_x = late_x[63:0];
+  assign pair_e = late_e[63:0];
 
   // With STEP_MIN above STEP_MAX the clamp gives STEP_MAX, as it does with
   // the lower bound lowered to STEP_MAX
-  assign step_lowest = (step_min > step_max) ? step_max : step_min;
+  assign step_lowest = (step_min_0 > step_max_0) ? step_max_0 : step_min_0;
 
   // The floor's share of the shift clamp depends on settings alone, so it is
   // found a stage ahead: the clamp of msb floor itself, and the bounds less
-  // msb floor, against which the ratio is compared in stage 2
-  assign floor_msb = leading_one(reg_floor);
+  // msb floor, against which the ratio is compared in stage 3
+  assign floor_msb = leading_one(reg_floor_0);
   assign low_bound = {1'b0, step_lowest} + 6'd5;
-  assign high_bound = {1'b0, step_max} + 6'd5;
+  assign high_bound = {1'b0, step_max_0} + 6'd5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
     end else begin
-      valid_1 <= in_valid;
+      valid_1 <= valid_0;
     end
   end
 
@@ -226,18 +272,18 @@ module ec_step (
     saturated_pe_msb_1 <= leading_one(saturated_sum_e[18:3]);
     floor_msb_1 <= floor_msb;
     step_low_1 <= step_lowest;
-    step_high_1 <= step_max;
+    step_high_1 <= step_max_0;
     low_bound_1 <= low_bound;
     high_bound_1 <= high_bound;
     floor_shift_1 <= clamp({2'b00, floor_msb} < low_bound, {2'b00, floor_msb} > high_bound, {1'b0, floor_msb} - 5'd5,
-                           step_lowest, step_max);
+                           step_lowest, step_max_0);
     low_less_floor_1 <= $signed({1'b0, low_bound}) - $signed({3'b000, floor_msb});
     high_less_floor_1 <= $signed({1'b0, high_bound}) - $signed({3'b000, floor_msb});
     floor_less_five_1 <= {1'b0, floor_msb} - 5'd5;
   end
 
   // ==========================================================================
-  // Stage 2: totals, saturation, ratio and clamped shift
+  // Stage 3: totals, saturation, ratio and clamped shift
   // ==========================================================================
   logic [31:0]       total_x;
   logic [31:0]       total_e;

@@ -85,7 +85,7 @@ module estuary_ec #(
   logic [5:0]  fft_bin;
   logic [15:0] fft_out_re;
   logic [15:0] fft_out_im;
-  logic        spectrum_out;
+  logic [1:0]  spectrum_write;
   logic        error_out;
   logic        estimate_out;
   logic [1:0]  filter_start;
@@ -142,7 +142,7 @@ module estuary_ec #(
     .fft_in_im          (fft_in_im),
     .fft_valid          (fft_valid),
     .fft_bin            (fft_bin),
-    .spectrum_out       (spectrum_out),
+    .spectrum_write     (spectrum_write),
     .error_out          (error_out),
     .estimate_out       (estimate_out),
     .filter_start       (filter_start),
@@ -280,6 +280,8 @@ module estuary_ec #(
   // Lanes
   // ==========================================================================
   logic [1:0]  lane_update_busy;
+  logic [1:0]  lane_estimate_valid;
+  logic [31:0] lane_estimate_word [2];
   logic [1:0]  lane_error_read;
   logic [1:0]  lane_error_write;
   logic [1:0]  lane_state_read;
@@ -297,7 +299,7 @@ module estuary_ec #(
     .clk              (clk),
     .rst_n            (rst_n_sync),
     .scan_mode        (scan_mode),
-    .init_active      (init_active),
+    .init_done        (init_done),
     .init_address     (init_address),
     .filter_start     (filter_start[0]),
     .update_start     (update_start[0]),
@@ -305,12 +307,11 @@ module estuary_ec #(
     .pass_reset       (pass_reset),
     .pass_freeze      (pass_freeze),
     .update_busy      (lane_update_busy[0]),
-    .spectrum_write   (spectrum_out & ~fft_bin[0]),
+    .spectrum_write   (spectrum_write[0]),
     .spectrum_bin     (fft_bin[5:1]),
     .spectrum_word    ({fft_out_re, fft_out_im}),
-    .estimate_valid   (estimate_valid[0]),
-    .estimate_word    (estimate_word[0]),
-    .estimate_pop     (estimate_pop[0]),
+    .estimate_valid   (lane_estimate_valid[0]),
+    .estimate_word    (lane_estimate_word[0]),
     .error_read       (lane_error_read[0]),
     .error_write      (lane_error_write[0]),
     .state_read       (lane_state_read[0]),
@@ -330,7 +331,7 @@ module estuary_ec #(
     .clk              (clk),
     .rst_n            (rst_n_sync),
     .scan_mode        (scan_mode),
-    .init_active      (init_active),
+    .init_done        (init_done),
     .init_address     (init_address),
     .filter_start     (filter_start[1]),
     .update_start     (update_start[1]),
@@ -338,12 +339,11 @@ module estuary_ec #(
     .pass_reset       (pass_reset),
     .pass_freeze      (pass_freeze),
     .update_busy      (lane_update_busy[1]),
-    .spectrum_write   (spectrum_out & fft_bin[0]),
+    .spectrum_write   (spectrum_write[1]),
     .spectrum_bin     (fft_bin[5:1]),
     .spectrum_word    ({fft_out_re, fft_out_im}),
-    .estimate_valid   (estimate_valid[1]),
-    .estimate_word    (estimate_word[1]),
-    .estimate_pop     (estimate_pop[1]),
+    .estimate_valid   (lane_estimate_valid[1]),
+    .estimate_word    (lane_estimate_word[1]),
     .error_read       (lane_error_read[1]),
     .error_write      (lane_error_write[1]),
     .state_read       (lane_state_read[1]),
@@ -356,6 +356,74 @@ module estuary_ec #(
     .step_spectrum    (lane_step_spectrum[1]),
     .step_shift       (step_shift)
   );
+
+  // ==========================================================================
+  // Echo spectrum queues, beside the engine
+  // ==========================================================================
+  ec_queue u_queue0 (
+    .clk        (clk),
+    .rst_n      (rst_n_sync),
+    .scan_mode  (scan_mode),
+    .push_valid (lane_estimate_valid[0]),
+    .push_word  (lane_estimate_word[0]),
+    .head_valid (estimate_valid[0]),
+    .head_word  (estimate_word[0]),
+    .pop        (estimate_pop[0])
+  );
+
+  ec_queue u_queue1 (
+    .clk        (clk),
+    .rst_n      (rst_n_sync),
+    .scan_mode  (scan_mode),
+    .push_valid (lane_estimate_valid[1]),
+    .push_word  (lane_estimate_word[1]),
+    .head_valid (estimate_valid[1]),
+    .head_word  (estimate_word[1]),
+    .pop        (estimate_pop[1])
+  );
+
+  // ==========================================================================
+  // Lane requests, registered on arrival in the center band
+  // ==========================================================================
+  // Every request crosses a macro row, so it lands on a register before the
+  // selects of the shared memories. A request reaches its memory one cycle
+  // after the lane issues it.
+  logic [1:0]  request_busy;
+  logic [1:0]  request_error_read;
+  logic [1:0]  request_error_write;
+  logic [1:0]  request_state_read;
+  logic [1:0]  request_state_write;
+  logic [1:0]  request_state_upper;
+  logic [1:0]  request_step;
+  logic [5:0]  request_bin [2];
+  logic [31:0] request_spectrum [2];
+
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      request_busy <= '0;
+      request_error_read <= '0;
+      request_error_write <= '0;
+      request_state_read <= '0;
+      request_state_write <= '0;
+      request_state_upper <= '0;
+      request_step <= '0;
+    end else begin
+      request_busy <= lane_update_busy;
+      request_error_read <= lane_error_read;
+      request_error_write <= lane_error_write;
+      request_state_read <= lane_state_read;
+      request_state_write <= lane_state_write;
+      request_state_upper <= lane_state_upper;
+      request_step <= lane_step_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_bin[0] <= lane_bin[0];
+    request_bin[1] <= lane_bin[1];
+    request_spectrum[0] <= lane_step_spectrum[0];
+    request_spectrum[1] <= lane_step_spectrum[1];
+  end
 
   // ==========================================================================
   // Error spectrum memory, shared by the engine and both lanes
@@ -372,12 +440,12 @@ module estuary_ec #(
   logic [63:0] error_wr_data;
   logic [63:0] error_wr_mask;
 
-  assign lane_odd_shared = lane_step_request[1] | lane_error_write[1] | lane_state_write[1];
-  assign lane_spectrum = lane_odd_shared ? lane_step_spectrum[1] : lane_step_spectrum[0];
+  assign lane_odd_shared = request_step[1] | request_error_write[1] | request_state_write[1];
+  assign lane_spectrum = lane_odd_shared ? request_spectrum[1] : request_spectrum[0];
 
-  assign error_rd_en = lane_error_read[0] | lane_error_read[1];
-  assign error_rd_addr = lane_error_read[1] ? lane_bin[1] : lane_bin[0];
-  assign error_wr_en = init_small_memories | error_out | lane_error_write[0] | lane_error_write[1];
+  assign error_rd_en = request_error_read[0] | request_error_read[1];
+  assign error_rd_addr = request_error_read[1] ? request_bin[1] : request_bin[0];
+  assign error_wr_en = init_small_memories | error_out | request_error_write[0] | request_error_write[1];
   assign error_wr_data = init_active ? 64'd0 : {lane_spectrum, fft_out_re, fft_out_im};
 
   always_comb begin
@@ -388,7 +456,7 @@ module estuary_ec #(
       error_wr_addr = fft_bin;
       error_wr_mask = {32'd0, {32{1'b1}}};
     end else begin
-      error_wr_addr = lane_error_write[1] ? lane_bin[1] : lane_bin[0];
+      error_wr_addr = request_error_write[1] ? request_bin[1] : request_bin[0];
       error_wr_mask = {{32{1'b1}}, 32'd0};
     end
   end
@@ -415,12 +483,12 @@ module estuary_ec #(
   logic [63:0] state_wr_mask;
   logic        state_move;
 
-  assign state_rd_en = lane_state_read[0] | lane_state_read[1];
-  assign state_rd_addr = lane_state_read[1] ? lane_bin[1] : lane_bin[0];
-  assign state_wr_en = init_small_memories | lane_state_write[0] | lane_state_write[1];
-  assign state_wr_addr = init_active ? init_address[5:0] : (lane_state_write[1] ? lane_bin[1] : lane_bin[0]);
+  assign state_rd_en = request_state_read[0] | request_state_read[1];
+  assign state_rd_addr = request_state_read[1] ? request_bin[1] : request_bin[0];
+  assign state_wr_en = init_small_memories | request_state_write[0] | request_state_write[1];
+  assign state_wr_addr = init_active ? init_address[5:0] : (request_state_write[1] ? request_bin[1] : request_bin[0]);
   assign state_wr_data = init_active ? 64'd0 : {lane_spectrum, step_px, step_pe};
-  assign state_move = lane_state_write[1] ? lane_state_upper[1] : lane_state_upper[0];
+  assign state_move = request_state_write[1] ? request_state_upper[1] : request_state_upper[0];
 
   always_comb begin
     if (init_active) begin
@@ -450,10 +518,13 @@ module estuary_ec #(
 
   always_ff @(posedge clk) begin
     if (rst_n_sync) begin
-      assert (at_most_one({init_small_memories, error_out, lane_error_read, lane_error_write}));
-      assert (at_most_one({1'b0, init_small_memories, lane_state_read, lane_state_write}));
-      assert (at_most_one({4'd0, lane_step_request}));
-      assert (!(lane_odd_shared && (lane_step_request[0] || lane_error_write[0] || lane_state_write[0])));
+      assert (at_most_one({init_small_memories, error_out, request_error_read, request_error_write}));
+      assert (at_most_one({1'b0, init_small_memories, request_state_read, request_state_write}));
+      assert (at_most_one({4'd0, request_step}));
+      assert (!(lane_odd_shared && (request_step[0] || request_error_write[0] || request_state_write[0])));
+      if (step_request) begin
+        assert (request_busy != 2'd0);
+      end
     end
   end
 
@@ -462,13 +533,13 @@ module estuary_ec #(
   // ==========================================================================
   logic step_clock;
 
-  assign step_request = lane_step_request[0] | lane_step_request[1];
-  assign step_lane = lane_step_request[1];
-  assign step_bin = lane_step_request[1] ? lane_bin[1] : lane_bin[0];
+  assign step_request = request_step[0] | request_step[1];
+  assign step_lane = request_step[1];
+  assign step_bin = request_step[1] ? request_bin[1] : request_bin[0];
 
   ec_clock_gate u_gate_step (
     .clk         (clk),
-    .enable      ((lane_update_busy != 2'd0) | ~rst_n_sync),
+    .enable      ((request_busy != 2'd0) | ~rst_n_sync),
     .test_enable (scan_mode),
     .gclk        (step_clock)
   );

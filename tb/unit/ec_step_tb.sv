@@ -99,6 +99,7 @@ module ec_step_tb;
   // ==========================================================================
   logic [31:0] seed;
   result_t     expected_next;
+  result_t     expected_middle;
   result_t     expected_now;
   int          errors;
   int          checked;
@@ -156,6 +157,7 @@ module ec_step_tb;
     step_min = 5'd2;
     step_max = 5'd20;
     expected_next = '0;
+    expected_middle = '0;
     expected_now = '0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -163,7 +165,7 @@ module ec_step_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
 
-      // Result of the inputs given two cycles ago
+      // Result of the inputs given three cycles ago
       if (out_valid !== expected_now.valid) begin
         valid_errors++;
       end
@@ -182,6 +184,7 @@ module ec_step_tb;
       if (cycle == cycles / 2) begin
         rst_n = 1'b0;
         expected_next = '0;
+        expected_middle = '0;
         expected_now = '0;
         @(negedge clk);
         if (out_valid !== 1'b0) begin
@@ -200,12 +203,13 @@ module ec_step_tb;
       reg_floor = state_value();
       step_min = 5'(next_random());
       step_max = 5'(next_random());
-      expected_now = expected_next;
+      expected_now = expected_middle;
+      expected_middle = expected_next;
       expected_next = reference();
     end
 
     if (errors == 0 && valid_errors == 0 && checked > 0) begin
-      $display("PASS ec_step_tb: %0d results checked, latency 2", checked);
+      $display("PASS ec_step_tb: %0d results checked, latency 3", checked);
       $finish;
     end else begin
       $display("FAIL ec_step_tb: %0d data errors, %0d valid errors, %0d checked", errors, valid_errors, checked);
