@@ -813,10 +813,28 @@ cells of the unit split, about 81%. A single lane would come nearer 34,000, but
 LANES stays 2, because the ten macros, the floorplan and the schedule are built
 for two lanes, and the RTL and the reference model do not support LANES = 1
 functionally. Tie cells for flip-flops without reset, clock buffers and repair
-buffers come on top and are reported apart. The changes of section 11 add
-registers at the band crossings and in the lane product and the step
-control, so the outline must be sized again from the synthesis of the
-changed RTL before the next floorplan run.
+buffers come on top and are reported apart.
+
+The changes of section 11 add registers at the band crossings and in the
+lane product and the step control. Table 9a compares the flat synthesis
+(make synth) of the RTL of runs R10 to R14 with that of the changed RTL.
+
+Table 9a. Flat synthesis before and after the band crossing change
+
+=============================  ===========  ===========  ===============
+RTL                            Logic cells  Flip-flops   Area (um2),
+                                                         macros included
+=============================  ===========  ===========  ===============
+runs R10 to R14 (f67aef0)      56,003       6,510        1,514,538
+band crossings (bf1d32a)       58,000       8,053        1,593,749
+=============================  ===========  ===========  ===============
+
+The change adds 1,997 logic cells, 1,543 flip-flops and 79,211 um2 of cell
+area, about 10% of the cells. In the committed outlines that raises the
+utilization of section 8.1 by about 3.2 points in ec_full and 3.8 points in
+ec_cut (R14's routed 54.6% would become about 58.4%), an estimate from the
+synthesized area before placement and repair. The outline is to be checked
+against these cells in the next floorplan run.
 
 8. Floorplan
 ============
@@ -982,7 +1000,8 @@ The clock tree is built at the slow corner with a fanout of at most 8, and
 its macro branches are taken from near the root (sections 6.2 and 6.3).
 
 Full scan is built in 8 balanced chains of about 6,282 / 8 = 785 flip-flops
-at the first synthesis, stitched by placement. Every chain ends in the lane 0 band beside scan_out, so
+at the first synthesis, and of about 8,053 / 8 = 1,007 with the changed RTL
+of section 11, stitched by placement. Every chain ends in the lane 0 band beside scan_out, so
 the last stage of each chain is close to its pin.
 
 9. Special cases
@@ -1021,11 +1040,10 @@ sample). The runs are workload, reset, config, freeze, delay, late_ref,
 intervals, stalls, mon_reset, packets, align and extremes, selected by
 +test=NAME. The workload run is sustained traffic at 18-cycle intervals with
 the echo through a 256-tap path behind B = 40, gives the figures and the
-activity for power, and compares exactly. Table 13 gives its figures against
-the specification's limits. The loop of 1,075 cycles follows from the
-schedule of section 2 and is to be confirmed by the workload run of the
-changed RTL (section 11). The other figures are from the RTL simulation in
-Verilator of the RTL frozen at runs R10 to R14.
+activity for power, and compares exactly. Table 13 gives its figures from
+the RTL simulation in Verilator of the changed RTL (section 11, commit
+bf1d32a, sign-off bench group) against the specification's limits. The loop
+of 1,075 cycles is the one that section 2.5 derives.
 
 Table 13. Workload run figures
 
@@ -1081,6 +1099,22 @@ Three stages in the step control       The pair registers behind the lanes' spec
 mon_ready out of the clock gate        The enable of the output data gate: -0.949 ns
 enables of the monitor output
 =====================================  ================================================
+
+With the changed RTL (commit bf1d32a) the testbench passes all twelve runs
+(sign-off bench group) and measures a loop of 1,075 cycles. Coverage is
+100% of lines (1,193) and 99.31% of branches (576 of 580, the same four
+branches as before), with no exclusion. The mutants group catches 30 of 30
+mutants, with one more proved equivalent, and 18 of 20 in control logic.
+The two survivors are the clock-gate enable of entry 7 of lane 0's queue
+stuck at 1, and a bit of the engine's fill counter, which also survived
+before. Under the fixed schedule every word written to entry 7 leaves the
+queue before the next word arrives (lane 0's words 7, 15, 23 and 31 arrive
+at 204, 268, 332 and 396 and leave at 210, 272, 336 and 400), so reloading
+the entry in every cycle
+changes nothing that a testbench of the block can reach. The unit testbenches and the four-state
+check after reset pass. The equivalence group was not run on this RTL: it
+compares the synthesis netlist with the final layout's, and no layout of
+the changed RTL exists yet.
 
 The changes move no port's behavior except in time: the estimate of a block
 is complete at cycle 481 instead of 478, the ratio words of a frame are

@@ -47,18 +47,23 @@ figure, with the commit and run that made it. Nothing is signed off.
   in its detailed route (725 violations after 16 iterations in 4 h 18 min)
   when these figures were taken.
 
-The committed RTL is frozen (doc/plan.rst, section 11): it is R12's, and
-the two RTL changes that the timing reports call for are listed there.
+The committed RTL is the band crossing revision of doc/plan.rst, section 11
+(commit bf1d32a): every word between a lane's band and the center band
+leaves and arrives at a flip-flop, the Y queues sit in the center band, and
+the lane product and the step control have three stages. It has no layout
+yet, so every layout figure below is of R10's netlist (runs R12 and R14),
+while the function and size rows are of the changed RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, runs R12 and R14 |
-| Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,072 | same |
+| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, commit bf1d32a |
+| Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,075 | same |
 | Throughput | 18 cycles a sample | 18 | same |
-| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, run R14 (commit 39097a4) |
-| Coverage of lines and branches | 90% | 100% of lines, 99.3% of branches | `signoff` coverage group, runs R12 and R14 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one proved equivalent), 18 of 20; 3 survivors listed below | `signoff` mutants group, run R14 |
-| Logic cells | about 34,000 (ceiling 68,000) | 56,003, 6,510 flip-flops | `make synth`, run R10 (the netlist of R12 and R14) |
+| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, commit bf1d32a |
+| Coverage of lines and branches | 90% | 100% of lines, 99.31% of branches | `signoff` coverage group, commit bf1d32a |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (one more proved equivalent), 18 of 20; 2 survivors listed below | `signoff` mutants group, commit bf1d32a |
+| Logic cells | about 34,000 (ceiling 68,000) | 58,000, 8,053 flip-flops (R10's netlist: 56,003, 6,510) | `make synth`, commit bf1d32a |
+| Equivalence, synthesis to layout | proved | not run on the changed RTL, which has no layout yet | `signoff` equiv group needs the final layout |
 | Die, ec_full | from synthesis at 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12 |
 | Die, ec_cut | top 12% removed, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `make utilization`, run R14 |
 | Utilization | 45% (full), 55% (cut), within 5 points | 44.7% (ec_full, R12) and 54.6% (ec_cut, R14), both routed: standard cells over the core less the macros | `make utilization`, runs R12 and R14 |
@@ -110,26 +115,18 @@ the two RTL changes that the timing reports call for are listed there.
   differ by up to 0.4 ns (R12's ec_full: mean 1.021 ns, lane 0's weights
   1.14 ns, lane 1's 0.85 ns; R14's ec_cut: mean 0.934 ns).
 - The size is 1.65 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
-- Three mutants survive in the sign-off runs of R12 and R14: the operand load enable of
-  the update pass (`rtl/ec_lane.sv:292`), a bit of the engine's fill
-  counter (`rtl/ec_fft.sv:100`), and `u_lane0.active` stuck at 1 in the
-  update-busy term (`rtl/ec_lane.sv:152`). The sign-off command proved
-  a fourth, a Booth digit of the lane multiplier (`rtl/ec_cmul.sv:154`),
-  equivalent in both runs; in the function groups of the committed RTL it
-  is counted as a survivor. Read from the RTL, the third reaches only the
-  step unit's clock-gate enable, since the lane's update slots also test
-  `active`; it keeps the step unit clocked between update passes, where
-  nothing reads its outputs without their valid. That makes it a
-  power-only change, so no test was added; it was not simulated with
-  every output logged as the others were. For the first two and the
-  Booth digit, every top output was logged in every cycle of all twelve
-  runs with each one switched on and equalled the unmutated design's. The
-  reasons found: the Booth row builder tests the digit's "one" flag before
-  its "two" flag; the load enable only saves power, since every operand
-  used is loaded in the cycle before its use either way; the counter bit
-  raises the engine's valid 16 times in the first period after reset,
-  which the sequencer ignores. No formal proof of the load enable or the
-  counter bit was completed.
+- Two mutants survive in the mutants group of the changed RTL (commit
+  bf1d32a), both in control logic: the clock-gate enable of entry 7 of lane
+  0's queue stuck at 1 (`rtl/ec_queue.sv:64`), and a bit of the engine's fill
+  counter (`rtl/ec_fft.sv:100`), which also survived in R12 and R14. Under
+  the fixed schedule every word written to entry 7 leaves the queue before
+  the next word arrives, so reloading it in every cycle changes no output
+  that a testbench of the block can reach (doc/plan.rst, section 11). The
+  counter bit raises the engine's valid 16 times in the first period after
+  reset, which the sequencer ignores. Neither was proved formally. The two
+  lane survivors of R12 and R14 (the update operand load enable and
+  `active` in the update-busy term) come from lines that this change
+  rewrote, and neither was drawn in this run.
 - Two timing details differ between the RTL and the model and are not reached
   by any run: when STATUS.underrun becomes readable after a ring read, and
   which ring reads an ALIGN accepted in the same cycles affects. The
