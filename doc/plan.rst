@@ -1110,11 +1110,13 @@ stuck at 1, and a bit of the engine's fill counter, which also survived
 before. Under the fixed schedule every word written to entry 7 leaves the
 queue before the next word arrives (lane 0's words 7, 15, 23 and 31 arrive
 at 204, 268, 332 and 396 and leave at 210, 272, 336 and 400), so reloading
-the entry in every cycle
-changes nothing that a testbench of the block can reach. The unit testbenches and the four-state
-check after reset pass. The equivalence group was not run on this RTL: it
-compares the synthesis netlist with the final layout's, and no layout of
-the changed RTL exists yet.
+the entry in every cycle changes nothing that a testbench of the block can
+reach. The unit testbenches and the four-state check after reset pass. The
+gate simulation group passes all twelve runs on the synthesis netlist, each
+from three random start states and from all ones. The equivalence group,
+and the half of the gate simulation group that runs on the final netlist,
+were not run on this RTL: they need the final layout, and no layout of the
+changed RTL exists yet.
 
 The changes move no port's behavior except in time: the estimate of a block
 is complete at cycle 481 instead of 478, the ratio words of a frame are

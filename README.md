@@ -63,6 +63,7 @@ while the function and size rows are of the changed RTL.
 | Coverage of lines and branches | 90% | 100% of lines, 99.31% of branches | `signoff` coverage group, commit bf1d32a |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (one more proved equivalent), 18 of 20; 2 survivors listed below | `signoff` mutants group, commit bf1d32a |
 | Logic cells | about 34,000 (ceiling 68,000) | 58,000, 8,053 flip-flops (R10's netlist: 56,003, 6,510) | `make synth`, commit bf1d32a |
+| Gate simulation, twelve runs | all pass | synthesis netlist: all pass from three random starts and all ones; final netlist: not run | `signoff` gatesim group, commit bf1d32a |
 | Equivalence, synthesis to layout | proved | not run on the changed RTL, which has no layout yet | `signoff` equiv group needs the final layout |
 | Die, ec_full | from synthesis at 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12 |
 | Die, ec_cut | top 12% removed, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `make utilization`, run R14 |
