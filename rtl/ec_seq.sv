@@ -723,6 +723,8 @@ module ec_seq #(
   logic [1:0]  queue_write_pointer;
   logic [1:0]  queue_read_pointer;
   logic [2:0]  queue_count;
+  logic [2:0]  count_kept;
+  logic [2:0]  count_popped;
   logic [31:0] queue_entry [QueueDepth];
   logic        drop_clock;
   logic [12:0] drop_count;
@@ -762,6 +764,11 @@ module ec_seq #(
     assign queue_entry[entry] = entry_word;
   end
 
+  // The pop contains mon_ready, so both counts are formed ahead and the pop
+  // only selects between them
+  assign count_kept = queue_count + {2'd0, queue_accept};
+  assign count_popped = count_kept - 3'd1;
+
   ec_clock_gate u_gate_queue (
     .clk         (clk),
     .enable      (queue_accept | (queue_count != 3'd0) | reset_open),
@@ -780,8 +787,10 @@ module ec_seq #(
       end
       if (queue_pop) begin
         queue_read_pointer <= queue_read_pointer + 2'd1;
+        queue_count <= count_popped;
+      end else begin
+        queue_count <= count_kept;
       end
-      queue_count <= queue_count + {2'd0, queue_accept} - {2'd0, queue_pop};
     end
   end
 
