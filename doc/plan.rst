@@ -826,15 +826,17 @@ RTL                            Logic cells  Flip-flops   Area (um2),
                                                          macros included
 =============================  ===========  ===========  ===============
 runs R10 to R14 (f67aef0)      56,003       6,510        1,514,538
-band crossings (bf1d32a)       58,000       8,053        1,593,749
+band crossings (0851293)       57,781       8,053        1,592,152
 =============================  ===========  ===========  ===============
 
-The change adds 1,997 logic cells, 1,543 flip-flops and 79,211 um2 of cell
+The change adds 1,778 logic cells, 1,543 flip-flops and 77,614 um2 of cell
 area, about 10% of the cells. In the committed outlines that raises the
 utilization of section 8.1 by about 3.2 points in ec_full and 3.8 points in
 ec_cut (R14's routed 54.6% would become about 58.4%), an estimate from the
-synthesized area before placement and repair. The outline is to be checked
-against these cells in the next floorplan run.
+synthesized area before placement and repair. The placement of the changed
+RTL in ec_full (make place, commit 0851293) holds 1,122,499 um2 of cells,
+45.8% against the target of 45%, and passes the flow's floorplan checks.
+ec_cut was not placed.
 
 8. Floorplan
 ============
@@ -1042,7 +1044,7 @@ intervals, stalls, mon_reset, packets, align and extremes, selected by
 the echo through a 256-tap path behind B = 40, gives the figures and the
 activity for power, and compares exactly. Table 13 gives its figures from
 the RTL simulation in Verilator of the changed RTL (section 11, commit
-bf1d32a, sign-off bench group) against the specification's limits. The loop
+0851293, sign-off bench group) against the specification's limits. The loop
 of 1,075 cycles is the one that section 2.5 derives.
 
 Table 13. Workload run figures
@@ -1098,11 +1100,15 @@ Three stages in the step control       The pair registers behind the lanes' spec
                                        multiplexer: -0.975 ns
 mon_ready out of the clock gate        The enable of the output data gate: -0.949 ns
 enables of the monitor output
+The monitor FIFO's count formed for    Placement of the changed RTL (make place on
+both pop cases, the pop selecting      commit bf1d32a, ideal clocks): mon_ready through
+last                                   the count's adder to u_seq.queue_count,
+                                       -0.138 ns; -0.002 ns after the change
 =====================================  ================================================
 
-With the changed RTL (commit bf1d32a) the testbench passes all twelve runs
+With the changed RTL (commit 0851293) the testbench passes all twelve runs
 (sign-off bench group) and measures a loop of 1,075 cycles. Coverage is
-100% of lines (1,193) and 99.31% of branches (576 of 580, the same four
+100% of lines (1,195) and 99.31% of branches (576 of 580, the same four
 branches as before), with no exclusion. The mutants group catches 30 of 30
 mutants, with one more proved equivalent, and 18 of 20 in control logic.
 The two survivors are the clock-gate enable of entry 7 of lane 0's queue
@@ -1122,7 +1128,7 @@ The changes move no port's behavior except in time: the estimate of a block
 is complete at cycle 481 instead of 478, the ratio words of a frame are
 queued from cycle 404 instead of 401, and the loop takes 1,075 cycles instead
 of 1,072, visible in LOOP_CYCLES from cycle 482 instead of 479. The review
-of this change (design review, section 2) found that the estimate of the
+of this change (design review, section 4) found that the estimate of the
 first sample of a block is read just after the last sample of the previous
 block. That held before the change as well, with the write of y_b[0] at 416.
 The specification now requires the last sample of block b − 1 at cycle 418

@@ -48,7 +48,7 @@ figure, with the commit and run that made it. Nothing is signed off.
   when these figures were taken.
 
 The committed RTL is the band crossing revision of doc/plan.rst, section 11
-(commit bf1d32a): every word between a lane's band and the center band
+(commits bf1d32a and 0851293): every word between a lane's band and the center band
 leaves and arrives at a flip-flop, the Y queues sit in the center band, and
 the lane product and the step control have three stages. It has no layout
 yet, so every layout figure below is of R10's netlist (runs R12 and R14),
@@ -56,14 +56,14 @@ while the function and size rows are of the changed RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, commit bf1d32a |
+| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, commit 0851293 |
 | Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,075 | same |
 | Throughput | 18 cycles a sample | 18 | same |
-| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, commit bf1d32a |
-| Coverage of lines and branches | 90% | 100% of lines, 99.31% of branches | `signoff` coverage group, commit bf1d32a |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (one more proved equivalent), 18 of 20; 2 survivors listed below | `signoff` mutants group, commit bf1d32a |
-| Logic cells | about 34,000 (ceiling 68,000) | 58,000, 8,053 flip-flops (R10's netlist: 56,003, 6,510) | `make synth`, commit bf1d32a |
-| Gate simulation, twelve runs | all pass | synthesis netlist: all pass from three random starts and all ones; final netlist: not run | `signoff` gatesim group, commit bf1d32a |
+| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, commit 0851293 |
+| Coverage of lines and branches | 90% | 100% of lines, 99.31% of branches | `signoff` coverage group, commit 0851293 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (one more proved equivalent), 18 of 20; 2 survivors listed below | `signoff` mutants group, commit 0851293 |
+| Logic cells | about 34,000 (ceiling 68,000) | 57,781, 8,053 flip-flops (R10's netlist: 56,003, 6,510) | `make synth`, commit 0851293 |
+| Gate simulation, twelve runs | all pass | synthesis netlist: all pass from three random starts and all ones; final netlist: not run | `signoff` gatesim group, commit 0851293 |
 | Equivalence, synthesis to layout | proved | not run on the changed RTL, which has no layout yet | `signoff` equiv group needs the final layout |
 | Die, ec_full | from synthesis at 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12 |
 | Die, ec_cut | top 12% removed, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `make utilization`, run R14 |
@@ -117,7 +117,7 @@ while the function and size rows are of the changed RTL.
   1.14 ns, lane 1's 0.85 ns; R14's ec_cut: mean 0.934 ns).
 - The size is 1.65 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group of the changed RTL (commit
-  bf1d32a), both in control logic: the clock-gate enable of entry 7 of lane
+  0851293), both in control logic: the clock-gate enable of entry 7 of lane
   0's queue stuck at 1 (`rtl/ec_queue.sv:64`), and a bit of the engine's fill
   counter (`rtl/ec_fft.sv:100`), which also survived in R12 and R14. Under
   the fixed schedule every word written to entry 7 leaves the queue before
