@@ -47,18 +47,24 @@ figure, with the commit and run that made it. Nothing is signed off.
   in its detailed route (725 violations after 16 iterations in 4 h 18 min)
   when these figures were taken.
 
-The committed RTL is frozen (doc/plan.rst, section 11): it is R12's, and
-the two RTL changes that the timing reports call for are listed there.
+The committed RTL is the band crossing revision of doc/plan.rst, section 11
+(commits bf1d32a and 0851293): every word between a lane's band and the center band
+leaves and arrives at a flip-flop, the Y queues sit in the center band, and
+the lane product and the step control have three stages. It has no layout
+yet, so every layout figure below is of R10's netlist (runs R12 and R14),
+while the function and size rows are of the changed RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, runs R12 and R14 |
-| Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,072 | same |
+| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, commit 0851293 |
+| Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,075 | same |
 | Throughput | 18 cycles a sample | 18 | same |
-| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, run R14 (commit 39097a4) and on commit 2aba009, whose reset and packets runs reach the ring's timing edges |
-| Coverage of lines and branches | 90% | 100% of lines, 99.3% of branches | `signoff` coverage group, runs R12 and R14 and on commit 2aba009 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one proved equivalent), 18 of 20; 3 survivors, each with a check of its own outside the command (below) | `signoff` mutants group, run R14 and on commit 2aba009 |
-| Logic cells | about 34,000 (ceiling 68,000) | 56,003, 6,510 flip-flops | `make synth`, run R10 (the netlist of R12 and R14) |
+| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, commit 0851293; the reset and packets runs reach the ring's timing edges |
+| Coverage of lines and branches | 90% | 100% of lines, 99.31% of branches | `signoff` coverage group, commit 0851293 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (one more proved equivalent), 18 of 20; 2 survivors listed below | `signoff` mutants group, commit 0851293 |
+| Logic cells | about 34,000 (ceiling 68,000) | 57,781, 8,053 flip-flops (R10's netlist: 56,003, 6,510) | `make synth`, commit 0851293 |
+| Gate simulation, twelve runs | all pass | synthesis netlist: all pass from three random starts and all ones; final netlist: not run | `signoff` gatesim group, commit 0851293 |
+| Equivalence, synthesis to layout | proved | not run on the changed RTL, which has no layout yet | `signoff` equiv group needs the final layout |
 | Die, ec_full | from synthesis at 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12 |
 | Die, ec_cut | top 12% removed, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `make utilization`, run R14 |
 | Utilization | 45% (full), 55% (cut), within 5 points | 44.7% (ec_full, R12) and 54.6% (ec_cut, R14), both routed: standard cells over the core less the macros | `make utilization`, runs R12 and R14 |
@@ -110,24 +116,24 @@ the two RTL changes that the timing reports call for are listed there.
   differ by up to 0.4 ns (R12's ec_full: mean 1.021 ns, lane 0's weights
   1.14 ns, lane 1's 0.85 ns; R14's ec_cut: mean 0.934 ns).
 - The size is 1.65 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
-- Three mutants survive the sign-off command's mutants group (runs R12,
-  R14 and the function groups on commit 2aba009): the operand load enable
-  of the update pass (`rtl/ec_lane.sv:292`), a bit of the engine's fill
-  counter (`rtl/ec_fft.sv:100`), and `u_lane0.active` stuck at 1 in the
-  update-busy term (`rtl/ec_lane.sv:152`). None of them reaches a port,
-  and the command's testbench sees only the ports, so each has a test of
-  its own outside the command. The first and the third change only power:
-  the block specification (section 2.6) states when the lane operands load
-  and when ec_step is clocked, and the assertion that `make gating` binds
-  into every testbench run fails on each of them written into a copy of
-  the RTL, while the testbench alone passes (doc/checks.rst, section 4).
-  The second raises the engine's valid from push 57 after reset instead of
-  73: the engine's unit bench fails on it ("out_valid 1 after push 57"),
-  and tests/formal/ec_fill_hidden.sh proves that the sequencer takes no
-  engine result before push 73, so no port can show it (block
-  specification, section 2.1). The command proves a fourth, a Booth digit
-  of the lane multiplier (`rtl/ec_cmul.sv:154`), equivalent: the Booth row
-  builder tests the digit's "one" flag before its "two" flag.
+- Two mutants survive in the mutants group of the changed RTL (commit
+  0851293), both in control logic: the clock-gate enable of entry 7 of lane
+  0's queue stuck at 1 (`rtl/ec_queue.sv:64`), and a bit of the engine's fill
+  counter (`rtl/ec_fft.sv:100`), which also survived in R12 and R14. Under
+  the fixed schedule every word written to entry 7 leaves the queue before
+  the next word arrives, so reloading it in every cycle changes power only;
+  it has no check of its own yet. The counter bit raises the engine's valid
+  from push 57 after reset instead of 73: the engine's unit bench fails on
+  it ("out_valid 1 after push 57"), and tests/formal/ec_fill_hidden.sh
+  proves that the sequencer takes no engine result before push 73, so no
+  port can show it (block specification, section 2.1). The two lane
+  survivors of R12 and R14 (the update operand load enable and `active` in
+  the update-busy term) come from lines that this change rewrote; the
+  assertion that `make gating` binds into every testbench run checks the
+  operand loads and the step clock against the specification (section 2.6,
+  doc/checks.rst, section 4). The command proves a Booth digit of the lane
+  multiplier (`rtl/ec_cmul.sv`) equivalent: the Booth row builder tests the
+  digit's "one" flag before its "two" flag.
 
 ## Using the repository
 
