@@ -76,19 +76,12 @@ CUT_FRACTION          := 0.12
 
 CORE_MARGIN_UM        := 7.56
 EDGE_ROWS_UM          := 22.68
-CHANNEL_UM            := 140
-# Channels of the upper row (u_err, lane 1's history, u_state), whose east
-# end then stands 82.9 um from the core's edge
-UPPER_CHANNEL_UM      := 110
-# u_err and u_state stand this far below the bottom of lane 1's history,
-# in whole rows, so that lane 1's band above them is as tall as lane 0's
-# under u_echo (162 um). At 0 it was 143 um, 52.7% filled after the clock
-# tree against 38.8% in lane 0's, and the route stage's global route took
-# 244 nets of lane 1 round their pins (run R11, trial E10)
-UPPER_ROW_DROP_UM     := 18.9
+# Channels between the three memories of each lane's edge row, sized so
+# that the row spans the die width of the earlier floorplans (2,311.20 um
+# of core)
+EDGE_CHANNEL_UM       := 221.7
 HALO_UM               := 10
 PIN_KEEPOUT_UM        := 20
-LANE_BAND_UM          := 90
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -96,8 +89,8 @@ LANE_BAND_UM          := 90
 
 PIN_LAYER_HORIZONTAL  := Metal3
 PIN_LAYER_VERTICAL    := Metal2
-SOUTH_PIN_PITCH_UM    := 24
-NORTH_PIN_PITCH_UM    := 12
+SOUTH_PIN_PITCH_UM    := 9.6
+NORTH_PIN_PITCH_UM    := 5.76
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -121,9 +114,17 @@ SCAN_END_RADIUS_UM    := 250
 # Placement
 # ------------------------------------------------------------------------------
 
-# Each band is placed in a fence of its own; the centre band's fence is
-# filled to about 0.62 by gpl's own count, which takes every blockage as fixed
-PLACE_DENSITY         := 0.70
+# Bands are sized so that each gets the outline's average density; the
+# placer's target is the densest band's budget plus a margin. The allowance
+# covers what repair and the clock tree add to the placed cells (run R12,
+# routed against placed: lane bands 27 to 38%, centre band 19%).
+REPAIR_ALLOWANCE_PCT  := 25
+PLACE_DENSITY_MARGIN  := 0.05
+
+# Capacitance of signal wires in estimates on placement, against the
+# platform's (setup.tcl gives the calibration, run R12)
+WIRE_CAP_SCALE_SLOW   := 1.40
+WIRE_CAP_SCALE_FAST   := 1.10
 GPL_TIMING_DRIVEN     := 0
 GPL_ROUTABILITY_DRIVEN := 1
 TIE_SEPARATION_UM     := 5

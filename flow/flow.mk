@@ -106,19 +106,19 @@ $(SYNTH)/units/units.txt: $(SYNTH)/synth.key
 # ------------------------------------------------------------------------------
 
 $(BUILD)/%/1_floorplan.key: $(SYNTH)/synth.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/floorplan.tcl $(TCL)/outline.tcl,$(PLACE_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/floorplan.tcl $(TCL)/outline.tcl $(TCL)/fences.tcl,$(PLACE_VARIABLES))
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.key $(NETLIST)
 	$(call openroad,$*,$(TCL)/floorplan.tcl,1_floorplan)
 
 $(BUILD)/%/2_macros.key: $(BUILD)/%/1_floorplan.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/macros.tcl $(TCL)/outline.tcl,$(PLACE_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/macros.tcl $(TCL)/outline.tcl $(TCL)/fences.tcl,$(PLACE_VARIABLES))
 
 $(BUILD)/%/2_macros.odb: $(BUILD)/%/2_macros.key $(BUILD)/%/1_floorplan.odb
 	$(call openroad,$*,$(TCL)/macros.tcl,2_macros)
 
 $(BUILD)/%/3_pins.key: $(BUILD)/%/2_macros.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/pins.tcl $(TCL)/outline.tcl,$(PLACE_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/pins.tcl $(TCL)/outline.tcl $(TCL)/fences.tcl,$(PLACE_VARIABLES))
 
 $(BUILD)/%/3_pins.odb: $(BUILD)/%/3_pins.key $(BUILD)/%/2_macros.odb
 	$(call openroad,$*,$(TCL)/pins.tcl,3_pins)
@@ -142,7 +142,7 @@ floorplan: $(foreach o,$(OUTLINES),$(BUILD)/$(o)/5_pdn.odb)
 # ------------------------------------------------------------------------------
 
 $(BUILD)/%/6_place.key: $(BUILD)/%/5_pdn.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/place.tcl $(TCL)/fences.tcl $(TCL)/scan_stitch.tcl $(FLOW_SDC) constraints/func.sdc,$(PLACE_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/place.tcl $(TCL)/outline.tcl $(TCL)/fences.tcl $(TCL)/scan_stitch.tcl $(FLOW_SDC) constraints/func.sdc,$(PLACE_VARIABLES))
 
 $(BUILD)/%/6_place.odb: $(BUILD)/%/6_place.key $(BUILD)/%/5_pdn.odb
 	$(call openroad,$*,$(TCL)/place.tcl,6_place)
@@ -155,7 +155,7 @@ $(BUILD)/%/6_place.flow.ok: $(BUILD)/%/6_place.flow.key $(BUILD)/%/6_place.odb
 	@touch $@
 
 $(BUILD)/%/6_place.plan.key: $(BUILD)/%/6_place.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/check_plan.tcl $(TCL)/outline.tcl)
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/check_plan.tcl $(TCL)/outline.tcl $(TCL)/fences.tcl)
 
 $(BUILD)/%/6_place.plan.ok: $(BUILD)/%/6_place.plan.key $(BUILD)/%/6_place.odb
 	$(call openroad,$*,$(TCL)/check_plan.tcl,check_plan)
@@ -194,7 +194,7 @@ $(BUILD)/%/reports/ir_drop.rpt: $(BUILD)/%/6_place.odb $(TCL)/ir_drop.tcl
 ir: $(BUILD)/ec_full/reports/ir_drop.rpt
 
 $(BUILD)/%/8_cts.key: $(BUILD)/%/6_place.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/outline.tcl $(TCL)/cts.tcl $(TCL)/post_cts.tcl $(FLOW_SDC) constraints/func.sdc,$(CTS_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/outline.tcl $(TCL)/fences.tcl $(TCL)/cts.tcl $(TCL)/post_cts.tcl $(FLOW_SDC) constraints/func.sdc,$(CTS_VARIABLES))
 
 $(BUILD)/%/8_cts.odb: $(BUILD)/%/8_cts.key $(BUILD)/%/6_place.odb
 	$(call openroad,$*,$(TCL)/cts.tcl,8_cts)
@@ -206,7 +206,7 @@ cts: $(BUILD)/ec_full/8_cts.odb
 # ------------------------------------------------------------------------------
 
 $(BUILD)/%/9_grt.key: $(BUILD)/%/8_cts.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/outline.tcl $(TCL)/route_common.tcl $(TCL)/route_repair.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/outline.tcl $(TCL)/fences.tcl $(TCL)/route_common.tcl $(TCL)/route_repair.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_VARIABLES))
 
 $(BUILD)/%/9_grt.odb: $(BUILD)/%/9_grt.key $(BUILD)/%/8_cts.odb
 	$(call openroad,$*,$(TCL)/route_repair.tcl,9_grt)

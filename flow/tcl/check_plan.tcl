@@ -242,9 +242,9 @@ set handle [open [file join [file dirname $::env(NETLIST)] synchronizers.txt]]
 set synchronizers [string trim [read $handle]]
 close $handle
 
-# The south band: lane 0's band and the gap between its weight memories,
-# everything below lane 0's history row and its keep-out
-set south_top [expr {[lindex [dict get [dict get $geometry macros] hist0] 1] - $::env(PIN_KEEPOUT_UM)}]
+# The south band: lane 0's band and the gaps of its edge row, everything
+# below the middle of the lower inner row
+set south_top [lindex [dict get $geometry splits] 0]
 set chains $::env(SCAN_CHAINS)
 set lengths {}
 set visited {}

@@ -40,9 +40,27 @@ proc read_kit {} {
     }
 }
 
-# Wire parasitics for estimates before extraction
+# Wire parasitics for estimates before extraction. On placement estimates
+# the platform's signal wires are too light for this block: on ec_full of
+# run R12, nets of 5 to 50 fF carried 25% more once routed and extracted,
+# nets of 50 to 100 fF 12% more (tools/spef_compare.py against the
+# estimate of 6_place.odb). Sign-off's slow corner adds 12% to the
+# extraction and its fast corner takes 12% off, so the slow corner gets
+# 1.25 x 1.12 and the fast corner 1.25 x 0.88. Clock wires stay the
+# platform's.
 proc set_wire_parasitics {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set text [read $file]
+    close $file
+    set pattern {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)\s*$}
+    if {![regexp -line $pattern $text -> resistance capacitance]} {
+        flow_fail "setRC.tcl gives no signal wire resistance and capacitance"
+    }
+    foreach corner {slow fast} {
+        set scale $::env(WIRE_CAP_SCALE_[string toupper $corner])
+        set_wire_rc -signal -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
 }
 
 # The flow's constraints; any warning while reading them is a failure, so a
