@@ -76,12 +76,19 @@ CUT_FRACTION          := 0.12
 
 CORE_MARGIN_UM        := 7.56
 EDGE_ROWS_UM          := 22.68
-# Channels between the three memories of each lane's edge row, sized so
-# that the row spans the die width of the earlier floorplans (2,311.20 um
-# of core)
-EDGE_CHANNEL_UM       := 221.7
+CHANNEL_UM            := 140
+# Channels of the upper row (u_err, lane 1's history, u_state), whose east
+# end then stands 82.9 um from the core's edge
+UPPER_CHANNEL_UM      := 110
+# u_err and u_state stand this far below the bottom of lane 1's history,
+# in whole rows, so that lane 1's band above them is as tall as lane 0's
+# under u_echo (162 um). At 0 it was 143 um, 52.7% filled after the clock
+# tree against 38.8% in lane 0's, and the route stage's global route took
+# 244 nets of lane 1 round their pins (run R11, trial E10)
+UPPER_ROW_DROP_UM     := 18.9
 HALO_UM               := 10
 PIN_KEEPOUT_UM        := 20
+LANE_BAND_UM          := 90
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -89,8 +96,8 @@ PIN_KEEPOUT_UM        := 20
 
 PIN_LAYER_HORIZONTAL  := Metal3
 PIN_LAYER_VERTICAL    := Metal2
-SOUTH_PIN_PITCH_UM    := 9.6
-NORTH_PIN_PITCH_UM    := 5.76
+SOUTH_PIN_PITCH_UM    := 24
+NORTH_PIN_PITCH_UM    := 12
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -114,12 +121,16 @@ SCAN_END_RADIUS_UM    := 250
 # Placement
 # ------------------------------------------------------------------------------
 
-# Bands are sized so that each gets the outline's average density; the
-# placer's target is the densest band's budget plus a margin. The allowance
-# covers what repair and the clock tree add to the placed cells (run R12,
-# routed against placed: lane bands 27 to 38%, centre band 19%).
+# The placer's target density is the densest band's budget (fences.rpt)
+# plus a margin. The allowance covers what repair and the clock tree add
+# to the placed cells (run R12, routed against placed: lane bands 27 to
+# 38%, centre band 19%).
 REPAIR_ALLOWANCE_PCT  := 25
 PLACE_DENSITY_MARGIN  := 0.05
+# Lower targets spread each unit's logic over its band, and placed timing
+# on calibrated wires suffers: ec_full at 0.596 read -2.951 ns where
+# ec_cut at 0.810 read -1.718 ns on the same netlist (trial A2)
+PLACE_DENSITY_FLOOR   := 0.75
 
 # Capacitance of signal wires in estimates on placement, against the
 # platform's (setup.tcl gives the calibration, run R12)

@@ -83,7 +83,7 @@ check {abs($utilization - $target) <= $::env(UTILIZATION_TOLERANCE)} \
 lappend lines [format "utilization        %.3f (target %.2f, cells %.0f um2, free %.0f um2)" $utilization $target $cell_area $free]
 
 # ------------------------------------------------------------------------------
-# Macros: planned place, orientation toward their logic, below the cut line
+# Macros: planned place, orientation toward their logic, inside the core
 # ------------------------------------------------------------------------------
 
 dict for {role place} [dict get $geometry macros] {
@@ -92,7 +92,7 @@ dict for {role place} [dict get $geometry macros] {
     lassign [box_microns [$inst getBBox]] mx0 my0 mx1 my1
     check {abs($mx0 - $x) < 0.01 && abs($my0 - $y) < 0.01 && [$inst getOrient] eq $orient} \
         "$role is at $mx0 $my0 [$inst getOrient], planned $x $y $orient"
-    check {$my1 <= [dict get $geometry cut_line] + 0.01} "$role crosses the cut line"
+    check {$my1 <= [lindex [dict get $geometry core] 3] + 0.01} "$role lies beyond the core"
 
     # Mean place of the registers that capture its read data
     set sum_y 0.0
@@ -242,9 +242,9 @@ set handle [open [file join [file dirname $::env(NETLIST)] synchronizers.txt]]
 set synchronizers [string trim [read $handle]]
 close $handle
 
-# The south band: lane 0's band and the gaps of its edge row, everything
-# below the middle of the lower inner row
-set south_top [lindex [dict get $geometry splits] 0]
+# The south band: lane 0's band and the gap between its weight memories,
+# everything below lane 0's history row and its keep-out
+set south_top [expr {[lindex [dict get [dict get $geometry macros] hist0] 1] - $::env(PIN_KEEPOUT_UM)}]
 set chains $::env(SCAN_CHAINS)
 set lengths {}
 set visited {}

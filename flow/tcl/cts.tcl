@@ -72,17 +72,18 @@ clock_tree_synthesis -sink_clustering_enable \
     -repair_clock_nets
 
 # ------------------------------------------------------------------------------
-# Macro tree from the root
+# Clock pins on branch nets
 # ------------------------------------------------------------------------------
 
-# A second tree build in one session fails its characterization (CTS-0065),
-# so the macro tree is drawn here: one buffer beside the clock pin, and one
-# for each macro row, fanout 4 at most.
-proc clock_buffer {name input x y} {
+# The builder hangs some registers held at the macro pins straight on a
+# branch net between its buffers: u_err.rd_data[21] of run R14 sat 380 um
+# from its driver, and its clock pin reached 163.7 ps at the typical corner
+# against 150. Each such group gets a leaf buffer of its own beside it.
+proc clock_buffer {name input master x y} {
     set block [ord::get_db_block]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
     $buffer setLocation $x $y
@@ -90,16 +91,50 @@ proc clock_buffer {name input x y} {
     return $output
 }
 
-set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-set macro_root [clock_buffer clk_macro_root $root_net [$pin_box xMin] [expr {[$pin_box yMax] + [dbu 30]}]]
-
-set rows {}
-foreach iterm $macro_pins {
-    set macro_box [[$iterm getInst] getBBox]
-    dict lappend rows [$macro_box yMin] $iterm
+set isolated 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $root_net} continue
+    set sinks {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[is_scan_master $master]} {
+            lappend sinks $iterm
+        } elseif {[string match sg13g2_buf* [$master getName]]} {
+            incr branches
+        }
+    }
+    if {!$branches || ![llength $sinks]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $sinks]
+    set leaf [clock_buffer clk_sink_leaf$isolated $net $::env(CTS_SINK_BUF) [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    incr isolated
 }
-set index 0
-dict for {row iterms} $rows {
+puts "Register groups taken off branch nets: $isolated"
+
+# ------------------------------------------------------------------------------
+# Macro tree from the root
+# ------------------------------------------------------------------------------
+
+# A second tree build in one session fails its characterization (CTS-0065),
+# so the macro tree is drawn here: a buffer beside the clock pin, one for
+# each macro row, and one beside each macro's clock pins. Delay buffers in
+# front of each macro's own buffer then set its advance.
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set macro_root [clock_buffer clk_macro_root $root_net sg13g2_buf_16 [$pin_box xMin] [expr {[$pin_box yMax] + [dbu 30]}]]
+
+proc centroid {iterms} {
     set sum_x 0
     set sum_y 0
     foreach iterm $iterms {
@@ -107,12 +142,31 @@ dict for {row iterms} $rows {
         incr sum_x $x
         incr sum_y $y
     }
-    set count [llength $iterms]
-    set leaf [clock_buffer clk_macro_row$index $macro_root [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    foreach iterm $iterms {
-        $iterm connect $leaf
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set rows {}
+set by_macro {}
+foreach iterm $macro_pins {
+    set inst [$iterm getInst]
+    dict lappend rows [[$inst getBBox] yMin] $iterm
+    dict lappend by_macro [$inst getName] $iterm
+}
+set row_index 0
+set macro_leaves {}
+dict for {row iterms} $rows {
+    set row_net [clock_buffer clk_macro_row$row_index $macro_root sg13g2_buf_16 {*}[centroid $iterms]]
+    set names [lsort -unique [lmap iterm $iterms {[$iterm getInst] getName}]]
+    foreach name $names {
+        set pins [dict get $by_macro $name]
+        set leaf_name clk_macro_leaf[llength $macro_leaves]
+        set leaf_net [clock_buffer $leaf_name $row_net sg13g2_buf_8 {*}[centroid $pins]]
+        foreach iterm $pins {
+            $iterm connect $leaf_net
+        }
+        lappend macro_leaves [list $name $leaf_name $pins]
     }
-    incr index
+    incr row_index
 }
 global_connect
 repair_clock_nets
@@ -122,8 +176,8 @@ detailed_placement
 # Macro clock advance
 # ------------------------------------------------------------------------------
 
-# Slow-corner advance of each macro clock pin over the mean register
-# latency, in ns; a dict of pin name and corner
+# Advance of each macro clock pin over the mean register latency, in ns;
+# a dict of pin name and corner
 proc macro_clock_advance {pins} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -147,40 +201,54 @@ proc macro_clock_advance {pins} {
     return $advance
 }
 
-proc mean_advance {advance corner} {
+proc mean_advance {advance pins corner} {
     set values {}
-    dict for {name corners} $advance {
-        lappend values [dict get $corners $corner]
+    foreach iterm $pins {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lappend values [dict get $advance $name $corner]
     }
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Buffers after the macro root until the advance is near its target
+# A delay buffer in front of a macro's leaf, beside it
+proc delay_leaf {leaf_name step} {
+    set block [ord::get_db_block]
+    set leaf [$block findInst $leaf_name]
+    set input [[$leaf findITerm A] getNet]
+    set delayed [odb::dbNet_create $block ${leaf_name}_delay${step}_net]
+    $delayed setSigType CLOCK
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${leaf_name}_delay$step]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $delayed
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect $delayed
+    lassign [$leaf getLocation] x y
+    $cell setLocation $x [expr {$y + ($step + 1) * [dbu $::row_height]}]
+    $cell setPlacementStatus PLACED
+}
+
+# Each macro's advance is brought to its target at the slow corner, one
+# delay buffer a round on every macro still more than 0.05 ns ahead
 set target $::env(MACRO_CLOCK_ADVANCE_NS)
 set advance [macro_clock_advance $macro_pins]
-set root_buffer [$block findInst clk_macro_root]
-for {set step 0} {$step < 12 && [mean_advance $advance slow] > $target + 0.1} {incr step} {
-    set output [[$root_buffer findITerm X] getNet]
-    set delayed [odb::dbNet_create $block clk_macro_delay${step}_net]
-    $delayed setSigType CLOCK
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_macro_delay$step]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $delayed
+for {set step 0} {$step < 24} {incr step} {
+    set added 0
+    foreach item $macro_leaves {
+        lassign $item name leaf_name pins
+        if {[mean_advance $advance $pins slow] > $target + 0.05} {
+            delay_leaf $leaf_name $step
+            incr added
         }
     }
-    [$cell findITerm A] connect $output
-    [$cell findITerm X] connect $delayed
-    set location [$root_buffer getLocation]
-    $cell setLocation [lindex $location 0] [expr {[lindex $location 1] + ($step + 1) * [dbu $::row_height]}]
-    $cell setPlacementStatus PLACED
-    set root_buffer $cell
+    if {!$added} break
     global_connect
     detailed_placement
     set advance [macro_clock_advance $macro_pins]
 }
-puts [format "Macro clock advance at the slow corner: %.3f ns (target %.2f)" [mean_advance $advance slow] $target]
+foreach item $macro_leaves {
+    lassign $item name leaf_name pins
+    puts [format "Macro clock advance of %s at the slow corner: %.3f ns (target %.2f)" $name [mean_advance $advance $pins slow] $target]
+}
 
 # ------------------------------------------------------------------------------
 # Timing repair with the constraints read again

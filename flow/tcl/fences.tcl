@@ -95,11 +95,56 @@ proc cell_bands {} {
     return $band
 }
 
-# Regions for the three bands of this outline (band_boxes in outline.tcl),
-# with the density budget of each
+# Boxes of a band between two macro rows, in microns: the span between the
+# lower row's highest top and the upper row's lowest bottom, with the space
+# above each shorter macro below and under each shorter macro above
+proc band_boxes {x0 x1 below above} {
+    set bottom [tcl::mathfunc::max {*}[lmap m $below {lindex $m 3}]]
+    set top [tcl::mathfunc::min {*}[lmap m $above {lindex $m 1}]]
+    set boxes [list [list $x0 $bottom $x1 $top]]
+    foreach m $below {
+        lassign $m mx0 my0 mx1 my1
+        if {$my1 < $bottom} {
+            lappend boxes [list [expr {max($mx0, $x0)}] $my1 [expr {min($mx1, $x1)}] $bottom]
+        }
+    }
+    foreach m $above {
+        lassign $m mx0 my0 mx1 my1
+        if {$my0 > $top} {
+            lappend boxes [list [expr {max($mx0, $x0)}] $top [expr {min($mx1, $x1)}] $my0]
+        }
+    }
+    return $boxes
+}
+
+# The gap between the two weight memories of an edge row faces the lane
+# band beside it, from the core's edge (Y0 to Y1)
+proc gap_box {row y0 y1} {
+    lassign [lsort -real -index 0 $row] west east
+    return [list [list [lindex $west 2] $y0 [lindex $east 0] $y1]]
+}
+
+# Boxes of the three bands of an outline's geometry. In the full outline
+# lane 1's band and its edge row lie above the cut line.
+proc fence_boxes {geometry} {
+    lassign [dict get $geometry core] x0 y0 x1 y1
+    foreach role [dict keys $::macro_roles] {
+        lassign [dict get $geometry macros $role] mx my orient width height
+        set box($role) [list $mx $my [expr {$mx + $width}] [expr {$my + $height}]]
+    }
+    set south_row [list $box(wgt0_i) $box(wgt0_q)]
+    set lower_row [list $box(ring) $box(hist0) $box(echo)]
+    set upper_row [list $box(err) $box(hist1) $box(state)]
+    set north_row [list $box(wgt1_i) $box(wgt1_q)]
+    return [list \
+        south  [concat [band_boxes $x0 $x1 $south_row $lower_row] [gap_box $south_row $y0 [lindex $box(wgt0_i) 3]]] \
+        centre [band_boxes $x0 $x1 $lower_row $upper_row] \
+        north  [concat [band_boxes $x0 $x1 $upper_row $north_row] [gap_box $north_row [lindex $box(wgt1_i) 1] $y1]]]
+}
+
+# Regions for the three bands, with the density budget of each
 proc create_fences {} {
-    set geometry [outline_geometry]
-    set boxes [band_boxes [dict get $geometry core] [dict get $geometry splits] [dict get $geometry macros]]
+    set boxes [fence_boxes [outline_geometry]]
     set block [ord::get_db_block]
     set bands [cell_bands]
     set report {}

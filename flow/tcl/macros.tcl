@@ -57,4 +57,19 @@ foreach inst [all_macros] {
     create_blockage -region [list $x0 $y0 $x1 $y1]
 }
 
+# Channels between macros of one row carry the vertical routes between the
+# bands; only buffers may stand there.
+set rows {{ring hist0 echo} {err hist1 state}}
+foreach row $rows {
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+        set west_box [[role_macro $west] getBBox]
+        set east_box [[role_macro $east] getBBox]
+        set x0 [expr {[microns [$west_box xMax]] + $halo}]
+        set x1 [expr {[microns [$east_box xMin]] - $halo}]
+        set y0 [microns [expr {max([$west_box yMin], [$east_box yMin])}]]
+        set y1 [microns [expr {min([$west_box yMax], [$east_box yMax])}]]
+        create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+    }
+}
+
 save_stage 2_macros

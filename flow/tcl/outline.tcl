@@ -117,20 +117,36 @@ proc macro_blocker {x y orient width height core} {
     return [list $x0 $y0 $x1 $y1]
 }
 
-# ------------------------------------------------------------------------------
-# Geometry
-# ------------------------------------------------------------------------------
+# Density budget of this outline: band, cell area, free area, density
+proc density_budget {} {
+    set geometry [outline_geometry]
+    set core [dict get $geometry core]
+    set blockers {}
+    dict for {role place} [dict get $geometry macros] {
+        lappend blockers [macro_blocker {*}$place $core]
+    }
+    set cells [band_cell_areas]
+    set rows {}
+    dict for {side boxes} [fence_boxes $geometry] {
+        set area 0.0
+        foreach box $boxes {
+            set area [expr {$area + [free_area $box $blockers]}]
+        }
+        lappend rows [list $side [dict get $cells $side] $area [expr {[dict get $cells $side] / $area}]]
+    }
+    return $rows
+}
 
 # Returns a dict of an outline in microns: die and core boxes, the cut
-# line, each macro's lower-left corner and orientation, the two lines that
-# split the core into the lane and centre bands, and the span of the
-# centre band that both outlines share.
+# line, each macro's lower-left corner and orientation, and the span of
+# the centre band that both outlines share, where the west and east pins
+# stand.
 proc outline_geometry {{outline ""}} {
     if {$outline eq ""} {
         set outline $::outline
     }
     set edge    $::env(EDGE_ROWS_UM)
-    set channel $::env(EDGE_CHANNEL_UM)
+    set channel $::env(CHANNEL_UM)
     set margin_x [expr {ceil($::env(CORE_MARGIN_UM) / $::site_width) * $::site_width}]
     set margin   [expr {ceil($::env(CORE_MARGIN_UM) / $::row_height) * $::row_height}]
 
@@ -143,9 +159,12 @@ proc outline_geometry {{outline ""}} {
         set macro_area [expr {$macro_area + $width($role) * $height($role)}]
     }
 
-    # Width: a lane's edge row of three memories and its two channels
-    set row_edge [expr {$width(wgt0_i) + $channel + $width(hist0) + $channel + $width(wgt0_q)}]
-    set core_width [expr {ceil(($row_edge + 2 * $edge) / $::site_width) * $::site_width}]
+    # Width: the widest row, with its channels and the edge rows
+    set row_south [expr {$width(wgt0_i) + $channel + $width(wgt0_q)}]
+    set row_lower [expr {$width(ring) + $channel + $width(echo) + $channel + $width(hist0)}]
+    set row_upper [expr {$width(err) + $channel + $width(state) + $channel + $width(hist1)}]
+    set widest [tcl::mathfunc::max $row_south $row_lower $row_upper]
+    set core_width [expr {ceil(($widest + 2 * $edge) / $::site_width) * $::site_width}]
 
     # Height: the full outline at its utilization
     set free_area [expr {$::env(OUTLINE_CELL_AREA_UM2) / $::env(UTILIZATION_FULL)}]
@@ -158,39 +177,60 @@ proc outline_geometry {{outline ""}} {
     set cut [expr {round($::env(CUT_FRACTION) * $die_height / $::row_height) * $::row_height}]
     set cut_die_height [expr {$die_height - $cut}]
     set cut_core_top [expr {$margin + $core_height - $cut}]
-    if {$outline eq "ec_cut"} {
-        set height_of_die $cut_die_height
-    } else {
-        set height_of_die $die_height
-    }
-    set core_top [expr {$height_of_die - $margin}]
-    set core [list $margin_x $margin [expr {$margin_x + $core_width}] $core_top]
 
-    # Edge rows: each lane's three memories at its edge of this outline,
-    # pins toward its band, the history between the weights
+    # Rows of macros, south to north
     set x0 [expr {$margin_x + $edge}]
     set x1 [expr {$margin_x + $core_width - $edge}]
-    set middle_x [expr {$x0 + $width(wgt0_i) + $channel}]
     set y_south [expr {$margin + $edge}]
-    set y_north [expr {$core_top - $edge - $height(wgt1_i)}]
-    set place(wgt0_i) [list $x0 $y_south MX]
-    set place(hist0)  [list $middle_x [expr {$y_south + $height(wgt0_i) - $height(hist0)}] MX]
-    set place(wgt0_q) [list [expr {$x1 - $width(wgt0_q)}] $y_south MX]
-    set place(wgt1_i) [list $x0 $y_north R0]
-    set place(hist1)  [list $middle_x $y_north R0]
-    set place(wgt1_q) [list [expr {$x1 - $width(wgt1_q)}] $y_north R0]
+    set y_lower [expr {$y_south + $height(wgt0_i) + $::env(LANE_BAND_UM)}]
+    set y_lower_top [expr {$y_lower + max($height(ring), $height(echo), $height(hist0))}]
+    # Lane 1's edge row at this outline's north edge: the full outline
+    # uses its whole height, and its centre band takes the strip that the
+    # cut removes
+    if {$outline eq "ec_cut"} {
+        set core_top $cut_core_top
+    } else {
+        set core_top [expr {$margin + $core_height}]
+    }
+    set y_north_top [expr {$core_top - $edge}]
+    set y_north [expr {$y_north_top - $height(wgt1_i)}]
+    set y_upper_top [expr {$y_north - $::env(LANE_BAND_UM)}]
+    set y_upper [expr {$y_upper_top - max($height(err), $height(state), $height(hist1))}]
+    set y_centre [expr {$y_lower_top - $height(echo) + $height(ring)}]
+    if {$y_upper - $y_centre < 2 * $::env(PIN_KEEPOUT_UM)} {
+        flow_fail "no room for the centre band: [format %.1f [expr {$y_upper - $y_centre}]] um"
+    }
 
-    # Inner rows: u_ring and u_echo at the ends of the lower row, pins up,
-    # u_err and u_state at the ends of the upper row, pins down. Lanes and
-    # centre meet through the opening between them. Each row stands where
-    # its lane's band gets the block's average density (band_heights).
-    lassign [band_heights $core $x0 $x1 [array get width] [array get height] [array get place]] lower_top upper
-    set place(ring)  [list $x0 [expr {$lower_top - $height(ring)}] MX]
-    set place(echo)  [list [expr {$x1 - $width(echo)}] [expr {$lower_top - $height(echo)}] MX]
-    set place(err)   [list $x0 $upper R0]
-    set place(state) [list [expr {$x1 - $width(state)}] $upper R0]
-    set split_south [expr {$lower_top - max($height(ring), $height(echo)) / 2.0}]
-    set split_north [expr {$upper + max($height(err), $height(state)) / 2.0}]
+    # Lane 0 at the south edge, pins up. Its history sits above the gap
+    # between them with its pins down, so the lane's logic lies between the
+    # three memories beside the south pins.
+    set middle_x0 [expr {$x0 + $width(ring) + $channel}]
+    set place(wgt0_i) [list $x0 $y_south MX]
+    set place(wgt0_q) [list [expr {$x1 - $width(wgt0_q)}] $y_south MX]
+    set place(hist0)  [list $middle_x0 $y_lower R0]
+
+    # Rows bounding the centre band, pins toward it, u_ring at the west end
+    set east_x0 [expr {$middle_x0 + max($width(hist0), $width(hist1)) + $channel}]
+    # u_ring stands level with u_echo, so that lane 0's band is as tall
+    # under it as under u_echo. Level with the row's top, it left a band
+    # 90 um tall between it and u_lane0.u_wgt_i, whose routes overflowed
+    # (run E6).
+    set place(ring)  [list $x0 [expr {$y_lower_top - $height(echo)}] MX]
+    set place(echo)  [list $east_x0 [expr {$y_lower_top - $height(echo)}] MX]
+    # The upper row is the widest. With its channels at the full width,
+    # u_state ended at the east edge row, and the routes between lane 1's
+    # band and the center band east of the channel crossed it, where the
+    # router has no vertical capacity (run E9). Narrower channels leave an
+    # east channel like the lower row's beside u_echo.
+    set upper [expr {$::env(UPPER_CHANNEL_UM)}]
+    set drop [expr {round($::env(UPPER_ROW_DROP_UM) / $::row_height) * $::row_height}]
+    set place(err)   [list $x0 [expr {$y_upper - $drop}] R0]
+    set place(state) [list [expr {$x0 + $width(err) + $upper + $width(hist1) + $upper}] [expr {$y_upper - $drop}] R0]
+
+    # Lane 1 mirrored below the cut line
+    set place(hist1)  [list [expr {$x0 + $width(err) + $upper}] [expr {$y_upper_top - $height(hist1)}] MX]
+    set place(wgt1_i) [list $x0 $y_north R0]
+    set place(wgt1_q) [list [expr {$x1 - $width(wgt1_q)}] $y_north R0]
 
     set macros {}
     foreach role [dict keys $::macro_roles] {
@@ -200,155 +240,29 @@ proc outline_geometry {{outline ""}} {
         dict set macros $role [list $x $y $orient $width($role) $height($role)]
     }
 
-    # West and east pins: the centre band of both outlines
-    set centre [list $lower_top $upper]
+    if {$outline eq "ec_cut"} {
+        set height_of_die $cut_die_height
+    } else {
+        set height_of_die $die_height
+    }
+    set top_of_core [expr {$height_of_die - $margin}]
+
+    # West and east pins: the centre band of the cut outline, which the
+    # full outline's contains
+    set centre [list $y_centre [expr {$y_upper - $drop}]]
     if {$outline ne "ec_cut"} {
-        lassign [dict get [outline_geometry ec_cut] centre] cut_bottom cut_top
-        set centre [list [expr {max($lower_top, $cut_bottom)}] [expr {min($upper, $cut_top)}]]
+        set centre [dict get [outline_geometry ec_cut] centre]
     }
 
     return [dict create \
         die [list 0 0 $die_width $height_of_die] \
-        core $core \
+        core [list $margin_x $margin [expr {$margin_x + $core_width}] $top_of_core] \
         full_die [list 0 0 $die_width $die_height] \
         cut_die [list 0 0 $die_width $cut_die_height] \
         cut_line $cut_core_top \
         macro_area $macro_area \
         centre $centre \
-        splits [list $split_south $split_north] \
         macros $macros]
-}
-
-# Band boxes of an outline: each lane band from its edge of the core to the
-# middle of its inner row, the centre band between. The strips behind the
-# edge rows' memories are left out, and so are the edge rows beside them.
-proc band_boxes {core splits macros} {
-    lassign $core cx0 cy0 cx1 cy1
-    lassign $splits split_south split_north
-    set edge $::env(EDGE_ROWS_UM)
-    foreach side {south north} roles {{wgt0_i hist0 wgt0_q} {wgt1_i hist1 wgt1_q}} {
-        set xs {}
-        set row_y0 $cy1
-        set row_y1 $cy0
-        foreach role $roles {
-            lassign [dict get $macros $role] x y orient width height
-            lappend xs [list $x [expr {$x + $width}]]
-            set row_y0 [expr {min($row_y0, $y)}]
-            set row_y1 [expr {max($row_y1, $y + $height)}]
-        }
-        set gaps {}
-        foreach west [lrange $xs 0 end-1] east [lrange $xs 1 end] {
-            lappend gaps [list [lindex $west 1] [lindex $east 0]]
-        }
-        if {$side eq "south"} {
-            set boxes($side) [list [list $cx0 $row_y1 $cx1 $split_south]]
-            foreach gap $gaps {
-                lappend boxes($side) [list [lindex $gap 0] $cy0 [lindex $gap 1] $row_y1]
-            }
-        } else {
-            set boxes($side) [list [list $cx0 $split_north $cx1 $row_y0]]
-            foreach gap $gaps {
-                lappend boxes($side) [list [lindex $gap 0] $row_y0 [lindex $gap 1] $cy1]
-            }
-        }
-    }
-    set boxes(centre) [list [list $cx0 $split_south $cx1 $split_north]]
-    return [list south $boxes(south) centre $boxes(centre) north $boxes(north)]
-}
-
-# Free area of each band for a trial position of the inner rows
-proc band_free_areas {core x0 x1 widths heights places lower_top upper} {
-    array set width $widths
-    array set height $heights
-    array set place $places
-    set place(ring)  [list $x0 [expr {$lower_top - $height(ring)}] MX]
-    set place(echo)  [list [expr {$x1 - $width(echo)}] [expr {$lower_top - $height(echo)}] MX]
-    set place(err)   [list $x0 $upper R0]
-    set place(state) [list [expr {$x1 - $width(state)}] $upper R0]
-    set macros {}
-    set blockers {}
-    foreach role [array names place] {
-        lassign $place($role) x y orient
-        dict set macros $role [list $x $y $orient $width($role) $height($role)]
-        lappend blockers [macro_blocker $x $y $orient $width($role) $height($role) $core]
-    }
-    set splits [list [expr {$lower_top - max($height(ring), $height(echo)) / 2.0}] \
-                     [expr {$upper + max($height(err), $height(state)) / 2.0}]]
-    set areas {}
-    dict for {side boxes} [band_boxes $core $splits $macros] {
-        set area 0.0
-        foreach box $boxes {
-            set area [expr {$area + [free_area $box $blockers]}]
-        }
-        dict set areas $side $area
-    }
-    return $areas
-}
-
-# Inner row positions (top of the lower row, bottom of the upper row) at
-# which each lane band's density, with the repair allowance, equals the
-# block's average, found by bisection on the free area of the band
-proc band_heights {core x0 x1 widths heights places} {
-    array set height $heights
-    array set place $places
-    set cells [band_cell_areas]
-    set total_cells [expr {[dict get $cells south] + [dict get $cells centre] + [dict get $cells north]}]
-    set lowest [expr {[lindex $place(wgt0_i) 1] + $height(wgt0_i) + $::env(PIN_KEEPOUT_UM) + $height(ring) + 20}]
-    set highest [expr {[lindex $place(wgt1_i) 1] - $::env(PIN_KEEPOUT_UM) - $height(err) - 20}]
-    set middle [expr {($lowest + $highest) / 2.0}]
-    set areas [band_free_areas $core $x0 $x1 $widths $heights $places $lowest $highest]
-    set total_free [expr {[dict get $areas south] + [dict get $areas centre] + [dict get $areas north]}]
-    set density [expr {$total_cells / $total_free}]
-
-    # Lower row first, with the upper row out of the way, then the upper row
-    set lo $lowest
-    set hi $middle
-    for {set step 0} {$step < 40} {incr step} {
-        set trial [expr {($lo + $hi) / 2.0}]
-        set areas [band_free_areas $core $x0 $x1 $widths $heights $places $trial $highest]
-        if {[dict get $cells south] / [dict get $areas south] > $density} {
-            set lo $trial
-        } else {
-            set hi $trial
-        }
-    }
-    set lower_top [expr {round($hi / $::row_height) * $::row_height}]
-    set lo $middle
-    set hi $highest
-    for {set step 0} {$step < 40} {incr step} {
-        set trial [expr {($lo + $hi) / 2.0}]
-        set areas [band_free_areas $core $x0 $x1 $widths $heights $places $lower_top $trial]
-        if {[dict get $cells north] / [dict get $areas north] > $density} {
-            set hi $trial
-        } else {
-            set lo $trial
-        }
-    }
-    set upper [expr {round($lo / $::row_height) * $::row_height}]
-    if {$upper - $lower_top < 2 * $::env(PIN_KEEPOUT_UM) + 100} {
-        flow_fail "no room for the centre band: [format %.1f [expr {$upper - $lower_top}]] um"
-    }
-    return [list $lower_top $upper]
-}
-
-# Density budget of an outline: band, cell area, free area, density
-proc density_budget {} {
-    set geometry [outline_geometry]
-    set core [dict get $geometry core]
-    set blockers {}
-    dict for {role place} [dict get $geometry macros] {
-        lappend blockers [macro_blocker {*}$place $core]
-    }
-    set cells [band_cell_areas]
-    set rows {}
-    dict for {side boxes} [band_boxes $core [dict get $geometry splits] [dict get $geometry macros]] {
-        set area 0.0
-        foreach box $boxes {
-            set area [expr {$area + [free_area $box $blockers]}]
-        }
-        lappend rows [list $side [dict get $cells $side] $area [expr {[dict get $cells $side] / $area}]]
-    }
-    return $rows
 }
 
 # Pin side of a placed macro: the LEF has every signal pin on its bottom edge

@@ -83,7 +83,7 @@ set east [ports_of out_*]
 place_on_edge east [spread $east $band_y0 $band_y1 0.42] $horizontal
 
 # ------------------------------------------------------------------------------
-# South: between lane 0's weight memory u_wgt_i and its history
+# South: between lane 0's weight memories
 # ------------------------------------------------------------------------------
 
 # Each chain starts and ends at one pair of pins; clock and reset in the middle
@@ -103,20 +103,20 @@ foreach name [concat [ports_of scan_*] [ports_of clk] [ports_of rst_n]] {
 
 lassign [dict get $geometry macros wgt0_i] x y orient width
 set gap_x0 [expr {$x + $width}]
-lassign [dict get $geometry macros hist0] gap_x1
+lassign [dict get $geometry macros wgt0_q] gap_x1
 set middle [expr {($gap_x0 + $gap_x1) / 2}]
 set half [expr {[llength $south] * $::env(SOUTH_PIN_PITCH_UM) / 2.0}]
 place_on_edge south [spread $south [expr {$middle - $half}] [expr {$middle + $half}] 0.48] $vertical
 
 # ------------------------------------------------------------------------------
-# North: between lane 1's u_wgt_i and its history, on this outline's north edge
+# North: between lane 1's weight memories, on this outline's north edge
 # ------------------------------------------------------------------------------
 
 # The same x in both outlines, so the order holds on the cut edge
 set north [concat [ports_of mon_ready] [ports_of mon_valid] [ports_of mon_data*]]
 lassign [dict get $geometry macros wgt1_i] x y orient width
 set gap_x0 [expr {$x + $width}]
-lassign [dict get $geometry macros hist1] gap_x1
+lassign [dict get $geometry macros wgt1_q] gap_x1
 set middle [expr {($gap_x0 + $gap_x1) / 2}]
 set half [expr {[llength $north] * $::env(NORTH_PIN_PITCH_UM) / 2.0}]
 place_on_edge north [spread $north [expr {$middle - $half}] [expr {$middle + $half}] 0.48] $vertical

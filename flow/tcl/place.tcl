@@ -140,8 +140,9 @@ set macro_ties [share_macro_ties]
 # in the netlist; setup is repaired once the clock tree is built.
 #
 # The target density is the densest band's budget (fences.rpt), repair
-# allowance included, plus a margin, so that every band is spread over its
-# whole region rather than packed at a stock density. Padding reserves the
+# allowance included, plus a margin, so that the densest band is spread
+# over its whole region, but never below a floor that keeps each unit's
+# logic together. Padding reserves the
 # allowance beside each cell for the repair buffers and resized cells that
 # come later; it is taken off again before legalization.
 set allowance [expr {$::env(REPAIR_ALLOWANCE_PCT) / 100.0}]
@@ -149,7 +150,7 @@ set densest 0.0
 foreach row [density_budget] {
     set densest [expr {max($densest, [lindex $row 3] * (1.0 + $allowance))}]
 }
-set density [expr {min(0.95, $densest + $::env(PLACE_DENSITY_MARGIN))}]
+set density [expr {min(0.95, max($::env(PLACE_DENSITY_FLOOR), $densest + $::env(PLACE_DENSITY_MARGIN)))}]
 set cell_width 0.0
 set cell_count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -168,19 +169,19 @@ if {$::env(GPL_TIMING_DRIVEN)} {
     lappend arguments -timing_driven
 }
 # Each unit stays in its band, so that only the nets between units cross
-# the inner rows. Without the fences the placer spread the transform and
+# the macro rows. Without the fences the placer spread the transform and
 # the sequencer over all three bands (run R8), and their routes detoured
-# round the macros.
+# through the channels.
 create_fences
 global_placement {*}$arguments
 remove_fences
 
-# No repair buffer behind the edge rows' memories, between them and the core's
+# No repair buffer behind the weight memories, between them and the core's
 # edge: its nets would go round the memory, which blocks Metal1 to Metal4.
 # The fences keep the units out of these strips; as blockages they would
 # count against every region's capacity.
 lassign [dict get [outline_geometry] core] core_x0 core_y0 core_x1 core_y1
-foreach role {wgt0_i hist0 wgt0_q wgt1_i hist1 wgt1_q} {
+foreach role {wgt0_i wgt0_q wgt1_i wgt1_q} {
     set box [[role_macro $role] getBBox]
     set x0 [expr {[microns [$box xMin]] - $::env(HALO_UM)}]
     set x1 [expr {[microns [$box xMax]] + $::env(HALO_UM)}]
