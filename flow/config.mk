@@ -122,15 +122,11 @@ SCAN_END_RADIUS_UM    := 250
 # ------------------------------------------------------------------------------
 
 # The placer's target density is the densest band's budget (fences.rpt)
-# plus a margin. The allowance covers what repair and the clock tree add
+# of either outline plus a margin. The allowance covers what repair and the clock tree add
 # to the placed cells (run R12, routed against placed: lane bands 27 to
 # 38%, centre band 19%).
 REPAIR_ALLOWANCE_PCT  := 25
 PLACE_DENSITY_MARGIN  := 0.05
-# Lower targets spread each unit's logic over its band, and placed timing
-# on calibrated wires suffers: ec_full at 0.596 read -2.951 ns where
-# ec_cut at 0.810 read -1.718 ns on the same netlist (trial A2)
-PLACE_DENSITY_FLOOR   := 0.75
 
 # Capacitance of signal wires in estimates on placement, against the
 # platform's (setup.tcl gives the calibration, run R12)

@@ -117,9 +117,9 @@ proc macro_blocker {x y orient width height core} {
     return [list $x0 $y0 $x1 $y1]
 }
 
-# Density budget of this outline: band, cell area, free area, density
-proc density_budget {} {
-    set geometry [outline_geometry]
+# Density budget of an outline: band, cell area, free area, density
+proc density_budget {{outline ""}} {
+    set geometry [outline_geometry $outline]
     set core [dict get $geometry core]
     set blockers {}
     dict for {role place} [dict get $geometry macros] {

@@ -140,17 +140,22 @@ set macro_ties [share_macro_ties]
 # in the netlist; setup is repaired once the clock tree is built.
 #
 # The target density is the densest band's budget (fences.rpt), repair
-# allowance included, plus a margin, so that the densest band is spread
-# over its whole region, but never below a floor that keeps each unit's
-# logic together. Padding reserves the
-# allowance beside each cell for the repair buffers and resized cells that
-# come later; it is taken off again before legalization.
+# allowance included, plus a margin, taken over both outlines: the centre
+# band of ec_cut sets it, and ec_full packs each unit alike, leaving its
+# larger free area to the routes. A lower target in ec_full alone spread
+# each unit over its band, and placed timing on calibrated wires suffered
+# (trial A2: -2.951 ns at 0.596 against -1.718 ns for ec_cut at 0.810, on
+# one netlist). Padding reserves the allowance beside each cell for the
+# repair buffers and resized cells that come later; it is taken off again
+# before legalization.
 set allowance [expr {$::env(REPAIR_ALLOWANCE_PCT) / 100.0}]
 set densest 0.0
-foreach row [density_budget] {
-    set densest [expr {max($densest, [lindex $row 3] * (1.0 + $allowance))}]
+foreach outline {ec_full ec_cut} {
+    foreach row [density_budget $outline] {
+        set densest [expr {max($densest, [lindex $row 3] * (1.0 + $allowance))}]
+    }
 }
-set density [expr {min(0.95, max($::env(PLACE_DENSITY_FLOOR), $densest + $::env(PLACE_DENSITY_MARGIN)))}]
+set density [expr {min(0.95, $densest + $::env(PLACE_DENSITY_MARGIN))}]
 set cell_width 0.0
 set cell_count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -159,7 +164,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr cell_count
 }
 set padding [expr {max(0, round($allowance * $cell_width / $cell_count / $::site_width / 2.0))}]
-puts [format "Placement density %.3f (densest band %.3f), padding %d sites a side" $density $densest $padding]
+puts [format "Placement density %.3f (densest band of both outlines %.3f), padding %d sites a side" $density $densest $padding]
 
 set arguments [list -density $density -pad_left $padding -pad_right $padding]
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
