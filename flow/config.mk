@@ -121,9 +121,17 @@ SCAN_END_RADIUS_UM    := 250
 # Placement
 # ------------------------------------------------------------------------------
 
-# Each band is placed in a fence of its own; the centre band's fence is
-# filled to about 0.62 by gpl's own count, which takes every blockage as fixed
-PLACE_DENSITY         := 0.70
+# The placer's target density is the densest band's budget (fences.rpt)
+# of either outline plus a margin. The allowance covers what repair and the clock tree add
+# to the placed cells (run R12, routed against placed: lane bands 27 to
+# 38%, centre band 19%).
+REPAIR_ALLOWANCE_PCT  := 25
+PLACE_DENSITY_MARGIN  := 0.05
+
+# Capacitance of signal wires in estimates on placement, against the
+# platform's (setup.tcl gives the calibration, run R12)
+WIRE_CAP_SCALE_SLOW   := 1.40
+WIRE_CAP_SCALE_FAST   := 1.10
 GPL_TIMING_DRIVEN     := 0
 GPL_ROUTABILITY_DRIVEN := 1
 TIE_SEPARATION_UM     := 5

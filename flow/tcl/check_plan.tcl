@@ -83,7 +83,7 @@ check {abs($utilization - $target) <= $::env(UTILIZATION_TOLERANCE)} \
 lappend lines [format "utilization        %.3f (target %.2f, cells %.0f um2, free %.0f um2)" $utilization $target $cell_area $free]
 
 # ------------------------------------------------------------------------------
-# Macros: planned place, orientation toward their logic, below the cut line
+# Macros: planned place, orientation toward their logic, inside the core
 # ------------------------------------------------------------------------------
 
 dict for {role place} [dict get $geometry macros] {
@@ -92,7 +92,7 @@ dict for {role place} [dict get $geometry macros] {
     lassign [box_microns [$inst getBBox]] mx0 my0 mx1 my1
     check {abs($mx0 - $x) < 0.01 && abs($my0 - $y) < 0.01 && [$inst getOrient] eq $orient} \
         "$role is at $mx0 $my0 [$inst getOrient], planned $x $y $orient"
-    check {$my1 <= [dict get $geometry cut_line] + 0.01} "$role crosses the cut line"
+    check {$my1 <= [lindex [dict get $geometry core] 3] + 0.01} "$role lies beyond the core"
 
     # Mean place of the registers that capture its read data
     set sum_y 0.0

@@ -5,6 +5,8 @@
 # Both outlines come from the same figures, so every macro and every west,
 # east and south pin has one absolute position in both.
 
+source [file join [file dirname [info script]] fences.tcl]
+
 set ::site_width 0.48
 set ::row_height 3.78
 
@@ -38,9 +40,111 @@ proc role_size {role} {
     return [master_size [[[role_macro $role] getMaster] getName]]
 }
 
-# Returns a dict of the outline in microns: die and core boxes of this
-# outline, the cut line, and each macro's lower-left corner and orientation.
-proc outline_geometry {} {
+# ------------------------------------------------------------------------------
+# Density budget
+# ------------------------------------------------------------------------------
+
+# Standard-cell area of each band's units, after scan, as the placed
+# netlist will hold it. Computed once from the netlist and kept on the
+# block, so that every later stage sizes the bands from the same figures.
+proc band_cell_areas {} {
+    set block [ord::get_db_block]
+    set areas {}
+    foreach side {south centre north} {
+        set property [odb::dbDoubleProperty_find $block band_cells_$side]
+        if {$property eq "NULL"} break
+        dict set areas $side [$property getValue]
+    }
+    if {[dict size $areas] == 3} {
+        return $areas
+    }
+
+    # A plain flip-flop grows to its scan twin at the scan stage
+    set library [ord::get_db]
+    set areas [dict create south 0.0 centre 0.0 north 0.0]
+    dict for {inst side} [cell_bands] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set twin [$library findMaster [regsub {^sg13g2_d} [$master getName] sg13g2_sd]]
+        if {[$master isSequential] && $twin ne "NULL" && ![is_scan_master $master]} {
+            set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+        }
+        dict set areas $side [expr {[dict get $areas $side] + $area}]
+    }
+    foreach side {south centre north} {
+        odb::dbDoubleProperty_create $block band_cells_$side [dict get $areas $side]
+    }
+    return $areas
+}
+
+# Area of BOX left free by BLOCKERS, boxes in microns that do not overlap
+proc free_area {box blockers} {
+    lassign $box x0 y0 x1 y1
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    foreach blocker $blockers {
+        lassign $blocker bx0 by0 bx1 by1
+        set width [expr {min($x1, $bx1) - max($x0, $bx0)}]
+        set height [expr {min($y1, $by1) - max($y0, $by0)}]
+        if {$width > 0 && $height > 0} {
+            set area [expr {$area - $width * $height}]
+        }
+    }
+    return $area
+}
+
+# Area that a placed macro takes from the cells: its halo, the keep-out
+# along its pin edge, and for a macro of an edge row the strip behind it
+proc macro_blocker {x y orient width height core} {
+    lassign $core cx0 cy0 cx1 cy1
+    set halo $::env(HALO_UM)
+    set keepout [expr {max($halo, $::env(PIN_KEEPOUT_UM))}]
+    set x0 [expr {$x - $halo}]
+    set x1 [expr {$x + $width + $halo}]
+    if {[pin_side $orient] eq "north"} {
+        set y0 [expr {$y - $halo}]
+        set y1 [expr {$y + $height + $keepout}]
+        if {$y0 - $cy0 < $::env(EDGE_ROWS_UM) + $halo + 1} {
+            set y0 $cy0
+        }
+    } else {
+        set y0 [expr {$y - $keepout}]
+        set y1 [expr {$y + $height + $halo}]
+        if {$cy1 - $y1 < $::env(EDGE_ROWS_UM) + $halo + 1} {
+            set y1 $cy1
+        }
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# Density budget of an outline: band, cell area, free area, density
+proc density_budget {{outline ""}} {
+    set geometry [outline_geometry $outline]
+    set core [dict get $geometry core]
+    set blockers {}
+    dict for {role place} [dict get $geometry macros] {
+        lappend blockers [macro_blocker {*}$place $core]
+    }
+    set cells [band_cell_areas]
+    set rows {}
+    dict for {side boxes} [fence_boxes $geometry] {
+        set area 0.0
+        foreach box $boxes {
+            set area [expr {$area + [free_area $box $blockers]}]
+        }
+        lappend rows [list $side [dict get $cells $side] $area [expr {[dict get $cells $side] / $area}]]
+    }
+    return $rows
+}
+
+# Returns a dict of an outline in microns: die and core boxes, the cut
+# line, each macro's lower-left corner and orientation, and the span of
+# the centre band that both outlines share, where the west and east pins
+# stand.
+proc outline_geometry {{outline ""}} {
+    if {$outline eq ""} {
+        set outline $::outline
+    }
     set edge    $::env(EDGE_ROWS_UM)
     set channel $::env(CHANNEL_UM)
     set margin_x [expr {ceil($::env(CORE_MARGIN_UM) / $::site_width) * $::site_width}]
@@ -80,7 +184,15 @@ proc outline_geometry {} {
     set y_south [expr {$margin + $edge}]
     set y_lower [expr {$y_south + $height(wgt0_i) + $::env(LANE_BAND_UM)}]
     set y_lower_top [expr {$y_lower + max($height(ring), $height(echo), $height(hist0))}]
-    set y_north_top [expr {$cut_core_top - $edge}]
+    # Lane 1's edge row at this outline's north edge: the full outline
+    # uses its whole height, and its centre band takes the strip that the
+    # cut removes
+    if {$outline eq "ec_cut"} {
+        set core_top $cut_core_top
+    } else {
+        set core_top [expr {$margin + $core_height}]
+    }
+    set y_north_top [expr {$core_top - $edge}]
     set y_north [expr {$y_north_top - $height(wgt1_i)}]
     set y_upper_top [expr {$y_north - $::env(LANE_BAND_UM)}]
     set y_upper [expr {$y_upper_top - max($height(err), $height(state), $height(hist1))}]
@@ -128,12 +240,19 @@ proc outline_geometry {} {
         dict set macros $role [list $x $y $orient $width($role) $height($role)]
     }
 
-    if {$::outline eq "ec_cut"} {
+    if {$outline eq "ec_cut"} {
         set height_of_die $cut_die_height
     } else {
         set height_of_die $die_height
     }
     set top_of_core [expr {$height_of_die - $margin}]
+
+    # West and east pins: the centre band of the cut outline, which the
+    # full outline's contains
+    set centre [list $y_centre [expr {$y_upper - $drop}]]
+    if {$outline ne "ec_cut"} {
+        set centre [dict get [outline_geometry ec_cut] centre]
+    }
 
     return [dict create \
         die [list 0 0 $die_width $height_of_die] \
@@ -142,7 +261,7 @@ proc outline_geometry {} {
         cut_die [list 0 0 $die_width $cut_die_height] \
         cut_line $cut_core_top \
         macro_area $macro_area \
-        centre [list $y_centre [expr {$y_upper - $drop}]] \
+        centre $centre \
         macros $macros]
 }
 
