@@ -919,8 +919,12 @@ sign-off limits at RTL freeze.
 8.2 Bands and macro rows
 ------------------------
 
-The block is flat, and both outlines place all macros at the same absolute
-position. All macros therefore lie below the cut line. Each lane is a band
+The block is flat, and only the netlist is common to the two outlines. The
+south macro row, the lower inner row and the centre band's lower edge stand at
+the same absolute position in both. In ec_full, lane 1's edge row lies at
+the full outline's north edge, and the upper inner row and lane 1's band move
+up with it, so that the centre band takes the strip that the cut removes. In
+ec_cut every macro lies below the cut line. Each lane is a band
 along a long edge, with its two weight memories at the edge and its history
 memory on the inner side, all with their pins toward the band, so every lane
 memory faces its own logic. The center band holds the engine, the step
@@ -943,9 +947,8 @@ center band              ec_frame at the west end, ec_fft, ec_step,
 upper inner row          u_err, u_state                                   south
                          u_lane1.u_hist                                   north
 lane 1 band              u_lane1 logic
-north macro row          u_lane1.u_wgt_i, u_lane1.u_wgt_q just below      south
-                         the cut line
-strip above the cut      no macros and no units, full outline only
+north macro row          u_lane1.u_wgt_i, u_lane1.u_wgt_q at the          south
+                         outline's north edge
 =======================  ===============================================  ================
 
 The die width is set by the widest macro row. The upper inner row holds
@@ -974,6 +977,71 @@ at global route (trial E10). u_ring stands level with u_echo rather than with
 the top of its row, so that lane 0's band is about 160 um tall under both.
 The edge rows between the weight memories and the core's edge hold no cells,
 because a cell there would be wired round its memory.
+
+Each band is a fence during global placement, sized from a density budget.
+The budget of a band is the standard-cell area of its units in the
+netlist, scan flip-flops counted at their scan size, and its free area is
+the fence's area less the macros' halos (10 um), the keep-outs along their
+pin edges (20 um) and the strips behind the weight memories. A repair
+allowance of 25% covers what repair, the clock tree and hold buffers add
+(run R12 routed 27 to 38% more cell area than it placed in the lane bands,
+19% in the centre band). Table 11b gives the budget of the netlist of
+section 11 (fences.rpt of run R15). The lane bands are the same in both
+outlines, because the lanes' memories face each other across them and
+their routes, not their cells, fill them. The full outline gives its
+extra area to the centre band, which brings the centre band to the
+outline's average. In ec_cut the centre band lies 14 points above the
+lanes. Making the lane bands narrower to even this out leaves less than
+60 um of cells between the weight and history pins.
+
+Table 11b. Density budget of the bands, changed RTL (run R15)
+
+=========  ======  =============  ==============  ===========================
+Outline    Band    Budget (um2)   Free (um2)      Density with 25% allowance
+=========  ======  =============  ==============  ===========================
+ec_full    south   189,073        396,105         0.597
+ec_full    centre  618,291        1,261,446       0.613
+ec_full    north   185,524        401,117         0.578
+ec_cut     south   189,073        396,105         0.597
+ec_cut     centre  618,291        877,047         0.881
+ec_cut     north   185,524        401,117         0.578
+=========  ======  =============  ==============  ===========================
+
+The placer's target density is the densest band of either outline plus
+0.05, so 0.930 for both, with one site of padding on each side of every
+cell during global placement. Both outlines then pack each unit alike, and
+ec_full's extra area stays free for routes. A lower target in ec_full alone
+spread each unit over its band, and its placed timing on calibrated wires
+fell from -1.718 ns (ec_cut, 0.810) to -2.951 ns (ec_full, 0.596) on one
+netlist (trial E18, runs/r15_density_budget.rst).
+
+Table 11c gives, for each channel of the inner rows, the nets whose
+global routes cross it and the vertical tracks of Metal2 and Metal4 over
+its width less the layer adjustments of the global router
+(tools/channel_nets.tcl on ec_cut's placement of run R15). Every channel
+carries at most two thirds of its tracks, and the 140 um channels of the
+lower row and the 110 um channels of the upper row stay as they are.
+
+Table 11c. Nets through the channels, ec_cut (run R15, placement)
+
+===============================  ==========  ====  ======
+Channel                          Width (um)  Nets  Tracks
+===============================  ==========  ====  ======
+u_ring to u_lane0.u_hist         140.1       283   421
+u_lane0.u_hist to u_echo         140.2       189   423
+u_err to u_lane1.u_hist          110.2       214   331
+u_lane1.u_hist to u_state        109.9       129   331
+===============================  ==========  ====  ======
+
+Another arrangement was compared at global route on R10's netlist (trial
+E17): each lane's three memories in its edge row, with only u_ring and u_echo
+at the ends of the lower inner row and u_err and u_state at the ends of the
+upper one, so that the lanes meet the engine through an opening. Its lane
+bands were 60 to 100 um tall under the inner rows' end macros, and their
+routes overflowed there (7,581 at global route against 0 for the rows of
+Table 11 placed the same way, trial E18), with 27% more wire (7.01 m against
+5.52 m) and setup at -4.061 ns after placement against -1.718 ns. The rows
+of Table 11 were kept.
 
 Each band is a fence during global placement. The netlist is flat, and only
 registers and macros keep their unit's name, so a gate joins the band whose

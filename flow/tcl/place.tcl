@@ -150,8 +150,8 @@ set macro_ties [share_macro_ties]
 # before legalization.
 set allowance [expr {$::env(REPAIR_ALLOWANCE_PCT) / 100.0}]
 set densest 0.0
-foreach outline {ec_full ec_cut} {
-    foreach row [density_budget $outline] {
+foreach other {ec_full ec_cut} {
+    foreach row [density_budget $other] {
         set densest [expr {max($densest, [lindex $row 3] * (1.0 + $allowance))}]
     }
 }
