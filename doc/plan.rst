@@ -986,7 +986,7 @@ pin edges (20 um) and the strips behind the weight memories. A repair
 allowance of 25% covers what repair, the clock tree and hold buffers add
 (run R12 routed 27 to 38% more cell area than it placed in the lane bands,
 19% in the centre band). Table 11b gives the budget of the netlist of
-section 11 (fences.rpt of run R15). The lane bands are the same in both
+section 11 (fences.rpt of run R15, whose netlist is that of commit 0851293). The lane bands are the same in both
 outlines, because the lanes' memories face each other across them and
 their routes, not their cells, fill them. The full outline gives its
 extra area to the centre band, which brings the centre band to the
@@ -1111,7 +1111,17 @@ Metal5.
 -----------------------
 
 The clock tree is built at the slow corner with a fanout of at most 8, and
-its macro branches are taken from near the root (sections 6.2 and 6.3).
+its macro branches are taken from near the root (sections 6.2 and 6.3). The
+macro tree has a buffer beside the clock pin, one for each macro row and one
+beside each macro's clock pins. Delay buffers go in front of each macro's
+own buffer, one a round, until that macro's advance at the slow corner is
+within 0.05 ns of 0.8 ns, so every macro gets its own advance rather than
+the mean of all ten. In run R12 one delay chain at the root left the
+advances between 0.77 and 1.27 ns. The tree builder also hangs some of the
+registers held at the macro pins directly on a branch net between its
+buffers, up to 380 um from the driver (u_err.rd_data[21] in run R14, 163.7
+ps of slew at the typical corner against 150). Each such group of
+registers gets a leaf buffer of its own beside it.
 
 Full scan is built in 8 balanced chains of about 6,282 / 8 = 785 flip-flops
 at the first synthesis, and of about 8,053 / 8 = 1,007 with the changed RTL

@@ -1,0 +1,113 @@
+=====================================================================
+R15. Registered band crossings, density budget and calibrated placement
+=====================================================================
+
+1. Changes
+==========
+
+Runs R12 and R14 missed setup by 2.2 to 2.9 ns after routing, and their
+placed timing (-0.18 to -0.78 ns) did not predict it. Four changes went in
+together:
+
+* The RTL registers every word that crosses between a lane's band and the
+  centre band at both ends, keeps the estimate queues in the centre band,
+  and splits the lane product and the step control into three stages
+  (commit 0851293; block specification, sections 6.4 and 11). The loop
+  grows from 1,072 to 1,075 cycles. The netlist has 57,781 logic cells
+  and 8,053 flip-flops (R10's: 56,003 and 6,510).
+* Placement and the clock tree estimate signal wires with a capacitance
+  calibrated to the extraction, as the route stage already did (flow/tcl/
+  setup.tcl). tools/spef_compare.py compared the placement estimate of R12's
+  ec_full (``estimate_parasitics -placement -spef_file`` on 6_place.odb)
+  with the extraction of its routed layout:
+
+  ======================  ======  ===========  ==========
+  Estimated capacitance   Nets    Capacitance  Resistance
+  ======================  ======  ===========  ==========
+  0 to 5 fF               44,514  1.403        3.670
+  5 to 20 fF              10,510  1.258        1.740
+  20 to 50 fF             4,460   1.248        1.086
+  50 to 100 fF            2,666   1.120        0.691
+  over 100 fF             49      0.673        0.376
+  all                     62,199  1.221        1.541
+  ======================  ======  ===========  ==========
+
+  With sign-off's 12% on each side, the slow corner takes 1.25 x 1.12 =
+  1.40 times the platform's signal wire capacitance and the fast corner
+  1.25 x 0.88 = 1.10. The few nets over 100 fF were buffered after
+  placement in R12, so their extracted parts are shorter than the nets
+  that placement estimated.
+* The floorplan is sized from a density budget of the bands (block
+  specification, section 8.2, Table 11b), and ec_full puts lane 1's edge
+  row at its own north edge, giving the strip above the cut line to its
+  centre band. The placer's target density is the densest band of either
+  outline plus 0.05, with one site of padding a side during global
+  placement.
+* The macro clock tree has a leaf buffer for each macro and delay buffers
+  in front of it until that macro's advance is within 0.05 ns of 0.8 ns,
+  and registers that the tree builder hangs on a branch net get a leaf of
+  their own (block specification, section 8.5).
+
+2. Arrangement of the macros
+============================
+
+Trial E17 (commit 51ca50b, R10's netlist) put each lane's three memories in
+its edge row and only u_ring, u_echo, u_err and u_state at the ends of the
+inner rows, with the inner rows placed so that every band got the same
+density. Its global route on ec_cut overflowed under the end macros, where
+the lane bands were 60 to 100 um tall (doc/images/congestion_e17_cut.png).
+Trials E18 and E19 kept the rows of run R14 with the same calibrated wires,
+E18 with the budget's density and padding (0.810 on ec_cut, 0.596 on
+ec_full) and E19 at the earlier 0.70 without padding. All three are on R10's
+netlist, before the clock tree:
+
+=====  =======  ===========  ========  =========  ========  ==========  =====
+Trial  Outline  Density      WNS (ns)  TNS (ns)   Overflow  Wire (m)    Usage
+=====  =======  ===========  ========  =========  ========  ==========  =====
+E17    ec_cut   0.665, pad   -4.061    -708.7     7,581     7.011       39.6%
+E18    ec_cut   0.810, pad   -1.718    -135.2     0         5.517       30.7%
+E18    ec_full  0.596, pad   -2.951    -611.4     3         6.049       29.5%
+E19    ec_cut   0.70         -1.302    -51.5      0         5.156       28.2%
+=====  =======  ===========  ========  =========  ========  ==========  =====
+
+Slack is after the placement stage's repair; overflow, wire length and
+usage are from the global route of the placed layout (7_grt). The rows of
+run R14 were kept. E18's ec_full, at a lower target than its ec_cut, spread
+each unit over its band and lost 1.2 ns, so both outlines now take one
+target.
+
+3. First run on the changed RTL
+===============================
+
+Trial E20 placed ec_cut with the netlist of commit bf1d32a (the changed RTL
+before the monitor queue's count change) at 0.931: -1.435 ns (TNS -81.8 ns)
+after placement, and 0 overflow at 7_grt with 6.00 m of wire and 33.3%
+usage (doc/images/congestion_e20_cut_placed.png). Its clock tree stage gave
+these macro advances at the slow corner, where R12's single delay chain had
+left 0.77 to 1.27 ns:
+
+==========================  ===========
+Macro                       Advance (ns)
+==========================  ===========
+u_ring                      0.836
+u_echo                      0.809
+u_err                       0.735
+u_state                     0.743
+u_lane0.u_hist              0.734
+u_lane0.u_wgt_i             0.804
+u_lane0.u_wgt_q             0.809
+u_lane1.u_hist              0.739
+u_lane1.u_wgt_i             0.786
+u_lane1.u_wgt_q             0.818
+==========================  ===========
+
+70 groups of registers were taken off branch nets. After the clock tree
+stage's repair, setup was -2.033 ns (TNS -225.3 ns, lane 0's product
+register p_im[41]). The route stage's global route then overflowed: 1,050
+after 50 extra iterations, 9.07 m of wire at 52% usage, and the stage
+stopped (``FLOW FAIL: global route has 1050 overflows, more than 20``).
+A global route of the clock tree database with five iterations
+(doc/images/congestion_e20_cut_tree.png) showed the centre band east of the
+channel beside u_echo and the lane bands in front of the weight memories
+over 85% of their capacity, with 7.45 m of wire against 6.00 m before the
+tree.
