@@ -284,44 +284,66 @@ and the testbench holds it to 1,152 in every run. The limit holds at
 period, and its measured loop is longer by as much, while every event after
 its last sample keeps its cycle. The workload run measures it (section 10).
 
-2.6 Operand loads and the step clock
-------------------------------------
+2.6 Operand loads, queue entries and the step clock
+---------------------------------------------------
 
-The operand registers of each lane's complex product and the registers of
-ec_step sit behind clock gates that open only for work. These cycles change
-power and no output, so they are specified here and checked by an assertion
-bound into the design (section 10).
+The operand registers of each lane's complex product, the entries of the
+lanes' queues and the registers of ec_step sit behind clock gates that open
+only for work. These cycles change power and no output, so they are
+specified here and checked by an assertion bound into the design
+(section 10). A register is loaded in a cycle when its gate's enable is high
+in that cycle.
 
 Operand B of a lane holds the reference spectrum, conjugated in the update
-pass. It is loaded once for every product, 256 times in each pass. Operand A
-holds the weight in the filter pass and the error bin in the update pass,
-where one error serves the eight products of its bin. It is loaded once for
-every filter product and once for every update bin, 256 + 32 = 288 times a
-period. Both hold their value in every other cycle.
+pass. It is loaded once for every product, 256 times in each pass. In the
+filter pass each load falls two cycles after the lane's weight and history
+reads (section 4.1), so lane 0 loads in cycles 134 to 389 and lane 1 in 145
+to 400. In the update pass the loads fall at offsets 5 to 12 of every slot
+(Table 2a), in cycles 393 to 648 for lane 0 and 405 to 660 for lane 1, the
+last of them at cycles 72 and 84 of the next period.
 
-ec_step is clocked while an update pass is in progress in either lane, from
-cycle 387, the cycle before lane 0's first state read, to cycle 88 of the next
-period, in which lane 1 writes its last weight. That is 278 cycles a period.
+Operand A holds the weight in the filter pass, where it is loaded with
+operand B. In the update pass it holds the error bin, which serves the eight
+products of its bin, and it is loaded once a slot at offset 5, in cycles
+393 + 8s (lane 0) and 405 + 8s (lane 1). That is 256 + 32 = 288 loads a
+period.
 
-Table 3a gives the counts, taken from cycle 89 of period p to cycle 88 of
-period p + 1, and the cycles of every period in which nothing is loaded or
-clocked. In a period longer than 576 cycles, every cycle from 665 until the
-next period begins is idle as well. The rule holds outside reset and from
-cycle 2 after its release, because the gates in front of flip-flops with reset
-stay open while the reset is asserted (section 5).
+Each lane's queue writes word s of the filter pass to entry s mod 8 in the
+cycle in which the word arrives (section 2.2), lane 0 in cycle 148 + 8s and
+lane 1 in cycle 159 + 8s. Entry e is therefore loaded 4 times a period, with
+words e, e + 8, e + 16 and e + 24. The word is written even when the engine
+takes it from the arrival register in the same cycle.
 
-Table 3a. Loads and clocked cycles of one period
+ec_step is clocked while either lane's update-busy flag is high in the center
+band, in cycles 389 to 664 (section 6.4), which is 276 cycles a period. The
+last of them is cycle 88 of the next period, although lane 1's last step
+result leaves in cycle 656, because each flag stays high to cycle 262 of its
+lane's pass.
 
-=======================  ===========  ==============================
-Register                 Count        Idle cycles of every period
-=======================  ===========  ==============================
-operand A, each lane     288 loads    89 to 133
-operand B, each lane     512 loads    89 to 133
-ec_step                  278 cycles   89 to 386
-=======================  ===========  ==============================
+Table 3a gives these cycles for period p, with s = 0 to 31. A cycle beyond
+575 falls in the next period. In every other cycle the register is not
+loaded or clocked. The counts are taken from cycle 89 of period p to
+cycle 88 of period p + 1. In a period longer than 576 cycles, the cycles of
+a pass keep their distance from the start of the period in which the pass
+began, and the cycles between its end and the next period are idle. The
+rule holds outside reset and from cycle 2 after its release, because the
+gates in front of flip-flops with reset stay open while the reset is
+asserted (section 5). No register of Table 3a is loaded before period 0.
 
-Cycles 89 to 133 lie between lane 1's last weight write (88) and the first
-filter operand load (lane 0, cycle 134, two cycles after its first read).
+Table 3a. Loaded and clocked cycles of period p
+
+=============  ==========================  ==========================  ==========
+Register       Lane 0                      Lane 1                      Per period
+=============  ==========================  ==========================  ==========
+operand B      134 to 389, 393 to 648      145 to 400, 405 to 660      512 loads
+operand A      134 to 389, 393 + 8s        145 to 400, 405 + 8s        288 loads
+queue entry e  148 + 8s with s mod 8 = e   159 + 8s with s mod 8 = e   4 loads
+ec_step        389 to 664, one gate for both lanes                     276 cycles
+=============  ==========================  ==========================  ==========
+
+Cycles 85 to 133 are idle for every register of the table, between lane 1's
+last update operand load (84) and the first filter operand load (lane 0,
+cycle 134). ec_step is idle from cycle 89 to 388.
 
 3. Arithmetic
 =============
@@ -1115,10 +1137,11 @@ period 7, while the transform reads the ring. Both compare exactly, so the
 timing of the underrun flag and of an ALIGN during a transform (interface
 specification, Table 12) is checked against the model.
 
-Two properties lie where the testbench cannot see them. The operand loads and
-the step clock of section 2.6 are checked by an assertion bound into
-estuary_ec (tb/ec_gating.sv, ``make gating``), which counts them in every
-period of all twelve runs and flags any load in an idle cycle. That the
+Two properties lie where the testbench cannot see them. The operand loads,
+queue entry loads and step clock of section 2.6 are checked by an assertion
+bound into estuary_ec (tb/ec_gating.sv, ``make gating``). In every cycle of
+all twelve runs it compares each gate's enable with Table 3a, and it counts
+the loads of every period. That the
 engine's valid before push 73 reaches no port (section 2.1) is proved for
 every input sequence of ec_seq with the engine's valid held high
 (tests/formal/ec_fill_hidden.sh), and the engine's unit bench checks that
