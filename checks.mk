@@ -76,7 +76,7 @@ xcheck-bad:
 	    $(CHECK_TOOLS)/xcheck.sh $(CHECKS)/xcheck_bad/source $(CHECKS)/xcheck_bad/work
 
 # ------------------------------------------------------------------------------
-# Operand loads and step clock, bound into every testbench run
+# Operand loads, queue entries and step clock, bound into every testbench run
 # ------------------------------------------------------------------------------
 
 gating:
@@ -94,8 +94,9 @@ define bad_gating
 endef
 
 gating-bad:
-	$(call bad_gating,gating_operand_b_always,operand loaded in idle cycle)
+	$(call bad_gating,gating_operand_b_always,lane 0 operand B loaded in idle cycle)
 	$(call bad_gating,gating_step_lane0_active,ec_step clocked in idle cycle)
+	$(call bad_gating,gating_queue_entry7_always,lane 0 queue entry 7 loaded in idle cycle)
 
 # ------------------------------------------------------------------------------
 # No engine result taken before push 73 after reset

@@ -1,6 +1,6 @@
 // ============================================================================
 // ec_gating.sv
-// Operand loads and step clock against the block schedule
+// Operand, queue entry and step clock gates against the schedule
 // ============================================================================
 
 module ec_gating (
@@ -9,28 +9,76 @@ module ec_gating (
   input logic       rx_valid,
   input logic [1:0] operand_a_load,
   input logic [1:0] operand_b_load,
-  input logic       step_enable
+  input logic       step_enable,
+  input logic [7:0] entry_load_0,
+  input logic [7:0] entry_load_1
 );
 
   // ==========================================================================
   // Schedule of the block specification
   // ==========================================================================
 
-  localparam int SyncCycles     = 2;
-  localparam int NumberingStart = 258;
-  localparam int BlockSamples   = 32;
-  localparam int PeriodCycles   = 576;
+  localparam int SyncCycles        = 2;
+  localparam int NumberingStart    = 258;
+  localparam int BlockSamples      = 32;
+  localparam int PeriodCycles      = 576;
 
-  localparam int IdleFirst      = 89;
-  localparam int OperandIdleEnd = 133;
-  localparam int StepIdleEnd    = 386;
-  localparam int PassesEnd      = PeriodCycles + IdleFirst - 1;
+  // Lane 0's cycles. Lane 1's filter pass runs 11 cycles later, its update
+  // pass 12.
+  localparam int FilterLoadFirst   = 134;
+  localparam int UpdateLoadFirst   = 393;
+  localparam int QueueArrivalFirst = 148;
+  localparam int FilterLag         = 11;
+  localparam int UpdateLag         = 12;
+  localparam int PassCycles        = 256;
+  localparam int SlotCycles        = 8;
+  localparam int QueueDepth        = 8;
 
-  localparam int OperandALoads  = 288;
-  localparam int OperandBLoads  = 512;
-  localparam int StepCycles     = 278;
+  localparam int StepFirst         = 389;
+  localparam int StepLast          = 664;
 
-  localparam int ReportLimit    = 5;
+  localparam int WindowFirst       = 89;
+  localparam int OperandALoads     = 288;
+  localparam int OperandBLoads     = 512;
+  localparam int StepCycles        = 276;
+  localparam int EntryLoads        = 4;
+
+  localparam int ReportLimit       = 5;
+
+  // ==========================================================================
+  // Cycles of one period in which each gate is enabled
+  // ==========================================================================
+
+  function automatic bit in_span(input int offset, input int first, input int count);
+    return offset >= first && offset < first + count;
+  endfunction
+
+  function automatic bit operand_a_due(input int lane, input int offset);
+    int filter_first;
+    int update_first;
+
+    filter_first = FilterLoadFirst + lane * FilterLag;
+    update_first = UpdateLoadFirst + lane * UpdateLag;
+    return in_span(offset, filter_first, PassCycles) ||
+           (in_span(offset, update_first, PassCycles) && (offset - update_first) % SlotCycles == 0);
+  endfunction
+
+  function automatic bit operand_b_due(input int lane, input int offset);
+    return in_span(offset, FilterLoadFirst + lane * FilterLag, PassCycles) ||
+           in_span(offset, UpdateLoadFirst + lane * UpdateLag, PassCycles);
+  endfunction
+
+  function automatic bit entry_due(input int lane, input int entry, input int offset);
+    int first;
+
+    first = QueueArrivalFirst + lane * FilterLag;
+    return in_span(offset, first, PassCycles) && (offset - first) % SlotCycles == 0 &&
+           ((offset - first) / SlotCycles) % QueueDepth == entry;
+  endfunction
+
+  function automatic bit step_due(input int offset);
+    return offset >= StepFirst && offset <= StepLast;
+  endfunction
 
   // ==========================================================================
   // Period starts from the receive samples
@@ -40,6 +88,7 @@ module ec_gating (
   int numbered;
   int period_begun;
   int period_start;
+  int previous_start;
   int next_start;
   bit next_pending;
 
@@ -47,6 +96,7 @@ module ec_gating (
   int window_first;
   int a_loads [2];
   int b_loads [2];
+  int entry_loads [2][QueueDepth];
   int step_cycles;
 
   int windows;
@@ -58,14 +108,29 @@ module ec_gating (
       $display("GATING FAIL %s, cycle %0d after reset release", message, cycle);
   endfunction
 
+  function automatic string place(input int offset);
+    if (period_begun == 0)
+      return $sformatf("%0d before period 0", cycle);
+    return $sformatf("%0d of period %0d", offset, period_begun - 1);
+  endfunction
+
+  function automatic void compare(input string name, input bit seen, input bit due, input int offset);
+    if (seen && !due)
+      report($sformatf("%s loaded in idle cycle %s", name, place(offset)));
+    if (!seen && due)
+      report($sformatf("%s not loaded in cycle %s", name, place(offset)));
+  endfunction
+
   function automatic void close_window(input bit after_passes);
     int a_expected;
     int b_expected;
+    int entry_expected;
     int step_expected;
 
-    a_expected    = after_passes ? OperandALoads : 0;
-    b_expected    = after_passes ? OperandBLoads : 0;
-    step_expected = after_passes ? StepCycles : 0;
+    a_expected     = after_passes ? OperandALoads : 0;
+    b_expected     = after_passes ? OperandBLoads : 0;
+    entry_expected = after_passes ? EntryLoads : 0;
+    step_expected  = after_passes ? StepCycles : 0;
     for (int lane = 0; lane < 2; lane++) begin
       if (a_loads[lane] != a_expected)
         report($sformatf("lane %0d operand A loaded %0d times from cycle %0d, expected %0d",
@@ -73,6 +138,12 @@ module ec_gating (
       if (b_loads[lane] != b_expected)
         report($sformatf("lane %0d operand B loaded %0d times from cycle %0d, expected %0d",
                          lane, b_loads[lane], window_first, b_expected));
+      for (int entry = 0; entry < QueueDepth; entry++) begin
+        if (entry_loads[lane][entry] != entry_expected)
+          report($sformatf("lane %0d queue entry %0d loaded %0d times from cycle %0d, expected %0d",
+                           lane, entry, entry_loads[lane][entry], window_first, entry_expected));
+        entry_loads[lane][entry] = 0;
+      end
       a_loads[lane] = 0;
       b_loads[lane] = 0;
     end
@@ -91,18 +162,23 @@ module ec_gating (
 
   always @(posedge clk) begin
     int offset;
+    int earlier;
+    bit due;
 
     if (!rst_n) begin
-      cycle        = -1;
-      numbered     = 0;
-      period_begun = 0;
-      period_start = 0;
-      next_pending = 1'b0;
-      window_first = SyncCycles;
-      step_cycles  = 0;
-      foreach (a_loads[lane]) begin
+      cycle          = -1;
+      numbered       = 0;
+      period_begun   = 0;
+      period_start   = 0;
+      previous_start = -2 * PeriodCycles;
+      next_pending   = 1'b0;
+      window_first   = SyncCycles;
+      step_cycles    = 0;
+      for (int lane = 0; lane < 2; lane++) begin
         a_loads[lane] = 0;
         b_loads[lane] = 0;
+        for (int entry = 0; entry < QueueDepth; entry++)
+          entry_loads[lane][entry] = 0;
       end
     end
     else begin
@@ -117,6 +193,7 @@ module ec_gating (
         numbered++;
       end
       if (next_pending && cycle == next_start) begin
+        previous_start = period_start;
         period_start = next_start;
         period_begun++;
         next_pending = 1'b0;
@@ -126,23 +203,40 @@ module ec_gating (
         offset = cycle - period_start;
 
         // Counts of the window that this cycle closes
-        if (period_begun > 0 && offset == IdleFirst)
+        if (period_begun > 0 && offset == WindowFirst)
           close_window(period_begun > 1);
 
         for (int lane = 0; lane < 2; lane++) begin
           a_loads[lane] += int'(operand_a_load[lane]);
           b_loads[lane] += int'(operand_b_load[lane]);
+          for (int entry = 0; entry < QueueDepth; entry++)
+            entry_loads[lane][entry] += int'(lane == 0 ? entry_load_0[entry] : entry_load_1[entry]);
         end
         step_cycles += int'(step_enable);
 
-        // Idle cycles
-        if (period_begun == 0 || (offset >= IdleFirst && offset <= OperandIdleEnd) || offset > PassesEnd)
-          if (operand_a_load != 2'b00 || operand_b_load != 2'b00)
-            report($sformatf("operand loaded in idle cycle %0d of period %0d, A %b B %b",
-                             offset, period_begun - 1, operand_a_load, operand_b_load));
-        if (period_begun == 0 || (offset >= IdleFirst && offset <= StepIdleEnd) || offset > PassesEnd)
-          if (step_enable)
-            report($sformatf("ec_step clocked in idle cycle %0d of period %0d", offset, period_begun - 1));
+        // Every cycle against the current period and the one before, whose
+        // update passes run into this one
+        earlier = (period_begun > 1) ? cycle - previous_start : -1;
+        if (period_begun == 0)
+          offset = -1;
+
+        for (int lane = 0; lane < 2; lane++) begin
+          due = operand_a_due(lane, offset) || operand_a_due(lane, earlier);
+          compare($sformatf("lane %0d operand A", lane), operand_a_load[lane], due, offset);
+          due = operand_b_due(lane, offset) || operand_b_due(lane, earlier);
+          compare($sformatf("lane %0d operand B", lane), operand_b_load[lane], due, offset);
+          for (int entry = 0; entry < QueueDepth; entry++) begin
+            due = entry_due(lane, entry, offset) || entry_due(lane, entry, earlier);
+            compare($sformatf("lane %0d queue entry %0d", lane, entry),
+                    lane == 0 ? entry_load_0[entry] : entry_load_1[entry], due, offset);
+          end
+        end
+
+        due = step_due(offset) || step_due(earlier);
+        if (step_enable && !due)
+          report($sformatf("ec_step clocked in idle cycle %s", place(offset)));
+        if (!step_enable && due)
+          report($sformatf("ec_step not clocked in cycle %s", place(offset)));
       end
     end
   end
@@ -164,5 +258,13 @@ bind estuary_ec ec_gating u_gating (
   .rx_valid       (rx_valid),
   .operand_a_load ({u_lane1.u_gate_operand_a.enable, u_lane0.u_gate_operand_a.enable}),
   .operand_b_load ({u_lane1.u_gate_operand_b.enable, u_lane0.u_gate_operand_b.enable}),
-  .step_enable    (u_gate_step.enable)
+  .step_enable    (u_gate_step.enable),
+  .entry_load_0   ({u_queue0.g_entry[7].u_gate_entry.enable, u_queue0.g_entry[6].u_gate_entry.enable,
+                    u_queue0.g_entry[5].u_gate_entry.enable, u_queue0.g_entry[4].u_gate_entry.enable,
+                    u_queue0.g_entry[3].u_gate_entry.enable, u_queue0.g_entry[2].u_gate_entry.enable,
+                    u_queue0.g_entry[1].u_gate_entry.enable, u_queue0.g_entry[0].u_gate_entry.enable}),
+  .entry_load_1   ({u_queue1.g_entry[7].u_gate_entry.enable, u_queue1.g_entry[6].u_gate_entry.enable,
+                    u_queue1.g_entry[5].u_gate_entry.enable, u_queue1.g_entry[4].u_gate_entry.enable,
+                    u_queue1.g_entry[3].u_gate_entry.enable, u_queue1.g_entry[2].u_gate_entry.enable,
+                    u_queue1.g_entry[1].u_gate_entry.enable, u_queue1.g_entry[0].u_gate_entry.enable})
 );
