@@ -10,21 +10,21 @@ module ec_fill_hidden (
 
   localparam int EngineLatency = 73;
 
-  logic fft_push;
-  logic spectrum_out;
-  logic error_out;
-  logic estimate_out;
+  logic       fft_push;
+  logic [1:0] spectrum_write;
+  logic       error_out;
+  logic       estimate_out;
 
   // Inputs left open are free in every cycle. The engine's valid is held
   // high, so only the sequencer's own windows decide.
   ec_seq u_seq (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .fft_push     (fft_push),
-    .fft_valid    (1'b1),
-    .spectrum_out (spectrum_out),
-    .error_out    (error_out),
-    .estimate_out (estimate_out)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fft_push       (fft_push),
+    .fft_valid      (1'b1),
+    .spectrum_write (spectrum_write),
+    .error_out      (error_out),
+    .estimate_out   (estimate_out)
   );
 
   // Pushes since reset, held once past the engine latency
@@ -48,7 +48,7 @@ module ec_fill_hidden (
   // In the cycle after push n, pushes is n + 1
   always_comb begin
     if (reset_seen && rst_n && pushes <= 7'(EngineLatency)) begin
-      assert (!(spectrum_out | error_out | estimate_out));
+      assert (!((|spectrum_write) | error_out | estimate_out));
     end
   end
 
