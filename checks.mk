@@ -22,12 +22,12 @@ CUT_DB   ?= $(call newest_database,ec_cut)
 # A database with a clock tree
 CLOCK_DB ?= $(or $(firstword $(shell ls -t $(BUILD)/ec_full/final.odb $(BUILD)/ec_full/8_cts.odb 2>/dev/null)),$(BUILD)/ec_full/8_cts.odb)
 
-.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad fill-proof \
+.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad monitor-repeat-bad fill-proof \
         fill-proof-bad utilization utilization-bad pins pins-bad lef-pins-bad abstract-bad clock-report \
         clock-report-bad targets targets-bad
 
 checks: scan-sim xcheck gating fill-proof utilization pins clock-report targets
-checks-bad: scan-sim-bad xcheck-bad gating-bad fill-proof-bad utilization-bad pins-bad lef-pins-bad abstract-bad \
+checks-bad: scan-sim-bad xcheck-bad gating-bad monitor-repeat-bad fill-proof-bad utilization-bad pins-bad lef-pins-bad abstract-bad \
             clock-report-bad targets-bad
 
 # ------------------------------------------------------------------------------
@@ -97,6 +97,23 @@ gating-bad:
 	$(call bad_gating,gating_operand_b_always,lane 0 operand B loaded in idle cycle)
 	$(call bad_gating,gating_step_lane0_active,ec_step clocked in idle cycle)
 	$(call bad_gating,gating_queue_entry7_always,lane 0 queue entry 7 loaded in idle cycle)
+
+# ------------------------------------------------------------------------------
+# Monitor word delivered twice, a check of the testbench itself
+# ------------------------------------------------------------------------------
+
+# A copy of the RTL whose mon_valid loads only while a word waits
+monitor-repeat-bad:
+	rm -rf $(CHECKS)/monitor_repeat
+	mkdir -p $(CHECKS)/monitor_repeat/source
+	cp design.json $(CHECKS)/monitor_repeat/source/
+	cp -r rtl $(CHECKS)/monitor_repeat/source/
+	patch -d $(CHECKS)/monitor_repeat/source -p1 --forward --quiet < $(CHECK_CASES)/monitor_valid_held.patch
+	$(EXPECT_FAIL) monitor-repeat-bad "stalls: BENCH FAIL monitor word .* repeats word" \
+	    $(CHECKS)/monitor_repeat/check.log \
+	    $(CHECK_TOOLS)/gating.sh $(CHECKS)/monitor_repeat/source $(CHECKS)/monitor_repeat/work
+	grep -q "mon_reset: BENCH FAIL monitor word .* repeats word" $(CHECKS)/monitor_repeat/check.log \
+	    || { echo "FAIL monitor-repeat-bad: run mon_reset did not flag the repeated word"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # No engine result taken before push 73 after reset

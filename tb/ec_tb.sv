@@ -170,6 +170,18 @@ module ec_tb;
   int          frame_count;
   int          response_count;
 
+  // Last accepted monitor word and its place in the expected stream
+  localparam int WholeStream    = 0;
+  localparam int FrameStream    = 1;
+  localparam int ResponseStream = 2;
+
+  bit          mon_repeat_armed;
+  logic [31:0] mon_last_word;
+  int          mon_last_stream;
+  int          mon_last_place;
+  int          mon_stream;
+  int          mon_place;
+
   int    loose_position;
   int    loose_epoch;
   int    loose_last_header;
@@ -759,6 +771,7 @@ module ec_tb;
         fail($sformatf("monitor ratio word %0d, expected %h, got %h", mon_received, expected, word));
     end
 
+    mon_place = position;
     loose_position = position;
     if (word[31:29] == 3'b011) begin
       loose_last_header = position;
@@ -768,17 +781,22 @@ module ec_tb;
       loose_since_header++;
   endtask
 
+  // Read-back bits that the bench's own stalls change
+  function automatic logic [15:0] response_mask(input logic [31:0] word);
+    if (word[23:16] == StatusAddress)
+      return ~BackpressureBits;
+    if (word[23:16] == ReadDropAddress)
+      return 16'h0000;
+    return 16'hFFFF;
+  endfunction
+
   // A stalled monitor drops reads, so a response may skip expected ones.
   task automatic loose_response(input logic [31:0] word);
     int found;
     int address_seen;
     logic [15:0] mask;
 
-    mask = 16'hFFFF;
-    if (word[23:16] == StatusAddress)
-      mask = ~BackpressureBits;
-    if (word[23:16] == ReadDropAddress)
-      mask = 16'h0000;
+    mask = response_mask(word);
 
     found = -1;
     address_seen = -1;
@@ -798,8 +816,36 @@ module ec_tb;
                        mon_received, response_words[address_seen], word));
       return;
     end
+    mon_place = found;
     response_next = found + 1;
   endtask
+
+  // Two equal words in a row must be two words of the model, next to each
+  // other in the stream that the compare placed them in. A loose run's
+  // expected responses include reads that the stalls drop, so two equal
+  // responses around a dropped read would be flagged as well.
+  function automatic bit model_repeats(input logic [31:0] word);
+    logic [31:0] earlier_word;
+    logic [31:0] later_word;
+
+    if (mon_place < 0 || mon_last_place < 0 || mon_stream != mon_last_stream || mon_place != mon_last_place + 1)
+      return 1'b0;
+    case (mon_stream)
+      WholeStream: begin
+        earlier_word = mon_records[mon_last_place][31:0];
+        later_word  = mon_records[mon_place][31:0];
+      end
+      FrameStream: begin
+        earlier_word = frame_words[mon_last_place];
+        later_word  = frame_words[mon_place];
+      end
+      default: begin
+        earlier_word = response_words[mon_last_place] & {16'hFFFF, response_mask(word)};
+        later_word  = response_words[mon_place] & {16'hFFFF, response_mask(word)};
+      end
+    endcase
+    return earlier_word === later_word;
+  endfunction
 
   task automatic check_monitor();
     logic [31:0] word;
@@ -810,6 +856,8 @@ module ec_tb;
                      mon_received, mon_held_word, mon_valid, mon_data));
     mon_held = !in_reset && mon_valid === 1'b1 && !mon_ready;
     mon_held_word = mon_data;
+    if (in_reset)
+      mon_repeat_armed = 1'b0;
 
     if (mon_valid === 1'b1 && $isunknown(mon_data))
       fail($sformatf("monitor word %0d unknown, got %h", mon_received, mon_data));
@@ -832,16 +880,33 @@ module ec_tb;
     end
 
     // Expected stream
+    mon_place = -1;
     if (exact_monitor) begin
+      mon_stream = WholeStream;
       if (mon_received >= mon_count)
         fail($sformatf("monitor word %0d beyond the expected %0d, got %h", mon_received, mon_count, word));
       else if (word !== mon_records[mon_received][31:0])
         fail($sformatf("monitor word %0d, expected %h, got %h", mon_received, mon_records[mon_received][31:0], word));
+      else
+        mon_place = mon_received;
     end
-    else if (word[31:30] == 2'b11)
+    else if (word[31:30] == 2'b11) begin
+      mon_stream = ResponseStream;
       loose_response(word);
-    else if (word[31:30] != 2'b00)
+    end
+    else if (word[31:30] != 2'b00) begin
+      mon_stream = FrameStream;
       loose_frame_word(word);
+    end
+
+    // Word delivered twice
+    if (mon_repeat_armed && word === mon_last_word && !model_repeats(word))
+      fail($sformatf("monitor word %0d repeats word %0d (%h), which the model does not hold twice in a row",
+                     mon_received, mon_received - 1, word));
+    mon_repeat_armed = 1'b1;
+    mon_last_word = word;
+    mon_last_stream = mon_stream;
+    mon_last_place = mon_place;
 
     case (word[31:30])
       2'b01:   header_received++;
@@ -976,6 +1041,12 @@ module ec_tb;
     last_out_cycle     = 0;
     mon_held           = 1'b0;
     mon_held_word      = 32'h0;
+    mon_repeat_armed   = 1'b0;
+    mon_last_word      = 32'h0;
+    mon_last_stream    = WholeStream;
+    mon_last_place     = -1;
+    mon_stream         = WholeStream;
+    mon_place          = -1;
     loose_position     = -1;
     loose_epoch        = 0;
     loose_last_header  = -1;

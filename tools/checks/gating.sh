@@ -69,6 +69,7 @@ for test in ${tests//,/ }; do
     bench=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
     gating=$(grep -E '^GATING (PASS|FAIL)' "$log" | tail -1)
     grep '^GATING FAIL' "$log" | head -5 | sed "s/^/$test: /"
+    grep '^BENCH FAIL' "$log" | head -3 | sed "s/^/$test: /"
     if [ $status -ne 0 ] || [ "$bench" != "BENCH PASS" ] || [ "${gating%% *}" != "GATING" ] \
         || grep -q '^GATING FAIL' "$log"; then
         echo "FAIL  $test: status $status, ${bench:-no bench verdict}, ${gating:-no gating verdict}"
