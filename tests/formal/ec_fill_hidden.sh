@@ -36,7 +36,7 @@ read_verilog -sv gate.v
 read_slang ec_seq.sv ec_clock_gate.sv ec_fill_hidden.sv --top ec_fill_hidden
 hierarchy -top ec_fill_hidden
 chformal -remove a:src=*ec_seq.sv*
-select -assert-count 1 t:\$check
+select -assert-count 5 t:\$check
 prep -top ec_fill_hidden
 setundef -undriven -anyseq
 

@@ -45,6 +45,32 @@ module ec_fill_hidden (
     end
   end
 
+  // Helpers, proved with the main property. They tie the sequencer's push
+  // index to the pushes counted here, a relation that abc pdr otherwise
+  // takes over 12 minutes to find. Until the second period starts the
+  // index counts every push since reset, and by then the fixed pushes of
+  // the first period have passed 73.
+  localparam int PushFirst     = 4;
+  localparam int PushFixedLast = 195;
+  localparam int PushIdle      = 384;
+
+  always_comb begin
+    if (reset_seen && rst_n) begin
+      if (!u_seq.running) begin
+        assert (u_seq.push_index == 9'(PushIdle) && pushes == '0);
+      end
+      if (u_seq.running && u_seq.elapsed <= 10'(PushFixedLast + 1)) begin
+        assert (u_seq.push_index == ((u_seq.elapsed < 10'(PushFirst)) ? 9'd0 : 9'(u_seq.elapsed - 10'(PushFirst))));
+      end
+      if (u_seq.running && u_seq.elapsed > 10'(PushFixedLast)) begin
+        assert (pushes > 7'(EngineLatency));
+      end
+      if (pushes <= 7'(EngineLatency)) begin
+        assert (u_seq.push_index == 9'(pushes) || u_seq.push_index == 9'(PushIdle));
+      end
+    end
+  end
+
   // In the cycle after push n, pushes is n + 1
   always_comb begin
     if (reset_seen && rst_n && pushes <= 7'(EngineLatency)) begin
