@@ -28,9 +28,9 @@ scan-sim        netlist of each outline's         a chain does not give its patt
                 database, chain report            exactly its length
 xcheck          RTL of design.json                a control output is unknown, or data are
                                                   unknown while their valid is high
-gating          RTL of design.json, the           an operand register of a lane or ec_step is
-                testbench runs of design.json     clocked outside its cycles, or the bench
-                                                  run fails
+gating          RTL of design.json, the           an operand register of a lane, a queue
+                testbench runs of design.json     entry or ec_step is clocked in another
+                                                  cycle than its own, or the bench run fails
 fill-proof      ec_seq of rtl/                    the sequencer can take an engine result in
                                                   the cycle after one of the first 73 pushes
                                                   after reset
@@ -101,35 +101,57 @@ initialization counter, so the pass never ends and ref_ready stays unknown.
 4. Clock gating in the testbench runs
 =====================================
 
-The operand loads of the lanes and the clock of ec_step change no output, so
-the top-level testbench cannot see them, and the sign-off command's mutants
-of their enables survive. The block specification, section 2.6, gives the
-cycles in which they may be clocked. tb/ec_gating.sv checks them. It is bound
-into estuary_ec and watches the enables of the clock gates u_gate_operand_a
-and u_gate_operand_b of both lanes and u_gate_step. It finds the periods from
-rst_n and rx_valid alone, by the rules of the specification, and counts the
-loads and clocked cycles from cycle 89 of each period to cycle 88 of the next
-(none before period 0), and flags every load or clocked cycle in the idle
-cycles of Table 3a of the specification.
+The operand loads of the lanes, the entries of the lanes' queues and the
+clock of ec_step change no output, so the top-level testbench cannot see
+them, and the sign-off command's mutants of their enables survive. The block
+specification, section 2.6 and Table 3a, gives the cycles in which each of
+them is loaded. tb/ec_gating.sv checks them. It is bound into estuary_ec and
+watches the enables of the clock gates u_gate_operand_a and u_gate_operand_b
+of both lanes, u_gate_entry of the eight entries of u_queue0 and u_queue1,
+and u_gate_step. It finds the periods from rst_n and rx_valid alone, by the
+rules of the specification. In every cycle from cycle 2 after the reset's
+release it compares each enable with the cycles of Table 3a, counted from
+the start of the current period and of the one before, and flags a load in
+any other cycle and a missing load. It also counts the loads from cycle 89 of
+each period to cycle 88 of the next (none before period 0) against the
+table's counts.
 
 The script builds tb/ec_tb.sv with the checker and the RTL in Verilator and
 runs every run of design.json. A run passes when its last verdict is BENCH
 PASS and the checker prints GATING PASS with no GATING FAIL. The binding is
 not part of the sign-off testbench, which may not reach inside the design.
 
-The bad inputs are the two surviving mutants written into copies of the RTL:
+The bad inputs are copies of the RTL with a power-only fault written in:
 lane 0 loads operand B in every cycle
-(tests/cases/checks/gating_operand_b_always.patch), and lane 0's update-busy
-term ignores its active flag, so ec_step stays clocked until lane 0's next
-filter pass (tests/cases/checks/gating_step_lane0_active.patch). The
-testbench alone passes both.
+(tests/cases/checks/gating_operand_b_always.patch), lane 0's update-busy
+flag ignores its active flag, so ec_step stays clocked until lane 0's next
+filter pass (tests/cases/checks/gating_step_lane0_active.patch), and the
+clock gate of entry 7 of lane 0's queue is enabled in every cycle
+(tests/cases/checks/gating_queue_entry7_always.patch), the surviving mutant
+of the sign-off run on commit 0851293. The testbench alone passes all three.
 
-The target fill-proof covers the third survivor, a bit of the engine's fill
+The target monitor-repeat-bad checks a check of the testbench itself. An
+accepted monitor word that equals the word accepted before it fails the run
+unless the model holds the same two words in a row, at the places where the
+compare put them, and no reset came between. Its bad input
+(tests/cases/checks/monitor_valid_held.patch) loads mon_valid only while a
+word waits, the case of design review finding BC-7. The target runs
+tools/checks/gating.sh on that copy and passes when the runs stalls and
+mon_reset print the repeat. The testbench fails on that fault without the
+check as well, through the exact compare and the loose compare's placement
+of frame words. The check names the fault directly and covers the case that
+the loose compare cannot see, a read response sent twice where the model
+holds an equal response later.
+
+The target fill-proof covers the other survivor, a bit of the engine's fill
 counter, which raises the engine's valid from push 57 after reset instead of
 73 (block specification, section 2.1). tests/formal/ec_fill_hidden.sh proves
 with abc pdr, for every input sequence of ec_seq and with the engine's valid
 held high, that the sequencer takes no result in the cycle after one of the
-first 73 pushes after reset. The clock gate cell is modelled as open, because
+first 73 pushes after reset. Four helper properties, proved with it, tie the
+sequencer's push index to the pushes counted since reset. Without them abc
+pdr took 736 s on the changed RTL, whose spectrum strobes are registered
+from the push index. The clock gate cell is modelled as open, because
 every register that feeds the sequencer's result windows is clocked by clk
 itself. Its bad input (tests/cases/checks/fill_engine_latency_57.patch) is a
 sequencer that counts the engine latency as 57 pushes.
@@ -279,8 +301,9 @@ Target          Result  Figures                                                 
 ==============  ======  ============================================================  =========
 scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exact    2 × 110 s
 xcheck          PASS    132 samples, 113 monitor words, ref_ready high in 590 cycles  6 s
-gating          PASS    12 runs, 354 periods counted                                  12 s
-fill-proof      PASS    proved by abc pdr                                             6 s
+gating          PASS    12 runs, 354 periods counted, commit 634c679                  16 s
+fill-proof      PASS    proved by abc pdr with four helper properties, commit         7 s
+                        634c679 (the bare property took 736 s)
 utilization     PASS    ec_full 44.2%, ec_cut 52.8%                                   3 s
 pins            PASS    69 west, 33 east, 20 south pins fixed, 34 north in order      2 s
 clock-report    PASS    worst clock slew margin at an SRAM clock pin (0.306 ns        63 s
@@ -307,38 +330,45 @@ one produced.
 
 Table 5. Bad inputs
 
-=================  =====================================  ==================================================
-Target             Bad input                              Failure
-=================  =====================================  ==================================================
-scan-sim-bad       chain 3 skips its 100th flip-flop      chain 3 measured 785 for 786, 146 bits wrong
-xcheck-bad         initialization counter without reset   2,527 unknown values, ref_ready unknown from cycle 3
-gating-bad         lane 0 loads operand B every cycle     operand loaded in idle cycle 131 of period 0, lane
-                                                          0 operand B loaded 534 times, expected 512, in
-                                                          every run, each with BENCH PASS
-gating-bad         lane 0's update-busy ignores active    ec_step clocked in idle cycle 89 of period 1, in
-                                                          every run, each with BENCH PASS
-fill-proof-bad     engine latency counted as 57           assertion fails after 76 s of abc pdr
-utilization-bad    ec_full target of 30%                  ec_full utilization 44.2% not within 5 points
-utilization-bad    missing database                       missing file
-pins-bad           rx_i[3] moved 0.84 um                  rx_i[3] moves
-pins-bad           mon_data[4] and [5] exchanged          north pins change order
-clock-report-bad   clock slew limit of 100 ps             over the limit at 528 pins slow, 269 fast
-targets-bad        ec_full as ec_cut                      the cut outline loses 0.00 um
-targets-bad        u_echo moved 4.8 um                    u_echo.u_macro differs
-targets-bad        u_err removed                          ec_cut has 2 RM_IHPSG13_1P_64x64_c2_bm_bist
-targets-bad        a gate enabled from scan_en            test enable does not come from scan_mode
-targets-bad        VDD without TopMetal1 straps           no straps on both Metal5 and TopMetal1
-lef-pins-bad       rx_i[3] moved 0.84 um in ec_cut's      abstracts: rx_i[3] moves
-                   abstract
-lef-pins-bad       rx_i[3] moved alike in both            ec_full: rx_i[3] in the LEF is not where the
-                   abstracts                              layout puts it
-abstract-bad       ec_cut's abstract without Metal4       Metal4: 46918 routed shapes outside the
-                   obstructions                           abstract's pins and obstructions
-=================  =====================================  ==================================================
+==================  =====================================  ==================================================
+Target              Bad input                              Failure
+==================  =====================================  ==================================================
+scan-sim-bad        chain 3 skips its 100th flip-flop      chain 3 measured 785 for 786, 146 bits wrong
+xcheck-bad          initialization counter without reset   2,527 unknown values, ref_ready unknown from cycle 3
+gating-bad          lane 0 loads operand B every cycle     lane 0 operand B loaded in idle cycle 131 of
+                                                           period 0, in every run, each with BENCH PASS
+gating-bad          lane 0's update-busy ignores active    ec_step clocked in idle cycle 89 of period 1, in
+                                                           every run, each with BENCH PASS
+gating-bad          entry 7 of lane 0's queue enabled      lane 0 queue entry 7 loaded in idle cycle 2 before
+                    in every cycle                         period 0, in every run, each with BENCH PASS
+monitor-repeat-bad  mon_valid loaded only while a word     monitor word 2 repeats word 1 (60000000), in
+                    waits                                  every run, stalls and mon_reset included
+fill-proof-bad      engine latency counted as 57           the main assertion fails after 2 s of abc pdr
+utilization-bad     ec_full target of 30%                  ec_full utilization 44.2% not within 5 points
+utilization-bad     missing database                       missing file
+pins-bad            rx_i[3] moved 0.84 um                  rx_i[3] moves
+pins-bad            mon_data[4] and [5] exchanged          north pins change order
+clock-report-bad    clock slew limit of 100 ps             over the limit at 528 pins slow, 269 fast
+targets-bad         ec_full as ec_cut                      the cut outline loses 0.00 um
+targets-bad         u_echo moved 4.8 um                    u_echo.u_macro differs
+targets-bad         u_err removed                          ec_cut has 2 RM_IHPSG13_1P_64x64_c2_bm_bist
+targets-bad         a gate enabled from scan_en            test enable does not come from scan_mode
+targets-bad         VDD without TopMetal1 straps           no straps on both Metal5 and TopMetal1
+lef-pins-bad        rx_i[3] moved 0.84 um in ec_cut's      abstracts: rx_i[3] moves
+                    abstract
+lef-pins-bad        rx_i[3] moved alike in both            ec_full: rx_i[3] in the LEF is not where the
+                    abstracts                              layout puts it
+abstract-bad        ec_cut's abstract without Metal4       Metal4: 46918 routed shapes outside the
+                    obstructions                           abstract's pins and obstructions
+==================  =====================================  ==================================================
 
 The last three rows ran on the final databases of runs R12 (ec_full) and R14
 (ec_cut) and the abstracts that make handoff wrote from them, where
 handoff-pins and the abstract check pass.
+
+The rows of gating, fill-proof and their bad inputs are of the changed RTL
+of the block specification, section 11. The other rows are of the
+databases named above.
 
 The checks have not run on a routed database, on extracted parasitics or on
 the flow's own clock-tree stage, none of which exists yet.

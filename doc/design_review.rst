@@ -270,7 +270,8 @@ Table 4. Findings of the review of the band crossing change
        ec_step during lane 1's last two bins.
      - The enable is the OR of both lanes' registered busy flags, high in
        cycles 389 to 664, and an assertion checks it at every step request.
-     - the assertion in estuary_ec, in every run
+     - the assertion in estuary_ec, in every run, and make gating, which
+       holds the enable to cycles 389 to 664 of every period
    * - BC-4
      - moderate
      - Size, chain length and outline figures still describe the netlist
@@ -300,7 +301,9 @@ Table 4. Findings of the review of the band crossing change
      - mon_valid and the word type are clocked every cycle, and the FIFO and
        the response slot take mon_ready at data pins. The specification
        states each enable.
-     - runs stalls and mon_reset
+     - the testbench's check for a word accepted twice, in every run (runs
+       stalls and mon_reset with the bench's own stalls), which make
+       monitor-repeat-bad sees fail on the fault
    * - BC-8
      - minor
      - The update pass runs into the next period, where the engine's

@@ -338,12 +338,13 @@ Register       Lane 0                      Lane 1                      Per perio
 operand B      134 to 389, 393 to 648      145 to 400, 405 to 660      512 loads
 operand A      134 to 389, 393 + 8s        145 to 400, 405 + 8s        288 loads
 queue entry e  148 + 8s with s mod 8 = e   159 + 8s with s mod 8 = e   4 loads
-ec_step        389 to 664, one gate for both lanes                     276 cycles
+ec_step        389 to 664                  the same gate as lane 0     276 cycles
 =============  ==========================  ==========================  ==========
 
-Cycles 85 to 133 are idle for every register of the table, between lane 1's
-last update operand load (84) and the first filter operand load (lane 0,
-cycle 134). ec_step is idle from cycle 89 to 388.
+Cycles 85 to 133 are idle for the operand registers and the queue entries
+of both lanes, between lane 1's last update operand load (84) and the first
+filter operand load (lane 0, cycle 134). ec_step is idle from cycle 89 to
+388.
 
 3. Arithmetic
 =============
@@ -1128,8 +1129,11 @@ The stalls run compares loosely,
 because the testbench chooses its stalls as the run goes. There every ratio
 word received must equal the model's word for the same block (low 6 bits) and
 bin, each drop count must equal the frame words not received since the
-previous header 1, and read responses must equal the model's. The design
-review names the run that covers each finding.
+previous header 1, and read responses must equal the model's. In every run
+a monitor word accepted right after an equal one fails unless the model
+holds the same two words in a row, so a word that the port delivers twice
+is caught even where the loose compare could place it. The design review
+names the run that covers each finding.
 
 The reset run reads STATUS in the cycle before and in the cycle of the first
 ring read after each reset, and the packets run takes an ALIGN in cycle 32 of
@@ -1199,8 +1203,12 @@ before. Under the fixed schedule every word written to entry 7 leaves the
 queue before the next word arrives (lane 0's words 7, 15, 23 and 31 arrive
 at 204, 268, 332 and 396 and leave at 210, 272, 336 and 400), so reloading
 the entry in every cycle changes nothing that a testbench of the block can
-reach. The unit testbenches and the four-state check after reset pass. The
-gate simulation group passes all twelve runs on the synthesis netlist, each
+reach. Section 2.6 gives the load cycles of every queue entry, and the
+gating assertion of section 10 fails on that mutant. The sign-off run on
+commit d78d820, with the testbench's check for a monitor word sent twice,
+gives the same coverage and mutant counts and the same two survivors. The
+unit testbenches and the four-state check after reset pass. The gate
+simulation group passes all twelve runs on the synthesis netlist, each
 from three random start states and from all ones. The equivalence group,
 and the half of the gate simulation group that runs on the final netlist,
 were not run on this RTL: they need the final layout, and no layout of the

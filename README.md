@@ -56,12 +56,12 @@ while the function and size rows are of the changed RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, commit 0851293 |
+| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, commit d78d820 |
 | Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,075 | same |
 | Throughput | 18 cycles a sample | 18 | same |
-| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, commit 0851293; the reset and packets runs reach the ring's timing edges |
-| Coverage of lines and branches | 90% | 100% of lines, 99.31% of branches | `signoff` coverage group, commit 0851293 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (one more proved equivalent), 18 of 20; 2 survivors listed below | `signoff` mutants group, commit 0851293 |
+| Testbench, twelve runs on RTL | all pass | all pass | `signoff` bench group, commit d78d820; the reset and packets runs reach the ring's timing edges, and every run fails on a monitor word sent twice |
+| Coverage of lines and branches | 90% | 100% of lines (1,195), 99.31% of branches (576 of 580) | `signoff` coverage group, commit d78d820 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (one more proved equivalent), 18 of 20; the 2 survivors below fail the project's own checks | `signoff` mutants group, commit d78d820 |
 | Logic cells | about 34,000 (ceiling 68,000) | 57,781, 8,053 flip-flops (R10's netlist: 56,003, 6,510) | `make synth`, commit 0851293 |
 | Gate simulation, twelve runs | all pass | synthesis netlist: all pass from three random starts and all ones; final netlist: not run | `signoff` gatesim group, commit 0851293 |
 | Equivalence, synthesis to layout | proved | not run on the changed RTL, which has no layout yet | `signoff` equiv group needs the final layout |
@@ -117,23 +117,26 @@ while the function and size rows are of the changed RTL.
   1.14 ns, lane 1's 0.85 ns; R14's ec_cut: mean 0.934 ns).
 - The size is 1.65 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group of the changed RTL (commit
-  0851293), both in control logic: the clock-gate enable of entry 7 of lane
-  0's queue stuck at 1 (`rtl/ec_queue.sv:64`), and a bit of the engine's fill
-  counter (`rtl/ec_fft.sv:100`), which also survived in R12 and R14. Under
-  the fixed schedule every word written to entry 7 leaves the queue before
-  the next word arrives, so reloading it in every cycle changes power only;
-  it has no check of its own yet. The counter bit raises the engine's valid
-  from push 57 after reset instead of 73: the engine's unit bench fails on
-  it ("out_valid 1 after push 57"), and tests/formal/ec_fill_hidden.sh
-  proves that the sequencer takes no engine result before push 73, so no
-  port can show it (block specification, section 2.1). The two lane
-  survivors of R12 and R14 (the update operand load enable and `active` in
-  the update-busy term) come from lines that this change rewrote; the
-  assertion that `make gating` binds into every testbench run checks the
-  operand loads and the step clock against the specification (section 2.6,
-  doc/checks.rst, section 4). The command proves a Booth digit of the lane
-  multiplier (`rtl/ec_cmul.sv`) equivalent: the Booth row builder tests the
-  digit's "one" flag before its "two" flag.
+  d78d820, as on 0851293), both in control logic: the clock-gate enable of
+  entry 7 of lane 0's queue stuck at 1 (`rtl/ec_queue.sv:64`), and a bit of
+  the engine's fill counter (`rtl/ec_fft.sv:100`), which also survived in
+  R12 and R14. Under the fixed schedule every word written to entry 7 leaves
+  the queue before the next word arrives, so reloading it in every cycle
+  changes power only. The specification gives the load cycles of every
+  queue entry, operand register and the step clock (section 2.6, Table 3a),
+  and the assertion that `make gating` binds into every testbench run
+  compares each of those gate enables with them in every cycle. It fails
+  on the entry 7 mutant written into a copy of the RTL (`make gating-bad`,
+  "lane 0 queue entry 7 loaded in idle cycle"), which the testbench alone
+  passes. The counter bit raises the engine's valid from push 57 after
+  reset instead of 73: the engine's unit bench fails on it ("out_valid 1
+  after push 57"), and tests/formal/ec_fill_hidden.sh proves that the
+  sequencer takes no engine result before push 73, so no port can show it
+  (block specification, section 2.1). The sign-off command counts neither
+  check, because the assertion reaches inside the design and the proof is
+  not a testbench run (doc/checks.rst, section 4). The command proves a
+  Booth digit of the lane multiplier (`rtl/ec_cmul.sv`) equivalent: the
+  Booth row builder tests the digit's "one" flag before its "two" flag.
 
 ## Using the repository
 
@@ -161,7 +164,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make checks` | the project's own checks: scan shift simulation of both outlines, four-state reset simulation, clock gating in the testbench runs, the proof that the engine's first pushes reach no port, utilization by outline, pin proof, clock report, targets the sign-off command does not measure (doc/checks.rst) |
 | `make checks-bad` | each of those checks on its bad input, where it must fail, the pin proof on the abstracts included |
 | `tb/unit/run.sh` | unit benches of the engine, multiplier, step unit and wrappers |
-| `make gating` | the twelve testbench runs with the bound assertion on the lane operand loads and the step clock (in `make ci`) |
+| `make gating` | the twelve testbench runs with the bound assertion on the lane operand loads, the queue entry loads and the step clock (in `make ci`) |
 | `make fill-proof` | runs tests/formal/ec_fill_hidden.sh, which proves that the sequencer takes no engine result before push 73 after reset |
 | `tests/formal/ec_step_equiv.sh` | proves the step unit equal to its version before the shift clamp was split into cases |
 | `tools/signoff_excerpt.sh LOG RUN` | the short excerpt of a sign-off run's report that runs/ keeps |
