@@ -15,9 +15,9 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 limit=${FILL_SECONDS:-900}
 
-# Every register that feeds the sequencer's result windows (push_index,
-# last_push, running, elapsed, block_pending) is clocked by clk itself, so
-# the clock gate cell is modelled as an open gate.
+# The spectrum write strobes and every register that feeds the sequencer's
+# result windows (push_index, last_push, running, elapsed, block_pending) are
+# clocked by clk itself, so the clock gate cell is modelled as an open gate.
 cat > "$work/gate.v" <<'V'
 module sg13g2_slgcp_1 (output GCLK, input CLK, input GATE, input SCE);
   assign GCLK = CLK;
@@ -36,7 +36,7 @@ read_verilog -sv gate.v
 read_slang ec_seq.sv ec_clock_gate.sv ec_fill_hidden.sv --top ec_fill_hidden
 hierarchy -top ec_fill_hidden
 chformal -remove a:src=*ec_seq.sv*
-select -assert-count 1 t:\$check
+select -assert-count 5 t:\$check
 prep -top ec_fill_hidden
 setundef -undriven -anyseq
 
