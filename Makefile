@@ -53,10 +53,29 @@ signoff: final
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory signoff-levels
 
-signoff-levels:
+signoff-levels: $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level).done)
 	@status=0; for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	    verdict=$$(python3 -c "import json; print(json.load(open('$(BUILD)/signoff/'+'$$level'+'/report.json'))['verdict'])"); \
+	    echo "$$level: $$verdict"; \
+	    case "$$verdict" in PASS|OPEN) ;; *) status=1 ;; esac; \
 	done; exit $$status
+
+# A level's run is kept while the databases, views and settings that it reads
+# are unchanged, so an interrupted make signoff resumes with the level that
+# had not finished. A run that ended with a verdict counts as finished.
+SIGNOFF_INPUTS = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.spef $(NETLIST) \
+                 signoff/$(1).toml signoff/$(1).limits.toml signoff/pending design.json $(RTL_FILES) \
+                 constraints/func.sdc constraints/shift.sdc $(wildcard handoff/$(1)/*) $(wildcard tb/*.sv tests/cases/*/*)
+
+$(BUILD)/signoff/%.key: FORCE
+	$(call key,$@,,$(call SIGNOFF_INPUTS,$*),SIGNOFF)
+
+$(BUILD)/signoff/%.done: $(BUILD)/signoff/%.key
+	@if [ -e $@ ] && cmp -s $< $@ && [ -e $(BUILD)/signoff/$*/report.json ]; then \
+	    echo "$*: sign-off inputs unchanged, run kept"; else \
+	    rm -f $@; \
+	    $(SIGNOFF) run signoff/$*.toml --out $(BUILD)/signoff/$* || true; \
+	    test -e $(BUILD)/signoff/$*/report.json && cp $< $@; fi
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -25,34 +25,27 @@ commit 39097a4) doc/images/ec_cut_routed.png.
 The table gives each target of the specification against the latest measured
 figure, with the commit and run that made it. Nothing is signed off.
 
-- `ec_full`: the last sign-off run is R12's (flow of commit f724060, R10's
-  synthesis netlist), routed to 0 violations and signed off as routed. Its
-  verdict was FAIL on record only, which a `--record` run then renewed;
-  slack, clocks and electrical are open on the items of signoff/pending
-  (runs/r12_route_to_signoff.rst).
-- `ec_cut`: the first sign-off run of the current floorplan is R14's (flow
-  of commit 39097a4, the same netlist), on a layout whose detailed route was
-  stopped after its fourth iteration (`DRT_END_ITER=3 DRT_REROUTE_ROUNDS=0
-  DRT_ANTENNA_ROUNDS=0` on make's command line) with 14,233
-  violations left, so that both outlines have a GDS and a full sign-off report. Its
-  verdict is FAIL on routing, antenna, drc and lvs, which that
-  route leaves, with slack, clocks and electrical open; every miss stands
-  in signoff/pending (runs/r14_calibrated_route.rst,
-  runs/r14_signoff_ec_cut.txt).
-- The committed flow's route stage and its repair on the final global
-  routes plan on layer capacitances calibrated to the extraction (commit
-  01eab1f): on that estimate, R14 left ec_full at -2.001 ns (TNS -287.8 ns)
-  and ec_cut at -2.108 ns (TNS -248.3 ns) before the detailed route, where
-  R12's route stage read -3.137 ns (TNS -747.5 ns). R14's ec_full was still
-  in its detailed route (725 violations after 16 iterations in 4 h 18 min)
-  when these figures were taken.
-
 The committed RTL is the band crossing revision of doc/plan.rst, section 11
-(commits bf1d32a and 0851293): every word between a lane's band and the center band
-leaves and arrives at a flip-flop, the Y queues sit in the center band, and
-the lane product and the step control have three stages. It has no layout
-yet, so every layout figure below is of R10's netlist (runs R12 and R14),
-while the function and size rows are of the changed RTL.
+(commits bf1d32a and 0851293): every word between a lane's band and the
+centre band leaves and arrives at a flip-flop, the Y queues sit in the
+centre band, and the lane product and the step control have three stages.
+The committed flow sizes the bands from a density budget, gives ec_full its
+whole outline, estimates wires with capacitances calibrated to the
+extraction from placement on, and sets each macro's clock advance on its
+own (doc/plan.rst, sections 8.2 and 8.5; runs/r15_density_budget.rst).
+
+- Run R15 took the changed RTL's ec_full through the route stage with 0
+  overflow: -2.539 ns (TNS -119.6 ns) on calibrated global routes after the
+  repair on the final global routes; its detailed route was stopped in its
+  second iteration (63,751 violations after the first).
+- ec_cut of the changed RTL did not pass the route stage's global route in
+  three trials (E20, E21, E22): its centre band holds 0.880 of its free
+  area with the repair allowance, and the die is at the specification's
+  area ceiling.
+- The last sign-off runs are still those of R10's netlist: R12's ec_full
+  (routed to 0 violations) and R14's ec_cut (routed in four iterations,
+  FAIL on routing, antenna, drc and lvs). Every layout row of the table
+  below comes from them, and signoff/pending holds their misses.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -65,14 +58,14 @@ while the function and size rows are of the changed RTL.
 | Logic cells | about 34,000 (ceiling 68,000) | 57,781, 8,053 flip-flops (R10's netlist: 56,003, 6,510) | `make synth`, commit 0851293 |
 | Gate simulation, twelve runs | all pass | synthesis netlist: all pass from three random starts and all ones; final netlist: not run | `signoff` gatesim group, commit 0851293 |
 | Equivalence, synthesis to layout | proved | not run on the changed RTL, which has no layout yet | `signoff` equiv group needs the final layout |
-| Die, ec_full | from synthesis at 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12 |
-| Die, ec_cut | top 12% removed, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `make utilization`, run R14 |
-| Utilization | 45% (full), 55% (cut), within 5 points | 44.7% (ec_full, R12) and 54.6% (ec_cut, R14), both routed: standard cells over the core less the macros | `make utilization`, runs R12 and R14 |
+| Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12; the same die in R15 |
+| Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `make utilization`, run R14; the same die in R15 |
+| Utilization | 45% (full), 55% (cut), within 5 points | 44.7% (ec_full, R12) and 54.6% (ec_cut, R14), both routed: standard cells over the core less the macros; the changed RTL placed at 46.4% before the clock tree (ec_full, R15) | `make utilization`, runs R12 and R14; plan check, R15 |
 | Setup, slow corner, 7.233 ns, func | no negative slack | ec_full (R12): -2.876 ns, 584 endpoints, TNS -338.8 ns; ec_cut (R14, routed in four iterations): -2.223 ns, 328 endpoints, TNS -174.5 ns | `signoff` slack group |
 | Hold, all corners | no negative slack | ec_full (R12): -0.069 ns fast on 45 endpoints, -0.036 ns typical, -0.027 ns slow; ec_cut (R14): -0.039 ns fast on 3 endpoints | `signoff` slack group |
 | Slew and capacitance | Liberty limits | ec_full (R12): slew over on 66 pins at the slow corner (worst 4.093 ns against 2.507) and 6 at the typical, capacitance within; ec_cut (R14): slew over on 46 pins (worst 3.243 ns), capacitance on 2 (347.9 fF against 300) | `signoff` electrical group |
 | Clock-pin slew, typical | 150 ps | ec_full (R12): 192.6 ps on 3 of 6,510 pins; ec_cut (R14): 163.7 ps on 1 | `signoff` clocks group |
-| Macro clock advance | about 0.8 ns | slow corner, mean 1.021 ns, 0.853 to 1.267 ns (ec_full, R12), mean 0.934 ns, 0.765 to 1.182 ns (ec_cut, R14); the twelve delay steps at the macro root end short of 0.8 | `make checks` clock report |
+| Macro clock advance | about 0.8 ns | slow corner, mean 1.021 ns, 0.853 to 1.267 ns (ec_full, R12), mean 0.934 ns, 0.765 to 1.182 ns (ec_cut, R14); with a delay chain per macro, 0.727 to 0.839 ns on placement estimates (ec_full, R15, clock tree stage) | `make checks` clock report; R15: the clock tree stage's log |
 | Static IR drop, power | 3% per rail | ec_full (R12): 0.154% VDD, 0.181% VSS; ec_cut (R14): 0.163% VDD, 0.153% VSS | `signoff` ir and power groups |
 | Scan | 8 chains, full scan | 8 chains of 813 to 815 flip-flops, shifted in simulation on R12's routed ec_full and R14's routed ec_cut | `make checks` scan-sim |
 | Routing, antennas, LVS | clean | ec_full (R12): pass; ec_cut (R14, four router iterations): 13,275 router-check violations, 4,456 shorts, 62 antenna nets, LVS 318 shorts | `signoff` routing, antenna and lvs groups |
@@ -81,40 +74,34 @@ while the function and size rows are of the changed RTL.
 
 ## Open items
 
-- Timing is not closed. R12's routed ec_full misses setup by 2.876 ns at
-  sign-off (584 endpoints) and R14's ec_cut by 2.223 ns (328 endpoints). On the
-  calibrated estimate after the repair on the final global routes, 764
-  endpoints of ec_full miss: the engine's input registers from lane 1's
-  estimate queue across the upper macro row (-2.001 ns, an o21ai_1 of the
-  read multiplexer driving 0.245 pF), the lane multipliers' first stage
-  (lane 0 -1.837 ns, lane 1 -1.503 ns; 32 cells, and its last gate drives a
-  long wire to the register), the step unit's pair registers (-0.975 ns),
-  u_err's address, the sequencer's data clock gate and the engine's
-  butterfly lines. The kit's o21ai, a22oi, a221oi and xnor2 come in one
-  size only, so such drivers need a buffer beside them. Records:
-  runs/r12_route_to_signoff.rst and runs/r14_calibrated_route.rst.
-- Both repairs at global route lose 0.1 to 0.5 ns in their own incremental
-  route after legalization (R14's ec_full: -1.459 ns repaired, -2.001 ns
-  after 9_repair's route).
-- The detailed route of the calibrated flow is slow: R14's ec_full started
-  at 54,039 violations (R12: 33,954) and had 725 left after 16 iterations in 4 h 18 min; ec_cut's
-  fell to 11,249 after six iterations of about 20 minutes each before that
-  run was stopped and routed again with four iterations.
+- Timing is not closed, and the changed RTL has no routed layout yet. Run
+  R15's ec_full reads -2.539 ns (TNS -119.6 ns) on calibrated global routes
+  after the repair on the final global routes. Its worst path runs from the
+  queue's read pointer through the read multiplexer to the engine's input
+  register, both now in the centre band, where a nor3_1 and a nor2_1 drive
+  long wires at 2.47 and 1.14 ns of slew, just under Liberty's 2.51 ns, so
+  repair leaves them. The flow SDC's 1.0 ns limit on signal slew is the
+  next change (trial E23). The last routed figures, R12's ec_full (-2.876
+  ns at sign-off) and R14's ec_cut (-2.223 ns), are of R10's netlist.
+- ec_cut of the changed RTL does not pass the route stage's global route
+  (trials E20 to E22): its centre band holds 0.880 of its free area with
+  the repair allowance, against 0.76 for R10's netlist, and the die is at
+  the specification's area ceiling of 2.852 mm2. A lower target density
+  (0.800, E22) placed better (-0.455 ns) but still overflowed after the
+  clock tree.
+- The detailed route is slow: R15's ec_full had 63,751 violations after its
+  first iteration at 10 threads (about 20 minutes), against a goal of
+  about 10,000, and R14's ec_full took 4 h 18 min for 16 iterations.
 - The repair on the routed layout (flow/tcl/eco.tcl) is off by default
-  (`ECO_REPAIR = 0`): on R12's ec_full it changed 2,556 nets, and their
-  detailed route started at 55,465 violations and did not end.
-- A head register for the lane queue (commit c2dab7f) was taken out again
-  (commit 93a9ec2): its netlist did not pass the route stage at 0.5 or 0.4
-  on Metal2 (trials E14, E15, GRT-0232 after lane 0's multiplier nets
-  detoured).
-- ec_cut's signed-off layout is routed in four iterations only: 13,275
-  router-check violations and 4,456 shorts (lvs: 318 shorted groups), 62
-  antenna nets and 2,276 DRC markers, mostly in the two lane bands, where
-  the lanes' multipliers and their repair buffers lie.
-- The macro clock advance is about 1.0 ns against the plan's 0.8 ns:
-  twelve delay steps at the macro root are not enough, and the rows
-  differ by up to 0.4 ns (R12's ec_full: mean 1.021 ns, lane 0's weights
-  1.14 ns, lane 1's 0.85 ns; R14's ec_cut: mean 0.934 ns).
+  (`ECO_REPAIR = 0`).
+- ec_cut's signed-off layout (R14) is routed in four iterations only:
+  13,275 router-check violations and 4,456 shorts (lvs: 318 shorted
+  groups), 62 antenna nets and 2,276 DRC markers.
+- The clock-pin slew fix (a leaf of its own for registers on branch nets)
+  and the macro advances per macro are measured on placement estimates
+  only (R15's clock tree stage); no sign-off run has read them.
+- Equivalence and gate simulation of the final netlist wait for a routed
+  layout of the changed RTL.
 - The size is 1.65 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group of the changed RTL (commit
   d78d820, as on 0851293), both in control logic: the clock-gate enable of
@@ -155,7 +142,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make cts`, `make route`, `make eco`, `make gds` | ec_full through the clock tree, the route stage and its repair on the final global routes, detailed route (with fill), repair on the extracted routed layout, and GDS; `route-cut`, `eco-cut` and `gds-cut` for ec_cut |
 | `make final` | both outlines to GDS, routed timing one mode and corner a session, and the routed pictures |
 | `make final ECO_REPAIR=1` | the same with the repair stage on the extracted routed layout, which is off by default (its reroute did not end on R12's ec_full) |
-| `make signoff` | `make final`, the own checks, then the sign-off command on both levels, each in build/signoff/LEVEL |
+| `make signoff` | `make final`, the own checks, the hand-off views, then the sign-off command on both levels, each in build/signoff/LEVEL; after an interruption it resumes with the first stage or level whose inputs changed or that had not finished (content keys, build/signoff/LEVEL.key) |
 | `make check-pins` | proves that W, E and S pins keep their positions and N pins their order |
 | `make handoff` | the hand-off views of both outlines in build/handoff (GDS, LEF abstract, netlists, SPEF and Liberty models at three corners, SDC), the pin proof on the abstracts and the clock report by corner (doc/integration.rst, section 8); `handoff-ec_full` and `handoff-ec_cut` for one outline |
 | `make handoff-update` | copies the abstracts and models into handoff/, which sign-off compares with the built views |
