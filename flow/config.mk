@@ -202,15 +202,31 @@ FILL_CELLS            := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Repair on the routed layout
 # ------------------------------------------------------------------------------
 
-# 1 repairs timing on the extracted routed layout and routes it again;
-# 0 passes the routed layout on unchanged. It is 0: on ec_full of run R12
-# this repair changed 2,556 nets, whose detailed route started at 55,465
-# violations and had 21,610 left after three iterations, so that the stage
-# did not end; the repair runs on the final global routes (9_repair) instead
+# 1 repairs the extracted routed layout and routes it again; 0 passes the
+# routed layout on unchanged. On ec_full of run R12 an unbounded repair
+# changed 2,556 nets, whose detailed route started at 55,465 violations
+# and did not end, so each kind of change below is bounded.
 ECO_REPAIR            := 0
-# The extraction is nominal; sign-off's slow corner takes about 11% more RC
-ECO_SETUP_MARGIN_NS   := 0.2
-ECO_HOLD_MARGIN_NS    := 0.05
+# Capacitance of each corner against the nominal extraction, as sign-off
+ECO_CAP_SCALE_SLOW    := 1.12
+ECO_CAP_SCALE_FAST    := 0.88
+# Electrical repair runs only where at most this many pins of a corner
+# are over a limit
+ECO_DESIGN_PINS       := 200
+ECO_DESIGN_MARGIN_PCT := 5
+# Setup: the worst endpoints, sizing before buffering, one cell an iteration
+ECO_SETUP_ENDPOINTS   := 50
+ECO_SETUP_CELLS       := 60
+ECO_SETUP_SEQUENCE    := sizeup,swap
+ECO_SETUP_MARGIN_NS   := 0.05
+# Hold: delay cells at the endpoints, smallest first
+ECO_HOLD_MARGIN_NS    := 0.03
+ECO_HOLD_ENDPOINTS    := 200
+ECO_HOLD_CELLS        := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+ECO_HOLD_SETUP_MARGIN_NS := 0.5
+# The stage stops before routing where the repair touched more nets
+ECO_MAX_NETS          := 800
+ECO_ACCESS_ROUNDS     := 2
 
 # ------------------------------------------------------------------------------
 # Layout stream-out

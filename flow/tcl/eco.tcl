@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : repair on extracted parasitics, then incremental route
+# eco.tcl : bounded repair on the routed layout, incremental route
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -16,24 +16,53 @@ if {!$::env(ECO_REPAIR)} {
     save_stage 11_eco
     exit
 }
+set start [clock seconds]
 set_dont_use [concat [env_list DONT_USE_CELLS] [env_list REPAIR_DONT_USE_CELLS]]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# The extraction is nominal, as the rules give one model; sign-off's slow
-# and fast corners take about 11% more and less, so the margins of this
-# stage are wider than those of the earlier ones
-foreach corner {slow fast} {
-    read_spef -corner $corner $::stage_dir/10_drt.spef
+# ------------------------------------------------------------------------------
+# Procedures
+# ------------------------------------------------------------------------------
+
+# Worst slack, total negative slack and failing endpoints of one corner
+proc corner_slack {corner side} {
+    set worst 0.0
+    set total 0.0
+    set count 0
+    foreach path_end [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        set slack [get_property $path_end slack]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+        incr count
+    }
+    return [format "%8.3f %10.3f %6d" $worst $total $count]
 }
-write_report eco_before.rpt [timing_summary]
 
-# ------------------------------------------------------------------------------
-# Pins of every net before the repair
-# ------------------------------------------------------------------------------
+proc limit_violations {corner check} {
+    sta::redirect_string_begin
+    report_check_types -scenes $corner -violators -no_line_splits -$check
+    return [regexp -all -line {VIOLATED\)?\s*$} [sta::redirect_string_end]]
+}
 
+proc eco_figures {} {
+    set lines [list [format "%-22s %8s %10s %6s" check wns tns count]]
+    foreach {name corner side} {setup_slow slow max hold_fast fast min hold_slow slow min} {
+        lappend lines [format "%-22s %s" $name [corner_slack $corner $side]]
+    }
+    foreach corner {slow fast} {
+        foreach check {max_slew max_capacitance max_fanout} {
+            lappend lines [format "%-22s %26d" ${check}_$corner [limit_violations $corner $check]]
+        }
+    }
+    return [join $lines \n]
+}
+
+# Pins of every signal net, with the master, place and orientation of
+# each instance on it
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -49,15 +78,53 @@ proc net_pins {} {
     return $pins
 }
 
+proc changed_instances {masters} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $masters $inst] || [dict get $masters $inst] ne [[$inst getMaster] getName]} {
+            incr changed
+        }
+    }
+    return $changed
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics of each corner
+# ------------------------------------------------------------------------------
+
+# The rules give one nominal model. Sign-off scales its capacitance by 1.12
+# at the slow corner and 0.88 at the fast one, which the SPEF's unit of
+# capacitance carries here too. With no estimate set, the resizer times
+# the nets it makes without wire (EST-0027), since an estimate made
+# before read_spef stops it with EST-0104 (inconsistent parasitics state).
+set file [open $::stage_dir/10_drt.spef]
+set nominal [read $file]
+close $file
+foreach corner {slow fast} {
+    set scale $::env(ECO_CAP_SCALE_[string toupper $corner])
+    if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" text]} {
+        flow_fail "10_drt.spef gives no capacitance unit of 1 PF"
+    }
+    set file [open $::stage_dir/11_eco_$corner.spef w]
+    puts -nonewline $file $text
+    close $file
+    read_spef -corner $corner $::stage_dir/11_eco_$corner.spef
+}
+unset nominal text
+
+set figures_before [eco_figures]
+write_report eco_before.rpt "$figures_before\n\n[timing_summary]"
+set antennas_before [antenna_violations eco_antenna_before.rpt]
+
+# ------------------------------------------------------------------------------
+# Layout before the repair
+# ------------------------------------------------------------------------------
+
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters $inst [[$inst getMaster] getName]
 }
 set before [net_pins]
-
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
 
 remove_fillers
 
@@ -78,12 +145,99 @@ puts "Non-default rules taken off: $ndr_nets nets"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_layer_adjustments
 global_route -start_incremental
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH_UM) \
-    -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
-# No buffer is removed inside incremental routing (GRT-0228, run R8)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -skip_pin_swap -skip_buffer_removal \
-    -sequence sizeup,swap,clone,buffer
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS)
+
+# ------------------------------------------------------------------------------
+# Slew, capacitance and fanout
+# ------------------------------------------------------------------------------
+
+# No wire-length limit: the routed wires are what they are, and in run R12
+# the limit alone buffered 75 nets that met every check
+set design_nets 0
+foreach corner {slow fast} {
+    foreach check {max_slew max_capacitance max_fanout} {
+        set design_nets [expr {max($design_nets, [limit_violations $corner $check])}]
+    }
+}
+if {$design_nets > $::env(ECO_DESIGN_PINS)} {
+    puts "Electrical repair skipped: $design_nets pins over a limit, more than ECO_DESIGN_PINS"
+} else {
+    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT)
+}
+set design_cells [changed_instances $masters]
+
+# ------------------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------------------
+
+# The worst ECO_SETUP_ENDPOINTS endpoints, sizing first; each iteration
+# changes at most one cell, so that ECO_SETUP_CELLS bounds the cells touched
+set setup_endpoints [sta::endpoint_violation_count max]
+if {$setup_endpoints > 0} {
+    set percent [expr {min(100.0, 100.0 * $::env(ECO_SETUP_ENDPOINTS) / $setup_endpoints)}]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -sequence $::env(ECO_SETUP_SEQUENCE) \
+        -repair_tns $percent -max_iterations $::env(ECO_SETUP_CELLS) -max_repairs_per_pass 1 \
+        -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+}
+set setup_cells [expr {[changed_instances $masters] - $design_cells}]
+
+# ------------------------------------------------------------------------------
+# Hold, a delay cell before each failing endpoint
+# ------------------------------------------------------------------------------
+
+# Each endpoint that misses the margin at either corner gets the smallest
+# cell of ECO_HOLD_CELLS that mends it, placed at its own instance. An
+# endpoint with less setup slack than ECO_HOLD_SETUP_MARGIN_NS gets none,
+# and a larger cell is taken only while that margin holds. No buffer is
+# removed again, because removal inside the incremental route stops it
+# (GRT-0228, run R8).
+set hold_margin $::env(ECO_HOLD_MARGIN_NS)
+set setup_floor $::env(ECO_HOLD_SETUP_MARGIN_NS)
+set hold_cells [env_list ECO_HOLD_CELLS]
+set hold_buffers 0
+set hold_left 0
+set hold_setup_short 0
+# Path ends go stale once the netlist changes, so their pins are taken first
+set pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack \
+                      -group_path_count $::env(ECO_HOLD_ENDPOINTS) -endpoint_path_count 1] {
+    lappend pins [get_property $path_end endpoint]
+}
+foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {$slack >= $hold_margin} continue
+    if {[get_property $pin is_port] || [get_property $pin slack_max] < $setup_floor} {
+        puts "Hold at [get_full_name $pin] left: slack [format %.3f $slack]"
+        incr hold_left
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    set buffer [get_full_name [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
+        -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+        -buffer_name eco_hold -net_name eco_hold_net]]
+    incr hold_buffers
+    set chosen [lindex $hold_cells 0]
+    foreach cell [lrange $hold_cells 1 end] {
+        if {[get_property $pin slack_min] >= $hold_margin} break
+        replace_cell $buffer $cell
+        if {[get_property $pin slack_max] < $setup_floor} {
+            replace_cell $buffer $chosen
+            break
+        }
+        set chosen $cell
+    }
+    if {[get_property $pin slack_max] < $setup_floor} {
+        incr hold_setup_short
+    }
+    if {[get_property $pin slack_min] < $hold_margin} {
+        incr hold_left
+    }
+}
+puts "Hold: $hold_buffers delay cells, $hold_left endpoints under the margin, $hold_setup_short short of setup margin"
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
 
 # Only new and resized cells move, so that the other nets keep their wires
 set locked {}
@@ -101,18 +255,28 @@ foreach inst $locked {
 if {[catch {check_placement -verbose} message]} {
     flow_fail "placement after the routed repair is not legal: $message"
 }
+set figures_repaired [eco_figures]
+write_report eco_repaired.rpt $figures_repaired
 
-set changed 0
+# ------------------------------------------------------------------------------
+# Incremental global route
+# ------------------------------------------------------------------------------
+
+set touched {}
 dict for {name pins} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
+    lappend touched [$block findNet $name]
+}
+puts "Nets to route again: [llength $touched]"
+if {[llength $touched] > $::env(ECO_MAX_NETS)} {
+    flow_fail "the repair touched [llength $touched] nets, more than ECO_MAX_NETS ($::env(ECO_MAX_NETS))"
+}
+foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    incr changed
 }
-puts "Nets to route again: $changed"
 global_route -end_incremental -congestion_report_file $::reports/eco_congestion.rpt
 
 # ------------------------------------------------------------------------------
@@ -125,16 +289,65 @@ if {[catch {check_placement -verbose} message]} {
     flow_fail "placement with fill after the routed repair is not legal: $message"
 }
 set_thread_count $::env(DRT_THREADS)
-lassign [route_with_antennas eco] round violations antennas
+
+# The router can stop in pin access with DRT-1231 on a pin of a net that
+# the repair did not touch. That net's wires are taken out too and the
+# route runs again, up to ECO_ACCESS_ROUNDS times.
+# route_once keeps the router's text in a tee, which the error leaves open
+set access_round 0
+while {[catch {route_with_antennas eco} result]} {
+    if {[catch {utl::teeStringEnd} text]} {
+        set text ""
+    }
+    set access_nets {}
+    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $text] {
+        foreach token [regexp -all -inline {\S+/\S+} $line] {
+            set slash [string last / $token]
+            set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string trimright [string range $token [expr {$slash + 1}] end] ".,;:()"]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend access_nets [$iterm getNet]
+            }
+        }
+    }
+    if {![llength $access_nets] || $access_round >= $::env(ECO_ACCESS_ROUNDS)} {
+        flow_fail "detailed route after the routed repair: $result"
+    }
+    incr access_round
+    set access_nets [lsort -unique $access_nets]
+    puts "DRT-1231 on [llength $access_nets] nets: their wires are taken out and the route runs again"
+    foreach net $access_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+lassign $result round violations antennas
 
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
 write_report eco.rpt [join [list \
-    "nets_rerouted       $changed" \
+    "before the repair, on the extraction of 10_drt scaled for each corner" \
+    $figures_before \
+    [format "%-22s %26d" antenna_nets $antennas_before] \
+    "" \
+    "after the repair and legalization, before routing" \
+    $figures_repaired \
+    "" \
+    "cells_electrical    $design_cells" \
+    "cells_setup         $setup_cells" \
+    "hold_delay_cells    $hold_buffers" \
+    "hold_endpoints_left $hold_left" \
+    "hold_setup_short    $hold_setup_short" \
+    "nets_rerouted       [llength $touched]" \
+    "access_rounds       $access_round" \
     "routing_rounds      $round" \
     "drc_violations      $violations" \
-    "antenna_nets        $antennas"] \n]
+    "antenna_nets        $antennas" \
+    "minutes             [expr {([clock seconds] - $start) / 60}]"] \n]
 
 save_stage 11_eco
