@@ -214,18 +214,23 @@ ECO_CAP_SCALE_FAST    := 0.88
 # are over a limit
 ECO_DESIGN_PINS       := 200
 ECO_DESIGN_MARGIN_PCT := 5
-# Setup: the worst endpoints, sizing before buffering, one cell an iteration
-ECO_SETUP_ENDPOINTS   := 50
-ECO_SETUP_CELLS       := 60
+# Setup: the worst endpoints, sizing before buffering, one cell an
+# iteration. On R12's ec_full 16 cells gained as much as 45 (trials E25, E26).
+ECO_SETUP_ENDPOINTS   := 20
+ECO_SETUP_CELLS       := 20
 ECO_SETUP_SEQUENCE    := sizeup,swap
 ECO_SETUP_MARGIN_NS   := 0.05
-# Hold: delay cells at the endpoints, smallest first
-ECO_HOLD_MARGIN_NS    := 0.03
+# Hold: delay cells at the endpoints, smallest first. The corners' scaled
+# extraction reads exactly as sign-off's, so the margin only covers the
+# reroute; on R12's ec_full 0.01 ns takes 77 endpoints and 0.03 ns 153.
+ECO_HOLD_MARGIN_NS    := 0.01
 ECO_HOLD_ENDPOINTS    := 200
 ECO_HOLD_CELLS        := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 ECO_HOLD_SETUP_MARGIN_NS := 0.5
-# The stage stops before routing where the repair touched more nets
-ECO_MAX_NETS          := 800
+# The stage stops before routing where the repair touched more nets: 222
+# nets routed clean in 6 iterations (trial E26), 437 still held 31
+# violations after 19 iterations and 95 minutes (trial E25)
+ECO_MAX_NETS          := 300
 ECO_ACCESS_ROUNDS     := 2
 
 # ------------------------------------------------------------------------------
