@@ -214,8 +214,8 @@ ECO_CAP_SCALE_FAST    := 0.88
 # are over a limit
 ECO_DESIGN_PINS       := 200
 ECO_DESIGN_MARGIN_PCT := 5
-# Setup: the worst endpoints, sizing before buffering, one cell an
-# iteration. On R12's ec_full 16 cells gained as much as 45 (trials E25, E26).
+# Setup: the worst endpoints, sizing before buffering, one change a
+# pass. On R12's ec_full 16 cells gained as much as 45 (trials E25, E26).
 ECO_SETUP_ENDPOINTS   := 20
 ECO_SETUP_CELLS       := 20
 ECO_SETUP_SEQUENCE    := sizeup,swap

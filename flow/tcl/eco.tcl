@@ -152,14 +152,14 @@ global_route -start_incremental
 
 # No wire-length limit: the routed wires are what they are, and in run R12
 # the limit alone buffered 75 nets that met every check
-set design_nets 0
+set design_pins 0
 foreach corner {slow fast} {
     foreach check {max_slew max_capacitance max_fanout} {
-        set design_nets [expr {max($design_nets, [limit_violations $corner $check])}]
+        set design_pins [expr {max($design_pins, [limit_violations $corner $check])}]
     }
 }
-if {$design_nets > $::env(ECO_DESIGN_PINS)} {
-    puts "Electrical repair skipped: $design_nets pins over a limit, more than ECO_DESIGN_PINS"
+if {$design_pins > $::env(ECO_DESIGN_PINS)} {
+    puts "Electrical repair skipped: $design_pins pins over a limit, more than ECO_DESIGN_PINS"
 } else {
     repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT)
 }
@@ -169,8 +169,9 @@ set design_cells [changed_instances $masters]
 # Setup
 # ------------------------------------------------------------------------------
 
-# The worst ECO_SETUP_ENDPOINTS endpoints, sizing first; each iteration
-# changes at most one cell, so that ECO_SETUP_CELLS bounds the cells touched
+# The worst ECO_SETUP_ENDPOINTS endpoints, sizing first, one change a pass.
+# ECO_SETUP_CELLS caps the resizer's iterations, not its changes: at 60 it
+# resized 45 cells on R12's ec_full, and at 20 it resized 16.
 set setup_endpoints [sta::endpoint_violation_count max]
 if {$setup_endpoints > 0} {
     set percent [expr {min(100.0, 100.0 * $::env(ECO_SETUP_ENDPOINTS) / $setup_endpoints)}]
