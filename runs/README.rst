@@ -69,6 +69,8 @@ R14  39097a4         sign-off cut  -2.223    -174.5     -0.039   0         2,276
 E16  trial           placement     -0.855    -7.4       not run  n/a       n/a    n/a
 E16  trial           clock tree    -0.832    -12.7      +0.030   n/a       n/a    n/a
 E16  trial           route stage   -2.106    -239.8     +0.037   0         n/a    n/a
+E25  trial           repair stage  stopped   stopped    n/a      n/a       31     n/a
+E26  trial           repair stage  -2.704    -313.8     +0.003   n/a       0      1,095,829
 ===  ==============  ============  ========  =========  =======  ========  =====  ==========
 
 2. Records
@@ -118,3 +120,9 @@ The records are in the files beside this one:
   the calibrated route stage, ec_cut routed in four iterations and signed
   off, and trial E16 (timing-driven placement). Run R13 (the flow before
   the calibration, on ec_cut) is in the record only.
+* e25_eco_stage.rst, the repair on the routed layout bounded by kind
+  (flow/tcl/eco.tcl), on R12's routed ec_full: trial E25 with the first
+  bounds (437 nets routed again, stopped in its twentieth router iteration
+  with 31 violations; its DRC column is the router's count) and trial E26
+  with the committed bounds (222 nets, routed clean). E26's row gives
+  sign-off's func-mode slack and the worst hold of all corners.

@@ -95,8 +95,12 @@ the two RTL changes that the timing reports call for are listed there.
   fell to 11,249 after six iterations of about 20 minutes each before that
   run was stopped and routed again with four iterations.
 - The repair on the routed layout (flow/tcl/eco.tcl) is off by default
-  (`ECO_REPAIR = 0`): on R12's ec_full it changed 2,556 nets, and their
-  detailed route started at 55,465 violations and did not end.
+  (`ECO_REPAIR = 0`). Each kind of change is now bounded, and on R12's
+  ec_full it routed 222 nets clean in 40 minutes, closed hold, and took
+  setup to -2.704 ns on 568 endpoints and the slow slew misses to 50 pins
+  at sign-off, with DRC, LVS and equivalence passing (trial E26). Its
+  worst slew pin got worse (4.173 against 4.093 ns), and it has not run on
+  the current route stage (runs/e25_eco_stage.rst).
 - A head register for the lane queue (commit c2dab7f) was taken out again
   (commit 93a9ec2): its netlist did not pass the route stage at 0.5 or 0.4
   on Metal2 (trials E14, E15, GRT-0232 after lane 0's multiplier nets
@@ -151,7 +155,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make place-cut` | the same for ec_cut |
 | `make cts`, `make route`, `make eco`, `make gds` | ec_full through the clock tree, the route stage and its repair on the final global routes, detailed route (with fill), repair on the extracted routed layout, and GDS; `route-cut`, `eco-cut` and `gds-cut` for ec_cut |
 | `make final` | both outlines to GDS, routed timing one mode and corner a session, and the routed pictures |
-| `make final ECO_REPAIR=1` | the same with the repair stage on the extracted routed layout, which is off by default (its reroute did not end on R12's ec_full) |
+| `make final ECO_REPAIR=1` | the same with the repair stage on the extracted routed layout, which is off by default (runs/e25_eco_stage.rst) |
 | `make signoff` | `make final`, the own checks, then the sign-off command on both levels, each in build/signoff/LEVEL |
 | `make check-pins` | proves that W, E and S pins keep their positions and N pins their order |
 | `make checks` | the project's own checks: scan shift simulation of both outlines, four-state reset simulation, utilization by outline, pin proof, clock report, targets the sign-off command does not measure (doc/checks.rst) |
