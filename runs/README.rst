@@ -11,7 +11,10 @@ SDC (constraints/flow.sdc) after placement or global route, not from sign-off.
 Run R6 gives functional-mode slack (constraints/func.sdc) instead.
 From run R14 on, route-stage rows give slack after the repair on the final
 global routes, on capacitances calibrated to the extraction, and the
-sign-off cut row is ec_cut's. Overflow is the global router's total. Area is the standard-cell area that the
+sign-off cut row is ec_cut's. From R15 on, placement and clock tree rows
+are on calibrated wires too. The rows of trials E17, E19 and E20 are
+ec_cut's, E18's are ec_full's (its ec_cut is in the record), and E17 to
+E19 are on R10's netlist. Overflow is the global router's total. Area is the standard-cell area that the
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
 
@@ -69,6 +72,19 @@ R14  39097a4         sign-off cut  -2.223    -174.5     -0.039   0         2,276
 E16  trial           placement     -0.855    -7.4       not run  n/a       n/a    n/a
 E16  trial           clock tree    -0.832    -12.7      +0.030   n/a       n/a    n/a
 E16  trial           route stage   -2.106    -239.8     +0.037   0         n/a    n/a
+E17  trial           placement     -4.061    -708.7     not run  n/a       n/a    n/a
+E17  trial           global route  -22.086   -1,683.6   not run  7,581     n/a    n/a
+E18  trial           placement     -2.951    -611.4     not run  n/a       n/a    n/a
+E18  trial           global route  -13.281   -572.4     not run  3         n/a    n/a
+E19  trial           placement     -1.302    -51.5      not run  n/a       n/a    n/a
+E19  trial           global route  -1.430    -21.2      not run  0         n/a    n/a
+E20  trial           placement     -1.435    -81.8      not run  n/a       n/a    n/a
+E20  trial           global route  -2.432    -37.9      not run  0         n/a    n/a
+E20  trial           clock tree    -2.033    -225.3     +0.020   n/a       n/a    n/a
+E20  trial           route stage   failed    failed     n/a      1,050     n/a    n/a
+R15  eecff3b         placement     -1.210    -12.6      not run  n/a       n/a    1,135,502
+R15  eecff3b         clock tree    -1.466    -17.6      +0.020   n/a       n/a    n/a
+R15  eecff3b         route stage   -2.539    -119.6     +0.014   0         n/a    n/a
 E25  trial           repair stage  stopped   stopped    n/a      n/a       31     n/a
 E26  trial           repair stage  -2.704    -313.8     +0.003   n/a       0      1,095,829
 ===  ==============  ============  ========  =========  =======  ========  =====  ==========
@@ -126,3 +142,9 @@ The records are in the files beside this one:
   with 31 violations; its DRC column is the router's count) and trial E26
   with the committed bounds (222 nets, routed clean). E26's row gives
   sign-off's func-mode slack and the worst hold of all corners.
+* r15_density_budget.rst, the changed RTL with registered band crossings,
+  placement on calibrated wires, the floorplan's density budget, the
+  macro clock advance set per macro, trials E17 (each lane's memories in
+  its edge row), E18 and E19 (the rows of R14 at the budget's density and
+  at 0.70), E20 (the changed RTL before its last change, on ec_cut) and
+  the ec_cut trials of R15 at a narrower lane band and a lower density.

@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 R15. Registered band crossings, density budget and calibrated placement
-=====================================================================
+=======================================================================
 
 1. Changes
 ==========
@@ -111,3 +111,80 @@ A global route of the clock tree database with five iterations
 channel beside u_echo and the lane bands in front of the weight memories
 over 85% of their capacity, with 7.45 m of wire against 6.00 m before the
 tree.
+
+4. Run R15, ec_full
+===================
+
+Run R15 is the flow of commit eecff3b on the netlist of commit 0851293
+(57,781 logic cells, 8,053 flip-flops), at 4 threads to the route stage.
+Placement took one target density of 0.930 for both outlines (ec_cut's
+centre band, 0.880 with the allowance), and ec_full's bands came to 0.597
+(south), 0.612 (centre) and 0.576 (north) by the budget. The placed layout
+holds 1,135,502 um2 of standard cells, 46.4% of the free core area, and
+the 8 scan chains hold 1,006 or 1,007 flip-flops each.
+
+======================  ========  =========  ======  ========  ============
+Stage                   WNS (ns)  TNS (ns)   Hold    Overflow  Wire (m)
+======================  ========  =========  ======  ========  ============
+placement               -1.210    -12.6      n/a     n/a       n/a
+clock tree              -1.466    -17.6      +0.020  n/a       n/a
+route stage, repaired   -1.097    -79.1      +0.024  0         6.46
+after 9_repair          -2.539    -119.6     +0.014  0         n/a
+======================  ========  =========  ======  ========  ============
+
+Slack is from the flow's SDC on calibrated wires (placement and clock
+tree) and calibrated global routes (route stage). The macro advances at
+the slow corner came to 0.727 to 0.839 ns. The worst path after 9_repair
+runs from u_queue0.read_pointer[0] through the queue's read multiplexer
+to u_fft.input_re[0], both in the centre band::
+
+    0.452  4.750 v u_queue0.read_pointer[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+    0.549  7.735 v _059315_/Y (sg13g2_nor2_1)
+    2.068  9.803 ^ _059316_/Y (sg13g2_nor3_1)       0.128 pF, slew 2.469
+    1.705 11.508 v _059317_/Y (sg13g2_nor2_1)       0.119 pF, slew 1.140
+    0.218 13.146 v _059354_/X (sg13g2_mux2_1)
+           3.814  clock network delay at the capture register (launch 4.298)
+
+Two single-size gates of the select drive long wires at a slew just under
+Liberty's limit of 2.51 ns, which repair does not treat as a violation.
+The next run holds signal slew to 1.0 ns in the flow's SDC (trial E23).
+
+The detailed route ran at 10 threads, outside make, because the keys of the
+earlier stages hold the thread count and a check run at one thread had
+rewritten them. Its first iteration took about 20 minutes and left 63,751
+violations (R14's ec_full: 54,039, R12's: 33,954). It was stopped in its
+second iteration at 56,837, since at that rate it could not end within the
+session, and no layout of this run was extracted.
+
+5. ec_cut on the changed RTL
+============================
+
+ec_cut did not pass the route stage's global route in any of three
+trials. E20 (0.931, the netlist of commit bf1d32a) stopped with 1,050
+overflows after 50 extra iterations. R15's ec_cut was tried twice on the
+netlist of commit 0851293:
+
+=====  ==============================  ========  =========  ===========  ==========================
+Trial  Change                          Placed    Tree       Tree hold    Route stage
+=====  ==============================  ========  =========  ===========  ==========================
+E21    lane bands of 75 um, 0.872      -0.990    -1.313     -0.002       overflow left after 96
+                                                                         extra iterations, stopped
+E22    target 0.800                    -0.455    -1.087     +0.010       overflow left after 134
+                                                                         extra iterations, stopped
+=====  ==============================  ========  =========  ===========  ==========================
+
+The global router disabled the non-default rule of one clock net after each
+round of 50 extra iterations and started again. E22's lower target placed
+best, which shows that ec_cut's centre band does not gain from the tighter
+packing that ec_full needs. The changed RTL adds about 115,000 um2 to the
+placed cells (scan included), and ec_cut's die is already at 2.849 mm2
+against the specification's 2.852 mm2 ceiling, so the centre band holds
+0.880 of its free area with the allowance, against 0.76 for R10's netlist.
+
+6. Not run
+==========
+
+No layout of the changed RTL reached extraction or a sign-off run, so the
+equivalence group, the final netlist's gate simulation and every layout
+figure of the sign-off command stay those of runs R12 and R14 (R10's
+netlist) in README.md and signoff/pending.

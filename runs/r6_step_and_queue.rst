@@ -1,6 +1,6 @@
-===========================================
+=============================================
 R6. Step unit and lane queue, trial placement
-===========================================
+=============================================
 
 1. Run
 ======

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 R7. Mapping without wire load, and setup repair rounds
-=====================================================
+======================================================
 
 1. Runs
 =======

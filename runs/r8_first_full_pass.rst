@@ -1,6 +1,6 @@
-==============================================
+======================================================
 R8. First full pass to GDS and sign-off, both outlines
-==============================================
+======================================================
 
 1. Run
 ======
@@ -22,21 +22,21 @@ same for ec_cut).
 
 Slack from the flow's SDC, slow corner; placement with ideal clocks.
 
-==========================  ================  ================
-Figure                      ec_full           ec_cut
-==========================  ================  ================
-Logic cells, flip-flops     56,003, 6,510     same netlist
-Die                         2,326.56 x        2,326.56 x
-                            1,277.64 um       1,122.66 um
-Placement WNS, TNS          -0.183, -53.4 ns  -0.458, -753.1 ns
-Placement, func.sdc         -0.179, -3.9 ns   -0.412, -21.9 ns
-Clock tree WNS, TNS         -0.500, -1,037.7  -0.822, -1,820.5
-Global route, before repair -3.355, -1,893.4  -5.867, -2,710.6
-Global route, after repair  -1.803, -1,080.6  -2.238, -984.0
-Global-route overflow       0                 4
-Detailed route              0 violations,     0 violations,
-                            0 antenna nets    0 antenna nets
-==========================  ================  ================
+============================  ================  ================
+Figure                        ec_full           ec_cut
+============================  ================  ================
+Logic cells, flip-flops       56,003, 6,510     same netlist
+Die                           2,326.56 x        2,326.56 x
+                              1,277.64 um       1,122.66 um
+Placement WNS, TNS            -0.183, -53.4 ns  -0.458, -753.1 ns
+Placement, func.sdc           -0.179, -3.9 ns   -0.412, -21.9 ns
+Clock tree WNS, TNS           -0.500, -1,037.7  -0.822, -1,820.5
+Global route, before repair   -3.355, -1,893.4  -5.867, -2,710.6
+Global route, after repair    -1.803, -1,080.6  -2.238, -984.0
+Global-route overflow         0                 4
+Detailed route                0 violations,     0 violations,
+                              0 antenna nets    0 antenna nets
+============================  ================  ================
 
 Clock tree of ec_full at the slow corner, func mode (``make clock-report`` on
 8_cts.odb): register insertion delay 2.965 to 3.435 ns (median 3.176), skew
