@@ -144,7 +144,7 @@ set macro_ties [share_macro_ties]
 # band of ec_cut sets it, and ec_full packs each unit alike, leaving its
 # larger free area to the routes. A lower target in ec_full alone spread
 # each unit over its band, and placed timing on calibrated wires suffered
-# (trial A2: -2.951 ns at 0.596 against -1.718 ns for ec_cut at 0.810, on
+# (trial E18: -2.951 ns at 0.596 against -1.718 ns for ec_cut at 0.810, on
 # one netlist). Padding reserves the allowance beside each cell for the
 # repair buffers and resized cells that come later; it is taken off again
 # before legalization.
