@@ -85,6 +85,11 @@ E20  trial           route stage   failed    failed     n/a      1,050     n/a  
 R15  eecff3b         placement     -1.210    -12.6      not run  n/a       n/a    1,135,502
 R15  eecff3b         clock tree    -1.466    -17.6      +0.020   n/a       n/a    n/a
 R15  eecff3b         route stage   -2.539    -119.6     +0.014   0         n/a    n/a
+E23  trial           placement     -0.691    -6.0       not run  n/a       n/a    n/a
+E23  trial           clock tree    -1.121    -11.9      +0.020   n/a       n/a    n/a
+E23  trial           route stage   -3.576    -152.1     +0.009   0         n/a    n/a
+E24  trial           placement     -0.314    -1.8       not run  n/a       n/a    n/a
+E24  trial           clock tree    -0.782    -18.1      +0.023   n/a       n/a    n/a
 E25  trial           repair stage  stopped   stopped    n/a      n/a       31     n/a
 E26  trial           repair stage  -2.704    -313.8     +0.003   n/a       0      1,095,829
 ===  ==============  ============  ========  =========  =======  ========  =====  ==========
@@ -147,4 +152,6 @@ The records are in the files beside this one:
   macro clock advance set per macro, trials E17 (each lane's memories in
   its edge row), E18 and E19 (the rows of R14 at the budget's density and
   at 0.70), E20 (the changed RTL before its last change, on ec_cut) and
-  the ec_cut trials of R15 at a narrower lane band and a lower density.
+  the ec_cut trials of R15 at a narrower lane band and a lower density
+  (E21, E22, in the record only), and trials E23 and E24 (a 1.0 ns slew
+  limit in the flow's SDC, at 0.930 and at 0.750).

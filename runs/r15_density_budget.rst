@@ -181,7 +181,33 @@ placed cells (scan included), and ec_cut's die is already at 2.849 mm2
 against the specification's 2.852 mm2 ceiling, so the centre band holds
 0.880 of its free area with the allowance, against 0.76 for R10's netlist.
 
-6. Not run
+6. Slew limit in the flow's SDC
+===============================
+
+Two trials on R15's netlist and flow tested the change that the worst path
+of section 4 calls for, a limit of 1.0 ns on signal slew in
+constraints/flow.sdc (``set_max_transition 1.0 [current_design]``), which
+repair then works to:
+
+=====  =======  ==========  ==========  ==============  ===========================
+Trial  Density  Placed      Tree        Route stage     Global route
+=====  =======  ==========  ==========  ==============  ===========================
+R15    0.930    -1.210      -1.466      -1.097          0 overflow, 30.7% usage
+E23    0.930    -0.691      -1.121      -3.576          0 overflow, 31.9% usage
+E24    0.750    -0.314      -0.782      not reached     extra iterations for
+                                                        overflow when stopped
+=====  =======  ==========  ==========  ==============  ===========================
+
+Slack is WNS in ns after each stage's repair, with TNS of -12.6, -17.6 and
+-79.1 ns for R15, -6.0, -11.9 and -152.1 ns for E23, and -1.8 and -18.1 ns
+for E24. The limit helped placement and the clock tree at either density,
+but E23's route stage ended at -3.576 ns on a register of lane 0's product
+(u_lane0.u_cmul.g_split.partial_im), worse than R15's, and E24's lower
+target placed best but needed extra global-route iterations after the
+clock tree, where R15's routed at once. Neither change was taken into the
+committed flow; the route-stage result of E23 was not traced further.
+
+7. Not run
 ==========
 
 No layout of the changed RTL reached extraction or a sign-off run, so the

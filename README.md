@@ -80,8 +80,9 @@ own (doc/plan.rst, sections 8.2 and 8.5; runs/r15_density_budget.rst).
   queue's read pointer through the read multiplexer to the engine's input
   register, both now in the centre band, where a nor3_1 and a nor2_1 drive
   long wires at 2.47 and 1.14 ns of slew, just under Liberty's 2.51 ns, so
-  repair leaves them. The flow SDC's 1.0 ns limit on signal slew is the
-  next change (trial E23). The last routed figures, R12's ec_full (-2.876
+  repair leaves them. A 1.0 ns limit on signal slew in the flow's SDC
+  helped placement and the clock tree but not the route stage (trials E23
+  and E24), and is not committed. The last routed figures, R12's ec_full (-2.876
   ns at sign-off) and R14's ec_cut (-2.223 ns), are of R10's netlist.
 - ec_cut of the changed RTL does not pass the route stage's global route
   (trials E20 to E22): its centre band holds 0.880 of its free area with
