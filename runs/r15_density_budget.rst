@@ -194,8 +194,8 @@ Trial  Density  Placed      Tree        Route stage     Global route
 =====  =======  ==========  ==========  ==============  ===========================
 R15    0.930    -1.210      -1.466      -1.097          0 overflow, 30.7% usage
 E23    0.930    -0.691      -1.121      -3.576          0 overflow, 31.9% usage
-E24    0.750    -0.314      -0.782      not reached     extra iterations for
-                                                        overflow when stopped
+E24    0.750    -0.314      -0.782      not reached     overflow left after 84
+                                                        extra iterations, stopped
 =====  =======  ==========  ==========  ==============  ===========================
 
 Slack is WNS in ns after each stage's repair, with TNS of -12.6, -17.6 and
