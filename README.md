@@ -14,8 +14,10 @@ The picture shows `ec_full` as routed in run R12 (flow of commit f724060,
 `make final ECO_REPAIR=0`): Metal2 blue, Metal3 green, Metal4 orange, Metal5 red,
 TopMetal1 supply straps grey, macros dark green. Lane 0's weight memories lie at the south edge and lane 1's
 below the cut line at the north, the ring, echo, error and state memories
-bound the center band, and each band holds its own units. The strip above
-the cut line is empty in the full outline. The placed picture of the same
+bound the center band, and each band holds its own units. In R12 the strip
+above the cut line was empty in the full outline; the committed floorplan
+puts lane 1's edge row at the full outline's own north edge and gives that
+strip to the centre band (doc/plan.rst, section 8.2). The placed picture of the same
 floorplan is doc/images/ec_full_placed.png (trial E10, `make image`), and
 the routed ec_cut of run R14 (routed in four router iterations, flow of
 commit 39097a4) doc/images/ec_cut_routed.png.
