@@ -134,7 +134,15 @@ WIRE_CAP_SCALE_SLOW   := 1.40
 WIRE_CAP_SCALE_FAST   := 1.10
 GPL_TIMING_DRIVEN     := 0
 GPL_ROUTABILITY_DRIVEN := 1
+# 1 takes the placer's congestion from the global router instead of its
+# own estimate. On the placed cells before repair the router found at most
+# 1.04 of capacity, so the placer inflated under 1% of the cells, and
+# placement slack came out 1.0 ns worse (trial E28 against E27)
+GPL_ROUTABILITY_USE_GRT := 0
 TIE_SEPARATION_UM     := 5
+# Pins of one register that share a tie cell (floorplan.tcl), at most
+# Liberty's fanout limit of 8
+TIE_SHARE             := 8
 MAX_WIRE_LENGTH_UM    := 500
 REPAIR_MARGIN_PCT     := 10
 

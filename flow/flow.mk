@@ -142,7 +142,7 @@ floorplan: $(foreach o,$(OUTLINES),$(BUILD)/$(o)/5_pdn.odb)
 # ------------------------------------------------------------------------------
 
 $(BUILD)/%/6_place.key: $(BUILD)/%/5_pdn.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/place.tcl $(TCL)/outline.tcl $(TCL)/fences.tcl $(TCL)/scan_stitch.tcl $(FLOW_SDC) constraints/func.sdc,$(PLACE_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/place.tcl $(TCL)/outline.tcl $(TCL)/fences.tcl $(TCL)/scan_stitch.tcl $(TCL)/route_common.tcl $(FLOW_SDC) constraints/func.sdc,$(PLACE_VARIABLES) $(filter GRT_ADJUST_% MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(FLOW_VARIABLES)))
 
 $(BUILD)/%/6_place.odb: $(BUILD)/%/6_place.key $(BUILD)/%/5_pdn.odb
 	$(call openroad,$*,$(TCL)/place.tcl,6_place)

@@ -45,6 +45,84 @@ foreach setting {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
 }
 
 # ------------------------------------------------------------------------------
+# Tie cells shared by the bits of a register
+# ------------------------------------------------------------------------------
+
+# Every flip-flop of the kit has a reset pin, so each register without a
+# reset holds its RESET_B high through a tie cell of its own: 7,870 tie
+# cells on standard-cell pins in run R15, some 57,000 um2 and as many
+# two-pin nets. The bits of one register are placed together, so up to
+# TIE_SHARE pins of one register, in order of their bit, share one tie
+# cell. Macro pins and ports keep a tie cell each (the placement stage
+# shares those at the macros by position).
+proc bit_order {name} {
+    set name [string map {\\ ""} $name]
+    if {[regexp {^(.*)\[(\d+)\](.*)$} $name -> base index rest]} {
+        return [list "$base$rest" $index]
+    }
+    return [list $name 0]
+}
+
+proc share_ties {cell share} {
+    set block [ord::get_db_block]
+    set loads {}
+    set ties 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $cell} continue
+        incr ties
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $output} {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks] != 1} continue
+        set sink [lindex $sinks 0]
+        if {[[[$sink getInst] getMaster] isBlock]} continue
+        set name [[$sink getInst] getName]
+        lassign [bit_order $name] base index
+        lappend loads [list $base $index [$sink getMTerm] $sink $inst $net]
+    }
+    set loads [lsort -dictionary -index 0 [lsort -integer -index 1 $loads]]
+    set removed 0
+    set group {}
+    lappend loads {}
+    foreach load $loads {
+        set last [lindex $group end]
+        if {[llength $group] == $share || ([llength $group] && ([llength $load] == 0 \
+                || [lindex $load 0] ne [lindex $last 0] || [[lindex $load 2] getName] ne [[lindex $last 2] getName]))} {
+            set shared [lindex $group 0 5]
+            foreach item [lrange $group 1 end] {
+                lassign $item base index mterm sink tie net
+                $sink disconnect
+                $sink connect $shared
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                incr removed
+            }
+            set group {}
+        }
+        if {[llength $load]} {
+            lappend group $load
+        }
+    }
+    puts "Tie cells $cell: $ties, removed $removed by sharing up to $share pins"
+    return $removed
+}
+
+foreach setting {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+    share_ties [lindex $::env($setting) 0] $::env(TIE_SHARE)
+}
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 

@@ -169,6 +169,14 @@ puts [format "Placement density %.3f (densest band of both outlines %.3f), paddi
 set arguments [list -density $density -pad_left $padding -pad_right $padding]
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
     lappend arguments -routability_driven
+    if {$::env(GPL_ROUTABILITY_USE_GRT)} {
+        # The placer's congestion from the global router, on the route
+        # stage's layers and adjustments, in place of its own estimate
+        source [file join [file dirname [info script]] route_common.tcl]
+        set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+        set_layer_adjustments
+        lappend arguments -routability_use_grt
+    }
 }
 if {$::env(GPL_TIMING_DRIVEN)} {
     lappend arguments -timing_driven
