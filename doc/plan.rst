@@ -1302,3 +1302,107 @@ block. That held before the change as well, with the write of y_b[0] at 416.
 The specification now requires the last sample of block b − 1 at cycle 418
 or later of period b − 1 (section 9), and the reference model rejects
 stimulus that breaks the rule.
+
+11.1 Paths above 90% of the period
+----------------------------------
+
+A register-to-register path that calibrated placed timing puts above 90% of
+the period is a candidate for a register stage, as the band crossings were.
+The census of this section comes from a placement of the committed netlist
+with the flow of this commit plus shared tie cells (trial E27), outline
+ec_full, timed on the placement estimate with the flow's calibrated wire
+capacitance, ideal clocks and the flow constraints (setup uncertainty
+0.22 ns, late derate 5%) at the slow corner. An endpoint counts where its
+data arrival plus its Liberty setup time, or the output delay of its port,
+exceeds 0.9 × 7.233 = 6.510 ns. With ideal clocks that is a slack below
+0.503 ns.
+
+The census counts 801 endpoints, and the worst slack is −0.526 ns. Two
+input ports (mon_ready, ref_valid) start such paths, and no output port
+ends one. The script tools/path_census.tcl lists them by start and end bus
+(98 groups) and by family (52), where the two lanes, the two queues, the
+two twiddle multipliers, the two weight memories and the I and Q parts fall
+together. For the worst path of each group it gives the depth in logic
+cells, the buffers, and the share of the arrival spent in logic cells, the
+start register's clock-to-output included. The rest of the arrival is wire
+and repair or fanout buffers.
+
+Table 15 arranges the families in twelve rows of one proposed change each,
+which together hold 731 of the 801 endpoints (91.3%). Slack, depth and
+share are those of the row's worst path. Flip-flop counts follow from the
+widths in the RTL, and loop cycles are counted against Table 3. These are
+proposals. They have not been reviewed or implemented, and no run has
+shown that a row's change brings its paths under the limit.
+
+Table 15. Endpoints above 90% of the period, trial E27, and proposed stages
+
+===  ==================================  =====  =======  ============  ================  ========================================  =====  ======
+Row  Paths, start bus to end bus         Ends   Slack    Cells,        RTL               Proposed change                           Flip-  Loop
+                                                (ns)     logic share                                                               flops  cycles
+===  ==================================  =====  =======  ============  ================  ========================================  =====  ======
+1    u_lane?.operand_b_* to              194    −0.409   15, 61.4%     ec_lane.sv 552,   Operand B held as Booth digits, 9 of 3    40     0
+     u_lane?.u_cmul.g_split.partial_*,                                 ec_cmul.sv 156    bits a part. The conjugate of the update
+     u_lane?.operand_b_source to                                                         pass inverts each digit's sign instead
+     u_lane?.operand_b_*                                                                 of negating 17 bits
+2    u_fft.coefficient?_* to             139    −0.101   24, 71.5%     ec_fft.sv 232,    Twiddle tables generated as Booth         32     0
+     u_fft.u_cmul?.sum_* and carry_*                                   304, 435, 459     digits, 8 of 3 bits a part
+3    u_fft.push_count to the engine's    85     −0.196   25, 65.6%     ec_fft.sv 141     Active and rotate flags of the six        18     0
+     butterfly and output registers                                    to 544            butterflies decoded a push ahead and
+                                                                                         registered, one copy a part
+4    request_state_write to              64     0.049    16, 56.4%     estuary_ec.sv     Each lane sends one registered flag for   4      0
+     u_step.partial_x_0                                                443               step request, error write or state
+                                                                                         write, which selects the spectrum from
+                                                                                         its own arrival register
+5    u_lane?.shift_held to               55     −0.266   15, 59.2%     ec_lane.sv 748    Shifted product registered before the     154    0
+     u_lane?.scaled_*                                                                    clamp. Weight reads and writes one
+                                                                                         cycle later
+6    u_lane?.u_wgt_?.rd_data to          25     −0.526   23, 95.2%     ec_lane.sv 758    Weight add split at bit 14 with its       44     0
+     u_lane?.sum_*                                                                       carry registered. The upper half is
+                                                                                         added in the saturation stage
+7    u_fft.out_bin to                    35     0.381    6, 64.8%      ec_seq.sv 313,    Estimate write strobe decoded in the      1      0
+     u_echo.u_macro/A_BM                                               ec_frame.sv 359   cycle of the engine's push and
+                                                                                         registered. The u_echo write keeps its
+                                                                                         cycle
+8    u_lane?.u_cmul.sum_* and carry_*    34     −0.312   25, 93.5%     ec_cmul.sv 242    Carry-propagate add in two stages, the    276    1
+     to u_lane?.u_cmul.p_*                                                               low 22 bits and their carry first
+9    u_lane?.u_cmul.p_*, low_* and       48     −0.061   22, 92.7%     ec_lane.sv 616    Accumulator in three parts instead of     110    1
+     carry_* to the accumulator and                                    to 656            two, and the rounded sum registered
+     u_lane?.estimate_word                                                               before the saturation
+10   u_queue?.read_pointer and count     20     −0.058   9, 58.4%      ec_queue.sv 102   Head word of each queue held in a         66     0
+     to u_fft.input_*                                                                    register, loaded on a pop or on
+                                                                                         arrival at an empty queue
+11   mon_ready to u_seq.mon_data,        19     0.028    6, 37.1%      ec_seq.sv 839     None. The output registers and their      0      0
+     queue_count and                                                   to 905            hold multiplexer placed at the north
+     queue_read_pointer                                                                  pins
+12   u_fft.u_cmul?.p_* to u_fft.bf2i1    13     −0.055   26, 99.8%     ec_fft.sv 322,    None. The rounding constant 2^13 added    0      0
+     and bf2i2 registers                                               477               in the multiplier's constant row, so
+                                                                                         the product register holds the rounded
+                                                                                         product
+===  ==================================  =====  =======  ============  ================  ========================================  =====  ======
+
+Rows 8 and 9 each add a cycle to every filter product, so lane 1's last Y
+bin is pushed at cycle 409 instead of 407 and the loop of Table 3 grows from
+1,075 to 1,077 of the 1,152 cycles. The write of y_b[0] then falls at cycle
+421, and the bound of section 9 on the last sample of block b − 1 moves from
+cycle 418 to 420. The other rows take no loop cycle. Rows 5 and 8 lengthen
+the update pipeline, so the offsets of Table 2a from the step shift's load
+onward move by up to two cycles, and lane 1's last weight write falls at
+cycle 93, still 50 cycles ahead of its filter pass. No row adds a register
+to the 4-cycle sample path. Row 7 moves only the decode of the engine's
+write strobe to u_echo, and the write keeps its cycle, so the free cycles
+of section 2.3 are unchanged. Together the rows add about 750 flip-flops,
+9% of the 8,053 of Table 9a.
+
+Row 3 removes the decode but not the last butterfly and the saturation in
+front of the engine's output register. If that path stays above the limit,
+a register after the last butterfly costs one push of engine latency, which
+is two loop cycles because both X and Y pass the engine on the loop. Row
+7's endpoints are macro inputs, and the macro clock advance of section 6.2
+takes 0.8 ns from them once the clock tree is built, so their 0.381 ns here
+becomes about −0.42 ns. Row 11 gets no register, because the handshake of
+the monitor port needs mon_ready at the output registers' hold multiplexer
+in the same cycle. The 70 endpoints outside Table 15 are in the packet
+decoder of ec_frame (31), the counters of ec_seq (14), the engine's
+carry-propagate adds (11), the initialization address to u_echo (6), the
+third stage of the step control (5), the second stage of the lane product
+(2) and the path from ref_valid to ref_ready (1).
