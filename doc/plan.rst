@@ -1309,8 +1309,8 @@ stimulus that breaks the rule.
 A register-to-register path that calibrated placed timing puts above 90% of
 the period is a candidate for a register stage, as the band crossings were.
 The census of this section comes from a placement of the committed netlist
-with the flow of this commit plus shared tie cells (trial E27), outline
-ec_full, timed on the placement estimate with the flow's calibrated wire
+with the flow of commit b587d47, whose tie cells are shared (trial E27),
+outline ec_full, timed on the placement estimate with the flow's calibrated wire
 capacitance, ideal clocks and the flow constraints (setup uncertainty
 0.22 ns, late derate 5%) at the slow corner. An endpoint counts where its
 data arrival plus its Liberty setup time, or the output delay of its port,

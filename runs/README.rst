@@ -84,10 +84,10 @@ E20  trial           clock tree    -2.033    -225.3     +0.020   n/a       n/a  
 E20  trial           route stage   failed    failed     n/a      1,050     n/a    n/a
 R15  eecff3b         placement     -1.210    -12.6      not run  n/a       n/a    1,135,502
 R15  eecff3b         clock tree    -1.466    -17.6      +0.020   n/a       n/a    n/a
-R15  eecff3b         route stage   -2.539    -119.6     +0.014   0         n/a    n/a
+R15  eecff3b         route stage   -1.170    -73.7      +0.024   0         n/a    n/a
 E23  trial           placement     -0.691    -6.0       not run  n/a       n/a    n/a
 E23  trial           clock tree    -1.121    -11.9      +0.020   n/a       n/a    n/a
-E23  trial           route stage   -3.576    -152.1     +0.009   0         n/a    n/a
+E23  trial           route stage   -2.613    -172.0     +0.009   0         n/a    n/a
 E24  trial           placement     -0.314    -1.8       not run  n/a       n/a    n/a
 E24  trial           clock tree    -0.782    -18.1      +0.023   n/a       n/a    n/a
 E25  trial           repair stage  stopped   stopped    n/a      n/a       31     n/a

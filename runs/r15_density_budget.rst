@@ -128,15 +128,18 @@ Stage                   WNS (ns)  TNS (ns)   Hold    Overflow  Wire (m)
 ======================  ========  =========  ======  ========  ============
 placement               -1.210    -12.6      n/a     n/a       n/a
 clock tree              -1.466    -17.6      +0.020  n/a       n/a
-route stage, repaired   -1.097    -79.1      +0.024  0         6.46
-after 9_repair          -2.539    -119.6     +0.014  0         n/a
+route stage             -2.539    -119.6     +0.014  0         6.46
+after 9_repair          -1.170    -73.7      +0.024  0         n/a
 ======================  ========  =========  ======  ========  ============
 
 Slack is from the flow's SDC on calibrated wires (placement and clock
 tree) and calibrated global routes (route stage). The macro advances at
-the slow corner came to 0.727 to 0.839 ns. The worst path after 9_repair
-runs from u_queue0.read_pointer[0] through the queue's read multiplexer
-to u_fft.input_re[0], both in the centre band::
+the slow corner came to 0.727 to 0.839 ns. The route stage's repair
+reached -1.122 ns before its incremental global route and antenna diodes,
+and 9_repair's repair -1.097 ns before its own. An earlier version of this
+table gave those two figures as the stages' results. The worst path at the
+end of the route stage runs from u_queue0.read_pointer[0] through the
+queue's read multiplexer to u_fft.input_re[0], both in the centre band::
 
     0.452  4.750 v u_queue0.read_pointer[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
     0.549  7.735 v _059315_/Y (sg13g2_nor2_1)
@@ -192,16 +195,18 @@ repair then works to:
 =====  =======  ==========  ==========  ==============  ===========================
 Trial  Density  Placed      Tree        Route stage     Global route
 =====  =======  ==========  ==========  ==============  ===========================
-R15    0.930    -1.210      -1.466      -1.097          0 overflow, 30.7% usage
-E23    0.930    -0.691      -1.121      -3.576          0 overflow, 31.9% usage
+R15    0.930    -1.210      -1.466      -1.170          0 overflow, 30.7% usage
+E23    0.930    -0.691      -1.121      -2.613          0 overflow, 31.9% usage
 E24    0.750    -0.314      -0.782      not reached     overflow left after 84
                                                         extra iterations, stopped
 =====  =======  ==========  ==========  ==============  ===========================
 
-Slack is WNS in ns after each stage's repair, with TNS of -12.6, -17.6 and
--79.1 ns for R15, -6.0, -11.9 and -152.1 ns for E23, and -1.8 and -18.1 ns
+Slack is WNS in ns after each stage's repair (the route stage's after
+9_repair), with TNS of -12.6, -17.6 and
+-73.7 ns for R15, -6.0, -11.9 and -172.0 ns for E23, and -1.8 and -18.1 ns
 for E24. The limit helped placement and the clock tree at either density,
-but E23's route stage ended at -3.576 ns on a register of lane 0's product
+but E23 ended 9_repair at -2.613 ns (its route stage at -3.928 ns) on a
+register of lane 0's product
 (u_lane0.u_cmul.g_split.partial_im), worse than R15's, and E24's lower
 target placed best but needed extra global-route iterations after the
 clock tree, where R15's routed at once. Neither change was taken into the
