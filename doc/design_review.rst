@@ -332,3 +332,127 @@ Table 4. Findings of the review of the band crossing change
      - The specification states that the limit holds at 18-cycle intervals,
        where the loop's events keep their cycles.
      - run workload
+
+5. Review of the proposed register stages
+=========================================
+
+The register stages that the block specification's section 11.1 proposes
+for the paths above 90% of the period were reviewed independently in the
+same way before any RTL was written, and that section was then corrected.
+No row is built yet, so the last column of Table 5 names the test or run
+that will cover each finding once its row is built. None of them has been
+run.
+
+Table 5. Findings of the review of the proposed register stages
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RS-1
+     - serious
+     - Row 10 loaded the head register only on a pop or on an arrival at
+       an empty queue. Built without rows 8 and 9, lane 1's word 5 (bin 11)
+       is popped at 207 as the only word held, while word 6 (bin 13)
+       arrives. The pop loads the head from entry 6, which takes word 6
+       only at the end of that cycle, so bin 13 is pushed at 209 with a
+       word of the previous pass and all of y_{p+1} is wrong. Rows 8 and 9
+       avoid the case only by their timing.
+     - A pop of the only word held in the cycle of an arrival loads the
+       head from the arrival register. The specification gives every case
+       of the head register.
+     - a unit test of ec_queue that pops the last word in an arrival
+       cycle, and the twelve runs (not yet run)
+   * - RS-2
+     - moderate
+     - Row 10 did not say whether the queue still gives up a word in its
+       arrival cycle. Without that bypass every lane 1 word from bin 13 on
+       waits a cycle, bin 63 is pushed at 410, the loop takes 1,078 cycles
+       and the estimate writes move to the even cycles 422 to 484.
+     - The bypass is kept and is selected by the head register's own valid
+       flag, not by a decode of the count. Bin 63 is pushed at 409 and the
+       loop takes 1,077 cycles.
+     - run workload (FIGURE loop_cycles), make gating and the twelve runs
+       (not yet run)
+   * - RS-3
+     - moderate
+     - The census timed macro inputs with ideal clocks. The six address
+       inputs of u_echo driven by the initialization pass are below
+       0.503 ns there, so below −0.297 ns once the macro clocks lead by
+       0.8 ns, and no change was proposed for them. Macro inputs between
+       0.503 and 1.303 ns were not counted at all.
+     - The census is run again with the advance at the macro clock pins
+       before any row is built. u_echo's initialization address comes from
+       a register of its own beside the u_echo address multiplexer, loaded
+       a cycle ahead. Each group left above the limit gets a row or a
+       written reason.
+     - the next placement census with the macro clock advance, and run
+       reset and the four-state simulation for the clearing of u_echo
+       (not yet run)
+   * - RS-4
+     - moderate
+     - Row 11 moved only the output registers and their hold multiplexer
+       to the north pins. The FIFO's count and read pointer also take the
+       pop, which contains mon_ready, so mon_ready would still cross lane
+       1's band within the cycle, and the FIFO's read multiplexer would
+       drive the hold multiplexer across the band, the pattern of R12's
+       −2.876 ns.
+     - The FIFO, the response slot and the output registers are placed
+       together where the route from the north pins is short, with
+       2.610 ns below the census limit for mon_ready to each of the three
+       end buses. The port timing is unchanged.
+     - the next placement census in both outlines, and runs stalls and
+       mon_reset (not yet run)
+   * - RS-5
+     - moderate
+     - The registered butterfly flags of row 3 had no reset value. From an
+       all-ones start, or a reset after push 32 of a group, X_1 starts
+       with a butterfly in the wrong mode, every bin of X_1 is wrong, and
+       so are y_1 to y_8 and the updates from E_1 to E_8. Rows 4, 7 and 10
+       stated no reset either.
+     - The flags reset asynchronously to their values for push 0. The
+       request flags, the write strobe and the head valid reset to 0, data
+       registers have no reset, and every new flip-flop joins the 8 scan
+       chains.
+     - run reset, the four-state simulation after reset, the gate
+       simulation from all ones, and the scan shift simulation (not yet
+       run)
+   * - RS-6
+     - minor
+     - Row 1 kept nine Booth digits a part. With the conjugate taken by
+       the digits' signs, operand B only holds 16-bit values, which eight
+       digits give exactly (−32768 conjugates to +32768), so the ninth
+       digit is always zero and costs 12 flip-flops and a Booth row in
+       each part.
+     - Eight digits a part, 28 flip-flops, and a tree of 19 rows instead
+       of 21, which is one level of 3:2 compression fewer.
+     - ec_cmul's unit testbench with operand B at −32768 in both passes,
+       and the twelve runs (not yet run)
+   * - RS-7
+     - minor
+     - The area of the rows was not estimated. At the 50.3 um2 a
+       flip-flop of Table 9a's change, they take ec_full from 45.8% to
+       about 47.4% and ec_cut from 54.4% to about 56.2%, above its target
+       of 55% before repair and the clock tree.
+     - The specification gives the area of the corrected rows (739
+       flip-flops, about 37,200 um2) and both utilizations, and the
+       placement that checks the rows places both outlines.
+     - make synth, and make place and make utilization in both outlines
+       (not yet run)
+   * - RS-8
+     - minor
+     - The rows move figures that both specifications state, and "up to
+       two cycles" left Table 2a open. Loaded at offset 8 as before, the
+       step shift scales the eighth product of a bin with s_{k+1}, and
+       loaded at offset 10, the first with s_{k−1}.
+     - The lane loads the step shift at the end of offset 9, from an
+       ec_step output that holds it until the other lane's result. The
+       specification lists every figure that the built change restates,
+       with the model's stimulus rule and the entry 7 mutant argument.
+     - make gating, the twelve runs against the model with the bound at
+       cycle 420, and the mutants group (not yet run)

@@ -1331,8 +1331,9 @@ Table 15 arranges the families in twelve rows of one proposed change each,
 which together hold 731 of the 801 endpoints (91.3%). Slack, depth and
 share are those of the row's worst path. Flip-flop counts follow from the
 widths in the RTL, and loop cycles are counted against Table 3. These are
-proposals. They have not been reviewed or implemented, and no run has
-shown that a row's change brings its paths under the limit.
+proposals. They were reviewed (design review, section 5) and corrected as
+this section gives, but none is implemented, and no run has shown that a
+row's change brings its paths under the limit.
 
 Table 15. Endpoints above 90% of the period, trial E27, and proposed stages
 
@@ -1340,10 +1341,11 @@ Table 15. Endpoints above 90% of the period, trial E27, and proposed stages
 Row  Paths, start bus to end bus         Ends   Slack    Cells,        RTL               Proposed change                           Flip-  Loop
                                                 (ns)     logic share                                                               flops  cycles
 ===  ==================================  =====  =======  ============  ================  ========================================  =====  ======
-1    u_lane?.operand_b_* to              194    −0.409   15, 61.4%     ec_lane.sv 552,   Operand B held as Booth digits, 9 of 3    40     0
-     u_lane?.u_cmul.g_split.partial_*,                                 ec_cmul.sv 156    bits a part. The conjugate of the update
-     u_lane?.operand_b_source to                                                         pass inverts each digit's sign instead
-     u_lane?.operand_b_*                                                                 of negating 17 bits
+1    u_lane?.operand_b_* to              194    −0.409   15, 61.4%     ec_lane.sv 552,   Operand B held as Booth digits, 8 of 3    28     0
+     u_lane?.u_cmul.g_split.partial_*,                                 ec_cmul.sv 156    bits a part, so each part's tree has 19
+     u_lane?.operand_b_source to                                                         rows instead of 21. The conjugate of the
+     u_lane?.operand_b_*                                                                 update pass inverts each digit's sign
+                                                                                         instead of negating 17 bits
 2    u_fft.coefficient?_* to             139    −0.101   24, 71.5%     ec_fft.sv 232,    Twiddle tables generated as Booth         32     0
      u_fft.u_cmul?.sum_* and carry_*                                   304, 435, 459     digits, 8 of 3 bits a part
 3    u_fft.push_count to the engine's    85     −0.196   25, 65.6%     ec_fft.sv 141     Active and rotate flags of the six        18     0
@@ -1369,40 +1371,186 @@ Row  Paths, start bus to end bus         Ends   Slack    Cells,        RTL      
      carry_* to the accumulator and                                    to 656            two, and the rounded sum registered
      u_lane?.estimate_word                                                               before the saturation
 10   u_queue?.read_pointer and count     20     −0.058   9, 58.4%      ec_queue.sv 102   Head word of each queue held in a         66     0
-     to u_fft.input_*                                                                    register, loaded on a pop or on
-                                                                                         arrival at an empty queue
-11   mon_ready to u_seq.mon_data,        19     0.028    6, 37.1%      ec_seq.sv 839     None. The output registers and their      0      0
-     queue_count and                                                   to 905            hold multiplexer placed at the north
-     queue_read_pointer                                                                  pins
+     to u_fft.input_*                                                                    register with a valid flag, loaded as
+                                                                                         Table 15a gives. The queue still gives
+                                                                                         up a word in its arrival cycle
+11   mon_ready to u_seq.mon_data,        19     0.028    6, 37.1%      ec_seq.sv 839     None. The FIFO, the response slot and     0      0
+     queue_count and                                                   to 905            the output registers placed together,
+     queue_read_pointer                                                                  so that mon_ready reaches all three end
+                                                                                         buses on one short route
 12   u_fft.u_cmul?.p_* to u_fft.bf2i1    13     −0.055   26, 99.8%     ec_fft.sv 322,    None. The rounding constant 2^13 added    0      0
      and bf2i2 registers                                               477               in the multiplier's constant row, so
                                                                                          the product register holds the rounded
                                                                                          product
 ===  ==================================  =====  =======  ============  ================  ========================================  =====  ======
 
-Rows 8 and 9 each add a cycle to every filter product, so lane 1's last Y
-bin is pushed at cycle 409 instead of 407 and the loop of Table 3 grows from
-1,075 to 1,077 of the 1,152 cycles. The write of y_b[0] then falls at cycle
-421, and the bound of section 9 on the last sample of block b − 1 moves from
-cycle 418 to 420. The other rows take no loop cycle. Rows 5 and 8 lengthen
-the update pipeline, so the offsets of Table 2a from the step shift's load
-onward move by up to two cycles, and lane 1's last weight write falls at
-cycle 93, still 50 cycles ahead of its filter pass. No row adds a register
-to the 4-cycle sample path. Row 7 moves only the decode of the engine's
-write strobe to u_echo, and the write keeps its cycle, so the free cycles
-of section 2.3 are unchanged. Together the rows add about 750 flip-flops,
-9% of the 8,053 of Table 9a.
+Rows 8 and 9 each add a cycle to every filter product, so lane 0's words
+reach its queue at cycle 150 + 8s and lane 1's at 161 + 8s, and lane 1's
+last Y bin is pushed at cycle 409 instead of 407. The loop of Table 3 grows
+from 1,075 to 1,077 of the 1,152 cycles, which leaves 75. The write of
+y_b[0] then falls at cycle 421, and the bound of section 9 on the last
+sample of block b − 1 moves from cycle 418 to 420. The other rows take no
+loop cycle. No row adds a register to the 4-cycle sample path. Row 7 moves
+only the decode of the engine's write strobe to u_echo, and the write keeps
+its cycle, so the free cycles of section 2.3 are unchanged.
+
+Rows 5 and 8 lengthen the update pipeline. With row 8 each product reaches
+the shift one cycle later, so the lane loads s_k at the end of offset 9 and
+holds it at offsets 10 to 17. Loaded at offset 8 as now, s_k would be
+replaced by s_{k+1} before the eighth product, and loaded at offset 10 the
+first product would be scaled with s_{k−1}. ec_step's valid clears after
+offset 8, so its shift output register must be loaded only with a valid
+result, and it then holds s_k until the other lane's result 4 cycles later.
+With rows 5 and 8 the weight reads move to offsets 10 to 17 and the writes
+to 14 to 21, and lane 1's last weight write falls at cycle 93, 50 cycles
+ahead of its filter pass.
+
+Row 10 takes the queue's read multiplexer out of the path to the engine's
+input. Each queue holds its oldest word in a head register with a valid
+flag. The queue still gives up a word in the cycle in which it arrives, so
+the engine reads the arrival register while the head register is empty.
+Without that bypass every lane 1 word from bin 13 on would wait one cycle,
+bin 63 would be pushed at 410 and the loop would take 1,078 cycles. The
+bypass is selected by the head register's valid flag, so no decode of the
+count stays in front of u_fft.input_*. Table 15a gives the head register in
+every case. Every arriving word is still written to its entry
+(section 2.6). A pop of the only word held in the cycle of an arrival does
+not occur in the schedule with rows 8 and 9, but it does with row 10 alone
+(lane 1's word 5 is popped at 207 as word 6 arrives) and after other shifts
+of the lanes, and a head loaded from the entry there would take the word of
+the previous pass.
+
+Table 15a. Head register of a queue, row 10
+
+=====================================  ================  ====================================
+Cycle                                  Engine takes      Head register
+=====================================  ================  ====================================
+queue empty, arrival and pop           arrival register  stays empty
+queue empty, arrival, no pop                             loads the arrival register
+pop, next word in its entry            head register     loads that entry
+pop of the only word, arrival          head register     loads the arrival register
+pop of the only word, no arrival       head register     empties
+no pop, queue not empty                                  holds
+=====================================  ================  ====================================
+
+Table 15b gives the reset of the new registers. Registers that hold only
+data have none, because a valid flag or the fixed cycles of a pass qualify
+them. Row 3's flags reset to the values that the decode gives for push 0,
+because push_count resets to 0 and push 0 uses the flags before any push has
+loaded them. Without that reset a start from all ones, or a reset in the
+middle of a group, would start X_1 with a butterfly in the wrong mode, and
+every bin of X_1 would be wrong. Every new flip-flop is a scan flip-flop in
+the 8 chains, which then hold about (8,053 + 739) / 8 = 1,099 flip-flops
+each.
+
+Table 15b. Reset of the new registers
+
+================  ==============================================  ==============================
+Change            Registers                                       Reset
+================  ==============================================  ==============================
+rows 1 and 2      operand B and twiddle coefficients as digits    none
+row 3             active and rotate flags of the butterflies      asynchronous, to the flags of
+                                                                  push 0
+row 4             request flags, in the lane and in the center    asynchronous, to 0
+                  band
+rows 5, 6, 8, 9   pipeline data                                   none
+rows 5, 8, 9      a bit added to a valid chain                    asynchronous, to 0, as the
+                                                                  rest of the chain
+row 7             estimate write strobe                           asynchronous, to 0
+row 10            head word                                       none
+row 10            head valid                                      asynchronous, to empty
+u_echo address    initialization address of u_echo                asynchronous, to 0
+================  ==============================================  ==============================
+
+The census timed the macro inputs with ideal clocks, as it timed register
+inputs. Once the clock tree gives the macros the advance of section 6.2,
+every macro input loses about 0.8 ns. An input in the census (slack below
+0.503 ns) then falls below −0.297 ns, so row 7's 0.381 ns becomes about
+−0.42 ns, and an input with an ideal slack up to 0.503 + 0.8 = 1.303 ns is
+above 90% of the period. The six address inputs of u_echo that the
+initialization pass drives are in the census outside Table 15 and would
+fail. They take a change like row 7's: the address comes from a register
+of its own beside u_echo's address multiplexer in ec_frame, loaded a cycle
+ahead from the initialization count, so the clearing of u_echo keeps its
+cycles. Macro inputs with an ideal slack between 0.503 and 1.303 ns were
+not counted, and the other A_BM bits of u_echo and the multiplexers in
+front of u_err and u_state are candidates. The census must therefore be
+run again, with the advance applied as latency at the macro clock pins,
+before any row is built. It has not been run again.
+
+With those six, the proposals hold 737 of the 801 endpoints. The other 64
+are in the packet decoder of ec_frame (31), the counters of ec_seq (14),
+the engine's carry-propagate adds (11), the third stage of the step control
+(5), the second stage of the lane product (2) and the path from ref_valid
+to ref_ready (1). They get no stage in these proposals. The census run
+again shows which of them stay above the limit, and each that does gets a
+row or a written reason.
 
 Row 3 removes the decode but not the last butterfly and the saturation in
 front of the engine's output register. If that path stays above the limit,
 a register after the last butterfly costs one push of engine latency, which
-is two loop cycles because both X and Y pass the engine on the loop. Row
-7's endpoints are macro inputs, and the macro clock advance of section 6.2
-takes 0.8 ns from them once the clock tree is built, so their 0.381 ns here
-becomes about −0.42 ns. Row 11 gets no register, because the handshake of
-the monitor port needs mon_ready at the output registers' hold multiplexer
-in the same cycle. The 70 endpoints outside Table 15 are in the packet
-decoder of ec_frame (31), the counters of ec_seq (14), the engine's
-carry-propagate adds (11), the initialization address to u_echo (6), the
-third stage of the step control (5), the second stage of the lane product
-(2) and the path from ref_valid to ref_ready (1).
+is two loop cycles because both X and Y pass the engine on the loop.
+
+Row 11 gets no register, because the handshake of the monitor port needs
+mon_ready in the same cycle at all three of the row's end buses: the hold
+multiplexer of u_seq.mon_data, and the monitor FIFO's queue_count and
+queue_read_pointer, which take the pop. The FIFO, the response slot and the
+output registers are therefore placed together at the north edge of the
+center band, below the channel of the upper inner row nearest the north
+pins, so that mon_ready reaches all three on one short route. It arrives
+3.9 ns into the cycle, which leaves 6.510 − 3.9 = 2.610 ns below the census
+limit for that route and the logic at each end bus, setup included. Placing
+only the output registers at the north pins would leave the FIFO's registers
+in the center band and make the FIFO's read multiplexer drive the hold
+multiplexer across lane 1's band, a crossing with logic at both ends, which
+section 6.4 excludes. A registered crossing in front of the FIFO would move
+the port timing of the interface specification, sections 5.3 and 5.4.
+
+Together the rows and the initialization address add 739 flip-flops, 9.2%
+of the 8,053 of Table 9a. The change of Table 9a cost 77,614 um2 for 1,543
+flip-flops, about 50.3 um2 for each flip-flop with its logic, so the rows
+add about 37,200 um2. Added to the 1,122,499 um2 placed in ec_full
+(section 7), that takes ec_full from 45.8% to about 47.4% of its
+2,448,223 um2 of core less macros, and ec_cut, with the same cells, from
+54.4% to about 56.2% of its 2,063,823 um2, above its target of 55% before
+repair and the clock tree. The placement that checks the rows places both
+outlines.
+
+The built change restates the figures of Table 15c in this specification,
+in the interface specification and in the reference model's stimulus rule.
+It also gives Table 3a a row for the head registers' clock gates, which the
+gating assertion then checks, and redoes the argument of section 11 for the
+surviving mutant of queue entry 7 against the head register's loads. The
+bound of 499 on the first sample of a block stays, now 16 cycles after the
+estimate is complete. Table 13 and section 4.1 of the interface
+specification take the loop that the workload run measures.
+
+Table 15c. Figures that the rows move
+
+==============================  ===================================  ======================  ======================
+Figure                          Stated in                            Now                     With the rows
+==============================  ===================================  ======================  ======================
+step shift in the lane          section 2.2, Table 2a                loaded at offset 8,     loaded at offset 9,
+                                                                     held 9 to 16            held 10 to 17
+weight reads, writes in a slot  Table 2a                             8 to 15, 12 to 19       10 to 17, 14 to 21
+update weight reads             Table 6                              396 to 75 (lane 1:      398 to 77 (410 to 89)
+                                                                     408 to 87)
+update weight writes            Table 6                              400 to 79 (412 to 91)   402 to 81 (414 to 93)
+last weight writes              sections 2.1 and 2.2, Table 2        79 and 91               81 and 93
+queue arrivals                  sections 2.2 and 2.6, Table 3a       148 + 8s, 159 + 8s      150 + 8s, 161 + 8s
+words queued at most            section 2.2                          12, 7 + 5               11, 6 + 5
+last Y push (bin 63)            section 2.2, Table 2                 407                     409
+Y pushes, zero flush            Table 2, section 2.4                 196 to 407,             196 to 409,
+                                                                     408 to 535              410 to 537
+y writes to u_echo              Tables 2 and 6                       odd cycles 419 to 481   odd cycles 421 to 483
+y complete, ahead of its block  section 2.4, interface section 2     481, 95 cycles          483, 93 cycles
+loop events                     Table 3 (last weight write, last Y   667, 983, 1,057         669, 985, 1,059
+                                push, last y word)
+loop, cycles left of 1,152      section 2.5, interface section 4.1   1,075, 77               1,077, 75
+y_b[0] written                  section 9, interface section 2       419                     421
+last sample of block b − 1      section 9, interface section 2,      418 or later            420 or later
+                                reference model
+LOOP_CYCLES written, visible    interface section 4.1 and Table 8    481, 482                483, 484
+lane product                    section 6.1                          21 rows, 3 stages       19 rows, 4 stages
+scan chain length               section 8.5                          about 1,007             about 1,100
+==============================  ===================================  ======================  ======================
