@@ -1009,29 +1009,36 @@ pin edges (20 um) and the strips behind the weight memories. A repair
 allowance of 25% covers what repair, the clock tree and hold buffers add
 (run R12 routed 27 to 38% more cell area than it placed in the lane bands,
 19% in the centre band). Table 11b gives the budget of the netlist of
-section 11 (fences.rpt of run R15, whose netlist is that of commit 0851293). The lane bands are the same in both
+section 11 (fences.rpt of run R16, netlist of commit 0851293 with the
+floorplan stage's shared tie cells). The lane bands are the same in both
 outlines, because the lanes' memories face each other across them and
 their routes, not their cells, fill them. The full outline gives its
 extra area to the centre band, which brings the centre band to the
-outline's average. In ec_cut the centre band lies 14 points above the
+outline's average. In ec_cut the centre band lies 26 points above the
 lanes. Making the lane bands narrower to even this out leaves less than
-60 um of cells between the weight and history pins.
+60 um of cells between the weight and history pins, and lane bands of
+75 um in place of 90 um (trial E30) did not pass the route stage's global
+route after 127 extra iterations, where 90 um passed after 29 (E29).
 
-Table 11b. Density budget of the bands, changed RTL (run R15)
+Table 11b. Density budget of the bands, changed RTL with shared tie cells (run R16)
 
 =========  ======  =============  ==============  ===========================
 Outline    Band    Budget (um2)   Free (um2)      Density with 25% allowance
 =========  ======  =============  ==============  ===========================
-ec_full    south   189,073        396,105         0.597
-ec_full    centre  618,291        1,261,446       0.613
-ec_full    north   185,524        401,117         0.578
-ec_cut     south   189,073        396,105         0.597
-ec_cut     centre  618,291        877,047         0.881
-ec_cut     north   185,524        401,117         0.578
+ec_full    south   181,269        396,105         0.572
+ec_full    centre  586,592        1,261,446       0.581
+ec_full    north   177,194        401,117         0.552
+ec_cut     south   181,269        396,105         0.572
+ec_cut     centre  586,592        877,047         0.836
+ec_cut     north   177,194        401,117         0.552
 =========  ======  =============  ==============  ===========================
 
+Up to eight bits of one register share a tie cell on their reset pins,
+which takes 6,361 tie cells out of the netlist and ec_cut's centre band
+from 0.880 to 0.836 (run R15 against R16, runs/r16_shared_ties.rst).
+
 The placer's target density is the densest band of either outline plus
-0.05, so 0.930 for both, with one site of padding on each side of every
+0.05, so 0.886 for both, with one site of padding on each side of every
 cell during global placement. Both outlines then pack each unit alike, and
 ec_full's extra area stays free for routes. A lower target in ec_full alone
 spread each unit over its band, and its placed timing on calibrated wires

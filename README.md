@@ -96,8 +96,12 @@ own (doc/plan.rst, sections 8.2 and 8.5; runs/r15_density_budget.rst).
   first iteration at 10 threads (about 20 minutes), against a goal of
   about 10,000, and R14's ec_full took 4 h 18 min for 16 iterations.
 - The repair on the routed layout (flow/tcl/eco.tcl) is off by default
-<<<<<<< HEAD
-  (`ECO_REPAIR = 0`).
+  (`ECO_REPAIR = 0`). Each kind of change is bounded, and on R12's
+  ec_full it routed 222 nets clean in 40 minutes, closed hold, and took
+  setup to -2.704 ns on 568 endpoints and the slow slew misses to 50 pins
+  at sign-off, with DRC, LVS and equivalence passing (trial E26). Its
+  worst slew pin got worse (4.173 against 4.093 ns), and it has not run on
+  the current route stage (runs/e25_eco_stage.rst).
 - ec_cut's signed-off layout (R14) is routed in four iterations only:
   13,275 router-check violations and 4,456 shorts (lvs: 318 shorted
   groups), 62 antenna nets and 2,276 DRC markers.
@@ -106,26 +110,6 @@ own (doc/plan.rst, sections 8.2 and 8.5; runs/r15_density_budget.rst).
   only (R15's clock tree stage); no sign-off run has read them.
 - Equivalence and gate simulation of the final netlist wait for a routed
   layout of the changed RTL.
-=======
-  (`ECO_REPAIR = 0`). Each kind of change is now bounded, and on R12's
-  ec_full it routed 222 nets clean in 40 minutes, closed hold, and took
-  setup to -2.704 ns on 568 endpoints and the slow slew misses to 50 pins
-  at sign-off, with DRC, LVS and equivalence passing (trial E26). Its
-  worst slew pin got worse (4.173 against 4.093 ns), and it has not run on
-  the current route stage (runs/e25_eco_stage.rst).
-- A head register for the lane queue (commit c2dab7f) was taken out again
-  (commit 93a9ec2): its netlist did not pass the route stage at 0.5 or 0.4
-  on Metal2 (trials E14, E15, GRT-0232 after lane 0's multiplier nets
-  detoured).
-- ec_cut's signed-off layout is routed in four iterations only: 13,275
-  router-check violations and 4,456 shorts (lvs: 318 shorted groups), 62
-  antenna nets and 2,276 DRC markers, mostly in the two lane bands, where
-  the lanes' multipliers and their repair buffers lie.
-- The macro clock advance is about 1.0 ns against the plan's 0.8 ns:
-  twelve delay steps at the macro root are not enough, and the rows
-  differ by up to 0.4 ns (R12's ec_full: mean 1.021 ns, lane 0's weights
-  1.14 ns, lane 1's 0.85 ns; R14's ec_cut: mean 0.934 ns).
->>>>>>> eco
 - The size is 1.65 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group of the changed RTL (commit
   d78d820, as on 0851293), both in control logic: the clock-gate enable of
@@ -165,13 +149,8 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make place-cut` | the same for ec_cut |
 | `make cts`, `make route`, `make eco`, `make gds` | ec_full through the clock tree, the route stage and its repair on the final global routes, detailed route (with fill), repair on the extracted routed layout, and GDS; `route-cut`, `eco-cut` and `gds-cut` for ec_cut |
 | `make final` | both outlines to GDS, routed timing one mode and corner a session, and the routed pictures |
-<<<<<<< HEAD
-| `make final ECO_REPAIR=1` | the same with the repair stage on the extracted routed layout, which is off by default (its reroute did not end on R12's ec_full) |
-| `make signoff` | `make final`, the own checks, the hand-off views, then the sign-off command on both levels, each in build/signoff/LEVEL; after an interruption it resumes with the first stage or level whose inputs changed or that had not finished (content keys, build/signoff/LEVEL.key) |
-=======
 | `make final ECO_REPAIR=1` | the same with the repair stage on the extracted routed layout, which is off by default (runs/e25_eco_stage.rst) |
-| `make signoff` | `make final`, the own checks, then the sign-off command on both levels, each in build/signoff/LEVEL |
->>>>>>> eco
+| `make signoff` | `make final`, the own checks, the hand-off views, then the sign-off command on both levels, each in build/signoff/LEVEL; after an interruption it resumes with the first stage or level whose inputs changed or that had not finished (content keys, build/signoff/LEVEL.key) |
 | `make check-pins` | proves that W, E and S pins keep their positions and N pins their order |
 | `make handoff` | the hand-off views of both outlines in build/handoff (GDS, LEF abstract, netlists, SPEF and Liberty models at three corners, SDC), the pin proof on the abstracts and the clock report by corner (doc/integration.rst, section 8); `handoff-ec_full` and `handoff-ec_cut` for one outline |
 | `make handoff-update` | copies the abstracts and models into handoff/, which sign-off compares with the built views |
