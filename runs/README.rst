@@ -12,9 +12,9 @@ Run R6 gives functional-mode slack (constraints/func.sdc) instead.
 From run R14 on, route-stage rows give slack after the repair on the final
 global routes, on capacitances calibrated to the extraction, and the
 sign-off cut row is ec_cut's. From R15 on, placement and clock tree rows
-are on calibrated wires too. The rows of trials E17, E19 and E20 are
-ec_cut's, E18's are ec_full's (its ec_cut is in the record), and E17 to
-E19 are on R10's netlist. Overflow is the global router's total. Area is the standard-cell area that the
+are on calibrated wires too. The rows of trials E17, E19, E20, E29 and
+E30 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
+E17 to E19 are on R10's netlist. Overflow is the global router's total. Area is the standard-cell area that the
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
 
@@ -92,6 +92,19 @@ E24  trial           placement     -0.314    -1.8       not run  n/a       n/a  
 E24  trial           clock tree    -0.782    -18.1      +0.023   n/a       n/a    n/a
 E25  trial           repair stage  stopped   stopped    n/a      n/a       31     n/a
 E26  trial           repair stage  -2.704    -313.8     +0.003   n/a       0      1,095,829
+R16  b587d47         placement     -0.526    -13.1      not run  n/a       n/a    1,091,158
+R16  b587d47         clock tree    -0.842    -25.3      +0.030   n/a       n/a    n/a
+R16  b587d47         route stage   -1.147    -66.1      -0.027   0         n/a    n/a
+E28  trial           placement     -1.523    -64.4      not run  n/a       n/a    n/a
+E29  trial           placement     -0.949    -26.9      not run  n/a       n/a    n/a
+E29  trial           clock tree    -1.578    -101.4     +0.005   n/a       n/a    n/a
+E30  trial           placement     -1.890    -58.7      not run  n/a       n/a    n/a
+E30  trial           clock tree    -1.871    -137.9     +0.006   n/a       n/a    n/a
+E30  trial           route stage   stopped   stopped    n/a      not done  n/a    n/a
+E31  trial           route stage   stopped   stopped    n/a      not done  n/a    n/a
+E32  trial           placement     -1.082    -21.7      not run  n/a       n/a    n/a
+E32  trial           clock tree    -1.204    -46.7      -0.003   n/a       n/a    n/a
+E32  trial           route stage   stopped   stopped    n/a      not done  n/a    n/a
 ===  ==============  ============  ========  =========  =======  ========  =====  ==========
 
 2. Records
@@ -155,3 +168,10 @@ The records are in the files beside this one:
   the ec_cut trials of R15 at a narrower lane band and a lower density
   (E21, E22, in the record only), and trials E23 and E24 (a 1.0 ns slew
   limit in the flow's SDC, at 0.930 and at 0.750).
+* r16_shared_ties.rst, tie cells shared by the bits of a register, run
+  R16 (its ec_full is trial E27) with its detailed route capped and its
+  sign-off run, and trials E28 (the placer's congestion from the global
+  router), E29 and E30 (ec_cut with shared ties, with lane bands of 90 and
+  75 um), E31 (heavier layer adjustments on R16's clock tree) and E32 (two
+  sites of padding). E29 to E32 were stopped in the route stage's global
+  route or its repair.
