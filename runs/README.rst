@@ -98,6 +98,7 @@ R16  b587d47         route stage   -1.147    -66.1      -0.027   0         n/a  
 E28  trial           placement     -1.523    -64.4      not run  n/a       n/a    n/a
 E29  trial           placement     -0.949    -26.9      not run  n/a       n/a    n/a
 E29  trial           clock tree    -1.578    -101.4     +0.005   n/a       n/a    n/a
+E29  trial           route stage   stopped   stopped    n/a      0         n/a    n/a
 E30  trial           placement     -1.890    -58.7      not run  n/a       n/a    n/a
 E30  trial           clock tree    -1.871    -137.9     +0.006   n/a       n/a    n/a
 E30  trial           route stage   stopped   stopped    n/a      not done  n/a    n/a

@@ -44,7 +44,7 @@ Trial  Outline  Change against R15               Placed            Clock tree   
 E27    ec_full  shared ties                      -0.526, -13.1     -0.842, -25.3     -1.147, -66.1     0 overflow, 6.31 m, 29.9%
 E28    ec_full  shared ties, placer congestion   -1.523, -64.4     stopped           not run           not run
                 from the global router
-E29    ec_cut   shared ties                      -0.949, -26.9     -1.578, -101.4    stopped           0 overflow after 29 extra
+E29    ec_cut   shared ties                      -0.949, -26.9     -1.578, -101.4    not reached       0 overflow after 29 extra
                                                                                                        iterations, 7.40 m, 42.2%
 E30    ec_cut   shared ties, lane bands 75 um    -1.890, -58.7     -1.871, -137.9    not reached       overflow left after 127
                                                                                                        extra iterations, stopped
@@ -53,6 +53,12 @@ E31    ec_full  E27's tree, layer adjustments    n/a               n/a          
 E32    ec_full  shared ties, two sites of        -1.082, -21.7     -1.204, -46.7     not reached       overflow left after 92
                 padding a side                                                                         extra iterations, stopped
 =====  =======  ===============================  ================  ================  ================  ==========================
+
+E29's route stage read -14.898 ns (TNS -743.0 ns) and hold -0.728 ns on
+its first global routes. Its repair reached -4.939 ns (TNS -392.2 ns) and
+hold -0.195 ns with 1,921 cells sized up and 449 buffers, and the
+incremental global route after it had not ended after 70 minutes, when
+it was stopped.
 
 Sharing the tie cells took placed and clock-tree slack from R15's -1.210
 and -1.466 ns to -0.526 and -0.842 ns (E27) and the route stage from
@@ -68,7 +74,12 @@ tools/congestion_map.py from 9_repair.odb) shows 1.2% of the gcells over
 capacity, mostly in each lane's logic in front of its two weight
 memories, with smaller spots at the south and north pin openings and in
 the centre band above u_ring and u_echo and under lane 1's history
-memory. At a lower density the same logic reaches into the channels and
+memory. These gcells are crowded by routes rather than by cells. The 912
+gcells at 0.85 of capacity or more hold 18,505 um2 of cells, 29% of their
+area, against about 45% over the core less the macros. Traced back from the registers
+they feed, 57% of that area is lane logic (lane 0 25%, lane 1 32% with its
+multiplier), 18% is the read registers in front of lane 1's weight
+memories, and 15% is the engine. At a lower density the same logic reaches into the channels and
 along the macros' pin edges, where the routes between the bands pass.
 A global route of five iterations on the clock-tree database of trial
 E24 (ec_full at 0.750 with a 1.0 ns slew limit, runs/r15_density_budget.rst)
