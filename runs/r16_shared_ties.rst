@@ -99,3 +99,19 @@ started again with ``DRT_END_ITER=6 DRT_REROUTE_ROUNDS=0
 DRT_ANTENNA_ROUNDS=0 DRT_THREADS=10`` on make's command line, to give a
 routed layout of the changed RTL for extraction and a sign-off run. The
 first iteration left the same 60,620 violations at 10 threads as at 7.
+
+=========  ==========  ========
+Iteration  Violations  Minutes
+=========  ==========  ========
+1          60,620      27
+2          47,179      23
+3          43,722      23
+4          28,803      63
+5          26,473      38
+=========  ==========  ========
+
+Minutes are each iteration's own, at 10 threads, after 5 minutes of pin
+access. The sixth iteration was running when this record was written.
+The count falls far more slowly than R12's (33,954 after the first
+iteration, 1,379 after the sixth, 0 after the twenty-second in 1 h 55 min
+at 7 threads, R10's netlist).

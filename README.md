@@ -33,17 +33,24 @@ centre band leaves and arrives at a flip-flop, the Y queues sit in the
 centre band, and the lane product and the step control have three stages.
 The committed flow sizes the bands from a density budget, gives ec_full its
 whole outline, estimates wires with capacitances calibrated to the
-extraction from placement on, and sets each macro's clock advance on its
-own (doc/plan.rst, sections 8.2 and 8.5; runs/r15_density_budget.rst).
+extraction from placement on, sets each macro's clock advance on its own,
+and lets up to eight bits of a register share a tie cell (doc/plan.rst,
+sections 8.2 and 8.5; runs/r15_density_budget.rst, runs/r16_shared_ties.rst).
 
-- Run R15 took the changed RTL's ec_full through the route stage with 0
-  overflow: -2.539 ns (TNS -119.6 ns) on calibrated global routes after the
-  repair on the final global routes; its detailed route was stopped in its
-  second iteration (63,751 violations after the first).
-- ec_cut of the changed RTL did not pass the route stage's global route in
-  three trials (E20, E21, E22): its centre band holds 0.880 of its free
-  area with the repair allowance, and the die is at the specification's
-  area ceiling.
+- Run R16 (flow of commit b587d47, netlist of commit 0851293) took ec_full
+  through the route stage with 0 overflow at -1.147 ns (TNS -66.1 ns) on
+  calibrated global routes. Its detailed route, capped at six iterations
+  to give a layout of the changed RTL for extraction, went from 60,620
+  violations after the first iteration to 26,473 after the fifth; the
+  sixth was running when these figures were taken.
+- At placement 801 endpoints lie above 90% of the period, in every unit
+  (doc/plan.rst, section 11.1, Table 15). Register stages for them are
+  proposed and were reviewed (doc/design_review.rst, section 5); none is
+  built.
+- ec_cut of the changed RTL does not pass the route stage. With shared tie
+  cells its global route reached 0 overflow after 29 extra iterations
+  (trial E29), but slack before the repair was -14.898 ns, and the
+  repair's incremental route congested again.
 - The last sign-off runs are still those of R10's netlist: R12's ec_full
   (routed to 0 violations) and R14's ec_cut (routed in four iterations,
   FAIL on routing, antenna, drc and lvs). Every layout row of the table
@@ -62,12 +69,12 @@ own (doc/plan.rst, sections 8.2 and 8.5; runs/r15_density_budget.rst).
 | Equivalence, synthesis to layout | proved | not run on the changed RTL, which has no layout yet | `signoff` equiv group needs the final layout |
 | Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12; the same die in R15 |
 | Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `make utilization`, run R14; the same die in R15 |
-| Utilization | 45% (full), 55% (cut), within 5 points | 44.7% (ec_full, R12) and 54.6% (ec_cut, R14), both routed: standard cells over the core less the macros; the changed RTL placed at 46.4% before the clock tree (ec_full, R15) | `make utilization`, runs R12 and R14; plan check, R15 |
+| Utilization | 45% (full), 55% (cut), within 5 points | 44.7% (ec_full, R12) and 54.6% (ec_cut, R14), both routed: standard cells over the core less the macros; the changed RTL with shared tie cells placed at 44.6% before the clock tree (ec_full, R16) | `make utilization`, runs R12 and R14; placement report, R16 |
 | Setup, slow corner, 7.233 ns, func | no negative slack | ec_full (R12): -2.876 ns, 584 endpoints, TNS -338.8 ns; ec_cut (R14, routed in four iterations): -2.223 ns, 328 endpoints, TNS -174.5 ns | `signoff` slack group |
 | Hold, all corners | no negative slack | ec_full (R12): -0.069 ns fast on 45 endpoints, -0.036 ns typical, -0.027 ns slow; ec_cut (R14): -0.039 ns fast on 3 endpoints | `signoff` slack group |
 | Slew and capacitance | Liberty limits | ec_full (R12): slew over on 66 pins at the slow corner (worst 4.093 ns against 2.507) and 6 at the typical, capacitance within; ec_cut (R14): slew over on 46 pins (worst 3.243 ns), capacitance on 2 (347.9 fF against 300) | `signoff` electrical group |
 | Clock-pin slew, typical | 150 ps | ec_full (R12): 192.6 ps on 3 of 6,510 pins; ec_cut (R14): 163.7 ps on 1 | `signoff` clocks group |
-| Macro clock advance | about 0.8 ns | slow corner, mean 1.021 ns, 0.853 to 1.267 ns (ec_full, R12), mean 0.934 ns, 0.765 to 1.182 ns (ec_cut, R14); with a delay chain per macro, 0.727 to 0.839 ns on placement estimates (ec_full, R15, clock tree stage) | `make checks` clock report; R15: the clock tree stage's log |
+| Macro clock advance | about 0.8 ns | slow corner, mean 1.021 ns, 0.853 to 1.267 ns (ec_full, R12), mean 0.934 ns, 0.765 to 1.182 ns (ec_cut, R14); with a delay chain per macro, 0.746 to 0.840 ns on placement estimates (ec_full, R16, clock tree stage; fast corner 0.226 to 0.476 ns) | `make checks` clock report; R16: the clock tree stage's macro_clock_advance.rpt |
 | Static IR drop, power | 3% per rail | ec_full (R12): 0.154% VDD, 0.181% VSS; ec_cut (R14): 0.163% VDD, 0.153% VSS | `signoff` ir and power groups |
 | Scan | 8 chains, full scan | 8 chains of 813 to 815 flip-flops, shifted in simulation on R12's routed ec_full and R14's routed ec_cut | `make checks` scan-sim |
 | Routing, antennas, LVS | clean | ec_full (R12): pass; ec_cut (R14, four router iterations): 13,275 router-check violations, 4,456 shorts, 62 antenna nets, LVS 318 shorts | `signoff` routing, antenna and lvs groups |
@@ -76,40 +83,39 @@ own (doc/plan.rst, sections 8.2 and 8.5; runs/r15_density_budget.rst).
 
 ## Open items
 
-- Timing is not closed, and the changed RTL has no routed layout yet. Run
-  R15's ec_full reads -2.539 ns (TNS -119.6 ns) on calibrated global routes
-  after the repair on the final global routes. Its worst path runs from the
-  queue's read pointer through the read multiplexer to the engine's input
-  register, both now in the centre band, where a nor3_1 and a nor2_1 drive
-  long wires at 2.47 and 1.14 ns of slew, just under Liberty's 2.51 ns, so
-  repair leaves them. A 1.0 ns limit on signal slew in the flow's SDC
-  helped placement and the clock tree but not the route stage (trials E23
-  and E24), and is not committed. The last routed figures, R12's ec_full (-2.876
-  ns at sign-off) and R14's ec_cut (-2.223 ns), are of R10's netlist.
-- ec_cut of the changed RTL does not pass the route stage's global route
-  (trials E20 to E22): its centre band holds 0.880 of its free area with
-  the repair allowance, against 0.76 for R10's netlist, and the die is at
-  the specification's area ceiling of 2.852 mm2. A lower target density
-  (0.800, E22) placed better (-0.455 ns) but still overflowed after the
-  clock tree.
-- The detailed route is slow: R15's ec_full had 63,751 violations after its
-  first iteration at 10 threads (about 20 minutes), against a goal of
-  about 10,000, and R14's ec_full took 4 h 18 min for 16 iterations.
+- Timing is not closed. R16's ec_full reads -1.147 ns (TNS -66.1 ns) on
+  calibrated global routes after the repair on the final global routes.
+  The misses are spread over every unit: the lane product's first and
+  carry-propagate stages, the weight add, the engine's twiddle products
+  and push decode, the step control and the packet decoder. At placement
+  801 endpoints lie above 90% of the 7.233 ns period (doc/plan.rst,
+  section 11.1). The register stages proposed for them (Table 15, about
+  740 flip-flops, loop 1,077 cycles) were reviewed (design review section
+  5, RS-1 to RS-8) but not built, and their census must be taken again
+  with the macro clock advance.
+- The detailed route converges slowly: R16's ec_full went from 60,620
+  violations after the first iteration to 47,179, 43,722, 28,803 and
+  26,473 after the next four, at 23 to 63 minutes an iteration on 10
+  threads, against a goal of about 10,000 after the first. Its crowded gcells are crowded by routes, not cells
+  (29% of their area holds cells): lane logic in front of the weight
+  memories, their read registers and the engine's logic beside u_ring and
+  u_echo. Every change that spread the cells further made the route
+  stage's global route worse (trials E24, E31, E32).
+- ec_cut of the changed RTL does not pass the route stage (trials E20 to
+  E22, E29, E30): its centre band holds 0.836 of its free area with the
+  repair allowance even with shared tie cells, and the die is at the
+  specification's ceiling of 2.852 mm2.
 - The repair on the routed layout (flow/tcl/eco.tcl) is off by default
   (`ECO_REPAIR = 0`). Each kind of change is bounded, and on R12's
   ec_full it routed 222 nets clean in 40 minutes, closed hold, and took
   setup to -2.704 ns on 568 endpoints and the slow slew misses to 50 pins
-  at sign-off, with DRC, LVS and equivalence passing (trial E26). Its
-  worst slew pin got worse (4.173 against 4.093 ns), and it has not run on
-  the current route stage (runs/e25_eco_stage.rst).
-- ec_cut's signed-off layout (R14) is routed in four iterations only:
-  13,275 router-check violations and 4,456 shorts (lvs: 318 shorted
-  groups), 62 antenna nets and 2,276 DRC markers.
-- The clock-pin slew fix (a leaf of its own for registers on branch nets)
-  and the macro advances per macro are measured on placement estimates
-  only (R15's clock tree stage); no sign-off run has read them.
-- Equivalence and gate simulation of the final netlist wait for a routed
-  layout of the changed RTL.
+  at sign-off, with DRC, LVS and equivalence passing (trial E26). It has
+  not run on a layout of the changed RTL (runs/e25_eco_stage.rst).
+- No sign-off run has read a layout of the changed RTL. The clock-pin
+  slew fix (a leaf of its own for registers on branch nets) and the macro
+  advances per macro are measured on placement estimates only (R16's
+  clock tree stage), and equivalence and gate simulation of the final
+  netlist wait for that layout.
 - The size is 1.65 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group of the changed RTL (commit
   d78d820, as on 0851293), both in control logic: the clock-gate enable of
