@@ -103,7 +103,7 @@ first iteration left the same 60,620 violations at 10 threads as at 7.
 =========  ==========  ========
 Iteration  Violations  Minutes
 =========  ==========  ========
-1          60,620      27
+1          60,620      25
 2          47,179      23
 3          43,722      23
 4          28,803      63
@@ -111,7 +111,8 @@ Iteration  Violations  Minutes
 =========  ==========  ========
 
 Minutes are each iteration's own, at 10 threads, after 5 minutes of pin
-access. The sixth iteration was running when this record was written.
+access. The sixth iteration had 25,470 violations at 90% of its work,
+after 30 minutes, and was still running when this record was written.
 The count falls far more slowly than R12's (33,954 after the first
 iteration, 1,379 after the sixth, 0 after the twenty-second in 1 h 55 min
 at 7 threads, R10's netlist).
