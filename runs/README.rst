@@ -18,95 +18,97 @@ E17 to E19 are on R10's netlist. Overflow is the global router's total. Area is 
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
 
-===  ==============  ============  ========  =========  =======  ========  =====  ==========
-Run  Commit          Stage         WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area (um2)
-===  ==============  ============  ========  =========  =======  ========  =====  ==========
-R1   before 407d3a6  synthesis     n/a       n/a        n/a      n/a       n/a    n/a
-R2   before 407d3a6  placement     failed    failed     n/a      n/a       n/a    n/a
-R3   407d3a6         placement     -8.158    -14,894.6  not run  n/a       n/a    966,377
-R3   407d3a6         global route  -11.306   -20,221.7  not run  2,349     n/a    966,377
-R4   65aa56f         placement     -6.049    -13,222.6  not run  n/a       n/a    957,595
-R4   65aa56f         global route  -16.656   -19,194.0  not run  3,019     n/a    957,595
-R5   31d474b         placement     -1.895    -5,841.9   not run  n/a       n/a    964,087
-R5   31d474b         global route  -13.585   -9,459.5   not run  3,005     n/a    964,087
-R6   4821106         placement     -1.681    -422.1     not run  n/a       n/a    n/a
-R7a  trial           placement     -1.402    -3,611.7   not run  n/a       n/a    n/a
-R7b  trial           placement     -0.898    -216.6     not run  n/a       n/a    n/a
-R7c  trial           placement     -0.212    -65.4      not run  n/a       n/a    n/a
-R7c  trial           clock tree    -1.652    -1,987.2   not run  n/a       n/a    n/a
-R7d  trial           placement     -0.183    -53.4      not run  n/a       n/a    n/a
-R8   e1b4512         placement     -0.183    -53.4      not run  n/a       n/a    n/a
-R8   e1b4512         global route  -1.803    -1,080.6   +0.020   0         n/a    n/a
-R8   e1b4512         sign-off      -3.994    -457.4     -0.173   0         0      1,150,676
-R9   674f619         global route  -1.803    -1,080.6   +0.020   0         n/a    n/a
-E1   trial           placement     -1.291    -272.0     not run  n/a       n/a    n/a
-E1   trial           global route  -10.350   -1,167.0   not run  6,427     n/a    n/a
-E2   trial           placement     -0.571    -496.6     not run  n/a       n/a    n/a
-E2   trial           global route  -6.272    -1,153.0   not run  2,150     n/a    n/a
-E4   trial           global route  -8.673    -2,165.4   not run  12,234    n/a    n/a
-E6   trial           placement     -1.426    -64.2      not run  n/a       n/a    n/a
-E7   trial           placement     -1.251    -166.7     not run  n/a       n/a    n/a
-E7   trial           global route  -3.862    -337.8     not run  0         n/a    n/a
-R10  bf7f2e9         placement     -1.251    -166.7     not run  n/a       n/a    n/a
-R10  bf7f2e9         clock tree    -1.379    -1,011.3   +0.004   n/a       n/a    1,146,900
-R10  bf7f2e9         route stage   stopped   stopped    n/a      not done  n/a    n/a
-E9   trial           clock tree    -1.882    -1,285.8   -0.044   n/a       n/a    n/a
-E9   trial           route stage   n/a       n/a        n/a      1,890     n/a    n/a
-R11  3e8675c         placement     -0.788    -7.9       not run  n/a       n/a    n/a
-R11  3e8675c         clock tree    -0.852    -14.0      +0.030   n/a       n/a    n/a
-R11  3e8675c         route stage   -5.701    -172.8     +0.030   0         n/a    n/a
-R11  3e8675c         detail route  stopped   stopped    n/a      0         109    n/a
-E10  trial           placement     -0.776    -6.1       not run  n/a       n/a    n/a
-E10  trial           clock tree    -0.823    -8.9       +0.028   n/a       n/a    n/a
-E10  trial           route stage   -1.205    -31.0      +0.022   0         n/a    n/a
-R12  f724060         route stage   -1.351    -31.5      -0.003   0         n/a    n/a
-R12  f724060         detail route  n/a       n/a        n/a      0         0      n/a
-R12  f724060         sign-off      -2.876    -338.8     -0.069   0         0      1,094,277
-E13  trial           route stage   -0.566    -23.4      +0.030   0         n/a    n/a
-E14  trial           clock tree    -1.915    -46.3      +0.028   n/a       n/a    n/a
-E14  trial           route stage   failed    failed     n/a      0         n/a    n/a
-E15  trial           route stage   failed    failed     n/a      0         n/a    n/a
-R14  01eab1f         route stage   -2.001    -287.8     +0.041   0         n/a    n/a
-R14  01eab1f         detail route  running   running    n/a      0         725    n/a
-R14  39097a4         sign-off cut  -2.223    -174.5     -0.039   0         2,276  1,127,360
-E16  trial           placement     -0.855    -7.4       not run  n/a       n/a    n/a
-E16  trial           clock tree    -0.832    -12.7      +0.030   n/a       n/a    n/a
-E16  trial           route stage   -2.106    -239.8     +0.037   0         n/a    n/a
-E17  trial           placement     -4.061    -708.7     not run  n/a       n/a    n/a
-E17  trial           global route  -22.086   -1,683.6   not run  7,581     n/a    n/a
-E18  trial           placement     -2.951    -611.4     not run  n/a       n/a    n/a
-E18  trial           global route  -13.281   -572.4     not run  3         n/a    n/a
-E19  trial           placement     -1.302    -51.5      not run  n/a       n/a    n/a
-E19  trial           global route  -1.430    -21.2      not run  0         n/a    n/a
-E20  trial           placement     -1.435    -81.8      not run  n/a       n/a    n/a
-E20  trial           global route  -2.432    -37.9      not run  0         n/a    n/a
-E20  trial           clock tree    -2.033    -225.3     +0.020   n/a       n/a    n/a
-E20  trial           route stage   failed    failed     n/a      1,050     n/a    n/a
-R15  eecff3b         placement     -1.210    -12.6      not run  n/a       n/a    1,135,502
-R15  eecff3b         clock tree    -1.466    -17.6      +0.020   n/a       n/a    n/a
-R15  eecff3b         route stage   -1.170    -73.7      +0.024   0         n/a    n/a
-E23  trial           placement     -0.691    -6.0       not run  n/a       n/a    n/a
-E23  trial           clock tree    -1.121    -11.9      +0.020   n/a       n/a    n/a
-E23  trial           route stage   -2.613    -172.0     +0.009   0         n/a    n/a
-E24  trial           placement     -0.314    -1.8       not run  n/a       n/a    n/a
-E24  trial           clock tree    -0.782    -18.1      +0.023   n/a       n/a    n/a
-E25  trial           repair stage  stopped   stopped    n/a      n/a       31     n/a
-E26  trial           repair stage  -2.704    -313.8     +0.003   n/a       0      1,095,829
-R16  b587d47         placement     -0.526    -13.1      not run  n/a       n/a    1,091,158
-R16  b587d47         clock tree    -0.842    -25.3      +0.030   n/a       n/a    n/a
-R16  b587d47         route stage   -1.147    -66.1      -0.027   0         n/a    n/a
-E28  trial           placement     -1.523    -64.4      not run  n/a       n/a    n/a
-E29  trial           placement     -0.949    -26.9      not run  n/a       n/a    n/a
-E29  trial           clock tree    -1.578    -101.4     +0.005   n/a       n/a    n/a
-E29  trial           route stage   stopped   stopped    n/a      0         n/a    n/a
-E30  trial           placement     -1.890    -58.7      not run  n/a       n/a    n/a
-E30  trial           clock tree    -1.871    -137.9     +0.006   n/a       n/a    n/a
-E30  trial           route stage   stopped   stopped    n/a      not done  n/a    n/a
-E31  trial           route stage   stopped   stopped    n/a      not done  n/a    n/a
-E32  trial           placement     -1.082    -21.7      not run  n/a       n/a    n/a
-E32  trial           clock tree    -1.204    -46.7      -0.003   n/a       n/a    n/a
-E32  trial           route stage   stopped   stopped    n/a      not done  n/a    n/a
-===  ==============  ============  ========  =========  =======  ========  =====  ==========
+===  ==============  ============  ========  =========  =======  ========  ======  ==========
+Run  Commit          Stage         WNS (ns)  TNS (ns)   Hold     Overflow  DRC     Area (um2)
+===  ==============  ============  ========  =========  =======  ========  ======  ==========
+R1   before 407d3a6  synthesis     n/a       n/a        n/a      n/a       n/a     n/a
+R2   before 407d3a6  placement     failed    failed     n/a      n/a       n/a     n/a
+R3   407d3a6         placement     -8.158    -14,894.6  not run  n/a       n/a     966,377
+R3   407d3a6         global route  -11.306   -20,221.7  not run  2,349     n/a     966,377
+R4   65aa56f         placement     -6.049    -13,222.6  not run  n/a       n/a     957,595
+R4   65aa56f         global route  -16.656   -19,194.0  not run  3,019     n/a     957,595
+R5   31d474b         placement     -1.895    -5,841.9   not run  n/a       n/a     964,087
+R5   31d474b         global route  -13.585   -9,459.5   not run  3,005     n/a     964,087
+R6   4821106         placement     -1.681    -422.1     not run  n/a       n/a     n/a
+R7a  trial           placement     -1.402    -3,611.7   not run  n/a       n/a     n/a
+R7b  trial           placement     -0.898    -216.6     not run  n/a       n/a     n/a
+R7c  trial           placement     -0.212    -65.4      not run  n/a       n/a     n/a
+R7c  trial           clock tree    -1.652    -1,987.2   not run  n/a       n/a     n/a
+R7d  trial           placement     -0.183    -53.4      not run  n/a       n/a     n/a
+R8   e1b4512         placement     -0.183    -53.4      not run  n/a       n/a     n/a
+R8   e1b4512         global route  -1.803    -1,080.6   +0.020   0         n/a     n/a
+R8   e1b4512         sign-off      -3.994    -457.4     -0.173   0         0       1,150,676
+R9   674f619         global route  -1.803    -1,080.6   +0.020   0         n/a     n/a
+E1   trial           placement     -1.291    -272.0     not run  n/a       n/a     n/a
+E1   trial           global route  -10.350   -1,167.0   not run  6,427     n/a     n/a
+E2   trial           placement     -0.571    -496.6     not run  n/a       n/a     n/a
+E2   trial           global route  -6.272    -1,153.0   not run  2,150     n/a     n/a
+E4   trial           global route  -8.673    -2,165.4   not run  12,234    n/a     n/a
+E6   trial           placement     -1.426    -64.2      not run  n/a       n/a     n/a
+E7   trial           placement     -1.251    -166.7     not run  n/a       n/a     n/a
+E7   trial           global route  -3.862    -337.8     not run  0         n/a     n/a
+R10  bf7f2e9         placement     -1.251    -166.7     not run  n/a       n/a     n/a
+R10  bf7f2e9         clock tree    -1.379    -1,011.3   +0.004   n/a       n/a     1,146,900
+R10  bf7f2e9         route stage   stopped   stopped    n/a      not done  n/a     n/a
+E9   trial           clock tree    -1.882    -1,285.8   -0.044   n/a       n/a     n/a
+E9   trial           route stage   n/a       n/a        n/a      1,890     n/a     n/a
+R11  3e8675c         placement     -0.788    -7.9       not run  n/a       n/a     n/a
+R11  3e8675c         clock tree    -0.852    -14.0      +0.030   n/a       n/a     n/a
+R11  3e8675c         route stage   -5.701    -172.8     +0.030   0         n/a     n/a
+R11  3e8675c         detail route  stopped   stopped    n/a      0         109     n/a
+E10  trial           placement     -0.776    -6.1       not run  n/a       n/a     n/a
+E10  trial           clock tree    -0.823    -8.9       +0.028   n/a       n/a     n/a
+E10  trial           route stage   -1.205    -31.0      +0.022   0         n/a     n/a
+R12  f724060         route stage   -1.351    -31.5      -0.003   0         n/a     n/a
+R12  f724060         detail route  n/a       n/a        n/a      0         0       n/a
+R12  f724060         sign-off      -2.876    -338.8     -0.069   0         0       1,094,277
+E13  trial           route stage   -0.566    -23.4      +0.030   0         n/a     n/a
+E14  trial           clock tree    -1.915    -46.3      +0.028   n/a       n/a     n/a
+E14  trial           route stage   failed    failed     n/a      0         n/a     n/a
+E15  trial           route stage   failed    failed     n/a      0         n/a     n/a
+R14  01eab1f         route stage   -2.001    -287.8     +0.041   0         n/a     n/a
+R14  01eab1f         detail route  running   running    n/a      0         725     n/a
+R14  39097a4         sign-off cut  -2.223    -174.5     -0.039   0         2,276   1,127,360
+E16  trial           placement     -0.855    -7.4       not run  n/a       n/a     n/a
+E16  trial           clock tree    -0.832    -12.7      +0.030   n/a       n/a     n/a
+E16  trial           route stage   -2.106    -239.8     +0.037   0         n/a     n/a
+E17  trial           placement     -4.061    -708.7     not run  n/a       n/a     n/a
+E17  trial           global route  -22.086   -1,683.6   not run  7,581     n/a     n/a
+E18  trial           placement     -2.951    -611.4     not run  n/a       n/a     n/a
+E18  trial           global route  -13.281   -572.4     not run  3         n/a     n/a
+E19  trial           placement     -1.302    -51.5      not run  n/a       n/a     n/a
+E19  trial           global route  -1.430    -21.2      not run  0         n/a     n/a
+E20  trial           placement     -1.435    -81.8      not run  n/a       n/a     n/a
+E20  trial           global route  -2.432    -37.9      not run  0         n/a     n/a
+E20  trial           clock tree    -2.033    -225.3     +0.020   n/a       n/a     n/a
+E20  trial           route stage   failed    failed     n/a      1,050     n/a     n/a
+R15  eecff3b         placement     -1.210    -12.6      not run  n/a       n/a     1,135,502
+R15  eecff3b         clock tree    -1.466    -17.6      +0.020   n/a       n/a     n/a
+R15  eecff3b         route stage   -1.170    -73.7      +0.024   0         n/a     n/a
+E23  trial           placement     -0.691    -6.0       not run  n/a       n/a     n/a
+E23  trial           clock tree    -1.121    -11.9      +0.020   n/a       n/a     n/a
+E23  trial           route stage   -2.613    -172.0     +0.009   0         n/a     n/a
+E24  trial           placement     -0.314    -1.8       not run  n/a       n/a     n/a
+E24  trial           clock tree    -0.782    -18.1      +0.023   n/a       n/a     n/a
+E25  trial           repair stage  stopped   stopped    n/a      n/a       31      n/a
+E26  trial           repair stage  -2.704    -313.8     +0.003   n/a       0       1,095,829
+R16  b587d47         placement     -0.526    -13.1      not run  n/a       n/a     1,091,158
+R16  b587d47         clock tree    -0.842    -25.3      +0.030   n/a       n/a     n/a
+R16  b587d47         route stage   -1.147    -66.1      -0.027   0         n/a     n/a
+R16  b587d47         detail route  n/a       n/a        n/a      0         24,654  n/a
+R16  b587d47         sign-off      -2.050    -52.8      -0.033   0         not run n/a
+E28  trial           placement     -1.523    -64.4      not run  n/a       n/a     n/a
+E29  trial           placement     -0.949    -26.9      not run  n/a       n/a     n/a
+E29  trial           clock tree    -1.578    -101.4     +0.005   n/a       n/a     n/a
+E29  trial           route stage   stopped   stopped    n/a      0         n/a     n/a
+E30  trial           placement     -1.890    -58.7      not run  n/a       n/a     n/a
+E30  trial           clock tree    -1.871    -137.9     +0.006   n/a       n/a     n/a
+E30  trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+E31  trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+E32  trial           placement     -1.082    -21.7      not run  n/a       n/a     n/a
+E32  trial           clock tree    -1.204    -46.7      -0.003   n/a       n/a     n/a
+E32  trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+===  ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
 ==========

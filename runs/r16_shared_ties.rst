@@ -108,11 +108,63 @@ Iteration  Violations  Minutes
 3          43,722      23
 4          28,803      63
 5          26,473      38
+6          25,094      37
+7          24,654      27
 =========  ==========  ========
 
 Minutes are each iteration's own, at 10 threads, after 5 minutes of pin
-access. The sixth iteration had 25,470 violations at 90% of its work,
-after 30 minutes, and was still running when this record was written.
+access. ``DRT_END_ITER=6`` names the last iteration counted from 0, so
+the route ran seven, in 4 h 20 min, and ended with 24,654 violations and
+45 antenna nets (route_detail.rpt).
 The count falls far more slowly than R12's (33,954 after the first
 iteration, 1,379 after the sixth, 0 after the twenty-second in 1 h 55 min
 at 7 threads, R10's netlist).
+
+4. Sign-off
+===========
+
+The capped layout was extracted and streamed out by the flow (make
+``build/ec_full/final.gds`` with the same settings), and the sign-off
+command read it in two runs with ``--only``: one for size, parasitics,
+corners, slack, clocks, electrical, power, ir and routing, one for equiv
+and gatesim. drc, lvs and antenna were left out, because the layout holds
+the router's violations. Excerpts are in runs/r16_signoff_ec_full.txt.
+
+==============================  ==================  ==================
+Figure                          R12, ec_full        R16, ec_full
+                                (R10's netlist)     (changed RTL)
+==============================  ==================  ==================
+Router violations               0                   24,654
+Setup, func slow                -2.876 ns, 584      -2.050 ns, 187
+                                endpoints           endpoints
+Setup TNS                       -338.8 ns           -52.8 ns
+Setup, typical and fast         not recorded        +0.876, +1.278 ns
+Hold, fast                      -0.069 ns, 45       -0.033 ns, 12
+Slow slew over the limit        66 pins             16 pins
+Clock-pin slew, typical         192.6 ps, 3 pins    187.3 ps, 7 pins
+Clock arrival, slow             not recorded        3.261 ns
+Equivalence, gate simulation    pass                pass (6 of 6, 24 of 24)
+Static IR drop                  0.181%              0.247%
+Power                           103.3 mW            117.4 mW
+==============================  ==================  ==================
+
+The worst setup path is again the queue's read pointer through its read
+multiplexer to the engine's input register (-2.050 ns), the path for
+which Table 15 of the block specification proposes a registered head
+word. Hold misses by 0.033 ns on a scan path into u_err's read data
+register at the fast corner. The slow slew misses include a weight
+memory's data input (1.009 ns against the macro's 0.595 ns), and the two
+lanes' control clocks have a root buffer with 16 loads against Liberty's
+fanout of 8. u_echo's A_DOUT[20] and [26] drive 78 fF against the
+macro's 64 fF. Of the 21,990 violations that the routing group's check
+finds, 469 involve a supply net, and nearly all lie in the lanes' bands
+in front of the weight memories (x 300 to 500 and 1,800 um at y 200 and
+1,100 um) and beside the south opening.
+
+5. Not run
+==========
+
+No repair ran on the routed layout. drc, lvs, antenna and the function
+groups of the sign-off command were not run on R16, nor the project's
+own checks (make checks) or make handoff, so the committed hand-off views
+are still those of R12 and R14. ec_cut of the changed RTL has no layout.

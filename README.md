@@ -41,8 +41,7 @@ sections 8.2 and 8.5; runs/r15_density_budget.rst, runs/r16_shared_ties.rst).
   through the route stage with 0 overflow at -1.147 ns (TNS -66.1 ns) on
   calibrated global routes. Its detailed route, capped at six iterations
   to give a layout of the changed RTL for extraction, went from 60,620
-  violations after the first iteration to 26,473 after the fifth; the
-  sixth was running when these figures were taken.
+  violations after the first iteration to 24,654 after the seventh.
 - At placement 801 endpoints lie above 90% of the period, in every unit
   (doc/plan.rst, section 11.1, Table 15). Register stages for them are
   proposed and were reviewed (doc/design_review.rst, section 5); none is
@@ -51,10 +50,12 @@ sections 8.2 and 8.5; runs/r15_density_budget.rst, runs/r16_shared_ties.rst).
   cells its global route reached 0 overflow after 29 extra iterations
   (trial E29), but slack before the repair was -14.898 ns, and the
   repair's incremental route congested again.
-- The last sign-off runs are still those of R10's netlist: R12's ec_full
-  (routed to 0 violations) and R14's ec_cut (routed in four iterations,
-  FAIL on routing, antenna, drc and lvs). Every layout row of the table
-  below comes from them, and signoff/pending holds their misses.
+- The sign-off command read R16's ec_full with its router violations, in
+  a run that left out drc, lvs and antenna: setup -2.050 ns on 187
+  endpoints (R12: -2.876 ns on 584), hold -0.033 ns, equivalence and gate
+  simulation of the final netlist pass, routing fails. signoff/pending
+  holds these misses. ec_cut's last sign-off run is still R14's, on R10's
+  netlist.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -65,26 +66,29 @@ sections 8.2 and 8.5; runs/r15_density_budget.rst, runs/r16_shared_ties.rst).
 | Coverage of lines and branches | 90% | 100% of lines (1,195), 99.31% of branches (576 of 580) | `signoff` coverage group, commit d78d820 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (one more proved equivalent), 18 of 20; the 2 survivors below fail the project's own checks | `signoff` mutants group, commit d78d820 |
 | Logic cells | about 34,000 (ceiling 68,000) | 57,781, 8,053 flip-flops (R10's netlist: 56,003, 6,510) | `make synth`, commit 0851293 |
-| Gate simulation, twelve runs | all pass | synthesis netlist: all pass from three random starts and all ones; final netlist: not run | `signoff` gatesim group, commit 0851293 |
-| Equivalence, synthesis to layout | proved | not run on the changed RTL, which has no layout yet | `signoff` equiv group needs the final layout |
+| Gate simulation, twelve runs | all pass | synthesis netlist: all pass from three random starts and all ones; final netlist of R16's ec_full: 24 of 24 pass | `signoff` gatesim group, commit 0851293; `signoff` run of R16's ec_full with --only (routing, slack, clocks, electrical, ir, power, equiv, gatesim and others; drc, lvs and antenna left out), commit b587d47 |
+| Equivalence, synthesis to layout | proved | R16's ec_full: 6 of 6 items proved (scan_en and scan_mode held at 0) | `signoff` run of R16's ec_full with --only (routing, slack, clocks, electrical, ir, power, equiv, gatesim and others; drc, lvs and antenna left out), commit b587d47 |
 | Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12; the same die in R15 |
 | Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `make utilization`, run R14; the same die in R15 |
 | Utilization | 45% (full), 55% (cut), within 5 points | 44.7% (ec_full, R12) and 54.6% (ec_cut, R14), both routed: standard cells over the core less the macros; the changed RTL with shared tie cells placed at 44.6% before the clock tree (ec_full, R16) | `make utilization`, runs R12 and R14; placement report, R16 |
-| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full (R12): -2.876 ns, 584 endpoints, TNS -338.8 ns; ec_cut (R14, routed in four iterations): -2.223 ns, 328 endpoints, TNS -174.5 ns | `signoff` slack group |
-| Hold, all corners | no negative slack | ec_full (R12): -0.069 ns fast on 45 endpoints, -0.036 ns typical, -0.027 ns slow; ec_cut (R14): -0.039 ns fast on 3 endpoints | `signoff` slack group |
-| Slew and capacitance | Liberty limits | ec_full (R12): slew over on 66 pins at the slow corner (worst 4.093 ns against 2.507) and 6 at the typical, capacitance within; ec_cut (R14): slew over on 46 pins (worst 3.243 ns), capacitance on 2 (347.9 fF against 300) | `signoff` electrical group |
-| Clock-pin slew, typical | 150 ps | ec_full (R12): 192.6 ps on 3 of 6,510 pins; ec_cut (R14): 163.7 ps on 1 | `signoff` clocks group |
+| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full (R16, changed RTL, detailed route capped): -2.050 ns, 187 of 16,900 endpoints, TNS -52.8 ns, worst from the queue's read pointer to the engine's input; typical +0.876 ns, fast +1.278 ns. R12 (R10's netlist): -2.876 ns, 584 endpoints. ec_cut (R14, R10's netlist, routed in four iterations): -2.223 ns, 328 endpoints, TNS -174.5 ns | `signoff` slack group |
+| Hold, all corners | no negative slack | ec_full (R16): -0.033 ns fast on 12 endpoints, -0.011 ns slow and -0.009 ns typical on 1 (a scan path into u_err's read data); ec_cut (R14): -0.039 ns fast on 3 endpoints | `signoff` slack group |
+| Slew and capacitance | Liberty limits | ec_full (R16): slew over on 16 pins at the slow corner (worst u_lane0.u_wgt_i B_DIN[23] 1.009 ns against the macro's 0.595), 1 at the typical; capacitance over on u_echo's A_DOUT[20] and [26] (78.2 fF against 64); fanout 16 against 8 at two clock root buffers. ec_cut (R14): slew over on 46 pins (worst 3.243 ns), capacitance on 2 (347.9 fF against 300) | `signoff` electrical group |
+| Clock-pin slew, typical | 150 ps | ec_full (R16): 187.3 ps on 7 of 8,053 pins; ec_cut (R14): 163.7 ps on 1 | `signoff` clocks group |
 | Macro clock advance | about 0.8 ns | slow corner, mean 1.021 ns, 0.853 to 1.267 ns (ec_full, R12), mean 0.934 ns, 0.765 to 1.182 ns (ec_cut, R14); with a delay chain per macro, 0.746 to 0.840 ns on placement estimates (ec_full, R16, clock tree stage; fast corner 0.226 to 0.476 ns) | `make checks` clock report; R16: the clock tree stage's macro_clock_advance.rpt |
-| Static IR drop, power | 3% per rail | ec_full (R12): 0.154% VDD, 0.181% VSS; ec_cut (R14): 0.163% VDD, 0.153% VSS | `signoff` ir and power groups |
+| Static IR drop, power | 3% per rail | ec_full (R16): 0.247% (2.97 mV); ec_cut (R14): 0.163% VDD, 0.153% VSS | `signoff` ir and power groups |
 | Scan | 8 chains, full scan | 8 chains of 813 to 815 flip-flops, shifted in simulation on R12's routed ec_full and R14's routed ec_cut | `make checks` scan-sim |
-| Routing, antennas, LVS | clean | ec_full (R12): pass; ec_cut (R14, four router iterations): 13,275 router-check violations, 4,456 shorts, 62 antenna nets, LVS 318 shorts | `signoff` routing, antenna and lvs groups |
-| DRC | clean | ec_full (R12): pass; ec_cut (R14, four router iterations): 2,276 markers of 10 rules, mostly Metal2 to Metal4 spacing | `signoff` drc group |
-| Power, workload activity | none set | 103.3 mW (ec_full, R12); 105.4 mW (ec_cut, R14) | `signoff` power group |
+| Routing, antennas, LVS | clean | ec_full (R16, seven router iterations): 21,990 router-check violations, in the lanes' bands in front of the weight memories; antenna (45 nets in the flow's check) and LVS not run. R12's ec_full (R10's netlist): pass. ec_cut (R14, four router iterations): 13,275 router-check violations, 4,456 shorts, 62 antenna nets, LVS 318 shorts | `signoff` routing, antenna and lvs groups |
+| DRC | clean | ec_full (R16): not run, the layout holds the router's violations; R12's ec_full: pass; ec_cut (R14, four router iterations): 2,276 markers of 10 rules, mostly Metal2 to Metal4 spacing | `signoff` drc group |
+| Power, workload activity | none set | 117.4 mW (ec_full, R16; clock 25.4 mW, macros 23.0 mW); 103.3 mW (ec_full, R12); 105.4 mW (ec_cut, R14) | `signoff` power group |
 
 ## Open items
 
 - Timing is not closed. R16's ec_full reads -1.147 ns (TNS -66.1 ns) on
-  calibrated global routes after the repair on the final global routes.
+  calibrated global routes after the repair on the final global routes,
+  and -2.050 ns on 187 endpoints at sign-off, where the worst path runs
+  from the queue's read pointer to the engine's input register (Table 15,
+  row 10).
   The misses are spread over every unit: the lane product's first and
   carry-propagate stages, the weight add, the engine's twiddle products
   and push decode, the step control and the packet decoder. At placement
@@ -94,9 +98,9 @@ sections 8.2 and 8.5; runs/r15_density_budget.rst, runs/r16_shared_ties.rst).
   5, RS-1 to RS-8) but not built, and their census must be taken again
   with the macro clock advance.
 - The detailed route converges slowly: R16's ec_full went from 60,620
-  violations after the first iteration to 47,179, 43,722, 28,803 and
-  26,473 after the next four, at 23 to 63 minutes an iteration on 10
-  threads, against a goal of about 10,000 after the first. Its crowded gcells are crowded by routes, not cells
+  violations after the first iteration to 47,179, 43,722, 28,803, 26,473,
+  25,094 and 24,654 after the next six, at 23 to 63 minutes an iteration
+  on 10 threads, against a goal of about 10,000 after the first. Its crowded gcells are crowded by routes, not cells
   (29% of their area holds cells): lane logic in front of the weight
   memories, their read registers and the engine's logic beside u_ring and
   u_echo. Every change that spread the cells further made the route
@@ -111,11 +115,15 @@ sections 8.2 and 8.5; runs/r15_density_budget.rst, runs/r16_shared_ties.rst).
   setup to -2.704 ns on 568 endpoints and the slow slew misses to 50 pins
   at sign-off, with DRC, LVS and equivalence passing (trial E26). It has
   not run on a layout of the changed RTL (runs/e25_eco_stage.rst).
-- No sign-off run has read a layout of the changed RTL. The clock-pin
-  slew fix (a leaf of its own for registers on branch nets) and the macro
-  advances per macro are measured on placement estimates only (R16's
-  clock tree stage), and equivalence and gate simulation of the final
-  netlist wait for that layout.
+- The clock-pin slew still misses at the typical corner: 187.3 ps against
+  150 on 7 of 8,053 pins in R16's sign-off run (u_lane0.high_im[11] and
+  its neighbours), although registers on branch nets now get a leaf of
+  their own. The macro advances per macro (0.746 to 0.840 ns slow) are
+  measured on placement estimates only; `make checks`, whose clock report
+  reads them on the routed layout, was not run on R16.
+- R16's sign-off run left out drc, lvs and antenna, since its layout holds
+  the router's violations; ec_full's figures for them in the table are
+  R12's, on R10's netlist.
 - The size is 1.65 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group of the changed RTL (commit
   d78d820, as on 0851293), both in control logic: the clock-gate enable of
