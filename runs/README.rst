@@ -96,7 +96,7 @@ R16  b587d47         placement     -0.526    -13.1      not run  n/a       n/a  
 R16  b587d47         clock tree    -0.842    -25.3      +0.030   n/a       n/a     n/a
 R16  b587d47         route stage   -1.147    -66.1      -0.027   0         n/a     n/a
 R16  b587d47         detail route  n/a       n/a        n/a      0         24,654  n/a
-R16  b587d47         sign-off      -2.050    -52.8      -0.033   0         not run n/a
+R16  b587d47         sign-off      -2.050    -52.8      -0.033   0         n/a     n/a
 E28  trial           placement     -1.523    -64.4      not run  n/a       n/a     n/a
 E29  trial           placement     -0.949    -26.9      not run  n/a       n/a     n/a
 E29  trial           clock tree    -1.578    -101.4     +0.005   n/a       n/a     n/a
