@@ -8,19 +8,19 @@ samples. It is one flat block in IHP SG13G2 at 138.24 MHz with ten SRAM macros,
 delivered in two outlines from one netlist: `ec_full` for the current stepping
 and `ec_cut`, the full outline less the top 12% of its height.
 
-![ec_full routed, run R12](doc/images/ec_full_routed.png)
+![ec_full routed, run R16](doc/images/ec_full_r16_routed.png)
 
-The picture shows `ec_full` as routed in run R12 (flow of commit f724060,
-`make final ECO_REPAIR=0`): Metal2 blue, Metal3 green, Metal4 orange, Metal5 red,
-TopMetal1 supply straps grey, macros dark green. Lane 0's weight memories lie at the south edge and lane 1's
-below the cut line at the north, the ring, echo, error and state memories
-bound the center band, and each band holds its own units. In R12 the strip
-above the cut line was empty in the full outline; the committed floorplan
-puts lane 1's edge row at the full outline's own north edge and gives that
-strip to the centre band (doc/plan.rst, section 8.2). The placed picture of the same
-floorplan is doc/images/ec_full_placed.png (trial E10, `make image`), and
-the routed ec_cut of run R14 (routed in four router iterations, flow of
-commit 39097a4) doc/images/ec_cut_routed.png.
+The picture shows `ec_full` of the committed RTL and floorplan as routed in
+run R16 (flow of commit b587d47, detailed route capped at seven iterations,
+so 24,654 router violations are left), drawn from its GDS by
+flow/routed_image.py: Metal2 blue, Metal3 green, Metal4 orange, Metal5 red,
+TopMetal1 supply straps grey, macros dark green. Lane 0's weight memories
+lie at the south edge and lane 1's at the north edge, the ring, echo,
+error and state memories and the two history memories bound the centre
+band, and each band holds its own units. Run R12's ec_full, the last one
+routed clean (R10's netlist, lane 1's row below the cut line), is
+doc/images/ec_full_routed.png, and the routed ec_cut of run R14 (four
+router iterations, flow of commit 39097a4) doc/images/ec_cut_routed.png.
 
 ## Targets and results
 
