@@ -156,8 +156,8 @@ The detailed route ran at 10 threads, outside make, because the keys of the
 earlier stages hold the thread count and a check run at one thread had
 rewritten them. Its first iteration took about 20 minutes and left 63,751
 violations (R14's ec_full: 54,039, R12's: 33,954). It was stopped in its
-second iteration at 56,837, since at that rate it could not end within the
-session, and no layout of this run was extracted.
+second iteration at 56,837, since at that rate it would have run for many
+hours, and no layout of this run was extracted.
 
 5. ec_cut on the changed RTL
 ============================
