@@ -9,8 +9,11 @@
 # A report for planning register stages, not a check. An endpoint counts
 # where its data arrival plus the setup time of its Liberty check (or the
 # output delay of its port) exceeds 0.9 of the clock period, at the slow
-# corner on the placement estimate with ideal clocks. Paths under a
-# set_max_delay bound and recovery checks are counted apart.
+# corner on the placement estimate with ideal clocks. The clock pins of the
+# memories take the clock tree's advance (MACRO_CLOCK_ADVANCE_NS, section
+# 6.2 of the plan) as a negative ideal latency, so that a memory's inputs
+# are timed against its early clock and its outputs launch early. Paths
+# under a set_max_delay bound and recovery checks are counted apart.
 
 set database [file join $::env(STAGE_DIR) 6_place.odb]
 if {![file exists $database]} {
@@ -99,6 +102,23 @@ proc group_lines {groups counted} {
 set clock [get_clocks -quiet clk]
 if {[llength $clock] != 1} {
     census_fail "the constraints define no clock clk"
+}
+
+if {![info exists ::env(MACRO_CLOCK_ADVANCE_NS)]} {
+    census_fail "MACRO_CLOCK_ADVANCE_NS is not set"
+}
+set advance $::env(MACRO_CLOCK_ADVANCE_NS)
+set macro_clock_pins 0
+foreach inst [all_macros] {
+    foreach name {A_CLK B_CLK} {
+        set pin [get_pins -quiet [$inst getName]/$name]
+        if {[llength $pin] == 0} continue
+        set_clock_latency [expr {-$advance}] $pin
+        incr macro_clock_pins
+    }
+}
+if {$advance != 0 && $macro_clock_pins == 0} {
+    census_fail "no memory clock pin found for the advance"
 }
 set period [get_property $clock period]
 set fraction 0.9
@@ -214,6 +234,7 @@ if {[file type $database] eq "link"} {
 }
 set lines [list "Database   [file normalize $source]"]
 lappend lines [format "Period     %.3f ns, limit %.3f ns (%.2f of the period)" $period $limit $fraction]
+lappend lines [format "Advance    %.3f ns at %d memory clock pins" $advance $macro_clock_pins]
 lappend lines [format "Worst      %.3f ns" $worst_slack]
 lappend lines "Endpoints  $counted over the limit, $bounded under a delay bound, $recovery recovery checks"
 lappend lines "Groups     [dict size $groups] by bus, [dict size $families] by family"
