@@ -1476,22 +1476,25 @@ every macro input loses about 0.8 ns. An input in the census (slack below
 −0.42 ns, and an input with an ideal slack up to 0.503 + 0.8 = 1.303 ns is
 above 90% of the period. The six address inputs of u_echo that the
 initialization pass drives are in the census outside Table 15 and would
-fail. They take a change like row 7's: the address comes from a register
-of its own beside u_echo's address multiplexer in ec_frame, loaded a cycle
+fail. They take a change like row 7's: the address comes from a register of
+its own beside u_echo's address multiplexer in ec_frame, loaded a cycle
 ahead from the initialization count, so the clearing of u_echo keeps its
-cycles. Macro inputs with an ideal slack between 0.503 and 1.303 ns were
-not counted, and the other A_BM bits of u_echo and the multiplexers in
-front of u_err and u_state are candidates. The census must therefore be
-run again, with the advance applied as latency at the macro clock pins,
-before any row is built. It has not been run again.
+cycles. The census was then run again on the same placement with the advance
+of 0.8 ns applied as a negative ideal latency at the memories' clock pins
+(tools/path_census.tcl of commit 147f9a3). It counts the same 801 endpoints,
+and its worst slack is −0.737 ns, at u_echo's A_MEN behind the
+initialization count. The only memory inputs above the limit are u_echo's:
+the 35 bits of A_BM behind row 7 (−0.419 ns), and A_ADDR (four bits, −0.674
+ns), A_WEN (−0.533 ns) and A_MEN from the initialization count. No input of
+u_err, u_state or a lane's memory is above the limit with the advance.
 
 With those six, the proposals hold 737 of the 801 endpoints. The other 64
 are in the packet decoder of ec_frame (31), the counters of ec_seq (14),
 the engine's carry-propagate adds (11), the third stage of the step control
 (5), the second stage of the lane product (2) and the path from ref_valid
-to ref_ready (1). They get no stage in these proposals. The census run
-again shows which of them stay above the limit, and each that does gets a
-row or a written reason.
+to ref_ready (1). They get no stage in these proposals. The census with
+the advance counts them as well, and each gets a stage or a written
+reason.
 
 Row 3 removes the decode but not the last butterfly and the saturation in
 front of the engine's output register. If that path stays above the limit,
