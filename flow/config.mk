@@ -88,7 +88,14 @@ UPPER_CHANNEL_UM      := 110
 UPPER_ROW_DROP_UM     := 18.9
 HALO_UM               := 10
 PIN_KEEPOUT_UM        := 20
-LANE_BAND_UM          := 90
+# Height of each lane's band between its weight memories and its history
+# row. ec_full gives the lanes the height that ec_cut cannot: at 90 um its
+# detailed route's first iteration left 51,005 violations, most of them in
+# the lanes' product logic in front of the weight memories, and at 120 um
+# 42,938 (trials E35, E37). ec_cut's centre band has no height to spare,
+# and 72 um there overflowed the global route (E36).
+LANE_BAND_FULL_UM     := 120
+LANE_BAND_CUT_UM      := 90
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -121,10 +128,16 @@ SCAN_END_RADIUS_UM    := 250
 # Placement
 # ------------------------------------------------------------------------------
 
-# The placer's target density is the densest band's budget (fences.rpt)
-# of either outline plus a margin. The allowance covers what repair and the clock tree add
-# to the placed cells (run R12, routed against placed: lane bands 27 to
-# 38%, centre band 19%).
+# The placer's target density, raised to the outline's densest band budget
+# (fences.rpt) plus a margin where that is higher. R16's detailed route
+# left violations in 20 um bins by their routed cell density: 0.2 a bin
+# at 0.5 to 0.6, 1.6 at 0.7 to 0.8, 7.0 at 0.8 to 0.9 and 15.7 at 0.9 to
+# 1.0, with the placer at 0.886. At 0.631, ec_full's own budget, the
+# route stage's global route still overflowed after 30 extra iterations
+# (trial E34). The allowance covers what repair and the clock tree add to
+# the placed cells (run R12, routed against placed: lane bands 27 to 38%,
+# centre band 19%).
+PLACE_DENSITY         := 0.75
 REPAIR_ALLOWANCE_PCT  := 25
 PLACE_DENSITY_MARGIN  := 0.05
 

@@ -139,9 +139,9 @@ proc density_budget {{outline ""}} {
 
 # Returns a dict of an outline in microns: die and core boxes, the cut
 # line, each macro's lower-left corner and orientation, and the span of
-# the centre band that both outlines share, where the west and east pins
-# stand.
-proc outline_geometry {{outline ""}} {
+# the centre band that both outlines share (this outline's own with SHARED
+# 0), where the west and east pins stand.
+proc outline_geometry {{outline ""} {shared 1}} {
     if {$outline eq ""} {
         set outline $::outline
     }
@@ -182,7 +182,12 @@ proc outline_geometry {{outline ""}} {
     set x0 [expr {$margin_x + $edge}]
     set x1 [expr {$margin_x + $core_width - $edge}]
     set y_south [expr {$margin + $edge}]
-    set y_lower [expr {$y_south + $height(wgt0_i) + $::env(LANE_BAND_UM)}]
+    if {$outline eq "ec_cut"} {
+        set lane_band $::env(LANE_BAND_CUT_UM)
+    } else {
+        set lane_band $::env(LANE_BAND_FULL_UM)
+    }
+    set y_lower [expr {$y_south + $height(wgt0_i) + $lane_band}]
     set y_lower_top [expr {$y_lower + max($height(ring), $height(echo), $height(hist0))}]
     # Lane 1's edge row at this outline's north edge: the full outline
     # uses its whole height, and its centre band takes the strip that the
@@ -194,7 +199,7 @@ proc outline_geometry {{outline ""}} {
     }
     set y_north_top [expr {$core_top - $edge}]
     set y_north [expr {$y_north_top - $height(wgt1_i)}]
-    set y_upper_top [expr {$y_north - $::env(LANE_BAND_UM)}]
+    set y_upper_top [expr {$y_north - $lane_band}]
     set y_upper [expr {$y_upper_top - max($height(err), $height(state), $height(hist1))}]
     set y_centre [expr {$y_lower_top - $height(echo) + $height(ring)}]
     if {$y_upper - $y_centre < 2 * $::env(PIN_KEEPOUT_UM)} {
@@ -247,11 +252,13 @@ proc outline_geometry {{outline ""}} {
     }
     set top_of_core [expr {$height_of_die - $margin}]
 
-    # West and east pins: the centre band of the cut outline, which the
-    # full outline's contains
+    # West and east pins: the span of the centre band that both outlines
+    # share, since their lane bands differ in height
     set centre [list $y_centre [expr {$y_upper - $drop}]]
-    if {$outline ne "ec_cut"} {
-        set centre [dict get [outline_geometry ec_cut] centre]
+    if {$shared} {
+        set other [expr {$outline eq "ec_cut" ? "ec_full" : "ec_cut"}]
+        lassign [dict get [outline_geometry $other 0] centre] other_y0 other_y1
+        set centre [list [expr {max([lindex $centre 0], $other_y0)}] [expr {min([lindex $centre 1], $other_y1)}]]
     }
 
     return [dict create \

@@ -139,23 +139,20 @@ set macro_ties [share_macro_ties]
 # Timing-driven placement stays off on this kit while scan flip-flops are
 # in the netlist; setup is repaired once the clock tree is built.
 #
-# The target density is the densest band's budget (fences.rpt), repair
-# allowance included, plus a margin, taken over both outlines: the centre
-# band of ec_cut sets it, and ec_full packs each unit alike, leaving its
-# larger free area to the routes. A lower target in ec_full alone spread
-# each unit over its band, and placed timing on calibrated wires suffered
-# (trial E18: -2.951 ns at 0.596 against -1.718 ns for ec_cut at 0.810, on
-# one netlist). Padding reserves the allowance beside each cell for the
-# repair buffers and resized cells that come later; it is taken off again
-# before legalization.
+# The target density bounds the density at which each unit is packed. At
+# the densest band's budget over both outlines (0.886) the lanes' product
+# logic routed at 0.87 in 20 um bins, and the detailed route's violations
+# gathered there (run R16). The target is therefore PLACE_DENSITY, or this
+# outline's densest band plus a margin where its budget needs more.
+# Padding reserves the allowance beside each cell for the repair buffers
+# and resized cells that come later; it is taken off again before
+# legalization.
 set allowance [expr {$::env(REPAIR_ALLOWANCE_PCT) / 100.0}]
 set densest 0.0
-foreach other {ec_full ec_cut} {
-    foreach row [density_budget $other] {
-        set densest [expr {max($densest, [lindex $row 3] * (1.0 + $allowance))}]
-    }
+foreach row [density_budget] {
+    set densest [expr {max($densest, [lindex $row 3] * (1.0 + $allowance))}]
 }
-set density [expr {min(0.95, $densest + $::env(PLACE_DENSITY_MARGIN))}]
+set density [expr {min(0.95, max($::env(PLACE_DENSITY), $densest + $::env(PLACE_DENSITY_MARGIN)))}]
 set cell_width 0.0
 set cell_count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -164,7 +161,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr cell_count
 }
 set padding [expr {max(0, round($allowance * $cell_width / $cell_count / $::site_width / 2.0))}]
-puts [format "Placement density %.3f (densest band of both outlines %.3f), padding %d sites a side" $density $densest $padding]
+puts [format "Placement density %.3f (densest band %.3f), padding %d sites a side" $density $densest $padding]
 
 set arguments [list -density $density -pad_left $padding -pad_right $padding]
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
