@@ -667,8 +667,8 @@ module ec_lane #(
   // ==========================================================================
   // Weight update pipeline
   // ==========================================================================
-  // Read W in c. Product and shift in c+1, add in c+2, saturate in c+3,
-  // write in c+4. The step shift of a bin is loaded straight from the step
+  // Read W in c. Product and shift in c+1, add the low part in c+2, add the
+  // high part and saturate in c+3, write in c+4. The step shift of a bin is loaded straight from the step
   // unit's output register, the cycle before its first product.
   localparam int ScaledBits = 27;
 
@@ -687,8 +687,18 @@ module ec_lane #(
   logic signed [33:0]           shifted_im;
   logic signed [ScaledBits-1:0] scaled_re;
   logic signed [ScaledBits-1:0] scaled_im;
-  logic signed [ScaledBits:0]   sum_re;
-  logic signed [ScaledBits:0]   sum_im;
+  logic [14:0]                  sum_low_next_re;
+  logic [14:0]                  sum_low_next_im;
+  logic [13:0]                  sum_low_re;
+  logic [13:0]                  sum_low_im;
+  logic                         sum_carry_re;
+  logic                         sum_carry_im;
+  logic signed [10:0]           weight_high_re;
+  logic signed [10:0]           weight_high_im;
+  logic signed [12:0]           scaled_high_re;
+  logic signed [12:0]           scaled_high_im;
+  logic signed [13:0]           sum_high_re;
+  logic signed [13:0]           sum_high_im;
 
   ec_clock_gate u_gate_shift (
     .clk         (clk),
@@ -753,15 +763,28 @@ module ec_lane #(
     scaled_im <= clamp_scaled(shifted_im);
   end
 
-  // W + rnd(P, s) is (2W + 1 + scaled) >>> 1
+  // W + rnd(P, s) is (2W + 1 + scaled) >>> 1, added below and above bit 14
+  // in two stages
+  assign sum_low_next_re = {1'b0, weight_data_re[12:0], 1'b1} + {1'b0, scaled_re[13:0]};
+  assign sum_low_next_im = {1'b0, weight_data_im[12:0], 1'b1} + {1'b0, scaled_im[13:0]};
+
   always_ff @(posedge stage_b_clock) begin
-    sum_re <= (ScaledBits + 1)'($signed({weight_data_re[23:0], 1'b1})) + (ScaledBits + 1)'(scaled_re);
-    sum_im <= (ScaledBits + 1)'($signed({weight_data_im[23:0], 1'b1})) + (ScaledBits + 1)'(scaled_im);
+    sum_low_re <= sum_low_next_re[13:0];
+    sum_low_im <= sum_low_next_im[13:0];
+    sum_carry_re <= sum_low_next_re[14];
+    sum_carry_im <= sum_low_next_im[14];
+    weight_high_re <= weight_data_re[23:13];
+    weight_high_im <= weight_data_im[23:13];
+    scaled_high_re <= scaled_re[26:14];
+    scaled_high_im <= scaled_im[26:14];
   end
 
+  assign sum_high_re = 14'(weight_high_re) + 14'(scaled_high_re) + {13'd0, sum_carry_re};
+  assign sum_high_im = 14'(weight_high_im) + 14'(scaled_high_im) + {13'd0, sum_carry_im};
+
   always_ff @(posedge stage_c_clock) begin
-    weight_new_re <= saturate24(sum_re[ScaledBits:1]);
-    weight_new_im <= saturate24(sum_im[ScaledBits:1]);
+    weight_new_re <= saturate24({sum_high_re, sum_low_re[13:1]});
+    weight_new_im <= saturate24({sum_high_im, sum_low_im[13:1]});
   end
 
   // Pipelines still running after the last tick keep the control clock
