@@ -282,8 +282,9 @@ module ec_lane #(
   // Filter reads X of p+1-age, update reads X of p-1-age
   assign history_address_next = filtering ? {period_held + 3'd1 - history_age, history_bin} : {period_held - 3'd1 - history_age, history_bin};
 
-  // Update weight reads, all in the next slot: partitions 0, 5, 1, 2, 3, 4,
-  // then the state and the error partition
+  // Update weight reads, decoded in the next slot: partitions 0, 5, 1, 2, 3,
+  // 4, then the state and the error partition. Each read is issued a cycle
+  // after its decode, when the shifted product of its partition is due.
   always_comb begin
     weight_update_next = 1'b0;
     weight_partition = 3'd0;
@@ -299,7 +300,22 @@ module ec_lane #(
     end
   end
 
-  assign weight_address_next = filter_next ? {phase, slot} : {weight_partition, bin_previous};
+  logic       weight_update_delay;
+  logic [7:0] weight_delay_address;
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_update_delay <= 1'b0;
+    end else begin
+      weight_update_delay <= weight_update_next;
+    end
+  end
+
+  always_ff @(posedge control_clock) begin
+    weight_delay_address <= {weight_partition, bin_previous};
+  end
+
+  assign weight_address_next = filter_next ? {phase, slot} : weight_delay_address;
 
   // Registered strobes
   logic       filter_read;
@@ -335,7 +351,7 @@ module ec_lane #(
     end else begin
       filter_read <= filter_next;
       history_read <= history_next;
-      weight_update_read <= weight_update_next;
+      weight_update_read <= weight_update_delay;
       state_read <= update_slot & (phase == 3'd0);
       error_read <= update_slot & (phase == 3'd1);
       state_capture <= update_slot & (phase == 3'd3);
@@ -667,9 +683,10 @@ module ec_lane #(
   // ==========================================================================
   // Weight update pipeline
   // ==========================================================================
-  // Read W in c. Product and shift in c+1, add the low part in c+2, add the
-  // high part and saturate in c+3, write in c+4. The step shift of a bin is loaded straight from the step
-  // unit's output register, the cycle before its first product.
+  // Read W in c while its product is shifted, clamp in c+1, add the low
+  // part in c+2, add the high part and saturate in c+3, write in c+4. The
+  // step shift of a bin is loaded straight from the step unit's output
+  // register, the cycle before its first product.
   localparam int ScaledBits = 27;
 
   logic                         shift_clock;
@@ -683,8 +700,11 @@ module ec_lane #(
   logic                         stage_a_clock;
   logic                         stage_b_clock;
   logic                         stage_c_clock;
+  logic                         shifted_clock;
   logic signed [33:0]           shifted_re;
   logic signed [33:0]           shifted_im;
+  logic signed [33:0]           shifted_held_re;
+  logic signed [33:0]           shifted_held_im;
   logic signed [ScaledBits-1:0] scaled_re;
   logic signed [ScaledBits-1:0] scaled_im;
   logic [14:0]                  sum_low_next_re;
@@ -732,6 +752,13 @@ module ec_lane #(
     weight_store_address <= stage_c_address;
   end
 
+  ec_clock_gate u_gate_shifted (
+    .clk         (clk),
+    .enable      (weight_update_read),
+    .test_enable (scan_mode),
+    .gclk        (shifted_clock)
+  );
+
   ec_clock_gate u_gate_stage_a (
     .clk         (clk),
     .enable      (stage_a_valid),
@@ -758,9 +785,14 @@ module ec_lane #(
   assign shifted_re = $signed({product_re[32:0], 1'b0}) >>> shift_held;
   assign shifted_im = $signed({product_im[32:0], 1'b0}) >>> shift_held;
 
+  always_ff @(posedge shifted_clock) begin
+    shifted_held_re <= shifted_re;
+    shifted_held_im <= shifted_im;
+  end
+
   always_ff @(posedge stage_a_clock) begin
-    scaled_re <= clamp_scaled(shifted_re);
-    scaled_im <= clamp_scaled(shifted_im);
+    scaled_re <= clamp_scaled(shifted_held_re);
+    scaled_im <= clamp_scaled(shifted_held_im);
   end
 
   // W + rnd(P, s) is (2W + 1 + scaled) >>> 1, added below and above bit 14
@@ -788,6 +820,6 @@ module ec_lane #(
   end
 
   // Pipelines still running after the last tick keep the control clock
-  assign draining = filter_read | history_read | weight_update_read | (filter_valid != 7'd0) | estimate_valid | stage_a_valid | stage_b_valid | stage_c_valid | weight_store;
+  assign draining = filter_read | history_read | weight_update_delay | weight_update_read | (filter_valid != 7'd0) | estimate_valid | stage_a_valid | stage_b_valid | stage_c_valid | weight_store;
 
 endmodule
