@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// ec_cmul.sv  Pipelined exact complex multiplier, two or three stages
+// ec_cmul.sv  Pipelined exact complex multiplier, two to four stages
 // ----------------------------------------------------------------------------
 
 module ec_cmul #(
@@ -21,7 +21,8 @@ module ec_cmul #(
   // both products are reduced to one carry-save pair, and the last stage
   // adds the pair. With three stages the reduction is cut after half of its
   // levels, because the whole tree at 24 by 17 bits does not fit the cycle
-  // at the slow corner.
+  // at the slow corner. Four stages also split the last add after its low
+  // part.
   localparam int WIDTH  = AW + BW + 1;
   localparam int DIGITS = (BW + 1) / 2;
   localparam int ROWS   = 2 * DIGITS + 3;
@@ -52,7 +53,7 @@ module ec_cmul #(
   endfunction
 
   localparam int LEVELS = level_count();
-  localparam int SPLIT  = (STAGES == 3) ? LEVELS / 2 : LEVELS;
+  localparam int SPLIT  = (STAGES >= 3) ? LEVELS / 2 : LEVELS;
   localparam int SPLIT_ROWS = rows_at(SPLIT);
 
   // Rows are summed as unsigned with the sign bit of each multiple
@@ -193,7 +194,7 @@ module ec_cmul #(
   logic [WIDTH-1:0] sum_im;
   logic [WIDTH-1:0] carry_im;
 
-  if (STAGES == 3) begin : g_split
+  if (STAGES >= 3) begin : g_split
     logic [ROWS*WIDTH-1:0]       early_re;
     logic [ROWS*WIDTH-1:0]       early_im;
     logic [SPLIT_ROWS*WIDTH-1:0] partial_re;
@@ -237,10 +238,42 @@ module ec_cmul #(
   // ==========================================================================
   // Carry-propagate adds, exact modulo 2^WIDTH
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      p_re <= sum_re + carry_re;
-      p_im <= sum_im + carry_im;
+  if (STAGES == 4) begin : g_split_add
+    localparam int LOW  = WIDTH / 2 + 1;
+    localparam int HIGH = WIDTH - LOW;
+
+    logic [LOW:0]    low_re;
+    logic [LOW:0]    low_im;
+    logic [HIGH-1:0] high_sum_re;
+    logic [HIGH-1:0] high_carry_re;
+    logic [HIGH-1:0] high_sum_im;
+    logic [HIGH-1:0] high_carry_im;
+
+    // Low part with its carry out
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        low_re <= {1'b0, sum_re[LOW-1:0]} + {1'b0, carry_re[LOW-1:0]};
+        low_im <= {1'b0, sum_im[LOW-1:0]} + {1'b0, carry_im[LOW-1:0]};
+        high_sum_re <= sum_re[WIDTH-1:LOW];
+        high_carry_re <= carry_re[WIDTH-1:LOW];
+        high_sum_im <= sum_im[WIDTH-1:LOW];
+        high_carry_im <= carry_im[WIDTH-1:LOW];
+      end
+    end
+
+    // High part
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        p_re <= {high_sum_re + high_carry_re + HIGH'(low_re[LOW]), low_re[LOW-1:0]};
+        p_im <= {high_sum_im + high_carry_im + HIGH'(low_im[LOW]), low_im[LOW-1:0]};
+      end
+    end
+  end else begin : g_whole_add
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        p_re <= sum_re + carry_re;
+        p_im <= sum_im + carry_im;
+      end
     end
   end
 

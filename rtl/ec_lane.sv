@@ -283,8 +283,8 @@ module ec_lane #(
   assign history_address_next = filtering ? {period_held + 3'd1 - history_age, history_bin} : {period_held - 3'd1 - history_age, history_bin};
 
   // Update weight reads, decoded in the next slot: partitions 0, 5, 1, 2, 3,
-  // 4, then the state and the error partition. Each read is issued a cycle
-  // after its decode, when the shifted product of its partition is due.
+  // 4, then the state and the error partition. Each read is issued two
+  // cycles after its decode, when the product of its partition is due.
   always_comb begin
     weight_update_next = 1'b0;
     weight_partition = 3'd0;
@@ -300,22 +300,23 @@ module ec_lane #(
     end
   end
 
-  logic       weight_update_delay;
-  logic [7:0] weight_delay_address;
+  logic [1:0] weight_update_delay;
+  logic [7:0] weight_delay_address [2];
 
   always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
-      weight_update_delay <= 1'b0;
+      weight_update_delay <= '0;
     end else begin
-      weight_update_delay <= weight_update_next;
+      weight_update_delay <= {weight_update_delay[0], weight_update_next};
     end
   end
 
   always_ff @(posedge control_clock) begin
-    weight_delay_address <= {weight_partition, bin_previous};
+    weight_delay_address[0] <= {weight_partition, bin_previous};
+    weight_delay_address[1] <= weight_delay_address[0];
   end
 
-  assign weight_address_next = filter_next ? {phase, slot} : weight_delay_address;
+  assign weight_address_next = filter_next ? {phase, slot} : weight_delay_address[1];
 
   // Registered strobes
   logic       filter_read;
@@ -351,7 +352,7 @@ module ec_lane #(
     end else begin
       filter_read <= filter_next;
       history_read <= history_next;
-      weight_update_read <= weight_update_delay;
+      weight_update_read <= weight_update_delay[1];
       state_read <= update_slot & (phase == 3'd0);
       error_read <= update_slot & (phase == 3'd1);
       state_capture <= update_slot & (phase == 3'd3);
@@ -359,7 +360,7 @@ module ec_lane #(
       step_request <= update_slot & (phase == 3'd4);
       operand_a_update <= update_slot & (phase == 3'd5);
       operand_b_update <= (update_slot & (phase >= 3'd5)) | (update_tail & (phase <= 3'd4));
-      shift_load <= update_tail & (phase == 3'd0);
+      shift_load <= update_tail & (phase == 3'd1);
       move_write <= update_slot & (phase == 3'd6);
       error_write <= update_slot & (phase == 3'd6) & ~period_held[0];
       state_write <= update_slot & ((phase == 3'd7) | ((phase == 3'd6) & period_held[0]));
@@ -447,9 +448,9 @@ module ec_lane #(
   // ==========================================================================
   // Filter control pipeline
   // ==========================================================================
-  logic [7:1] filter_valid;
-  logic [6:1] filter_first;
-  logic [7:1] filter_last;
+  logic [8:1] filter_valid;
+  logic [7:1] filter_first;
+  logic [8:1] filter_last;
   logic       filter_read_first;
   logic       filter_read_last;
 
@@ -464,9 +465,9 @@ module ec_lane #(
       filter_first <= '0;
       filter_last <= '0;
     end else begin
-      filter_valid <= {filter_valid[6:1], filter_read};
-      filter_first <= {filter_first[5:1], filter_read & filter_read_first};
-      filter_last <= {filter_last[6:1], filter_read & filter_read_last};
+      filter_valid <= {filter_valid[7:1], filter_read};
+      filter_first <= {filter_first[6:1], filter_read & filter_read_first};
+      filter_last <= {filter_last[7:1], filter_read & filter_read_last};
     end
   end
 
@@ -592,7 +593,7 @@ module ec_lane #(
   ec_cmul #(
     .AW     (24),
     .BW     (17),
-    .STAGES (3)
+    .STAGES (4)
   ) u_cmul (
     .clk    (product_clock),
     .enable (1'b1),
@@ -624,7 +625,7 @@ module ec_lane #(
 
   ec_clock_gate u_gate_accumulate (
     .clk         (clk),
-    .enable      (filter_valid[6]),
+    .enable      (filter_valid[7]),
     .test_enable (scan_mode),
     .gclk        (accumulate_clock)
   );
@@ -636,7 +637,7 @@ module ec_lane #(
 
   // The first product of a bin replaces the sum, selected after the adders
   always_ff @(posedge accumulate_clock) begin
-    if (filter_first[6]) begin
+    if (filter_first[7]) begin
       low_re <= product_re[21:0];
       low_im <= product_im[21:0];
       carry_re <= 1'b0;
@@ -658,7 +659,7 @@ module ec_lane #(
   logic [31:0] queue_word;
   logic        round_clock;
 
-  assign queue_push = filter_valid[7] & filter_last[7];
+  assign queue_push = filter_valid[8] & filter_last[8];
   assign queue_word = {round_estimate(high_re, carry_re, low_re[21:20]), round_estimate(high_im, carry_im, low_im[21:20])};
 
   ec_clock_gate u_gate_round (
@@ -820,6 +821,6 @@ module ec_lane #(
   end
 
   // Pipelines still running after the last tick keep the control clock
-  assign draining = filter_read | history_read | weight_update_delay | weight_update_read | (filter_valid != 7'd0) | estimate_valid | stage_a_valid | stage_b_valid | stage_c_valid | weight_store;
+  assign draining = filter_read | history_read | (weight_update_delay != 2'd0) | weight_update_read | (filter_valid != 8'd0) | estimate_valid | stage_a_valid | stage_b_valid | stage_c_valid | weight_store;
 
 endmodule

@@ -367,7 +367,14 @@ module ec_step (
     px_new <= px_next;
     pe_new <= pe_next;
     ratio <= {{2{ratio_next[5]}}, ratio_next};
-    shift <= shift_next;
+  end
+
+  // The lane takes the shift a cycle after the valid result, so the shift
+  // holds until the next result
+  always_ff @(posedge clk) begin
+    if (valid_1) begin
+      shift <= shift_next;
+    end
   end
 
 endmodule

@@ -6,7 +6,7 @@
 
 module ec_cmul_tb;
 
-  localparam int CONFIGS = 6;
+  localparam int CONFIGS = 8;
 
   // +quick shortens the run for slow simulators: 4 by 3 alone exhaustive,
   // 5000 random products at each other width
@@ -29,12 +29,12 @@ module ec_cmul_tb;
   end
 
   // Widths of the FFT twiddles (17, 19 by 16, two stages), the lanes (24 by
-  // 17, three stages) and small sizes that are run exhaustively
+  // 17, four stages, and three) and small sizes that are run exhaustively
   for (genvar c = 0; c < CONFIGS; c++) begin : g_config
-    localparam int AW = (c == 0) ? 4 : (c == 1) ? 5 : (c == 2) ? 6 : (c == 3) ? 17 : (c == 4) ? 19 : 24;
-    localparam int BW = (c == 0) ? 3 : (c == 1) ? 4 : (c == 2) ? 5 : (c == 3) ? 16 : (c == 4) ? 16 : 17;
-    localparam int STAGES = (c == 0 || c == 2 || c == 5) ? 3 : 2;
-    localparam bit EXHAUSTIVE_SIZE = (c < 2);
+    localparam int AW = (c == 0 || c == 7) ? 4 : (c == 1) ? 5 : (c == 2) ? 6 : (c == 3) ? 17 : (c == 4) ? 19 : 24;
+    localparam int BW = (c == 0 || c == 7) ? 3 : (c == 1) ? 4 : (c == 2) ? 5 : (c == 3) ? 16 : (c == 4) ? 16 : 17;
+    localparam int STAGES = (c == 6 || c == 7) ? 4 : (c == 0 || c == 2 || c == 5) ? 3 : 2;
+    localparam bit EXHAUSTIVE_SIZE = (c < 2 || c == 7);
     localparam int SPACE = 2 * AW + 2 * BW;
 
     logic                  enable;
@@ -50,6 +50,8 @@ module ec_cmul_tb;
     longint                model2_im;
     longint                model3_re;
     longint                model3_im;
+    longint                model4_re;
+    longint                model4_im;
     int                    filled;
     longint                index;
     logic [31:0]           seed;
@@ -73,8 +75,8 @@ module ec_cmul_tb;
     longint expected_re;
     longint expected_im;
 
-    assign expected_re = (STAGES == 3) ? model3_re : model2_re;
-    assign expected_im = (STAGES == 3) ? model3_im : model2_im;
+    assign expected_re = (STAGES == 4) ? model4_re : (STAGES == 3) ? model3_re : model2_re;
+    assign expected_im = (STAGES == 4) ? model4_im : (STAGES == 3) ? model3_im : model2_im;
 
     function automatic logic [31:0] next_random();
       seed = seed * 1103515245 + 12345;
@@ -101,6 +103,8 @@ module ec_cmul_tb;
         model2_im <= model1_im;
         model3_re <= model2_re;
         model3_im <= model2_im;
+        model4_re <= model3_re;
+        model4_im <= model3_im;
         if (filled < STAGES) begin
           filled <= filled + 1;
         end
@@ -109,7 +113,7 @@ module ec_cmul_tb;
 
     initial begin
       #1;
-      exhaustive = EXHAUSTIVE_SIZE && (quick == 0 || c == 0);
+      exhaustive = EXHAUSTIVE_SIZE && (quick == 0 || c == 0 || c == 7);
       seed = 32'(c + 7);
       filled = 0;
       index = 0;
@@ -169,7 +173,7 @@ module ec_cmul_tb;
       total_checked += checked[c];
     end
     if (total_errors == 0 && total_checked > 0) begin
-      $display("PASS ec_cmul_tb: %0d products checked at six widths", total_checked);
+      $display("PASS ec_cmul_tb: %0d products checked in eight configurations", total_checked);
       $finish;
     end else begin
       $display("FAIL ec_cmul_tb: %0d errors in %0d products", total_errors, total_checked);

@@ -104,6 +104,8 @@ module ec_step_tb;
   int          errors;
   int          checked;
   int          valid_errors;
+  int          hold_errors;
+  int          last_shift;
 
   function automatic logic [31:0] next_random();
     seed = seed * 1103515245 + 12345;
@@ -151,6 +153,8 @@ module ec_step_tb;
     errors = 0;
     checked = 0;
     valid_errors = 0;
+    hold_errors = 0;
+    last_shift = -1;
     rst_n = 1'b0;
     in_valid = 1'b0;
     {x_re, x_im, e_re, e_im, px_old, pe_old, reg_floor} = '0;
@@ -169,7 +173,15 @@ module ec_step_tb;
       if (out_valid !== expected_now.valid) begin
         valid_errors++;
       end
+      // Between results the shift holds the last one
+      if (!expected_now.valid && last_shift >= 0 && int'(shift) != last_shift) begin
+        hold_errors++;
+        if (hold_errors < 10) begin
+          $display("ERROR cycle %0d: shift %0d changed without a result, held %0d", cycle, shift, last_shift);
+        end
+      end
       if (expected_now.valid) begin
+        last_shift = expected_now.shift;
         checked++;
         if (px_new !== 16'(expected_now.px) || pe_new !== 16'(expected_now.pe) || int'(ratio) != expected_now.ratio || int'(shift) != expected_now.shift) begin
           errors++;
@@ -208,11 +220,12 @@ module ec_step_tb;
       expected_next = reference();
     end
 
-    if (errors == 0 && valid_errors == 0 && checked > 0) begin
-      $display("PASS ec_step_tb: %0d results checked, latency 3", checked);
+    if (errors == 0 && valid_errors == 0 && hold_errors == 0 && checked > 0) begin
+      $display("PASS ec_step_tb: %0d results checked, latency 3, shift held between results", checked);
       $finish;
     end else begin
-      $display("FAIL ec_step_tb: %0d data errors, %0d valid errors, %0d checked", errors, valid_errors, checked);
+      $display("FAIL ec_step_tb: %0d data errors, %0d valid errors, %0d hold errors, %0d checked", errors, valid_errors,
+               hold_errors, checked);
       $fatal(1);
     end
   end
