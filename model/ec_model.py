@@ -21,12 +21,12 @@ ALIGN_READ_DELAY  = 2     # ALIGN accepted in cycle t, reads from t+2 find the r
 STATUS_DELAY      = 2     # event in cycle t, visible in registers from t+2
 READ_SAMPLE_DELAY = 1     # read accepted in cycle t returns the value of t+1
 RESPONSE_DELAY    = 2     # read accepted in cycle t, response slot full from t+2
-Y_DONE_CYCLE      = 482   # period cycle of the last estimate word write
-Y_FIRST_CYCLE     = 420   # period cycle of the write of y[0]
+Y_DONE_CYCLE      = 483   # period cycle of the last estimate word write
+Y_FIRST_CYCLE     = 421   # period cycle of the write of y[0]
 HEADER_CYCLE      = 388   # period cycle header 0 is queued, header 1 one later
 RATIO_FIRST_CYCLE = 404   # period cycle the first ratio word is queued
 RATIO_SPACING     = 4     # cycles between ratio words
-ESTIMATE_MARGIN   = 17    # estimate complete this long before its first sample
+ESTIMATE_MARGIN   = 16    # estimate complete this long before its first sample
 
 # Architecture constants
 PERIOD_CYCLES   = 576

@@ -79,11 +79,13 @@ module ec_lane #(
     end
   endfunction
 
-  // Split accumulator to echo spectrum word, rounded at bit 21
-  function automatic logic signed [15:0] round_estimate(input logic signed [22:0] high, input logic carry, input logic [1:0] low);
-    logic signed [25:0] upper;
-    upper = $signed({high[22], high, low}) + $signed({23'd0, carry, 2'd1});
-    round_estimate = saturate16(upper[25:1]);
+  // Split accumulator rounded at bit 21. The low part lies below the
+  // rounding bit, so only its pending carry counts.
+  function automatic logic signed [24:0] round_estimate(input logic signed [14:0] high, input logic middle_carry,
+                                                       input logic [14:0] middle, input logic low_carry);
+    logic signed [30:0] total;
+    total = $signed({high[14], high, middle}) + $signed({15'd0, middle_carry, 15'd0}) + $signed({30'd0, low_carry}) + 31'sd32;
+    round_estimate = total[30:6];
   endfunction
 
   // Reset opens the gates of reset flops, so the reset values also load when
@@ -448,9 +450,9 @@ module ec_lane #(
   // ==========================================================================
   // Filter control pipeline
   // ==========================================================================
-  logic [8:1] filter_valid;
+  logic [9:1] filter_valid;
   logic [7:1] filter_first;
-  logic [8:1] filter_last;
+  logic [9:1] filter_last;
   logic       filter_read_first;
   logic       filter_read_last;
 
@@ -465,9 +467,9 @@ module ec_lane #(
       filter_first <= '0;
       filter_last <= '0;
     end else begin
-      filter_valid <= {filter_valid[7:1], filter_read};
+      filter_valid <= {filter_valid[8:1], filter_read};
       filter_first <= {filter_first[6:1], filter_read & filter_read_first};
-      filter_last <= {filter_last[7:1], filter_read & filter_read_last};
+      filter_last <= {filter_last[8:1], filter_read & filter_read_last};
     end
   end
 
@@ -608,20 +610,26 @@ module ec_lane #(
   // ==========================================================================
   // Filter accumulate and echo spectrum queue
   // ==========================================================================
-  // The 45-bit sum is kept as a 22-bit low part and a 23-bit high part. The
-  // carry out of the low part enters the high part one cycle later, so each
-  // add is half as long. The rounding stage adds the last carry.
+  // The 45-bit sum is kept in three parts of 15 bits. The carry out of a part
+  // enters the next part one cycle later, so each add is a third as long.
+  // The rounding stage adds the last carries.
   logic               accumulate_clock;
-  logic [21:0]        low_re;
-  logic [21:0]        low_im;
-  logic signed [22:0] high_re;
-  logic signed [22:0] high_im;
-  logic               carry_re;
-  logic               carry_im;
-  logic [22:0]        low_sum_re;
-  logic [22:0]        low_sum_im;
-  logic signed [22:0] high_sum_re;
-  logic signed [22:0] high_sum_im;
+  logic [14:0]        low_re;
+  logic [14:0]        low_im;
+  logic [14:0]        middle_re;
+  logic [14:0]        middle_im;
+  logic signed [14:0] high_re;
+  logic signed [14:0] high_im;
+  logic               low_carry_re;
+  logic               low_carry_im;
+  logic               middle_carry_re;
+  logic               middle_carry_im;
+  logic [15:0]        low_sum_re;
+  logic [15:0]        low_sum_im;
+  logic [15:0]        middle_sum_re;
+  logic [15:0]        middle_sum_im;
+  logic signed [14:0] high_sum_re;
+  logic signed [14:0] high_sum_im;
 
   ec_clock_gate u_gate_accumulate (
     .clk         (clk),
@@ -630,37 +638,63 @@ module ec_lane #(
     .gclk        (accumulate_clock)
   );
 
-  assign low_sum_re = {1'b0, low_re} + {1'b0, product_re[21:0]};
-  assign low_sum_im = {1'b0, low_im} + {1'b0, product_im[21:0]};
-  assign high_sum_re = high_re + 23'($signed(product_re[41:22])) + {22'd0, carry_re};
-  assign high_sum_im = high_im + 23'($signed(product_im[41:22])) + {22'd0, carry_im};
+  assign low_sum_re = {1'b0, low_re} + {1'b0, product_re[14:0]};
+  assign low_sum_im = {1'b0, low_im} + {1'b0, product_im[14:0]};
+  assign middle_sum_re = {1'b0, middle_re} + {1'b0, product_re[29:15]} + {15'd0, low_carry_re};
+  assign middle_sum_im = {1'b0, middle_im} + {1'b0, product_im[29:15]} + {15'd0, low_carry_im};
+  assign high_sum_re = high_re + 15'($signed(product_re[41:30])) + {14'd0, middle_carry_re};
+  assign high_sum_im = high_im + 15'($signed(product_im[41:30])) + {14'd0, middle_carry_im};
 
   // The first product of a bin replaces the sum, selected after the adders
   always_ff @(posedge accumulate_clock) begin
     if (filter_first[7]) begin
-      low_re <= product_re[21:0];
-      low_im <= product_im[21:0];
-      carry_re <= 1'b0;
-      carry_im <= 1'b0;
-      high_re <= 23'($signed(product_re[41:22]));
-      high_im <= 23'($signed(product_im[41:22]));
+      low_re <= product_re[14:0];
+      low_im <= product_im[14:0];
+      middle_re <= product_re[29:15];
+      middle_im <= product_im[29:15];
+      high_re <= 15'($signed(product_re[41:30]));
+      high_im <= 15'($signed(product_im[41:30]));
+      low_carry_re <= 1'b0;
+      low_carry_im <= 1'b0;
+      middle_carry_re <= 1'b0;
+      middle_carry_im <= 1'b0;
     end else begin
-      low_re <= low_sum_re[21:0];
-      low_im <= low_sum_im[21:0];
-      carry_re <= low_sum_re[22];
-      carry_im <= low_sum_im[22];
+      low_re <= low_sum_re[14:0];
+      low_im <= low_sum_im[14:0];
+      middle_re <= middle_sum_re[14:0];
+      middle_im <= middle_sum_im[14:0];
       high_re <= high_sum_re;
       high_im <= high_sum_im;
+      low_carry_re <= low_sum_re[15];
+      low_carry_im <= low_sum_im[15];
+      middle_carry_re <= middle_sum_re[15];
+      middle_carry_im <= middle_sum_im[15];
     end
   end
 
-  // The rounded word leaves the lane from a register of its own
-  logic        queue_push;
-  logic [31:0] queue_word;
-  logic        round_clock;
+  // Rounded sum, then the saturated word, which leaves the lane from a
+  // register of its own
+  logic               rounded_clock;
+  logic signed [24:0] rounded_re;
+  logic signed [24:0] rounded_im;
+  logic               queue_push;
+  logic [31:0]        queue_word;
+  logic               round_clock;
 
-  assign queue_push = filter_valid[8] & filter_last[8];
-  assign queue_word = {round_estimate(high_re, carry_re, low_re[21:20]), round_estimate(high_im, carry_im, low_im[21:20])};
+  ec_clock_gate u_gate_rounded (
+    .clk         (clk),
+    .enable      (filter_valid[8] & filter_last[8]),
+    .test_enable (scan_mode),
+    .gclk        (rounded_clock)
+  );
+
+  always_ff @(posedge rounded_clock) begin
+    rounded_re <= round_estimate(high_re, middle_carry_re, middle_re, low_carry_re);
+    rounded_im <= round_estimate(high_im, middle_carry_im, middle_im, low_carry_im);
+  end
+
+  assign queue_push = filter_valid[9] & filter_last[9];
+  assign queue_word = {saturate16(rounded_re), saturate16(rounded_im)};
 
   ec_clock_gate u_gate_round (
     .clk         (clk),
@@ -821,6 +855,6 @@ module ec_lane #(
   end
 
   // Pipelines still running after the last tick keep the control clock
-  assign draining = filter_read | history_read | (weight_update_delay != 2'd0) | weight_update_read | (filter_valid != 8'd0) | estimate_valid | stage_a_valid | stage_b_valid | stage_c_valid | weight_store;
+  assign draining = filter_read | history_read | (weight_update_delay != 2'd0) | weight_update_read | (filter_valid != 9'd0) | estimate_valid | stage_a_valid | stage_b_valid | stage_c_valid | weight_store;
 
 endmodule
