@@ -85,12 +85,12 @@ allowed.
 
 A block period begins with receive sample 32p but never sooner than 576 cycles
 after the previous one, so the processing of a block is never shortened. The
-estimate y_b is complete at cycle 481 of period b − 1. The cancelled samples
+estimate y_b is complete at cycle 483 of period b − 1. The cancelled samples
 follow the block specification while the first sample of every block b is
-taken in cycle 499 of period b − 1 or later, 18 cycles after its estimate is
-complete, and the last sample of block b − 1 in cycle 418 or later. The
+taken in cycle 499 of period b − 1 or later, 16 cycles after its estimate is
+complete, and the last sample of block b − 1 in cycle 420 or later. The
 estimate of a sample is read from memory just after the previous sample is
-taken, and y_b[0] is written in cycle 419. At 18-cycle intervals it is taken in cycle 576, 77 cycles later than
+taken, and y_b[0] is written in cycle 421. At 18-cycle intervals it is taken in cycle 576, 77 cycles later than
 needed, and each block of 17-cycle intervals uses 32 cycles of that margin.
 Outside this rule the latency and the counts stay exact, but the cancelled
 values are not specified. If the receive stream stops, the period in progress
@@ -228,8 +228,8 @@ specification, section 3.5. BLOCK_INDEX becomes b at cycle 389 of period b + 1.
 The update pass of period 0 has no block and leaves BLOCK_INDEX at 0.
 LOOP_CYCLES counts the cycles from the cycle in which the last sample of block
 b is taken to the cycle in which the last word of y_{b+3} is written, which is
-cycle 481 of period b + 2. It is measured from period 2 on and saturates at
-2047. The workload run at 18-cycle intervals measures 1,075 cycles, and the
+cycle 483 of period b + 2. It is measured from period 2 on and saturates at
+2047. The workload run at 18-cycle intervals measures 1,077 cycles, and the
 limit is 1,152. The limit holds at 18-cycle intervals. A block whose samples
 come faster ends earlier in its period, and its loop time is longer by as
 much, because the rest of the loop keeps the period's fixed cycles.
@@ -298,7 +298,7 @@ in cycle x (cycle i + 2 of a
 period)
 update pass of period p ≥ 1      BLOCK_INDEX = p − 1             cycle 389 of
                                                                  period p
-last estimate word of period     LOOP_CYCLES                     cycle 482 of
+last estimate word of period     LOOP_CYCLES                     cycle 484 of
 p ≥ 2                                                            period p
 ===============================  ==============================  ====================
 

@@ -96,7 +96,7 @@ y_{p+1}, and the lanes update the weights from E_{p−1}. X_b denotes the
 reference spectrum whose newest 32 samples align with receive block b, E_b the
 error spectrum of block b, and y_b the echo estimate of block b. The filter
 pass of period p uses the weights left by the update for E_{p−2}, whose last
-weight writes fall at cycle 79 (lane 0) and 91 (lane 1) of period p.
+weight writes fall at cycle 81 (lane 0) and 93 (lane 1) of period p.
 
 Table 2 gives the schedule of period p. It holds for every period, because no
 unit ever waits for another (section 4.4).
@@ -106,9 +106,9 @@ Table 2. Schedule of period p
 ==============  ====================================  =========================  =========================
 Cycles          Engine                                Lane 0                     Lane 1
 ==============  ====================================  =========================  =========================
-0 to 91                                               update for E_{p−2}         update for E_{p−2}
+0 to 93                                               update for E_{p−2}         update for E_{p−2}
                                                       ends, last history read    ends, last history read
-                                                      68, last weight write 79   80, last weight write 91
+                                                      68, last weight write 81   80, last weight write 93
 2 to 65         ring reads for X_{p+1}, read i in
                 cycle i + 2
 4 to 67         X_{p+1} in, pushes 0 to 63
@@ -120,11 +120,11 @@ Cycles          Engine                                Lane 0                    
 132 to 195      zero flush, pushes 128 to 191         filter for y_{p+1}         filter for y_{p+1}
                                                       from 132                   from 143
 142 to 205      E_{p−1} out to u_err
-196 to 407      Y_{p+1} in, pushes 192 to 255,        filter ends at 387,        filter ends at 398,
+196 to 409      Y_{p+1} in, pushes 192 to 255,        filter ends at 387,        filter ends at 398,
                 natural bin order, paced by the       update for E_{p−1}         update for E_{p−1}
                 lanes                                 from 388                   from 400
-408 to 535      zero flush, pushes 256 to 383,
-                y_{p+1} out to u_echo 419 to 481
+410 to 537      zero flush, pushes 256 to 383,
+                y_{p+1} out to u_echo 421 to 483
 ==============  ====================================  =========================  =========================
 
 The engine's registers move only when a word is pushed. The output at storage
@@ -161,15 +161,16 @@ the filter passes, 385 and 397 for the update passes).
 The filter pass visits the lane's bins in natural order (lane 0 k = 0, 2, 4
 and so on, lane 1 k = 1, 3, 5 and so on), with 8 history and 8 weight reads a
 bin. Lane 0 reads in cycles 132 to 387 and lane 1 in cycles 143 to 398, after
-the last history write of lane 1 in cycle 142. The product takes three
-pipeline stages and the accumulation one more, and the rounded word leaves the
-lane from a register, so lane 0's bin k = 2s reaches its queue in the center
-band in cycle 148 + 8s and lane 1's bin k = 2s + 1 in cycle 159 + 8s. Each
+the last history write of lane 1 in cycle 142. The product takes four
+pipeline stages and the accumulation one more. The rounded sum is registered
+before its saturation, and the saturated word leaves the lane from a register,
+so lane 0's bin k = 2s reaches its queue in the center band in cycle 150 + 8s
+and lane 1's bin k = 2s + 1 in cycle 161 + 8s. Each
 lane has its own queue of 8 words (ec_queue), which can give up a word in the
 cycle in which it arrives. The engine takes Y_k in natural order from push
-192, one push a cycle from cycle 196 while bins are ready. From bin 15 on,
-lane 1 paces the pushes, and bin 63 is pushed in cycle 407. The queues never
-hold more than 12 words together, 7 of them in lane 0's queue and 5 in lane
+192, one push a cycle from cycle 196 while bins are ready. From bin 13 on,
+lane 1 paces the pushes, and bin 63 is pushed in cycle 409. The queues never
+hold more than 11 words together, 6 of them in lane 0's queue and 5 in lane
 1's. A queue gives a word only while it holds one, so it cannot underflow,
 and the fixed cycles of the passes bound its fill, so it cannot overflow. An
 assertion checks both in every run.
@@ -195,23 +196,28 @@ ec_step request, X_{p−1} and E           4                  5
 move of X_{p−6} to an upper half         6                  7
 power write to u_state                   7                  8
 step shift s_k, ec_step output register                     8
-step shift s_k in the lane's register    9 to 16
+step shift s_k in the lane's register    10 to 17
 operands into the product                5 to 12            same
-weight reads, partitions 0, 5, 1 to 4,   8 to 15            same
+weight reads, partitions 0, 5, 1 to 4,   10 to 17           same
 the u_state and the u_err spectrum
-weight writes                            12 to 19           same
+weight writes                            14 to 21           same
 =======================================  =================  =================
 
-The lane's shift register loads s_k at the end of offset 8 and holds it while
-the bin's eight products are scaled, at offsets 9 to 16, one cycle after each
-product leaves the third stage of the multiplier. The history is read for
+The lane's shift register loads s_k at the end of offset 9 and holds it while
+the bin's eight products are shifted, at offsets 10 to 17, as each product
+leaves the fourth stage of the multiplier. ec_step loads its shift register
+only with a valid result, so s_k stays there from offset 8 until the other
+lane's result replaces it 4 cycles later. The shifted product is registered
+and clamped in the next cycle. Its weight is read in the cycle of the shift,
+and the two are added in two halves, below and above bit 14, in the two
+cycles after the clamp. The history is read for
 X_{p−1} at offset 2, X_{p−6} at 4 and X_{p−2} to X_{p−5} at 5 to 8, so X_{p−1} is in the history's read register for the step
 request at 4 and X_{p−6} for the move at 6. The upper halves of u_state and
 u_err enter the product last, at offsets 11 and 12, from the lane's read
 registers, which hold them for 8 cycles. Every weight is written 4 cycles
-after its read. Accesses at offsets 8 to 19 of a bin fall in the next slots.
+after its read. Accesses at offsets 8 to 21 of a bin fall in the next slots.
 Lane 0 therefore reads its history until cycle 68 of the next period and
-writes its last weight at cycle 79, and lane 1 at cycles 80 and 91. The engine
+writes its last weight at cycle 81, and lane 1 at cycles 80 and 93. The engine
 writes lane 0's history from cycle 79 and lane 1's from cycle 111, so each
 bin's retiring spectrum has left the history before the next forward
 transform overwrites it (section 4.2). Lane 1 starts 12 cycles after lane 0,
@@ -240,10 +246,10 @@ from the loop (section 2.5), never from this path.
 --------------
 
 A block of 32 samples at 18 cycles a sample takes 32 × 18 = 576 cycles, which
-is the period. The engine is pushed 384 times a period, from cycle 4 to 535.
+is the period. The engine is pushed 384 times a period, from cycle 4 to 537.
 Each lane forms 32 × 8 × 2 = 512 products a period, one a cycle, and its
-history takes 32 further writes. The estimate y_{p+1} is complete at cycle 481,
-95 cycles before its block begins at 18-cycle intervals. The sustained rate is
+history takes 32 further writes. The estimate y_{p+1} is complete at cycle 483,
+93 cycles before its block begins at 18-cycle intervals. The sustained rate is
 one cancelled sample every 18 cycles, which the workload run measures
 (section 10).
 
@@ -261,23 +267,25 @@ Event                                                    Cycle of period p
 =======================================================  ====================
 last sample of block p − 1 taken                         −18
 E_{p−1} complete in u_err                                205
-update pass for E_{p−1}, last weight write (lane 1)      667 (91 of p + 1)
+update pass for E_{p−1}, last weight write (lane 1)      669 (93 of p + 1)
 filter passes for y_{p+2}                                708 to 974
-last Y bin of y_{p+2} pushed                             983 (407 of p + 1)
-last word of y_{p+2} written to u_echo                   1,057 (481 of p + 1)
+last Y bin of y_{p+2} pushed                             985 (409 of p + 1)
+last word of y_{p+2} written to u_echo                   1,059 (483 of p + 1)
 =======================================================  ====================
 
-The loop takes 1,057 + 18 = 1,075 cycles against the 1,152 allowed, which
-leaves 77 cycles. These cycles already include the pipeline stages that timing
-needs: three in each lane's complex product, two in each of the engine's
-twiddle multipliers, three in the step control, the registered decode of every
-lane access, and the registers at both ends of every crossing between a lane's
-band and the center band (section 6.4). Against the schedule of runs R10 to
-R14 (1,072 cycles), the crossings and the third product stage add 3 cycles to
-the last Y push: 1 for the history writes, which move lane 1's filter pass from
-142 to 143, 1 for the product and 1 for the estimate word's crossing. The
-crossings of the update pass and the third stage of the step control lie
-inside its slots and move no filter pass. The loop time is measured in every
+The loop takes 1,059 + 18 = 1,077 cycles against the 1,152 allowed, which
+leaves 75 cycles. These cycles already include the pipeline stages that timing
+needs: four in each lane's complex product, two in each of the engine's
+twiddle multipliers, three in the step control, the registered rounding of
+the estimate word, the registered decode of every lane access, and the
+registers at both ends of every crossing between a lane's band and the center
+band (section 6.4). Against the schedule of runs R10 to R14 (1,072 cycles),
+the crossings and the third product stage add 3 cycles to the last Y push: 1
+for the history writes, which move lane 1's filter pass from 142 to 143, 1 for
+the product and 1 for the estimate word's crossing. The fourth product stage
+and the rounding register of section 11.2 add one cycle each. The crossings
+of the update pass, the third stage of the step control and the stages of the
+weight update lie inside its slots and move no filter pass. The loop time is measured in every
 period and reported in the register LOOP_CYCLES and in each monitor header,
 and the testbench holds it to 1,152 in every run. The limit holds at
 18-cycle intervals: a block whose samples come faster ends earlier in its
@@ -309,8 +317,8 @@ products of its bin, and it is loaded once a slot at offset 5, in cycles
 period.
 
 Each lane's queue writes word s of the filter pass to entry s mod 8 in the
-cycle in which the word arrives (section 2.2), lane 0 in cycle 148 + 8s and
-lane 1 in cycle 159 + 8s. Entry e is therefore loaded 4 times a period, with
+cycle in which the word arrives (section 2.2), lane 0 in cycle 150 + 8s and
+lane 1 in cycle 161 + 8s. Entry e is therefore loaded 4 times a period, with
 words e, e + 8, e + 16 and e + 24. The word is written even when the engine
 takes it from the arrival register in the same cycle.
 
@@ -337,7 +345,7 @@ Register       Lane 0                      Lane 1                      Per perio
 =============  ==========================  ==========================  ==========
 operand B      134 to 389, 393 to 648      145 to 400, 405 to 660      512 loads
 operand A      134 to 389, 393 + 8s        145 to 400, 405 + 8s        288 loads
-queue entry e  148 + 8s with s mod 8 = e   159 + 8s with s mod 8 = e   4 loads
+queue entry e  150 + 8s with s mod 8 = e   161 + 8s with s mod 8 = e   4 loads
 ec_step        389 to 664                  the same gate as lane 0     276 cycles
 =============  ==========================  ==========================  ==========
 
@@ -549,10 +557,10 @@ u_lane0.u_hist  A      ec_lane                 to 68, update for E_{p−2}
 u_lane1.u_hist  A      ec_lane                 as lane 0, with update reads to 80, writes
                                                111 to 142, filter 143 to 398, update from 402
 u_lane*.u_wgt   A      ec_lane                 filter reads 132 to 387 (lane 1: 143 to 398),
-                                               update reads 396 to 75 of p + 1
-                                               (408 to 87), 8 a bin
+                                               update reads 398 to 77 of p + 1
+                                               (410 to 89), 8 a bin
 u_lane*.u_wgt   B      ec_lane                 update writes 4 cycles after the read of the
-                                               same word, 400 to 79 of p + 1 (412 to 91),
+                                               same word, 402 to 81 of p + 1 (414 to 93),
                                                none under freeze
 u_echo          A      ec_frame, sample path   for a sample taken in cycle t, the estimate read
                                                for the next sample and then the error write, in
@@ -560,7 +568,7 @@ u_echo          A      ec_frame, sample path   for a sample taken in cycle t, th
                        ec_fft via ec_frame     16 reads of e_{p−1}, two samples each, in the
                                                even cycles 98 to 128
                        ec_fft via ec_frame     32 writes of y_{p+1} in the odd cycles
-                                               419 to 481
+                                               421 to 483
 u_err           A      ec_fft                  64 writes of E_{p−1} into bits 31:0, 142 to 205
                        ec_lane                 reads, lane 0 390 + 8s, lane 1 402 + 8s
                        ec_lane                 moves into bits 63:32 in even periods,
@@ -674,9 +682,10 @@ of a lane, the twiddle multiply of the engine and the power sums of the step
 control exceed this, so each is cut into stages paid from the loop
 (section 2.5).
 
-The lane product (ec_cmul) has three stages: the Booth rows and the first
+The lane product (ec_cmul) has four stages: the Booth rows and the first
 three levels of 3:2 compression (21 rows to 7), the other four levels (7 rows
-to a carry-save pair), and the carry-propagate add. In two stages its first
+to a carry-save pair), the low 22 bits of the carry-propagate add with their
+carry, and its high 20 bits. In two stages its first
 stage was 32 cells deep and missed by 1.837 ns on lane 0 in run R14. The
 engine's twiddle multipliers (17 and 19 by 16 bits, 9 Booth rows) keep two
 stages, because their 19 rows take one level fewer and none of their paths
@@ -1167,8 +1176,8 @@ never begins sooner than 576 cycles after the previous one, short intervals
 cannot make two periods overlap. They can make a block begin before its
 estimate is ready, and the cancelled values are specified only while the first
 sample of block b comes at cycle 499 of period b − 1 or later and the last
-sample of block b − 1 at cycle 418 or later, because the estimate of a sample
-is read just after the previous sample is taken and y_b[0] is written at 419.
+sample of block b − 1 at cycle 420 or later, because the estimate of a sample
+is read just after the previous sample is taken and y_b[0] is written at 421.
 Configuration writes reach the pass settings when the update pass starts at
 cycle 388, so one update never mixes two settings. A new bulk delay takes
 effect at the next period and
@@ -1195,9 +1204,10 @@ intervals, stalls, mon_reset, packets, align and extremes, selected by
 +test=NAME. The workload run is sustained traffic at 18-cycle intervals with
 the echo through a 256-tap path behind B = 40, gives the figures and the
 activity for power, and compares exactly. Table 13 gives its figures from
-the RTL simulation in Verilator of the changed RTL (section 11, commit
-0851293, sign-off bench group) against the specification's limits. The loop
-of 1,075 cycles is the one that section 2.5 derives.
+the RTL simulation in Verilator of the RTL with the lane pipeline stages
+(section 11.2, commit df87ec8, sign-off bench group) against the
+specification's limits. The loop of 1,077 cycles is the one that section 2.5
+derives.
 
 Table 13. Workload run figures
 
@@ -1206,7 +1216,7 @@ Figure                    Limit        Measured
 ========================  ===========  ===========
 latency_cycles            4            4
 latency_spread_cycles     0            0
-loop_cycles               1,152        1,075
+loop_cycles               1,152        1,077
 sample_cycles             18           18
 ========================  ===========  ===========
 
@@ -1561,3 +1571,123 @@ LOOP_CYCLES written, visible    interface section 4.1 and Table 8    481, 482   
 lane product                    section 6.1                          21 rows, 3 stages       19 rows, 4 stages
 scan chain length               section 8.5                          about 1,007             about 1,100
 ==============================  ===================================  ======================  ======================
+
+11.2 Lane pipeline stages
+-------------------------
+
+Rows 5, 6, 8 and 9 of Table 15 are built. The reason of each is the census
+of run R16's placement (tools/path_census.tcl), which was taken again with
+the macro clock advance and gives the same worst slack for these four rows
+as Table 15. Table 15d gives each change with its flip-flops, counted from
+the RTL, and the loop cycles that it adds.
+
+Table 15d. Lane pipeline stages as built
+
+===  ==========================================  =======  ===========  ======
+Row  Change                                      Slack    Flip-flops,  Loop
+                                                 (ns)     Table 15,    cycles
+                                                          built
+===  ==========================================  =======  ===========  ======
+5    update product registered after its shift,  −0.266   154, 154     0
+     clamped in the next cycle, update weight
+     reads issued one cycle after their decode
+6    update weight add split at bit 14, the low  −0.526   44, 44       0
+     half and its carry registered, the high
+     half added in the saturation stage
+8    lane product's carry-propagate add in two   −0.312   276, 276     1
+     stages, the low 22 bits and their carry
+     first, update weight reads one cycle later
+     again
+9    filter accumulator in three parts of 15     −0.061   110, 108     1
+     bits, the rounded sum registered before
+     the saturation of the estimate word
+===  ==========================================  =======  ===========  ======
+
+The product of each lane now leaves its multiplier one cycle later, at
+offsets 10 to 17 of an update slot, so the lane loads s_k at the end of
+offset 9. In the cycle in which a product arrives it is shifted into a
+register and its weight is read. The shifted product is clamped in the next
+cycle, and the weight add takes the two cycles after that, so every weight is
+still written 4 cycles after its read, at offsets 14 to 21. The lane decodes
+each update weight read at its old offset and issues it from a delay of two
+registers, so the update pass keeps its 264 ticks and the busy flags keep the
+clock of ec_step in cycles 389 to 664 (Table 3a). ec_step loads its shift
+register only with a valid result, so s_k stays there from offset 8 until the
+other lane's result 4 cycles later. The fourth stage of ec_cmul is a
+parameter value (STAGES = 4) taken by the lanes only, so the engine's twiddle
+multipliers keep two stages.
+
+In the filter pass the fourth product stage and the rounding register add a
+cycle each to every word. The accumulator holds bits 0 to 14, 15 to 29 and 30
+to 44 of the 45-bit sum, with the carry out of each of the two lower parts
+held for a cycle. The rounding stage adds the two pending carries and the
+rounding constant to the upper two parts, which is exact because the lowest
+part lies below the rounding bit, and registers the sum. The saturation to
+16 bits follows in the estimate word register. The words reach the queues at
+150 + 8s and 161 + 8s, bin 63 is pushed at cycle 409, y_{p+1} is complete at
+483 and the loop takes 1,077 cycles. The figures of Table 15c that these
+rows move are restated in sections 2, 6.1, 9 and 10 and in the interface
+specification. In the reference model, Y_DONE_CYCLE and Y_FIRST_CYCLE are
+483 and 421 and the margin between a complete estimate and its first sample
+is 16 cycles, so the model rejects a last sample of block b − 1 before cycle
+420 of period b − 1 and keeps the bound of 499 on the first sample of block
+b. The cases of the twelve runs were written again (make cases). Only the
+loop time changed, by 2 cycles, in the monitor headers and in the read
+responses of LOOP_CYCLES.
+
+The path from u_step.pair_e_1 to u_step.shift (5 endpoints, −0.412 ns, 31
+cells deep, in the census with the advance) gets no stage. The loop would
+allow one, because a fourth stage of ec_step would put s_k into its output
+register at offset 9, the cycle in which the lane now loads it. ec_seq,
+however, puts ratio_k and s_k of lane 1's bins into the monitor frame in the
+cycle in which ec_step's result becomes valid, so a stage on the shift alone
+would move the ratio words one cycle later at the monitor port (interface
+specification, section 5.3). A stage on the whole result would also move the
+power write to u_state, which takes the powers from the same output registers
+at offset 8. The valid qualification of the shift register puts a
+multiplexer at the end of this path, so the next placement must show its
+figure. The path could be shortened without a stage by forming the carry into
+bit 15 of each total in the second stage, which is not built.
+
+The argument of section 11 for the surviving mutant of entry 7 of lane 0's
+queue holds with the new arrivals. Lane 0's words 7, 15, 23 and 31 arrive at
+206, 270, 334 and 398 and leave at 210, 274, 338 and 402, each before the
+lane's next word arrives 8 cycles after it. An entry 7 that is loaded in
+every cycle therefore holds the right word whenever the engine takes it.
+
+Table 15e gives the verification of the changed RTL (commit df87ec8).
+
+Table 15e. Verification of the lane pipeline stages
+
+===================================  ========================================
+Check                                Result
+===================================  ========================================
+reference model and cases            pass, ERLE of the last 100 blocks
+(make check-model check-cases)       20.5 dB
+testbench, twelve runs               all pass, loop_cycles 1,077, latency 4,
+(sign-off bench group)               spread 0, 18 cycles a sample
+unit testbenches (tb/unit/run.sh)    17 of 17 pass
+coverage group                       100% of lines (1,237), 99.32% of
+                                     branches (582 of 586, the same four
+                                     branches as before), no exclusion
+mutants group                        30 of 30 caught, one more proved
+                                     equivalent, and 18 of 20 in control
+                                     logic, with the two survivors of
+                                     section 11
+gating assertion (make gating)       fails in all twelve runs, on the queue
+                                     entry loads only, because it expects the
+                                     arrivals at 148 + 8s. With 150 + 8s in
+                                     a copy of the assertion all twelve runs
+                                     pass
+flat synthesis (make synth)          57,923 logic cells, 8,635 flip-flops,
+                                     1,618,035 um2 with the macros, against
+                                     57,781, 8,053 and 1,592,152 in Table 9a
+===================================  ========================================
+
+The multiplier's unit testbench runs the lanes' 24-by-17 product with four
+stages, and a 4-by-3 product with four stages exhaustively. The step
+control's unit testbench checks that the shift holds between results, and it
+fails on the previous ec_step. The synthesis adds 582 flip-flops, the sum of
+Table 15d, with 142 logic cells and 25,883 um2. No placement of this RTL has
+been run, so no figure yet shows the four rows' paths below the limit, and
+the equivalence and gate simulation groups were not run.
