@@ -276,21 +276,22 @@ last word of y_{p+2} written to u_echo                   1,059 (483 of p + 1)
 The loop takes 1,059 + 18 = 1,077 cycles against the 1,152 allowed, which
 leaves 75 cycles. These cycles already include the pipeline stages that timing
 needs: four in each lane's complex product, two in each of the engine's
-twiddle multipliers, three in the step control, the registered rounding of
-the estimate word, the registered decode of every lane access, and the
-registers at both ends of every crossing between a lane's band and the center
-band (section 6.4). Against the schedule of runs R10 to R14 (1,072 cycles),
-the crossings and the third product stage add 3 cycles to the last Y push: 1
-for the history writes, which move lane 1's filter pass from 142 to 143, 1 for
-the product and 1 for the estimate word's crossing. The fourth product stage
-and the rounding register of section 11.2 add one cycle each. The crossings
-of the update pass, the third stage of the step control and the stages of the
-weight update lie inside its slots and move no filter pass. The loop time is measured in every
-period and reported in the register LOOP_CYCLES and in each monitor header,
-and the testbench holds it to 1,152 in every run. The limit holds at
-18-cycle intervals: a block whose samples come faster ends earlier in its
-period, and its measured loop is longer by as much, while every event after
-its last sample keeps its cycle. The workload run measures it (section 10).
+twiddle multipliers, three in the step control, the registered rounding of the
+estimate word, the registered decode of every lane access, and the registers
+at both ends of every crossing between a lane's band and the center band
+(section 6.4). Against the schedule of runs R10 to R14 (1,072 cycles), the
+crossings and the third product stage add 3 cycles to the last Y push: 1 for
+the history writes, which move lane 1's filter pass from 142 to 143, 1 for the
+product and 1 for the estimate word's crossing. The fourth product stage and
+the rounding register of section 11.2 add one cycle each. The crossings of the
+update pass, the third stage of the step control and the stages of the weight
+update lie inside the update slots and move no filter pass. The loop time is
+measured in every period and reported in the register LOOP_CYCLES and in each
+monitor header, and the testbench holds it to 1,152 in every run. The limit
+holds at 18-cycle intervals: a block whose samples come faster ends earlier in
+its period, and its measured loop is longer by as much, while every event
+after its last sample keeps its cycle. The workload run measures it (section
+10).
 
 2.6 Operand loads, queue entries and the step clock
 ---------------------------------------------------
@@ -1679,6 +1680,8 @@ gating assertion (make gating)       fails in all twelve runs, on the queue
                                      arrivals at 148 + 8s. With 150 + 8s in
                                      a copy of the assertion all twelve runs
                                      pass
+gate simulation group, synthesis     all twelve runs pass, each from three
+netlist                              random start states and from all ones
 flat synthesis (make synth)          57,923 logic cells, 8,635 flip-flops,
                                      1,618,035 um2 with the macros, against
                                      57,781, 8,053 and 1,592,152 in Table 9a
@@ -1688,6 +1691,7 @@ The multiplier's unit testbench runs the lanes' 24-by-17 product with four
 stages, and a 4-by-3 product with four stages exhaustively. The step
 control's unit testbench checks that the shift holds between results, and it
 fails on the previous ec_step. The synthesis adds 582 flip-flops, the sum of
-Table 15d, with 142 logic cells and 25,883 um2. No placement of this RTL has
-been run, so no figure yet shows the four rows' paths below the limit, and
-the equivalence and gate simulation groups were not run.
+Table 15d, with 142 logic cells and 25,883 um2. The equivalence group and
+the half of the gate simulation group that runs on the final netlist need a
+layout of this RTL and were not run. No placement of this RTL has been run,
+so no figure yet shows the four rows' paths below the limit.
