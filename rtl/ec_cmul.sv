@@ -21,8 +21,7 @@ module ec_cmul #(
   // both products are reduced to one carry-save pair, and the last stage
   // adds the pair. With three stages the reduction is cut after half of its
   // levels, because the whole tree at 24 by 17 bits does not fit the cycle
-  // at the slow corner. Four stages also split the last add after its low
-  // part.
+  // at the slow corner.
   localparam int WIDTH  = AW + BW + 1;
   localparam int DIGITS = (BW + 1) / 2;
   localparam int ROWS   = 2 * DIGITS + 3;
@@ -238,6 +237,7 @@ module ec_cmul #(
   // ==========================================================================
   // Carry-propagate adds, exact modulo 2^WIDTH
   // ==========================================================================
+  // Four stages also split the add after its low part
   if (STAGES == 4) begin : g_split_add
     localparam int LOW  = WIDTH / 2 + 1;
     localparam int HIGH = WIDTH - LOW;
