@@ -5,6 +5,7 @@
 module ec_step (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_mode,
   input  logic               in_valid,
   input  logic signed [15:0] x_re,
   input  logic signed [15:0] x_im,
@@ -370,11 +371,19 @@ module ec_step (
   end
 
   // The lane takes the shift a cycle after the valid result, so the shift
-  // holds until the next result
-  always_ff @(posedge clk) begin
-    if (valid_1) begin
-      shift <= shift_next;
-    end
+  // holds until the next result. A gate rather than a hold multiplexer keeps
+  // the longest path of this stage as it was.
+  logic shift_clock;
+
+  ec_clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (valid_1),
+    .test_enable (scan_mode),
+    .gclk        (shift_clock)
+  );
+
+  always_ff @(posedge shift_clock) begin
+    shift <= shift_next;
   end
 
 endmodule

@@ -547,6 +547,7 @@ module estuary_ec #(
   ec_step u_step (
     .clk       (step_clock),
     .rst_n     (rst_n_sync),
+    .scan_mode (scan_mode),
     .in_valid  (step_request),
     .x_re      (lane_spectrum[31:16]),
     .x_im      (lane_spectrum[15:0]),

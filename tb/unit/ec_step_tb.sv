@@ -30,6 +30,7 @@ module ec_step_tb;
   ec_step dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_mode (1'b0),
     .in_valid  (in_valid),
     .x_re      (x_re),
     .x_im      (x_im),

@@ -74,7 +74,7 @@ fi
 # ------------------------------------------------------------------------------
 fft_sources="$unit/ec_fft_tb.sv $rtl/ec_fft.sv $rtl/ec_cmul.sv $rtl/ec_clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v"
 cmul_sources="$unit/ec_cmul_tb.sv $rtl/ec_cmul.sv"
-step_sources="$unit/ec_step_tb.sv $rtl/ec_step.sv"
+step_sources="$unit/ec_step_tb.sv $rtl/ec_step.sv $rtl/ec_clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v"
 sram_sources="$unit/ec_sram_tb.sv $rtl/ec_sram_2p_256x32.sv $rtl/ec_sram_1p_256x32.sv $rtl/ec_sram_1p_64x64.sv
     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
     $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v
