@@ -1604,19 +1604,20 @@ Row  Change                                      Slack    Flip-flops,  Loop
      the saturation of the estimate word
 ===  ==========================================  =======  ===========  ======
 
-The product of each lane now leaves its multiplier one cycle later, at
-offsets 10 to 17 of an update slot, so the lane loads s_k at the end of
-offset 9. In the cycle in which a product arrives it is shifted into a
-register and its weight is read. The shifted product is clamped in the next
-cycle, and the weight add takes the two cycles after that, so every weight is
-still written 4 cycles after its read, at offsets 14 to 21. The lane decodes
-each update weight read at its old offset and issues it from a delay of two
-registers, so the update pass keeps its 264 ticks and the busy flags keep the
-clock of ec_step in cycles 389 to 664 (Table 3a). ec_step loads its shift
-register only with a valid result, so s_k stays there from offset 8 until the
-other lane's result 4 cycles later. The fourth stage of ec_cmul is a
-parameter value (STAGES = 4) taken by the lanes only, so the engine's twiddle
-multipliers keep two stages.
+The product of each lane now leaves its multiplier one cycle later, at offsets
+10 to 17 of an update slot, so the lane loads s_k at the end of offset 9. In
+the cycle in which a product arrives it is shifted into a register and its
+weight is read. The shifted product is clamped in the next cycle, and the
+weight add takes the two cycles after that, so every weight is still written 4
+cycles after its read, at offsets 14 to 21. The lane decodes each update
+weight read at its old offset and issues it from a delay of two registers, so
+the update pass keeps its 264 ticks and the busy flags keep the clock of
+ec_step in cycles 389 to 664 (Table 3a). ec_step loads its shift register only
+with a valid result, through a clock gate of its own, so s_k stays there from
+offset 8 until the other lane's result 4 cycles later. The gate keeps a hold
+multiplexer off the step control's longest path. The fourth stage of ec_cmul
+is a parameter value (STAGES = 4) taken by the lanes only, so the engine's
+twiddle multipliers keep two stages.
 
 In the filter pass the fourth product stage and the rounding register add a
 cycle each to every word. The accumulator holds bits 0 to 14, 15 to 29 and 30
@@ -1645,10 +1646,8 @@ cycle in which ec_step's result becomes valid, so a stage on the shift alone
 would move the ratio words one cycle later at the monitor port (interface
 specification, section 5.3). A stage on the whole result would also move the
 power write to u_state, which takes the powers from the same output registers
-at offset 8. The valid qualification of the shift register puts a
-multiplexer at the end of this path, so the next placement must show its
-figure. The path could be shortened without a stage by forming the carry into
-bit 15 of each total in the second stage, which is not built.
+at offset 8. The path could be shortened without a stage by forming the
+carry into bit 15 of each total in the second stage, which is not built.
 
 The argument of section 11 for the surviving mutant of entry 7 of lane 0's
 queue holds with the new arrivals. Lane 0's words 7, 15, 23 and 31 arrive at
@@ -1656,7 +1655,51 @@ queue holds with the new arrivals. Lane 0's words 7, 15, 23 and 31 arrive at
 lane's next word arrives 8 cycles after it. An entry 7 that is loaded in
 every cycle therefore holds the right word whenever the engine takes it.
 
-Table 15e gives the verification of the changed RTL (commit df87ec8).
+A placement of this RTL in ec_full (make place on commit 2ca0122, the flow as
+committed) puts cells on 46.3% of the core less the macros and passes the
+flow's floorplan checks. Its census, with the macro clock advance, counts 755
+endpoints above 90% of the period, against 801 in the census of Table 15.
+Table 15f sets the paths of the four rows and of the step shift against that
+census.
+
+Table 15f. Paths of the built rows above 90% of the period
+
+====  ========================================  ==========  ========================================  ==========
+Row   Paths, census of Table 15                 Ends,       Paths, placement of commit 2ca0122        Ends,
+                                                slack (ns)                                            slack (ns)
+====  ========================================  ==========  ========================================  ==========
+5     u_lane?.shift_held to u_lane?.scaled_*    55, −0.266  u_lane?.shift_held to                     2, 0.158
+                                                            u_lane?.shifted_held_*
+6     u_lane?.u_wgt_?.rd_data to u_lane?.sum_*  25, −0.526  u_lane?.u_wgt_?.rd_data to                7, −0.438
+                                                            u_lane?.sum_low_* and sum_carry_*
+6                                                           u_lane?.scaled_high_* and weight_high_*   61, −0.403
+                                                            to u_lane?.weight_new_*
+8     u_lane?.u_cmul.sum_* and carry_* to       34, −0.312  u_lane?.u_cmul.sum_* and carry_* to       8, −0.374
+      u_lane?.u_cmul.p_*                                    u_lane?.u_cmul.g_split_add.low_*
+8                                                           u_lane?.u_cmul.g_split_add.high_sum_* to  9, −0.481
+                                                            u_lane?.u_cmul.p_*
+9     u_lane?.u_cmul.p_*, low_* and carry_* to  48, −0.061  u_lane?.u_cmul.p_* and u_lane?.high_* to  14, −0.328
+      the accumulator and                                   the accumulator
+      u_lane?.estimate_word
+9                                                           u_lane?.middle_* and low_carry_* to       19, −0.368
+                                                            u_lane?.rounded_*
+step  u_step.pair_e_1 to u_step.shift           5, −0.412   the same                                  5, −0.544
+====  ========================================  ==========  ========================================  ==========
+
+Only row 5 takes most of its endpoints below the limit. The split adds of
+rows 6, 8 and 9 are still 17 to 27 cells deep, mostly ripple chains of
+AND-OR-invert cells (u_lane1.u_wgt_q.rd_data to sum_low_im, an add of 14
+bits, is 17 cells and −0.438 ns), and the saturation stage of row 6 now holds
+an add as well. ABC maps against 5,733 ps in its own delay model, in which
+the whole block came to 4,776 ps after sizing (synthesis log), so it had room
+to trade an adder's depth for area, and the placed cells are slower than that
+model. The two lanes hold the same logic and differ by up to 0.74 ns on one
+path (middle_im to rounded_im, −0.368 and 0.368 ns). The paths of these rows
+therefore depend on how synthesis maps the adders more than on where the
+stages cut them. The placement of the same RTL with the hold multiplexer in
+ec_step (commit df87ec8) gave −0.713 ns from pair_e_1 to shift.
+
+Table 15e gives the verification of the changed RTL at commit 2ca0122.
 
 Table 15e. Verification of the lane pipeline stages
 
@@ -1668,8 +1711,8 @@ reference model and cases            pass, ERLE of the last 100 blocks
 testbench, twelve runs               all pass, loop_cycles 1,077, latency 4,
 (sign-off bench group)               spread 0, 18 cycles a sample
 unit testbenches (tb/unit/run.sh)    17 of 17 pass
-coverage group                       100% of lines (1,237), 99.32% of
-                                     branches (582 of 586, the same four
+coverage group                       100% of lines (1,236), 99.32% of
+                                     branches (580 of 584, the same four
                                      branches as before), no exclusion
 mutants group                        30 of 30 caught, one more proved
                                      equivalent, and 18 of 20 in control
@@ -1679,11 +1722,12 @@ gating assertion (make gating)       fails in all twelve runs, on the queue
                                      entry loads only, because it expects the
                                      arrivals at 148 + 8s. With 150 + 8s in
                                      a copy of the assertion all twelve runs
-                                     pass
+                                     pass, and so do its three bad inputs
+four-state check (make xcheck)       pass
 gate simulation group, synthesis     all twelve runs pass, each from three
 netlist                              random start states and from all ones
-flat synthesis (make synth)          57,923 logic cells, 8,635 flip-flops,
-                                     1,618,035 um2 with the macros, against
+flat synthesis (make synth)          57,549 logic cells, 8,635 flip-flops,
+                                     1,615,218 um2 with the macros, against
                                      57,781, 8,053 and 1,592,152 in Table 9a
 ===================================  ========================================
 
@@ -1691,7 +1735,8 @@ The multiplier's unit testbench runs the lanes' 24-by-17 product with four
 stages, and a 4-by-3 product with four stages exhaustively. The step
 control's unit testbench checks that the shift holds between results, and it
 fails on the previous ec_step. The synthesis adds 582 flip-flops, the sum of
-Table 15d, with 142 logic cells and 25,883 um2. The equivalence group and
-the half of the gate simulation group that runs on the final netlist need a
-layout of this RTL and were not run. No placement of this RTL has been run,
-so no figure yet shows the four rows' paths below the limit.
+Table 15d, and 23,066 um2. The logic cell count moves with ABC's choices: the
+same rows with the hold multiplexer in ec_step gave 57,923 cells. The
+equivalence group and the half of the gate simulation group that runs on the
+final netlist need a layout of this RTL and were not run, and ec_cut was not
+placed.
