@@ -1576,7 +1576,7 @@ scan chain length               section 8.5                          about 1,007
 11.2 Lane pipeline stages
 -------------------------
 
-Rows 5, 6, 8 and 9 of Table 15 are built. The reason of each is the census
+Rows 5, 6, 8 and 9 of Table 15 are built. The reason for each is the census
 of run R16's placement (tools/path_census.tcl), which was taken again with
 the macro clock advance and gives the same worst slack for these four rows
 as Table 15. Table 15d gives each change with its flip-flops, counted from
@@ -1690,14 +1690,16 @@ Only row 5 takes most of its endpoints below the limit. The split adds of
 rows 6, 8 and 9 are still 17 to 27 cells deep, mostly ripple chains of
 AND-OR-invert cells (u_lane1.u_wgt_q.rd_data to sum_low_im, an add of 14
 bits, is 17 cells and −0.438 ns), and the saturation stage of row 6 now holds
-an add as well. ABC maps against 5,733 ps in its own delay model, in which
-the whole block came to 4,776 ps after sizing (synthesis log), so it had room
-to trade an adder's depth for area, and the placed cells are slower than that
-model. The two lanes hold the same logic and differ by up to 0.74 ns on one
-path (middle_im to rounded_im, −0.368 and 0.368 ns). The paths of these rows
-therefore depend on how synthesis maps the adders more than on where the
-stages cut them. The placement of the same RTL with the hold multiplexer in
-ec_step (commit df87ec8) gave −0.713 ns from pair_e_1 to shift.
+an add as well. In the synthesis log, ABC's mapping puts the block at
+9,710 ps before its buffering and sizing bring it to 4,776 ps, and a
+synthesis of the same commit with the target lowered from 5,733 to 4,533 ps
+(ABC_MARGIN = 2.7) mapped the same 48,852 gates. The mapping, not the target,
+therefore sets these chains. The two lanes hold the same logic and differ by
+up to 0.74 ns on one path (middle_im to rounded_im, −0.368 and 0.368 ns). The
+paths of these rows depend on how synthesis maps the adders more than on
+where the stages cut them. The placement of the same RTL with the hold
+multiplexer in ec_step (commit df87ec8) gave −0.713 ns from pair_e_1 to
+shift.
 
 Table 15e gives the verification of the changed RTL at commit 2ca0122.
 
