@@ -1580,29 +1580,33 @@ Rows 5, 6, 8 and 9 of Table 15 are built. The reason for each is the census
 of run R16's placement (tools/path_census.tcl), which was taken again with
 the macro clock advance and gives the same worst slack for these four rows
 as Table 15. Table 15d gives each change with its flip-flops, counted from
-the RTL, and the loop cycles that it adds.
+the RTL, and the loop cycles that it adds. It also gives the endpoints of
+each row above 90% of the period, with the worst slack, in the census of
+Table 15 and in the census of a placement of the changed RTL, which is
+described below.
 
 Table 15d. Lane pipeline stages as built
 
-===  ==========================================  =======  ===========  ======
-Row  Change                                      Slack    Flip-flops,  Loop
-                                                 (ns)     Table 15,    cycles
-                                                          built
-===  ==========================================  =======  ===========  ======
-5    update product registered after its shift,  −0.266   154, 154     0
+===  ==========================================  ===========  ======  ===========  ===========
+Row  Change                                      Flip-flops,  Loop    Census of    Placement
+                                                 Table 15,    cycles  Table 15,    of 2ca0122,
+                                                 built                ends, slack  ends, slack
+                                                                      (ns)         (ns)
+===  ==========================================  ===========  ======  ===========  ===========
+5    update product registered after its shift,  154, 154     0       55, −0.266   2, 0.158
      clamped in the next cycle, update weight
      reads issued one cycle after their decode
-6    update weight add split at bit 14, the low  −0.526   44, 44       0
+6    update weight add split at bit 14, the low  44, 44       0       25, −0.526   68, −0.438
      half and its carry registered, the high
      half added in the saturation stage
-8    lane product's carry-propagate add in two   −0.312   276, 276     1
+8    lane product's carry-propagate add in two   276, 276     1       34, −0.312   17, −0.481
      stages, the low 22 bits and their carry
      first, update weight reads one cycle later
      again
-9    filter accumulator in three parts of 15     −0.061   110, 108     1
+9    filter accumulator in three parts of 15     110, 108     1       48, −0.061   33, −0.368
      bits, the rounded sum registered before
      the saturation of the estimate word
-===  ==========================================  =======  ===========  ======
+===  ==========================================  ===========  ======  ===========  ===========
 
 The product of each lane now leaves its multiplier one cycle later, at offsets
 10 to 17 of an update slot, so the lane loads s_k at the end of offset 9. In
@@ -1658,33 +1662,15 @@ every cycle therefore holds the right word whenever the engine takes it.
 A placement of this RTL in ec_full (make place on commit 2ca0122, the flow as
 committed) puts cells on 46.3% of the core less the macros and passes the
 flow's floorplan checks. Its census, with the macro clock advance, counts 755
-endpoints above 90% of the period, against 801 in the census of Table 15.
-Table 15f sets the paths of the four rows and of the step shift against that
-census.
-
-Table 15f. Paths of the built rows above 90% of the period
-
-====  ========================================  ==========  ========================================  ==========
-Row   Paths, census of Table 15                 Ends,       Paths, placement of commit 2ca0122        Ends,
-                                                slack (ns)                                            slack (ns)
-====  ========================================  ==========  ========================================  ==========
-5     u_lane?.shift_held to u_lane?.scaled_*    55, −0.266  u_lane?.shift_held to                     2, 0.158
-                                                            u_lane?.shifted_held_*
-6     u_lane?.u_wgt_?.rd_data to u_lane?.sum_*  25, −0.526  u_lane?.u_wgt_?.rd_data to                7, −0.438
-                                                            u_lane?.sum_low_* and sum_carry_*
-6                                                           u_lane?.scaled_high_* and weight_high_*   61, −0.403
-                                                            to u_lane?.weight_new_*
-8     u_lane?.u_cmul.sum_* and carry_* to       34, −0.312  u_lane?.u_cmul.sum_* and carry_* to       8, −0.374
-      u_lane?.u_cmul.p_*                                    u_lane?.u_cmul.g_split_add.low_*
-8                                                           u_lane?.u_cmul.g_split_add.high_sum_* to  9, −0.481
-                                                            u_lane?.u_cmul.p_*
-9     u_lane?.u_cmul.p_*, low_* and carry_* to  48, −0.061  u_lane?.u_cmul.p_* and u_lane?.high_* to  14, −0.328
-      the accumulator and                                   the accumulator
-      u_lane?.estimate_word
-9                                                           u_lane?.middle_* and low_carry_* to       19, −0.368
-                                                            u_lane?.rounded_*
-step  u_step.pair_e_1 to u_step.shift           5, −0.412   the same                                  5, −0.544
-====  ========================================  ==========  ========================================  ==========
+endpoints above 90% of the period, against 801 in the census of Table 15. Of
+row 6's endpoints there, 7 end at the low half of the weight add (from
+u_lane?.u_wgt_?.rd_data, −0.438 ns) and 61 at the saturation stage, which
+now holds the high half's add (from scaled_high_* and weight_high_*,
+−0.403 ns). Row 8 leaves 8 at the low part of the product's add (−0.374 ns)
+and 9 at the high part (−0.481 ns), and row 9 leaves 14 at the accumulator
+(−0.328 ns) and 19 at the rounding register (−0.368 ns). Row 5 leaves 2 at
+the shift (0.158 ns), and the path from pair_e_1 to shift of the step control
+has 5 endpoints at −0.544 ns.
 
 Only row 5 takes most of its endpoints below the limit. The split adds of
 rows 6, 8 and 9 are still 17 to 27 cells deep, mostly ripple chains of
