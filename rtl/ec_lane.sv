@@ -79,11 +79,13 @@ module ec_lane #(
     end
   endfunction
 
-  // Split accumulator to echo spectrum word, rounded at bit 21
-  function automatic logic signed [15:0] round_estimate(input logic signed [22:0] high, input logic carry, input logic [1:0] low);
-    logic signed [25:0] upper;
-    upper = $signed({high[22], high, low}) + $signed({23'd0, carry, 2'd1});
-    round_estimate = saturate16(upper[25:1]);
+  // Split accumulator rounded at bit 21. The low part lies below the
+  // rounding bit, so only its pending carry counts.
+  function automatic logic signed [24:0] round_estimate(input logic signed [14:0] high, input logic middle_carry,
+                                                       input logic [14:0] middle, input logic low_carry);
+    logic signed [30:0] total;
+    total = $signed({high[14], high, middle}) + $signed({15'd0, middle_carry, 15'd0}) + $signed({30'd0, low_carry}) + 31'sd32;
+    round_estimate = total[30:6];
   endfunction
 
   // Reset opens the gates of reset flops, so the reset values also load when
@@ -282,8 +284,9 @@ module ec_lane #(
   // Filter reads X of p+1-age, update reads X of p-1-age
   assign history_address_next = filtering ? {period_held + 3'd1 - history_age, history_bin} : {period_held - 3'd1 - history_age, history_bin};
 
-  // Update weight reads, all in the next slot: partitions 0, 5, 1, 2, 3, 4,
-  // then the state and the error partition
+  // Update weight reads, decoded in the next slot: partitions 0, 5, 1, 2, 3,
+  // 4, then the state and the error partition. Each read is issued two
+  // cycles after its decode, when the product of its partition is due.
   always_comb begin
     weight_update_next = 1'b0;
     weight_partition = 3'd0;
@@ -299,7 +302,23 @@ module ec_lane #(
     end
   end
 
-  assign weight_address_next = filter_next ? {phase, slot} : {weight_partition, bin_previous};
+  logic [1:0] weight_update_delay;
+  logic [7:0] weight_delay_address [2];
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_update_delay <= '0;
+    end else begin
+      weight_update_delay <= {weight_update_delay[0], weight_update_next};
+    end
+  end
+
+  always_ff @(posedge control_clock) begin
+    weight_delay_address[0] <= {weight_partition, bin_previous};
+    weight_delay_address[1] <= weight_delay_address[0];
+  end
+
+  assign weight_address_next = filter_next ? {phase, slot} : weight_delay_address[1];
 
   // Registered strobes
   logic       filter_read;
@@ -335,7 +354,7 @@ module ec_lane #(
     end else begin
       filter_read <= filter_next;
       history_read <= history_next;
-      weight_update_read <= weight_update_next;
+      weight_update_read <= weight_update_delay[1];
       state_read <= update_slot & (phase == 3'd0);
       error_read <= update_slot & (phase == 3'd1);
       state_capture <= update_slot & (phase == 3'd3);
@@ -343,7 +362,7 @@ module ec_lane #(
       step_request <= update_slot & (phase == 3'd4);
       operand_a_update <= update_slot & (phase == 3'd5);
       operand_b_update <= (update_slot & (phase >= 3'd5)) | (update_tail & (phase <= 3'd4));
-      shift_load <= update_tail & (phase == 3'd0);
+      shift_load <= update_tail & (phase == 3'd1);
       move_write <= update_slot & (phase == 3'd6);
       error_write <= update_slot & (phase == 3'd6) & ~period_held[0];
       state_write <= update_slot & ((phase == 3'd7) | ((phase == 3'd6) & period_held[0]));
@@ -431,9 +450,9 @@ module ec_lane #(
   // ==========================================================================
   // Filter control pipeline
   // ==========================================================================
-  logic [7:1] filter_valid;
-  logic [6:1] filter_first;
-  logic [7:1] filter_last;
+  logic [9:1] filter_valid;
+  logic [7:1] filter_first;
+  logic [9:1] filter_last;
   logic       filter_read_first;
   logic       filter_read_last;
 
@@ -448,9 +467,9 @@ module ec_lane #(
       filter_first <= '0;
       filter_last <= '0;
     end else begin
-      filter_valid <= {filter_valid[6:1], filter_read};
-      filter_first <= {filter_first[5:1], filter_read & filter_read_first};
-      filter_last <= {filter_last[6:1], filter_read & filter_read_last};
+      filter_valid <= {filter_valid[8:1], filter_read};
+      filter_first <= {filter_first[6:1], filter_read & filter_read_first};
+      filter_last <= {filter_last[8:1], filter_read & filter_read_last};
     end
   end
 
@@ -576,7 +595,7 @@ module ec_lane #(
   ec_cmul #(
     .AW     (24),
     .BW     (17),
-    .STAGES (3)
+    .STAGES (4)
   ) u_cmul (
     .clk    (product_clock),
     .enable (1'b1),
@@ -591,59 +610,91 @@ module ec_lane #(
   // ==========================================================================
   // Filter accumulate and echo spectrum queue
   // ==========================================================================
-  // The 45-bit sum is kept as a 22-bit low part and a 23-bit high part. The
-  // carry out of the low part enters the high part one cycle later, so each
-  // add is half as long. The rounding stage adds the last carry.
+  // The 45-bit sum is kept in three parts of 15 bits. The carry out of a part
+  // enters the next part one cycle later, so each add is a third as long.
+  // The rounding stage adds the last carries.
   logic               accumulate_clock;
-  logic [21:0]        low_re;
-  logic [21:0]        low_im;
-  logic signed [22:0] high_re;
-  logic signed [22:0] high_im;
-  logic               carry_re;
-  logic               carry_im;
-  logic [22:0]        low_sum_re;
-  logic [22:0]        low_sum_im;
-  logic signed [22:0] high_sum_re;
-  logic signed [22:0] high_sum_im;
+  logic [14:0]        low_re;
+  logic [14:0]        low_im;
+  logic [14:0]        middle_re;
+  logic [14:0]        middle_im;
+  logic signed [14:0] high_re;
+  logic signed [14:0] high_im;
+  logic               low_carry_re;
+  logic               low_carry_im;
+  logic               middle_carry_re;
+  logic               middle_carry_im;
+  logic [15:0]        low_sum_re;
+  logic [15:0]        low_sum_im;
+  logic [15:0]        middle_sum_re;
+  logic [15:0]        middle_sum_im;
+  logic signed [14:0] high_sum_re;
+  logic signed [14:0] high_sum_im;
 
   ec_clock_gate u_gate_accumulate (
     .clk         (clk),
-    .enable      (filter_valid[6]),
+    .enable      (filter_valid[7]),
     .test_enable (scan_mode),
     .gclk        (accumulate_clock)
   );
 
-  assign low_sum_re = {1'b0, low_re} + {1'b0, product_re[21:0]};
-  assign low_sum_im = {1'b0, low_im} + {1'b0, product_im[21:0]};
-  assign high_sum_re = high_re + 23'($signed(product_re[41:22])) + {22'd0, carry_re};
-  assign high_sum_im = high_im + 23'($signed(product_im[41:22])) + {22'd0, carry_im};
+  assign low_sum_re = {1'b0, low_re} + {1'b0, product_re[14:0]};
+  assign low_sum_im = {1'b0, low_im} + {1'b0, product_im[14:0]};
+  assign middle_sum_re = {1'b0, middle_re} + {1'b0, product_re[29:15]} + {15'd0, low_carry_re};
+  assign middle_sum_im = {1'b0, middle_im} + {1'b0, product_im[29:15]} + {15'd0, low_carry_im};
+  assign high_sum_re = high_re + 15'($signed(product_re[41:30])) + {14'd0, middle_carry_re};
+  assign high_sum_im = high_im + 15'($signed(product_im[41:30])) + {14'd0, middle_carry_im};
 
   // The first product of a bin replaces the sum, selected after the adders
   always_ff @(posedge accumulate_clock) begin
-    if (filter_first[6]) begin
-      low_re <= product_re[21:0];
-      low_im <= product_im[21:0];
-      carry_re <= 1'b0;
-      carry_im <= 1'b0;
-      high_re <= 23'($signed(product_re[41:22]));
-      high_im <= 23'($signed(product_im[41:22]));
+    if (filter_first[7]) begin
+      low_re <= product_re[14:0];
+      low_im <= product_im[14:0];
+      middle_re <= product_re[29:15];
+      middle_im <= product_im[29:15];
+      high_re <= 15'($signed(product_re[41:30]));
+      high_im <= 15'($signed(product_im[41:30]));
+      low_carry_re <= 1'b0;
+      low_carry_im <= 1'b0;
+      middle_carry_re <= 1'b0;
+      middle_carry_im <= 1'b0;
     end else begin
-      low_re <= low_sum_re[21:0];
-      low_im <= low_sum_im[21:0];
-      carry_re <= low_sum_re[22];
-      carry_im <= low_sum_im[22];
+      low_re <= low_sum_re[14:0];
+      low_im <= low_sum_im[14:0];
+      middle_re <= middle_sum_re[14:0];
+      middle_im <= middle_sum_im[14:0];
       high_re <= high_sum_re;
       high_im <= high_sum_im;
+      low_carry_re <= low_sum_re[15];
+      low_carry_im <= low_sum_im[15];
+      middle_carry_re <= middle_sum_re[15];
+      middle_carry_im <= middle_sum_im[15];
     end
   end
 
-  // The rounded word leaves the lane from a register of its own
-  logic        queue_push;
-  logic [31:0] queue_word;
-  logic        round_clock;
+  // Rounded sum, then the saturated word, which leaves the lane from a
+  // register of its own
+  logic               rounded_clock;
+  logic signed [24:0] rounded_re;
+  logic signed [24:0] rounded_im;
+  logic               queue_push;
+  logic [31:0]        queue_word;
+  logic               round_clock;
 
-  assign queue_push = filter_valid[7] & filter_last[7];
-  assign queue_word = {round_estimate(high_re, carry_re, low_re[21:20]), round_estimate(high_im, carry_im, low_im[21:20])};
+  ec_clock_gate u_gate_rounded (
+    .clk         (clk),
+    .enable      (filter_valid[8] & filter_last[8]),
+    .test_enable (scan_mode),
+    .gclk        (rounded_clock)
+  );
+
+  always_ff @(posedge rounded_clock) begin
+    rounded_re <= round_estimate(high_re, middle_carry_re, middle_re, low_carry_re);
+    rounded_im <= round_estimate(high_im, middle_carry_im, middle_im, low_carry_im);
+  end
+
+  assign queue_push = filter_valid[9] & filter_last[9];
+  assign queue_word = {saturate16(rounded_re), saturate16(rounded_im)};
 
   ec_clock_gate u_gate_round (
     .clk         (clk),
@@ -667,9 +718,10 @@ module ec_lane #(
   // ==========================================================================
   // Weight update pipeline
   // ==========================================================================
-  // Read W in c. Product and shift in c+1, add in c+2, saturate in c+3,
-  // write in c+4. The step shift of a bin is loaded straight from the step
-  // unit's output register, the cycle before its first product.
+  // Read W in c while its product is shifted, clamp in c+1, add the low
+  // part in c+2, add the high part and saturate in c+3, write in c+4. The
+  // step shift of a bin is loaded straight from the step unit's output
+  // register, the cycle before its first product.
   localparam int ScaledBits = 27;
 
   logic                         shift_clock;
@@ -683,12 +735,25 @@ module ec_lane #(
   logic                         stage_a_clock;
   logic                         stage_b_clock;
   logic                         stage_c_clock;
+  logic                         shifted_clock;
   logic signed [33:0]           shifted_re;
   logic signed [33:0]           shifted_im;
+  logic signed [33:0]           shifted_held_re;
+  logic signed [33:0]           shifted_held_im;
   logic signed [ScaledBits-1:0] scaled_re;
   logic signed [ScaledBits-1:0] scaled_im;
-  logic signed [ScaledBits:0]   sum_re;
-  logic signed [ScaledBits:0]   sum_im;
+  logic [14:0]                  sum_low_next_re;
+  logic [14:0]                  sum_low_next_im;
+  logic [13:0]                  sum_low_re;
+  logic [13:0]                  sum_low_im;
+  logic                         sum_carry_re;
+  logic                         sum_carry_im;
+  logic signed [10:0]           weight_high_re;
+  logic signed [10:0]           weight_high_im;
+  logic signed [12:0]           scaled_high_re;
+  logic signed [12:0]           scaled_high_im;
+  logic signed [13:0]           sum_high_re;
+  logic signed [13:0]           sum_high_im;
 
   ec_clock_gate u_gate_shift (
     .clk         (clk),
@@ -722,6 +787,13 @@ module ec_lane #(
     weight_store_address <= stage_c_address;
   end
 
+  ec_clock_gate u_gate_shifted (
+    .clk         (clk),
+    .enable      (weight_update_read),
+    .test_enable (scan_mode),
+    .gclk        (shifted_clock)
+  );
+
   ec_clock_gate u_gate_stage_a (
     .clk         (clk),
     .enable      (stage_a_valid),
@@ -748,23 +820,41 @@ module ec_lane #(
   assign shifted_re = $signed({product_re[32:0], 1'b0}) >>> shift_held;
   assign shifted_im = $signed({product_im[32:0], 1'b0}) >>> shift_held;
 
-  always_ff @(posedge stage_a_clock) begin
-    scaled_re <= clamp_scaled(shifted_re);
-    scaled_im <= clamp_scaled(shifted_im);
+  always_ff @(posedge shifted_clock) begin
+    shifted_held_re <= shifted_re;
+    shifted_held_im <= shifted_im;
   end
 
-  // W + rnd(P, s) is (2W + 1 + scaled) >>> 1
-  always_ff @(posedge stage_b_clock) begin
-    sum_re <= (ScaledBits + 1)'($signed({weight_data_re[23:0], 1'b1})) + (ScaledBits + 1)'(scaled_re);
-    sum_im <= (ScaledBits + 1)'($signed({weight_data_im[23:0], 1'b1})) + (ScaledBits + 1)'(scaled_im);
+  always_ff @(posedge stage_a_clock) begin
+    scaled_re <= clamp_scaled(shifted_held_re);
+    scaled_im <= clamp_scaled(shifted_held_im);
   end
+
+  // W + rnd(P, s) is (2W + 1 + scaled) >>> 1, added below and above bit 14
+  // in two stages
+  assign sum_low_next_re = {1'b0, weight_data_re[12:0], 1'b1} + {1'b0, scaled_re[13:0]};
+  assign sum_low_next_im = {1'b0, weight_data_im[12:0], 1'b1} + {1'b0, scaled_im[13:0]};
+
+  always_ff @(posedge stage_b_clock) begin
+    sum_low_re <= sum_low_next_re[13:0];
+    sum_low_im <= sum_low_next_im[13:0];
+    sum_carry_re <= sum_low_next_re[14];
+    sum_carry_im <= sum_low_next_im[14];
+    weight_high_re <= weight_data_re[23:13];
+    weight_high_im <= weight_data_im[23:13];
+    scaled_high_re <= scaled_re[26:14];
+    scaled_high_im <= scaled_im[26:14];
+  end
+
+  assign sum_high_re = 14'(weight_high_re) + 14'(scaled_high_re) + {13'd0, sum_carry_re};
+  assign sum_high_im = 14'(weight_high_im) + 14'(scaled_high_im) + {13'd0, sum_carry_im};
 
   always_ff @(posedge stage_c_clock) begin
-    weight_new_re <= saturate24(sum_re[ScaledBits:1]);
-    weight_new_im <= saturate24(sum_im[ScaledBits:1]);
+    weight_new_re <= saturate24({sum_high_re, sum_low_re[13:1]});
+    weight_new_im <= saturate24({sum_high_im, sum_low_im[13:1]});
   end
 
   // Pipelines still running after the last tick keep the control clock
-  assign draining = filter_read | history_read | weight_update_read | (filter_valid != 7'd0) | estimate_valid | stage_a_valid | stage_b_valid | stage_c_valid | weight_store;
+  assign draining = filter_read | history_read | (weight_update_delay != 2'd0) | weight_update_read | (filter_valid != 9'd0) | estimate_valid | stage_a_valid | stage_b_valid | stage_c_valid | weight_store;
 
 endmodule

@@ -5,6 +5,7 @@
 module ec_step (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_mode,
   input  logic               in_valid,
   input  logic signed [15:0] x_re,
   input  logic signed [15:0] x_im,
@@ -367,6 +368,21 @@ module ec_step (
     px_new <= px_next;
     pe_new <= pe_next;
     ratio <= {{2{ratio_next[5]}}, ratio_next};
+  end
+
+  // The lane takes the shift a cycle after the valid result, so the shift
+  // holds until the next result. A gate rather than a hold multiplexer keeps
+  // the longest path of this stage as it was.
+  logic shift_clock;
+
+  ec_clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (valid_1),
+    .test_enable (scan_mode),
+    .gclk        (shift_clock)
+  );
+
+  always_ff @(posedge shift_clock) begin
     shift <= shift_next;
   end
 
