@@ -300,17 +300,21 @@ module ec_seq #(
   // hold lane 0's bins.
   logic estimate_done;
 
+  // The estimate strobe is registered as well, because it selects the
+  // write of u_echo, whose inputs are timed against the macro's early clock.
+  // Push n puts out storage position n - 73, whose bit 0 is bin bit 5.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spectrum_write <= '0;
+      estimate_out <= 1'b0;
     end else begin
       spectrum_write[0] <= fft_push & (push_index >= 9'(EngineLatency)) & (push_index < 9'(EngineLatency + 32));
       spectrum_write[1] <= fft_push & (push_index >= 9'(EngineLatency + 32)) & (push_index < 9'(EngineLatency + 64));
+      estimate_out <= fft_push & (push_index >= 9'(EngineLatency + PushEstimateFirst)) & (push_index < 9'(EngineLatency + PushFlushFirst)) & ~push_index[0];
     end
   end
 
   assign error_out = fft_valid & (last_push >= 9'(EngineLatency + 64)) & (last_push < 9'(EngineLatency + 128));
-  assign estimate_out = fft_valid & (last_push >= 9'(EngineLatency + PushEstimateFirst)) & (last_push < 9'(EngineLatency + PushFlushFirst)) & fft_bin[5];
   assign estimate_done = estimate_out & (fft_bin == 6'd63);
 
   // ==========================================================================
