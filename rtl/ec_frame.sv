@@ -292,9 +292,26 @@ module ec_frame (
   logic        error_hold_clock;
   logic [31:0] error_hold;
   logic [31:0] estimate_half;
+  logic        echo_clearing;
+  logic [5:0]  echo_clear_address;
 
+  // The clearing of u_echo comes from registers of its own beside the
+  // memory's selects, loaded a cycle ahead from the sequencer's count, so
+  // the count's route does not reach the macro's early-clocked pins. No
+  // sample access is pending while the initialization pass runs.
   assign init_echo = init_active & (init_address[7:6] == 2'd0);
-  assign echo_fixed = init_active | error_fetch | estimate_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      echo_clearing <= 1'b1;
+      echo_clear_address <= '0;
+    end else begin
+      echo_clearing <= init_echo & (init_address[5:0] != 6'd63);
+      echo_clear_address <= init_address[5:0] + 6'd1;
+    end
+  end
+
+  assign echo_fixed = echo_clearing | error_fetch | estimate_write;
   assign sample_read = prefetch_pending & ~echo_fixed;
   assign sample_write = error_pending & ~prefetch_pending & ~echo_fixed;
 
@@ -332,6 +349,10 @@ module ec_frame (
     if (rst_n) begin
       assert (!(error_fetch && estimate_write));
       assert (!(init_active && (error_fetch || estimate_write)));
+      assert (echo_clearing == init_echo);
+      if (echo_clearing) begin
+        assert (echo_clear_address == init_address[5:0]);
+      end
       if (first_counted) begin
         assert (!error_pending || sample_write);
       end
@@ -348,9 +369,9 @@ module ec_frame (
   end
 
   always_comb begin
-    echo_wr_en = init_echo | estimate_write | sample_write;
-    if (init_active) begin
-      echo_wr_addr = init_address[5:0];
+    echo_wr_en = echo_clearing | estimate_write | sample_write;
+    if (echo_clearing) begin
+      echo_wr_addr = echo_clear_address;
       echo_wr_data = 64'd0;
       echo_wr_mask = {64{1'b1}};
     end else if (estimate_write) begin
