@@ -43,6 +43,7 @@ module ec_lane #(
   // Step unit
   output logic        step_request,
   output logic [31:0] step_spectrum,
+  output logic        spectrum_request,
   input  logic [4:0]  step_shift
 );
 
@@ -427,6 +428,17 @@ module ec_lane #(
   // cross to the center band.
   assign state_upper = move_write;
   assign step_spectrum = history_data;
+
+  // One flag for every request that takes the history word (step request,
+  // error write, state write), so that the center band selects the word
+  // from a register of its own and not from a decode of three requests
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      spectrum_request <= 1'b0;
+    end else begin
+      spectrum_request <= update_slot & ((phase == 3'd4) | (phase == 3'd6) | (phase == 3'd7));
+    end
+  end
 
   // ==========================================================================
   // Filter control pipeline

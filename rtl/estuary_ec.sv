@@ -289,6 +289,7 @@ module estuary_ec #(
   logic [1:0]  lane_state_upper;
   logic [5:0]  lane_bin [2];
   logic [1:0]  lane_step_request;
+  logic [1:0]  lane_spectrum_request;
   logic [31:0] lane_step_spectrum [2];
   logic [63:0] error_rd_data;
   logic [63:0] state_rd_data;
@@ -322,6 +323,7 @@ module estuary_ec #(
     .state_read_data  (state_rd_data),
     .step_request     (lane_step_request[0]),
     .step_spectrum    (lane_step_spectrum[0]),
+    .spectrum_request (lane_spectrum_request[0]),
     .step_shift       (step_shift)
   );
 
@@ -354,6 +356,7 @@ module estuary_ec #(
     .state_read_data  (state_rd_data),
     .step_request     (lane_step_request[1]),
     .step_spectrum    (lane_step_spectrum[1]),
+    .spectrum_request (lane_spectrum_request[1]),
     .step_shift       (step_shift)
   );
 
@@ -395,6 +398,7 @@ module estuary_ec #(
   logic [1:0]  request_state_write;
   logic [1:0]  request_state_upper;
   logic [1:0]  request_step;
+  logic [1:0]  request_spectrum_select;
   logic [5:0]  request_bin [2];
   logic [31:0] request_spectrum [2];
 
@@ -407,6 +411,7 @@ module estuary_ec #(
       request_state_write <= '0;
       request_state_upper <= '0;
       request_step <= '0;
+      request_spectrum_select <= '0;
     end else begin
       request_busy <= lane_update_busy;
       request_error_read <= lane_error_read;
@@ -415,6 +420,7 @@ module estuary_ec #(
       request_state_write <= lane_state_write;
       request_state_upper <= lane_state_upper;
       request_step <= lane_step_request;
+      request_spectrum_select <= lane_spectrum_request;
     end
   end
 
@@ -440,7 +446,7 @@ module estuary_ec #(
   logic [63:0] error_wr_data;
   logic [63:0] error_wr_mask;
 
-  assign lane_odd_shared = request_step[1] | request_error_write[1] | request_state_write[1];
+  assign lane_odd_shared = request_spectrum_select[1];
   assign lane_spectrum = lane_odd_shared ? request_spectrum[1] : request_spectrum[0];
 
   assign error_rd_en = request_error_read[0] | request_error_read[1];
@@ -522,6 +528,7 @@ module estuary_ec #(
       assert (at_most_one({1'b0, init_small_memories, request_state_read, request_state_write}));
       assert (at_most_one({4'd0, request_step}));
       assert (!(lane_odd_shared && (request_step[0] || request_error_write[0] || request_state_write[0])));
+      assert (request_spectrum_select == (request_step | request_error_write | request_state_write));
       if (step_request) begin
         assert (request_busy != 2'd0);
       end
