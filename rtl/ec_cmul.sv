@@ -11,8 +11,8 @@ module ec_cmul #(
   input  logic                  enable,
   input  logic signed [AW-1:0]  a_re,
   input  logic signed [AW-1:0]  a_im,
-  input  logic signed [BW-1:0]  b_re,
-  input  logic signed [BW-1:0]  b_im,
+  input  logic [3*(BW/2)-1:0]   b_re_digits,
+  input  logic [3*(BW/2)-1:0]   b_im_digits,
   output logic signed [AW+BW:0] p_re,
   output logic signed [AW+BW:0] p_im
 );
@@ -23,7 +23,7 @@ module ec_cmul #(
   // levels, because the whole tree at 24 by 17 bits does not fit the cycle
   // at the slow corner.
   localparam int WIDTH  = AW + BW + 1;
-  localparam int DIGITS = (BW + 1) / 2;
+  localparam int DIGITS = BW / 2;
   localparam int ROWS   = 2 * DIGITS + 3;
 
   // Rows left after one level of 3:2 compression
@@ -134,8 +134,9 @@ module ec_cmul #(
   // ==========================================================================
   // Booth radix-4 digits of b
   // ==========================================================================
-  logic [2*DIGITS:0] b_re_bits;
-  logic [2*DIGITS:0] b_im_bits;
+  // b arrives recoded, BW / 2 digits of three bits {negative, two, one},
+  // which hold any value of BW - 1 bits and its negation. The recoding is
+  // done in front of the operand register, outside the first stage.
   logic [DIGITS-1:0] re_one;
   logic [DIGITS-1:0] re_two;
   logic [DIGITS-1:0] re_negative;
@@ -143,23 +144,9 @@ module ec_cmul #(
   logic [DIGITS-1:0] im_two;
   logic [DIGITS-1:0] im_negative;
 
-  // b sign-extended to whole digits, a zero below bit 0
-  assign b_re_bits[0] = 1'b0;
-  assign b_im_bits[0] = 1'b0;
-
-  for (genvar k = 0; k < 2 * DIGITS; k++) begin : g_extend
-    localparam int SOURCE = (k < BW) ? k : BW - 1;
-    assign b_re_bits[k+1] = b_re[SOURCE];
-    assign b_im_bits[k+1] = b_im[SOURCE];
-  end
-
   for (genvar j = 0; j < DIGITS; j++) begin : g_digit
-    assign re_one[j] = b_re_bits[2*j+1] ^ b_re_bits[2*j];
-    assign re_two[j] = (b_re_bits[2*j+2] & ~b_re_bits[2*j+1] & ~b_re_bits[2*j]) | (~b_re_bits[2*j+2] & b_re_bits[2*j+1] & b_re_bits[2*j]);
-    assign re_negative[j] = b_re_bits[2*j+2];
-    assign im_one[j] = b_im_bits[2*j+1] ^ b_im_bits[2*j];
-    assign im_two[j] = (b_im_bits[2*j+2] & ~b_im_bits[2*j+1] & ~b_im_bits[2*j]) | (~b_im_bits[2*j+2] & b_im_bits[2*j+1] & b_im_bits[2*j]);
-    assign im_negative[j] = b_im_bits[2*j+2];
+    assign {re_negative[j], re_two[j], re_one[j]} = b_re_digits[3*j +: 3];
+    assign {im_negative[j], im_two[j], im_one[j]} = b_im_digits[3*j +: 3];
   end
 
   // ==========================================================================

@@ -507,11 +507,9 @@ module ec_lane #(
   logic               operand_b_clock;
   logic signed [23:0] operand_a_re;
   logic signed [23:0] operand_a_im;
-  logic signed [16:0] operand_b_re;
-  logic signed [16:0] operand_b_im;
+  logic [23:0]        operand_b_re;
+  logic [23:0]        operand_b_im;
   logic [31:0]        conjugate_source;
-  logic signed [16:0] source_re;
-  logic signed [16:0] source_im;
 
   assign operand_a_load = filter_valid[2] | operand_a_update;
   assign operand_b_load = filter_valid[2] | operand_b_update;
@@ -531,9 +529,6 @@ module ec_lane #(
       end
     endcase
   end
-
-  assign source_re = $signed({conjugate_source[31], conjugate_source[31:16]});
-  assign source_im = $signed({conjugate_source[15], conjugate_source[15:0]});
 
   ec_clock_gate u_gate_operand_a (
     .clk         (clk),
@@ -560,14 +555,30 @@ module ec_lane #(
     end
   end
 
-  // Reference spectrum, conjugated in the update pass
+  // Reference spectrum as Booth digits, conjugated in the update pass by
+  // the sign of every digit of the imaginary part. Eight digits also hold
+  // +32768, the conjugate of -32768.
+  function automatic logic [23:0] booth_digits(input logic [15:0] value);
+    logic [16:0] bits;
+    logic [2:0]  triplet;
+    logic [23:0] digits;
+    bits = {value, 1'b0};
+    for (int j = 0; j < 8; j++) begin
+      triplet = bits[2*j +: 3];
+      digits[3*j+2] = triplet[2];
+      digits[3*j+1] = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
+      digits[3*j] = triplet[1] ^ triplet[0];
+    end
+    booth_digits = digits;
+  endfunction
+
   always_ff @(posedge operand_b_clock) begin
     if (filter_valid[2]) begin
-      operand_b_re <= $signed({history_data[31], history_data[31:16]});
-      operand_b_im <= $signed({history_data[15], history_data[15:0]});
+      operand_b_re <= booth_digits(history_data[31:16]);
+      operand_b_im <= booth_digits(history_data[15:0]);
     end else begin
-      operand_b_re <= source_re;
-      operand_b_im <= -source_im;
+      operand_b_re <= booth_digits(conjugate_source[31:16]);
+      operand_b_im <= booth_digits(conjugate_source[15:0]) ^ {8{3'b100}};
     end
   end
 
@@ -590,14 +601,14 @@ module ec_lane #(
     .BW     (17),
     .STAGES (3)
   ) u_cmul (
-    .clk    (product_clock),
-    .enable (1'b1),
-    .a_re   (operand_a_re),
-    .a_im   (operand_a_im),
-    .b_re   (operand_b_re),
-    .b_im   (operand_b_im),
-    .p_re   (product_re),
-    .p_im   (product_im)
+    .clk         (product_clock),
+    .enable      (1'b1),
+    .a_re        (operand_a_re),
+    .a_im        (operand_a_im),
+    .b_re_digits (operand_b_re),
+    .b_im_digits (operand_b_im),
+    .p_re        (product_re),
+    .p_im        (product_im)
   );
 
   // ==========================================================================

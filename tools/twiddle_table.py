@@ -6,6 +6,9 @@
 
     twiddle_table.py            print both tables
     twiddle_table.py --check F  exit 1 unless F holds exactly these tables
+
+Each coefficient is written as eight radix-4 Booth digits, one octal digit
+each ({negative, two, one}, digit 0 last), followed by its value.
 """
 
 import argparse
@@ -23,10 +26,35 @@ def coefficient(exponent):
     return cosine, -sine
 
 
+def booth_digits(value):
+    """Radix-4 Booth recoding of a 16-bit value, a zero digit never negative."""
+    bits = ((value & 0xFFFF) << 1)
+    code = 0
+    for digit in range(8):
+        triplet = (bits >> (2 * digit)) & 7
+        weight = (triplet >> 1 & 1) + (triplet & 1) - 2 * (triplet >> 2)
+        if weight == 0:
+            octal = 0
+        else:
+            octal = (4 if weight < 0 else 0) | (2 if abs(weight) == 2 else 1)
+        code |= octal << (3 * digit)
+    return code
+
+
+def digit_value(code):
+    value = 0
+    for digit in range(8):
+        octal = (code >> (3 * digit)) & 7
+        magnitude = 2 if octal & 2 else octal & 1
+        value += (-magnitude if octal & 4 else magnitude) * 4 ** digit
+    return value
+
+
 def literal(value):
-    if value < 0:
-        return f"-16'sd{-value}"
-    return f"16'sd{value}"
+    code = booth_digits(value)
+    if digit_value(code) != value:
+        raise ValueError(f"Booth digits of {value} give {digit_value(code)}")
+    return f"24'o{code:08o}"
 
 
 def table(stage):
@@ -41,7 +69,7 @@ def table(stage):
         real, imaginary = coefficient(exponent)
         key = f"{bits}'d{position}"
         lines.append(f"    {key:<6} : coefficient{stage}_next = "
-                     f"{{{literal(real)}, {literal(imaginary)}}};")
+                     f"{{{literal(real)}, {literal(imaginary)}}};  // {real} {imaginary}")
     lines.append("  endcase")
     lines.append("end")
     lines.append(END_MARK.format(stage=stage))

@@ -29,19 +29,28 @@ module ec_cmul_tb;
   end
 
   // Widths of the FFT twiddles (17, 19 by 16, two stages), the lanes (24 by
-  // 17, three stages) and small sizes that are run exhaustively
+  // 17, three stages) and small sizes that are run exhaustively. B is a
+  // value of BW - 1 bits, negated by its digits' signs when its negate bit
+  // is set, as the lanes conjugate it.
   for (genvar c = 0; c < CONFIGS; c++) begin : g_config
     localparam int AW = (c == 0) ? 4 : (c == 1) ? 5 : (c == 2) ? 6 : (c == 3) ? 17 : (c == 4) ? 19 : 24;
     localparam int BW = (c == 0) ? 3 : (c == 1) ? 4 : (c == 2) ? 5 : (c == 3) ? 16 : (c == 4) ? 16 : 17;
     localparam int STAGES = (c == 0 || c == 2 || c == 5) ? 3 : 2;
+    localparam int DIGITS = BW / 2;
     localparam bit EXHAUSTIVE_SIZE = (c < 2);
     localparam int SPACE = 2 * AW + 2 * BW;
 
     logic                  enable;
     logic signed [AW-1:0]  a_re;
     logic signed [AW-1:0]  a_im;
-    logic signed [BW-1:0]  b_re;
-    logic signed [BW-1:0]  b_im;
+    logic signed [BW-2:0]  b_re;
+    logic signed [BW-2:0]  b_im;
+    logic                  negate_re;
+    logic                  negate_im;
+    logic [3*DIGITS-1:0]   b_re_digits;
+    logic [3*DIGITS-1:0]   b_im_digits;
+    longint                b_re_value;
+    longint                b_im_value;
     logic signed [AW+BW:0] p_re;
     logic signed [AW+BW:0] p_im;
     longint                model1_re;
@@ -55,19 +64,40 @@ module ec_cmul_tb;
     logic [31:0]           seed;
     logic                  exhaustive;
 
+    // Radix-4 Booth digits {negative, two, one} of a value of BW - 1 bits,
+    // every sign inverted on negate
+    function automatic logic [3*DIGITS-1:0] digits(input logic signed [BW-2:0] value, input logic negate);
+      logic [2*DIGITS:0]   bits;
+      logic [2:0]          triplet;
+      logic [3*DIGITS-1:0] result;
+      bits = {(2 * DIGITS)'(value), 1'b0};
+      for (int j = 0; j < DIGITS; j++) begin
+        triplet = bits[2*j +: 3];
+        result[3*j+2] = triplet[2] ^ negate;
+        result[3*j+1] = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
+        result[3*j] = triplet[1] ^ triplet[0];
+      end
+      return result;
+    endfunction
+
+    assign b_re_digits = digits(b_re, negate_re);
+    assign b_im_digits = digits(b_im, negate_im);
+    assign b_re_value = negate_re ? -longint'(b_re) : longint'(b_re);
+    assign b_im_value = negate_im ? -longint'(b_im) : longint'(b_im);
+
     ec_cmul #(
       .AW     (AW),
       .BW     (BW),
       .STAGES (STAGES)
     ) dut (
-      .clk    (clk),
-      .enable (enable),
-      .a_re   (a_re),
-      .a_im   (a_im),
-      .b_re   (b_re),
-      .b_im   (b_im),
-      .p_re   (p_re),
-      .p_im   (p_im)
+      .clk         (clk),
+      .enable      (enable),
+      .a_re        (a_re),
+      .a_im        (a_im),
+      .b_re_digits (b_re_digits),
+      .b_im_digits (b_im_digits),
+      .p_re        (p_re),
+      .p_im        (p_im)
     );
 
     longint expected_re;
@@ -95,8 +125,8 @@ module ec_cmul_tb;
     // Reference pipeline, advanced by enable like the design
     always @(posedge clk) begin
       if (enable) begin
-        model1_re <= longint'(a_re) * longint'(b_re) - longint'(a_im) * longint'(b_im);
-        model1_im <= longint'(a_re) * longint'(b_im) + longint'(a_im) * longint'(b_re);
+        model1_re <= longint'(a_re) * b_re_value - longint'(a_im) * b_im_value;
+        model1_im <= longint'(a_re) * b_im_value + longint'(a_im) * b_re_value;
         model2_re <= model1_re;
         model2_im <= model1_im;
         model3_re <= model2_re;
@@ -121,6 +151,8 @@ module ec_cmul_tb;
       a_im = '0;
       b_re = '0;
       b_im = '0;
+      negate_re = 1'b0;
+      negate_im = 1'b0;
       while (exhaustive ? (index < (longint'(1) << SPACE) + 4) : (index < longint'(random_cycles))) begin
         @(negedge clk);
         if (filled == STAGES) begin
@@ -136,15 +168,17 @@ module ec_cmul_tb;
         // Inputs change every cycle, and only enabled cycles count
         enable = (next_random() % 4) != 0;
         if (exhaustive) begin
-          {a_re, a_im, b_re, b_im} = SPACE'(index);
+          {a_re, a_im, b_re, negate_re, b_im, negate_im} = SPACE'(index);
           if (enable) begin
             index++;
           end
         end else begin
           a_re = AW'(operand(AW));
           a_im = AW'(operand(AW));
-          b_re = BW'(operand(BW));
-          b_im = BW'(operand(BW));
+          b_re = (BW - 1)'(operand(BW - 1));
+          b_im = (BW - 1)'(operand(BW - 1));
+          negate_re = next_random() % 2 == 1;
+          negate_im = next_random() % 2 == 1;
           index++;
         end
       end
