@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module ec_cmul #(
+  parameter int ROUNDING = 0,
   parameter int AW     = 24,
   parameter int BW     = 17,
   parameter int STAGES = 2
@@ -69,7 +70,8 @@ module ec_cmul #(
     sign_constant = total;
   endfunction
 
-  localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
+  // ROUNDING rides in the same row, so both parts come out rounded
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant() + WIDTH'(ROUNDING);
 
   // One Booth row: 0, a or 2a, inverted when negative, at digit weight
   function automatic logic [WIDTH-1:0] booth_row(

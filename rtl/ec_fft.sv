@@ -221,8 +221,6 @@ module ec_fft (
   logic [23:0]        coefficient0_im;
   logic signed [33:0] product0_re;
   logic signed [33:0] product0_im;
-  logic signed [33:0] product0_rounded_re;
-  logic signed [33:0] product0_rounded_im;
   logic signed [17:0] twiddle0_re;
   logic signed [17:0] twiddle0_im;
 
@@ -305,9 +303,11 @@ module ec_fft (
     coefficient0_im <= coefficient0_next[23:0];
   end
 
+  // The product register holds the product rounded at bit 14
   ec_cmul #(
-    .AW (17),
-    .BW (16)
+    .ROUNDING (8192),
+    .AW       (17),
+    .BW       (16)
   ) u_cmul0 (
     .clk         (clock_stage0),
     .enable      (1'b1),
@@ -319,10 +319,8 @@ module ec_fft (
     .p_im        (product0_im)
   );
 
-  assign product0_rounded_re = product0_re + 34'sd8192;
-  assign product0_rounded_im = product0_im + 34'sd8192;
-  assign twiddle0_re = product0_rounded_re[31:14];
-  assign twiddle0_im = product0_rounded_im[31:14];
+  assign twiddle0_re = product0_re[31:14];
+  assign twiddle0_im = product0_im[31:14];
 
   // ==========================================================================
   // Stage 1 BF2I, delay 8
@@ -424,8 +422,6 @@ module ec_fft (
   logic [23:0]        coefficient1_im;
   logic signed [35:0] product1_re;
   logic signed [35:0] product1_im;
-  logic signed [35:0] product1_rounded_re;
-  logic signed [35:0] product1_rounded_im;
   logic signed [18:0] twiddle1_re;
   logic signed [18:0] twiddle1_im;
 
@@ -460,9 +456,11 @@ module ec_fft (
     coefficient1_im <= coefficient1_next[23:0];
   end
 
+  // The product register holds the product rounded at bit 14
   ec_cmul #(
-    .AW (19),
-    .BW (16)
+    .ROUNDING (8192),
+    .AW       (19),
+    .BW       (16)
   ) u_cmul1 (
     .clk         (clock_stage1),
     .enable      (1'b1),
@@ -474,10 +472,8 @@ module ec_fft (
     .p_im        (product1_im)
   );
 
-  assign product1_rounded_re = product1_re + 36'sd8192;
-  assign product1_rounded_im = product1_im + 36'sd8192;
-  assign twiddle1_re = product1_rounded_re[32:14];
-  assign twiddle1_im = product1_rounded_im[32:14];
+  assign twiddle1_re = product1_re[32:14];
+  assign twiddle1_im = product1_im[32:14];
 
   // ==========================================================================
   // Stage 2 BF2I, delay 2

@@ -28,14 +28,16 @@ module ec_cmul_tb;
     forever #5 clk = ~clk;
   end
 
-  // Widths of the FFT twiddles (17, 19 by 16, two stages), the lanes (24 by
-  // 17, three stages) and small sizes that are run exhaustively. B is a
+  // Widths of the FFT twiddles (17, 19 by 16, two stages, rounded at bit
+  // 14), the lanes (24 by 17, three stages) and small sizes that are run
+  // exhaustively, one of them with a rounding constant. B is a
   // value of BW - 1 bits, negated by its digits' signs when its negate bit
   // is set, as the lanes conjugate it.
   for (genvar c = 0; c < CONFIGS; c++) begin : g_config
     localparam int AW = (c == 0) ? 4 : (c == 1) ? 5 : (c == 2) ? 6 : (c == 3) ? 17 : (c == 4) ? 19 : 24;
     localparam int BW = (c == 0) ? 3 : (c == 1) ? 4 : (c == 2) ? 5 : (c == 3) ? 16 : (c == 4) ? 16 : 17;
     localparam int STAGES = (c == 0 || c == 2 || c == 5) ? 3 : 2;
+    localparam int ROUNDING = (c == 1) ? 3 : (c == 3 || c == 4) ? 8192 : 0;
     localparam int DIGITS = BW / 2;
     localparam bit EXHAUSTIVE_SIZE = (c < 2);
     localparam int SPACE = 2 * AW + 2 * BW;
@@ -86,9 +88,10 @@ module ec_cmul_tb;
     assign b_im_value = negate_im ? -longint'(b_im) : longint'(b_im);
 
     ec_cmul #(
-      .AW     (AW),
-      .BW     (BW),
-      .STAGES (STAGES)
+      .ROUNDING (ROUNDING),
+      .AW       (AW),
+      .BW       (BW),
+      .STAGES   (STAGES)
     ) dut (
       .clk         (clk),
       .enable      (enable),
@@ -125,8 +128,8 @@ module ec_cmul_tb;
     // Reference pipeline, advanced by enable like the design
     always @(posedge clk) begin
       if (enable) begin
-        model1_re <= longint'(a_re) * b_re_value - longint'(a_im) * b_im_value;
-        model1_im <= longint'(a_re) * b_im_value + longint'(a_im) * b_re_value;
+        model1_re <= longint'(a_re) * b_re_value - longint'(a_im) * b_im_value + longint'(ROUNDING);
+        model1_im <= longint'(a_re) * b_im_value + longint'(a_im) * b_re_value + longint'(ROUNDING);
         model2_re <= model1_re;
         model2_im <= model1_im;
         model3_re <= model2_re;
