@@ -40,9 +40,11 @@ module ec_fft (
   logic clock_stage1;
   logic clock_stage2;
 
+  // The control gate is also open in reset, so that the butterfly modes
+  // load their reset values when the reset is already low as clk starts
   ec_clock_gate u_gate_control (
     .clk         (clk),
-    .enable      (push),
+    .enable      (push | ~rst_n),
     .test_enable (test_enable),
     .gclk        (clock_control)
   );
@@ -110,6 +112,74 @@ module ec_fft (
   end
 
   // ==========================================================================
+  // Butterfly modes
+  // ==========================================================================
+  // The active and rotate flags of the six butterflies are decoded for the
+  // next push and registered with the count, so no decode of the count
+  // stands in front of a butterfly. Each part has its own copy. The reset
+  // value is the mode of push 0, which uses the flags before any push has
+  // loaded them.
+  typedef struct packed {
+    logic bf2ii2_rotate;
+    logic bf2ii2_active;
+    logic bf2i2_active;
+    logic bf2ii1_rotate;
+    logic bf2ii1_active;
+    logic bf2i1_active;
+    logic bf2ii0_rotate;
+    logic bf2ii0_active;
+    logic bf2i0_active;
+  } modes_t;
+
+  function automatic modes_t butterfly_modes(input logic [5:0] count);
+    logic [5:0] bf2i0;
+    logic [5:0] bf2ii0;
+    logic [5:0] bf2i1;
+    logic [5:0] bf2ii1;
+    logic [5:0] bf2i2;
+    logic [5:0] bf2ii2;
+    modes_t     modes;
+    bf2i0 = count - 6'(AT_BF2I0);
+    bf2ii0 = count - 6'(AT_BF2II0);
+    bf2i1 = count - 6'(AT_BF2I1);
+    bf2ii1 = count - 6'(AT_BF2II1);
+    bf2i2 = count - 6'(AT_BF2I2);
+    bf2ii2 = count - 6'(AT_BF2II2);
+    modes.bf2i0_active = bf2i0[5];
+    modes.bf2ii0_active = bf2ii0[4];
+    modes.bf2ii0_rotate = bf2ii0[5] & bf2ii0[4];
+    modes.bf2i1_active = bf2i1[3];
+    modes.bf2ii1_active = bf2ii1[2];
+    modes.bf2ii1_rotate = bf2ii1[3] & bf2ii1[2];
+    modes.bf2i2_active = bf2i2[1];
+    modes.bf2ii2_active = bf2ii2[0];
+    modes.bf2ii2_rotate = bf2ii2[1] & bf2ii2[0];
+    butterfly_modes = modes;
+  endfunction
+
+  localparam modes_t MODES_AT_RESET = butterfly_modes(6'd0);
+
+  (* keep *) modes_t modes_re;
+  (* keep *) modes_t modes_im;
+
+  always_ff @(posedge clock_control or negedge rst_n) begin
+    if (!rst_n) begin
+      modes_re <= MODES_AT_RESET;
+      modes_im <= MODES_AT_RESET;
+    end else begin
+      modes_re <= butterfly_modes(push_count + 6'd1);
+      modes_im <= butterfly_modes(push_count + 6'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (modes_re == butterfly_modes(push_count));
+      assert (modes_im == butterfly_modes(push_count));
+    end
+  end
+
+  // ==========================================================================
   // Input register, I and Q swapped for the inverse
   // ==========================================================================
   logic signed [15:0] input_re;
@@ -123,8 +193,6 @@ module ec_fft (
   // ==========================================================================
   // Stage 0 BF2I, delay 32
   // ==========================================================================
-  logic [5:0]         bf2i0_position;
-  logic               bf2i0_active;
   logic [31:0][16:0]  bf2i0_line_re;
   logic [31:0][16:0]  bf2i0_line_im;
   logic signed [16:0] bf2i0_head_re;
@@ -138,8 +206,6 @@ module ec_fft (
   logic signed [16:0] bf2i0_out_re;
   logic signed [16:0] bf2i0_out_im;
 
-  assign bf2i0_position = push_count - 6'(AT_BF2I0);
-  assign bf2i0_active = bf2i0_position[5];
   assign bf2i0_head_re = bf2i0_line_re[31];
   assign bf2i0_head_im = bf2i0_line_im[31];
 
@@ -147,22 +213,19 @@ module ec_fft (
   assign bf2i0_sum_im = bf2i0_head_im + input_im;
   assign bf2i0_difference_re = bf2i0_head_re - input_re;
   assign bf2i0_difference_im = bf2i0_head_im - input_im;
-  assign bf2i0_feed_re = bf2i0_active ? bf2i0_difference_re : {input_re[15], input_re};
-  assign bf2i0_feed_im = bf2i0_active ? bf2i0_difference_im : {input_im[15], input_im};
+  assign bf2i0_feed_re = modes_re.bf2i0_active ? bf2i0_difference_re : {input_re[15], input_re};
+  assign bf2i0_feed_im = modes_im.bf2i0_active ? bf2i0_difference_im : {input_im[15], input_im};
 
   always_ff @(posedge clock_stage0) begin
     bf2i0_line_re <= {bf2i0_line_re[30:0], bf2i0_feed_re};
     bf2i0_line_im <= {bf2i0_line_im[30:0], bf2i0_feed_im};
-    bf2i0_out_re <= bf2i0_active ? bf2i0_sum_re : bf2i0_head_re;
-    bf2i0_out_im <= bf2i0_active ? bf2i0_sum_im : bf2i0_head_im;
+    bf2i0_out_re <= modes_re.bf2i0_active ? bf2i0_sum_re : bf2i0_head_re;
+    bf2i0_out_im <= modes_im.bf2i0_active ? bf2i0_sum_im : bf2i0_head_im;
   end
 
   // ==========================================================================
   // Stage 0 BF2II, delay 16, rounded
   // ==========================================================================
-  logic [5:0]         bf2ii0_position;
-  logic               bf2ii0_active;
-  logic               bf2ii0_rotate;
   logic [15:0][16:0]  bf2ii0_line_re;
   logic [15:0][16:0]  bf2ii0_line_im;
   logic signed [16:0] bf2ii0_head_re;
@@ -182,15 +245,12 @@ module ec_fft (
   logic signed [16:0] bf2ii0_out_re;
   logic signed [16:0] bf2ii0_out_im;
 
-  assign bf2ii0_position = push_count - 6'(AT_BF2II0);
-  assign bf2ii0_active = bf2ii0_position[4];
-  assign bf2ii0_rotate = bf2ii0_position[5] & bf2ii0_position[4];
   assign bf2ii0_head_re = bf2ii0_line_re[15];
   assign bf2ii0_head_im = bf2ii0_line_im[15];
 
   // Multiply by -j: b becomes (b_im, -b_re), so the imaginary sums swap
-  assign bf2ii0_operand_re = bf2ii0_rotate ? bf2i0_out_im : bf2i0_out_re;
-  assign bf2ii0_operand_im = bf2ii0_rotate ? bf2i0_out_re : bf2i0_out_im;
+  assign bf2ii0_operand_re = modes_re.bf2ii0_rotate ? bf2i0_out_im : bf2i0_out_re;
+  assign bf2ii0_operand_im = modes_im.bf2ii0_rotate ? bf2i0_out_re : bf2i0_out_im;
 
   // Sums carry the rounding constant, the shift drops bit 0
   assign bf2ii0_plus_re = bf2ii0_head_re + bf2ii0_operand_re + 18'sd1;
@@ -199,17 +259,17 @@ module ec_fft (
   assign bf2ii0_minus_im = bf2ii0_head_im - bf2ii0_operand_im + 18'sd1;
 
   assign bf2ii0_sum_re = bf2ii0_plus_re[17:1];
-  assign bf2ii0_sum_im = bf2ii0_rotate ? bf2ii0_minus_im[17:1] : bf2ii0_plus_im[17:1];
+  assign bf2ii0_sum_im = modes_im.bf2ii0_rotate ? bf2ii0_minus_im[17:1] : bf2ii0_plus_im[17:1];
   assign bf2ii0_difference_re = bf2ii0_minus_re[17:1];
-  assign bf2ii0_difference_im = bf2ii0_rotate ? bf2ii0_plus_im[17:1] : bf2ii0_minus_im[17:1];
-  assign bf2ii0_feed_re = bf2ii0_active ? bf2ii0_difference_re : bf2i0_out_re;
-  assign bf2ii0_feed_im = bf2ii0_active ? bf2ii0_difference_im : bf2i0_out_im;
+  assign bf2ii0_difference_im = modes_im.bf2ii0_rotate ? bf2ii0_plus_im[17:1] : bf2ii0_minus_im[17:1];
+  assign bf2ii0_feed_re = modes_re.bf2ii0_active ? bf2ii0_difference_re : bf2i0_out_re;
+  assign bf2ii0_feed_im = modes_im.bf2ii0_active ? bf2ii0_difference_im : bf2i0_out_im;
 
   always_ff @(posedge clock_stage0) begin
     bf2ii0_line_re <= {bf2ii0_line_re[14:0], bf2ii0_feed_re};
     bf2ii0_line_im <= {bf2ii0_line_im[14:0], bf2ii0_feed_im};
-    bf2ii0_out_re <= bf2ii0_active ? bf2ii0_sum_re : bf2ii0_head_re;
-    bf2ii0_out_im <= bf2ii0_active ? bf2ii0_sum_im : bf2ii0_head_im;
+    bf2ii0_out_re <= modes_re.bf2ii0_active ? bf2ii0_sum_re : bf2ii0_head_re;
+    bf2ii0_out_im <= modes_im.bf2ii0_active ? bf2ii0_sum_im : bf2ii0_head_im;
   end
 
   // ==========================================================================
@@ -325,8 +385,6 @@ module ec_fft (
   // ==========================================================================
   // Stage 1 BF2I, delay 8
   // ==========================================================================
-  logic [5:0]         bf2i1_position;
-  logic               bf2i1_active;
   logic [7:0][18:0]   bf2i1_line_re;
   logic [7:0][18:0]   bf2i1_line_im;
   logic signed [18:0] bf2i1_head_re;
@@ -340,8 +398,6 @@ module ec_fft (
   logic signed [18:0] bf2i1_out_re;
   logic signed [18:0] bf2i1_out_im;
 
-  assign bf2i1_position = push_count - 6'(AT_BF2I1);
-  assign bf2i1_active = bf2i1_position[3];
   assign bf2i1_head_re = bf2i1_line_re[7];
   assign bf2i1_head_im = bf2i1_line_im[7];
 
@@ -349,22 +405,19 @@ module ec_fft (
   assign bf2i1_sum_im = bf2i1_head_im + twiddle0_im;
   assign bf2i1_difference_re = bf2i1_head_re - twiddle0_re;
   assign bf2i1_difference_im = bf2i1_head_im - twiddle0_im;
-  assign bf2i1_feed_re = bf2i1_active ? bf2i1_difference_re : {twiddle0_re[17], twiddle0_re};
-  assign bf2i1_feed_im = bf2i1_active ? bf2i1_difference_im : {twiddle0_im[17], twiddle0_im};
+  assign bf2i1_feed_re = modes_re.bf2i1_active ? bf2i1_difference_re : {twiddle0_re[17], twiddle0_re};
+  assign bf2i1_feed_im = modes_im.bf2i1_active ? bf2i1_difference_im : {twiddle0_im[17], twiddle0_im};
 
   always_ff @(posedge clock_stage1) begin
     bf2i1_line_re <= {bf2i1_line_re[6:0], bf2i1_feed_re};
     bf2i1_line_im <= {bf2i1_line_im[6:0], bf2i1_feed_im};
-    bf2i1_out_re <= bf2i1_active ? bf2i1_sum_re : bf2i1_head_re;
-    bf2i1_out_im <= bf2i1_active ? bf2i1_sum_im : bf2i1_head_im;
+    bf2i1_out_re <= modes_re.bf2i1_active ? bf2i1_sum_re : bf2i1_head_re;
+    bf2i1_out_im <= modes_im.bf2i1_active ? bf2i1_sum_im : bf2i1_head_im;
   end
 
   // ==========================================================================
   // Stage 1 BF2II, delay 4, rounded
   // ==========================================================================
-  logic [5:0]         bf2ii1_position;
-  logic               bf2ii1_active;
-  logic               bf2ii1_rotate;
   logic [3:0][18:0]   bf2ii1_line_re;
   logic [3:0][18:0]   bf2ii1_line_im;
   logic signed [18:0] bf2ii1_head_re;
@@ -384,14 +437,11 @@ module ec_fft (
   logic signed [18:0] bf2ii1_out_re;
   logic signed [18:0] bf2ii1_out_im;
 
-  assign bf2ii1_position = push_count - 6'(AT_BF2II1);
-  assign bf2ii1_active = bf2ii1_position[2];
-  assign bf2ii1_rotate = bf2ii1_position[3] & bf2ii1_position[2];
   assign bf2ii1_head_re = bf2ii1_line_re[3];
   assign bf2ii1_head_im = bf2ii1_line_im[3];
 
-  assign bf2ii1_operand_re = bf2ii1_rotate ? bf2i1_out_im : bf2i1_out_re;
-  assign bf2ii1_operand_im = bf2ii1_rotate ? bf2i1_out_re : bf2i1_out_im;
+  assign bf2ii1_operand_re = modes_re.bf2ii1_rotate ? bf2i1_out_im : bf2i1_out_re;
+  assign bf2ii1_operand_im = modes_im.bf2ii1_rotate ? bf2i1_out_re : bf2i1_out_im;
 
   assign bf2ii1_plus_re = bf2ii1_head_re + bf2ii1_operand_re + 20'sd1;
   assign bf2ii1_plus_im = bf2ii1_head_im + bf2ii1_operand_im + 20'sd1;
@@ -399,17 +449,17 @@ module ec_fft (
   assign bf2ii1_minus_im = bf2ii1_head_im - bf2ii1_operand_im + 20'sd1;
 
   assign bf2ii1_sum_re = bf2ii1_plus_re[19:1];
-  assign bf2ii1_sum_im = bf2ii1_rotate ? bf2ii1_minus_im[19:1] : bf2ii1_plus_im[19:1];
+  assign bf2ii1_sum_im = modes_im.bf2ii1_rotate ? bf2ii1_minus_im[19:1] : bf2ii1_plus_im[19:1];
   assign bf2ii1_difference_re = bf2ii1_minus_re[19:1];
-  assign bf2ii1_difference_im = bf2ii1_rotate ? bf2ii1_plus_im[19:1] : bf2ii1_minus_im[19:1];
-  assign bf2ii1_feed_re = bf2ii1_active ? bf2ii1_difference_re : bf2i1_out_re;
-  assign bf2ii1_feed_im = bf2ii1_active ? bf2ii1_difference_im : bf2i1_out_im;
+  assign bf2ii1_difference_im = modes_im.bf2ii1_rotate ? bf2ii1_plus_im[19:1] : bf2ii1_minus_im[19:1];
+  assign bf2ii1_feed_re = modes_re.bf2ii1_active ? bf2ii1_difference_re : bf2i1_out_re;
+  assign bf2ii1_feed_im = modes_im.bf2ii1_active ? bf2ii1_difference_im : bf2i1_out_im;
 
   always_ff @(posedge clock_stage1) begin
     bf2ii1_line_re <= {bf2ii1_line_re[2:0], bf2ii1_feed_re};
     bf2ii1_line_im <= {bf2ii1_line_im[2:0], bf2ii1_feed_im};
-    bf2ii1_out_re <= bf2ii1_active ? bf2ii1_sum_re : bf2ii1_head_re;
-    bf2ii1_out_im <= bf2ii1_active ? bf2ii1_sum_im : bf2ii1_head_im;
+    bf2ii1_out_re <= modes_re.bf2ii1_active ? bf2ii1_sum_re : bf2ii1_head_re;
+    bf2ii1_out_im <= modes_im.bf2ii1_active ? bf2ii1_sum_im : bf2ii1_head_im;
   end
 
   // ==========================================================================
@@ -478,8 +528,6 @@ module ec_fft (
   // ==========================================================================
   // Stage 2 BF2I, delay 2
   // ==========================================================================
-  logic [5:0]         bf2i2_position;
-  logic               bf2i2_active;
   logic [1:0][19:0]   bf2i2_line_re;
   logic [1:0][19:0]   bf2i2_line_im;
   logic signed [19:0] bf2i2_head_re;
@@ -493,8 +541,6 @@ module ec_fft (
   logic signed [19:0] bf2i2_out_re;
   logic signed [19:0] bf2i2_out_im;
 
-  assign bf2i2_position = push_count - 6'(AT_BF2I2);
-  assign bf2i2_active = bf2i2_position[1];
   assign bf2i2_head_re = bf2i2_line_re[1];
   assign bf2i2_head_im = bf2i2_line_im[1];
 
@@ -502,22 +548,19 @@ module ec_fft (
   assign bf2i2_sum_im = bf2i2_head_im + twiddle1_im;
   assign bf2i2_difference_re = bf2i2_head_re - twiddle1_re;
   assign bf2i2_difference_im = bf2i2_head_im - twiddle1_im;
-  assign bf2i2_feed_re = bf2i2_active ? bf2i2_difference_re : {twiddle1_re[18], twiddle1_re};
-  assign bf2i2_feed_im = bf2i2_active ? bf2i2_difference_im : {twiddle1_im[18], twiddle1_im};
+  assign bf2i2_feed_re = modes_re.bf2i2_active ? bf2i2_difference_re : {twiddle1_re[18], twiddle1_re};
+  assign bf2i2_feed_im = modes_im.bf2i2_active ? bf2i2_difference_im : {twiddle1_im[18], twiddle1_im};
 
   always_ff @(posedge clock_stage2) begin
     bf2i2_line_re <= {bf2i2_line_re[0], bf2i2_feed_re};
     bf2i2_line_im <= {bf2i2_line_im[0], bf2i2_feed_im};
-    bf2i2_out_re <= bf2i2_active ? bf2i2_sum_re : bf2i2_head_re;
-    bf2i2_out_im <= bf2i2_active ? bf2i2_sum_im : bf2i2_head_im;
+    bf2i2_out_re <= modes_re.bf2i2_active ? bf2i2_sum_re : bf2i2_head_re;
+    bf2i2_out_im <= modes_im.bf2i2_active ? bf2i2_sum_im : bf2i2_head_im;
   end
 
   // ==========================================================================
   // Stage 2 BF2II, delay 1, rounded
   // ==========================================================================
-  logic [5:0]         bf2ii2_position;
-  logic               bf2ii2_active;
-  logic               bf2ii2_rotate;
   logic signed [19:0] bf2ii2_head_re;
   logic signed [19:0] bf2ii2_head_im;
   logic signed [19:0] bf2ii2_operand_re;
@@ -535,12 +578,9 @@ module ec_fft (
   logic signed [19:0] bf2ii2_result_re;
   logic signed [19:0] bf2ii2_result_im;
 
-  assign bf2ii2_position = push_count - 6'(AT_BF2II2);
-  assign bf2ii2_active = bf2ii2_position[0];
-  assign bf2ii2_rotate = bf2ii2_position[1] & bf2ii2_position[0];
 
-  assign bf2ii2_operand_re = bf2ii2_rotate ? bf2i2_out_im : bf2i2_out_re;
-  assign bf2ii2_operand_im = bf2ii2_rotate ? bf2i2_out_re : bf2i2_out_im;
+  assign bf2ii2_operand_re = modes_re.bf2ii2_rotate ? bf2i2_out_im : bf2i2_out_re;
+  assign bf2ii2_operand_im = modes_im.bf2ii2_rotate ? bf2i2_out_re : bf2i2_out_im;
 
   assign bf2ii2_plus_re = bf2ii2_head_re + bf2ii2_operand_re + 21'sd1;
   assign bf2ii2_plus_im = bf2ii2_head_im + bf2ii2_operand_im + 21'sd1;
@@ -548,13 +588,13 @@ module ec_fft (
   assign bf2ii2_minus_im = bf2ii2_head_im - bf2ii2_operand_im + 21'sd1;
 
   assign bf2ii2_sum_re = bf2ii2_plus_re[20:1];
-  assign bf2ii2_sum_im = bf2ii2_rotate ? bf2ii2_minus_im[20:1] : bf2ii2_plus_im[20:1];
+  assign bf2ii2_sum_im = modes_im.bf2ii2_rotate ? bf2ii2_minus_im[20:1] : bf2ii2_plus_im[20:1];
   assign bf2ii2_difference_re = bf2ii2_minus_re[20:1];
-  assign bf2ii2_difference_im = bf2ii2_rotate ? bf2ii2_plus_im[20:1] : bf2ii2_minus_im[20:1];
-  assign bf2ii2_feed_re = bf2ii2_active ? bf2ii2_difference_re : bf2i2_out_re;
-  assign bf2ii2_feed_im = bf2ii2_active ? bf2ii2_difference_im : bf2i2_out_im;
-  assign bf2ii2_result_re = bf2ii2_active ? bf2ii2_sum_re : bf2ii2_head_re;
-  assign bf2ii2_result_im = bf2ii2_active ? bf2ii2_sum_im : bf2ii2_head_im;
+  assign bf2ii2_difference_im = modes_im.bf2ii2_rotate ? bf2ii2_plus_im[20:1] : bf2ii2_minus_im[20:1];
+  assign bf2ii2_feed_re = modes_re.bf2ii2_active ? bf2ii2_difference_re : bf2i2_out_re;
+  assign bf2ii2_feed_im = modes_im.bf2ii2_active ? bf2ii2_difference_im : bf2i2_out_im;
+  assign bf2ii2_result_re = modes_re.bf2ii2_active ? bf2ii2_sum_re : bf2ii2_head_re;
+  assign bf2ii2_result_im = modes_im.bf2ii2_active ? bf2ii2_sum_im : bf2ii2_head_im;
 
   always_ff @(posedge clock_stage2) begin
     bf2ii2_head_re <= bf2ii2_feed_re;
