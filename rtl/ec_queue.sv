@@ -98,11 +98,50 @@ module ec_queue (
     end
   end
 
-  assign head_valid = (count != 4'd0) | arrived_valid;
-  assign head_word = (count == 4'd0) ? arrived_word : entry_words[read_pointer];
+  // ==========================================================================
+  // Head register
+  // ==========================================================================
+  // The oldest word waits in a register of its own, so the engine's input
+  // sees two registers and one multiplexer, selected by the head's own
+  // flag. While the head is empty the engine takes the arrival register.
+  // A pop of the only word in the cycle of an arrival loads the arriving
+  // word, because its entry is written only at the end of that cycle.
+  logic        held_valid;
+  logic [31:0] held_word;
+  logic        held_next_valid;
+  logic        held_from_entry;
+  logic        held_load;
+  logic        held_clock;
+
+  assign held_next_valid = (count + {3'd0, arrived_valid} - {3'd0, pop}) != 4'd0;
+  assign held_from_entry = pop & (count >= 4'd2);
+  assign held_load = (arrived_valid & ~held_valid & ~pop) | (arrived_valid & pop & (count == 4'd1)) | held_from_entry;
+
+  always_ff @(posedge queue_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= held_next_valid;
+    end
+  end
+
+  ec_clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_mode),
+    .gclk        (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_word <= held_from_entry ? entry_words[read_pointer + 3'd1] : arrived_word;
+  end
+
+  assign head_valid = held_valid | arrived_valid;
+  assign head_word = held_valid ? held_word : arrived_word;
 
   // The schedule bounds the fill, so a full queue or a pop without a word is
-  // a schedule fault
+  // a schedule fault. The head register holds the oldest word exactly while
+  // an entry does.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (arrived_valid) begin
@@ -110,6 +149,10 @@ module ec_queue (
       end
       if (pop) begin
         assert (head_valid);
+      end
+      assert (held_valid == (count != 4'd0));
+      if (held_valid) begin
+        assert (held_word == entry_words[read_pointer]);
       end
     end
   end

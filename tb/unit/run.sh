@@ -75,6 +75,7 @@ fi
 fft_sources="$unit/ec_fft_tb.sv $rtl/ec_fft.sv $rtl/ec_cmul.sv $rtl/ec_clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v"
 cmul_sources="$unit/ec_cmul_tb.sv $rtl/ec_cmul.sv"
 step_sources="$unit/ec_step_tb.sv $rtl/ec_step.sv"
+queue_sources="$unit/ec_queue_tb.sv $rtl/ec_queue.sv $rtl/ec_clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v"
 sram_sources="$unit/ec_sram_tb.sv $rtl/ec_sram_2p_256x32.sv $rtl/ec_sram_1p_256x32.sv $rtl/ec_sram_1p_64x64.sv
     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
     $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v
@@ -98,6 +99,11 @@ expect_pass "ec_cmul_tb verilator" "$v/cmul.log" "$v/cmul/ec_cmul_tb"
 
 verilate ec_step_tb "$v/step" $step_sources
 expect_pass "ec_step_tb verilator" "$v/step.log" "$v/step/ec_step_tb"
+
+verilate ec_queue_tb "$v/queue" $queue_sources
+expect_pass "ec_queue_tb verilator" "$v/queue.log" "$v/queue/ec_queue_tb"
+expect_failure "ec_queue_tb verilator, corrupted expectation fails" "$v/queue_corrupt.log" "^FAIL ec_queue_tb" \
+    "$v/queue/ec_queue_tb" +corrupt=500
 
 verilate ec_sram_tb "$v/sram" +define+FUNCTIONAL "$unit/lint_waivers.vlt" $sram_sources
 expect_pass "ec_sram_tb verilator" "$v/sram.log" "$v/sram/ec_sram_tb"
@@ -124,6 +130,9 @@ expect_pass "ec_cmul_tb icarus" "$i/cmul.log" vvp -n "$i/cmul.vvp" +quick=1
 
 iverilog -g2012 -o "$i/step.vvp" $step_sources > "$i/step.build.log" 2>&1
 expect_pass "ec_step_tb icarus" "$i/step.log" vvp -n "$i/step.vvp" +cycles=20000
+
+iverilog -g2012 -o "$i/queue.vvp" $queue_sources > "$i/queue.build.log" 2>&1
+expect_pass "ec_queue_tb icarus" "$i/queue.log" vvp -n "$i/queue.vvp" +cycles=20000
 
 iverilog -g2012 -DFUNCTIONAL -o "$i/sram.vvp" $sram_sources > "$i/sram.build.log" 2>&1
 expect_pass "ec_sram_tb icarus" "$i/sram.log" vvp -n "$i/sram.vvp"
