@@ -46,6 +46,8 @@ module ec_frame (
   output logic [1:0]  packet_type,
   output logic [15:0] packet_i,
   output logic [15:0] packet_q,
+  output logic        packet_bulk_write,
+  output logic [8:0]  packet_bulk_delay,
 
   // Engine input words
   input  logic        ring_fetch,
@@ -434,17 +436,28 @@ module ec_frame (
     .gclk        (reference_clock)
   );
 
+  // The ALIGN and BULK_DELAY writes are decoded on acceptance and registered
+  // beside the word, because the ring's window and limits and the head take
+  // them in the cycle after, behind 24-bit adders. The bulk delay is
+  // clamped to 256 on the way in.
+  logic packet_align;
+
   always_ff @(posedge reference_clock) begin
     packet_type <= ref_type;
     packet_i <= ref_i;
     packet_q <= ref_q;
+    packet_bulk_delay <= (ref_q[8:0] > 9'd256) ? 9'd256 : ref_q[8:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_valid <= 1'b0;
+      packet_align <= 1'b0;
+      packet_bulk_write <= 1'b0;
     end else begin
       packet_valid <= ref_accept;
+      packet_align <= align_accept;
+      packet_bulk_write <= ref_accept & (ref_type == 2'd1) & (ref_i[7:0] == 8'h04);
     end
   end
 
@@ -464,7 +477,7 @@ module ec_frame (
   logic [3:0]  accept_recent;
   logic [23:0] head_visible;
 
-  assign align_decode = packet_valid & (packet_type == 2'd1) & (packet_i[7:0] == 8'h05);
+  assign align_decode = packet_align;
   assign align_number = rx_count - {23'd0, first_counted} + {15'd0, packet_q[8:0]};
 
   ec_clock_gate u_gate_ring (
@@ -506,6 +519,8 @@ module ec_frame (
       if (align_decode) begin
         assert (!sample_accept);
       end
+      assert (align_decode == (packet_valid && packet_type == 2'd1 && packet_i[7:0] == 8'h05));
+      assert (packet_bulk_write == (packet_valid && packet_type == 2'd1 && packet_i[7:0] == 8'h04));
     end
   end
 

@@ -14,6 +14,8 @@ module ec_seq #(
   input  logic [1:0]  packet_type,
   input  logic [15:0] packet_i,
   input  logic [15:0] packet_q,
+  input  logic        packet_bulk_write,
+  input  logic [8:0]  packet_bulk_delay,
 
   // Receive and ring events
   input  logic        block_first,
@@ -347,10 +349,20 @@ module ec_seq #(
   logic [8:0]  bulk_register;
 
   // A write accepted just before a period start is decoded in that start
-  // cycle, and the period applies it as if it were already registered
-  assign bulk_write = write_strobe & (address == AddressBulkDelay);
-  assign bulk_written = (packet_q[8:0] > 9'd256) ? 9'd256 : packet_q[8:0];
+  // cycle, and the period applies it as if it were already registered. The
+  // framing unit decodes and clamps it with the word, a cycle ahead.
+  assign bulk_write = packet_bulk_write;
+  assign bulk_written = packet_bulk_delay;
   assign bulk_delay = bulk_write ? bulk_written : bulk_register;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (bulk_write == (write_strobe && address == AddressBulkDelay));
+      if (bulk_write) begin
+        assert (bulk_written == ((packet_q[8:0] > 9'd256) ? 9'd256 : packet_q[8:0]));
+      end
+    end
+  end
 
   ec_clock_gate u_gate_config (
     .clk         (clk),

@@ -68,6 +68,8 @@ module estuary_ec #(
   logic [1:0]  packet_type;
   logic [15:0] packet_i;
   logic [15:0] packet_q;
+  logic        packet_bulk_write;
+  logic [8:0]  packet_bulk_delay;
   logic        block_first;
   logic        block_last;
   logic        block_last_parity;
@@ -119,6 +121,8 @@ module estuary_ec #(
     .packet_type        (packet_type),
     .packet_i           (packet_i),
     .packet_q           (packet_q),
+    .packet_bulk_write  (packet_bulk_write),
+    .packet_bulk_delay  (packet_bulk_delay),
     .block_first        (block_first),
     .block_last         (block_last),
     .block_last_parity  (block_last_parity),
@@ -216,6 +220,8 @@ module estuary_ec #(
     .packet_type       (packet_type),
     .packet_i          (packet_i),
     .packet_q          (packet_q),
+    .packet_bulk_write (packet_bulk_write),
+    .packet_bulk_delay (packet_bulk_delay),
     .ring_fetch        (ring_fetch),
     .ring_word         (ring_word),
     .error_fetch       (error_fetch),
