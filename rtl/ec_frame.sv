@@ -637,13 +637,14 @@ module ec_frame (
   logic [23:0] limit_current;
   logic [23:0] margin_now;
   logic [23:0] margin_next;
-  // The four candidates are kept as nets, so that mapping leaves ref_valid,
+  // The candidates are kept as nets, so that mapping leaves ref_valid,
   // which arrives late in the cycle, two gates before the register
   (* keep *) logic free_now;
   (* keep *) logic free_next;
   (* keep *) logic free_now_taken;
   (* keep *) logic free_next_taken;
-  logic        ready_next;
+  (* keep *) logic ready_idle;
+  (* keep *) logic ready_taken;
 
   assign margin_late = limit_plain - {15'd0, bulk_written} - head;
   assign margin_armed = limit_armed - head;
@@ -655,11 +656,14 @@ module ec_frame (
   assign free_now_taken = ~margin_now[23] & (margin_now > 24'd1);
   assign free_next_taken = ~margin_next[23] & (margin_next > 24'd1);
 
+  // The next ready for a cycle without and with an accepted word, so that
+  // ref_valid only selects between two finished values
   always_comb begin
-    if (period_start) begin
-      ready_next = sample_accept ? free_next_taken : free_next;
+    ready_idle = init_done & ~align_decode & (period_start ? free_next : free_now);
+    if (ref_type == 2'd0) begin
+      ready_taken = init_done & ~align_decode & (period_start ? free_next_taken : free_now_taken);
     end else begin
-      ready_next = sample_accept ? free_now_taken : free_now;
+      ready_taken = init_done & ~align_decode & ~((ref_type == 2'd1) & (ref_i[7:0] == 8'h05)) & (period_start ? free_next : free_now);
     end
   end
 
@@ -667,7 +671,7 @@ module ec_frame (
     if (!rst_n) begin
       ref_ready <= 1'b0;
     end else begin
-      ref_ready <= init_done & ~align_accept & ~align_decode & ready_next;
+      ref_ready <= ref_accept ? ready_taken : ready_idle;
     end
   end
 
