@@ -118,7 +118,8 @@ module ec_fft (
   // next push and registered with the count, so no decode of the count
   // stands in front of a butterfly. Each part has its own copy. The reset
   // value is the mode of push 0, which uses the flags before any push has
-  // loaded them.
+  // loaded them. The copy of the imaginary part is stored inverted, because
+  // synthesis merges flip-flops that hold the same value.
   typedef struct packed {
     logic bf2ii2_rotate;
     logic bf2ii2_active;
@@ -159,18 +160,21 @@ module ec_fft (
 
   localparam modes_t MODES_AT_RESET = butterfly_modes(6'd0);
 
-  (* keep *) modes_t modes_re;
-  (* keep *) modes_t modes_im;
+  modes_t modes_re;
+  modes_t modes_im;
+  modes_t modes_im_inverted;
 
   always_ff @(posedge clock_control or negedge rst_n) begin
     if (!rst_n) begin
       modes_re <= MODES_AT_RESET;
-      modes_im <= MODES_AT_RESET;
+      modes_im_inverted <= ~MODES_AT_RESET;
     end else begin
       modes_re <= butterfly_modes(push_count + 6'd1);
-      modes_im <= butterfly_modes(push_count + 6'd1);
+      modes_im_inverted <= ~butterfly_modes(push_count + 6'd1);
     end
   end
+
+  assign modes_im = ~modes_im_inverted;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
