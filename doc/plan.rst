@@ -312,7 +312,12 @@ Each lane's queue writes word s of the filter pass to entry s mod 8 in the
 cycle in which the word arrives (section 2.2), lane 0 in cycle 148 + 8s and
 lane 1 in cycle 159 + 8s. Entry e is therefore loaded 4 times a period, with
 words e, e + 8, e + 16 and e + 24. The word is written even when the engine
-takes it from the arrival register in the same cycle.
+takes it from the arrival register in the same cycle. The head register of
+a queue (section 11.3) is loaded when a word arrives at an empty queue and
+is not taken at once, and when the engine takes a word while another waits
+in its entry. That is 32 loads a period in lane 0's queue and 7 in lane 1's,
+because from bin 13 on the engine takes every word of lane 1 in the cycle
+in which it arrives.
 
 ec_step is clocked while either lane's update-busy flag is high in the center
 band, in cycles 389 to 664 (section 6.4), which is 276 cycles a period. The
@@ -338,13 +343,15 @@ Register       Lane 0                      Lane 1                      Per perio
 operand B      134 to 389, 393 to 648      145 to 400, 405 to 660      512 loads
 operand A      134 to 389, 393 + 8s        145 to 400, 405 + 8s        288 loads
 queue entry e  148 + 8s with s mod 8 = e   159 + 8s with s mod 8 = e   4 loads
+queue head     148 + 8s for s = 0 and 8    159, and 197 to 207 odd     32 and 7
+               to 31, 196 to 208 even                                  loads
 ec_step        389 to 664                  the same gate as lane 0     276 cycles
 =============  ==========================  ==========================  ==========
 
 Cycles 85 to 133 are idle for the operand registers and the queue entries
-of both lanes, between lane 1's last update operand load (84) and the first
-filter operand load (lane 0, cycle 134). ec_step is idle from cycle 89 to
-388.
+and heads of both lanes, between lane 1's last update operand load (84) and
+the first filter operand load (lane 0, cycle 134). ec_step is idle from
+cycle 89 to 388.
 
 3. Arithmetic
 =============
@@ -675,7 +682,7 @@ control exceed this, so each is cut into stages paid from the loop
 (section 2.5).
 
 The lane product (ec_cmul) has three stages: the Booth rows and the first
-three levels of 3:2 compression (21 rows to 7), the other four levels (7 rows
+three levels of 3:2 compression (19 rows to 6), the other three levels (6 rows
 to a carry-save pair), and the carry-propagate add. In two stages its first
 stage was 32 cells deep and missed by 1.837 ns on lane 0 in run R14. The
 engine's twiddle multipliers (17 and 19 by 16 bits, 9 Booth rows) keep two
@@ -791,7 +798,8 @@ estimate_valid, estimate_word      lane rounding register        ec_queue arriva
 error_read, error_write,           lane request registers,       center request registers      1
 state_read, state_write,           lane history read register
 state_upper, bin_address,
-step_request, step_spectrum
+step_request, step_spectrum,
+spectrum_request
 u_err bits 63:0, u_state bits      u_err and u_state read        lane read registers           1
 63:32                              capture registers
 step_shift                         ec_step output register       lane shift register           1
@@ -1561,3 +1569,214 @@ LOOP_CYCLES written, visible    interface section 4.1 and Table 8    481, 482   
 lane product                    section 6.1                          21 rows, 3 stages       19 rows, 4 stages
 scan chain length               section 8.5                          about 1,007             about 1,100
 ==============================  ===================================  ======================  ======================
+
+11.3 Decoded and registered controls
+------------------------------------
+
+Rows 1, 2, 3, 4, 7, 10 and 12 of Table 15 are built, together with the
+initialization inputs of u_echo and the packet decoder of ec_frame, which
+the census taken again with the macro clock advance puts above the limit.
+Each change takes a decode, a select or a recoding out of a long path by
+forming it one cycle earlier into a register of its own. None of them moves
+a cycle of the schedule or of a port, so the loop stays at 1,075 cycles and
+the reference model and its cases are unchanged. The reason of each change
+is the census of run R16's placement with the advance (tools/path_census.tcl),
+whose slack Table 15f gives with the flip-flops of each change, counted from
+the RTL and in the flat synthesis.
+
+Table 15f. Decoded and registered controls as built
+
+================  =========================================  =======  ===========
+Change            Built                                      Slack    Flip-flops,
+                                                             (ns)     RTL,
+                                                                      synthesis
+================  =========================================  =======  ===========
+row 1             operand B held as eight Booth digits of    −0.409   28, 30
+                  three bits a part, conjugated by the
+                  digits' signs, lane tree of 19 rows
+row 2             twiddle tables generated as Booth digits   −0.101   32, 10
+row 3             butterfly flags decoded for the next push  −0.196   18, 17
+                  and registered, one copy a part
+row 4             one registered spectrum flag a lane,       0.049    4, 2
+                  registered again in the center band
+row 7             estimate write strobe of u_echo            −0.419   1, 1
+                  registered in ec_seq
+row 10            head register and valid flag in each       −0.058   66, 66
+                  queue, bypass selected by the flag
+row 12            rounding constant in the multiplier's      −0.055   0, 0
+                  constant row
+u_echo clearing   address and write flag of the clearing     −0.737   7, 7
+                  from registers in ec_frame
+packet decoder    ALIGN and BULK_DELAY writes decoded and    −0.139   11, 11
+                  the delay clamped on acceptance
+reference ready   next ready formed for both cases, no       −0.187   0, 0
+                  stage
+================  =========================================  =======  ===========
+
+ec_cmul takes operand B as radix-4 Booth digits of three bits {negative,
+two, one}, BW / 2 digits a part. Eight digits hold any 16-bit value and its
+negation, which is all that operand B carries: the reference spectrum, and
+its conjugate in the update pass, where −32768 becomes +32768. Each lane
+recodes the spectrum word in front of operand B, and the update pass inverts
+the sign bit of every digit of the imaginary part instead of negating 17
+bits. The negation leaves the path from operand_b_source, and the recoding
+leaves the first stage of the product, whose tree now has 2 × 8 + 3 = 19
+rows and ends its first stage with 6 rows instead of 7 (section 6.1), 24
+flip-flops fewer after synthesis. tools/twiddle_table.py writes each
+twiddle coefficient as eight digits, one octal digit each, with its value
+beside it, and its check in the unit testbench script compares the tables
+in ec_fft.sv with it. A parameter of ec_cmul, ROUNDING, is added in the
+constant row. The engine's two multipliers set it to 2^13, so their product
+registers hold the rounded products and the butterflies of stages 1 and 2
+take them without an adder.
+
+The nine active and rotate flags of the engine's six butterflies are
+decoded from the next push count and loaded with the count, so they always
+equal the decode of the current count, which an assertion in ec_fft checks
+in every cycle. They reset asynchronously to the flags of push 0 (Table
+15b). Because that reset value is not all zeros, the engine's control clock
+gate is now also open while the reset is asserted, as section 5 requires of
+the gates in front of flip-flops with reset. Without it, a reset that was
+already low as clk started left the flags at their start values in the
+testbench. The copy of the imaginary part is stored inverted, because the
+flat synthesis merges flip-flops that hold the same value. The real copy of
+the last butterfly's active flag holds the same value as bit 0 of the push
+count and is merged with it.
+
+Each lane sends spectrum_request, one registered flag that is set in the
+cycles of its step request, error write or state write (Table 8a), and the
+center band registers it again. Lane 1's copy selects the spectrum word for
+ec_step and for the upper halves of u_err and u_state, in place of the OR of
+lane 1's three requests. An assertion compares both copies with the three
+requests. Lane 0's flag selects nothing, so synthesis removes it.
+
+ec_seq decodes the estimate write strobe of u_echo in the cycle of the
+engine's push, from the push index, and registers it, as it already did the
+spectrum strobes. Push n puts out storage position n − 73, whose bit 0 is
+bit 5 of the bin, so the even pushes 266 to 328 write u_echo. The engine's
+bin then no longer reaches the mask and enables of u_echo, and the write
+keeps its cycle. The clearing of u_echo takes its address and write flag
+from registers of its own in ec_frame, beside the memory's selects, which
+load the values of the next initialization count in every cycle, so the
+clearing keeps its cycles 2 to 65. The address resets to 0 as Table 15b
+gives, and the flag to 1, its value for count 0. The flag also replaces
+init_active in the rule that gives the sample path the free cycles of
+u_echo, which changes nothing, because no sample access can be pending
+before the initialization pass ends. An assertion compares both registers
+with the count in every cycle.
+
+Each queue holds its oldest word in a head register with a valid flag,
+loaded in the six cases of Table 15a, and the engine's input takes the head
+register while the flag is set and the arrival register otherwise. The head
+register has its own clock gate, whose loads are given in section 2.6 and
+Table 3a. The case of review finding RS-1, a pop of the only word in the
+cycle of an arrival, occurs once a period in the schedule of this branch
+(lane 1's word 5 is taken at 207 as word 6 arrives), so every run passes
+through it. An assertion checks in every cycle that the flag is set exactly
+while an entry holds a word, and that the head register then holds the
+oldest entry. With rows 8 and 9 of section 11.2, a trial merge of the two
+changes loads lane 0's head register at 150 + 8s for s = 0 and 8 to 31 and
+at 196 to 208 (even), and lane 1's at 161 and at 197 to 205 (odd), 32 and 6
+loads a period, and the case of RS-1 no longer occurs. The argument of
+section 11 for the surviving mutant of queue entry 7 also holds with the
+head register. The head register is loaded from entry 7 only when lane 0's
+word 6 is taken while word 7 waits (cycle 208), and word 7 is still in the
+arrival register then (204 to 211), so an entry 7 that is loaded in every
+cycle holds the right word. The twelve runs pass with that mutant in a copy
+of the RTL.
+
+ec_frame decodes an accepted ALIGN or BULK_DELAY write in the cycle of its
+acceptance and registers both flags, and the bulk delay clamped to 256,
+beside the reference word. ec_seq takes the bulk delay write from these
+registers, and the ring's head and base take the ALIGN flag, so the 24-bit
+adders of the ring's window, limits and head start at registers. Every
+register keeps its cycle, and assertions compare the flags with the decode
+of the reference word that they replace.
+
+Four groups of the census get no stage:
+
+* The last butterfly, the saturation and the inverse swap of the engine stay
+  in front of its output registers. Row 3 gains 0.364 ns on this path in
+  the synthesized netlist (Table 15g), but the census put it 0.699 ns above
+  the limit, so it is expected to stay above the limit at the next
+  placement. A register after the last butterfly would cost one push of
+  engine latency, which is two loop cycles, and is not built.
+* u_frame.head to head (−0.028 ns) is the 24-bit increment of the reference
+  sample count. The count enters the ready margin and the ring's write slot
+  in the next cycle, so a stage would move ref_ready at the port.
+* packet_q to base and head_visible (0.080 and 0.120 ns) is the adder of the
+  ALIGN number, which takes the receive count of the cycle in which the
+  ALIGN is decoded. Its select is now a register.
+* ref_valid to ref_ready (−0.187 ns). The ready of the next cycle depends on
+  whether a word is accepted in this one, so a stage would move ref_ready
+  by a cycle at the port (interface specification, section 3.3). The next
+  ready is now formed for a cycle without and with an accepted word, both
+  kept as nets, and ref_valid only selects between them. Yosys proves the
+  new ec_frame equivalent to the previous one (equiv_simple, clock gates
+  modelled as open).
+
+Table 15g gives the worst slack of each changed group in the flat synthesis
+of the RTL before (commit 147f9a3) and after the change, timed with OpenSTA
+at the slow corner with ideal clocks, a setup uncertainty of 0.22 ns, no
+wires and no derate, and the reference inputs 3.6 ns into the cycle. These
+figures rank the changes only. The census of the next placement shows which
+paths remain above the limit.
+
+Table 15g. Worst slack at synthesis, without wires
+
+==========================================  ========  ========
+Group                                       Before    After
+                                            (ns)      (ns)
+==========================================  ========  ========
+u_lane?.operand_b_* to partial_*            3.670     3.915
+u_lane?.operand_b_source to operand_b_*     3.330     5.217
+u_fft.coefficient?_* to u_cmul?.sum, carry  2.460     2.684
+any register to u_fft.out_*                 1.928     2.292
+any register to the butterfly registers     1.947     2.946
+any register to u_step.partial_x_0          3.379     3.567
+u_fft.out_bin to u_echo                     3.851     6.772
+u_seq.init_count to u_echo                  4.005     no path
+u_queue? to u_fft.input_*                   4.648     5.125
+u_fft.u_cmul?.p_* to bf2i1, bf2i2           2.365     2.974
+any register to u_frame.window_armed        1.376     3.558
+any register to u_frame.limit_armed         1.616     3.586
+ref_valid to u_frame.ref_ready              1.398     2.886
+==========================================  ========  ========
+
+Table 15h gives the verification of the changed RTL.
+
+Table 15h. Verification of the decoded and registered controls
+
+===================================  ========================================
+Check                                Result
+===================================  ========================================
+reference model and cases            pass, cases unchanged
+(make check-model check-cases)
+testbench, twelve runs               all pass, loop_cycles 1,075, latency 4,
+(sign-off bench group)               spread 0, 18 cycles a sample
+unit testbenches (tb/unit/run.sh)    20 of 20 pass
+coverage group                       100% of lines (1,283), 99.33% of
+                                     branches (594 of 598, the same four
+                                     branches as before), no exclusion
+mutants group                        30 of 30 caught, and 19 of 20 in
+                                     control logic, with the survivor of
+                                     section 11 (queue entry 7)
+gating assertion (make gating)       all twelve runs pass, without a check
+                                     of the head registers
+four-state check (make xcheck)       pass
+engine fill proof (make fill-proof)  pass
+flat synthesis (make synth)          57,422 logic cells, 8,162 flip-flops,
+                                     1,589,831 um2 with the macros, against
+                                     57,781, 8,053 and 1,592,152 in Table 9a
+===================================  ========================================
+
+The multiplier's unit testbench drives operand B as digits, negated in half
+of the products, with −32768 among its extreme values, and runs one
+exhaustive size and both twiddle sizes with a rounding constant. A new unit
+testbench of ec_queue compares the head with a reference queue in random
+traffic that reaches every case of Table 15a, and it fails on a corrupted
+expectation and on a head register that is loaded from the entry in the case
+of RS-1. The flat synthesis adds 109 flip-flops and removes 359 logic cells.
+The gating assertion does not check the head registers' gates yet. The
+equivalence group, the gate simulation groups and a placement of this RTL
+were not run, so no figure yet shows these paths below the limit.
