@@ -1765,6 +1765,8 @@ gating assertion (make gating)       all twelve runs pass, without a check
                                      of the head registers
 four-state check (make xcheck)       pass
 engine fill proof (make fill-proof)  pass
+gate simulation group, synthesis     all twelve runs pass, each from three
+netlist                              random start states and from all ones
 flat synthesis (make synth)          57,422 logic cells, 8,162 flip-flops,
                                      1,589,831 um2 with the macros, against
                                      57,781, 8,053 and 1,592,152 in Table 9a
@@ -1778,5 +1780,6 @@ traffic that reaches every case of Table 15a, and it fails on a corrupted
 expectation and on a head register that is loaded from the entry in the case
 of RS-1. The flat synthesis adds 109 flip-flops and removes 359 logic cells.
 The gating assertion does not check the head registers' gates yet. The
-equivalence group, the gate simulation groups and a placement of this RTL
-were not run, so no figure yet shows these paths below the limit.
+equivalence group and the half of the gate simulation group that runs on
+the final netlist need a layout of this RTL, and no placement of it has been
+run, so no figure yet shows these paths below the limit.
