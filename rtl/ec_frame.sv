@@ -524,9 +524,34 @@ module ec_frame (
     end
   end
 
-  assign ring_wr_en = init_active | (packet_valid & (packet_type == 2'd0));
-  assign ring_wr_addr = init_active ? init_address : packet_slot;
-  assign ring_wr_data = init_active ? 32'd0 : {packet_i, packet_q};
+  // The clearing of u_ring takes its address and write flag from a counter
+  // of its own that runs with the initialization count from reset. Loaded
+  // from the count, its low bits would be merged with u_echo's registers.
+  logic       ring_clearing;
+  logic [7:0] ring_clear_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_clearing <= 1'b1;
+      ring_clear_address <= '0;
+    end else if (ring_clearing) begin
+      ring_clearing <= ring_clear_address != 8'd255;
+      ring_clear_address <= ring_clear_address + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (ring_clearing == init_active);
+      if (ring_clearing) begin
+        assert (ring_clear_address == init_address);
+      end
+    end
+  end
+
+  assign ring_wr_en = ring_clearing | (packet_valid & (packet_type == 2'd0));
+  assign ring_wr_addr = ring_clearing ? ring_clear_address : packet_slot;
+  assign ring_wr_data = ring_clearing ? 32'd0 : {packet_i, packet_q};
 
   // Samples of the last four cycles are not yet visible. The count is
   // registered a cycle early, so it leaves out the newest acceptance too.

@@ -438,6 +438,36 @@ module estuary_ec #(
   end
 
   // ==========================================================================
+  // Clearing of u_err and u_state
+  // ==========================================================================
+  // Address and write flag come from a counter beside the memories' selects,
+  // which runs with the initialization count from reset, so the count's
+  // route does not reach the macros' early-clocked pins. It counts on its
+  // own because synthesis would merge registers loaded from the count with
+  // those of u_echo. The clearing keeps its cycles.
+  logic       small_clearing;
+  logic [5:0] small_clear_address;
+
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      small_clearing <= 1'b1;
+      small_clear_address <= '0;
+    end else if (small_clearing) begin
+      small_clearing <= small_clear_address != 6'd63;
+      small_clear_address <= small_clear_address + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n_sync) begin
+      assert (small_clearing == init_small_memories);
+      if (small_clearing) begin
+        assert (small_clear_address == init_address[5:0]);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Error spectrum memory, shared by the engine and both lanes
   // ==========================================================================
   // The engine writes E to the lower halves and the lanes move retiring
@@ -457,12 +487,12 @@ module estuary_ec #(
 
   assign error_rd_en = request_error_read[0] | request_error_read[1];
   assign error_rd_addr = request_error_read[1] ? request_bin[1] : request_bin[0];
-  assign error_wr_en = init_small_memories | error_out | request_error_write[0] | request_error_write[1];
-  assign error_wr_data = init_active ? 64'd0 : {lane_spectrum, fft_out_re, fft_out_im};
+  assign error_wr_en = small_clearing | error_out | request_error_write[0] | request_error_write[1];
+  assign error_wr_data = small_clearing ? 64'd0 : {lane_spectrum, fft_out_re, fft_out_im};
 
   always_comb begin
-    if (init_active) begin
-      error_wr_addr = init_address[5:0];
+    if (small_clearing) begin
+      error_wr_addr = small_clear_address;
       error_wr_mask = {64{1'b1}};
     end else if (error_out) begin
       error_wr_addr = fft_bin;
@@ -497,13 +527,13 @@ module estuary_ec #(
 
   assign state_rd_en = request_state_read[0] | request_state_read[1];
   assign state_rd_addr = request_state_read[1] ? request_bin[1] : request_bin[0];
-  assign state_wr_en = init_small_memories | request_state_write[0] | request_state_write[1];
-  assign state_wr_addr = init_active ? init_address[5:0] : (request_state_write[1] ? request_bin[1] : request_bin[0]);
-  assign state_wr_data = init_active ? 64'd0 : {lane_spectrum, step_px, step_pe};
+  assign state_wr_en = small_clearing | request_state_write[0] | request_state_write[1];
+  assign state_wr_addr = small_clearing ? small_clear_address : (request_state_write[1] ? request_bin[1] : request_bin[0]);
+  assign state_wr_data = small_clearing ? 64'd0 : {lane_spectrum, step_px, step_pe};
   assign state_move = request_state_write[1] ? request_state_upper[1] : request_state_upper[0];
 
   always_comb begin
-    if (init_active) begin
+    if (small_clearing) begin
       state_wr_mask = {64{1'b1}};
     end else if (state_move) begin
       state_wr_mask = {{32{1'b1}}, 32'd0};
