@@ -40,9 +40,11 @@ module ec_fft (
   logic clock_stage1;
   logic clock_stage2;
 
+  // The control gate is also open in reset, so that the butterfly modes
+  // load their reset values when the reset is already low as clk starts
   ec_clock_gate u_gate_control (
     .clk         (clk),
-    .enable      (push),
+    .enable      (push | ~rst_n),
     .test_enable (test_enable),
     .gclk        (clock_control)
   );
@@ -110,6 +112,78 @@ module ec_fft (
   end
 
   // ==========================================================================
+  // Butterfly modes
+  // ==========================================================================
+  // The active and rotate flags of the six butterflies are decoded for the
+  // next push and registered with the count, so no decode of the count
+  // stands in front of a butterfly. Each part has its own copy. The reset
+  // value is the mode of push 0, which uses the flags before any push has
+  // loaded them. The copy of the imaginary part is stored inverted, because
+  // synthesis merges flip-flops that hold the same value.
+  typedef struct packed {
+    logic bf2ii2_rotate;
+    logic bf2ii2_active;
+    logic bf2i2_active;
+    logic bf2ii1_rotate;
+    logic bf2ii1_active;
+    logic bf2i1_active;
+    logic bf2ii0_rotate;
+    logic bf2ii0_active;
+    logic bf2i0_active;
+  } modes_t;
+
+  function automatic modes_t butterfly_modes(input logic [5:0] count);
+    logic [5:0] bf2i0;
+    logic [5:0] bf2ii0;
+    logic [5:0] bf2i1;
+    logic [5:0] bf2ii1;
+    logic [5:0] bf2i2;
+    logic [5:0] bf2ii2;
+    modes_t     modes;
+    bf2i0 = count - 6'(AT_BF2I0);
+    bf2ii0 = count - 6'(AT_BF2II0);
+    bf2i1 = count - 6'(AT_BF2I1);
+    bf2ii1 = count - 6'(AT_BF2II1);
+    bf2i2 = count - 6'(AT_BF2I2);
+    bf2ii2 = count - 6'(AT_BF2II2);
+    modes.bf2i0_active = bf2i0[5];
+    modes.bf2ii0_active = bf2ii0[4];
+    modes.bf2ii0_rotate = bf2ii0[5] & bf2ii0[4];
+    modes.bf2i1_active = bf2i1[3];
+    modes.bf2ii1_active = bf2ii1[2];
+    modes.bf2ii1_rotate = bf2ii1[3] & bf2ii1[2];
+    modes.bf2i2_active = bf2i2[1];
+    modes.bf2ii2_active = bf2ii2[0];
+    modes.bf2ii2_rotate = bf2ii2[1] & bf2ii2[0];
+    butterfly_modes = modes;
+  endfunction
+
+  localparam modes_t MODES_AT_RESET = butterfly_modes(6'd0);
+
+  modes_t modes_re;
+  modes_t modes_im;
+  modes_t modes_im_inverted;
+
+  always_ff @(posedge clock_control or negedge rst_n) begin
+    if (!rst_n) begin
+      modes_re <= MODES_AT_RESET;
+      modes_im_inverted <= ~MODES_AT_RESET;
+    end else begin
+      modes_re <= butterfly_modes(push_count + 6'd1);
+      modes_im_inverted <= ~butterfly_modes(push_count + 6'd1);
+    end
+  end
+
+  assign modes_im = ~modes_im_inverted;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (modes_re == butterfly_modes(push_count));
+      assert (modes_im == butterfly_modes(push_count));
+    end
+  end
+
+  // ==========================================================================
   // Input register, I and Q swapped for the inverse
   // ==========================================================================
   logic signed [15:0] input_re;
@@ -123,8 +197,6 @@ module ec_fft (
   // ==========================================================================
   // Stage 0 BF2I, delay 32
   // ==========================================================================
-  logic [5:0]         bf2i0_position;
-  logic               bf2i0_active;
   logic [31:0][16:0]  bf2i0_line_re;
   logic [31:0][16:0]  bf2i0_line_im;
   logic signed [16:0] bf2i0_head_re;
@@ -138,8 +210,6 @@ module ec_fft (
   logic signed [16:0] bf2i0_out_re;
   logic signed [16:0] bf2i0_out_im;
 
-  assign bf2i0_position = push_count - 6'(AT_BF2I0);
-  assign bf2i0_active = bf2i0_position[5];
   assign bf2i0_head_re = bf2i0_line_re[31];
   assign bf2i0_head_im = bf2i0_line_im[31];
 
@@ -147,22 +217,19 @@ module ec_fft (
   assign bf2i0_sum_im = bf2i0_head_im + input_im;
   assign bf2i0_difference_re = bf2i0_head_re - input_re;
   assign bf2i0_difference_im = bf2i0_head_im - input_im;
-  assign bf2i0_feed_re = bf2i0_active ? bf2i0_difference_re : {input_re[15], input_re};
-  assign bf2i0_feed_im = bf2i0_active ? bf2i0_difference_im : {input_im[15], input_im};
+  assign bf2i0_feed_re = modes_re.bf2i0_active ? bf2i0_difference_re : {input_re[15], input_re};
+  assign bf2i0_feed_im = modes_im.bf2i0_active ? bf2i0_difference_im : {input_im[15], input_im};
 
   always_ff @(posedge clock_stage0) begin
     bf2i0_line_re <= {bf2i0_line_re[30:0], bf2i0_feed_re};
     bf2i0_line_im <= {bf2i0_line_im[30:0], bf2i0_feed_im};
-    bf2i0_out_re <= bf2i0_active ? bf2i0_sum_re : bf2i0_head_re;
-    bf2i0_out_im <= bf2i0_active ? bf2i0_sum_im : bf2i0_head_im;
+    bf2i0_out_re <= modes_re.bf2i0_active ? bf2i0_sum_re : bf2i0_head_re;
+    bf2i0_out_im <= modes_im.bf2i0_active ? bf2i0_sum_im : bf2i0_head_im;
   end
 
   // ==========================================================================
   // Stage 0 BF2II, delay 16, rounded
   // ==========================================================================
-  logic [5:0]         bf2ii0_position;
-  logic               bf2ii0_active;
-  logic               bf2ii0_rotate;
   logic [15:0][16:0]  bf2ii0_line_re;
   logic [15:0][16:0]  bf2ii0_line_im;
   logic signed [16:0] bf2ii0_head_re;
@@ -182,15 +249,12 @@ module ec_fft (
   logic signed [16:0] bf2ii0_out_re;
   logic signed [16:0] bf2ii0_out_im;
 
-  assign bf2ii0_position = push_count - 6'(AT_BF2II0);
-  assign bf2ii0_active = bf2ii0_position[4];
-  assign bf2ii0_rotate = bf2ii0_position[5] & bf2ii0_position[4];
   assign bf2ii0_head_re = bf2ii0_line_re[15];
   assign bf2ii0_head_im = bf2ii0_line_im[15];
 
   // Multiply by -j: b becomes (b_im, -b_re), so the imaginary sums swap
-  assign bf2ii0_operand_re = bf2ii0_rotate ? bf2i0_out_im : bf2i0_out_re;
-  assign bf2ii0_operand_im = bf2ii0_rotate ? bf2i0_out_re : bf2i0_out_im;
+  assign bf2ii0_operand_re = modes_re.bf2ii0_rotate ? bf2i0_out_im : bf2i0_out_re;
+  assign bf2ii0_operand_im = modes_im.bf2ii0_rotate ? bf2i0_out_re : bf2i0_out_im;
 
   // Sums carry the rounding constant, the shift drops bit 0
   assign bf2ii0_plus_re = bf2ii0_head_re + bf2ii0_operand_re + 18'sd1;
@@ -199,30 +263,28 @@ module ec_fft (
   assign bf2ii0_minus_im = bf2ii0_head_im - bf2ii0_operand_im + 18'sd1;
 
   assign bf2ii0_sum_re = bf2ii0_plus_re[17:1];
-  assign bf2ii0_sum_im = bf2ii0_rotate ? bf2ii0_minus_im[17:1] : bf2ii0_plus_im[17:1];
+  assign bf2ii0_sum_im = modes_im.bf2ii0_rotate ? bf2ii0_minus_im[17:1] : bf2ii0_plus_im[17:1];
   assign bf2ii0_difference_re = bf2ii0_minus_re[17:1];
-  assign bf2ii0_difference_im = bf2ii0_rotate ? bf2ii0_plus_im[17:1] : bf2ii0_minus_im[17:1];
-  assign bf2ii0_feed_re = bf2ii0_active ? bf2ii0_difference_re : bf2i0_out_re;
-  assign bf2ii0_feed_im = bf2ii0_active ? bf2ii0_difference_im : bf2i0_out_im;
+  assign bf2ii0_difference_im = modes_im.bf2ii0_rotate ? bf2ii0_plus_im[17:1] : bf2ii0_minus_im[17:1];
+  assign bf2ii0_feed_re = modes_re.bf2ii0_active ? bf2ii0_difference_re : bf2i0_out_re;
+  assign bf2ii0_feed_im = modes_im.bf2ii0_active ? bf2ii0_difference_im : bf2i0_out_im;
 
   always_ff @(posedge clock_stage0) begin
     bf2ii0_line_re <= {bf2ii0_line_re[14:0], bf2ii0_feed_re};
     bf2ii0_line_im <= {bf2ii0_line_im[14:0], bf2ii0_feed_im};
-    bf2ii0_out_re <= bf2ii0_active ? bf2ii0_sum_re : bf2ii0_head_re;
-    bf2ii0_out_im <= bf2ii0_active ? bf2ii0_sum_im : bf2ii0_head_im;
+    bf2ii0_out_re <= modes_re.bf2ii0_active ? bf2ii0_sum_re : bf2ii0_head_re;
+    bf2ii0_out_im <= modes_im.bf2ii0_active ? bf2ii0_sum_im : bf2ii0_head_im;
   end
 
   // ==========================================================================
   // Stage 0 twiddle, W64 exponents
   // ==========================================================================
   logic [5:0]         coefficient0_position;
-  logic [31:0]        coefficient0_next;
-  logic signed [15:0] coefficient0_re;
-  logic signed [15:0] coefficient0_im;
+  logic [47:0]        coefficient0_next;
+  logic [23:0]        coefficient0_re;
+  logic [23:0]        coefficient0_im;
   logic signed [33:0] product0_re;
   logic signed [33:0] product0_im;
-  logic signed [33:0] product0_rounded_re;
-  logic signed [33:0] product0_rounded_im;
   logic signed [17:0] twiddle0_re;
   logic signed [17:0] twiddle0_im;
 
@@ -232,103 +294,101 @@ module ec_fft (
   // Generated by tools/twiddle_table.py, stage 0
   always_comb begin
     case (coefficient0_position)
-      6'd0   : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd1   : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd2   : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd3   : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd4   : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd5   : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd6   : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd7   : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd8   : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd9   : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd10  : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd11  : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd12  : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd13  : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd14  : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd15  : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd16  : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd17  : coefficient0_next = {16'sd16069, -16'sd3196};
-      6'd18  : coefficient0_next = {16'sd15137, -16'sd6270};
-      6'd19  : coefficient0_next = {16'sd13623, -16'sd9102};
-      6'd20  : coefficient0_next = {16'sd11585, -16'sd11585};
-      6'd21  : coefficient0_next = {16'sd9102, -16'sd13623};
-      6'd22  : coefficient0_next = {16'sd6270, -16'sd15137};
-      6'd23  : coefficient0_next = {16'sd3196, -16'sd16069};
-      6'd24  : coefficient0_next = {16'sd0, -16'sd16384};
-      6'd25  : coefficient0_next = {-16'sd3196, -16'sd16069};
-      6'd26  : coefficient0_next = {-16'sd6270, -16'sd15137};
-      6'd27  : coefficient0_next = {-16'sd9102, -16'sd13623};
-      6'd28  : coefficient0_next = {-16'sd11585, -16'sd11585};
-      6'd29  : coefficient0_next = {-16'sd13623, -16'sd9102};
-      6'd30  : coefficient0_next = {-16'sd15137, -16'sd6270};
-      6'd31  : coefficient0_next = {-16'sd16069, -16'sd3196};
-      6'd32  : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd33  : coefficient0_next = {16'sd16305, -16'sd1606};
-      6'd34  : coefficient0_next = {16'sd16069, -16'sd3196};
-      6'd35  : coefficient0_next = {16'sd15679, -16'sd4756};
-      6'd36  : coefficient0_next = {16'sd15137, -16'sd6270};
-      6'd37  : coefficient0_next = {16'sd14449, -16'sd7723};
-      6'd38  : coefficient0_next = {16'sd13623, -16'sd9102};
-      6'd39  : coefficient0_next = {16'sd12665, -16'sd10394};
-      6'd40  : coefficient0_next = {16'sd11585, -16'sd11585};
-      6'd41  : coefficient0_next = {16'sd10394, -16'sd12665};
-      6'd42  : coefficient0_next = {16'sd9102, -16'sd13623};
-      6'd43  : coefficient0_next = {16'sd7723, -16'sd14449};
-      6'd44  : coefficient0_next = {16'sd6270, -16'sd15137};
-      6'd45  : coefficient0_next = {16'sd4756, -16'sd15679};
-      6'd46  : coefficient0_next = {16'sd3196, -16'sd16069};
-      6'd47  : coefficient0_next = {16'sd1606, -16'sd16305};
-      6'd48  : coefficient0_next = {16'sd16384, 16'sd0};
-      6'd49  : coefficient0_next = {16'sd15679, -16'sd4756};
-      6'd50  : coefficient0_next = {16'sd13623, -16'sd9102};
-      6'd51  : coefficient0_next = {16'sd10394, -16'sd12665};
-      6'd52  : coefficient0_next = {16'sd6270, -16'sd15137};
-      6'd53  : coefficient0_next = {16'sd1606, -16'sd16305};
-      6'd54  : coefficient0_next = {-16'sd3196, -16'sd16069};
-      6'd55  : coefficient0_next = {-16'sd7723, -16'sd14449};
-      6'd56  : coefficient0_next = {-16'sd11585, -16'sd11585};
-      6'd57  : coefficient0_next = {-16'sd14449, -16'sd7723};
-      6'd58  : coefficient0_next = {-16'sd16069, -16'sd3196};
-      6'd59  : coefficient0_next = {-16'sd16305, 16'sd1606};
-      6'd60  : coefficient0_next = {-16'sd15137, 16'sd6270};
-      6'd61  : coefficient0_next = {-16'sd12665, 16'sd10394};
-      6'd62  : coefficient0_next = {-16'sd9102, 16'sd13623};
-      6'd63  : coefficient0_next = {-16'sd4756, 16'sd15679};
+      6'd0   : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd1   : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd2   : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd3   : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd4   : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd5   : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd6   : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd7   : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd8   : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd9   : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd10  : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd11  : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd12  : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd13  : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd14  : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd15  : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd16  : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd17  : coefficient0_next = {24'o10055011, 24'o05106010};  // 16069 -3196
+      6'd18  : coefficient0_next = {24'o10551601, 24'o06206016};  // 15137 -6270
+      6'd19  : coefficient0_next = {24'o15111525, 24'o52502516};  // 13623 -9102
+      6'd20  : coefficient0_next = {24'o15511001, 24'o51155005};  // 11585 -11585
+      6'd21  : coefficient0_next = {24'o16106106, 24'o51555161};  // 9102 -13623
+      6'd22  : coefficient0_next = {24'o02602006, 24'o50115205};  // 6270 -15137
+      6'd23  : coefficient0_next = {24'o01502050, 24'o50011055};  // 3196 -16069
+      6'd24  : coefficient0_next = {24'o00000000, 24'o50000000};  // 0 -16384
+      6'd25  : coefficient0_next = {24'o05106010, 24'o50011055};  // -3196 -16069
+      6'd26  : coefficient0_next = {24'o06206016, 24'o50115205};  // -6270 -15137
+      6'd27  : coefficient0_next = {24'o52502516, 24'o51555161};  // -9102 -13623
+      6'd28  : coefficient0_next = {24'o51155005, 24'o51155005};  // -11585 -11585
+      6'd29  : coefficient0_next = {24'o51555161, 24'o52502516};  // -13623 -9102
+      6'd30  : coefficient0_next = {24'o50115205, 24'o06206016};  // -15137 -6270
+      6'd31  : coefficient0_next = {24'o50011055, 24'o05106010};  // -16069 -3196
+      6'd32  : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd33  : coefficient0_next = {24'o10005501, 24'o00625056};  // 16305 -1606
+      6'd34  : coefficient0_next = {24'o10055011, 24'o05106010};  // 16069 -3196
+      6'd35  : coefficient0_next = {24'o10511005, 24'o05512550};  // 15679 -4756
+      6'd36  : coefficient0_next = {24'o10551601, 24'o06206016};  // 15137 -6270
+      6'd37  : coefficient0_next = {24'o10602501, 24'o06025111};  // 14449 -7723
+      6'd38  : coefficient0_next = {24'o15111525, 24'o52502516};  // 13623 -9102
+      6'd39  : coefficient0_next = {24'o15012061, 24'o51252626};  // 12665 -10394
+      6'd40  : coefficient0_next = {24'o15511001, 24'o51155005};  // 11585 -11585
+      6'd41  : coefficient0_next = {24'o15616256, 24'o51056025};  // 10394 -12665
+      6'd42  : coefficient0_next = {24'o16106106, 24'o51555161};  // 9102 -13623
+      6'd43  : coefficient0_next = {24'o02061555, 24'o50206105};  // 7723 -14449
+      6'd44  : coefficient0_next = {24'o02602006, 24'o50115205};  // 6270 -15137
+      6'd45  : coefficient0_next = {24'o01156110, 24'o50155001};  // 4756 -15679
+      6'd46  : coefficient0_next = {24'o01502050, 24'o50011055};  // 3196 -16069
+      6'd47  : coefficient0_next = {24'o00261026, 24'o50001105};  // 1606 -16305
+      6'd48  : coefficient0_next = {24'o10000000, 24'o00000000};  // 16384 0
+      6'd49  : coefficient0_next = {24'o10511005, 24'o05512550};  // 15679 -4756
+      6'd50  : coefficient0_next = {24'o15111525, 24'o52502516};  // 13623 -9102
+      6'd51  : coefficient0_next = {24'o15616256, 24'o51056025};  // 10394 -12665
+      6'd52  : coefficient0_next = {24'o02602006, 24'o50115205};  // 6270 -15137
+      6'd53  : coefficient0_next = {24'o00261026, 24'o50001105};  // 1606 -16305
+      6'd54  : coefficient0_next = {24'o05106010, 24'o50011055};  // -3196 -16069
+      6'd55  : coefficient0_next = {24'o06025111, 24'o50206105};  // -7723 -14449
+      6'd56  : coefficient0_next = {24'o51155005, 24'o51155005};  // -11585 -11585
+      6'd57  : coefficient0_next = {24'o50206105, 24'o06025111};  // -14449 -7723
+      6'd58  : coefficient0_next = {24'o50011055, 24'o05106010};  // -16069 -3196
+      6'd59  : coefficient0_next = {24'o50001105, 24'o00261026};  // -16305 1606
+      6'd60  : coefficient0_next = {24'o50115205, 24'o02602006};  // -15137 6270
+      6'd61  : coefficient0_next = {24'o51056025, 24'o15616256};  // -12665 10394
+      6'd62  : coefficient0_next = {24'o52502516, 24'o15111525};  // -9102 13623
+      6'd63  : coefficient0_next = {24'o05512550, 24'o10511005};  // -4756 15679
     endcase
   end
   // End of generated table, stage 0
 
   always_ff @(posedge clock_stage0) begin
-    coefficient0_re <= coefficient0_next[31:16];
-    coefficient0_im <= coefficient0_next[15:0];
+    coefficient0_re <= coefficient0_next[47:24];
+    coefficient0_im <= coefficient0_next[23:0];
   end
 
+  // The product register holds the product rounded at bit 14
   ec_cmul #(
-    .AW (17),
-    .BW (16)
+    .ROUNDING (8192),
+    .AW       (17),
+    .BW       (16)
   ) u_cmul0 (
-    .clk    (clock_stage0),
-    .enable (1'b1),
-    .a_re   (bf2ii0_out_re),
-    .a_im   (bf2ii0_out_im),
-    .b_re   (coefficient0_re),
-    .b_im   (coefficient0_im),
-    .p_re   (product0_re),
-    .p_im   (product0_im)
+    .clk         (clock_stage0),
+    .enable      (1'b1),
+    .a_re        (bf2ii0_out_re),
+    .a_im        (bf2ii0_out_im),
+    .b_re_digits (coefficient0_re),
+    .b_im_digits (coefficient0_im),
+    .p_re        (product0_re),
+    .p_im        (product0_im)
   );
 
-  assign product0_rounded_re = product0_re + 34'sd8192;
-  assign product0_rounded_im = product0_im + 34'sd8192;
-  assign twiddle0_re = product0_rounded_re[31:14];
-  assign twiddle0_im = product0_rounded_im[31:14];
+  assign twiddle0_re = product0_re[31:14];
+  assign twiddle0_im = product0_im[31:14];
 
   // ==========================================================================
   // Stage 1 BF2I, delay 8
   // ==========================================================================
-  logic [5:0]         bf2i1_position;
-  logic               bf2i1_active;
   logic [7:0][18:0]   bf2i1_line_re;
   logic [7:0][18:0]   bf2i1_line_im;
   logic signed [18:0] bf2i1_head_re;
@@ -342,8 +402,6 @@ module ec_fft (
   logic signed [18:0] bf2i1_out_re;
   logic signed [18:0] bf2i1_out_im;
 
-  assign bf2i1_position = push_count - 6'(AT_BF2I1);
-  assign bf2i1_active = bf2i1_position[3];
   assign bf2i1_head_re = bf2i1_line_re[7];
   assign bf2i1_head_im = bf2i1_line_im[7];
 
@@ -351,22 +409,19 @@ module ec_fft (
   assign bf2i1_sum_im = bf2i1_head_im + twiddle0_im;
   assign bf2i1_difference_re = bf2i1_head_re - twiddle0_re;
   assign bf2i1_difference_im = bf2i1_head_im - twiddle0_im;
-  assign bf2i1_feed_re = bf2i1_active ? bf2i1_difference_re : {twiddle0_re[17], twiddle0_re};
-  assign bf2i1_feed_im = bf2i1_active ? bf2i1_difference_im : {twiddle0_im[17], twiddle0_im};
+  assign bf2i1_feed_re = modes_re.bf2i1_active ? bf2i1_difference_re : {twiddle0_re[17], twiddle0_re};
+  assign bf2i1_feed_im = modes_im.bf2i1_active ? bf2i1_difference_im : {twiddle0_im[17], twiddle0_im};
 
   always_ff @(posedge clock_stage1) begin
     bf2i1_line_re <= {bf2i1_line_re[6:0], bf2i1_feed_re};
     bf2i1_line_im <= {bf2i1_line_im[6:0], bf2i1_feed_im};
-    bf2i1_out_re <= bf2i1_active ? bf2i1_sum_re : bf2i1_head_re;
-    bf2i1_out_im <= bf2i1_active ? bf2i1_sum_im : bf2i1_head_im;
+    bf2i1_out_re <= modes_re.bf2i1_active ? bf2i1_sum_re : bf2i1_head_re;
+    bf2i1_out_im <= modes_im.bf2i1_active ? bf2i1_sum_im : bf2i1_head_im;
   end
 
   // ==========================================================================
   // Stage 1 BF2II, delay 4, rounded
   // ==========================================================================
-  logic [5:0]         bf2ii1_position;
-  logic               bf2ii1_active;
-  logic               bf2ii1_rotate;
   logic [3:0][18:0]   bf2ii1_line_re;
   logic [3:0][18:0]   bf2ii1_line_im;
   logic signed [18:0] bf2ii1_head_re;
@@ -386,14 +441,11 @@ module ec_fft (
   logic signed [18:0] bf2ii1_out_re;
   logic signed [18:0] bf2ii1_out_im;
 
-  assign bf2ii1_position = push_count - 6'(AT_BF2II1);
-  assign bf2ii1_active = bf2ii1_position[2];
-  assign bf2ii1_rotate = bf2ii1_position[3] & bf2ii1_position[2];
   assign bf2ii1_head_re = bf2ii1_line_re[3];
   assign bf2ii1_head_im = bf2ii1_line_im[3];
 
-  assign bf2ii1_operand_re = bf2ii1_rotate ? bf2i1_out_im : bf2i1_out_re;
-  assign bf2ii1_operand_im = bf2ii1_rotate ? bf2i1_out_re : bf2i1_out_im;
+  assign bf2ii1_operand_re = modes_re.bf2ii1_rotate ? bf2i1_out_im : bf2i1_out_re;
+  assign bf2ii1_operand_im = modes_im.bf2ii1_rotate ? bf2i1_out_re : bf2i1_out_im;
 
   assign bf2ii1_plus_re = bf2ii1_head_re + bf2ii1_operand_re + 20'sd1;
   assign bf2ii1_plus_im = bf2ii1_head_im + bf2ii1_operand_im + 20'sd1;
@@ -401,17 +453,17 @@ module ec_fft (
   assign bf2ii1_minus_im = bf2ii1_head_im - bf2ii1_operand_im + 20'sd1;
 
   assign bf2ii1_sum_re = bf2ii1_plus_re[19:1];
-  assign bf2ii1_sum_im = bf2ii1_rotate ? bf2ii1_minus_im[19:1] : bf2ii1_plus_im[19:1];
+  assign bf2ii1_sum_im = modes_im.bf2ii1_rotate ? bf2ii1_minus_im[19:1] : bf2ii1_plus_im[19:1];
   assign bf2ii1_difference_re = bf2ii1_minus_re[19:1];
-  assign bf2ii1_difference_im = bf2ii1_rotate ? bf2ii1_plus_im[19:1] : bf2ii1_minus_im[19:1];
-  assign bf2ii1_feed_re = bf2ii1_active ? bf2ii1_difference_re : bf2i1_out_re;
-  assign bf2ii1_feed_im = bf2ii1_active ? bf2ii1_difference_im : bf2i1_out_im;
+  assign bf2ii1_difference_im = modes_im.bf2ii1_rotate ? bf2ii1_plus_im[19:1] : bf2ii1_minus_im[19:1];
+  assign bf2ii1_feed_re = modes_re.bf2ii1_active ? bf2ii1_difference_re : bf2i1_out_re;
+  assign bf2ii1_feed_im = modes_im.bf2ii1_active ? bf2ii1_difference_im : bf2i1_out_im;
 
   always_ff @(posedge clock_stage1) begin
     bf2ii1_line_re <= {bf2ii1_line_re[2:0], bf2ii1_feed_re};
     bf2ii1_line_im <= {bf2ii1_line_im[2:0], bf2ii1_feed_im};
-    bf2ii1_out_re <= bf2ii1_active ? bf2ii1_sum_re : bf2ii1_head_re;
-    bf2ii1_out_im <= bf2ii1_active ? bf2ii1_sum_im : bf2ii1_head_im;
+    bf2ii1_out_re <= modes_re.bf2ii1_active ? bf2ii1_sum_re : bf2ii1_head_re;
+    bf2ii1_out_im <= modes_im.bf2ii1_active ? bf2ii1_sum_im : bf2ii1_head_im;
   end
 
   // ==========================================================================
@@ -419,13 +471,11 @@ module ec_fft (
   // ==========================================================================
   logic [5:0]         coefficient1_count;
   logic [3:0]         coefficient1_position;
-  logic [31:0]        coefficient1_next;
-  logic signed [15:0] coefficient1_re;
-  logic signed [15:0] coefficient1_im;
+  logic [47:0]        coefficient1_next;
+  logic [23:0]        coefficient1_re;
+  logic [23:0]        coefficient1_im;
   logic signed [35:0] product1_re;
   logic signed [35:0] product1_im;
-  logic signed [35:0] product1_rounded_re;
-  logic signed [35:0] product1_rounded_im;
   logic signed [18:0] twiddle1_re;
   logic signed [18:0] twiddle1_im;
 
@@ -435,55 +485,53 @@ module ec_fft (
   // Generated by tools/twiddle_table.py, stage 1
   always_comb begin
     case (coefficient1_position)
-      4'd0   : coefficient1_next = {16'sd16384, 16'sd0};
-      4'd1   : coefficient1_next = {16'sd16384, 16'sd0};
-      4'd2   : coefficient1_next = {16'sd16384, 16'sd0};
-      4'd3   : coefficient1_next = {16'sd16384, 16'sd0};
-      4'd4   : coefficient1_next = {16'sd16384, 16'sd0};
-      4'd5   : coefficient1_next = {16'sd11585, -16'sd11585};
-      4'd6   : coefficient1_next = {16'sd0, -16'sd16384};
-      4'd7   : coefficient1_next = {-16'sd11585, -16'sd11585};
-      4'd8   : coefficient1_next = {16'sd16384, 16'sd0};
-      4'd9   : coefficient1_next = {16'sd15137, -16'sd6270};
-      4'd10  : coefficient1_next = {16'sd11585, -16'sd11585};
-      4'd11  : coefficient1_next = {16'sd6270, -16'sd15137};
-      4'd12  : coefficient1_next = {16'sd16384, 16'sd0};
-      4'd13  : coefficient1_next = {16'sd6270, -16'sd15137};
-      4'd14  : coefficient1_next = {-16'sd11585, -16'sd11585};
-      4'd15  : coefficient1_next = {-16'sd15137, 16'sd6270};
+      4'd0   : coefficient1_next = {24'o10000000, 24'o00000000};  // 16384 0
+      4'd1   : coefficient1_next = {24'o10000000, 24'o00000000};  // 16384 0
+      4'd2   : coefficient1_next = {24'o10000000, 24'o00000000};  // 16384 0
+      4'd3   : coefficient1_next = {24'o10000000, 24'o00000000};  // 16384 0
+      4'd4   : coefficient1_next = {24'o10000000, 24'o00000000};  // 16384 0
+      4'd5   : coefficient1_next = {24'o15511001, 24'o51155005};  // 11585 -11585
+      4'd6   : coefficient1_next = {24'o00000000, 24'o50000000};  // 0 -16384
+      4'd7   : coefficient1_next = {24'o51155005, 24'o51155005};  // -11585 -11585
+      4'd8   : coefficient1_next = {24'o10000000, 24'o00000000};  // 16384 0
+      4'd9   : coefficient1_next = {24'o10551601, 24'o06206016};  // 15137 -6270
+      4'd10  : coefficient1_next = {24'o15511001, 24'o51155005};  // 11585 -11585
+      4'd11  : coefficient1_next = {24'o02602006, 24'o50115205};  // 6270 -15137
+      4'd12  : coefficient1_next = {24'o10000000, 24'o00000000};  // 16384 0
+      4'd13  : coefficient1_next = {24'o02602006, 24'o50115205};  // 6270 -15137
+      4'd14  : coefficient1_next = {24'o51155005, 24'o51155005};  // -11585 -11585
+      4'd15  : coefficient1_next = {24'o50115205, 24'o02602006};  // -15137 6270
     endcase
   end
   // End of generated table, stage 1
 
   always_ff @(posedge clock_stage1) begin
-    coefficient1_re <= coefficient1_next[31:16];
-    coefficient1_im <= coefficient1_next[15:0];
+    coefficient1_re <= coefficient1_next[47:24];
+    coefficient1_im <= coefficient1_next[23:0];
   end
 
+  // The product register holds the product rounded at bit 14
   ec_cmul #(
-    .AW (19),
-    .BW (16)
+    .ROUNDING (8192),
+    .AW       (19),
+    .BW       (16)
   ) u_cmul1 (
-    .clk    (clock_stage1),
-    .enable (1'b1),
-    .a_re   (bf2ii1_out_re),
-    .a_im   (bf2ii1_out_im),
-    .b_re   (coefficient1_re),
-    .b_im   (coefficient1_im),
-    .p_re   (product1_re),
-    .p_im   (product1_im)
+    .clk         (clock_stage1),
+    .enable      (1'b1),
+    .a_re        (bf2ii1_out_re),
+    .a_im        (bf2ii1_out_im),
+    .b_re_digits (coefficient1_re),
+    .b_im_digits (coefficient1_im),
+    .p_re        (product1_re),
+    .p_im        (product1_im)
   );
 
-  assign product1_rounded_re = product1_re + 36'sd8192;
-  assign product1_rounded_im = product1_im + 36'sd8192;
-  assign twiddle1_re = product1_rounded_re[32:14];
-  assign twiddle1_im = product1_rounded_im[32:14];
+  assign twiddle1_re = product1_re[32:14];
+  assign twiddle1_im = product1_im[32:14];
 
   // ==========================================================================
   // Stage 2 BF2I, delay 2
   // ==========================================================================
-  logic [5:0]         bf2i2_position;
-  logic               bf2i2_active;
   logic [1:0][19:0]   bf2i2_line_re;
   logic [1:0][19:0]   bf2i2_line_im;
   logic signed [19:0] bf2i2_head_re;
@@ -497,8 +545,6 @@ module ec_fft (
   logic signed [19:0] bf2i2_out_re;
   logic signed [19:0] bf2i2_out_im;
 
-  assign bf2i2_position = push_count - 6'(AT_BF2I2);
-  assign bf2i2_active = bf2i2_position[1];
   assign bf2i2_head_re = bf2i2_line_re[1];
   assign bf2i2_head_im = bf2i2_line_im[1];
 
@@ -506,22 +552,19 @@ module ec_fft (
   assign bf2i2_sum_im = bf2i2_head_im + twiddle1_im;
   assign bf2i2_difference_re = bf2i2_head_re - twiddle1_re;
   assign bf2i2_difference_im = bf2i2_head_im - twiddle1_im;
-  assign bf2i2_feed_re = bf2i2_active ? bf2i2_difference_re : {twiddle1_re[18], twiddle1_re};
-  assign bf2i2_feed_im = bf2i2_active ? bf2i2_difference_im : {twiddle1_im[18], twiddle1_im};
+  assign bf2i2_feed_re = modes_re.bf2i2_active ? bf2i2_difference_re : {twiddle1_re[18], twiddle1_re};
+  assign bf2i2_feed_im = modes_im.bf2i2_active ? bf2i2_difference_im : {twiddle1_im[18], twiddle1_im};
 
   always_ff @(posedge clock_stage2) begin
     bf2i2_line_re <= {bf2i2_line_re[0], bf2i2_feed_re};
     bf2i2_line_im <= {bf2i2_line_im[0], bf2i2_feed_im};
-    bf2i2_out_re <= bf2i2_active ? bf2i2_sum_re : bf2i2_head_re;
-    bf2i2_out_im <= bf2i2_active ? bf2i2_sum_im : bf2i2_head_im;
+    bf2i2_out_re <= modes_re.bf2i2_active ? bf2i2_sum_re : bf2i2_head_re;
+    bf2i2_out_im <= modes_im.bf2i2_active ? bf2i2_sum_im : bf2i2_head_im;
   end
 
   // ==========================================================================
   // Stage 2 BF2II, delay 1, rounded
   // ==========================================================================
-  logic [5:0]         bf2ii2_position;
-  logic               bf2ii2_active;
-  logic               bf2ii2_rotate;
   logic signed [19:0] bf2ii2_head_re;
   logic signed [19:0] bf2ii2_head_im;
   logic signed [19:0] bf2ii2_operand_re;
@@ -539,12 +582,9 @@ module ec_fft (
   logic signed [19:0] bf2ii2_result_re;
   logic signed [19:0] bf2ii2_result_im;
 
-  assign bf2ii2_position = push_count - 6'(AT_BF2II2);
-  assign bf2ii2_active = bf2ii2_position[0];
-  assign bf2ii2_rotate = bf2ii2_position[1] & bf2ii2_position[0];
 
-  assign bf2ii2_operand_re = bf2ii2_rotate ? bf2i2_out_im : bf2i2_out_re;
-  assign bf2ii2_operand_im = bf2ii2_rotate ? bf2i2_out_re : bf2i2_out_im;
+  assign bf2ii2_operand_re = modes_re.bf2ii2_rotate ? bf2i2_out_im : bf2i2_out_re;
+  assign bf2ii2_operand_im = modes_im.bf2ii2_rotate ? bf2i2_out_re : bf2i2_out_im;
 
   assign bf2ii2_plus_re = bf2ii2_head_re + bf2ii2_operand_re + 21'sd1;
   assign bf2ii2_plus_im = bf2ii2_head_im + bf2ii2_operand_im + 21'sd1;
@@ -552,13 +592,13 @@ module ec_fft (
   assign bf2ii2_minus_im = bf2ii2_head_im - bf2ii2_operand_im + 21'sd1;
 
   assign bf2ii2_sum_re = bf2ii2_plus_re[20:1];
-  assign bf2ii2_sum_im = bf2ii2_rotate ? bf2ii2_minus_im[20:1] : bf2ii2_plus_im[20:1];
+  assign bf2ii2_sum_im = modes_im.bf2ii2_rotate ? bf2ii2_minus_im[20:1] : bf2ii2_plus_im[20:1];
   assign bf2ii2_difference_re = bf2ii2_minus_re[20:1];
-  assign bf2ii2_difference_im = bf2ii2_rotate ? bf2ii2_plus_im[20:1] : bf2ii2_minus_im[20:1];
-  assign bf2ii2_feed_re = bf2ii2_active ? bf2ii2_difference_re : bf2i2_out_re;
-  assign bf2ii2_feed_im = bf2ii2_active ? bf2ii2_difference_im : bf2i2_out_im;
-  assign bf2ii2_result_re = bf2ii2_active ? bf2ii2_sum_re : bf2ii2_head_re;
-  assign bf2ii2_result_im = bf2ii2_active ? bf2ii2_sum_im : bf2ii2_head_im;
+  assign bf2ii2_difference_im = modes_im.bf2ii2_rotate ? bf2ii2_plus_im[20:1] : bf2ii2_minus_im[20:1];
+  assign bf2ii2_feed_re = modes_re.bf2ii2_active ? bf2ii2_difference_re : bf2i2_out_re;
+  assign bf2ii2_feed_im = modes_im.bf2ii2_active ? bf2ii2_difference_im : bf2i2_out_im;
+  assign bf2ii2_result_re = modes_re.bf2ii2_active ? bf2ii2_sum_re : bf2ii2_head_re;
+  assign bf2ii2_result_im = modes_im.bf2ii2_active ? bf2ii2_sum_im : bf2ii2_head_im;
 
   always_ff @(posedge clock_stage2) begin
     bf2ii2_head_re <= bf2ii2_feed_re;

@@ -46,6 +46,8 @@ module ec_frame (
   output logic [1:0]  packet_type,
   output logic [15:0] packet_i,
   output logic [15:0] packet_q,
+  output logic        packet_bulk_write,
+  output logic [8:0]  packet_bulk_delay,
 
   // Engine input words
   input  logic        ring_fetch,
@@ -292,9 +294,26 @@ module ec_frame (
   logic        error_hold_clock;
   logic [31:0] error_hold;
   logic [31:0] estimate_half;
+  logic        echo_clearing;
+  logic [5:0]  echo_clear_address;
 
+  // The clearing of u_echo comes from registers of its own beside the
+  // memory's selects, loaded a cycle ahead from the sequencer's count, so
+  // the count's route does not reach the macro's early-clocked pins. No
+  // sample access is pending while the initialization pass runs.
   assign init_echo = init_active & (init_address[7:6] == 2'd0);
-  assign echo_fixed = init_active | error_fetch | estimate_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      echo_clearing <= 1'b1;
+      echo_clear_address <= '0;
+    end else begin
+      echo_clearing <= init_echo & (init_address[5:0] != 6'd63);
+      echo_clear_address <= init_address[5:0] + 6'd1;
+    end
+  end
+
+  assign echo_fixed = echo_clearing | error_fetch | estimate_write;
   assign sample_read = prefetch_pending & ~echo_fixed;
   assign sample_write = error_pending & ~prefetch_pending & ~echo_fixed;
 
@@ -332,6 +351,10 @@ module ec_frame (
     if (rst_n) begin
       assert (!(error_fetch && estimate_write));
       assert (!(init_active && (error_fetch || estimate_write)));
+      assert (echo_clearing == init_echo);
+      if (echo_clearing) begin
+        assert (echo_clear_address == init_address[5:0]);
+      end
       if (first_counted) begin
         assert (!error_pending || sample_write);
       end
@@ -348,9 +371,9 @@ module ec_frame (
   end
 
   always_comb begin
-    echo_wr_en = init_echo | estimate_write | sample_write;
-    if (init_active) begin
-      echo_wr_addr = init_address[5:0];
+    echo_wr_en = echo_clearing | estimate_write | sample_write;
+    if (echo_clearing) begin
+      echo_wr_addr = echo_clear_address;
       echo_wr_data = 64'd0;
       echo_wr_mask = {64{1'b1}};
     end else if (estimate_write) begin
@@ -413,17 +436,28 @@ module ec_frame (
     .gclk        (reference_clock)
   );
 
+  // The ALIGN and BULK_DELAY writes are decoded on acceptance and registered
+  // beside the word, because the ring's window and limits and the head take
+  // them in the cycle after, behind 24-bit adders. The bulk delay is
+  // clamped to 256 on the way in.
+  logic packet_align;
+
   always_ff @(posedge reference_clock) begin
     packet_type <= ref_type;
     packet_i <= ref_i;
     packet_q <= ref_q;
+    packet_bulk_delay <= (ref_q[8:0] > 9'd256) ? 9'd256 : ref_q[8:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_valid <= 1'b0;
+      packet_align <= 1'b0;
+      packet_bulk_write <= 1'b0;
     end else begin
       packet_valid <= ref_accept;
+      packet_align <= align_accept;
+      packet_bulk_write <= ref_accept & (ref_type == 2'd1) & (ref_i[7:0] == 8'h04);
     end
   end
 
@@ -443,7 +477,7 @@ module ec_frame (
   logic [3:0]  accept_recent;
   logic [23:0] head_visible;
 
-  assign align_decode = packet_valid & (packet_type == 2'd1) & (packet_i[7:0] == 8'h05);
+  assign align_decode = packet_align;
   assign align_number = rx_count - {23'd0, first_counted} + {15'd0, packet_q[8:0]};
 
   ec_clock_gate u_gate_ring (
@@ -485,12 +519,39 @@ module ec_frame (
       if (align_decode) begin
         assert (!sample_accept);
       end
+      assert (align_decode == (packet_valid && packet_type == 2'd1 && packet_i[7:0] == 8'h05));
+      assert (packet_bulk_write == (packet_valid && packet_type == 2'd1 && packet_i[7:0] == 8'h04));
     end
   end
 
-  assign ring_wr_en = init_active | (packet_valid & (packet_type == 2'd0));
-  assign ring_wr_addr = init_active ? init_address : packet_slot;
-  assign ring_wr_data = init_active ? 32'd0 : {packet_i, packet_q};
+  // The clearing of u_ring takes its address and write flag from a counter
+  // of its own that runs with the initialization count from reset. Loaded
+  // from the count, its low bits would be merged with u_echo's registers.
+  logic       ring_clearing;
+  logic [7:0] ring_clear_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_clearing <= 1'b1;
+      ring_clear_address <= '0;
+    end else if (ring_clearing) begin
+      ring_clearing <= ring_clear_address != 8'd255;
+      ring_clear_address <= ring_clear_address + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (ring_clearing == init_active);
+      if (ring_clearing) begin
+        assert (ring_clear_address == init_address);
+      end
+    end
+  end
+
+  assign ring_wr_en = ring_clearing | (packet_valid & (packet_type == 2'd0));
+  assign ring_wr_addr = ring_clearing ? ring_clear_address : packet_slot;
+  assign ring_wr_data = ring_clearing ? 32'd0 : {packet_i, packet_q};
 
   // Samples of the last four cycles are not yet visible. The count is
   // registered a cycle early, so it leaves out the newest acceptance too.
@@ -601,13 +662,14 @@ module ec_frame (
   logic [23:0] limit_current;
   logic [23:0] margin_now;
   logic [23:0] margin_next;
-  // The four candidates are kept as nets, so that mapping leaves ref_valid,
+  // The candidates are kept as nets, so that mapping leaves ref_valid,
   // which arrives late in the cycle, two gates before the register
   (* keep *) logic free_now;
   (* keep *) logic free_next;
   (* keep *) logic free_now_taken;
   (* keep *) logic free_next_taken;
-  logic        ready_next;
+  (* keep *) logic ready_idle;
+  (* keep *) logic ready_taken;
 
   assign margin_late = limit_plain - {15'd0, bulk_written} - head;
   assign margin_armed = limit_armed - head;
@@ -619,11 +681,14 @@ module ec_frame (
   assign free_now_taken = ~margin_now[23] & (margin_now > 24'd1);
   assign free_next_taken = ~margin_next[23] & (margin_next > 24'd1);
 
+  // The next ready for a cycle without and with an accepted word, so that
+  // ref_valid only selects between two finished values
   always_comb begin
-    if (period_start) begin
-      ready_next = sample_accept ? free_next_taken : free_next;
+    ready_idle = init_done & ~align_decode & (period_start ? free_next : free_now);
+    if (ref_type == 2'd0) begin
+      ready_taken = init_done & ~align_decode & (period_start ? free_next_taken : free_now_taken);
     end else begin
-      ready_next = sample_accept ? free_now_taken : free_now;
+      ready_taken = init_done & ~align_decode & ~((ref_type == 2'd1) & (ref_i[7:0] == 8'h05)) & (period_start ? free_next : free_now);
     end
   end
 
@@ -631,7 +696,7 @@ module ec_frame (
     if (!rst_n) begin
       ref_ready <= 1'b0;
     end else begin
-      ref_ready <= init_done & ~align_accept & ~align_decode & ready_next;
+      ref_ready <= ref_accept ? ready_taken : ready_idle;
     end
   end
 

@@ -14,6 +14,8 @@ module ec_seq #(
   input  logic [1:0]  packet_type,
   input  logic [15:0] packet_i,
   input  logic [15:0] packet_q,
+  input  logic        packet_bulk_write,
+  input  logic [8:0]  packet_bulk_delay,
 
   // Receive and ring events
   input  logic        block_first,
@@ -300,17 +302,21 @@ module ec_seq #(
   // hold lane 0's bins.
   logic estimate_done;
 
+  // The estimate strobe is registered as well, because it selects the
+  // write of u_echo, whose inputs are timed against the macro's early clock.
+  // Push n puts out storage position n - 73, whose bit 0 is bin bit 5.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spectrum_write <= '0;
+      estimate_out <= 1'b0;
     end else begin
       spectrum_write[0] <= fft_push & (push_index >= 9'(EngineLatency)) & (push_index < 9'(EngineLatency + 32));
       spectrum_write[1] <= fft_push & (push_index >= 9'(EngineLatency + 32)) & (push_index < 9'(EngineLatency + 64));
+      estimate_out <= fft_push & (push_index >= 9'(EngineLatency + PushEstimateFirst)) & (push_index < 9'(EngineLatency + PushFlushFirst)) & ~push_index[0];
     end
   end
 
   assign error_out = fft_valid & (last_push >= 9'(EngineLatency + 64)) & (last_push < 9'(EngineLatency + 128));
-  assign estimate_out = fft_valid & (last_push >= 9'(EngineLatency + PushEstimateFirst)) & (last_push < 9'(EngineLatency + PushFlushFirst)) & fft_bin[5];
   assign estimate_done = estimate_out & (fft_bin == 6'd63);
 
   // ==========================================================================
@@ -343,10 +349,20 @@ module ec_seq #(
   logic [8:0]  bulk_register;
 
   // A write accepted just before a period start is decoded in that start
-  // cycle, and the period applies it as if it were already registered
-  assign bulk_write = write_strobe & (address == AddressBulkDelay);
-  assign bulk_written = (packet_q[8:0] > 9'd256) ? 9'd256 : packet_q[8:0];
+  // cycle, and the period applies it as if it were already registered. The
+  // framing unit decodes and clamps it with the word, a cycle ahead.
+  assign bulk_write = packet_bulk_write;
+  assign bulk_written = packet_bulk_delay;
   assign bulk_delay = bulk_write ? bulk_written : bulk_register;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (bulk_write == (write_strobe && address == AddressBulkDelay));
+      if (bulk_write) begin
+        assert (bulk_written == ((packet_q[8:0] > 9'd256) ? 9'd256 : packet_q[8:0]));
+      end
+    end
+  end
 
   ec_clock_gate u_gate_config (
     .clk         (clk),

@@ -68,6 +68,8 @@ module estuary_ec #(
   logic [1:0]  packet_type;
   logic [15:0] packet_i;
   logic [15:0] packet_q;
+  logic        packet_bulk_write;
+  logic [8:0]  packet_bulk_delay;
   logic        block_first;
   logic        block_last;
   logic        block_last_parity;
@@ -119,6 +121,8 @@ module estuary_ec #(
     .packet_type        (packet_type),
     .packet_i           (packet_i),
     .packet_q           (packet_q),
+    .packet_bulk_write  (packet_bulk_write),
+    .packet_bulk_delay  (packet_bulk_delay),
     .block_first        (block_first),
     .block_last         (block_last),
     .block_last_parity  (block_last_parity),
@@ -216,6 +220,8 @@ module estuary_ec #(
     .packet_type       (packet_type),
     .packet_i          (packet_i),
     .packet_q          (packet_q),
+    .packet_bulk_write (packet_bulk_write),
+    .packet_bulk_delay (packet_bulk_delay),
     .ring_fetch        (ring_fetch),
     .ring_word         (ring_word),
     .error_fetch       (error_fetch),
@@ -289,6 +295,7 @@ module estuary_ec #(
   logic [1:0]  lane_state_upper;
   logic [5:0]  lane_bin [2];
   logic [1:0]  lane_step_request;
+  logic [1:0]  lane_spectrum_request;
   logic [31:0] lane_step_spectrum [2];
   logic [63:0] error_rd_data;
   logic [63:0] state_rd_data;
@@ -322,6 +329,7 @@ module estuary_ec #(
     .state_read_data  (state_rd_data),
     .step_request     (lane_step_request[0]),
     .step_spectrum    (lane_step_spectrum[0]),
+    .spectrum_request (lane_spectrum_request[0]),
     .step_shift       (step_shift)
   );
 
@@ -354,6 +362,7 @@ module estuary_ec #(
     .state_read_data  (state_rd_data),
     .step_request     (lane_step_request[1]),
     .step_spectrum    (lane_step_spectrum[1]),
+    .spectrum_request (lane_spectrum_request[1]),
     .step_shift       (step_shift)
   );
 
@@ -395,6 +404,7 @@ module estuary_ec #(
   logic [1:0]  request_state_write;
   logic [1:0]  request_state_upper;
   logic [1:0]  request_step;
+  logic [1:0]  request_spectrum_select;
   logic [5:0]  request_bin [2];
   logic [31:0] request_spectrum [2];
 
@@ -407,6 +417,7 @@ module estuary_ec #(
       request_state_write <= '0;
       request_state_upper <= '0;
       request_step <= '0;
+      request_spectrum_select <= '0;
     end else begin
       request_busy <= lane_update_busy;
       request_error_read <= lane_error_read;
@@ -415,6 +426,7 @@ module estuary_ec #(
       request_state_write <= lane_state_write;
       request_state_upper <= lane_state_upper;
       request_step <= lane_step_request;
+      request_spectrum_select <= lane_spectrum_request;
     end
   end
 
@@ -423,6 +435,36 @@ module estuary_ec #(
     request_bin[1] <= lane_bin[1];
     request_spectrum[0] <= lane_step_spectrum[0];
     request_spectrum[1] <= lane_step_spectrum[1];
+  end
+
+  // ==========================================================================
+  // Clearing of u_err and u_state
+  // ==========================================================================
+  // Address and write flag come from a counter beside the memories' selects,
+  // which runs with the initialization count from reset, so the count's
+  // route does not reach the macros' early-clocked pins. It counts on its
+  // own because synthesis would merge registers loaded from the count with
+  // those of u_echo. The clearing keeps its cycles.
+  logic       small_clearing;
+  logic [5:0] small_clear_address;
+
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      small_clearing <= 1'b1;
+      small_clear_address <= '0;
+    end else if (small_clearing) begin
+      small_clearing <= small_clear_address != 6'd63;
+      small_clear_address <= small_clear_address + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n_sync) begin
+      assert (small_clearing == init_small_memories);
+      if (small_clearing) begin
+        assert (small_clear_address == init_address[5:0]);
+      end
+    end
   end
 
   // ==========================================================================
@@ -440,17 +482,17 @@ module estuary_ec #(
   logic [63:0] error_wr_data;
   logic [63:0] error_wr_mask;
 
-  assign lane_odd_shared = request_step[1] | request_error_write[1] | request_state_write[1];
+  assign lane_odd_shared = request_spectrum_select[1];
   assign lane_spectrum = lane_odd_shared ? request_spectrum[1] : request_spectrum[0];
 
   assign error_rd_en = request_error_read[0] | request_error_read[1];
   assign error_rd_addr = request_error_read[1] ? request_bin[1] : request_bin[0];
-  assign error_wr_en = init_small_memories | error_out | request_error_write[0] | request_error_write[1];
-  assign error_wr_data = init_active ? 64'd0 : {lane_spectrum, fft_out_re, fft_out_im};
+  assign error_wr_en = small_clearing | error_out | request_error_write[0] | request_error_write[1];
+  assign error_wr_data = small_clearing ? 64'd0 : {lane_spectrum, fft_out_re, fft_out_im};
 
   always_comb begin
-    if (init_active) begin
-      error_wr_addr = init_address[5:0];
+    if (small_clearing) begin
+      error_wr_addr = small_clear_address;
       error_wr_mask = {64{1'b1}};
     end else if (error_out) begin
       error_wr_addr = fft_bin;
@@ -485,13 +527,13 @@ module estuary_ec #(
 
   assign state_rd_en = request_state_read[0] | request_state_read[1];
   assign state_rd_addr = request_state_read[1] ? request_bin[1] : request_bin[0];
-  assign state_wr_en = init_small_memories | request_state_write[0] | request_state_write[1];
-  assign state_wr_addr = init_active ? init_address[5:0] : (request_state_write[1] ? request_bin[1] : request_bin[0]);
-  assign state_wr_data = init_active ? 64'd0 : {lane_spectrum, step_px, step_pe};
+  assign state_wr_en = small_clearing | request_state_write[0] | request_state_write[1];
+  assign state_wr_addr = small_clearing ? small_clear_address : (request_state_write[1] ? request_bin[1] : request_bin[0]);
+  assign state_wr_data = small_clearing ? 64'd0 : {lane_spectrum, step_px, step_pe};
   assign state_move = request_state_write[1] ? request_state_upper[1] : request_state_upper[0];
 
   always_comb begin
-    if (init_active) begin
+    if (small_clearing) begin
       state_wr_mask = {64{1'b1}};
     end else if (state_move) begin
       state_wr_mask = {{32{1'b1}}, 32'd0};
@@ -522,6 +564,7 @@ module estuary_ec #(
       assert (at_most_one({1'b0, init_small_memories, request_state_read, request_state_write}));
       assert (at_most_one({4'd0, request_step}));
       assert (!(lane_odd_shared && (request_step[0] || request_error_write[0] || request_state_write[0])));
+      assert (request_spectrum_select == (request_step | request_error_write | request_state_write));
       if (step_request) begin
         assert (request_busy != 2'd0);
       end
