@@ -1580,9 +1580,11 @@ Each change takes a decode, a select or a recoding out of a long path by
 forming it one cycle earlier into a register of its own. None of them moves
 a cycle of the schedule or of a port, so the loop stays at 1,075 cycles and
 the reference model and its cases are unchanged. The reason of each change
-is the census of run R16's placement with the advance (tools/path_census.tcl),
-whose slack Table 15f gives with the flip-flops of each change, counted from
-the RTL and in the flat synthesis.
+is the census of run R16's placement with the advance (tools/path_census.tcl).
+A placement of the changed RTL then put the initialization inputs of u_ring
+and u_state above the limit, and they take the change of u_echo's. Table 15f
+gives the slack of each reason with the flip-flops of each change, counted
+from the RTL and in the flat synthesis.
 
 Table 15f. Decoded and registered controls as built
 
@@ -1607,6 +1609,9 @@ row 12            rounding constant in the multiplier's      −0.055   0, 0
                   constant row
 u_echo clearing   address and write flag of the clearing     −0.737   7, 7
                   from registers in ec_frame
+u_ring, u_err     address and write flag of the clearing     −0.766   16, 16
+and u_state       from counters of their own
+clearing
 packet decoder    ALIGN and BULK_DELAY writes decoded and    −0.139   11, 11
                   the delay clamped on acceptance
 reference ready   next ready formed for both cases, no       −0.187   0, 0
@@ -1663,7 +1668,14 @@ gives, and the flag to 1, its value for count 0. The flag also replaces
 init_active in the rule that gives the sample path the free cycles of
 u_echo, which changes nothing, because no sample access can be pending
 before the initialization pass ends. An assertion compares both registers
-with the count in every cycle.
+with the count in every cycle. The placement of this RTL (commit c7e7e09,
+make place) put the count's paths to u_ring (A_MEN −0.766 ns, A_REN
+−0.440 ns) and u_state (A_ADDR −0.592 ns) above the limit as well. u_ring,
+and u_err with u_state, now take their clearing from a counter of their own
+beside their selects, which runs with the initialization count from reset
+and which assertions compare with it. These count on their own because the
+flat synthesis merged registers loaded from the count with those of u_echo,
+which would have left one set of registers for four memories.
 
 Each queue holds its oldest word in a head register with a valid flag,
 loaded in the six cases of Table 15a, and the engine's input takes the head
@@ -1697,10 +1709,11 @@ Four groups of the census get no stage:
 
 * The last butterfly, the saturation and the inverse swap of the engine stay
   in front of its output registers. Row 3 gains 0.364 ns on this path in
-  the synthesized netlist (Table 15g), but the census put it 0.699 ns above
-  the limit, so it is expected to stay above the limit at the next
-  placement. A register after the last butterfly would cost one push of
-  engine latency, which is two loop cycles, and is not built.
+  the synthesized netlist (Table 15g), against 0.699 ns by which the census
+  put it above the limit, and in the placement of this RTL it is still above
+  the limit at 0.013 ns (Table 15h). A register after the last butterfly
+  would cost one push of engine latency, which is two loop cycles, and is
+  not built.
 * u_frame.head to head (−0.028 ns) is the 24-bit increment of the reference
   sample count. The count enters the ready margin and the ring's write slot
   in the next cycle, so a stage would move ref_ready at the port.
@@ -1716,11 +1729,10 @@ Four groups of the census get no stage:
   modelled as open).
 
 Table 15g gives the worst slack of each changed group in the flat synthesis
-of the RTL before (commit 147f9a3) and after the change, timed with OpenSTA
-at the slow corner with ideal clocks, a setup uncertainty of 0.22 ns, no
-wires and no derate, and the reference inputs 3.6 ns into the cycle. These
-figures rank the changes only. The census of the next placement shows which
-paths remain above the limit.
+of the RTL before (commit 147f9a3) and after the change (commit 412e853),
+timed with OpenSTA at the slow corner with ideal clocks, a setup
+uncertainty of 0.22 ns, no wires and no derate, and the reference inputs
+3.6 ns into the cycle. These figures rank the changes only.
 
 Table 15g. Worst slack at synthesis, without wires
 
@@ -1743,9 +1755,73 @@ any register to u_frame.limit_armed         1.616     3.586
 ref_valid to u_frame.ref_ready              1.398     2.886
 ==========================================  ========  ========
 
-Table 15h gives the verification of the changed RTL.
+The changed RTL was placed in ec_full with the committed flow (make place on
+commit 6d6440a, the flow's checks of the placement pass, utilization
+44.7%), and the census was taken on it with the advance. It counts 516
+endpoints above the limit, against 801 in R16's placement, and the worst
+slack is −1.178 ns, on the path of Table 15 row 8, which this change does
+not build. Table 15h sets the groups of this change in both censuses side by
+side. The placement is a different run from R16's, and the paths of rows
+that this change leaves alone moved by up to 1.0 ns between the two, so a
+single group's figure is no firmer than that.
 
-Table 15h. Verification of the decoded and registered controls
+Table 15h. Census of the changed groups, R16 and this RTL's placement
+
+==========================================  ==============  ==============
+Group, start bus to end bus                 R16 with the    Commit
+                                            advance, ends,  6d6440a, ends,
+                                            slack (ns)      slack (ns)
+==========================================  ==============  ==============
+u_lane?.operand_b_* to partial_*            186, −0.409     50, −0.317
+u_lane?.operand_b_source to operand_b_*     8, −0.082       1, 0.401
+u_fft.coefficient?_* to sum_*, carry_*      139, −0.101     21, 0.015
+u_fft.push_count or flags to out_*          30, −0.196      30, 0.013
+u_fft.push_count or flags to other          55, −0.112      3, −0.002
+butterfly registers
+request flags to u_step.partial_x_0         64, 0.049       35, −0.021
+u_fft.out_bin to u_echo A_BM                35, −0.419      none
+u_seq.init_count to u_echo, u_ring,         6, −0.737       none
+u_state
+u_queue? to u_fft.input_*                   20, −0.058      13, −0.125
+u_fft.u_cmul?.p_* to bf2i1, bf2i2           13, −0.055      none
+u_frame.packet_* to window_armed,           13, −0.139      10, −0.039
+limit_armed
+ref_valid to u_frame.ref_ready              1, −0.187       none
+==========================================  ==============  ==============
+
+Rows 7 and 12, the clearing of the memories and the reference ready leave
+the census. Row 2 and the row 3 paths into the butterflies lose most of
+their endpoints. In the placement of this RTL these groups stay above the
+limit:
+
+* Row 1, 50 endpoints at −0.317 ns with 79% of the arrival in 13 cells. The
+  recoding has left the first stage, which is now the Booth row select and
+  three levels of 3:2 compression, while the second stage has slack to
+  spare (Table 15g). Splitting the tree one level earlier would balance
+  them, but the register would hold 9 rows instead of 6, about 250
+  flip-flops more in each lane, and it is not built.
+* Row 4, 35 endpoints at −0.021 ns with half of the arrival in wire. The
+  select is a register, and what remains is its route to the 32 bits of the
+  multiplexer and the square rows behind it.
+* Row 10, 13 endpoints at −0.125 ns from the head's flag through the
+  sequencer's word select and the engine's input swap. The same census
+  puts the sequencer's push index to u_fft.input_* at −0.258 ns (13
+  endpoints), a group that R16's census did not hold. Both would need the
+  sequencer's input select registered, which is not built.
+* The packet decoder, 10 endpoints at −0.039 ns, the 24-bit subtraction of
+  the bulk delay from the limit, now behind a register.
+* ref_valid to u_frame.head (24 endpoints, 0.107 ns), the select of the
+  reference sample count's increment, and u_frame.head to ref_ready (1,
+  0.039 ns), neither of which R16's census held.
+* The decode of row 3's flags from the push count (2 endpoints, −0.042 ns,
+  9 cells).
+
+Like the rest of these figures, these come from a single placement, and
+they need the census of the next run.
+
+Table 15i gives the verification of the changed RTL.
+
+Table 15i. Verification of the decoded and registered controls
 
 ===================================  ========================================
 Check                                Result
@@ -1755,21 +1831,25 @@ reference model and cases            pass, cases unchanged
 testbench, twelve runs               all pass, loop_cycles 1,075, latency 4,
 (sign-off bench group)               spread 0, 18 cycles a sample
 unit testbenches (tb/unit/run.sh)    20 of 20 pass
-coverage group                       100% of lines (1,283), 99.33% of
-                                     branches (594 of 598, the same four
+coverage group                       100% of lines (1,307), 99.35% of
+                                     branches (608 of 612, the same four
                                      branches as before), no exclusion
-mutants group                        30 of 30 caught, and 19 of 20 in
+mutants group                        28 of 30 caught, and 19 of 20 in
                                      control logic, with the survivor of
-                                     section 11 (queue entry 7)
+                                     section 11 (queue entry 7) and two in
+                                     the clearing of u_ring and u_err
 gating assertion (make gating)       all twelve runs pass, without a check
                                      of the head registers
 four-state check (make xcheck)       pass
 engine fill proof (make fill-proof)  pass
 gate simulation group, synthesis     all twelve runs pass, each from three
 netlist                              random start states and from all ones
-flat synthesis (make synth)          57,422 logic cells, 8,162 flip-flops,
-                                     1,589,831 um2 with the macros, against
+flat synthesis (make synth)          57,906 logic cells, 8,178 flip-flops,
+                                     1,594,457 um2 with the macros, against
                                      57,781, 8,053 and 1,592,152 in Table 9a
+placement, ec_full (make place)      flow and plan checks pass, 44.7% of
+                                     the core less macros, census as in
+                                     Table 15h
 ===================================  ========================================
 
 The multiplier's unit testbench drives operand B as digits, negated in half
@@ -1778,8 +1858,19 @@ exhaustive size and both twiddle sizes with a rounding constant. A new unit
 testbench of ec_queue compares the head with a reference queue in random
 traffic that reaches every case of Table 15a, and it fails on a corrupted
 expectation and on a head register that is loaded from the entry in the case
-of RS-1. The flat synthesis adds 109 flip-flops and removes 359 logic cells.
-The gating assertion does not check the head registers' gates yet. The
+of RS-1. The flat synthesis adds 125 flip-flops and 125 logic cells.
+
+The mutants group was run twice. On commit 8ea075b it caught 30 of 30 and 19
+of 20 in control logic, the one survivor being queue entry 7. On the final
+RTL two mutants of the new clearing logic survive as well: u_ring's
+clearing flag without its reset, and bit 9 of the zero written to u_err in
+the clearing. Neither can reach a port. A ring word is read only once a
+sample has written it, and a read out of range gives zero, so what the
+clearing leaves in u_ring is never seen. The lower half of u_err holds E,
+which the engine writes in every period before the update pass reads it.
+No testbench of the block can therefore catch them, and they stand as
+listed misses. The
+gating assertion does not check the head registers' gates yet. The
 equivalence group and the half of the gate simulation group that runs on
-the final netlist need a layout of this RTL, and no placement of it has been
-run, so no figure yet shows these paths below the limit.
+the final netlist need a layout of this RTL and were not run, and ec_cut
+was not placed.
