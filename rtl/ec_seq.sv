@@ -248,7 +248,6 @@ module ec_seq #(
   assign push_estimate = (push_index >= 9'(PushEstimateFirst)) & (push_index < 9'(PushFlushFirst)) & estimate_ready;
   assign push_flush = (push_index >= 9'(PushFlushFirst)) & (push_index < 9'(PushTotal));
   assign fft_push = push_fixed | push_estimate | push_flush;
-  assign fft_inverse = (push_index >= 9'(PushEstimateFirst)) & (push_index < 9'(PushFlushFirst));
   assign estimate_pop[0] = push_estimate & ~push_index[0];
   assign estimate_pop[1] = push_estimate & push_index[0];
 
@@ -279,20 +278,45 @@ module ec_seq #(
     end
   end
 
-  // Engine input words
-  always_comb begin
-    if (push_index < 9'd64) begin
-      {fft_in_re, fft_in_im} = ring_word;
-    end else if (push_index < 9'd96) begin
-      {fft_in_re, fft_in_im} = 32'd0;
-    end else if (push_index < 9'd128) begin
-      {fft_in_re, fft_in_im} = error_word;
-    end else if (push_index < 9'(PushEstimateFirst)) begin
-      {fft_in_re, fft_in_im} = 32'd0;
-    end else if (push_index < 9'(PushFlushFirst)) begin
-      {fft_in_re, fft_in_im} = push_index[0] ? estimate_word_odd : estimate_word_even;
+  // Engine input words. The source of the word and the direction are
+  // decoded for the index that the next cycle will hold and registered, so
+  // that no decode of the push index stands in front of the engine's input
+  // register. The index resets to 384, which selects no source.
+  logic [8:0] push_index_next;
+  logic       input_ring;
+  logic       input_error;
+  logic       input_even;
+  logic       input_odd;
+
+  assign push_index_next = period_start ? 9'd0 : (push_index + {8'd0, fft_push});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_ring <= 1'b0;
+      input_error <= 1'b0;
+      input_even <= 1'b0;
+      input_odd <= 1'b0;
+      fft_inverse <= 1'b0;
     end else begin
-      {fft_in_re, fft_in_im} = 32'd0;
+      input_ring <= push_index_next < 9'd64;
+      input_error <= (push_index_next >= 9'd96) & (push_index_next < 9'd128);
+      input_even <= (push_index_next >= 9'(PushEstimateFirst)) & (push_index_next < 9'(PushFlushFirst)) & ~push_index_next[0];
+      input_odd <= (push_index_next >= 9'(PushEstimateFirst)) & (push_index_next < 9'(PushFlushFirst)) & push_index_next[0];
+      fft_inverse <= (push_index_next >= 9'(PushEstimateFirst)) & (push_index_next < 9'(PushFlushFirst));
+    end
+  end
+
+  assign {fft_in_re, fft_in_im} = ({32{input_ring}} & ring_word) | ({32{input_error}} & error_word) | ({32{input_even}} & estimate_word_even) | ({32{input_odd}} & estimate_word_odd);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (input_ring == (push_index < 9'd64));
+      assert (input_error == ((push_index >= 9'd96) && (push_index < 9'd128)));
+      assert (fft_inverse == ((push_index >= 9'(PushEstimateFirst)) && (push_index < 9'(PushFlushFirst))));
+      assert ((input_even || input_odd) == fft_inverse);
+      if (fft_inverse) begin
+        assert (input_odd == push_index[0]);
+      end
     end
   end
 
