@@ -82,8 +82,9 @@ module ec_fft (
   logic       inverse_previous;
   logic       inverse_output;
 
-  // Results before push LATENCY after reset belong to no transform
-  assign first_word = (push_count == 6'd0);
+  // Results before push LATENCY after reset belong to no transform. The
+  // first word of a transform is flagged from a register, loaded with the
+  // count, because the flag selects the input swap of 32 bits.
   assign filled = (fill_count == 7'(LATENCY));
   assign inverse_input = first_word ? in_inverse : inverse_held;
 
@@ -92,12 +93,14 @@ module ec_fft (
   always_ff @(posedge clock_control or negedge rst_n) begin
     if (!rst_n) begin
       push_count <= '0;
+      first_word <= 1'b1;
       fill_count <= '0;
       inverse_held <= 1'b0;
       inverse_previous <= 1'b0;
       inverse_output <= 1'b0;
     end else begin
       push_count <= push_count + 6'd1;
+      first_word <= push_count == 6'd63;
       if (!filled) begin
         fill_count <= fill_count + 7'd1;
       end
@@ -178,6 +181,7 @@ module ec_fft (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (first_word == (push_count == 6'd0));
       assert (modes_re == butterfly_modes(push_count));
       assert (modes_im == butterfly_modes(push_count));
     end
