@@ -405,6 +405,7 @@ module estuary_ec #(
   logic [1:0]  request_state_upper;
   logic [1:0]  request_step;
   logic [1:0]  request_spectrum_select;
+  logic        request_memory_select_n;
   logic [5:0]  request_bin [2];
   logic [31:0] request_spectrum [2];
 
@@ -418,6 +419,7 @@ module estuary_ec #(
       request_state_upper <= '0;
       request_step <= '0;
       request_spectrum_select <= '0;
+      request_memory_select_n <= 1'b1;
     end else begin
       request_busy <= lane_update_busy;
       request_error_read <= lane_error_read;
@@ -427,6 +429,7 @@ module estuary_ec #(
       request_state_upper <= lane_state_upper;
       request_step <= lane_step_request;
       request_spectrum_select <= lane_spectrum_request;
+      request_memory_select_n <= ~lane_spectrum_request[1];
     end
   end
 
@@ -475,6 +478,7 @@ module estuary_ec #(
   // mask picks the half.
   logic        lane_odd_shared;
   logic [31:0] lane_spectrum;
+  logic [31:0] memory_spectrum;
   logic        error_rd_en;
   logic [5:0]  error_rd_addr;
   logic        error_wr_en;
@@ -482,13 +486,18 @@ module estuary_ec #(
   logic [63:0] error_wr_data;
   logic [63:0] error_wr_mask;
 
+  // The step unit and the upper halves of u_err and u_state take the word
+  // through multiplexers of their own, each with its own copy of lane 1's
+  // flag. The memories' copy is stored inverted, because synthesis merges
+  // flip-flops that hold the same value.
   assign lane_odd_shared = request_spectrum_select[1];
   assign lane_spectrum = lane_odd_shared ? request_spectrum[1] : request_spectrum[0];
+  assign memory_spectrum = request_memory_select_n ? request_spectrum[0] : request_spectrum[1];
 
   assign error_rd_en = request_error_read[0] | request_error_read[1];
   assign error_rd_addr = request_error_read[1] ? request_bin[1] : request_bin[0];
   assign error_wr_en = small_clearing | error_out | request_error_write[0] | request_error_write[1];
-  assign error_wr_data = small_clearing ? 64'd0 : {lane_spectrum, fft_out_re, fft_out_im};
+  assign error_wr_data = small_clearing ? 64'd0 : {memory_spectrum, fft_out_re, fft_out_im};
 
   always_comb begin
     if (small_clearing) begin
@@ -529,7 +538,7 @@ module estuary_ec #(
   assign state_rd_addr = request_state_read[1] ? request_bin[1] : request_bin[0];
   assign state_wr_en = small_clearing | request_state_write[0] | request_state_write[1];
   assign state_wr_addr = small_clearing ? small_clear_address : (request_state_write[1] ? request_bin[1] : request_bin[0]);
-  assign state_wr_data = small_clearing ? 64'd0 : {lane_spectrum, step_px, step_pe};
+  assign state_wr_data = small_clearing ? 64'd0 : {memory_spectrum, step_px, step_pe};
   assign state_move = request_state_write[1] ? request_state_upper[1] : request_state_upper[0];
 
   always_comb begin
@@ -565,6 +574,7 @@ module estuary_ec #(
       assert (at_most_one({4'd0, request_step}));
       assert (!(lane_odd_shared && (request_step[0] || request_error_write[0] || request_state_write[0])));
       assert (request_spectrum_select == (request_step | request_error_write | request_state_write));
+      assert (request_memory_select_n == ~request_spectrum_select[1]);
       if (step_request) begin
         assert (request_busy != 2'd0);
       end
