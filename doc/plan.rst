@@ -1581,10 +1581,11 @@ forming it one cycle earlier into a register of its own. None of them moves
 a cycle of the schedule or of a port, so the loop stays at 1,075 cycles and
 the reference model and its cases are unchanged. The reason of each change
 is the census of run R16's placement with the advance (tools/path_census.tcl).
-A placement of the changed RTL then put the initialization inputs of u_ring
-and u_state above the limit, and they take the change of u_echo's. Table 15f
-gives the slack of each reason with the flip-flops of each change, counted
-from the RTL and in the flat synthesis.
+Placements of the changed RTL then put the initialization inputs of u_ring
+and u_state and two more decodes in front of the engine's input above the
+limit, and they take changes of the same kind. Table 15f gives the slack of
+each reason with the flip-flops of each change, counted from the RTL and in
+the flat synthesis.
 
 Table 15f. Decoded and registered controls as built
 
@@ -1599,12 +1600,17 @@ row 1             operand B held as eight Booth digits of    −0.409   28, 30
 row 2             twiddle tables generated as Booth digits   −0.101   32, 10
 row 3             butterfly flags decoded for the next push  −0.196   18, 17
                   and registered, one copy a part
-row 4             one registered spectrum flag a lane,       0.049    4, 2
-                  registered again in the center band
+row 4             one registered spectrum flag a lane,       0.049    5, 3
+                  registered again in the center band,
+                  one copy for ec_step and one for the
+                  memories
 row 7             estimate write strobe of u_echo            −0.419   1, 1
                   registered in ec_seq
 row 10            head register and valid flag in each       −0.058   66, 66
                   queue, bypass selected by the flag
+engine input      source and direction of the input word     −0.258   6, 6
+                  registered in ec_seq, first word of a
+                  transform flagged in ec_fft
 row 12            rounding constant in the multiplier's      −0.055   0, 0
                   constant row
 u_echo clearing   address and write flag of the clearing     −0.737   7, 7
@@ -1653,7 +1659,12 @@ cycles of its step request, error write or state write (Table 8a), and the
 center band registers it again. Lane 1's copy selects the spectrum word for
 ec_step and for the upper halves of u_err and u_state, in place of the OR of
 lane 1's three requests. An assertion compares both copies with the three
-requests. Lane 0's flag selects nothing, so synthesis removes it.
+requests. Lane 0's flag selects nothing, so synthesis removes it. A
+placement of this RTL (commit e8658ac) still put the flag's path at
+−0.124 ns, mostly in the buffers of its 64 loads, so ec_step and the two
+memories now take the word through multiplexers of their own, each with its
+own copy of the flag. The memories' copy is stored inverted to keep
+synthesis from merging it.
 
 ec_seq decodes the estimate write strobe of u_echo in the cycle of the
 engine's push, from the push index, and registers it, as it already did the
@@ -1697,6 +1708,16 @@ arrival register then (204 to 211), so an entry 7 that is loaded in every
 cycle holds the right word. The twelve runs pass with that mutant in a copy
 of the RTL.
 
+The placements of this RTL showed two more decodes in front of
+u_fft.input_*. The sequencer's push index selects the source of the word
+and the direction of the transform (−0.258 ns on commit 6d6440a), and the
+engine's push count flags the first word of a transform for the input swap
+(−0.032 ns on commit e8658ac). ec_seq now decodes the source and the
+direction for the index of the next cycle and registers them, and ec_fft
+flags the first word from a register loaded with the count and reset to the
+flag of push 0. Assertions compare each register with the decode that it
+replaces.
+
 ec_frame decodes an accepted ALIGN or BULK_DELAY write in the cycle of its
 acceptance and registers both flags, and the bulk delay clamped to 256,
 beside the reference word. ec_seq takes the bulk delay write from these
@@ -1705,15 +1726,15 @@ adders of the ring's window, limits and head start at registers. Every
 register keeps its cycle, and assertions compare the flags with the decode
 of the reference word that they replace.
 
-Four groups of the census get no stage:
+Four groups of R16's census get no stage:
 
 * The last butterfly, the saturation and the inverse swap of the engine stay
   in front of its output registers. Row 3 gains 0.364 ns on this path in
   the synthesized netlist (Table 15g), against 0.699 ns by which the census
-  put it above the limit, and in the placement of this RTL it is still above
-  the limit at 0.013 ns (Table 15h). A register after the last butterfly
-  would cost one push of engine latency, which is two loop cycles, and is
-  not built.
+  put it above the limit, and the placements of this RTL still put it above
+  the limit, at −0.085 to 0.013 ns (Table 15h). A register after the last
+  butterfly would cost one push of engine latency, which is two loop
+  cycles, and is not built.
 * u_frame.head to head (−0.028 ns) is the 24-bit increment of the reference
   sample count. The count enters the ready margin and the ring's write slot
   in the next cycle, so a stage would move ref_ready at the port.
@@ -1755,69 +1776,65 @@ any register to u_frame.limit_armed         1.616     3.586
 ref_valid to u_frame.ref_ready              1.398     2.886
 ==========================================  ========  ========
 
-The changed RTL was placed in ec_full with the committed flow (make place on
-commit 6d6440a, the flow's checks of the placement pass, utilization
-44.7%), and the census was taken on it with the advance. It counts 516
-endpoints above the limit, against 801 in R16's placement, and the worst
-slack is −1.178 ns, on the path of Table 15 row 8, which this change does
-not build. Table 15h sets the groups of this change in both censuses side by
-side. The placement is a different run from R16's, and the paths of rows
-that this change leaves alone moved by up to 1.0 ns between the two, so a
-single group's figure is no firmer than that.
+The RTL of this change was placed in ec_full with the committed flow four
+times, at commits c7e7e09, 6d6440a, e8658ac and ab0f1d4 (make place, three
+threads), and the census was taken on each placement with the advance. The
+flow's checks of every placement pass, and the utilization is 44.4% to
+44.7%. Each of the first three placements gave the reason of a change
+described above. Table 15h sets the groups of this change in R16's census
+and in the four placements side by side.
 
-Table 15h. Census of the changed groups, R16 and this RTL's placement
+Table 15h. Census of the changed groups, endpoints and worst slack (ns)
 
-==========================================  ==============  ==============
-Group, start bus to end bus                 R16 with the    Commit
-                                            advance, ends,  6d6440a, ends,
-                                            slack (ns)      slack (ns)
-==========================================  ==============  ==============
-u_lane?.operand_b_* to partial_*            186, −0.409     50, −0.317
-u_lane?.operand_b_source to operand_b_*     8, −0.082       1, 0.401
-u_fft.coefficient?_* to sum_*, carry_*      139, −0.101     21, 0.015
-u_fft.push_count or flags to out_*          30, −0.196      30, 0.013
-u_fft.push_count or flags to other          55, −0.112      3, −0.002
+=================================  ============  ============  ============  ============  ============
+Group, start bus to end bus        R16           c7e7e09       6d6440a       e8658ac       ab0f1d4
+=================================  ============  ============  ============  ============  ============
+operand_b_* to partial_*           186, −0.409   36, −0.031    50, −0.317    19, −0.071    20, −0.139
+operand_b_source to operand_b_*    8, −0.082     5, −0.018     1, 0.401      16, 0.022     11, 0.012
+coefficient?_* to sum_*, carry_*   139, −0.101   48, −0.043    21, 0.015     84, −0.066    91, −0.087
+push count or flags to out_*       30, −0.196    30, −0.046    30, 0.013     30, −0.085    30, −0.040
+push count or flags to other       55, −0.112    24, −0.030    3, −0.002     17, −0.021    8, −0.036
 butterfly registers
-request flags to u_step.partial_x_0         64, 0.049       35, −0.021
-u_fft.out_bin to u_echo A_BM                35, −0.419      none
-u_seq.init_count to u_echo, u_ring,         6, −0.737       none
-u_state
-u_queue? to u_fft.input_*                   20, −0.058      13, −0.125
-u_fft.u_cmul?.p_* to bf2i1, bf2i2           13, −0.055      none
-u_frame.packet_* to window_armed,           13, −0.139      10, −0.039
+request flag to partial_x_0        64, 0.049     28, 0.061     35, −0.021    12, −0.124    5, −0.026
+request_spectrum to partial_x_0    none          none          none          none          71, −0.314
+u_fft.out_bin to u_echo            35, −0.419    none          none          none          none
+init_count to the memories         6, −0.737     6, −0.766     none          none          none
+any register to u_fft.input_*      20, −0.058    20, 0.080     26, −0.258    32, −0.032    none
+u_cmul?.p_* to bf2i1, bf2i2        13, −0.055    none          none          1, 0.413      none
+packet to window_armed,            13, −0.139    1, 0.502      10, −0.039    5, 0.159      5, 0.013
 limit_armed
-ref_valid to u_frame.ref_ready              1, −0.187       none
-==========================================  ==============  ==============
+packet_q to base, head,            13, 0.080     2, 0.412      1, 0.463      2, 0.201      31, −0.562
+head_visible
+ref_valid to ref_ready             1, −0.187     none          none          none          none
+all endpoints, worst               801, −0.737   486, −1.383   516, −1.178   552, −0.765   603, −1.959
+=================================  ============  ============  ============  ============  ============
 
-Rows 7 and 12, the clearing of the memories and the reference ready leave
-the census. Row 2 and the row 3 paths into the butterflies lose most of
-their endpoints. In the placement of this RTL these groups stay above the
-limit:
+Rows 7 and 12, the clearing of the memories, the engine's input and the
+reference ready leave the census. Rows 1 and 2 and the row 3 paths into the
+butterflies keep fewer endpoints (20 of 186, 91 of 139 and 8 of 55 in the
+last placement). The worst slack of every
+placement lies in the lane paths of rows 8 and 9, which this change does not
+build. The placements also show how far a group moves between runs of the
+same flow. packet_q to base, head and head_visible went from 0.201 to
+−0.562 ns between the last two placements, although ec_frame did not
+change between them, and the data path from the center band's spectrum
+registers to ec_step, untouched by row 4, entered the census at −0.314 ns in
+the last one. A single placement therefore does not show whether a group of
+a few tenths of a nanosecond is below the limit. In the last placement these
+groups of this change stay above it:
 
-* Row 1, 50 endpoints at −0.317 ns with 79% of the arrival in 13 cells. The
-  recoding has left the first stage, which is now the Booth row select and
-  three levels of 3:2 compression, while the second stage has slack to
-  spare (Table 15g). Splitting the tree one level earlier would balance
-  them, but the register would hold 9 rows instead of 6, about 250
-  flip-flops more in each lane, and it is not built.
-* Row 4, 35 endpoints at −0.021 ns with half of the arrival in wire. The
-  select is a register, and what remains is its route to the 32 bits of the
-  multiplexer and the square rows behind it.
-* Row 10, 13 endpoints at −0.125 ns from the head's flag through the
-  sequencer's word select and the engine's input swap. The same census
-  puts the sequencer's push index to u_fft.input_* at −0.258 ns (13
-  endpoints), a group that R16's census did not hold. Both would need the
-  sequencer's input select registered, which is not built.
-* The packet decoder, 10 endpoints at −0.039 ns, the 24-bit subtraction of
-  the bulk delay from the limit, now behind a register.
-* ref_valid to u_frame.head (24 endpoints, 0.107 ns), the select of the
-  reference sample count's increment, and u_frame.head to ref_ready (1,
-  0.039 ns), neither of which R16's census held.
-* The decode of row 3's flags from the push count (2 endpoints, −0.042 ns,
-  9 cells).
-
-Like the rest of these figures, these come from a single placement, and
-they need the census of the next run.
+* Row 1, 20 endpoints at −0.139 ns, the Booth row select and three levels
+  of 3:2 compression in the first stage of the lane product. The second
+  stage has slack to spare (Table 15g). Splitting the tree one level earlier
+  would balance them, but the register would hold 9 rows instead of 6,
+  about 250 flip-flops more in each lane, and it is not built.
+* Row 2, 91 endpoints at −0.087 ns, the first stage of the twiddle product.
+* Row 3, 30 endpoints at −0.040 ns, the path through the last butterfly.
+* Row 4, 5 endpoints at −0.026 ns, and the spectrum registers' path to
+  ec_step at −0.314 ns.
+* The packet decoder, 5 endpoints at 0.013 ns, the subtraction of the bulk
+  delay from the limit behind its register, and the adder of the ALIGN
+  number at −0.562 ns.
 
 Table 15i gives the verification of the changed RTL.
 
@@ -1831,24 +1848,24 @@ reference model and cases            pass, cases unchanged
 testbench, twelve runs               all pass, loop_cycles 1,075, latency 4,
 (sign-off bench group)               spread 0, 18 cycles a sample
 unit testbenches (tb/unit/run.sh)    20 of 20 pass
-coverage group                       100% of lines (1,307), 99.35% of
-                                     branches (608 of 612, the same four
+coverage group                       100% of lines (1,323), 99.35% of
+                                     branches (610 of 614, the same four
                                      branches as before), no exclusion
-mutants group                        28 of 30 caught, and 19 of 20 in
+mutants group                        29 of 30 caught, and 19 of 20 in
                                      control logic, with the survivor of
-                                     section 11 (queue entry 7) and two in
-                                     the clearing of u_ring and u_err
+                                     section 11 (queue entry 7) and one in
+                                     the clearing of u_ring
 gating assertion (make gating)       all twelve runs pass, without a check
                                      of the head registers
 four-state check (make xcheck)       pass
 engine fill proof (make fill-proof)  pass
 gate simulation group, synthesis     all twelve runs pass, each from three
 netlist                              random start states and from all ones
-flat synthesis (make synth)          57,906 logic cells, 8,178 flip-flops,
-                                     1,594,457 um2 with the macros, against
+flat synthesis (make synth)          57,794 logic cells, 8,185 flip-flops,
+                                     1,594,111 um2 with the macros, against
                                      57,781, 8,053 and 1,592,152 in Table 9a
 placement, ec_full (make place)      flow and plan checks pass, 44.7% of
-                                     the core less macros, census as in
+                                     the core less macros, census in
                                      Table 15h
 ===================================  ========================================
 
@@ -1858,18 +1875,18 @@ exhaustive size and both twiddle sizes with a rounding constant. A new unit
 testbench of ec_queue compares the head with a reference queue in random
 traffic that reaches every case of Table 15a, and it fails on a corrupted
 expectation and on a head register that is loaded from the entry in the case
-of RS-1. The flat synthesis adds 125 flip-flops and 125 logic cells.
+of RS-1. The flat synthesis adds 132 flip-flops and 13 logic cells.
 
-The mutants group was run twice. On commit 8ea075b it caught 30 of 30 and 19
-of 20 in control logic, the one survivor being queue entry 7. On the final
-RTL two mutants of the new clearing logic survive as well: u_ring's
-clearing flag without its reset, and bit 9 of the zero written to u_err in
-the clearing. Neither can reach a port. A ring word is read only once a
-sample has written it, and a read out of range gives zero, so what the
-clearing leaves in u_ring is never seen. The lower half of u_err holds E,
-which the engine writes in every period before the update pass reads it.
-No testbench of the block can therefore catch them, and they stand as
-listed misses. The
+The mutants group was run three times. On commit 8ea075b it caught 30 of
+30 and 19 of 20 in control logic, the one survivor being queue entry 7. On
+commit 6d6440a and on the final RTL (commit ab0f1d4) mutants of the new
+clearing logic survive as well: u_ring's clearing flag without its reset in
+both runs, and bit 9 of the zero written to u_err in the clearing in the
+first of them. Neither can reach a port. A ring word is read only once a sample has
+written it, and a read out of range gives zero, so what the clearing leaves
+in u_ring is never seen. The lower half of u_err holds E, which the engine
+writes in every period before the update pass reads it. No testbench of the
+block can therefore catch them, and they stand as listed misses. The
 gating assertion does not check the head registers' gates yet. The
 equivalence group and the half of the gate simulation group that runs on
 the final netlist need a layout of this RTL and were not run, and ec_cut
