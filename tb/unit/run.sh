@@ -81,6 +81,8 @@ sram_sources="$unit/ec_sram_tb.sv $rtl/ec_sram_2p_256x32.sv $rtl/ec_sram_1p_256x
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 gate_sources="$unit/ec_clock_gate_tb.sv $rtl/ec_clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v"
 reset_sources="$unit/ec_reset_sync_tb.sv $rtl/ec_reset_sync.sv"
+queue_sources="$unit/ec_queue_tb.sv $rtl/ec_queue.sv $rtl/ec_clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v"
+queue_faulty="$unit/ec_queue_tb.sv $root/tests/cases/checks/ec_queue_head_rs1.sv"
 
 # ------------------------------------------------------------------------------
 # Verilator
@@ -110,6 +112,17 @@ expect_pass "ec_clock_gate_tb verilator" "$v/gate.log" "$v/gate/ec_clock_gate_tb
 verilate ec_reset_sync_tb "$v/reset" $reset_sources
 expect_pass "ec_reset_sync_tb verilator" "$v/reset.log" "$v/reset/ec_reset_sync_tb"
 
+verilate ec_queue_tb "$v/queue" $queue_sources
+expect_pass "ec_queue_tb verilator" "$v/queue.log" "$v/queue/ec_queue_tb"
+
+# Head register loaded by the faulty rules of design review RS-1 and RS-2
+verilate ec_queue_tb "$v/queue_rs1" $queue_faulty
+expect_failure "ec_queue_tb verilator, stale head after a pop of the only word fails" "$v/queue_rs1.log" \
+    "head word .* (cycle before: pop of the only word held with an arrival)" "$v/queue_rs1/ec_queue_tb"
+verilate ec_queue_tb "$v/queue_bypass" +define+NO_BYPASS $queue_faulty
+expect_failure "ec_queue_tb verilator, queue without bypass fails" "$v/queue_bypass.log" \
+    "bin 63 taken in cycle 410, expected 409" "$v/queue_bypass/ec_queue_tb"
+
 # ------------------------------------------------------------------------------
 # Icarus, shorter runs
 # ------------------------------------------------------------------------------
@@ -135,6 +148,9 @@ expect_pass "ec_clock_gate_tb icarus" "$i/gate.log" vvp -n "$i/gate.vvp"
 
 iverilog -g2012 -o "$i/reset.vvp" $reset_sources > "$i/reset.build.log" 2>&1
 expect_pass "ec_reset_sync_tb icarus" "$i/reset.log" vvp -n "$i/reset.vvp"
+
+iverilog -g2012 -o "$i/queue.vvp" $queue_sources > "$i/queue.build.log" 2>&1
+expect_pass "ec_queue_tb icarus" "$i/queue.log" vvp -n "$i/queue.vvp"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

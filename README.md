@@ -172,7 +172,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make model-compare` | worst port slack of each routed block against its Liberty model with the integration constraints (a report) |
 | `make checks` | the project's own checks: scan shift simulation of both outlines, four-state reset simulation, clock gating in the testbench runs, the proof that the engine's first pushes reach no port, utilization by outline, pin proof, clock report, targets the sign-off command does not measure (doc/checks.rst) |
 | `make checks-bad` | each of those checks on its bad input, where it must fail, the pin proof on the abstracts included |
-| `tb/unit/run.sh` | unit benches of the engine, multiplier, step unit and wrappers |
+| `tb/unit/run.sh` | unit benches of the engine, multiplier, step unit, queue and wrappers |
 | `make gating` | the twelve testbench runs with the bound assertion on the lane operand loads, the queue entry loads and the step clock (in `make ci`) |
 | `make fill-proof` | runs tests/formal/ec_fill_hidden.sh, which proves that the sequencer takes no engine result before push 73 after reset |
 | `tests/formal/ec_step_equiv.sh` | proves the step unit equal to its version before the shift clamp was split into cases |
