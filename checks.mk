@@ -97,6 +97,7 @@ gating-bad:
 	$(call bad_gating,gating_operand_b_always,lane 0 operand B loaded in idle cycle)
 	$(call bad_gating,gating_step_lane0_active,ec_step clocked in idle cycle)
 	$(call bad_gating,gating_queue_entry7_always,lane 0 queue entry 7 loaded in idle cycle)
+	$(call bad_gating,gating_estimate_write_late,u_echo estimate word .* written in cycle)
 
 # ------------------------------------------------------------------------------
 # Monitor word delivered twice, a check of the testbench itself

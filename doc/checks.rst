@@ -29,8 +29,10 @@ scan-sim        netlist of each outline's         a chain does not give its patt
 xcheck          RTL of design.json                a control output is unknown, or data are
                                                   unknown while their valid is high
 gating          RTL of design.json, the           an operand register of a lane, a queue
-                testbench runs of design.json     entry or ec_step is clocked in another
-                                                  cycle than its own, or the bench run fails
+                testbench runs of design.json,    entry or ec_step is clocked in another
+                the model's estimate write        cycle than its own, an estimate word
+                cycles                            reaches u_echo in another cycle or word,
+                                                  or the bench run fails
 fill-proof      ec_seq of rtl/                    the sequencer can take an engine result in
                                                   the cycle after one of the first 73 pushes
                                                   after reset
@@ -116,6 +118,18 @@ any other cycle and a missing load. It also counts the loads from cycle 89 of
 each period to cycle 88 of the next (none before period 0) against the
 table's counts.
 
+The checker also watches the pins of u_echo.u_macro. From the end of the
+initialization pass on, a write to words 0 to 31, the estimate half, must
+fall in one of the engine's 32 odd cycles of the period from Y_FIRST_CYCLE to
+Y_DONE_CYCLE of the reference model (419 to 481), and each of those cycles
+must write y_{p+1}[m] with bitrev6 of the output position equal to 32 + m,
+into the half of its parity (block specification, Tables 5 and 6). The queue
+arrivals are derived from the same model constant, because lane 1's last word
+is pushed as bin 63 in its arrival cycle and y_{p+1}[0] is written 12 cycles
+later, so both follow a change of the lanes' latency. The script reads the
+two constants from model/ec_model.py and passes them to every run, and the
+checker fails without them.
+
 The script builds tb/ec_tb.sv with the checker and the RTL in Verilator and
 runs every run of design.json. A run passes when its last verdict is BENCH
 PASS and the checker prints GATING PASS with no GATING FAIL. The binding is
@@ -128,7 +142,10 @@ flag ignores its active flag, so ec_step stays clocked until lane 0's next
 filter pass (tests/cases/checks/gating_step_lane0_active.patch), and the
 clock gate of entry 7 of lane 0's queue is enabled in every cycle
 (tests/cases/checks/gating_queue_entry7_always.patch), the surviving mutant
-of the sign-off run on commit 0851293. The testbench alone passes all three.
+of the sign-off run on commit 0851293. A fourth copy writes every estimate
+word one cycle late, in the even cycles, with its own index and data
+(tests/cases/checks/gating_estimate_write_late.patch). The testbench alone
+passes all four.
 
 The target monitor-repeat-bad checks a check of the testbench itself. An
 accepted monitor word that equals the word accepted before it fails the run
@@ -301,7 +318,8 @@ Target          Result  Figures                                                 
 ==============  ======  ============================================================  =========
 scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exact    2 × 110 s
 xcheck          PASS    132 samples, 113 monitor words, ref_ready high in 590 cycles  6 s
-gating          PASS    12 runs, 354 periods counted, commit 634c679                  16 s
+gating          PASS    12 runs, 354 periods counted, 11,251 estimate writes, RTL     23 s
+                        of commit 147f9a3
 fill-proof      PASS    proved by abc pdr with four helper properties, commit         7 s
                         634c679 (the bare property took 736 s)
 utilization     PASS    ec_full 44.2%, ec_cut 52.8%                                   3 s
@@ -341,6 +359,8 @@ gating-bad          lane 0's update-busy ignores active    ec_step clocked in id
                                                            every run, each with BENCH PASS
 gating-bad          entry 7 of lane 0's queue enabled      lane 0 queue entry 7 loaded in idle cycle 2 before
                     in every cycle                         period 0, in every run, each with BENCH PASS
+gating-bad          estimate words written one cycle       u_echo estimate word 0 written in cycle 420 of
+                    late                                   period 0, in every run, each with BENCH PASS
 monitor-repeat-bad  mon_valid loaded only while a word     monitor word 2 repeats word 1 (60000000), in
                     waits                                  every run, stalls and mon_reset included
 fill-proof-bad      engine latency counted as 57           the main assertion fails after 2 s of abc pdr

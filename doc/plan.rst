@@ -1226,11 +1226,13 @@ period 7, while the transform reads the ring. Both compare exactly, so the
 timing of the underrun flag and of an ALIGN during a transform (interface
 specification, Table 12) is checked against the model.
 
-Two properties lie where the testbench cannot see them. The operand loads,
+Three properties lie where the testbench cannot see them. The operand loads,
 queue entry loads and step clock of section 2.6 are checked by an assertion
 bound into estuary_ec (tb/ec_gating.sv, ``make gating``). In every cycle of
 all twelve runs it compares each gate's enable with Table 3a, and it counts
-the loads of every period. That the
+the loads of every period. The same assertion holds every estimate write to
+u_echo to its cycle, word and half of Tables 5 and 6, because the testbench
+passes all twelve runs with every estimate word written one cycle late. That the
 engine's valid before push 73 reaches no port (section 2.1) is proved for
 every input sequence of ec_seq with the engine's valid held high
 (tests/formal/ec_fill_hidden.sh), and the engine's unit bench checks that

@@ -4,14 +4,17 @@
 // ============================================================================
 
 module ec_gating (
-  input logic       clk,
-  input logic       rst_n,
-  input logic       rx_valid,
-  input logic [1:0] operand_a_load,
-  input logic [1:0] operand_b_load,
-  input logic       step_enable,
-  input logic [7:0] entry_load_0,
-  input logic [7:0] entry_load_1
+  input logic        clk,
+  input logic        rst_n,
+  input logic        rx_valid,
+  input logic [1:0]  operand_a_load,
+  input logic [1:0]  operand_b_load,
+  input logic        step_enable,
+  input logic [7:0]  entry_load_0,
+  input logic [7:0]  entry_load_1,
+  input logic        echo_write,
+  input logic [5:0]  echo_address,
+  input logic [63:0] echo_mask
 );
 
   // ==========================================================================
@@ -27,7 +30,6 @@ module ec_gating (
   // pass 12.
   localparam int FilterLoadFirst   = 134;
   localparam int UpdateLoadFirst   = 393;
-  localparam int QueueArrivalFirst = 148;
   localparam int FilterLag         = 11;
   localparam int UpdateLag         = 12;
   localparam int PassCycles        = 256;
@@ -43,7 +45,31 @@ module ec_gating (
   localparam int StepCycles        = 276;
   localparam int EntryLoads        = 4;
 
+  localparam int EstimateWords     = 32;
+  localparam int LastPushToFirstY  = 12;
+  localparam logic [63:0] EvenHalf = {32'd0, {32{1'b1}}};
+
   localparam int ReportLimit       = 5;
+
+  // ==========================================================================
+  // Estimate writes, from the reference model
+  // ==========================================================================
+  // Lane 1's last word is pushed as bin 63 in its arrival cycle, and y[0]
+  // leaves at output position 1 and is written 12 cycles after that push.
+  // The queue arrivals are therefore taken from the model's first estimate
+  // write, so that both follow a change of the lanes' latency together.
+
+  int  estimate_first;
+  int  estimate_last;
+  int  queue_arrival_first;
+  bit  schedule_given;
+
+  initial begin
+    schedule_given = $value$plusargs("y_first_cycle=%d", estimate_first) &&
+                     $value$plusargs("y_done_cycle=%d", estimate_last) &&
+                     estimate_last - estimate_first == 2 * (EstimateWords - 1);
+    queue_arrival_first = estimate_first - LastPushToFirstY - FilterLag - SlotCycles * (EstimateWords - 1);
+  end
 
   // ==========================================================================
   // Cycles of one period in which each gate is enabled
@@ -71,13 +97,29 @@ module ec_gating (
   function automatic bit entry_due(input int lane, input int entry, input int offset);
     int first;
 
-    first = QueueArrivalFirst + lane * FilterLag;
+    first = queue_arrival_first + lane * FilterLag;
     return in_span(offset, first, PassCycles) && (offset - first) % SlotCycles == 0 &&
            ((offset - first) / SlotCycles) % QueueDepth == entry;
   endfunction
 
   function automatic bit step_due(input int offset);
     return offset >= StepFirst && offset <= StepLast;
+  endfunction
+
+  // y_{p+1}[m] leaves at output position i = bitrev6(32 + m), in the odd
+  // cycles of period p, into the half of u_echo that the parity of p + 1 selects
+  function automatic bit estimate_due(input int offset);
+    return offset >= estimate_first && offset <= estimate_last && (offset - estimate_first) % 2 == 0;
+  endfunction
+
+  function automatic logic [5:0] estimate_address(input int offset);
+    logic [5:0] position;
+    logic [5:0] time_index;
+
+    position = 6'(offset - estimate_first + 1);
+    for (int k = 0; k < 6; k++)
+      time_index[k] = position[5 - k];
+    return time_index - 6'd32;
   endfunction
 
   // ==========================================================================
@@ -98,6 +140,7 @@ module ec_gating (
   int b_loads [2];
   int entry_loads [2][QueueDepth];
   int step_cycles;
+  int estimate_writes;
 
   int windows;
   int failures;
@@ -156,8 +199,9 @@ module ec_gating (
   endfunction
 
   initial begin
-    windows  = 0;
-    failures = 0;
+    windows         = 0;
+    failures        = 0;
+    estimate_writes = 0;
   end
 
   always @(posedge clk) begin
@@ -237,17 +281,37 @@ module ec_gating (
           report($sformatf("ec_step clocked in idle cycle %s", place(offset)));
         if (!step_enable && due)
           report($sformatf("ec_step not clocked in cycle %s", place(offset)));
+
+        // Estimate writes to u_echo, outside the initialization pass
+        if (cycle >= NumberingStart) begin
+          due = estimate_due(offset);
+          if (echo_write && int'(echo_address) < EstimateWords) begin
+            if (!due)
+              report($sformatf("u_echo estimate word %0d written in cycle %s", echo_address, place(offset)));
+            else if (echo_address != estimate_address(offset) ||
+                     echo_mask != (period_begun % 2 == 1 ? ~EvenHalf : EvenHalf))
+              report($sformatf("u_echo estimate write in cycle %s to word %0d mask %h, expected word %0d of y_%0d",
+                               place(offset), echo_address, echo_mask, estimate_address(offset), period_begun));
+            estimate_writes++;
+          end
+          else if (due)
+            report($sformatf("u_echo estimate word %0d not written in cycle %s", estimate_address(offset), place(offset)));
+        end
       end
     end
   end
 
   final begin
-    if (windows == 0)
+    if (!schedule_given)
+      $display("GATING FAIL no estimate write cycles given (+y_first_cycle, +y_done_cycle 62 cycles later)");
+    else if (windows == 0)
       $display("GATING FAIL no period was counted");
+    else if (estimate_writes == 0)
+      $display("GATING FAIL no estimate write to u_echo was seen");
     else if (failures > 0)
       $display("GATING FAIL %0d errors in %0d periods", failures, windows);
     else
-      $display("GATING PASS %0d periods counted", windows);
+      $display("GATING PASS %0d periods counted, %0d estimate writes", windows, estimate_writes);
   end
 
 endmodule
@@ -266,5 +330,8 @@ bind estuary_ec ec_gating u_gating (
   .entry_load_1   ({u_queue1.g_entry[7].u_gate_entry.enable, u_queue1.g_entry[6].u_gate_entry.enable,
                     u_queue1.g_entry[5].u_gate_entry.enable, u_queue1.g_entry[4].u_gate_entry.enable,
                     u_queue1.g_entry[3].u_gate_entry.enable, u_queue1.g_entry[2].u_gate_entry.enable,
-                    u_queue1.g_entry[1].u_gate_entry.enable, u_queue1.g_entry[0].u_gate_entry.enable})
+                    u_queue1.g_entry[1].u_gate_entry.enable, u_queue1.g_entry[0].u_gate_entry.enable}),
+  .echo_write     (u_echo.u_macro.A_MEN & u_echo.u_macro.A_WEN),
+  .echo_address   (u_echo.u_macro.A_ADDR),
+  .echo_mask      (u_echo.u_macro.A_BM)
 );

@@ -44,6 +44,13 @@ runs = [entry.split('=', 1)[1] for entry in design['bench']['plusargs']]
 print(','.join(os.path.abspath(name) for name in design['files']), ','.join(runs))
 ") || fail "design.json: $files"
 [ -n "$tests" ] || fail "design.json names no testbench run"
+read -r estimate_first estimate_last < <(cd "$root" && python3 -c "
+import sys
+sys.path.insert(0, 'model')
+import ec_model
+print(ec_model.Y_FIRST_CYCLE, ec_model.Y_DONE_CYCLE)
+")
+[ -n "${estimate_last:-}" ] || fail "model/ec_model.py gives no estimate write cycles"
 mkdir -p "$work"
 
 # ------------------------------------------------------------------------------
@@ -64,7 +71,8 @@ failed=0
 cd "$root" || fail "no folder $root"
 for test in ${tests//,/ }; do
     log=$work/$test.log
-    timeout "$limit" "$work/obj/bench" +test="$test" > "$log" 2>&1
+    timeout "$limit" "$work/obj/bench" +test="$test" +y_first_cycle="$estimate_first" \
+        +y_done_cycle="$estimate_last" > "$log" 2>&1
     status=$?
     bench=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
     gating=$(grep -E '^GATING (PASS|FAIL)' "$log" | tail -1)
