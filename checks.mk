@@ -22,12 +22,12 @@ CUT_DB   ?= $(call newest_database,ec_cut)
 # A database with a clock tree
 CLOCK_DB ?= $(or $(firstword $(shell ls -t $(BUILD)/ec_full/final.odb $(BUILD)/ec_full/8_cts.odb 2>/dev/null)),$(BUILD)/ec_full/8_cts.odb)
 
-.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad monitor-repeat-bad fill-proof \
+.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad monitor-repeat-bad ring-timing-bad fill-proof \
         fill-proof-bad utilization utilization-bad pins pins-bad lef-pins-bad abstract-bad clock-report \
         clock-report-bad targets targets-bad
 
 checks: scan-sim xcheck gating fill-proof utilization pins clock-report targets
-checks-bad: scan-sim-bad xcheck-bad gating-bad monitor-repeat-bad fill-proof-bad utilization-bad pins-bad lef-pins-bad abstract-bad \
+checks-bad: scan-sim-bad xcheck-bad gating-bad monitor-repeat-bad ring-timing-bad fill-proof-bad utilization-bad pins-bad lef-pins-bad abstract-bad \
             clock-report-bad targets-bad
 
 # ------------------------------------------------------------------------------
@@ -82,22 +82,33 @@ xcheck-bad:
 gating:
 	$(CHECK_TOOLS)/gating.sh . $(CHECKS)/gating
 
-# Copies of the RTL with each surviving power-only mutant written in
-define bad_gating
-	rm -rf $(CHECKS)/gating_bad/$(1)
-	mkdir -p $(CHECKS)/gating_bad/$(1)/source
-	cp design.json $(CHECKS)/gating_bad/$(1)/source/
-	cp -r rtl $(CHECKS)/gating_bad/$(1)/source/
-	patch -d $(CHECKS)/gating_bad/$(1)/source -p1 --forward --quiet < $(CHECK_CASES)/$(1).patch
-	$(EXPECT_FAIL) gating-bad "$(2)" $(CHECKS)/gating_bad/$(1)/check.log \
-	    $(CHECK_TOOLS)/gating.sh $(CHECKS)/gating_bad/$(1)/source $(CHECKS)/gating_bad/$(1)/work
+# A copy of the RTL with one patch of tests/cases/checks, run as make gating:
+# target, patch, expected message
+define bad_copy
+	rm -rf $(CHECKS)/$(1)/$(2)
+	mkdir -p $(CHECKS)/$(1)/$(2)/source
+	cp design.json $(CHECKS)/$(1)/$(2)/source/
+	cp -r rtl $(CHECKS)/$(1)/$(2)/source/
+	patch -d $(CHECKS)/$(1)/$(2)/source -p1 --forward --quiet < $(CHECK_CASES)/$(2).patch
+	$(EXPECT_FAIL) $(1) "$(3)" $(CHECKS)/$(1)/$(2)/check.log \
+	    $(CHECK_TOOLS)/gating.sh $(CHECKS)/$(1)/$(2)/source $(CHECKS)/$(1)/$(2)/work
 endef
 
+# Each surviving power-only mutant written in, and a late estimate write
 gating-bad:
-	$(call bad_gating,gating_operand_b_always,lane 0 operand B loaded in idle cycle)
-	$(call bad_gating,gating_step_lane0_active,ec_step clocked in idle cycle)
-	$(call bad_gating,gating_queue_entry7_always,lane 0 queue entry 7 loaded in idle cycle)
-	$(call bad_gating,gating_estimate_write_late,u_echo estimate word .* written in cycle)
+	$(call bad_copy,gating-bad,gating_operand_b_always,lane 0 operand B loaded in idle cycle)
+	$(call bad_copy,gating-bad,gating_step_lane0_active,ec_step clocked in idle cycle)
+	$(call bad_copy,gating-bad,gating_queue_entry7_always,lane 0 queue entry 7 loaded in idle cycle)
+	$(call bad_copy,gating-bad,gating_estimate_write_late,u_echo estimate word .* written in cycle)
+
+# ------------------------------------------------------------------------------
+# Underrun flag and ALIGN against the ring reads, checks of the testbench
+# ------------------------------------------------------------------------------
+
+ring-timing-bad:
+	$(call bad_copy,ring-timing-bad,ring_underrun_late,reset: BENCH FAIL monitor word)
+	$(call bad_copy,ring-timing-bad,ring_align_early,packets: BENCH FAIL out word)
+	$(call bad_copy,ring-timing-bad,ring_align_late,packets: BENCH FAIL out word)
 
 # ------------------------------------------------------------------------------
 # Monitor word delivered twice, a check of the testbench itself

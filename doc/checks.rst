@@ -160,6 +160,18 @@ of frame words. The check names the fault directly and covers the case that
 the loose compare cannot see, a read response sent twice where the model
 holds an equal response later.
 
+The target ring-timing-bad shows that two cycles of the interface
+specification are reached by the testbench, the underrun flag after a ring
+read and an ALIGN against the reads in flight (sections 3.3 and 3.4). Its
+bad inputs are copies of ec_frame whose underrun flag is set one cycle late
+(tests/cases/checks/ring_underrun_late.patch), whose ALIGN empties the ring
+for the read in the cycle after it instead of two cycles after it
+(ring_align_early.patch), and whose read two cycles after an ALIGN still
+finds the ring as it was (ring_align_late.patch). The first must fail the
+reset run, whose STATUS reads fall in the cycle before and in the cycle of
+the first ring read after each reset, and the other two the packets run,
+which takes an ALIGN in cycle 32 of period 7. Each fails only that run.
+
 The target fill-proof covers the other survivor, a bit of the engine's fill
 counter, which raises the engine's valid from push 57 after reset instead of
 73 (block specification, section 2.1). tests/formal/ec_fill_hidden.sh proves
@@ -363,6 +375,12 @@ gating-bad          estimate words written one cycle       u_echo estimate word 
                     late                                   period 0, in every run, each with BENCH PASS
 monitor-repeat-bad  mon_valid loaded only while a word     monitor word 2 repeats word 1 (60000000), in
                     waits                                  every run, stalls and mon_reset included
+ring-timing-bad     underrun flag one cycle late           reset run only, monitor word 544 expected
+                                                           c0080002, got c0080000
+ring-timing-bad     ALIGN empties the ring for the read    packets run only, out word 269 expected
+                    one cycle early                        fe39 0135, got fc67 013c
+ring-timing-bad     ALIGN reaches the reads one cycle      packets run only, out word 269 expected
+                    late                                   fe39 0135, got fd5d ff04
 fill-proof-bad      engine latency counted as 57           the main assertion fails after 2 s of abc pdr
 utilization-bad     ec_full target of 30%                  ec_full utilization 44.2% not within 5 points
 utilization-bad     missing database                       missing file

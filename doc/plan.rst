@@ -1224,7 +1224,10 @@ The reset run reads STATUS in the cycle before and in the cycle of the first
 ring read after each reset, and the packets run takes an ALIGN in cycle 32 of
 period 7, while the transform reads the ring. Both compare exactly, so the
 timing of the underrun flag and of an ALIGN during a transform (interface
-specification, Table 12) is checked against the model.
+specification, Table 12) is checked against the model. A copy of ec_frame
+whose underrun flag comes a cycle late fails the reset run, and copies whose
+ALIGN reaches the reads a cycle early or late fail the packets run
+(``make ring-timing-bad``).
 
 Three properties lie where the testbench cannot see them. The operand loads,
 queue entry loads and step clock of section 2.6 are checked by an assertion
