@@ -78,7 +78,7 @@ module ec_queue_tb;
   int          held_count   [Queues];
   bit          arrival      [Queues];
   logic [31:0] arrival_word [Queues];
-  int          arrival_index[Queues];
+  int          arrival_index [Queues];
   int          pushed       [Queues];
   int          total_pushed [Queues];
   int          last_case    [Queues];
@@ -116,7 +116,7 @@ module ec_queue_tb;
     last_pop[q]     = 1'b0;
   endfunction
 
-  // Distinct for every word of a run, in both queues
+  // Distinct for every word that a queue takes in a run
   function automatic logic [31:0] word_of(input int q, input int number);
     logic [31:0] value;
     value = 32'(number) * 32'h9E37_79B1;
@@ -127,7 +127,7 @@ module ec_queue_tb;
   // Coverage
   // ==========================================================================
   int case_count [Cases];
-  int stale_rs1;
+  int stale_only_pops;
   int full_count;
   int back_to_back;
   int resets_held;
@@ -179,7 +179,7 @@ module ec_queue_tb;
       if (reset) begin
         if (head_valid[q] !== 1'b0)
           report($sformatf("queue %0d: head_valid %b in reset, expected 0", q, head_valid[q]));
-        if (held_count[q] > 0 && cycle >= 0)
+        if (held_count[q] > 0)
           resets_held++;
         clear_reference(q);
         continue;
@@ -193,7 +193,7 @@ module ec_queue_tb;
         report($sformatf("queue %0d: head word %h, expected %h (cycle before: %s)",
                          q, head_word[q], expect_word(q), case_name(last_case[q])));
 
-      // Case of Table 15a
+      // Head register case
       was_empty = held_count[q] == 0;
       take = taken[q];
       if (was_empty)
@@ -206,7 +206,7 @@ module ec_queue_tb;
         kind = arrival[q] ? PopOnlyArrival : PopOnly;
       case_count[kind]++;
       if (kind == PopOnlyArrival && arrival_index[q] >= Depth)
-        stale_rs1++;
+        stale_only_pops++;
       if (arrival[q] && last_arrival[q] && take && last_pop[q])
         back_to_back++;
       last_case[q]    = kind;
@@ -446,7 +446,7 @@ module ec_queue_tb;
     errors = 0;
     cycle = -1;
     follow_dut = 1'b0;
-    stale_rs1 = 0;
+    stale_only_pops = 0;
     full_count = 0;
     back_to_back = 0;
     resets_held = 0;
@@ -472,11 +472,11 @@ module ec_queue_tb;
       $display("%s: %0d", case_name(kind), case_count[kind]);
       covered &= case_count[kind] > 0;
     end
-    $display("the same, its entry holding an earlier word: %0d", stale_rs1);
+    $display("the same, its entry holding an earlier word: %0d", stale_only_pops);
     $display("cycles with the queue full: %0d", full_count);
     $display("back-to-back arrivals with pops: %0d", back_to_back);
     $display("resets with words held: %0d", resets_held);
-    covered &= stale_rs1 > 0 && full_count > 0 && back_to_back > 0 && resets_held > 0;
+    covered &= stale_only_pops > 0 && full_count > 0 && back_to_back > 0 && resets_held > 0;
 
     if (errors == 0 && covered) begin
       $display("PASS ec_queue_tb: %0d cycles", cycle);
