@@ -130,6 +130,16 @@ later, so both follow a change of the lanes' latency. The script reads the
 two constants from model/ec_model.py and passes them to every run, and the
 checker fails without them.
 
+Where Table 3a has a row for the head registers of the queues (the line
+starts with "queue head"), the script builds the checker with HEAD_REGISTERS,
+and the enables of u_gate_head of u_queue0 and u_queue1 are compared in
+every cycle and counted per period as well. The checker follows the engine
+through one period, taking bin k from lane k mod 2 in natural order, one a
+cycle from cycle 196 while the bin is ready. A head register must load when a
+word arrives at an empty queue and is not taken at once, and when a pop
+leaves a word behind, held or arriving. Each run's verdict says whether the
+head registers were checked.
+
 The script builds tb/ec_tb.sv with the checker and the RTL in Verilator and
 runs every run of design.json. A run passes when its last verdict is BENCH
 PASS and the checker prints GATING PASS with no GATING FAIL. The binding is

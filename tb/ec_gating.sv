@@ -12,6 +12,7 @@ module ec_gating (
   input logic        step_enable,
   input logic [7:0]  entry_load_0,
   input logic [7:0]  entry_load_1,
+  input logic [1:0]  head_load,
   input logic        echo_write,
   input logic [5:0]  echo_address,
   input logic [63:0] echo_mask
@@ -45,6 +46,17 @@ module ec_gating (
   localparam int StepCycles        = 276;
   localparam int EntryLoads        = 4;
 
+  localparam int FirstYPush        = 196;
+  localparam int Bins              = 64;
+
+  // The queues' head registers are checked where the schedule gives their
+  // loads, and their gate enables are tied low otherwise
+`ifdef HEAD_REGISTERS
+  localparam bit HeadChecked       = 1'b1;
+`else
+  localparam bit HeadChecked       = 1'b0;
+`endif
+
   localparam int EstimateWords     = 32;
   localparam int LastPushToFirstY  = 12;
   localparam logic [63:0] EvenHalf = {32'd0, {32{1'b1}}};
@@ -69,6 +81,7 @@ module ec_gating (
                      $value$plusargs("y_done_cycle=%d", estimate_last) &&
                      estimate_last - estimate_first == 2 * (EstimateWords - 1);
     queue_arrival_first = estimate_first - LastPushToFirstY - FilterLag - SlotCycles * (EstimateWords - 1);
+    plan_head_loads();
   end
 
   // ==========================================================================
@@ -94,12 +107,57 @@ module ec_gating (
            in_span(offset, UpdateLoadFirst + lane * UpdateLag, PassCycles);
   endfunction
 
+  function automatic bit arrives(input int lane, input int offset);
+    int first;
+
+    first = queue_arrival_first + lane * FilterLag;
+    return in_span(offset, first, PassCycles) && (offset - first) % SlotCycles == 0;
+  endfunction
+
   function automatic bit entry_due(input int lane, input int entry, input int offset);
     int first;
 
     first = queue_arrival_first + lane * FilterLag;
-    return in_span(offset, first, PassCycles) && (offset - first) % SlotCycles == 0 &&
-           ((offset - first) / SlotCycles) % QueueDepth == entry;
+    return arrives(lane, offset) && ((offset - first) / SlotCycles) % QueueDepth == entry;
+  endfunction
+
+  // The engine takes bin k from lane k mod 2 in natural order, one a cycle
+  // from cycle 196 while the bin is ready. A head register loads when its
+  // queue is empty and a word arrives that the engine does not take, and on
+  // a pop that leaves a word behind, held or arriving.
+  bit head_due_table [2][PeriodCycles];
+  int head_loads_per_period [2];
+
+  function automatic void plan_head_loads();
+    int held [2];
+    int next_bin;
+    int lane;
+    bit arrival;
+    bit empty;
+    bit take;
+
+    next_bin = 0;
+    for (int q = 0; q < 2; q++) begin
+      held[q] = 0;
+      head_loads_per_period[q] = 0;
+    end
+    for (int offset = 0; offset < PeriodCycles; offset++) begin
+      lane = next_bin % 2;
+      for (int q = 0; q < 2; q++) begin
+        arrival = arrives(q, offset);
+        empty = held[q] == 0;
+        take = q == lane && offset >= FirstYPush && next_bin < Bins && (!empty || arrival);
+        head_due_table[q][offset] = HeadChecked && (empty ? arrival && !take : take && (held[q] > 1 || arrival));
+        head_loads_per_period[q] += int'(head_due_table[q][offset]);
+        held[q] += int'(arrival && !(take && empty)) - int'(take && !empty);
+        if (take)
+          next_bin++;
+      end
+    end
+  endfunction
+
+  function automatic bit head_due(input int lane, input int offset);
+    return offset >= 0 && offset < PeriodCycles && head_due_table[lane][offset];
   endfunction
 
   function automatic bit step_due(input int offset);
@@ -139,6 +197,7 @@ module ec_gating (
   int a_loads [2];
   int b_loads [2];
   int entry_loads [2][QueueDepth];
+  int head_loads [2];
   int step_cycles;
   int estimate_writes;
 
@@ -187,8 +246,12 @@ module ec_gating (
                            lane, entry, entry_loads[lane][entry], window_first, entry_expected));
         entry_loads[lane][entry] = 0;
       end
+      if (head_loads[lane] != (after_passes ? head_loads_per_period[lane] : 0))
+        report($sformatf("lane %0d head register loaded %0d times from cycle %0d, expected %0d",
+                         lane, head_loads[lane], window_first, after_passes ? head_loads_per_period[lane] : 0));
       a_loads[lane] = 0;
       b_loads[lane] = 0;
+      head_loads[lane] = 0;
     end
     if (step_cycles != step_expected)
       report($sformatf("ec_step clocked in %0d cycles from cycle %0d, expected %0d",
@@ -221,6 +284,7 @@ module ec_gating (
       for (int lane = 0; lane < 2; lane++) begin
         a_loads[lane] = 0;
         b_loads[lane] = 0;
+        head_loads[lane] = 0;
         for (int entry = 0; entry < QueueDepth; entry++)
           entry_loads[lane][entry] = 0;
       end
@@ -255,6 +319,7 @@ module ec_gating (
           b_loads[lane] += int'(operand_b_load[lane]);
           for (int entry = 0; entry < QueueDepth; entry++)
             entry_loads[lane][entry] += int'(lane == 0 ? entry_load_0[entry] : entry_load_1[entry]);
+          head_loads[lane] += int'(head_load[lane]);
         end
         step_cycles += int'(step_enable);
 
@@ -274,6 +339,7 @@ module ec_gating (
             compare($sformatf("lane %0d queue entry %0d", lane, entry),
                     lane == 0 ? entry_load_0[entry] : entry_load_1[entry], due, offset);
           end
+          compare($sformatf("lane %0d head register", lane), head_load[lane], head_due(lane, offset), offset);
         end
 
         due = step_due(offset) || step_due(earlier);
@@ -302,6 +368,12 @@ module ec_gating (
   end
 
   final begin
+    string head_note;
+
+    if (HeadChecked)
+      head_note = "checked";
+    else
+      head_note = "not in Table 3a";
     if (!schedule_given)
       $display("GATING FAIL no estimate write cycles given (+y_first_cycle, +y_done_cycle 62 cycles later)");
     else if (windows == 0)
@@ -311,7 +383,8 @@ module ec_gating (
     else if (failures > 0)
       $display("GATING FAIL %0d errors in %0d periods", failures, windows);
     else
-      $display("GATING PASS %0d periods counted, %0d estimate writes", windows, estimate_writes);
+      $display("GATING PASS %0d periods counted, %0d estimate writes, head registers %s", windows, estimate_writes,
+               head_note);
   end
 
 endmodule
@@ -331,6 +404,11 @@ bind estuary_ec ec_gating u_gating (
                     u_queue1.g_entry[5].u_gate_entry.enable, u_queue1.g_entry[4].u_gate_entry.enable,
                     u_queue1.g_entry[3].u_gate_entry.enable, u_queue1.g_entry[2].u_gate_entry.enable,
                     u_queue1.g_entry[1].u_gate_entry.enable, u_queue1.g_entry[0].u_gate_entry.enable}),
+`ifdef HEAD_REGISTERS
+  .head_load      ({u_queue1.u_gate_head.enable, u_queue0.u_gate_head.enable}),
+`else
+  .head_load      (2'b00),
+`endif
   .echo_write     (u_echo.u_macro.A_MEN & u_echo.u_macro.A_WEN),
   .echo_address   (u_echo.u_macro.A_ADDR),
   .echo_mask      (u_echo.u_macro.A_BM)

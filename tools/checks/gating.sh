@@ -57,8 +57,15 @@ mkdir -p "$work"
 # Build
 # ------------------------------------------------------------------------------
 
+# The queues' head registers are checked once Table 3a has their row
+[ -f "$root/doc/plan.rst" ] || fail "missing $root/doc/plan.rst"
+head_define=
+if grep -q '^queue head ' "$root/doc/plan.rst"; then
+    head_define=-DHEAD_REGISTERS
+fi
+
 # shellcheck disable=SC2086
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $head_define \
     --top-module ec_tb -Mdir "$work/obj" -o bench "$root/tb/unit/lint_waivers.vlt" \
     $models ${files//,/ } "$root/tb/ec_tb.sv" "$root/tb/ec_gating.sv" > "$work/build.log" 2>&1 \
     || fail "Verilator could not build the testbench (see $work/build.log)"
