@@ -22,11 +22,11 @@ CUT_DB   ?= $(call newest_database,ec_cut)
 # A database with a clock tree
 CLOCK_DB ?= $(or $(firstword $(shell ls -t $(BUILD)/ec_full/final.odb $(BUILD)/ec_full/8_cts.odb 2>/dev/null)),$(BUILD)/ec_full/8_cts.odb)
 
-.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad monitor-repeat-bad ring-timing-bad fill-proof \
+.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad monitor-repeat-bad ring-timing-bad loop-edge fill-proof \
         fill-proof-bad utilization utilization-bad pins pins-bad lef-pins-bad abstract-bad clock-report \
         clock-report-bad targets targets-bad
 
-checks: scan-sim xcheck gating fill-proof utilization pins clock-report targets
+checks: scan-sim xcheck gating loop-edge fill-proof utilization pins clock-report targets
 checks-bad: scan-sim-bad xcheck-bad gating-bad monitor-repeat-bad ring-timing-bad fill-proof-bad utilization-bad pins-bad lef-pins-bad abstract-bad \
             clock-report-bad targets-bad
 
@@ -100,6 +100,14 @@ gating-bad:
 	$(call bad_copy,gating-bad,gating_step_lane0_active,ec_step clocked in idle cycle)
 	$(call bad_copy,gating-bad,gating_queue_entry7_always,lane 0 queue entry 7 loaded in idle cycle)
 	$(call bad_copy,gating-bad,gating_estimate_write_late,u_echo estimate word .* written in cycle)
+
+# ------------------------------------------------------------------------------
+# Loop time of a block that ends in the earliest cycle allowed
+# ------------------------------------------------------------------------------
+
+# Case loop_edge, outside the sign-off runs while LOOP_CYCLES misses there
+loop-edge:
+	RUNS=loop_edge $(CHECK_TOOLS)/gating.sh . $(CHECKS)/loop_edge
 
 # ------------------------------------------------------------------------------
 # Underrun flag and ALIGN against the ring reads, checks of the testbench

@@ -33,6 +33,8 @@ gating          RTL of design.json, the           an operand register of a lane,
                 the model's estimate write        cycle than its own, an estimate word
                 cycles                            reaches u_echo in another cycle or word,
                                                   or the bench run fails
+loop-edge       RTL of design.json, case          as gating, on a block that ends in the
+                loop_edge                         earliest cycle allowed
 fill-proof      ec_seq of rtl/                    the sequencer can take an engine result in
                                                   the cycle after one of the first 73 pushes
                                                   after reset
@@ -50,7 +52,7 @@ abstract        LEF abstract and GDS of an        a routed shape lies outside th
                                                   placed or on a wrong layer
 ==============  ================================  ==========================================
 
-The target checks runs the first eight, and make handoff the last two (the
+The target checks runs the first nine, and make handoff the last two (the
 abstract check with each outline's LEF, as
 build/handoff/OUTLINE/abstract.checked).
 checks-bad runs every bad input. The checks use at most two threads, and
@@ -155,7 +157,8 @@ clock gate of entry 7 of lane 0's queue is enabled in every cycle
 of the sign-off run on commit 0851293. A fourth copy writes every estimate
 word one cycle late, in the even cycles, with its own index and data
 (tests/cases/checks/gating_estimate_write_late.patch). The testbench alone
-passes all four.
+passes the first three. It fails the fourth only in the intervals run, where
+the first sample of block 16 reads y_16[0] before the late write.
 
 The target monitor-repeat-bad checks a check of the testbench itself. An
 accepted monitor word that equals the word accepted before it fails the run
@@ -181,6 +184,14 @@ finds the ring as it was (ring_align_late.patch). The first must fail the
 reset run, whose STATUS reads fall in the cycle before and in the cycle of
 the first ring read after each reset, and the other two the packets run,
 which takes an ALIGN in cycle 32 of period 7. Each fails only that run.
+
+The target loop-edge runs tools/checks/gating.sh on the case loop_edge
+alone, which the model writes with the other cases but design.json does not
+run. Block 3 ends at intervals of 4 cycles in the cycle before y_4[0] is
+written, the earliest that the interface specification allows, and the run
+goes on through frame 3, whose header 1 reports the loop of block 1. The
+sign-off runs keep out of that case while the RTL measures it wrongly
+(block specification, section 10), and signoff/pending lists the miss.
 
 The target fill-proof covers the other survivor, a bit of the engine's fill
 counter, which raises the engine's valid from push 57 after reset instead of
@@ -340,8 +351,10 @@ Target          Result  Figures                                                 
 ==============  ======  ============================================================  =========
 scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exact    2 × 110 s
 xcheck          PASS    132 samples, 113 monitor words, ref_ready high in 590 cycles  6 s
-gating          PASS    12 runs, 354 periods counted, 11,251 estimate writes, RTL     23 s
+gating          PASS    12 runs, 355 periods counted, 11,251 estimate writes, RTL     23 s
                         of commit 147f9a3
+loop-edge       FAIL    monitor word 199, header 1 of frame 3, LOOP_CYCLES 63         20 s
+                        against 1,075 (0x3f, 0x433), RTL of commit 147f9a3
 fill-proof      PASS    proved by abc pdr with four helper properties, commit         7 s
                         634c679 (the bare property took 736 s)
 utilization     PASS    ec_full 44.2%, ec_cut 52.8%                                   3 s
@@ -382,7 +395,8 @@ gating-bad          lane 0's update-busy ignores active    ec_step clocked in id
 gating-bad          entry 7 of lane 0's queue enabled      lane 0 queue entry 7 loaded in idle cycle 2 before
                     in every cycle                         period 0, in every run, each with BENCH PASS
 gating-bad          estimate words written one cycle       u_echo estimate word 0 written in cycle 420 of
-                    late                                   period 0, in every run, each with BENCH PASS
+                    late                                   period 0, in every run, with BENCH PASS except
+                                                           intervals (out word 526)
 monitor-repeat-bad  mon_valid loaded only while a word     monitor word 2 repeats word 1 (60000000), in
                     waits                                  every run, stalls and mon_reset included
 ring-timing-bad     underrun flag one cycle late           reset run only, monitor word 544 expected

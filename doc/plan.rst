@@ -1229,13 +1229,27 @@ whose underrun flag comes a cycle late fails the reset run, and copies whose
 ALIGN reaches the reads a cycle early or late fail the packets run
 (``make ring-timing-bad``).
 
+The intervals run ends its last block, block 15, at intervals of 4 cycles
+in the cycle before y_16[0] is written, the earliest that section 9 allows,
+and takes the first sample of block 16 on time. That sample's output shows
+a late write of y_16[0]. The run ends before any frame reports the loop of
+block 15, because LOOP_CYCLES is wrong at that edge on the RTL of commit
+147f9a3. The case loop_edge ends block 3 in the same way and runs through
+frame 3 (``make loop-edge``, outside the sign-off runs). Header 1 of frame 3
+carries 63 instead of the loop of block 1, 1,075, while every output word
+compares exactly. ec_seq keeps one last-sample time for each block parity,
+so block 3's time replaces block 1's before period 3 measures the loop of
+block 1 at the write of its last estimate word. signoff/pending lists the
+miss.
+
 Three properties lie where the testbench cannot see them. The operand loads,
 queue entry loads and step clock of section 2.6 are checked by an assertion
 bound into estuary_ec (tb/ec_gating.sv, ``make gating``). In every cycle of
 all twelve runs it compares each gate's enable with Table 3a, and it counts
 the loads of every period. The same assertion holds every estimate write to
-u_echo to its cycle, word and half of Tables 5 and 6, because the testbench
-passes all twelve runs with every estimate word written one cycle late. That the
+u_echo to its cycle, word and half of Tables 5 and 6. The testbench sees a
+late write only where a sample reads that word early, which the intervals
+run does for y_16[0] alone. That the
 engine's valid before push 73 reaches no port (section 2.1) is proved for
 every input sequence of ec_seq with the engine's valid held high
 (tests/formal/ec_fill_hidden.sh), and the engine's unit bench checks that

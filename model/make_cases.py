@@ -20,6 +20,7 @@ RX_START = 18 + model.NUMBERING_START % 18      # a sample falls on the numberin
 FULL_SCALE = 32768.0
 REFERENCE_DB = -12.0
 MARGIN_CYCLES = 160
+SHORTEST_INTERVAL = 4    # receive interval that the sample path still handles exactly
 QUIET_OFFSET = 100       # period cycles 100..350 carry no monitor frame
 FLAG_MON_EXACT = 1
 FLAG_OUT_EXACT = 2
@@ -377,6 +378,20 @@ def lead_policy(cycles, lead):
     return lambda k: max(0, rx_time(cycles, k) - lead)
 
 
+def edge_intervals(cycles, first, lines, block):
+    """Intervals that take the last sample of a block in the cycle before y[0] of the
+    next block is written, the earliest that the specification allows, and the next
+    block's first sample on time. The samples before it come at the shortest interval."""
+    timing = model.run(model.Stimulus([(c, 0, 0) for c in cycles[:lines]], [], cycles[lines - 1] + 10))
+    last = first + 32 * block + 31
+    edge = cycles[last] - (period_starts(timing)[block] + model.Y_FIRST_CYCLE - 1)
+    saving = model.SAMPLE_INTERVAL - SHORTEST_INTERVAL
+    short = -(-edge // saving)
+    steps = [model.SAMPLE_INTERVAL - edge + saving * (short - 1)] + [SHORTEST_INTERVAL] * (short - 1)
+    steps.append(model.SAMPLE_INTERVAL + edge)
+    return {last + 1 - short + n: step for n, step in enumerate(steps)}
+
+
 def case_workload():
     blocks = 100
     bulk = 40
@@ -681,7 +696,13 @@ def case_intervals():
     at(11, 18, [17, 17, 19, 19])
     at(13, 30, [17, 19])
     cycles = rx_grid(count, intervals, phase)
-    lines = first + 32 * blocks
+
+    # the last block ends at the earliest cycle, and the first sample of one more
+    # block reads y[0] just after its write; the run ends before any frame or
+    # register reports the last block's loop time (case loop_edge)
+    lines = first + 32 * blocks + 1
+    intervals.update(edge_intervals(cycles, first, lines, blocks - 1))
+    cycles = rx_grid(count, intervals, phase)
     cycles = cycles[:lines]
     scene = Scene(17, lines, first, [bulk] * lines)
 
@@ -708,6 +729,27 @@ def case_intervals():
     late = [(p, s - cycles[numbered_line(case.result, 0, 32 * p)]) for p, s in sorted(period_starts(case.result).items())
             if s != cycles[numbered_line(case.result, 0, 32 * p)]]
     case.notes.append("periods started after their first sample: %s" % late)
+    return case
+
+
+def case_loop_edge():
+    """Block 3 ends in the cycle before y_4[0] is written, and LOOP_CYCLES reports block 1."""
+    bulk = 16
+    lead = 100 * 18
+    blocks = 6
+    count = 20 + 32 * blocks
+    cycles = rx_grid(count)
+    first = first_line_after(cycles, model.NUMBERING_START)
+    lines = first + 32 * blocks
+    cycles = rx_grid(count, edge_intervals(cycles, first, lines, 3))[:lines]
+    scene = Scene(19, lines, first, [bulk] * lines)
+
+    words = Words()
+    words.add(write(model.BULK_DELAY, bulk))
+    words.samples(scene, first, lines + 200, lead_policy(cycles, lead))
+    total = cycles[-1] + MARGIN_CYCLES
+    case = Case("loop_edge", model.Stimulus(scene.rx(cycles), words.words(), total), FLAG_MON_EXACT | FLAG_OUT_EXACT)
+    check_pairing(words, case.always, "loop_edge")
     return case
 
 
@@ -950,6 +992,7 @@ def case_extremes():
 BUILDERS = [
     case_workload, case_reset, case_config, case_freeze, case_delay, case_late_ref,
     case_intervals, case_stalls, case_mon_reset, case_packets, case_align, case_extremes,
+    case_loop_edge,
 ]
 
 

@@ -2,8 +2,9 @@
 # ==============================================================================
 # gating.sh : testbench runs with the bound clock-gating assertion
 # ==============================================================================
-# usage: gating.sh SOURCE_ROOT WORK_FOLDER
+# usage: [RUNS=NAME,...] gating.sh SOURCE_ROOT WORK_FOLDER
 # SOURCE_ROOT holds design.json and the RTL it lists: the project, or a copy.
+# RUNS replaces the runs of design.json with other cases of tests/cases.
 
 set -uo pipefail
 
@@ -43,6 +44,7 @@ if missing:
 runs = [entry.split('=', 1)[1] for entry in design['bench']['plusargs']]
 print(','.join(os.path.abspath(name) for name in design['files']), ','.join(runs))
 ") || fail "design.json: $files"
+tests=${RUNS:-$tests}
 [ -n "$tests" ] || fail "design.json names no testbench run"
 read -r estimate_first estimate_last < <(cd "$root" && python3 -c "
 import sys
@@ -94,4 +96,4 @@ for test in ${tests//,/ }; do
     fi
 done
 [ $failed -eq 0 ] || fail "$failed runs failed (logs in $work)"
-echo "PASS gating: every run of design.json"
+echo "PASS gating: every run of ${RUNS:-design.json}"
