@@ -461,9 +461,12 @@ module ec_queue_tb;
     set_both(1'b0, 1'b0);
 
     directed();
-    // Lane arrivals now, and with two more stages in the lane product
+
+    // Lane words arriving at 148 + 8s, and two cycles later with two more
+    // stages in the lane pipeline
     check_schedule(148, 159, 7, 5, 1);
     check_schedule(150, 161, 6, 5, 0);
+
     random_traffic();
     cycles_with(4, 1'b0, 1'b0);
 
