@@ -29,8 +29,12 @@ scan-sim        netlist of each outline's         a chain does not give its patt
 xcheck          RTL of design.json                a control output is unknown, or data are
                                                   unknown while their valid is high
 gating          RTL of design.json, the           an operand register of a lane, a queue
-                testbench runs of design.json     entry or ec_step is clocked in another
-                                                  cycle than its own, or the bench run fails
+                testbench runs of design.json,    entry or ec_step is clocked in another
+                the model's estimate write        cycle than its own, an estimate word
+                cycles                            reaches u_echo in another cycle or word,
+                                                  or the bench run fails
+loop-edge       RTL of design.json, case          as gating, on a block that ends in the
+                loop_edge                         earliest cycle allowed
 fill-proof      ec_seq of rtl/                    the sequencer can take an engine result in
                                                   the cycle after one of the first 73 pushes
                                                   after reset
@@ -48,7 +52,7 @@ abstract        LEF abstract and GDS of an        a routed shape lies outside th
                                                   placed or on a wrong layer
 ==============  ================================  ==========================================
 
-The target checks runs the first eight, and make handoff the last two (the
+The target checks runs the first nine, and make handoff the last two (the
 abstract check with each outline's LEF, as
 build/handoff/OUTLINE/abstract.checked).
 checks-bad runs every bad input. The checks use at most two threads, and
@@ -116,6 +120,28 @@ any other cycle and a missing load. It also counts the loads from cycle 89 of
 each period to cycle 88 of the next (none before period 0) against the
 table's counts.
 
+The checker also watches the pins of u_echo.u_macro. From the end of the
+initialization pass on, a write to words 0 to 31, the estimate half, must
+fall in one of the engine's 32 odd cycles of the period from Y_FIRST_CYCLE to
+Y_DONE_CYCLE of the reference model (419 to 481), and each of those cycles
+must write y_{p+1}[m] with bitrev6 of the output position equal to 32 + m,
+into the half of its parity (block specification, Tables 5 and 6). The queue
+arrivals are derived from the same model constant, because lane 1's last word
+is pushed as bin 63 in its arrival cycle and y_{p+1}[0] is written 12 cycles
+later, so both follow a change of the lanes' latency. The script reads the
+two constants from model/ec_model.py and passes them to every run, and the
+checker fails without them.
+
+Where Table 3a has a row for the head registers of the queues (the line
+starts with "queue head"), the script builds the checker with HEAD_REGISTERS,
+and the enables of u_gate_head of u_queue0 and u_queue1 are compared in
+every cycle and counted per period as well. The checker follows the engine
+through one period, taking bin k from lane k mod 2 in natural order, one a
+cycle from cycle 196 while the bin is ready. A head register must load when a
+word arrives at an empty queue and is not taken at once, and when a pop
+leaves a word behind, held or arriving. Each run's verdict says whether the
+head registers were checked.
+
 The script builds tb/ec_tb.sv with the checker and the RTL in Verilator and
 runs every run of design.json. A run passes when its last verdict is BENCH
 PASS and the checker prints GATING PASS with no GATING FAIL. The binding is
@@ -128,7 +154,11 @@ flag ignores its active flag, so ec_step stays clocked until lane 0's next
 filter pass (tests/cases/checks/gating_step_lane0_active.patch), and the
 clock gate of entry 7 of lane 0's queue is enabled in every cycle
 (tests/cases/checks/gating_queue_entry7_always.patch), the surviving mutant
-of the sign-off run on commit 0851293. The testbench alone passes all three.
+of the sign-off run on commit 0851293. A fourth copy writes every estimate
+word one cycle late, in the even cycles, with its own index and data
+(tests/cases/checks/gating_estimate_write_late.patch). The testbench alone
+passes the first three. It fails the fourth only in the intervals run, where
+the first sample of block 16 reads y_16[0] before the late write.
 
 The target monitor-repeat-bad checks a check of the testbench itself. An
 accepted monitor word that equals the word accepted before it fails the run
@@ -142,6 +172,26 @@ check as well, through the exact compare and the loose compare's placement
 of frame words. The check names the fault directly and covers the case that
 the loose compare cannot see, a read response sent twice where the model
 holds an equal response later.
+
+The target ring-timing-bad shows that two cycles of the interface
+specification are reached by the testbench, the underrun flag after a ring
+read and an ALIGN against the reads in flight (sections 3.3 and 3.4). Its
+bad inputs are copies of ec_frame whose underrun flag is set one cycle late
+(tests/cases/checks/ring_underrun_late.patch), whose ALIGN empties the ring
+for the read in the cycle after it instead of two cycles after it
+(ring_align_early.patch), and whose read two cycles after an ALIGN still
+finds the ring as it was (ring_align_late.patch). The first must fail the
+reset run, whose STATUS reads fall in the cycle before and in the cycle of
+the first ring read after each reset, and the other two the packets run,
+which takes an ALIGN in cycle 32 of period 7. Each fails only that run.
+
+The target loop-edge runs tools/checks/gating.sh on the case loop_edge
+alone, which the model writes with the other cases but design.json does not
+run. Block 3 ends at intervals of 4 cycles in the cycle before y_4[0] is
+written, the earliest that the interface specification allows, and the run
+goes on through frame 3, whose header 1 reports the loop of block 1. The
+sign-off runs keep out of that case while the RTL measures it wrongly
+(block specification, section 10), and signoff/pending lists the miss.
 
 The target fill-proof covers the other survivor, a bit of the engine's fill
 counter, which raises the engine's valid from push 57 after reset instead of
@@ -301,7 +351,10 @@ Target          Result  Figures                                                 
 ==============  ======  ============================================================  =========
 scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exact    2 × 110 s
 xcheck          PASS    132 samples, 113 monitor words, ref_ready high in 590 cycles  6 s
-gating          PASS    12 runs, 354 periods counted, commit 634c679                  16 s
+gating          PASS    12 runs, 355 periods counted, 11,251 estimate writes, RTL     23 s
+                        of commit 147f9a3
+loop-edge       FAIL    monitor word 199, header 1 of frame 3, LOOP_CYCLES 63         20 s
+                        against 1,075 (0x3f, 0x433), RTL of commit 147f9a3
 fill-proof      PASS    proved by abc pdr with four helper properties, commit         7 s
                         634c679 (the bare property took 736 s)
 utilization     PASS    ec_full 44.2%, ec_cut 52.8%                                   3 s
@@ -341,8 +394,17 @@ gating-bad          lane 0's update-busy ignores active    ec_step clocked in id
                                                            every run, each with BENCH PASS
 gating-bad          entry 7 of lane 0's queue enabled      lane 0 queue entry 7 loaded in idle cycle 2 before
                     in every cycle                         period 0, in every run, each with BENCH PASS
+gating-bad          estimate words written one cycle       u_echo estimate word 0 written in cycle 420 of
+                    late                                   period 0, in every run, with BENCH PASS except
+                                                           intervals (out word 526)
 monitor-repeat-bad  mon_valid loaded only while a word     monitor word 2 repeats word 1 (60000000), in
                     waits                                  every run, stalls and mon_reset included
+ring-timing-bad     underrun flag one cycle late           reset run only, monitor word 544 expected
+                                                           c0080002, got c0080000
+ring-timing-bad     ALIGN empties the ring for the read    packets run only, out word 269 expected
+                    one cycle early                        fe39 0135, got fc67 013c
+ring-timing-bad     ALIGN reaches the reads one cycle      packets run only, out word 269 expected
+                    late                                   fe39 0135, got fd5d ff04
 fill-proof-bad      engine latency counted as 57           the main assertion fails after 2 s of abc pdr
 utilization-bad     ec_full target of 30%                  ec_full utilization 44.2% not within 5 points
 utilization-bad     missing database                       missing file

@@ -75,13 +75,15 @@ fi
 fft_sources="$unit/ec_fft_tb.sv $rtl/ec_fft.sv $rtl/ec_cmul.sv $rtl/ec_clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v"
 cmul_sources="$unit/ec_cmul_tb.sv $rtl/ec_cmul.sv"
 step_sources="$unit/ec_step_tb.sv $rtl/ec_step.sv $rtl/ec_clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v"
-queue_sources="$unit/ec_queue_tb.sv $rtl/ec_queue.sv $rtl/ec_clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v"
+queue_ref_sources="$unit/ec_queue_ref_tb.sv $rtl/ec_queue.sv $rtl/ec_clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v"
 sram_sources="$unit/ec_sram_tb.sv $rtl/ec_sram_2p_256x32.sv $rtl/ec_sram_1p_256x32.sv $rtl/ec_sram_1p_64x64.sv
     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
     $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 gate_sources="$unit/ec_clock_gate_tb.sv $rtl/ec_clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v"
 reset_sources="$unit/ec_reset_sync_tb.sv $rtl/ec_reset_sync.sv"
+queue_sources="$unit/ec_queue_tb.sv $rtl/ec_queue.sv $rtl/ec_clock_gate.sv $root/tb/models/sg13g2_slgcp_1.v"
+queue_faulty="$unit/ec_queue_tb.sv $root/tests/cases/checks/ec_queue_head_rs1.sv"
 
 # ------------------------------------------------------------------------------
 # Verilator
@@ -100,10 +102,10 @@ expect_pass "ec_cmul_tb verilator" "$v/cmul.log" "$v/cmul/ec_cmul_tb"
 verilate ec_step_tb "$v/step" $step_sources
 expect_pass "ec_step_tb verilator" "$v/step.log" "$v/step/ec_step_tb"
 
-verilate ec_queue_tb "$v/queue" $queue_sources
-expect_pass "ec_queue_tb verilator" "$v/queue.log" "$v/queue/ec_queue_tb"
-expect_failure "ec_queue_tb verilator, corrupted expectation fails" "$v/queue_corrupt.log" "^FAIL ec_queue_tb" \
-    "$v/queue/ec_queue_tb" +corrupt=500
+verilate ec_queue_ref_tb "$v/queue_ref" $queue_ref_sources
+expect_pass "ec_queue_ref_tb verilator" "$v/queue_ref.log" "$v/queue_ref/ec_queue_ref_tb"
+expect_failure "ec_queue_ref_tb verilator, corrupted expectation fails" "$v/queue_corrupt.log" "^FAIL ec_queue_ref_tb" \
+    "$v/queue_ref/ec_queue_ref_tb" +corrupt=500
 
 verilate ec_sram_tb "$v/sram" +define+FUNCTIONAL "$unit/lint_waivers.vlt" $sram_sources
 expect_pass "ec_sram_tb verilator" "$v/sram.log" "$v/sram/ec_sram_tb"
@@ -115,6 +117,17 @@ expect_pass "ec_clock_gate_tb verilator" "$v/gate.log" "$v/gate/ec_clock_gate_tb
 
 verilate ec_reset_sync_tb "$v/reset" $reset_sources
 expect_pass "ec_reset_sync_tb verilator" "$v/reset.log" "$v/reset/ec_reset_sync_tb"
+
+verilate ec_queue_tb "$v/queue" $queue_sources
+expect_pass "ec_queue_tb verilator" "$v/queue.log" "$v/queue/ec_queue_tb"
+
+# Head register loaded by the faulty rules of design review RS-1 and RS-2
+verilate ec_queue_tb "$v/queue_rs1" $queue_faulty
+expect_failure "ec_queue_tb verilator, stale head after a pop of the only word fails" "$v/queue_rs1.log" \
+    "head word .* (cycle before: pop of the only word held with an arrival)" "$v/queue_rs1/ec_queue_tb"
+verilate ec_queue_tb "$v/queue_bypass" +define+NO_BYPASS $queue_faulty
+expect_failure "ec_queue_tb verilator, queue without bypass fails" "$v/queue_bypass.log" \
+    "bin 63 taken in cycle 410, expected 409" "$v/queue_bypass/ec_queue_tb"
 
 # ------------------------------------------------------------------------------
 # Icarus, shorter runs
@@ -131,8 +144,8 @@ expect_pass "ec_cmul_tb icarus" "$i/cmul.log" vvp -n "$i/cmul.vvp" +quick=1
 iverilog -g2012 -o "$i/step.vvp" $step_sources > "$i/step.build.log" 2>&1
 expect_pass "ec_step_tb icarus" "$i/step.log" vvp -n "$i/step.vvp" +cycles=20000
 
-iverilog -g2012 -o "$i/queue.vvp" $queue_sources > "$i/queue.build.log" 2>&1
-expect_pass "ec_queue_tb icarus" "$i/queue.log" vvp -n "$i/queue.vvp" +cycles=20000
+iverilog -g2012 -o "$i/queue_ref.vvp" $queue_ref_sources > "$i/queue_ref.build.log" 2>&1
+expect_pass "ec_queue_ref_tb icarus" "$i/queue_ref.log" vvp -n "$i/queue_ref.vvp" +cycles=20000
 
 iverilog -g2012 -DFUNCTIONAL -o "$i/sram.vvp" $sram_sources > "$i/sram.build.log" 2>&1
 expect_pass "ec_sram_tb icarus" "$i/sram.log" vvp -n "$i/sram.vvp"
@@ -144,6 +157,9 @@ expect_pass "ec_clock_gate_tb icarus" "$i/gate.log" vvp -n "$i/gate.vvp"
 
 iverilog -g2012 -o "$i/reset.vvp" $reset_sources > "$i/reset.build.log" 2>&1
 expect_pass "ec_reset_sync_tb icarus" "$i/reset.log" vvp -n "$i/reset.vvp"
+
+iverilog -g2012 -o "$i/queue.vvp" $queue_sources > "$i/queue.build.log" 2>&1
+expect_pass "ec_queue_tb icarus" "$i/queue.log" vvp -n "$i/queue.vvp"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

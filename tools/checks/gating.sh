@@ -2,8 +2,9 @@
 # ==============================================================================
 # gating.sh : testbench runs with the bound clock-gating assertion
 # ==============================================================================
-# usage: gating.sh SOURCE_ROOT WORK_FOLDER
+# usage: [RUNS=NAME,...] gating.sh SOURCE_ROOT WORK_FOLDER
 # SOURCE_ROOT holds design.json and the RTL it lists: the project, or a copy.
+# RUNS replaces the runs of design.json with other cases of tests/cases.
 
 set -uo pipefail
 
@@ -43,15 +44,30 @@ if missing:
 runs = [entry.split('=', 1)[1] for entry in design['bench']['plusargs']]
 print(','.join(os.path.abspath(name) for name in design['files']), ','.join(runs))
 ") || fail "design.json: $files"
+tests=${RUNS:-$tests}
 [ -n "$tests" ] || fail "design.json names no testbench run"
+read -r estimate_first estimate_last < <(cd "$root" && python3 -c "
+import sys
+sys.path.insert(0, 'model')
+import ec_model
+print(ec_model.Y_FIRST_CYCLE, ec_model.Y_DONE_CYCLE)
+")
+[ -n "${estimate_last:-}" ] || fail "model/ec_model.py gives no estimate write cycles"
 mkdir -p "$work"
 
 # ------------------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------------------
 
+# The queues' head registers are checked once Table 3a has their row
+[ -f "$root/doc/plan.rst" ] || fail "missing $root/doc/plan.rst"
+head_define=
+if grep -q '^queue head ' "$root/doc/plan.rst"; then
+    head_define=-DHEAD_REGISTERS
+fi
+
 # shellcheck disable=SC2086
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $head_define \
     --top-module ec_tb -Mdir "$work/obj" -o bench "$root/tb/unit/lint_waivers.vlt" \
     $models ${files//,/ } "$root/tb/ec_tb.sv" "$root/tb/ec_gating.sv" > "$work/build.log" 2>&1 \
     || fail "Verilator could not build the testbench (see $work/build.log)"
@@ -64,7 +80,8 @@ failed=0
 cd "$root" || fail "no folder $root"
 for test in ${tests//,/ }; do
     log=$work/$test.log
-    timeout "$limit" "$work/obj/bench" +test="$test" > "$log" 2>&1
+    timeout "$limit" "$work/obj/bench" +test="$test" +y_first_cycle="$estimate_first" \
+        +y_done_cycle="$estimate_last" > "$log" 2>&1
     status=$?
     bench=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
     gating=$(grep -E '^GATING (PASS|FAIL)' "$log" | tail -1)
@@ -79,4 +96,4 @@ for test in ${tests//,/ }; do
     fi
 done
 [ $failed -eq 0 ] || fail "$failed runs failed (logs in $work)"
-echo "PASS gating: every run of design.json"
+echo "PASS gating: every run of ${RUNS:-design.json}"
