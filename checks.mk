@@ -22,12 +22,12 @@ CUT_DB   ?= $(call newest_database,ec_cut)
 # A database with a clock tree
 CLOCK_DB ?= $(or $(firstword $(shell ls -t $(BUILD)/ec_full/final.odb $(BUILD)/ec_full/8_cts.odb 2>/dev/null)),$(BUILD)/ec_full/8_cts.odb)
 
-.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad monitor-repeat-bad ring-timing-bad loop-edge fill-proof \
+.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad monitor-repeat-bad ring-timing-bad loop-edge loop-edge-bad fill-proof \
         fill-proof-bad utilization utilization-bad pins pins-bad lef-pins-bad abstract-bad clock-report \
         clock-report-bad targets targets-bad
 
 checks: scan-sim xcheck gating loop-edge fill-proof utilization pins clock-report targets
-checks-bad: scan-sim-bad xcheck-bad gating-bad monitor-repeat-bad ring-timing-bad fill-proof-bad utilization-bad pins-bad lef-pins-bad abstract-bad \
+checks-bad: scan-sim-bad xcheck-bad gating-bad monitor-repeat-bad ring-timing-bad loop-edge-bad fill-proof-bad utilization-bad pins-bad lef-pins-bad abstract-bad \
             clock-report-bad targets-bad
 
 # ------------------------------------------------------------------------------
@@ -83,7 +83,7 @@ gating:
 	$(CHECK_TOOLS)/gating.sh . $(CHECKS)/gating
 
 # A copy of the RTL with one patch of tests/cases/checks, run as make gating:
-# target, patch, expected message
+# target, patch, expected message, and the cases to run if not design.json's
 define bad_copy
 	rm -rf $(CHECKS)/$(1)/$(2)
 	mkdir -p $(CHECKS)/$(1)/$(2)/source
@@ -91,7 +91,7 @@ define bad_copy
 	cp -r rtl $(CHECKS)/$(1)/$(2)/source/
 	patch -d $(CHECKS)/$(1)/$(2)/source -p1 --forward --quiet < $(CHECK_CASES)/$(2).patch
 	$(EXPECT_FAIL) $(1) "$(3)" $(CHECKS)/$(1)/$(2)/check.log \
-	    $(CHECK_TOOLS)/gating.sh $(CHECKS)/$(1)/$(2)/source $(CHECKS)/$(1)/$(2)/work
+	    env RUNS=$(4) $(CHECK_TOOLS)/gating.sh $(CHECKS)/$(1)/$(2)/source $(CHECKS)/$(1)/$(2)/work
 endef
 
 # Each surviving power-only mutant written in, and a late estimate write
@@ -105,9 +105,12 @@ gating-bad:
 # Loop time of a block that ends in the earliest cycle allowed
 # ------------------------------------------------------------------------------
 
-# Case loop_edge, outside the sign-off runs while LOOP_CYCLES misses there
 loop-edge:
 	RUNS=loop_edge $(CHECK_TOOLS)/gating.sh . $(CHECKS)/loop_edge
+
+# A copy of ec_seq that measures the loop from the time of its block's parity
+loop-edge-bad:
+	$(call bad_copy,loop-edge-bad,loop_parity_time,loop_edge: BENCH FAIL monitor word 199,loop_edge)
 
 # ------------------------------------------------------------------------------
 # Underrun flag and ALIGN against the ring reads, checks of the testbench

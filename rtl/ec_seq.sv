@@ -521,9 +521,27 @@ module ec_seq #(
     assign last_sample_time[parity] = sample_time;
   end
 
+  // Block p can end from cycle 420 of period p and replace the time of block
+  // p-2 before its loop is measured at cycle 483, so the time of block p-2 is
+  // copied at the start of period p, while the count still holds p-1.
+  logic [15:0] loop_start_time;
+  logic        loop_start_seen;
+
+  always_ff @(posedge period_clock) begin
+    loop_start_time <= last_sample_time[~period_count[0]];
+  end
+
+  always_ff @(posedge period_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_start_seen <= 1'b0;
+    end else begin
+      loop_start_seen <= last_sample_seen[~period_count[0]];
+    end
+  end
+
   // The last sample was taken the cycle before its time was stored
-  assign loop_span = timestamp - last_sample_time[period_count[0]] + 16'd1;
-  assign loop_measured = estimate_done & (period_count >= 16'd2) & last_sample_seen[period_count[0]];
+  assign loop_span = timestamp - loop_start_time + 16'd1;
+  assign loop_measured = estimate_done & (period_count >= 16'd2) & loop_start_seen;
 
   ec_clock_gate u_gate_loop (
     .clk         (clk),
