@@ -189,9 +189,11 @@ The target loop-edge runs tools/checks/gating.sh on the case loop_edge
 alone, which the model writes with the other cases but design.json does not
 run. Block 3 ends at intervals of 4 cycles in the cycle before y_4[0] is
 written, the earliest that the interface specification allows, and the run
-goes on through frame 3, whose header 1 reports the loop of block 1. The
-sign-off runs keep out of that case while the RTL measures it wrongly
-(block specification, section 10), and signoff/pending lists the miss.
+goes on through frame 3, whose header 1 reports the loop of block 1. Its
+bad input (tests/cases/checks/loop_parity_time.patch, make loop-edge-bad)
+is a copy of ec_seq that measures the loop from the time kept for the
+block's parity, which block 3 has replaced by then (block specification,
+section 11.4).
 
 The target fill-proof covers the other survivor, a bit of the engine's fill
 counter, which raises the engine's valid from push 57 after reset instead of
@@ -353,8 +355,8 @@ scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exa
 xcheck          PASS    132 samples, 113 monitor words, ref_ready high in 590 cycles  6 s
 gating          PASS    12 runs, 355 periods counted, 11,251 estimate writes, RTL     23 s
                         of commit 147f9a3
-loop-edge       FAIL    monitor word 199, header 1 of frame 3, LOOP_CYCLES 63         20 s
-                        against 1,075 (0x3f, 0x433), RTL of commit 147f9a3
+loop-edge       PASS    6 periods counted, 192 estimate writes, LOOP_CYCLES 1,077     12 s
+                        in header 1 of frame 3, RTL of commit d30dc68
 fill-proof      PASS    proved by abc pdr with four helper properties, commit         7 s
                         634c679 (the bare property took 736 s)
 utilization     PASS    ec_full 44.2%, ec_cut 52.8%                                   3 s
@@ -405,6 +407,8 @@ ring-timing-bad     ALIGN empties the ring for the read    packets run only, out
                     one cycle early                        fe39 0135, got fc67 013c
 ring-timing-bad     ALIGN reaches the reads one cycle      packets run only, out word 269 expected
                     late                                   fe39 0135, got fd5d ff04
+loop-edge-bad       loop measured from the time of the     monitor word 199 expected 60000435, got
+                    block's parity                         6000003f
 fill-proof-bad      engine latency counted as 57           the main assertion fails after 2 s of abc pdr
 utilization-bad     ec_full target of 30%                  ec_full utilization 44.2% not within 5 points
 utilization-bad     missing database                       missing file

@@ -1252,14 +1252,11 @@ The intervals run ends its last block, block 15, at intervals of 4 cycles
 in the cycle before y_16[0] is written, the earliest that section 9 allows,
 and takes the first sample of block 16 on time. That sample's output shows
 a late write of y_16[0]. The run ends before any frame reports the loop of
-block 15, because LOOP_CYCLES is wrong at that edge on the RTL of commit
-147f9a3. The case loop_edge ends block 3 in the same way and runs through
-frame 3 (``make loop-edge``, outside the sign-off runs). Header 1 of frame 3
-carries 63 instead of the loop of block 1, 1,075, while every output word
-compares exactly. ec_seq keeps one last-sample time for each block parity,
-so block 3's time replaces block 1's before period 3 measures the loop of
-block 1 at the write of its last estimate word. signoff/pending lists the
-miss.
+block 15. The case loop_edge ends block 3 in the same way and runs through
+frame 3, whose header 1 carries the loop of block 1 (``make loop-edge``,
+outside the sign-off runs). It compares every output and monitor word
+exactly, and it fails on a copy of ec_seq that measures the loop from the
+time kept for its block's parity (``make loop-edge-bad``, section 11.4).
 
 Three properties lie where the testbench cannot see them. The operand loads,
 queue entry loads and step clock of section 2.6 are checked by an assertion
@@ -2080,3 +2077,65 @@ gating assertion does not check the head registers' gates yet. The
 equivalence group and the half of the gate simulation group that runs on
 the final netlist need a layout of this RTL and were not run, and ec_cut
 was not placed.
+
+11.4 LOOP_CYCLES at the sample rule's edge
+------------------------------------------
+
+The case loop_edge failed on the RTL of commit 9c2554a. Header 1 of frame 3
+(monitor word 199) carried a loop of 63 cycles for block 1, where the model
+gives 1,077, and every other word compared exactly. Block 3 ends in the
+cycle before y_4[0] is written, which section 9 allows. ec_seq kept the time
+of each block's last sample in one register for each block parity and
+measured the loop of block p − 2 at the last estimate word of period p from
+the register of that parity. Block p can end from cycle 420 of period p, so
+block 3's time replaced block 1's before the measurement at cycle 483, and
+the loop read 483 − 420 = 63. At 18-cycle intervals block p ends at cycle
+558, after the measurement, so none of the twelve sign-off runs reached the
+fault. The interface specification (section 4.1) and the model both define
+the loop by block number, so only the RTL changed.
+
+ec_seq now (commit d30dc68) copies the time of block p − 2 and its flag at
+the start of period p, behind the period index's clock gate, and measures the
+loop from the copy. Block p − 2 has ended before period p − 1 starts, and
+block p cannot end before cycle 420 of period p, so the copy always belongs
+to the measured block. The time register holds data only and has no reset, and
+the flag resets to 0. LOOP_CYCLES still loads in cycle 484, header 1 is
+still queued in cycle 389, and no other port cycle moves. The model and its
+cases are unchanged. The flat synthesis adds 17 flip-flops and 168 logic
+cells.
+
+Table 15j compares the checks before and after the fix.
+
+Table 15j. Verification of the loop time fix
+
+===================================  ====================  ==========================
+Check                                Commit 9c2554a        Commit d30dc68
+===================================  ====================  ==========================
+case loop_edge (make loop-edge)      fails, LOOP_CYCLES    passes, 1,077
+                                     63 against 1,077
+loop_edge on a copy with the old     not run               fails at monitor word 199
+measurement (make loop-edge-bad)
+reference model and cases            not run               pass, cases unchanged
+(make check-model check-cases)
+testbench, twelve runs               not run               all pass, loop_cycles 1,077,
+(sign-off bench group)                                     latency 4, spread 0, 18
+                                                           cycles a sample
+unit testbenches (tb/unit/run.sh)    not run               24 of 24 pass
+gating assertion (make gating)       not run               all twelve runs pass, head
+                                                           registers checked
+four-state check (make xcheck)       not run               pass
+engine fill proof (make fill-proof)  not run               pass
+coverage group                       not run               100% of lines (1,371),
+                                                           99.35% of branches (616
+                                                           of 620), no exclusion
+mutants group                        not run               29 of 30, and 19 of 20 in
+                                                           control logic
+flat synthesis (make synth)          57,295 logic cells,   57,463 logic cells, 8,780
+                                     8,763 flip-flops,     flip-flops, 1,615,956 um2
+                                     1,614,679 um2
+===================================  ====================  ==========================
+
+The two surviving mutants are those of section 11.3, u_ring's clearing flag
+without its reset and the clock-gate enable of lane 0's queue entry 7 stuck
+at 1. The gate simulation and equivalence groups were not run, and no
+layout of this RTL exists.

@@ -125,13 +125,6 @@ sections 8.2 and 8.5; runs/r15_density_budget.rst, runs/r16_shared_ties.rst).
   the router's violations; ec_full's figures for them in the table are
   R12's, on R10's netlist.
 - The size is 1.65 times the plan's 34,000 logic cells (runs/r1_first_synthesis.rst).
-- LOOP_CYCLES is wrong when a block's last sample comes before the last
-  estimate word of its own period, which the sample rule allows from the
-  cycle before y[0] of the next block is written. ec_seq keeps one
-  last-sample time per block parity, and the case loop_edge reads 63
-  against the model's 1,075 (`make loop-edge`, signoff/pending). The
-  sign-off runs keep out of that case, and every output word is exact
-  there.
 - Two mutants survive in the mutants group of the changed RTL (commit
   d78d820, as on 0851293), both in control logic: the clock-gate enable of
   entry 7 of lane 0's queue stuck at 1 (`rtl/ec_queue.sv:64`), and a bit of
