@@ -1015,7 +1015,8 @@ u_state also stand 18.9 um below the bottom of lane 1's history, so that
 lane 1's band above them is 162 um tall, as lane 0's is under u_echo; level
 with the history's bottom, that band was 143 um tall, and its nets detoured
 at global route (trial E10). u_ring stands level with u_echo rather than with
-the top of its row, so that lane 0's band is about 160 um tall under both.
+the top of its row, so that lane 0's band is as tall under both (160 um in
+ec_cut, 190 um in ec_full).
 The edge rows between the weight memories and the core's edge hold no cells,
 because a cell there would be wired round its memory.
 
@@ -1027,41 +1028,46 @@ pin edges (20 um) and the strips behind the weight memories. A repair
 allowance of 25% covers what repair, the clock tree and hold buffers add
 (run R12 routed 27 to 38% more cell area than it placed in the lane bands,
 19% in the centre band). Table 11b gives the budget of the netlist of
-section 11 (fences.rpt of run R16, netlist of commit 0851293 with the
-floorplan stage's shared tie cells). The lane bands are the same in both
-outlines, because the lanes' memories face each other across them and
-their routes, not their cells, fill them. The full outline gives its
-extra area to the centre band, which brings the centre band to the
-outline's average. In ec_cut the centre band lies 26 points above the
-lanes. Making the lane bands narrower to even this out leaves less than
-60 um of cells between the weight and history pins, and lane bands of
-75 um in place of 90 um (trial E30) did not pass the route stage's global
-route after 127 extra iterations, where 90 um passed after 29 (E29).
+section 11.1 (fences.rpt of run R17, netlist of commit 1d11926 with the
+floorplan stage's shared tie cells). The lane bands are 120 um tall in
+ec_full and 90 um in ec_cut, between the weight memories and the inner
+rows. Their routes, not their cells, fill them: on run R16's netlist the
+detailed route's first iteration left 51,005 violations in ec_full with
+90 um bands and 42,938 with 120 um bands, most of them in the lanes'
+product logic in front of the weight memories (trials E35 and E37,
+runs/r17_pipeline_and_density.rst). ec_cut has no height to spare, and
+its centre band lies 23 points above its lanes. Lane bands of 75 um (trial
+E30) and 72 um (E36) in ec_cut did not pass the route stage's global
+route, where 90 um passed after 29 extra iterations (E29).
 
-Table 11b. Density budget of the bands, changed RTL with shared tie cells (run R16)
+Table 11b. Density budget of the bands, netlist of section 11.1 (run R17)
 
 =========  ======  =============  ==============  ===========================
 Outline    Band    Budget (um2)   Free (um2)      Density with 25% allowance
 =========  ======  =============  ==============  ===========================
-ec_full    south   181,269        396,105         0.572
-ec_full    centre  586,592        1,261,446       0.581
-ec_full    north   177,194        401,117         0.552
-ec_cut     south   181,269        396,105         0.572
-ec_cut     centre  586,592        877,047         0.836
-ec_cut     north   177,194        401,117         0.552
+ec_full    south   193,000        465,996         0.518
+ec_full    centre  588,822        1,121,664       0.656
+ec_full    north   196,773        471,008         0.522
+ec_cut     south   193,000        396,105         0.609
+ec_cut     centre  588,822        877,047         0.839
+ec_cut     north   196,773        401,117         0.613
 =========  ======  =============  ==============  ===========================
 
 Up to eight bits of one register share a tie cell on their reset pins,
 which takes 6,361 tie cells out of the netlist and ec_cut's centre band
 from 0.880 to 0.836 (run R15 against R16, runs/r16_shared_ties.rst).
 
-The placer's target density is the densest band of either outline plus
-0.05, so 0.886 for both, with one site of padding on each side of every
-cell during global placement. Both outlines then pack each unit alike, and
-ec_full's extra area stays free for routes. A lower target in ec_full alone
-spread each unit over its band, and its placed timing on calibrated wires
-fell from -1.718 ns (ec_cut, 0.810) to -2.951 ns (ec_full, 0.596) on one
-netlist (trial E18, runs/r15_density_budget.rst).
+The placer's target density is 0.75, or an outline's densest band plus
+0.05 where that is higher, so 0.75 for ec_full and 0.889 for ec_cut, with
+one site of padding on each side of every cell during global placement.
+At 0.886 for both outlines, the lanes' product logic of R16's ec_full
+routed at a cell density of 0.87 in 20 um bins, and the detailed route's
+violations gathered in such bins: per 20 um bin, 0.2 at a routed density
+of 0.5 to 0.6, 1.6 at 0.7 to 0.8, 7.0 at 0.8 to 0.9 and 15.7 at 0.9 to
+1.0. At ec_full's own budget (0.631) the units spread so far that the
+route stage's global route still overflowed after 30 extra iterations
+(trial E34), as a lower target spread each unit over its band in trial E18
+(runs/r15_density_budget.rst).
 
 Table 11c gives, for each channel of the inner rows, the nets whose
 global routes cross it and the vertical tracks of Metal2 and Metal4 over

@@ -12,8 +12,8 @@ Run R6 gives functional-mode slack (constraints/func.sdc) instead.
 From run R14 on, route-stage rows give slack after the repair on the final
 global routes, on capacitances calibrated to the extraction, and the
 sign-off cut row is ec_cut's. From R15 on, placement and clock tree rows
-are on calibrated wires too. The rows of trials E17, E19, E20, E29 and
-E30 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
+are on calibrated wires too. The rows of trials E17, E19, E20, E29,
+E30 and E36 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
 E17 to E19 are on R10's netlist. Overflow is the global router's total. Area is the standard-cell area that the
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
@@ -108,6 +108,25 @@ E31  trial           route stage   stopped   stopped    n/a      not done  n/a  
 E32  trial           placement     -1.082    -21.7      not run  n/a       n/a     n/a
 E32  trial           clock tree    -1.204    -46.7      -0.003   n/a       n/a     n/a
 E32  trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+E33  trial           placement     stopped   stopped    not run  n/a       n/a     n/a
+E34  trial           placement     -0.943    -20.8      not run  n/a       n/a     n/a
+E34  trial           clock tree    -1.347    -76.4      +0.021   n/a       n/a     n/a
+E34  trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+E35  trial           placement     -0.888    -10.2      not run  n/a       n/a     n/a
+E35  trial           clock tree    -1.043    -15.5      +0.025   n/a       n/a     n/a
+E35  trial           route stage   -1.674    -88.1      -0.092   0         n/a     n/a
+E35  trial           detail route  n/a       n/a        n/a      0         51,005  n/a
+E36  trial           placement     -1.407    -55.9      not run  n/a       n/a     n/a
+E36  trial           clock tree    -1.522    -107.5     +0.011   n/a       n/a     n/a
+E36  trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+E37  trial           placement     -0.984    -14.0      not run  n/a       n/a     n/a
+E37  trial           clock tree    -1.687    -28.9      +0.025   n/a       n/a     n/a
+E37  trial           route stage   -6.029    -80.5      -0.022   0         n/a     n/a
+E37  trial           detail route  n/a       n/a        n/a      0         42,938  n/a
+E38  trial           placement     -3.093    -219.4     not run  n/a       n/a     n/a
+R17  4a45a44         placement     -0.701    -6.8       not run  n/a       n/a     1,147,159
+R17  4a45a44         clock tree    -0.746    -24.3      +0.021   n/a       n/a     n/a
+R17  4a45a44         route stage   -1.230    -51.1      -0.061   0         n/a     n/a
 ===  ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -178,3 +197,9 @@ The records are in the files beside this one:
   75 um), E31 (heavier layer adjustments on R16's clock tree) and E32 (two
   sites of padding). E29 to E32 were stopped in the route stage's global
   route or its repair.
+* r17_pipeline_and_density.rst, the register stages of plan section 11.1
+  and run R17 (flow of commit 4a45a44, netlist of commit 1d11926), with
+  trials E33 to E38 on R16's netlist: the weight memories side by side
+  (E33, E38), the placer's target density (E34, E35), ec_cut's lane bands
+  at 72 um (E36) and ec_full's at 120 um (E37). Detail route rows of E35
+  and E37 give the violations after the first iteration only.
