@@ -22,12 +22,12 @@ CUT_DB   ?= $(call newest_database,ec_cut)
 # A database with a clock tree
 CLOCK_DB ?= $(or $(firstword $(shell ls -t $(BUILD)/ec_full/final.odb $(BUILD)/ec_full/8_cts.odb 2>/dev/null)),$(BUILD)/ec_full/8_cts.odb)
 
-.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad monitor-repeat-bad ring-timing-bad loop-edge fill-proof \
+.PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad clearing-bad monitor-repeat-bad ring-timing-bad loop-edge fill-proof \
         fill-proof-bad utilization utilization-bad pins pins-bad lef-pins-bad abstract-bad clock-report \
         clock-report-bad targets targets-bad
 
 checks: scan-sim xcheck gating loop-edge fill-proof utilization pins clock-report targets
-checks-bad: scan-sim-bad xcheck-bad gating-bad monitor-repeat-bad ring-timing-bad fill-proof-bad utilization-bad pins-bad lef-pins-bad abstract-bad \
+checks-bad: scan-sim-bad xcheck-bad gating-bad clearing-bad monitor-repeat-bad ring-timing-bad fill-proof-bad utilization-bad pins-bad lef-pins-bad abstract-bad \
             clock-report-bad targets-bad
 
 # ------------------------------------------------------------------------------
@@ -94,12 +94,34 @@ define bad_copy
 	    $(CHECK_TOOLS)/gating.sh $(CHECKS)/$(1)/$(2)/source $(CHECKS)/$(1)/$(2)/work
 endef
 
+# Every failed run of a bad copy still ends with BENCH PASS: target, patch
+define bench_passes
+	awk '/^FAIL +[a-z_]+: status/ { runs++; if ($$0 !~ /: status 0, BENCH PASS,/) bad++ } \
+	    END { exit !(runs > 0 && bad == 0) }' $(CHECKS)/$(1)/$(2)/check.log \
+	    || { echo "FAIL $(1): the testbench alone fails on $(2), or no run failed"; exit 1; }
+endef
+
 # Each surviving power-only mutant written in, and a late estimate write
 gating-bad:
 	$(call bad_copy,gating-bad,gating_operand_b_always,lane 0 operand B loaded in idle cycle)
 	$(call bad_copy,gating-bad,gating_step_lane0_active,ec_step clocked in idle cycle)
 	$(call bad_copy,gating-bad,gating_queue_entry7_always,lane 0 queue entry 7 loaded in idle cycle)
 	$(call bad_copy,gating-bad,gating_estimate_write_late,u_echo estimate word .* written in cycle)
+
+# ------------------------------------------------------------------------------
+# Clearing writes after reset, bound into every testbench run
+# ------------------------------------------------------------------------------
+
+# The two survivors of the clearing, which the testbench does not see. The
+# RTL's assertion that ring_clearing follows the initialization count stops
+# the first copy before any verdict, so both are built without the RTL's
+# assertions.
+clearing-bad: export RTL_ASSERTIONS = off
+clearing-bad:
+	$(call bad_copy,clearing-bad,clearing_ring_unreset,u_ring word 0 not cleared in cycle 2 after reset release)
+	$(call bench_passes,clearing-bad,clearing_ring_unreset)
+	$(call bad_copy,clearing-bad,clearing_error_bit9,u_err clearing write to word 0 while the reset is held. data not zero)
+	$(call bench_passes,clearing-bad,clearing_error_bit9)
 
 # ------------------------------------------------------------------------------
 # Loop time of a block that ends in the earliest cycle allowed

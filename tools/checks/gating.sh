@@ -2,7 +2,7 @@
 # ==============================================================================
 # gating.sh : testbench runs with the bound clock-gating assertion
 # ==============================================================================
-# usage: [RUNS=NAME,...] gating.sh SOURCE_ROOT WORK_FOLDER
+# usage: [RUNS=NAME,...] [RTL_ASSERTIONS=off] gating.sh SOURCE_ROOT WORK_FOLDER
 # SOURCE_ROOT holds design.json and the RTL it lists: the project, or a copy.
 # RUNS replaces the runs of design.json with other cases of tests/cases.
 
@@ -66,10 +66,17 @@ if grep -q '^queue head ' "$root/doc/plan.rst"; then
     head_define=-DHEAD_REGISTERS
 fi
 
+# RTL_ASSERTIONS=off leaves out the RTL's own assertions, for a bad copy
+# whose fault one of them would stop before the bound checkers see it
+assert_option=
+if [ "${RTL_ASSERTIONS:-on}" = off ]; then
+    assert_option=--no-assert
+fi
+
 # shellcheck disable=SC2086
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $head_define \
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $head_define $assert_option \
     --top-module ec_tb -Mdir "$work/obj" -o bench "$root/tb/unit/lint_waivers.vlt" \
-    $models ${files//,/ } "$root/tb/ec_tb.sv" "$root/tb/ec_gating.sv" > "$work/build.log" 2>&1 \
+    $models ${files//,/ } "$root/tb/ec_tb.sv" "$root/tb/ec_gating.sv" "$root/tb/ec_clearing.sv" > "$work/build.log" 2>&1 \
     || fail "Verilator could not build the testbench (see $work/build.log)"
 
 # ------------------------------------------------------------------------------
@@ -85,14 +92,17 @@ for test in ${tests//,/ }; do
     status=$?
     bench=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
     gating=$(grep -E '^GATING (PASS|FAIL)' "$log" | tail -1)
+    clearing=$(grep -E '^CLEARING (PASS|FAIL)' "$log" | tail -1)
     grep '^GATING FAIL' "$log" | head -5 | sed "s/^/$test: /"
+    grep '^CLEARING FAIL' "$log" | head -5 | sed "s/^/$test: /"
     grep '^BENCH FAIL' "$log" | head -3 | sed "s/^/$test: /"
     if [ $status -ne 0 ] || [ "$bench" != "BENCH PASS" ] || [ "${gating%% *}" != "GATING" ] \
-        || grep -q '^GATING FAIL' "$log"; then
-        echo "FAIL  $test: status $status, ${bench:-no bench verdict}, ${gating:-no gating verdict}"
+        || [ "${clearing%% *}" != "CLEARING" ] || grep -q -E '^(GATING|CLEARING) FAIL' "$log"; then
+        echo "FAIL  $test: status $status, ${bench:-no bench verdict}, ${gating:-no gating verdict}," \
+            "${clearing:-no clearing verdict}"
         failed=$((failed + 1))
     else
-        echo "ok    $test: $gating"
+        echo "ok    $test: $gating, $clearing"
     fi
 done
 [ $failed -eq 0 ] || fail "$failed runs failed (logs in $work)"
