@@ -32,7 +32,9 @@ gating          RTL of design.json, the           an operand register of a lane,
                 testbench runs of design.json,    entry or ec_step is clocked in another
                 the model's estimate write        cycle than its own, an estimate word
                 cycles                            reaches u_echo in another cycle or word,
-                                                  or the bench run fails
+                                                  a memory's clearing writes differ from
+                                                  the specification, or the bench run
+                                                  fails
 loop-edge       RTL of design.json, case          as gating, on a block that ends in the
                 loop_edge                         earliest cycle allowed
 fill-proof      ec_seq of rtl/                    the sequencer can take an engine result in
@@ -102,8 +104,8 @@ The bad input is tests/cases/checks/xcheck_init_count_unreset.patch, applied
 to a copy of the RTL in the build folder. It removes the reset of the
 initialization counter, so the pass never ends and ref_ready stays unknown.
 
-4. Clock gating in the testbench runs
-=====================================
+4. Clock gating and clearing in the testbench runs
+==================================================
 
 The operand loads of the lanes, the entries of the lanes' queues and the
 clock of ec_step change no output, so the top-level testbench cannot see
@@ -142,10 +144,25 @@ word arrives at an empty queue and is not taken at once, and when a pop
 leaves a word behind, held or arriving. Each run's verdict says whether the
 head registers were checked.
 
-The script builds tb/ec_tb.sv with the checker and the RTL in Verilator and
+A second checker, tb/ec_clearing.sv, is bound into estuary_ec in the same
+build and watches the write pins of all ten macros. The clearing of u_ring and
+of the lower half of u_err reaches no port, so the testbench cannot see it.
+From the assertion of each reset to the end of the initialization pass, every
+write is compared with the block specification, Table 7a. In each cycle of the
+pass a macro must write zero to the word of that cycle with every bit enabled,
+and before the pass only the clearing write of word 0 may appear. After the
+pass the checker fails on a write to u_echo, u_err or u_state that enables all
+64 bits, which only the clearing does. It also holds u_ring to one write of
+each reference sample accepted at the port, in the next cycle and with that
+sample. It prints CLEARING PASS with the passes completed and the samples
+written, and it fails a run in which no pass completes or no sample reaches
+u_ring.
+
+The script builds tb/ec_tb.sv with both checkers and the RTL in Verilator and
 runs every run of design.json. A run passes when its last verdict is BENCH
-PASS and the checker prints GATING PASS with no GATING FAIL. The binding is
-not part of the sign-off testbench, which may not reach inside the design.
+PASS and the checkers print GATING PASS and CLEARING PASS with no GATING FAIL
+or CLEARING FAIL. The binding is not part of the sign-off testbench, which may
+not reach inside the design.
 
 The bad inputs are copies of the RTL with a power-only fault written in:
 lane 0 loads operand B in every cycle
@@ -159,6 +176,19 @@ word one cycle late, in the even cycles, with its own index and data
 (tests/cases/checks/gating_estimate_write_late.patch). The testbench alone
 passes the first three. It fails the fourth only in the intervals run, where
 the first sample of block 16 reads y_16[0] before the late write.
+
+The target clearing-bad runs the script on two copies of the RTL, each with a
+mutant of the clearing that survived the sign-off mutants group. In the first,
+ec_frame loses the reset of ring_clearing
+(tests/cases/checks/clearing_ring_unreset.patch). In the second, the clearing
+of u_err writes bit 9 as one (clearing_error_bit9.patch). Each copy must fail
+with its message, and every failed run must still end with BENCH PASS, which
+shows that the testbench alone passes the fault. The RTL's own assertion that
+ring_clearing follows the initialization count stops every run of the first
+copy at the release of the reset, before any verdict, so the target builds the
+copies without the RTL's assertions (RTL_ASSERTIONS=off, which gives Verilator
+--no-assert). No bad input covers the lanes' memories, which the checker
+compares in the same way one cycle later.
 
 The target monitor-repeat-bad checks a check of the testbench itself. An
 accepted monitor word that equals the word accepted before it fails the run
@@ -351,8 +381,9 @@ Target          Result  Figures                                                 
 ==============  ======  ============================================================  =========
 scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exact    2 × 110 s
 xcheck          PASS    132 samples, 113 monitor words, ref_ready high in 590 cycles  6 s
-gating          PASS    12 runs, 355 periods counted, 11,251 estimate writes, RTL     23 s
-                        of commit 147f9a3
+gating          PASS    12 runs, 355 periods counted, 11,250 estimate writes, 16      20 s
+                        clearing passes, 11,773 reference samples written to
+                        u_ring, RTL of commit 9c2554a
 loop-edge       FAIL    monitor word 199, header 1 of frame 3, LOOP_CYCLES 63         20 s
                         against 1,075 (0x3f, 0x433), RTL of commit 147f9a3
 fill-proof      PASS    proved by abc pdr with four helper properties, commit         7 s
@@ -399,6 +430,12 @@ gating-bad          estimate words written one cycle       u_echo estimate word 
                                                            intervals (out word 526)
 monitor-repeat-bad  mon_valid loaded only while a word     monitor word 2 repeats word 1 (60000000), in
                     waits                                  every run, stalls and mon_reset included
+clearing-bad        ring_clearing without its reset        u_ring word 0 not cleared in cycle 2 after reset
+                                                           release, 256 errors a pass, in every run, each
+                                                           with BENCH PASS
+clearing-bad        u_err cleared with bit 9 set           u_err clearing write to word 0 while the reset
+                                                           is held, data not zero, 74 errors in a run of
+                                                           one pass, in every run, each with BENCH PASS
 ring-timing-bad     underrun flag one cycle late           reset run only, monitor word 544 expected
                                                            c0080002, got c0080000
 ring-timing-bad     ALIGN empties the ring for the read    packets run only, out word 269 expected
@@ -428,9 +465,10 @@ The last three rows ran on the final databases of runs R12 (ec_full) and R14
 (ec_cut) and the abstracts that make handoff wrote from them, where
 handoff-pins and the abstract check pass.
 
-The rows of gating, fill-proof and their bad inputs are of the changed RTL
-of the block specification, section 11. The other rows are of the
-databases named above.
+The rows of gating and clearing-bad are of the RTL of commit 9c2554a, and
+those of fill-proof and the other bad inputs of gating of the changed RTL of
+the block specification, section 11. The other rows are of the databases
+named above.
 
 The checks have not run on a routed database, on extracted parasitics or on
 the flow's own clock-tree stage, none of which exists yet.

@@ -664,14 +664,38 @@ scan_mode every clock gate is held open through its test enable and the reset
 synchronizer is bypassed, so rst_n acts on the flip-flops directly.
 
 The memories have no reset. The synchronizer releases in cycle 2 after rst_n
-rises, and the initialization pass then writes zero to every word of all ten
-macros in parallel, all 64 bits of u_echo, u_err and u_state included, in the
-256 cycles 2 to 257. The lanes' memories are cleared one cycle later, in
-cycles 3 to 258, because the pass reaches them through their arrival
-registers. What every port does during reset and during this pass is
-given in the interface specification, section 6. The clock gates in front of
-flip-flops with reset are held open while the reset is asserted, so the reset
-values load even when rst_n is already low as clk starts.
+rises (cycle 0 is the first cycle in which rst_n is high), and the
+initialization pass then writes zero to every word of all ten macros in
+parallel, one word a cycle in address order from word 0, with every bit of the
+word enabled. The lanes' memories are cleared one cycle later, because the pass
+reaches them through their arrival registers. Table 7a gives the clearing
+writes of each macro as they reach its pins. What every port does during reset
+and during this pass is given in the interface specification, section 6. The
+clock gates in front of flip-flops with reset are held open while the reset is
+asserted, so the reset values load even when rst_n is already low as clk
+starts.
+
+Table 7a. Clearing writes after the release of rst_n
+
+==================================  =====  ==========  ============  ========================
+Instance                            Port   Cycles c    Word          Data, mask
+==================================  =====  ==========  ============  ========================
+u_ring                              B      2 to 257    c − 2         zero, all 32 bits
+u_echo, u_err, u_state              A      2 to 65     c − 2         zero, all 64 bits
+u_lane*.u_hist                      A      3 to 258    c − 3         zero, all 32 bits
+u_lane*.u_wgt_i, u_lane*.u_wgt_q    B      3 to 258    c − 3         zero, all 32 bits
+==================================  =====  ==========  ============  ========================
+
+The clearing flags and addresses reset to the values of word 0, so from the
+assertion of rst_n to the first cycle of the table a macro sees either no write
+or the clearing write of word 0. A reset that comes during the pass starts it
+again from word 0. No clearing write occurs after the pass. From cycle 258 on,
+u_ring is written only in the cycle after a reference sample is accepted, with
+that sample (Table 6). From cycle 66 on, no write to u_echo, u_err or u_state
+enables all 64 bits, because every access of Table 6 writes one half of a
+word. The clearing of u_ring, and of the lower half of u_err, cannot be seen at
+the ports, so the writes of the table are checked at the macro pins
+(section 10).
 
 6. Timing budgets
 =================
@@ -1261,7 +1285,7 @@ so block 3's time replaces block 1's before period 3 measures the loop of
 block 1 at the write of its last estimate word. signoff/pending lists the
 miss.
 
-Three properties lie where the testbench cannot see them. The operand loads,
+Four properties lie where the testbench cannot see them. The operand loads,
 queue entry loads and step clock of section 2.6 are checked by an assertion
 bound into estuary_ec (tb/ec_gating.sv, ``make gating``). In every cycle of
 all twelve runs it compares each gate's enable with Table 3a, and it counts
@@ -1272,7 +1296,13 @@ run does for y_16[0] alone. That the
 engine's valid before push 73 reaches no port (section 2.1) is proved for
 every input sequence of ec_seq with the engine's valid held high
 (tests/formal/ec_fill_hidden.sh), and the engine's unit bench checks that
-valid itself from reset.
+valid itself from reset. The clearing writes of Table 7a are checked by a
+second bound checker (tb/ec_clearing.sv), built and run with the gating
+assertion in all twelve runs. It compares the write pins of all ten macros
+with the table in every cycle from the assertion of each reset to the end
+of the pass. After the pass it flags a whole-word write to u_echo, u_err
+or u_state, and it holds u_ring to one write of each accepted reference
+sample, with that sample, in the cycle after its acceptance.
 
 11. RTL freeze
 ==============
@@ -2074,8 +2104,11 @@ both runs, and bit 9 of the zero written to u_err in the clearing in the
 first of them. Neither can reach a port. A ring word is read only once a sample has
 written it, and a read out of range gives zero, so what the clearing leaves
 in u_ring is never seen. The lower half of u_err holds E, which the engine
-writes in every period before the update pass reads it. No testbench of the
-block can therefore catch them, and they stand as listed misses. The
+writes in every period before the update pass reads it. The testbench
+passes both when the RTL's own assertions are left out. The clearing checker of section 10 fails on each of
+them, written into a copy of the RTL (``make clearing-bad``), so they are
+answered by that check and no longer stand as misses of the block's
+verification. The
 gating assertion does not check the head registers' gates yet. The
 equivalence group and the half of the gate simulation group that runs on
 the final netlist need a layout of this RTL and were not run, and ec_cut
