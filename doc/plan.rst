@@ -2108,14 +2108,14 @@ first of them. Neither can reach a port. A ring word is read only once a sample 
 written it, and a read out of range gives zero, so what the clearing leaves
 in u_ring is never seen. The lower half of u_err holds E, which the engine
 writes in every period before the update pass reads it. The testbench
-passes both when the RTL's own assertions are left out. The clearing checker of section 10 fails on each of
-them, written into a copy of the RTL (``make clearing-bad``), so they are
-answered by that check and no longer stand as misses of the block's
-verification. The
-gating assertion does not check the head registers' gates yet. The
-equivalence group and the half of the gate simulation group that runs on
-the final netlist need a layout of this RTL and were not run, and ec_cut
-was not placed.
+passes both when the RTL's own assertions are left out. The clearing checker
+of section 10 fails on each of them, written into a copy of the RTL (``make
+clearing-bad``), so they are answered by that check and no longer stand as
+misses of the block's verification. The gating assertion checks the head
+registers' gates against Table 3a since the testbench of commit 9c2554a. The
+equivalence group and the half of the gate simulation group that runs on the
+final netlist need a layout of this RTL and were not run, and ec_cut was not
+placed.
 
 11.4 LOOP_CYCLES at the sample rule's edge
 ------------------------------------------
