@@ -339,9 +339,9 @@ Table 4. Findings of the review of the band crossing change
 The register stages that the block specification's section 11.1 proposes
 for the paths above 90% of the period were reviewed independently in the
 same way before any RTL was written, and that section was then corrected.
-No row is built yet, so the last column of Table 5 names the test or run
-that will cover each finding once its row is built. None of them has been
-run.
+The rows are built (sections 11.2 and 11.3), and the last column of Table 5
+names the test or run that covers each finding and the commit it ran on.
+Row 11's placement of the monitor FIFO (RS-4) is not in the flow.
 
 Table 5. Findings of the review of the proposed register stages
 
@@ -366,8 +366,10 @@ Table 5. Findings of the review of the proposed register stages
      - A pop of the only word held in the cycle of an arrival loads the
        head from the arrival register. The specification gives every case
        of the head register.
-     - a unit test of ec_queue that pops the last word in an arrival
-       cycle, and the twelve runs (not yet run)
+     - tb/unit/ec_queue_tb.sv, which pops the only word in an arrival
+       cycle 1,243 times and fails on a head loaded from the entry
+       (tests/cases/checks/ec_queue_head_rs1.sv), and the twelve runs,
+       commit d30dc68
    * - RS-2
      - moderate
      - Row 10 did not say whether the queue still gives up a word in its
@@ -377,8 +379,9 @@ Table 5. Findings of the review of the proposed register stages
      - The bypass is kept and is selected by the head register's own valid
        flag, not by a decode of the count. Bin 63 is pushed at 409 and the
        loop takes 1,077 cycles.
-     - run workload (FIGURE loop_cycles), make gating and the twelve runs
-       (not yet run)
+     - run workload (loop_cycles 1,077), make gating and the twelve runs,
+       commit d30dc68; the unit bench's queue without bypass fails with
+       bin 63 at 410
    * - RS-3
      - moderate
      - The census timed macro inputs with ideal clocks. The six address
@@ -391,9 +394,9 @@ Table 5. Findings of the review of the proposed register stages
        a register of its own beside the u_echo address multiplexer, loaded
        a cycle ahead. Each group left above the limit gets a row or a
        written reason.
-     - the next placement census with the macro clock advance, and run
-       reset and the four-state simulation for the clearing of u_echo
-       (not yet run)
+     - the census with the advance (commit 147f9a3, plan 11.1), run reset
+       and the four-state simulation on the clearing registers (commit
+       6d6440a), and the clearing checker of make gating (commit 1bce0d8)
    * - RS-4
      - moderate
      - Row 11 moved only the output registers and their hold multiplexer
@@ -406,8 +409,10 @@ Table 5. Findings of the review of the proposed register stages
        together where the route from the north pins is short, with
        2.610 ns below the census limit for mon_ready to each of the three
        end buses. The port timing is unchanged.
-     - the next placement census in both outlines, and runs stalls and
-       mon_reset (not yet run)
+     - runs stalls and mon_reset pass (commit d30dc68). Not covered: the
+       flow does not place the FIFO and the output registers together, and
+       R17's census keeps 24 endpoints from mon_ready to u_seq.mon_data
+       at +0.044 ns, above 90% of the period
    * - RS-5
      - moderate
      - The registered butterfly flags of row 3 had no reset value. From an
@@ -419,9 +424,10 @@ Table 5. Findings of the review of the proposed register stages
        request flags, the write strobe and the head valid reset to 0, data
        registers have no reset, and every new flip-flop joins the 8 scan
        chains.
-     - run reset, the four-state simulation after reset, the gate
-       simulation from all ones, and the scan shift simulation (not yet
-       run)
+     - run reset and the four-state simulation after reset (commit
+       6d6440a), the gate simulation of the synthesis netlist from all ones
+       (commits 2ca0122 and c7e7e09); the scan shift simulation needs a
+       routed layout of the rows and was not run
    * - RS-6
      - minor
      - Row 1 kept nine Booth digits a part. With the conjugate taken by
@@ -431,8 +437,8 @@ Table 5. Findings of the review of the proposed register stages
        each part.
      - Eight digits a part, 28 flip-flops, and a tree of 19 rows instead
        of 21, which is one level of 3:2 compression fewer.
-     - ec_cmul's unit testbench with operand B at −32768 in both passes,
-       and the twelve runs (not yet run)
+     - ec_cmul's unit testbench with operand B at −32768 in both passes
+       (commit 8a5fb88), and the twelve runs, commit d30dc68
    * - RS-7
      - minor
      - The area of the rows was not estimated. At the 50.3 um2 a
@@ -442,8 +448,9 @@ Table 5. Findings of the review of the proposed register stages
      - The specification gives the area of the corrected rows (739
        flip-flops, about 37,200 um2) and both utilizations, and the
        placement that checks the rows places both outlines.
-     - make synth, and make place and make utilization in both outlines
-       (not yet run)
+     - make synth (commit d30dc68: 8,780 flip-flops, 727 more than R16's
+       netlist), and both outlines placed in run R17; make utilization was
+       not run on them
    * - RS-8
      - minor
      - The rows move figures that both specifications state, and "up to
@@ -455,4 +462,5 @@ Table 5. Findings of the review of the proposed register stages
        specification lists every figure that the built change restates,
        with the model's stimulus rule and the entry 7 mutant argument.
      - make gating, the twelve runs against the model with the bound at
-       cycle 420, and the mutants group (not yet run)
+       cycle 420, and the mutants group (29 of 30, 19 of 20), commit
+       d30dc68
