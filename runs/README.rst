@@ -127,6 +127,11 @@ E38  trial           placement     -3.093    -219.4     not run  n/a       n/a  
 R17  4a45a44         placement     -0.701    -6.8       not run  n/a       n/a     1,147,159
 R17  4a45a44         clock tree    -0.746    -24.3      +0.021   n/a       n/a     n/a
 R17  4a45a44         route stage   -1.230    -51.1      -0.061   0         n/a     n/a
+R17  4a45a44         detail route  n/a       n/a        n/a      0         0       n/a
+R17  4a45a44         sign-off      -0.661    -6.3       -0.022   0         0       n/a
+R18  3faf3b9         placement     -1.292    -11.8      not run  n/a       n/a     n/a
+R18  3faf3b9         clock tree    -1.124    -22.1      +0.017   n/a       n/a     n/a
+R18  3faf3b9         route stage   -5.653    -223.7     -0.236   0         n/a     n/a
 ===  ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -202,4 +207,7 @@ The records are in the files beside this one:
   trials E33 to E38 on R16's netlist: the weight memories side by side
   (E33, E38), the placer's target density (E34, E35), ec_cut's lane bands
   at 72 um (E36) and ec_full's at 120 um (E37). Detail route rows of E35
-  and E37 give the violations after the first iteration only.
+  and E37 give the violations after the first iteration only. R17's
+  sign-off row is ec_full as routed, without repair on the routed layout.
+  R18 is the same flow on the netlist of commit d30dc68 (a2cae19 with the
+  LOOP_CYCLES fix); its detailed route was not run.

@@ -119,9 +119,19 @@ After 9_repair, hold        -1.147, -66.1,      -1.230, -51.1,
                             -0.027 ns           -0.061 ns
 Detailed route iteration 0  60,620              33,372
 Iterations 1 and 2          47,179, 43,722      13,129, 13,065
+Detailed route end          24,654 after 7      0 after 28, then 0
+                            (capped)            antenna nets after
+                                                two antenna rounds
+Detailed route time         4 h 20 min, 10      95 min, 10 threads
+                            threads
 ==========================  ==================  ==================
 
-The census is tools/path_census.tcl with the macro clock advance. R17's
+The census is tools/path_census.tcl with the macro clock advance. The
+detailed route's counts after its 28 iterations were 33,372, 13,129,
+13,065, 2,010, 1,055, 590, 403, 298, 168, 145, 80, 36, 36, 12, 11, 11, then
+4 and 3 for ten iterations and 0 after the last. The first antenna round
+found 34 nets and the second 3; each added diodes and routed again to 0
+violations. R17's
 worst path after 9_repair (-1.230 ns) runs from u_lane1.u_cmul.p_im[2]
 to u_lane1.low_im[6] through an xnor2_1 that drives 0.282 pF with a slew
 of 3.6 ns, one of the two slew misses that the route stage's repair left.
@@ -162,3 +172,52 @@ The adds leave the census, but the rest of the block is mapped
 differently, and paths that are not adds moved by up to 0.3 ns either
 way. The trial selects the adds by file and leaves comparisons out by a
 name that yosys gives their unused difference. It is not in the flow.
+
+Run R18 placed the netlist of commit d30dc68 (a2cae19 with the LOOP_CYCLES
+fix of plan section 11.4; 57,463 logic cells, 8,780 flip-flops) with R17's
+flow: -1.292 ns (TNS -11.8 ns) placed, -1.124 ns (TNS -22.1 ns, hold
++0.017 ns) after the clock tree, and 0 overflow after 15 extra iterations
+at the route stage, but -5.653 ns (TNS -223.7 ns, hold -0.236 ns) after
+9_repair. Its repair stopped at -1.175 ns, legalization moved cells up to
+131 um, and the incremental global route left slews of up to 4.6 ns on the
+clearing count's nets into u_ring (A_MEN, B_DIN, and the clearing flag's
+own input at -5.653 ns), which the route stage's repair_design had not
+caught. Its detailed route was not run.
+
+5. Sign-off of R17's ec_full
+============================
+
+The sign-off command read R17's ec_full as routed, with the repair on the
+routed layout off (``ECO_REPAIR = 0``), in two runs with --only: the
+timing, electrical, clock, routing, antenna, power and IR groups, and the
+equivalence, gate simulation, DRC and LVS groups (excerpt in
+runs/r17_signoff_ec_full.txt).
+
+==============================  ==========================  ==========================
+Figure                          R16 (capped route)          R17
+==============================  ==========================  ==========================
+Setup, func slow                -2.050 ns, 187 endpoints,   -0.661 ns, 49 of 18,323,
+                                TNS -52.8 ns                TNS -6.3 ns
+Hold, fast                      -0.033 ns on 12             -0.022 ns on 2
+Recovery, func slow             pass                        -0.544 ns on 2
+Slew over, slow                 16 pins                     8 pins (clock-gate
+                                                            enables, up to 0.052 ns)
+Capacitance over                3 (u_echo A_DOUT)           2 (the lanes'
+                                                            stage_b_valid, 403 fF)
+Clock-pin slew, typical         187.3 ps on 7               186.0 ps on 12
+Router check                    21,990 violations           pass
+Antenna                         not run                     pass
+LVS                             not run                     pass
+DRC                             not run                     pass
+Equivalence, gate simulation    6 of 6, 24 of 24            6 of 6, 24 of 24
+Power, IR                       117.4 mW, 0.247%            128.6 mW, 0.158%
+==============================  ==========================  ==========================
+
+The worst setup path runs from u_lane0.weight_high_im[0] to
+u_lane0.weight_new_im[3], the high half of the weight add that row 6
+moved into the saturation stage. The recovery misses are rst_n into the
+reset synchronizer. Its input budget is taken against the clock of
+u_lane0.rounded_re[16], whose leaf hangs behind a macro's clock delay
+chain (4.59 ns of insertion against a mean of about 4.4 ns), so the clock
+tree sets that figure. The fanout of 16 at u_frame's ring clock root and
+the clock-pin slew are also the clock tree's.
