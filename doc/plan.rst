@@ -1636,6 +1636,14 @@ lane product                    section 6.1                          21 rows, 3 
 scan chain length               section 8.5                          about 1,007             about 1,100
 ==============================  ===================================  ======================  ======================
 
+Run R17 placed and routed the rows of sections 11.2 and 11.3 (netlist of
+commit 1d11926) in ec_full. Its placement census counts 578 endpoints
+above 90% of the period, worst −0.719 ns, and the census of the netlist
+of commit a2cae19, with the last registered controls of section 11.3,
+486, worst −0.627 ns. R17's routed layout reads −0.661 ns on 49 endpoints
+at sign-off, against R16's −2.050 ns on 187, and its equivalence and
+final gate simulation pass (runs/r17_pipeline_and_density.rst).
+
 11.2 Lane pipeline stages
 -------------------------
 
