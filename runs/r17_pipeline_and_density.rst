@@ -211,6 +211,7 @@ LVS                             not run                     pass
 DRC                             not run                     pass
 Equivalence, gate simulation    6 of 6, 24 of 24            6 of 6, 24 of 24
 Power, IR                       117.4 mW, 0.247%            128.6 mW, 0.158%
+Utilization (make utilization)  44.6% placed                51.9% routed
 ==============================  ==========================  ==========================
 
 The worst setup path runs from u_lane0.weight_high_im[0] to
@@ -221,3 +222,8 @@ u_lane0.rounded_re[16], whose leaf hangs behind a macro's clock delay
 chain (4.59 ns of insertion against a mean of about 4.4 ns), so the clock
 tree sets that figure. The fanout of 16 at u_frame's ring clock root and
 the clock-pin slew are also the clock tree's.
+
+The project's own utilization check reads 51.9% on R17's routed ec_full,
+outside 45% within 5 points: 1.2701 mm2 of standard cells, 73,992 cells
+without fill, over 2.4482 mm2 of core less macros. The cells take
+0.883 mm2 after synthesis and 1.147 mm2 placed.

@@ -76,7 +76,7 @@ ec_full (section 8.2, runs/r17_pipeline_and_density.rst).
 | Equivalence, synthesis to layout | proved | R17's ec_full: 6 of 6 items proved (scan_en and scan_mode held at 0); the committed RTL's later commits (a2cae19, d30dc68) have no layout yet | `signoff` equiv group, `signoff` run of R17's ec_full with --only, commit 4a45a44 (netlist 1d11926) |
 | Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12; the same die in R15 |
 | Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `make utilization`, run R14; the same die in R15 |
-| Utilization | 45% (full), 55% (cut), within 5 points | 44.7% (ec_full, R12) and 54.6% (ec_cut, R14), both routed: standard cells over the core less the macros; the changed RTL with shared tie cells placed at 44.6% before the clock tree (ec_full, R16) | `make utilization`, runs R12 and R14; placement report, R16 |
+| Utilization | 45% (full), 55% (cut), within 5 points | ec_full (R17, routed): 51.9%, outside the target (1.270 mm2 of standard cells over the core less the macros); ec_cut (R17, after the clock tree): 59.0%; R12's ec_full 44.7% and R14's ec_cut 54.6%, both routed | `make utilization`, runs R17, R12 and R14 |
 | Setup, slow corner, 7.233 ns, func | no negative slack | ec_full (R17, routed clean, no repair on the routed layout): -0.661 ns, 49 of 18,323 endpoints, TNS -6.3 ns, worst u_lane0.weight_high_im[0] to weight_new_im[3]; recovery -0.544 ns on 2 endpoints from rst_n into the reset synchronizer. R16: -2.050 ns, 187 endpoints. ec_cut (R14, R10's netlist, routed in four iterations): -2.223 ns, 328 endpoints, TNS -174.5 ns | `signoff` slack group, `signoff` run of R17's ec_full with --only, commit 4a45a44 (netlist 1d11926) |
 | Hold, all corners | no negative slack | ec_full (R17): -0.022 ns fast on 2 endpoints (rx_valid to u_frame.first_valid), slow and typical pass; ec_cut (R14): -0.039 ns fast on 3 endpoints | `signoff` slack group |
 | Slew and capacitance | Liberty limits | ec_full (R17): slew over on 8 pins at the slow corner (clock-gate enables, worst 2.559 ns against 2.507); capacitance 403.1 fF against 300 at u_lane0.stage_b_valid (337.8 fF at lane 1's); fanout 16 against 8 at the root of u_frame's ring clock. ec_cut (R14): slew over on 46 pins (worst 3.243 ns), capacitance on 2 (347.9 fF against 300) | `signoff` electrical group |
@@ -122,6 +122,11 @@ ec_full (section 8.2, runs/r17_pipeline_and_density.rst).
 - The clock tree misses at the typical corner: 186.0 ps against 150 on 12
   of 8,756 clock pins, port register skew 0.529 ns against 0.5, and a
   fanout of 16 at the root buffer of u_frame's ring clock (R17).
+- ec_full's routed utilization is 51.9% against 45% within 5 points (R17,
+  `make utilization`): the standard cells grew from 0.883 mm2 after
+  synthesis to 1.147 mm2 placed and 1.270 mm2 routed, and the die is
+  already at the top of the specification's range (3.236 of 3.10 to
+  3.24 mm2).
 - The size is 1.69 times the plan's 34,000 logic cells (57,463; runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group (commit d30dc68), and both fail
   the project's own checks. The clock-gate enable of entry 7 of lane 0's
