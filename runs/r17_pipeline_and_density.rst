@@ -227,3 +227,12 @@ The project's own utilization check reads 51.9% on R17's routed ec_full,
 outside 45% within 5 points: 1.2701 mm2 of standard cells, 73,992 cells
 without fill, over 2.4482 mm2 of core less macros. The cells take
 0.883 mm2 after synthesis and 1.147 mm2 placed.
+
+The repair on the routed layout (``ECO_REPAIR = 1``) was started on a copy
+of R17's routed ec_full. It resized 20 cells for setup (61 endpoints
+failing on its own extraction, 25 repaired) and routed 81 nets again. The
+incremental detailed route went from 4,338 violations after its first
+iteration to 0 after the seventeenth (4,338, 1,287, 1,129, 669, 431, 139,
+73, 70, 70, 20, 19, 19, 8, 8, 6, 6, 0), and its first antenna round found
+4 nets. That round was still running at the end of this record, so the
+repaired layout has neither a stage report nor a sign-off run.

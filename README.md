@@ -105,9 +105,9 @@ ec_full (section 8.2, runs/r17_pipeline_and_density.rst).
 - The repair on the routed layout (flow/tcl/eco.tcl) is off by default
   (`ECO_REPAIR = 0`). On a copy of R17's routed ec_full it resized 20
   cells for setup and routed 81 nets again; its incremental detailed route
-  went from 4,338 violations after the first iteration to 70 after the
-  sixth and was still running when these figures were taken, so the
-  repaired layout has no sign-off run (runs/r17_pipeline_and_density.rst).
+  went from 4,338 violations after the first iteration to 0 after the
+  seventeenth, and its first antenna round (4 nets) was running when these
+  figures were taken, so the repaired layout has no sign-off run.
 - The committed RTL (commit d30dc68 and its testbench) has no layout: R17
   routed the netlist of commit 1d11926. Run R18 placed the committed
   netlist, and its route stage left slews of up to 4.6 ns on the clearing
