@@ -78,10 +78,15 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # Reset
 # ------------------------------------------------------------------------------
 
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# rst_n is asynchronous, so its delay counts from the pin and not from the
+# tree's mean arrival: with the mean's reference pin, the bound below also
+# held that pin's 4.59 ns of clock latency, and run R17 missed recovery at
+# u_reset_sync.rst_n_meta by 0.544 ns on a path of 0.75 ns from the pin.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 
 # rst_n is asserted asynchronously and released through the two-stage
-# synchronizer, so its paths keep a bound on delay and no hold check.
+# synchronizer, so its paths keep a bound on delay, from the pin to each
+# register's reset, and no hold check.
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports rst_n]
 # Removal against an asynchronous assertion has no meaning
 set_false_path -hold -from [get_ports rst_n]
