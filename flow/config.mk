@@ -170,6 +170,11 @@ CTS_BUF_LIST          := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUF          := sg13g2_buf_16
 CTS_TREE_BUF          := sg13g2_buf_8
 CTS_SINK_BUF          := sg13g2_buf_4
+# Longest side of the box of a clock net that reaches registers alone
+# (cts.tcl splits longer ones). 135 of run R18's leaf nets behind clock
+# gates spanned over 200 um, 56 over 300 and one 1,195; R17's 939 um net
+# gave 186 ps of clock-pin slew at the typical corner against 150.
+CTS_LEAF_SPAN_UM      := 300
 MACRO_CLOCK_ADVANCE_NS := 0.8
 HOLD_SLACK_MARGIN_NS  := 0.03
 SETUP_SLACK_MARGIN_NS := 0.0

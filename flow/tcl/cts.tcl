@@ -124,16 +124,21 @@ foreach net [$block getNets] {
 puts "Register groups taken off branch nets: $isolated"
 
 # ------------------------------------------------------------------------------
-# Macro tree from the root
+# Clock nets split by fanout and by span
 # ------------------------------------------------------------------------------
 
-# A second tree build in one session fails its characterization (CTS-0065),
-# so the macro tree is drawn here: a buffer beside the clock pin, one for
-# each macro row, and one beside each macro's clock pins. Delay buffers in
-# front of each macro's own buffer then set its advance.
-set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-set macro_root [clock_buffer clk_macro_root $root_net sg13g2_buf_16 [$pin_box xMin] [expr {[$pin_box yMax] + [dbu 30]}]]
-
+# The builder leaves two kinds of clock net that sign-off fails. Root and
+# branch buffers of some gated trees drive 16 (clkbuf_0_u_frame.ring_clock
+# of run R17; four nets in run R18), against Liberty's fanout limit of 8.
+# And the bottom nets of trees behind clock gates whose registers spread
+# along a lane reach 200 to 1,195 um (135 of R18's leaf nets above 200 um):
+# the 939 um net at u_lane0.estimate_valid gave 186 ps of clock-pin slew at
+# the typical corner in R17, against 150. Each such net's loads are halved
+# along the longer side of their box until every group is within the
+# fanout and the span, and each group after the first gets a copy of the
+# net's driver beside it, fed from the driver's input, so that every load
+# keeps its depth in the tree. A copy adds a load to the net above, which
+# the next pass splits by fanout where that goes over the limit.
 proc centroid {iterms} {
     set sum_x 0
     set sum_y 0
@@ -144,6 +149,116 @@ proc centroid {iterms} {
     }
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
+
+proc load_groups {iterms fanout span} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] <= $fanout && ($span <= 0 || max($width, $height) <= $span)} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index 0 [lmap iterm $iterms {
+        list [lindex [$iterm getAvgXY] $axis] $iterm
+    }]]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 1}]
+    set high [lmap item [lrange $sorted $half end] {lindex $item 1}]
+    return [concat [load_groups $low $fanout $span] [load_groups $high $fanout $span]]
+}
+
+# A load that passes the clock on: a buffer or gate with loads of its own.
+# The builder's dummy loads (clkload*) drive nothing.
+proc drives_clock {inst} {
+    if {[is_scan_master [$inst getMaster]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc split_clock_nets {root_net fanout span} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net eq $root_net} continue
+        set driver ""
+        set loads {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                if {[drives_clock [$iterm getInst]]} {
+                    set leaf 0
+                }
+            }
+        }
+        if {$driver eq "" || [llength $loads] < 2} continue
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_buf* $master]} continue
+        # Spans are held only on nets that end at registers; branch nets
+        # span the tree by design
+        set groups [load_groups $loads $fanout [expr {$leaf ? $span : 0}]]
+
+        # A bottom buffer of a gated tree can stand far from its registers
+        # (770 um from u_lane0.high_im of R19, whose registers lie within
+        # 94 um), and goes beside them
+        set far 0
+        if {$leaf && [llength $groups] == 1} {
+            lassign [centroid $loads] x y
+            lassign [$driver getLocation] driver_x driver_y
+            set far [expr {max(abs($x - $driver_x), abs($y - $driver_y)) > $span / 2}]
+        }
+        if {[llength $groups] < 2 && !$far} continue
+        set input [[$driver findITerm A] getNet]
+        foreach group [lrange $groups 1 end] {
+            set name [$driver getName]_split[incr ::clock_splits]
+            set output [clock_buffer $name $input $master {*}[centroid $group]]
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        lassign [centroid [lindex $groups 0]] x y
+        $driver setLocation $x $y
+        incr split
+    }
+    return $split
+}
+
+set ::clock_splits 0
+for {set pass 0} {$pass < 8} {incr pass} {
+    set count [split_clock_nets $root_net $::env(CTS_CLUSTER_SIZE) [dbu $::env(CTS_LEAF_SPAN_UM)]]
+    puts "Clock nets split in pass $pass: $count"
+    if {!$count} break
+}
+puts "Clock buffers copied: $::clock_splits"
+
+# ------------------------------------------------------------------------------
+# Macro tree from the root
+# ------------------------------------------------------------------------------
+
+# A second tree build in one session fails its characterization (CTS-0065),
+# so the macro tree is drawn here: a buffer beside the clock pin, one for
+# each macro row, and one beside each macro's clock pins. Delay buffers in
+# front of each macro's own buffer then set its advance.
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set macro_root [clock_buffer clk_macro_root $root_net sg13g2_buf_16 [$pin_box xMin] [expr {[$pin_box yMax] + [dbu 30]}]]
+
 
 set rows {}
 set by_macro {}

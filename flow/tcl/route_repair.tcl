@@ -107,6 +107,16 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_NS) -skip_pin_swap 
     -sequence sizeup,swap,clone
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_NS)
 detailed_placement
+global_route -end_incremental
+
+# Legalizing the cells that the timing repair enlarged moved others by up to
+# 126 um in run R18, and the nets that they left long went over the slew
+# limit by up to 2.1 ns (u_frame's clearing count into u_ring; -5.653 ns at
+# u_frame.ring_clearing), with no electrical repair after them
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
+detailed_placement
 global_route -end_incremental -congestion_report_file $::reports/route_congestion_repaired.rpt
 
 # ------------------------------------------------------------------------------
