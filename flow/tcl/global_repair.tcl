@@ -31,17 +31,6 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_NS) -skip_pin_swap 
     -sequence sizeup,swap,buffer
 repair_timing -hold -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN_NS)
 detailed_placement
-global_route -end_incremental
-
-# The timing repair's clones and the cells that legalization moved leave
-# nets over the limits: R17 reached sign-off with clock-gate enables at
-# 2.559 ns of slew against 2.507 and 403 fF on u_lane0.stage_b_valid
-# against 300, on the enables of lane 0's clock gates, one of which the
-# route stage's clone move had copied (clone_1_u_lane0.u_gate_stage_b)
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
-detailed_placement
 global_route -end_incremental -congestion_report_file $::reports/repair_congestion.rpt
 if {[catch {check_placement -verbose} message]} {
     flow_fail "placement after the repair on the final global routes is not legal: $message"
