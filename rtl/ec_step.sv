@@ -84,6 +84,46 @@ module ec_step (
     end
   endfunction
 
+  // msb(max(PX, floor)) + max(ratio, 0), with ratio = msb PE - msb PX, is
+  //   msb PE           where PE >= PX and floor <= PX,
+  //   msb floor + ratio where PE >= PX and floor >  PX,
+  //   msb PX           where PE <  PX and floor <= PX,
+  //   msb floor        where PE <  PX and floor >  PX.
+  // Each case is clamped beside the others and the comparisons select one
+  // of them. The floor's own case and the offsets come from settings alone.
+  // A sum is negative where the ratio lies below the lower bound less msb
+  // floor (low_sum) or above the upper one (high_sum), and each is formed
+  // from both leading ones at once, not from the ratio.
+  function automatic logic [4:0] step_shift(input logic [3:0] pe_msb, input logic [3:0] px_msb,
+                                            input logic [3:0] floor_msb, input logic [5:0] low_bound,
+                                            input logic [5:0] high_bound, input logic [4:0] step_low,
+                                            input logic [4:0] step_high, input logic [7:0] low_offset,
+                                            input logic [7:0] high_offset, input logic [4:0] floor_less_four,
+                                            input logic [4:0] floor_shift);
+    logic [7:0] low_sum;
+    logic [7:0] high_sum;
+    logic [4:0] ratio_value;
+    logic [4:0] pe_shift;
+    logic [4:0] px_shift;
+    logic [4:0] ratio_shift;
+    logic [4:0] result;
+    low_sum = {4'h0, pe_msb} + {4'hF, ~px_msb} + low_offset;
+    high_sum = {4'h0, px_msb} + {4'hF, ~pe_msb} + high_offset;
+    ratio_value = {1'b0, pe_msb} + {1'b1, ~px_msb} + floor_less_four;
+    pe_shift = clamp({2'b00, pe_msb} < low_bound, {2'b00, pe_msb} > high_bound, {1'b0, pe_msb} - 5'd5,
+                     step_low, step_high);
+    px_shift = clamp({2'b00, px_msb} < low_bound, {2'b00, px_msb} > high_bound, {1'b0, px_msb} - 5'd5,
+                     step_low, step_high);
+    ratio_shift = clamp(low_sum[7], high_sum[7], ratio_value, step_low, step_high);
+    case ({pe_msb >= px_msb, floor_msb > px_msb})
+      2'b10:   result = pe_shift;
+      2'b11:   result = ratio_shift;
+      2'b00:   result = px_shift;
+      default: result = floor_shift;
+    endcase
+    step_shift = result;
+  endfunction
+
   // Rows left after one level of 3:2 compression
   function automatic int rows_after(input int rows);
     rows_after = 2 * (rows / 3) + rows % 3;
@@ -197,22 +237,30 @@ module ec_step (
   end
 
   // ==========================================================================
-  // Stage 2: carry-save totals and the saturated alternatives
+  // Stage 2: totals and the saturated alternatives
   // ==========================================================================
   logic [18:0]        seven_px;
   logic [18:0]        seven_pe;
   logic [19:0]        saturated_sum_x;
   logic [19:0]        saturated_sum_e;
+  logic [19:0]        limit_x;
+  logic [19:0]        limit_e;
   logic [ROWS*32-1:0] late_x;
   logic [ROWS*32-1:0] late_e;
   logic [63:0]        pair_x;
   logic [63:0]        pair_e;
+  logic [31:0]        total_x;
+  logic [31:0]        total_e;
+  logic [3:0]         excess_low_x;
+  logic [3:0]         excess_low_e;
   logic [4:0]         step_lowest;
   logic               valid_1;
-  logic [63:0]        pair_x_1;
-  logic [63:0]        pair_e_1;
-  logic [19:0]        limit_x_1;
-  logic [19:0]        limit_e_1;
+  logic [16:0]        total_x_1;
+  logic [16:0]        total_e_1;
+  logic [16:0]        limit_x_1;
+  logic [16:0]        limit_e_1;
+  logic               excess_carry_x_1;
+  logic               excess_carry_e_1;
   logic [15:0]        saturated_px_1;
   logic [15:0]        saturated_pe_1;
   logic [3:0]         saturated_px_msb_1;
@@ -226,9 +274,9 @@ module ec_step (
   logic [5:0]         low_bound;
   logic [5:0]         high_bound;
   logic [4:0]         floor_shift_1;
-  logic signed [6:0]  low_less_floor_1;
-  logic signed [6:0]  high_less_floor_1;
-  logic [4:0]         floor_less_five_1;
+  logic [7:0]         ratio_low_offset_1;
+  logic [7:0]         ratio_high_offset_1;
+  logic [4:0]         floor_less_four_1;
 
   assign seven_px = {px_old_0, 3'b000} - {3'b000, px_old_0};
   assign seven_pe = {pe_old_0, 3'b000} - {3'b000, pe_old_0};
@@ -237,18 +285,32 @@ module ec_step (
   assign saturated_sum_x = {1'b0, seven_px} + 20'd65535;
   assign saturated_sum_e = {1'b0, seven_pe} + 20'd65535;
 
+  // The limit is -(2^28 + 7P 2^12) modulo 2^32 without its zero low bits
+  assign limit_x = 20'hF0000 - {1'b0, seven_px};
+  assign limit_e = 20'hF0000 - {1'b0, seven_pe};
+
   assign late_x = compress((ROWS*32)'(partial_x_0), SPLIT, LEVELS);
   assign late_e = compress((ROWS*32)'(partial_e_0), SPLIT, LEVELS);
   assign pair_x = late_x[63:0];
   assign pair_e = late_e[63:0];
+
+  // Largest total is below 2^32, so the sum modulo 2^32 is exact
+  assign total_x = pair_x[31:0] + pair_x[63:32];
+  assign total_e = pair_e[31:0] + pair_e[63:32];
+
+  // Carry into bit 15 of T less the limit. The limit's bits 11:0 are zero,
+  // so only bits 14:12 of both take part.
+  assign excess_low_x = {1'b0, total_x[14:12]} + {1'b0, limit_x[2:0]};
+  assign excess_low_e = {1'b0, total_e[14:12]} + {1'b0, limit_e[2:0]};
 
   // With STEP_MIN above STEP_MAX the clamp gives STEP_MAX, as it does with
   // the lower bound lowered to STEP_MAX
   assign step_lowest = (step_min_0 > step_max_0) ? step_max_0 : step_min_0;
 
   // The floor's share of the shift clamp depends on settings alone, so it is
-  // found a stage ahead: the clamp of msb floor itself, and the bounds less
-  // msb floor, against which the ratio is compared in stage 3
+  // found a stage ahead: the clamp of msb floor itself, and the offsets that
+  // turn the ratio's comparisons with the bounds less msb floor into signs
+  // of three-input sums in stage 3
   assign floor_msb = leading_one(reg_floor_0);
   assign low_bound = {1'b0, step_lowest} + 6'd5;
   assign high_bound = {1'b0, step_max_0} + 6'd5;
@@ -261,12 +323,13 @@ module ec_step (
     end
   end
 
-  // The limit is -(2^28 + 7P 2^12) modulo 2^32 without its zero low bits
   always_ff @(posedge clk) begin
-    pair_x_1 <= pair_x;
-    pair_e_1 <= pair_e;
-    limit_x_1 <= 20'hF0000 - {1'b0, seven_px};
-    limit_e_1 <= 20'hF0000 - {1'b0, seven_pe};
+    total_x_1 <= total_x[31:15];
+    total_e_1 <= total_e[31:15];
+    limit_x_1 <= limit_x[19:3];
+    limit_e_1 <= limit_e[19:3];
+    excess_carry_x_1 <= excess_low_x[3];
+    excess_carry_e_1 <= excess_low_e[3];
     saturated_px_1 <= saturated_sum_x[18:3];
     saturated_pe_1 <= saturated_sum_e[18:3];
     saturated_px_msb_1 <= leading_one(saturated_sum_x[18:3]);
@@ -278,22 +341,16 @@ module ec_step (
     high_bound_1 <= high_bound;
     floor_shift_1 <= clamp({2'b00, floor_msb} < low_bound, {2'b00, floor_msb} > high_bound, {1'b0, floor_msb} - 5'd5,
                            step_lowest, step_max_0);
-    low_less_floor_1 <= $signed({1'b0, low_bound}) - $signed({3'b000, floor_msb});
-    high_less_floor_1 <= $signed({1'b0, high_bound}) - $signed({3'b000, floor_msb});
-    floor_less_five_1 <= {1'b0, floor_msb} - 5'd5;
+    ratio_low_offset_1 <= 8'd1 - {2'b00, low_bound} + {4'h0, floor_msb};
+    ratio_high_offset_1 <= 8'd1 + {2'b00, high_bound} - {4'h0, floor_msb};
+    floor_less_four_1 <= {1'b0, floor_msb} - 5'd4;
   end
 
   // ==========================================================================
-  // Stage 3: totals, saturation, ratio and clamped shift
+  // Stage 3: saturation, ratio and clamped shift
   // ==========================================================================
-  logic [31:0]       total_x;
-  logic [31:0]       total_e;
-  logic [31:0]       excess_sum_x;
-  logic [31:0]       excess_sum_e;
-  logic [31:0]       excess_carry_x;
-  logic [31:0]       excess_carry_e;
-  logic [31:0]       excess_x;
-  logic [31:0]       excess_e;
+  logic [16:0]       excess_x;
+  logic [16:0]       excess_e;
   logic              saturated_x;
   logic              saturated_e;
   logic [15:0]       px_next;
@@ -301,60 +358,49 @@ module ec_step (
   logic [3:0]        px_msb;
   logic [3:0]        pe_msb;
   logic signed [5:0] ratio_next;
-  logic              pe_first;
-  logic              floor_above;
-  logic [4:0]        pe_shift;
-  logic [4:0]        px_shift;
-  logic [4:0]        ratio_shift;
+  logic [3:0]        px_total_msb;
+  logic [3:0]        pe_total_msb;
+  logic [4:0]        shift_neither;
+  logic [4:0]        shift_px_saturated;
+  logic [4:0]        shift_pe_saturated;
+  logic [4:0]        shift_both;
   logic [4:0]        shift_next;
 
-  // Largest total is below 2^32, so the sum modulo 2^32 is exact
-  assign total_x = pair_x_1[31:0] + pair_x_1[63:32];
-  assign total_e = pair_e_1[31:0] + pair_e_1[63:32];
-
   // The power saturates when T less the limit, which is the power less
-  // 2^28, is not negative. The difference lies within 32 signed bits.
-  assign excess_sum_x = pair_x_1[31:0] ^ pair_x_1[63:32] ^ {limit_x_1, 12'd0};
-  assign excess_sum_e = pair_e_1[31:0] ^ pair_e_1[63:32] ^ {limit_e_1, 12'd0};
-  assign excess_carry_x = ((pair_x_1[31:0] & pair_x_1[63:32]) | ((pair_x_1[31:0] | pair_x_1[63:32]) & {limit_x_1, 12'd0})) << 1;
-  assign excess_carry_e = ((pair_e_1[31:0] & pair_e_1[63:32]) | ((pair_e_1[31:0] | pair_e_1[63:32]) & {limit_e_1, 12'd0})) << 1;
-  assign excess_x = excess_sum_x + excess_carry_x;
-  assign excess_e = excess_sum_e + excess_carry_e;
-  assign saturated_x = ~excess_x[31];
-  assign saturated_e = ~excess_e[31];
+  // 2^28, is not negative. The difference lies within 32 signed bits, and
+  // bits 31:15 of it are added here.
+  assign excess_x = total_x_1 + limit_x_1 + 17'(excess_carry_x_1);
+  assign excess_e = total_e_1 + limit_e_1 + 17'(excess_carry_e_1);
+  assign saturated_x = ~excess_x[16];
+  assign saturated_e = ~excess_e[16];
 
   // The saturated leading ones were found a stage earlier
-  assign px_next = saturated_x ? saturated_px_1 : total_x[30:15];
-  assign pe_next = saturated_e ? saturated_pe_1 : total_e[30:15];
-  assign px_msb = saturated_x ? saturated_px_msb_1 : leading_one(total_x[30:15]);
-  assign pe_msb = saturated_e ? saturated_pe_msb_1 : leading_one(total_e[30:15]);
+  assign px_next = saturated_x ? saturated_px_1 : total_x_1[15:0];
+  assign pe_next = saturated_e ? saturated_pe_1 : total_e_1[15:0];
+  assign px_total_msb = leading_one(total_x_1[15:0]);
+  assign pe_total_msb = leading_one(total_e_1[15:0]);
+  assign px_msb = saturated_x ? saturated_px_msb_1 : px_total_msb;
+  assign pe_msb = saturated_e ? saturated_pe_msb_1 : pe_total_msb;
   assign ratio_next = $signed({2'b00, pe_msb}) - $signed({2'b00, px_msb});
 
-  // msb(max(PX, floor)) + max(ratio, 0), with ratio = msb PE - msb PX, is
-  //   msb PE           where PE >= PX and floor <= PX,
-  //   msb floor + ratio where PE >= PX and floor >  PX,
-  //   msb PX           where PE <  PX and floor <= PX,
-  //   msb floor        where PE <  PX and floor >  PX.
-  // Each case is clamped beside the others, the second by comparing the ratio
-  // with the bounds less msb floor, and the comparisons select one of them.
-  assign pe_first = ~ratio_next[5];
-  assign floor_above = floor_msb_1 > px_msb;
-  assign pe_shift = clamp({2'b00, pe_msb} < low_bound_1, {2'b00, pe_msb} > high_bound_1, {1'b0, pe_msb} - 5'd5,
-                          step_low_1, step_high_1);
-  assign px_shift = clamp({2'b00, px_msb} < low_bound_1, {2'b00, px_msb} > high_bound_1, {1'b0, px_msb} - 5'd5,
-                          step_low_1, step_high_1);
-  assign ratio_shift = clamp($signed({ratio_next[5], ratio_next}) < low_less_floor_1,
-                             $signed({ratio_next[5], ratio_next}) > high_less_floor_1,
-                             ratio_next[4:0] + floor_less_five_1, step_low_1, step_high_1);
+  assign shift_neither = step_shift(pe_total_msb, px_total_msb, floor_msb_1, low_bound_1, high_bound_1, step_low_1,
+                                    step_high_1, ratio_low_offset_1, ratio_high_offset_1, floor_less_four_1,
+                                    floor_shift_1);
+  assign shift_px_saturated = step_shift(pe_total_msb, saturated_px_msb_1, floor_msb_1, low_bound_1, high_bound_1,
+                                         step_low_1, step_high_1, ratio_low_offset_1, ratio_high_offset_1,
+                                         floor_less_four_1, floor_shift_1);
+  assign shift_pe_saturated = step_shift(saturated_pe_msb_1, px_total_msb, floor_msb_1, low_bound_1, high_bound_1,
+                                         step_low_1, step_high_1, ratio_low_offset_1, ratio_high_offset_1,
+                                         floor_less_four_1, floor_shift_1);
+  assign shift_both = step_shift(saturated_pe_msb_1, saturated_px_msb_1, floor_msb_1, low_bound_1, high_bound_1,
+                                 step_low_1, step_high_1, ratio_low_offset_1, ratio_high_offset_1,
+                                 floor_less_four_1, floor_shift_1);
 
-  always_comb begin
-    case ({pe_first, floor_above})
-      2'b10:   shift_next = pe_shift;
-      2'b11:   shift_next = ratio_shift;
-      2'b00:   shift_next = px_shift;
-      default: shift_next = floor_shift_1;
-    endcase
-  end
+  // The saturation tests take longer than the leading ones of the totals,
+  // so the shift is found for each pair of alternatives and the tests
+  // select one of the four
+  assign shift_next = saturated_e ? (saturated_x ? shift_both : shift_pe_saturated)
+                                  : (saturated_x ? shift_px_saturated : shift_neither);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
