@@ -28,16 +28,29 @@ module ec_step (
   localparam int SQUARE_ROWS = 9;
   localparam int ROWS = 2 * SQUARE_ROWS + 1;
 
-  // Index of the leading one, 0 for 0
+  // Index of the leading one, 0 for 0. The halves of each group are searched
+  // side by side, so that the mapping keeps a tree of four levels: written
+  // as a scan from bit 1 up, it was mapped as a chain of 14 gates.
   function automatic logic [3:0] leading_one(input logic [15:0] value);
-    logic [3:0] index;
-    index = 4'd0;
-    for (int b = 1; b < 16; b++) begin
-      if (value[b]) begin
-        index = b[3:0];
-      end
+    logic [7:0]      any_2;
+    logic [7:0]      index_2;
+    logic [3:0]      any_4;
+    logic [3:0][1:0] index_4;
+    logic [1:0]      any_8;
+    logic [1:0][2:0] index_8;
+    for (int g = 0; g < 8; g++) begin
+      any_2[g] = value[2*g+1] | value[2*g];
+      index_2[g] = value[2*g+1];
     end
-    leading_one = index;
+    for (int g = 0; g < 4; g++) begin
+      any_4[g] = any_2[2*g+1] | any_2[2*g];
+      index_4[g] = any_2[2*g+1] ? {1'b1, index_2[2*g+1]} : {1'b0, index_2[2*g]};
+    end
+    for (int g = 0; g < 2; g++) begin
+      any_8[g] = any_4[2*g+1] | any_4[2*g];
+      index_8[g] = any_4[2*g+1] ? {1'b1, index_4[2*g+1]} : {1'b0, index_4[2*g]};
+    end
+    leading_one = any_8[1] ? {1'b1, index_8[1]} : {1'b0, index_8[0]};
   endfunction
 
   // Row i of the square of a signed word. With c the magnitude bits folded
@@ -251,16 +264,12 @@ module ec_step (
   logic [63:0]        pair_e;
   logic [31:0]        total_x;
   logic [31:0]        total_e;
-  logic [3:0]         excess_low_x;
-  logic [3:0]         excess_low_e;
   logic [4:0]         step_lowest;
   logic               valid_1;
   logic [16:0]        total_x_1;
   logic [16:0]        total_e_1;
   logic [16:0]        limit_x_1;
   logic [16:0]        limit_e_1;
-  logic               excess_carry_x_1;
-  logic               excess_carry_e_1;
   logic [15:0]        saturated_px_1;
   logic [15:0]        saturated_pe_1;
   logic [3:0]         saturated_px_msb_1;
@@ -298,11 +307,6 @@ module ec_step (
   assign total_x = pair_x[31:0] + pair_x[63:32];
   assign total_e = pair_e[31:0] + pair_e[63:32];
 
-  // Carry into bit 15 of T less the limit. The limit's bits 11:0 are zero,
-  // so only bits 14:12 of both take part.
-  assign excess_low_x = {1'b0, total_x[14:12]} + {1'b0, limit_x[2:0]};
-  assign excess_low_e = {1'b0, total_e[14:12]} + {1'b0, limit_e[2:0]};
-
   // With STEP_MIN above STEP_MAX the clamp gives STEP_MAX, as it does with
   // the lower bound lowered to STEP_MAX
   assign step_lowest = (step_min_0 > step_max_0) ? step_max_0 : step_min_0;
@@ -328,8 +332,6 @@ module ec_step (
     total_e_1 <= total_e[31:15];
     limit_x_1 <= limit_x[19:3];
     limit_e_1 <= limit_e[19:3];
-    excess_carry_x_1 <= excess_low_x[3];
-    excess_carry_e_1 <= excess_low_e[3];
     saturated_px_1 <= saturated_sum_x[18:3];
     saturated_pe_1 <= saturated_sum_e[18:3];
     saturated_px_msb_1 <= leading_one(saturated_sum_x[18:3]);
@@ -368,9 +370,11 @@ module ec_step (
 
   // The power saturates when T less the limit, which is the power less
   // 2^28, is not negative. The difference lies within 32 signed bits, and
-  // bits 31:15 of it are added here.
-  assign excess_x = total_x_1 + limit_x_1 + 17'(excess_carry_x_1);
-  assign excess_e = total_e_1 + limit_e_1 + 17'(excess_carry_e_1);
+  // bits 31:15 of it are added here without the carry from bits 14:0. That
+  // carry changes the sign only for a power less than 2^15 below 2^28,
+  // where the total's bits 30:15 equal the saturated value anyway.
+  assign excess_x = total_x_1 + limit_x_1;
+  assign excess_e = total_e_1 + limit_e_1;
   assign saturated_x = ~excess_x[16];
   assign saturated_e = ~excess_e[16];
 
