@@ -23,12 +23,12 @@ CUT_DB   ?= $(call newest_database,ec_cut)
 CLOCK_DB ?= $(or $(firstword $(shell ls -t $(BUILD)/ec_full/final.odb $(BUILD)/ec_full/8_cts.odb 2>/dev/null)),$(BUILD)/ec_full/8_cts.odb)
 
 .PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad clearing-bad monitor-repeat-bad ring-timing-bad loop-edge loop-edge-bad \
-        fill-proof \
-        fill-proof-bad utilization utilization-bad pins pins-bad lef-pins-bad abstract-bad clock-report \
+        fill-proof step-proof \
+        fill-proof-bad step-proof-bad utilization utilization-bad pins pins-bad lef-pins-bad abstract-bad clock-report \
         clock-report-bad targets targets-bad
 
-checks: scan-sim xcheck gating loop-edge fill-proof utilization pins clock-report targets
-checks-bad: scan-sim-bad xcheck-bad gating-bad clearing-bad monitor-repeat-bad ring-timing-bad loop-edge-bad fill-proof-bad utilization-bad pins-bad \
+checks: scan-sim xcheck gating loop-edge fill-proof step-proof utilization pins clock-report targets
+checks-bad: scan-sim-bad xcheck-bad gating-bad clearing-bad monitor-repeat-bad ring-timing-bad loop-edge-bad fill-proof-bad step-proof-bad utilization-bad pins-bad \
             lef-pins-bad abstract-bad \
             clock-report-bad targets-bad
 
@@ -177,6 +177,22 @@ fill-proof-bad:
 	patch -d $(CHECKS)/fill_bad -p1 --forward --quiet < $(CHECK_CASES)/fill_engine_latency_57.patch
 	$(EXPECT_FAIL) fill-proof-bad "Assert failed in ec_fill_hidden" $(CHECKS)/fill_bad/check.log \
 	    tests/formal/ec_fill_hidden.sh $(CHECKS)/fill_bad
+
+# ------------------------------------------------------------------------------
+# Step control against its pre-change stage 3
+# ------------------------------------------------------------------------------
+
+step-proof:
+	tests/formal/ec_step_stage3.sh
+
+# A copy of ec_step whose saturation test of PX reads the bit below the sign
+step-proof-bad:
+	rm -rf $(CHECKS)/step_bad
+	mkdir -p $(CHECKS)/step_bad
+	cp -r rtl $(CHECKS)/step_bad/
+	patch -d $(CHECKS)/step_bad -p1 --forward --quiet < $(CHECK_CASES)/step_saturation_sign.patch
+	$(EXPECT_FAIL) step-proof-bad "Assert failed in ec_step_stage3" $(CHECKS)/step_bad/check.log \
+	    tests/formal/ec_step_stage3.sh $(CHECKS)/step_bad
 
 # ------------------------------------------------------------------------------
 # Utilization of both outlines

@@ -40,6 +40,9 @@ loop-edge       RTL of design.json, case          as gating, on a block that end
 fill-proof      ec_seq of rtl/                    the sequencer can take an engine result in
                                                   the cycle after one of the first 73 pushes
                                                   after reset
+step-proof      ec_step of rtl/, the reference    an output of ec_step can differ from the
+                copy of its pre-change stage 3    reference copy's in a cycle from the third
+                                                  clock edge on, or the proof is undecided
 utilization     databases of both outlines        utilization lies outside its target
 pins            databases of both outlines        a west, east or south pin moves, or the
                                                   north pins change order
@@ -54,7 +57,7 @@ abstract        LEF abstract and GDS of an        a routed shape lies outside th
                                                   placed or on a wrong layer
 ==============  ================================  ==========================================
 
-The target checks runs the first nine, and make handoff the last two (the
+The target checks runs the first ten, and make handoff the last two (the
 abstract check with each outline's LEF, as
 build/handoff/OUTLINE/abstract.checked).
 checks-bad runs every bad input. The checks use at most two threads, and
@@ -238,6 +241,21 @@ every register that feeds the sequencer's result windows is clocked by clk
 itself. Its bad input (tests/cases/checks/fill_engine_latency_57.patch) is a
 sequencer that counts the engine latency as 57 pushes.
 
+The target step-proof compares ec_step with tests/formal/ec_step_reference.sv,
+the module as it was before its stage 3 was shortened (block specification,
+section 11.5). tests/formal/ec_step_stage3.sh proves by k-induction of four
+steps, with SymbiYosys on smtbmc and z3, that both give the same out_valid
+in every cycle from reset and the same px_new, pe_new, ratio and shift from
+the third clock edge on, for every input sequence with resets at any time.
+The data registers have no reset, so no earlier cycle can agree. Helper
+properties tie each register of the new stage 2 to the reference's, and the
+identical stage 1 registers of both copies are merged after flattening.
+The clock gate cell is modelled as open, so both shift registers load in
+every cycle and the proof covers the shift of every cycle. A further
+property holds valid_1, the gate's enable, equal in both copies. Its bad
+input (tests/cases/checks/step_saturation_sign.patch) is an ec_step whose
+saturation test of PX reads the bit below the sign of the difference.
+
 5. Utilization
 ==============
 
@@ -390,6 +408,8 @@ loop-edge       PASS    6 periods counted, 192 estimate writes, LOOP_CYCLES 1,07
                         in header 1 of frame 3, RTL of commit d30dc68
 fill-proof      PASS    proved by abc pdr with four helper properties, commit         7 s
                         634c679 (the bare property took 736 s)
+step-proof      PASS    k-induction of 4 steps on smtbmc with z3, 30 assertions,      90 s
+                        RTL of commit 13800dc
 utilization     PASS    ec_full 44.2%, ec_cut 52.8%                                   3 s
 pins            PASS    69 west, 33 east, 20 south pins fixed, 34 north in order      2 s
 clock-report    PASS    worst clock slew margin at an SRAM clock pin (0.306 ns        63 s
@@ -447,6 +467,8 @@ ring-timing-bad     ALIGN reaches the reads one cycle      packets run only, out
 loop-edge-bad       loop measured from the time of the     monitor word 199 expected 60000435, got
                     block's parity                         6000003f
 fill-proof-bad      engine latency counted as 57           the main assertion fails after 2 s of abc pdr
+step-proof-bad      saturation test of PX reads the bit    the basecase fails at step 3, px_new differs from
+                    below the sign                         the reference's, after 36 s
 utilization-bad     ec_full target of 30%                  ec_full utilization 44.2% not within 5 points
 utilization-bad     missing database                       missing file
 pins-bad            rx_i[3] moved 0.84 um                  rx_i[3] moves
@@ -471,8 +493,8 @@ handoff-pins and the abstract check pass.
 
 The rows of gating and clearing-bad are of the RTL of commit 9c2554a, and
 those of fill-proof and the other bad inputs of gating of the changed RTL of
-the block specification, section 11. The other rows are of the databases
-named above.
+the block specification, section 11. The rows of step-proof are of the RTL
+of commit 13800dc. The other rows are of the databases named above.
 
 The checks have not run on a routed database, on extracted parasitics or on
 the flow's own clock-tree stage, none of which exists yet.

@@ -167,11 +167,12 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make handoff-update` | copies the abstracts and models into handoff/, which sign-off compares with the built views |
 | `make pin-tables` | the pin tables of the integration notes, from the abstracts |
 | `make model-compare` | worst port slack of each routed block against its Liberty model with the integration constraints (a report) |
-| `make checks` | the project's own checks: scan shift simulation of both outlines, four-state reset simulation, clock gating in the testbench runs, the proof that the engine's first pushes reach no port, utilization by outline, pin proof, clock report, targets the sign-off command does not measure (doc/checks.rst) |
+| `make checks` | the project's own checks: scan shift simulation of both outlines, four-state reset simulation, clock gating in the testbench runs, the proof that the engine's first pushes reach no port, the proof that ec_step gives the outputs of its version before stage 3 was shortened, utilization by outline, pin proof, clock report, targets the sign-off command does not measure (doc/checks.rst) |
 | `make checks-bad` | each of those checks on its bad input, where it must fail, the pin proof on the abstracts included |
 | `tb/unit/run.sh` | unit benches of the engine, multiplier, step unit, queue and wrappers |
 | `make gating` | the twelve testbench runs with the bound assertion on the lane operand loads, the queue entry loads and the step clock (in `make ci`) |
 | `make fill-proof` | runs tests/formal/ec_fill_hidden.sh, which proves that the sequencer takes no engine result before push 73 after reset |
+| `make step-proof` | runs tests/formal/ec_step_stage3.sh, which proves ec_step equal in every output to its version before stage 3 was shortened |
 | `tests/formal/ec_step_equiv.sh` | proves the step unit equal to its version before the shift clamp was split into cases |
 | `tools/signoff_excerpt.sh LOG RUN` | the short excerpt of a sign-off run's report that runs/ keeps |
 | `tools/spef_compare.py ESTIMATE EXTRACTED` | ratios of extracted to estimated capacitance and resistance by net size, from which the flow's global-route estimates are calibrated (runs/r14_calibrated_route.rst) |
