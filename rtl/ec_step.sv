@@ -254,8 +254,8 @@ module ec_step (
   // ==========================================================================
   logic [18:0]        seven_px;
   logic [18:0]        seven_pe;
-  logic [19:0]        saturated_sum_x;
-  logic [19:0]        saturated_sum_e;
+  logic [15:0]        saturated_px;
+  logic [15:0]        saturated_pe;
   logic [19:0]        limit_x;
   logic [19:0]        limit_e;
   logic [ROWS*32-1:0] late_x;
@@ -290,9 +290,10 @@ module ec_step (
   assign seven_px = {px_old_0, 3'b000} - {3'b000, px_old_0};
   assign seven_pe = {pe_old_0, 3'b000} - {3'b000, pe_old_0};
 
-  // A saturated power of 65535 gives (65535 + 7P) >> 3
-  assign saturated_sum_x = {1'b0, seven_px} + 20'd65535;
-  assign saturated_sum_e = {1'b0, seven_pe} + 20'd65535;
+  // A saturated power of 65535 gives (65535 + 7P) >> 3. With 65535 - P
+  // equal to ~P, that is P + (~P >> 3), one 16-bit add.
+  assign saturated_px = px_old_0 + {3'b000, ~px_old_0[15:3]};
+  assign saturated_pe = pe_old_0 + {3'b000, ~pe_old_0[15:3]};
 
   // The limit is -(2^28 + 7P 2^12) modulo 2^32 without its zero low bits
   assign limit_x = 20'hF0000 - {1'b0, seven_px};
@@ -332,10 +333,10 @@ module ec_step (
     total_e_1 <= total_e[31:15];
     limit_x_1 <= limit_x[19:3];
     limit_e_1 <= limit_e[19:3];
-    saturated_px_1 <= saturated_sum_x[18:3];
-    saturated_pe_1 <= saturated_sum_e[18:3];
-    saturated_px_msb_1 <= leading_one(saturated_sum_x[18:3]);
-    saturated_pe_msb_1 <= leading_one(saturated_sum_e[18:3]);
+    saturated_px_1 <= saturated_px;
+    saturated_pe_1 <= saturated_pe;
+    saturated_px_msb_1 <= leading_one(saturated_px);
+    saturated_pe_msb_1 <= leading_one(saturated_pe);
     floor_msb_1 <= floor_msb;
     step_low_1 <= step_lowest;
     step_high_1 <= step_max_0;
