@@ -408,8 +408,8 @@ loop-edge       PASS    6 periods counted, 192 estimate writes, LOOP_CYCLES 1,07
                         in header 1 of frame 3, RTL of commit d30dc68
 fill-proof      PASS    proved by abc pdr with four helper properties, commit         7 s
                         634c679 (the bare property took 736 s)
-step-proof      PASS    k-induction of 4 steps on smtbmc with z3, 30 assertions,      90 s
-                        RTL of commit 13800dc
+step-proof      PASS    k-induction of 4 steps on smtbmc with z3, 30 assertions,      83 s
+                        RTL of commit 9baf59e
 utilization     PASS    ec_full 44.2%, ec_cut 52.8%                                   3 s
 pins            PASS    69 west, 33 east, 20 south pins fixed, 34 north in order      2 s
 clock-report    PASS    worst clock slew margin at an SRAM clock pin (0.306 ns        63 s
@@ -467,8 +467,8 @@ ring-timing-bad     ALIGN reaches the reads one cycle      packets run only, out
 loop-edge-bad       loop measured from the time of the     monitor word 199 expected 60000435, got
                     block's parity                         6000003f
 fill-proof-bad      engine latency counted as 57           the main assertion fails after 2 s of abc pdr
-step-proof-bad      saturation test of PX reads the bit    the basecase fails at step 3, px_new differs from
-                    below the sign                         the reference's, after 36 s
+step-proof-bad      saturation test of PX reads the bit    the basecase fails at step 3, ratio differs from
+                    below the sign                         the reference's, after 55 s
 utilization-bad     ec_full target of 30%                  ec_full utilization 44.2% not within 5 points
 utilization-bad     missing database                       missing file
 pins-bad            rx_i[3] moved 0.84 um                  rx_i[3] moves
@@ -494,7 +494,7 @@ handoff-pins and the abstract check pass.
 The rows of gating and clearing-bad are of the RTL of commit 9c2554a, and
 those of fill-proof and the other bad inputs of gating of the changed RTL of
 the block specification, section 11. The rows of step-proof are of the RTL
-of commit 13800dc. The other rows are of the databases named above.
+of commit 9baf59e. The other rows are of the databases named above.
 
 The checks have not run on a routed database, on extracted parasitics or on
 the flow's own clock-tree stage, none of which exists yet.

@@ -2197,12 +2197,12 @@ u_step.shift[0], at −1.124 ns at the slow corner and 35 cells deep. The
 census of a placement of ec_full with the RTL of commit 9c2554a, whose
 ec_step is that of d30dc68 (tools/path_census.tcl with the macro clock
 advance), puts that path at −0.627 ns, its worst endpoint, with 486
-endpoints above the limit. Stage 3 held the 32-bit add
-of the carry-save pair, the leading one of the total's bits 30:15, a second
-32-bit add for the saturation test, the ratio subtract, the clamps and the
-case select. A register stage would move the ratio words at the monitor
-port or the power write to u_state (section 11.2), so the change keeps
-every cycle of every output.
+endpoints above the limit. Stage 3 held the 32-bit add of the carry-save
+pair, the leading one of the total's bits 30:15, a second 32-bit add for
+the saturation test, the ratio subtract, the clamps and the case select. A
+register stage would move the ratio words at the monitor port or the power
+write to u_state (section 11.2), so the change keeps every cycle of every
+output.
 
 Stage 2 now ends in the 32-bit add of the pair and registers the total's
 bits 31:15 and the limit's bits 19:3, 34 bits for each power instead of 84.
@@ -2213,52 +2213,56 @@ leading one is searched as a tree of halves, because the scan from bit 1 up
 was mapped as a chain of 14 gates. The shift is found for each of the four
 saturation cases and the two tests select one, and the ratio's comparisons
 with the bounds less msb floor are signs of three-input sums whose offsets
-come from stage 2.
+come from stage 2. The saturated value (65535 + 7P) >> 3 is formed as
+P + (~P >> 3), one 16-bit add instead of a subtract and an add in series.
 
 tests/formal/ec_step_stage3.sh (make step-proof) proves the new ec_step
 equal to a copy of the module of commit d30dc68: out_valid in every cycle
 from reset, and px_new, pe_new, ratio and shift from the third clock edge
 on, for every input sequence (k-induction of four steps, smtbmc with z3,
-90 s). Its bad input, a saturation test that reads the bit below the sign,
-fails at step 3 on px_new (make step-proof-bad). The proof also showed the
-carry from bits 14:0 to be redundant: a copy that took the other power's
-carry passed it.
+83 s). Its bad input, a saturation test that reads the bit below the sign,
+fails at step 3 on an output (make step-proof-bad). The proof also showed
+the carry from bits 14:0 to be redundant: a copy that took the other
+power's carry passed it.
 
 Table 15k gives the worst path of each stage in ec_step synthesized alone
 (flat, the flow's mapping script, OpenSTA at the slow corner with ideal
 clocks, 0.22 ns uncertainty and no wires) and in the placements of ec_full
 (make place, three threads). Cells are counted with the start flip-flop
 and any buffers. The placement figures under d30dc68 are those of the
-census quoted above, on the RTL of 9c2554a. Commit 3c07dfb held the total add and the four saturation
-cases without the tree and with the low carry.
+census quoted above, on the RTL of 9c2554a. Commits 3c07dfb and 13800dc are
+the steps of the change, 9baf59e its end. 3c07dfb had neither the tree nor
+the single add of the saturated value and kept the carry from bits 14:0.
 
 Table 15k. Worst path of stages 2 and 3 of ec_step, slack or arrival (ns)
 
-=====================================  =================  =================  =================
-Path                                   d30dc68            3c07dfb            13800dc
-=====================================  =================  =================  =================
-synthesis alone, stage 2, arrival      3.234, 24 cells    3.143, 21 cells    2.916, 17 cells
-synthesis alone, stage 3, arrival      4.259, 32 cells    3.551, 29 cells    3.401, 26 cells
-placement, partial_x_0 to stage 2      1.275, 10 cells    −0.491, 22 cells   0.060, 15 cells
+=====================================  =================  =================  =================  =================
+Path                                   d30dc68            3c07dfb            13800dc            9baf59e
+=====================================  =================  =================  =================  =================
+synthesis alone, stage 2, arrival      3.234, 24 cells    3.143, 21 cells    2.916, 17 cells    2.780, 17 cells
+synthesis alone, stage 3, arrival      4.259, 32 cells    3.551, 29 cells    3.401, 26 cells    3.469, 29 cells
+placement, partial_x_0 to stage 2      1.275, 10 cells    −0.491, 22 cells   0.060, 15 cells    −0.005, 20 cells
 registers, slack
-placement, px_old_0 to the saturated   0.183, 25 cells    0.803, 20 cells    −0.087, 25 cells
+placement, px_old_0 to the saturated   0.183, 25 cells    0.803, 20 cells    −0.087, 25 cells   0.728, 17 cells
 leading one, slack
-placement, stage 2 registers to        −0.627, 37 cells   −0.026, 34 cells   −0.084, 31 cells
+placement, stage 2 registers to        −0.627, 37 cells   −0.026, 34 cells   −0.084, 31 cells   −0.036, 27 cells
 shift, slack
-placement, census worst and            −0.627, 486        −1.290, 605        −0.797, 488
+placement, census worst and            −0.627, 486        −1.290, 605        −0.797, 488        −0.737, 372
 endpoints above the limit
-=====================================  =================  =================  =================
+=====================================  =================  =================  =================  =================
 
-In the census of 13800dc, stages 2 and 3 of the step control keep 15
-endpoints above the limit, with slacks from −0.087 to 0.060 ns: 4 at shift
-from total_x_1 (−0.084 ns), 5 at ratio (−0.068 ns), 1 at shift from
-total_e_1 (0.021 ns), 3 at total_x_1 (0.060 ns) and 2 at the saturated
-leading one (−0.087 ns). The change gains 0.54 ns on the step control's
-worst path but leaves it 0.59 ns short of the limit. The reports of these
-paths show 1.5 to 2.5 ns of long wires and wire buffers, so most of what
-remains is the distance between the step control's cells rather than its
-depth. The worst endpoint of that census lies in the lanes
-(u_lane?.u_cmul.p_* to middle_carry_*), as in the placements of Table 15h.
+In the census of 9baf59e, stages 2 and 3 of the step control keep 18
+endpoints above the limit: 5 at shift from total_x_1 (−0.036 ns, 23 logic
+cells), 6 at total_x_1 (−0.005 ns) and 7 at total_e_1 (−0.004 ns). The
+step control's worst path gains 0.59 ns against d30dc68's and stays 0.54 ns
+short of the limit. Stage 2 now carries as much of the work as stage 3, so
+a further gain needs the step control's cells placed closer together or a
+shorter square tree, not another move between the stages. A single
+placement does not settle a few tenths of a nanosecond here either: the
+path from partial_e_0 to total_e_1, which 9baf59e did not change, had
+1.366 ns of slack in the placement of 13800dc and −0.004 ns in that of
+9baf59e. The worst endpoint of the census lies in the lanes
+(u_lane?.u_cmul.p_* to middle_carry_*).
 
 Table 15l gives the verification of the changed RTL.
 
@@ -2267,8 +2271,8 @@ Table 15l. Verification of the shortened stage 3
 ===================================  ========================================
 Check                                Result
 ===================================  ========================================
-equivalence proof (make step-proof)  pass, 30 assertions, 90 s
-bad input (make step-proof-bad)      fails at step 3 on px_new, 36 s
+equivalence proof (make step-proof)  pass, 30 assertions, 83 s
+bad input (make step-proof-bad)      fails at step 3 on ratio, 55 s
 reference model and cases            pass, cases unchanged
 (make check-model check-cases)
 unit testbenches (tb/unit/run.sh)    24 of 24 pass
@@ -2283,17 +2287,17 @@ coverage group                       100% of lines (1,399), 99.37% of
 mutants group                        29 of 30, and 19 of 20 in control
                                      logic, with the survivors of section
                                      11.4
-flat synthesis (make synth)          61,992 logic cells, 8,688 flip-flops,
-                                     1,647,205 um2, against 57,463, 8,780
+flat synthesis (make synth)          60,909 logic cells, 8,688 flip-flops,
+                                     1,640,022 um2, against 57,463, 8,780
                                      and 1,615,956 um2 for d30dc68
-synthesis by unit (make              ec_step 7,050 logic cells and 550
+synthesis by unit (make              ec_step 7,063 logic cells and 550
 synth-units)                         flip-flops against 6,704 and 642, the
-                                     other units within 33 cells
+                                     other units within 30 cells
 ===================================  ========================================
 
-All rows are of commit 13800dc. With the units kept whole the change adds
-346 logic cells, in ec_step, but the flat synthesis adds 4,529. The flat
-mapping of the unchanged units moved, and this was not traced further.
-The gate simulation and equivalence groups, the flow's checks of the
-placement, ec_cut and any layout after placement were not run on this RTL.
-
+All rows are of commit 9baf59e. With the units kept whole the change adds
+329 logic cells, 359 of them in ec_step, but the flat synthesis adds 3,446.
+The flat mapping of the unchanged units moved, and this was not traced
+further. The gate simulation and equivalence groups, the flow's checks of
+the placement, ec_cut and any layout after placement were not run on this
+RTL.
