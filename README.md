@@ -173,7 +173,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make gating` | the twelve testbench runs with the bound assertion on the lane operand loads, the queue entry loads and the step clock (in `make ci`) |
 | `make fill-proof` | runs tests/formal/ec_fill_hidden.sh, which proves that the sequencer takes no engine result before push 73 after reset |
 | `make step-proof` | runs tests/formal/ec_step_stage3.sh, which proves ec_step equal in every output to its version before stage 3 was shortened |
-| `tests/formal/ec_step_equiv.sh` | proves the step unit equal to its version before the shift clamp was split into cases |
+| `tests/formal/ec_step_equiv.sh` | proved the step unit equal to its version of commit 5e0f96a, before the shift clamp was split into cases; it now fails at elaboration, because ec_step instantiates ec_clock_gate (the shift register's clock gate, plan section 11.3), which the script does not read, and that gate changes what `shift` holds between results, so the comparison no longer applies; `make step-proof` covers the current unit |
 | `tools/signoff_excerpt.sh LOG RUN` | the short excerpt of a sign-off run's report that runs/ keeps |
 | `tools/spef_compare.py ESTIMATE EXTRACTED` | ratios of extracted to estimated capacitance and resistance by net size, from which the flow's global-route estimates are calibrated (runs/r14_calibrated_route.rst) |
 | `ODB=DB openroad -exit tools/detours.tcl` | counts nets whose global-route guides run far beyond their pins (a report for comparing runs) |
