@@ -132,6 +132,9 @@ R17  4a45a44         sign-off      -0.661    -6.3       -0.022   0         0    
 R18  3faf3b9         placement     -1.292    -11.8      not run  n/a       n/a     n/a
 R18  3faf3b9         clock tree    -1.124    -22.1      +0.017   n/a       n/a     n/a
 R18  3faf3b9         route stage   -5.653    -223.7     -0.236   0         n/a     n/a
+R17e 4a45a44         sign-off      -0.783    -6.6       pass     0         0       n/a
+R19  ae88d47         clock tree    -1.124    -25.7      +0.017   n/a       n/a     n/a
+R19  ae88d47         route stage   -2.459    -105.5     -0.005   0         n/a     n/a
 ===  ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -211,3 +214,10 @@ The records are in the files beside this one:
   sign-off row is ec_full as routed, without repair on the routed layout.
   R18 is the same flow on the netlist of commit d30dc68 (a2cae19 with the
   LOOP_CYCLES fix); its detailed route was not run.
+* r19_clock_split_and_routed_repair.rst, the constraint and flow changes
+  of commits c13e021, ae88d47 and 5b7ad27 (rst_n's input delay, clock nets
+  split by fanout and span, electrical repair after the route stage's
+  timing repair), the routed repair on a copy of R17 (R17e, with its
+  sign-off run before and after), and run R19, the committed RTL of
+  commit d30dc68 with those changes. R17e's sign-off row keeps R17's
+  constraints; R19's route stage row is after 9_repair.

@@ -33,31 +33,39 @@ stage or a written reason (the lane product in four stages, the weight
 add, accumulator and shift split, operand B and the twiddle tables as
 Booth digits, the engine's decodes and the queues' head words registered).
 The loop takes 1,077 of its 1,152 cycles. Section 11.4 corrects
-LOOP_CYCLES for a block that ends at the sample rule's edge. The committed
+LOOP_CYCLES for a block that ends at the sample rule's edge, and section
+11.5 shortens the step control's third stage with every cycle kept,
+proved equal to the module before it (`make step-proof`). The committed
 flow places at a target density of 0.75 with lane bands of 120 um in
-ec_full (section 8.2, runs/r17_pipeline_and_density.rst).
+ec_full (section 8.2), splits clock nets to Liberty's fanout of 8 and to
+leaf spans of 300 um, and repairs slew and capacitance again after the
+route stage's timing repair (runs/r19_clock_split_and_routed_repair.rst).
 
-- Run R17 (flow of commit 4a45a44, netlist of commit 1d11926, which holds
-  the stages of sections 11.2 and 11.3 without the last registered
-  controls of commit a2cae19 and the LOOP_CYCLES fix) routed ec_full
-  clean: its detailed route went from 33,372 violations after the first
-  iteration to 0 after the twenty-eighth, then two antenna rounds to 0
-  nets, in 95 minutes at 10 threads (R16: 60,620 after the first, 24,654
-  after the seventh). Its route stage read -1.230 ns (TNS -51.1 ns) on
-  calibrated global routes, placement -0.701 ns.
-- The sign-off command read R17's ec_full as routed, in two runs with
-  --only (no repair on the routed layout): setup -0.661 ns on 49 of
-  18,323 endpoints, TNS -6.3 ns (R16: -2.050 ns on 187), hold -0.022 ns
-  at the fast corner on 2 endpoints from rx_valid, recovery -0.544 ns on 2
-  from rst_n into the reset synchronizer; routing and antennas clean,
-  equivalence 6 of 6 and gate simulation of the final netlist 24 of 24
-  pass; slew over on 8 clock-gate pins by up to 0.052 ns, capacitance
-  403 fF against 300 on lane 0's stage_b_valid, fanout 16 at one clock
-  root, typical clock-pin slew 186.0 ps on 12 pins, port skew 0.529 ns
-  against 0.5. DRC and LVS pass (the memories as the kit's black boxes).
-- At R17's placement 578 endpoints lie above 90% of the period (R16: 801);
-  on the netlist of commit a2cae19, 486, worst -0.627 ns at the step
-  control's shift.
+- Run R20 (flow of commit 5b7ad27, RTL of commit e15edd4, the committed
+  RTL) has the best figures of any run before detailed routing: -0.213 ns
+  placed, -0.412 ns after the clock tree (hold +0.021 ns), and -0.649 ns
+  (TNS -11.5 ns, hold 0.000 ns) after the repair on the final global
+  routes, where R17 read -1.230 ns. Its detailed route, at 14 threads,
+  left 44,945 violations after the first iteration and is not finished in
+  these figures, so the committed RTL has no routed layout or sign-off
+  run.
+- The latest sign-off runs are of R17's ec_full (flow of commit 4a45a44,
+  netlist of commit 1d11926, before sections 11.4 and 11.5), as routed
+  and after the scripted repair on the routed layout (`ECO_REPAIR = 1`,
+  run R17e). As routed: setup -0.661 ns on 49 of 18,323 endpoints, hold
+  -0.022 ns on 2, recovery -0.544 ns on 2, slew over on 8 pins,
+  capacitance over on 2. After the repair: hold, capacitance and 7 of
+  the 8 slew pins pass, but setup reads -0.783 ns on 39 endpoints (TNS
+  -6.6 ns), worse than before, because an upsized buffer loaded the gate
+  ahead of it and the nets routed again came out longer than estimated.
+  Both layouts pass routing, antennas, DRC and LVS (the memories as the
+  kit's black boxes), equivalence (6 of 6) and gate simulation of the
+  final netlist (24 of 24).
+- The recovery miss was the constraints': rst_n's input delay counted from
+  the mean clock arrival, whose reference pin added 4.59 ns of clock
+  latency to the 5.0 ns bound on the path from the pin. With the input
+  delay on the clock alone (commit c13e021) recovery passes on R17's
+  layout, as do the sdc, constrained and exceptions groups.
 - ec_cut does not pass the route stage: its centre band holds 0.839 of
   its free area with the repair allowance, its placement reads -1.503 ns
   and its global route overflowed after 100 extra iterations (R17), as it
@@ -65,69 +73,68 @@ ec_full (section 8.2, runs/r17_pipeline_and_density.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, commit d30dc68 |
+| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, RTL of commit 9baf59e (merged as e15edd4) |
 | Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,077 | same |
 | Throughput | 18 cycles a sample | 18 | same |
-| Testbench, twelve runs on RTL | all pass | all pass; case loop_edge (a block ending at the sample rule's edge) passes with `make loop-edge` | `signoff` bench group, commit d30dc68; the reset and packets runs reach the ring's timing edges (`make ring-timing-bad`), and every run fails on a monitor word sent twice |
-| Coverage of lines and branches | 90% | 100% of lines (1,371), 99.35% of branches (616 of 620) | `signoff` coverage group, commit d30dc68 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the 2 survivors below fail the project's own checks | `signoff` mutants group, commit d30dc68 |
-| Logic cells | about 34,000 (ceiling 68,000) | 57,463, 8,780 flip-flops (R16's netlist: 57,781, 8,053) | `make synth`, commit d30dc68 |
-| Gate simulation, twelve runs | all pass | synthesis netlist: all pass from three random starts and all ones (commits 2ca0122 and c7e7e09, before the merge); final netlist of R17's ec_full: 24 of 24 pass | `signoff` gatesim group; `signoff` run of R17's ec_full with --only, commit 4a45a44 (netlist 1d11926) |
-| Equivalence, synthesis to layout | proved | R17's ec_full: 6 of 6 items proved (scan_en and scan_mode held at 0); the committed RTL's later commits (a2cae19, d30dc68) have no layout yet | `signoff` equiv group, `signoff` run of R17's ec_full with --only, commit 4a45a44 (netlist 1d11926) |
+| Testbench, twelve runs on RTL | all pass | all pass; case loop_edge (a block ending at the sample rule's edge) passes with `make loop-edge` | `signoff` bench group, RTL of commit 9baf59e; the reset and packets runs reach the ring's timing edges (`make ring-timing-bad`), and every run fails on a monitor word sent twice |
+| Coverage of lines and branches | 90% | 100% of lines (1,399), 99.37% of branches (626 of 630) | `signoff` coverage group, RTL of commit 9baf59e |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the 2 survivors below fail the project's own checks | `signoff` mutants group, RTL of commit 9baf59e |
+| Logic cells | about 34,000 (ceiling 68,000) | 60,909, 8,688 flip-flops (commit d30dc68, before section 11.5: 57,463, 8,780) | `make synth`, commit e15edd4 (run R20) |
+| Gate simulation, twelve runs | all pass | synthesis netlist: all pass from three random starts and all ones (commits 2ca0122 and c7e7e09, before the merge); final netlists of R17's and R17e's ec_full: 24 of 24 pass | `signoff` gatesim group; runs with --only of R17 and R17e (flow 4a45a44, netlist 1d11926) |
+| Equivalence, synthesis to layout | proved | R17's and R17e's ec_full: 6 of 6 items proved (scan_en and scan_mode held at 0); the committed RTL has no routed layout yet | `signoff` equiv group, runs with --only of R17 and R17e (flow 4a45a44, netlist 1d11926) |
 | Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12; the same die in R15 |
 | Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `make utilization`, run R14; the same die in R15 |
-| Utilization | 45% (full), 55% (cut), within 5 points | ec_full (R17, routed): 51.9%, outside the target (1.270 mm2 of standard cells over the core less the macros); ec_cut (R17, after the clock tree): 59.0%; R12's ec_full 44.7% and R14's ec_cut 54.6%, both routed | `make utilization`, runs R17, R12 and R14 |
-| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full (R17, routed clean, no repair on the routed layout): -0.661 ns, 49 of 18,323 endpoints, TNS -6.3 ns, worst u_lane0.weight_high_im[0] to weight_new_im[3]; recovery -0.544 ns on 2 endpoints from rst_n into the reset synchronizer. R16: -2.050 ns, 187 endpoints. ec_cut (R14, R10's netlist, routed in four iterations): -2.223 ns, 328 endpoints, TNS -174.5 ns | `signoff` slack group, `signoff` run of R17's ec_full with --only, commit 4a45a44 (netlist 1d11926) |
-| Hold, all corners | no negative slack | ec_full (R17): -0.022 ns fast on 2 endpoints (rx_valid to u_frame.first_valid), slow and typical pass; ec_cut (R14): -0.039 ns fast on 3 endpoints | `signoff` slack group |
-| Slew and capacitance | Liberty limits | ec_full (R17): slew over on 8 pins at the slow corner (clock-gate enables, worst 2.559 ns against 2.507); capacitance 403.1 fF against 300 at u_lane0.stage_b_valid (337.8 fF at lane 1's); fanout 16 against 8 at the root of u_frame's ring clock. ec_cut (R14): slew over on 46 pins (worst 3.243 ns), capacitance on 2 (347.9 fF against 300) | `signoff` electrical group |
-| Clock-pin slew, typical | 150 ps | ec_full (R17): 186.0 ps on 12 of 8,756 pins (u_lane0.estimate_valid and its neighbours); port registers' skew 0.529 ns against 0.5 on 2 of 227; ec_cut (R14): 163.7 ps on 1 | `signoff` clocks group |
+| Utilization | 45% (full), 55% (cut), within 5 points | ec_full: 51.9% routed (R17), 51.8% after the route stage of the committed RTL (R20), both outside the target (1.270 mm2 of standard cells in R17 over the core less the macros); ec_cut (R17, after the clock tree): 59.0%; R12's ec_full 44.7% and R14's ec_cut 54.6%, both routed | `make utilization`, runs R17, R20, R12 and R14 |
+| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full, R17 as routed: -0.661 ns, 49 of 18,323 endpoints, TNS -6.3 ns; after the routed repair (R17e): -0.783 ns, 39 endpoints, TNS -6.6 ns, worst u_lane0.weight_high_im[0] to weight_new_im[13]. Recovery -0.544 ns on R17 from rst_n's input delay, passing on the same layout with the constraints of commit c13e021. Committed RTL (R20) after the route stage: -0.649 ns on the flow's estimates, not routed. ec_cut (R14, R10's netlist, routed in four iterations): -2.223 ns, 328 endpoints, TNS -174.5 ns | `signoff` slack group, runs with --only of R17 and R17e (flow 4a45a44, netlist 1d11926) |
+| Hold, all corners | no negative slack | ec_full: R17 -0.022 ns fast on 2 endpoints (rx_valid to u_frame.first_valid), R17e passes at every corner; ec_cut (R14): -0.039 ns fast on 3 endpoints | `signoff` slack group |
+| Slew and capacitance | Liberty limits | ec_full: R17 slew over on 8 pins at the slow corner (clock-gate enables, worst 2.559 ns against 2.507), capacitance 403.1 fF against 300 at u_lane0.stage_b_valid; R17e slew over on 1 pin (u_state A_DIN[20], 0.608 ns against the macro's 0.595), capacitance passes; fanout 16 against 8 at the root of u_frame's ring clock in both (the flow of commit ae88d47 splits such nets: none above 8 after R19's and R20's clock trees). ec_cut (R14): slew over on 46 pins (worst 3.243 ns), capacitance on 2 (347.9 fF against 300) | `signoff` electrical group |
+| Clock-pin slew, typical | 150 ps | ec_full (R17 and R17e): 186.0 ps on 12 of 8,756 pins (u_lane0.estimate_valid and its neighbours, on a bottom net of 939 um; the flow of commit ae88d47 leaves no such net above 300 um in R19 and R20, not yet timed at sign-off); port registers' skew 0.529 ns (R17) and 0.522 ns (R17e) against 0.5 on 2 of 227; ec_cut (R14): 163.7 ps on 1 | `signoff` clocks group |
 | Macro clock advance | about 0.8 ns | slow corner, mean 1.021 ns, 0.853 to 1.267 ns (ec_full, R12), mean 0.934 ns, 0.765 to 1.182 ns (ec_cut, R14); with a delay chain per macro, 0.746 to 0.840 ns on placement estimates (ec_full, R16, clock tree stage; fast corner 0.226 to 0.476 ns) | `make checks` clock report; R16: the clock tree stage's macro_clock_advance.rpt |
 | Static IR drop, power | 3% per rail | ec_full (R17): 0.158% and 0.133% (1.9 mV); ec_cut (R14): 0.163% VDD, 0.153% VSS | `signoff` ir and power groups |
 | Scan | 8 chains, full scan | 8 chains of 813 to 815 flip-flops, shifted in simulation on R12's routed ec_full and R14's routed ec_cut | `make checks` scan-sim |
-| Routing, antennas, LVS | clean | ec_full (R17): routing and antennas pass (detailed route 0 violations after 28 iterations, two antenna rounds); LVS passes with the memories as the kit's black boxes. ec_cut (R14, four router iterations): 13,275 router-check violations, 4,456 shorts, 62 antenna nets, LVS 318 shorts | `signoff` routing, antenna and lvs groups |
-| DRC | clean | ec_full (R17): pass, the memories as the kit's black boxes, density not checked; ec_cut (R14, four router iterations): 2,276 markers of 10 rules, mostly Metal2 to Metal4 spacing | `signoff` drc group |
+| Routing, antennas, LVS | clean | ec_full (R17 and R17e): routing and antennas pass; LVS passes with the memories as the kit's black boxes. ec_cut (R14, four router iterations): 13,275 router-check violations, 4,456 shorts, 62 antenna nets, LVS 318 shorts | `signoff` routing, antenna and lvs groups |
+| DRC | clean | ec_full (R17 and R17e): pass, the memories as the kit's black boxes, density not checked; ec_cut (R14, four router iterations): 2,276 markers of 10 rules, mostly Metal2 to Metal4 spacing | `signoff` drc group |
 | Power, workload activity | none set | 128.6 mW (ec_full, R17); 117.4 mW (ec_full, R16); 105.4 mW (ec_cut, R14) | `signoff` power group |
 
 ## Open items
 
-- Timing is not closed. R17's ec_full misses setup by 0.661 ns on 49
-  endpoints at sign-off without repair on the routed layout (the lane's
-  weight add into its saturation stage, the engine's output stage and the
-  step control's shift), hold by 0.022 ns on 2 input paths at the fast
-  corner, and recovery by 0.544 ns on the reset synchronizer's input. The
-  reset input's budget is taken against a lane register whose clock runs
-  through a macro's delay chain (4.59 ns of insertion), so the clock tree,
-  not the path, sets that figure. At placement 486 endpoints of the
-  committed RTL (commit a2cae19, before the LOOP_CYCLES fix) lie above 90%
-  of the period, worst -0.627 ns; a synthesis trial that maps the adds'
-  carry networks apart takes that to 395 but moves other paths by up to
-  0.3 ns, and is not in the flow (runs/r17_pipeline_and_density.rst, E39).
-- The repair on the routed layout (flow/tcl/eco.tcl) is off by default
-  (`ECO_REPAIR = 0`). On a copy of R17's routed ec_full it resized 20
-  cells for setup and routed 81 nets again; its incremental detailed route
-  went from 4,338 violations after the first iteration to 0 after the
-  seventeenth, and its first antenna round (4 nets) was running when these
-  figures were taken, so the repaired layout has no sign-off run.
-- The committed RTL (commit d30dc68 and its testbench) has no layout: R17
-  routed the netlist of commit 1d11926. Run R18 placed the committed
-  netlist, and its route stage left slews of up to 4.6 ns on the clearing
-  count's nets into u_ring (-5.653 ns), which the route stage's repair did
-  not catch; its detailed route was not run.
+- Timing is not closed, and the committed RTL has no routed layout. Run
+  R20 of the committed RTL reads -0.649 ns (TNS -11.5 ns) after the route
+  stage on the flow's calibrated estimates, worst in lane 0's product
+  (u_lane0.u_cmul.p_re[41]); R17's route stage read -1.230 ns and its
+  routed layout -0.661 ns at sign-off. R20's detailed route had not
+  finished when these figures were taken. At placement 372 endpoints of
+  the committed RTL lie above 90% of the period, worst -0.737 ns in the
+  lanes (doc/plan.rst, Table 15k).
+- The repair on the routed layout (flow/tcl/eco.tcl, `ECO_REPAIR = 1`)
+  closed hold, capacitance and 7 of 8 slew pins on R17's layout but left
+  setup 0.122 ns worse (run R17e): sizing alone does not close the lanes'
+  weight add, and the nets that it routes again come out longer than
+  their estimate.
+- The route stage's repairs move cells far: legalizing after the timing
+  repair of R19's 9_repair moved cells 53,052 um in all and up to 120 um,
+  where placement had packed rows full beside the west pins and at the
+  weight memories' inner ends, and left slews of up to 4.3 ns into u_ring
+  (runs/r19_clock_split_and_routed_repair.rst, section 3). A second
+  electrical repair in that stage stopped its incremental global route
+  (GRT-0232) and is not in the flow.
 - ec_cut does not pass the route stage. Its centre band holds 0.839 of its
   free area with the repair allowance at a die already at the
   specification's ceiling of 2.852 mm2; its global route overflowed after
   100 extra iterations in R17, and with lane bands of 72 um (E36) and
   75 um (E30). Its last layout and sign-off run are R14's, on R10's
   netlist.
-- The clock tree misses at the typical corner: 186.0 ps against 150 on 12
-  of 8,756 clock pins, port register skew 0.529 ns against 0.5, and a
-  fanout of 16 at the root buffer of u_frame's ring clock (R17).
-- ec_full's routed utilization is 51.9% against 45% within 5 points (R17,
-  `make utilization`): the standard cells grew from 0.883 mm2 after
-  synthesis to 1.147 mm2 placed and 1.270 mm2 routed, and the die is
-  already at the top of the specification's range (3.236 of 3.10 to
-  3.24 mm2).
-- The size is 1.69 times the plan's 34,000 logic cells (57,463; runs/r1_first_synthesis.rst).
+- The clock tree's typical clock-pin slew (186.0 ps against 150), port
+  register skew (0.522 ns against 0.5) and a root fanout of 16 stand on
+  R17e's layout at sign-off. The flow of commit ae88d47 splits the nets
+  behind the first and the last; that has not been timed at sign-off.
+- ec_full's utilization is 51.9% routed (R17) and 51.8% after the route
+  stage of R20, against 45% within 5 points (`make utilization`), with
+  the die already at the top of the specification's range (3.236 of 3.10
+  to 3.24 mm2). In R17's routed cells, flip-flops take 44% of the area,
+  logic 32%, repair buffers 12% (69,000 um2 of them wire repeaters, 678
+  of those sg13g2_buf_16), the clock tree 6%, hold delay cells 2%.
+- The size is 1.79 times the plan's 34,000 logic cells (60,909 for the committed RTL; runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group (commit d30dc68), and both fail
   the project's own checks. The clock-gate enable of entry 7 of lane 0's
   queue stuck at 1 (`rtl/ec_queue.sv:64`) reloads an entry whose word has
