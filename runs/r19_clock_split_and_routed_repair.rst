@@ -87,6 +87,11 @@ Routing, antenna, DRC, LVS      pass                        pass
 Equivalence, gate simulation    6 of 6, 24 of 24            6 of 6, 24 of 24
 ==============================  ==========================  ==========================
 
+The excerpt is runs/r17e_signoff_ec_full.txt. The copy's signoff/pending
+still held the rows of run R16, so the groups whose items all pass under
+such a row (antenna, routing, DRC, LVS, hold) fail with "remove the row",
+and the open items quote R16's reasons.
+
 The repair closed hold and capacitance and all but one slew pin, but setup
 came out 0.122 ns worse than before it, although its own estimate before
 routing was 0.054 ns better. The worst path is the same (u_lane0's
