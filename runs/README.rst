@@ -135,6 +135,9 @@ R18  3faf3b9         route stage   -5.653    -223.7     -0.236   0         n/a  
 R17e 4a45a44         sign-off      -0.783    -6.6       pass     0         0       n/a
 R19  ae88d47         clock tree    -1.124    -25.7      +0.017   n/a       n/a     n/a
 R19  ae88d47         route stage   -2.459    -105.5     -0.005   0         n/a     n/a
+R20  5b7ad27         placement     -0.213    -2.0       not run  n/a       n/a     n/a
+R20  5b7ad27         clock tree    -0.412    -5.0       +0.021   n/a       n/a     n/a
+R20  5b7ad27         route stage   -0.649    -11.5      0.000    0         n/a     n/a
 ===  ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -219,5 +222,8 @@ The records are in the files beside this one:
   split by fanout and span, electrical repair after the route stage's
   timing repair), the routed repair on a copy of R17 (R17e, with its
   sign-off run before and after), and run R19, the committed RTL of
-  commit d30dc68 with those changes. R17e's sign-off row keeps R17's
-  constraints; R19's route stage row is after 9_repair.
+  commit d30dc68 with those changes, stopped in its detailed route, and
+  run R20, the same flow on the RTL of commit e15edd4 (section 11.5 of the
+  plan), whose detailed route was still running when the record was
+  written. R17e's sign-off row keeps R17's constraints; the route stage
+  rows of R19 and R20 are after 9_repair.

@@ -191,6 +191,9 @@ Route stage after its repair  not recorded        -3.027, -308.0,     -1.432, -5
                                                   hold -0.490         hold -0.019
 After 9_repair                -1.230, -51.1,      -2.459, -105.5,     -0.649, -11.5,
                               hold -0.061         hold -0.005         hold 0.000
+Detailed route, iterations    33,372, 13,129,     45,021, 23,500,     44,945, 27,055,
+0 to 4                        13,065, 2,010,      22,705, 11,045,     27,035, 13,828,
+                              1,055               stopped             12,232
 ============================  ==================  ==================  ==================
 
 After 9_repair R20's worst path runs from u_lane0.u_cmul's high-half sum
@@ -230,3 +233,12 @@ of sg13g2_buf_16 that the tree builder added to balance its branches
 46,000 um2 to bring the layout to 50%. A power recovery of repair_timing
 (``-recover_power 100``) on R17's 9_repair database took 0.9% of the
 area and TNS from -44.9 to -998.3 ns, so it was not used.
+
+R20's detailed route had run five iterations in 2 h 27 min at 14 threads
+when this record was written, and was still running, so R20 has no routed
+layout or sign-off run here. It converges more slowly than R17's, which
+reached 2,010 violations in its fourth iteration, and about as slowly as
+R19's. All three place at the same target density of 0.75. Section 3
+found rows packed full beside the west pins and the weight memories in
+R19's placement (R18's); whether such bins hold R20's violations has not
+been measured.
