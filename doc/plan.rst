@@ -1201,6 +1201,19 @@ buffers, up to 380 um from the driver (u_err.rd_data[21] in run R14, 163.7
 ps of slew at the typical corner against 150). Each such group of
 registers gets a leaf buffer of its own beside it.
 
+The builder's trees behind the clock gates break two limits of their own.
+Some root and branch buffers drive 16 loads (four nets in run R18), and a
+gated tree whose registers spread along a lane ends in bottom nets of up to
+1,195 um, or in a bottom buffer that stands up to 770 um from a compact
+group of registers; R17's 939 um net gave 186 ps of clock-pin slew at the
+typical corner. The loads of each such net are therefore halved along the
+longer side of their box until every group has at most 8 loads within
+300 um, each further group gets a copy of the net's driver beside it, fed
+from the driver's input so that every register keeps its depth in the
+tree, and a far bottom buffer moves beside its registers. After R20's tree
+no clock net drives more than 8 loads and no bottom net spans more than
+300 um, but one delay net of 387 um.
+
 Full scan is built in 8 balanced chains of about 6,282 / 8 = 785 flip-flops
 at the first synthesis, and of about 8,053 / 8 = 1,007 with the changed RTL
 of section 11, stitched by placement. Every chain ends in the lane 0 band beside scan_out, so

@@ -29,7 +29,8 @@ constraints rather than from the logic, and were changed first:
   gives each further group a copy of the driver fed from the driver's
   input, and moves a far bottom buffer beside its registers (commit
   ae88d47). On R18's placement this leaves no clock net above fanout 8 and
-  no leaf net above 300 um but one delay net of 367 um (tools of section 4).
+  no leaf net above 300 um but one delay net of 367 um (R19's clock tree;
+  R20's leaves one of 387 um).
 - Slew to 4.6 ns after the route stage's repair (R18, -5.653 ns at
   u_frame.ring_clearing). Legalizing the cells that the timing repair
   enlarges moves others by up to 126 um, and no electrical repair followed.
