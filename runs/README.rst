@@ -18,9 +18,9 @@ E17 to E19 are on R10's netlist. Overflow is the global router's total. Area is 
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
 
-===  ==============  ============  ========  =========  =======  ========  ======  ==========
+==== ==============  ============  ========  =========  =======  ========  ======  ==========
 Run  Commit          Stage         WNS (ns)  TNS (ns)   Hold     Overflow  DRC     Area (um2)
-===  ==============  ============  ========  =========  =======  ========  ======  ==========
+==== ==============  ============  ========  =========  =======  ========  ======  ==========
 R1   before 407d3a6  synthesis     n/a       n/a        n/a      n/a       n/a     n/a
 R2   before 407d3a6  placement     failed    failed     n/a      n/a       n/a     n/a
 R3   407d3a6         placement     -8.158    -14,894.6  not run  n/a       n/a     966,377
@@ -138,7 +138,7 @@ R19  ae88d47         route stage   -2.459    -105.5     -0.005   0         n/a  
 R20  5b7ad27         placement     -0.213    -2.0       not run  n/a       n/a     n/a
 R20  5b7ad27         clock tree    -0.412    -5.0       +0.021   n/a       n/a     n/a
 R20  5b7ad27         route stage   -0.649    -11.5      0.000    0         n/a     n/a
-===  ==============  ============  ========  =========  =======  ========  ======  ==========
+==== ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
 ==========
