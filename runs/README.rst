@@ -138,6 +138,7 @@ R19  ae88d47         route stage   -2.459    -105.5     -0.005   0         n/a  
 R20  5b7ad27         placement     -0.213    -2.0       not run  n/a       n/a     n/a
 R20  5b7ad27         clock tree    -0.412    -5.0       +0.021   n/a       n/a     n/a
 R20  5b7ad27         route stage   -0.649    -11.5      0.000    0         n/a     n/a
+R20  5b7ad27         detail route  n/a       n/a        n/a      0         11,651  n/a
 ==== ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -224,6 +225,6 @@ The records are in the files beside this one:
   sign-off run before and after), and run R19, the committed RTL of
   commit d30dc68 with those changes, stopped in its detailed route, and
   run R20, the same flow on the RTL of commit e15edd4 (section 11.5 of the
-  plan), whose detailed route was still running when the record was
-  written. R17e's sign-off row keeps R17's constraints; the route stage
+  plan), whose detailed route stalled at 11,651 violations after six
+  iterations and was stopped (its detail route row gives that count). R17e's sign-off row keeps R17's constraints; the route stage
   rows of R19 and R20 are after 9_repair.

@@ -193,8 +193,9 @@ Route stage after its repair  not recorded        -3.027, -308.0,     -1.432, -5
 After 9_repair                -1.230, -51.1,      -2.459, -105.5,     -0.649, -11.5,
                               hold -0.061         hold -0.005         hold 0.000
 Detailed route, iterations    33,372, 13,129,     45,021, 23,500,     44,945, 27,055,
-0 to 4                        13,065, 2,010,      22,705, 11,045,     27,035, 13,828,
-                              1,055               stopped             12,232
+0 to 5                        13,065, 2,010,      22,705, 11,045,     27,035, 13,828,
+                              1,055, 590          stopped             12,232, 11,651,
+                                                                      stopped
 ============================  ==================  ==================  ==================
 
 After 9_repair R20's worst path runs from u_lane0.u_cmul's high-half sum
@@ -235,11 +236,28 @@ of sg13g2_buf_16 that the tree builder added to balance its branches
 (``-recover_power 100``) on R17's 9_repair database took 0.9% of the
 area and TNS from -44.9 to -998.3 ns, so it was not used.
 
-R20's detailed route had run five iterations in 2 h 27 min at 14 threads
-when this record was written, and was still running, so R20 has no routed
-layout or sign-off run here. It converges more slowly than R17's, which
-reached 2,010 violations in its fourth iteration, and about as slowly as
-R19's. All three place at the same target density of 0.75. Section 3
-found rows packed full beside the west pins and the weight memories in
-R19's placement (R18's); whether such bins hold R20's violations has not
-been measured.
+R20's detailed route left 11,651 violations after its sixth iteration and
+was stopped in its seventh, after 2 h 59 min at 14 threads, because it
+had stalled (13,828, 12,232, 11,651); R20 has no routed layout or
+sign-off run. R17's reached 2,010 violations in its fourth iteration. All
+three runs place at the same target density of 0.75, but the larger
+netlists pack more rows full. Over 20 um bins of the core less the
+macros, with the cells' area as placed (the same script as section 3):
+
+========================  ==========  ==========  ==========  ======
+Database                  Bins full   At 0.85 or  At 0.75 or  Mean
+                          (0.95 or    more        more
+                          more)
+========================  ==========  ==========  ==========  ======
+R17, placed               107         479         830         0.500
+R17, after 9_repair       244         913         1,334       0.551
+R19 (R18's), placed       161         665         984         0.531
+R19, after 9_repair       303         1,090       1,481       0.585
+R20, placed               150         692         1,033       0.538
+R20, after 9_repair       306         1,137       1,538       0.587
+========================  ==========  ==========  ==========  ======
+
+Both global routes end with 0 overflow after 11 extra iterations at
+32.6% (R17) and 32.9% (R20) of the capacity. Where R20's violations lie
+was not measured, since the stopped route wrote no database; the packed
+bins are the first candidate for the next placement.

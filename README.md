@@ -46,10 +46,11 @@ route stage's timing repair (runs/r19_clock_split_and_routed_repair.rst).
   placed, -0.412 ns after the clock tree (hold +0.021 ns), and -0.649 ns
   (TNS -11.5 ns, hold 0.000 ns) after the repair on the final global
   routes, where R17 read -1.230 ns. Its detailed route, at 14 threads,
-  went 44,945, 27,055, 27,035, 13,828 and 12,232 violations in its first
-  five iterations (2 h 27 min; R17 reached 2,010 in its fourth) and was
-  still running when these figures were taken, so the committed RTL has
-  no routed layout or sign-off run.
+  went 44,945, 27,055, 27,035, 13,828, 12,232 and 11,651 violations in
+  its first six iterations and was stopped, stalled, after 2 h 59 min
+  (R17 reached 2,010 in its fourth), so the committed RTL has no routed
+  layout or sign-off run. Its placement packs more 20 um bins full than
+  R17's (306 against 244 after the route stage).
 - The latest sign-off runs are of R17's ec_full (flow of commit 4a45a44,
   netlist of commit 1d11926, before sections 11.4 and 11.5), as routed
   and after the scripted repair on the routed layout (`ECO_REPAIR = 1`,
@@ -103,9 +104,8 @@ route stage's timing repair (runs/r19_clock_split_and_routed_repair.rst).
   R20 of the committed RTL reads -0.649 ns (TNS -11.5 ns) after the route
   stage on the flow's calibrated estimates, worst in lane 0's product
   (u_lane0.u_cmul.p_re[41]); R17's route stage read -1.230 ns and its
-  routed layout -0.661 ns at sign-off. R20's detailed route converges
-  slowly (12,232 violations after five iterations) and had not finished
-  when these figures were taken. At placement 372 endpoints of
+  routed layout -0.661 ns at sign-off. R20's detailed route stalled at
+  11,651 violations after six iterations and was stopped. At placement 372 endpoints of
   the committed RTL lie above 90% of the period, worst -0.737 ns in the
   lanes (doc/plan.rst, Table 15k).
 - The repair on the routed layout (flow/tcl/eco.tcl, `ECO_REPAIR = 1`)
