@@ -139,6 +139,7 @@ R20  5b7ad27         placement     -0.213    -2.0       not run  n/a       n/a  
 R20  5b7ad27         clock tree    -0.412    -5.0       +0.021   n/a       n/a     n/a
 R20  5b7ad27         route stage   -0.649    -11.5      0.000    0         n/a     n/a
 R20  5b7ad27         detail route  n/a       n/a        n/a      0         11,651  n/a
+E40  trial           placement     -1.286    -52.9      not run  n/a       n/a     n/a
 ==== ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -226,5 +227,6 @@ The records are in the files beside this one:
   commit d30dc68 with those changes, stopped in its detailed route, and
   run R20, the same flow on the RTL of commit e15edd4 (section 11.5 of the
   plan), whose detailed route stalled at 11,651 violations after six
-  iterations and was stopped (its detail route row gives that count). R17e's sign-off row keeps R17's constraints; the route stage
+  iterations and was stopped (its detail route row gives that count), and trial E40 (padding at
+  legalization, R20's flow and netlist). R17e's sign-off row keeps R17's constraints; the route stage
   rows of R19 and R20 are after 9_repair.

@@ -261,3 +261,25 @@ Both global routes end with 0 overflow after 11 extra iterations at
 32.6% (R17) and 32.9% (R20) of the capacity. Where R20's violations lie
 was not measured, since the stopped route wrote no database; the packed
 bins are the first candidate for the next placement.
+
+7. Trial E40: padding at legalization
+=====================================
+
+E40 is R20's flow and netlist with one site of padding on each side of
+every cell (``set_placement_padding -global -left 1 -right 1``) in the
+placement stage's legalizations, after global placement, to spread the
+rows that section 5 finds packed. It was judged at placement and not
+taken into the flow:
+
+============================  ==================  ==================
+Figure (ec_full, placed)      R20                 E40
+============================  ==================  ==================
+WNS, TNS                      -0.213, -2.0 ns     -1.286, -52.9 ns
+Bins full, at 0.85 or more    150, 692            111, 447
+Largest legalization move     290.6 um            369.9 um
+============================  ==================  ==================
+
+The padding spreads the packed rows, but its legalizations move cells
+further and the placed slack falls by 1.07 ns, so room for the repairs
+must come from global placement rather than from legalization. The first
+legalization of R20's placement already moves a cell 290.6 um.
