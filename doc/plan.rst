@@ -1130,6 +1130,19 @@ their routes detoured round the macro rows (run R8, runs/r10_band_fences.rst).
 The fences are removed after global placement, so that repair and clock tree
 buffers can be placed anywhere.
 
+The placer takes each band's region as the box around its fence boxes and
+counts the macros inside that box as free area (band_south of ec_full:
+812,479 um2 against 521,709 um2 of fence boxes). In R20's placement 4,735
+cells stood over the macros after global placement, about 900 over each
+weight memory, and the first legalization dropped them in the rows in
+front of the pins: it moved cells 920,237 um in all, and bins packed to
+0.8 to 0.9 there held a third of the detailed route's violations after
+its second iteration (runs/r21_cells_over_macros.rst). Placing those cells
+again without the regions took them off the macros but into the channels
+and across the inner rows (trials E44 and E46), and local padding did not
+outlast the clock tree and the repairs (E49, E50); a region that the
+placer sizes without its macros is still open.
+
 Table 11a gives the outlines that the flow draws (flow/tcl/outline.tcl, with
 140 um vertical channels between the macros of the lower row, 110 um in the
 upper row, and a 20 um keep-out along the pin edges), and their utilization by the definition of section 8.1

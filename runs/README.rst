@@ -140,6 +140,21 @@ R20  5b7ad27         clock tree    -0.412    -5.0       +0.021   n/a       n/a  
 R20  5b7ad27         route stage   -0.649    -11.5      0.000    0         n/a     n/a
 R20  5b7ad27         detail route  n/a       n/a        n/a      0         11,651  n/a
 E40  trial           placement     -1.286    -52.9      not run  n/a       n/a     n/a
+E42  trial           placement     -0.169    -1.5       not run  n/a       n/a     n/a
+E42  trial           clock tree    -0.619    -15.2      +0.008   n/a       n/a     n/a
+E44  trial           placement     -0.168    -1.4       not run  n/a       n/a     n/a
+E44  trial           clock tree    -0.200    -1.1       +0.029   n/a       n/a     n/a
+E44  trial           route stage   -4.000    -369.4     -0.126   0         n/a     n/a
+E45  trial           route stage   stopped   stopped    n/a      2,407     n/a     n/a
+E46  trial           placement     -1.011    -2.5       not run  n/a       n/a     n/a
+E46  trial           clock tree    -1.157    -2.4       +0.026   n/a       n/a     n/a
+E48  trial           route stage   -10.288   -264.4     -0.028   n/a       n/a     n/a
+E49  trial           placement     -0.317    -1.9       not run  n/a       n/a     n/a
+E49  trial           clock tree    -0.613    -5.7       +0.013   n/a       n/a     n/a
+E49  trial           route stage   -0.643    -20.6      +0.055   0         n/a     n/a
+E50  trial           placement     -0.267    -1.5       not run  n/a       n/a     n/a
+E50  trial           clock tree    -0.596    -6.4       +0.022   n/a       n/a     n/a
+E50  trial           route stage   -0.677    -18.1      +0.025   0         n/a     n/a
 ==== ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -230,3 +245,11 @@ The records are in the files beside this one:
   iterations and was stopped (its detail route row gives that count), and trial E40 (padding at
   legalization, R20's flow and netlist). R17e's sign-off row keeps R17's constraints; the route stage
   rows of R19 and R20 are after 9_repair.
+* r21_cells_over_macros.rst, where R20's detailed route stalled (three
+  100 um bins in front of the weight memories hold a third of the
+  violations), why (the placer takes each band's region as its bounding
+  box, macros included, and leaves cells over the macros, which
+  legalization packs in front of their pins), and trials E41 to E50 on
+  R20's netlist and flow, none taken into the flow. E44's route stage row
+  is after the route stage's own repair (9_grt), E48's after 9_repair, and
+  the route stage rows of E49 and E50 after 9_repair.

@@ -185,6 +185,8 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `tests/formal/ec_step_equiv.sh` | proved the step unit equal to its version of commit 5e0f96a, before the shift clamp was split into cases; it now fails at elaboration, because ec_step instantiates ec_clock_gate (the shift register's clock gate, plan section 11.3), which the script does not read, and that gate changes what `shift` holds between results, so the comparison no longer applies; `make step-proof` covers the current unit |
 | `tools/signoff_excerpt.sh LOG RUN` | the short excerpt of a sign-off run's report that runs/ keeps |
 | `tools/spef_compare.py ESTIMATE EXTRACTED` | ratios of extracted to estimated capacitance and resistance by net size, from which the flow's global-route estimates are calibrated (runs/r14_calibrated_route.rst) |
+| `python3 tools/marker_bins.py REPORT [BIN_UM]` | where a detailed route's violations lie: markers of the router's report by layer, type and bin (runs/r21_cells_over_macros.rst) |
+| `make tcl SCRIPT=tools/cell_density.tcl STAGE=S OUT=F`, `python3 tools/density_bins.py F...` | cell boxes of a stage's database, and the count of 20 um bins that the cells fill to 0.95, 0.85 and 0.75 of their free area |
 | `ODB=DB openroad -exit tools/detours.tcl` | counts nets whose global-route guides run far beyond their pins (a report for comparing runs) |
 
 The test command of CI is `make ci`, called by `.ci/run`.
