@@ -1138,10 +1138,12 @@ weight memory, and the first legalization dropped them in the rows in
 front of the pins: it moved cells 920,237 um in all, and bins packed to
 0.8 to 0.9 there held a third of the detailed route's violations after
 its second iteration (runs/r21_cells_over_macros.rst). Placing those cells
-again without the regions took them off the macros but into the channels
-and across the inner rows (trials E44 and E46), and local padding did not
-outlast the clock tree and the repairs (E49, E50); a region that the
-placer sizes without its macros is still open.
+again without the regions took them off the macros (placed -0.069 ns and
+clock tree -0.163 ns in trial E52, against R20's -0.213 and -0.412) but let
+cells into the channels or across the inner rows, and the global route
+detoured round them (trials E44, E46 and E52); local padding did not
+outlast the clock tree and the repairs (E49, E50). A placement that holds
+each band's cells off its macros is still open.
 
 Table 11a gives the outlines that the flow draws (flow/tcl/outline.tcl, with
 140 um vertical channels between the macros of the lower row, 110 um in the

@@ -155,6 +155,9 @@ E49  trial           route stage   -0.643    -20.6      +0.055   0         n/a  
 E50  trial           placement     -0.267    -1.5       not run  n/a       n/a     n/a
 E50  trial           clock tree    -0.596    -6.4       +0.022   n/a       n/a     n/a
 E50  trial           route stage   -0.677    -18.1      +0.025   0         n/a     n/a
+E52  trial           placement     -0.069    -0.6       not run  n/a       n/a     n/a
+E52  trial           clock tree    -0.163    -0.8       +0.027   n/a       n/a     n/a
+E52  trial           global route  -19.366   -1,595.0   n/a      5         n/a     n/a
 ==== ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -249,7 +252,8 @@ The records are in the files beside this one:
   100 um bins in front of the weight memories hold a third of the
   violations), why (the placer takes each band's region as its bounding
   box, macros included, and leaves cells over the macros, which
-  legalization packs in front of their pins), and trials E41 to E50 on
+  legalization packs in front of their pins), and trials E41 to E52 on
   R20's netlist and flow, none taken into the flow. E44's route stage row
   is after the route stage's own repair (9_grt), E48's after 9_repair, and
-  the route stage rows of E49 and E50 after 9_repair.
+  the route stage rows of E49 and E50 after 9_repair; E52's global route
+  row is before the route stage's repair.

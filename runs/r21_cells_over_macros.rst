@@ -70,6 +70,26 @@ clock tree -0.412 ns, TNS -5.0; global route 11 extra iterations and
   filled the bins again: after 9_repair 1,121 and 1,089 bins of 0.85 or
   more against R20's 1,137, and the bins of section 1 at 0.84 to 0.90 as
   in R20. Not taken into the flow.
+- E51, E46 with each cell over a macro first moved to the nearest point
+  of its own band before it is unplaced: legalization moved cells
+  204,343.3 um as in E46, so the incremental pass does not start
+  unplaced cells where they stand. Stopped at placement.
+- E52, each cell over a macro moved to the nearest point of its own band
+  and left placed, blockages over what no band covers, and an incremental
+  pass that one unplaced fill cell starts (removed after it): cells over
+  the macros 4,735 -> 17, legalization 199,953 um (up to 166 um); placed
+  -0.069 ns (TNS -0.6), the best placement of the block so far; 20 um bins
+  of 0.95 or more 150 -> 30 and of 0.85 or more 692 -> 154; the bins of
+  section 1 at 0.65, 0.62 and 0.57; the inner rows' channels at 0.015 to
+  0.10 (R20: 0.21 to 0.35); clock tree -0.163 ns (TNS -0.8, hold +0.027).
+  But the global route ran its 50 extra iterations and left 5 overflows
+  on Metal5 (7.17 m), and the route stage read -19.366 ns (TNS -1,595)
+  before its repair, again on u_step.partial_e_0 to u_step.total_e_1:
+  cells that the band assignment puts in the centre band stood at y 1,047
+  to 1,051 um, above u_err in lane 1's band (R20: 896 to 922 um). Without
+  the regions the placer's density force moves cells across a macro from
+  the dense centre band into the emptier lane band. Stopped after the
+  route stage's global route.
 
 E44 removed most of the packing, but the cells it took off the macros
 went where no band reaches, into the inner rows' channels (density at the
@@ -81,7 +101,14 @@ knows no band, so cells of u_step that stood over u_err went up into lane
 1's band above it (y 1,047 to 1,070 um against R20's 922 to 930) and their
 routes went round the macro. A placement that keeps each band's cells in
 the band and off its macros needs regions that the placer sizes without
-the macros; this placer offers none that runs here (E41, E47).
+the macros; this placer offers none that runs here (E41, E47), and a
+pass without the regions, however it starts, lets cells cross the macro
+rows (E44, E46, E52). E52 shows what the block gains where the packing
+goes: placement and clock-tree slack better than any run so far. Two
+ways remain untried: bands whose regions are single boxes (so that no
+region's box holds a macro), with each cell given to the box nearest to
+where the fenced pass left it, and a pass without the regions in which
+partial blockages over the lane bands hold the centre band's cells back.
 
 4. Tools
 ========

@@ -51,6 +51,16 @@ route stage's timing repair (runs/r19_clock_split_and_routed_repair.rst).
   (R17 reached 2,010 in its fourth), so the committed RTL has no routed
   layout or sign-off run. Its placement packs more 20 um bins full than
   R17's (306 against 244 after the route stage).
+- Where R20's detailed route stalled (runs/r21_cells_over_macros.rst): a
+  third of its violations after its second iteration lie in three 100 um
+  bins in front of the weight memories. The placer takes each band's
+  region as its bounding box, macros included, and left 4,735 cells over
+  the macros, which legalization packed in front of their pins. Taking
+  them off the macros with a pass without the regions gave the best
+  placement so far (trial E52: -0.069 ns placed, -0.163 ns after the
+  clock tree), but let cells cross the macro rows, and the global route
+  detoured round them (-19.366 ns before the route stage's repair); no
+  trial of the twelve (E41 to E52) is in the flow.
 - The latest sign-off runs are of R17's ec_full (flow of commit 4a45a44,
   netlist of commit 1d11926, before sections 11.4 and 11.5), as routed
   and after the scripted repair on the routed layout (`ECO_REPAIR = 1`,
@@ -108,6 +118,13 @@ route stage's timing repair (runs/r19_clock_split_and_routed_repair.rst).
   11,651 violations after six iterations and was stopped. At placement 372 endpoints of
   the committed RTL lie above 90% of the period, worst -0.737 ns in the
   lanes (doc/plan.rst, Table 15k).
+- The placement packs cells in front of the weight memories' pins: the
+  placer leaves cells over the macros inside each band region's bounding
+  box (4,735 in R20), and legalization drops them there, filling 100 um
+  bins to 0.8 to 0.9 where R20's router stalled. Trials E41 to E52
+  (runs/r21_cells_over_macros.rst) did not fix it within the flow; two
+  ways remain untried (single-box regions, and partial blockages over the
+  lane bands in a pass without the regions).
 - The repair on the routed layout (flow/tcl/eco.tcl, `ECO_REPAIR = 1`)
   closed hold, capacitance and 7 of 8 slew pins on R17's layout but left
   setup 0.122 ns worse (run R17e): sizing alone does not close the lanes'
