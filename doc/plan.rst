@@ -1142,8 +1142,13 @@ again without the regions took them off the macros (placed -0.069 ns and
 clock tree -0.163 ns in trial E52, against R20's -0.213 and -0.412) but let
 cells into the channels or across the inner rows, and the global route
 detoured round them (trials E44, E46 and E52); local padding did not
-outlast the clock tree and the repairs (E49, E50). A placement that holds
-each band's cells off its macros is still open.
+outlast the clock tree and the repairs (E49, E50). Trial E54 moves every
+cell that the pass left outside its band back into it and legalizes
+inside the fences: 888 bins of 20 um at 0.85 or more after 9_repair
+against R20's 1,137, and a global route of 6.54 m against 6.85 m, at
+-1.067 ns after 9_repair against -0.649 ns. The flow runs it with
+``PLACE_CELLS_OFF_MACROS`` at 1; it is off by default until a detailed
+route shows it.
 
 Table 11a gives the outlines that the flow draws (flow/tcl/outline.tcl, with
 140 um vertical channels between the macros of the lower row, 110 um in the

@@ -145,6 +145,10 @@ PLACE_DENSITY_MARGIN  := 0.05
 # platform's (setup.tcl gives the calibration, run R12)
 WIRE_CAP_SCALE_SLOW   := 1.40
 WIRE_CAP_SCALE_FAST   := 1.10
+# 1 takes the cells that global placement leaves over the macros into
+# their bands by an incremental pass without the regions (place.tcl,
+# trial E54); 0 leaves them to legalization, as run R20
+PLACE_CELLS_OFF_MACROS := 0
 GPL_TIMING_DRIVEN     := 0
 GPL_ROUTABILITY_DRIVEN := 1
 # 1 takes the placer's congestion from the global router instead of its

@@ -158,6 +158,13 @@ E50  trial           route stage   -0.677    -18.1      +0.025   0         n/a  
 E52  trial           placement     -0.069    -0.6       not run  n/a       n/a     n/a
 E52  trial           clock tree    -0.163    -0.8       +0.027   n/a       n/a     n/a
 E52  trial           global route  -19.366   -1,595.0   n/a      5         n/a     n/a
+E53  trial           placement     -0.252    -1.5       not run  n/a       n/a     n/a
+E53  trial           clock tree    -0.444    -3.8       +0.026   n/a       n/a     n/a
+E53  trial           global route  -18.055   -643.5     n/a      0         n/a     n/a
+E54  trial           placement     -0.346    -1.4       not run  n/a       n/a     n/a
+E54  trial           clock tree    -0.563    -3.1       +0.028   n/a       n/a     n/a
+E54  trial           route stage   -1.395    -11.9      -0.107   0         n/a     n/a
+E54  trial           detail route  n/a       n/a        n/a      0         10,913  n/a
 ==== ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -252,8 +259,10 @@ The records are in the files beside this one:
   100 um bins in front of the weight memories hold a third of the
   violations), why (the placer takes each band's region as its bounding
   box, macros included, and leaves cells over the macros, which
-  legalization packs in front of their pins), and trials E41 to E52 on
+  legalization packs in front of their pins), and trials E41 to E54 on
   R20's netlist and flow, none taken into the flow. E44's route stage row
   is after the route stage's own repair (9_grt), E48's after 9_repair, and
-  the route stage rows of E49 and E50 after 9_repair; E52's global route
-  row is before the route stage's repair.
+  the route stage rows of E49 and E50 after 9_repair; E52's
+  and E53's global route rows are before the route stage's repair, and
+  E54's route stage row after the route stage's own repair (9_grt), and
+  its detail route row after three iterations, stopped as a test.

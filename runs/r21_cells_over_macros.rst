@@ -4,9 +4,11 @@ R21. Where R20's detailed route stalled: cells over the macros
 
 All runs here are ec_full on R20's netlist (the RTL of commit e15edd4)
 and R20's flow (commit 5b7ad27), at 4 threads to the route stage's
-repair, with one setting or script changed in each. None of them went
-to detailed route, so none has a routed layout or a sign-off run; the
-committed flow is unchanged by them. The figures come from the flow's own
+repair, with one setting or script changed in each. Only E54 went on to
+detailed route, stopped after three iterations as a test; none has a
+routed layout or a sign-off run. E54 is in the flow behind
+``PLACE_CELLS_OFF_MACROS = 1``, off by default, so the committed flow
+still places as R20. The figures come from the flow's own
 reports (place_timing.rpt, cts_timing.rpt, route_before_repair.rpt,
 route_timing.rpt, repair_timing.rpt), its logs, and the project's tools
 named with each.
@@ -90,6 +92,43 @@ clock tree -0.412 ns, TNS -5.0; global route 11 extra iterations and
   the regions the placer's density force moves cells across a macro from
   the dense centre band into the emptier lane band. Stopped after the
   route stage's global route.
+- E53, E52 with every cell that the pass left outside its band moved back
+  to the nearest point of it (2,028 cells): legalization 369,848 um (up
+  to 128 um); placed -0.252 ns (TNS -1.5); 20 um bins of 0.85 or more 409;
+  the bins of section 1 at 0.48, 0.59 and 0.41; clock tree -0.444 ns (TNS
+  -3.8, hold +0.026). The global route took 25 extra iterations (6.91 m)
+  and read -18.055 ns before the route stage's repair, on u_err's read
+  data into u_step.partial_e_0. After the placement stage 367 cells of
+  the centre band stood outside it (tools/band_check.tcl; R20's placement
+  has 1,275 outside their bands, south 219, centre 814 and north 242, in
+  the channels and the strips beside the macro rows' ends), such as
+  _100852_ at y 1,051 um above u_err: legalization took the free rows
+  beyond the macro for the cells moved back against the band's edge.
+  Stopped after the route stage's global route.
+- E54, E53 with that first legalization run inside the fences (created
+  again for it and removed after): legalization 246,042 um (up to 257
+  um); 95 cells outside their band after the placement stage (94 of the
+  centre band); placed -0.346 ns (TNS -1.4); 20 um bins of 0.85 or more
+  457; the bins of section 1 at 0.48, 0.56 and 0.40; clock tree -0.563 ns
+  (TNS -3.1, hold +0.028). The route stage's global route took 6 extra
+  iterations (R20: 11) for 6.54 m (R20: 6.85 m) and read -1.362 ns (TNS
+  -160.2) before its repair (R20: -1.264 ns, TNS -123.6).
+  After its repair the route stage read -1.395 ns (TNS -11.9, hold
+  -0.107; R20: -1.432 ns, TNS -57.6), and after 9_repair -1.067 ns (TNS
+  -10.0, hold -0.030; R20: -0.649 ns, TNS -11.5, hold 0.000), worst at
+  u_fft.bf2i1_out_im[14] in the centre band. After 9_repair 888 bins of
+  20 um held 0.85 or more (R20: 1,137), and the bins of section 1 0.55,
+  0.65 and 0.42 (R20: 0.90, 0.90 and 0.83).
+  The router, at 14 threads on the 9_repair database with fill (the
+  flow's detail_route.tcl with ``DRT_END_ITER = 2``, no reroute or
+  antenna round), left 31,668 violations after its first iteration (6 min
+  11 s), 12,231 after its second (5 min 45 s) and 10,913 after its third
+  (6 min 16 s), against R20's 44,945, 27,055 and 27,035 (16 min 38 s,
+  16 min 19 s and 13 min 59 s at 14 threads) and R17's 33,372, 13,129 and
+  13,065. Metal4 shorts
+  fell from R20's 1,741 to 317 and Metal5 shorts from 1,756 to 703 after
+  the first iteration. The route was stopped there, so E54 has no routed
+  layout.
 
 E44 removed most of the packing, but the cells it took off the macros
 went where no band reaches, into the inner rows' channels (density at the
@@ -102,19 +141,22 @@ knows no band, so cells of u_step that stood over u_err went up into lane
 routes went round the macro. A placement that keeps each band's cells in
 the band and off its macros needs regions that the placer sizes without
 the macros; this placer offers none that runs here (E41, E47), and a
-pass without the regions, however it starts, lets cells cross the macro
-rows (E44, E46, E52). E52 shows what the block gains where the packing
-goes: placement and clock-tree slack better than any run so far. Two
-ways remain untried: bands whose regions are single boxes (so that no
-region's box holds a macro), with each cell given to the box nearest to
-where the fenced pass left it, and a pass without the regions in which
-partial blockages over the lane bands hold the centre band's cells back.
+pass without the regions lets cells cross the macro rows (E44, E46,
+E52). E52 shows what the block gains where the packing goes: placement
+and clock-tree slack better than any run so far. E54 keeps the pass
+without the regions, puts back into its band every cell that left it,
+and legalizes inside the fences: the packing stays lower than R20's and
+the route stage's global route converges sooner on less wire.It is
+the candidate for the next detailed route; its worst path moved to the
+engine (-1.067 ns after 9_repair against R20's -0.649 ns).
 
 4. Tools
 ========
 
 - tools/marker_bins.py: markers of a router's violation report by layer,
   type and bin; fails on a report with no marker or a line it cannot read.
+- tools/band_check.tcl: the cells of a stage that stand outside their
+  band's fence boxes, by band (a report).
 - tools/cell_density.tcl and tools/density_bins.py: cell boxes of a stage
   and the count of bins that they fill to 0.95, 0.85 and 0.75; the script
   fails without its stage and file, and the counter on an empty file or a

@@ -142,6 +142,61 @@ proc fence_boxes {geometry} {
         north  [concat [band_boxes $x0 $x1 $upper_row $north_row] [gap_box $north_row [lindex $box(wgt1_i) 1] $y1]]]
 }
 
+# Boxes of the core that lie in no band and under no macro (the channels
+# of the inner rows, the strips beside and behind the macros), on the
+# grid of every box edge
+proc outside_fences {geometry} {
+    lassign [dict get $geometry core] x0 y0 x1 y1
+    set taken [concat {*}[dict values [fence_boxes $geometry]]]
+    foreach role [dict keys $::macro_roles] {
+        lassign [dict get $geometry macros $role] mx my orient width height
+        lappend taken [list $mx $my [expr {$mx + $width}] [expr {$my + $height}]]
+    }
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach b $taken {
+        lassign $b bx0 by0 bx1 by1
+        lappend xs [expr {min(max($bx0, $x0), $x1)}] [expr {min(max($bx1, $x0), $x1)}]
+        lappend ys [expr {min(max($by0, $y0), $y1)}] [expr {min(max($by1, $y0), $y1)}]
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    set boxes {}
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set ya [lindex $ys $j]
+        set yb [lindex $ys [expr {$j + 1}]]
+        set run {}
+        for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+            set xa [lindex $xs $i]
+            set xb [lindex $xs [expr {$i + 1}]]
+            set cx [expr {($xa + $xb) / 2.0}]
+            set cy [expr {($ya + $yb) / 2.0}]
+            set covered 0
+            foreach b $taken {
+                lassign $b bx0 by0 bx1 by1
+                if {$cx > $bx0 && $cx < $bx1 && $cy > $by0 && $cy < $by1} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered && $xb - $xa > 0.01 && $yb - $ya > 0.01} {
+                if {[llength $run] && abs([lindex $run 2] - $xa) < 1e-6} {
+                    lset run 2 $xb
+                } else {
+                    if {[llength $run]} {
+                        lappend boxes $run
+                    }
+                    set run [list $xa $ya $xb $yb]
+                }
+            }
+        }
+        if {[llength $run]} {
+            lappend boxes $run
+        }
+    }
+    return $boxes
+}
+
 # Regions for the three bands, with the density budget of each
 proc create_fences {} {
     set boxes [fence_boxes [outline_geometry]]

@@ -184,7 +184,121 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 # through the channels.
 create_fences
 global_placement {*}$arguments
+set cell_band [dict create]
+foreach group [[ord::get_db_block] getGroups] {
+    regsub {^band_} [$group getName] {} side
+    foreach inst [$group getInsts] {
+        dict set cell_band [$inst getName] $side
+    }
+}
 remove_fences
+
+# ------------------------------------------------------------------------------
+# Cells over the macros (PLACE_CELLS_OFF_MACROS, trial E54)
+# ------------------------------------------------------------------------------
+
+# The placer takes each band's region as the box around its fence boxes,
+# with the macros inside that box as free area (band_south: 812,479 um2
+# against 521,709 um2 of fence boxes), and leaves cells over the macros:
+# 4,735 in R20, about 900 over each weight memory, which legalization
+# packs in front of the pins, where R20's detailed route stalled
+# (runs/r21_cells_over_macros.rst). With PLACE_CELLS_OFF_MACROS at 1, each
+# such cell goes to the nearest point of its own band, an incremental
+# pass without the regions, in which the macros count, spreads them, with
+# blockages over what no band covers (the inner rows' channels among it:
+# filled in trial E44, they made the global route detour), every cell
+# that the pass left outside its band goes back to the nearest point of
+# it (trial E52: cells crossed u_err), and the cells are legalized inside
+# the fences (trial E53: the cells moved back took free rows beyond the
+# macros).
+proc move_into_band {inst} {
+    if {![dict exists $::cell_band [$inst getName]]} {
+        return
+    }
+    set side [dict get $::cell_band [$inst getName]]
+    set box [$inst getBBox]
+    set x [microns [$box xMin]]
+    set y [microns [$box yMin]]
+    set w [microns [$box getDX]]
+    set h [microns [$box getDY]]
+    set best ""
+    foreach b [dict get $::band_boxes $side] {
+        lassign $b bx0 by0 bx1 by1
+        if {$bx1 - $bx0 < $w || $by1 - $by0 < $h} continue
+        set nx [expr {min(max($x, $bx0), $bx1 - $w)}]
+        set ny [expr {min(max($y, $by0), $by1 - $h)}]
+        set d [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$best eq "" || $d < [lindex $best 0]} {
+            set best [list $d $nx $ny]
+        }
+    }
+    if {$best ne ""} {
+        $inst setLocation [dbu [lindex $best 1]] [dbu [lindex $best 2]]
+    }
+}
+
+# Cells whose centre lies over a macro; with MOVE, each goes into its band
+proc cells_over_macros {move} {
+    set boxes [lmap macro [all_macros] {$macro getBBox}]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach macro $boxes {
+            if {$x >= [$macro xMin] && $x < [$macro xMax] && $y >= [$macro yMin] && $y < [$macro yMax]} {
+                if {$move} {
+                    move_into_band $inst
+                }
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
+set band_boxes [fence_boxes [outline_geometry]]
+set over [cells_over_macros $::env(PLACE_CELLS_OFF_MACROS)]
+puts "Cells over the macros after global placement: $over"
+if {$over && $::env(PLACE_CELLS_OFF_MACROS)} {
+    set blockages [lmap b [outside_fences [outline_geometry]] {create_blockage -region $b}]
+    # The incremental mode runs only with an unplaced cell: one fill cell,
+    # removed again after the pass
+    set marker [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_fill_1] spread_marker]
+    global_placement -incremental -density $density -pad_left $padding -pad_right $padding
+    odb::dbInst_destroy $marker
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    puts "Cells over the macros after the incremental pass: [cells_over_macros 0]"
+    set outside 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        if {![dict exists $::cell_band [$inst getName]]} continue
+        set boxes [dict get $band_boxes [dict get $::cell_band [$inst getName]]]
+        set box [$inst getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set inside 0
+        foreach b $boxes {
+            lassign $b bx0 by0 bx1 by1
+            if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            move_into_band $inst
+            incr outside
+        }
+    }
+    puts "Cells moved back into their band: $outside"
+    create_fences
+    detailed_placement
+    remove_fences
+}
 
 # No repair buffer behind the weight memories, between them and the core's
 # edge: its nets would go round the memory, which blocks Metal1 to Metal4.

@@ -59,8 +59,18 @@ route stage's timing repair (runs/r19_clock_split_and_routed_repair.rst).
   them off the macros with a pass without the regions gave the best
   placement so far (trial E52: -0.069 ns placed, -0.163 ns after the
   clock tree), but let cells cross the macro rows, and the global route
-  detoured round them (-19.366 ns before the route stage's repair); no
-  trial of the twelve (E41 to E52) is in the flow.
+  detoured round them (-19.366 ns before the route stage's repair).
+  Trial E54 puts every cell that left its band back and legalizes inside
+  the fences: its route stage's global route converged in 6 extra
+  iterations on 6.54 m (R20: 11, 6.85 m), and after 9_repair it reads
+  -1.067 ns (TNS -10.0 ns, hold -0.030 ns; R20 -0.649 ns, TNS -11.5 ns)
+  with 888 packed 20 um bins against R20's 1,137. E54 is in the flow
+  behind `PLACE_CELLS_OFF_MACROS = 1` (off by default, so the committed
+  flow is still R20's). Its detailed route, stopped as a test after
+  three iterations, left
+  31,668, 12,231 and 10,913 violations (R20: 44,945, 27,055 and 27,035;
+  R17, which routed clean: 33,372, 13,129 and 13,065), in 18 minutes at
+  14 threads.
 - The latest sign-off runs are of R17's ec_full (flow of commit 4a45a44,
   netlist of commit 1d11926, before sections 11.4 and 11.5), as routed
   and after the scripted repair on the routed layout (`ECO_REPAIR = 1`,
@@ -122,9 +132,10 @@ route stage's timing repair (runs/r19_clock_split_and_routed_repair.rst).
   placer leaves cells over the macros inside each band region's bounding
   box (4,735 in R20), and legalization drops them there, filling 100 um
   bins to 0.8 to 0.9 where R20's router stalled. Trials E41 to E52
-  (runs/r21_cells_over_macros.rst) did not fix it within the flow; two
-  ways remain untried (single-box regions, and partial blockages over the
-  lane bands in a pass without the regions).
+  (runs/r21_cells_over_macros.rst) end with E54, which lowers the
+  packing and the route stage's wire but moves the worst path to the
+  engine (-1.067 ns after 9_repair); it has no routed layout yet and is
+  off by default (`PLACE_CELLS_OFF_MACROS`).
 - The repair on the routed layout (flow/tcl/eco.tcl, `ECO_REPAIR = 1`)
   closed hold, capacitance and 7 of 8 slew pins on R17's layout but left
   setup 0.122 ns worse (run R17e): sizing alone does not close the lanes'
@@ -203,6 +214,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `tools/signoff_excerpt.sh LOG RUN` | the short excerpt of a sign-off run's report that runs/ keeps |
 | `tools/spef_compare.py ESTIMATE EXTRACTED` | ratios of extracted to estimated capacitance and resistance by net size, from which the flow's global-route estimates are calibrated (runs/r14_calibrated_route.rst) |
 | `python3 tools/marker_bins.py REPORT [BIN_UM]` | where a detailed route's violations lie: markers of the router's report by layer, type and bin (runs/r21_cells_over_macros.rst) |
+| `make tcl SCRIPT=tools/band_check.tcl STAGE=S` | cells of a stage that stand outside their band's fence boxes, by band (a report) |
 | `make tcl SCRIPT=tools/cell_density.tcl STAGE=S OUT=F`, `python3 tools/density_bins.py F...` | cell boxes of a stage's database, and the count of 20 um bins that the cells fill to 0.95, 0.85 and 0.75 of their free area |
 | `ODB=DB openroad -exit tools/detours.tcl` | counts nets whose global-route guides run far beyond their pins (a report for comparing runs) |
 
