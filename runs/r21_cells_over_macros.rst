@@ -6,9 +6,10 @@ All runs here are ec_full on R20's netlist (the RTL of commit e15edd4)
 and R20's flow (commit 5b7ad27), at 4 threads to the route stage's
 repair, with one setting or script changed in each. Only E54 went on to
 detailed route, stopped after three iterations as a test; none has a
-routed layout or a sign-off run. E54 is in the flow behind
+routed layout or a sign-off run. E54's code is in the flow behind
 ``PLACE_CELLS_OFF_MACROS = 1``, off by default, so the committed flow
-still places as R20. The figures come from the flow's own
+still places as R20; it was put behind the switch after the trial and
+has not been run again from the commit. The figures come from the flow's own
 reports (place_timing.rpt, cts_timing.rpt, route_before_repair.rpt,
 route_timing.rpt, repair_timing.rpt), its logs, and the project's tools
 named with each.
