@@ -140,6 +140,11 @@ SCAN_END_RADIUS_UM    := 250
 PLACE_DENSITY         := 0.75
 REPAIR_ALLOWANCE_PCT  := 25
 PLACE_DENSITY_MARGIN  := 0.05
+# Each macro counts as fixed in the band region whose box holds the
+# largest part of it (fences.tcl), unless the band's padded cells would
+# then fill more than this of the box less macros and blockages (about
+# 0.95 as the placer counts it, with its area for the pins)
+PLACE_REGION_UTILIZATION := 0.85
 
 # Capacitance of signal wires in estimates on placement, against the
 # platform's (setup.tcl gives the calibration, run R12)

@@ -232,6 +232,98 @@ proc create_fences {} {
     write_report fences.rpt [join $report \n]
 }
 
+# The placer takes a region as the box around its boxes, and counts as
+# fixed only the instances of the region's own group, so that without them
+# the macros inside the box are free area to it: 4,735 cells stood over
+# the macros after run R20's global placement (runs/r21_cells_over_macros.rst).
+# Each macro joins the group of the band whose region box holds the largest
+# part of it. The placer counts the whole macro against that region, also
+# the part outside the box, and every blockage against every region: on
+# ec_full band_centre's utilization reads 89% with its four macros and 70%
+# without, and its target density goes up to 0.90 (trial E55). With only
+# the macros that lie more than half inside a box, 306 cells stood over
+# the others and placed slack came out -0.894 ns against E55's -0.072 ns
+# (trial E56). On ec_cut the four macros take band_centre's utilization as
+# the placer counts it to 122%, and the placer stops (GPL-0301). Where a
+# band's cells, widened by PADDING sites a side, would fill more than
+# MAX_UTILIZATION of its box less its macros and all blockages, its macros
+# stay out of its group. The placer's own count is higher, since it adds
+# an area for the pins: band_centre 0.892 against 0.794 here on ec_full,
+# 1.220 against 1.075 on ec_cut.
+proc macros_join_fences {padding max_utilization} {
+    set block [ord::get_db_block]
+    set blocked 0.0
+    foreach blockage [$block getBlockages] {
+        set b [$blockage getBBox]
+        set blocked [expr {$blocked + [microns [expr {[$b xMax] - [$b xMin]}]] * [microns [expr {[$b yMax] - [$b yMin]}]]}]
+    }
+    set joining [dict create]
+    foreach macro [all_macros] {
+        set mb [$macro getBBox]
+        set best ""
+        set best_area 0
+        foreach group [$block getGroups] {
+            lassign [region_box [$group getRegion]] rx0 ry0 rx1 ry1
+            set w [expr {min([$mb xMax], $rx1) - max([$mb xMin], $rx0)}]
+            set h [expr {min([$mb yMax], $ry1) - max([$mb yMin], $ry0)}]
+            if {$w > 0 && $h > 0 && double($w) * $h > $best_area} {
+                set best_area [expr {double($w) * $h}]
+                set best $group
+            }
+        }
+        if {$best ne ""} {
+            dict lappend joining [$best getName] $macro
+        }
+    }
+    foreach group [$block getGroups] {
+        set name [$group getName]
+        if {![dict exists $joining $name]} continue
+        lassign [region_box [$group getRegion]] rx0 ry0 rx1 ry1
+        set free [expr {[microns [expr {$rx1 - $rx0}]] * [microns [expr {$ry1 - $ry0}]] - $blocked}]
+        foreach macro [dict get $joining $name] {
+            set mb [$macro getBBox]
+            set free [expr {$free - [microns [expr {[$mb xMax] - [$mb xMin]}]] * [microns [expr {[$mb yMax] - [$mb yMin]}]]}]
+        }
+        set cells 0.0
+        foreach inst [$group getInsts] {
+            set master [$inst getMaster]
+            set width [expr {[microns [$master getWidth]] + 2 * $padding * $::site_width}]
+            set cells [expr {$cells + $width * [microns [$master getHeight]]}]
+        }
+        set utilization [expr {$free > 0 ? $cells / $free : 1e9}]
+        set names [lmap macro [dict get $joining $name] {$macro getName}]
+        if {$utilization > $max_utilization} {
+            puts [format "Macros left out of %s (utilization %.3f with them): %s" $name $utilization $names]
+            dict unset joining $name
+        } else {
+            puts [format "Macros counted in %s (utilization %.3f): %s" $name $utilization $names]
+        }
+    }
+    foreach macro [all_macros] {
+        dict for {name macros} $joining {
+            if {$macro in $macros} {
+                [$block findGroup $name] addInst $macro
+            }
+        }
+    }
+}
+
+# Bounding box of a region's boxes, in database units
+proc region_box {region} {
+    set x0 {}
+    foreach b [$region getBoundaries] {
+        if {$x0 eq ""} {
+            lassign [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] x0 y0 x1 y1
+        } else {
+            set x0 [expr {min($x0, [$b xMin])}]
+            set y0 [expr {min($y0, [$b yMin])}]
+            set x1 [expr {max($x1, [$b xMax])}]
+            set y1 [expr {max($y1, [$b yMax])}]
+        }
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
 # The regions guide global placement only. Repair and tree buffers join no
 # group, and the legalizer would move them out of every region.
 proc remove_fences {} {

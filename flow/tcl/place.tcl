@@ -183,6 +183,7 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 # the sequencer over all three bands (run R8), and their routes detoured
 # through the channels.
 create_fences
+macros_join_fences $padding $::env(PLACE_REGION_UTILIZATION)
 global_placement {*}$arguments
 set cell_band [dict create]
 foreach group [[ord::get_db_block] getGroups] {
@@ -197,20 +198,21 @@ remove_fences
 # Cells over the macros (PLACE_CELLS_OFF_MACROS, trial E54)
 # ------------------------------------------------------------------------------
 
-# The placer takes each band's region as the box around its fence boxes,
-# with the macros inside that box as free area (band_south: 812,479 um2
-# against 521,709 um2 of fence boxes), and leaves cells over the macros:
-# 4,735 in R20, about 900 over each weight memory, which legalization
-# packs in front of the pins, where R20's detailed route stalled
-# (runs/r21_cells_over_macros.rst). With PLACE_CELLS_OFF_MACROS at 1, each
-# such cell goes to the nearest point of its own band, an incremental
-# pass without the regions, in which the macros count, spreads them, with
-# blockages over what no band covers (the inner rows' channels among it:
-# filled in trial E44, they made the global route detour), every cell
-# that the pass left outside its band goes back to the nearest point of
-# it (trial E52: cells crossed u_err), and the cells are legalized inside
-# the fences (trial E53: the cells moved back took free rows beyond the
-# macros).
+# Where a band's macros stay out of its group (macros_join_fences), the
+# placer takes the macros inside the region's box as free area and leaves
+# cells over them: 4,735 in R20, before the macros counted, about 900 over
+# each weight memory, which legalization packed in front of the pins,
+# where R20's detailed route stalled (runs/r21_cells_over_macros.rst).
+# With the macros counted, 3 cells stand over them on ec_full (run R22),
+# and 1,041 on ec_cut, whose centre macros stay out. With
+# PLACE_CELLS_OFF_MACROS at 1, each such cell goes to the nearest point of
+# its own band, an incremental pass without the regions, in which the
+# macros count, spreads them, with blockages over what no band covers (the
+# inner rows' channels among it: filled in trial E44, they made the global
+# route detour), every cell that the pass left outside its band goes back
+# to the nearest point of it (trial E52: cells crossed u_err), and the
+# cells are legalized inside the fences (trial E53: the cells moved back
+# took free rows beyond the macros).
 proc move_into_band {inst} {
     if {![dict exists $::cell_band [$inst getName]]} {
         return
