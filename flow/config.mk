@@ -248,8 +248,11 @@ FILL_CELLS            := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # 1 repairs the extracted routed layout and routes it again; 0 passes the
 # routed layout on unchanged. On ec_full of run R12 an unbounded repair
 # changed 2,556 nets, whose detailed route started at 55,465 violations
-# and did not end, so each kind of change below is bounded.
-ECO_REPAIR            := 0
+# and did not end, so each kind of change below is bounded. On R22's
+# layout the bounded repair took setup at sign-off from -0.502 ns on 4
+# endpoints to none and routed its 44 nets clean in 24 minutes
+# (runs/r22_macros_in_band_groups.rst).
+ECO_REPAIR            := 1
 # Capacitance of each corner against the nominal extraction, as sign-off
 ECO_CAP_SCALE_SLOW    := 1.12
 ECO_CAP_SCALE_FAST    := 0.88
@@ -257,6 +260,8 @@ ECO_CAP_SCALE_FAST    := 0.88
 # are over a limit
 ECO_DESIGN_PINS       := 200
 ECO_DESIGN_MARGIN_PCT := 5
+# Buffer for the loads of a driver over a limit that has no stronger cell
+ECO_DESIGN_BUFFER     := sg13g2_buf_4
 # Setup: the worst endpoints, sizing before buffering, one change a
 # pass. On R12's ec_full 16 cells gained as much as 45 (trials E25, E26).
 ECO_SETUP_ENDPOINTS   := 20

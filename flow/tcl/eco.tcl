@@ -19,8 +19,6 @@ if {!$::env(ECO_REPAIR)} {
 set start [clock seconds]
 set_dont_use [concat [env_list DONT_USE_CELLS] [env_list REPAIR_DONT_USE_CELLS]]
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -46,6 +44,88 @@ proc limit_violations {corner check} {
     sta::redirect_string_begin
     report_check_types -scenes $corner -violators -no_line_splits -$check
     return [regexp -all -line {VIOLATED\)?\s*$} [sta::redirect_string_end]]
+}
+
+# Pins over a limit at one corner
+proc limit_pins {corner check} {
+    sta::redirect_string_begin
+    report_check_types -scenes $corner -violators -no_line_splits -$check
+    set pins {}
+    foreach line [split [sta::redirect_string_end] \n] {
+        if {[regexp {^\s*(\S+)\s.*VIOLATED\)?\s*$} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# The driver of a pin's net goes to the next drive strength of its cell
+# that the flow may use, until its pins meet their limits; a driver with no
+# stronger cell gets a buffer of ECO_DESIGN_BUFFER before all its loads
+proc strengthen_driver {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        puts "Electrical: $name is no pin, left"
+        return
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} return
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net] {
+        if {[get_property $candidate direction] eq "output"} {
+            set driver $candidate
+        }
+    }
+    if {$driver eq ""} {
+        puts "Electrical: the net of $name has no driving pin, left"
+        return
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set dont_use [concat [env_list DONT_USE_CELLS] [env_list REPAIR_DONT_USE_CELLS]]
+    set from [[$inst getMaster] getName]
+    while {[regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> base size]} {
+        set stronger ""
+        foreach next {2 4 8 16} {
+            if {$next <= $size} continue
+            set master [[ord::get_db] findMaster ${base}_$next]
+            if {$master ne "NULL" && "${base}_$next" ni $dont_use} {
+                set stronger ${base}_$next
+                break
+            }
+        }
+        if {$stronger eq ""} break
+        replace_cell [$inst getName] $stronger
+        if {![pin_over_limit $driver] && ![pin_over_limit $pin]} break
+    }
+    set to [[$inst getMaster] getName]
+    if {$to ne $from} {
+        puts "Electrical: [get_full_name $driver] $from -> $to"
+    }
+    if {![pin_over_limit $driver] && ![pin_over_limit $pin]} return
+    set loads {}
+    foreach candidate [get_pins -quiet -of_objects $net] {
+        if {[get_property $candidate direction] ne "output"} {
+            lappend loads $candidate
+        }
+    }
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell $::env(ECO_DESIGN_BUFFER) -load_pins $loads \
+        -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+        -buffer_name eco_drive -net_name eco_drive_net
+    puts "Electrical: a buffer for the [llength $loads] loads of [get_full_name $driver] ($to)"
+}
+
+# 1 where a pin is over its slew or capacitance limit at either corner
+proc pin_over_limit {pin} {
+    foreach corner {slow fast} {
+        sta::redirect_string_begin
+        report_check_types -scenes $corner -violators -no_line_splits -max_slew -max_capacitance
+        set text [sta::redirect_string_end]
+        if {[string first "[get_full_name $pin] " $text] >= 0} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc eco_figures {} {
@@ -112,6 +192,14 @@ foreach corner {slow fast} {
 }
 unset nominal text
 
+# The constraints come after the parasitics, as in sign-off: the port
+# budgets count from the register whose clock arrives nearest the mean
+# (at_mean_arrival), which the routed parasitics choose. Read before them,
+# they took another register on R22's layout, and the hold from rx_valid
+# to u_frame.first_valid read +0.03 ns here against -0.008 ns at sign-off.
+read_constraints
+set_propagated_clock [all_clocks]
+
 set figures_before [eco_figures]
 write_report eco_before.rpt "$figures_before\n\n[timing_summary]"
 set antennas_before [antenna_violations eco_antenna_before.rpt]
@@ -162,6 +250,19 @@ if {$design_pins > $::env(ECO_DESIGN_PINS)} {
     puts "Electrical repair skipped: $design_pins pins over a limit, more than ECO_DESIGN_PINS"
 } else {
     repair_design -slew_margin $::env(ECO_DESIGN_MARGIN_PCT) -cap_margin $::env(ECO_DESIGN_MARGIN_PCT)
+    # The resizer times the routed nets without their wire (EST-0027, see
+    # above), so it passes drivers that the extraction puts over a limit:
+    # on R22's layout a flip-flop at 346 fF, a hold delay cell at 305 fF
+    # and the driver of u_ring's A_MEN and A_REN at a slew of 0.646 ns.
+    # Each such driver is sized up, and one with no stronger cell gets a
+    # buffer for its loads.
+    foreach corner {slow fast} {
+        foreach check {max_capacitance max_slew} {
+            foreach pin [limit_pins $corner $check] {
+                strengthen_driver $pin
+            }
+        }
+    }
 }
 set design_cells [changed_instances $masters]
 
@@ -211,10 +312,18 @@ foreach pin $pins {
         incr hold_left
         continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set box [$inst getBBox]
+    # At the pin, not at the instance's origin: at a memory's corner, up to
+    # 785 um from its data pin, the delay cell's wire put the pin over its
+    # slew limit (u_state.u_macro A_DIN[23], 0.765 ns against 0.595, on
+    # R22's layout)
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+    }
     set buffer [get_full_name [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
-        -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+        -location [list [microns $x] [microns $y]] \
         -buffer_name eco_hold -net_name eco_hold_net]]
     incr hold_buffers
     set chosen [lindex $hold_cells 0]
