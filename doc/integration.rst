@@ -15,13 +15,19 @@ ec_full) is for the current stepping. The cut outline (ec_cut) is for the next
 stepping, whose larger LDPC decoder north of the block takes the top 12% of
 the block's height.
 
-The block is not signed off, and its timing is not closed (section 9). Every
-layout figure below comes from one of two routed databases and names it: run
-R12 for ec_full (flow of commit f724060) and run R14 for ec_cut (flow of
-commit 39097a4, detailed route stopped after four iterations). Both come from
-the netlist of run R10. The views of section 8 built from them serve
+ec_cut is not signed off, and its timing is not closed (section 9); ec_full
+is signed off on run R22e2 (see below). Every layout figure below comes from
+one of two routed databases and names it: run R12 for ec_full (flow of
+commit f724060) and run R14 for ec_cut (flow of commit 39097a4, detailed
+route stopped after four iterations). Both come from the netlist of run
+R10. The views of section 8 built from them serve
 floorplanning, budgeting and the chip's first timing runs, and must be built
 again from the signed-off databases.
+
+The committed views of ec_full in handoff/ec_full have since been written
+again from the routed database of run R22e2, on the committed RTL
+(runs/r22_macros_in_band_groups.rst). The tables and figures of this note
+have not been generated again from them, and still name R12 and R14.
 
 2. Supplies and power grid
 ==========================
@@ -395,8 +401,9 @@ there.
 9. Open items
 =============
 
-Nothing is signed off. Table 13 lists what is open, with its figure and the
-run that measured it. The views built now carry these misses.
+Only ec_full of run R22e2 is signed off, after this table was written.
+Table 13 lists what was open on R12 and R14, with its figure and the run
+that measured it. The views built now carry these misses.
 
 Table 13. Open items
 

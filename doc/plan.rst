@@ -1131,24 +1131,27 @@ The fences are removed after global placement, so that repair and clock tree
 buffers can be placed anywhere.
 
 The placer takes each band's region as the box around its fence boxes and
-counts the macros inside that box as free area (band_south of ec_full:
-812,479 um2 against 521,709 um2 of fence boxes). In R20's placement 4,735
-cells stood over the macros after global placement, about 900 over each
-weight memory, and the first legalization dropped them in the rows in
-front of the pins: it moved cells 920,237 um in all, and bins packed to
-0.8 to 0.9 there held a third of the detailed route's violations after
-its second iteration (runs/r21_cells_over_macros.rst). Placing those cells
-again without the regions took them off the macros (placed -0.069 ns and
-clock tree -0.163 ns in trial E52, against R20's -0.213 and -0.412) but let
-cells into the channels or across the inner rows, and the global route
-detoured round them (trials E44, E46 and E52); local padding did not
-outlast the clock tree and the repairs (E49, E50). Trial E54 moves every
-cell that the pass left outside its band back into it and legalizes
-inside the fences: 888 bins of 20 um at 0.85 or more after 9_repair
-against R20's 1,137, and a global route of 6.54 m against 6.85 m, at
--1.067 ns after 9_repair against -0.649 ns. The flow runs it with
-``PLACE_CELLS_OFF_MACROS`` at 1; it is off by default until a detailed
-route shows it.
+counts as fixed only the instances of that region's group, so that the
+macros inside the box were free area to it (band_south of ec_full: 812,479
+um2 against 521,709 um2 of fence boxes). In R20's placement 4,735 cells
+stood over the macros after global placement, about 900 over each weight
+memory, and the first legalization dropped them in the rows in front of
+the pins: it moved cells 920,237 um in all, and bins packed to 0.8 to 0.9
+there held a third of the detailed route's violations after its second
+iteration (runs/r21_cells_over_macros.rst). Placing those cells again
+without the regions (trials E44 to E54, ``PLACE_CELLS_OFF_MACROS``, off by
+default) let cells into the channels or across the inner rows, or put them
+back against the band's edges. Since run R22 each macro joins, for global
+placement, the group of the band whose region box holds the largest part
+of it (macros_join_fences in flow/tcl/fences.tcl): on ec_full 3 cells
+stand over the macros after global placement, placement reads -0.072 ns
+and the clock tree -0.097 ns, and the detailed route ends with 0
+violations in eight iterations (runs/r22_macros_in_band_groups.rst). The
+placer counts each such macro whole and every blockage against every
+region, so where a band's padded cells would then fill more than
+``PLACE_REGION_UTILIZATION`` (0.85) of its box less the macros and
+blockages, its macros stay out of its group: ec_cut's centre band, at
+1.075, whose 1,041 cells over the macros legalization still moves.
 
 Table 11a gives the outlines that the flow draws (flow/tcl/outline.tcl, with
 140 um vertical channels between the macros of the lower row, 110 um in the

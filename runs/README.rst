@@ -18,154 +18,163 @@ E17 to E19 are on R10's netlist. Overflow is the global router's total. Area is 
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
 
-==== ==============  ============  ========  =========  =======  ========  ======  ==========
-Run  Commit          Stage         WNS (ns)  TNS (ns)   Hold     Overflow  DRC     Area (um2)
-==== ==============  ============  ========  =========  =======  ========  ======  ==========
-R1   before 407d3a6  synthesis     n/a       n/a        n/a      n/a       n/a     n/a
-R2   before 407d3a6  placement     failed    failed     n/a      n/a       n/a     n/a
-R3   407d3a6         placement     -8.158    -14,894.6  not run  n/a       n/a     966,377
-R3   407d3a6         global route  -11.306   -20,221.7  not run  2,349     n/a     966,377
-R4   65aa56f         placement     -6.049    -13,222.6  not run  n/a       n/a     957,595
-R4   65aa56f         global route  -16.656   -19,194.0  not run  3,019     n/a     957,595
-R5   31d474b         placement     -1.895    -5,841.9   not run  n/a       n/a     964,087
-R5   31d474b         global route  -13.585   -9,459.5   not run  3,005     n/a     964,087
-R6   4821106         placement     -1.681    -422.1     not run  n/a       n/a     n/a
-R7a  trial           placement     -1.402    -3,611.7   not run  n/a       n/a     n/a
-R7b  trial           placement     -0.898    -216.6     not run  n/a       n/a     n/a
-R7c  trial           placement     -0.212    -65.4      not run  n/a       n/a     n/a
-R7c  trial           clock tree    -1.652    -1,987.2   not run  n/a       n/a     n/a
-R7d  trial           placement     -0.183    -53.4      not run  n/a       n/a     n/a
-R8   e1b4512         placement     -0.183    -53.4      not run  n/a       n/a     n/a
-R8   e1b4512         global route  -1.803    -1,080.6   +0.020   0         n/a     n/a
-R8   e1b4512         sign-off      -3.994    -457.4     -0.173   0         0       1,150,676
-R9   674f619         global route  -1.803    -1,080.6   +0.020   0         n/a     n/a
-E1   trial           placement     -1.291    -272.0     not run  n/a       n/a     n/a
-E1   trial           global route  -10.350   -1,167.0   not run  6,427     n/a     n/a
-E2   trial           placement     -0.571    -496.6     not run  n/a       n/a     n/a
-E2   trial           global route  -6.272    -1,153.0   not run  2,150     n/a     n/a
-E4   trial           global route  -8.673    -2,165.4   not run  12,234    n/a     n/a
-E6   trial           placement     -1.426    -64.2      not run  n/a       n/a     n/a
-E7   trial           placement     -1.251    -166.7     not run  n/a       n/a     n/a
-E7   trial           global route  -3.862    -337.8     not run  0         n/a     n/a
-R10  bf7f2e9         placement     -1.251    -166.7     not run  n/a       n/a     n/a
-R10  bf7f2e9         clock tree    -1.379    -1,011.3   +0.004   n/a       n/a     1,146,900
-R10  bf7f2e9         route stage   stopped   stopped    n/a      not done  n/a     n/a
-E9   trial           clock tree    -1.882    -1,285.8   -0.044   n/a       n/a     n/a
-E9   trial           route stage   n/a       n/a        n/a      1,890     n/a     n/a
-R11  3e8675c         placement     -0.788    -7.9       not run  n/a       n/a     n/a
-R11  3e8675c         clock tree    -0.852    -14.0      +0.030   n/a       n/a     n/a
-R11  3e8675c         route stage   -5.701    -172.8     +0.030   0         n/a     n/a
-R11  3e8675c         detail route  stopped   stopped    n/a      0         109     n/a
-E10  trial           placement     -0.776    -6.1       not run  n/a       n/a     n/a
-E10  trial           clock tree    -0.823    -8.9       +0.028   n/a       n/a     n/a
-E10  trial           route stage   -1.205    -31.0      +0.022   0         n/a     n/a
-R12  f724060         route stage   -1.351    -31.5      -0.003   0         n/a     n/a
-R12  f724060         detail route  n/a       n/a        n/a      0         0       n/a
-R12  f724060         sign-off      -2.876    -338.8     -0.069   0         0       1,094,277
-E13  trial           route stage   -0.566    -23.4      +0.030   0         n/a     n/a
-E14  trial           clock tree    -1.915    -46.3      +0.028   n/a       n/a     n/a
-E14  trial           route stage   failed    failed     n/a      0         n/a     n/a
-E15  trial           route stage   failed    failed     n/a      0         n/a     n/a
-R14  01eab1f         route stage   -2.001    -287.8     +0.041   0         n/a     n/a
-R14  01eab1f         detail route  running   running    n/a      0         725     n/a
-R14  39097a4         sign-off cut  -2.223    -174.5     -0.039   0         2,276   1,127,360
-E16  trial           placement     -0.855    -7.4       not run  n/a       n/a     n/a
-E16  trial           clock tree    -0.832    -12.7      +0.030   n/a       n/a     n/a
-E16  trial           route stage   -2.106    -239.8     +0.037   0         n/a     n/a
-E17  trial           placement     -4.061    -708.7     not run  n/a       n/a     n/a
-E17  trial           global route  -22.086   -1,683.6   not run  7,581     n/a     n/a
-E18  trial           placement     -2.951    -611.4     not run  n/a       n/a     n/a
-E18  trial           global route  -13.281   -572.4     not run  3         n/a     n/a
-E19  trial           placement     -1.302    -51.5      not run  n/a       n/a     n/a
-E19  trial           global route  -1.430    -21.2      not run  0         n/a     n/a
-E20  trial           placement     -1.435    -81.8      not run  n/a       n/a     n/a
-E20  trial           global route  -2.432    -37.9      not run  0         n/a     n/a
-E20  trial           clock tree    -2.033    -225.3     +0.020   n/a       n/a     n/a
-E20  trial           route stage   failed    failed     n/a      1,050     n/a     n/a
-R15  eecff3b         placement     -1.210    -12.6      not run  n/a       n/a     1,135,502
-R15  eecff3b         clock tree    -1.466    -17.6      +0.020   n/a       n/a     n/a
-R15  eecff3b         route stage   -1.170    -73.7      +0.024   0         n/a     n/a
-E23  trial           placement     -0.691    -6.0       not run  n/a       n/a     n/a
-E23  trial           clock tree    -1.121    -11.9      +0.020   n/a       n/a     n/a
-E23  trial           route stage   -2.613    -172.0     +0.009   0         n/a     n/a
-E24  trial           placement     -0.314    -1.8       not run  n/a       n/a     n/a
-E24  trial           clock tree    -0.782    -18.1      +0.023   n/a       n/a     n/a
-E25  trial           repair stage  stopped   stopped    n/a      n/a       31      n/a
-E26  trial           repair stage  -2.704    -313.8     +0.003   n/a       0       1,095,829
-R16  b587d47         placement     -0.526    -13.1      not run  n/a       n/a     1,091,158
-R16  b587d47         clock tree    -0.842    -25.3      +0.030   n/a       n/a     n/a
-R16  b587d47         route stage   -1.147    -66.1      -0.027   0         n/a     n/a
-R16  b587d47         detail route  n/a       n/a        n/a      0         24,654  n/a
-R16  b587d47         sign-off      -2.050    -52.8      -0.033   0         n/a     n/a
-E28  trial           placement     -1.523    -64.4      not run  n/a       n/a     n/a
-E29  trial           placement     -0.949    -26.9      not run  n/a       n/a     n/a
-E29  trial           clock tree    -1.578    -101.4     +0.005   n/a       n/a     n/a
-E29  trial           route stage   stopped   stopped    n/a      0         n/a     n/a
-E30  trial           placement     -1.890    -58.7      not run  n/a       n/a     n/a
-E30  trial           clock tree    -1.871    -137.9     +0.006   n/a       n/a     n/a
-E30  trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
-E31  trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
-E32  trial           placement     -1.082    -21.7      not run  n/a       n/a     n/a
-E32  trial           clock tree    -1.204    -46.7      -0.003   n/a       n/a     n/a
-E32  trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
-E33  trial           placement     stopped   stopped    not run  n/a       n/a     n/a
-E34  trial           placement     -0.943    -20.8      not run  n/a       n/a     n/a
-E34  trial           clock tree    -1.347    -76.4      +0.021   n/a       n/a     n/a
-E34  trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
-E35  trial           placement     -0.888    -10.2      not run  n/a       n/a     n/a
-E35  trial           clock tree    -1.043    -15.5      +0.025   n/a       n/a     n/a
-E35  trial           route stage   -1.674    -88.1      -0.092   0         n/a     n/a
-E35  trial           detail route  n/a       n/a        n/a      0         51,005  n/a
-E36  trial           placement     -1.407    -55.9      not run  n/a       n/a     n/a
-E36  trial           clock tree    -1.522    -107.5     +0.011   n/a       n/a     n/a
-E36  trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
-E37  trial           placement     -0.984    -14.0      not run  n/a       n/a     n/a
-E37  trial           clock tree    -1.687    -28.9      +0.025   n/a       n/a     n/a
-E37  trial           route stage   -6.029    -80.5      -0.022   0         n/a     n/a
-E37  trial           detail route  n/a       n/a        n/a      0         42,938  n/a
-E38  trial           placement     -3.093    -219.4     not run  n/a       n/a     n/a
-R17  4a45a44         placement     -0.701    -6.8       not run  n/a       n/a     1,147,159
-R17  4a45a44         clock tree    -0.746    -24.3      +0.021   n/a       n/a     n/a
-R17  4a45a44         route stage   -1.230    -51.1      -0.061   0         n/a     n/a
-R17  4a45a44         detail route  n/a       n/a        n/a      0         0       n/a
-R17  4a45a44         sign-off      -0.661    -6.3       -0.022   0         0       n/a
-R18  3faf3b9         placement     -1.292    -11.8      not run  n/a       n/a     n/a
-R18  3faf3b9         clock tree    -1.124    -22.1      +0.017   n/a       n/a     n/a
-R18  3faf3b9         route stage   -5.653    -223.7     -0.236   0         n/a     n/a
-R17e 4a45a44         sign-off      -0.783    -6.6       pass     0         0       n/a
-R19  ae88d47         clock tree    -1.124    -25.7      +0.017   n/a       n/a     n/a
-R19  ae88d47         route stage   -2.459    -105.5     -0.005   0         n/a     n/a
-R20  5b7ad27         placement     -0.213    -2.0       not run  n/a       n/a     n/a
-R20  5b7ad27         clock tree    -0.412    -5.0       +0.021   n/a       n/a     n/a
-R20  5b7ad27         route stage   -0.649    -11.5      0.000    0         n/a     n/a
-R20  5b7ad27         detail route  n/a       n/a        n/a      0         11,651  n/a
-E40  trial           placement     -1.286    -52.9      not run  n/a       n/a     n/a
-E42  trial           placement     -0.169    -1.5       not run  n/a       n/a     n/a
-E42  trial           clock tree    -0.619    -15.2      +0.008   n/a       n/a     n/a
-E44  trial           placement     -0.168    -1.4       not run  n/a       n/a     n/a
-E44  trial           clock tree    -0.200    -1.1       +0.029   n/a       n/a     n/a
-E44  trial           route stage   -4.000    -369.4     -0.126   0         n/a     n/a
-E45  trial           route stage   stopped   stopped    n/a      2,407     n/a     n/a
-E46  trial           placement     -1.011    -2.5       not run  n/a       n/a     n/a
-E46  trial           clock tree    -1.157    -2.4       +0.026   n/a       n/a     n/a
-E48  trial           route stage   -10.288   -264.4     -0.028   n/a       n/a     n/a
-E49  trial           placement     -0.317    -1.9       not run  n/a       n/a     n/a
-E49  trial           clock tree    -0.613    -5.7       +0.013   n/a       n/a     n/a
-E49  trial           route stage   -0.643    -20.6      +0.055   0         n/a     n/a
-E50  trial           placement     -0.267    -1.5       not run  n/a       n/a     n/a
-E50  trial           clock tree    -0.596    -6.4       +0.022   n/a       n/a     n/a
-E50  trial           route stage   -0.677    -18.1      +0.025   0         n/a     n/a
-E52  trial           placement     -0.069    -0.6       not run  n/a       n/a     n/a
-E52  trial           clock tree    -0.163    -0.8       +0.027   n/a       n/a     n/a
-E52  trial           global route  -19.366   -1,595.0   n/a      5         n/a     n/a
-E53  trial           placement     -0.252    -1.5       not run  n/a       n/a     n/a
-E53  trial           clock tree    -0.444    -3.8       +0.026   n/a       n/a     n/a
-E53  trial           global route  -18.055   -643.5     n/a      0         n/a     n/a
-E54  trial           placement     -0.346    -1.4       not run  n/a       n/a     n/a
-E54  trial           clock tree    -0.563    -3.1       +0.028   n/a       n/a     n/a
-E54  trial           route stage   -1.395    -11.9      -0.107   0         n/a     n/a
-E54  trial           detail route  n/a       n/a        n/a      0         10,913  n/a
-==== ==============  ============  ========  =========  =======  ========  ======  ==========
+===== ==============  ============  ========  =========  =======  ========  ======  ==========
+Run   Commit          Stage         WNS (ns)  TNS (ns)   Hold     Overflow  DRC     Area (um2)
+===== ==============  ============  ========  =========  =======  ========  ======  ==========
+R1    before 407d3a6  synthesis     n/a       n/a        n/a      n/a       n/a     n/a
+R2    before 407d3a6  placement     failed    failed     n/a      n/a       n/a     n/a
+R3    407d3a6         placement     -8.158    -14,894.6  not run  n/a       n/a     966,377
+R3    407d3a6         global route  -11.306   -20,221.7  not run  2,349     n/a     966,377
+R4    65aa56f         placement     -6.049    -13,222.6  not run  n/a       n/a     957,595
+R4    65aa56f         global route  -16.656   -19,194.0  not run  3,019     n/a     957,595
+R5    31d474b         placement     -1.895    -5,841.9   not run  n/a       n/a     964,087
+R5    31d474b         global route  -13.585   -9,459.5   not run  3,005     n/a     964,087
+R6    4821106         placement     -1.681    -422.1     not run  n/a       n/a     n/a
+R7a   trial           placement     -1.402    -3,611.7   not run  n/a       n/a     n/a
+R7b   trial           placement     -0.898    -216.6     not run  n/a       n/a     n/a
+R7c   trial           placement     -0.212    -65.4      not run  n/a       n/a     n/a
+R7c   trial           clock tree    -1.652    -1,987.2   not run  n/a       n/a     n/a
+R7d   trial           placement     -0.183    -53.4      not run  n/a       n/a     n/a
+R8    e1b4512         placement     -0.183    -53.4      not run  n/a       n/a     n/a
+R8    e1b4512         global route  -1.803    -1,080.6   +0.020   0         n/a     n/a
+R8    e1b4512         sign-off      -3.994    -457.4     -0.173   0         0       1,150,676
+R9    674f619         global route  -1.803    -1,080.6   +0.020   0         n/a     n/a
+E1    trial           placement     -1.291    -272.0     not run  n/a       n/a     n/a
+E1    trial           global route  -10.350   -1,167.0   not run  6,427     n/a     n/a
+E2    trial           placement     -0.571    -496.6     not run  n/a       n/a     n/a
+E2    trial           global route  -6.272    -1,153.0   not run  2,150     n/a     n/a
+E4    trial           global route  -8.673    -2,165.4   not run  12,234    n/a     n/a
+E6    trial           placement     -1.426    -64.2      not run  n/a       n/a     n/a
+E7    trial           placement     -1.251    -166.7     not run  n/a       n/a     n/a
+E7    trial           global route  -3.862    -337.8     not run  0         n/a     n/a
+R10   bf7f2e9         placement     -1.251    -166.7     not run  n/a       n/a     n/a
+R10   bf7f2e9         clock tree    -1.379    -1,011.3   +0.004   n/a       n/a     1,146,900
+R10   bf7f2e9         route stage   stopped   stopped    n/a      not done  n/a     n/a
+E9    trial           clock tree    -1.882    -1,285.8   -0.044   n/a       n/a     n/a
+E9    trial           route stage   n/a       n/a        n/a      1,890     n/a     n/a
+R11   3e8675c         placement     -0.788    -7.9       not run  n/a       n/a     n/a
+R11   3e8675c         clock tree    -0.852    -14.0      +0.030   n/a       n/a     n/a
+R11   3e8675c         route stage   -5.701    -172.8     +0.030   0         n/a     n/a
+R11   3e8675c         detail route  stopped   stopped    n/a      0         109     n/a
+E10   trial           placement     -0.776    -6.1       not run  n/a       n/a     n/a
+E10   trial           clock tree    -0.823    -8.9       +0.028   n/a       n/a     n/a
+E10   trial           route stage   -1.205    -31.0      +0.022   0         n/a     n/a
+R12   f724060         route stage   -1.351    -31.5      -0.003   0         n/a     n/a
+R12   f724060         detail route  n/a       n/a        n/a      0         0       n/a
+R12   f724060         sign-off      -2.876    -338.8     -0.069   0         0       1,094,277
+E13   trial           route stage   -0.566    -23.4      +0.030   0         n/a     n/a
+E14   trial           clock tree    -1.915    -46.3      +0.028   n/a       n/a     n/a
+E14   trial           route stage   failed    failed     n/a      0         n/a     n/a
+E15   trial           route stage   failed    failed     n/a      0         n/a     n/a
+R14   01eab1f         route stage   -2.001    -287.8     +0.041   0         n/a     n/a
+R14   01eab1f         detail route  running   running    n/a      0         725     n/a
+R14   39097a4         sign-off cut  -2.223    -174.5     -0.039   0         2,276   1,127,360
+E16   trial           placement     -0.855    -7.4       not run  n/a       n/a     n/a
+E16   trial           clock tree    -0.832    -12.7      +0.030   n/a       n/a     n/a
+E16   trial           route stage   -2.106    -239.8     +0.037   0         n/a     n/a
+E17   trial           placement     -4.061    -708.7     not run  n/a       n/a     n/a
+E17   trial           global route  -22.086   -1,683.6   not run  7,581     n/a     n/a
+E18   trial           placement     -2.951    -611.4     not run  n/a       n/a     n/a
+E18   trial           global route  -13.281   -572.4     not run  3         n/a     n/a
+E19   trial           placement     -1.302    -51.5      not run  n/a       n/a     n/a
+E19   trial           global route  -1.430    -21.2      not run  0         n/a     n/a
+E20   trial           placement     -1.435    -81.8      not run  n/a       n/a     n/a
+E20   trial           global route  -2.432    -37.9      not run  0         n/a     n/a
+E20   trial           clock tree    -2.033    -225.3     +0.020   n/a       n/a     n/a
+E20   trial           route stage   failed    failed     n/a      1,050     n/a     n/a
+R15   eecff3b         placement     -1.210    -12.6      not run  n/a       n/a     1,135,502
+R15   eecff3b         clock tree    -1.466    -17.6      +0.020   n/a       n/a     n/a
+R15   eecff3b         route stage   -1.170    -73.7      +0.024   0         n/a     n/a
+E23   trial           placement     -0.691    -6.0       not run  n/a       n/a     n/a
+E23   trial           clock tree    -1.121    -11.9      +0.020   n/a       n/a     n/a
+E23   trial           route stage   -2.613    -172.0     +0.009   0         n/a     n/a
+E24   trial           placement     -0.314    -1.8       not run  n/a       n/a     n/a
+E24   trial           clock tree    -0.782    -18.1      +0.023   n/a       n/a     n/a
+E25   trial           repair stage  stopped   stopped    n/a      n/a       31      n/a
+E26   trial           repair stage  -2.704    -313.8     +0.003   n/a       0       1,095,829
+R16   b587d47         placement     -0.526    -13.1      not run  n/a       n/a     1,091,158
+R16   b587d47         clock tree    -0.842    -25.3      +0.030   n/a       n/a     n/a
+R16   b587d47         route stage   -1.147    -66.1      -0.027   0         n/a     n/a
+R16   b587d47         detail route  n/a       n/a        n/a      0         24,654  n/a
+R16   b587d47         sign-off      -2.050    -52.8      -0.033   0         n/a     n/a
+E28   trial           placement     -1.523    -64.4      not run  n/a       n/a     n/a
+E29   trial           placement     -0.949    -26.9      not run  n/a       n/a     n/a
+E29   trial           clock tree    -1.578    -101.4     +0.005   n/a       n/a     n/a
+E29   trial           route stage   stopped   stopped    n/a      0         n/a     n/a
+E30   trial           placement     -1.890    -58.7      not run  n/a       n/a     n/a
+E30   trial           clock tree    -1.871    -137.9     +0.006   n/a       n/a     n/a
+E30   trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+E31   trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+E32   trial           placement     -1.082    -21.7      not run  n/a       n/a     n/a
+E32   trial           clock tree    -1.204    -46.7      -0.003   n/a       n/a     n/a
+E32   trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+E33   trial           placement     stopped   stopped    not run  n/a       n/a     n/a
+E34   trial           placement     -0.943    -20.8      not run  n/a       n/a     n/a
+E34   trial           clock tree    -1.347    -76.4      +0.021   n/a       n/a     n/a
+E34   trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+E35   trial           placement     -0.888    -10.2      not run  n/a       n/a     n/a
+E35   trial           clock tree    -1.043    -15.5      +0.025   n/a       n/a     n/a
+E35   trial           route stage   -1.674    -88.1      -0.092   0         n/a     n/a
+E35   trial           detail route  n/a       n/a        n/a      0         51,005  n/a
+E36   trial           placement     -1.407    -55.9      not run  n/a       n/a     n/a
+E36   trial           clock tree    -1.522    -107.5     +0.011   n/a       n/a     n/a
+E36   trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+E37   trial           placement     -0.984    -14.0      not run  n/a       n/a     n/a
+E37   trial           clock tree    -1.687    -28.9      +0.025   n/a       n/a     n/a
+E37   trial           route stage   -6.029    -80.5      -0.022   0         n/a     n/a
+E37   trial           detail route  n/a       n/a        n/a      0         42,938  n/a
+E38   trial           placement     -3.093    -219.4     not run  n/a       n/a     n/a
+R17   4a45a44         placement     -0.701    -6.8       not run  n/a       n/a     1,147,159
+R17   4a45a44         clock tree    -0.746    -24.3      +0.021   n/a       n/a     n/a
+R17   4a45a44         route stage   -1.230    -51.1      -0.061   0         n/a     n/a
+R17   4a45a44         detail route  n/a       n/a        n/a      0         0       n/a
+R17   4a45a44         sign-off      -0.661    -6.3       -0.022   0         0       n/a
+R18   3faf3b9         placement     -1.292    -11.8      not run  n/a       n/a     n/a
+R18   3faf3b9         clock tree    -1.124    -22.1      +0.017   n/a       n/a     n/a
+R18   3faf3b9         route stage   -5.653    -223.7     -0.236   0         n/a     n/a
+R17e  4a45a44         sign-off      -0.783    -6.6       pass     0         0       n/a
+R19   ae88d47         clock tree    -1.124    -25.7      +0.017   n/a       n/a     n/a
+R19   ae88d47         route stage   -2.459    -105.5     -0.005   0         n/a     n/a
+R20   5b7ad27         placement     -0.213    -2.0       not run  n/a       n/a     n/a
+R20   5b7ad27         clock tree    -0.412    -5.0       +0.021   n/a       n/a     n/a
+R20   5b7ad27         route stage   -0.649    -11.5      0.000    0         n/a     n/a
+R20   5b7ad27         detail route  n/a       n/a        n/a      0         11,651  n/a
+E40   trial           placement     -1.286    -52.9      not run  n/a       n/a     n/a
+E42   trial           placement     -0.169    -1.5       not run  n/a       n/a     n/a
+E42   trial           clock tree    -0.619    -15.2      +0.008   n/a       n/a     n/a
+E44   trial           placement     -0.168    -1.4       not run  n/a       n/a     n/a
+E44   trial           clock tree    -0.200    -1.1       +0.029   n/a       n/a     n/a
+E44   trial           route stage   -4.000    -369.4     -0.126   0         n/a     n/a
+E45   trial           route stage   stopped   stopped    n/a      2,407     n/a     n/a
+E46   trial           placement     -1.011    -2.5       not run  n/a       n/a     n/a
+E46   trial           clock tree    -1.157    -2.4       +0.026   n/a       n/a     n/a
+E48   trial           route stage   -10.288   -264.4     -0.028   n/a       n/a     n/a
+E49   trial           placement     -0.317    -1.9       not run  n/a       n/a     n/a
+E49   trial           clock tree    -0.613    -5.7       +0.013   n/a       n/a     n/a
+E49   trial           route stage   -0.643    -20.6      +0.055   0         n/a     n/a
+E50   trial           placement     -0.267    -1.5       not run  n/a       n/a     n/a
+E50   trial           clock tree    -0.596    -6.4       +0.022   n/a       n/a     n/a
+E50   trial           route stage   -0.677    -18.1      +0.025   0         n/a     n/a
+E52   trial           placement     -0.069    -0.6       not run  n/a       n/a     n/a
+E52   trial           clock tree    -0.163    -0.8       +0.027   n/a       n/a     n/a
+E52   trial           global route  -19.366   -1,595.0   n/a      5         n/a     n/a
+E53   trial           placement     -0.252    -1.5       not run  n/a       n/a     n/a
+E53   trial           clock tree    -0.444    -3.8       +0.026   n/a       n/a     n/a
+E53   trial           global route  -18.055   -643.5     n/a      0         n/a     n/a
+E54   trial           placement     -0.346    -1.4       not run  n/a       n/a     n/a
+E54   trial           clock tree    -0.563    -3.1       +0.028   n/a       n/a     n/a
+E54   trial           route stage   -1.395    -11.9      -0.107   0         n/a     n/a
+E54   trial           detail route  n/a       n/a        n/a      0         10,913  n/a
+E55   trial           placement     -0.072    -0.4       not run  n/a       n/a     n/a
+E56   trial           placement     -0.894    -3.9       not run  n/a       n/a     n/a
+R22   e3b1e9c         placement     -0.072    -0.4       not run  n/a       n/a     n/a
+R22   e3b1e9c         clock tree    -0.097    -0.4       +0.025   n/a       n/a     n/a
+R22   e3b1e9c         route stage   -0.323    -5.3       -0.036   0         n/a     n/a
+R22   e3b1e9c         detail route  n/a       n/a        n/a      0         0       n/a
+R22   e3b1e9c         sign-off      -0.502    -0.9       -0.036   0         0       1,272,200
+R22e1 e3b1e9c         sign-off      +0.032    0.0        -0.008   0         0       1,272,400
+R22e2 991d1be         sign-off      +0.069    0.0        +0.011   0         0       1,272,491
+===== ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
 ==========
@@ -266,3 +275,11 @@ The records are in the files beside this one:
   and E53's global route rows are before the route stage's repair, and
   E54's route stage row after the route stage's own repair (9_grt), and
   its detail route row after three iterations, stopped as a test.
+* r22_macros_in_band_groups.rst, the macros counted in the band regions at
+  global placement (macros_join_fences), trials E55 and E56, and run R22,
+  the first detailed route of the committed RTL (0 violations after eight
+  iterations in 28 minutes), with the routed repair of commits e3b1e9c
+  (R22e1) and 991d1be (R22e2) and the sign-off runs of R22 as routed, R22e1
+  and R22e2 (r22_signoff_ec_full.txt, r22e1_signoff_ec_full.txt,
+  r22e2_signoff_ec_full.txt); R22e2 is the first SIGNOFF PASS of ec_full.
+  R22's route stage row is after 9_repair.

@@ -8,90 +8,74 @@ samples. It is one flat block in IHP SG13G2 at 138.24 MHz with ten SRAM macros,
 delivered in two outlines from one netlist: `ec_full` for the current stepping
 and `ec_cut`, the full outline less the top 12% of its height.
 
-![ec_full routed, run R17](doc/images/ec_full_r17_routed.png)
+![ec_full routed, run R22e2](doc/images/ec_full_r22_routed.png)
 
-The picture shows `ec_full` as routed in run R17 (flow of commit 4a45a44,
-netlist of commit 1d11926, 0 router violations and 0 antenna nets), drawn
-from its GDS by flow/routed_image.py: Metal2 blue, Metal3 green, Metal4
-orange, Metal5 red, TopMetal1 supply straps grey, macros dark green. Lane
-0's weight memories lie at the south edge and lane 1's at the north edge,
-the ring, echo, error and state memories and the two history memories
-bound the centre band, and each band holds its own units. Earlier
-pictures: R16's ec_full (doc/images/ec_full_r16_routed.png, detailed route
-capped at seven iterations), R12's (doc/images/ec_full_routed.png) and
-R14's ec_cut (doc/images/ec_cut_routed.png).
+The picture shows `ec_full` as routed in run R22e2 (flow of commits e3b1e9c
+and 991d1be, RTL of commit e15edd4, 0 router violations and 0 antenna
+nets), drawn from its GDS by flow/routed_image.py: Metal2 blue, Metal3
+green, Metal4 orange, Metal5 red, TopMetal1 supply straps grey, macros dark
+green. Lane 0's weight memories lie at the south edge and lane 1's at the
+north edge, the ring, echo, error and state memories and the two history
+memories bound the centre band, and each band holds its own units. Its
+placement is doc/images/ec_full_r22_placed.png (flip-flops blue, other
+cells grey). Earlier pictures: R17's ec_full (doc/images/ec_full_r17_routed.png),
+R16's (doc/images/ec_full_r16_routed.png), R12's
+(doc/images/ec_full_routed.png) and R14's ec_cut (doc/images/ec_cut_routed.png).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the commit and run that made it. Nothing is signed off.
+figure, with the commit and run that made it. `ec_full` is signed off:
+the sign-off command's full run on run R22e2's layout (flow of commit
+991d1be, RTL of commit e15edd4) ends in SIGNOFF PASS, 30 groups passed and
+none open (runs/r22e2_signoff_ec_full.txt). `ec_cut` is not: it has no
+layout of the committed RTL. The project's own utilization check fails on
+both outlines (52.0% routed against 45% within 5 points on ec_full), and
+that run's stages up to detailed route were a trial's databases taken
+under the commit's keys, not a `make signoff` from an empty build (Open
+items).
 
-The committed RTL adds the register stages of doc/plan.rst, sections 11.1
-to 11.3, to the band crossing revision of section 11: every register path
-that calibrated placement put above 90% of the period in run R16 got a
-stage or a written reason (the lane product in four stages, the weight
-add, accumulator and shift split, operand B and the twiddle tables as
-Booth digits, the engine's decodes and the queues' head words registered).
-The loop takes 1,077 of its 1,152 cycles. Section 11.4 corrects
-LOOP_CYCLES for a block that ends at the sample rule's edge, and section
-11.5 shortens the step control's third stage with every cycle kept,
-proved equal to the module before it (`make step-proof`). The committed
-flow places at a target density of 0.75 with lane bands of 120 um in
-ec_full (section 8.2), splits clock nets to Liberty's fanout of 8 and to
-leaf spans of 300 um, and repairs slew and capacitance again after the
-route stage's timing repair (runs/r19_clock_split_and_routed_repair.rst).
-
-- Run R20 (flow of commit 5b7ad27, RTL of commit e15edd4, the committed
-  RTL) has the best figures of any run before detailed routing: -0.213 ns
-  placed, -0.412 ns after the clock tree (hold +0.021 ns), and -0.649 ns
-  (TNS -11.5 ns, hold 0.000 ns) after the repair on the final global
-  routes, where R17 read -1.230 ns. Its detailed route, at 14 threads,
-  went 44,945, 27,055, 27,035, 13,828, 12,232 and 11,651 violations in
-  its first six iterations and was stopped, stalled, after 2 h 59 min
-  (R17 reached 2,010 in its fourth), so the committed RTL has no routed
-  layout or sign-off run. Its placement packs more 20 um bins full than
-  R17's (306 against 244 after the route stage).
-- Where R20's detailed route stalled (runs/r21_cells_over_macros.rst): a
-  third of its violations after its second iteration lie in three 100 um
-  bins in front of the weight memories. The placer takes each band's
-  region as its bounding box, macros included, and left 4,735 cells over
-  the macros, which legalization packed in front of their pins. Taking
-  them off the macros with a pass without the regions gave the best
-  placement so far (trial E52: -0.069 ns placed, -0.163 ns after the
-  clock tree), but let cells cross the macro rows, and the global route
-  detoured round them (-19.366 ns before the route stage's repair).
-  Trial E54 puts every cell that left its band back and legalizes inside
-  the fences: its route stage's global route converged in 6 extra
-  iterations on 6.54 m (R20: 11, 6.85 m), and after 9_repair it reads
-  -1.067 ns (TNS -10.0 ns, hold -0.030 ns; R20 -0.649 ns, TNS -11.5 ns)
-  with 888 packed 20 um bins against R20's 1,137. E54 is in the flow
-  behind `PLACE_CELLS_OFF_MACROS = 1` (off by default, so the committed
-  flow is still R20's). Its detailed route, stopped as a test after
-  three iterations, left
-  31,668, 12,231 and 10,913 violations (R20: 44,945, 27,055 and 27,035;
-  R17, which routed clean: 33,372, 13,129 and 13,065), in 18 minutes at
-  14 threads.
-- The latest sign-off runs are of R17's ec_full (flow of commit 4a45a44,
-  netlist of commit 1d11926, before sections 11.4 and 11.5), as routed
-  and after the scripted repair on the routed layout (`ECO_REPAIR = 1`,
-  run R17e). As routed: setup -0.661 ns on 49 of 18,323 endpoints, hold
-  -0.022 ns on 2, recovery -0.544 ns on 2, slew over on 8 pins,
-  capacitance over on 2. After the repair: hold, capacitance and 7 of
-  the 8 slew pins pass, but setup reads -0.783 ns on 39 endpoints (TNS
-  -6.6 ns), worse than before, because an upsized buffer loaded the gate
-  ahead of it and the nets routed again came out longer than estimated.
-  Both layouts pass routing, antennas, DRC and LVS (the memories as the
-  kit's black boxes), equivalence (6 of 6) and gate simulation of the
-  final netlist (24 of 24).
-- The recovery miss was the constraints': rst_n's input delay counted from
-  the mean clock arrival, whose reference pin added 4.59 ns of clock
-  latency to the 5.0 ns bound on the path from the pin. With the input
-  delay on the clock alone (commit c13e021) recovery passes on R17's
-  layout, as do the sdc, constrained and exceptions groups.
-- ec_cut does not pass the route stage: its centre band holds 0.839 of
-  its free area with the repair allowance, its placement reads -1.503 ns
-  and its global route overflowed after 100 extra iterations (R17), as it
-  did with lane bands of 72 um (trial E36) and 75 um (E30).
+- Run R22 is the first routed layout of the committed RTL (RTL of commit
+  e15edd4, runs/r22_macros_in_band_groups.rst). Each macro now counts as
+  fixed in its band's region during global placement (commit e3b1e9c):
+  the placer had taken the macros inside a region's box as free area and
+  left 4,735 cells over them in R20, which legalization packed in front
+  of the memories' pins, where R20's detailed route stalled. R22 places
+  at -0.072 ns, reads -0.097 ns after the clock tree and -0.323 ns after
+  the route stage's repair (R20: -0.213, -0.412 and -0.649 ns), and its
+  detailed route ends with 0 violations after eight iterations in 28
+  minutes at 7 threads (R20 stalled at 11,651 after 3 hours; R17 took 95
+  minutes). As routed, sign-off read setup -0.502 ns on 4 of 18,185
+  endpoints, hold -0.036 ns on 4, slew over on 2 pins and capacitance on
+  3; the clock-pin slew and port skew of R17 pass.
+- The repair on the routed layout is on by default (commit 991d1be). On
+  R22's layout it reads the extraction scaled for each corner, puts 3
+  buffers on the 8 nets that the resizer finds over a limit, sizes up 3
+  drivers and buffers the loads of a fourth that the extraction puts over
+  one, resizes 6 cells for setup, puts 15 delay cells before hold
+  endpoints, and routes the 66 nets it touched clean in 22 minutes (run
+  R22e2). Sign-off then passes every group: setup +0.069 ns at the slow corner (+0.957
+  typical, +1.311 fast), hold +0.011 ns at the fast corner, no pin over a
+  slew, capacitance or fanout limit, typical clock-pin slew 107.6 ps, port
+  register skew 0.432 ns, DRC, LVS, routing and antennas clean,
+  equivalence and gate simulation of the final netlist passing.
+- The routed repair of commit e3b1e9c (run R22e1) had already closed
+  setup (+0.032 ns), but left a hold miss of 0.008 ns from rx_valid, and
+  slew and capacitance misses: it read the constraints before the
+  parasitics, so the port budgets counted from another register than
+  sign-off's, it put delay cells at a memory's corner instead of its pin,
+  and the resizer passed drivers that it timed without their routed wire.
+  Commit 991d1be mends the three.
+- ec_cut does not pass the route stage. Its centre band holds 0.870 of
+  its free area with the repair allowance, against 0.680 on ec_full, at a
+  die already at the specification's ceiling of 2.852 mm2. With R22's
+  flow its lane bands count their macros, but its centre band's do not
+  fit the placer's count (band_centre 1.075 of its box by the flow's
+  measure), 1,041 cells stand over the centre macros, the clock tree
+  reads -1.777 ns and the global route ends with 2,172 overflows, as R17
+  did after 100 extra iterations and trials with lane bands of 72 um
+  (E36) and 75 um (E30). Its last layout and sign-off run are R14's, on
+  R10's netlist.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -102,68 +86,50 @@ route stage's timing repair (runs/r19_clock_split_and_routed_repair.rst).
 | Coverage of lines and branches | 90% | 100% of lines (1,399), 99.37% of branches (626 of 630) | `signoff` coverage group, RTL of commit 9baf59e |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the 2 survivors below fail the project's own checks | `signoff` mutants group, RTL of commit 9baf59e |
 | Logic cells | about 34,000 (ceiling 68,000) | 60,909, 8,688 flip-flops (commit d30dc68, before section 11.5: 57,463, 8,780) | `make synth`, commit e15edd4 (run R20) |
-| Gate simulation, twelve runs | all pass | synthesis netlist: all pass from three random starts and all ones (commits 2ca0122 and c7e7e09, before the merge); final netlists of R17's and R17e's ec_full: 24 of 24 pass | `signoff` gatesim group; runs with --only of R17 and R17e (flow 4a45a44, netlist 1d11926) |
-| Equivalence, synthesis to layout | proved | R17's and R17e's ec_full: 6 of 6 items proved (scan_en and scan_mode held at 0); the committed RTL has no routed layout yet | `signoff` equiv group, runs with --only of R17 and R17e (flow 4a45a44, netlist 1d11926) |
-| Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R12; the same die in R15 |
+| Gate simulation, twelve runs | all pass | synthesis netlist and final netlist of R22e2's ec_full: 24 of 24 pass, each from three random starts and all ones | `signoff` gatesim group, run R22e2 |
+| Equivalence, synthesis to layout | proved | R22e2's ec_full: 6 of 6 items proved (67 of 67 outputs, 8,688 registers' next states, clocks and resets, 2,682 macro inputs; scan_en and scan_mode held at 0) | `signoff` equiv group, run R22e2 |
+| Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R22e2; the same die since R12 |
 | Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `make utilization`, run R14; the same die in R15 |
-| Utilization | 45% (full), 55% (cut), within 5 points | ec_full: 51.9% routed (R17), 51.8% after the route stage of the committed RTL (R20), both outside the target (1.270 mm2 of standard cells in R17 over the core less the macros); ec_cut (R17, after the clock tree): 59.0%; R12's ec_full 44.7% and R14's ec_cut 54.6%, both routed | `make utilization`, runs R17, R20, R12 and R14 |
-| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full, R17 as routed: -0.661 ns, 49 of 18,323 endpoints, TNS -6.3 ns; after the routed repair (R17e): -0.783 ns, 39 endpoints, TNS -6.6 ns, worst u_lane0.weight_high_im[0] to weight_new_im[13]. Recovery -0.544 ns on R17 from rst_n's input delay, passing on the same layout with the constraints of commit c13e021. Committed RTL (R20) after the route stage: -0.649 ns on the flow's estimates, not routed. ec_cut (R14, R10's netlist, routed in four iterations): -2.223 ns, 328 endpoints, TNS -174.5 ns | `signoff` slack group, runs with --only of R17 and R17e (flow 4a45a44, netlist 1d11926) |
-| Hold, all corners | no negative slack | ec_full: R17 -0.022 ns fast on 2 endpoints (rx_valid to u_frame.first_valid), R17e passes at every corner; ec_cut (R14): -0.039 ns fast on 3 endpoints | `signoff` slack group |
-| Slew and capacitance | Liberty limits | ec_full: R17 slew over on 8 pins at the slow corner (clock-gate enables, worst 2.559 ns against 2.507), capacitance 403.1 fF against 300 at u_lane0.stage_b_valid; R17e slew over on 1 pin (u_state A_DIN[20], 0.608 ns against the macro's 0.595), capacitance passes; fanout 16 against 8 at the root of u_frame's ring clock in both (the flow of commit ae88d47 splits such nets: none above 8 after R19's and R20's clock trees). ec_cut (R14): slew over on 46 pins (worst 3.243 ns), capacitance on 2 (347.9 fF against 300) | `signoff` electrical group |
-| Clock-pin slew, typical | 150 ps | ec_full (R17 and R17e): 186.0 ps on 12 of 8,756 pins (u_lane0.estimate_valid and its neighbours, on a bottom net of 939 um; the flow of commit ae88d47 leaves no such net above 300 um in R19 and R20, not yet timed at sign-off); port registers' skew 0.529 ns (R17) and 0.522 ns (R17e) against 0.5 on 2 of 227; ec_cut (R14): 163.7 ps on 1 | `signoff` clocks group |
-| Macro clock advance | about 0.8 ns | slow corner, mean 1.021 ns, 0.853 to 1.267 ns (ec_full, R12), mean 0.934 ns, 0.765 to 1.182 ns (ec_cut, R14); with a delay chain per macro, 0.746 to 0.840 ns on placement estimates (ec_full, R16, clock tree stage; fast corner 0.226 to 0.476 ns) | `make checks` clock report; R16: the clock tree stage's macro_clock_advance.rpt |
-| Static IR drop, power | 3% per rail | ec_full (R17): 0.158% and 0.133% (1.9 mV); ec_cut (R14): 0.163% VDD, 0.153% VSS | `signoff` ir and power groups |
+| Utilization | 45% (full), 55% (cut), within 5 points | ec_full: 52.0% routed (R22e2: 1.2725 mm2 of standard cells over 2.4482 mm2 of core less the macros), outside the target; ec_cut (R22, after the clock tree): 60.3%; R12's ec_full 44.7% and R14's ec_cut 54.6%, both routed on R10's netlist | `make utilization`, runs R22e2, R22, R12 and R14 |
+| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full, R22e2: +0.069 ns at the slow corner (request_spectrum_select[1] to u_step.partial_x_0[16]), +0.957 ns typical, +1.311 ns fast; recovery and removal pass. R22 as routed: -0.502 ns on 4 of 18,185 endpoints, TNS -0.892 ns. ec_cut (R14, R10's netlist, routed in four iterations): -2.223 ns, 328 endpoints, TNS -174.5 ns | `signoff` slack group, runs R22e2 and R22 |
+| Hold, all corners | no negative slack | ec_full, R22e2: +0.011 ns fast (u_seq.period_count[1] to u_lane1.period_current[1]), +0.060 ns typical, +0.102 ns slow; R22 as routed: -0.036 ns fast on 4 endpoints; ec_cut (R14): -0.039 ns fast on 3 endpoints | `signoff` slack group, runs R22e2 and R22 |
+| Slew and capacitance | Liberty limits | ec_full, R22e2: no pin over at any corner (worst slew u_err.u_macro A_ADDR[5] 0.545 ns against 0.595, capacitance 283.4 fF against 300, fanout 8 against 8); R22 as routed: slew over on 2 pins (u_ring A_MEN and A_REN, 0.646 ns), capacitance on 3 (346.3 fF). ec_cut (R14): slew over on 46 pins (worst 3.243 ns), capacitance on 2 (347.9 fF against 300) | `signoff` electrical group, runs R22e2 and R22 |
+| Clock-pin slew, typical | 150 ps | ec_full, R22e2: 107.6 ps worst of 8,688 pins; port registers' skew 0.432 ns slow, 0.267 ns typical, 0.195 ns fast against 0.5 (232 registers); ec_cut (R14): 163.7 ps on 1 | `signoff` clocks group, run R22e2 |
+| Macro clock advance | about 0.8 ns | ec_full (R22e2, routed, func mode): slow corner mean 0.738 ns, 0.633 to 0.792 ns ahead of the registers' median; fast corner mean 0.325 ns, 0.208 to 0.453 ns; earlier: mean 1.021 ns, 0.853 to 1.267 ns (ec_full, R12), mean 0.934 ns (ec_cut, R14) | `make clock-report` on R22e2's final database |
+| Static IR drop, power | 3% per rail | ec_full (R22e2): VSS 0.141% (1.69 mV), VDD 0.134% (1.61 mV); ec_cut (R14): 0.163% VDD, 0.153% VSS | `signoff` ir and power groups, run R22e2 |
 | Scan | 8 chains, full scan | 8 chains of 813 to 815 flip-flops, shifted in simulation on R12's routed ec_full and R14's routed ec_cut | `make checks` scan-sim |
-| Routing, antennas, LVS | clean | ec_full (R17 and R17e): routing and antennas pass; LVS passes with the memories as the kit's black boxes. ec_cut (R14, four router iterations): 13,275 router-check violations, 4,456 shorts, 62 antenna nets, LVS 318 shorts | `signoff` routing, antenna and lvs groups |
-| DRC | clean | ec_full (R17 and R17e): pass, the memories as the kit's black boxes, density not checked; ec_cut (R14, four router iterations): 2,276 markers of 10 rules, mostly Metal2 to Metal4 spacing | `signoff` drc group |
-| Power, workload activity | none set | 128.6 mW (ec_full, R17); 117.4 mW (ec_full, R16); 105.4 mW (ec_cut, R14) | `signoff` power group |
+| Routing, antennas, LVS | clean | ec_full (R22e2): routing (0 shorts, 0 opens of 75,932 nets) and antennas pass; LVS passes (173,349 instances, 76,277 nets, 158 ports) with the memories as the kit's black boxes. ec_cut (R14, four router iterations): 13,275 router-check violations, 4,456 shorts, 62 antenna nets, LVS 318 shorts | `signoff` routing, antenna and lvs groups, run R22e2 |
+| DRC | clean | ec_full (R22e2): pass, 862 KLayout rules, the memories as the kit's black boxes, density not checked; ec_cut (R14, four router iterations): 2,276 markers of 10 rules, mostly Metal2 to Metal4 spacing | `signoff` drc group, run R22e2 |
+| Power, workload activity | none set | 123.3 mW (ec_full, R22e2, typical corner, workload run; clock 29.8 mW, memories 22.9 mW); 128.6 mW (ec_full, R17); 105.4 mW (ec_cut, R14) | `signoff` power group |
 
 ## Open items
 
-- Timing is not closed, and the committed RTL has no routed layout. Run
-  R20 of the committed RTL reads -0.649 ns (TNS -11.5 ns) after the route
-  stage on the flow's calibrated estimates, worst in lane 0's product
-  (u_lane0.u_cmul.p_re[41]); R17's route stage read -1.230 ns and its
-  routed layout -0.661 ns at sign-off. R20's detailed route stalled at
-  11,651 violations after six iterations and was stopped. At placement 372 endpoints of
-  the committed RTL lie above 90% of the period, worst -0.737 ns in the
-  lanes (doc/plan.rst, Table 15k).
-- The placement packs cells in front of the weight memories' pins: the
-  placer leaves cells over the macros inside each band region's bounding
-  box (4,735 in R20), and legalization drops them there, filling 100 um
-  bins to 0.8 to 0.9 where R20's router stalled. Trials E41 to E52
-  (runs/r21_cells_over_macros.rst) end with E54, which lowers the
-  packing and the route stage's wire but moves the worst path to the
-  engine (-1.067 ns after 9_repair); it has no routed layout yet and is
-  off by default (`PLACE_CELLS_OFF_MACROS`).
-- The repair on the routed layout (flow/tcl/eco.tcl, `ECO_REPAIR = 1`)
-  closed hold, capacitance and 7 of 8 slew pins on R17's layout but left
-  setup 0.122 ns worse (run R17e): sizing alone does not close the lanes'
-  weight add, and the nets that it routes again come out longer than
-  their estimate.
-- The route stage's repairs move cells far: legalizing after the timing
-  repair of R19's 9_repair moved cells 53,052 um in all and up to 120 um,
-  where placement had packed rows full beside the west pins and at the
-  weight memories' inner ends, and left slews of up to 4.3 ns into u_ring
-  (runs/r19_clock_split_and_routed_repair.rst, section 3). A second
-  electrical repair in that stage stopped its incremental global route
-  (GRT-0232) and is not in the flow.
-- ec_cut does not pass the route stage. Its centre band holds 0.839 of its
-  free area with the repair allowance at a die already at the
-  specification's ceiling of 2.852 mm2; its global route overflowed after
-  100 extra iterations in R17, and with lane bands of 72 um (E36) and
-  75 um (E30). Its last layout and sign-off run are R14's, on R10's
-  netlist.
-- The clock tree's typical clock-pin slew (186.0 ps against 150), port
-  register skew (0.522 ns against 0.5) and a root fanout of 16 stand on
-  R17e's layout at sign-off. The flow of commit ae88d47 splits the nets
-  behind the first and the last; that has not been timed at sign-off.
-- ec_full's utilization is 51.9% routed (R17) and 51.8% after the route
-  stage of R20, against 45% within 5 points (`make utilization`), with
-  the die already at the top of the specification's range (3.236 of 3.10
-  to 3.24 mm2). In R17's routed cells, flip-flops take 44% of the area,
-  logic 32%, repair buffers 12% (69,000 um2 of them wire repeaters, 678
-  of those sg13g2_buf_16), the clock tree 6%, hold delay cells 2%.
+- ec_cut has no layout of the committed RTL: its global route overflows
+  (2,172 overflows in R22, section 4 of runs/r22_macros_in_band_groups.rst),
+  and its last sign-off run is R14's, on R10's netlist (setup -2.223 ns,
+  DRC 2,276 markers, LVS 318 shorts). Its centre band is 0.870 full with
+  the repair allowance at the largest die the specification allows; a
+  different macro arrangement or fewer cells is needed, not another
+  placement setting.
+- ec_full's utilization is 52.0% routed (R22e2) against 45% within 5
+  points (`make utilization`), with the die already at the top of the
+  specification's range (3.236 of 3.10 to 3.24 mm2). In R17's routed
+  cells, flip-flops took 44% of the area, logic 32%, repair buffers 12%,
+  the clock tree 6%, hold delay cells 2%. The sign-off command does not
+  judge it; `make utilization` fails on it, and signoff/pending lists it.
+- The repair on the final global routes reaches -0.006 ns on R22's
+  layout before its legalization, which moves cells up to 79.7 um in the
+  packed rows of the centre band and leaves -0.323 ns; a second repair
+  and legalization in that stage ended at -0.346 ns (trial E57). The
+  routed repair closes what is left on R22, but a layout with more
+  endpoints over would need more of it than its bounds allow.
+- `make signoff` from an empty build has not been run on this flow: R22's
+  stages up to detailed route are trial E55's databases, taken under the
+  keys of commit 991d1be (whose scripts to detailed route differ from
+  E55's in form only, and gave the same placement and clock tree), and
+  the repair, final, GDS and hand-off stages ran from the commit. The
+  committed hand-off views of ec_full are R22e2's; ec_cut's are R14's,
+  on R10's netlist.
 - The size is 1.79 times the plan's 34,000 logic cells (60,909 for the committed RTL; runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group (commit d30dc68), and both fail
   the project's own checks. The clock-gate enable of entry 7 of lane 0's
@@ -197,7 +163,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make place-cut` | the same for ec_cut |
 | `make cts`, `make route`, `make eco`, `make gds` | ec_full through the clock tree, the route stage and its repair on the final global routes, detailed route (with fill), repair on the extracted routed layout, and GDS; `route-cut`, `eco-cut` and `gds-cut` for ec_cut |
 | `make final` | both outlines to GDS, routed timing one mode and corner a session, and the routed pictures |
-| `make final ECO_REPAIR=1` | the same with the repair stage on the extracted routed layout, which is off by default (runs/e25_eco_stage.rst) |
+| `make final ECO_REPAIR=0` | the same without the repair stage on the extracted routed layout, which is on by default (runs/e25_eco_stage.rst, runs/r22_macros_in_band_groups.rst) |
 | `make signoff` | `make final`, the own checks, the hand-off views, then the sign-off command on both levels, each in build/signoff/LEVEL; after an interruption it resumes with the first stage or level whose inputs changed or that had not finished (content keys, build/signoff/LEVEL.key) |
 | `make check-pins` | proves that W, E and S pins keep their positions and N pins their order |
 | `make handoff` | the hand-off views of both outlines in build/handoff (GDS, LEF abstract, netlists, SPEF and Liberty models at three corners, SDC), the pin proof on the abstracts and the clock report by corner (doc/integration.rst, section 8); `handoff-ec_full` and `handoff-ec_cut` for one outline |
