@@ -13,7 +13,7 @@ From run R14 on, route-stage rows give slack after the repair on the final
 global routes, on capacitances calibrated to the extraction, and the
 sign-off cut row is ec_cut's. From R15 on, placement and clock tree rows
 are on calibrated wires too. The rows of trials E17, E19, E20, E29,
-E30 and E36 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
+E30, E36, E58 and E59 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
 E17 to E19 are on R10's netlist. Overflow is the global router's total. Area is the standard-cell area that the
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
@@ -174,6 +174,12 @@ R22   e3b1e9c         detail route  n/a       n/a        n/a      0         0   
 R22   e3b1e9c         sign-off      -0.502    -0.9       -0.036   0         0       1,272,200
 R22e1 e3b1e9c         sign-off      +0.032    0.0        -0.008   0         0       1,272,400
 R22e2 991d1be         sign-off      +0.069    0.0        +0.011   0         0       1,272,491
+R23   991d1be         sign-off      +0.069    0.0        +0.011   0         0       1,272,491
+E58   trial           placement     -0.571    -22.4      not run  n/a       n/a     n/a
+E58   trial           clock tree    -3.943    -467.1     +0.001   n/a       n/a     n/a
+E59   trial           placement     -0.482    -4.0       not run  n/a       n/a     n/a
+E59   trial           clock tree    -1.850    -200.9     -0.006   n/a       n/a     n/a
+E59   trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
 ===== ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -282,4 +288,6 @@ The records are in the files beside this one:
   (R22e1) and 991d1be (R22e2) and the sign-off runs of R22 as routed, R22e1
   and R22e2 (r22_signoff_ec_full.txt, r22e1_signoff_ec_full.txt,
   r22e2_signoff_ec_full.txt); R22e2 is the first SIGNOFF PASS of ec_full.
+  Run R23 is the same flow from an empty build folder, with the same
+  figures at every stage (r23_signoff_ec_full.txt).
   R22's route stage row is after 9_repair.

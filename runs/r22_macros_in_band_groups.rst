@@ -215,7 +215,33 @@ memory; the transform's delay-line nets (u_fft.bf2i0_line_*) are 790 of
 the report's 6,702 net entries. With E54's pass on top
 (``PLACE_CELLS_OFF_MACROS = 1``, trial E58), 3,065 cells went back into
 their bands after the pass, placement read -0.571 ns (TNS -22.4) and the
-clock tree -3.943 ns (TNS -467.1); stopped in the route stage. ec_cut's
+clock tree -3.943 ns (TNS -467.1); stopped in the route stage. Trial
+E59 counted band_centre's four macros too, with the blockages taken out
+of the placer's count while it ran (its utilization then read 97.0%, and
+the placer raised the band's target density to 0.97): 7 cells over the
+macros, placed -0.482 ns (TNS -4.0), clock tree -1.850 ns (TNS -200.9),
+and the route stage's global route still overflowing in its third round
+of 50 extra iterations; stopped. ec_cut's
 centre band holds 0.870 of its free area with the repair allowance
 (fences.rpt) against 0.680 on ec_full, and does not place or route at
 this floorplan.
+
+5. R23: ec_full from an empty build
+===================================
+
+Run R23 is ``make handoff-ec_full`` followed by the sign-off command's
+full run, in a copy of the tree of commit bcc61f5 (flow of commit
+991d1be) with an empty build folder, at the flow's thread counts. Every
+stage gave R22's and R22e2's figures again: synthesis 60,909 logic cells,
+placed -0.072 ns, 9_repair -0.323 ns, detailed route 25,462, 8,200 ...
+0 violations with the same wire (4,925,028 um, 540,204 vias) and an
+extraction that differs from R22's only in its date line, the routed
+repair's same 7, 6 and 15 changes on 66 nets, and hand-off views equal
+byte for byte to those committed from R22e2. Its sign-off run passed 30
+groups and failed one, record, since the copy had been taken before
+R22e2's figures were recorded in runs/signoff.csv; its figures line
+equals R22e2's to the last digit (runs/r23_signoff_ec_full.txt), so
+against the committed file the record group compares equal figures.
+``make signoff`` itself builds both outlines and stops at ec_cut's route
+stage.
+

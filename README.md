@@ -30,10 +30,12 @@ the sign-off command's full run on run R22e2's layout (flow of commit
 991d1be, RTL of commit e15edd4) ends in SIGNOFF PASS, 30 groups passed and
 none open (runs/r22e2_signoff_ec_full.txt). `ec_cut` is not: it has no
 layout of the committed RTL. The project's own utilization check fails on
-both outlines (52.0% routed against 45% within 5 points on ec_full), and
-that run's stages up to detailed route were a trial's databases taken
-under the commit's keys, not a `make signoff` from an empty build (Open
-items).
+both outlines (52.0% routed against 45% within 5 points on ec_full). Run
+R23 built ec_full again with make from an empty build folder and gave
+R22e2's figures at every stage and in sign-off, and hand-off views equal
+byte for byte to the committed ones; its sign-off run failed only the
+record group, whose file in that copy predated R22e2's recorded figures
+(runs/r22_macros_in_band_groups.rst, section 5).
 
 - Run R22 is the first routed layout of the committed RTL (RTL of commit
   e15edd4, runs/r22_macros_in_band_groups.rst). Each macro now counts as
@@ -123,13 +125,11 @@ items).
   and legalization in that stage ended at -0.346 ns (trial E57). The
   routed repair closes what is left on R22, but a layout with more
   endpoints over would need more of it than its bounds allow.
-- `make signoff` from an empty build has not been run on this flow: R22's
-  stages up to detailed route are trial E55's databases, taken under the
-  keys of commit 991d1be (whose scripts to detailed route differ from
-  E55's in form only, and gave the same placement and clock tree), and
-  the repair, final, GDS and hand-off stages ran from the commit. The
-  committed hand-off views of ec_full are R22e2's; ec_cut's are R14's,
-  on R10's netlist.
+- `make signoff` stops at ec_cut's route stage, so no run of it has
+  passed. ec_full alone was built from an empty build folder and signed
+  off in run R23 (`make handoff-ec_full`, then the sign-off command), with
+  R22e2's figures. The committed hand-off views of ec_full are R22e2's
+  (equal to R23's); ec_cut's are R14's, on R10's netlist.
 - The size is 1.79 times the plan's 34,000 logic cells (60,909 for the committed RTL; runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group (commit d30dc68), and both fail
   the project's own checks. The clock-gate enable of entry 7 of lane 0's
