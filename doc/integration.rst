@@ -6,28 +6,29 @@ estuary-ec integration notes
 ============
 
 estuary-ec is the echo canceller of the modem, a flat hard block in IHP SG13G2
-with one clock at 138.24 MHz, 56,003 logic cells and 6,510 flip-flops in its
-synthesized netlist (run R10) and ten SRAM macros. It sits between the receive
-front end and the modulator on its west side and the equalizer on its east
-side. Its monitor consumer is across the die. The block is delivered in two
-outlines from one synthesized netlist. The full outline (sign-off level
-ec_full) is for the current stepping. The cut outline (ec_cut) is for the next
-stepping, whose larger LDPC decoder north of the block takes the top 12% of
-the block's height.
+with one clock at 138.24 MHz, 60,909 logic cells and 8,688 flip-flops in its
+synthesized netlist (run R20, RTL of commit e15edd4) and ten SRAM macros. It
+sits between the receive front end and the modulator on its west side and the
+equalizer on its east side. Its monitor consumer is across the die. The block
+is delivered in two outlines from one synthesized netlist. The full outline
+(sign-off level ec_full) is for the current stepping. The cut outline
+(ec_cut) is for the next stepping, whose larger LDPC decoder north of the
+block takes the top 12% of the block's height.
 
-ec_cut is not signed off, and its timing is not closed (section 9); ec_full
-is signed off on run R22e2 (see below). Every layout figure below comes from
-one of two routed databases and names it: run R12 for ec_full (flow of
-commit f724060) and run R14 for ec_cut (flow of commit 39097a4, detailed
-route stopped after four iterations). Both come from the netlist of run
-R10. The views of section 8 built from them serve
-floorplanning, budgeting and the chip's first timing runs, and must be built
-again from the signed-off databases.
+ec_full is signed off on run R22e2. ec_cut is not signed off, and its timing
+is not closed (section 9). Every layout figure below comes from one of two
+routed databases and names it. The figures of ec_full come from run R22e2
+(flow of commits e3b1e9c and 991d1be, RTL of commit e15edd4), on the netlist
+of run R20. Those of ec_cut come from run R14 (flow of commit 39097a4,
+detailed route stopped after four iterations), on the netlist of run R10
+(56,003 logic cells and 6,510 flip-flops), because ec_cut has no routed
+layout of the committed RTL. The pin tables of section 3.2 are the one
+exception, and still name R12 for ec_full.
 
-The committed views of ec_full in handoff/ec_full have since been written
-again from the routed database of run R22e2, on the committed RTL
-(runs/r22_macros_in_band_groups.rst). The tables and figures of this note
-have not been generated again from them, and still name R12 and R14.
+The committed views in handoff/ are those of R22e2 for ec_full and of R14
+for ec_cut (section 8). They serve floorplanning, budgeting and the chip's
+first timing runs. The views of ec_cut must be built again once ec_cut has a
+signed-off database.
 
 2. Supplies and power grid
 ==========================
@@ -51,16 +52,17 @@ the block's drop. Table 1 gives the measured drop at the workload's power.
 
 Table 1. Static drop within the block
 
-=======  ============  ===============  ===============  ============
-Rail     Share         ec_full (R12)    ec_cut (R14)     Power
-=======  ============  ===============  ===============  ============
-VDD      1% (12 mV)    0.154%           0.163%           103.3 mW in
-VSS      1% (12 mV)    0.181%           0.153%           R12, 105.4 mW
+=======  ============  ===============  ===============  ===============
+Rail     Share         ec_full (R22e2)  ec_cut (R14)     Power
+=======  ============  ===============  ===============  ===============
+VDD      1% (12 mV)    0.134%           0.163%           123.3 mW in
+VSS      1% (12 mV)    0.141%           0.153%           R22e2, 105.4 mW
                                                          in R14
-=======  ============  ===============  ===============  ============
+=======  ============  ===============  ===============  ===============
 
 The figures come from the sign-off command's ir and power groups, with the
-testbench's workload activity at the typical corner.
+testbench's workload activity at the typical corner. In R22e2 the drop is
+1.61 mV on VDD and 1.69 mV on VSS.
 
 3. Outlines and pins
 ====================
@@ -68,11 +70,13 @@ testbench's workload activity at the typical corner.
 3.1 Outlines
 ------------
 
-Both outlines share the south edge and keep all macros at the same absolute
-position. The cut outline is the full outline with the top 12% of its height
-removed, and the cut line lies above all macros. The block specification,
-section 8, derives the outline and describes the floorplan. Table 2 gives
-both outlines.
+Both outlines share the south edge. The cut outline is the full outline with
+the top 12% of its height removed. The block specification, section 8,
+derives the outline and describes the floorplan. In ec_cut every macro lies
+below the cut line. In R22e2's ec_full, lane 1's two weight memories stand
+along the north edge, outside the cut outline, while lane 1's history memory
+(y = 986.58 um), u_err and u_state (y = 967.68 um) stand inside it. Table 2
+gives both outlines.
 
 Table 2. Outlines
 
@@ -83,21 +87,20 @@ die (um)                    2,326.56 x 1,391.04       2,326.56 x 1,224.72
 die area                    3.236 mm2                 2.849 mm2
 core (um)                   7.68 to 2,318.88 in x,    7.68 to 2,318.88 in x,
                             7.56 to 1,383.48 in y     7.56 to 1,217.16 in y
-utilization, routed         44.7% (R12)               54.6% (R14)
+utilization, routed         52.0% (R22e2)             54.6% (R14)
 stepping                    current                   next, with the larger
                                                       LDPC decoder
 ==========================  ========================  ========================
 
-In the full outline the strip above y = 1,224.72 um, the north edge of the cut
-outline, holds no macro, and the placement fences keep the units below the
-cut line. In R12's layout 148 standard cells reach into the strip, all placed
-after the fences were removed: the 33 output buffers of the north ports,
-three flip-flops of lane 1's multiplier with their tie cells, clock and
-repair buffers and about 80 gates. The strip also holds filler, the monitor
-wires from the north pins and the TopMetal1 straps. In the next stepping the
-decoder takes this strip, and the cut outline's north pins face it. The
-decoder must leave the 34 north pins (x from 965 to 1,362 um) free for the
-monitor wires, which the chip routes through or around it to the consumer.
+In R22e2's ec_full the strip above y = 1,224.72 um, the north edge of the cut
+outline, holds lane 1's two weight memories, whose lower edges lie on that
+line. Between them, lane 1's placement fence reaches up to the core's top edge
+(x from 733.07 to 1,593.60 um), in front of the north pins. The strip also
+holds the wires from the north pins and the TopMetal1 straps. No report of
+R22e2 counts the standard cells placed in it. In the next stepping the decoder
+takes this strip, and the cut outline's north pins face it. The decoder must
+leave the 34 north pins (x from 965 to 1,362 um) free for the monitor wires,
+which the chip routes through or around it to the consumer.
 
 3.2 Pins
 --------
@@ -111,9 +114,20 @@ order on the north edge of the cut outline and their x positions.
 make handoff-pins proves this on the LEF abstracts of both outlines and proves
 that each LEF's pins lie where its routed database puts them.
 
+The two committed abstracts, R22e2's for ec_full and R14's for ec_cut, do not
+meet this rule. R22e2's keeps the south and north pins of Tables 5 and 6, but
+its west pins run from y = 519.12 to 807.66 um at pitches of 4.20 and 4.62 um,
+and its east pins from y = 521.22 to 805.56 um at pitches of 8.82 and 9.24 um.
+R14's run from 489.30 to 807.66 um and from 491.82 to 805.14 um (Tables 3 and
+4). The chip must therefore take the west and east pin positions of ec_full
+from R22e2's abstract, not from Tables 3 and 4.
+
 Tables 3 to 6 are generated by tools/pin_table.py (make pin-tables) from the
 LEF abstracts that make handoff wrote from the routed databases of R12
-(ec_full) and R14 (ec_cut).
+(ec_full) and R14 (ec_cut). They have not been generated again, because the
+generator requires every west, east and south pin at the same position in
+both abstracts and stops on the committed ones (out_i[0] moves between the
+outlines).
 
 .. include:: integration_pins.inc
 
@@ -175,8 +189,8 @@ block, with each port delay counted from the clock edge at the clk pin rather
 than from a register clock pin. An input's delay grows by that pin's clock
 arrival and an output's shrinks by it, taken late for an input's maximum and
 an output's minimum and early for the others, as the timer takes them. At the
-slow corner in func mode (ec_full, R12) the receive inputs read 5.94 ns at
-most and 2.75 ns at least, and the cancelled outputs 0.15 ns at most. Because
+slow corner in func mode (ec_full, R22e2) the receive inputs read 6.98 ns at
+most and 3.69 ns at least, and the cancelled outputs -0.79 ns at most. Because
 the arrival differs by corner, so do these files. A neighbor's path that
 meets them at the block's pin meets the budget of Table 7, provided that the
 chip's clock tree brings clk to the block that much ahead of the neighbors'
@@ -189,27 +203,32 @@ each kind. Table 8 gives the result for func mode.
 
 Table 8. Worst port slack (ns), routed block against its model, func mode
 
-==============  ========  ========  ========  ========  ========  ========  ========  ========  ========
-Outline         Corner    Input               Input               Output              Output
-                          setup               hold                setup               hold
---------------  --------  ------------------  ------------------  ------------------  ------------------
-                          block     model     block     model     block     model     block     model
-==============  ========  ========  ========  ========  ========  ========  ========  ========  ========
-ec_full (R12)   slow      -0.465    -0.242    0.168     0.308     1.085     0.946     0.392     0.304
-ec_full (R12)   typical   0.996     1.132     0.082     0.171     1.452     1.363     0.229     0.175
-ec_full (R12)   fast      1.399     1.475     0.044     0.104     1.663     1.602     0.143     0.106
-ec_cut (R14)    slow      0.217     0.416     0.336     0.514     1.051     0.970     0.354     0.266
-ec_cut (R14)    typical   0.898     1.026     0.191     0.303     1.531     1.439     0.206     0.149
-ec_cut (R14)    fast      1.280     1.365     0.107     0.181     1.706     1.644     0.119     0.080
-==============  ========  ========  ========  ========  ========  ========  ========  ========  ========
+================  ========  ========  ========  ========  ========  ========  ========  ========  ========
+Outline           Corner    Input               Input               Output              Output
+                            setup               hold                setup               hold
+----------------  --------  ------------------  ------------------  ------------------  ------------------
+                            block     model     block     model     block     model     block     model
+================  ========  ========  ========  ========  ========  ========  ========  ========  ========
+ec_full (R22e2)   slow      0.369     0.626     0.132     0.355     0.395     0.295     0.430     0.295
+ec_full (R22e2)   typical   0.989     1.147     0.076     0.216     1.252     1.145     0.256     0.172
+ec_full (R22e2)   fast      1.339     1.436     0.036     0.136     1.526     1.452     0.162     0.104
+ec_cut (R14)      slow      0.217     0.416     0.336     0.514     1.051     0.970     0.354     0.266
+ec_cut (R14)      typical   0.898     1.026     0.191     0.303     1.531     1.439     0.206     0.149
+ec_cut (R14)      fast      1.280     1.365     0.107     0.181     1.706     1.644     0.119     0.080
+================  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
-The model reads the inputs better than the routed block by up to 0.22 ns in
-setup and 0.18 ns in hold, and the outputs worse by up to 0.14 ns. The
-largest difference is at mon_ready in ec_full at the slow corner, whose worst
-path ends at the sequencer's data clock gate (-0.465 ns in the routed block,
--0.242 ns in the model). The chip must therefore keep 0.25 ns of margin on
-the paths into the block at every corner, or time them with the block's
-netlist and parasitics (section 8).
+The model reads the inputs better than the routed block by up to 0.26 ns in
+setup and 0.22 ns in hold, and the outputs worse by up to 0.14 ns. The largest
+difference is in input setup in ec_full at the slow corner. There the routed
+block's worst path runs from scan_in[0] to the scan input of a read data
+register of lane 0's weight memory (0.369 ns), and the model's worst path
+starts at scan_in[5] (0.626 ns). At the fast corner the routed block's worst
+input hold path runs from ref_valid into the framing unit (0.036 ns), and the
+model's worst input hold slack is 0.136 ns. The chip must therefore keep
+0.26 ns of margin on the paths into the block at every corner, or time them
+with the block's netlist and parasitics (section 8). The rows of ec_full come
+from tools/model_compare.tcl, the script of make model-compare, on R22e2's
+views.
 
 5. Monitor consumer
 ===================
@@ -262,24 +281,28 @@ the routed databases and the extraction of each corner.
 
 Table 9. Clock at the port registers and the macros, func mode
 
-==============  =======  ==========  ==========================  ==========  ==============
-Outline         Corner   Mean        Skew at the port            Macro       Macro advance,
-                         arrival at  registers (earliest to      advance,    range
-                         the port    latest)                     mean
-                         registers
-==============  =======  ==========  ==========================  ==========  ==============
-ec_full (R12)   slow     2.847 ns    0.539 ns (2.622 to 3.161)   1.014 ns    0.894 to 1.172
-ec_full (R12)   typical  1.804 ns    0.340 ns (1.659 to 2.000)   0.645 ns    0.548 to 0.762
-ec_full (R12)   fast     1.220 ns    0.239 ns (1.119 to 1.358)   0.426 ns    0.348 to 0.513
-ec_cut (R14)    slow     2.895 ns    0.753 ns (2.534 to 3.287)   0.977 ns    0.856 to 1.142
-ec_cut (R14)    typical  1.839 ns    0.467 ns (1.602 to 2.069)   0.632 ns    0.531 to 0.754
-ec_cut (R14)    fast     1.246 ns    0.280 ns (1.100 to 1.380)   0.420 ns    0.339 to 0.511
-==============  =======  ==========  ==========================  ==========  ==============
+================  =======  ==========  ==========================  ==========  ===============
+Outline           Corner   Mean        Skew at the port            Macro       Macro advance,
+                           arrival at  registers (earliest to      advance,    range
+                           the port    latest)                     mean
+                           registers
+================  =======  ==========  ==========================  ==========  ===============
+ec_full (R22e2)   slow     4.063 ns    0.473 ns (3.808 to 4.282)   0.735 ns    -0.038 to 0.893
+ec_full (R22e2)   typical  2.577 ns    0.299 ns (2.409 to 2.708)   0.470 ns    0.004 to 0.587
+ec_full (R22e2)   fast     1.759 ns    0.232 ns (1.629 to 1.861)   0.313 ns    0.033 to 0.395
+ec_cut (R14)      slow     2.895 ns    0.753 ns (2.534 to 3.287)   0.977 ns    0.856 to 1.142
+ec_cut (R14)      typical  1.839 ns    0.467 ns (1.602 to 2.069)   0.632 ns    0.531 to 0.754
+ec_cut (R14)      fast     1.246 ns    0.280 ns (1.100 to 1.380)   0.420 ns    0.339 to 0.511
+================  =======  ==========  ==========================  ==========  ===============
 
-The port registers are the 216 registers whose data come from an input port
-or go to an output port, through logic only. The sign-off constraints count
-the port budgets from the mean arrival over all registers, which is 2.898 ns
-in ec_full and 2.856 ns in ec_cut at the slow corner (from make handoff).
+The port registers are the registers whose data come from an input port or
+go to an output port, through logic only. There are 232 of them in R22e2's
+ec_full and 216 in R14's ec_cut. The sign-off constraints count the port
+budgets from the mean arrival over all registers, which is 3.884 ns in
+ec_full and 2.856 ns in ec_cut at the slow corner (from make handoff). In
+R22e2 the clock pins of eight of the ten macros lead the median register by
+0.694 to 0.893 ns at the slow corner. u_state's leads it by 0.253 ns and
+u_err's lags it by 0.038 ns, and sign-off timing passes with them.
 The chip must balance the mean arrival of its corner against the neighbors'
 registers, because the budgets of Table 7 count from it.
 
@@ -320,24 +343,27 @@ by placement. The modes are func (scan_en = 0, scan_mode = 0) and shift
 gates are held open and the reset synchronizer is bypassed, so rst_n must be
 held high during shift. In func, scan_en and scan_mode must be held low, and
 scan_out must be ignored. Clock gating is used throughout the block. Table 11
-gives the chains as the flow stitched them in R12 and R14, which make checks
-shifted in simulation through both routed netlists.
+gives the chains as the flow stitched them in R22 for ec_full, whose layout
+R22e2 repaired without stitching again, and in R14 for ec_cut. The scan
+shift simulation of make checks passed on the routed netlists of R12 and
+R14, and has not been run on R22e2's.
 
 Table 11. Scan chains
 
-=======  ===========  ============  ================================
-Chain    Input        Output        Flip-flops (ec_full and ec_cut)
-=======  ===========  ============  ================================
-0        scan_in[0]   scan_out[0]   814
-1        scan_in[1]   scan_out[1]   813
-2        scan_in[2]   scan_out[2]   814
-3        scan_in[3]   scan_out[3]   815
-4        scan_in[4]   scan_out[4]   813
-5        scan_in[5]   scan_out[5]   814
-6        scan_in[6]   scan_out[6]   813
-7        scan_in[7]   scan_out[7]   814
-total                               6,510
-=======  ===========  ============  ================================
+=======  ===========  ============  =================  ================
+Chain    Input        Output        Flip-flops,        Flip-flops,
+                                    ec_full (R22e2)    ec_cut (R14)
+=======  ===========  ============  =================  ================
+0        scan_in[0]   scan_out[0]   1,087              814
+1        scan_in[1]   scan_out[1]   1,086              813
+2        scan_in[2]   scan_out[2]   1,086              814
+3        scan_in[3]   scan_out[3]   1,086              815
+4        scan_in[4]   scan_out[4]   1,085              813
+5        scan_in[5]   scan_out[5]   1,086              814
+6        scan_in[6]   scan_out[6]   1,086              813
+7        scan_in[7]   scan_out[7]   1,086              814
+total                               8,688              6,510
+=======  ===========  ============  =================  ================
 
 The chains are stitched again in each layout, so the order of their
 flip-flops is that layout's (reports/scan_chains.txt beside the database).
@@ -382,74 +408,79 @@ proof of section 3.2. The second, built with the LEF (abstract.checked),
 holds the LEF against the GDS: every shape of Metal1 to Metal5 and TopMetal1
 lies under a pin or an obstruction of its layer, no signal pin lies wholly
 under an obstruction, VDD and VSS are TopMetal1 pins alone, and no shape is
-on TopMetal2. In R12's ec_full abstract the
-obstructions cover 92.9% of the die on Metal1, 75.4% on Metal2, 76.9% on
-Metal3, 63.8% on Metal4 and 48.3% on Metal5, and TopMetal1 is obstructed over
-the whole core, supply pins included, as OpenROAD writes it.
+on TopMetal2. In R22e2's ec_full abstract the obstructions cover 92.9% of
+the die on Metal1, 90.9% on Metal2, 91.2% on Metal3, 60.3% on Metal4 and
+55.6% on Metal5. TopMetal1 is obstructed over the whole core (98.2% of the
+die), supply pins included, as OpenROAD writes it.
 
-The GDS holds filler cells (82,724 in R12's ec_full) and no metal fill:
-the flow has no metal fill step, so the chip's fill covers the block too.
+The GDS holds filler cells (96,536 in R22e2's ec_full, as counted by make
+utilization) and no metal fill. The flow has no metal fill step, so the
+chip's fill covers the block too.
 
 The LEF abstracts and the Liberty models of both outlines are kept under
 handoff/ in the repository, and the sign-off command compares them with the
-views that make handoff builds. The copies there are those of R12 (ec_full)
-and R14 (ec_cut), and the sign-off command's rebuilt check passed on both
-outlines, 7 of 7 views each, against views built again from those databases.
-Once the signed-off databases exist, make handoff-update copies their views
-there.
+views that make handoff builds. The copies there are those of R22e2
+(ec_full) and R14 (ec_cut). The sign-off command's rebuilt check passed on
+R22e2's ec_full, 7 of 7 views, against the views that make handoff built from
+its database. On ec_cut it passed, 7 of 7 views, against views built again
+from R14's database. Once ec_cut has a signed-off database, make
+handoff-update copies its views there.
 
 9. Open items
 =============
 
-Only ec_full of run R22e2 is signed off, after this table was written.
-Table 13 lists what was open on R12 and R14, with its figure and the run
-that measured it. The views built now carry these misses.
+ec_full of run R22e2 passes every group of the sign-off command, so its
+setup, hold, slew, capacitance and clock-pin slew, which R12 missed, are
+closed. Its detailed route ends with no violation after eight iterations
+(run R22), and the repair on the routed layout is on. Table 13 lists what is
+still open, with its figure and the run that measured it. The views of ec_cut
+carry its misses.
 
 Table 13. Open items
 
 =========================  ===================================================  =============
 Item                       Figure                                               Run
 =========================  ===================================================  =============
-setup, ec_full             -2.876 ns at the slow corner in func, 584 of 13,813  R12
-                           endpoints, TNS -338.8 ns; worst path from lane 1's
-                           queue read multiplexer to the engine's input
-                           across the upper macro row
-setup, ec_cut              -2.223 ns, 328 endpoints, TNS -174.5 ns, on the      R14
-                           same crossing
-hold, ec_full              -0.069 ns at the fast corner on 45 endpoints,        R12
-                           -0.036 ns typical, -0.027 ns slow (scan paths)
+setup, ec_cut              -2.223 ns at the slow corner in func, 328 of 13,813  R14
+                           endpoints, TNS -174.5 ns; worst path from lane 1's
+                           queue read multiplexer to the engine's input across
+                           the upper macro row
 hold, ec_cut               -0.039 ns at the fast corner on 3 endpoints          R14
-slew and capacitance       ec_full: slew over on 66 pins at the slow corner     R12, R14
-                           (worst 4.093 ns against 2.507) and 6 at the
-                           typical; ec_cut: slew over on 46 pins (worst
-                           3.243 ns), capacitance on 2 (347.9 fF against 300)
-clock-pin slew, typical    192.6 ps against 150 on 3 of 6,510 pins (ec_full),   R12, R14
-                           163.7 ps on 1 (ec_cut)
-macro clock advance        about 1.0 ns against the plan's 0.8 ns (mean         R12, R14
-                           1.021 ns, 0.853 to 1.267 ns, in ec_full; mean
-                           0.934 ns in ec_cut), by the clock report of make
-                           checks with the sign-off constraints
+slew, capacitance, ec_cut  slew over on 46 pins at the slow corner (worst       R14
+                           3.243 ns against 2.507), capacitance on 2 (347.9 fF
+                           against 300)
+clock-pin slew, ec_cut     163.7 ps against 150 at the typical corner on 1 of   R14
+                           6,510 pins
 ec_cut routing             routed in four router iterations: 13,275             R14
                            router-check violations, 4,456 shorts, 62 antenna
-                           nets, 318 shorted groups in LVS, 2,276 DRC
-                           markers
-repair at global route     loses 0.1 to 0.5 ns in its own incremental route     R14
-                           (ec_full -1.459 ns repaired, -2.001 ns after it)
-detailed route time        725 violations left in ec_full after 16              R14
-                           iterations in 4 h 18 min
-routed repair              off: on ec_full it changed 2,556 nets, whose         R12
-                           detailed route started at 55,465 violations and
-                           did not end
-lane queue head register   taken out again: its netlist did not pass the        E14, E15
-                           route stage (GRT-0232)
-size                       56,003 logic cells, 1.65 times the plan's 34,000     R10
-surviving mutants          3 (rtl/ec_lane.sv:292, rtl/ec_fft.sv:100,            R12, R14
+                           nets, 318 shorted groups in LVS, 2,276 DRC markers
+utilization, ec_full       52.0% routed against 45% within 5 points, by make    R22e2
+                           utilization
+west and east pins         101 of the 102 pins lie 0.42 to 29.82 um from their  R22e2, R14
+                           positions in ec_cut's abstract, so Tables 3 to 6
+                           are not generated again (section 3.2)
+macro clock advance        ec_full: mean 0.735 ns at the slow corner against    R22e2, R14
+                           the specification's 0.8 ns, with u_err 0.038 ns
+                           behind the registers' median (Table 9); ec_cut:
+                           mean 0.934 ns by the clock report of make checks
+repair at global route     reaches -0.006 ns on ec_full before its              R22
+                           legalization, which leaves -0.323 ns for the routed
+                           repair to close
+scan shift simulation      not run on ec_full's routed netlist of R22e2         R22e2
+                           (section 7.3)
+lane queue head register   taken out again: its netlist did not pass the route  E14, E15
+                           stage (GRT-0232)
+size                       60,909 logic cells, 1.79 times the specification's   R20, R10
+                           34,000; R14's ec_cut has the 56,003 of R10's
+                           netlist
+surviving mutants          2 in the run of R22e2 (rtl/ec_frame.sv:533,          R22e2, R12,
+                           rtl/ec_queue.sv:64); 3 in those of R12 and R14       R14
+                           (rtl/ec_lane.sv:292, rtl/ec_fft.sv:100,
                            rtl/ec_lane.sv:152)
 RTL against the model      2 timing details reached by no run: when             none
-                           STATUS.underrun becomes readable after a ring
-                           read, and which ring reads an ALIGN affects
+                           STATUS.underrun becomes readable after a ring read,
+                           and which ring reads an ALIGN affects
 metal fill                 none in the GDS; the chip's fill covers the block    this hand-off
 views at chip level        the models, the abstract and the integration         this hand-off
-                           constraints have not been read in a chip-level
-                           run
+                           constraints have not been read in a chip-level run
 =========================  ===================================================  =============
