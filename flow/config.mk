@@ -92,10 +92,13 @@ PIN_KEEPOUT_UM        := 20
 # row. ec_full gives the lanes the height that ec_cut cannot: at 90 um its
 # detailed route's first iteration left 51,005 violations, most of them in
 # the lanes' product logic in front of the weight memories, and at 120 um
-# 42,938 (trials E35, E37). ec_cut's centre band has no height to spare,
-# and 72 um there overflowed the global route (E36).
+# 42,938 (trials E35, E37). ec_cut's lane bands come from its density
+# budget (fences.rpt): at 90 um the centre band was 0.870 full with the
+# repair allowance and the lane bands 0.614 and 0.619, and its global
+# route overflowed (runs R22, E59); 16 rows (60.48 um) move 2 x 70,000 um2
+# to the centre and bring the three bands to 0.746, 0.757 and 0.731.
 LANE_BAND_FULL_UM     := 120
-LANE_BAND_CUT_UM      := 90
+LANE_BAND_CUT_UM      := 60.48
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -105,6 +108,10 @@ PIN_LAYER_HORIZONTAL  := Metal3
 PIN_LAYER_VERTICAL    := Metal2
 SOUTH_PIN_PITCH_UM    := 24
 NORTH_PIN_PITCH_UM    := 12
+# Span of the centre band, both outlines, that holds the west and east
+# pins: the two bands' overlap when the hand-off views of run R22e2 were
+# written, with ec_cut's lane bands at 90 um
+PIN_SPAN_UM           := 496.79 829.83
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -145,6 +152,9 @@ PLACE_DENSITY_MARGIN  := 0.05
 # then fill more than this of the box less macros and blockages (about
 # 0.95 as the placer counts it, with its area for the pins)
 PLACE_REGION_UTILIZATION := 0.85
+# Outlines whose blockages leave the database during global placement,
+# after which only the channels return (place.tcl)
+PLACE_LIFT_BLOCKAGES  := ec_cut
 
 # Capacitance of signal wires in estimates on placement, against the
 # platform's (setup.tcl gives the calibration, run R12)
@@ -185,6 +195,15 @@ CTS_SINK_BUF          := sg13g2_buf_4
 # gave 186 ps of clock-pin slew at the typical corner against 150.
 CTS_LEAF_SPAN_UM      := 300
 MACRO_CLOCK_ADVANCE_NS := 0.8
+# Outlines whose tree is built without the builder's wide rule on its root
+# nets. On ec_cut of trial E61 the route stage's global route took the
+# rule off the lane gates' root nets a few at a time, 50 iterations each,
+# and had not converged after 136; the routed repair takes it off every
+# net in any case (eco.tcl).
+CTS_NDR_OFF           := ec_cut
+# Outlines whose legalization after the tree's repair is followed by
+# detailed improvement (post_cts.tcl)
+CTS_IMPROVE           := ec_cut
 HOLD_SLACK_MARGIN_NS  := 0.03
 SETUP_SLACK_MARGIN_NS := 0.0
 
@@ -218,12 +237,17 @@ GRT_CAP_SCALE_FAST    := 0.80
 # sign-off's fast corner by 0.069 ns (scan data inputs beside u_ring), and
 # ec_cut after this repair read -0.029 ns on its own global routes (trial E13)
 GRT_REPAIR_HOLD_MARGIN_NS := 0.1
+# Outlines whose legalization after this repair is followed by detailed
+# improvement, as after the tree (CTS_IMPROVE)
+GRT_REPAIR_IMPROVE    := ec_cut
 
 # Antenna diodes beside the macros' inputs and the gates they drive, then
 # the router's own repair on what is left
 ANTENNA_CELL          := sg13g2_antennanp
 ANTENNA_ITERATIONS    := 5
 ANTENNA_MARGIN_PCT    := 10
+# Outlines whose antenna repair may leave the global route congested
+ANTENNA_ALLOW_CONGESTION := ec_cut
 
 # ------------------------------------------------------------------------------
 # Detailed routing and fill

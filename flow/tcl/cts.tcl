@@ -69,7 +69,7 @@ clock_tree_synthesis -sink_clustering_enable \
     -root_buf $::env(CTS_ROOT_BUF) \
     -tree_buf $::env(CTS_TREE_BUF) \
     -sink_clustering_buffer $::env(CTS_SINK_BUF) \
-    -repair_clock_nets
+    -repair_clock_nets {*}[expr {$::outline in $::env(CTS_NDR_OFF) ? {-apply_ndr none} : {}}]
 
 # ------------------------------------------------------------------------------
 # Clock pins on branch nets

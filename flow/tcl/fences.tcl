@@ -308,6 +308,36 @@ proc macros_join_fences {padding max_utilization} {
     }
 }
 
+# Blockages out of the database, as a list to restore them from
+proc lift_blockages {} {
+    set block [ord::get_db_block]
+    set lifted {}
+    foreach blockage [$block getBlockages] {
+        set b [$blockage getBBox]
+        lappend lifted [list [$b xMin] [$b yMin] [$b xMax] [$b yMax] [$blockage isSoft] [$blockage getMaxDensity]]
+        odb::dbBlockage_destroy $blockage
+    }
+    puts "Blockages lifted for global placement: [llength $lifted]"
+    return $lifted
+}
+
+proc restore_blockages {lifted} {
+    set block [ord::get_db_block]
+    foreach b $lifted {
+        lassign $b x0 y0 x1 y1 soft density
+        set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+        if {$soft} {
+            $blockage setSoft
+        }
+        if {$density > 0} {
+            $blockage setMaxDensity $density
+        }
+    }
+    if {[llength $lifted]} {
+        puts "Blockages restored: [llength $lifted]"
+    }
+}
+
 # Bounding box of a region's boxes, in database units
 proc region_box {region} {
     set x0 {}

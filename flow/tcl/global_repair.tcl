@@ -31,6 +31,13 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_NS) -skip_pin_swap 
     -sequence sizeup,swap,buffer
 repair_timing -hold -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN_NS)
 detailed_placement
+
+# As after the tree (post_cts.tcl)
+if {$::outline in $::env(GRT_REPAIR_IMPROVE)} {
+    improve_placement
+    repair_timing -hold -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN_NS)
+    detailed_placement
+}
 global_route -end_incremental -congestion_report_file $::reports/repair_congestion.rpt
 if {[catch {check_placement -verbose} message]} {
     flow_fail "placement after the repair on the final global routes is not legal: $message"

@@ -252,13 +252,18 @@ proc outline_geometry {{outline ""} {shared 1}} {
     }
     set top_of_core [expr {$height_of_die - $margin}]
 
-    # West and east pins: the span of the centre band that both outlines
-    # share, since their lane bands differ in height
+    # West and east pins: a span of the centre band that both outlines
+    # share, since their lane bands differ in height. It is frozen with the
+    # hand-off views (PIN_SPAN_UM), so that a change to one outline's bands
+    # moves no pin of the other.
     set centre [list $y_centre [expr {$y_upper - $drop}]]
     if {$shared} {
-        set other [expr {$outline eq "ec_cut" ? "ec_full" : "ec_cut"}]
-        lassign [dict get [outline_geometry $other 0] centre] other_y0 other_y1
-        set centre [list [expr {max([lindex $centre 0], $other_y0)}] [expr {min([lindex $centre 1], $other_y1)}]]
+        lassign $::env(PIN_SPAN_UM) span_y0 span_y1
+        if {$span_y0 < [lindex $centre 0] - 0.01 || $span_y1 > [lindex $centre 1] + 0.01} {
+            flow_fail [format "pin span %.2f to %.2f um leaves the centre band of %s (%.2f to %.2f um)" \
+                $span_y0 $span_y1 $outline {*}$centre]
+        }
+        set centre [list $span_y0 $span_y1]
     }
 
     return [dict create \

@@ -183,8 +183,19 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 # the sequencer over all three bands (run R8), and their routes detoured
 # through the channels.
 create_fences
+# The placer counts every blockage against every region's capacity. On
+# the outlines named in PLACE_LIFT_BLOCKAGES the keep-outs and channels
+# leave the database while global placement runs, so that each band's
+# macros count in its region. Only the channels return: restored, the
+# keep-outs made legalization push their cells into rows packed full
+# along the macros' pin edges (trial E61).
+set lifted {}
+if {$::outline in $::env(PLACE_LIFT_BLOCKAGES)} {
+    set lifted [lift_blockages]
+}
 macros_join_fences $padding $::env(PLACE_REGION_UTILIZATION)
 global_placement {*}$arguments
+restore_blockages [lsearch -all -inline -index 4 $lifted 1]
 set cell_band [dict create]
 foreach group [[ord::get_db_block] getGroups] {
     regsub {^band_} [$group getName] {} side

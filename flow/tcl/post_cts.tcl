@@ -12,6 +12,18 @@ estimate_parasitics -placement
 repair_setup placement -setup_margin $::env(SETUP_SLACK_MARGIN_NS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_NS)
 detailed_placement
+
+# Where the rows are packed, legalization takes a resized or new cell to
+# the nearest free site, up to 185 um away, and a repaired path comes out
+# slower than before (ec_cut, trial E65: -0.244 ns repaired, -2.510 ns
+# legal). Detailed improvement swaps such cells back towards their nets;
+# hold is repaired again on the result.
+if {$::outline in $::env(CTS_IMPROVE)} {
+    improve_placement
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_NS)
+    detailed_placement
+}
 if {[catch {check_placement -verbose} message]} {
     flow_fail "placement after the clock tree is not legal: $message"
 }

@@ -126,8 +126,12 @@ global_route -end_incremental -congestion_report_file $::reports/route_congestio
 # The diodes and jumpers move the routes of the nets they mend; the timing
 # repair on the routes that result follows in global_repair.tcl
 
+# On ec_cut the incremental route after the diodes stopped with GRT-0232
+# on seven gcells of lane 1's band, one track over each (run R24's first
+# route stage); the detailed route takes such overflow
+set congestion [expr {$::outline in $::env(ANTENNA_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+    -ratio_margin $::env(ANTENNA_MARGIN_PCT) {*}$congestion
 global_connect
 if {[catch {check_placement -verbose} message]} {
     flow_fail "placement after global-route repair is not legal: $message"
