@@ -1051,30 +1051,33 @@ the fence's area less the macros' halos (10 um), the keep-outs along their
 pin edges (20 um) and the strips behind the weight memories. A repair
 allowance of 25% covers what repair, the clock tree and hold buffers add
 (run R12 routed 27 to 38% more cell area than it placed in the lane bands,
-19% in the centre band). Table 11b gives the budget of the netlist of
-section 11.1 (fences.rpt of run R17, netlist of commit 1d11926 with the
-floorplan stage's shared tie cells). The lane bands are 120 um tall in
-ec_full and 90 um in ec_cut, between the weight memories and the inner
-rows. Their routes, not their cells, fill them: on run R16's netlist the
-detailed route's first iteration left 51,005 violations in ec_full with
-90 um bands and 42,938 with 120 um bands, most of them in the lanes'
-product logic in front of the weight memories (trials E35 and E37,
-runs/r17_pipeline_and_density.rst). ec_cut has no height to spare, and
-its centre band lies 23 points above its lanes. Lane bands of 75 um (trial
-E30) and 72 um (E36) in ec_cut did not pass the route stage's global
-route, where 90 um passed after 29 extra iterations (E29).
+19% in the centre band). Table 11b gives the budget of the committed
+netlist (fences.rpt of runs R22 and R24, RTL of commit e15edd4). The lane
+bands are 120 um tall in ec_full and 60.48 um (16 rows) in ec_cut, between
+the weight memories and the inner rows. In ec_full their routes, not their
+cells, fill them: on run R16's netlist the detailed route's first iteration
+left 51,005 violations with 90 um bands and 42,938 with 120 um bands, most
+of them in the lanes' product logic in front of the weight memories
+(trials E35 and E37, runs/r17_pipeline_and_density.rst). ec_cut has no
+height to spare, so its lane bands are sized from the budget. At 90 um its
+centre band was 0.870 full with the allowance against 0.614 and 0.619 in
+the lanes, and the global route overflowed (runs R22 and E59). Moving
+2,311 um x 30 um from each lane band to the centre band brings the three
+to within 0.03 of each other. Lane bands of 75 um (trial E30) and 72 um
+(E36) had failed the route stage's global route on older netlists, before
+the macros counted in the bands' regions.
 
-Table 11b. Density budget of the bands, netlist of section 11.1 (run R17)
+Table 11b. Density budget of the bands, committed netlist (runs R22 and R24)
 
 =========  ======  =============  ==============  ===========================
 Outline    Band    Budget (um2)   Free (um2)      Density with 25% allowance
 =========  ======  =============  ==============  ===========================
-ec_full    south   193,000        465,996         0.518
-ec_full    centre  588,822        1,121,664       0.656
-ec_full    north   196,773        471,008         0.522
-ec_cut     south   193,000        396,105         0.609
-ec_cut     centre  588,822        877,047         0.839
-ec_cut     north   196,773        401,117         0.613
+ec_full    south   194,564        465,996         0.522
+ec_full    centre  610,255        1,121,664       0.680
+ec_full    north   198,720        471,008         0.527
+ec_cut     south   194,564        326,215         0.746
+ec_cut     centre  610,255        1,008,092       0.757
+ec_cut     north   198,720        339,963         0.731
 =========  ======  =============  ==============  ===========================
 
 Up to eight bits of one register share a tie cell on their reset pins,
@@ -1082,7 +1085,7 @@ which takes 6,361 tie cells out of the netlist and ec_cut's centre band
 from 0.880 to 0.836 (run R15 against R16, runs/r16_shared_ties.rst).
 
 The placer's target density is 0.75, or an outline's densest band plus
-0.05 where that is higher, so 0.75 for ec_full and 0.889 for ec_cut, with
+0.05 where that is higher, so 0.75 for ec_full and 0.807 for ec_cut, with
 one site of padding on each side of every cell during global placement.
 At 0.886 for both outlines, the lanes' product logic of R16's ec_full
 routed at a cell density of 0.87 in 20 um bins, and the detailed route's
@@ -1151,7 +1154,25 @@ placer counts each such macro whole and every blockage against every
 region, so where a band's padded cells would then fill more than
 ``PLACE_REGION_UTILIZATION`` (0.85) of its box less the macros and
 blockages, its macros stay out of its group: ec_cut's centre band, at
-1.075, whose 1,041 cells over the macros legalization still moves.
+1.075, whose 1,041 cells over the macros legalization still moved in run
+R22. Since run R24 ec_cut's blockages leave the database while global
+placement runs (PLACE_LIFT_BLOCKAGES), so that its three bands count
+their macros (0.555, 0.759 and 0.556), and only the channels of the
+inner rows return after it. Restored, the keep-outs along the pin edges
+made legalization push their cells into rows packed full along those
+edges (trial E61), so on ec_cut only the macros' halos keep the cells off
+the pins. The legalizations after the tree's repair and after the repair
+on the final global routes are followed on ec_cut by detailed
+improvement (improve_placement), because in its packed rows the
+legalizer took resized cells up to 213 um away from their nets: the
+tree's repair reached -0.244 ns and read -2.510 ns once legal, and
+-1.187 ns with the improvement (runs/r24_cut_band_budget.rst).
+
+The west and east pins stand over a fixed span of the centre band,
+496.79 to 829.83 um (PIN_SPAN_UM), the overlap of both outlines' centre
+bands when ec_full's hand-off views were written. Taken as the overlap of
+the bands as they stand, the pins of ec_full moved whenever ec_cut's
+bands changed.
 
 Table 11a gives the outlines that the flow draws (flow/tcl/outline.tcl, with
 140 um vertical channels between the macros of the lower row, 110 um in the

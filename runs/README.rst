@@ -13,7 +13,7 @@ From run R14 on, route-stage rows give slack after the repair on the final
 global routes, on capacitances calibrated to the extraction, and the
 sign-off cut row is ec_cut's. From R15 on, placement and clock tree rows
 are on calibrated wires too. The rows of trials E17, E19, E20, E29,
-E30, E36, E58 and E59 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
+E30, E36, E58 to E66 and R24 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
 E17 to E19 are on R10's netlist. Overflow is the global router's total. Area is the standard-cell area that the
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
@@ -180,6 +180,28 @@ E58   trial           clock tree    -3.943    -467.1     +0.001   n/a       n/a 
 E59   trial           placement     -0.482    -4.0       not run  n/a       n/a     n/a
 E59   trial           clock tree    -1.850    -200.9     -0.006   n/a       n/a     n/a
 E59   trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+E60   trial           placement     -1.826    -73.6      not run  n/a       n/a     n/a
+E61   trial           placement     -1.175    -13.8      not run  n/a       n/a     n/a
+E61   trial           global route  -0.019    -0.0       not run  0         n/a     n/a
+E61   trial           clock tree    -2.296    -208.3     +0.016   n/a       n/a     n/a
+E61   trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+E62   trial           clock tree    -1.835    -165.1     +0.019   n/a       n/a     n/a
+E63   trial           placement     -1.199    -21.1      not run  n/a       n/a     n/a
+E63   trial           clock tree    -2.276    -206.8     +0.021   n/a       n/a     n/a
+E63   trial           route stage   stopped   stopped    n/a      not done  n/a     n/a
+E64   trial           placement     -12.521   n/a        not run  n/a       n/a     n/a
+E65   trial           placement     -0.132    -1.9       not run  n/a       n/a     n/a
+E65   trial           global route  -0.156    -0.2       not run  0         n/a     n/a
+E65   trial           clock tree    -2.510    -104.3     +0.010   n/a       n/a     n/a
+E65   trial           route stage   failed    failed     n/a      964       n/a     n/a
+E66   trial           clock tree    -1.154    -21.1      -0.146   n/a       n/a     n/a
+R24   8392794         placement     -0.132    -1.9       not run  n/a       n/a     n/a
+R24   8392794         clock tree    -1.187    -21.9      +0.019   n/a       n/a     n/a
+R24   8392794         route stage   -1.476    -26.4      -0.013   0         n/a     n/a
+R25   8392794         placement     -0.072    -0.419     not run  n/a       n/a     n/a
+R25   8392794         clock tree    -0.097    -0.446     +0.025   n/a       n/a     n/a
+R25   8392794         route stage   -0.323    -5.3       -0.036   0         n/a     n/a
+R25   8392794         detail route  n/a       n/a        n/a      0         0       n/a
 ===== ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -288,6 +310,13 @@ The records are in the files beside this one:
   (R22e1) and 991d1be (R22e2) and the sign-off runs of R22 as routed, R22e1
   and R22e2 (r22_signoff_ec_full.txt, r22e1_signoff_ec_full.txt,
   r22e2_signoff_ec_full.txt); R22e2 is the first SIGNOFF PASS of ec_full.
+* r24_cut_band_budget.rst, ec_cut's lane bands from its density budget,
+  the blockages out of the placer's count and the keep-outs left out
+  after global placement, the pin span frozen, detailed improvement after
+  the repairs' legalization, trials E60 to E66, run R24 (ec_cut to
+  9_repair, the first route stage of ec_cut without overflow on the
+  committed RTL) and run R25 (ec_full built again with the same flow).
+  R24's route stage row is after 9_repair.
   Run R23 is the same flow from an empty build folder, with the same
   figures at every stage (r23_signoff_ec_full.txt).
   R22's route stage row is after 9_repair.

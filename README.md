@@ -29,13 +29,17 @@ figure, with the commit and run that made it. `ec_full` is signed off:
 the sign-off command's full run on run R22e2's layout (flow of commit
 991d1be, RTL of commit e15edd4) ends in SIGNOFF PASS, 30 groups passed and
 none open (runs/r22e2_signoff_ec_full.txt). `ec_cut` is not: it has no
-layout of the committed RTL. The project's own utilization check fails on
+routed layout of the committed RTL, and run R24 (flow of commit 8392794)
+takes it through the route stage's global route without overflow
+but with setup at -1.476 ns. The project's own utilization check fails on
 both outlines (52.0% routed against 45% within 5 points on ec_full). Run
 R23 built ec_full again with make from an empty build folder and gave
 R22e2's figures at every stage and in sign-off, and hand-off views equal
 byte for byte to the committed ones; its sign-off run failed only the
 record group, whose file in that copy predated R22e2's recorded figures
-(runs/r22_macros_in_band_groups.rst, section 5).
+(runs/r22_macros_in_band_groups.rst, section 5). Run R25 did the same on
+the flow of commit 8392794, to the hand-off views, without the sign-off
+run (runs/r24_cut_band_budget.rst, section 6).
 
 - Run R22 is the first routed layout of the committed RTL (RTL of commit
   e15edd4, runs/r22_macros_in_band_groups.rst). Each macro now counts as
@@ -68,16 +72,29 @@ record group, whose file in that copy predated R22e2's recorded figures
   sign-off's, it put delay cells at a memory's corner instead of its pin,
   and the resizer passed drivers that it timed without their routed wire.
   Commit 991d1be mends the three.
-- ec_cut does not pass the route stage. Its centre band holds 0.870 of
-  its free area with the repair allowance, against 0.680 on ec_full, at a
-  die already at the specification's ceiling of 2.852 mm2. With R22's
-  flow its lane bands count their macros, but its centre band's do not
-  fit the placer's count (band_centre 1.075 of its box by the flow's
-  measure), 1,041 cells stand over the centre macros, the clock tree
-  reads -1.777 ns and the global route ends with 2,172 overflows, as R17
-  did after 100 extra iterations and trials with lane bands of 72 um
-  (E36) and 75 um (E30). Its last layout and sign-off run are R14's, on
-  R10's netlist.
+- ec_cut passes the route stage's global route for the first time on the
+  committed RTL (run R24, runs/r24_cut_band_budget.rst), but is not
+  routed. Its lane bands now come from its density budget (60.48 um, the
+  three bands at 0.746, 0.757 and 0.731 with the repair allowance, against
+  0.614, 0.870 and 0.619 at 90 um), every band's macros count in its
+  region because the blockages leave the placer's count during global
+  placement, and the keep-outs along the pin edges stay out after it.
+  Placement reads -0.132 ns, and the global route of the placed cells has
+  no overflow. Legalization after each repair took resized cells up to
+  213 um away in the packed rows (-0.244 ns repaired, -2.510 ns legal
+  after the clock tree in trial E65); detailed improvement after it brings
+  the tree to -1.187 ns (TNS -21.9) and the route stage's global route to
+  0 overflows after 9 extra iterations (E65: 964). After 9_repair it reads
+  -1.476 ns on 72 endpoints, with the lanes' western halves at 0.85 of
+  routing capacity and over (doc/images/congestion_r24_cut_route.png).
+  Its last sign-off run is still R14's, on R10's netlist.
+- These changes act on ec_cut only, through settings that list the
+  outlines they apply to. Run R25 built ec_full again from an empty build
+  folder with them and gave R22e2's figures at every stage, a final DEF
+  equal to R22e2's and hand-off views equal byte for byte to the
+  committed ones. The west and east pins now stand over a fixed span
+  (PIN_SPAN_UM): taken as the overlap of both outlines' centre bands, they
+  had moved in ec_full too when ec_cut's bands changed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -106,13 +123,14 @@ record group, whose file in that copy predated R22e2's recorded figures
 
 ## Open items
 
-- ec_cut has no layout of the committed RTL: its global route overflows
-  (2,172 overflows in R22, section 4 of runs/r22_macros_in_band_groups.rst),
-  and its last sign-off run is R14's, on R10's netlist (setup -2.223 ns,
-  DRC 2,276 markers, LVS 318 shorts). Its centre band is 0.870 full with
-  the repair allowance at the largest die the specification allows; a
-  different macro arrangement or fewer cells is needed, not another
-  placement setting.
+- ec_cut has no routed layout of the committed RTL. Run R24 passes the
+  route stage with no overflow but reads -1.476 ns after 9_repair (72
+  endpoints, the worst from rx_valid to the sequencer), short of the
+  flow's entry condition for the detailed route, and its lane bands are
+  at 0.85 of routing capacity and over in their western halves. Its last
+  sign-off run is R14's, on R10's netlist (setup -2.223 ns, DRC 2,276
+  markers, LVS 318 shorts), and its committed hand-off views are R14's,
+  whose west and east pins do not stand where ec_full's do.
 - ec_full's utilization is 52.0% routed (R22e2) against 45% within 5
   points (`make utilization`), with the die already at the top of the
   specification's range (3.236 of 3.10 to 3.24 mm2). In R17's routed
@@ -124,9 +142,12 @@ record group, whose file in that copy predated R22e2's recorded figures
   packed rows of the centre band and leaves -0.323 ns; a second repair
   and legalization in that stage ended at -0.346 ns (trial E57). The
   routed repair closes what is left on R22, but a layout with more
-  endpoints over would need more of it than its bounds allow.
-- `make signoff` stops at ec_cut's route stage, so no run of it has
-  passed. ec_full alone was built from an empty build folder and signed
+  endpoints over would need more of it than its bounds allow. On ec_cut
+  the flow follows that legalization, and the one after the clock tree,
+  with detailed improvement (CTS_IMPROVE, GRT_REPAIR_IMPROVE); ec_full's
+  flow is left as signed off.
+- `make signoff` has not passed, because ec_cut is not closed (R24
+  above). ec_full alone was built from an empty build folder and signed
   off in run R23 (`make handoff-ec_full`, then the sign-off command), with
   R22e2's figures. The committed hand-off views of ec_full are R22e2's
   (equal to R23's); ec_cut's are R14's, on R10's netlist.
