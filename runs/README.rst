@@ -198,8 +198,11 @@ E66   trial           clock tree    -1.154    -21.1      -0.146   n/a       n/a 
 R24   8392794         placement     -0.132    -1.9       not run  n/a       n/a     n/a
 R24   8392794         clock tree    -1.187    -21.9      +0.019   n/a       n/a     n/a
 R24   8392794         route stage   -1.476    -26.4      -0.013   0         n/a     n/a
-R25   8392794         placement     -0.072    -0.419     not run  n/a       n/a     n/a
-R25   8392794         clock tree    -0.097    -0.446     +0.025   n/a       n/a     n/a
+R24   8392794         detail route  -1.011    -31.0      -0.022   0         0       n/a
+R24   8392794         repair stage  -0.990    -24.4      0.000    0         n/a     n/a
+R24   8392794         final         -3.838    -10.1      -0.024   0         0       n/a
+R25   8392794         placement     -0.072    -0.4       not run  n/a       n/a     n/a
+R25   8392794         clock tree    -0.097    -0.4       +0.025   n/a       n/a     n/a
 R25   8392794         route stage   -0.323    -5.3       -0.036   0         n/a     n/a
 R25   8392794         detail route  n/a       n/a        n/a      0         0       n/a
 ===== ==============  ============  ========  =========  =======  ========  ======  ==========
@@ -316,7 +319,11 @@ The records are in the files beside this one:
   the repairs' legalization, trials E60 to E66, run R24 (ec_cut to
   9_repair, the first route stage of ec_cut without overflow on the
   committed RTL) and run R25 (ec_full built again with the same flow).
-  R24's route stage row is after 9_repair.
+  R24's route stage row is after 9_repair, its detail route row is as
+  routed on the extraction scaled for the slow corner, and its repair
+  stage row is the routed repair's own reading before its route, and
+  its final row is the flow's own timing on the final extraction
+  (timing_func_slow.rpt), with the router's DRC count.
   Run R23 is the same flow from an empty build folder, with the same
   figures at every stage (r23_signoff_ec_full.txt).
   R22's route stage row is after 9_repair.

@@ -143,7 +143,33 @@ but the lanes' product logic needs more routing per cell than the centre
 band, as E35 and E37 found on ec_full, so a lane band between 60.48 and
 90 um is the next trial. The placement is doc/images/ec_cut_r24_placed.png.
 
-6. R25: ec_full with the same flow
+6. R24's detailed route and routed repair
+=========================================
+
+R24 went on to the detailed route although it missed the flow's entry
+condition (about -0.3 ns after 9_repair), to learn whether ec_cut's
+routes converge on this floorplan. At 7 threads the router's violations
+ran 36,196, 13,000, 12,244, 465, 8, 2, 2 and 0 in eight iterations and
+30 min 53 s (R22's ec_full: 25,462 to 0 in eight and 27 min 41 s). The
+antenna check then found 74 nets over the ratio, and two rounds of diodes
+and routing left 0 violations and 0 antenna nets (stage 64 minutes).
+
+The routed repair read, on the extraction scaled for each corner, setup
+-1.011 ns at the slow corner (TNS -31.0 ns, 71 endpoints, worst
+u_step.partial_x_0[6]), hold -0.022 ns at the slow corner on 6 endpoints
+(u_lane0.u_wgt_i B_DIN[3]), slew over on 9 pins and capacitance on 14.
+Within its bounds (20 setup endpoints and 20 cells) it leaves setup at
+-0.990 ns on 56 endpoints (TNS -24.4 ns), hold met, slew over on 2 pins
+and capacitance on 4, before its route. It changed 61 cells (33 for slew
+and capacitance, 21 for setup, 7 hold delay cells) and routed its 157
+nets to 0 violations and 0 antenna nets in 15 minutes. On the final
+extraction (final.spef, timing_func_slow.rpt) the slow corner then reads
+-3.838 ns, TNS -10.1 ns, hold -0.024 ns: two drivers in front of
+u_seq.mon_data[1] and [2] (_071978_ and _071969_) carry 0.37 and 0.36 pF
+after the route and reach 4.98 and 4.87 ns of slew against 2.51. The fast
+corner reads +0.192 ns setup and +0.002 ns hold.
+
+7. R25: ec_full with the same flow
 ==================================
 
 Run R25 built ec_full from an empty build folder (make gds, then make
@@ -160,12 +186,10 @@ final DEF equal byte for byte to R22e2's, and hand-off LEF and the six
 Liberty models equal byte for byte to the committed ones. Its sign-off run
 was not repeated.
 
-7. Not done
+8. Not done
 ===========
 
-- R24's detailed route, its routed repair and its sign-off run are not in
-  this record. With -1.476 ns after 9_repair, R24 does not meet the
-  flow's own entry condition for the detailed route (about -0.3 ns).
+- R24's sign-off run is not in this record.
 - ec_cut's hand-off views are still R14's, whose west and east pins lie
   where R14's flow put them (y 489.30 to 807.66 um), not at ec_full's.
 - E64 and E66 were single sessions on a saved database, not stages of

@@ -29,9 +29,10 @@ figure, with the commit and run that made it. `ec_full` is signed off:
 the sign-off command's full run on run R22e2's layout (flow of commit
 991d1be, RTL of commit e15edd4) ends in SIGNOFF PASS, 30 groups passed and
 none open (runs/r22e2_signoff_ec_full.txt). `ec_cut` is not: it has no
-routed layout of the committed RTL, and run R24 (flow of commit 8392794)
-takes it through the route stage's global route without overflow
-but with setup at -1.476 ns. The project's own utilization check fails on
+signed-off layout of the committed RTL. Run R24 (flow of commit 8392794)
+routes it to 0 router violations and 0 antenna nets, with setup at
+-3.838 ns (TNS -10.1 ns) at the slow corner on its final extraction.
+The project's own utilization check fails on
 both outlines (52.0% routed against 45% within 5 points on ec_full). Run
 R23 built ec_full again with make from an empty build folder and gave
 R22e2's figures at every stage and in sign-off, and hand-off views equal
@@ -39,7 +40,7 @@ byte for byte to the committed ones; its sign-off run failed only the
 record group, whose file in that copy predated R22e2's recorded figures
 (runs/r22_macros_in_band_groups.rst, section 5). Run R25 did the same on
 the flow of commit 8392794, to the hand-off views, without the sign-off
-run (runs/r24_cut_band_budget.rst, section 6).
+run (runs/r24_cut_band_budget.rst, section 7).
 
 - Run R22 is the first routed layout of the committed RTL (RTL of commit
   e15edd4, runs/r22_macros_in_band_groups.rst). Each macro now counts as
@@ -72,9 +73,8 @@ run (runs/r24_cut_band_budget.rst, section 6).
   sign-off's, it put delay cells at a memory's corner instead of its pin,
   and the resizer passed drivers that it timed without their routed wire.
   Commit 991d1be mends the three.
-- ec_cut passes the route stage's global route for the first time on the
-  committed RTL (run R24, runs/r24_cut_band_budget.rst), but is not
-  routed. Its lane bands now come from its density budget (60.48 um, the
+- ec_cut is routed for the first time on the committed RTL (run R24,
+  runs/r24_cut_band_budget.rst), but misses setup. Its lane bands now come from its density budget (60.48 um, the
   three bands at 0.746, 0.757 and 0.731 with the repair allowance, against
   0.614, 0.870 and 0.619 at 90 um), every band's macros count in its
   region because the blockages leave the placer's count during global
@@ -87,7 +87,13 @@ run (runs/r24_cut_band_budget.rst, section 6).
   0 overflows after 9 extra iterations (E65: 964). After 9_repair it reads
   -1.476 ns on 72 endpoints, with the lanes' western halves at 0.85 of
   routing capacity and over (doc/images/congestion_r24_cut_route.png).
-  Its last sign-off run is still R14's, on R10's netlist.
+  Its detailed route ends with 0 violations after eight iterations in
+  31 minutes at 7 threads, and 0 antenna nets after two antenna rounds.
+  As routed it reads -1.011 ns (TNS -31.0 ns, 71 endpoints) at the slow
+  corner, and the bounded routed repair leaves -0.990 ns on 56 by its own
+  estimate. Once its 157 nets are routed again, two drivers in front of
+  the sequencer's monitor registers carry 0.37 pF, and the final
+  extraction reads -3.838 ns (TNS -10.1 ns) at the slow corner.
 - These changes act on ec_cut only, through settings that list the
   outlines they apply to. Run R25 built ec_full again from an empty build
   folder with them and gave R22e2's figures at every stage, a final DEF
@@ -123,11 +129,12 @@ run (runs/r24_cut_band_budget.rst, section 6).
 
 ## Open items
 
-- ec_cut has no routed layout of the committed RTL. Run R24 passes the
-  route stage with no overflow but reads -1.476 ns after 9_repair (72
-  endpoints, the worst from rx_valid to the sequencer), short of the
-  flow's entry condition for the detailed route, and its lane bands are
-  at 0.85 of routing capacity and over in their western halves. Its last
+- ec_cut is not closed. Run R24 routes clean but reads -1.476 ns after
+  9_repair (72 endpoints, the worst from rx_valid to the sequencer),
+  short of the flow's entry condition for the detailed route, and
+  -3.838 ns on its final extraction, where the routed repair's reroute
+  left two drivers at 0.37 pF. Its lane bands are at 0.85 of routing
+  capacity and over in their western halves. Its last
   sign-off run is R14's, on R10's netlist (setup -2.223 ns, DRC 2,276
   markers, LVS 318 shorts), and its committed hand-off views are R14's,
   whose west and east pins do not stand where ec_full's do.
