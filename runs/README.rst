@@ -13,7 +13,7 @@ From run R14 on, route-stage rows give slack after the repair on the final
 global routes, on capacitances calibrated to the extraction, and the
 sign-off cut row is ec_cut's. From R15 on, placement and clock tree rows
 are on calibrated wires too. The rows of trials E17, E19, E20, E29,
-E30, E36, E58 to E66 and R24 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
+E30, E36, E58 to E67 and R24 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
 E17 to E19 are on R10's netlist. Overflow is the global router's total. Area is the standard-cell area that the
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
@@ -201,6 +201,10 @@ R24   8392794         route stage   -1.476    -26.4      -0.013   0         n/a 
 R24   8392794         detail route  -1.011    -31.0      -0.022   0         0       n/a
 R24   8392794         repair stage  -0.990    -24.4      0.000    0         n/a     n/a
 R24   8392794         final         -3.838    -10.1      -0.024   0         0       n/a
+R24   8392794         sign-off cut  -4.463    -14.1      -0.033   0         0       1,263,800
+E67   trial           placement     -0.286    -2.2       not run  n/a       n/a     n/a
+E67   trial           clock tree    -1.661    -93.2      +0.016   n/a       n/a     n/a
+E67   trial           route stage   stopped   stopped    n/a      0         n/a     n/a
 R25   8392794         placement     -0.072    -0.4       not run  n/a       n/a     n/a
 R25   8392794         clock tree    -0.097    -0.4       +0.025   n/a       n/a     n/a
 R25   8392794         route stage   -0.323    -5.3       -0.036   0         n/a     n/a
@@ -316,14 +320,16 @@ The records are in the files beside this one:
 * r24_cut_band_budget.rst, ec_cut's lane bands from its density budget,
   the blockages out of the placer's count and the keep-outs left out
   after global placement, the pin span frozen, detailed improvement after
-  the repairs' legalization, trials E60 to E66, run R24 (ec_cut to
+  the repairs' legalization, trials E60 to E67, run R24 (ec_cut to
   9_repair, the first route stage of ec_cut without overflow on the
   committed RTL) and run R25 (ec_full built again with the same flow).
   R24's route stage row is after 9_repair, its detail route row is as
   routed on the extraction scaled for the slow corner, and its repair
   stage row is the routed repair's own reading before its route, and
   its final row is the flow's own timing on the final extraction
-  (timing_func_slow.rpt), with the router's DRC count.
+  (timing_func_slow.rpt), with the router's DRC count. Its sign-off
+  cut row is the sign-off command's run (r24_signoff_ec_cut.txt), DRC
+  from its drc group.
   Run R23 is the same flow from an empty build folder, with the same
   figures at every stage (r23_signoff_ec_full.txt).
   R22's route stage row is after 9_repair.

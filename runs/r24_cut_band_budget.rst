@@ -4,7 +4,7 @@ R24. ec_cut's bands from its density budget, and legalization
 
 Run R24 is ec_cut on R20's netlist (the RTL of commit e15edd4) with the
 flow of commit 8392794, at 4 threads to the route stage's repair.
-Trials E60 to E66 led to it, on the same netlist. Run R25 built ec_full
+Trials E60 to E67 led to it or followed it, on the same netlist. Run R25 built ec_full
 again from an empty build folder with the same flow, to show that the
 changes, which act on ec_cut only, leave ec_full as signed off. The
 figures come from the flow's own reports (fences.rpt, place_timing.rpt,
@@ -140,8 +140,13 @@ their western halves between u_lane1.u_wgt_i and u_err and between
 u_lane0.u_wgt_i and u_ring, are at 0.85 of capacity and over, and the
 centre band lies mostly below 0.5. The budget balances the bands' cells,
 but the lanes' product logic needs more routing per cell than the centre
-band, as E35 and E37 found on ec_full, so a lane band between 60.48 and
-90 um is the next trial. The placement is doc/images/ec_cut_r24_placed.png.
+band, as E35 and E37 found on ec_full. Trial E67 took R24's flow with
+lane bands of 75.6 um (20 rows): placement -0.286 ns, clock tree -1.661 ns
+(TNS -93.2), and a route stage whose global route had no overflow after
+27 extra iterations (5.92 m) but read -5.653 ns and hold -1.348 ns before
+its repair. The repair reached -2.835 ns, and the incremental route after
+its hold pass stopped with GRT-0232, so the taller bands did not help.
+The placement of R24 is doc/images/ec_cut_r24_placed.png.
 
 6. R24's detailed route and routed repair
 =========================================
@@ -169,7 +174,49 @@ u_seq.mon_data[1] and [2] (_071978_ and _071969_) carry 0.37 and 0.36 pF
 after the route and reach 4.98 and 4.87 ns of slew against 2.51. The fast
 corner reads +0.192 ns setup and +0.002 ns hold.
 
-7. R25: ec_full with the same flow
+7. R24's sign-off run and hand-off views
+=======================================
+
+The sign-off command's full run on R24's layout (runs/r24_signoff_ec_cut.txt)
+ends in SIGNOFF FAIL, with 22 groups passed. DRC (862 rules, the memories
+as the kit's black boxes, density not checked), LVS, routing and antennas
+pass; each of those groups failed only because signoff/pending still held
+R14's row for it, and the rows are removed. Equivalence (6 of 6), gate
+simulation (24 of 24), the bench, coverage, mutants, IR (VDD 0.185%, VSS
+0.169%) and power (121.6 mW) pass. Table 2 gives what fails.
+
+Table 2. R24's sign-off misses
+
+=====================  ====================================================
+Group                  Miss
+=====================  ====================================================
+slack                  setup -4.463 ns at the slow corner on 22 of 18,181
+                       endpoints (TNS -14.05 ns), mon_ready to
+                       u_seq.mon_data[2]; -1.175 ns typical on 3; hold
+                       -0.033 ns slow on 2 (mon_ready to
+                       u_seq.mon_is_response)
+electrical             slow slew over on 17 pins (u_seq.mon_data[1] D
+                       5.602 ns against 2.507), capacitance on 11
+                       (_071978_/Y 414.5 fF against 300); fast capacitance
+                       at u_err A_DOUT[20] 106.7 fF against 64
+clocks                 typical clock-pin slew 711.7 ps against 150 on 9 of
+                       8,688 pins (u_err.rd_data[20]); port register skew
+                       0.654 ns slow on 12 of 232 (u_seq.queue_read_pointer[0])
+rebuilt                not run: that build held no hand-off views yet
+record                 R24's figures against R14's recorded ones (setup
+                       -4.463 against -2.223 ns, power 121.55 against
+                       105.36 mW, cell area, wire length and endpoints)
+=====================  ====================================================
+
+The hand-off views of ec_cut were then built from R24's database (make
+handoff-ec_cut) and committed in handoff/ec_cut. The pin proof
+(flow/tcl/check_pins.tcl) on ec_full's and ec_cut's final databases (R25,
+R24) and on the committed abstracts of R22e2 and R24 passes: "west, east
+and south pins unchanged, north pins in the same order". The pin tables
+of the integration notes were generated again from those abstracts
+(make pin-tables).
+
+8. R25: ec_full with the same flow
 ==================================
 
 Run R25 built ec_full from an empty build folder (make gds, then make
@@ -186,10 +233,13 @@ final DEF equal byte for byte to R22e2's, and hand-off LEF and the six
 Liberty models equal byte for byte to the committed ones. Its sign-off run
 was not repeated.
 
-8. Not done
+9. Not done
 ===========
 
-- R24's sign-off run is not in this record.
+- R24's rebuilt group was not run again with the committed views, and
+  runs/signoff.csv still records R14's figures for ec_cut.
+- The scan shift simulation of make checks has not been run on R24's
+  netlist.
 - ec_cut's hand-off views are still R14's, whose west and east pins lie
   where R14's flow put them (y 489.30 to 807.66 um), not at ec_full's.
 - E64 and E66 were single sessions on a saved database, not stages of

@@ -30,8 +30,10 @@ the sign-off command's full run on run R22e2's layout (flow of commit
 991d1be, RTL of commit e15edd4) ends in SIGNOFF PASS, 30 groups passed and
 none open (runs/r22e2_signoff_ec_full.txt). `ec_cut` is not: it has no
 signed-off layout of the committed RTL. Run R24 (flow of commit 8392794)
-routes it to 0 router violations and 0 antenna nets, with setup at
--3.838 ns (TNS -10.1 ns) at the slow corner on its final extraction.
+routes it clean, and the sign-off command's full run on it passes DRC,
+LVS, routing and antennas but fails setup (-4.463 ns at the slow corner on
+22 endpoints), hold (-0.033 ns on 2), slew and capacitance, clock-pin slew
+and port register skew (runs/r24_signoff_ec_cut.txt).
 The project's own utilization check fails on
 both outlines (52.0% routed against 45% within 5 points on ec_full). Run
 R23 built ec_full again with make from an empty build folder and gave
@@ -93,7 +95,10 @@ run (runs/r24_cut_band_budget.rst, section 7).
   corner, and the bounded routed repair leaves -0.990 ns on 56 by its own
   estimate. Once its 157 nets are routed again, two drivers in front of
   the sequencer's monitor registers carry 0.37 pF, and the final
-  extraction reads -3.838 ns (TNS -10.1 ns) at the slow corner.
+  extraction reads -3.838 ns (TNS -10.1 ns) at the slow corner; sign-off
+  reads -4.463 ns there, and passes its DRC, LVS, routing and antenna
+  groups. Its hand-off views are now R24's, whose pins the pin proof
+  finds where ec_full's are.
 - These changes act on ec_cut only, through settings that list the
   outlines they apply to. Run R25 built ec_full again from an empty build
   folder with them and gave R22e2's figures at every stage, a final DEF
@@ -114,18 +119,18 @@ run (runs/r24_cut_band_budget.rst, section 7).
 | Gate simulation, twelve runs | all pass | synthesis netlist and final netlist of R22e2's ec_full: 24 of 24 pass, each from three random starts and all ones | `signoff` gatesim group, run R22e2 |
 | Equivalence, synthesis to layout | proved | R22e2's ec_full: 6 of 6 items proved (67 of 67 outputs, 8,688 registers' next states, clocks and resets, 2,682 macro inputs; scan_en and scan_mode held at 0) | `signoff` equiv group, run R22e2 |
 | Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R22e2; the same die since R12 |
-| Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `make utilization`, run R14; the same die in R15 |
-| Utilization | 45% (full), 55% (cut), within 5 points | ec_full: 52.0% routed (R22e2: 1.2725 mm2 of standard cells over 2.4482 mm2 of core less the macros), outside the target; ec_cut (R22, after the clock tree): 60.3%; R12's ec_full 44.7% and R14's ec_cut 54.6%, both routed on R10's netlist | `make utilization`, runs R22e2, R22, R12 and R14 |
-| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full, R22e2: +0.069 ns at the slow corner (request_spectrum_select[1] to u_step.partial_x_0[16]), +0.957 ns typical, +1.311 ns fast; recovery and removal pass. R22 as routed: -0.502 ns on 4 of 18,185 endpoints, TNS -0.892 ns. ec_cut (R14, R10's netlist, routed in four iterations): -2.223 ns, 328 endpoints, TNS -174.5 ns | `signoff` slack group, runs R22e2 and R22 |
-| Hold, all corners | no negative slack | ec_full, R22e2: +0.011 ns fast (u_seq.period_count[1] to u_lane1.period_current[1]), +0.060 ns typical, +0.102 ns slow; R22 as routed: -0.036 ns fast on 4 endpoints; ec_cut (R14): -0.039 ns fast on 3 endpoints | `signoff` slack group, runs R22e2 and R22 |
-| Slew and capacitance | Liberty limits | ec_full, R22e2: no pin over at any corner (worst slew u_err.u_macro A_ADDR[5] 0.545 ns against 0.595, capacitance 283.4 fF against 300, fanout 8 against 8); R22 as routed: slew over on 2 pins (u_ring A_MEN and A_REN, 0.646 ns), capacitance on 3 (346.3 fF). ec_cut (R14): slew over on 46 pins (worst 3.243 ns), capacitance on 2 (347.9 fF against 300) | `signoff` electrical group, runs R22e2 and R22 |
-| Clock-pin slew, typical | 150 ps | ec_full, R22e2: 107.6 ps worst of 8,688 pins; port registers' skew 0.432 ns slow, 0.267 ns typical, 0.195 ns fast against 0.5 (232 registers); ec_cut (R14): 163.7 ps on 1 | `signoff` clocks group, run R22e2 |
-| Macro clock advance | about 0.8 ns | ec_full (R22e2, routed, func mode): slow corner mean 0.738 ns, 0.633 to 0.792 ns ahead of the registers' median; fast corner mean 0.325 ns, 0.208 to 0.453 ns; earlier: mean 1.021 ns, 0.853 to 1.267 ns (ec_full, R12), mean 0.934 ns (ec_cut, R14) | `make clock-report` on R22e2's final database |
-| Static IR drop, power | 3% per rail | ec_full (R22e2): VSS 0.141% (1.69 mV), VDD 0.134% (1.61 mV); ec_cut (R14): 0.163% VDD, 0.153% VSS | `signoff` ir and power groups, run R22e2 |
-| Scan | 8 chains, full scan | 8 chains of 813 to 815 flip-flops, shifted in simulation on R12's routed ec_full and R14's routed ec_cut | `make checks` scan-sim |
-| Routing, antennas, LVS | clean | ec_full (R22e2): routing (0 shorts, 0 opens of 75,932 nets) and antennas pass; LVS passes (173,349 instances, 76,277 nets, 158 ports) with the memories as the kit's black boxes. ec_cut (R14, four router iterations): 13,275 router-check violations, 4,456 shorts, 62 antenna nets, LVS 318 shorts | `signoff` routing, antenna and lvs groups, run R22e2 |
-| DRC | clean | ec_full (R22e2): pass, 862 KLayout rules, the memories as the kit's black boxes, density not checked; ec_cut (R14, four router iterations): 2,276 markers of 10 rules, mostly Metal2 to Metal4 spacing | `signoff` drc group, run R22e2 |
-| Power, workload activity | none set | 123.3 mW (ec_full, R22e2, typical corner, workload run; clock 29.8 mW, memories 22.9 mW); 128.6 mW (ec_full, R17); 105.4 mW (ec_cut, R14) | `signoff` power group |
+| Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `signoff` placement group, run R24; the same die since R14 |
+| Utilization | 45% (full), 55% (cut), within 5 points | ec_full: 52.0% routed (R22e2: 1.2725 mm2 of standard cells over 2.4482 mm2 of core less the macros), outside the target; ec_cut: 61.2% routed (R24: 1.2627 mm2 over 2.0638 mm2), outside the target; R12's ec_full 44.7% and R14's ec_cut 54.6%, both routed on R10's netlist | `make utilization`, runs R22e2, R24, R12 and R14 |
+| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full, R22e2: +0.069 ns at the slow corner (request_spectrum_select[1] to u_step.partial_x_0[16]), +0.957 ns typical, +1.311 ns fast; recovery and removal pass. R22 as routed: -0.502 ns on 4 of 18,185 endpoints, TNS -0.892 ns. ec_cut, R24: -4.463 ns at the slow corner on 22 of 18,181 endpoints (TNS -14.05 ns, mon_ready to u_seq.mon_data[2]), -1.175 ns typical on 3 | `signoff` slack group, runs R22e2, R22 and R24 |
+| Hold, all corners | no negative slack | ec_full, R22e2: +0.011 ns fast (u_seq.period_count[1] to u_lane1.period_current[1]), +0.060 ns typical, +0.102 ns slow; R22 as routed: -0.036 ns fast on 4 endpoints; ec_cut (R24): -0.033 ns slow on 2 endpoints (mon_ready to u_seq.mon_is_response) | `signoff` slack group, runs R22e2, R22 and R24 |
+| Slew and capacitance | Liberty limits | ec_full, R22e2: no pin over at any corner (worst slew u_err.u_macro A_ADDR[5] 0.545 ns against 0.595, capacitance 283.4 fF against 300, fanout 8 against 8); R22 as routed: slew over on 2 pins (u_ring A_MEN and A_REN, 0.646 ns), capacitance on 3 (346.3 fF). ec_cut (R24): slew over on 17 pins at the slow corner (worst u_seq.mon_data[1] 5.602 ns), capacitance on 11 (worst 414.5 fF against 300) | `signoff` electrical group, runs R22e2, R22 and R24 |
+| Clock-pin slew, typical | 150 ps | ec_full, R22e2: 107.6 ps worst of 8,688 pins; port registers' skew 0.432 ns slow, 0.267 ns typical, 0.195 ns fast against 0.5 (232 registers); ec_cut (R24): 711.7 ps on 9 of 8,688 pins (u_err.rd_data[20]), port registers' skew 0.654 ns slow on 12 of 232 | `signoff` clocks group, runs R22e2 and R24 |
+| Macro clock advance | about 0.8 ns | ec_full (R22e2, routed, func mode): slow corner mean 0.738 ns, 0.633 to 0.792 ns ahead of the registers' median; fast corner mean 0.325 ns, 0.208 to 0.453 ns; ec_cut (R24, routed, on its hand-off SPEF): slow corner mean 0.904 ns, 0.438 to 1.085 ns ahead; earlier: mean 1.021 ns, 0.853 to 1.267 ns (ec_full, R12) | `make clock-report` on R22e2's final database; flow/tcl/check_clocks.tcl on R24's |
+| Static IR drop, power | 3% per rail | ec_full (R22e2): VSS 0.141% (1.69 mV), VDD 0.134% (1.61 mV); ec_cut (R24): VDD 0.185% (2.22 mV), VSS 0.169% (2.02 mV) | `signoff` ir and power groups, runs R22e2 and R24 |
+| Scan | 8 chains, full scan | 8 chains of 1,085 to 1,087 flip-flops (8,688) in R22e2 and of 1,086 in R24; the shift simulation has passed on R12's and R14's routed netlists (813 to 815 a chain) and has not been run on R22e2's or R24's | `make checks` scan-sim, scan_chains.rpt of R22 and R24 |
+| Routing, antennas, LVS | clean | ec_full (R22e2): routing (0 shorts, 0 opens of 75,932 nets) and antennas pass; LVS passes (173,349 instances, 76,277 nets, 158 ports) with the memories as the kit's black boxes. ec_cut (R24): routing, antennas and LVS pass (each group fails only on its stale pending row, since removed) | `signoff` routing, antenna and lvs groups, runs R22e2 and R24 |
+| DRC | clean | ec_full (R22e2): pass, 862 KLayout rules, the memories as the kit's black boxes, density not checked; ec_cut (R24): pass, the same rules (the group failed only on its stale pending row, since removed) | `signoff` drc group, runs R22e2 and R24 |
+| Power, workload activity | none set | 123.3 mW (ec_full, R22e2, typical corner, workload run; clock 29.8 mW, memories 22.9 mW); 128.6 mW (ec_full, R17); 121.6 mW (ec_cut, R24) | `signoff` power group |
 
 ## Open items
 
@@ -134,10 +139,15 @@ run (runs/r24_cut_band_budget.rst, section 7).
   short of the flow's entry condition for the detailed route, and
   -3.838 ns on its final extraction, where the routed repair's reroute
   left two drivers at 0.37 pF. Its lane bands are at 0.85 of routing
-  capacity and over in their western halves. Its last
-  sign-off run is R14's, on R10's netlist (setup -2.223 ns, DRC 2,276
-  markers, LVS 318 shorts), and its committed hand-off views are R14's,
-  whose west and east pins do not stand where ec_full's do.
+  capacity and over in their western halves. R24's sign-off run
+  (runs/r24_signoff_ec_cut.txt) fails setup (-4.463 ns slow, 22
+  endpoints, TNS -14.05 ns), hold (-0.033 ns slow, 2 endpoints), slew (17
+  pins) and capacitance (11 pins), clock-pin slew (711.7 ps on 9 pins at
+  u_err's read-data registers) and port register skew (0.654 ns on 12 of
+  232); DRC, LVS, routing and antennas pass. Its rebuilt group could not
+  run (that build held no hand-off views yet) and its record group fails
+  against R14's recorded figures; runs/signoff.csv was not recorded
+  again.
 - ec_full's utilization is 52.0% routed (R22e2) against 45% within 5
   points (`make utilization`), with the die already at the top of the
   specification's range (3.236 of 3.10 to 3.24 mm2). In R17's routed
@@ -157,7 +167,7 @@ run (runs/r24_cut_band_budget.rst, section 7).
   above). ec_full alone was built from an empty build folder and signed
   off in run R23 (`make handoff-ec_full`, then the sign-off command), with
   R22e2's figures. The committed hand-off views of ec_full are R22e2's
-  (equal to R23's); ec_cut's are R14's, on R10's netlist.
+  (equal to R23's); ec_cut's are R24's, not signed off.
 - The size is 1.79 times the plan's 34,000 logic cells (60,909 for the committed RTL; runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group (commit d30dc68), and both fail
   the project's own checks. The clock-gate enable of entry 7 of lane 0's
