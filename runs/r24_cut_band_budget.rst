@@ -175,7 +175,7 @@ after the route and reach 4.98 and 4.87 ns of slew against 2.51. The fast
 corner reads +0.192 ns setup and +0.002 ns hold.
 
 7. R24's sign-off run and hand-off views
-=======================================
+========================================
 
 The sign-off command's full run on R24's layout (runs/r24_signoff_ec_cut.txt)
 ends in SIGNOFF FAIL, with 22 groups passed. DRC (862 rules, the memories
@@ -202,7 +202,9 @@ electrical             slow slew over on 17 pins (u_seq.mon_data[1] D
 clocks                 typical clock-pin slew 711.7 ps against 150 on 9 of
                        8,688 pins (u_err.rd_data[20]); port register skew
                        0.654 ns slow on 12 of 232 (u_seq.queue_read_pointer[0])
-rebuilt                not run: that build held no hand-off views yet
+rebuilt                not run: that build held no hand-off views yet;
+                       run alone with the committed views (below), it
+                       passes 7 of 7
 record                 R24's figures against R14's recorded ones (setup
                        -4.463 against -2.223 ns, power 121.55 against
                        105.36 mW, cell area, wire length and endpoints)
@@ -214,7 +216,9 @@ handoff-ec_cut) and committed in handoff/ec_cut. The pin proof
 R24) and on the committed abstracts of R22e2 and R24 passes: "west, east
 and south pins unchanged, north pins in the same order". The pin tables
 of the integration notes were generated again from those abstracts
-(make pin-tables).
+(make pin-tables). The routed layout is doc/images/ec_cut_r24_routed.png
+(flow/routed_image.py), whose Metal5 crowds over the lanes' western
+halves and the history memories, as the congestion picture predicted.
 
 8. R25: ec_full with the same flow
 ==================================
@@ -236,8 +240,7 @@ was not repeated.
 9. Not done
 ===========
 
-- R24's rebuilt group was not run again with the committed views, and
-  runs/signoff.csv still records R14's figures for ec_cut.
+- runs/signoff.csv still records R14's figures for ec_cut.
 - The scan shift simulation of make checks has not been run on R24's
   netlist.
 - ec_cut's hand-off views are still R14's, whose west and east pins lie

@@ -21,6 +21,8 @@ placement is doc/images/ec_full_r22_placed.png (flip-flops blue, other
 cells grey). Earlier pictures: R17's ec_full (doc/images/ec_full_r17_routed.png),
 R16's (doc/images/ec_full_r16_routed.png), R12's
 (doc/images/ec_full_routed.png) and R14's ec_cut (doc/images/ec_cut_routed.png).
+R24's ec_cut, routed but not signed off, is doc/images/ec_cut_r24_routed.png:
+Metal5 crowds over the lanes' western halves and the history memories.
 
 ## Targets and results
 
@@ -144,10 +146,10 @@ run (runs/r24_cut_band_budget.rst, section 7).
   endpoints, TNS -14.05 ns), hold (-0.033 ns slow, 2 endpoints), slew (17
   pins) and capacitance (11 pins), clock-pin slew (711.7 ps on 9 pins at
   u_err's read-data registers) and port register skew (0.654 ns on 12 of
-  232); DRC, LVS, routing and antennas pass. Its rebuilt group could not
-  run (that build held no hand-off views yet) and its record group fails
-  against R14's recorded figures; runs/signoff.csv was not recorded
-  again.
+  232); DRC, LVS, routing and antennas pass. Its rebuilt group, run
+  alone once the views were built and committed, passes 7 of 7; its
+  record group fails against R14's recorded figures, and runs/signoff.csv
+  was not recorded again.
 - ec_full's utilization is 52.0% routed (R22e2) against 45% within 5
   points (`make utilization`), with the die already at the top of the
   specification's range (3.236 of 3.10 to 3.24 mm2). In R17's routed
