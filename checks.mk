@@ -23,14 +23,15 @@ CUT_DB   ?= $(call newest_database,ec_cut)
 CLOCK_DB ?= $(or $(firstword $(shell ls -t $(BUILD)/ec_full/final.odb $(BUILD)/ec_full/8_cts.odb 2>/dev/null)),$(BUILD)/ec_full/8_cts.odb)
 
 .PHONY: checks checks-bad scan-sim scan-sim-bad xcheck xcheck-bad gating gating-bad clearing-bad monitor-repeat-bad ring-timing-bad loop-edge loop-edge-bad \
+        period-cases period-cases-bad \
         fill-proof step-proof \
         fill-proof-bad step-proof-bad utilization utilization-bad pins pins-bad lef-pins-bad abstract-bad clock-report \
-        clock-report-bad targets targets-bad
+        clock-report-bad targets targets-bad signoff-verdict-bad
 
-checks: scan-sim xcheck gating loop-edge fill-proof step-proof utilization pins clock-report targets
-checks-bad: scan-sim-bad xcheck-bad gating-bad clearing-bad monitor-repeat-bad ring-timing-bad loop-edge-bad fill-proof-bad step-proof-bad utilization-bad pins-bad \
+checks: scan-sim xcheck gating loop-edge period-cases fill-proof step-proof utilization pins clock-report targets
+checks-bad: scan-sim-bad xcheck-bad gating-bad clearing-bad monitor-repeat-bad ring-timing-bad loop-edge-bad period-cases-bad fill-proof-bad step-proof-bad utilization-bad pins-bad \
             lef-pins-bad abstract-bad \
-            clock-report-bad targets-bad
+            clock-report-bad targets-bad signoff-verdict-bad
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
@@ -135,6 +136,37 @@ loop-edge:
 # A copy of ec_seq that measures the loop from the time of its block's parity
 loop-edge-bad:
 	$(call bad_copy,loop-edge-bad,loop_parity_time,loop_edge: BENCH FAIL monitor word 199,loop_edge)
+
+# ------------------------------------------------------------------------------
+# Owed period starts, loop time at its limits and reset at the ports
+# ------------------------------------------------------------------------------
+
+comma        := ,
+PERIOD_CASES := owed_start,owed_stream,loop_wrap,loop_fast,loop_burst,owed_limit,reset_edges
+OWED_RUNS    := owed_start,owed_stream
+LOOP_RUNS    := loop_wrap,loop_fast,loop_burst
+RESET_RUNS   := reset_edges
+
+period-cases:
+	RUNS=$(PERIOD_CASES) $(CHECK_TOOLS)/gating.sh . $(CHECKS)/period_cases
+
+# A further failure that a bad copy must show: target, patch, message
+define bad_line
+	grep -q -- "$(3)" $(CHECKS)/$(1)/$(2)/check.log \
+	    || { echo "FAIL $(1): $(2) did not give '$(3)'"; exit 1; }
+endef
+
+# Copies of the RTL with one sequencer or reset change taken back, and one
+# whose ref_ready leaves out the synchronized reset
+period-cases-bad:
+	$(call bad_copy,period-cases-bad,seq_one_owed_start,owed_start: BENCH FAIL monitor word 269$(comma) expected 40040003,$(OWED_RUNS))
+	$(call bad_line,period-cases-bad,seq_one_owed_start,owed_stream: BENCH FAIL monitor word count at the end)
+	$(call bad_copy,period-cases-bad,seq_loop_parity_copy,loop_wrap: BENCH FAIL monitor word 88$(comma) expected c00d07ff$(comma) got c00d06af,$(LOOP_RUNS))
+	$(call bad_line,period-cases-bad,seq_loop_parity_copy,loop_fast: BENCH FAIL monitor word 220$(comma) expected c00d0435$(comma) got c00d022b)
+	$(call bad_line,period-cases-bad,seq_loop_parity_copy,loop_burst: BENCH FAIL monitor word 88$(comma) expected c00d05e7$(comma) got c00d01e7)
+	$(call bad_copy,period-cases-bad,reset_assert_asynchronous,reset_edges: BENCH FAIL out_valid changed between clock edges,$(RESET_RUNS))
+	$(call bad_line,period-cases-bad,reset_assert_asynchronous,reset_edges: BENCH FAIL out word changed in a cycle with out_valid high)
+	$(call bad_copy,period-cases-bad,reset_ready_unmasked,reset_edges: RESET FAIL ref_ready high at a rising edge while the synchronized reset is low,$(RESET_RUNS))
 
 # ------------------------------------------------------------------------------
 # Underrun flag and ALIGN against the ring reads, checks of the testbench
@@ -288,7 +320,7 @@ targets:
 	FULL_DB=$(FULL_DB) CUT_DB=$(CUT_DB) REPORT=$(CHECKS)/targets.rpt \
 	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/targets.tcl
 
-# Copies of ec_cut with one fault each, and ec_full standing in for ec_cut
+# ec_full standing in for ec_cut, and copies of ec_cut with one fault each
 define bad_target
 	CHANGE=$(1) $(2) DATABASE=$(CUT_DB) OUTPUT=$(CHECKS)/targets_bad/$(1).odb \
 	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/bad_database.tcl
@@ -302,7 +334,21 @@ targets-bad:
 	$(EXPECT_FAIL) targets-bad "the cut outline loses 0.00 um" $(CHECKS)/targets_bad/uncut.log \
 	    env FULL_DB=$(FULL_DB) CUT_DB=$(FULL_DB) REPORT=$(CHECKS)/targets_bad/uncut.rpt \
 	    $(CHECK_OPENROAD) $(CHECK_TOOLS)/targets.tcl
-	$(call bad_target,move_macro,MACRO=u_echo.u_macro OFFSET_UM=4.8,macro u_echo.u_macro differs)
+	$(call bad_target,raise_die,OFFSET_UM=3.78,the cut outline loses 166.32 um of height)
+	$(call bad_target,move_macro,MACRO=u_lane1.u_wgt_i.u_macro OFFSET_UM="0 37.8",ec_cut: macro u_lane1.u_wgt_i.u_macro .* is not inside the die)
 	$(call bad_target,remove_macro,MACRO=u_err.u_macro,ec_cut has 2 RM_IHPSG13_1P_64x64_c2_bm_bist)
 	$(call bad_target,gate_enable,,does not come from scan_mode)
 	$(call bad_target,drop_layer,NET=VDD LAYER=TopMetal1,ec_cut VDD has no straps on both Metal5 and TopMetal1)
+
+# ------------------------------------------------------------------------------
+# Verdict of make signoff
+# ------------------------------------------------------------------------------
+
+# Reports of both levels, ec_full passed and ec_cut open
+signoff-verdict-bad:
+	rm -rf $(CHECKS)/signoff_verdict
+	mkdir -p $(CHECKS)/signoff_verdict/ec_full $(CHECKS)/signoff_verdict/ec_cut
+	cp $(CHECK_CASES)/signoff_report_pass.json $(CHECKS)/signoff_verdict/ec_full/report.json
+	cp $(CHECK_CASES)/signoff_report_open.json $(CHECKS)/signoff_verdict/ec_cut/report.json
+	$(EXPECT_FAIL) signoff-verdict-bad "ec_cut: OPEN, not signed off" $(CHECKS)/signoff_verdict/check.log \
+	    $(MAKE) --no-print-directory signoff-verdict SIGNOFF_RUNS=$(CHECKS)/signoff_verdict

@@ -8,7 +8,8 @@ import collections
 import math
 
 # Timing constants that the RTL settles
-SYNC_CYCLES       = 2     # reset synchronizer stages after rst_n rises
+SYNC_CYCLES       = 2     # reset synchronizer stages after rst_n falls or rises
+RESET_MIN_CYCLES  = 2     # shortest rst_n low time, two edges for the first stage
 INIT_CYCLES       = 256   # initialization pass length
 NUMBERING_START   = SYNC_CYCLES + INIT_CYCLES   # first cycle after rst_n rises for sample 0
 REF_READY_DELAY   = 1     # age of period, B and init state seen by ref_ready
@@ -37,6 +38,7 @@ POINTS          = 64
 PARTITIONS      = 8
 LANES           = 2
 FIFO_DEPTH      = 4
+STARTS_OWED     = 255
 X_DONE_CYCLE    = 64
 ERROR_PUSH      = 96
 E_DONE_CYCLE    = 128
@@ -340,6 +342,9 @@ class Result:
         self.ref_number = {}       # ref word -> (epoch, number) for samples
         self.periods = []          # (epoch, period, start cycle)
         self.rx_number = {}        # rx line -> (epoch, number)
+        self.loose_lines = set()   # rx lines whose cancelled value is not specified
+        self.loose_tags = set()    # monitor tags whose ratio and step are not specified
+        self.rule_left = []        # (epoch, cycle) of the first sample outside the timing rule
         self.epochs = []           # (release cycle, numbering start cycle)
         self.frames = []           # (epoch, block, [(bin, ratio, step)])
         self.dropped_words = 0
@@ -437,7 +442,9 @@ class EchoCanceller:
         # periods
         self.periods = []
         self.period_start = {}
-        self.pending_start = None
+        self.planned_start = {}
+        self.owed_starts = collections.deque()
+        self.exact_values = True
         self.current_period = 0
         self.applied_bulk = 0
         self.limit_history = {}
@@ -465,8 +472,8 @@ class EchoCanceller:
         self.frame_words = collections.defaultdict(list)
         self.drop_count = 0
 
-        # sample path
-        self.result.outputs = [o for o in self.result.outputs if o[0] < cycle]
+        # samples whose output falls from the cycle in which the logic enters reset never leave
+        self.result.outputs = [o for o in self.result.outputs if o[0] < cycle + SYNC_CYCLES]
 
     def _active(self, cycle):
         return cycle >= self.active_from
@@ -544,45 +551,53 @@ class EchoCanceller:
         self.result.rx_number[line] = (self.epoch, number)
         self.rx_cycle_of[number] = cycle
 
+        # timing rule of the cancelled values
+        if position == 0 and block >= 1 and self.exact_values:
+            previous = self.period_start.get(block - 1)
+            if (previous is None or cycle < previous + Y_DONE_CYCLE + ESTIMATE_MARGIN
+                    or self.rx_cycle_of[number - 1] < previous + Y_FIRST_CYCLE - 1):
+                self.exact_values = False
+                self.result.rule_left.append((self.epoch, cycle))
+
         # estimate and subtraction
         first = self.rx_cycle_of[BLOCK_SAMPLES * block]
-        if block not in self.estimates or self.estimate_ready[block] + ESTIMATE_MARGIN > first:
-            raise ModelHazard("cycle %d: estimate of block %d not ready" % (cycle, block))
+        if self.exact_values:
+            if block not in self.estimates or self.estimate_ready[block] + ESTIMATE_MARGIN > first:
+                raise ModelHazard("cycle %d: estimate of block %d not ready" % (cycle, block))
 
-        # y[0] is fetched just after the previous sample is taken
-        if position == 0 and block >= 1:
-            writer = self.period_start.get(block - 1)
-            if writer is None or self.rx_cycle_of[number - 1] < writer + Y_FIRST_CYCLE - 1:
-                raise ModelHazard("cycle %d: estimate of sample %d fetched before it is written" % (cycle, number))
-        estimate = self.estimates[block][position]
+            # y[0] is fetched just after the previous sample is taken
+            if position == 0 and block >= 1:
+                writer = self.period_start.get(block - 1)
+                if writer is None or self.rx_cycle_of[number - 1] < writer + Y_FIRST_CYCLE - 1:
+                    raise ModelHazard("cycle %d: estimate of sample %d fetched before it is written" % (cycle, number))
+
+            # error buffer reuse
+            if block >= 2:
+                reader = self.period_start.get(block - 1)
+                if reader is None or reader + ERROR_PUSH + position >= cycle:
+                    raise ModelHazard("cycle %d: error of block %d overwritten before use" % (cycle, block - 2))
+        else:
+            self.result.loose_lines.add(line)
+        estimate = self.estimates.get(block, [(0, 0)] * BLOCK_SAMPLES)[position]
         out = (sat16(rx_i - estimate[0]), sat16(rx_q - estimate[1]))
         self.result.outputs.append((cycle + SAMPLE_LATENCY, out[0], out[1], line))
-
-        # error buffer reuse
-        if block >= 2:
-            reader = self.period_start.get(block - 1)
-            if reader is None or reader + ERROR_PUSH + position >= cycle:
-                raise ModelHazard("cycle %d: error of block %d overwritten before use" % (cycle, block - 2))
         self.errors.setdefault(block, [None] * BLOCK_SAMPLES)[position] = out
 
-        # period start
+        # period start, owed while the previous period is younger than 576 cycles
         if position == 0:
             if block == 0:
                 start = cycle
             else:
-                previous = self.period_start.get(block - 1)
-                if previous is None:
-                    raise ModelHazard("cycle %d: period %d before period %d" % (cycle, block, block - 1))
-                start = max(cycle, previous + PERIOD_CYCLES)
-            if self.pending_start is not None:
-                raise ModelHazard("cycle %d: period %d pending when sample %d arrived" % (cycle, self.pending_start[0], number))
-            self.pending_start = (block, start)
+                start = max(cycle, self.planned_start[block - 1] + PERIOD_CYCLES)
+            self.planned_start[block] = start
+            self.owed_starts.append((block, start))
+            if sum(1 for _, when in self.owed_starts if when > cycle) > STARTS_OWED:
+                raise ModelHazard("cycle %d: more than %d period starts owed" % (cycle, STARTS_OWED))
 
     def _start_period(self, cycle):
-        if self.pending_start is None or self.pending_start[1] != cycle:
+        if not self.owed_starts or self.owed_starts[0][1] != cycle:
             return
-        index = self.pending_start[0]
-        self.pending_start = None
+        index = self.owed_starts.popleft()[0]
         period = Period(index, cycle)
         self.periods.append(period)
         self.period_start[index] = cycle
@@ -735,6 +750,8 @@ class EchoCanceller:
                 word = header1_word(min(self.drop_count, DROP_LIMIT), self.registers.loop_cycles)
             else:
                 word = value
+                if not self.exact_values:
+                    self.result.loose_tags.add(tag)
             if full:
                 self.drop_count += 1
                 self.result.dropped_words += 1
@@ -812,13 +829,19 @@ class EchoCanceller:
         total = self.stimulus.total_cycles
         self.response_reads = []
         reset_until = -1
+        reset_pin = None
         for cycle in range(total):
-            # rst_n low
+            # rst_n low reaches the logic through the synchronizer two cycles later
             if cycle in self.reset_at:
                 length = self.reset_at[cycle]
-                self._reset(cycle, length)
+                if length < RESET_MIN_CYCLES or (reset_pin is not None and cycle < sum(reset_pin) + SYNC_CYCLES):
+                    raise ValueError("reset at cycle %d: shorter than %d cycles or too close to the one before"
+                                     % (cycle, RESET_MIN_CYCLES))
+                reset_pin = (cycle, length)
+            if reset_pin is not None and cycle == reset_pin[0] + SYNC_CYCLES:
+                self._reset(*reset_pin)
                 self.response_reads = []
-                reset_until = cycle + length
+                reset_until = sum(reset_pin)
             if cycle < reset_until:
                 self.pointer_history[cycle + 1] = (self.head, self.base)
                 self.limit_history[cycle] = 256

@@ -197,11 +197,13 @@ def resolve_aligns(words, rx_cycles, make_stimulus):
 
 
 def insert_after_reset(words, result, reset_cycle, bulk):
-    """ALIGN and bulk delay as the first words the block sees after a reset."""
-    position = sum(1 for cycle in result.ref_taken if cycle < reset_cycle)
-    words.insert(position, write(model.ALIGN, 0, reset_cycle), "align")
+    """ALIGN and bulk delay as the first words the block sees after a reset. Words
+    accepted until the reset reaches the logic are lost with it."""
+    logic_reset = reset_cycle + model.SYNC_CYCLES
+    position = sum(1 for cycle in result.ref_taken if cycle < logic_reset)
+    words.insert(position, write(model.ALIGN, 0, logic_reset), "align")
     if bulk:
-        words.insert(position + 1, write(model.BULK_DELAY, bulk, reset_cycle))
+        words.insert(position + 1, write(model.BULK_DELAY, bulk, logic_reset), "after_reset")
 
 
 # =============================================================================
@@ -227,7 +229,7 @@ def require(condition, text):
 def check_controls_on_time(words, result, name):
     """Control words given a cycle must be accepted in exactly that cycle."""
     for position, (word, line, tag) in enumerate(words.items):
-        if line is None and tag != "align" and word[0] > 0:
+        if line is None and tag is None and word[0] > 0:
             taken = result.ref_taken[position] if position < len(result.ref_taken) else None
             require(taken == word[0], "%s: control word %d taken at %s, planned %d" % (name, position, taken, word[0]))
 
@@ -350,22 +352,26 @@ def align_in_transform(words, result, make_stimulus, rx_cycles, period):
 # =============================================================================
 
 class Case:
-    def __init__(self, name, stimulus, flags, result=None, always=None):
+    def __init__(self, name, stimulus, flags, result=None, always=None, open_values=False):
         self.name = name
         self.flags = flags
         result = result if result is not None else model.run(stimulus)
-        always = always if always is not None else result
         self.notes = []
 
         # words never taken are left out, which must change nothing
-        keep = max(len(result.ref_taken), len(always.ref_taken)) + 1
+        keep = max(len(result.ref_taken), len((always or result).ref_taken)) + 1
         short = model.Stimulus(stimulus.rx, stimulus.ref[:keep], stimulus.total_cycles,
                                stimulus.stalls, stimulus.resets)
         self.stimulus = short
         self.result = model.run(short)
         self.always = model.run(model.Stimulus(short.rx, short.ref, short.total_cycles, resets=short.resets))
         require(self.result.outputs == result.outputs and self.result.monitor == result.monitor
-                and self.always.monitor == always.monitor, "%s: shortened reference stream changes the run" % name)
+                and (always is None or self.always.monitor == always.monitor),
+                "%s: shortened reference stream changes the run" % name)
+
+        # only the cases written for it leave the receive timing rule
+        left = self.result.rule_left + self.always.rule_left
+        require(open_values or not left, "%s: receive sample outside the timing rule at %s" % (name, left))
 
 
 def rx_time(cycles, k):
@@ -425,7 +431,7 @@ def case_reset():
 
     # minimum length mid-period, then a longer one in a frame
     line_a = first + 32 * 5 + 17
-    reset_a = (cycles[line_a] - 4 - model.SYNC_CYCLES, 4)
+    reset_a = (cycles[line_a] - model.RESET_MIN_CYCLES - model.SYNC_CYCLES, model.RESET_MIN_CYCLES)
     release_a = sum(reset_a)
     first_b = first_line_after(cycles, release_a + model.NUMBERING_START)
     line_b = first_b + 32 * 5 + 31
@@ -989,10 +995,253 @@ def case_extremes():
     return case
 
 
+# =============================================================================
+# Owed period starts, loop time and reset at the ports
+# =============================================================================
+
+STREAM_START = 300       # first receive sample, after the configuration and ALIGN
+
+
+def rx_steps(steps, start=STREAM_START):
+    cycles = [start]
+    for step in steps:
+        cycles.append(cycles[-1] + step)
+    return cycles
+
+
+def responses(result, address):
+    return [word & 0xFFFF for (_, word), tag in zip(result.monitor, result.monitor_tags)
+            if tag[1] == "response" and tag[2] == address]
+
+
+def headers_follow_periods(result, name):
+    """Header 0 of every period p carries block p - 1, queued in its cycle 388."""
+    starts = period_starts(result)
+    for (cycle, word), tag in zip(result.monitor, result.monitor_tags):
+        if tag[1] != "response" and tag[2] == 0:
+            block = (word >> 16) & 0x1FFF
+            require(block == tag[1] and cycle >= starts[block + 1] + model.HEADER_CYCLE + 2,
+                    "%s: header 0 of block %d in cycle %d" % (name, block, cycle))
+
+
+def period_case(name, cycles, bulk, reads, lead_cycles=None, lead=60 * 18, extra_periods=1):
+    """Stream of the given receive cycles with B and ALIGN first, and register reads at planned cycles."""
+    lines = len(cycles)
+    scene = Scene(31, lines, 0, [bulk] * lines)
+    words = Words()
+    if bulk:
+        words.add(write(model.BULK_DELAY, bulk))
+    words.add(write(model.ALIGN, 0), tag="align")
+    words.samples(scene, 0, lines + 200, lead_policy(lead_cycles or cycles, lead))
+    words.merge(reads)
+    total = cycles[-1] + extra_periods * model.PERIOD_CYCLES + MARGIN_CYCLES
+
+    def make(word_list):
+        return model.Stimulus(scene.rx(cycles), word_list, total)
+
+    result = resolve_aligns(words, cycles, make)
+    case = Case(name, make(words.words()), FLAG_MON_EXACT | FLAG_OUT_EXACT, result, open_values=True)
+    check_pairing(words, case.always, name)
+    check_controls_on_time(words, case.result, name)
+    headers_follow_periods(case.result, name)
+    left = case.result.rule_left
+    case.notes.append("periods %s" % sorted(period_starts(case.result).items())[:8])
+    case.notes.append("values open from cycle %s" % (left[0][1] if left else "never"))
+    return case
+
+
+def case_owed_start():
+    """Samples 97 to 166 at 4-cycle intervals, so periods 4 and 5 are owed when their samples come."""
+    steps = [18] * 97 + [4] * 69 + [3000] + [18] * (32 * 11 - 167)
+    cycles = rx_steps(steps)
+    start = {3: 2028, 4: 2604, 5: 3180}
+    reads = []
+    for period, cycle in sorted(start.items()):
+        reads.append(read(model.BLOCK_INDEX, cycle + model.PASS_LATCH_CYCLE - 1))
+        reads.append(read(model.BLOCK_INDEX, cycle + model.PASS_LATCH_CYCLE + 8))
+    reads.append(read(model.RX_INTERVAL_COUNT, 3180 + 500))
+    case = period_case("owed_start", cycles, 20, reads)
+    starts = period_starts(case.result)
+    require(all(starts[p] == cycle for p, cycle in start.items()), "owed_start: period starts %s" % starts)
+    require(cycles[96] == start[3] and cycles[128] < start[4] and cycles[160] < start[5],
+            "owed_start: samples 128 and 160 do not come before their periods")
+    require(responses(case.result, model.BLOCK_INDEX) == [1, 2, 2, 3, 3, 4],
+            "owed_start: BLOCK_INDEX reads %s" % responses(case.result, model.BLOCK_INDEX))
+    case.notes.append("header 0 of block 4 queued in cycle %d" % (starts[5] + model.HEADER_CYCLE))
+    return case
+
+
+def case_owed_stream():
+    """40 blocks at 17-cycle intervals leave three starts owed, then 18-cycle intervals."""
+    fast = 32 * 40
+    steps = [17] * fast + [18] * (32 * 12)
+    cycles = rx_steps(steps)
+    switch = cycles[fast]
+    timing = model.run(model.Stimulus([(c, 0, 0) for c in cycles], [], cycles[-1] + 10))
+    starts = period_starts(timing)
+    owed = sum(1 for block in range(len(cycles) // 32) if cycles[32 * block] <= switch < starts.get(block, 10 ** 9))
+    require(owed == 3, "owed_stream: %d starts owed at cycle %d" % (owed, switch))
+    reads = []
+    for period in (10, 30, 42, 48):
+        reads.append(read(model.BLOCK_INDEX, starts[period] + 400))
+        reads.append(read(model.LOOP_CYCLES, starts[period] + 500))
+        reads.append(read(model.RX_INTERVAL_COUNT, starts[period] + 504))
+    case = period_case("owed_stream", cycles, 8, reads, lead_cycles=rx_grid(len(cycles), start=STREAM_START),
+                       extra_periods=4)
+    require(responses(case.result, model.BLOCK_INDEX) == [9, 29, 41, 47],
+            "owed_stream: BLOCK_INDEX reads %s" % responses(case.result, model.BLOCK_INDEX))
+    case.notes.append("%d starts owed at cycle %d" % (owed, switch))
+    return case
+
+
+def case_loop_wrap():
+    """Loops of 65,536 + r cycles, which LOOP_CYCLES must give as 2047."""
+    gaps = {32: 1711, 32 * 5: 2046}
+    steps = [65536 - model.Y_DONE_CYCLE - model.PERIOD_CYCLES + gaps[k] if k in gaps else 18
+             for k in range(1, 32 * 8 + 1)]
+    cycles = rx_steps(steps)
+    timing = model.run(model.Stimulus([(c, 0, 0) for c in cycles], [], cycles[-1] + 10))
+    starts = period_starts(timing)
+    measured = [block + 2 for block in (0, 4)]
+    reads = [read(model.LOOP_CYCLES, starts[p] + model.Y_DONE_CYCLE) for p in measured]
+    case = period_case("loop_wrap", cycles, 0, reads)
+    for p, k in zip(measured, sorted(gaps)):
+        loop = starts[p] + model.Y_DONE_CYCLE - cycles[k - 1]
+        require(loop == 65536 + gaps[k], "loop_wrap: loop of block %d is %d" % (p - 2, loop))
+    require(responses(case.result, model.LOOP_CYCLES) == [model.LOOP_LIMIT] * 2,
+            "loop_wrap: LOOP_CYCLES reads %s" % responses(case.result, model.LOOP_CYCLES))
+    return case
+
+
+def case_loop_fast():
+    """Block 4 ends in cycle 504 of period 3, before period 4 measures the loop of block 2."""
+    steps = [18] * 96 + [12] * 31 + [8] + [4] * 31
+    cycles = rx_steps(steps)
+    start3 = cycles[96]
+    require(cycles[127] == start3 + 372 and cycles[128] == start3 + 380 and cycles[159] == start3 + 504,
+            "loop_fast: block 4 does not end in cycle 504 of period 3")
+    cycles += rx_steps([18] * (32 * 7), start3 + model.PERIOD_CYCLES + 18)
+    start4 = start3 + model.PERIOD_CYCLES
+    reads = [read(model.LOOP_CYCLES, start4 + model.Y_DONE_CYCLE)]
+    case = period_case("loop_fast", cycles, 0, reads)
+    loop = start4 + model.Y_DONE_CYCLE - cycles[95]
+    require(period_starts(case.result)[4] == start4 and responses(case.result, model.LOOP_CYCLES) == [loop],
+            "loop_fast: LOOP_CYCLES reads %s, loop of block 2 is %d" % (responses(case.result, model.LOOP_CYCLES), loop))
+    case.notes.append("LOOP_CYCLES %d in period 4" % loop)
+    return case
+
+
+def case_loop_burst():
+    """Every interval 4 cycles, so every period but the first is owed and blocks end far ahead."""
+    blocks = 24
+    cycles = rx_steps([4] * (32 * blocks))
+    nominal = rx_grid(len(cycles), start=STREAM_START)
+    start = {p: STREAM_START + model.PERIOD_CYCLES * p for p in range(blocks)}
+    measured = (2, 3, 4, 12, 20)
+    reads = [read(model.LOOP_CYCLES, start[p] + model.Y_DONE_CYCLE) for p in measured]
+    case = period_case("loop_burst", cycles, 0, reads, lead_cycles=nominal, extra_periods=blocks)
+    require(all(period_starts(case.result)[p] == cycle for p, cycle in start.items()),
+            "loop_burst: period starts %s" % period_starts(case.result))
+    loops = [min(start[p] + model.Y_DONE_CYCLE - cycles[32 * (p - 2) + 31], model.LOOP_LIMIT) for p in measured]
+    require(responses(case.result, model.LOOP_CYCLES) == loops,
+            "loop_burst: LOOP_CYCLES reads %s, loops %s" % (responses(case.result, model.LOOP_CYCLES), loops))
+    case.notes.append("LOOP_CYCLES %s in periods %s" % (loops, list(measured)))
+    return case
+
+
+def case_owed_limit():
+    """Every interval 4 cycles until 255 starts are owed. Block p + 254, whose number
+    equals that of block p - 2 in its low 8 bits, has ended when period p measures
+    the loop of block p - 2, which is over the limit."""
+    blocks = 327
+    cycles = rx_steps([4] * (32 * blocks))
+    nominal = rx_grid(len(cycles), start=STREAM_START)
+    start = {p: STREAM_START + model.PERIOD_CYCLES * p for p in range(blocks)}
+    measured = (71, 72, 73)
+    reads = [read(model.LOOP_CYCLES, start[p] + model.Y_DONE_CYCLE) for p in measured]
+    case = period_case("owed_limit", cycles, 0, reads, lead_cycles=nominal, extra_periods=2)
+    owed = sum(1 for block in range(blocks + 1)
+               if cycles[32 * block] <= start[72] + model.Y_DONE_CYCLE < STREAM_START + model.PERIOD_CYCLES * block)
+    require(owed == model.STARTS_OWED and cycles[32 * 326 + 31] < start[72] + model.Y_DONE_CYCLE,
+            "owed_limit: %d starts owed, block 326 not ended when period 72 measures" % owed)
+    require(responses(case.result, model.LOOP_CYCLES) == [model.LOOP_LIMIT] * len(measured),
+            "owed_limit: LOOP_CYCLES reads %s" % responses(case.result, model.LOOP_CYCLES))
+    case.notes.append("%d starts owed in cycle 483 of period 72" % owed)
+    return case
+
+
+def case_reset_edges():
+    """Resets of the shortest length with a receive sample, a monitor word and a reference
+    word at each edge of the cycles in which the logic enters reset."""
+    bulk = 16
+    lead = 60 * 18
+    length = model.RESET_MIN_CYCLES
+    cycles = rx_grid(1200)
+    scene = Scene(32, len(cycles), 0, [bulk] * len(cycles))
+
+    # cycles of period 3 in each epoch: sample R - 4 leaves in the cycle in
+    # which rst_n falls, sample R - 3 and ratio word 3 leave in the last cycle
+    # before the logic enters reset, ratio word 1 is held from the cycle
+    # before sample R - 2, and sample R + 1 is lost
+    offsets = (274, 417, 416, 179)
+    resets = []
+    release = 0
+    for offset in offsets:
+        first = first_line_after(cycles, release + model.NUMBERING_START)
+        start = cycles[first + 3 * 32]
+        resets.append((start + offset, length))
+        release = start + offset + length
+    first = first_line_after(cycles, release + model.NUMBERING_START)
+    lines = first + 32 * 4 + 1
+    cycles = cycles[:lines]
+    (fall_at, _), (leave_at, _), (hold_at, _), (lose_at, _) = resets
+    stall = (hold_at - 6, 10)
+    controls = [write(model.STEP_MIN, 3, leave_at), read(model.ID, leave_at + 1), read(model.STATUS, hold_at - 1)]
+
+    words = Words()
+    words.add(write(model.BULK_DELAY, bulk))
+    words.samples(scene, 0, lines + 200, lead_policy(cycles, lead))
+    words.merge(controls)
+    total = cycles[-1] + MARGIN_CYCLES
+    rx = scene.rx(cycles)
+
+    def make(word_list, count, stalls=()):
+        return model.Stimulus(rx, word_list, total, stalls=list(stalls), resets=resets[:count])
+
+    result = model.run(make(words.words(), 0))
+    for count in range(1, len(resets) + 1):
+        insert_after_reset(words, result, resets[count - 1][0], bulk)
+        result = resolve_aligns(words, cycles, lambda w: make(w, count))
+    stimulus = make(words.words(), len(resets), [stall])
+    result = model.run(stimulus)
+    case = Case("reset_edges", stimulus, FLAG_MON_EXACT | FLAG_OUT_EXACT, result)
+    check_controls_on_time(words, case.result, "reset_edges")
+
+    # what the ports do around each reset
+    out_lines = set(line for _, _, _, line in case.result.outputs)
+    out_cycles = set(cycle for cycle, _, _, _ in case.result.outputs)
+    transfers = set(cycle for cycle, _ in case.result.monitor)
+    require(fall_at in out_cycles, "reset_edges: sample R - 4 does not leave in cycle R")
+    require(cycles.index(leave_at - 3) in out_lines and leave_at + 1 in transfers,
+            "reset_edges: sample R - 3 or the monitor word of cycle R + 1 does not leave")
+    require(cycles.index(hold_at - 2) not in out_lines and cycles.index(lose_at + 1) not in out_lines,
+            "reset_edges: sample R - 2 or R + 1 leaves")
+    require(not any(stall[0] < cycle <= sum(stall) for cycle in transfers),
+            "reset_edges: the held monitor word is not withdrawn")
+    for start, _ in resets:
+        release = start + length
+        align = [cycle for _, cycle, _ in case.result.align_taken if cycle > release]
+        require(align and align[0] == release + model.NUMBERING_START + model.REF_READY_DELAY,
+                "reset_edges: ALIGN not taken in the first ready cycle")
+    case.notes.append("resets %s, stall %s" % (resets, stall))
+    return case
+
+
 BUILDERS = [
     case_workload, case_reset, case_config, case_freeze, case_delay, case_late_ref,
     case_intervals, case_stalls, case_mon_reset, case_packets, case_align, case_extremes,
-    case_loop_edge,
+    case_loop_edge, case_owed_start, case_owed_stream, case_loop_wrap, case_loop_fast, case_loop_burst,
+    case_owed_limit, case_reset_edges,
 ]
 
 
@@ -1015,15 +1264,21 @@ def write_case(case):
     rx = ["%08x%04x%04x" % (cycle, i & 0xFFFF, q & 0xFFFF) for cycle, i, q in stimulus.rx]
     ref = ["%016x" % ((earliest << 36) | (kind << 34) | ((i & 0xFFFF) << 16) | (q & 0xFFFF))
            for earliest, kind, i, q in stimulus.ref]
-    out = ["%04x%04x" % (i & 0xFFFF, q & 0xFFFF) for _, i, q, _ in case.result.outputs]
-    mon = ["%08x" % word for _, word in case.always.monitor]
+    # bit 32 marks a value that the specification leaves open
+    out = ["%09x" % ((int(line in case.result.loose_lines) << 32) | ((i & 0xFFFF) << 16) | (q & 0xFFFF))
+           for _, i, q, line in case.result.outputs]
+    # an exact run expects the words of its own stalls, a loose one those of an always ready monitor
+    expected = case.result if case.flags & FLAG_MON_EXACT else case.always
+    mon = ["%09x" % ((int(tag in expected.loose_tags) << 32) | word)
+           for (_, word), tag in zip(expected.monitor, expected.monitor_tags)]
+    taken = ["%08x" % cycle for cycle in case.result.ref_taken]
     stall = ["%08x%08x" % item for item in stimulus.stalls]
     reset = ["%08x%08x" % item for item in stimulus.resets]
     counts = [len(rx), len(ref), len(out), len(mon), len(stall), len(reset)]
-    meta = [stimulus.total_cycles] + counts + [case.flags]
+    meta = [stimulus.total_cycles] + counts + [case.flags, len(taken)]
 
-    for name, lines, width in (("rx", rx, 16), ("ref", ref, 16), ("out", out, 8), ("mon", mon, 8),
-                               ("stall", stall, 16), ("reset", reset, 16)):
+    for name, lines, width in (("rx", rx, 16), ("ref", ref, 16), ("out", out, 9), ("mon", mon, 9),
+                               ("taken", taken, 8), ("stall", stall, 16), ("reset", reset, 16)):
         write_lines(os.path.join(folder, name + ".hex"), lines if lines else ["0" * width])
     write_lines(os.path.join(folder, "meta.hex"), ["%08x" % value for value in meta])
     return meta
@@ -1045,7 +1300,7 @@ def main(argv):
         if os.path.isdir(folder):
             shutil.rmtree(folder)
         meta = write_case(case)
-        print("%-10s cycles %6d  rx %5d  ref %5d  out %5d  mon %5d  stall %3d  reset %d  flags %d"
+        print("%-11s cycles %6d  rx %5d  ref %5d  out %5d  mon %5d  stall %3d  reset %d  flags %d  taken %d"
               % tuple([case.name] + meta))
         for note in case.notes:
             print("           %s" % note)

@@ -37,7 +37,7 @@ module ec_frame (
   // Events to the sequencer
   output logic        block_first,
   output logic        block_last,
-  output logic        block_last_parity,
+  output logic [8:0]  block_last_number,
   output logic        interval_event,
   output logic        underrun_event,
 
@@ -105,6 +105,7 @@ module ec_frame (
   logic        first_counted;
   logic [4:0]  first_index;
   logic        first_parity;
+  logic [7:0]  first_block;
   logic [15:0] first_i;
   logic [15:0] first_q;
   logic [23:0] rx_count;
@@ -125,6 +126,7 @@ module ec_frame (
     first_q <= rx_q;
     first_index <= rx_count[4:0];
     first_parity <= rx_count[5];
+    first_block <= rx_count[13:6];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -156,7 +158,7 @@ module ec_frame (
   end
 
   assign block_last = first_counted & (first_index == 5'd31);
-  assign block_last_parity = first_parity;
+  assign block_last_number = {first_block, first_parity};
 
   // ==========================================================================
   // Receive interval check
@@ -250,7 +252,13 @@ module ec_frame (
     .gclk        (output_clock)
   );
 
-  always_ff @(posedge output_clock or negedge rst_n) begin
+  // Port registers clear at the clock edge after the synchronized reset
+  // falls, never through their reset pins, and out_valid falls with the
+  // synchronized reset itself: the equalizer sees no word change between
+  // edges (interface section 6.2)
+  logic out_valid_register;
+
+  always_ff @(posedge output_clock) begin
     if (!rst_n) begin
       out_i <= '0;
       out_q <= '0;
@@ -264,13 +272,17 @@ module ec_frame (
     if (!rst_n) begin
       second_valid <= 1'b0;
       third_valid <= 1'b0;
-      out_valid <= 1'b0;
     end else begin
       second_valid <= first_valid;
       third_valid <= second_valid;
-      out_valid <= third_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    out_valid_register <= rst_n & third_valid;
+  end
+
+  assign out_valid = out_valid_register & rst_n;
 
   // ==========================================================================
   // Echo memory access
@@ -692,12 +704,15 @@ module ec_frame (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ref_ready <= 1'b0;
-    end else begin
-      ref_ready <= ref_accept ? ready_taken : ready_idle;
-    end
+  // As out_valid: cleared at a clock edge, and low from the cycle in which
+  // the logic behind the port enters reset, so that no word is taken into
+  // logic in reset
+  logic ready_register;
+
+  always_ff @(posedge clk) begin
+    ready_register <= rst_n & (ref_accept ? ready_taken : ready_idle);
   end
+
+  assign ref_ready = ready_register & rst_n;
 
 endmodule

@@ -12,15 +12,13 @@ module ec_reset_sync (
   logic rst_n_meta;
   logic rst_n_stable;
 
-  // Asserted at once, released on the second edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rst_n_meta <= 1'b0;
-      rst_n_stable <= 1'b0;
-    end else begin
-      rst_n_meta <= 1'b1;
-      rst_n_stable <= rst_n_meta;
-    end
+  // Asserted and released on the second edge after the pin changes, so
+  // that the reset reaches the logic and the port registers at a clock edge
+  // (interface section 6.1). The stages have no reset of their own, and a
+  // running clock is required while rst_n is low.
+  always_ff @(posedge clk) begin
+    rst_n_meta <= rst_n;
+    rst_n_stable <= rst_n_meta;
   end
 
   // Scan drives the reset straight from the pin

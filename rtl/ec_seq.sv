@@ -20,7 +20,7 @@ module ec_seq #(
   // Receive and ring events
   input  logic        block_first,
   input  logic        block_last,
-  input  logic        block_last_parity,
+  input  logic [8:0]  block_last_number,
   input  logic        interval_event,
   input  logic        underrun_event,
 
@@ -110,6 +110,8 @@ module ec_seq #(
   localparam int HeaderCycle       = 388;
   localparam int LatchCycle        = 389;
   localparam int LoopLimit         = 2047;
+  localparam int StartsOwedLimit   = 255;
+  localparam int LoopEntries       = 16;
 
   // Engine push numbers within a period
   localparam int PushEstimateFirst = 192;
@@ -152,33 +154,38 @@ module ec_seq #(
   // Period timing
   // ==========================================================================
   // A period starts with the first sample of its block, but never sooner
-  // than 576 cycles after the previous start.
+  // than 576 cycles after the previous start. Every start owed to a block
+  // whose first sample came sooner is counted, and each begins exactly 576
+  // cycles after the one before it (up to StartsOwedLimit owed at once).
   logic        running;
   logic [9:0]  elapsed;
-  logic        block_pending;
+  logic [7:0]  starts_owed;
   logic [15:0] period_count;
   logic        period_early;
+  logic        start_owed;
 
+  assign start_owed = starts_owed != 8'd0;
   assign period_early = elapsed < 10'(PeriodCycles);
-  assign period_start = running ? (~period_early & (block_pending | block_first)) : block_first;
+  assign period_start = running ? (~period_early & (start_owed | block_first)) : block_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       elapsed <= '0;
-      block_pending <= 1'b0;
+      starts_owed <= '0;
     end else begin
       if (period_start) begin
         running <= 1'b1;
         elapsed <= 10'd1;
-        block_pending <= 1'b0;
-      end else begin
-        if (running && elapsed != 10'h3FF) begin
-          elapsed <= elapsed + 10'd1;
-        end
-        if (block_first) begin
-          block_pending <= 1'b1;
-        end
+      end else if (running && elapsed != 10'h3FF) begin
+        elapsed <= elapsed + 10'd1;
+      end
+      // A start takes the oldest owed block, and a first sample that does
+      // not start its period is owed
+      if (period_start & start_owed & ~block_first) begin
+        starts_owed <= starts_owed - 8'd1;
+      end else if (~period_start & block_first & (starts_owed != 8'(StartsOwedLimit))) begin
+        starts_owed <= starts_owed + 8'd1;
       end
     end
   end
@@ -481,66 +488,66 @@ module ec_seq #(
   // ==========================================================================
   // Loop time
   // ==========================================================================
-  // From the last sample of block p-2 to the last estimate word of period p
+  // From the last sample of block p-2 to the last estimate word of period p.
+  // Each block's time is kept by its number in one of LoopEntries entries:
+  // the 11-bit time, how often that count has wrapped since (0, 1, or 2 for
+  // two or more) and the number's bits above the entry index. A block ends
+  // 128 cycles after the one before at the soonest, so a block that finds
+  // its entry taken by a later block has a loop of over 2,047 cycles. With
+  // up to 255 starts owed, blocks up to 257 ahead can have ended, so the
+  // number has 9 bits.
   logic        loop_clock;
-  logic [15:0] timestamp;
-  logic [15:0] last_sample_time [2];
-  logic [1:0]  last_sample_seen;
+  logic [10:0] timestamp;
+  logic        timestamp_wrap;
+  logic [LoopEntries-1:0] entry_seen;
+  logic [10:0] entry_time  [LoopEntries];
+  logic [1:0]  entry_wraps [LoopEntries];
+  logic [4:0]  entry_tag   [LoopEntries];
+  logic [8:0]  loop_block;
+  logic [3:0]  loop_entry;
+  logic        loop_start_seen;
   logic        loop_measured;
-  logic [15:0] loop_span;
+  logic [12:0] loop_span;
   logic [10:0] loop_cycles;
+
+  assign timestamp_wrap = timestamp == 11'h7FF;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timestamp <= '0;
-      last_sample_seen <= '0;
+      entry_seen <= '0;
     end else begin
-      timestamp <= timestamp + 16'd1;
+      timestamp <= timestamp + 11'd1;
       if (block_last) begin
-        last_sample_seen[block_last_parity] <= 1'b1;
+        entry_seen[block_last_number[3:0]] <= 1'b1;
       end
     end
   end
 
-  for (genvar parity = 0; parity < 2; parity++) begin : g_sample_time
-    logic sample_time_clock;
+  for (genvar entry = 0; entry < LoopEntries; entry++) begin : g_sample_time
+    logic entry_write;
 
-    ec_clock_gate u_gate_time (
-      .clk         (clk),
-      .enable      (block_last & (block_last_parity == 1'(parity))),
-      .test_enable (scan_mode),
-      .gclk        (sample_time_clock)
-    );
+    assign entry_write = block_last & (block_last_number[3:0] == 4'(entry));
 
-    logic [15:0] sample_time;
-
-    always_ff @(posedge sample_time_clock) begin
-      sample_time <= timestamp;
-    end
-
-    assign last_sample_time[parity] = sample_time;
-  end
-
-  // Block p can end from cycle 420 of period p and replace the time of block
-  // p-2 before its loop is measured at cycle 483, so the time of block p-2 is
-  // copied at the start of period p, while the count still holds p-1.
-  logic [15:0] loop_start_time;
-  logic        loop_start_seen;
-
-  always_ff @(posedge period_clock) begin
-    loop_start_time <= last_sample_time[~period_count[0]];
-  end
-
-  always_ff @(posedge period_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      loop_start_seen <= 1'b0;
-    end else begin
-      loop_start_seen <= last_sample_seen[~period_count[0]];
+    // The time is taken the cycle after the last sample, and a wrap of this
+    // cycle already counts against it
+    always_ff @(posedge clk) begin
+      if (entry_write) begin
+        entry_time[entry] <= timestamp;
+        entry_tag[entry] <= block_last_number[8:4];
+        entry_wraps[entry] <= {1'b0, timestamp_wrap};
+      end else if (timestamp_wrap & ~entry_wraps[entry][1]) begin
+        entry_wraps[entry] <= entry_wraps[entry] + 2'd1;
+      end
     end
   end
+
+  assign loop_block = period_count[8:0] - 9'd2;
+  assign loop_entry = loop_block[3:0];
+  assign loop_start_seen = entry_seen[loop_entry];
 
   // The last sample was taken the cycle before its time was stored
-  assign loop_span = timestamp - loop_start_time + 16'd1;
+  assign loop_span = {entry_wraps[loop_entry], timestamp} - {2'b00, entry_time[loop_entry]} + 13'd1;
   assign loop_measured = estimate_done & (period_count >= 16'd2) & loop_start_seen;
 
   ec_clock_gate u_gate_loop (
@@ -553,8 +560,10 @@ module ec_seq #(
   always_ff @(posedge loop_clock or negedge rst_n) begin
     if (!rst_n) begin
       loop_cycles <= '0;
+    end else if ((entry_tag[loop_entry] != loop_block[8:4]) || (loop_span > 13'(LoopLimit))) begin
+      loop_cycles <= 11'(LoopLimit);
     end else begin
-      loop_cycles <= (loop_span > 16'(LoopLimit)) ? 11'(LoopLimit) : loop_span[10:0];
+      loop_cycles <= loop_span[10:0];
     end
   end
 
@@ -892,13 +901,14 @@ module ec_seq #(
   logic        take_frame;
   logic        mon_is_response;
   logic        response_sent;
+  logic        mon_valid_register;
 
   assign response_form = read_strobe & ~response_outstanding;
-  assign output_free = ~mon_valid | mon_ready;
+  assign output_free = ~mon_valid_register | mon_ready;
   assign take_response = output_free & response_in_slot;
   assign take_frame = output_free & ~response_in_slot & (queue_count != 3'd0);
   assign queue_pop = take_frame;
-  assign response_sent = mon_valid & mon_ready & mon_is_response;
+  assign response_sent = mon_valid_register & mon_ready & mon_is_response;
 
   ec_clock_gate u_gate_response (
     .clk         (clk),
@@ -933,12 +943,23 @@ module ec_seq #(
   // mon_ready arrives late in the cycle, so it selects a hold multiplexer
   // in front of the output registers and never reaches a clock gate's
   // enable
+  // The port registers clear at a clock edge, never through their reset
+  // pins, and mon_valid falls with the synchronized reset itself, so that
+  // the consumer sees no word change between edges (interface section 6.2)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mon_valid_register <= 1'b0;
+    end else if (output_free) begin
+      mon_valid_register <= take_response | take_frame;
+    end
+  end
+
+  assign mon_valid = mon_valid_register & rst_n;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mon_valid <= 1'b0;
       mon_is_response <= 1'b0;
     end else if (output_free) begin
-      mon_valid <= take_response | take_frame;
       mon_is_response <= take_response;
     end
   end
@@ -950,7 +971,7 @@ module ec_seq #(
     .gclk        (data_clock)
   );
 
-  always_ff @(posedge data_clock or negedge rst_n) begin
+  always_ff @(posedge data_clock) begin
     if (!rst_n) begin
       mon_data <= '0;
     end else if (output_free) begin

@@ -72,7 +72,7 @@ module estuary_ec #(
   logic [8:0]  packet_bulk_delay;
   logic        block_first;
   logic        block_last;
-  logic        block_last_parity;
+  logic [8:0]  block_last_number;
   logic        interval_event;
   logic        underrun_event;
   logic        ring_fetch;
@@ -125,7 +125,7 @@ module estuary_ec #(
     .packet_bulk_delay  (packet_bulk_delay),
     .block_first        (block_first),
     .block_last         (block_last),
-    .block_last_parity  (block_last_parity),
+    .block_last_number  (block_last_number),
     .interval_event     (interval_event),
     .underrun_event     (underrun_event),
     .init_active        (init_active),
@@ -213,7 +213,7 @@ module estuary_ec #(
     .bulk_written      (bulk_written),
     .block_first       (block_first),
     .block_last        (block_last),
-    .block_last_parity (block_last_parity),
+    .block_last_number (block_last_number),
     .interval_event    (interval_event),
     .underrun_event    (underrun_event),
     .packet_valid      (packet_valid),

@@ -6,6 +6,7 @@
 module ec_clearing (
   input logic               clk,
   input logic               rst_n,
+  input logic               rst_n_sync,
   input logic               ref_valid,
   input logic               ref_ready,
   input logic [1:0]         ref_type,
@@ -51,6 +52,7 @@ module ec_clearing (
   // ==========================================================================
 
   int cycle;
+  int released;
   int failures;
   int passes;
   int ring_writes;
@@ -94,15 +96,22 @@ module ec_clearing (
   logic [31:0] sample_word;
 
   initial begin
+    released     = -1;
     failures     = 0;
     passes       = 0;
     ring_writes  = 0;
     ring_samples = 0;
   end
 
+  // The logic is in reset while the synchronized reset is low, and cycles
+  // count from the first with rst_n high
   always @(posedge clk) begin
-    if (!rst_n) begin
-      cycle        = -1;
+    if (!rst_n)
+      released = -1;
+    else
+      released++;
+    if (!rst_n_sync) begin
+      cycle        = released;
       sample_taken = 1'b0;
     end
     else
@@ -171,6 +180,7 @@ endmodule
 bind estuary_ec ec_clearing u_clearing (
   .clk           (clk),
   .rst_n         (rst_n),
+  .rst_n_sync    (rst_n_sync),
   .ref_valid     (ref_valid),
   .ref_ready     (ref_ready),
   .ref_type      (ref_type),

@@ -6,6 +6,7 @@
 module ec_gating (
   input logic        clk,
   input logic        rst_n,
+  input logic        rst_n_sync,
   input logic        rx_valid,
   input logic [1:0]  operand_a_load,
   input logic [1:0]  operand_b_load,
@@ -185,12 +186,13 @@ module ec_gating (
   // ==========================================================================
 
   int cycle;
+  int released;
   int numbered;
   int period_begun;
   int period_start;
   int previous_start;
-  int next_start;
-  bit next_pending;
+  int planned_start;
+  int owed_start [$];
 
   // Window counts, from cycle 89 of one period to cycle 88 of the next
   int window_first;
@@ -262,6 +264,7 @@ module ec_gating (
   endfunction
 
   initial begin
+    released        = -1;
     windows         = 0;
     failures        = 0;
     estimate_writes = 0;
@@ -272,13 +275,20 @@ module ec_gating (
     int earlier;
     bit due;
 
-    if (!rst_n) begin
-      cycle          = -1;
+    // The logic is in reset while the synchronized reset is low, and cycles
+    // count from the first with rst_n high
+    if (!rst_n)
+      released = -1;
+    else
+      released++;
+
+    if (!rst_n_sync) begin
+      cycle          = released;
       numbered       = 0;
       period_begun   = 0;
       period_start   = 0;
       previous_start = -2 * PeriodCycles;
-      next_pending   = 1'b0;
+      owed_start.delete();
       window_first   = SyncCycles;
       step_cycles    = 0;
       for (int lane = 0; lane < 2; lane++) begin
@@ -292,19 +302,23 @@ module ec_gating (
     else begin
       cycle++;
 
-      // Period p begins with sample 32p, never sooner than 576 cycles after p - 1
+      // Period p begins with sample 32p, never sooner than 576 cycles after
+      // p - 1, and every start owed to an early sample is kept
       if (rx_valid && cycle >= NumberingStart) begin
         if (numbered % BlockSamples == 0) begin
-          next_start = (period_begun > 0 && period_start + PeriodCycles > cycle) ? period_start + PeriodCycles : cycle;
-          next_pending = 1'b1;
+          if (numbered == 0 || planned_start + PeriodCycles <= cycle)
+            planned_start = cycle;
+          else
+            planned_start += PeriodCycles;
+          owed_start.push_back(planned_start);
         end
         numbered++;
       end
-      if (next_pending && cycle == next_start) begin
+      if (owed_start.size() > 0 && owed_start[0] == cycle) begin
         previous_start = period_start;
-        period_start = next_start;
+        period_start = cycle;
         period_begun++;
-        next_pending = 1'b0;
+        void'(owed_start.pop_front());
       end
 
       if (cycle >= SyncCycles) begin
@@ -392,6 +406,7 @@ endmodule
 bind estuary_ec ec_gating u_gating (
   .clk            (clk),
   .rst_n          (rst_n),
+  .rst_n_sync     (rst_n_sync),
   .rx_valid       (rx_valid),
   .operand_a_load ({u_lane1.u_gate_operand_a.enable, u_lane0.u_gate_operand_a.enable}),
   .operand_b_load ({u_lane1.u_gate_operand_b.enable, u_lane0.u_gate_operand_b.enable}),

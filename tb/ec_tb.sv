@@ -16,10 +16,11 @@ module ec_tb;
 
   localparam int    RecordLimit      = 32768;
   localparam int    EventLimit       = 1024;
-  localparam int    MetaWords        = 8;
+  localparam int    MetaWords        = 9;
   localparam int    CycleLimit       = 1000000;
 
   localparam int    StartResetCycles = 8;
+  localparam int    SyncCycles       = 2;
   localparam int    LatencyCycles    = 4;
   localparam int    SettleCycles     = 258;
   localparam int    LoopLimit        = 1152;
@@ -28,6 +29,14 @@ module ec_tb;
 
   localparam int    ErrorLimit       = 5;
   localparam int    WatchdogMargin   = 2000;
+
+  // Outputs are sampled this far into the cycle after each rising edge and
+  // this far before the next one
+  localparam real   EdgeSettle       = 0.05;
+
+  // Fields of a ratio word that a stream outside the receive timing rule
+  // leaves unspecified (step shift and ratio)
+  localparam logic [31:0] RatioValueBits   = 32'h0000_1FFF;
 
   // Monitor stalls that the bench schedules itself
   localparam int    ShortStall       = 1;
@@ -98,11 +107,13 @@ module ec_tb;
 
   // The top bit of every record is set before loading and cleared by
   // $readmemh, so it tells a loaded record from a missing one in both
-  // two-state and four-state simulators.
+  // two-state and four-state simulators. Bit 32 of an out or monitor record
+  // marks a value that the specification leaves open.
   logic [64:0] rx_records    [RecordLimit];
   logic [64:0] ref_records   [RecordLimit];
-  logic [32:0] out_records   [RecordLimit];
-  logic [32:0] mon_records   [RecordLimit];
+  logic [33:0] out_records   [RecordLimit];
+  logic [33:0] mon_records   [RecordLimit];
+  logic [32:0] taken_records [RecordLimit];
   logic [64:0] stall_records [EventLimit];
   logic [64:0] reset_records [EventLimit];
   logic [32:0] meta_records  [16];
@@ -120,6 +131,7 @@ module ec_tb;
   int    mon_count;
   int    stall_count;
   int    reset_count;
+  int    taken_count;
   bit    exact_monitor;
   bit    exact_output;
 
@@ -135,6 +147,7 @@ module ec_tb;
   int    cycle;
   int    errors;
   bit    in_reset;
+  bit    logic_reset;
   int    release_cycle;
 
   int    rx_next;
@@ -216,11 +229,15 @@ module ec_tb;
     @(stopped);
   endtask
 
-  task automatic fail(input string message);
+  task automatic fail_at(input string message, input int when);
     errors++;
-    $display("BENCH FAIL %s, cycle %0d", message, cycle);
+    $display("BENCH FAIL %s, cycle %0d", message, when);
     if (errors >= ErrorLimit)
       stop_run($sformatf("stopped after %0d errors", errors));
+  endtask
+
+  task automatic fail(input string message);
+    fail_at(message, cycle);
   endtask
 
   task automatic fail_now(input string message);
@@ -270,9 +287,21 @@ module ec_tb;
     return 1'b0;
   endfunction
 
-  // A sample near a reset may or may not leave the design.
-  function automatic bit reset_near(input int when);
-    for (int offset = -3; offset <= LatencyCycles; offset++)
+  // The logic is in reset from two cycles after rst_n falls to two cycles
+  // after it rises. Before the first reset has gone through the
+  // synchronizer nothing is judged.
+  function automatic bit judged(input int when);
+    return when >= SyncCycles - StartResetCycles;
+  endfunction
+
+  function automatic bit held_in_reset(input int when);
+    return reset_low(when - SyncCycles);
+  endfunction
+
+  // A sample taken from two cycles before rst_n falls to one cycle after the
+  // logic leaves reset never leaves the design
+  function automatic bit reset_loses(input int when);
+    for (int offset = -SyncCycles; offset <= SyncCycles; offset++)
       if (reset_low(when + offset))
         return 1'b1;
     return 1'b0;
@@ -327,6 +356,7 @@ module ec_tb;
       ref_records[n] = '1;
       out_records[n] = '1;
       mon_records[n] = '1;
+      taken_records[n] = '1;
     end
     foreach (stall_records[n]) begin
       stall_records[n] = '1;
@@ -350,6 +380,7 @@ module ec_tb;
     reset_count   = int'(meta_records[6][31:0]);
     exact_monitor = meta_records[7][0];
     exact_output  = meta_records[7][1];
+    taken_count   = int'(meta_records[8][31:0]);
 
     // Empty or oversized case
     if (total_cycles <= 0 || total_cycles > CycleLimit)
@@ -358,7 +389,8 @@ module ec_tb;
       fail_now($sformatf("zero-length case: %0d rx, %0d ref, %0d out, %0d mon records",
                          rx_count, ref_count, out_count, mon_count));
     if (rx_count >= RecordLimit || ref_count >= RecordLimit || out_count >= RecordLimit ||
-        mon_count >= RecordLimit || stall_count >= EventLimit || reset_count >= EventLimit)
+        mon_count >= RecordLimit || taken_count >= RecordLimit || stall_count >= EventLimit ||
+        reset_count >= EventLimit)
       fail_now("case larger than the bench's record arrays");
 
     // Record files
@@ -383,7 +415,7 @@ module ec_tb;
       fail_now({"case file missing: ", path});
     $readmemh(path, out_records);
     last = (out_count > 0) ? out_count : 1;
-    if (out_records[last - 1][32] !== 1'b0 || out_records[last][32] !== 1'b1)
+    if (out_records[last - 1][33] !== 1'b0 || out_records[last][33] !== 1'b1)
       fail_now($sformatf("out.hex does not hold the %0d records that meta.hex gives", out_count));
 
     path = {case_folder, "mon.hex"};
@@ -391,8 +423,16 @@ module ec_tb;
       fail_now({"case file missing: ", path});
     $readmemh(path, mon_records);
     last = (mon_count > 0) ? mon_count : 1;
-    if (mon_records[last - 1][32] !== 1'b0 || mon_records[last][32] !== 1'b1)
+    if (mon_records[last - 1][33] !== 1'b0 || mon_records[last][33] !== 1'b1)
       fail_now($sformatf("mon.hex does not hold the %0d records that meta.hex gives", mon_count));
+
+    path = {case_folder, "taken.hex"};
+    if (!file_exists(path))
+      fail_now({"case file missing: ", path});
+    $readmemh(path, taken_records);
+    last = (taken_count > 0) ? taken_count : 1;
+    if ((taken_count > 0 && taken_records[last - 1][32] !== 1'b0) || taken_records[last][32] !== 1'b1)
+      fail_now($sformatf("taken.hex does not hold the %0d records that meta.hex gives", taken_count));
 
     path = {case_folder, "stall.hex"};
     if (!file_exists(path))
@@ -572,7 +612,7 @@ module ec_tb;
       stall = 1'b1;
       bench_stall_left--;
     end
-    else if (bench_stalls && !in_reset && position >= 0 && !mon_held) begin
+    else if (bench_stalls && !logic_reset && position >= 0 && !mon_held) begin
       length = stall_run ? stall_plan(position) : reset_stall_plan(position);
       if (length > 0) begin
         note_stall(position, length);
@@ -587,11 +627,13 @@ module ec_tb;
 
   task automatic drive_cycle();
     in_reset = reset_low(cycle);
+    logic_reset = held_in_reset(cycle);
     if (!in_reset && reset_low(cycle - 1))
       release_cycle = cycle;
 
-    // Reset in mid-frame with the monitor held
-    if (in_reset && cycle >= 0 && !reset_low(cycle - 1)) begin
+    // Reset in mid-frame with the monitor held, from the cycle in which the
+    // logic enters reset
+    if (logic_reset && cycle >= 0 && !held_in_reset(cycle - 1)) begin
       loose_resync = 1'b1;
       if (mon_held && frame_position(mon_held_word) >= 2)
         reset_engaged++;
@@ -615,7 +657,7 @@ module ec_tb;
     if ($isunknown(ref_ready))
       fail($sformatf("ref_ready unknown, expected 0 or 1, got %b", ref_ready));
 
-    if (in_reset && (out_valid !== 1'b0 || mon_valid !== 1'b0 || ref_ready !== 1'b0))
+    if (logic_reset && judged(cycle) && (out_valid !== 1'b0 || mon_valid !== 1'b0 || ref_ready !== 1'b0))
       fail($sformatf("outputs active in reset, expected out_valid mon_valid ref_ready 000, got %b%b%b",
                      out_valid, mon_valid, ref_ready));
     if (!in_reset && cycle - release_cycle < SettleCycles && (ref_ready !== 1'b0 || mon_valid !== 1'b0))
@@ -632,7 +674,7 @@ module ec_tb;
 
       // Pairing with the receive sample
       while (rx_pending.size() > 0 && rx_cycle_of(rx_pending[0]) + LatencyCycles < cycle &&
-             reset_near(rx_cycle_of(rx_pending[0])))
+             reset_loses(rx_cycle_of(rx_pending[0])))
         void'(rx_pending.pop_front());
       if (rx_pending.size() == 0 || rx_cycle_of(rx_pending[0]) > cycle - LatencyCycles)
         fail($sformatf("out word %0d with no receive sample %0d cycles before it", out_received, LatencyCycles));
@@ -656,7 +698,7 @@ module ec_tb;
         fail($sformatf("out word %0d beyond the expected %0d, got %h %h", out_received, out_count, out_i, out_q));
       else begin
         expected = out_records[out_received][31:0];
-        if (exact_output && {out_i, out_q} !== expected)
+        if (exact_output && !out_records[out_received][32] && {out_i, out_q} !== expected)
           fail($sformatf("out word %0d, expected %h %h, got %h %h",
                          out_received, expected[31:16], expected[15:0], out_i, out_q));
       end
@@ -670,14 +712,21 @@ module ec_tb;
     // Missing outputs
     while (rx_pending.size() > 0 && rx_cycle_of(rx_pending[0]) + LatencyCycles < cycle) begin
       index = rx_pending.pop_front();
-      if (!reset_near(rx_cycle_of(index)))
+      if (!reset_loses(rx_cycle_of(index)))
         fail($sformatf("no out word for rx word %0d (cycle %0d), expected out_valid at cycle %0d",
                        index, rx_cycle_of(index), rx_cycle_of(index) + LatencyCycles));
     end
   endtask
 
+  // Every word is accepted in the cycle of the model, which holds ref_ready
+  // to the free-word rule, ALIGN and reset
   task automatic check_reference();
     if (ref_offered && ref_ready === 1'b1) begin
+      if (ref_next >= taken_count)
+        fail($sformatf("reference word %0d accepted, expected the model's %0d words only", ref_next, taken_count));
+      else if (int'(taken_records[ref_next][31:0]) != cycle)
+        fail($sformatf("reference word %0d accepted, expected in cycle %0d", ref_next,
+                       int'(taken_records[ref_next][31:0])));
       ref_offered = 1'b0;
       ref_next++;
     end
@@ -847,16 +896,23 @@ module ec_tb;
     return earlier_word === later_word;
   endfunction
 
+  // Bits of an expected monitor word that the compare leaves out
+  function automatic logic [31:0] mon_open(input int index);
+    if (mon_records[index][32] && mon_records[index][31:30] == 2'b10)
+      return RatioValueBits;
+    return 32'h0;
+  endfunction
+
   task automatic check_monitor();
     logic [31:0] word;
 
     // Handshake
-    if (mon_held && !in_reset && (mon_valid !== 1'b1 || mon_data !== mon_held_word))
+    if (mon_held && !logic_reset && (mon_valid !== 1'b1 || mon_data !== mon_held_word))
       fail($sformatf("monitor word %0d changed while mon_ready was low, expected %h, got %b %h",
                      mon_received, mon_held_word, mon_valid, mon_data));
-    mon_held = !in_reset && mon_valid === 1'b1 && !mon_ready;
+    mon_held = !logic_reset && mon_valid === 1'b1 && !mon_ready;
     mon_held_word = mon_data;
-    if (in_reset)
+    if (logic_reset)
       mon_repeat_armed = 1'b0;
 
     if (mon_valid === 1'b1 && $isunknown(mon_data))
@@ -885,7 +941,7 @@ module ec_tb;
       mon_stream = WholeStream;
       if (mon_received >= mon_count)
         fail($sformatf("monitor word %0d beyond the expected %0d, got %h", mon_received, mon_count, word));
-      else if (word !== mon_records[mon_received][31:0])
+      else if ((word & ~mon_open(mon_received)) !== (mon_records[mon_received][31:0] & ~mon_open(mon_received)))
         fail($sformatf("monitor word %0d, expected %h, got %h", mon_received, mon_records[mon_received][31:0], word));
       else
         mon_place = mon_received;
@@ -932,6 +988,8 @@ module ec_tb;
     int sample_cycles;
 
     // Expected outputs all seen
+    if (ref_next != taken_count)
+      fail($sformatf("reference words accepted at the end, expected %0d, got %0d", taken_count, ref_next));
     if (out_received != out_count)
       fail($sformatf("out word count at the end, expected %0d, got %0d", out_count, out_received));
     if (exact_monitor && mon_received != mon_count)
@@ -1006,6 +1064,50 @@ module ec_tb;
     wait (setup_complete);
     #((total_cycles + StartResetCycles + WatchdogMargin) * period_ns);
     fail_now($sformatf("watchdog: run still going after %0d cycles", total_cycles + WatchdogMargin));
+  end
+
+  // Every output changes only just after a rising edge of clk, so a
+  // neighbour never takes a word or a handshake that changes in the cycle
+  initial begin : edges
+    logic        early_out_valid;
+    logic [31:0] early_out_word;
+    logic        early_ref_ready;
+    logic        early_mon_valid;
+    logic [31:0] early_mon_data;
+    int          window;
+
+    wait (period_ready);
+    forever begin
+      @(posedge clk);
+      #(period_ns * EdgeSettle);
+      early_out_valid = out_valid;
+      early_out_word  = {out_i, out_q};
+      early_ref_ready = ref_ready;
+      early_mon_valid = mon_valid;
+      early_mon_data  = mon_data;
+      window = cycle;
+      #(period_ns * (1.0 - 2.0 * EdgeSettle));
+      if (judged(window)) begin
+        if (out_valid !== early_out_valid)
+          fail_at($sformatf("out_valid changed between clock edges, from %b to %b", early_out_valid, out_valid),
+                  window);
+        if ({out_i, out_q} !== early_out_word && (out_valid === 1'b1 || early_out_valid === 1'b1))
+          fail_at($sformatf("out word changed in a cycle with out_valid high, from %h to %h", early_out_word,
+                            {out_i, out_q}), window);
+        else if ({out_i, out_q} !== early_out_word)
+          fail_at($sformatf("out_i or out_q changed between clock edges, from %h to %h", early_out_word,
+                            {out_i, out_q}), window);
+        if (ref_ready !== early_ref_ready)
+          fail_at($sformatf("ref_ready changed between clock edges, from %b to %b", early_ref_ready, ref_ready),
+                  window);
+        if (mon_valid !== early_mon_valid)
+          fail_at($sformatf("mon_valid changed between clock edges, from %b to %b", early_mon_valid, mon_valid),
+                  window);
+        if (mon_data !== early_mon_data)
+          fail_at($sformatf("mon_data changed between clock edges, from %h to %h", early_mon_data, mon_data),
+                  window);
+      end
+    end
   end
 
   initial begin : main

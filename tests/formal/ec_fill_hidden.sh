@@ -16,7 +16,7 @@ trap 'rm -rf "$work"' EXIT
 limit=${FILL_SECONDS:-900}
 
 # The spectrum write strobes and every register that feeds the sequencer's
-# result windows (push_index, last_push, running, elapsed, block_pending) are
+# result windows (push_index, last_push, running, elapsed, starts_owed) are
 # clocked by clk itself, so the clock gate cell is modelled as an open gate.
 cat > "$work/gate.v" <<'V'
 module sg13g2_slgcp_1 (output GCLK, input CLK, input GATE, input SCE);

@@ -76,7 +76,8 @@ fi
 # shellcheck disable=SC2086
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $head_define $assert_option \
     --top-module ec_tb -Mdir "$work/obj" -o bench "$root/tb/unit/lint_waivers.vlt" \
-    $models ${files//,/ } "$root/tb/ec_tb.sv" "$root/tb/ec_gating.sv" "$root/tb/ec_clearing.sv" > "$work/build.log" 2>&1 \
+    $models ${files//,/ } "$root/tb/ec_tb.sv" "$root/tb/ec_gating.sv" "$root/tb/ec_clearing.sv" \
+    "$root/tb/ec_reset_ports.sv" > "$work/build.log" 2>&1 \
     || fail "Verilator could not build the testbench (see $work/build.log)"
 
 # ------------------------------------------------------------------------------
@@ -93,16 +94,19 @@ for test in ${tests//,/ }; do
     bench=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
     gating=$(grep -E '^GATING (PASS|FAIL)' "$log" | tail -1)
     clearing=$(grep -E '^CLEARING (PASS|FAIL)' "$log" | tail -1)
+    reset=$(grep -E '^RESET (PASS|FAIL)' "$log" | tail -1)
     grep '^GATING FAIL' "$log" | head -5 | sed "s/^/$test: /"
     grep '^CLEARING FAIL' "$log" | head -5 | sed "s/^/$test: /"
+    grep '^RESET FAIL' "$log" | head -3 | sed "s/^/$test: /"
     grep '^BENCH FAIL' "$log" | head -3 | sed "s/^/$test: /"
     if [ $status -ne 0 ] || [ "$bench" != "BENCH PASS" ] || [ "${gating%% *}" != "GATING" ] \
-        || [ "${clearing%% *}" != "CLEARING" ] || grep -q -E '^(GATING|CLEARING) FAIL' "$log"; then
+        || [ "${clearing%% *}" != "CLEARING" ] || [ "${reset%% *}" != "RESET" ] \
+        || grep -q -E '^(GATING|CLEARING|RESET) FAIL' "$log"; then
         echo "FAIL  $test: status $status, ${bench:-no bench verdict}, ${gating:-no gating verdict}," \
-            "${clearing:-no clearing verdict}"
+            "${clearing:-no clearing verdict}, ${reset:-no reset verdict}"
         failed=$((failed + 1))
     else
-        echo "ok    $test: $gating, $clearing"
+        echo "ok    $test: $gating, $clearing, $reset"
     fi
 done
 [ $failed -eq 0 ] || fail "$failed runs failed (logs in $work)"

@@ -61,7 +61,11 @@ status=$?
 grep -v 'finish called\|^ERROR: \|^ *Time: ' "$work/run.log"
 [ $status -eq 124 ] && fail "simulation ran past $limit s"
 [ $status -eq 0 ] || fail "simulation stopped with status $status"
-assertions=$(grep -c '^ERROR: ' "$work/run.log")
+# The RTL's assertions see unknown enables until the reset reaches the logic
+grep -q '^xcheck: the reset has reached the logic' "$work/run.log" \
+    || fail "the simulation did not report the reset reaching the logic"
+assertions=$(awk '/^xcheck: the reset has reached the logic/ { on = 1 } on && /^ERROR: / { count++ }
+    END { print count + 0 }' "$work/run.log")
 [ "$assertions" -eq 0 ] || fail "$assertions assertion messages from the RTL (see $work/run.log)"
 verdict=$(grep -E '^(PASS|FAIL) xcheck' "$work/run.log" | tail -1)
 [ -n "$verdict" ] || fail "the simulation gave no verdict"

@@ -7,7 +7,8 @@
 module xcheck_tb;
 
   localparam real PeriodNs       = 7.233;
-  localparam int  ResetCycles    = 4;
+  localparam int  ResetCycles    = 2;
+  localparam int  SyncCycles     = 2;
   localparam int  FirstRunCycles = 1800;
   localparam int  SecondRunCycles = 600;
   localparam int  SampleInterval = 18;
@@ -158,13 +159,16 @@ module xcheck_tb;
   endtask
 
   initial begin
-    // Power-up: every register unknown, reset asserted before the first edge
+    // Power-up: every register unknown, reset asserted before the first edge.
+    // The synchronizer has no reset of its own, so the logic and the ports
+    // are unknown until its second edge.
     #1;
     rst_n = 1'b0;
-    @(posedge clk);
+    repeat (SyncCycles) @(posedge clk);
     #1;
+    $display("xcheck: the reset has reached the logic");
     checking = 1'b1;
-    repeat (ResetCycles - 1) @(posedge clk);
+    repeat (ResetCycles - SyncCycles) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     cycle = 0;
