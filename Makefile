@@ -10,7 +10,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 LEVELS  := ec_full ec_cut
 
-.PHONY: cases check-model check-cases bench early ci signoff-function signoff signoff-levels
+.PHONY: cases check-model check-cases bench early ci signoff-function signoff signoff-levels signoff-verdict
 
 # ------------------------------------------------------------------------------
 # Model and cases
@@ -54,10 +54,18 @@ signoff: final
 	$(MAKE) --no-print-directory signoff-levels
 
 signoff-levels: $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level).done)
+	@$(MAKE) --no-print-directory signoff-verdict
+
+# Only SIGNOFF PASS signs a level off. An OPEN level, whose every failure is
+# on the pending list, exits 0 from the command but fails here.
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+
+signoff-verdict:
 	@status=0; for level in $(LEVELS); do \
-	    verdict=$$(python3 -c "import json; print(json.load(open('$(BUILD)/signoff/'+'$$level'+'/report.json'))['verdict'])"); \
-	    echo "$$level: $$verdict"; \
-	    case "$$verdict" in PASS|OPEN) ;; *) status=1 ;; esac; \
+	    verdict=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" \
+	        $(SIGNOFF_RUNS)/$$level/report.json) || verdict="no report"; \
+	    if [ "$$verdict" = PASS ]; then echo "$$level: PASS, signed off"; \
+	    else echo "$$level: $$verdict, not signed off"; status=1; fi; \
 	done; exit $$status
 
 # A level's run is kept while the databases, views and settings that it reads

@@ -84,9 +84,12 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # u_reset_sync.rst_n_meta by 0.544 ns on a path of 0.75 ns from the pin.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 
-# rst_n is asserted asynchronously and released through the two-stage
-# synchronizer, so its paths keep a bound on delay, from the pin to each
-# register's reset, and no hold check.
+# rst_n has no timing relation to clk and reaches only the data pin of the
+# synchronizer's first stage, which has no asynchronous clear. Assertion and
+# release both reach the logic two edges later. The path keeps a bound of
+# 5.0 ns, under one period, so that the first stage sees a change at the pin
+# within a cycle.
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports rst_n]
-# Removal against an asynchronous assertion has no meaning
+# No hold check: rst_n is unrelated to clk, and the first stage takes a change
+# near an edge on that edge or the next
 set_false_path -hold -from [get_ports rst_n]

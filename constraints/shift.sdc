@@ -18,9 +18,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode: scan multiplexers select scan data, clock gates held open and the
-# reset synchronizer bypassed
-set_case_analysis 1 [get_ports scan_en]
+# scan_mode alone holds the clock gates open and bypasses the reset
+# synchronizer. scan_en stays free, so that its paths to the flip-flops' scan
+# enables are timed for setup and hold at the shift period.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ------------------------------------------------------------------------------
@@ -56,12 +56,16 @@ set_output_delay {*}$outside -min 0.0 $outputs
 # Reset
 # ------------------------------------------------------------------------------
 
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# rst_n is asynchronous, so its delay counts from the pin and not from the
+# tree's mean arrival, as in func mode
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 
-# The tester drives rst_n straight to every register here, through the
-# synchronizer's bypass. Its paths are bounded by the 20 ns shift period less
-# the 5.0 ns budget that every port of this mode has outside the block.
+# rst_n still reaches the synchronizer's first stage, and through the bypass
+# it drives every register's reset, the enables that hold the reset term and
+# the gates of ref_ready, out_valid and mon_valid directly. Its paths are
+# bounded by the 20 ns shift period less the 5.0 ns budget that every port of
+# this mode has outside the block.
 set_max_delay -ignore_clock_latency 15.0 -from [get_ports rst_n]
-# No removal check: rst_n is held high through a shift (integration guide,
-# section 7) and changes only with the clock stopped.
+# No hold or removal check: rst_n is held high through a shift (integration
+# guide, section 7) and changes only with the clock stopped.
 set_false_path -hold -from [get_ports rst_n]

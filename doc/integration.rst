@@ -92,10 +92,16 @@ stepping                    current                   next, with the larger
                                                       LDPC decoder
 ==========================  ========================  ========================
 
-In R22e2's ec_full the strip above y = 1,224.72 um, the north edge of the cut
-outline, holds lane 1's two weight memories, whose lower edges lie on that
-line. Between them, lane 1's placement fence reaches up to the core's top edge
-(x from 733.07 to 1,593.60 um), in front of the north pins. The strip also
+Table 2 gives ec_cut as R24 built it, with 44 rows of 3.78 um cut from the
+full height (166.32 um), 0.60 um less than 12% of it. The flow now cuts 45
+rows (170.10 um), so the next ec_cut is 2,326.56 x 1,220.94 um (2.841 mm2),
+with its core from 7.56 to 1,213.38 um in y, and its north pins stand 3.78 um
+lower than in R24. The block specification, section 8.1, derives the cut.
+
+In R22e2's ec_full the strip above y = 1,220.94 um, the north edge of the cut
+outline, holds lane 1's two weight memories, whose lower edges lie 3.78 um
+above that line. Between them, lane 1's placement fence reaches up to the
+core's top edge (x from 733.07 to 1,593.60 um), in front of the north pins. The strip also
 holds the wires from the north pins and the TopMetal1 straps. No report of
 R22e2 counts the standard cells placed in it. In the next stepping the decoder
 takes this strip, and the cut outline's north pins face it. The decoder must
@@ -151,17 +157,26 @@ ref_ready                            out      3.6 ns        3.41 ns       5.0 ns
 out_valid, out_i, out_q              out      2.9 ns        4.11 ns       5.0 ns
 mon_valid, mon_data                  out      3.9 ns        3.11 ns       5.0 ns
 mon_ready                            in       3.9 ns        3.11 ns       5.0 ns
-scan_en, scan_mode, scan_in,         in, out  5.0 ns        2.01 ns       5.0 ns
-scan_out
+scan_in, scan_out                    in, out  5.0 ns        2.01 ns       5.0 ns
+scan_en                              in       held at 0     none          5.0 ns
+scan_mode                            in       held at 0     none          held at 1
 ===================================  =======  ============  ============  ==========
 
 In shift the period is 20 ns, so a 5.0 ns budget leaves the block 14.78 ns.
-In func, rst_n is asynchronous and is not budgeted. In shift it reaches the
-flip-flops through the synchronizer's bypass, bounded by the 20 ns period less
-the 5.0 ns budget of the other ports; it has no removal check, since it is held
-high through a shift and changes only with the clock stopped. The chip's own
-paths to these ports (its wire, repeaters and the neighbor's register timing)
-must fit the func budget in the second column.
+The chip's own paths to these ports (its wire, repeaters and the neighbor's
+register timing) must fit the func budget in the second column.
+
+scan_en is timed in shift alone, to the scan enable of every scan flip-flop,
+for setup and hold. scan_mode is static in operation and in test, and each
+mode holds it by case analysis.
+
+rst_n is asynchronous and has no budget. In func it reaches only the data pin
+of the synchronizer's first stage, within 5.0 ns of the pin. In shift it also
+reaches the registers' resets and the gates of ref_ready, out_valid and
+mon_valid through the synchronizer's bypass, within the 20 ns period less the
+5.0 ns budget of the other ports. It has no hold or removal check, because it
+is unrelated to clk in func and is held high through a shift, changing only
+with the clock stopped.
 
 4.2 Timing models and integration constraints
 ---------------------------------------------
@@ -278,7 +293,13 @@ arrival at the registers whose data come from an input port or go to an
 output port, their spread, and how far the macro clock pins lead the median
 register, all counted from the clk pin without a driver in front of it. They
 come from make handoff-clocks (flow/tcl/check_clocks.tcl) in func mode, on
-the routed databases and the extraction of each corner.
+the routed databases and the extraction of each corner. The typical corner
+takes the flow's nominal extraction. The slow and fast corners take the same
+extraction with its capacitance scaled by 1.12 and 0.88 and its resistance
+nominal, as sign-off takes them. The figures of Table 9, and the models
+behind Table 8, were written before this scaling, with resistance and
+capacitance both scaled by 1.11 and 0.89, and are built again with the next
+views.
 
 Table 9. Clock at the port registers and the macros, func mode
 
@@ -312,8 +333,9 @@ registers, because the budgets of Table 7 count from it.
 7.2 Reset
 ---------
 
-rst_n is active low, asserted asynchronously and released through a two-stage
-synchronizer inside the block. The block has one clock domain, so rst_n is a
+rst_n is active low and is sampled by a two-stage synchronizer inside the
+block, so its assertion and its release both reach the logic at the second
+clock edge after the pin changes. The block has one clock domain, so rst_n is a
 reset of the block alone, and the rest of the chip can run through it. Table 10
 gives each way in which the block is reset and how long it must last. What
 every port does during reset is given in the interface specification,
@@ -324,7 +346,7 @@ Table 10. Resets
 ==========================  ======================================  ==========================================
 Reset                       Minimum length                          After it
 ==========================  ======================================  ==========================================
-rst_n low, func             4 cycles of a running clk               memories cleared in cycles 2 to 257, where
+rst_n low, func             2 cycles of a running clk               memories cleared in cycles 2 to 257, where
                                                                     cycle 0 is the first with rst_n high;
                                                                     ref_ready first high in cycle 259
 rst_n low, scan_mode = 1    the flip-flops' reset pulse width,      rst_n acts on the flip-flops directly,
@@ -334,6 +356,12 @@ CTRL.adapt_reset, ALIGN,    one register write in the reference     every weight
 change of BULK_DELAY        stream                                  update pass (cycle 388 of a period)
 ==========================  ======================================  ==========================================
 
+rst_n must be low at two rising edges of clk, with the clock running, and the
+block enters reset two cycles after the pin falls. The neighbours must ignore
+the block's handshakes from power-up to the second rising edge of clk with
+rst_n low, and may go on with transfers in the two cycles after rst_n falls,
+whose words the reset then discards (interface specification, section 6.3).
+
 After a reset by rst_n, software must write the configuration again and then
 ALIGN (section 6).
 
@@ -342,10 +370,11 @@ ALIGN (section 6).
 
 Scan has 8 chains, from scan_in[c] to scan_out[c] at the south edge, stitched
 by placement. The modes are func (scan_en = 0, scan_mode = 0) and shift
-(scan_en = 1, scan_mode = 1), shifting at up to 50 MHz. In scan_mode the clock
-gates are held open and the reset synchronizer is bypassed, so rst_n must be
-held high during shift. In func, scan_en and scan_mode must be held low, and
-scan_out must be ignored. Clock gating is used throughout the block. Table 11
+(scan_mode = 1, scan_en timed at the shift clock, high while shifting),
+shifting at up to 50 MHz. In scan_mode the clock gates are held open and the
+reset synchronizer is bypassed, so rst_n must be held high during shift. In
+func, scan_en and scan_mode must be held low, and scan_out must be ignored.
+Clock gating is used throughout the block. Table 11
 gives the chains as the flow stitched them in R22 for ec_full, whose layout
 R22e2 repaired without stitching again, and in R24 for ec_cut. The scan
 shift simulation of make checks passed on the routed netlists of R12 and
@@ -393,8 +422,8 @@ LEF abstract                        estuary_ec.lef                    write_abst
 netlist                             estuary_ec.v                      write_verilog
 netlist with supply pins            estuary_ec_power.v                write_verilog -include_pwr_gnd
 parasitics                          estuary_ec_CORNER.spef            typical: the flow's extraction; slow and fast:
-                                                                      the same extraction with RC scaled by 1.11 and
-                                                                      0.89
+                                                                      the same extraction with capacitance scaled by
+                                                                      1.12 and 0.88
 timing models                       estuary_ec_MODE_CORNER.lib        write_timing_model, one mode and corner a
                                                                       session (section 4.2)
 sign-off constraints                func.sdc, shift.sdc               constraints/

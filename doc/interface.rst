@@ -8,7 +8,9 @@ estuary-ec interface specification
 The block has one clock, an active-low reset, a receive input and a reference
 stream on the west edge, the cancelled output on the east edge, the monitor
 stream on the north edge, and scan on the south edge. Every output is driven
-from a flip-flop. Samples and register data are two's complement where signed.
+from a flip-flop, and out_valid, ref_ready and mon_valid through a gate with
+the synchronized reset (section 6.2). Samples and register data are two's
+complement where signed.
 
 A signal is said to be high in cycle t when it is high at the rising edge of
 clk that ends cycle t, and a transfer in cycle t happens at that edge. Data
@@ -57,7 +59,7 @@ Table 4. South edge
 Port          Dir    Width  Function
 ============  =====  =====  ====================================================
 clk           in     1      clock, 7.233 ns in func, 20 ns in shift
-rst_n         in     1      reset, active low, asynchronous assertion (section 6)
+rst_n         in     1      reset, active low, synchronized inside (section 6)
 scan_en       in     1      scan shift enable, 0 in func
 scan_mode     in     1      scan mode, 0 in func
 scan_in       in     8      scan chain inputs, not used in func
@@ -84,17 +86,21 @@ handled exactly, in latency and in the count. Intervals below 4 cycles are not
 allowed.
 
 A block period begins with receive sample 32p but never sooner than 576 cycles
-after the previous one, so the processing of a block is never shortened. The
-estimate y_b is complete at cycle 483 of period b − 1. The cancelled samples
-follow the block specification while the first sample of every block b is
-taken in cycle 499 of period b − 1 or later, 16 cycles after its estimate is
-complete, and the last sample of block b − 1 in cycle 420 or later. The
-estimate of a sample is read from memory just after the previous sample is
-taken, and y_b[0] is written in cycle 421. At 18-cycle intervals it is taken in cycle 576, 77 cycles later than
+after the previous one, so the processing of a block is never shortened. A
+period whose first sample is taken sooner begins exactly 576 cycles after the
+previous one. Up to 255 such starts can be owed at once. The estimate y_b is
+complete at cycle 483 of period b − 1. The cancelled samples follow the block
+specification while the first sample of every block b is taken in cycle 499 of
+period b − 1 or later, 16 cycles after its estimate is complete, and the last
+sample of block b − 1 in cycle 420 or later. The estimate of a sample is read
+from memory just after the previous sample is taken, and y_b[0] is written in
+cycle 421. At 18-cycle intervals it is taken in cycle 576, 77 cycles later than
 needed, and each block of 17-cycle intervals uses 32 cycles of that margin.
-Outside this rule the latency and the counts stay exact, but the cancelled
-values are not specified. If the receive stream stops, the period in progress
-completes and the next one waits for its first sample.
+Outside this rule the latency, the counts, ref_ready and every monitor word
+except its ratio and step fields stay exact. The cancelled values and those
+fields are not specified from then until the next reset. If the receive stream
+stops, the period in progress completes and the next one waits for its first
+sample.
 
 3. Reference stream
 ===================
@@ -148,9 +154,9 @@ Free-word rule. Out of reset and after the initialization pass, ref_ready is
 high in cycle t + 1 if and only if head < 32p − B + 256. Here head counts a
 sample accepted in cycle t, and p and B are the current period and its bulk
 delay after cycle t. A period that starts in cycle t counts, with the B that it
-applies (section 4.2), and p is 0 before period 0 begins. The comparison is on
-signed numbers. Apart from this rule, ref_ready is low in the two cycles after
-an accepted ALIGN write (section 3.4).
+applies (section 4.2), and p and B are 0 before period 0 begins. The comparison
+is on signed numbers. Apart from this rule, ref_ready is low in the two cycles
+after an accepted ALIGN write (section 3.4).
 
 Reads. The forward transform of period p reads sample 32p − B + i in cycle
 i + 2 of the period, for i = 0 to 63, with the B that the period applied at its
@@ -337,7 +343,8 @@ Word           Bits
 =============  ====================================================================
 header 0       [31:30] 01, [29] 0, [28:16] block index b[12:0],
                [15:0] STATUS in cycle 388, with a clear accepted in cycle 387
-               already applied
+               already applied, also to a flag whose event becomes visible in
+               cycle 388
 header 1       [31:30] 01, [29] 1, [28:16] frame words dropped since the previous
                header 1 entered the FIFO, saturating at 8191, [15:11] 0,
                [10:0] LOOP_CYCLES in cycle 389
@@ -396,55 +403,84 @@ words in the FIFO.
 6.1 Sequence
 ------------
 
-rst_n must stay low for at least 4 cycles of a running clk. The minimum covers
-the two synchronizer stages and the registered outputs. Assertion takes effect
-asynchronously. Release reaches the logic through the two-stage synchronizer.
-Cycle 0 is the first cycle in which rst_n is high.
+rst_n is sampled by a two-stage synchronizer at every rising edge of clk, so
+both its fall and its rise reach the logic at the second edge after the pin
+changes. With rst_n low from cycle R, the synchronized reset is low from cycle
+R + 2, and every register with a reset clears as it falls, except the port
+registers, which clear at the next edge (section 6.2). Cycle 0 is the first
+cycle in which rst_n is high again, and the synchronized reset is released in
+cycle 2. If rst_n changes within the setup and hold window of an edge, the
+first stage can take it one edge later, and every cycle of this section moves
+by one.
 
-The synchronized reset is released in cycle 2. The initialization pass then
-runs in cycles 2 to 257 and writes zero to every word of every memory (the
-lanes' memories one cycle later, in cycles 3 to 258). All
+rst_n must be low at two consecutive rising edges of a running clk (2 cycles),
+so that the first stage takes it at one of them even when the fall misses the
+first. One edge with the synchronized reset low clears every register with a
+reset, the port registers included. The
+synchronizer has no reset of its own, so the clock must run while rst_n is
+low. After power-up with rst_n low, the block and its ports are unknown until
+the second rising edge of clk.
+
+The initialization pass runs in cycles 2 to 257 and writes zero to every word
+of every memory (the lanes' memories one cycle later, in cycles 3 to 258). All
 registers take their reset values. Receive samples are taken from cycle 2.
 Those taken in cycles 2 to 257 pass through with an estimate of zero
 (out = rx) and belong to no block. The first receive sample taken in cycle 258
 or later is number 0. ref_ready is first high in cycle 259, and the first
 reference sample accepted is number 0. In scan_mode the synchronizer is
-bypassed and rst_n acts directly.
+bypassed and rst_n acts on the flip-flops and on the three handshake outputs
+directly.
 
 6.2 Ports during reset
 ----------------------
 
-No port accepts a transfer while the logic behind it is in reset. Table 11
-gives what each port does.
+No port accepts a transfer while the logic behind it is in reset. In cycles R
+and R + 1 the block runs on, and from cycle R + 2 to cycle 1 it is in reset.
+out_valid, ref_ready and mon_valid are low in every cycle in which the
+synchronized reset is low. The data outputs out_i, out_q and mon_data clear at
+the edge that ends cycle R + 2, and like every output they change only at a
+rising edge of clk. Table 11 gives what each port does.
 
-Table 11. Ports during reset and initialization
+Table 11. Ports around a reset, rst_n low from cycle R, cycle 0 the first with rst_n high
 
-==============  ===================================  =================================
-Port            Reset (rst_n low, and cycles 0, 1)   Cycles 2 to 258
-==============  ===================================  =================================
-rx_valid        ignored                              taken, leaves 4 cycles later with
-                                                     estimate 0 (from cycle 258 as
-                                                     sample 0)
-out_valid       low                                  high 4 cycles after each sample
-ref_ready       low                                  low, first high in cycle 259
-ref_valid       ignored                              ignored
-mon_valid       low, a word on the port is           low
-                withdrawn
-mon_ready       ignored                              ignored
-scan_out        low in the RTL, the last flip-flop   as in reset
-                of its chain in the netlist
-==============  ===================================  =================================
+==============  ========================  =========================  ========================
+Port            Cycles R and R + 1        Cycle R + 2 to cycle 1     Cycles 2 to 258
+==============  ========================  =========================  ========================
+rx_valid        taken, the sample never   ignored                    taken, leaves 4 cycles
+                leaves                                               later with estimate 0
+                                                                     (from cycle 258 as
+                                                                     sample 0)
+out_valid       high for the samples of   low                        high 4 cycles after each
+                cycles R − 4 and R − 3                               sample
+out_i, out_q    as out_valid              zero from cycle R + 3      each cancelled sample
+ref_ready       as before the reset       low                        low, first high in cycle
+                                                                     259
+ref_valid       a word accepted is lost   ignored, the word stays    ignored
+                                          offered
+mon_valid       as before the reset, a    low, a word on the port    low
+                word can transfer         is withdrawn
+mon_data        as before the reset       zero from cycle R + 3      zero
+mon_ready       as before the reset       ignored                    ignored
+scan_out        low in the RTL, the last  as before                  as before
+                flip-flop of its chain
+                in the netlist
+==============  ========================  =========================  ========================
 
 6.3 Reset of the block alone
 ----------------------------
 
 The block has one clock domain, so rst_n is a reset of the block alone while
-the modulator, the equalizer and the monitor consumer keep running. Everything
-in flight is lost. When rst_n goes low in cycle R, the receive samples taken in
-cycles R − 4 to R − 1 never leave, the monitor word on the port is withdrawn,
-the rest of the frame and any pending read response are discarded, and a
-reference word being offered stays with the modulator. All registers return to
-their reset values, so software must write the configuration again. After the
+the modulator, the equalizer and the monitor consumer keep running. When rst_n
+goes low in cycle R, transfers go on as usual through cycle R + 1. The receive
+sample taken in cycle R − 3 is the last to leave, in cycle R + 1, and those
+taken in cycles R − 2 to R + 1 never leave. A monitor word on the port in cycle
+R + 1 transfers if mon_ready is high, and a word still on the port in cycle
+R + 2 is withdrawn. The rest of the frame and every read response that has not
+transferred by cycle R + 1 are discarded, so a read accepted in cycle R − 2 is
+the last that can be answered. Reference words accepted in cycles R and R + 1
+are lost, and a word offered from cycle R + 2 on stays with the modulator
+until ref_ready is high again in cycle 259. All registers return to their
+reset values, so software must write the configuration again. After the
 initialization pass both streams restart their numbering at 0, which pairs
 them correctly only by chance, so software must write ALIGN before relying on
 the output.
@@ -494,7 +530,9 @@ ring write and ring read of one word      the read is dropped and returns zero w
 in one cycle                              underrun, since its sample is never in range,
                                           and at B = 256 the free-word rule keeps the
                                           write off every word that a read needs
-reset and any transfer                    reset wins, transfers in flight are lost
+reset and any transfer                    transfers go on through cycle R + 1, what
+                                          they carried into the block is lost, and
+                                          none takes place from cycle R + 2
 ========================================  ==============================================
 
 8. Scan
@@ -505,3 +543,6 @@ scan_out carries no function. The shift mode has scan_en and scan_mode high,
 and shifts the 8 chains from scan_in[c] to scan_out[c] on clk at up to 50 MHz.
 In scan_mode every clock gate is open and rst_n acts on the flip-flops
 directly, so rst_n must be held high during shift.
+
+The chains exist in the netlist only. In the RTL, shift leaves every register
+undefined, and its assertions hold in func only.

@@ -88,8 +88,10 @@ macros and the floorplan are built for two lanes, so only LANES = 2 works
 Receive samples are numbered from 0, starting with the first sample taken after
 the initialization pass. Block b holds receive samples 32b to 32b + 31. Period
 p begins (its cycle 0) in the cycle in which receive sample 32p is taken, but
-never sooner than 576 cycles after period p − 1 began. Every period runs the
-same schedule from its own cycle 0.
+never sooner than 576 cycles after period p − 1 began. A period whose first
+sample is taken sooner begins exactly 576 cycles after the previous one, and
+ec_seq keeps every start owed in this way in a count of up to 255. Every period
+runs the same schedule from its own cycle 0.
 
 In period p the engine transforms X_{p+1} and E_{p−1}, the lanes filter for
 y_{p+1}, and the lanes update the weights from E_{p−1}. X_b denotes the
@@ -410,8 +412,12 @@ unchanged, which is also what the formula gives.
 After stage 2, storage position i holds bin k = bitrev6(i). The output is
 produced in storage order i = 0 to 63, so the bins leave in bit-reversed order,
 and every component is passed through sat16. F(x)[k] is close to DFT(x)[k] / 8.
-Intermediate values stay within 20 bits signed, and a model with unbounded
-integers gives identical results.
+Every value of v stays within 21 bits signed. Each is a linear function of the
+input plus the error of the earlier roundings, which is below 19, so no
+magnitude exceeds 667,016. That bound falls before the rounding of stage 2,
+where a full-scale input whose I and Q components follow the signs of the
+cosine and sine of bin 5 reaches 667,000. A model with unbounded integers
+gives identical results.
 
 The inverse G uses the same engine with swapped components,
 G(Y) = swap(F(swap(Y))) with swap(a + jb) = b + ja, applied to every input
@@ -650,9 +656,9 @@ clock                  clk              7.233 ns (138.24 MHz) in func, 20.0 ns (
                                         shift
 uncertainty                             setup 0.22 ns, hold 0.05 ns, in both modes
 functional mode        func             scan_en = 0, scan_mode = 0
-scan shift mode        shift            scan_en = 1, scan_mode = 1
-reset                  rst_n            active low, asserted asynchronously, released through
-                                        a two-stage synchronizer, at least 4 cycles
+scan shift mode        shift            scan_mode = 1, scan_en timed (high while shifting)
+reset                  rst_n            active low, asserted and released through a two-stage
+                                        synchronizer, at least 2 cycles of a running clk
 corners                                 slow 1.08 V, 125 C with 5% OCV for setup and hold,
                                         fast corner for hold
 sign-off levels        ec_full, ec_cut  estuary_ec in the full and in the cut outline
@@ -663,17 +669,19 @@ All registers use the rising edge. Clock gates are ec_clock_gate cells
 scan_mode every clock gate is held open through its test enable and the reset
 synchronizer is bypassed, so rst_n acts on the flip-flops directly.
 
-The memories have no reset. The synchronizer releases in cycle 2 after rst_n
-rises (cycle 0 is the first cycle in which rst_n is high), and the
+The memories have no reset. The synchronizer takes a fall of rst_n to the
+logic at the second clock edge and releases in cycle 2 after rst_n rises
+(cycle 0 is the first cycle in which rst_n is high), and the
 initialization pass then writes zero to every word of all ten macros in
 parallel, one word a cycle in address order from word 0, with every bit of the
 word enabled. The lanes' memories are cleared one cycle later, because the pass
 reaches them through their arrival registers. Table 7a gives the clearing
 writes of each macro as they reach its pins. What every port does during reset
 and during this pass is given in the interface specification, section 6. The
-clock gates in front of flip-flops with reset are held open while the reset is
-asserted, so the reset values load even when rst_n is already low as clk
-starts.
+clock gates in front of flip-flops with reset are held open while the
+synchronized reset is low, so that the port registers out_i, out_q and
+mon_data, which clear at a clock edge and not through a reset pin, load zero
+at the first edge in reset.
 
 Table 7a. Clearing writes after the release of rst_n
 
@@ -687,9 +695,9 @@ u_lane*.u_wgt_i, u_lane*.u_wgt_q    B      3 to 258    c − 3         zero, all
 ==================================  =====  ==========  ============  ========================
 
 The clearing flags and addresses reset to the values of word 0, so from the
-assertion of rst_n to the first cycle of the table a macro sees either no write
-or the clearing write of word 0. A reset that comes during the pass starts it
-again from word 0. No clearing write occurs after the pass. From cycle 258 on,
+fall of the synchronized reset to the first cycle of the table a macro sees
+either no write or the clearing write of word 0. A reset that comes during the
+pass starts it again from word 0. No clearing write occurs after the pass. From cycle 258 on,
 u_ring is written only in the cycle after a reference sample is accepted, with
 that sample (Table 6). From cycle 66 on, no write to u_echo, u_err or u_state
 enables all 64 bits, because every access of Table 6 writes one half of a
@@ -981,15 +989,24 @@ from 0.98 mm2, and missed both targets. The outline is now sized from
 1.10 / 0.45 + 0.73 = 3.18 mm2 at the die width of section 8.2. It joins the
 sign-off limits at RTL freeze.
 
+The full die is 1,391.04 um tall, 368 rows of 3.78 um, and 12% of that is
+166.92 um, or 44.16 rows. The cut removes whole rows and at least 12% of the
+height, so it takes 45 rows (170.10 um). ec_cut is then 2,326.56 x 1,220.94
+um (2.841 mm2), 87.8% of the full height. Runs R10 to R24 removed 44 rows
+(166.32 um), 0.60 um less than the decoder's share, and their ec_cut was
+1,224.72 um tall.
+
 8.2 Bands and macro rows
 ------------------------
 
 The block is flat, and only the netlist is common to the two outlines. The
-south macro row, the lower inner row and the centre band's lower edge stand at
-the same absolute position in both. In ec_full, lane 1's edge row lies at
-the full outline's north edge, and the upper inner row and lane 1's band move
-up with it, so that the centre band takes the strip that the cut removes. In
-ec_cut every macro lies below the cut line. Each lane is a band
+south macro row stands at the same absolute position in both. The lane bands
+have a height of their own in each outline (below), so the lower inner row
+stands 60.48 um (16 rows) lower in ec_cut than in ec_full. Lane 1's edge row
+lies at each outline's north edge, with lane 1's band and the upper inner row
+below it. In ec_full, lane 1's weight memories therefore stand above the cut
+line, in the strip that the next stepping's decoder takes, and in ec_cut
+every macro lies inside the outline. Each lane is a band
 along a long edge, with its two weight memories at the edge and its history
 memory on the inner side, all with their pins toward the band, so every lane
 memory faces its own logic. The center band holds the engine, the step
@@ -1036,11 +1053,11 @@ that u_state ends 82.9 um from the core's east edge (u_echo, below it,
 routes between lane 1's band and the center band east of the channel
 overflowed over it (trial E9, runs/r11_tree_and_channel.rst). u_err and
 u_state also stand 18.9 um below the bottom of lane 1's history, so that
-lane 1's band above them is 162 um tall, as lane 0's is under u_echo; level
-with the history's bottom, that band was 143 um tall, and its nets detoured
-at global route (trial E10). u_ring stands level with u_echo rather than with
-the top of its row, so that lane 0's band is as tall under both (160 um in
-ec_cut, 190 um in ec_full).
+lane 1's band above them is about as tall as lane 0's under u_echo (192.7
+against 191.9 um in ec_full, 136.0 against 131.4 um in ec_cut). Level with
+the history's bottom, that band was 143 um tall, and its nets detoured at
+global route (trial E10). u_ring stands level with u_echo rather than with
+the top of its row, so that lane 0's band is as tall under both.
 The edge rows between the weight memories and the core's edge hold no cells,
 because a cell there would be wired round its memory.
 
@@ -1080,12 +1097,18 @@ ec_cut     centre  610,255        1,008,092       0.757
 ec_cut     north   198,720        339,963         0.731
 =========  ======  =============  ==============  ===========================
 
+The table's ec_cut has the 44 rows cut of runs R10 to R24. With 45 rows cut
+(section 8.1), the floorplan's fences.rpt gives ec_cut's centre band
+999,355 um2 of free area, 8,737 um2 less, which takes it to 0.763 with the
+same budget. The lane bands keep their free area.
+
 Up to eight bits of one register share a tie cell on their reset pins,
 which takes 6,361 tie cells out of the netlist and ec_cut's centre band
 from 0.880 to 0.836 (run R15 against R16, runs/r16_shared_ties.rst).
 
 The placer's target density is 0.75, or an outline's densest band plus
-0.05 where that is higher, so 0.75 for ec_full and 0.807 for ec_cut, with
+0.05 where that is higher, so 0.75 for ec_full and 0.813 for ec_cut (0.807
+with 44 rows cut), with
 one site of padding on each side of every cell during global placement.
 At 0.886 for both outlines, the lanes' product logic of R16's ec_full
 routed at a cell density of 0.87 in 20 um bins, and the detailed route's
@@ -1172,9 +1195,11 @@ The west and east pins stand over a fixed span of the centre band,
 496.79 to 829.83 um (PIN_SPAN_UM), the overlap of both outlines' centre
 bands when ec_full's hand-off views were written. Taken as the overlap of
 the bands as they stand, the pins of ec_full moved whenever ec_cut's
-bands changed.
+bands changed. With 45 rows cut, ec_cut's centre band runs from 435.59 to
+854.28 um, so it still holds the span.
 
-Table 11a gives the outlines that the flow draws (flow/tcl/outline.tcl, with
+Table 11a gives the outlines that the flow drew in run R10, with 44 rows cut
+(flow/tcl/outline.tcl, with
 140 um vertical channels between the macros of the lower row, 110 um in the
 upper row, and a 20 um keep-out along the pin edges), and their utilization by the definition of section 8.1
 (``make utilization``) on the clock tree databases of run R10, the latest
@@ -1270,17 +1295,14 @@ Receive intervals other than 18 cycles are counted, and every sample is still
 cancelled with a latency of 4, down to intervals of 4 cycles. Because a period
 never begins sooner than 576 cycles after the previous one, short intervals
 cannot make two periods overlap. They can make a block begin before its
-estimate is ready, and the cancelled values are specified only while the first
-sample of block b comes at cycle 499 of period b − 1 or later and the last
-sample of block b − 1 at cycle 420 or later, because the estimate of a sample
-is read just after the previous sample is taken and y_b[0] is written at 421.
-Configuration writes reach the pass settings when the update pass starts at
-cycle 388, so one update never mixes two settings. A new bulk delay takes
-effect at the next period and
+estimate is ready, and the interface specification (section 2) gives the sample
+timing within which the cancelled values are specified. Configuration writes
+reach the pass settings when the update pass starts at cycle 388, so one update
+never mixes two settings. A new bulk delay takes effect at the next period and
 requests an adaptation reset, because the stored spectra no longer align. An
 adaptation reset, or a change of B, overrides freeze for one pass, and freeze
-then holds the zeros. A reference sample that the ring does not hold when it
-is read reads as zero and sets the underrun flag. After a reset or a break of
+then holds the zeros. A reference sample that the ring does not hold when it is
+read reads as zero and sets the underrun flag. After a reset or a break of
 either stream, a write to ALIGN restores the pairing of reference and receive
 samples. The exact rules, and the outcome wherever two requests meet, are in
 the interface specification, sections 2 to 7.
@@ -1335,15 +1357,58 @@ whose underrun flag comes a cycle late fails the reset run, and copies whose
 ALIGN reaches the reads a cycle early or late fail the packets run
 (``make ring-timing-bad``).
 
-The intervals run ends its last block, block 15, at intervals of 4 cycles
-in the cycle before y_16[0] is written, the earliest that section 9 allows,
-and takes the first sample of block 16 on time. That sample's output shows
-a late write of y_16[0]. The run ends before any frame reports the loop of
-block 15. The case loop_edge ends block 3 in the same way and runs through
-frame 3, whose header 1 carries the loop of block 1 (``make loop-edge``,
-outside the sign-off runs). It compares every output and monitor word
-exactly, and it fails on a copy of ec_seq that measures the loop from the
-time kept for its block's parity (``make loop-edge-bad``, section 11.4).
+The intervals run ends its last block, block 15, at intervals of 4 cycles in
+the cycle before y_16[0] is written, the earliest that the interface
+specification (section 2) allows, and takes the first sample of block 16 on
+time. That sample's output shows a late write of y_16[0]. The run ends before
+any frame reports the loop of block 15. The case loop_edge ends block 3 in the
+same way and runs through frame 3, whose header 1 carries the loop of block 1
+(``make loop-edge``, outside the sign-off runs). It compares every output and
+monitor word exactly, and it fails on a copy of ec_seq that measures the loop
+from the time kept for its block's parity (``make loop-edge-bad``, section
+11.4).
+
+Seven more cases of the model run outside the sign-off runs (``make
+period-cases``), because their streams break the receive timing rule or
+their loops pass the limit, which the sign-off figures must not take in.
+Table 13a lists them. In every run the testbench also holds each reference
+word to the cycle in which the model accepts it, so ref_ready follows the
+free-word rule exactly, and it samples every output just after each rising
+edge and again just before the next, where a change fails the run. Where a
+stream leaves the timing rule, the model marks the cancelled values and the
+ratio and step fields that follow as open, and only those are not compared.
+
+Table 13a. Cases of owed period starts, loop limits and reset
+
+============  ==================================================================
+Case          Stream and expectation
+============  ==================================================================
+owed_start    samples 97 to 166 at 4-cycle intervals from cycle 2046, then a
+              pause of 3,000 cycles. Periods 3, 4 and 5 begin in cycles 2028,
+              2604 and 3180, and every header 0 and BLOCK_INDEX read gives
+              p − 1 in period p.
+owed_stream   40 blocks at 17-cycle intervals, which leave three starts owed,
+              then 18-cycle intervals
+loop_wrap     B = 0, loops of 65,536 + 1,711 and 65,536 + 2,046 cycles, read
+              as 2047 by a LOOP_CYCLES read accepted in cycle 483 and in
+              header 1
+loop_fast     block 4 ends in cycle 504 of period 3, and LOOP_CYCLES of
+              period 4 gives block 2's loop of 1,077
+loop_burst    every interval 4 cycles. Period 2 gives block 0's loop of 1,511,
+              and a block whose time a block 16 later has replaced gives 2047.
+owed_limit    every interval 4 cycles until 255 starts are owed. Period 72
+              measures block 70 after block 326, of the same number modulo
+              256, has ended, and LOOP_CYCLES gives 2047.
+reset_edges   four resets of 2 cycles, with the last sample to leave, the first
+              lost, a monitor word sent in cycle R + 1, a held word withdrawn
+              and a pending read discarded
+============  ==================================================================
+
+Bound into the same build, tb/ec_reset_ports.sv fails any rising edge at
+which out_valid, ref_ready or mon_valid is high while the synchronized reset
+is low. Copies of the RTL with the owed starts kept in one bit, with 16-bit
+loop times kept by block parity, and with the asynchronous reset assertion of
+the earlier synchronizer each fail these cases (``make period-cases-bad``).
 
 Four properties lie where the testbench cannot see them. The operand loads,
 queue entry loads and step clock of section 2.6 are checked by an assertion
@@ -2188,26 +2253,27 @@ placed.
 
 The case loop_edge failed on the RTL of commit 9c2554a. Header 1 of frame 3
 (monitor word 199) carried a loop of 63 cycles for block 1, where the model
-gives 1,077, and every other word compared exactly. Block 3 ends in the
-cycle before y_4[0] is written, which section 9 allows. ec_seq kept the time
-of each block's last sample in one register for each block parity and
-measured the loop of block p − 2 at the last estimate word of period p from
-the register of that parity. Block p can end from cycle 420 of period p, so
-block 3's time replaced block 1's before the measurement at cycle 483, and
-the loop read 483 − 420 = 63. At 18-cycle intervals block p ends at cycle
-558, after the measurement, so none of the twelve sign-off runs reached the
-fault. The interface specification (section 4.1) and the model both define
-the loop by block number, so only the RTL changed.
+gives 1,077, and every other word compared exactly. Block 3 ends in the cycle
+before y_4[0] is written, which the interface specification allows (section 2).
+ec_seq kept the time of each block's last sample in one register for each block
+parity and measured the loop of block p − 2 at the last estimate word of period
+p from the register of that parity. Block p can end from cycle 420 of period p,
+so block 3's time replaced block 1's before the measurement at cycle 483, and
+the loop read 483 − 420 = 63. At 18-cycle intervals block p ends at cycle 558,
+after the measurement, so none of the twelve sign-off runs reached the fault.
+The interface specification (section 4.1) and the model both define the loop by
+block number, so only the RTL changed.
 
-ec_seq now (commit d30dc68) copies the time of block p − 2 and its flag at
-the start of period p, behind the period index's clock gate, and measures the
-loop from the copy. Block p − 2 has ended before period p − 1 starts, and
-block p cannot end before cycle 420 of period p, so the copy always belongs
-to the measured block. The time register holds data only and has no reset, and
-the flag resets to 0. LOOP_CYCLES still loads in cycle 484, header 1 is
-still queued in cycle 389, and no other port cycle moves. The model and its
-cases are unchanged. The flat synthesis adds 17 flip-flops and 168 logic
-cells.
+ec_seq keeps the time of each block's last sample in 16 entries, indexed by
+bits 3:0 of the block number. An entry holds the 11-bit time, the number of
+times the 11-bit count has wrapped since then (0, 1, or 2 for two or more) and
+bits 7:4 of the block number. The entries hold data only, and a flag of each,
+reset to 0, marks it as written. The span of block p − 2 is read from its entry
+at cycle 483 of period p and saturates at 2,047. It also saturates when the
+entry's bits 7:4 show that a later block has taken it. Blocks end at least 128
+cycles apart, so that block ended at least 16 × 128 = 2,048 cycles after block
+p − 2, whose loop therefore exceeds 2,047 cycles. LOOP_CYCLES loads in cycle
+484 and header 1 is queued in cycle 389, as the interface specification gives.
 
 Table 15j compares the checks before and after the fix.
 

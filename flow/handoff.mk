@@ -16,13 +16,13 @@ HANDOFF_MODES    := func shift
 LIB_TYP        := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_LIBS_TYP := $(foreach m,$(MACROS),$(call macro_view,lib/$(m)_typ_1p20V_25C.lib))
 
-# Corner RC against the nominal extraction, which serves the typical corner
-# (sign-off's slow and fast RC lie about 11% from nominal)
-RC_SCALE_slow := 1.11
-RC_SCALE_fast := 0.89
+# Corner capacitance against the nominal extraction, which serves the typical
+# corner: sign-off's scale, which the routed repair uses too
+CAP_SCALE_slow := $(ECO_CAP_SCALE_SLOW)
+CAP_SCALE_fast := $(ECO_CAP_SCALE_FAST)
 
 HANDOFF_VARIABLES := LIB_SLOW LIB_TYP LIB_FAST MACRO_LIBS_SLOW MACRO_LIBS_TYP MACRO_LIBS_FAST RCX_RULES \
-                     RC_SCALE_slow RC_SCALE_fast
+                     CAP_SCALE_slow CAP_SCALE_fast
 export LIB_TYP MACRO_LIBS_TYP
 
 .PHONY: handoff handoff-views handoff-pins handoff-clocks handoff-update model-compare pin-tables $(foreach o,$(OUTLINES),handoff-$(o))
@@ -103,16 +103,16 @@ $(HANDOFF)/%/estuary_ec_typical.spef: $(HANDOFF)/%/estuary_ec_typical.spef.key $
 	$(call handoff_copy,$(BUILD)/$*/final.spef)
 
 $(HANDOFF)/%/estuary_ec_slow.spef.key: $(BUILD)/%/final.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/handoff_extract.tcl,RCX_RULES RC_SCALE_slow)
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/handoff_extract.tcl,RCX_RULES CAP_SCALE_slow)
 
 $(HANDOFF)/%/estuary_ec_fast.spef.key: $(BUILD)/%/final.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/handoff_extract.tcl,RCX_RULES RC_SCALE_fast)
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/handoff_extract.tcl,RCX_RULES CAP_SCALE_fast)
 
 $(HANDOFF)/%/estuary_ec_slow.spef: $(HANDOFF)/%/estuary_ec_slow.spef.key $(BUILD)/%/final.odb
-	$(call handoff_openroad,$*,$(TCL)/handoff_extract.tcl,handoff_extract_slow,CORNER=slow RC_SCALE=$(RC_SCALE_slow))
+	$(call handoff_openroad,$*,$(TCL)/handoff_extract.tcl,handoff_extract_slow,CORNER=slow CAP_SCALE=$(CAP_SCALE_slow))
 
 $(HANDOFF)/%/estuary_ec_fast.spef: $(HANDOFF)/%/estuary_ec_fast.spef.key $(BUILD)/%/final.odb
-	$(call handoff_openroad,$*,$(TCL)/handoff_extract.tcl,handoff_extract_fast,CORNER=fast RC_SCALE=$(RC_SCALE_fast))
+	$(call handoff_openroad,$*,$(TCL)/handoff_extract.tcl,handoff_extract_fast,CORNER=fast CAP_SCALE=$(CAP_SCALE_fast))
 
 # ------------------------------------------------------------------------------
 # Constraints by mode

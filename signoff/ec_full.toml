@@ -46,13 +46,13 @@ sdc  = ["constraints/shift.sdc"]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pin, released through ec_reset_sync"
+reason = "asynchronous reset pin into the first of the two stages of ec_reset_sync, which have no asynchronous clear, so assertion and release both reach the logic at a clock edge"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizer so that the tester controls the reset directly"
+reason = "scan_mode bypasses the reset synchronizer, so the tester drives every register's reset and the gates of ref_ready, out_valid and mon_valid directly from the pin"
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }

@@ -2,8 +2,9 @@
 # outline.tcl : die, core and macro rows of both outlines
 # ==============================================================================
 
-# Both outlines come from the same figures, so every macro and every west,
-# east and south pin has one absolute position in both.
+# Both outlines come from the same figures, so the south macro row and every
+# west, east and south pin have one absolute position in both. The rows above
+# the south row follow each outline's lane bands.
 
 source [file join [file dirname [info script]] fences.tcl]
 
@@ -173,8 +174,10 @@ proc outline_geometry {{outline ""} {shared 1}} {
     set die_width [expr {$core_width + 2 * $margin_x}]
     set die_height [expr {$core_height + 2 * $margin}]
 
-    # Cut line: the top share of the full die height, in whole rows
-    set cut [expr {round($::env(CUT_FRACTION) * $die_height / $::row_height) * $::row_height}]
+    # Cut line: the fewest whole rows that remove at least the top share of
+    # the full die height
+    set cut_rows [expr {int(ceil($::env(CUT_FRACTION) * $die_height / $::row_height - 1e-6))}]
+    set cut [expr {$cut_rows * $::row_height}]
     set cut_die_height [expr {$die_height - $cut}]
     set cut_core_top [expr {$margin + $core_height - $cut}]
 

@@ -70,12 +70,19 @@ switch [setting CHANGE] {
         if {$inst eq "NULL"} {
             fail "no instance $::env(MACRO)"
         }
+        lassign [setting OFFSET_UM] offset_x offset_y
         set status [$inst getPlacementStatus]
         lassign [$inst getLocation] x y
         $inst setPlacementStatus PLACED
-        $inst setLocation [expr {$x + round([setting OFFSET_UM] * $unit)}] $y
+        $inst setLocation [expr {$x + round($offset_x * $unit)}] [expr {$y + round($offset_y * $unit)}]
         $inst setPlacementStatus $status
-        puts "macro $::env(MACRO) moved by $::env(OFFSET_UM) um"
+        puts "macro $::env(MACRO) moved by $offset_x um in x and $offset_y um in y"
+    }
+    raise_die {
+        set die [$block getDieArea]
+        set top [expr {[$die yMax] + round([setting OFFSET_UM] * $unit)}]
+        $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] $top]
+        puts "die top edge raised by $::env(OFFSET_UM) um"
     }
     remove_macro {
         set inst [$block findInst [setting MACRO]]

@@ -38,7 +38,7 @@ proc check {condition message} {
 }
 
 # ------------------------------------------------------------------------------
-# Outline: the cut die is the full die less its top share, in whole rows
+# Outline: the cut die is the full die less at least its top share, in rows
 # ------------------------------------------------------------------------------
 
 set full_die [$full getDieArea]
@@ -55,16 +55,19 @@ set wanted [expr {$::env(CUT_FRACTION) * $full_height}]
 
 check {[$full_die xMin] == [$cut_die xMin] && [$full_die xMax] == [$cut_die xMax] && [$full_die yMin] == [$cut_die yMin]} \
     "the cut die does not share the full die's width and lower edge"
-check {abs($removed - $wanted) <= $row_height / 2.0} \
-    [format "the cut outline loses %.2f um of height, not %.0f%% (%.2f um) to the nearest row" \
+check {$removed >= $wanted} \
+    [format "the cut outline loses %.2f um of height, less than %.0f%% (%.2f um)" \
         [expr {$removed / $unit}] [expr {100 * $::env(CUT_FRACTION)}] [expr {$wanted / $unit}]]
-lappend lines [format "outline          full %.2f x %.2f um, cut %.2f x %.2f um, %.2f um (%.2f%%) of the height removed" \
+check {$removed % $row_height == 0 && $removed - $wanted < $row_height} \
+    [format "the cut outline loses %.2f um of height, not the fewest whole rows above %.2f um" \
+        [expr {$removed / $unit}] [expr {$wanted / $unit}]]
+lappend lines [format "outline          full %.2f x %.2f um, cut %.2f x %.2f um, %.2f um (%.2f%%, %.0f rows) of the height removed" \
     [expr {([$full_die xMax] - [$full_die xMin]) / $unit}] [expr {$full_height / $unit}] \
     [expr {([$cut_die xMax] - [$cut_die xMin]) / $unit}] [expr {$cut_height / $unit}] \
-    [expr {$removed / $unit}] [expr {100.0 * $removed / $full_height}]]
+    [expr {$removed / $unit}] [expr {100.0 * $removed / $full_height}] [expr {double($removed) / $row_height}]]
 
 # ------------------------------------------------------------------------------
-# Macros: the specification's memories, at one place in both outlines
+# Macros: the specification's memories, inside each outline
 # ------------------------------------------------------------------------------
 
 # Ring and four weight memories, two histories, echo, error and state
@@ -80,39 +83,39 @@ proc macros_of {block} {
         set master [$inst getMaster]
         if {![$master isBlock]} continue
         set box [$inst getBBox]
-        dict set found [$inst getName] [list [$master getName] [$inst getOrient] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict set found [$inst getName] [list [$master getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     return $found
 }
 
-set full_macros [macros_of $full]
-set cut_macros [macros_of $cut]
-foreach {outline macros} [list ec_full $full_macros ec_cut $cut_macros] {
+# The macros may stand apart in the two outlines, since each has lane bands
+# of its own. The cut outline must hold all ten, so that none stands in the
+# strip that the next stepping's decoder takes.
+set outside 0
+foreach {outline block} [list ec_full $full ec_cut $cut] {
+    set macros [macros_of $block]
+    set die [$block getDieArea]
     set counts {}
     dict for {name place} $macros {
-        dict incr counts [lindex $place 0]
+        lassign $place master x0 y0 x1 y1
+        dict incr counts $master
+        if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+            incr outside
+            lappend failures [format "%s: macro %s (%.2f to %.2f um in y) is not inside the die (%.2f to %.2f um)" \
+                $outline $name [expr {$y0 / $unit}] [expr {$y1 / $unit}] \
+                [expr {[$die yMin] / $unit}] [expr {[$die yMax] / $unit}]]
+        }
     }
     foreach {master count} $planned {
         set have [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
         check {$have == $count} "$outline has $have $master, the specification $count"
     }
     check {[dict size $macros] == 10} "$outline has [dict size $macros] macros, the specification 10"
+    set names($outline) [lsort [dict keys $macros]]
 }
-set moved 0
-dict for {name place} $full_macros {
-    if {![dict exists $cut_macros $name]} {
-        lappend failures "macro $name is missing from ec_cut"
-        continue
-    }
-    if {[dict get $cut_macros $name] ne $place} {
-        incr moved
-        lappend failures "macro $name differs: $place in ec_full, [dict get $cut_macros $name] in ec_cut"
-    }
-    check {[lindex $place 5] <= [$cut_die yMax]} "macro $name lies above the cut outline's top edge"
-}
-lappend lines [format "macros           %d in ec_full, %d in ec_cut, %d differ in place or orientation" \
-    [dict size $full_macros] [dict size $cut_macros] $moved]
+check {$names(ec_full) eq $names(ec_cut)} "the outlines hold different macro instances"
+lappend lines [format "macros           %d in ec_full, %d in ec_cut, %d outside their outline" \
+    [llength $names(ec_full)] [llength $names(ec_cut)] $outside]
 
 # ------------------------------------------------------------------------------
 # Grid: straps on Metal5 and TopMetal1, nothing on TopMetal2

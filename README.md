@@ -121,7 +121,7 @@ run (runs/r24_cut_band_budget.rst, section 7).
 | Gate simulation, twelve runs | all pass | synthesis netlist and final netlist of R22e2's ec_full: 24 of 24 pass, each from three random starts and all ones | `signoff` gatesim group, run R22e2 |
 | Equivalence, synthesis to layout | proved | R22e2's ec_full: 6 of 6 items proved (67 of 67 outputs, 8,688 registers' next states, clocks and resets, 2,682 macro inputs; scan_en and scan_mode held at 0) | `signoff` equiv group, run R22e2 |
 | Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R22e2; the same die since R12 |
-| Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,224.72 um (2.849 mm2) | `signoff` placement group, run R24; the same die since R14 |
+| Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | R24: 2,326.56 x 1,224.72 um (2.849 mm2), 44 rows cut, 0.60 um less than 12%. The flow now cuts 45 rows, 2,326.56 x 1,220.94 um (2.841 mm2), floorplan and placement only | `signoff` placement group, run R24 (the same die since R14); `make targets` on the 45-row floorplan |
 | Utilization | 45% (full), 55% (cut), within 5 points | ec_full: 52.0% routed (R22e2: 1.2725 mm2 of standard cells over 2.4482 mm2 of core less the macros), outside the target; ec_cut: 61.2% routed (R24: 1.2627 mm2 over 2.0638 mm2), outside the target; R12's ec_full 44.7% and R14's ec_cut 54.6%, both routed on R10's netlist | `make utilization`, runs R22e2, R24, R12 and R14 |
 | Setup, slow corner, 7.233 ns, func | no negative slack | ec_full, R22e2: +0.069 ns at the slow corner (request_spectrum_select[1] to u_step.partial_x_0[16]), +0.957 ns typical, +1.311 ns fast; recovery and removal pass. R22 as routed: -0.502 ns on 4 of 18,185 endpoints, TNS -0.892 ns. ec_cut, R24: -4.463 ns at the slow corner on 22 of 18,181 endpoints (TNS -14.05 ns, mon_ready to u_seq.mon_data[2]), -1.175 ns typical on 3 | `signoff` slack group, runs R22e2, R22 and R24 |
 | Hold, all corners | no negative slack | ec_full, R22e2: +0.011 ns fast (u_seq.period_count[1] to u_lane1.period_current[1]), +0.060 ns typical, +0.102 ns slow; R22 as routed: -0.036 ns fast on 4 endpoints; ec_cut (R24): -0.033 ns slow on 2 endpoints (mon_ready to u_seq.mon_is_response) | `signoff` slack group, runs R22e2, R22 and R24 |
@@ -170,6 +170,16 @@ run (runs/r24_cut_band_budget.rst, section 7).
   off in run R23 (`make handoff-ec_full`, then the sign-off command), with
   R22e2's figures. The committed hand-off views of ec_full are R22e2's
   (equal to R23's); ec_cut's are R24's, not signed off.
+- ec_cut's outline now loses 45 rows (170.10 um), at least the 12% of the
+  height that the next stepping's decoder takes, where R24's lost 44
+  (166.32 um), 0.60 um short. ec_cut has been built again only to
+  placement on the new outline, so its committed hand-off views and the
+  pin tables of the integration notes are still R24's, whose north pins
+  stand 3.78 um higher.
+  The slow and fast hand-off parasitics now scale capacitance alone, by
+  1.12 and 0.88, as sign-off does. The committed models and the clock
+  figures of the integration notes were written with resistance and
+  capacitance scaled by 1.11 and 0.89.
 - The size is 1.79 times the plan's 34,000 logic cells (60,909 for the committed RTL; runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group (commit d30dc68), and both fail
   the project's own checks. The clock-gate enable of entry 7 of lane 0's
@@ -204,7 +214,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make cts`, `make route`, `make eco`, `make gds` | ec_full through the clock tree, the route stage and its repair on the final global routes, detailed route (with fill), repair on the extracted routed layout, and GDS; `route-cut`, `eco-cut` and `gds-cut` for ec_cut |
 | `make final` | both outlines to GDS, routed timing one mode and corner a session, and the routed pictures |
 | `make final ECO_REPAIR=0` | the same without the repair stage on the extracted routed layout, which is on by default (runs/e25_eco_stage.rst, runs/r22_macros_in_band_groups.rst) |
-| `make signoff` | `make final`, the own checks, the hand-off views, then the sign-off command on both levels, each in build/signoff/LEVEL; after an interruption it resumes with the first stage or level whose inputs changed or that had not finished (content keys, build/signoff/LEVEL.key) |
+| `make signoff` | `make final`, the own checks, the hand-off views, then the sign-off command on both levels, each in build/signoff/LEVEL; it fails unless every level ends in SIGNOFF PASS, and reports an OPEN level as not signed off; after an interruption it resumes with the first stage or level whose inputs changed or that had not finished (content keys, build/signoff/LEVEL.key) |
 | `make check-pins` | proves that W, E and S pins keep their positions and N pins their order |
 | `make handoff` | the hand-off views of both outlines in build/handoff (GDS, LEF abstract, netlists, SPEF and Liberty models at three corners, SDC), the pin proof on the abstracts and the clock report by corner (doc/integration.rst, section 8); `handoff-ec_full` and `handoff-ec_cut` for one outline |
 | `make handoff-update` | copies the abstracts and models into handoff/, which sign-off compares with the built views |
