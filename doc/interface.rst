@@ -539,8 +539,9 @@ reset and any transfer                    transfers go on through cycle R + 1, w
 =======
 
 In func, scan_en and scan_mode must be held low, scan_in is not used, and
-scan_out carries no function. The shift mode has scan_en and scan_mode high,
-and shifts the 8 chains from scan_in[c] to scan_out[c] on clk at up to 50 MHz.
+scan_out carries no function. The shift mode has scan_mode high and scan_en
+high while shifting, and shifts the 8 chains from scan_in[c] to scan_out[c]
+on clk at up to 50 MHz.
 In scan_mode every clock gate is open and rst_n acts on the flip-flops
 directly, so rst_n must be held high during shift.
 

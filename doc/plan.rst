@@ -1468,6 +1468,17 @@ The monitor FIFO's count formed for    Placement of the changed RTL (make place 
 both pop cases, the pop selecting      commit bf1d32a, ideal clocks): mon_ready through
 last                                   the count's adder to u_seq.queue_count,
                                        -0.138 ns; -0.002 ns after the change
+A count of owed period starts in       Case owed_start: period 5 never begins and
+place of one flag (ec_seq)             monitor word 269 carries block 3 where header 0
+                                       of block 4 is due (section 11.6)
+LOOP_CYCLES from 16 entries by block   Cases loop_wrap, loop_fast and loop_burst: a
+number, with a count of wraps          loop of 65,536 + 1,711 cycles reads 1,711, and
+                                       fast blocks read 555 and 487 where 1,077 and
+                                       1,511 are due (section 11.6)
+Reset synchronizer without an          Case reset_edges: out_valid changes between
+asynchronous clear, port registers     clock edges, and an out word changes in a cycle
+cleared at a clock edge, handshakes    with out_valid high (section 11.6)
+gated by the synchronized reset
 =====================================  ================================================
 
 With the changed RTL (commit 0851293) the testbench passes all twelve runs
@@ -2264,16 +2275,9 @@ after the measurement, so none of the twelve sign-off runs reached the fault.
 The interface specification (section 4.1) and the model both define the loop by
 block number, so only the RTL changed.
 
-ec_seq keeps the time of each block's last sample in 16 entries, indexed by
-bits 3:0 of the block number. An entry holds the 11-bit time, the number of
-times the 11-bit count has wrapped since then (0, 1, or 2 for two or more) and
-bits 7:4 of the block number. The entries hold data only, and a flag of each,
-reset to 0, marks it as written. The span of block p − 2 is read from its entry
-at cycle 483 of period p and saturates at 2,047. It also saturates when the
-entry's bits 7:4 show that a later block has taken it. Blocks end at least 128
-cycles apart, so that block ended at least 16 × 128 = 2,048 cycles after block
-p − 2, whose loop therefore exceeds 2,047 cycles. LOOP_CYCLES loads in cycle
-484 and header 1 is queued in cycle 389, as the interface specification gives.
+Commit d30dc68 copied the time of block p − 2 from its parity's register at the
+start of period p, while the count still held p − 1. Section 11.6 replaces that
+measurement.
 
 Table 15j compares the checks before and after the fix.
 
@@ -2424,3 +2428,77 @@ The flat mapping of the unchanged units moved, and this was not traced
 further. The gate simulation and equivalence groups, the flow's checks of
 the placement, ec_cut and any layout after placement were not run on this
 RTL.
+
+11.6 Period starts, loop time and reset assertion
+-------------------------------------------------
+
+Three faults found with stimulus outside the twelve sign-off runs changed the
+RTL of commit e51013d. Each has cases of its own, run by make period-cases, and
+each case fails on the RTL before the change (make period-cases-bad applies the
+old RTL as a patch to a copy).
+
+ec_seq kept a period start owed to an early block in one flag, so the first
+sample of a block taken while a start was already owed was lost. In case
+owed_start (B = 20, samples 97 to 166 at 4-cycle intervals from cycle 2046,
+then a stop) period 5 never began, and header 0, BLOCK_INDEX and the free-word
+limit stayed one period behind until rst_n. The flag is now an 8-bit count
+(starts_owed). A start takes the oldest owed block, and a first sample that
+does not start its period adds one, up to 255.
+
+The loop time was kept in two 16-bit registers by block parity, so a loop of
+65,536 cycles or more wrapped before the clamp (case loop_wrap), and a block
+ending early in period p replaced the time of block p − 2 before its
+measurement (cases loop_fast and loop_burst). ec_seq now keeps the time of
+each block's last sample in 16 entries, indexed by bits 3:0 of the block
+number. An entry holds the 11-bit time, the number of times the 11-bit count
+has wrapped since then (0, 1, or 2 for two or more) and bits 8:4 of the block
+number. The entries hold data only, and a flag of each, reset to 0, marks it
+as written. The span of block p − 2 is read from its entry at cycle 483 of
+period p and saturates at 2,047. It also saturates when the entry's bits 8:4
+show that a later block has taken it. Blocks end at least 128 cycles apart,
+so that block ended at least 16 × 128 = 2,048 cycles after block p − 2. With
+255 starts owed, blocks up to 257 ahead can have ended (case owed_limit), so
+the tag has 5 bits.
+
+The reset synchronizer cleared both stages from rst_n at once, and the port
+registers cleared through the reset tree, each at its own delay, so a
+neighbour could take a half-cleared word or a changing handshake (case
+reset_edges). Both stages now sample rst_n without an asynchronous clear. The
+registers of out_i, out_q and mon_data clear at the edge after the
+synchronized reset falls, and out_valid, ref_ready and mon_valid are their
+registers gated by the synchronized reset (interface specification, section
+6).
+
+Table 15m gives the verification of commit e51013d.
+
+Table 15m. Verification of the owed starts, loop time and reset assertion
+
+===================================  ========================================
+Check                                Result
+===================================  ========================================
+new cases (make period-cases)        7 of 7 pass: owed_start, owed_stream,
+                                     owed_limit, loop_wrap, loop_fast,
+                                     loop_burst, reset_edges
+old RTL on the new cases (make       each fails, for example owed_start at
+period-cases-bad)                    monitor word 269 (40040003 expected,
+                                     c00c0003 read) and loop_wrap at word
+                                     88 (c00d07ff expected, c00d06af read)
+testbench, twelve runs               all pass, loop_cycles 1,077, latency 4,
+(sign-off bench group)               spread 0, 18 cycles a sample
+gating assertion (make gating)       all twelve runs pass
+four-state check (make xcheck)       pass, after two resets
+engine fill proof (make fill-proof)  pass
+coverage group                       99.86% of lines, 99.36% of branches,
+                                     no exclusion; the saturation of the
+                                     loop time is reached by the new cases
+                                     only
+mutants group                        29 of 30, and 19 of 20 in control
+                                     logic, with the survivors of section
+                                     11.4
+equivalence of ec_step (make         pass
+step-proof)
+unit testbenches (tb/unit/run.sh)    24 of 24 pass
+flat synthesis (make synth)          63,073 logic cells, 8,951 flip-flops,
+                                     1,668,123 um2, against 60,909, 8,688
+                                     and 1,640,022 um2 before
+===================================  ========================================
