@@ -89,7 +89,7 @@ $(BUILD)/signoff/%.done: $(BUILD)/signoff/%.key
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := check-model check-cases signoff-function gating place check-pins early
+CI_STEPS := check-model check-cases signoff-function gating period-cases place check-pins early
 
 ci:
 	@passed=0; failed=0; \

@@ -205,7 +205,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-check, case freshness, sign-off function groups, clock gating in the testbench runs, flow through global placement with its checks, pin proof, early sign-off of both levels |
+| `make ci` | the landing checks: model self-check, case freshness, sign-off function groups, clock gating in the testbench runs, the period and reset cases, flow through global placement with its checks, pin proof, early sign-off of both levels |
 | `make cases` | regenerates tests/cases from model/make_cases.py |
 | `make bench` | the twelve testbench runs through `signoff --only lock,design,bench` |
 | `make synth`, `make synth-units` | flat synthesis, and the per-unit count |
@@ -224,6 +224,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make checks-bad` | each of those checks on its bad input, where it must fail, the pin proof on the abstracts included |
 | `tb/unit/run.sh` | unit benches of the engine, multiplier, step unit, queue and wrappers |
 | `make gating` | the twelve testbench runs with the bound assertion on the lane operand loads, the queue entry loads and the step clock (in `make ci`) |
+| `make period-cases`, `make period-cases-bad` | the cases of owed period starts, loop times and reset assertion (owed_start, owed_stream, owed_limit, loop_wrap, loop_fast, loop_burst, reset_edges) with the same bound checkers (in `make ci`), and each on a copy of the RTL with its mend reverted, where it must fail |
 | `make fill-proof` | runs tests/formal/ec_fill_hidden.sh, which proves that the sequencer takes no engine result before push 73 after reset |
 | `make step-proof` | runs tests/formal/ec_step_stage3.sh, which proves ec_step equal in every output to its version before stage 3 was shortened |
 | `tests/formal/ec_step_equiv.sh` | proved the step unit equal to its version of commit 5e0f96a, before the shift clamp was split into cases; it now fails at elaboration, because ec_step instantiates ec_clock_gate (the shift register's clock gate, plan section 11.3), which the script does not read, and that gate changes what `shift` holds between results, so the comparison no longer applies; `make step-proof` covers the current unit |
