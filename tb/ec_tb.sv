@@ -974,6 +974,9 @@ module ec_tb;
   endtask
 
   task automatic check_cycle();
+    // The ports are unknown until the first reset has passed the synchronizer
+    if (!judged(cycle))
+      return;
     check_controls();
     check_output();
     check_reference();
