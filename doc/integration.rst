@@ -296,10 +296,10 @@ come from make handoff-clocks (flow/tcl/check_clocks.tcl) in func mode, on
 the routed databases and the extraction of each corner. The typical corner
 takes the flow's nominal extraction. The slow and fast corners take the same
 extraction with its capacitance scaled by 1.12 and 0.88 and its resistance
-nominal, as sign-off takes them. The figures of Table 9, and the models
-behind Table 8, were written before this scaling, with resistance and
-capacitance both scaled by 1.11 and 0.89, and are built again with the next
-views.
+nominal, as sign-off takes them. ec_full's rows of Table 9 and its committed
+models come from run R26's views with this scaling. ec_cut's rows, and the
+models behind Table 8, were written from R24's views with resistance and
+capacitance both scaled by 1.11 and 0.89.
 
 Table 9. Clock at the port registers and the macros, func mode
 
@@ -309,24 +309,23 @@ Outline           Corner   Mean        Skew at the port            Macro       M
                            the port    latest)                     mean
                            registers
 ================  =======  ==========  ==========================  ==========  ===============
-ec_full (R22e2)   slow     4.063 ns    0.473 ns (3.808 to 4.282)   0.735 ns    -0.038 to 0.893
-ec_full (R22e2)   typical  2.577 ns    0.299 ns (2.409 to 2.708)   0.470 ns    0.004 to 0.587
-ec_full (R22e2)   fast     1.759 ns    0.232 ns (1.629 to 1.861)   0.313 ns    0.033 to 0.395
+ec_full (R26)     slow     3.697 ns    0.513 ns (3.451 to 3.964)   0.913 ns    0.833 to 1.010
+ec_full (R26)     typical  2.352 ns    0.317 ns (2.198 to 2.515)   0.586 ns    0.528 to 0.627
+ec_full (R26)     fast     1.618 ns    0.230 ns (1.501 to 1.731)   0.390 ns    0.339 to 0.436
 ec_cut (R24)      slow     3.611 ns    0.808 ns (3.417 to 4.224)   0.904 ns    0.438 to 1.085
 ec_cut (R24)      typical  2.290 ns    0.542 ns (2.167 to 2.709)   0.575 ns    0.275 to 0.673
 ec_cut (R24)      fast     1.562 ns    0.374 ns (1.476 to 1.850)   0.389 ns    0.193 to 0.454
 ================  =======  ==========  ==========================  ==========  ===============
 
 The port registers are the registers whose data come from an input port or
-go to an output port, through logic only. There are 232 of them in R22e2's
+go to an output port, through logic only. There are 240 of them in R26's
 ec_full and 232 in R24's ec_cut. The sign-off constraints count the port
-budgets from the mean arrival over all registers, which is 3.884 ns in
-ec_full and 3.550 ns in ec_cut at the slow corner (from make handoff). In
-R22e2 the clock pins of eight of the ten macros lead the median register by
-0.694 to 0.893 ns at the slow corner. u_state's leads it by 0.253 ns and
-u_err's lags it by 0.038 ns, and sign-off timing passes with them. In R24's
-ec_cut u_err's clock pin leads the median register by 0.438 ns at the slow
-corner and the other macros' by 0.802 to 1.085 ns.
+budgets from the mean arrival over all registers, which is 3.550 ns in R24's
+ec_cut at the slow corner (from make handoff). In R26's ec_full the median
+register's arrival is 3.534 ns at the slow corner, and the clock pins of the
+ten macros lead it by 0.833 to 1.010 ns. In R24's ec_cut u_err's clock pin
+leads the median register by 0.438 ns at the slow corner and the other
+macros' by 0.802 to 1.085 ns.
 The chip must balance the mean arrival of its corner against the neighbors'
 registers, because the budgets of Table 7 count from it.
 

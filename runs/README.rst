@@ -13,7 +13,7 @@ From run R14 on, route-stage rows give slack after the repair on the final
 global routes, on capacitances calibrated to the extraction, and the
 sign-off cut row is ec_cut's. From R15 on, placement and clock tree rows
 are on calibrated wires too. The rows of trials E17, E19, E20, E29,
-E30, E36, E58 to E67 and R24 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
+E30, E36, E58 to E67, E71, R24 and R27 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
 E17 to E19 are on R10's netlist. Overflow is the global router's total. Area is the standard-cell area that the
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
@@ -209,6 +209,17 @@ R25   8392794         placement     -0.072    -0.4       not run  n/a       n/a 
 R25   8392794         clock tree    -0.097    -0.4       +0.025   n/a       n/a     n/a
 R25   8392794         route stage   -0.323    -5.3       -0.036   0         n/a     n/a
 R25   8392794         detail route  n/a       n/a        n/a      0         0       n/a
+E68   trial           clock tree    -1.316    n/a        n/a      n/a       n/a     n/a
+E69   trial           clock tree    -0.061    -0.5       n/a      n/a       n/a     n/a
+E71   trial           placement     -0.482    -7.1       not run  n/a       n/a     n/a
+R26   0d196ce         placement     -0.092    -0.6       not run  n/a       n/a     n/a
+R26   0d196ce         clock tree    -0.184    -1.2       +0.031   n/a       n/a     n/a
+R26   0d196ce         route stage   -0.404    -4.0       +0.008   0         n/a     n/a
+R26   0d196ce         detail route  -0.505    -2.0       -0.037   0         0       n/a
+R26   0d196ce         repair stage  0.000     0.0        0.000    0         0       n/a
+R27   0d196ce         placement     -0.149    -1.1       not run  n/a       n/a     n/a
+R27   0d196ce         clock tree    -1.357    -62.2      +0.022   n/a       n/a     n/a
+R27   0d196ce         route stage   stopped   stopped    n/a      0         n/a     n/a
 ===== ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -333,3 +344,12 @@ The records are in the files beside this one:
   Run R23 is the same flow from an empty build folder, with the same
   figures at every stage (r23_signoff_ec_full.txt).
   R22's route stage row is after 9_repair.
+* r26_owed_starts_reset.rst, both outlines laid out again on the RTL of
+  commit e51013d (owed period starts, loop time by block, reset at a
+  clock edge) with the flow of commit 0d196ce (45 rows cut, the reset
+  bypass's port-to-port paths left to sign-off): run R26 (ec_full) through
+  the routed repair and sign-off, run R27 (ec_cut) stopped in its route
+  stage, and trials E68 to E71. R26's route stage row is after 9_repair,
+  its detail route row is as routed on the extraction scaled for the
+  slow corner, and its repair stage row is the routed repair's own
+  reading before its route. E70 placed as E71 did and has no row.

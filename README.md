@@ -8,106 +8,52 @@ samples. It is one flat block in IHP SG13G2 at 138.24 MHz with ten SRAM macros,
 delivered in two outlines from one netlist: `ec_full` for the current stepping
 and `ec_cut`, the full outline less the top 12% of its height.
 
-![ec_full routed, run R22e2](doc/images/ec_full_r22_routed.png)
+![ec_full routed, run R26](doc/images/ec_full_r26_routed.png)
 
-The picture shows `ec_full` as routed in run R22e2 (flow of commits e3b1e9c
-and 991d1be, RTL of commit e15edd4, 0 router violations and 0 antenna
-nets), drawn from its GDS by flow/routed_image.py: Metal2 blue, Metal3
-green, Metal4 orange, Metal5 red, TopMetal1 supply straps grey, macros dark
-green. Lane 0's weight memories lie at the south edge and lane 1's at the
-north edge, the ring, echo, error and state memories and the two history
-memories bound the centre band, and each band holds its own units. Its
-placement is doc/images/ec_full_r22_placed.png (flip-flops blue, other
-cells grey). Earlier pictures: R17's ec_full (doc/images/ec_full_r17_routed.png),
-R16's (doc/images/ec_full_r16_routed.png), R12's
-(doc/images/ec_full_routed.png) and R14's ec_cut (doc/images/ec_cut_routed.png).
-R24's ec_cut, routed but not signed off, is doc/images/ec_cut_r24_routed.png:
-Metal5 crowds over the lanes' western halves and the history memories.
+The picture shows `ec_full` as routed in run R26 (RTL of commit e51013d,
+flow of commit 0d196ce), drawn from its GDS by flow/routed_image.py:
+Metal2 blue, Metal3 green, Metal4 orange, Metal5 red, TopMetal1 supply
+straps grey, macros dark green. Lane 0's weight memories lie at the south
+edge and lane 1's at the north edge, the ring, echo, error and state
+memories and the two history memories bound the centre band, and each
+band holds its own units. Earlier pictures: R22e2's ec_full
+(doc/images/ec_full_r22_routed.png, its placement
+doc/images/ec_full_r22_placed.png), R17's, R16's and R12's ec_full, R14's
+ec_cut (doc/images/ec_cut_routed.png) and R24's
+(doc/images/ec_cut_r24_routed.png, Metal5 crowded over the lanes' western
+halves and the history memories).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the commit and run that made it. `ec_full` is signed off:
-the sign-off command's full run on run R22e2's layout (flow of commit
-991d1be, RTL of commit e15edd4) ends in SIGNOFF PASS, 30 groups passed and
-none open (runs/r22e2_signoff_ec_full.txt). `ec_cut` is not: it has no
-signed-off layout of the committed RTL. Run R24 (flow of commit 8392794)
-routes it clean, and the sign-off command's full run on it passes DRC,
-LVS, routing and antennas but fails setup (-4.463 ns at the slow corner on
-22 endpoints), hold (-0.033 ns on 2), slew and capacitance, clock-pin slew
-and port register skew (runs/r24_signoff_ec_cut.txt).
-The project's own utilization check fails on
-both outlines (52.0% routed against 45% within 5 points on ec_full). Run
-R23 built ec_full again with make from an empty build folder and gave
-R22e2's figures at every stage and in sign-off, and hand-off views equal
-byte for byte to the committed ones; its sign-off run failed only the
-record group, whose file in that copy predated R22e2's recorded figures
-(runs/r22_macros_in_band_groups.rst, section 5). Run R25 did the same on
-the flow of commit 8392794, to the hand-off views, without the sign-off
-run (runs/r24_cut_band_budget.rst, section 7).
+figure, with the commit and run that made it. The RTL is that of commit
+e51013d: period starts owed to early blocks are all kept, LOOP_CYCLES is
+measured by block number and saturates, and the reset reaches the logic and
+the ports at a clock edge (doc/plan.rst, section 11.6). Both outlines were
+laid out again from its netlist with the flow of commit 0d196ce
+(runs/r26_owed_starts_reset.rst).
 
-- Run R22 is the first routed layout of the committed RTL (RTL of commit
-  e15edd4, runs/r22_macros_in_band_groups.rst). Each macro now counts as
-  fixed in its band's region during global placement (commit e3b1e9c):
-  the placer had taken the macros inside a region's box as free area and
-  left 4,735 cells over them in R20, which legalization packed in front
-  of the memories' pins, where R20's detailed route stalled. R22 places
-  at -0.072 ns, reads -0.097 ns after the clock tree and -0.323 ns after
-  the route stage's repair (R20: -0.213, -0.412 and -0.649 ns), and its
-  detailed route ends with 0 violations after eight iterations in 28
-  minutes at 7 threads (R20 stalled at 11,651 after 3 hours; R17 took 95
-  minutes). As routed, sign-off read setup -0.502 ns on 4 of 18,185
-  endpoints, hold -0.036 ns on 4, slew over on 2 pins and capacitance on
-  3; the clock-pin slew and port skew of R17 pass.
-- The repair on the routed layout is on by default (commit 991d1be). On
-  R22's layout it reads the extraction scaled for each corner, puts 3
-  buffers on the 8 nets that the resizer finds over a limit, sizes up 3
-  drivers and buffers the loads of a fourth that the extraction puts over
-  one, resizes 6 cells for setup, puts 15 delay cells before hold
-  endpoints, and routes the 66 nets it touched clean in 22 minutes (run
-  R22e2). Sign-off then passes every group: setup +0.069 ns at the slow corner (+0.957
-  typical, +1.311 fast), hold +0.011 ns at the fast corner, no pin over a
-  slew, capacitance or fanout limit, typical clock-pin slew 107.6 ps, port
-  register skew 0.432 ns, DRC, LVS, routing and antennas clean,
-  equivalence and gate simulation of the final netlist passing.
-- The routed repair of commit e3b1e9c (run R22e1) had already closed
-  setup (+0.032 ns), but left a hold miss of 0.008 ns from rx_valid, and
-  slew and capacitance misses: it read the constraints before the
-  parasitics, so the port budgets counted from another register than
-  sign-off's, it put delay cells at a memory's corner instead of its pin,
-  and the resizer passed drivers that it timed without their routed wire.
-  Commit 991d1be mends the three.
-- ec_cut is routed for the first time on the committed RTL (run R24,
-  runs/r24_cut_band_budget.rst), but misses setup. Its lane bands now come from its density budget (60.48 um, the
-  three bands at 0.746, 0.757 and 0.731 with the repair allowance, against
-  0.614, 0.870 and 0.619 at 90 um), every band's macros count in its
-  region because the blockages leave the placer's count during global
-  placement, and the keep-outs along the pin edges stay out after it.
-  Placement reads -0.132 ns, and the global route of the placed cells has
-  no overflow. Legalization after each repair took resized cells up to
-  213 um away in the packed rows (-0.244 ns repaired, -2.510 ns legal
-  after the clock tree in trial E65); detailed improvement after it brings
-  the tree to -1.187 ns (TNS -21.9) and the route stage's global route to
-  0 overflows after 9 extra iterations (E65: 964). After 9_repair it reads
-  -1.476 ns on 72 endpoints, with the lanes' western halves at 0.85 of
-  routing capacity and over (doc/images/congestion_r24_cut_route.png).
-  Its detailed route ends with 0 violations after eight iterations in
-  31 minutes at 7 threads, and 0 antenna nets after two antenna rounds.
-  As routed it reads -1.011 ns (TNS -31.0 ns, 71 endpoints) at the slow
-  corner, and the bounded routed repair leaves -0.990 ns on 56 by its own
-  estimate. Once its 157 nets are routed again, two drivers in front of
-  the sequencer's monitor registers carry 0.37 pF, and the final
-  extraction reads -3.838 ns (TNS -10.1 ns) at the slow corner; sign-off
-  reads -4.463 ns there, and passes its DRC, LVS, routing and antenna
-  groups. Its hand-off views are now R24's, whose pins the pin proof
-  finds where ec_full's are.
-- These changes act on ec_cut only, through settings that list the
-  outlines they apply to. Run R25 built ec_full again from an empty build
-  folder with them and gave R22e2's figures at every stage, a final DEF
-  equal to R22e2's and hand-off views equal byte for byte to the
-  committed ones. The west and east pins now stand over a fixed span
-  (PIN_SPAN_UM): taken as the overlap of both outlines' centre bands, they
-  had moved in ec_full too when ec_cut's bands changed.
+`ec_full` is not signed off on this RTL. The sign-off command's full run on
+run R26 (runs/r26_signoff_ec_full.txt) passes every group but two: setup
+misses by 0.090 ns at the slow corner on 1 of 18,710 endpoints
+(u_frame.error_return[1] to u_fft.input_re[4]), and the port register skew
+of shift mode is 0.788 ns at the slow corner against 0.6 (93 of 8,951 port
+registers over). scan_en is now timed in shift mode, as the integration
+notes give it a budget there, so every scan flip-flop counts as a port
+register and the limit binds the whole register tree; in func mode the port
+registers pass. signoff/pending lists both misses. The last signed-off
+layout, run R22e2 on the RTL of commit e15edd4 (SIGNOFF PASS, 30 groups,
+runs/r22e2_signoff_ec_full.txt), does not hold the mends of e51013d.
+
+`ec_cut` is not closed and has no routed layout of this RTL. Run R27 (45 rows
+cut, 2,326.56 x 1,220.94 um) places at -0.149 ns and reads -1.357 ns (TNS
+-62.2 ns) after the clock tree and -2.631 ns before the route stage's
+repair; the incremental global route after that repair's legalization had
+not ended after 105 minutes and the run was stopped. Its committed hand-off
+views are still those of R24 (the RTL of commit e15edd4, 44 rows cut),
+whose sign-off run failed setup, hold, slew and capacitance, clock-pin slew
+and port skew (runs/r24_signoff_ec_cut.txt); the pending rows of
+signoff/pending carry R24's figures. `make signoff` therefore fails.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -136,66 +82,54 @@ run (runs/r24_cut_band_budget.rst, section 7).
 
 ## Open items
 
-- ec_cut is not closed. Run R24 routes clean but reads -1.476 ns after
-  9_repair (72 endpoints, the worst from rx_valid to the sequencer),
-  short of the flow's entry condition for the detailed route, and
-  -3.838 ns on its final extraction, where the routed repair's reroute
-  left two drivers at 0.37 pF. Its lane bands are at 0.85 of routing
-  capacity and over in their western halves. R24's sign-off run
-  (runs/r24_signoff_ec_cut.txt) fails setup (-4.463 ns slow, 22
-  endpoints, TNS -14.05 ns), hold (-0.033 ns slow, 2 endpoints), slew (17
-  pins) and capacitance (11 pins), clock-pin slew (711.7 ps on 9 pins at
-  u_err's read-data registers) and port register skew (0.654 ns on 12 of
-  232); DRC, LVS, routing and antennas pass. Its rebuilt group, run
-  alone once the views were built and committed, passes 7 of 7; its
-  record group fails against R14's recorded figures, and runs/signoff.csv
-  was not recorded again.
-- ec_full's utilization is 52.0% routed (R22e2) against 45% within 5
-  points (`make utilization`), with the die already at the top of the
-  specification's range (3.236 of 3.10 to 3.24 mm2). In R17's routed
-  cells, flip-flops took 44% of the area, logic 32%, repair buffers 12%,
-  the clock tree 6%, hold delay cells 2%. The sign-off command does not
-  judge it; `make utilization` fails on it, and signoff/pending lists it.
-- The repair on the final global routes reaches -0.006 ns on R22's
-  layout before its legalization, which moves cells up to 79.7 um in the
-  packed rows of the centre band and leaves -0.323 ns; a second repair
-  and legalization in that stage ended at -0.346 ns (trial E57). The
-  routed repair closes what is left on R22, but a layout with more
-  endpoints over would need more of it than its bounds allow. On ec_cut
-  the flow follows that legalization, and the one after the clock tree,
-  with detailed improvement (CTS_IMPROVE, GRT_REPAIR_IMPROVE); ec_full's
-  flow is left as signed off.
-- `make signoff` has not passed, because ec_cut is not closed (R24
-  above). ec_full alone was built from an empty build folder and signed
-  off in run R23 (`make handoff-ec_full`, then the sign-off command), with
-  R22e2's figures. The committed hand-off views of ec_full are R22e2's
-  (equal to R23's); ec_cut's are R24's, not signed off.
-- ec_cut's outline now loses 45 rows (170.10 um), at least the 12% of the
-  height that the next stepping's decoder takes, where R24's lost 44
-  (166.32 um), 0.60 um short. ec_cut has been built again only to
-  placement on the new outline, so its committed hand-off views and the
-  pin tables of the integration notes are still R24's, whose north pins
-  stand 3.78 um higher.
-  The slow and fast hand-off parasitics now scale capacitance alone, by
-  1.12 and 0.88, as sign-off does. The committed models and the clock
-  figures of the integration notes were written with resistance and
-  capacitance scaled by 1.11 and 0.89.
-- The size is 1.79 times the plan's 34,000 logic cells (60,909 for the committed RTL; runs/r1_first_synthesis.rst).
-- Two mutants survive in the mutants group (commit d30dc68), and both fail
-  the project's own checks. The clock-gate enable of entry 7 of lane 0's
-  queue stuck at 1 (`rtl/ec_queue.sv:64`) reloads an entry whose word has
-  always left the queue before the next arrives, so it changes power
-  only; the assertion that `make gating` binds into every testbench run
-  compares each gate enable of Table 3a with its load cycles, and fails on
-  that mutant written into a copy of the RTL (`make gating-bad`). The lost
-  reset of `u_frame.ring_clearing` (`rtl/ec_frame.sv:533`) changes only
-  what the clearing leaves in ring words that no read reaches before a
-  sample writes them; the clearing checker (tb/ec_clearing.sv, bound by
-  `make gating`) holds every memory's writes after reset to plan Table 7a
-  and fails on that mutant (`make clearing-bad`, "u_ring word 0 not
-  cleared in cycle 2 after reset release"), which the testbench alone
+- ec_full is not signed off on the RTL of commit e51013d. Run R26's
+  sign-off run misses setup by 0.090 ns on one endpoint at the slow corner,
+  which the routed repair's own estimate had met, and the port register
+  skew of shift mode (0.788 ns against 0.6 at the slow corner). The second
+  follows from timing scan_en in shift mode: the check then holds all 8,951
+  scan flip-flops to the port limit, and the register tree spreads over
+  1.533 ns at the slow corner (make handoff-clocks), where the 240 port
+  registers of func mode spread over 0.513 ns. Closing it needs a tree
+  whose registers all lie within 0.6 ns of their mean at the slow corner,
+  or the 93 registers over moved towards it. signoff/pending lists both
+  misses with their figures.
+- ec_cut is not closed and has no routed layout of this RTL (run R27 was
+  stopped in its route stage, section 4 of runs/r26_owed_starts_reset.rst).
+  Its committed hand-off views, its pin tables in the integration notes and
+  its pending rows are those of R24, on the RTL of commit e15edd4 with 44
+  rows cut; R27's floorplan puts the north pins 3.78 um lower, so the pin
+  proof of R24's ec_cut abstract against R27's database fails on the 35
+  north pins, while the proof on the two databases passes.
+- Utilization is outside the target on both outlines: 53.2% on R26's
+  routed ec_full against 45% within 5 points, and 61.7% on R27's ec_cut
+  after the clock tree against 55% (`make utilization`), with the dies at
+  or near the top of the specification's ranges. The sign-off command does
+  not judge it; signoff/pending lists it.
+- `make signoff` fails: ec_full ends in SIGNOFF FAIL (OPEN once its two
+  misses are on the pending list) and ec_cut has no final layout. The flow
+  has not been run again from an empty build folder on commit 0d196ce to
+  the end; R26 ran from an empty build folder in a copy of the tree that
+  differed from that commit in one comment.
+- The size is 1.85 times the plan's 34,000 logic cells (63,073 for the
+  committed RTL; runs/r1_first_synthesis.rst).
+- Two mutants survive in the mutants group, and both fail the project's
+  own checks. The clock-gate enable of entry 7 of lane 0's queue stuck at
+  1 (`rtl/ec_queue.sv:64`) reloads an entry whose word has always left the
+  queue before the next arrives, so it changes power only; the assertion
+  that `make gating` binds into every testbench run compares each gate
+  enable of Table 3a with its load cycles, and fails on that mutant
+  written into a copy of the RTL (`make gating-bad`). The lost reset of
+  `u_frame.ring_clearing` (`rtl/ec_frame.sv:545`) changes only what the
+  clearing leaves in ring words that no read reaches before a sample
+  writes them; the clearing checker (tb/ec_clearing.sv, bound by `make
+  gating`) holds every memory's writes after reset to plan Table 7a and
+  fails on that mutant (`make clearing-bad`), which the testbench alone
   passes. The sign-off command counts neither check, because both reach
   inside the design.
+- After power-up the ports are unknown until rst_n has been sampled at two
+  rising edges of a running clk, because the synchronizer has no
+  asynchronous clear (interface specification, section 6.1; integration
+  notes, section 7.2).
 
 ## Using the repository
 
