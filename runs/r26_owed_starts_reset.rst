@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 R26 and R27. Both outlines laid out again on the RTL of commit e51013d
-=====================================================================
+======================================================================
 
 Runs R26 (ec_full) and R27 (ec_cut) lay out both outlines from one
 netlist, the synthesis of the RTL of commit e51013d (owed period starts
@@ -97,9 +97,52 @@ estimate, and routed the 75 nets it touched to 0 violations and 0
 antenna nets in two rounds (46 minutes). The routed layout is
 doc/images/ec_full_r26_routed.png (flow/routed_image.py).
 
-The sign-off command's full run on R26 (the hand-off views built first
-with make handoff-ec_full and placed in handoff/ec_full) is described in
-section 3a below.
+The sign-off command's full run on R26 ran after make handoff-ec_full had
+built the hand-off views and they had been placed in handoff/ec_full, with
+--record, in the copy of the tree (so its lock group had nothing to compare;
+run alone in the project it passes 2 of 2). It ends in SIGNOFF FAIL with 27
+groups passed and slack and clocks failed (runs/r26_signoff_ec_full.txt), and
+its figures are recorded in runs/signoff.csv. Table 3 gives its groups.
+
+Table 3. Sign-off of R26's ec_full
+
+=================================  ==============================================
+Group                              Result
+=================================  ==============================================
+rebuilt, design, size, bench,      pass (the bench 15 of 15 items)
+placement, structure
+antenna, grid, parasitics,         pass; IR drop VDD 0.153%, VSS 0.145%;
+corners, macros, routing, ir,      power 125.3 mW (typical corner, workload
+power                              run)
+electrical                         pass, 19 of 19 items (worst slew
+                                   u_err.u_macro A_DIN[11] 0.554 ns against
+                                   0.595, capacitance 282 fF against 300)
+slack                              fails 1 of 39 items: setup func slow
+                                   -0.090 ns on 1 of 18,710 endpoints
+                                   (u_frame.error_return[1] to
+                                   u_fft.input_re[4]); typical +0.806 ns, fast
+                                   +1.204 ns; hold +0.014 ns slow, +0.042 ns
+                                   typical, +0.013 ns fast
+clocks                             fails 1 of 10 items: port register skew in
+                                   shift mode at the slow corner, 0.788 ns
+                                   against 0.6, 93 of 8,951 port registers over
+                                   (u_lane0.state_upper_held[25] at 4.923 ns,
+                                   mean 4.135); func mode 0.390 ns against 0.5
+                                   on 240; typical clock-pin slew 94.5 ps
+coverage, mutants                  pass (29 of 30 and 19 of 20 caught)
+crossings, equiv, rtl, gatesim     pass (equiv 6 of 6, gate simulation 24 of 24)
+exceptions, constrained, sdc       pass
+lvs                                pass, 12 of 12, the memories as the kit's
+                                   black boxes
+drc                                pass, 3 of 3, in 69 minutes
+=================================  ==============================================
+
+scan_en is timed in shift mode since commit 0d196ce, so the clocks group
+holds every scan flip-flop to the port register limit, 3% of the 20 ns
+period. The register tree spreads over 1.533 ns at the slow corner (make
+handoff-clocks; the 240 port registers of func mode over 0.513 ns), and 93
+registers stand more than 0.6 ns from the mean. The setup miss lies on a
+path that the routed repair's estimate had met.
 
 
 4. ec_cut, run R27

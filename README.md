@@ -34,7 +34,9 @@ laid out again from its netlist with the flow of commit 0d196ce
 (runs/r26_owed_starts_reset.rst).
 
 `ec_full` is not signed off on this RTL. The sign-off command's full run on
-run R26 (runs/r26_signoff_ec_full.txt) passes every group but two: setup
+run R26 (testbench of commit cc4412e, runs/r26_signoff_ec_full.txt) ends in
+SIGNOFF FAIL: 27 groups pass, DRC, LVS, routing, antennas, equivalence and
+gate simulation among them, and two fail. Setup
 misses by 0.090 ns at the slow corner on 1 of 18,710 endpoints
 (u_frame.error_return[1] to u_fft.input_re[4]), and the port register skew
 of shift mode is 0.788 ns at the slow corner against 0.6 (93 of 8,951 port
@@ -57,28 +59,28 @@ signoff/pending carry R24's figures. `make signoff` therefore fails.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, RTL of commit 9baf59e (merged as e15edd4) |
+| Sample latency | 4 cycles, same for every sample | 4, spread 0 | testbench workload run, `signoff` bench group, RTL of commit e51013d |
 | Loop, last sample to estimate three blocks on | at most 1,152 cycles | 1,077 | same |
 | Throughput | 18 cycles a sample | 18 | same |
-| Testbench, twelve runs on RTL | all pass | all pass; case loop_edge (a block ending at the sample rule's edge) passes with `make loop-edge` | `signoff` bench group, RTL of commit 9baf59e; the reset and packets runs reach the ring's timing edges (`make ring-timing-bad`), and every run fails on a monitor word sent twice |
-| Coverage of lines and branches | 90% | 100% of lines (1,399), 99.37% of branches (626 of 630) | `signoff` coverage group, RTL of commit 9baf59e |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the 2 survivors below fail the project's own checks | `signoff` mutants group, RTL of commit 9baf59e |
-| Logic cells | about 34,000 (ceiling 68,000) | 60,909, 8,688 flip-flops (commit d30dc68, before section 11.5: 57,463, 8,780) | `make synth`, commit e15edd4 (run R20) |
-| Gate simulation, twelve runs | all pass | synthesis netlist and final netlist of R22e2's ec_full: 24 of 24 pass, each from three random starts and all ones | `signoff` gatesim group, run R22e2 |
-| Equivalence, synthesis to layout | proved | R22e2's ec_full: 6 of 6 items proved (67 of 67 outputs, 8,688 registers' next states, clocks and resets, 2,682 macro inputs; scan_en and scan_mode held at 0) | `signoff` equiv group, run R22e2 |
-| Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R22e2; the same die since R12 |
-| Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | R24: 2,326.56 x 1,224.72 um (2.849 mm2), 44 rows cut, 0.60 um less than 12%. The flow now cuts 45 rows, 2,326.56 x 1,220.94 um (2.841 mm2), floorplan and placement only | `signoff` placement group, run R24 (the same die since R14); `make targets` on the 45-row floorplan |
-| Utilization | 45% (full), 55% (cut), within 5 points | ec_full: 52.0% routed (R22e2: 1.2725 mm2 of standard cells over 2.4482 mm2 of core less the macros), outside the target; ec_cut: 61.2% routed (R24: 1.2627 mm2 over 2.0638 mm2), outside the target; R12's ec_full 44.7% and R14's ec_cut 54.6%, both routed on R10's netlist | `make utilization`, runs R22e2, R24, R12 and R14 |
-| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full, R22e2: +0.069 ns at the slow corner (request_spectrum_select[1] to u_step.partial_x_0[16]), +0.957 ns typical, +1.311 ns fast; recovery and removal pass. R22 as routed: -0.502 ns on 4 of 18,185 endpoints, TNS -0.892 ns. ec_cut, R24: -4.463 ns at the slow corner on 22 of 18,181 endpoints (TNS -14.05 ns, mon_ready to u_seq.mon_data[2]), -1.175 ns typical on 3 | `signoff` slack group, runs R22e2, R22 and R24 |
-| Hold, all corners | no negative slack | ec_full, R22e2: +0.011 ns fast (u_seq.period_count[1] to u_lane1.period_current[1]), +0.060 ns typical, +0.102 ns slow; R22 as routed: -0.036 ns fast on 4 endpoints; ec_cut (R24): -0.033 ns slow on 2 endpoints (mon_ready to u_seq.mon_is_response) | `signoff` slack group, runs R22e2, R22 and R24 |
-| Slew and capacitance | Liberty limits | ec_full, R22e2: no pin over at any corner (worst slew u_err.u_macro A_ADDR[5] 0.545 ns against 0.595, capacitance 283.4 fF against 300, fanout 8 against 8); R22 as routed: slew over on 2 pins (u_ring A_MEN and A_REN, 0.646 ns), capacitance on 3 (346.3 fF). ec_cut (R24): slew over on 17 pins at the slow corner (worst u_seq.mon_data[1] 5.602 ns), capacitance on 11 (worst 414.5 fF against 300) | `signoff` electrical group, runs R22e2, R22 and R24 |
-| Clock-pin slew, typical | 150 ps | ec_full, R22e2: 107.6 ps worst of 8,688 pins; port registers' skew 0.432 ns slow, 0.267 ns typical, 0.195 ns fast against 0.5 (232 registers); ec_cut (R24): 711.7 ps on 9 of 8,688 pins (u_err.rd_data[20]), port registers' skew 0.654 ns slow on 12 of 232 | `signoff` clocks group, runs R22e2 and R24 |
-| Macro clock advance | about 0.8 ns | ec_full (R22e2, routed, func mode): slow corner mean 0.738 ns, 0.633 to 0.792 ns ahead of the registers' median; fast corner mean 0.325 ns, 0.208 to 0.453 ns; ec_cut (R24, routed, on its hand-off SPEF): slow corner mean 0.904 ns, 0.438 to 1.085 ns ahead; earlier: mean 1.021 ns, 0.853 to 1.267 ns (ec_full, R12) | `make clock-report` on R22e2's final database; flow/tcl/check_clocks.tcl on R24's |
-| Static IR drop, power | 3% per rail | ec_full (R22e2): VSS 0.141% (1.69 mV), VDD 0.134% (1.61 mV); ec_cut (R24): VDD 0.185% (2.22 mV), VSS 0.169% (2.02 mV) | `signoff` ir and power groups, runs R22e2 and R24 |
-| Scan | 8 chains, full scan | 8 chains of 1,085 to 1,087 flip-flops (8,688) in R22e2 and of 1,086 in R24; the shift simulation has passed on R12's and R14's routed netlists (813 to 815 a chain) and has not been run on R22e2's or R24's | `make checks` scan-sim, scan_chains.rpt of R22 and R24 |
-| Routing, antennas, LVS | clean | ec_full (R22e2): routing (0 shorts, 0 opens of 75,932 nets) and antennas pass; LVS passes (173,349 instances, 76,277 nets, 158 ports) with the memories as the kit's black boxes. ec_cut (R24): routing, antennas and LVS pass (each group fails only on its stale pending row, since removed) | `signoff` routing, antenna and lvs groups, runs R22e2 and R24 |
-| DRC | clean | ec_full (R22e2): pass, 862 KLayout rules, the memories as the kit's black boxes, density not checked; ec_cut (R24): pass, the same rules (the group failed only on its stale pending row, since removed) | `signoff` drc group, runs R22e2 and R24 |
-| Power, workload activity | none set | 123.3 mW (ec_full, R22e2, typical corner, workload run; clock 29.8 mW, memories 22.9 mW); 128.6 mW (ec_full, R17); 121.6 mW (ec_cut, R24) | `signoff` power group |
+| Testbench, twelve runs on RTL | all pass | all pass; the period and reset cases (owed_start, owed_stream, owed_limit, loop_wrap, loop_fast, loop_burst, reset_edges) pass with `make period-cases`, and each fails on the RTL before its mend (`make period-cases-bad`); case loop_edge passes with `make loop-edge` | `signoff` bench group and `make period-cases`, RTL of commit e51013d |
+| Coverage of lines and branches | 90% | 99.86% of lines, 99.36% of branches | `signoff` coverage group, RTL of commit e51013d |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the 2 survivors below fail the project's own checks | `signoff` mutants group, RTL of commit e51013d |
+| Logic cells | about 34,000 (ceiling 68,000) | 63,073, 8,951 flip-flops | `make synth`, RTL of commit e51013d |
+| Gate simulation, twelve runs | all pass | synthesis netlist and final netlist of R26's ec_full: 24 of 24 pass, each from three random starts and all ones | `signoff` gatesim group, run R26 |
+| Equivalence, synthesis to layout | proved | R26's ec_full: 6 of 6 items proved (scan_en and scan_mode held at 0) | `signoff` equiv group, run R26 |
+| Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R26; the same die since R12 |
+| Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,220.94 um (2.841 mm2), 45 rows (170.10 um, 12.23%) cut; R24's signed layout had 44 rows cut (2.849 mm2), 0.60 um less than 12% | `make targets` on R26's and R27's databases (PASS) |
+| Utilization | 45% (full), 55% (cut), within 5 points | ec_full: 53.2% routed (R26: 1.3019 mm2 of standard cells over 2.4482 mm2 of core less the macros), outside the target; ec_cut: 61.7% after the clock tree (R27: 1.2686 mm2 over 2.0550 mm2), outside the target | `make utilization`, runs R26 and R27 |
+| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full, R26: -0.090 ns at the slow corner on 1 of 18,710 endpoints (u_frame.error_return[1] to u_fft.input_re[4]); +0.806 ns typical, +1.204 ns fast; shift mode +7.051 ns at the slow corner. ec_cut: no routed layout of this RTL (R24 on the earlier RTL: -4.463 ns on 22 endpoints) | `signoff` slack group, runs R26 and R24 |
+| Hold, all corners | no negative slack | ec_full, R26: +0.013 ns fast (u_step.ratio_high_offset_1[4] to u_queue1.arrived_word[17]), +0.042 ns typical, +0.014 ns slow, in func and shift; recovery and removal pass; ec_cut (R24): -0.033 ns slow on 2 endpoints | `signoff` slack group, runs R26 and R24 |
+| Slew and capacitance | Liberty limits | ec_full, R26: no pin over at any corner (worst slew u_err.u_macro A_DIN[11] 0.554 ns against 0.595, capacitance 282 fF against 300, fanout 8 against 8); ec_cut (R24): slew over on 17 pins at the slow corner, capacitance on 11 | `signoff` electrical group, runs R26 and R24 |
+| Clock-pin slew, typical | 150 ps | ec_full, R26: 94.5 ps worst of 8,951 pins; port registers' skew in func 0.390 ns slow, 0.237 ns typical, 0.181 ns fast against 0.5 (240 registers), in shift 0.788 ns at the slow corner against 0.6 (93 of 8,951 port registers over, every scan flip-flop being one with scan_en timed); ec_cut (R24): 711.7 ps on 9 pins, port skew 0.654 ns | `signoff` clocks group, runs R26 and R24 |
+| Macro clock advance | about 0.8 ns | ec_full (R26, routed, func mode): slow corner mean 0.913 ns, 0.833 to 1.010 ns ahead of the registers' median; typical mean 0.586 ns; fast corner mean 0.390 ns, 0.339 to 0.436 ns | `make handoff-clocks` on R26's views |
+| Static IR drop, power | 3% per rail | ec_full (R26): VDD 0.153% (1.84 mV), VSS 0.145% (1.74 mV) | `signoff` ir and power groups, run R26 |
+| Scan | 8 chains, full scan | 8 chains of 1,118 and 1,119 flip-flops (8,951) in R26; the shift simulation passes on R26's 9_repair netlist | `make scan-sim-ec_full` on R26's 9_repair database, scan_chains.txt of R26 |
+| Routing, antennas, LVS | clean | ec_full (R26): routing (0 opens, 0 shorts) and antennas pass; LVS passes with the memories as the kit's black boxes | `signoff` routing, antenna and lvs groups, run R26 |
+| DRC | clean | ec_full (R26): pass, the kit's KLayout rules with the memories as its black boxes, density not checked | `signoff` drc group, run R26 |
+| Power, workload activity | none set | 125.3 mW (ec_full, R26, typical corner, workload run); 123.3 mW (ec_full, R22e2) | `signoff` power group, run R26 |
 
 ## Open items
 
