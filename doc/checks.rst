@@ -440,7 +440,8 @@ Table 3. Results on the current databases
 ==============  ======  ============================================================  =========
 Target          Result  Figures                                                       Time
 ==============  ======  ============================================================  =========
-scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exact    2 × 110 s
+scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exact;  2 × 110 s
+                        R26's ec_full (9_repair) 1,118 to 1,119, all exact
 xcheck          PASS    132 samples, 113 monitor words, ref_ready high in 590 cycles  6 s
 gating          PASS    12 runs, 355 periods counted, 11,250 estimate writes, 16      20 s
                         clearing passes, 11,773 reference samples written to
@@ -451,13 +452,13 @@ fill-proof      PASS    proved by abc pdr with four helper properties, commit   
                         634c679 (the bare property took 736 s)
 step-proof      PASS    k-induction of 4 steps on smtbmc with z3, 30 assertions,      83 s
                         RTL of commit 9baf59e
-utilization     PASS    ec_full 44.2%, ec_cut 52.8%                                   3 s
+utilization     FAIL    ec_full 53.2% (R26, routed), ec_cut 61.7% (R27, clock tree)   3 s
 pins            PASS    69 west, 33 east, 20 south pins fixed, 34 north in order      2 s
 clock-report    PASS    worst clock slew margin at an SRAM clock pin (0.306 ns        63 s
                         against 0.595 ns slow, 0.244 against 0.380 fast)
 targets         PASS    12.23% of the height removed (45 rows), 10 macros inside      3 s
-                        each outline, 82 gates with 7,869 of 8,934 registers
-                        behind them (floorplan databases, see below)
+                        each outline, 90 gates with 7,870 of 8,951 registers
+                        behind them (R26's final and R27's clock-tree databases)
 ==============  ======  ============================================================  =========
 
 The scan shift also passes on the clock-tree database in 73 s. Table 4 gives
