@@ -440,7 +440,7 @@ Table 3. Results on the current databases
 ==============  ======  ============================================================  =========
 Target          Result  Figures                                                       Time
 ==============  ======  ============================================================  =========
-scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exact;  2 × 110 s
+scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exact,   2 × 110 s
                         R26's ec_full (9_repair) 1,118 to 1,119, all exact
 xcheck          PASS    132 samples, 113 monitor words, ref_ready high in 590 cycles  6 s
 gating          PASS    12 runs, 355 periods counted, 11,250 estimate writes, 16      20 s
