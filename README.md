@@ -69,7 +69,7 @@ signoff/pending carry R24's figures. `make signoff` therefore fails.
 | Gate simulation, twelve runs | all pass | synthesis netlist and final netlist of R26's ec_full: 24 of 24 pass, each from three random starts and all ones | `signoff` gatesim group, run R26 |
 | Equivalence, synthesis to layout | proved | R26's ec_full: 6 of 6 items proved (scan_en and scan_mode held at 0) | `signoff` equiv group, run R26 |
 | Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R26; the same die since R12 |
-| Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,220.94 um (2.841 mm2), 45 rows (170.10 um, 12.23%) cut; R24's signed layout had 44 rows cut (2.849 mm2), 0.60 um less than 12% | `make targets` on R26's and R27's databases (PASS) |
+| Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,220.94 um (2.841 mm2), 45 rows (170.10 um, 12.23%) cut; R24's layout had 44 rows cut (2.849 mm2), 0.60 um less than 12% | `make targets` on R26's and R27's databases (PASS) |
 | Utilization | 45% (full), 55% (cut), within 5 points | ec_full: 53.2% routed (R26: 1.3019 mm2 of standard cells over 2.4482 mm2 of core less the macros), outside the target; ec_cut: 61.7% after the clock tree (R27: 1.2686 mm2 over 2.0550 mm2), outside the target | `make utilization`, runs R26 and R27 |
 | Setup, slow corner, 7.233 ns, func | no negative slack | ec_full, R26: -0.090 ns at the slow corner on 1 of 18,710 endpoints (u_frame.error_return[1] to u_fft.input_re[4]); +0.806 ns typical, +1.204 ns fast; shift mode +7.051 ns at the slow corner. ec_cut: no routed layout of this RTL (R24 on the earlier RTL: -4.463 ns on 22 endpoints) | `signoff` slack group, runs R26 and R24 |
 | Hold, all corners | no negative slack | ec_full, R26: +0.013 ns fast (u_step.ratio_high_offset_1[4] to u_queue1.arrived_word[17]), +0.042 ns typical, +0.014 ns slow, in func and shift; recovery and removal pass; ec_cut (R24): -0.033 ns slow on 2 endpoints | `signoff` slack group, runs R26 and R24 |
