@@ -304,6 +304,23 @@ ECO_HOLD_SETUP_MARGIN_NS := 0.5
 # violations after 19 iterations and 95 minutes (trial E25)
 ECO_MAX_NETS          := 300
 ECO_ACCESS_ROUNDS     := 2
+# Registers' clock arrivals (clock_balance.tcl): sign-off holds every
+# register on a port path within 0.6 ns of the mean at every corner in shift
+# mode, where scan_en reaches every scan flip-flop, and within 0.5 ns in
+# func mode. On R26's routed ec_full the slow corner's arrivals spread from
+# -0.745 to +0.788 ns about the mean at sign-off: u_step's 550 registers
+# behind u_gate_step came early, and lane 0's 32 state_upper_held
+# registers late behind u_gate_state_held, a gate of the smallest drive
+# with 91 fF of wire. The session's arrivals carry the 5% late derate, so
+# they read 5% further from the mean than sign-off's.
+ECO_CLOCK_SPREAD_NS   := 0.5
+ECO_CLOCK_MARGIN_NS   := 0.1
+# A stage of a late register's clock path is mended above this output slew
+ECO_CLOCK_SLEW_NS     := 0.25
+ECO_CLOCK_BUFFER      := sg13g2_buf_8
+# Delay of one ECO_CLOCK_BUFFER in a chain at the slow corner, from the
+# tree's own buf_16 delay chains (0.09 to 0.10 ns on R26's ec_full)
+ECO_CLOCK_STEP_NS     := 0.1
 
 # ------------------------------------------------------------------------------
 # Layout stream-out

@@ -223,22 +223,47 @@ $(BUILD)/%/10_drt.key: $(BUILD)/%/9_repair.key FORCE
 $(BUILD)/%/10_drt.odb: $(BUILD)/%/10_drt.key $(BUILD)/%/9_repair.odb
 	$(call openroad,$*,$(TCL)/detail_route.tcl,10_drt)
 
+# Parasitics of a routed stage, in a session of its own
 $(BUILD)/%/10_drt.spef.key: $(BUILD)/%/10_drt.key FORCE
 	$(call key,$@,$<,$(LIBRARY) $(TCL)/extract.tcl,RCX_RULES)
 
+$(BUILD)/%/10_drt.spef: export EXTRACT_STAGE := 10_drt
 $(BUILD)/%/10_drt.spef: $(BUILD)/%/10_drt.spef.key $(BUILD)/%/10_drt.odb
 	$(call openroad,$*,$(TCL)/extract.tcl,10_extract)
 
-$(BUILD)/%/11_eco.key: $(BUILD)/%/10_drt.spef.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/eco.tcl $(TCL)/route_common.tcl $(TCL)/detail_common.tcl $(FLOW_SDC) constraints/func.sdc,$(ECO_VARIABLES))
+$(BUILD)/%/11_eco.spef.key: $(BUILD)/%/11_eco.key FORCE
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/extract.tcl,RCX_RULES)
 
+$(BUILD)/%/11_eco.spef: export EXTRACT_STAGE := 11_eco
+$(BUILD)/%/11_eco.spef: $(BUILD)/%/11_eco.spef.key $(BUILD)/%/11_eco.odb
+	$(call openroad,$*,$(TCL)/extract.tcl,11_extract)
+
+# Two rounds of repair on the routed layout, each on the extraction of the
+# layout before it: the first round times the nets that it changes without
+# their new wires, and the second sees them as routed
+ECO_FILES := $(LIBRARY) $(TCL)/eco.tcl $(TCL)/clock_balance.tcl $(TCL)/route_common.tcl $(TCL)/detail_common.tcl \
+             $(FLOW_SDC) constraints/func.sdc
+
+$(BUILD)/%/11_eco.key: $(BUILD)/%/10_drt.spef.key FORCE
+	$(call key,$@,$<,$(ECO_FILES),$(ECO_VARIABLES))
+
+$(BUILD)/%/11_eco.odb: export ECO_IN := 10_drt
+$(BUILD)/%/11_eco.odb: export ECO_OUT := 11_eco
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/11_eco.key $(BUILD)/%/10_drt.spef
 	$(call openroad,$*,$(TCL)/eco.tcl,11_eco)
 
-$(BUILD)/%/final.key: $(BUILD)/%/11_eco.key FORCE
+$(BUILD)/%/12_eco.key: $(BUILD)/%/11_eco.spef.key FORCE
+	$(call key,$@,$<,$(ECO_FILES),$(ECO_VARIABLES))
+
+$(BUILD)/%/12_eco.odb: export ECO_IN := 11_eco
+$(BUILD)/%/12_eco.odb: export ECO_OUT := 12_eco
+$(BUILD)/%/12_eco.odb: $(BUILD)/%/12_eco.key $(BUILD)/%/11_eco.spef
+	$(call openroad,$*,$(TCL)/eco.tcl,12_eco)
+
+$(BUILD)/%/final.key: $(BUILD)/%/12_eco.key FORCE
 	$(call key,$@,$<,$(LIBRARY) $(TCL)/final.tcl)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/final.key $(BUILD)/%/11_eco.odb
+$(BUILD)/%/final.odb: $(BUILD)/%/final.key $(BUILD)/%/12_eco.odb
 	$(call openroad,$*,$(TCL)/final.tcl,final)
 
 $(BUILD)/%/final.gds.key: $(BUILD)/%/final.key FORCE
@@ -270,8 +295,8 @@ $(BUILD)/%/routed.png: $(BUILD)/%/final.gds flow/routed_image.py flow/picture.py
 
 route: $(BUILD)/ec_full/10_drt.odb
 route-cut: $(BUILD)/ec_cut/10_drt.odb
-eco: $(BUILD)/ec_full/11_eco.odb
-eco-cut: $(BUILD)/ec_cut/11_eco.odb
+eco: $(BUILD)/ec_full/12_eco.odb
+eco-cut: $(BUILD)/ec_cut/12_eco.odb
 gds: $(BUILD)/ec_full/final.gds
 gds-cut: $(BUILD)/ec_cut/final.gds
 final: $(foreach o,$(OUTLINES),$(BUILD)/$(o)/final.gds $(BUILD)/$(o)/timing.done $(BUILD)/$(o)/routed.png)

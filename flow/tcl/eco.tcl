@@ -5,15 +5,21 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_common.tcl]
 source [file join [file dirname [info script]] detail_common.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
-load_stage 10_drt 0
+# One round: the routed stage ECO_IN, with its extraction ECO_IN.spef, goes
+# to the stage ECO_OUT, whose name also heads the round's reports. make
+# runs two rounds, 10_drt to 11_eco and 11_eco to 12_eco.
+set stage_in $::env(ECO_IN)
+set stage_out $::env(ECO_OUT)
+load_stage $stage_in 0
 
 # At 0 the routed layout goes on unchanged, so that a layout whose repair
 # has not converged can still be signed off as routed
 if {!$::env(ECO_REPAIR)} {
     puts "Repair on the routed layout is off (ECO_REPAIR = 0)"
-    write_report eco.rpt "repair off"
-    save_stage 11_eco
+    write_report $stage_out.rpt "repair off"
+    save_stage $stage_out
     exit
 }
 set start [clock seconds]
@@ -177,18 +183,18 @@ proc changed_instances {masters} {
 # capacitance carries here too. With no estimate set, the resizer times
 # the nets it makes without wire (EST-0027), since an estimate made
 # before read_spef stops it with EST-0104 (inconsistent parasitics state).
-set file [open $::stage_dir/10_drt.spef]
+set file [open $::stage_dir/$stage_in.spef]
 set nominal [read $file]
 close $file
 foreach corner {slow fast} {
     set scale $::env(ECO_CAP_SCALE_[string toupper $corner])
     if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" text]} {
-        flow_fail "10_drt.spef gives no capacitance unit of 1 PF"
+        flow_fail "$stage_in.spef gives no capacitance unit of 1 PF"
     }
-    set file [open $::stage_dir/11_eco_$corner.spef w]
+    set file [open $::stage_dir/${stage_out}_$corner.spef w]
     puts -nonewline $file $text
     close $file
-    read_spef -corner $corner $::stage_dir/11_eco_$corner.spef
+    read_spef -corner $corner $::stage_dir/${stage_out}_$corner.spef
 }
 unset nominal text
 
@@ -201,8 +207,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 set figures_before [eco_figures]
-write_report eco_before.rpt "$figures_before\n\n[timing_summary]"
-set antennas_before [antenna_violations eco_antenna_before.rpt]
+write_report ${stage_out}_before.rpt "$figures_before\n\n[timing_summary]"
+set antennas_before [antenna_violations ${stage_out}_antenna_before.rpt]
 
 # ------------------------------------------------------------------------------
 # Layout before the repair
@@ -235,6 +241,15 @@ set_layer_adjustments
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
+# Registers' clock arrivals
+# ------------------------------------------------------------------------------
+
+# Ahead of the other repairs, so that they time the clocks as changed
+# (clock_balance.tcl)
+set clock_lines [balance_register_clocks]
+set clock_cells [changed_instances $masters]
+
+# ------------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # ------------------------------------------------------------------------------
 
@@ -264,7 +279,7 @@ if {$design_pins > $::env(ECO_DESIGN_PINS)} {
         }
     }
 }
-set design_cells [changed_instances $masters]
+set design_cells [expr {[changed_instances $masters] - $clock_cells}]
 
 # ------------------------------------------------------------------------------
 # Setup
@@ -280,7 +295,7 @@ if {$setup_endpoints > 0} {
         -repair_tns $percent -max_iterations $::env(ECO_SETUP_CELLS) -max_repairs_per_pass 1 \
         -skip_pin_swap -skip_buffer_removal -skip_last_gasp
 }
-set setup_cells [expr {[changed_instances $masters] - $design_cells}]
+set setup_cells [expr {[changed_instances $masters] - $clock_cells - $design_cells}]
 
 # ------------------------------------------------------------------------------
 # Hold, a delay cell before each failing endpoint
@@ -366,7 +381,7 @@ if {[catch {check_placement -verbose} message]} {
     flow_fail "placement after the routed repair is not legal: $message"
 }
 set figures_repaired [eco_figures]
-write_report eco_repaired.rpt $figures_repaired
+write_report ${stage_out}_repaired.rpt $figures_repaired
 
 # ------------------------------------------------------------------------------
 # Incremental global route
@@ -387,7 +402,7 @@ foreach net $touched {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $::reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::reports/${stage_out}_congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Fill and detailed route
@@ -400,54 +415,62 @@ if {[catch {check_placement -verbose} message]} {
 }
 set_thread_count $::env(DRT_THREADS)
 
-# The router can stop in pin access with DRT-1231 on a pin of a net that
-# the repair did not touch. That net's wires are taken out too and the
-# route runs again, up to ECO_ACCESS_ROUNDS times.
-# route_once keeps the router's text in a tee, which the error leaves open
+# A round that changed no net keeps the routed wires as they are
 set access_round 0
-while {[catch {route_with_antennas eco} result]} {
-    if {[catch {utl::teeStringEnd} text]} {
-        set text ""
-    }
-    set access_nets {}
-    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $text] {
-        foreach token [regexp -all -inline {\S+/\S+} $line] {
-            set slash [string last / $token]
-            set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} continue
-            set iterm [$inst findITerm [string trimright [string range $token [expr {$slash + 1}] end] ".,;:()"]]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                lappend access_nets [$iterm getNet]
+if {![llength $touched]} {
+    puts "No net changed: the detailed route is skipped"
+    lassign [list 0 "none (no net changed)" $antennas_before] round violations antennas
+} else {
+    # The router can stop in pin access with DRT-1231 on a pin of a net that
+    # the repair did not touch. That net's wires are taken out too and the
+    # route runs again, up to ECO_ACCESS_ROUNDS times.
+    # route_once keeps the router's text in a tee, which the error leaves open
+    while {[catch {route_with_antennas $stage_out} result]} {
+        if {[catch {utl::teeStringEnd} text]} {
+            set text ""
+        }
+        set access_nets {}
+        foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $text] {
+            foreach token [regexp -all -inline {\S+/\S+} $line] {
+                set slash [string last / $token]
+                set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+                if {$inst eq "NULL"} continue
+                set iterm [$inst findITerm [string trimright [string range $token [expr {$slash + 1}] end] ".,;:()"]]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    lappend access_nets [$iterm getNet]
+                }
+            }
+        }
+        if {![llength $access_nets] || $access_round >= $::env(ECO_ACCESS_ROUNDS)} {
+            flow_fail "detailed route after the routed repair: $result"
+        }
+        incr access_round
+        set access_nets [lsort -unique $access_nets]
+        puts "DRT-1231 on [llength $access_nets] nets: their wires are taken out and the route runs again"
+        foreach net $access_nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
             }
         }
     }
-    if {![llength $access_nets] || $access_round >= $::env(ECO_ACCESS_ROUNDS)} {
-        flow_fail "detailed route after the routed repair: $result"
-    }
-    incr access_round
-    set access_nets [lsort -unique $access_nets]
-    puts "DRT-1231 on [llength $access_nets] nets: their wires are taken out and the route runs again"
-    foreach net $access_nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
+    lassign $result round violations antennas
 }
-lassign $result round violations antennas
 
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
-write_report eco.rpt [join [list \
-    "before the repair, on the extraction of 10_drt scaled for each corner" \
+write_report $stage_out.rpt [join [list \
+    "before the repair, on the extraction of $stage_in scaled for each corner" \
     $figures_before \
     [format "%-22s %26d" antenna_nets $antennas_before] \
     "" \
     "after the repair and legalization, before routing" \
     $figures_repaired \
     "" \
+    {*}[lmap line $clock_lines {string cat "clock_balance       " $line}] \
+    "cells_clock         $clock_cells" \
     "cells_electrical    $design_cells" \
     "cells_setup         $setup_cells" \
     "hold_delay_cells    $hold_buffers" \
@@ -460,4 +483,4 @@ write_report eco.rpt [join [list \
     "antenna_nets        $antennas" \
     "minutes             [expr {([clock seconds] - $start) / 60}]"] \n]
 
-save_stage 11_eco
+save_stage $stage_out

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 11_eco 0
+load_stage 12_eco 0
 
 # ------------------------------------------------------------------------------
 # Checks
