@@ -226,6 +226,16 @@ GRT_ADJUST_METAL2     := 0.5
 GRT_ADJUST_METAL3     := 0.3
 GRT_ADJUST_UPPER      := 0.05
 GRT_OVERFLOW_LIMIT    := 20
+# Outlines whose repairs on global routes end the router's incremental
+# mode before their legalization and route the whole design again after it
+# (repair_route.tcl): on ec_cut of run R27 the incremental route after the
+# route stage's timing repair had not ended after 105 minutes
+GRT_FRESH_ROUTE       := ec_cut
+# Overflow that a whole new route after a repair may leave to the detailed
+# route. ec_cut of run R29 left 220, at most 6 tracks over in any gcell,
+# after the route stage's timing repair, whose legalization moved cells by
+# up to 196 um, with the wire 7% longer (5.76 to 6.19 m)
+GRT_FRESH_OVERFLOW_LIMIT := 400
 
 # Capacitance of the signal layers in estimates on global routes, against
 # the platform's (route_common.tcl gives the calibration, run R12)

@@ -206,13 +206,13 @@ cts: $(BUILD)/ec_full/8_cts.odb
 # ------------------------------------------------------------------------------
 
 $(BUILD)/%/9_grt.key: $(BUILD)/%/8_cts.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/outline.tcl $(TCL)/fences.tcl $(TCL)/route_common.tcl $(TCL)/route_repair.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/outline.tcl $(TCL)/fences.tcl $(TCL)/route_common.tcl $(TCL)/repair_route.tcl $(TCL)/route_repair.tcl $(FLOW_SDC) constraints/func.sdc,$(ROUTE_VARIABLES))
 
 $(BUILD)/%/9_grt.odb: $(BUILD)/%/9_grt.key $(BUILD)/%/8_cts.odb
 	$(call openroad,$*,$(TCL)/route_repair.tcl,9_grt)
 
 $(BUILD)/%/9_repair.key: $(BUILD)/%/9_grt.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/global_repair.tcl $(TCL)/route_common.tcl $(FLOW_SDC) constraints/func.sdc,$(REPAIR_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/global_repair.tcl $(TCL)/route_common.tcl $(TCL)/repair_route.tcl $(FLOW_SDC) constraints/func.sdc,$(REPAIR_VARIABLES))
 
 $(BUILD)/%/9_repair.odb: $(BUILD)/%/9_repair.key $(BUILD)/%/9_grt.odb
 	$(call openroad,$*,$(TCL)/global_repair.tcl,9_repair)

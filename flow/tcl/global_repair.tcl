@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] route_common.tcl]
+source [file join [file dirname [info script]] repair_route.tcl]
 
 # The route stage's diodes and jumpers come after its timing repair and
 # move the routes of the nets they mend; on trial E13 they took ec_full
@@ -26,19 +27,28 @@ estimate_parasitics -global_routing
 
 # Buffers may go in, but none is removed inside the router's incremental
 # mode (GRT-0228, run R8)
-global_route -start_incremental
+begin_route_repair
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_NS) -skip_pin_swap -skip_buffer_removal \
     -sequence sizeup,swap,buffer
 repair_timing -hold -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN_NS)
-detailed_placement
 
-# As after the tree (post_cts.tcl)
-if {$::outline in $::env(GRT_REPAIR_IMPROVE)} {
+# As after the tree (post_cts.tcl): detailed improvement after the
+# legalization, and hold repair after it
+set improve [expr {$::outline in $::env(GRT_REPAIR_IMPROVE)}]
+if {$improve && ![fresh_route]} {
+    detailed_placement
     improve_placement
     repair_timing -hold -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN_NS)
-    detailed_placement
 }
-global_route -end_incremental -congestion_report_file $::reports/repair_congestion.rpt
+finish_route_repair repair_congestion.rpt
+if {$improve && [fresh_route]} {
+    improve_placement
+    route_again repair_congestion.rpt
+    estimate_parasitics -global_routing
+    begin_route_repair
+    repair_timing -hold -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN_NS)
+    finish_route_repair repair_congestion.rpt
+}
 if {[catch {check_placement -verbose} message]} {
     flow_fail "placement after the repair on the final global routes is not legal: $message"
 }

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] route_common.tcl]
+source [file join [file dirname [info script]] repair_route.tcl]
 
 load_stage 8_cts 0
 set_routed_parasitics
@@ -93,31 +94,28 @@ write_report route_before_repair.rpt [timing_summary]
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
 
-global_route -start_incremental
+begin_route_repair
 repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
-detailed_placement
-global_route -end_incremental
+finish_route_repair
 
 estimate_parasitics -global_routing
-global_route -start_incremental
+begin_route_repair
 # Sizing, swaps and cloning only. The buffering move strings buffers into
 # chains; removing buffers inside the router's incremental mode stopped it
 # (GRT-0228 and GRT-0229, usage 65535, and a crash in removeNet; run R8).
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_NS) -skip_pin_swap -skip_buffer_removal \
     -sequence sizeup,swap,clone
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_NS)
-detailed_placement
-global_route -end_incremental
+finish_route_repair
 
 # Legalizing the cells that the timing repair enlarged moved others by up to
 # 126 um in run R18, and the nets that they left long went over the slew
 # limit by up to 2.1 ns (u_frame's clearing count into u_ring; -5.653 ns at
 # u_frame.ring_clearing), with no electrical repair after them
 estimate_parasitics -global_routing
-global_route -start_incremental
+begin_route_repair
 repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
-detailed_placement
-global_route -end_incremental -congestion_report_file $::reports/route_congestion_repaired.rpt
+finish_route_repair route_congestion_repaired.rpt
 
 # ------------------------------------------------------------------------------
 # Antennas on the global routes

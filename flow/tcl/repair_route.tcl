@@ -1,0 +1,46 @@
+# ==============================================================================
+# repair_route.tcl : the global route around a repair on global routes
+# ==============================================================================
+
+# A repair runs inside the router's incremental mode, which reroutes the
+# nets that it changes, and the cells that it moved or added are then
+# legalized. On outlines not listed in GRT_FRESH_ROUTE the legalization
+# comes first and the incremental mode then reroutes what it moved. On
+# those listed, the incremental mode ends before the legalization and the
+# whole design is routed again after it: on ec_cut of run R27 the
+# incremental route after the route stage's timing repair, whose
+# legalization had moved cells by up to 196 um, had not ended after 105
+# minutes, where the first global route of the same database took 3.
+proc fresh_route {} {
+    return [expr {$::outline in $::env(GRT_FRESH_ROUTE)}]
+}
+
+proc begin_route_repair {} {
+    global_route -start_incremental
+}
+
+proc finish_route_repair {{congestion ""}} {
+    if {[fresh_route]} {
+        global_route -end_incremental
+        detailed_placement
+        route_again $congestion
+    } else {
+        detailed_placement
+        global_route -end_incremental {*}[congestion_option $congestion]
+    }
+}
+
+# The whole design routed again, within GRT_FRESH_OVERFLOW_LIMIT
+proc route_again {{congestion ""}} {
+    utl::teeStringBegin
+    global_route -allow_congestion -verbose {*}[congestion_option $congestion]
+    set overflow [total_overflow [utl::teeStringEnd]]
+    puts "Global route after a repair: $overflow overflows"
+    if {$overflow > $::env(GRT_FRESH_OVERFLOW_LIMIT)} {
+        flow_fail "global route after a repair has $overflow overflows, more than $::env(GRT_FRESH_OVERFLOW_LIMIT)"
+    }
+}
+
+proc congestion_option {congestion} {
+    return [expr {$congestion eq "" ? {} : [list -congestion_report_file $::reports/$congestion]}]
+}
