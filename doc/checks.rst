@@ -429,19 +429,18 @@ taken from scan_en, and with VDD's TopMetal1 straps removed.
 9. Results
 ==========
 
-Table 3 gives the results on the databases of the time of writing: the placed
-databases of both outlines (6_place.odb) and, for the clock report, a clock
-tree built by flow/tcl/cts.tcl on a copy of the placed ec_full database in
-build/checks/cts. No routed database exists yet, so the clock figures rest on
-placement estimates of the wires.
+Table 3 gives the latest result of each check. The layout checks ran on run
+R28's routed ec_full (final.odb) and on run R27's ec_cut after the clock
+tree, the last ec_cut database of the current RTL that each check can read.
+The clock report estimates the wires from placement.
 
 Table 3. Results on the current databases
 
 ==============  ======  ============================================================  =========
 Target          Result  Figures                                                       Time
 ==============  ======  ============================================================  =========
-scan-sim        PASS    ec_full chains of 785 to 786, ec_cut 785 to 787, all exact,   2 × 110 s
-                        R26's ec_full (9_repair) 1,118 to 1,119, all exact
+scan-sim        PASS    R28's ec_full (final netlist) 8 chains of 1,118 to 1,119,     110 s
+                        all exact
 xcheck          PASS    132 samples, 113 monitor words, ref_ready high in 590 cycles  6 s
 gating          PASS    12 runs, 355 periods counted, 11,250 estimate writes, 16      20 s
                         clearing passes, 11,773 reference samples written to
@@ -452,26 +451,26 @@ fill-proof      PASS    proved by abc pdr with four helper properties, commit   
                         634c679 (the bare property took 736 s)
 step-proof      PASS    k-induction of 4 steps on smtbmc with z3, 30 assertions,      83 s
                         RTL of commit 9baf59e
-utilization     FAIL    ec_full 53.2% (R26, routed), ec_cut 61.7% (R27, clock tree)   3 s
+utilization     FAIL    ec_full 53.2% (R28, routed), ec_cut 61.7% (R27, clock tree)   3 s
 pins            PASS    69 west, 33 east, 20 south pins fixed, 34 north in order      2 s
-clock-report    PASS    worst clock slew margin at an SRAM clock pin (0.306 ns        63 s
-                        against 0.595 ns slow, 0.244 against 0.380 fast)
+clock-report    PASS    R28's ec_full, worst clock slew margin at an SRAM clock pin   63 s
+                        (0.047 ns against 0.595 ns slow, 0.020 against 0.380 fast)
 targets         PASS    12.23% of the height removed (45 rows), 10 macros inside      3 s
                         each outline, 90 gates with 7,870 of 8,951 registers
-                        behind them (R26's final and R27's clock-tree databases)
+                        behind them (R28's final and R27's clock-tree databases)
 ==============  ======  ============================================================  =========
 
-The scan shift also passes on the clock-tree database in 73 s. Table 4 gives
-the clock figures of that database. The port registers lie up to 0.32 ns from
+Table 4 gives the clock report's figures on R28's routed ec_full, whose wires
+it estimates from placement. The port registers lie up to 0.352 ns from
 their mean latency at the slow corner.
 
-Table 4. Clock figures of the clock-tree database (ns)
+Table 4. Clock figures of R28's ec_full, func mode (ns)
 
 ======  ===============  ==============  ==============  ===================
 Corner  Register median  Register skew   Port skew       Macro advance
 ======  ===============  ==============  ==============  ===================
-slow    3.317            0.519           0.499           0.792 to 1.155
-fast    1.594            0.382           0.365           0.359 to 0.694
+slow    3.918            0.875           0.601           0.708 to 0.813
+fast    1.795            0.423           0.296           0.237 to 0.467
 ======  ===============  ==============  ==============  ===================
 
 Each bad input gave its expected failure. Table 5 gives the message that each

@@ -6,28 +6,32 @@ estuary-ec integration notes
 ============
 
 estuary-ec is the echo canceller of the modem, a flat hard block in IHP SG13G2
-with one clock at 138.24 MHz, 60,909 logic cells and 8,688 flip-flops in its
-synthesized netlist (run R20, RTL of commit e15edd4) and ten SRAM macros. It
-sits between the receive front end and the modulator on its west side and the
-equalizer on its east side. Its monitor consumer is across the die. The block
-is delivered in two outlines from one synthesized netlist. The full outline
-(sign-off level ec_full) is for the current stepping. The cut outline
-(ec_cut) is for the next stepping, whose larger LDPC decoder north of the
-block takes the top 12% of the block's height.
+with one clock at 138.24 MHz and ten SRAM macros. It sits between the receive
+front end and the modulator on its west side and the equalizer on its east
+side. Its monitor consumer is across the die. The block is built in two
+outlines from one synthesized netlist. The full outline (sign-off level
+ec_full) is for the current stepping. The cut outline (ec_cut) is for the
+next stepping, whose larger LDPC decoder north of the block takes the top 12%
+of the block's height.
 
-ec_full is signed off on run R22e2. ec_cut is not signed off, and its timing
-is not closed (section 9). Every layout figure below comes from one of two
-routed databases and names it. The figures of ec_full come from run R22e2
-(flow of commits e3b1e9c and 991d1be, RTL of commit e15edd4), on the netlist
-of run R20. Those of ec_cut come from run R24 (flow of commit 8392794, RTL
-of commit e15edd4), the first routed ec_cut of the committed RTL, on the same
-netlist of run R20. Every table that gives figures of ec_cut, Tables 1 to 6,
-8, 9, 11 and 13, gives those of R24, and no table still gives R14.
+ec_full is signed off on run R28. ec_cut is not signed off, and its timing is
+not closed (section 9). Every layout figure below comes from one of two routed
+databases and names it. The figures of ec_full come from run R28, which takes
+the routed layout of run R26 (RTL of commit e51013d, flow of commit 0d196ce)
+through the routed repair of commit c0c6026. Its synthesized netlist has
+63,073 logic cells and 8,951 flip-flops (R28's sign-off). Those of ec_cut come
+from run R24 (flow of commit 8392794), on the netlist of the RTL of commit
+e15edd4 (run R20, 60,909 logic cells and 8,688 flip-flops) with 44 rows cut.
+ec_cut has no routed layout of the current RTL yet. The current floorplan cuts
+45 rows and places the north pins 3.78 um lower (section 3.1). Every table
+that gives figures of ec_cut, Tables 1 to 6, 8, 9, 11 and 13, gives those of
+R24.
 
-The committed views in handoff/ are those of R22e2 for ec_full and of R24
-for ec_cut (section 8). They serve floorplanning, budgeting and the chip's
-first timing runs. R24 is not signed off, so the views of ec_cut must be
-built again once ec_cut has a signed-off database.
+The committed views in handoff/ are those of R28 for ec_full and of R24 for
+ec_cut (section 8), so the two outlines' views come from different netlists.
+They serve floorplanning, budgeting and the chip's first timing runs. The
+views of ec_cut must be built again once ec_cut has a signed-off database of
+the current RTL.
 
 2. Supplies and power grid
 ==========================
@@ -52,16 +56,16 @@ the block's drop. Table 1 gives the measured drop at the workload's power.
 Table 1. Static drop within the block
 
 =======  ============  ===============  ===============  ===============
-Rail     Share         ec_full (R22e2)  ec_cut (R24)     Power
+Rail     Share         ec_full (R28)    ec_cut (R24)     Power
 =======  ============  ===============  ===============  ===============
-VDD      1% (12 mV)    0.134%           0.185%           123.3 mW in
-VSS      1% (12 mV)    0.141%           0.169%           R22e2, 121.6 mW
+VDD      1% (12 mV)    0.153%           0.185%           125.4 mW in
+VSS      1% (12 mV)    0.145%           0.169%           R28, 121.6 mW
                                                          in R24
 =======  ============  ===============  ===============  ===============
 
 The figures come from the sign-off command's ir and power groups, with the
-testbench's workload activity at the typical corner. In R22e2 the drop is
-1.61 mV on VDD and 1.69 mV on VSS, and in R24 it is 2.22 mV on VDD and
+testbench's workload activity at the typical corner. In R28 the drop is
+1.84 mV on VDD and 1.74 mV on VSS, and in R24 it is 2.22 mV on VDD and
 2.02 mV on VSS.
 
 3. Outlines and pins
@@ -73,7 +77,7 @@ testbench's workload activity at the typical corner. In R22e2 the drop is
 Both outlines share the south edge. The cut outline is the full outline with
 the top 12% of its height removed. The block specification, section 8,
 derives the outline and describes the floorplan. In ec_cut every macro lies
-below the cut line. In R22e2's ec_full, lane 1's two weight memories stand
+below the cut line. In R28's ec_full, lane 1's two weight memories stand
 along the north edge, outside the cut outline, while lane 1's history memory
 (y = 986.58 um), u_err and u_state (y = 967.68 um) stand inside it. Table 2
 gives both outlines.
@@ -81,13 +85,13 @@ gives both outlines.
 Table 2. Outlines
 
 ==========================  ========================  ========================
-Item                        ec_full                   ec_cut
+Item                        ec_full (R28)             ec_cut (R24)
 ==========================  ========================  ========================
 die (um)                    2,326.56 x 1,391.04       2,326.56 x 1,224.72
 die area                    3.236 mm2                 2.849 mm2
 core (um)                   7.68 to 2,318.88 in x,    7.68 to 2,318.88 in x,
                             7.56 to 1,383.48 in y     7.56 to 1,217.16 in y
-utilization, routed         52.0% (R22e2)             61.2% (R24)
+utilization, routed         53.2%                     61.2%
 stepping                    current                   next, with the larger
                                                       LDPC decoder
 ==========================  ========================  ========================
@@ -98,12 +102,12 @@ rows (170.10 um), so the next ec_cut is 2,326.56 x 1,220.94 um (2.841 mm2),
 with its core from 7.56 to 1,213.38 um in y, and its north pins stand 3.78 um
 lower than in R24. The block specification, section 8.1, derives the cut.
 
-In R22e2's ec_full the strip above y = 1,220.94 um, the north edge of the cut
+In R28's ec_full the strip above y = 1,220.94 um, the north edge of the cut
 outline, holds lane 1's two weight memories, whose lower edges lie 3.78 um
 above that line. Between them, lane 1's placement fence reaches up to the
 core's top edge (x from 733.07 to 1,593.60 um), in front of the north pins. The strip also
 holds the wires from the north pins and the TopMetal1 straps. No report of
-R22e2 counts the standard cells placed in it. In the next stepping the decoder
+R28 counts the standard cells placed in it. In the next stepping the decoder
 takes this strip, and the cut outline's north pins face it. The decoder must
 leave the 34 north pins (x from 965 to 1,362 um) free for the monitor wires,
 which the chip routes through or around it to the consumer.
@@ -123,14 +127,18 @@ that each LEF's pins lie where its routed database puts them.
 In both outlines the west and east pins stand over a fixed span of the
 centre band, y from 496.79 to 829.83 um (PIN_SPAN_UM), and the floorplan
 stage fails if the span leaves the centre band of either outline. The pin
-proof (flow/tcl/check_pins.tcl) passed on both final databases and both
-committed abstracts, R22e2's for ec_full and R24's for ec_cut. It found the
-west, east and south pins unchanged and the north pins in the same order.
+proof (flow/tcl/check_pins.tcl) passed on the final databases and abstracts
+of R22e2's ec_full and R24's ec_cut. It found the west, east and south pins
+unchanged and the north pins in the same order. It has not been run with
+R28's database, because no routed ec_cut of the same RTL exists to pair it
+with. R28's abstract gives every pin, supply pins included, the position and
+layer that R22e2's gives it.
 
 Tables 3 to 6 are generated by tools/pin_table.py (make pin-tables) from the
-committed LEF abstracts, R22e2's for ec_full and R24's for ec_cut. The
-generator stops unless every west, east and south pin stands at the same
-position in both abstracts.
+LEF abstracts of both outlines. The generator stops unless every west, east
+and south pin stands at the same position in both abstracts. With R28's
+abstract for ec_full and R24's for ec_cut it writes the tables below
+unchanged.
 
 .. include:: integration_pins.inc
 
@@ -201,8 +209,8 @@ block, with each port delay counted from the clock edge at the clk pin rather
 than from a register clock pin. An input's delay grows by that pin's clock
 arrival and an output's shrinks by it, taken late for an input's maximum and
 an output's minimum and early for the others, as the timer takes them. At the
-slow corner in func mode (ec_full, R22e2) the receive inputs read 6.98 ns at
-most and 3.69 ns at least, and the cancelled outputs -0.79 ns at most. Because
+slow corner in func mode (ec_full, R28) the receive inputs read 6.66 ns at
+most and 3.40 ns at least, and the cancelled outputs -0.50 ns at most. Because
 the arrival differs by corner, so do these files. A neighbor's path that
 meets them at the block's pin meets the budget of Table 7, provided that the
 chip's clock tree brings clk to the block that much ahead of the neighbors'
@@ -221,30 +229,30 @@ Outline           Corner    Input               Input               Output      
 ----------------  --------  ------------------  ------------------  ------------------  ------------------
                             block     model     block     model     block     model     block     model
 ================  ========  ========  ========  ========  ========  ========  ========  ========  ========
-ec_full (R22e2)   slow      0.369     0.626     0.132     0.355     0.395     0.295     0.430     0.295
-ec_full (R22e2)   typical   0.989     1.147     0.076     0.216     1.252     1.145     0.256     0.172
-ec_full (R22e2)   fast      1.339     1.436     0.036     0.136     1.526     1.452     0.162     0.104
+ec_full (R28)     slow      0.155     0.395     0.267     0.460     0.270     0.184     0.394     0.272
+ec_full (R28)     typical   0.849     1.000     0.148     0.270     1.320     1.219     0.223     0.144
+ec_full (R28)     fast      1.227     1.329     0.055     0.146     1.571     1.500     0.116     0.061
 ec_cut (R24)      slow      -4.276    -3.804    -0.003    0.232     0.100     0.031     0.372     0.252
 ec_cut (R24)      typical   -1.080    -0.798    0.070     0.217     1.302     1.252     0.220     0.145
 ec_cut (R24)      fast      0.506     0.692     0.042     0.142     1.709     1.632     0.136     0.084
 ================  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
 The model reads the inputs better than the routed block by up to 0.47 ns in
-setup and 0.24 ns in hold, and the outputs worse by up to 0.14 ns. In ec_full
+setup and 0.24 ns in hold, and the outputs worse by up to 0.12 ns. In ec_full
 the largest difference is in input setup at the slow corner. There the routed
-block's worst path runs from scan_in[0] to the scan input of a read data
-register of lane 0's weight memory (0.369 ns), and the model's worst path
-starts at scan_in[5] (0.626 ns). At the fast corner the routed block's worst
-input hold path runs from ref_valid into the framing unit (0.036 ns), and the
-model's worst input hold slack is 0.136 ns. In ec_cut the worst input paths
-of the routed block run from mon_ready into the sequencer at every corner
-(u_seq.mon_data[2] in setup and u_seq.mon_is_response in hold). At the slow
-corner the routed block misses setup there by 4.276 ns and the model by
-3.804 ns (section 9). The chip must therefore keep 0.26 ns of margin on the
+block's worst path runs from scan_in[1] to the scan input of a partial product
+register of lane 0's multiplier (0.155 ns), and the model's worst path starts
+at scan_in[1] too (0.395 ns). At the fast corner the routed block's worst
+input hold path runs from ref_type[0] into the framing unit (0.055 ns), and
+the model's worst input hold slack is 0.146 ns. In ec_cut the worst input
+paths of the routed block run from mon_ready into the sequencer at every
+corner (u_seq.mon_data[2] in setup and u_seq.mon_is_response in hold). At the
+slow corner the routed block misses setup there by 4.276 ns and the model by
+3.804 ns (section 9). The chip must therefore keep 0.24 ns of margin on the
 paths into ec_full and 0.47 ns on those into ec_cut at every corner, or time
 them with the block's netlist and parasitics (section 8). The rows come from
-tools/model_compare.tcl, the script of make model-compare, on the views of
-R22e2 and R24.
+tools/model_compare.tcl, the script of make model-compare, on the views of R28
+and R24.
 
 5. Monitor consumer
 ===================
@@ -297,9 +305,9 @@ the routed databases and the extraction of each corner. The typical corner
 takes the flow's nominal extraction. The slow and fast corners take the same
 extraction with its capacitance scaled by 1.12 and 0.88 and its resistance
 nominal, as sign-off takes them. ec_full's rows of Table 9 and its committed
-models come from run R26's views with this scaling. ec_cut's rows, and the
-models behind Table 8, were written from R24's views with resistance and
-capacitance both scaled by 1.11 and 0.89.
+models come from run R28's views with this scaling, and so do ec_full's rows
+of Table 8. ec_cut's rows of both tables were written from R24's views, with
+resistance and capacitance both scaled by 1.11 and 0.89.
 
 Table 9. Clock at the port registers and the macros, func mode
 
@@ -309,23 +317,23 @@ Outline           Corner   Mean        Skew at the port            Macro       M
                            the port    latest)                     mean
                            registers
 ================  =======  ==========  ==========================  ==========  ===============
-ec_full (R26)     slow     3.697 ns    0.513 ns (3.451 to 3.964)   0.913 ns    0.833 to 1.010
-ec_full (R26)     typical  2.352 ns    0.317 ns (2.198 to 2.515)   0.586 ns    0.528 to 0.627
-ec_full (R26)     fast     1.618 ns    0.230 ns (1.501 to 1.731)   0.390 ns    0.339 to 0.436
+ec_full (R28)     slow     3.697 ns    0.511 ns (3.451 to 3.963)   0.916 ns    0.835 to 1.013
+ec_full (R28)     typical  2.352 ns    0.316 ns (2.198 to 2.515)   0.588 ns    0.529 to 0.630
+ec_full (R28)     fast     1.618 ns    0.230 ns (1.501 to 1.731)   0.391 ns    0.340 to 0.437
 ec_cut (R24)      slow     3.611 ns    0.808 ns (3.417 to 4.224)   0.904 ns    0.438 to 1.085
 ec_cut (R24)      typical  2.290 ns    0.542 ns (2.167 to 2.709)   0.575 ns    0.275 to 0.673
 ec_cut (R24)      fast     1.562 ns    0.374 ns (1.476 to 1.850)   0.389 ns    0.193 to 0.454
 ================  =======  ==========  ==========================  ==========  ===============
 
-The port registers are the registers whose data come from an input port or
-go to an output port, through logic only. There are 240 of them in R26's
-ec_full and 232 in R24's ec_cut. The sign-off constraints count the port
-budgets from the mean arrival over all registers, which is 3.550 ns in R24's
-ec_cut at the slow corner (from make handoff). In R26's ec_full the median
-register's arrival is 3.534 ns at the slow corner, and the clock pins of the
-ten macros lead it by 0.833 to 1.010 ns. In R24's ec_cut u_err's clock pin
-leads the median register by 0.438 ns at the slow corner and the other
-macros' by 0.802 to 1.085 ns.
+The port registers are the registers whose data come from an input port or go
+to an output port, through logic only. There are 240 of them in R28's ec_full
+and 232 in R24's ec_cut. The sign-off constraints count the port budgets from
+the mean arrival over all registers, which is 3.580 ns in R28's ec_full and
+3.550 ns in R24's ec_cut at the slow corner (from make handoff). In R28's
+ec_full the median register's arrival is 3.536 ns at the slow corner, and the
+clock pins of the ten macros lead it by 0.835 to 1.013 ns. In R24's ec_cut
+u_err's clock pin leads the median register by 0.438 ns at the slow corner and
+the other macros' by 0.802 to 1.085 ns.
 The chip must balance the mean arrival of its corner against the neighbors'
 registers, because the budgets of Table 7 count from it.
 
@@ -374,26 +382,27 @@ shifting at up to 50 MHz. In scan_mode the clock gates are held open and the
 reset synchronizer is bypassed, so rst_n must be held high during shift. In
 func, scan_en and scan_mode must be held low, and scan_out must be ignored.
 Clock gating is used throughout the block. Table 11
-gives the chains as the flow stitched them in R22 for ec_full, whose layout
-R22e2 repaired without stitching again, and in R24 for ec_cut. The scan
-shift simulation of make checks passed on the routed netlists of R12 and
-R14, and has not been run on those of R22e2 and R24.
+gives the chains as the flow stitched them in R26 for ec_full, whose layout
+R28 repaired without stitching again, and in R24 for ec_cut. The scan shift
+simulation (make scan-sim-ec_full) passed on R28's final netlist, where
+every chain shifted its pattern after exactly its length. It has not been
+run on R24's routed netlist.
 
 Table 11. Scan chains
 
 =======  ===========  ============  =================  ================
 Chain    Input        Output        Flip-flops,        Flip-flops,
-                                    ec_full (R22e2)    ec_cut (R24)
+                                    ec_full (R28)      ec_cut (R24)
 =======  ===========  ============  =================  ================
-0        scan_in[0]   scan_out[0]   1,087              1,086
-1        scan_in[1]   scan_out[1]   1,086              1,086
-2        scan_in[2]   scan_out[2]   1,086              1,086
-3        scan_in[3]   scan_out[3]   1,086              1,086
-4        scan_in[4]   scan_out[4]   1,085              1,086
-5        scan_in[5]   scan_out[5]   1,086              1,086
-6        scan_in[6]   scan_out[6]   1,086              1,086
-7        scan_in[7]   scan_out[7]   1,086              1,086
-total                               8,688              8,688
+0        scan_in[0]   scan_out[0]   1,119              1,086
+1        scan_in[1]   scan_out[1]   1,119              1,086
+2        scan_in[2]   scan_out[2]   1,119              1,086
+3        scan_in[3]   scan_out[3]   1,119              1,086
+4        scan_in[4]   scan_out[4]   1,119              1,086
+5        scan_in[5]   scan_out[5]   1,119              1,086
+6        scan_in[6]   scan_out[6]   1,118              1,086
+7        scan_in[7]   scan_out[7]   1,119              1,086
+total                               8,951              8,688
 =======  ===========  ============  =================  ================
 
 The chains are stitched again in each layout, so the order of their
@@ -439,20 +448,20 @@ proof of section 3.2. The second, built with the LEF (abstract.checked),
 holds the LEF against the GDS: every shape of Metal1 to Metal5 and TopMetal1
 lies under a pin or an obstruction of its layer, no signal pin lies wholly
 under an obstruction, VDD and VSS are TopMetal1 pins alone, and no shape is
-on TopMetal2. In R22e2's ec_full abstract the obstructions cover 92.9% of
-the die on Metal1, 90.9% on Metal2, 91.2% on Metal3, 60.3% on Metal4 and
-55.6% on Metal5. TopMetal1 is obstructed over the whole core (98.2% of the
+on TopMetal2. In R28's ec_full abstract the obstructions cover 92.9% of
+the die on Metal1, 90.6% on Metal2, 90.8% on Metal3, 62.2% on Metal4 and
+54.7% on Metal5. TopMetal1 is obstructed over the whole core (98.2% of the
 die), supply pins included, as OpenROAD writes it.
 
-The GDS holds filler cells (96,536 in R22e2's ec_full, as counted by make
+The GDS holds filler cells (94,362 in R28's ec_full, as counted by make
 utilization) and no metal fill. The flow has no metal fill step, so the
 chip's fill covers the block too.
 
 The LEF abstracts and the Liberty models of both outlines are kept under
 handoff/ in the repository, and the sign-off command compares them with the
-views that make handoff builds. The copies there are those of R22e2
+views that make handoff builds. The copies there are those of R28
 (ec_full) and R24 (ec_cut). The sign-off command's rebuilt check passed on
-R22e2's ec_full, 7 of 7 views, against the views that make handoff built from
+R28's ec_full, 7 of 7 views, against the views that make handoff built from
 its database. In R24's sign-off run it ended in an error, because the build
 folder of that run held no LEF abstract of ec_cut, so the committed views of
 ec_cut have not yet been compared with rebuilt ones. Once ec_cut has a
@@ -461,12 +470,17 @@ signed-off database, make handoff-update copies its views there.
 9. Open items
 =============
 
-ec_full of run R22e2 passes every group of the sign-off command, so its
-setup, hold, slew, capacitance and clock-pin slew, which R12 missed, are
-closed. Its detailed route ends with no violation after eight iterations
-(run R22), and the repair on the routed layout is on. ec_cut of run R24 is
-routed with no router violation and no antenna net and passes DRC and LVS,
-but it misses setup, hold, slew, capacitance, clock-pin slew and the skew at the
+ec_full of run R28 passes every group of the sign-off command, so the setup
+miss and the shift-mode port register skew of run R26 are closed. At the slow
+corner its worst setup slack is +0.060 ns in func, on the path from
+u_frame.error_return[1] to u_fft.input_re[4] that missed by 0.090 ns in R26,
+and its worst hold slack is +0.013 ns. The skew at its port registers is
+0.379 ns in func against 0.5 and 0.494 ns in shift against 0.6, both at the
+slow corner. Its detailed route ended with no violation after six iterations
+(run R26), and both rounds of R28's routed repair routed the nets they
+changed with no violation and no antenna net. ec_cut of run R24 is routed
+with no router violation and no antenna net and passes DRC and LVS, but it
+misses setup, hold, slew, capacitance, clock-pin slew and the skew at the
 port registers. Table 13 lists what is still open, with its figure and the
 run that measured it. The views of ec_cut carry its misses.
 
@@ -475,6 +489,10 @@ Table 13. Open items
 =========================  ===================================================  =============
 Item                       Figure                                               Run
 =========================  ===================================================  =============
+ec_cut layout              none routed on the current RTL (commit e51013d).     R24
+                           R24's views hold the RTL of commit e15edd4 with 44
+                           rows cut. The current floorplan cuts 45 rows and
+                           places the north pins 3.78 um lower.
 setup, ec_cut              -4.463 ns at the slow corner in func on 22 of        R24
                            18,181 endpoints (TNS -14.05 ns), and -1.175 ns at
                            the typical corner on 3. The worst path runs from
@@ -500,27 +518,26 @@ ec_cut routing, DRC, LVS   0 router violations and 0 antenna nets after the     
                            routed repair's route. In the sign-off run LVS
                            passes and DRC finds 0 markers under 862 KLayout
                            rules, with density not checked.
-utilization                52.0% routed in ec_full against 45% and 61.2% in     R22e2, R24
-                           ec_cut against 55%, each within 5 points, by make
-                           utilization
-macro clock advance        mean 0.735 ns in ec_full at the slow corner against  R22e2, R24
-                           the specification's 0.8 ns, with u_err 0.038 ns
-                           behind the registers' median. In ec_cut the mean
-                           is 0.904 ns, with u_err 0.438 ns ahead (Table 9).
-repair at global route     reaches -0.006 ns on ec_full before its              R22
-                           legalization, which leaves -0.323 ns for the routed
-                           repair to close
-scan shift simulation      not run on the routed netlists of R22e2 and R24      R22e2, R24
-                           (section 7.3)
+utilization                53.2% routed in ec_full against 45% and 61.2% in     R28, R24
+                           ec_cut against 55%, each to be within 5 points, by
+                           make utilization
+macro clock advance        0.835 to 1.013 ns in ec_full at the slow corner      R28, R24
+                           (mean 0.916 ns) against the specification's 0.8 ns.
+                           In ec_cut the mean is 0.904 ns, with u_err 0.438 ns
+                           ahead (Table 9).
+repair at global route     reaches -0.164 ns on ec_full before its              R26
+                           legalization, which leaves -0.404 ns for the routed
+                           repair of R28 to close
+scan shift simulation      not run on the routed netlist of R24, passes on      R24
+                           R28's (section 7.3)
 lane queue head register   taken out again: its netlist did not pass the route  E14, E15
                            stage (GRT-0232)
-size                       60,909 logic cells in both outlines, 1.79 times the  R20
-                           specification's 34,000
-surviving mutants          2 in the sign-off runs of R22e2 and R24              R22e2, R24
-                           (rtl/ec_frame.sv:533, rtl/ec_queue.sv:64)
-RTL against the model      2 timing details reached by no run: when             none
-                           STATUS.underrun becomes readable after a ring read,
-                           and which ring reads an ALIGN affects
+size                       63,073 logic cells in ec_full, 1.86 times the        R28, R20
+                           specification's 34,000, and 60,909 in the netlist
+                           of ec_cut's views
+surviving mutants          2 in each sign-off run, rtl/ec_frame.sv:545 and      R28, R24
+                           rtl/ec_queue.sv:64 in R28, rtl/ec_frame.sv:533 and
+                           rtl/ec_queue.sv:64 in R24
 metal fill                 none in the GDS; the chip's fill covers the block    this hand-off
 views at chip level        the models, the abstract and the integration         this hand-off
                            constraints have not been read in a chip-level run

@@ -1283,6 +1283,24 @@ tree, and a far bottom buffer moves beside its registers. After R20's tree
 no clock net drives more than 8 loads and no bottom net spans more than
 300 um, but one delay net of 387 um.
 
+Sign-off holds every register on a port path within 0.6 ns of the mean
+clock arrival at every corner in shift mode (0.5 ns in func mode), and in
+shift mode scan_en reaches every scan flip-flop, so the bound covers the
+whole register tree. The builder's tree left it wider than that: on run
+R26's routed ec_full the slow corner's arrivals spread from -0.745 to
++0.788 ns about the mean, with u_step's 550 registers behind u_gate_step
+early and lane 0's 32 state_upper_held registers late behind
+u_gate_state_held, a gate of the smallest drive with 91 fF of wire on its
+output. Each round of the repair on the routed layout therefore first
+draws the arrivals within 0.5 ns of the mean at the slow corner
+(flow/tcl/clock_balance.tcl): a stage of a late register's path whose
+output slew exceeds 0.25 ns gets a stronger buffer, or a buffer at its
+output where the driver is a gate, and the highest subtree above early
+registers in which no register is later than the mean gets a chain of
+buffers. Nets that clock a macro keep their delays, so the macros'
+advance stays as the tree set it. runs/r28_clock_balance.rst gives the
+result.
+
 Full scan is built in 8 balanced chains of about 6,282 / 8 = 785 flip-flops
 at the first synthesis, and of about 8,053 / 8 = 1,007 with the changed RTL
 of section 11, stitched by placement. Every chain ends in the lane 0 band beside scan_out, so

@@ -13,7 +13,7 @@ From run R14 on, route-stage rows give slack after the repair on the final
 global routes, on capacitances calibrated to the extraction, and the
 sign-off cut row is ec_cut's. From R15 on, placement and clock tree rows
 are on calibrated wires too. The rows of trials E17, E19, E20, E29,
-E30, E36, E58 to E67, E71, R24 and R27 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
+E30, E36, E58 to E67, E71, R24, R27 and R29 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
 E17 to E19 are on R10's netlist. Overflow is the global router's total. Area is the standard-cell area that the
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
@@ -219,7 +219,11 @@ R26   0d196ce         detail route  -0.505    -2.0       -0.037   0         0   
 R26   0d196ce         repair stage  0.000     0.0        0.000    0         0       n/a
 R27   0d196ce         placement     -0.149    -1.1       not run  n/a       n/a     n/a
 R27   0d196ce         clock tree    -1.357    -62.2      +0.022   n/a       n/a     n/a
+R26   0d196ce         sign-off      -0.090    -0.1       +0.013   0         0       1,301,880
 R27   0d196ce         route stage   stopped   stopped    n/a      0         n/a     n/a
+R28   c0c6026         repair stage  -0.505    -2.0       -0.037   0         0       n/a
+R28   c0c6026         repair 2      -0.112    -0.1       0.000    0         0       n/a
+R28   c0c6026         sign-off      +0.060    0.0        +0.013   0         0       1,302,095
 ===== ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -353,3 +357,9 @@ The records are in the files beside this one:
   its detail route row is as routed on the extraction scaled for the
   slow corner, and its repair stage row is the routed repair's own
   reading before its route. E70 placed as E71 did and has no row.
+* r28_clock_balance.rst, the routed repair in two rounds with a clock
+  balance (flow of commit c0c6026): run R28, R26's ec_full from its
+  detailed route to SIGNOFF PASS (r28_signoff_ec_full.txt), and run R29,
+  R27's ec_cut through the route stage of commit 5e06d00, which routes
+  ec_cut afresh after each repair. R28's repair stage rows are each
+  round's own reading before it, on the extraction of the stage before.

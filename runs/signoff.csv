@@ -20,16 +20,16 @@ ec_full,bench_latency_cycles,4
 ec_full,bench_latency_spread_cycles,0
 ec_full,bench_loop_cycles,1077
 ec_full,bench_sample_cycles,18
-ec_full,cell_area_um2,1.30188e+06
+ec_full,cell_area_um2,1.3021e+06
 ec_full,core_area_um2,3.18003e+06
 ec_full,die_area_um2,3.23634e+06
 ec_full,excepted_endpoints,1680
 ec_full,exceptions,7
-ec_full,hold_slack_ns,0.013279
+ec_full,hold_slack_ns,0.013336
 ec_full,max_delays_ns,20
 ec_full,period_ns,7.233
-ec_full,power_mw,125.322
-ec_full,setup_slack_ns,-0.090021
+ec_full,power_mw,125.366
+ec_full,setup_slack_ns,0.060079
 ec_full,synth_cells,65193
 ec_full,timed_endpoints,47946
-ec_full,wire_length_um,4.94661e+06
+ec_full,wire_length_um,4.94689e+06

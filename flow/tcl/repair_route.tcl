@@ -11,17 +11,28 @@
 # incremental route after the route stage's timing repair, whose
 # legalization had moved cells by up to 196 um, had not ended after 105
 # minutes, where the first global route of the same database took 3.
+# There a repair also runs outside the incremental mode while the routes
+# hold overflow, or their overflow is not known: on ec_cut of run R29 the
+# electrical repair inside it on a route with 220 overflows had not
+# finished its first pass after 24 minutes.
+set ::route_overflow -1
+
 proc fresh_route {} {
     return [expr {$::outline in $::env(GRT_FRESH_ROUTE)}]
 }
 
 proc begin_route_repair {} {
-    global_route -start_incremental
+    set ::route_incremental [expr {![fresh_route] || $::route_overflow == 0}]
+    if {$::route_incremental} {
+        global_route -start_incremental
+    }
 }
 
 proc finish_route_repair {{congestion ""}} {
     if {[fresh_route]} {
-        global_route -end_incremental
+        if {$::route_incremental} {
+            global_route -end_incremental
+        }
         detailed_placement
         route_again $congestion
     } else {
@@ -36,6 +47,7 @@ proc route_again {{congestion ""}} {
     global_route -allow_congestion -verbose {*}[congestion_option $congestion]
     set overflow [total_overflow [utl::teeStringEnd]]
     puts "Global route after a repair: $overflow overflows"
+    set ::route_overflow $overflow
     if {$overflow > $::env(GRT_FRESH_OVERFLOW_LIMIT)} {
         flow_fail "global route after a repair has $overflow overflows, more than $::env(GRT_FRESH_OVERFLOW_LIMIT)"
     }

@@ -83,6 +83,7 @@ set text [route_globally route_congestion.rpt route_global.rpt]
 
 # Detours around a congested route would mislead the repair
 set overflow [total_overflow $text]
+set ::route_overflow $overflow
 if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
     flow_fail "global route has $overflow overflows, more than $::env(GRT_OVERFLOW_LIMIT)"
 }

@@ -8,15 +8,17 @@ samples. It is one flat block in IHP SG13G2 at 138.24 MHz with ten SRAM macros,
 delivered in two outlines from one netlist: `ec_full` for the current stepping
 and `ec_cut`, the full outline less the top 12% of its height.
 
-![ec_full routed, run R26](doc/images/ec_full_r26_routed.png)
+![ec_full routed, run R28](doc/images/ec_full_r28_routed.png)
 
-The picture shows `ec_full` as routed in run R26 (RTL of commit e51013d,
-flow of commit 0d196ce), drawn from its GDS by flow/routed_image.py:
+The picture shows `ec_full` as signed off in run R28 (RTL of commit
+e51013d, run R26's layout with the routed repair of commit c0c6026), drawn
+from its GDS by flow/routed_image.py:
 Metal2 blue, Metal3 green, Metal4 orange, Metal5 red, TopMetal1 supply
 straps grey, macros dark green. Lane 0's weight memories lie at the south
 edge and lane 1's at the north edge, the ring, echo, error and state
 memories and the two history memories bound the centre band, and each
-band holds its own units. Earlier pictures: R22e2's ec_full
+band holds its own units. Earlier pictures: R26's ec_full
+(doc/images/ec_full_r26_routed.png), R22e2's
 (doc/images/ec_full_r22_routed.png, its placement
 doc/images/ec_full_r22_placed.png), R17's, R16's and R12's ec_full, R14's
 ec_cut (doc/images/ec_cut_routed.png) and R24's
@@ -29,33 +31,33 @@ The table gives each target of the specification against the latest measured
 figure, with the commit and run that made it. The RTL is that of commit
 e51013d: period starts owed to early blocks are all kept, LOOP_CYCLES is
 measured by block number and saturates, and the reset reaches the logic and
-the ports at a clock edge (doc/plan.rst, section 11.6). Both outlines were
-laid out again from its netlist with the flow of commit 0d196ce
-(runs/r26_owed_starts_reset.rst).
+the ports at a clock edge (doc/plan.rst, section 11.6).
 
-`ec_full` is not signed off on this RTL. The sign-off command's full run on
-run R26 (testbench of commit cc4412e, runs/r26_signoff_ec_full.txt) ends in
-SIGNOFF FAIL: 27 groups pass, DRC, LVS, routing, antennas, equivalence and
-gate simulation among them, and two fail. Setup
-misses by 0.090 ns at the slow corner on 1 of 18,710 endpoints
-(u_frame.error_return[1] to u_fft.input_re[4]), and the port register skew
-of shift mode is 0.788 ns at the slow corner against 0.6 (93 of 8,951 port
-registers over). scan_en is now timed in shift mode, as the integration
-notes give it a budget there, so every scan flip-flop counts as a port
-register and the limit binds the whole register tree; in func mode the port
-registers pass. signoff/pending lists both misses. The last signed-off
-layout, run R22e2 on the RTL of commit e15edd4 (SIGNOFF PASS, 30 groups,
-runs/r22e2_signoff_ec_full.txt), does not hold the mends of e51013d.
+`ec_full` is signed off on this RTL. Run R28 is run R26's layout (flow of
+commit 0d196ce, runs/r26_owed_starts_reset.rst) taken from its detailed
+route through the routed repair of commit c0c6026, which repairs in two
+rounds, each on a new extraction, and first draws the registers' clock
+arrivals within 0.5 ns of their mean (runs/r28_clock_balance.rst). The
+sign-off command's full run on R28 (testbench of commit cc4412e,
+runs/r28_signoff_ec_full.txt) ends in SIGNOFF PASS with 29 groups passed.
+Its setup slack is +0.060 ns at the slow corner, where R26 missed by 0.090
+ns, and the port register skew of shift mode, where scan_en makes every
+scan flip-flop a port register, is 0.494 ns against 0.6 (R26: 0.788 ns).
+The hand-off views of ec_full in handoff/ec_full are R28's.
 
 `ec_cut` is not closed and has no routed layout of this RTL. Run R27 (45 rows
 cut, 2,326.56 x 1,220.94 um) places at -0.149 ns and reads -1.357 ns (TNS
--62.2 ns) after the clock tree and -2.631 ns before the route stage's
-repair; the incremental global route after that repair's legalization had
-not ended after 105 minutes and the run was stopped. Its committed hand-off
-views are still those of R24 (the RTL of commit e15edd4, 44 rows cut),
-whose sign-off run failed setup, hold, slew and capacitance, clock-pin slew
-and port skew (runs/r24_signoff_ec_cut.txt); the pending rows of
-signoff/pending carry R24's figures. `make signoff` therefore fails.
+-62.2 ns) after the clock tree. Its route stage did not finish in R27, whose
+incremental global route after the timing repair ran 105 minutes without
+ending, nor in the first three attempts of R29 (commit 5e06d00), which
+routes ec_cut afresh after each repair: that route leaves 220 overflows after the timing repair, whose
+legalization moves cells by up to 196 um, and the electrical repair that
+follows did not finish its first pass inside the router's incremental mode
+(runs/r28_clock_balance.rst, section 4). Its committed hand-off views are
+still those of R24 (the RTL of commit e15edd4, 44 rows cut), whose sign-off
+run failed setup, hold, slew and capacitance, clock-pin slew and port skew
+(runs/r24_signoff_ec_cut.txt); the pending rows of signoff/pending carry
+R24's figures. `make signoff` therefore fails.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -66,52 +68,45 @@ signoff/pending carry R24's figures. `make signoff` therefore fails.
 | Coverage of lines and branches | 90% | 99.86% of lines, 99.36% of branches | `signoff` coverage group, RTL of commit e51013d |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the 2 survivors below fail the project's own checks | `signoff` mutants group, RTL of commit e51013d |
 | Logic cells | about 34,000 (ceiling 68,000) | 63,073, 8,951 flip-flops | `make synth`, RTL of commit e51013d |
-| Gate simulation, twelve runs | all pass | synthesis netlist and final netlist of R26's ec_full: 24 of 24 pass, each from three random starts and all ones | `signoff` gatesim group, run R26 |
-| Equivalence, synthesis to layout | proved | R26's ec_full: 6 of 6 items proved (scan_en and scan_mode held at 0) | `signoff` equiv group, run R26 |
-| Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R26; the same die since R12 |
-| Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,220.94 um (2.841 mm2), 45 rows (170.10 um, 12.23%) cut; R24's layout had 44 rows cut (2.849 mm2), 0.60 um less than 12% | `make targets` on R26's and R27's databases (PASS) |
-| Utilization | 45% (full), 55% (cut), within 5 points | ec_full: 53.2% routed (R26: 1.3019 mm2 of standard cells over 2.4482 mm2 of core less the macros), outside the target; ec_cut: 61.7% after the clock tree (R27: 1.2686 mm2 over 2.0550 mm2), outside the target | `make utilization`, runs R26 and R27 |
-| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full, R26: -0.090 ns at the slow corner on 1 of 18,710 endpoints (u_frame.error_return[1] to u_fft.input_re[4]); +0.806 ns typical, +1.204 ns fast; shift mode +7.051 ns at the slow corner. ec_cut: no routed layout of this RTL (R24 on the earlier RTL: -4.463 ns on 22 endpoints) | `signoff` slack group, runs R26 and R24 |
-| Hold, all corners | no negative slack | ec_full, R26: +0.013 ns fast (u_step.ratio_high_offset_1[4] to u_queue1.arrived_word[17]), +0.042 ns typical, +0.014 ns slow, in func and shift; recovery and removal pass; ec_cut (R24): -0.033 ns slow on 2 endpoints | `signoff` slack group, runs R26 and R24 |
-| Slew and capacitance | Liberty limits | ec_full, R26: no pin over at any corner (worst slew u_err.u_macro A_DIN[11] 0.554 ns against 0.595, capacitance 282 fF against 300, fanout 8 against 8); ec_cut (R24): slew over on 17 pins at the slow corner, capacitance on 11 | `signoff` electrical group, runs R26 and R24 |
-| Clock-pin slew, typical | 150 ps | ec_full, R26: 94.5 ps worst of 8,951 pins; port registers' skew in func 0.390 ns slow, 0.237 ns typical, 0.181 ns fast against 0.5 (240 registers), in shift 0.788 ns at the slow corner against 0.6 (93 of 8,951 port registers over, every scan flip-flop being one with scan_en timed); ec_cut (R24): 711.7 ps on 9 pins, port skew 0.654 ns | `signoff` clocks group, runs R26 and R24 |
-| Macro clock advance | about 0.8 ns | ec_full (R26, routed, func mode): slow corner mean 0.913 ns, 0.833 to 1.010 ns ahead of the registers' median; typical mean 0.586 ns; fast corner mean 0.390 ns, 0.339 to 0.436 ns | `make handoff-clocks` on R26's views |
-| Static IR drop, power | 3% per rail | ec_full (R26): VDD 0.153% (1.84 mV), VSS 0.145% (1.74 mV) | `signoff` ir and power groups, run R26 |
-| Scan | 8 chains, full scan | 8 chains of 1,118 and 1,119 flip-flops (8,951) in R26; the shift simulation passes on R26's 9_repair netlist | `make scan-sim-ec_full` on R26's 9_repair database, scan_chains.txt of R26 |
-| Routing, antennas, LVS | clean | ec_full (R26): routing (0 opens, 0 shorts) and antennas pass; LVS passes with the memories as the kit's black boxes | `signoff` routing, antenna and lvs groups, run R26 |
-| DRC | clean | ec_full (R26): pass, the kit's KLayout rules with the memories as its black boxes, density not checked | `signoff` drc group, run R26 |
-| Power, workload activity | none set | 125.3 mW (ec_full, R26, typical corner, workload run); 123.3 mW (ec_full, R22e2) | `signoff` power group, run R26 |
+| Gate simulation, twelve runs | all pass | synthesis netlist and final netlist of R28's ec_full: 24 of 24 pass, each from three random starts and all ones | `signoff` gatesim group, run R28 |
+| Equivalence, synthesis to layout | proved | R28's ec_full: 6 of 6 items proved (scan_en and scan_mode held at 0) | `signoff` equiv group, run R28 |
+| Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R28; the same die since R12 |
+| Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,220.94 um (2.841 mm2), 45 rows (170.10 um, 12.23%) cut; R24's layout had 44 rows cut (2.849 mm2), 0.60 um less than 12% | `make targets` on R28's and R27's databases (PASS) |
+| Utilization | 45% (full), 55% (cut), within 5 points | ec_full: 53.2% routed (R28: 1.3021 mm2 of standard cells over 2.4482 mm2 of core less the macros), outside the target; ec_cut: 61.7% after the clock tree (R27: 1.2686 mm2 over 2.0550 mm2), outside the target | `make utilization`, runs R28 and R27 |
+| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full, R28: +0.060 ns at the slow corner (u_frame.error_return[1] to u_fft.input_re[4]); +0.801 ns typical, +1.200 ns fast; shift mode +7.050 ns at the slow corner. ec_cut: no routed layout of this RTL (R24 on the earlier RTL: -4.463 ns on 22 endpoints) | `signoff` slack group, runs R28 and R24 |
+| Hold, all corners | no negative slack | ec_full, R28: +0.013 ns slow (u_lane0.weight_new_re[4] to u_lane0.u_wgt_i.u_macro B_DIN[4]), +0.042 ns typical, +0.014 ns fast, in func and shift; recovery and removal pass; ec_cut (R24): -0.033 ns slow on 2 endpoints | `signoff` slack group, runs R28 and R24 |
+| Slew and capacitance | Liberty limits | ec_full, R28: no pin over at any corner (worst slew u_err.u_macro A_DIN[11] 0.554 ns against 0.595, capacitance 282 fF against 300, fanout 8 against 8); ec_cut (R24): slew over on 17 pins at the slow corner, capacitance on 11 | `signoff` electrical group, runs R28 and R24 |
+| Clock-pin slew, typical | 150 ps | ec_full, R28: 94.7 ps worst of 8,951 pins; port registers' skew in func 0.379 ns slow, 0.230 ns typical, 0.176 ns fast against 0.5 (240 registers), in shift 0.494 ns slow, 0.303 ns typical, 0.226 ns fast against 0.6 (8,951 registers, every scan flip-flop being one with scan_en timed); ec_cut (R24): 711.7 ps on 9 pins, port skew 0.654 ns | `signoff` clocks group, runs R28 and R24 |
+| Macro clock advance | about 0.8 ns | ec_full (R28, routed, func mode): slow corner mean 0.916 ns, 0.835 to 1.013 ns ahead of the registers' median; typical mean 0.588 ns; fast corner mean 0.391 ns, 0.340 to 0.437 ns | `make handoff-clocks` on R28's views |
+| Static IR drop, power | 3% per rail | ec_full (R28): VDD 0.153% (1.84 mV), VSS 0.145% (1.74 mV) | `signoff` ir and power groups, run R28 |
+| Scan | 8 chains, full scan | 8 chains of 1,118 and 1,119 flip-flops (8,951); the shift simulation passes on R28's final netlist | `make scan-sim-ec_full` on R28's final database, scan_chains.txt of R26 |
+| Routing, antennas, LVS | clean | ec_full (R28): routing (0 opens, 0 shorts) and antennas pass; LVS passes with the memories as the kit's black boxes | `signoff` routing, antenna and lvs groups, run R28 |
+| DRC | clean | ec_full (R28): pass, the kit's KLayout rules with the memories as its black boxes, density not checked | `signoff` drc group, run R28 |
+| Power, workload activity | none set | 125.4 mW (ec_full, R28, typical corner, workload run); 125.3 mW (R26) | `signoff` power group, run R28 |
 
 ## Open items
 
-- ec_full is not signed off on the RTL of commit e51013d. Run R26's
-  sign-off run misses setup by 0.090 ns on one endpoint at the slow corner,
-  which the routed repair's own estimate had met, and the port register
-  skew of shift mode (0.788 ns against 0.6 at the slow corner). The second
-  follows from timing scan_en in shift mode: the check then holds all 8,951
-  scan flip-flops to the port limit, and the register tree spreads over
-  1.533 ns at the slow corner (make handoff-clocks), where the 240 port
-  registers of func mode spread over 0.513 ns. Closing it needs a tree
-  whose registers all lie within 0.6 ns of their mean at the slow corner,
-  or the 93 registers over moved towards it. signoff/pending lists both
-  misses with their figures.
-- ec_cut is not closed and has no routed layout of this RTL (run R27 was
-  stopped in its route stage, section 4 of runs/r26_owed_starts_reset.rst).
-  Its committed hand-off views, its pin tables in the integration notes and
-  its pending rows are those of R24, on the RTL of commit e15edd4 with 44
-  rows cut; R27's floorplan puts the north pins 3.78 um lower, so the pin
-  proof of R24's ec_cut abstract against R27's database fails on the 35
-  north pins, while the proof on the two databases passes.
-- Utilization is outside the target on both outlines: 53.2% on R26's
+- ec_cut is not closed and has no routed layout of this RTL. Its route
+  stage did not finish in run R27 nor in the first three attempts of run
+  R29 (runs/r28_clock_balance.rst, section 4). Its committed hand-off views, its pin tables in the
+  integration notes and its pending rows are those of R24, on the RTL of
+  commit e15edd4 with 44 rows cut; R27's floorplan puts the north pins 3.78
+  um lower, so the pin proof of R24's ec_cut abstract against R27's
+  database fails on the 35 north pins, while the proof on the two
+  databases passes.
+- Utilization is outside the target on both outlines: 53.2% on R28's
   routed ec_full against 45% within 5 points, and 61.7% on R27's ec_cut
   after the clock tree against 55% (`make utilization`), with the dies at
   or near the top of the specification's ranges. The sign-off command does
   not judge it; signoff/pending lists it.
-- `make signoff` fails: ec_full ends in SIGNOFF FAIL (OPEN once its two
-  misses are on the pending list) and ec_cut has no final layout. The flow
-  has not been run again from an empty build folder on commit 0d196ce to
-  the end; R26 ran from an empty build folder in a copy of the tree that
-  differed from that commit in one comment.
+- `make signoff` fails, because ec_cut has no final layout. ec_full's
+  signed-off layout R28 was made by the flow of commit c0c6026 from run
+  R26's detailed route; at later commits the route stage's scripts differ
+  in what only ec_cut runs, so make rebuilds ec_full from its route stage
+  with the same commands. The flow has not been run from an empty build
+  folder to the end on a committed tree: R26 and R28 ran in a copy of the
+  tree that differed from their commits in one comment of
+  flow/tcl/outline.tcl.
 - The size is 1.85 times the plan's 34,000 logic cells (63,073 for the
   committed RTL; runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group, and both fail the project's
@@ -147,7 +142,7 @@ with numpy, and the `signoff` command, which is the project's sign-off.
 | `make synth`, `make synth-units` | flat synthesis, and the per-unit count |
 | `make place`, `make grt`, `make image` | ec_full through placement, global route and the layout picture |
 | `make place-cut` | the same for ec_cut |
-| `make cts`, `make route`, `make eco`, `make gds` | ec_full through the clock tree, the route stage and its repair on the final global routes, detailed route (with fill), repair on the extracted routed layout, and GDS; `route-cut`, `eco-cut` and `gds-cut` for ec_cut |
+| `make cts`, `make route`, `make eco`, `make gds` | ec_full through the clock tree, the route stage and its repair on the final global routes, detailed route (with fill), repair on the extracted routed layout in two rounds (11_eco and 12_eco, each on a new extraction and each beginning with the clock balance of flow/tcl/clock_balance.tcl), and GDS; `route-cut`, `eco-cut` and `gds-cut` for ec_cut |
 | `make final` | both outlines to GDS, routed timing one mode and corner a session, and the routed pictures |
 | `make final ECO_REPAIR=0` | the same without the repair stage on the extracted routed layout, which is on by default (runs/e25_eco_stage.rst, runs/r22_macros_in_band_groups.rst) |
 | `make signoff` | `make final`, the own checks, the hand-off views, then the sign-off command on both levels, each in build/signoff/LEVEL; it fails unless every level ends in SIGNOFF PASS, and reports an OPEN level as not signed off; after an interruption it resumes with the first stage or level whose inputs changed or that had not finished (content keys, build/signoff/LEVEL.key) |
