@@ -224,6 +224,7 @@ R27   0d196ce         route stage   stopped   stopped    n/a      0         n/a 
 R28   c0c6026         repair stage  -0.505    -2.0       -0.037   0         0       n/a
 R28   c0c6026         repair 2      -0.112    -0.1       0.000    0         0       n/a
 R28   c0c6026         sign-off      +0.060    0.0        +0.013   0         0       1,302,095
+R29   2ad6de2         route stage   failed    failed     n/a      576       n/a     n/a
 ===== ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records

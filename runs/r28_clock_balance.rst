@@ -176,6 +176,45 @@ its first pass after 24 minutes inside the incremental mode on the
 congested route, and was stopped. A repair on routes that hold overflow
 now runs outside the incremental mode (commit of this record).
 
-The fourth attempt, with that change, was running when this record was
-written; ec_cut has no routed layout of the current RTL, and its views,
-pending rows and Table 9 rows in the integration notes remain R24's.
+The fourth attempt, with that change, repaired the electrical limits
+outside the incremental mode in a few minutes (128 buffers on 110 nets,
+53 cells sized, on 91 slew and 50 capacitance violations), but its
+legalization moved cells by up to 204.1 um again (0.7 um on average), and
+the whole route after it ended with 576 overflows, over the limit of 400:
+
+::
+
+    Metal2          265290        136939           51.62%             0 /  2 / 98
+    Metal3          446887        264463           59.18%             3 /  0 / 97
+    Metal4          532840         94431           17.72%             1 /  2 / 241
+    Metal5          642612        170173           26.48%             4 /  0 / 140
+    Total          1887629        666006           35.28%             8 /  4 / 576
+
+Each repair on ec_cut's global routes thus adds cells where its placement
+has no room, the legalization puts a few of them up to 200 um away, and
+the routes detour around the spots they leave: the wire grew from 5.76 m
+to 6.19 and 6.36 m while the layers stay at 35% of their tracks. The
+route stage does not converge on ec_cut at 61.7% utilization after the
+clock tree (55% is the target), and no rule of the route stage will
+change that. Its placement needs room for the repairs where they act,
+which means re-placing ec_cut with a lower density in its crowded bands
+or fewer cells; neither was run. ec_cut has no routed layout of the
+current RTL, and its views, pending rows and Table 9 rows in the
+integration notes remain R24's. Table 3 sets R29's route stage beside
+R27's.
+
+Table 3. ec_cut's route stage, R27 and R29
+
+==================================  ==============  ==============
+Figure                              R27             R29
+==================================  ==============  ==============
+first global route, overflow        0 (2:48)        0 (2:33)
+after the electrical repair         incremental,    0 (4:24)
+                                    ended
+timing repair, WNS after (ns)       -0.399          -1.095
+legalization, largest move (um)     196.2           196.2
+route after it                      no end in 105   220 overflows
+                                    minutes         (16 minutes)
+electrical repair, legalization     not reached     204.1 um
+route after it                      not reached     576 overflows
+==================================  ==============  ==============

@@ -49,11 +49,13 @@ The hand-off views of ec_full in handoff/ec_full are R28's.
 cut, 2,326.56 x 1,220.94 um) places at -0.149 ns and reads -1.357 ns (TNS
 -62.2 ns) after the clock tree. Its route stage did not finish in R27, whose
 incremental global route after the timing repair ran 105 minutes without
-ending, nor in the first three attempts of R29 (commit 5e06d00), which
-routes ec_cut afresh after each repair: that route leaves 220 overflows after the timing repair, whose
-legalization moves cells by up to 196 um, and the electrical repair that
-follows did not finish its first pass inside the router's incremental mode
-(runs/r28_clock_balance.rst, section 4). Its committed hand-off views are
+ending, nor in run R29 (commits 5e06d00 and 2ad6de2), which routes ec_cut
+afresh after each repair. There the timing repair's legalization moves
+cells by up to 196 um and the route after it leaves 220 overflows, and
+after the electrical repair that follows 576, over the stage's limit of
+400. ec_cut's placement, at 61.7% after the clock tree against 55%, has no
+room where the repairs add cells (runs/r28_clock_balance.rst, section 4).
+Its committed hand-off views are
 still those of R24 (the RTL of commit e15edd4, 44 rows cut), whose sign-off
 run failed setup, hold, slew and capacitance, clock-pin slew and port skew
 (runs/r24_signoff_ec_cut.txt); the pending rows of signoff/pending carry
@@ -87,8 +89,9 @@ R24's figures. `make signoff` therefore fails.
 ## Open items
 
 - ec_cut is not closed and has no routed layout of this RTL. Its route
-  stage did not finish in run R27 nor in the first three attempts of run
-  R29 (runs/r28_clock_balance.rst, section 4). Its committed hand-off views, its pin tables in the
+  stage did not converge in run R27 nor in run R29, where the routes after
+  the repairs end with 220 and then 576 overflows (runs/r28_clock_balance.rst,
+  section 4); re-placing it with room for the repairs was not run. Its committed hand-off views, its pin tables in the
   integration notes and its pending rows are those of R24, on the RTL of
   commit e15edd4 with 44 rows cut; R27's floorplan puts the north pins 3.78
   um lower, so the pin proof of R24's ec_cut abstract against R27's
