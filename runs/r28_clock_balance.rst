@@ -196,7 +196,13 @@ the routes detour around the spots they leave: the wire grew from 5.76 m
 to 6.19 and 6.36 m while the layers stay at 35% of their tracks. The
 route stage does not converge on ec_cut at 61.7% utilization after the
 clock tree (55% is the target), and no rule of the route stage will
-change that. Its placement needs room for the repairs where they act,
+change that. On R27's clock-tree database, 341 of the 4,674
+bins of 20 um are filled to 0.95 of their free area, 1,370 to 0.85 and
+1,988 to 0.75, at a mean of 0.683 (make tcl SCRIPT=tools/cell_density.tcl
+and tools/density_bins.py). A count of cell centres puts the full bins in
+all three bands, most between x = 800 and 1,200 um, so the repairs find
+no free sites near their paths anywhere. Its placement needs room for the
+repairs where they act,
 which means re-placing ec_cut with a lower density in its crowded bands
 or fewer cells; neither was run. ec_cut has no routed layout of the
 current RTL, and its views, pending rows and Table 9 rows in the
