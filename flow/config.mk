@@ -204,6 +204,10 @@ CTS_NDR_OFF           := ec_cut
 # Outlines whose legalization after the tree's repair is followed by
 # detailed improvement (post_cts.tcl)
 CTS_IMPROVE           := ec_cut
+# Outlines whose registers' clock arrivals are drawn towards their mean
+# before the repair after the tree, with the ECO_CLOCK_ settings
+# (post_cts.tcl)
+CTS_BALANCE           := ec_cut
 HOLD_SLACK_MARGIN_NS  := 0.03
 SETUP_SLACK_MARGIN_NS := 0.0
 
@@ -236,6 +240,11 @@ GRT_FRESH_ROUTE       := ec_cut
 # after the route stage's timing repair, whose legalization moved cells by
 # up to 196 um, with the wire 7% longer (5.76 to 6.19 m)
 GRT_FRESH_OVERFLOW_LIMIT := 400
+# Outlines whose legalization after a repair outside the incremental mode is
+# followed by detailed improvement before the whole design is routed again
+# (repair_route.tcl): on ec_cut of run R29 the legalizations moved cells by
+# up to 204 um, and the routes after them overflowed
+GRT_FRESH_IMPROVE     := ec_cut
 
 # Capacitance of the signal layers in estimates on global routes, against
 # the platform's (route_common.tcl gives the calibration, run R12)
@@ -311,8 +320,10 @@ ECO_HOLD_CELLS        := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygat
 ECO_HOLD_SETUP_MARGIN_NS := 0.5
 # The stage stops before routing where the repair touched more nets: 222
 # nets routed clean in 6 iterations (trial E26), 437 still held 31
-# violations after 19 iterations and 95 minutes (trial E25)
-ECO_MAX_NETS          := 300
+# violations after 19 iterations and 95 minutes (trial E25). The first
+# round on ec_cut of run R31 touched 322, of which 210 are the nets of
+# 105 hold delay cells at the ends of short paths.
+ECO_MAX_NETS          := 350
 ECO_ACCESS_ROUNDS     := 2
 # Registers' clock arrivals (clock_balance.tcl): sign-off holds every
 # register on a port path within 0.6 ns of the mean at every corner in shift

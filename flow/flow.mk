@@ -16,7 +16,8 @@ LATE_VARIABLES  := $(filter UTILIZATION_% SCAN_END_% CTS_% GRT_% HOLD_% SETUP_% 
 PLACE_VARIABLES := $(filter-out $(LATE_VARIABLES),$(FLOW_VARIABLES))
 
 # Each later stage leaves out the settings of the stages after it
-CTS_VARIABLES    := $(filter-out GRT_% ANTENNA_% DRT_% ECO_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
+CTS_VARIABLES    := $(filter-out GRT_% ANTENNA_% DRT_% ECO_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES)) \
+                    $(filter ECO_CLOCK_%,$(FLOW_VARIABLES))
 ROUTE_VARIABLES  := $(filter-out GRT_REPAIR_% DRT_% ECO_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
 REPAIR_VARIABLES := $(filter-out DRT_% ECO_% FILL_% GDS_% RCX_%,$(FLOW_VARIABLES))
 DETAIL_VARIABLES := $(filter-out ECO_% GDS_% RCX_%,$(FLOW_VARIABLES))
@@ -194,7 +195,7 @@ $(BUILD)/%/reports/ir_drop.rpt: $(BUILD)/%/6_place.odb $(TCL)/ir_drop.tcl
 ir: $(BUILD)/ec_full/reports/ir_drop.rpt
 
 $(BUILD)/%/8_cts.key: $(BUILD)/%/6_place.key FORCE
-	$(call key,$@,$<,$(LIBRARY) $(TCL)/outline.tcl $(TCL)/fences.tcl $(TCL)/cts.tcl $(TCL)/post_cts.tcl $(FLOW_SDC) constraints/func.sdc,$(CTS_VARIABLES))
+	$(call key,$@,$<,$(LIBRARY) $(TCL)/outline.tcl $(TCL)/fences.tcl $(TCL)/cts.tcl $(TCL)/post_cts.tcl $(TCL)/clock_balance.tcl $(FLOW_SDC) constraints/func.sdc,$(CTS_VARIABLES))
 
 $(BUILD)/%/8_cts.odb: $(BUILD)/%/8_cts.key $(BUILD)/%/6_place.odb
 	$(call openroad,$*,$(TCL)/cts.tcl,8_cts)

@@ -42,8 +42,12 @@ if {$improve && ![fresh_route]} {
 }
 finish_route_repair repair_congestion.rpt
 if {$improve && [fresh_route]} {
-    improve_placement
-    route_again repair_congestion.rpt
+    # Where the route after the repair already follows an improvement
+    # (GRT_FRESH_IMPROVE), the hold repair follows it at once
+    if {$::outline ni $::env(GRT_FRESH_IMPROVE)} {
+        improve_placement
+        route_again repair_congestion.rpt
+    }
     estimate_parasitics -global_routing
     begin_route_repair
     repair_timing -hold -hold_margin $::env(GRT_REPAIR_HOLD_MARGIN_NS)

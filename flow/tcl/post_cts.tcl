@@ -9,6 +9,18 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# On the outlines in CTS_BALANCE the registers' clock arrivals are drawn
+# towards their mean before the repair, as the routed repair does
+# (clock_balance.tcl). On ec_cut of run R27 the tree left u_step's 550
+# registers behind u_gate_step early and the path from request_spectrum to
+# u_step.partial_x_0 lost 1.1 ns of its period to skew, which no repair of
+# its data path can win back on packed rows.
+if {$::outline in $::env(CTS_BALANCE)} {
+    source [file join [file dirname [info script]] clock_balance.tcl]
+    write_report clock_balance.rpt [join [balance_register_clocks] \n]
+    estimate_parasitics -placement
+}
+
 repair_setup placement -setup_margin $::env(SETUP_SLACK_MARGIN_NS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_NS)
 detailed_placement

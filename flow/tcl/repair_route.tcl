@@ -14,7 +14,11 @@
 # There a repair also runs outside the incremental mode while the routes
 # hold overflow, or their overflow is not known: on ec_cut of run R29 the
 # electrical repair inside it on a route with 220 overflows had not
-# finished its first pass after 24 minutes.
+# finished its first pass after 24 minutes. On the outlines also listed in
+# GRT_FRESH_IMPROVE detailed improvement follows the legalization and
+# swaps the cells that it moved far back towards their nets before the
+# route: on ec_cut of run R29 the legalizations moved cells by up to
+# 204 um, and the routes after them kept 220 to 576 overflows.
 set ::route_overflow -1
 
 proc fresh_route {} {
@@ -34,6 +38,9 @@ proc finish_route_repair {{congestion ""}} {
             global_route -end_incremental
         }
         detailed_placement
+        if {$::outline in $::env(GRT_FRESH_IMPROVE)} {
+            improve_placement
+        }
         route_again $congestion
     } else {
         detailed_placement
