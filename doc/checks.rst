@@ -430,17 +430,17 @@ taken from scan_en, and with VDD's TopMetal1 straps removed.
 ==========
 
 Table 3 gives the latest result of each check. The layout checks ran on run
-R28's routed ec_full (final.odb) and on run R27's ec_cut after the clock
-tree, the last ec_cut database of the current RTL that each check can read.
-The clock report estimates the wires from placement.
+R28's routed ec_full (final.odb) and on run R31's routed ec_cut (final.odb),
+both of the same netlist. The clock report estimates the wires from
+placement.
 
 Table 3. Results on the current databases
 
 ==============  ======  ============================================================  =========
 Target          Result  Figures                                                       Time
 ==============  ======  ============================================================  =========
-scan-sim        PASS    R28's ec_full (final netlist) 8 chains of 1,118 to 1,119,     110 s
-                        all exact
+scan-sim        PASS    R28's ec_full and R31's ec_cut (final netlists), 8 chains     110 s
+                        each of 1,118 to 1,120, all exact
 xcheck          PASS    132 samples, 113 monitor words, ref_ready high in 590 cycles  6 s
 gating          PASS    12 runs, 355 periods counted, 11,250 estimate writes, 16      20 s
                         clearing passes, 11,773 reference samples written to
@@ -451,13 +451,13 @@ fill-proof      PASS    proved by abc pdr with four helper properties, commit   
                         634c679 (the bare property took 736 s)
 step-proof      PASS    k-induction of 4 steps on smtbmc with z3, 30 assertions,      83 s
                         RTL of commit 9baf59e
-utilization     FAIL    ec_full 53.2% (R28, routed), ec_cut 61.7% (R27, clock tree)   3 s
+utilization     FAIL    ec_full 53.2% (R28, routed), ec_cut 63.1% (R31, routed)       3 s
 pins            PASS    69 west, 33 east, 20 south pins fixed, 34 north in order      2 s
 clock-report    PASS    R28's ec_full, worst clock slew margin at an SRAM clock pin   63 s
                         (0.047 ns against 0.595 ns slow, 0.020 against 0.380 fast)
 targets         PASS    12.23% of the height removed (45 rows), 10 macros inside      3 s
                         each outline, 90 gates with 7,870 of 8,951 registers
-                        behind them (R28's final and R27's clock-tree databases)
+                        behind them (final databases of R28 and R31)
 ==============  ======  ============================================================  =========
 
 Table 4 gives the clock report's figures on R28's routed ec_full, whose wires

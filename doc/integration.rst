@@ -18,20 +18,15 @@ ec_full is signed off on run R28. ec_cut is not signed off, and its timing is
 not closed (section 9). Every layout figure below comes from one of two routed
 databases and names it. The figures of ec_full come from run R28, which takes
 the routed layout of run R26 (RTL of commit e51013d, flow of commit 0d196ce)
-through the routed repair of commit c0c6026. Its synthesized netlist has
-63,073 logic cells and 8,951 flip-flops (R28's sign-off). Those of ec_cut come
-from run R24 (flow of commit 8392794), on the netlist of the RTL of commit
-e15edd4 (run R20, 60,909 logic cells and 8,688 flip-flops) with 44 rows cut.
-ec_cut has no routed layout of the current RTL yet. The current floorplan cuts
-45 rows and places the north pins 3.78 um lower (section 3.1). Every table
-that gives figures of ec_cut, Tables 1 to 6, 8, 9, 11 and 13, gives those of
-R24.
+through the routed repair of commit c0c6026. Those of ec_cut come from run
+R31 (flow of commit 8d5e41b), laid out from the same synthesized netlist,
+which has 63,073 logic cells and 8,951 flip-flops (R28's sign-off), with 45
+rows cut.
 
-The committed views in handoff/ are those of R28 for ec_full and of R24 for
-ec_cut (section 8), so the two outlines' views come from different netlists.
-They serve floorplanning, budgeting and the chip's first timing runs. The
-views of ec_cut must be built again once ec_cut has a signed-off database of
-the current RTL.
+The committed views in handoff/ are those of R28 for ec_full and of R31 for
+ec_cut (section 8), both from that netlist. They serve floorplanning,
+budgeting and the chip's first timing runs. The views of ec_cut carry its
+setup miss, and are to be built again once ec_cut is signed off.
 
 2. Supplies and power grid
 ==========================
@@ -56,17 +51,17 @@ the block's drop. Table 1 gives the measured drop at the workload's power.
 Table 1. Static drop within the block
 
 =======  ============  ===============  ===============  ===============
-Rail     Share         ec_full (R28)    ec_cut (R24)     Power
+Rail     Share         ec_full (R28)    ec_cut (R31)     Power
 =======  ============  ===============  ===============  ===============
-VDD      1% (12 mV)    0.153%           0.185%           125.4 mW in
-VSS      1% (12 mV)    0.145%           0.169%           R28, 121.6 mW
-                                                         in R24
+VDD      1% (12 mV)    0.153%           0.206%           125.4 mW in
+VSS      1% (12 mV)    0.145%           0.181%           R28, 120.7 mW
+                                                         in R31
 =======  ============  ===============  ===============  ===============
 
 The figures come from the sign-off command's ir and power groups, with the
 testbench's workload activity at the typical corner. In R28 the drop is
-1.84 mV on VDD and 1.74 mV on VSS, and in R24 it is 2.22 mV on VDD and
-2.02 mV on VSS.
+1.84 mV on VDD and 1.74 mV on VSS, and in R31 it is 2.48 mV on VDD and
+2.17 mV on VSS.
 
 3. Outlines and pins
 ====================
@@ -85,22 +80,21 @@ gives both outlines.
 Table 2. Outlines
 
 ==========================  ========================  ========================
-Item                        ec_full (R28)             ec_cut (R24)
+Item                        ec_full (R28)             ec_cut (R31)
 ==========================  ========================  ========================
-die (um)                    2,326.56 x 1,391.04       2,326.56 x 1,224.72
-die area                    3.236 mm2                 2.849 mm2
+die (um)                    2,326.56 x 1,391.04       2,326.56 x 1,220.94
+die area                    3.236 mm2                 2.841 mm2
 core (um)                   7.68 to 2,318.88 in x,    7.68 to 2,318.88 in x,
-                            7.56 to 1,383.48 in y     7.56 to 1,217.16 in y
-utilization, routed         53.2%                     61.2%
+                            7.56 to 1,383.48 in y     7.56 to 1,213.38 in y
+utilization, routed         53.2%                     63.1%
 stepping                    current                   next, with the larger
                                                       LDPC decoder
 ==========================  ========================  ========================
 
-Table 2 gives ec_cut as R24 built it, with 44 rows of 3.78 um cut from the
-full height (166.32 um), 0.60 um less than 12% of it. The flow now cuts 45
-rows (170.10 um), so the next ec_cut is 2,326.56 x 1,220.94 um (2.841 mm2),
-with its core from 7.56 to 1,213.38 um in y, and its north pins stand 3.78 um
-lower than in R24. The block specification, section 8.1, derives the cut.
+ec_cut has 45 rows of 3.78 um cut from the full height (170.10 um, 12.23%
+of it). Run R24 had cut 44 (166.32 um), 0.60 um less than 12%, and its
+north pins stood 3.78 um higher. The block specification, section 8.1,
+derives the cut.
 
 In R28's ec_full the strip above y = 1,220.94 um, the north edge of the cut
 outline, holds lane 1's two weight memories, whose lower edges lie 3.78 um
@@ -128,17 +122,13 @@ In both outlines the west and east pins stand over a fixed span of the
 centre band, y from 496.79 to 829.83 um (PIN_SPAN_UM), and the floorplan
 stage fails if the span leaves the centre band of either outline. The pin
 proof (flow/tcl/check_pins.tcl) passed on the final databases and abstracts
-of R22e2's ec_full and R24's ec_cut. It found the west, east and south pins
-unchanged and the north pins in the same order. It has not been run with
-R28's database, because no routed ec_cut of the same RTL exists to pair it
-with. R28's abstract gives every pin, supply pins included, the position and
-layer that R22e2's gives it.
+of R28's ec_full and R31's ec_cut. It found the west, east and south pins
+unchanged and the north pins in the same order.
 
 Tables 3 to 6 are generated by tools/pin_table.py (make pin-tables) from the
 LEF abstracts of both outlines. The generator stops unless every west, east
 and south pin stands at the same position in both abstracts. With R28's
-abstract for ec_full and R24's for ec_cut it writes the tables below
-unchanged.
+abstract for ec_full and R31's for ec_cut it writes the tables below.
 
 .. include:: integration_pins.inc
 
@@ -232,27 +222,27 @@ Outline           Corner    Input               Input               Output      
 ec_full (R28)     slow      0.155     0.395     0.267     0.460     0.270     0.184     0.394     0.272
 ec_full (R28)     typical   0.849     1.000     0.148     0.270     1.320     1.219     0.223     0.144
 ec_full (R28)     fast      1.227     1.329     0.055     0.146     1.571     1.500     0.116     0.061
-ec_cut (R24)      slow      -4.276    -3.804    -0.003    0.232     0.100     0.031     0.372     0.252
-ec_cut (R24)      typical   -1.080    -0.798    0.070     0.217     1.302     1.252     0.220     0.145
-ec_cut (R24)      fast      0.506     0.692     0.042     0.142     1.709     1.632     0.136     0.084
+ec_cut (R31)      slow      -0.109    0.151     0.395     0.619     0.056     0.020     0.300     0.177
+ec_cut (R31)      typical   0.688     0.837     0.239     0.380     1.149     1.127     0.159     0.080
+ec_cut (R31)      fast      1.115     1.216     0.136     0.232     1.756     1.697     0.074     0.018
 ================  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
-The model reads the inputs better than the routed block by up to 0.47 ns in
-setup and 0.24 ns in hold, and the outputs worse by up to 0.12 ns. In ec_full
+The model reads the inputs better than the routed block by up to 0.26 ns in
+setup and 0.22 ns in hold, and the outputs worse by up to 0.12 ns. In ec_full
 the largest difference is in input setup at the slow corner. There the routed
 block's worst path runs from scan_in[1] to the scan input of a partial product
 register of lane 0's multiplier (0.155 ns), and the model's worst path starts
 at scan_in[1] too (0.395 ns). At the fast corner the routed block's worst
 input hold path runs from ref_type[0] into the framing unit (0.055 ns), and
-the model's worst input hold slack is 0.146 ns. In ec_cut the worst input
-paths of the routed block run from mon_ready into the sequencer at every
-corner (u_seq.mon_data[2] in setup and u_seq.mon_is_response in hold). At the
-slow corner the routed block misses setup there by 4.276 ns and the model by
-3.804 ns (section 9). The chip must therefore keep 0.24 ns of margin on the
-paths into ec_full and 0.47 ns on those into ec_cut at every corner, or time
-them with the block's netlist and parasitics (section 8). The rows come from
-tools/model_compare.tcl, the script of make model-compare, on the views of R28
-and R24.
+the model's worst input hold slack is 0.146 ns. In ec_cut the routed block's
+worst input setup path at the slow corner runs from mon_ready to
+u_seq.queue_count[1] and misses by 0.109 ns, while the model's worst input
+path starts at scan_in[5] and meets with 0.151 ns (section 9); its worst input
+hold path runs from rx_valid into the framing unit at every corner. The chip
+must therefore keep 0.24 ns of margin on the paths into ec_full and 0.26 ns on
+those into ec_cut at every corner, or time them with the block's netlist and
+parasitics (section 8). The rows come from tools/model_compare.tcl, the script
+of make model-compare, on the views of R28 and R31.
 
 5. Monitor consumer
 ===================
@@ -304,10 +294,9 @@ come from make handoff-clocks (flow/tcl/check_clocks.tcl) in func mode, on
 the routed databases and the extraction of each corner. The typical corner
 takes the flow's nominal extraction. The slow and fast corners take the same
 extraction with its capacitance scaled by 1.12 and 0.88 and its resistance
-nominal, as sign-off takes them. ec_full's rows of Table 9 and its committed
-models come from run R28's views with this scaling, and so do ec_full's rows
-of Table 8. ec_cut's rows of both tables were written from R24's views, with
-resistance and capacitance both scaled by 1.11 and 0.89.
+nominal, as sign-off takes them. The rows of Tables 8 and 9 and the committed
+models come from the views of R28 (ec_full) and R31 (ec_cut) with this
+scaling.
 
 Table 9. Clock at the port registers and the macros, func mode
 
@@ -320,20 +309,20 @@ Outline           Corner   Mean        Skew at the port            Macro       M
 ec_full (R28)     slow     3.697 ns    0.511 ns (3.451 to 3.963)   0.916 ns    0.835 to 1.013
 ec_full (R28)     typical  2.352 ns    0.316 ns (2.198 to 2.515)   0.588 ns    0.529 to 0.630
 ec_full (R28)     fast     1.618 ns    0.230 ns (1.501 to 1.731)   0.391 ns    0.340 to 0.437
-ec_cut (R24)      slow     3.611 ns    0.808 ns (3.417 to 4.224)   0.904 ns    0.438 to 1.085
-ec_cut (R24)      typical  2.290 ns    0.542 ns (2.167 to 2.709)   0.575 ns    0.275 to 0.673
-ec_cut (R24)      fast     1.562 ns    0.374 ns (1.476 to 1.850)   0.389 ns    0.193 to 0.454
+ec_cut (R31)      slow     3.555 ns    0.427 ns (3.356 to 3.783)   1.065 ns    0.955 to 1.199
+ec_cut (R31)      typical  2.260 ns    0.284 ns (2.137 to 2.420)   0.675 ns    0.613 to 0.736
+ec_cut (R31)      fast     1.556 ns    0.214 ns (1.466 to 1.680)   0.451 ns    0.405 to 0.481
 ================  =======  ==========  ==========================  ==========  ===============
 
 The port registers are the registers whose data come from an input port or go
-to an output port, through logic only. There are 240 of them in R28's ec_full
-and 232 in R24's ec_cut. The sign-off constraints count the port budgets from
-the mean arrival over all registers, which is 3.580 ns in R28's ec_full and
-3.550 ns in R24's ec_cut at the slow corner (from make handoff). In R28's
-ec_full the median register's arrival is 3.536 ns at the slow corner, and the
-clock pins of the ten macros lead it by 0.835 to 1.013 ns. In R24's ec_cut
-u_err's clock pin leads the median register by 0.438 ns at the slow corner and
-the other macros' by 0.802 to 1.085 ns.
+to an output port, through logic only. There are 240 of them in each
+outline. The sign-off constraints count the port budgets from the mean
+arrival over all registers, which is 3.580 ns in R28's ec_full and 3.527 ns
+in R31's ec_cut at the slow corner (from make handoff). In R28's ec_full the
+median register's arrival is 3.536 ns at the slow corner, and the clock pins
+of the ten macros lead it by 0.835 to 1.013 ns. In R31's ec_cut the median
+register's arrival is 3.556 ns, and the macros lead it by 0.955 to 1.199
+ns, more than the specification's 0.8 ns.
 The chip must balance the mean arrival of its corner against the neighbors'
 registers, because the budgets of Table 7 count from it.
 
@@ -383,26 +372,26 @@ reset synchronizer is bypassed, so rst_n must be held high during shift. In
 func, scan_en and scan_mode must be held low, and scan_out must be ignored.
 Clock gating is used throughout the block. Table 11
 gives the chains as the flow stitched them in R26 for ec_full, whose layout
-R28 repaired without stitching again, and in R24 for ec_cut. The scan shift
-simulation (make scan-sim-ec_full) passed on R28's final netlist, where
-every chain shifted its pattern after exactly its length. It has not been
-run on R24's routed netlist.
+R28 repaired without stitching again, and in R27 for ec_cut, whose
+placement R31 took. The scan shift simulation (make scan-sim) passed on the
+final netlists of R28's ec_full and R31's ec_cut, where every chain shifted
+its pattern after exactly its length.
 
 Table 11. Scan chains
 
 =======  ===========  ============  =================  ================
 Chain    Input        Output        Flip-flops,        Flip-flops,
-                                    ec_full (R28)      ec_cut (R24)
+                                    ec_full (R28)      ec_cut (R31)
 =======  ===========  ============  =================  ================
-0        scan_in[0]   scan_out[0]   1,119              1,086
-1        scan_in[1]   scan_out[1]   1,119              1,086
-2        scan_in[2]   scan_out[2]   1,119              1,086
-3        scan_in[3]   scan_out[3]   1,119              1,086
-4        scan_in[4]   scan_out[4]   1,119              1,086
-5        scan_in[5]   scan_out[5]   1,119              1,086
-6        scan_in[6]   scan_out[6]   1,118              1,086
-7        scan_in[7]   scan_out[7]   1,119              1,086
-total                               8,951              8,688
+0        scan_in[0]   scan_out[0]   1,119              1,119
+1        scan_in[1]   scan_out[1]   1,119              1,119
+2        scan_in[2]   scan_out[2]   1,119              1,118
+3        scan_in[3]   scan_out[3]   1,119              1,119
+4        scan_in[4]   scan_out[4]   1,119              1,120
+5        scan_in[5]   scan_out[5]   1,119              1,119
+6        scan_in[6]   scan_out[6]   1,118              1,118
+7        scan_in[7]   scan_out[7]   1,119              1,119
+total                               8,951              8,951
 =======  ===========  ============  =================  ================
 
 The chains are stitched again in each layout, so the order of their
@@ -453,19 +442,17 @@ the die on Metal1, 90.6% on Metal2, 90.8% on Metal3, 62.2% on Metal4 and
 54.7% on Metal5. TopMetal1 is obstructed over the whole core (98.2% of the
 die), supply pins included, as OpenROAD writes it.
 
-The GDS holds filler cells (94,362 in R28's ec_full, as counted by make
+The GDS holds filler cells (94,362 in R28's ec_full and 72,747 in R31's ec_cut, as counted by make
 utilization) and no metal fill. The flow has no metal fill step, so the
 chip's fill covers the block too.
 
 The LEF abstracts and the Liberty models of both outlines are kept under
 handoff/ in the repository, and the sign-off command compares them with the
 views that make handoff builds. The copies there are those of R28
-(ec_full) and R24 (ec_cut). The sign-off command's rebuilt check passed on
+(ec_full) and R31 (ec_cut). The sign-off command's rebuilt check passed on
 R28's ec_full, 7 of 7 views, against the views that make handoff built from
-its database. In R24's sign-off run it ended in an error, because the build
-folder of that run held no LEF abstract of ec_cut, so the committed views of
-ec_cut have not yet been compared with rebuilt ones. Once ec_cut has a
-signed-off database, make handoff-update copies its views there.
+its database, and 7 of 7 on R31's ec_cut. Once ec_cut is signed off,
+make handoff-update copies its views there.
 
 9. Open items
 =============
@@ -478,66 +465,52 @@ and its worst hold slack is +0.013 ns. The skew at its port registers is
 0.379 ns in func against 0.5 and 0.494 ns in shift against 0.6, both at the
 slow corner. Its detailed route ended with no violation after six iterations
 (run R26), and both rounds of R28's routed repair routed the nets they
-changed with no violation and no antenna net. ec_cut of run R24 is routed
-with no router violation and no antenna net and passes DRC and LVS, but it
-misses setup, hold, slew, capacitance, clock-pin slew and the skew at the
-port registers. Table 13 lists what is still open, with its figure and the
-run that measured it. The views of ec_cut carry its misses.
+changed with no violation and no antenna net. ec_cut of run R31 is routed
+from the same netlist with no router violation and no antenna net after
+two rounds of routed repair, and in its sign-off run it passes DRC (862 KLayout rules, density
+not checked) and LVS. It misses setup,
+capacitance on two memory output pins and the shift-mode skew at the port
+registers. Table 13 lists what is still open, with its figure and the run
+that measured it. The views of ec_cut carry its misses.
 
 Table 13. Open items
 
 =========================  ===================================================  =============
 Item                       Figure                                               Run
 =========================  ===================================================  =============
-ec_cut layout              none routed on the current RTL (commit e51013d).     R24
-                           R24's views hold the RTL of commit e15edd4 with 44
-                           rows cut. The current floorplan cuts 45 rows and
-                           places the north pins 3.78 um lower.
-setup, ec_cut              -4.463 ns at the slow corner in func on 22 of        R24
-                           18,181 endpoints (TNS -14.05 ns), and -1.175 ns at
-                           the typical corner on 3. The worst path runs from
-                           mon_ready to u_seq.mon_data[2] through _071978_,
-                           which drives 414.5 fF after the routed repair's
-                           reroute.
-hold, ec_cut               -0.033 ns at the slow corner on 2 endpoints in func  R24
-                           and shift (mon_ready to u_seq.mon_is_response)
-slew, capacitance, ec_cut  at the slow corner slew over on 17 pins (worst       R24
-                           5.602 ns at u_seq.mon_data[1] against 2.507) and
-                           capacitance on 11 (worst 414.5 fF at _071978_
-                           against 300), at the typical corner slew on 4 and
-                           capacitance on 10, at the fast corner capacitance
-                           on 10 (worst 106.7 fF at u_err's A_DOUT[20]
-                           against 64)
-clock-pin slew, ec_cut     711.7 ps against 150 at the typical corner on 9 of   R24
-                           8,688 pins (worst at u_err.rd_data[20])
-port skew, ec_cut          0.654 ns at the slow corner against 0.5 in func and  R24
-                           0.6 in shift, 12 of 232 port registers over (worst
-                           u_seq.queue_read_pointer[0] at 4.884 ns against the
-                           mean of 4.23 ns)
-ec_cut routing, DRC, LVS   0 router violations and 0 antenna nets after the     R24
-                           routed repair's route. In the sign-off run LVS
-                           passes and DRC finds 0 markers under 862 KLayout
-                           rules, with density not checked.
-utilization                53.2% routed in ec_full against 45% and 61.2% in     R28, R24
+setup, ec_cut              -0.693 ns at the slow corner in func on 28 of        R31
+                           18,710 endpoints (TNS -3.35 ns). The worst path
+                           runs from u_lane1.init_done_held to the address
+                           of u_lane1.u_wgt_q through an sg13g2_nand2_2 and
+                           an sg13g2_o21ai_1 driving 274 and 140 fF.
+capacitance, ec_cut        over on 2 memory output pins at every corner:        R31
+                           u_lane0.u_wgt_i A_DOUT[17] 91.4 fF and
+                           u_lane1.u_wgt_i A_DOUT[16] 87.9 fF against 64 at
+                           the slow corner
+port skew, ec_cut          0.984 ns at the slow corner and 0.675 ns typical     R31
+                           against 0.6 in shift mode, 24 of 8,951 registers
+                           over (worst u_lane1.weight_new_re[23] at 5.149 ns
+                           against the mean of 4.166 ns)
+input setup at the         -0.109 ns at the slow corner from mon_ready to       R31
+integration constraints,   u_seq.queue_count[1] with the integration
+ec_cut                     constraints of func mode (make model-compare),
+                           where the model reads +0.151 ns (Table 8)
+utilization                53.2% routed in ec_full against 45% and 63.1% in     R28, R31
                            ec_cut against 55%, each to be within 5 points, by
                            make utilization
-macro clock advance        0.835 to 1.013 ns in ec_full at the slow corner      R28, R24
-                           (mean 0.916 ns) against the specification's 0.8 ns.
-                           In ec_cut the mean is 0.904 ns, with u_err 0.438 ns
-                           ahead (Table 9).
+macro clock advance        0.835 to 1.013 ns in ec_full at the slow corner      R28, R31
+                           (mean 0.916 ns) against the specification's 0.8 ns,
+                           and 0.955 to 1.199 ns in ec_cut (mean 1.065 ns,
+                           Table 9).
 repair at global route     reaches -0.164 ns on ec_full before its              R26
                            legalization, which leaves -0.404 ns for the routed
                            repair of R28 to close
-scan shift simulation      not run on the routed netlist of R24, passes on      R24
-                           R28's (section 7.3)
 lane queue head register   taken out again: its netlist did not pass the route  E14, E15
                            stage (GRT-0232)
-size                       63,073 logic cells in ec_full, 1.86 times the        R28, R20
-                           specification's 34,000, and 60,909 in the netlist
-                           of ec_cut's views
-surviving mutants          2 in each sign-off run, rtl/ec_frame.sv:545 and      R28, R24
-                           rtl/ec_queue.sv:64 in R28, rtl/ec_frame.sv:533 and
-                           rtl/ec_queue.sv:64 in R24
+size                       63,073 logic cells, 1.86 times the specification's   R28
+                           34,000, in the netlist of both outlines
+surviving mutants          2 in each sign-off run, rtl/ec_frame.sv:545 and      R28, R31
+                           rtl/ec_queue.sv:64 in both
 metal fill                 none in the GDS; the chip's fill covers the block    this hand-off
 views at chip level        the models, the abstract and the integration         this hand-off
                            constraints have not been read in a chip-level run

@@ -1301,6 +1301,17 @@ buffers. Nets that clock a macro keep their delays, so the macros'
 advance stays as the tree set it. runs/r28_clock_balance.rst gives the
 result.
 
+On ec_cut the tree stage draws the arrivals towards their mean in the same
+way before its own repair (CTS_BALANCE), because its tree left u_step's
+registers 0.8 ns early; and the route stage, which routes ec_cut afresh
+after each repair, follows each legalization with detailed improvement
+before the route (GRT_FRESH_IMPROVE), so that the cells that a repair
+puts into the full rows of ec_cut come back towards their nets.
+runs/r31_cut_routed.rst gives the result, and one weakness of the balance:
+its buffer at the output of a gate of the smallest drive adds its own
+delay, and on R31's ec_cut two such buffers in series behind
+u_lane1.u_gate_stage_c left those registers 1 ns late.
+
 Full scan is built in 8 balanced chains of about 6,282 / 8 = 785 flip-flops
 at the first synthesis, and of about 8,053 / 8 = 1,007 with the changed RTL
 of section 11, stitched by placement. Every chain ends in the lane 0 band beside scan_out, so

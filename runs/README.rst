@@ -13,7 +13,7 @@ From run R14 on, route-stage rows give slack after the repair on the final
 global routes, on capacitances calibrated to the extraction, and the
 sign-off cut row is ec_cut's. From R15 on, placement and clock tree rows
 are on calibrated wires too. The rows of trials E17, E19, E20, E29,
-E30, E36, E58 to E67, E71, R24, R27 and R29 are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
+E30, E36, E58 to E67, E71, R24, R27, R29, R31 and R31e are ec_cut's, E18's are ec_full's (its ec_cut is in the record), and
 E17 to E19 are on R10's netlist. Overflow is the global router's total. Area is the standard-cell area that the
 placement check reports, macros aside. Each run that decided something has a
 record below the table.
@@ -225,6 +225,14 @@ R28   c0c6026         repair stage  -0.505    -2.0       -0.037   0         0   
 R28   c0c6026         repair 2      -0.112    -0.1       0.000    0         0       n/a
 R28   c0c6026         sign-off      +0.060    0.0        +0.013   0         0       1,302,095
 R29   2ad6de2         route stage   failed    failed     n/a      576       n/a     n/a
+R31   8d5e41b         clock tree    -0.592    -16.4      +0.026   n/a       n/a     n/a
+R31   8d5e41b         route stage   -1.502    -90.0      -0.052   0         n/a     n/a
+R31   8d5e41b         repair stage  -1.471    -79.2      -0.578   0         0       n/a
+R31   8d5e41b         repair 2      -0.839    -21.0      -0.745   0         0       n/a
+R31   8d5e41b         final         -0.228    -1.0       +0.010   0         0       n/a
+R31   8d5e41b         sign-off cut  -0.693    -3.4       +0.010   0         0       1,296,743
+R31e  trial           repair 3      -0.693    -3.4       0.000    0         0       n/a
+R31e  trial           final         -0.753    -2.1       +0.010   0         0       n/a
 ===== ==============  ============  ========  =========  =======  ========  ======  ==========
 
 2. Records
@@ -364,3 +372,12 @@ The records are in the files beside this one:
   R27's ec_cut through the route stage of commit 5e06d00, which routes
   ec_cut afresh after each repair. R28's repair stage rows are each
   round's own reading before it, on the extraction of the stage before.
+* r31_cut_routed.rst, ec_cut laid out on the RTL of commit e51013d with
+  the flow of commit 8d5e41b (clock balance after the tree, detailed
+  improvement before each whole new route), run R31 through two rounds of
+  routed repair and sign-off (r31_signoff_ec_cut.txt), and trial R31e, a
+  third round that made the layout worse. R31's route stage row is after
+  9_repair, its repair stage rows are each round's own reading before
+  it, its final row is the flow's own timing on the nominal final
+  extraction, and its sign-off cut row is the sign-off command's run,
+  DRC from its drc group.

@@ -23,7 +23,8 @@ band holds its own units. Earlier pictures: R26's ec_full
 doc/images/ec_full_r22_placed.png), R17's, R16's and R12's ec_full, R14's
 ec_cut (doc/images/ec_cut_routed.png) and R24's
 (doc/images/ec_cut_r24_routed.png, Metal5 crowded over the lanes' western
-halves and the history memories).
+halves and the history memories). ec_cut of run R31, on the RTL and
+netlist of ec_full's R28, is doc/images/ec_cut_r31_routed.png.
 
 ## Targets and results
 
@@ -45,21 +46,23 @@ ns, and the port register skew of shift mode, where scan_en makes every
 scan flip-flop a port register, is 0.494 ns against 0.6 (R26: 0.788 ns).
 The hand-off views of ec_full in handoff/ec_full are R28's.
 
-`ec_cut` is not closed and has no routed layout of this RTL. Run R27 (45 rows
-cut, 2,326.56 x 1,220.94 um) places at -0.149 ns and reads -1.357 ns (TNS
--62.2 ns) after the clock tree. Its route stage did not finish in R27, whose
-incremental global route after the timing repair ran 105 minutes without
-ending, nor in run R29 (commits 5e06d00 and 2ad6de2), which routes ec_cut
-afresh after each repair. There the timing repair's legalization moves
-cells by up to 196 um and the route after it leaves 220 overflows, and
-after the electrical repair that follows 576, over the stage's limit of
-400. ec_cut's placement, at 61.7% after the clock tree against 55%, has no
-room where the repairs add cells (runs/r28_clock_balance.rst, section 4).
-Its committed hand-off views are
-still those of R24 (the RTL of commit e15edd4, 44 rows cut), whose sign-off
-run failed setup, hold, slew and capacitance, clock-pin slew and port skew
-(runs/r24_signoff_ec_cut.txt); the pending rows of signoff/pending carry
-R24's figures. `make signoff` therefore fails.
+`ec_cut` is laid out from the same netlist in run R31 (flow of commit
+8d5e41b, runs/r31_cut_routed.rst) and is not signed off. The tree stage
+now draws the registers' clock arrivals towards their mean before its
+repair, and the route stage follows each legalization with detailed
+improvement before the design is routed again; every global route of
+the stage ends without overflow, where runs R27 and R29 did not finish
+the stage. The detailed route and two rounds of routed repair end with
+no DRC violation. The sign-off command's full run on R31
+(runs/r31_signoff_ec_cut.txt) ends in SIGNOFF OPEN with 26 groups passed, DRC, LVS, equivalence,
+gate simulation and the rebuilt views among them, and three groups
+open. It misses setup
+by 0.693 ns at the slow corner on 28 endpoints (a lane 1 weight memory
+address behind two weak gates driving long wires), capacitance on two
+weight memory output pins, and the shift-mode port register skew (0.984
+ns against 0.6), each listed in signoff/pending with its figure. The
+hand-off views of ec_cut in handoff/ec_cut are R31's, so both outlines'
+views now come from one netlist.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -70,46 +73,55 @@ R24's figures. `make signoff` therefore fails.
 | Coverage of lines and branches | 90% | 99.86% of lines, 99.36% of branches | `signoff` coverage group, RTL of commit e51013d |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the 2 survivors below fail the project's own checks | `signoff` mutants group, RTL of commit e51013d |
 | Logic cells | about 34,000 (ceiling 68,000) | 63,073, 8,951 flip-flops | `make synth`, RTL of commit e51013d |
-| Gate simulation, twelve runs | all pass | synthesis netlist and final netlist of R28's ec_full: 24 of 24 pass, each from three random starts and all ones | `signoff` gatesim group, run R28 |
-| Equivalence, synthesis to layout | proved | R28's ec_full: 6 of 6 items proved (scan_en and scan_mode held at 0) | `signoff` equiv group, run R28 |
+| Gate simulation, twelve runs | all pass | synthesis netlist and final netlist of R28's ec_full: 24 of 24 pass, each from three random starts and all ones; ec_cut (R31): 24 of 24 pass on its final netlist and the synthesis netlist | `signoff` gatesim group, runs R28 and R31 |
+| Equivalence, synthesis to layout | proved | R28's ec_full: 6 of 6 items proved (scan_en and scan_mode held at 0); R31's ec_cut: 6 of 6 items proved | `signoff` equiv group, runs R28 and R31 |
 | Die, ec_full | 3.10 to 3.24 mm2, at about 45% | 2,326.56 x 1,391.04 um (3.236 mm2), core 2,311.20 x 1,375.92 um | `signoff` placement group, run R28; the same die since R12 |
-| Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,220.94 um (2.841 mm2), 45 rows (170.10 um, 12.23%) cut; R24's layout had 44 rows cut (2.849 mm2), 0.60 um less than 12% | `make targets` on R28's and R27's databases (PASS) |
-| Utilization | 45% (full), 55% (cut), within 5 points | ec_full: 53.2% routed (R28: 1.3021 mm2 of standard cells over 2.4482 mm2 of core less the macros), outside the target; ec_cut: 61.7% after the clock tree (R27: 1.2686 mm2 over 2.0550 mm2), outside the target | `make utilization`, runs R28 and R27 |
-| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full, R28: +0.060 ns at the slow corner (u_frame.error_return[1] to u_fft.input_re[4]); +0.801 ns typical, +1.200 ns fast; shift mode +7.050 ns at the slow corner. ec_cut: no routed layout of this RTL (R24 on the earlier RTL: -4.463 ns on 22 endpoints) | `signoff` slack group, runs R28 and R24 |
-| Hold, all corners | no negative slack | ec_full, R28: +0.013 ns slow (u_lane0.weight_new_re[4] to u_lane0.u_wgt_i.u_macro B_DIN[4]), +0.042 ns typical, +0.014 ns fast, in func and shift; recovery and removal pass; ec_cut (R24): -0.033 ns slow on 2 endpoints | `signoff` slack group, runs R28 and R24 |
-| Slew and capacitance | Liberty limits | ec_full, R28: no pin over at any corner (worst slew u_err.u_macro A_DIN[11] 0.554 ns against 0.595, capacitance 282 fF against 300, fanout 8 against 8); ec_cut (R24): slew over on 17 pins at the slow corner, capacitance on 11 | `signoff` electrical group, runs R28 and R24 |
-| Clock-pin slew, typical | 150 ps | ec_full, R28: 94.7 ps worst of 8,951 pins; port registers' skew in func 0.379 ns slow, 0.230 ns typical, 0.176 ns fast against 0.5 (240 registers), in shift 0.494 ns slow, 0.303 ns typical, 0.226 ns fast against 0.6 (8,951 registers, every scan flip-flop being one with scan_en timed); ec_cut (R24): 711.7 ps on 9 pins, port skew 0.654 ns | `signoff` clocks group, runs R28 and R24 |
-| Macro clock advance | about 0.8 ns | ec_full (R28, routed, func mode): slow corner mean 0.916 ns, 0.835 to 1.013 ns ahead of the registers' median; typical mean 0.588 ns; fast corner mean 0.391 ns, 0.340 to 0.437 ns | `make handoff-clocks` on R28's views |
-| Static IR drop, power | 3% per rail | ec_full (R28): VDD 0.153% (1.84 mV), VSS 0.145% (1.74 mV) | `signoff` ir and power groups, run R28 |
-| Scan | 8 chains, full scan | 8 chains of 1,118 and 1,119 flip-flops (8,951); the shift simulation passes on R28's final netlist | `make scan-sim-ec_full` on R28's final database, scan_chains.txt of R26 |
-| Routing, antennas, LVS | clean | ec_full (R28): routing (0 opens, 0 shorts) and antennas pass; LVS passes with the memories as the kit's black boxes | `signoff` routing, antenna and lvs groups, run R28 |
-| DRC | clean | ec_full (R28): pass, the kit's KLayout rules with the memories as its black boxes, density not checked | `signoff` drc group, run R28 |
-| Power, workload activity | none set | 125.4 mW (ec_full, R28, typical corner, workload run); 125.3 mW (R26) | `signoff` power group, run R28 |
+| Die, ec_cut | top 12% removed, 2.728 to 2.852 mm2, about 55% | 2,326.56 x 1,220.94 um (2.841 mm2), 45 rows (170.10 um, 12.23%) cut; R24's layout had 44 rows cut (2.849 mm2), 0.60 um less than 12% | `make targets` on the final databases of R28 and R31 (PASS) |
+| Utilization | 45% (full), 55% (cut), within 5 points | ec_full: 53.2% routed (R28: 1.3021 mm2 of standard cells over 2.4482 mm2 of core less the macros), outside the target; ec_cut: 63.1% routed (R31: 1.2967 mm2 over 2.0551 mm2), outside the target | `make utilization`, runs R28 and R31 |
+| Setup, slow corner, 7.233 ns, func | no negative slack | ec_full, R28: +0.060 ns at the slow corner (u_frame.error_return[1] to u_fft.input_re[4]); +0.801 ns typical, +1.200 ns fast; shift mode +7.050 ns at the slow corner. ec_cut, R31: -0.693 ns at the slow corner on 28 of 18,710 endpoints (u_lane1.init_done_held to u_lane1.u_wgt_q.u_macro B_ADDR[1]), +0.636 ns typical, +1.085 ns fast; shift mode +7.036 ns at the slow corner | `signoff` slack group, runs R28 and R31 |
+| Hold, all corners | no negative slack | ec_full, R28: +0.013 ns slow (u_lane0.weight_new_re[4] to u_lane0.u_wgt_i.u_macro B_DIN[4]), +0.042 ns typical, +0.014 ns fast, in func and shift; recovery and removal pass; ec_cut, R31: +0.038 ns slow, +0.061 ns typical, +0.010 ns fast, in func and shift; recovery and removal pass | `signoff` slack group, runs R28 and R31 |
+| Slew and capacitance | Liberty limits | ec_full, R28: no pin over at any corner (worst slew u_err.u_macro A_DIN[11] 0.554 ns against 0.595, capacitance 282 fF against 300, fanout 8 against 8); ec_cut, R31: no slew over; capacitance over on 2 weight memory output pins at every corner (u_lane0.u_wgt_i A_DOUT[17] 91.4 fF and u_lane1.u_wgt_i A_DOUT[16] 87.9 fF against 64 at the slow corner) | `signoff` electrical group, runs R28 and R31 |
+| Clock-pin slew, typical | 150 ps | ec_full, R28: 94.7 ps worst of 8,951 pins; port registers' skew in func 0.379 ns slow, 0.230 ns typical, 0.176 ns fast against 0.5 (240 registers), in shift 0.494 ns slow, 0.303 ns typical, 0.226 ns fast against 0.6 (8,951 registers, every scan flip-flop being one with scan_en timed); ec_cut, R31: 141.1 ps worst of 8,951 pins; port registers' skew in func 0.253 ns slow, 0.172 ns typical, 0.132 ns fast against 0.5 (240 registers), in shift 0.984 ns slow and 0.675 ns typical against 0.6, 24 registers over (a miss), 0.490 ns fast | `signoff` clocks group, runs R28 and R31 |
+| Macro clock advance | about 0.8 ns | ec_full (R28, routed, func mode): slow corner mean 0.916 ns, 0.835 to 1.013 ns ahead of the registers' median; typical mean 0.588 ns; fast corner mean 0.391 ns, 0.340 to 0.437 ns; ec_cut (R31): slow mean 1.065 ns, 0.955 to 1.199 ns; typical mean 0.675 ns; fast mean 0.451 ns, 0.405 to 0.481 ns | `make handoff-clocks` on the views of R28 and R31 |
+| Static IR drop, power | 3% per rail | ec_full (R28): VDD 0.153% (1.84 mV), VSS 0.145% (1.74 mV); ec_cut (R31): VDD 0.206% (2.48 mV), VSS 0.181% (2.17 mV) | `signoff` ir and power groups, runs R28 and R31 |
+| Scan | 8 chains, full scan | 8 chains of 1,118 and 1,119 flip-flops (8,951); the shift simulation passes on the final netlists of R28's ec_full and R31's ec_cut | `make scan-sim` on the final databases of R28 and R31 |
+| Routing, antennas, LVS | clean | ec_full (R28): routing (0 opens, 0 shorts) and antennas pass; LVS passes with the memories as the kit's black boxes; ec_cut (R31): routing (0 opens, 0 shorts), antennas and LVS pass | `signoff` routing, antenna and lvs groups, runs R28 and R31 |
+| DRC | clean | ec_full (R28): pass, the kit's KLayout rules with the memories as its black boxes, density not checked; ec_cut (R31): pass, 862 rules | `signoff` drc group, runs R28 and R31 |
+| Power, workload activity | none set | 125.4 mW (ec_full, R28, typical corner, workload run); 125.3 mW (R26); ec_cut (R31): 120.7 mW | `signoff` power group, runs R28 and R31 |
 
 ## Open items
 
-- ec_cut is not closed and has no routed layout of this RTL. Its route
-  stage did not converge in run R27 nor in run R29, where the routes after
-  the repairs end with 220 and then 576 overflows (runs/r28_clock_balance.rst,
-  section 4); re-placing it with room for the repairs was not run. Its committed hand-off views, its pin tables in the
-  integration notes and its pending rows are those of R24, on the RTL of
-  commit e15edd4 with 44 rows cut; R27's floorplan puts the north pins 3.78
-  um lower, so the pin proof of R24's ec_cut abstract against R27's
-  database fails on the 35 north pins, while the proof on the two
-  databases passes.
+- ec_cut (run R31) is not signed off. Setup misses by 0.693 ns at the
+  slow corner on 28 endpoints: the worst runs from
+  u_lane1.init_done_held to the address of u_lane1.u_wgt_q through an
+  sg13g2_nand2_2 and an sg13g2_o21ai_1 that drive 274 and 140 fF. The
+  routed repair works on rows that are 63% full; a third round (run
+  R31e) moved cells by up to 235 um and read -0.753 ns where R31 reads
+  -0.228 ns by the flow's own timing, so the flow keeps two rounds.
+  Capacitance is over on two weight memory output pins, because the
+  routed repair puts the buffer for a macro's pin at the macro's corner
+  (flow/tcl/eco.tcl). The shift-mode port register skew is 0.984 ns
+  against 0.6: the clock balance put two buffers in series at the output
+  of u_lane1.u_gate_stage_c, which made its registers later
+  (runs/r31_cut_routed.rst, section 4). None of these was mended.
 - Utilization is outside the target on both outlines: 53.2% on R28's
-  routed ec_full against 45% within 5 points, and 61.7% on R27's ec_cut
-  after the clock tree against 55% (`make utilization`), with the dies at
+  routed ec_full against 45% within 5 points, and 63.1% on R31's routed
+  ec_cut against 55% (`make utilization`), with the dies at
   or near the top of the specification's ranges. The sign-off command does
   not judge it; signoff/pending lists it.
-- `make signoff` fails, because ec_cut has no final layout. ec_full's
+- `make signoff` fails, because ec_cut ends in SIGNOFF OPEN. ec_full's
   signed-off layout R28 was made by the flow of commit c0c6026 from run
-  R26's detailed route; at later commits the route stage's scripts differ
-  in what only ec_cut runs, so make rebuilds ec_full from its route stage
+  R26's detailed route; at later commits the tree stage's key takes
+  clock_balance.tcl and the ECO_CLOCK_ settings, and the scripts differ
+  in what only ec_cut runs, so make rebuilds ec_full from its tree stage
   with the same commands. The flow has not been run from an empty build
   folder to the end on a committed tree: R26 and R28 ran in a copy of the
   tree that differed from their commits in one comment of
-  flow/tcl/outline.tcl.
+  flow/tcl/outline.tcl, and R31's stages from the tree to the detailed
+  route ran in a working tree that was lost with its machine; run again
+  from commit 8d5e41b, its tree stage gave the same database byte for
+  byte, and its route and repair stages the same logs and timing reports
+  (runs/r31_cut_routed.rst).
 - The size is 1.85 times the plan's 34,000 logic cells (63,073 for the
   committed RTL; runs/r1_first_synthesis.rst).
 - Two mutants survive in the mutants group, and both fail the project's
