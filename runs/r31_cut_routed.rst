@@ -100,9 +100,8 @@ its own reading, -1.502 ns after the route that follows it.
 ================
 
 The routed repair (flow/tcl/eco.tcl) ran in two rounds on ec_cut, and a
-third in a trial, each
-on the extraction of the layout before it, scaled by 1.12 and 0.88 for
-the corners as sign-off scales it. The first attempt of the first round
+third in a trial, each on the extraction of the layout before it, scaled
+by 1.12 and 0.88 for the corners as sign-off scales it. The first attempt of the first round
 stopped before its route, because the repair had touched 322 nets, more
 than the limit of 300 then in force: 210 of them are the nets of 105
 hold delay cells. On ec_full of trial E25, 437 nets had kept 31
@@ -167,15 +166,16 @@ smallest drive, a buffer at the gate's output, adds that buffer's delay,
 and where the gate's slew was not the cause it makes the registers
 later; the second round then mended the same stage again. This is the
 cause of the port register skew of section 5. A mend that weighs the
-buffer's delay against the gain in slew was not run. The memories' output pins
-u_lane0.u_wgt_i A_DOUT[17] and u_lane1.u_wgt_i A_DOUT[16] drive wires of
-70 to 91 fF against the memory's limit of 64 fF. Where the driver has
-no stronger cell, the electrical repair puts a buffer before its loads
-at the lower left corner of the driving instance (eco.tcl), which for a
-memory is the corner of the macro, not its pin; the legalization then
-moves it out of the macro's halo (235 um in the third round), and the
-wire from the pin to the buffer stays over the limit. Placing such a
-buffer at the driver's pin was not run.
+buffer's delay against the gain in slew was not run.
+
+The memories' output pins u_lane0.u_wgt_i A_DOUT[17] and u_lane1.u_wgt_i
+A_DOUT[16] drive wires of 70 to 91 fF against the memory's limit of 64
+fF. Where the driver has no stronger cell, the electrical repair puts a
+buffer before its loads at the lower left corner of the driving instance
+(eco.tcl), which for a memory is the corner of the macro, not its pin,
+and the two pins stay over the limit after every round (Table 2).
+Where the buffers came to stand after legalization was not read.
+Placing such a buffer at the driver's pin was not run.
 
 5. Final layout and sign-off
 ============================

@@ -98,9 +98,9 @@ views now come from one netlist.
   routed repair works on rows that are 63% full; a third round (run
   R31e) moved cells by up to 235 um and read -0.753 ns where R31 reads
   -0.228 ns by the flow's own timing, so the flow keeps two rounds.
-  Capacitance is over on two weight memory output pins, because the
-  routed repair puts the buffer for a macro's pin at the macro's corner
-  (flow/tcl/eco.tcl). The shift-mode port register skew is 0.984 ns
+  Capacitance is over on two weight memory output pins; the routed
+  repair puts the buffer for a macro's pin at the macro's corner, not at
+  the pin (flow/tcl/eco.tcl). The shift-mode port register skew is 0.984 ns
   against 0.6: the clock balance put two buffers in series at the output
   of u_lane1.u_gate_stage_c, which made its registers later
   (runs/r31_cut_routed.rst, section 4). None of these was mended.
